@@ -1,0 +1,313 @@
+Vltava-L2C interface
+====================
+
+Vltava-L2C is a 32 KiB, four-way, write-back and write-allocate cache with 32-byte lines and 256 sets. The core cluster
+reaches it over an AXI4 slave port, the network DMA pushes whole lines into it over a stash port, and misses, evictions
+and write-through stashes leave over an AXI4 master port. Control and status registers sit on a register ring clocked by
+``ring_clk``. This document states what is seen at the ports and in the registers, fully enough to verify the block from.
+
+The top level is ``vltava_l2c`` with one parameter, ``LINE_BUFFERS`` (default 6, accepted range 4 to 7).
+
+Addresses
+---------
+
+A byte address is split as follows.
+
+========== ======= ==========================================
+field      bits    use
+========== ======= ==========================================
+offset     [4:0]   byte within the 32-byte line
+beat       [4]     16-byte beat within the line
+set        [12:5]  one of 256 sets
+tag        [31:13] 19-bit tag
+========== ======= ==========================================
+
+A line address is bits [31:5] of a byte address. Two accesses are to the same line when their line addresses are equal,
+and to the same word when they also have the same beat and the same 64-bit half (bit 3).
+
+Clocks and resets
+-----------------
+
+=============== ====== ============================================================================
+port            dir    function
+=============== ====== ============================================================================
+``clk``         in     core clock, 120 MHz (8.333 ns)
+``rst_n``       in     core reset, active low, asserted asynchronously, released through two flops
+``ring_clk``    in     ring clock, 20 MHz (50 ns), asynchronous to ``clk``
+``ring_rst_n``  in     ring reset, active low, asserted asynchronously, released through two flops
+``test_mode``   in     1 in scan test: both reset synchronizers pass their reset pin straight through
+``scan_en``     in     scan shift enable, also the test enable of every clock gate
+``scan_in``     in     [7:0], chain inputs (chains 0 to 6 on ``clk``, chain 7 on ``ring_clk``)
+``scan_out``    out    [7:0], chain outputs, low in the RTL and driven by the chains after stitching
+=============== ====== ============================================================================
+
+In functional operation ``test_mode`` and ``scan_en`` are held at 0.
+
+Core reset
+~~~~~~~~~~
+
+While ``rst_n`` is low, and for the tag sweep that follows its release, the block is in core reset. The sweep marks every
+way of every set invalid and unlocked, one set per cycle, and ends at most 300 ``clk`` cycles after ``rst_n`` rises. During
+core reset:
+
+* ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready`` and ``stash_ready`` are low, so no transfer is accepted,
+* ``s_axi_bvalid``, ``s_axi_rvalid``, ``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_arvalid`` are low,
+* ``m_axi_bready`` and ``m_axi_rready`` are low,
+* every register of the register map returns to its reset value.
+
+A core reset discards the cache contents, including dirty data, locks and every transfer in flight. Transfers that were
+in flight on ``s_axi_`` or ``m_axi_`` when ``rst_n`` fell are not completed afterwards, so the neighbours must be reset
+with the block. The first access after the sweep ends is served normally: a ready output that rises in the first cycle
+after core reset accepts a transfer in that cycle.
+
+Ring reset
+~~~~~~~~~~
+
+While ``ring_rst_n`` is low, ``ring_out_valid`` is low and every frame that arrives is dropped. A ring reset alone returns
+the ring node to idle. A register access that the node had passed to the core side before the reset may or may not be
+performed, and its answer is dropped, so the ring master must repeat an access whose answer it did not receive. A ring
+reset never stops the core side, and it never makes the core side perform an access that was not requested or perform one
+access twice. The first frame that arrives in the first ``ring_clk`` cycle after ``ring_rst_n`` is released is handled
+normally.
+
+Ring access during core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A request frame addressed to the block while the core is in reset is answered with status ``CORE_RESET`` and is not
+performed. It never waits for the core reset to end. A core reset that starts while a register access is between the two
+domains gives either the normal answer or ``CORE_RESET``; the access itself may or may not have been performed.
+
+AXI4 slave port
+---------------
+
+=================== ====== ======================================================
+port                dir    notes
+=================== ====== ======================================================
+``s_axi_awid``      in     [3:0]
+``s_axi_awaddr``    in     [31:0]
+``s_axi_awlen``     in     [7:0], 0 or 1 supported
+``s_axi_awsize``    in     [2:0], 0 to 4 supported (1 to 16 bytes)
+``s_axi_awburst``   in     [1:0], INCR (1) or WRAP (2) supported
+``s_axi_awvalid``   in
+``s_axi_awready``   out
+``s_axi_wdata``     in     [127:0]
+``s_axi_wstrb``     in     [15:0]
+``s_axi_wlast``     in
+``s_axi_wvalid``    in
+``s_axi_wready``    out
+``s_axi_bid``       out    [3:0]
+``s_axi_bresp``     out    [1:0], OKAY (0) or SLVERR (2)
+``s_axi_bvalid``    out
+``s_axi_bready``    in
+``s_axi_arid``      in     [3:0]
+``s_axi_araddr``    in     [31:0]
+``s_axi_arlen``     in     [7:0], 0 or 1 supported
+``s_axi_arsize``    in     [2:0], 0 to 4 supported
+``s_axi_arburst``   in     [1:0], INCR or WRAP supported
+``s_axi_arvalid``   in
+``s_axi_arready``   out
+``s_axi_rid``       out    [3:0]
+``s_axi_rdata``     out    [127:0]
+``s_axi_rresp``     out    [1:0], OKAY or SLVERR
+``s_axi_rlast``     out
+``s_axi_rvalid``    out
+``s_axi_rready``    in
+=================== ====== ======================================================
+
+The port follows the AXI4 protocol for these signals. Every output is driven from a register.
+
+Supported bursts
+~~~~~~~~~~~~~~~~
+
+A burst is supported when all of the following hold. Every beat lies in one line. A burst of one beat (``len`` 0) may
+have any supported size and any address, and it uses the byte lanes that AXI4 gives for its address and size. A burst of
+two beats (``len`` 1) has size 4 (16 bytes). As INCR it starts at beat 0 of a line (address bits [4:0] zero). As WRAP it
+starts at a 16-byte aligned address and wraps within the line, so a WRAP burst that starts at beat 1 carries beat 1 and
+then beat 0. Write strobes may be any pattern within the lanes of each beat.
+
+Any other burst (``len`` above 1, size above 4, burst type FIXED or reserved, an INCR burst that crosses a line, a WRAP
+burst with an unaligned address or a length other than two) is answered with SLVERR and does not touch the cache or the
+master port. A read answered so returns ``len`` + 1 beats with SLVERR and zero data. A write answered so takes all its W
+beats before its B response.
+
+Reads
+~~~~~
+
+A read returns the latest data written to each byte before the read was accepted, as defined under ordering below.
+
+Responses keep AXI4 order within an ID. Reads of different IDs may complete in any order. A read hit returns its first
+beat at most 6 cycles after the cycle in which AR was accepted (the AR handshake at edge 0, the first R handshake no later
+than edge 6), when no older read of the same ID is outstanding and ``s_axi_rready`` stays high. The block holds
+``s_axi_arready`` low rather than delay a hit that it has accepted. The block streams hits of two-beat reads at one line
+every two cycles, one beat a cycle, for as long as the master keeps AR valid and R ready.
+
+A read that misses, or that meets a line that is being filled, evicted or written through, completes later. A read of a
+set whose four ways are all locked and that misses is served from memory through a line buffer without allocating a way.
+
+An uncorrectable data error in a beat of a hit gives SLVERR on that beat, with the data as read. A correctable error is
+corrected in the returned data and counted in ``ECC_COUNT``. An uncorrectable tag error is treated as a miss of that way
+and counted; the way is then refilled as a normal victim.
+
+Writes
+~~~~~~
+
+AW and W are taken independently. A write is performed once its AW and all its W beats have been taken, in the order in
+which AW was accepted, and B follows in that order. B is sent after the write is performed in the cache, or merged into
+the line buffer that fills its line, so that every read accepted after the B handshake sees the written bytes. The block
+is write-allocate. A write that misses a set whose four ways are all locked is merged into a line buffer with the line
+from memory and written back to memory without allocating a way.
+
+A write narrower than a 64-bit word is a read-modify-write of that word, and a later write to the same word waits until
+the earlier one has been written, so two writes to one word with complementary strobes leave both sets of bytes.
+
+Ordering
+~~~~~~~~
+
+The rules below give the outcome wherever requests can meet on one address or resource.
+
+==================================================== ================================================================
+case                                                 outcome
+==================================================== ================================================================
+two reads, same ID                                   R in acceptance order, also when the older one misses
+two reads, different IDs                             order free
+read behind a miss of another ID                     served as a hit, not delayed by the miss
+two writes, any IDs, same or different address       performed and answered in AW acceptance order
+read and write of one byte, both in flight           the read returns the old or the new byte (order free); a read
+                                                     accepted after the write's B returns the new byte
+two reads of one absent line, different IDs          one fill, one way; both return the fetched data
+partial writes to one 64-bit word                    performed in order, no byte lost
+write, then a miss that evicts the written line      the eviction carries the written bytes
+stash and core write of one line, both in flight     order free; the line ends as either order leaves it
+stash and core read of one line, both in flight      the read returns the line before or after the stash, per beat
+stash, then read of the line                         a read accepted 64 cycles after the stash's last beat, with no
+                                                     other stash pending, returns the stashed data
+write-through stash, then read of the line           the read waits for the write-through to complete and returns the
+                                                     stashed data from memory
+locking stash and unlock of one line                 the lock state follows acceptance order (below)
+fills and evictions in one set                       a way with a fill, stash or eviction in flight is never chosen as
+                                                     a victim; a request waits when no other way can be chosen
+ring access during core reset                        answered ``CORE_RESET`` at once
+==================================================== ================================================================
+
+Stash port
+----------
+
+=================== ====== =============================================================
+port                dir    notes
+=================== ====== =============================================================
+``stash_valid``     in
+``stash_ready``     out
+``stash_data``      in     [127:0]
+``stash_addr``      in     [31:5], line address, taken with the first beat
+``stash_lock``      in     lock hint, taken with the first beat
+=================== ====== =============================================================
+
+A stash is one line in two valid/ready transfers, beat 0 first. The address and lock hint are read with the first beat and
+ignored with the second. A stash is accepted when its first beat is taken. The stash port has no response. A stash
+overwrites the whole line.
+
+Stash and lock outcome
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tag check of a stash looks for a hit first.
+
+* A stash that hits writes its way, marks it dirty, and sets the lock bit if the hint is set. It never fails.
+* A stash that misses takes a victim: an invalid way if there is one, otherwise the unlocked way found first after a
+  round-robin pointer that is shared by all sets. It writes the line into that way, marked dirty, and locked if the hint
+  is set. A dirty victim is evicted to memory first.
+* A stash that misses a set whose four ways are all locked writes its line through to memory (an INCR burst of two
+  beats) and leaves the cache unchanged. If its lock hint is set, the lock has failed: the line address is entered in the
+  overflow log, and the set's bit is set in the overflow bitmap. A stash without the hint is written through without a log
+  entry.
+* A stash whose only unlocked ways have a fill, stash or eviction in flight waits and is retried. No failure is logged.
+
+Locks are cleared only by the unlock command (``UNLOCK``) or by a core reset. A locked line is never chosen as a victim.
+
+An unlock of line L is ordered against stashes to L by acceptance. The unlock waits for every stash to L accepted before
+it, up to the end of that stash's tag write. A stash to L accepted after the unlock is held until the unlock has cleared
+the lock bit. A stash accepted in the same cycle as the unlock's register write counts as the earlier one. An unlock of a
+line that is not present or not locked has no effect.
+
+AXI4 master port
+----------------
+
+The master port carries the same signals as the slave port with the prefix ``m_axi_``, in the opposite directions.
+
+=================== =====================================================================================
+transfer            form
+=================== =====================================================================================
+fill                AR, WRAP burst of two 16-byte beats, critical beat first, ``arid`` = line buffer number
+eviction            AW and W, INCR burst of two 16-byte beats from beat 0, all strobes set
+write-through stash AW and W, as an eviction
+=================== =====================================================================================
+
+At most ``LINE_BUFFERS`` - 1 fills are outstanding at any time. A fill or stash is admitted only while one more line buffer
+stays free for an eviction, so with clean victims and all buffers busy exactly ``LINE_BUFFERS`` - 1 fills are outstanding.
+``m_axi_rid`` and ``m_axi_bid`` route responses to their line buffer, and responses may return in any order across IDs. An
+eviction or write-through of a line completes at its B response, and every later fill of that line is issued after it.
+An error response on the master port is recorded in ``MEM_ERROR``; the data of a failed fill is installed as delivered.
+
+Register ring
+-------------
+
+=================== ====== =============================================
+port                dir    notes
+=================== ====== =============================================
+``ring_in_valid``   in     a frame is present
+``ring_in_data``    in     [47:0], the frame
+``ring_out_valid``  out
+``ring_out_data``   out    [47:0]
+=================== ====== =============================================
+
+The ring is a daisy chain of nodes on ``ring_clk``. Each frame is one word on one ``ring_clk`` edge.
+
+========== ======== ===========================================================
+bits       field    meaning
+========== ======== ===========================================================
+[47]       response 0 for a request, 1 for a response
+[46]       write    1 for a write
+[45:44]    status   in a response: 0 OK, 1 CORE_RESET, 2 NO_REGISTER, 3 reserved
+[43:40]    node     node number; this block is node 1
+[39:32]    register word address
+[31:0]     data     write data, or read data in a response
+========== ======== ===========================================================
+
+A frame that is not a request to node 1 passes to ``ring_out`` one ``ring_clk`` cycle later, unchanged. A request to
+node 1 is taken off the ring and answered by one response frame with the same node, register and write fields, sent in
+the first cycle in which no passing frame occupies ``ring_out``. The response to a read carries the read data, and to a
+write the data written. The ring master sends at most one request to node 1 at a time. A request to node 1 that arrives
+while one is pending is answered with status 3 and not performed.
+
+The answer normally follows within 10 ``ring_clk`` cycles. It is delayed while the unlock queue is full.
+
+Registers
+~~~~~~~~~
+
+Reset values are 0 unless the table gives another.
+
+========= ================ ====== =====================================================================================
+address   name             access contents
+========= ================ ====== =====================================================================================
+0x00      ``INFO``         R      [7:0] 0x4C, [11:8] ``LINE_BUFFERS``, [15:12] revision (0 for rev A)
+0x01      ``ECC_COUNT``    R/W    [15:0] corrected errors, [31:16] uncorrectable errors, data and tag, both saturating; a write clears
+0x02      ``ECC_ADDRESS``  R      [26:0] line address of the latest error, [28:27] kind (1 data corrected, 2 data
+                                  uncorrectable, 3 tag, either), [31] valid; cleared by a write to ``ECC_COUNT``
+0x03      ``ECC_INJECT``   R/W    [0] arm data, [1] arm tag, [8:2] first bit, [15:9] second bit, [16] flip both
+0x04      ``UNLOCK``       R/W    write: [26:0] line address to unlock; read: [0] an unlock is waiting or in progress
+0x05      ``OVERFLOW``     R/W    [3:0] log entries, [4] log overrun, [8] stash fell back (rev B; reads 0 in rev A);
+                                  write 1 to [0] clears the log, to [1] the bitmap, to [8] the stash bit
+0x06      ``MEM_ERROR``    R/W    [0] fill error seen, [1] write error seen; write 1 to clear
+0x10-0x17 ``OVERFLOW_LOG`` R      entry n at 0x10 + n: [26:0] line address of the n-th failed lock since the log was cleared
+0x20-0x27 ``OVERFLOW_MAP`` R      word n at 0x20 + n: bit b is set n * 32 + b, 1 when a lock failed in that set
+========= ================ ====== =====================================================================================
+
+Any other address answers ``NO_REGISTER``.
+
+The overflow log holds the first eight failed locks since it was last cleared, in order. A failure after the eighth sets
+the overrun bit and is not logged, but still sets its bitmap bit.
+
+``ECC_INJECT`` corrupts the next write of the armed kind and then clears its arm bit. For data, the next write into the
+data array (a core write, a fill or a stash) stores its lowest-addressed 64-bit word with bit ``first`` of the code word
+(0 to 71, bits 64 to 71 being the check bits) inverted, and also bit ``second`` when ``flip both`` is set. For tags, the next tag write
+stores the 28-bit code word with those bits inverted (0 to 27, bits 22 to 27 being the check bits). A single inverted bit
+is then corrected on every read, and two give an uncorrectable error.

@@ -67,8 +67,8 @@ While ``ring_rst_n`` is low, ``ring_out_valid`` is low and every frame that arri
 the ring node to idle. A register access that the node had passed to the core side before the reset may or may not be
 performed, and its answer is dropped, so the ring master must repeat an access whose answer it did not receive. A ring
 reset never stops the core side, and it never makes the core side perform an access that was not requested or perform one
-access twice. The first frame that arrives in the first ``ring_clk`` cycle after ``ring_rst_n`` is released is handled
-normally.
+access twice. The reset synchronizer holds the node in reset for two more ``ring_clk`` edges after ``ring_rst_n`` rises,
+so frames sampled at those two edges are dropped. A frame sampled at the third edge is handled normally.
 
 Ring access during core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -301,7 +301,7 @@ address   name             access contents
 0x20-0x27 ``OVERFLOW_MAP`` R      word n at 0x20 + n: bit b is set n * 32 + b, 1 when a lock failed in that set
 ========= ================ ====== =====================================================================================
 
-Any other address answers ``NO_REGISTER``.
+Any other address answers ``NO_REGISTER``. A write to a read-only register is answered OK and has no effect.
 
 The overflow log holds the first eight failed locks since it was last cleared, in order. A failure after the eighth sets
 the overrun bit and is not logged, but still sets its bitmap bit.

@@ -1,0 +1,141 @@
+DESIGN_TOP = vltava_l2c
+RTL_FILE_LIST = rtl/files.f
+FLOW_DIR = build/flow
+REPORTS_DIR = $(FLOW_DIR)/reports
+THREADS = 8
+PLACE_DENSITY = 0.65
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACROS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
+FLOW_SDC = constraints/flow.sdc
+SIGNOFF_SDC = constraints/func.sdc constraints/shift.sdc
+OPENROAD = openroad
+CONVERT = convert
+PICTURE = doc/images/placed.png
+
+export DESIGN_TOP RTL_FILE_LIST FLOW_DIR REPORTS_DIR THREADS PLACE_DENSITY PLATFORM_DIR SRAM_DIR MACROS FLOW_SDC
+export RESULTS_DIR = $(FLOW_DIR)
+export SYNTH_SDC = $(FLOW_SDC)
+
+LIBRARIES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+            $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+RTL_SOURCES = $(sort $(wildcard rtl/*.sv rtl/*.svh rtl/*.v))
+CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
+FLOW_COMMON = flow/setup.tcl flow/procs.tcl tools/tools.mk $(CONSTRAINTS) $(LIBRARIES)
+
+# scan and spare steps, where they exist
+# Scan replacement runs on the floorplan before the power grid, and spare cells and chain stitching after
+# global placement, in that order.
+SCAN_REPLACE = $(wildcard flow/scan_replace.tcl)
+SPARES = $(wildcard flow/spares.tcl)
+SCAN_STITCH = $(wildcard flow/scan_stitch.tcl)
+POWER_INPUT = $(FLOW_DIR)/$(if $(SCAN_REPLACE),2_2_scan,2_1_floorplan).odb
+STITCH_INPUT = $(FLOW_DIR)/$(if $(SPARES),3_2_spares,3_1_global).odb
+PLACE_INPUT = $(if $(SCAN_STITCH),$(FLOW_DIR)/3_2_stitch.odb,$(STITCH_INPUT))
+
+.PHONY: synth floorplan place flow-ci flow-picture flow-clean flow-force
+synth: $(FLOW_DIR)/1_synth.v
+floorplan: $(FLOW_DIR)/2_3_power.odb
+place: $(FLOW_DIR)/3_3_place.odb
+
+# content stamps
+# A stage's stamp holds the hashes of its inputs and its settings, and is rewritten only when they change,
+# so that a stage reruns for new content and never for a new date alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ printf '%s\n' $(foreach name,$(2),'$(name)=$($(name))'); sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# one router session: script, input database or none, stage name
+define router_stage
+	@mkdir -p $(FLOW_DIR)/logs $(REPORTS_DIR)
+	@rm -f $(FLOW_DIR)/$(3).odb $(FLOW_DIR)/$(3).def
+	$(if $(2),INPUT_DB=$(2)) OUTPUT_DB=$(FLOW_DIR)/$(3).odb OUTPUT_DEF=$(FLOW_DIR)/$(3).def \
+	    $(ROUTER_RUN) $(1) > $(FLOW_DIR)/logs/$(3).log 2>&1 || { tail -20 $(FLOW_DIR)/logs/$(3).log; exit 1; }
+endef
+
+# synthesis
+$(FLOW_DIR)/1_synth.stamp: $(RTL_FILE_LIST) flow-force
+	$(call stamp,$(RTL_FILE_LIST) $(RTL_SOURCES) $(SYNTHESIS_SCRIPT) tools/tools.mk $(CONSTRAINTS) $(LIBRARIES) $(LEFS),DESIGN_TOP THREADS MACROS FLOW_SDC)
+
+$(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.stamp
+	@mkdir -p $(FLOW_DIR)/logs $(REPORTS_DIR)
+	@rm -f $@
+	$(SYNTHESIS_RUN) > $(FLOW_DIR)/logs/1_synth.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/1_synth.log; exit 1; }
+
+# floorplan: outline, macros, pins, regions
+$(FLOW_DIR)/2_1_floorplan.stamp: $(FLOW_DIR)/1_synth.v flow-force
+	$(call stamp,$(FLOW_DIR)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON) $(LEFS),DESIGN_TOP THREADS MACROS FLOW_SDC PLACE_DENSITY)
+
+$(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/2_1_floorplan.stamp
+	$(call router_stage,flow/floorplan.tcl,,2_1_floorplan)
+
+$(FLOW_DIR)/2_1_floorplan.odb: export NETLIST = $(FLOW_DIR)/1_synth.v
+
+$(FLOW_DIR)/2_2_scan.stamp: $(FLOW_DIR)/2_1_floorplan.odb flow-force
+	$(call stamp,$(FLOW_DIR)/2_1_floorplan.odb $(SCAN_REPLACE) tools/tools.mk,THREADS)
+
+$(FLOW_DIR)/2_2_scan.odb: $(FLOW_DIR)/2_2_scan.stamp
+	$(call router_stage,$(SCAN_REPLACE),$(FLOW_DIR)/2_1_floorplan.odb,2_2_scan)
+
+# power grid
+$(FLOW_DIR)/2_3_power.stamp: $(POWER_INPUT) flow-force
+	$(call stamp,$(POWER_INPUT) flow/power.tcl $(FLOW_COMMON),THREADS MACROS FLOW_SDC)
+
+$(FLOW_DIR)/2_3_power.odb: $(FLOW_DIR)/2_3_power.stamp
+	$(call router_stage,flow/power.tcl,$(POWER_INPUT),2_3_power)
+
+# placement
+$(FLOW_DIR)/3_1_global.stamp: $(FLOW_DIR)/2_3_power.odb flow-force
+	$(call stamp,$(FLOW_DIR)/2_3_power.odb flow/global_place.tcl $(FLOW_COMMON),THREADS MACROS FLOW_SDC PLACE_DENSITY)
+
+$(FLOW_DIR)/3_1_global.odb: $(FLOW_DIR)/3_1_global.stamp
+	$(call router_stage,flow/global_place.tcl,$(FLOW_DIR)/2_3_power.odb,3_1_global)
+
+$(FLOW_DIR)/3_2_spares.stamp: $(FLOW_DIR)/3_1_global.odb flow-force
+	$(call stamp,$(FLOW_DIR)/3_1_global.odb $(SPARES) tools/tools.mk,THREADS)
+
+$(FLOW_DIR)/3_2_spares.odb: $(FLOW_DIR)/3_2_spares.stamp
+	$(call router_stage,$(SPARES),$(FLOW_DIR)/3_1_global.odb,3_2_spares)
+
+$(FLOW_DIR)/3_2_stitch.stamp: $(STITCH_INPUT) flow-force
+	$(call stamp,$(STITCH_INPUT) $(SCAN_STITCH) tools/tools.mk,THREADS)
+
+$(FLOW_DIR)/3_2_stitch.odb: $(FLOW_DIR)/3_2_stitch.stamp
+	$(call router_stage,$(SCAN_STITCH),$(STITCH_INPUT),3_2_stitch)
+
+$(FLOW_DIR)/3_2_stitch.odb: export SCAN_CHAINS = $(FLOW_DIR)/scan_chains.txt
+
+$(FLOW_DIR)/3_3_place.stamp: $(PLACE_INPUT) flow-force
+	$(call stamp,$(PLACE_INPUT) flow/place.tcl $(FLOW_COMMON),THREADS MACROS FLOW_SDC)
+
+$(FLOW_DIR)/3_3_place.odb: $(FLOW_DIR)/3_3_place.stamp
+	$(call router_stage,flow/place.tcl,$(PLACE_INPUT),3_3_place)
+
+# checks through global placement, in every mode
+# Each fails on a constraint that matches nothing, an unconstrained endpoint or port, a macro off its plan,
+# or an unconnected supply.
+flow-ci: $(PLACE_INPUT)
+	@mkdir -p $(FLOW_DIR)/logs
+	@for sdc in $(FLOW_SDC) $(SIGNOFF_SDC); do \
+	    log=$(FLOW_DIR)/logs/checks_$$(basename $$sdc .sdc).log; \
+	    FLOW_SDC=$$sdc INPUT_DB=$(PLACE_INPUT) $(ROUTER_RUN) flow/checks.tcl > $$log 2>&1; status=$$?; \
+	    grep '^checks:' $$log; \
+	    if [ $$status -ne 0 ]; then echo "flow-ci: failed with $$sdc, see $$log"; exit 1; fi; \
+	done
+
+# picture of the placed block
+# Below about 1,200 pixels across the viewer leaves the cells out, so the picture is drawn at that width and
+# then reduced to 32 colours, which keeps the file small.
+flow-picture: $(FLOW_DIR)/3_3_place.odb
+	@mkdir -p $(dir $(PICTURE)) $(FLOW_DIR)/logs
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/3_3_place.def PICTURE=$(abspath $(FLOW_DIR))/placed.png PICTURE_WIDTH=1200 \
+	    $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
+	$(CONVERT) $(FLOW_DIR)/placed.png -colors 32 PNG8:$(PICTURE)
+
+flow-clean:
+	rm -rf $(FLOW_DIR)
+
+flow-force:

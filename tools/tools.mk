@@ -1,0 +1,9 @@
+# synthesis
+SYNTHESIS = gatesyn
+SYNTHESIS_SCRIPT = tools/synthesis.tcl
+SYNTHESIS_RUN = $(SYNTHESIS) $(SYNTHESIS_SCRIPT)
+
+# place and route
+# The router runs each stage script in a fresh session and stops with a non-zero status at its first error.
+ROUTER = laypnr
+ROUTER_RUN = $(ROUTER) -no_init -no_splash -threads $(THREADS) -exit

@@ -1,0 +1,137 @@
+Testbench
+=========
+
+The testbench ``vltava_l2c_tb`` checks ``vltava_l2c`` at its ports against the interface specification. It was written
+from that specification alone and holds a transaction-level reference model of the block. The design is instantiated
+once, as ``dut``, with its default ``LINE_BUFFERS``. The bench reads that number from ``INFO`` and uses it wherever a rule
+depends on it.
+
+Structure
+---------
+
+=========================== ================================================================================================
+file                        contents
+=========================== ================================================================================================
+``tb/l2c_tb_control_if.sv`` clocks, resets and cycle counts shared between the top module and the bench class
+``tb/l2c_ref_model.sv``     the reference model, the memory image, the transactions and the address and burst rules
+``tb/l2c_bench.sv``         the bench class: drivers' queues, ring master, register helpers and every test
+``tb/l2c_tb_memory.sv``     the memory controller on ``m_axi_``, with the master port's rules
+``tb/vltava_l2c_tb.sv``     the top module: clocks, the design, the channel processes and the protocol checks
+=========================== ================================================================================================
+
+``tb/files.f`` lists them in compile order. The tests are methods of a class rather than tasks of the top module,
+because a simulator that inlines module tasks into their caller would otherwise compile one very large process.
+
+The clock ``clk`` runs at ``+period_ns`` (8.333 ns unless given) and ``ring_clk`` at 50 ns with a phase that depends on
+the seed. Every input is driven just after a rising edge and every output is sampled at the edge, so a handshake is a
+cycle in which valid and ready are both high at the edge.
+
+Reference model
+---------------
+
+The model keeps, for every byte of a line that a write or a stash has touched, the set of values that a read may return.
+Bytes that nothing has touched read as the memory controller holds them, and that memory starts with a value computed
+from each byte's address. A core write is performed at its B handshake. A stash counts as performed 64 cycles after its
+last beat, once no other stash is in the port, as the ordering table of the specification states. A read may return any
+value allowed when it was accepted or that of any write or stash to the byte in flight while it was outstanding. A write
+and a stash that were in flight together may end in either order, so both results stay allowed until a later read
+settles which one the block took. A core reset empties the image, so reads afterwards return what memory holds. A line
+whose tag became uncorrectable is dropped in the same way.
+
+The lock state is exact. Stashes are applied in acceptance order: a locking stash to a locked line keeps it, one to a set
+with fewer than four locked lines locks its line, and one to a set with four locked lines fails. A failed lock enters
+the overflow log (the first eight since it was cleared, then the overrun bit) and sets the set's bitmap bit, and every
+stash to a fully locked set is expected on ``m_axi_`` as a write-through with its own data. Unlocks are applied once the
+``UNLOCK`` register reads idle.
+
+Checks made in every run
+------------------------
+
+* Slave port. R and B are held stable until their handshake, R beats follow AXI order within an ID, RLAST marks the
+  last beat, B follows AW order across IDs and comes only after the write's AW and every W beat. Every read byte is in
+  the model's allowed set, and unsupported bursts answer SLVERR with zero read data.
+* Master port. Fills are WRAP bursts of two 16-byte beats and name a line buffer in ARID, never two fills of one line
+  and never a fill of a line whose eviction is still waiting for its B. At most ``LINE_BUFFERS`` - 1 fills are
+  outstanding. Evictions and write-throughs are INCR bursts of two beats from beat 0 with every strobe set, and every
+  byte they carry is one the line held recently or that a write or stash in flight gives it. Valid is never dropped and
+  the payload never changes before the handshake. The memory controller answers in any order across IDs, with random
+  latency and random ready.
+* Resets. From the third edge of ``rst_n`` low, every ready and valid output of the core-side ports and ``m_axi_bready``
+  and ``m_axi_rready`` are low, no ready rises in the first 250 cycles after release (the tag sweep), and no response
+  or memory request appears before the first accepted request. ``ring_out_valid`` is low in ring reset.
+* Ring. A frame that is not a request to node 1 leaves on ``ring_out`` one cycle later, unchanged. Every frame that the
+  block sends is an answer to a pending request with its node, register and write fields, and for a write its data.
+* A run that moves nothing on any port for 5,000 cycles while requests are open fails, and a watchdog ends every run.
+
+Runs
+----
+
+Each run is one ``+test=`` entry. All twelve together take about 4 seconds of simulation on the design.
+
+============================================== =============================================================== ========
+run                                            what it checks                                                  findings
+============================================== =============================================================== ========
+``+test=workload``                             384 lines preloaded by locking and plain stashes and by read
+                                               misses, then 640 back-to-back two-beat hits (INCR from beat 0
+                                               and WRAP from beat 1, sixteen IDs, RREADY high); no hit may
+                                               reach memory; prints both figures and fails above 2.0 and 6
+``+test=order``                                two locking stashes close together to a set with three locked   R1, R2,
+                                               ways; a write hit followed 0 to 5 cycles later by a miss that   R3, R7
+                                               must evict it; a locking stash or write miss followed by a
+                                               write miss to a set with one free way; two reads of one absent
+                                               line 0 to 3 cycles apart (one fill); complementary partial and
+                                               narrow writes to one word, on present, absent and filling
+                                               lines; a same-ID miss followed by hits, and a hit of another ID
+                                               within 6 cycles meanwhile
+``+test=lock``                                 a fully locked set: failed lock logged and written through,     R4, R9
+                                               hits on the locked lines, a locking stash to a locked line
+                                               (hit, no failure), reads and writes that miss served and
+                                               written back without allocation, eleven failures (log, overrun,
+                                               bitmap, clearing each), unlock then stash, stash then unlock,
+                                               an unlock of an absent line, and an unlock issued while a
+                                               locking stash of its line waits in the port
+``+test=buffers``                              exactly ``LINE_BUFFERS`` - 1 fills with every buffer busy and   R8
+                                               clean victims; misses, write misses and stashes into sets of
+                                               four dirty lines with slow memory; a way with a fill in flight
+                                               is not a victim and requests wait for it; reads, writes and
+                                               stashes that meet an eviction of their own line at every
+                                               eviction latency from 2 to 41 cycles
+``+test=reset``                                core reset alone at eight points of a ring read (normal answer  R10
+                                               or ``CORE_RESET``), an access during the sweep (``CORE_RESET``,
+                                               not performed), a read, a write and a stash held through reset
+                                               and taken in the first cycle after it, registers back at reset
+                                               values, and three core resets in mid-traffic
+``+test=ring``                                 register map and reset values, ``NO_REGISTER``, answers within  R10
+                                               10 ring cycles, passing frames, status 3 for a second request;
+                                               ring reset alone at ten points of a register write with core
+                                               traffic going on, in mid-traffic, and a request in the first
+                                               ring cycle after a ring reset
+``+test=ecc``                                  single and double errors injected through ``ECC_INJECT`` into
+                                               data (by a stash, a write hit and a fill) and tags; counters,
+                                               ``ECC_ADDRESS``, SLVERR with the data as read, the tag that
+                                               misses and refills; ``MEM_ERROR`` for a failed fill and a
+                                               failed eviction
+``+test=ports``                                every size from 1 to 16 bytes at eleven offsets, WRAP from
+                                               either beat, the critical beat first on fills, and fifteen
+                                               unsupported burst shapes (SLVERR, no cache or master-port
+                                               effect), with and without back-pressure
+``+test=random +seed=1``                       random reads, writes, stashes (35% locking) and unlocks on      all
+                                               48 lines in six sets, with heavy back-pressure
+``+test=random +seed=2 +lock_percent=10``      the same with fast memory and 10% locking stashes               all
+``+test=random +seed=3``                       the same with moderate back-pressure and 35% locking stashes    all
+``+test=random +seed=10 +lock_percent=10``     heavy back-pressure and 10% locking stashes                     all
+============================================== =============================================================== ========
+
+The random runs end by reading every line of their pool and comparing the overflow log and bitmap, ``ECC_COUNT``,
+``ECC_ADDRESS``, ``MEM_ERROR`` and ``UNLOCK`` with the model. ``+trace`` prints every handshake of a run.
+
+In the design as built, the stash port takes one stash every six cycles, so the two locking stashes of the R1 case
+reach the tag pipeline six cycles apart rather than two. The same window is reached through the slave port, where requests can be one cycle apart.
+
+Figures
+-------
+
+``+test=workload`` prints two figures. ``hit_cycles_per_line`` counts cycles from the first R handshake of the stream to
+its last, plus one, divided by the 640 lines. ``hit_latency_cycles`` is the largest number of cycles from a hit's AR
+handshake to its first R handshake in the stream. Every read of the stream has an ID that no older read in flight
+holds, so each is under the latency guarantee. The specification's limits are 2.0 and 6.

@@ -1,0 +1,673 @@
+`timescale 1ns/1ps
+
+package l2c_ref_model_pkg;
+
+  localparam longint NEVER = 64'h7fff_ffff_ffff_ffff;
+  localparam int CANDIDATES = 8;
+  localparam int RETIRED = 8;
+  localparam int STASH_SETTLE_CYCLES = 64;
+
+  localparam bit [1:0] RESP_OKAY = 2'd0;
+  localparam bit [1:0] RESP_SLVERR = 2'd2;
+
+  localparam bit [1:0] BURST_FIXED = 2'd0;
+  localparam bit [1:0] BURST_INCR = 2'd1;
+  localparam bit [1:0] BURST_WRAP = 2'd2;
+
+  // ring status and register addresses
+  localparam bit [1:0] STATUS_OK = 2'd0;
+  localparam bit [1:0] STATUS_CORE_RESET = 2'd1;
+  localparam bit [1:0] STATUS_NO_REGISTER = 2'd2;
+  localparam bit [1:0] STATUS_BUSY = 2'd3;
+
+  localparam bit [7:0] REG_INFO = 8'h00;
+  localparam bit [7:0] REG_ECC_COUNT = 8'h01;
+  localparam bit [7:0] REG_ECC_ADDRESS = 8'h02;
+  localparam bit [7:0] REG_ECC_INJECT = 8'h03;
+  localparam bit [7:0] REG_UNLOCK = 8'h04;
+  localparam bit [7:0] REG_OVERFLOW = 8'h05;
+  localparam bit [7:0] REG_MEM_ERROR = 8'h06;
+  localparam bit [7:0] REG_OVERFLOW_LOG = 8'h10;
+  localparam bit [7:0] REG_OVERFLOW_MAP = 8'h20;
+
+  typedef enum int {OP_WRITE, OP_STASH} op_kind_t;
+
+  // a failure ends the run at once, so the last line never reads as a pass
+  function automatic void bench_fail(string reason);
+    $display("BENCH FAIL at %0t: %s", $realtime, reason);
+    $finish;
+  endfunction
+
+  function automatic bit [26:0] line_of(bit [31:0] address);
+    return address[31:5];
+  endfunction
+
+  function automatic bit [7:0] set_of_line(bit [26:0] line);
+    return line[7:0];
+  endfunction
+
+  function automatic bit [26:0] make_line(bit [18:0] tag, bit [7:0] set);
+    return {tag, set};
+  endfunction
+
+  // bursts the slave port serves; anything else gets SLVERR
+  function automatic bit burst_supported(bit [31:0] address, bit [7:0] length, bit [2:0] size, bit [1:0] burst);
+    if (burst != BURST_INCR && burst != BURST_WRAP)
+      return 0;
+    if (size > 3'd4 || length > 8'd1)
+      return 0;
+    if (length == 8'd0)
+      return burst == BURST_INCR;
+    if (size != 3'd4)
+      return 0;
+    if (burst == BURST_INCR)
+      return address[4:0] == 5'd0;
+    return address[3:0] == 4'd0;
+  endfunction
+
+  // address of beat index of a burst, as AXI4 gives it
+  function automatic bit [31:0] beat_address(bit [31:0] address, bit [7:0] length, bit [2:0] size, bit [1:0] burst,
+                                             int index);
+    int unsigned bytes;
+    int unsigned total;
+    bit [31:0] aligned;
+    bit [31:0] boundary;
+    bytes = 1 << size;
+    aligned = (address / bytes) * bytes;
+    if (index == 0)
+      return address;
+    if (burst == BURST_WRAP) begin
+      total = bytes * (int'(length) + 1);
+      boundary = (address / total) * total;
+      return boundary + ((aligned - boundary + index * bytes) % total);
+    end
+    if (burst == BURST_FIXED)
+      return address;
+    return aligned + index * bytes;
+  endfunction
+
+  // byte lanes of one beat on the 16-byte bus
+  function automatic bit [15:0] beat_lanes(bit [31:0] address, bit [2:0] size);
+    int unsigned bytes;
+    int unsigned lower;
+    int unsigned upper;
+    bit [15:0] lanes;
+    bytes = 1 << size;
+    lower = address % 16;
+    upper = ((address / bytes) * bytes) % 16 + bytes - 1;
+    lanes = '0;
+    for (int lane = 0; lane < 16; lane++)
+      if (lane >= lower && lane <= upper)
+        lanes[lane] = 1'b1;
+    return lanes;
+  endfunction
+
+  class l2c_random;
+    bit [63:0] state;
+
+    function new(bit [63:0] seed = 1);
+      set_seed(seed);
+    endfunction
+
+    function void set_seed(bit [63:0] seed);
+      state = seed * 64'h9e37_79b9_7f4a_7c15 + 64'h6a09_e667_f3bc_c909;
+      if (state == 0)
+        state = 1;
+      void'(next());
+    endfunction
+
+    function bit [63:0] next();
+      state = state ^ (state >> 12);
+      state = state ^ (state << 25);
+      state = state ^ (state >> 27);
+      return state * 64'h2545_f491_4f6c_dd1d;
+    endfunction
+
+    function int below(int count);
+      bit [63:0] value;
+      if (count <= 1)
+        return 0;
+      value = next();
+      return int'(value[62:31] % count);
+    endfunction
+
+    function int range(int low, int high);
+      return low + below(high - low + 1);
+    endfunction
+
+    function bit chance(int percent);
+      return below(100) < percent;
+    endfunction
+
+    function bit [127:0] beat();
+      return {next(), next()};
+    endfunction
+  endclass
+
+  // one memory-side write as seen on m_axi
+  class l2c_memory_write;
+    bit [3:0] id;
+    bit [31:0] address;
+    bit [127:0] data[2];
+    longint cycle;
+    longint due;
+    bit error;
+    int beats;
+  endclass
+
+  // what the memory controller holds, its settings and its log
+  class l2c_memory_store;
+    bit [127:0] beats[bit [27:0]];
+
+    int read_latency_min = 4;
+    int read_latency_max = 20;
+    int write_latency_min = 4;
+    int write_latency_max = 20;
+    int ar_ready_percent = 100;
+    int aw_ready_percent = 100;
+    int w_ready_percent = 100;
+    int line_buffers = 0;
+    bit fail_next_fill = 0;
+    bit fail_next_write = 0;
+    bit hold_enable = 0;
+    bit [26:0] hold_line = '0;
+
+    int fills_total = 0;
+    int writes_total = 0;
+    int fills_outstanding = 0;
+    int writes_outstanding = 0;
+    int fills_outstanding_max = 0;
+    int fills_of_line[bit [26:0]];
+    int writes_of_line[bit [26:0]];
+    bit [31:0] last_fill_address[bit [26:0]];
+
+    function bit [7:0] initial_byte(bit [31:0] address);
+      bit [31:0] mixed;
+      mixed = address * 32'h9e37_79b1;
+      mixed = mixed ^ (mixed >> 15);
+      mixed = mixed * 32'h85eb_ca6b;
+      mixed = mixed ^ (mixed >> 13);
+      return mixed[7:0];
+    endfunction
+
+    function bit [127:0] read_beat(bit [27:0] index);
+      bit [127:0] data;
+      if (beats.exists(index))
+        return beats[index];
+      for (int lane = 0; lane < 16; lane++)
+        data[lane * 8 +: 8] = initial_byte({index, lane[3:0]});
+      return data;
+    endfunction
+
+    function bit [7:0] read_byte(bit [31:0] address);
+      bit [127:0] data;
+      data = read_beat(address[31:4]);
+      return data[address[3:0] * 8 +: 8];
+    endfunction
+
+    function void write_beat(bit [27:0] index, bit [127:0] data, bit [15:0] strobe);
+      bit [127:0] merged;
+      merged = read_beat(index);
+      for (int lane = 0; lane < 16; lane++)
+        if (strobe[lane])
+          merged[lane * 8 +: 8] = data[lane * 8 +: 8];
+      beats[index] = merged;
+    endfunction
+
+    function int fills(bit [26:0] line);
+      return fills_of_line.exists(line) ? fills_of_line[line] : 0;
+    endfunction
+
+    function int writes(bit [26:0] line);
+      return writes_of_line.exists(line) ? writes_of_line[line] : 0;
+    endfunction
+
+    function void forget_settings();
+      read_latency_min = 4;
+      read_latency_max = 20;
+      write_latency_min = 4;
+      write_latency_max = 20;
+      ar_ready_percent = 100;
+      aw_ready_percent = 100;
+      w_ready_percent = 100;
+      fail_next_fill = 0;
+      fail_next_write = 0;
+      hold_enable = 0;
+    endfunction
+  endclass
+
+  // a core write or a stash, as it changes the line image
+  class l2c_op;
+    op_kind_t kind;
+    bit [26:0] line;
+    bit [31:0] mask;
+    bit [7:0] data[32];
+    longint accepted;
+    longint completed = NEVER;
+
+    function bit pending();
+      return completed == NEVER;
+    endfunction
+  endclass
+
+  // the bytes of one line as the block presents them: each byte holds the set of values that a read may return once
+  // every write and stash to it has completed; more than one value remains where the order was free
+  class l2c_line_image;
+    bit [26:0] line;
+    bit [7:0] candidate[32][CANDIDATES];
+    int candidates[32];
+    bit [7:0] retired[32][RETIRED];
+    longint retired_at[32][RETIRED];
+    int retired_next[32];
+    l2c_op ops[$];
+
+    function new(bit [26:0] line, l2c_memory_store memory);
+      this.line = line;
+      for (int offset = 0; offset < 32; offset++) begin
+        candidate[offset][0] = memory.read_byte({line, offset[4:0]});
+        candidates[offset] = 1;
+        retired_next[offset] = 0;
+        for (int slot = 0; slot < RETIRED; slot++) begin
+          retired[offset][slot] = 8'h00;
+          retired_at[offset][slot] = -1;
+        end
+      end
+    endfunction
+
+    function bit is_candidate(int offset, bit [7:0] value);
+      for (int slot = 0; slot < candidates[offset]; slot++)
+        if (candidate[offset][slot] == value)
+          return 1;
+      return 0;
+    endfunction
+
+    function void retire(int offset, longint now);
+      for (int slot = 0; slot < candidates[offset]; slot++) begin
+        retired[offset][retired_next[offset]] = candidate[offset][slot];
+        retired_at[offset][retired_next[offset]] = now;
+        retired_next[offset] = (retired_next[offset] + 1) % RETIRED;
+      end
+    endfunction
+
+    function void set_candidates(int offset, bit [7:0] values[$], longint now);
+      retire(offset, now);
+      candidates[offset] = 0;
+      foreach (values[index]) begin
+        bit seen;
+        seen = 0;
+        for (int slot = 0; slot < candidates[offset]; slot++)
+          if (candidate[offset][slot] == values[index])
+            seen = 1;
+        if (!seen && candidates[offset] < CANDIDATES) begin
+          candidate[offset][candidates[offset]] = values[index];
+          candidates[offset]++;
+        end
+      end
+    endfunction
+
+    function string describe(int offset);
+      string text;
+      text = "";
+      for (int slot = 0; slot < candidates[offset]; slot++)
+        text = {text, $sformatf(" %02h", candidate[offset][slot])};
+      foreach (ops[index])
+        if (ops[index].mask[offset])
+          text = {text, $sformatf(" %s:%02h(%0d..%0d)", ops[index].kind == OP_WRITE ? "w" : "s",
+                                  ops[index].data[offset],
+                                  ops[index].accepted, ops[index].pending() ? -1 : ops[index].completed)};
+      return text;
+    endfunction
+  endclass
+
+  // a read command of the core-side master and what it saw
+  class l2c_read;
+    bit [3:0] id;
+    bit [31:0] address;
+    bit [7:0] length;
+    bit [2:0] size = 3'd4;
+    bit [1:0] burst = BURST_INCR;
+    int delay = 0;
+    bit check = 1;
+    bit supported;
+
+    longint accepted = -1;
+    longint first_beat = -1;
+    longint last_beat = -1;
+    int beats_seen = 0;
+    bit [127:0] data[$];
+    bit [1:0] resp[$];
+    bit done = 0;
+    bit abandoned = 0;
+    bit [7:0] snapshot[32][CANDIDATES];
+    int snapshot_count[32];
+  endclass
+
+  class l2c_write;
+    bit [3:0] id;
+    bit [31:0] address;
+    bit [7:0] length;
+    bit [2:0] size = 3'd4;
+    bit [1:0] burst = BURST_INCR;
+    bit [127:0] data[$];
+    bit [15:0] strobe[$];
+    int aw_delay = 0;
+    int w_delay[$];
+    bit supported;
+
+    longint aw_at = -1;
+    longint last_w_at = -1;
+    longint b_at = -1;
+    int w_taken = 0;
+    bit [1:0] resp;
+    bit done = 0;
+    bit abandoned = 0;
+    l2c_op op;
+  endclass
+
+  class l2c_stash;
+    bit [26:0] line;
+    bit lock;
+    bit [127:0] data[2];
+    int delay = 0;
+    int gap = 0;
+
+    longint accepted = -1;
+    longint last_beat = -1;
+    bit write_through;
+    bit done = 0;
+    bit abandoned = 0;
+    l2c_op op;
+  endclass
+
+  // one frame that the ring master puts on ring_in, and for a request to this block, its answer
+  class l2c_ring_access;
+    bit pass;
+    bit [47:0] frame;
+    longint sent = -1;
+    real sent_time = 0.0;
+    longint answered = -1;
+    bit [1:0] status;
+    bit [31:0] data;
+    bit done = 0;
+    bit dropped = 0;
+  endclass
+
+  function automatic bit [47:0] ring_frame(bit response, bit write, bit [1:0] status, bit [3:0] node,
+                                           bit [7:0] register,
+                                           bit [31:0] data);
+    return {response, write, status, node, register, data};
+  endfunction
+
+  function automatic bit [31:0] inject_value(bit arm_data, bit arm_tag, int first, int second, bit both);
+    return {15'd0, both, second[6:0], first[6:0], arm_tag, arm_data};
+  endfunction
+
+  // expected contents of the block: line image, locks, lock-overflow register
+  class l2c_ref_model;
+    l2c_memory_store memory;
+    l2c_line_image lines[bit [26:0]];
+
+    bit [26:0] locked_line[256][4];
+    int locked_count[256];
+
+    bit [26:0] overflow_log[8];
+    int overflow_entries;
+    bit overflow_overrun;
+    bit [255:0] overflow_map;
+    int lock_failures;
+
+    l2c_stash write_through_expected[$];
+    int write_through_seen;
+
+    function new(l2c_memory_store memory);
+      this.memory = memory;
+      core_reset();
+    endfunction
+
+    // a core reset discards every line, lock and logged failure; reads then return what memory holds
+    function void core_reset();
+      lines.delete();
+      for (int set = 0; set < 256; set++)
+        locked_count[set] = 0;
+      overflow_entries = 0;
+      overflow_overrun = 0;
+      overflow_map = '0;
+      write_through_expected.delete();
+    endfunction
+
+    function l2c_line_image image(bit [26:0] line);
+      if (!lines.exists(line))
+        lines[line] = new(line, memory);
+      return lines[line];
+    endfunction
+
+    // the block lost this line (an uncorrectable tag), so reads return what memory holds
+    function void forget_line(bit [26:0] line);
+      lines.delete(line);
+    endfunction
+
+    // image
+
+    function l2c_op write_op(l2c_write command, longint now);
+      l2c_op op;
+      op = new;
+      op.kind = OP_WRITE;
+      op.line = line_of(command.address);
+      op.mask = '0;
+      op.accepted = now;
+      for (int beat = 0; beat <= int'(command.length); beat++) begin
+        bit [31:0] address;
+        bit [15:0] lanes;
+        address = beat_address(command.address, command.length, command.size, command.burst, beat);
+        lanes = beat_lanes(address, command.size) & command.strobe[beat];
+        for (int lane = 0; lane < 16; lane++)
+          if (lanes[lane]) begin
+            int offset;
+            offset = {address[4], lane[3:0]};
+            op.mask[offset] = 1'b1;
+            op.data[offset] = command.data[beat][lane * 8 +: 8];
+          end
+      end
+      void'(image(op.line));
+      lines[op.line].ops.push_back(op);
+      return op;
+    endfunction
+
+    function l2c_op stash_op(l2c_stash command, longint now);
+      l2c_op op;
+      op = new;
+      op.kind = OP_STASH;
+      op.line = command.line;
+      op.mask = '1;
+      op.accepted = now;
+      for (int offset = 0; offset < 32; offset++)
+        op.data[offset] = command.data[offset / 16][(offset % 16) * 8 +: 8];
+      void'(image(op.line));
+      lines[op.line].ops.push_back(op);
+      return op;
+    endfunction
+
+    // a write is done at its B handshake and a stash once it has settled; a write and a stash that were in flight
+    // together may have been performed in either order, so both results stay allowed
+    function void complete(l2c_op op, longint now);
+      l2c_line_image line;
+      line = image(op.line);
+      op.completed = now;
+      for (int offset = 0; offset < 32; offset++)
+        if (op.mask[offset]) begin
+          bit [7:0] values[$];
+          values.push_back(op.data[offset]);
+          foreach (line.ops[index]) begin
+            l2c_op other;
+            other = line.ops[index];
+            if (other != op && !other.pending() && other.kind != op.kind && other.mask[offset] &&
+                other.completed >= op.accepted)
+              values.push_back(other.data[offset]);
+          end
+          line.set_candidates(offset, values, now);
+        end
+    endfunction
+
+    function void snapshot(l2c_read read);
+      l2c_line_image line;
+      line = image(line_of(read.address));
+      for (int offset = 0; offset < 32; offset++) begin
+        read.snapshot_count[offset] = line.candidates[offset];
+        for (int slot = 0; slot < CANDIDATES; slot++)
+          read.snapshot[offset][slot] = line.candidate[offset][slot];
+      end
+    endfunction
+
+    // a read may return a value allowed when it was accepted, or that of any write or stash in flight meanwhile
+    function bit read_allows(l2c_read read, int offset, bit [7:0] value, longint now);
+      l2c_line_image line;
+      line = image(line_of(read.address));
+      for (int slot = 0; slot < read.snapshot_count[offset]; slot++)
+        if (read.snapshot[offset][slot] == value)
+          return 1;
+      foreach (line.ops[index]) begin
+        l2c_op op;
+        op = line.ops[index];
+        if (op.mask[offset] && op.accepted <= now && (op.pending() || op.completed >= read.accepted) &&
+            op.data[offset] == value)
+          return 1;
+      end
+      return 0;
+    endfunction
+
+    // with nothing in flight, a returned value settles which order the block took
+    function void learn(l2c_read read, int offset, bit [7:0] value, longint now);
+      l2c_line_image line;
+      bit [7:0] values[$];
+      line = image(line_of(read.address));
+      if (line.candidates[offset] < 2 || !line.is_candidate(offset, value))
+        return;
+      foreach (line.ops[index])
+        if (line.ops[index].mask[offset] && (line.ops[index].pending() || line.ops[index].completed >= read.accepted))
+          return;
+      values.push_back(value);
+      line.set_candidates(offset, values, now);
+    endfunction
+
+    // a memory write of a line (eviction or write-through) carries bytes that the line held recently or that a
+    // write or stash in flight gives it
+    function bit memory_write_allows(bit [26:0] line_address, int offset, bit [7:0] value, longint now,
+                                     longint horizon);
+      l2c_line_image line;
+      if (!lines.exists(line_address))
+        return memory.read_byte({line_address, offset[4:0]}) == value;
+      line = lines[line_address];
+      if (line.is_candidate(offset, value))
+        return 1;
+      for (int slot = 0; slot < RETIRED; slot++)
+        if (line.retired_at[offset][slot] >= 0 && line.retired_at[offset][slot] >= now - horizon &&
+            line.retired[offset][slot] == value)
+          return 1;
+      foreach (line.ops[index])
+        if (line.ops[index].mask[offset] && line.ops[index].data[offset] == value)
+          return 1;
+      return 0;
+    endfunction
+
+    function string describe(bit [26:0] line, int offset);
+      if (!lines.exists(line))
+        return $sformatf(" %02h (memory)", memory.read_byte({line, offset[4:0]}));
+      return lines[line].describe(offset);
+    endfunction
+
+    // drop completed operations that no read in flight can still see
+    function void prune(longint oldest_read);
+      foreach (lines[key]) begin
+        l2c_line_image line;
+        longint oldest_pending;
+        line = lines[key];
+        oldest_pending = NEVER;
+        foreach (line.ops[index])
+          if (line.ops[index].pending() && line.ops[index].accepted < oldest_pending)
+            oldest_pending = line.ops[index].accepted;
+        for (int index = line.ops.size() - 1; index >= 0; index--)
+          if (!line.ops[index].pending() && line.ops[index].completed < oldest_read &&
+              line.ops[index].completed < oldest_pending)
+            line.ops.delete(index);
+      end
+    endfunction
+
+    // locks
+
+    function bit is_locked(bit [26:0] line);
+      int set;
+      set = set_of_line(line);
+      for (int slot = 0; slot < locked_count[set]; slot++)
+        if (locked_line[set][slot] == line)
+          return 1;
+      return 0;
+    endfunction
+
+    // the outcome of a stash in acceptance order: 1 when it is written through
+    function bit stash_accepted(l2c_stash command);
+      int set;
+      set = set_of_line(command.line);
+      if (is_locked(command.line))
+        return 0;
+      if (locked_count[set] == 4) begin
+        if (command.lock) begin
+          lock_failures++;
+          overflow_map[set] = 1'b1;
+          if (overflow_entries < 8) begin
+            overflow_log[overflow_entries] = command.line;
+            overflow_entries++;
+          end
+          else
+            overflow_overrun = 1'b1;
+        end
+        write_through_expected.push_back(command);
+        return 1;
+      end
+      if (command.lock) begin
+        locked_line[set][locked_count[set]] = command.line;
+        locked_count[set]++;
+      end
+      return 0;
+    endfunction
+
+    function void unlock(bit [26:0] line);
+      int set;
+      set = set_of_line(line);
+      for (int slot = 0; slot < locked_count[set]; slot++)
+        if (locked_line[set][slot] == line) begin
+          for (int next = slot; next < locked_count[set] - 1; next++)
+            locked_line[set][next] = locked_line[set][next + 1];
+          locked_count[set]--;
+          return;
+        end
+    endfunction
+
+    function void clear_log();
+      overflow_entries = 0;
+      overflow_overrun = 0;
+    endfunction
+
+    function void clear_map();
+      overflow_map = '0;
+    endfunction
+
+    function bit [31:0] overflow_register();
+      return {27'd0, overflow_overrun, overflow_entries[3:0]};
+    endfunction
+
+    // a memory write of the line with exactly a write-through's data satisfies that write-through
+    function void memory_write_seen(l2c_memory_write write);
+      foreach (write_through_expected[index]) begin
+        l2c_stash stash;
+        stash = write_through_expected[index];
+        if (stash.line == line_of(write.address) && stash.data[0] == write.data[0] &&
+            stash.data[1] == write.data[1]) begin
+          write_through_expected.delete(index);
+          write_through_seen++;
+          return;
+        end
+      end
+    endfunction
+  endclass
+
+endpackage

@@ -242,7 +242,8 @@ write-through stash AW and W, as an eviction
 =================== =====================================================================================
 
 At most ``LINE_BUFFERS`` - 1 fills are outstanding at any time. A fill or stash is admitted only while one more line buffer
-stays free for an eviction, so with clean victims and all buffers busy exactly ``LINE_BUFFERS`` - 1 fills are outstanding.
+stays free for an eviction. Misses with clean victims to different sets, each of them the oldest read of its ID, reach
+exactly ``LINE_BUFFERS`` - 1 outstanding fills while the memory holds back its responses.
 ``m_axi_rid`` and ``m_axi_bid`` route responses to their line buffer, and responses may return in any order across IDs. An
 eviction or write-through of a line completes at its B response, and every later fill of that line is issued after it.
 An error response on the master port is recorded in ``MEM_ERROR``; the data of a failed fill is installed as delivered.

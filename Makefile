@@ -1,3 +1,4 @@
 include tools/tools.mk
 include flow/flow.mk
 include tools/dft.mk
+include model/model.mk

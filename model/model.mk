@@ -1,0 +1,59 @@
+MODEL_BUILD := build/model
+MODEL_NAMES := messages pipeline
+MODEL_TIME_LIMIT := 300
+MODEL_RUMUR := rumur
+MODEL_CC := gcc
+MODEL_CFLAGS := -O2 -mcx16 -std=gnu11
+
+MESSAGES_RULES := RULE_SPARE_BUFFER RULE_VICTIM_NOT_PENDING RULE_LOCKED_SET_BUFFER RULE_FAIL_KEEPS_TARGET \
+  RULE_HIT_FIRST RULE_UNLOCK_WAITS_IN_PORT RULE_STASH_HELD RULE_SAME_ID_REPLAY RULE_LINE_HAZARD
+PIPELINE_RULES := RULE_OVERRIDE RULE_QUEUE_COPY RULE_VICTIM_NOT_PENDING RULE_RECHECK_AT_SELECT \
+  RULE_SAME_SET_GAP RULE_FILL_SLOT_GAP
+
+.PHONY: model model-counterexamples model-tools
+
+model-tools:
+	@command -v $(MODEL_RUMUR) > /dev/null || { echo "model: $(MODEL_RUMUR) not found, install the Debian package rumur" >&2; exit 1; }
+	@command -v $(MODEL_CC) > /dev/null || { echo "model: $(MODEL_CC) not found" >&2; exit 1; }
+	@mkdir -p $(MODEL_BUILD)/counterexamples
+
+.PRECIOUS: $(MODEL_BUILD)/%.c
+
+$(MODEL_BUILD)/%.c: model/%.m | model-tools
+	$(MODEL_RUMUR) --quiet --output $@ $<
+
+$(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
+	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
+
+# the verifier exits 1 on an error it found; a time-out or a missing summary also fails
+model: $(MODEL_NAMES:%=$(MODEL_BUILD)/%.verifier)
+	@for name in $(MODEL_NAMES); do \
+	  log=$(MODEL_BUILD)/$$name.log; \
+	  start=$$(date +%s); \
+	  timeout $(MODEL_TIME_LIMIT) $(MODEL_BUILD)/$$name.verifier > $$log 2>&1; \
+	  status=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  summary=$$(grep -E '^[[:space:]]*[0-9]+ states, [0-9]+ rules fired' $$log | tail -1 | sed 's/^[[:space:]]*//; s/\.$$//'); \
+	  if [ $$status -eq 124 ]; then echo "model $$name: FAIL, stopped after $(MODEL_TIME_LIMIT) s"; exit 1; fi; \
+	  if [ $$status -ne 0 ] || ! grep -q 'No error found' $$log; then \
+	    echo "model $$name: FAIL (exit $$status), see $$log"; grep -A2 'error trace for the error' $$log; exit 1; fi; \
+	  echo "model $$name: pass, $$summary, $$seconds s wall"; \
+	done
+
+# Each rule switched off must give an error; the spare-buffer deadlock needs three requests in flight.
+model-counterexamples: | model-tools
+	@for item in $(MESSAGES_RULES:%=messages:%) $(PIPELINE_RULES:%=pipeline:%); do \
+	  name=$${item%%:*}; \
+	  rule=$${item#*:}; \
+	  base=$(MODEL_BUILD)/counterexamples/$$name.$$rule; \
+	  sed "s/^  $$rule: true;/  $$rule: false;/" model/$$name.m > $$base.m; \
+	  if [ $$rule = RULE_SPARE_BUFFER ]; then sed -i 's/^  REQUESTS: 2;/  REQUESTS: 3;/' $$base.m; fi; \
+	  grep -q "^  $$rule: false;" $$base.m || { echo "model $$name: $$rule not found"; exit 1; }; \
+	  $(MODEL_RUMUR) --quiet --output $$base.c $$base.m || exit 1; \
+	  $(MODEL_CC) $(MODEL_CFLAGS) -o $$base.verifier $$base.c -lpthread || exit 1; \
+	  timeout $(MODEL_TIME_LIMIT) $$base.verifier > $$base.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 1 ] || ! grep -q 'error trace for the error' $$base.log; then \
+	    echo "model $$name without $$rule: FAIL, no counterexample (exit $$status)"; exit 1; fi; \
+	  echo "model $$name without $$rule: counterexample, $$(grep -A2 'error trace for the error' $$base.log | tail -1 | sed 's/^[[:space:]]*//')"; \
+	done

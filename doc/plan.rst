@@ -1,0 +1,237 @@
+Vltava-L2C specification
+========================
+
+Vltava-L2C is the shared level-two cache of an industrial motor and network controller. It holds 32 KiB in four ways of
+256 sets with 32-byte lines, is write-back and write-allocate, and serves four real-time cores over one AXI4 slave port. A
+network DMA pushes whole lines into it over a stash port and can lock them, so that they are never evicted. Misses,
+evictions and write-through stashes go to the memory controller over an AXI4 master port. Control and status registers
+sit on a daisy-chained register ring.
+
+The block is built in IHP SG13G2 as one flat level, ``vltava_l2c``, with about 30,000 standard cells and 16 SRAM macros.
+It runs at 120 MHz at the slow corner (1.08 V, 125 C) with 5% OCV, and hold is also met at the fast corner. A metal-only
+respin, ``vltava_l2c_revb``, changes the lock limit and adds one status bit.
+
+The specification is split into these documents.
+
+================================ ==================================================================================
+document                         contents
+================================ ==================================================================================
+this one                         clocks, modes, units, memories, floorplan, power, budgets and derived sizes
+:doc:`interface`                 ports, resets, ordering outcomes, stash and lock rules, register ring and registers
+:doc:`pipeline`                  the pipeline, its slots, bypasses, hazards and line buffers
+:doc:`ring_and_ecc`              the error-correcting codes and the ring crossing
+:doc:`models`                    the protocol models, what they check and the rules they fixed
+:doc:`testbench`                 the testbench runs and what each covers
+:doc:`design_review`             the review findings, their fixes and the tests that cover them
+:doc:`integration`               the pin order and what the neighbours must provide
+================================ ==================================================================================
+
+Clocks, resets and modes
+------------------------
+
+============== ============== ============================= =====================================================
+clock          port           period                        contents
+============== ============== ============================= =====================================================
+``clk``        ``clk``        8.333 ns (120 MHz)            everything but the ring node
+``ring_clk``   ``ring_clk``   50 ns (20 MHz), asynchronous  the ring node and the ring side of its handshake
+============== ============== ============================= =====================================================
+
+Each domain has an active-low reset that is asserted asynchronously and released through a two-flop reset synchronizer,
+``rst_n`` for ``clk`` and ``ring_rst_n`` for ``ring_clk``. What a reset of each domain alone does is stated in
+:doc:`interface`.
+
+========= ============= =========== ================================================
+mode      ``test_mode`` ``scan_en`` clocks
+========= ============= =========== ================================================
+``func``  0             0           ``clk`` 8.333 ns, ``ring_clk`` 50 ns
+``shift`` 1             1           ``clk`` and ``ring_clk`` at 40 ns (25 MHz)
+========= ============= =========== ================================================
+
+In test mode both reset synchronizers pass their reset pins through, and the tester holds them inactive during shift.
+Stuck-at capture is pulsed at the shift rate with ``scan_en`` low, so its setup paths are the functional ones at five
+times the period.
+
+The only crossing between the domains is the register handshake of the ring node. Its request and answer fields are held
+in flops without reset, and only the handshake flops are reset, so that a reset of one domain never clears a field that
+the other domain is about to read. The crossing is bounded by a maximum delay of one core period, which is the
+specification's longest allowed bound on a crossing.
+
+Units
+-----
+
+================================ ====================================================================================
+module                           function
+================================ ====================================================================================
+``vltava_l2c``                   top level, instances and wiring only
+``l2c_axi_slave``                skid registers on AR, AW and W, burst decode, read table and per-ID order, R and B
+                                 output registers
+``l2c_stash_port``               input registers at the west edge, a second register slice toward the centre, line
+                                 assembly
+``l2c_request``                  arbitration of reads, writes, stashes, fills, evictions and unlocks, address hazards
+                                 against the line buffers
+``l2c_tag_pipe``                 tag access, tag SEC-DED, compare, victim choice, the one-cycle lock check and its
+                                 bypass, tag writes, the reset sweep
+``l2c_lock_manager``             unlock queue and its ordering against stashes, lock-overflow register
+``l2c_data_array``               one per way, two data macros and one check macro, array-output registers, write data
+``l2c_read_select``              syndromes, correction and the 4:1 way select into the R beat
+``l2c_line_buffers``             ``LINE_BUFFERS`` entries of one line each, for fills, stashes and evictions
+``l2c_axi_master``               fills, evictions and write-through stashes on ``m_axi_``
+``l2c_ring_node``                ring frame handling in the ring domain, handshake to the core registers
+``l2c_regs``                     core-domain registers
+``l2c_ecc72_enc`` and ``_dec``   (72,64) SEC-DED code of the data array
+``l2c_ecc_tag_enc`` and ``_dec`` (28,22) SEC-DED code of the tag array
+``l2c_sram_tag``, ``_data``,     macro wrappers with the BIST pins tied off and ``A_DLY`` tied high
+``_check``
+``l2c_sync``                     two-flop synchronizer
+``l2c_reset_sync``               reset synchronizer with test bypass
+``l2c_clock_gate``               clock gate on ``sg13g2_slgcp_1``, test enable on ``scan_en``
+================================ ====================================================================================
+
+``LINE_BUFFERS`` sets the size (6 planned, 4 to 7 accepted). A miss holds one buffer for its fill and a second while a
+dirty victim is evicted. A fill or stash is admitted only while one more buffer stays free for an eviction, so at most
+``LINE_BUFFERS`` - 1 fills are outstanding.
+
+Memories
+--------
+
+=============================== ================================= ============================== =============== =========
+instances                       macro                             content                        size (um)       clock to
+                                                                                                                 output
+=============================== ================================= ============================== =============== =========
+``u_tag_pipe/u_tag_way0..3``    RM_IHPSG13_1P_256x32_c2_bm_bist   one word a set: tag, valid,    416.64 x 118.78 5.13 ns
+                                                                  dirty, lock, 6 check bits
+``u_data_way0..3/u_data_half0`` RM_IHPSG13_1P_512x64_c2_bm_bist   word {set, beat}, one 64-bit   784.48 x 191.34 6.42 to
+``u_data_way0..3/u_data_half1``                                   half of the beat                               6.6 ns
+``u_data_way0..3/u_check``      RM_IHPSG13_1P_512x16_c2_bm_bist   word {set, beat}, the two      236.8 x 191.34  6.25 ns
+                                                                  8-bit check fields
+=============================== ================================= ============================== =============== =========
+
+Each macro instance is named ``u_macro`` inside its wrapper. The macros take 1.580 mm2. Their signal pins lie on one long
+edge on Metal2, and their supply pins run upright on Metal4. Clock-to-output times are those of the slow Liberty views.
+
+Derived sizes
+-------------
+
+Outline
+~~~~~~~
+
+The outline is a strip of about 4:1 between the core cluster in the north and the memory controller in the south. Its
+width follows from the north row, which holds ways 0 and 1 as data, data and check macro side by side.
+
+=============================================== ============
+item                                            um
+=============================================== ============
+one way (784.48 + 784.48 + 236.8)               1,805.76
+two ways                                        3,611.52
+gap at the centre of the row for the AXI pins   400
+edge margin                                     about 20 each
+width                                           4,050
+=============================================== ============
+
+The height is set by the channel between the rows. With 52% starting utilization, macros included, and about 0.55 mm2 of
+standard cells after synthesis, the core needs (1.580 + 0.55) / 0.52 = 4.1 mm2, which gives 1,015 um at 4,050 um of width.
+The channel between the two rows' pin edges is then 1,015 - 2 x 191.34 = 632 um. The flow computes the outline from the
+synthesized area and records the figures of each run in the run records.
+
+Read path
+~~~~~~~~~
+
+The data macros' clock-to-output binds. The array-output registers sit within about 50 um of the macro pins.
+
+============================================ =========
+item                                         ns
+============================================ =========
+period                                       8.333
+macro clock to output, slow                  6.60
+5% OCV on it                                 0.33
+setup uncertainty                            0.25
+scan flop setup                              0.31
+left for wire and skew                       0.84
+macro clock advance                          0.5
+left with the advance                        1.34
+============================================ =========
+
+Transport is the longest wire, up to 2.6 mm from a south way to the north centre, about 1.6 ns of buffered wire and about
+3 ns of tag or data syndrome logic in 8.3 ns. The lock check runs one cycle later on registered tag words, about 3 ns, so
+that at least 2 ns stay for the rev B change.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every port is registered at its edge, and no path runs from a pin to another pin.
+
+=============== ======= ======================================================================
+prefix          budget  inside the block
+=============== ======= ======================================================================
+``s_axi_``      3.3 ns  about 4.5 ns after uncertainty and OCV, for a pin register and its input
+``m_axi_``      3.75 ns about 4.1 ns
+``stash_``      4.5 ns  about 3.5 ns, so the input registers sit at the west edge, and a second
+                        register slice halfway to the centre carries the line
+``ring_``       20 ns   about 29 ns of the 50 ns ring period
+scan and test   3.3 ns  16 ns in ``shift``
+=============== ======= ======================================================================
+
+Floorplan
+---------
+
+============= =============================================================================================
+item          plan
+============= =============================================================================================
+outline       a 4:1 strip, about 4,050 x 1,015 um
+north row     ways 0 and 1 along the north edge, each as data, data and check macro side by side,
+              orientation R0, pins facing south
+south row     ways 2 and 3 along the south edge, orientation MX, pins facing north
+row gaps      about 400 um at the centre of each row for the ``s_axi_`` (north) and ``m_axi_`` (south) pins
+channel       about 632 um between the rows' pin edges, for all standard cells
+tags          back-to-back pairs at the channel's quarter points, tag 0 over tag 2 in the west and tag 1 over
+              tag 3 in the east, each facing the row of its own way
+centre        front end, request and tag logic, correction point and R register under the north gap, line
+              buffers and AXI master over the south gap
+stash path    input registers at the west edge, a register slice halfway to the centre
+ring node     at the east edge, with the scan pins
+============= =============================================================================================
+
+Pins on the north and south edges use Metal2 and Metal4, and those on the east and west edges Metal3. The pin order is
+written for both neighbours in :doc:`integration`. Standard cells are kept by placement blockages to a central region and
+to bands along the macros' pin edges and the stash path, which bounds the area that spare cells must cover.
+
+Power grid
+----------
+
+Metal5 and TopMetal1 carry the block grid, and TopMetal2 belongs to the chip. TopMetal1 stripes run north to south over
+the whole block and are its supply pins. Metal5 stripes run east to west, cross every macro's Metal4 supply pins and join
+the standard-cell rails. Static IR drop is judged with feed points where the chip's TopMetal2 will cross the TopMetal1
+stripes, not over whole stripes, and must stay within 3% on each rail.
+
+Clock tree
+----------
+
+One tree runs from the north-centre pin, spread along the strip by a trunk, with leaf clusters of at most 8 sinks for the
+library's fanout limit. The 16 macros are fed from an earlier level of the tree than the registers, about 0.5 ns ahead.
+This helps the read path and the macros' input hold, and costs only the large setup slack of their inputs. ``ring_clk``
+has a small tree at the east end.
+
+Spare cells
+-----------
+
+Spare clusters of NAND2, NOR2, two inverters, a MUX2 and two scan flops (about 171 um2) are placed after global placement,
+so that no standard cell is farther than 100 um from a cluster, and denser round the lock check and the lock-overflow
+register. Their flops are on ``clk`` leaves and in the scan chains. The target is about 2% of the standard-cell area. A
+cluster covers about 0.026 mm2 at best, so covering the whole 2.5 mm2 channel would take about 120 clusters, or 3%. The
+placement blockages bound the area that holds cells, and the cluster count is derived from that area.
+
+Scan
+----
+
+Every flop is replaced by a scan flop after synthesis and stitched by location after global placement into eight chains,
+seven on ``clk`` and one on ``ring_clk``. No chain ends on a synchronizer's first stage.
+
+Metal-only respin
+-----------------
+
+Rev B changes Metal1 and above only, using the spare cells, and must meet rev A's limits. Its lock limit keeps one
+unlocked way in every set. A locking stash fails once three ways other than its target (the hit way, or else the victim)
+are locked, and its line still goes to the target way, unlocked. Rev B also adds a sticky "stash fell back" bit to the
+lock-overflow register, set on any write-through stash, read and cleared over the ring. In rev A that bit reads 0 and
+its clear decode already exists. Base-layer fill is made once in rev A and kept, so that every layer below Metal1 is
+identical between the revisions.

@@ -1,0 +1,31 @@
+# floorplan and scan targets on the placed layout
+# Include after flow/flow.mk. The check reads the DEF of detailed placement, whose cells are legal, the
+# floorplan's DEF for the starting utilization, and the chain list of the stitching step.
+FLOORPLAN_DEF ?= $(FLOW_DIR)/3_3_place.def
+FLOORPLAN_CHECK_DIR ?= build/floorplan-check
+FLOORPLAN_CHECK = python3 scripts/check_floorplan --floorplan-def $(FLOW_DIR)/2_1_floorplan.def \
+                  --chains $(FLOW_DIR)/scan_chains.txt --flow flow $(foreach lef,$(LEFS),--lef $(lef))
+
+.PHONY: floorplan-check floorplan-check-bad
+
+floorplan-check: $(FLOORPLAN_DEF:.def=.odb) scripts/check_floorplan
+	$(FLOORPLAN_CHECK) $(FLOORPLAN_DEF)
+
+# One copy of the DEF has a data macro of way 0 turned to MX, another an s_axi_ pin moved to the east edge.
+# Each passes only if the check fails on it and names that fault.
+FLOORPLAN_TURNED_MACRO = u_data_way0/u_data_half0/u_macro
+FLOORPLAN_MOVED_PORT = s_axi_awid[0]
+
+floorplan-check-bad: $(FLOORPLAN_DEF:.def=.odb) scripts/check_floorplan tests/cases/damage_floorplan.py
+	@mkdir -p $(FLOORPLAN_CHECK_DIR)
+	python3 tests/cases/damage_floorplan.py $(FLOORPLAN_DEF) $(FLOORPLAN_CHECK_DIR)/turned.def --turn $(FLOORPLAN_TURNED_MACRO)
+	@$(FLOORPLAN_CHECK) $(FLOORPLAN_CHECK_DIR)/turned.def > $(FLOORPLAN_CHECK_DIR)/turned.log; status=$$?; \
+	    grep -F 'FAIL $(FLOORPLAN_TURNED_MACRO) ' $(FLOORPLAN_CHECK_DIR)/turned.log; \
+	    if [ $$status -ne 1 ] || ! grep -qF 'FAIL $(FLOORPLAN_TURNED_MACRO) is placed FS, not N' $(FLOORPLAN_CHECK_DIR)/turned.log; then \
+	        echo "floorplan-check-bad: the turned macro was not reported, see $(FLOORPLAN_CHECK_DIR)/turned.log"; exit 1; fi
+	python3 tests/cases/damage_floorplan.py $(FLOORPLAN_DEF) $(FLOORPLAN_CHECK_DIR)/moved.def --move '$(FLOORPLAN_MOVED_PORT)'
+	@$(FLOORPLAN_CHECK) $(FLOORPLAN_CHECK_DIR)/moved.def > $(FLOORPLAN_CHECK_DIR)/moved.log; status=$$?; \
+	    grep -F 'FAIL port $(FLOORPLAN_MOVED_PORT) ' $(FLOORPLAN_CHECK_DIR)/moved.log; \
+	    if [ $$status -ne 1 ] || ! grep -qF 'FAIL port $(FLOORPLAN_MOVED_PORT) lies on the east, not on the north edge' $(FLOORPLAN_CHECK_DIR)/moved.log; then \
+	        echo "floorplan-check-bad: the moved pin was not reported, see $(FLOORPLAN_CHECK_DIR)/moved.log"; exit 1; fi
+	@echo "floorplan-check-bad: both faults were found"

@@ -47,7 +47,9 @@ Core reset
 ~~~~~~~~~~
 
 While ``rst_n`` is low, and for the tag sweep that follows its release, the block is in core reset. The sweep marks every
-way of every set invalid and unlocked, one set per cycle, and ends at most 300 ``clk`` cycles after ``rst_n`` rises. During
+way of every set invalid and unlocked, one set per cycle. It starts when the reset leaves its synchronizer, two ``clk``
+edges after ``rst_n`` rises, or at once with ``test_mode`` at 1. A ready output is first seen high 259 cycles after the
+first edge that sees ``rst_n`` high, or 257 cycles in test mode. During
 core reset:
 
 * ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready`` and ``stash_ready`` are low, so no transfer is accepted,
@@ -279,7 +281,8 @@ the first cycle in which no passing frame occupies ``ring_out``. The response to
 write the data written. The ring master sends at most one request to node 1 at a time. A request to node 1 that arrives
 while one is pending is answered with status 3 and not performed.
 
-The answer normally follows within 10 ``ring_clk`` cycles. It is delayed while the unlock queue is full.
+The answer normally follows within 10 ``ring_clk`` cycles. The unlock queue holds four unlocks, so the answer to a fifth
+``UNLOCK`` write is delayed until one has left the queue.
 
 Registers
 ~~~~~~~~~

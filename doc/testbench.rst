@@ -12,7 +12,7 @@ Structure
 =========================== ================================================================================================
 file                        contents
 =========================== ================================================================================================
-``tb/l2c_tb_control_if.sv`` clocks, resets and cycle counts shared between the top module and the bench class
+``tb/l2c_tb_control_if.sv`` clocks, resets, ``test_mode`` and cycle counts shared between the top module and the bench class
 ``tb/l2c_ref_model.sv``     the reference model, the memory image, the transactions and the address and burst rules
 ``tb/l2c_bench.sv``         the bench class: drivers' queues, ring master, register helpers and every test
 ``tb/l2c_tb_memory.sv``     the memory controller on ``m_axi_``, with the master port's rules
@@ -55,7 +55,8 @@ Checks made in every run
   outstanding. Evictions and write-throughs are INCR bursts of two beats from beat 0 with every strobe set, and every
   byte they carry is one the line held recently or that a write or stash in flight gives it. Valid is never dropped and
   the payload never changes before the handshake. The memory controller answers in any order across IDs, with random
-  latency and random ready.
+  latency and random ready. It can hold back the fills of chosen lines, and in some phases it raises a ready only in
+  the cycle after it has seen the matching valid, as AXI4 allows.
 * Resets. From the third edge of ``rst_n`` low, every ready and valid output of the core-side ports and ``m_axi_bready``
   and ``m_axi_rready`` are low, no ready rises in the first 250 cycles after release (the tag sweep), and no response
   or memory request appears before the first accepted request. ``ring_out_valid`` is low in ring reset.
@@ -66,7 +67,7 @@ Checks made in every run
 Runs
 ----
 
-Each run is one ``+test=`` entry. All twelve together take about 4 seconds of simulation on the design.
+Each run is one ``+test=`` entry. All twelve together take about 7 seconds of simulation on the design.
 
 ============================================== =============================================================== ========
 run                                            what it checks                                                  findings
@@ -89,28 +90,44 @@ run                                            what it checks                   
                                                written back without allocation, eleven failures (log, overrun,
                                                bitmap, clearing each), unlock then stash, stash then unlock,
                                                an unlock of an absent line, and an unlock issued while a
-                                               locking stash of its line waits in the port
+                                               locking stash of its line waits in the port; four unlocks
+                                               written behind a locking stash of the first line whose second
+                                               beat is held back, once for a line of all ones and once for one
+                                               of all zeros, and two unlocks behind locking stashes of their
+                                               lines that wait for fills: ``UNLOCK`` reads busy while the
+                                               older stash is pending, each unlock comes after its stash, and
+                                               every line ends unlocked
 ``+test=buffers``                              exactly ``LINE_BUFFERS`` - 1 fills with every buffer busy and   R8
                                                clean victims; misses, write misses and stashes into sets of
-                                               four dirty lines with slow memory; a way with a fill in flight
-                                               is not a victim and requests wait for it; reads, writes and
-                                               stashes that meet an eviction of their own line at every
-                                               eviction latency from 2 to 41 cycles
+                                               four dirty lines with slow memory whose readies wait for their
+                                               valids; a way with a fill in flight is not a victim and
+                                               requests wait for it; a miss taken behind seven outstanding
+                                               reads with its fill held, a stash that finds no way in that
+                                               set, and a read of the stash's line, all completing once the
+                                               fill returns; reads, writes and stashes that meet an eviction
+                                               of their own line at every eviction latency from 2 to 41 cycles
 ``+test=reset``                                core reset alone at eight points of a ring read (normal answer  R10
                                                or ``CORE_RESET``), an access during the sweep (``CORE_RESET``,
                                                not performed), a read, a write and a stash held through reset
                                                and taken in the first cycle after it, registers back at reset
-                                               values, and three core resets in mid-traffic
+                                               values, three core resets in mid-traffic, and one core reset
+                                               through the synchronizer and one with ``test_mode`` high, whose
+                                               first ready must come exactly two cycles earlier
 ``+test=ring``                                 register map and reset values, ``NO_REGISTER``, answers within  R10
                                                10 ring cycles, passing frames, status 3 for a second request;
                                                ring reset alone at ten points of a register write with core
                                                traffic going on, in mid-traffic, and a request in the first
-                                               ring cycle after a ring reset
+                                               ring cycle after a ring reset; a request sampled at the first
+                                               ring edge after a ring reset, dropped, and answered with
+                                               ``test_mode`` high
 ``+test=ecc``                                  single and double errors injected through ``ECC_INJECT`` into
                                                data (by a stash, a write hit and a fill) and tags; counters,
                                                ``ECC_ADDRESS``, SLVERR with the data as read, the tag that
                                                misses and refills; ``MEM_ERROR`` for a failed fill and a
-                                               failed eviction
+                                               failed eviction; every code-word bit of each 64-bit half in
+                                               each way inverted alone by a write hit (576 cases) and every
+                                               tag code-word bit of each way by a stash hit (112 cases), each
+                                               corrected, counted and never a miss
 ``+test=ports``                                every size from 1 to 16 bytes at eleven offsets, WRAP from
                                                either beat, the critical beat first on fills, and fifteen
                                                unsupported burst shapes (SLVERR, no cache or master-port
@@ -125,8 +142,34 @@ run                                            what it checks                   
 The random runs end by reading every line of their pool and comparing the overflow log and bitmap, ``ECC_COUNT``,
 ``ECC_ADDRESS``, ``MEM_ERROR`` and ``UNLOCK`` with the model. ``+trace`` prints every handshake of a run.
 
+The interface bounds the end of the tag sweep only by 300 cycles after ``rst_n`` rises. The reset run checks that bound
+on the first ready and, because ``test_mode`` takes the synchronizer's two flops out of the reset's path, that the
+first ready comes exactly two cycles earlier with it high. In the design as built a ready output is first seen high
+259 cycles after the first ``clk`` edge that sees ``rst_n`` high, and 257 cycles after it in test mode.
+
 In the design as built, the stash port takes one stash every six cycles, so the two locking stashes of the R1 case
 reach the tag pipeline six cycles apart rather than two. The same window is reached through the slave port, where requests can be one cycle apart.
+
+Mutants
+-------
+
+The sign-off mutant check catches 28 of the 30 mutants drawn over all modules and 17 of the 20 drawn in control logic.
+The five that survive change nothing that the ports can show, for the reasons below, so no run aims at them.
+
+=================================================== ===================================================================
+mutant                                              why the ports cannot show it
+=================================================== ===================================================================
+read enable of the check macro of way 1, or of the  The macro then also drives a write's data on its output, but an
+low data macro of way 2, left high during writes    array-output register loaded after a write cycle is never used,
+                                                    since a lookup never shares its cycle with an array write.
+the halves of a write hit loaded in every cycle,    The write at the head of the AW order, with its address and W
+not only when a write's lookup is granted           beats, does not change from its lookup to its data write, so every
+                                                    load takes the same halves.
+the merge load of beat 1 of line buffer 0 lost      It applies only to a merge decided with beat 1 first, and writes
+                                                    are always looked up from beat 0.
+bit 2 of the eviction pick forced when line buffer  The pick then differs only when no line buffer asks for a memory
+3 does not ask                                      write, and it is used only when one does.
+=================================================== ===================================================================
 
 Figures
 -------

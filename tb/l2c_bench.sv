@@ -29,6 +29,7 @@ package l2c_bench_pkg;
     int writes_completed;
     int stashes_accepted;
     int unlocks_done;
+    int unlock_writes_answered;
     int lock_percent;
     l2c_write aw_queue[$];
     l2c_write w_queue[$];
@@ -69,6 +70,7 @@ package l2c_bench_pkg;
       writes_completed = 0;
       stashes_accepted = 0;
       unlocks_done = 0;
+      unlock_writes_answered = 0;
       ring_busy = 0;
       set_cursor = 11;
       tag_cursor = 0;
@@ -1027,6 +1029,115 @@ package l2c_bench_pkg;
       expect_write_throughs("R9");
     endtask
 
+    task unlock_writes(input bit [26:0] lines[$]);
+      foreach (lines[index]) begin
+        ring_write(REG_UNLOCK, {5'd0, lines[index]});
+        unlock_writes_answered++;
+      end
+    endtask
+
+    // Four unlocks of one set's locked lines, written while an older locking stash of the first line has its first
+    // beat taken and its second held back. Each unlock is performed in turn once that stash is done, so the set ends
+    // with no lock: four locking stashes then take its ways and a fifth fails. The specification gives no depth for
+    // the unlock queue and lets a full queue delay the answer, so the stash is let go after a while in any case.
+    task unlock_queue_behind_stash(input bit [26:0] first);
+      bit [26:0] lines[$];
+      l2c_stash stash;
+      bit [31:0] value;
+      int set;
+      int waited;
+      set = set_of_line(first);
+      lines.push_back(first);
+      for (int way = 1; way < 4; way++)
+        lines.push_back(first ^ make_line(19'(1 << way), 8'd0));
+      foreach (lines[way])
+        void'(issue_stash(lines[way], 1'b1));
+      wait_idle();
+
+      stash = issue_stash(first, 1'b1);
+      stash.hold_second = 1;
+      while (stash.accepted < 0)
+        @(posedge control.clk);
+      unlock_writes_answered = 0;
+      fork
+        unlock_writes(lines);
+      join_none
+      waited = 0;
+      while (unlock_writes_answered < 4 && waited < 3000) begin
+        @(posedge control.clk);
+        waited++;
+      end
+      if (unlock_writes_answered == 4) begin
+        ring_read(REG_UNLOCK, value);
+        if (value[0] != 1'b1)
+          bench_fail($sformatf("UNLOCK reads idle while the unlock of %h waits for an older stash of its line", first));
+      end
+      $display("four unlocks of set %0d answered within %0d cycles behind a stash of %h", set, waited, first);
+      stash.hold_second = 0;
+      while (unlock_writes_answered < 4)
+        @(posedge control.clk);
+      wait_idle();
+      wait_unlock_done("four queued unlocks");
+      foreach (lines[way])
+        model.unlock(lines[way]);
+
+      clear_overflow();
+      for (int index = 0; index < 5; index++)
+        void'(issue_stash(fresh_line(set), 1'b1));
+      wait_idle();
+      if (model.overflow_entries != 1)
+        bench_fail("the model expected one lock failure after four queued unlocks");
+      check_overflow("locking stashes after four queued unlocks");
+    endtask
+
+    // Two unlocks, each written after a locking stash of its own line, while both stashes wait for the fills of their
+    // lines. Once the first fill returns, the first stash and the first unlock are done, but the second unlock still
+    // waits for the second stash, and both lines end unlocked.
+    task unlock_behind_waiting_stashes();
+      int set;
+      bit [26:0] locked[$];
+      bit [26:0] lines[2];
+      l2c_read reads[2];
+      l2c_stash stashes[2];
+      bit [31:0] value;
+      set = fresh_set();
+      lock_set(set, 2, locked);
+      for (int index = 0; index < 2; index++) begin
+        lines[index] = fresh_line(set);
+        store.held_lines[lines[index]] = 1'b1;
+        reads[index] = make_read(address_of(lines[index]), 4'(index + 1));
+        issue_read(reads[index]);
+      end
+      while (store.fills(lines[0]) == 0 || store.fills(lines[1]) == 0)
+        @(posedge control.clk);
+      for (int index = 0; index < 2; index++) begin
+        stashes[index] = issue_stash(lines[index], 1'b1);
+        while (stashes[index].accepted < 0)
+          @(posedge control.clk);
+        ring_write(REG_UNLOCK, {5'd0, lines[index]});
+      end
+      store.held_lines.delete(lines[0]);
+      wait_read(reads[0]);
+      wait_cycles(60);
+      ring_read(REG_UNLOCK, value);
+      if (value[0] != 1'b1)
+        bench_fail($sformatf("UNLOCK reads idle while the unlock of %h waits for an older stash of its line", lines[1]));
+      store.held_lines.delete(lines[1]);
+      wait_read(reads[1]);
+      wait_idle();
+      wait_unlock_done("unlocks behind waiting stashes");
+      model.unlock(lines[0]);
+      model.unlock(lines[1]);
+
+      clear_overflow();
+      for (int index = 0; index < 3; index++)
+        void'(issue_stash(fresh_line(set), 1'b1));
+      wait_idle();
+      if (model.overflow_entries != 1)
+        bench_fail("the model expected one lock failure after the unlocks behind waiting stashes");
+      check_overflow("locking stashes after unlocks behind waiting stashes");
+    endtask
+
     task test_lock();
       int set;
       int other_set;
@@ -1167,6 +1278,9 @@ package l2c_bench_pkg;
       check_overflow("unlock of an absent line");
 
       r9_unlock_behind_stash();
+      unlock_queue_behind_stash(make_line(19'h7ffff, 8'hff));
+      unlock_queue_behind_stash(make_line(19'h00000, 8'h00));
+      unlock_behind_waiting_stashes();
     endtask
 
     // line buffers
@@ -1211,6 +1325,66 @@ package l2c_bench_pkg;
           store.forget_settings();
           read_line(line, 4'd5, read);
         end
+    endtask
+
+    // A miss into the only unlocked way of a set, taken while seven older reads are outstanding and with its fill held;
+    // a stash to the set, which finds no way to take; and a read of the stash's line, which waits for the stash. Once
+    // the fill returns, the miss, the stash and the read all complete.
+    task miss_stash_read_meet();
+      int set;
+      bit [26:0] locked[$];
+      bit [26:0] present[$];
+      bit [26:0] blocker;
+      bit [26:0] absent;
+      l2c_read read;
+      l2c_read older[$];
+      l2c_read miss;
+      l2c_read waiting;
+      l2c_stash stash;
+      set = fresh_set();
+      lock_set(set, 3, locked);
+      for (int index = 0; index < 6; index++) begin
+        present.push_back(fresh_line(fresh_set()));
+        read_line(present[index], 4'd3, read);
+      end
+      blocker = fresh_line(fresh_set());
+      absent = fresh_line(set);
+      wait_idle();
+
+      store.held_lines[blocker] = 1'b1;
+      store.held_lines[absent] = 1'b1;
+      older.push_back(make_read(address_of(blocker), 4'd3));
+      foreach (present[index])
+        older.push_back(make_read(address_of(present[index], index % 2), 4'd3, 8'd1, 3'd4, BURST_WRAP));
+      foreach (older[index])
+        issue_read(older[index]);
+      while (older[6].accepted < 0)
+        @(posedge control.clk);
+      miss = make_read(address_of(absent), 4'd1);
+      issue_read(miss);
+      while (store.fills(absent) == 0)
+        @(posedge control.clk);
+      stash = issue_stash(fresh_line(set), 1'b0);
+      while (stash.accepted < 0)
+        @(posedge control.clk);
+      wait_cycles(30);
+      store.held_lines.delete(blocker);
+      foreach (older[index])
+        wait_read(older[index]);
+      wait_cycles(30);
+      waiting = make_read(address_of(stash.line, 1), 4'd2, 8'd1, 3'd4, BURST_WRAP);
+      issue_read(waiting);
+      while (waiting.accepted < 0)
+        @(posedge control.clk);
+      wait_cycles(30);
+      if (miss.done)
+        bench_fail("a miss completed while its fill was held");
+      store.held_lines.delete(absent);
+      wait_read(miss);
+      wait_read(waiting);
+      wait_idle();
+      read_line(stash.line, 4'd4, read);
+      read_line(absent, 4'd5, read);
     endtask
 
     task test_buffers();
@@ -1261,6 +1435,7 @@ package l2c_bench_pkg;
       store.read_latency_max = 200;
       store.write_latency_min = 120;
       store.write_latency_max = 200;
+      store.ready_after_valid = 1;
       reads.delete();
       @(negedge control.clk);
       for (int index = 0; index < 6; index++)
@@ -1317,6 +1492,7 @@ package l2c_bench_pkg;
       foreach (locked[way])
         read_line(locked[way], 4'd5, read);
 
+      miss_stash_read_meet();
       meet_eviction_sweep();
     endtask
 
@@ -1475,6 +1651,37 @@ package l2c_bench_pkg;
       wait_idle();
     endtask
 
+    // the same core reset through the synchronizer and with test_mode high, where the pin reaches the logic
+    // directly; the tag sweep, and with it the first ready, then ends exactly the synchronizer's two cycles earlier
+    task reset_bypass();
+      longint released;
+      longint delay[2];
+      wait_idle();
+      for (int mode = 0; mode < 2; mode++) begin
+        @(posedge control.clk);
+        #(period_ns * 0.1);
+        control.test_mode = 1'(mode);
+        core_reset_assert();
+        wait_cycles(3 + random.below(5));
+        core_reset_release(released);
+        while (control.first_ready < 0) begin
+          @(posedge control.clk);
+          if (control.cycle - released > 400)
+            bench_fail($sformatf("no ready within 400 cycles of a core reset with test_mode %0d", mode));
+        end
+        delay[mode] = control.first_ready - released;
+        @(posedge control.clk);
+        #(period_ns * 0.1);
+        control.test_mode = 1'b0;
+      end
+      $display("first ready %0d cycles after core reset, %0d with test_mode high", delay[0], delay[1]);
+      if (delay[0] > 300)
+        bench_fail($sformatf("first ready %0d cycles after core reset, more than 300", delay[0]));
+      if (delay[1] != delay[0] - 2)
+        bench_fail($sformatf("with test_mode high the first ready came %0d cycles after core reset, expected %0d",
+                             delay[1], delay[0] - 2));
+    endtask
+
     task test_reset();
       bit [26:0] pool[$];
       real offsets[$];
@@ -1507,6 +1714,49 @@ package l2c_bench_pkg;
       // core reset alone in mid-traffic
       for (int round = 0; round < 3; round++)
         core_reset_in_traffic(pool);
+
+      reset_bypass();
+    endtask
+
+    // a request sampled at the first ring edge after a ring reset: the synchronizer still holds the node in reset
+    // then and drops it, while with test_mode high the node leaves reset with its pin and answers it
+    task ring_reset_bypass();
+      for (int mode = 0; mode < 2; mode++) begin
+        l2c_ring_access probe;
+        longint release_edge;
+        while (ring_busy)
+          @(posedge control.ring_clk);
+        ring_busy = 1;
+        @(posedge control.ring_clk);
+        #5;
+        control.test_mode = 1'(mode);
+        ring_reset_assert();
+        repeat (3)
+          @(posedge control.ring_clk);
+        #5;
+        probe = ring_send(1'b0, REG_INFO, 32'd0);
+        @(posedge control.ring_clk);
+        release_edge = control.ring_cycle + 1;
+        #10;
+        control.ring_rst_n = 1;
+        repeat (20)
+          @(posedge control.ring_clk);
+        if (probe.sent != release_edge)
+          bench_fail($sformatf("probe sampled at ring edge %0d, not at %0d, the first after the ring reset", probe.sent,
+                               release_edge));
+        if (mode == 0 && probe.done)
+          bench_fail("a frame sampled at the first ring edge after a ring reset was answered");
+        if (mode == 1 && !(probe.done && probe.status == STATUS_OK && probe.data == info_expected))
+          bench_fail("with test_mode high a frame sampled at the first ring edge after a ring reset was not answered");
+        foreach (ring_pending[index])
+          if (ring_pending[index] == probe) begin
+            ring_pending.delete(index);
+            break;
+          end
+        control.test_mode = 1'b0;
+        ring_busy = 0;
+      end
+      expect_register(REG_INFO, info_expected, "INFO after the ring reset bypass");
     endtask
 
     // the register ring: register map, passing frames, and ring resets alone
@@ -1559,6 +1809,7 @@ package l2c_bench_pkg;
         ring_reset_during_access(offsets[index], inject_value(1'b0, 1'b0, 20 + index, 50 + index, 1'b0), previous,
                                  1'b1);
       ring_write(REG_ECC_INJECT, 32'd0);
+      ring_reset_bypass();
     endtask
 
     // error-correcting codes and memory errors
@@ -1583,6 +1834,80 @@ package l2c_bench_pkg;
       read.check = check;
       issue_read(read);
       wait_read(read);
+    endtask
+
+    // every bit of the code word of each 64-bit half in every way, inverted one at a time by a write hit of that half:
+    // the read that follows returns the data corrected, and each read counts one corrected error
+    task data_syndrome_sweep();
+      int set;
+      bit [26:0] lines[$];
+      l2c_read read;
+      int corrected;
+      set = fresh_set();
+      for (int way = 0; way < 4; way++) begin
+        lines.push_back(fresh_line(set));
+        read_line(lines[way], 4'(way), read);
+      end
+      wait_idle();
+      clear_ecc();
+      corrected = 0;
+      foreach (lines[way])
+        for (int half = 0; half < 2; half++)
+          for (int position = 0; position < 72; position++) begin
+            bit [31:0] address;
+            l2c_write write;
+            address = {lines[way], 1'(position % 2), 1'(half), 3'd0};
+            ring_write(REG_ECC_INJECT, inject_value(1'b1, 1'b0, position, 0, 1'b0));
+            write = make_write(address, 4'd1, 8'd0, 3'd3, BURST_INCR);
+            write.data.push_back(random.beat());
+            write.strobe.push_back(16'h00ff << (8 * half));
+            write_and_wait(write);
+            read = make_read(address, 4'd2, 8'd0, 3'd3, BURST_INCR);
+            issue_read(read);
+            wait_read(read);
+            corrected++;
+          end
+      expect_ecc_count(corrected, 0, "data code-word sweep");
+      expect_register(REG_ECC_ADDRESS, {1'b1, 2'b00, 2'd1, lines[3]}, "ECC_ADDRESS after the data code-word sweep");
+      expect_register(REG_ECC_INJECT, inject_value(1'b0, 1'b0, 71, 0, 1'b0), "ECC_INJECT after the data sweep");
+    endtask
+
+    // every bit of the tag code word in every way, inverted one at a time by a stash that hits the way's line: the
+    // line still hits, and no uncorrectable error is counted
+    task tag_syndrome_sweep();
+      int set;
+      bit [26:0] lines[$];
+      l2c_read read;
+      bit [31:0] value;
+      set = fresh_set();
+      for (int way = 0; way < 4; way++) begin
+        lines.push_back(fresh_line(set));
+        read_line(lines[way], 4'(way), read);
+      end
+      wait_idle();
+      clear_ecc();
+      foreach (lines[way])
+        for (int position = 0; position < 28; position++) begin
+          int fills_before;
+          ring_write(REG_ECC_INJECT, inject_value(1'b0, 1'b1, position, 0, 1'b0));
+          void'(issue_stash(lines[way], 1'b0));
+          wait_idle();
+          expect_register(REG_ECC_INJECT, inject_value(1'b0, 1'b0, position, 0, 1'b0),
+                          "ECC_INJECT after a stash hit wrote the tag");
+          fills_before = store.fills(lines[way]);
+          read = make_read(address_of(lines[way], position % 2), 4'd3);
+          issue_read(read);
+          wait_read(read);
+          if (store.fills(lines[way]) != fills_before)
+            bench_fail($sformatf("line %h missed with tag code-word bit %0d inverted", lines[way], position));
+        end
+      ring_read(REG_ECC_COUNT, value);
+      if (value[15:0] == 16'd0 || value[31:16] != 16'd0)
+        bench_fail($sformatf("ECC_COUNT %h after the tag code-word sweep", value));
+      ring_read(REG_ECC_ADDRESS, value);
+      if (value[31] != 1'b1 || value[28:27] != 2'd3 || value[7:0] != 8'(set))
+        bench_fail($sformatf("ECC_ADDRESS %h after the tag code-word sweep in set %0d", value, set));
+      clear_ecc();
     endtask
 
     task test_ecc();
@@ -1751,6 +2076,9 @@ package l2c_bench_pkg;
       ring_write(REG_MEM_ERROR, 32'h2);
       expect_register(REG_MEM_ERROR, 32'h0, "MEM_ERROR cleared");
       expect_ecc_count(0, 0, "no error in the memory-error cases");
+
+      data_syndrome_sweep();
+      tag_syndrome_sweep();
     endtask
 
     // bursts of the slave port, critical beat first, and the register ring

@@ -171,6 +171,8 @@ package l2c_ref_model_pkg;
     bit fail_next_write = 0;
     bit hold_enable = 0;
     bit [26:0] hold_line = '0;
+    bit held_lines[bit [26:0]];
+    bit ready_after_valid = 0;
 
     int fills_total = 0;
     int writes_total = 0;
@@ -214,6 +216,11 @@ package l2c_ref_model_pkg;
       beats[index] = merged;
     endfunction
 
+    // fills of a held line are not answered until the line is let go
+    function bit holds(bit [26:0] line);
+      return (hold_enable && line == hold_line) || held_lines.exists(line);
+    endfunction
+
     function int fills(bit [26:0] line);
       return fills_of_line.exists(line) ? fills_of_line[line] : 0;
     endfunction
@@ -233,6 +240,8 @@ package l2c_ref_model_pkg;
       fail_next_fill = 0;
       fail_next_write = 0;
       hold_enable = 0;
+      held_lines.delete();
+      ready_after_valid = 0;
     endfunction
   endclass
 
@@ -370,6 +379,7 @@ package l2c_ref_model_pkg;
     bit [127:0] data[2];
     int delay = 0;
     int gap = 0;
+    bit hold_second = 0;
 
     longint accepted = -1;
     longint last_beat = -1;

@@ -6,14 +6,18 @@ interface l2c_tb_control_if (
 );
   logic rst_n;
   logic ring_rst_n;
+  logic test_mode;
   logic m_axi_busy;
   longint cycle;
   longint ring_cycle;
+  longint first_ready;
 
   initial begin
     rst_n = 0;
     ring_rst_n = 0;
+    test_mode = 0;
     cycle = 0;
+    first_ready = -1;
     ring_cycle = 0;
   end
 

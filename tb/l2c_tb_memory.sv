@@ -277,8 +277,7 @@ module l2c_tb_memory (
       if (returning == null) begin
         eligible.delete();
         foreach (fills[index])
-          if (fills[index].due <= cycle && first_of_id(fills, index) &&
-              !(store.hold_enable && line_of(fills[index].address) == store.hold_line))
+          if (fills[index].due <= cycle && first_of_id(fills, index) && !store.holds(line_of(fills[index].address)))
             eligible.push_back(index);
         if (eligible.size() > 0) begin
           int pick;
@@ -331,9 +330,14 @@ module l2c_tb_memory (
       else
         m_axi_bvalid <= 0;
 
-      m_axi_arready <= latency(0, 99) < store.ar_ready_percent;
-      m_axi_awready <= latency(0, 99) < store.aw_ready_percent;
-      m_axi_wready <= latency(0, 99) < store.w_ready_percent;
+      // A ready may also wait for its valid, as AXI allows: it then rises only in the cycle after a valid that was
+      // not taken.
+      m_axi_arready <= latency(0, 99) < store.ar_ready_percent &&
+                       (!store.ready_after_valid || (m_axi_arvalid && !m_axi_arready));
+      m_axi_awready <= latency(0, 99) < store.aw_ready_percent &&
+                       (!store.ready_after_valid || (m_axi_awvalid && !m_axi_awready));
+      m_axi_wready <= latency(0, 99) < store.w_ready_percent &&
+                      (!store.ready_after_valid || (m_axi_wvalid && !m_axi_wready));
     end
   end
 

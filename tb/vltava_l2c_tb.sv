@@ -88,6 +88,7 @@ module vltava_l2c_tb;
 
   assign rst_n = control.rst_n;
   assign ring_rst_n = control.ring_rst_n;
+  assign test_mode = control.test_mode;
   assign control.m_axi_busy = m_axi_arvalid || m_axi_awvalid || m_axi_wvalid;
 
   vltava_l2c dut (.*);
@@ -454,6 +455,8 @@ module vltava_l2c_tb;
             stash_wait--;
             stash_valid <= 0;
           end
+          else if (stash_beat == 1 && stash.hold_second)
+            stash_valid <= 0;
           else begin
             stash_valid <= 1;
             stash_data <= stash.data[stash_beat];
@@ -497,6 +500,7 @@ module vltava_l2c_tb;
     if (!rst_n) begin
       core_low_edges++;
       sweep_edges = 0;
+      control.first_ready = -1;
       quiet_after_reset = 1;
       r_held = 0;
       b_held = 0;
@@ -510,6 +514,8 @@ module vltava_l2c_tb;
     else begin
       core_low_edges = 0;
       sweep_edges++;
+      if (control.first_ready < 0 && (s_axi_awready || s_axi_wready || s_axi_arready || stash_ready))
+        control.first_ready = control.cycle;
       if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, stash_ready, s_axi_bvalid, s_axi_rvalid}))
         bench_fail("a valid or ready output of the slave or stash port is unknown out of reset");
       if (sweep_edges <= 250 && (s_axi_awready || s_axi_wready || s_axi_arready || stash_ready))
@@ -590,7 +596,6 @@ module vltava_l2c_tb;
   // run
 
   initial begin
-    test_mode = 0;
     scan_en = 0;
     scan_in = '0;
     s_axi_awvalid = 0;

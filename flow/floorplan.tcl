@@ -133,6 +133,7 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 # centre of the rows on Metal2 and Metal4 by turns, and the stash, ring and test ports on Metal3 at the
 # middle of the channel. The order is written out for the neighbours.
 set pin_order [open $results/pin_order.txt w]
+puts $pin_order "# pin order of vltava_l2c, written by flow/floorplan.tcl; doc/pin_order.txt is its committed copy"
 puts $pin_order [format "%-6s %-6s %-10s %-10s %s" edge layer x_um y_um port]
 
 set north_ports [port_bits $block {

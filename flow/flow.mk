@@ -34,10 +34,13 @@ POWER_INPUT = $(FLOW_DIR)/$(if $(SCAN_REPLACE),2_2_scan,2_1_floorplan).odb
 STITCH_INPUT = $(FLOW_DIR)/$(if $(SPARES),3_2_spares,3_1_global).odb
 PLACE_INPUT = $(if $(SCAN_STITCH),$(FLOW_DIR)/3_2_stitch.odb,$(STITCH_INPUT))
 
-.PHONY: synth floorplan place flow-ci flow-picture flow-clean flow-force
+.PHONY: synth floorplan place cts route finish flow-ci flow-picture flow-routed-picture flow-clean flow-force
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_3_power.odb
 place: $(FLOW_DIR)/3_3_place.odb
+cts: $(FLOW_DIR)/4_cts.odb
+route: $(FLOW_DIR)/5_2_route.odb
+finish: $(FLOW_DIR)/6_final.gds
 
 # content stamps
 # A stage's stamp holds the hashes of its inputs and its settings, and is rewritten only when they change,
@@ -113,6 +116,69 @@ $(FLOW_DIR)/3_3_place.stamp: $(PLACE_INPUT) flow-force
 
 $(FLOW_DIR)/3_3_place.odb: $(FLOW_DIR)/3_3_place.stamp
 	$(call router_stage,flow/place.tcl,$(PLACE_INPUT),3_3_place)
+
+# clock trees, then timing repair on them
+$(FLOW_DIR)/4_cts.stamp: $(FLOW_DIR)/3_3_place.odb flow-force
+	$(call stamp,$(FLOW_DIR)/3_3_place.odb flow/cts.tcl flow/clock_report.tcl $(FLOW_COMMON),THREADS MACROS FLOW_SDC)
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.stamp
+	$(call router_stage,flow/cts.tcl,$(FLOW_DIR)/3_3_place.odb,4_cts)
+
+# global and detailed routing
+# One session routes globally, writes 5_1_groute and goes on to detailed routing only with no overflow and
+# timing nearly met.
+export ROUTE_TIME_LIMIT = 5400
+
+$(FLOW_DIR)/5_2_route.stamp: $(FLOW_DIR)/4_cts.odb flow-force
+	$(call stamp,$(FLOW_DIR)/4_cts.odb flow/route.tcl flow/clock_report.tcl $(FLOW_COMMON),THREADS MACROS FLOW_SDC ROUTE_TIME_LIMIT)
+
+$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_route.stamp
+	$(call router_stage,flow/route.tcl,$(FLOW_DIR)/4_cts.odb,5_2_route)
+
+$(FLOW_DIR)/5_2_route.odb: export GROUTE_DB = $(FLOW_DIR)/5_1_groute.odb
+$(FLOW_DIR)/5_2_route.odb: export GROUTE_DEF = $(FLOW_DIR)/5_1_groute.def
+
+# final database, netlist and parasitics
+$(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/5_2_route.odb flow-force
+	$(call stamp,$(FLOW_DIR)/5_2_route.odb flow/finish.tcl flow/clock_report.tcl $(FLOW_COMMON),THREADS MACROS FLOW_SDC)
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.stamp
+	$(call router_stage,flow/finish.tcl,$(FLOW_DIR)/5_2_route.odb,6_final)
+
+# GDS of the routed block, merged with the cells' layouts
+GDS_FILES = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+KLAYOUT_TECH = $(PLATFORM_DIR)/sg13g2.lyt
+
+$(FLOW_DIR)/6_1_merged.gds: $(FLOW_DIR)/6_final.odb flow/gds_merge.py
+	$(PYTHON_EXE) flow/gds_merge.py --def $(FLOW_DIR)/6_final.def --top $(DESIGN_TOP) --lyt $(KLAYOUT_TECH) \
+	    $(foreach lef,$(LEFS),--lef $(lef)) $(foreach gds,$(GDS_FILES),--gds $(gds)) --out $@ \
+	    > $(FLOW_DIR)/logs/6_1_merged.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/6_1_merged.log; exit 1; }
+
+# density fill
+# Fill goes into the top cell of the merged GDS alone. The base-layer fill, Activ and GatPoly, is written to a
+# file of its own as well, so that a metal-only revision can keep it as it is (BASE_FILL_IN).
+BASE_FILL_IN ?=
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_1_merged.gds flow/gds_fill.py $(BASE_FILL_IN)
+	$(PYTHON_EXE) flow/gds_fill.py --gds $< --def $(FLOW_DIR)/6_final.def --top $(DESIGN_TOP) \
+	    $(foreach macro,$(MACROS),--macro $(macro)) --jobs $(THREADS) $(if $(BASE_FILL_IN),--base-in $(BASE_FILL_IN)) \
+	    --out $@ --base-out $(FLOW_DIR)/6_base_fill.gds > $(FLOW_DIR)/logs/6_final_fill.log 2>&1 \
+	    || { rm -f $@; tail -20 $(FLOW_DIR)/logs/6_final_fill.log; exit 1; }
+	@grep '^gds_fill:' $(FLOW_DIR)/logs/6_final_fill.log
+
+# IR-drop feed points of the routed block, for the sign-off configuration; signoff/feed_points.toml is the
+# committed copy, which the sign-off run holds equal to this one.
+$(FLOW_DIR)/feed_points.toml: $(FLOW_DIR)/6_final.odb scripts/feed_points
+	python3 scripts/feed_points $(FLOW_DIR)/6_final.def $@
+
+# picture of the routed block
+ROUTED_PICTURE = doc/images/routed.png
+
+flow-routed-picture: $(FLOW_DIR)/6_final.odb
+	@mkdir -p $(dir $(ROUTED_PICTURE)) $(FLOW_DIR)/logs
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE=$(abspath $(FLOW_DIR))/routed.png PICTURE_WIDTH=1600 \
+	    $(OPENROAD) -no_init -no_splash -exit flow/routed_picture.tcl > $(FLOW_DIR)/logs/routed_picture.log 2>&1
+	$(CONVERT) $(FLOW_DIR)/routed.png -colors 32 PNG8:$(ROUTED_PICTURE)
 
 # checks through global placement, in every mode
 # Each fails on a constraint that matches nothing, an unconstrained endpoint or port, a macro off its plan,

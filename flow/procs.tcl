@@ -456,3 +456,33 @@ proc tap_wide_net {block net tile buffer inverter} {
     }
     return $taps
 }
+
+# Count and area of the fill cells, and the area of all other standard cells, in um2.
+proc fill_figures {block} {
+    set fill 0
+    set fill_area 0.0
+    set other_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+        if {[$master getType] eq "CORE_SPACER"} {
+            incr fill
+            set fill_area [expr {$fill_area + $area}]
+        } else {
+            set other_area [expr {$other_area + $area}]
+        }
+    }
+    return [dict create fill_cells $fill fill_area_um2 [format %.0f $fill_area] cell_area_without_fill_um2 [format %.0f $other_area]]
+}
+
+# Count of the cells of one LEF class, such as CORE_ANTENNACELL.
+proc class_count {block type} {
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq $type} {
+            incr count
+        }
+    }
+    return $count
+}

@@ -5,6 +5,10 @@ include tools/dft.mk
 include tools/equivalence.mk
 include model/model.mk
 
-.PHONY: ci
+.PHONY: ci signoff
 ci:
 	scripts/ci
+
+# the level from a clean checkout to GDS, the project's own checks and the whole sign-off; outside CI
+signoff:
+	scripts/signoff

@@ -29,3 +29,21 @@ floorplan-check-bad: $(FLOORPLAN_DEF:.def=.odb) scripts/check_floorplan tests/ca
 	    if [ $$status -ne 1 ] || ! grep -qF 'FAIL port $(FLOORPLAN_MOVED_PORT) lies on the east, not on the north edge' $(FLOORPLAN_CHECK_DIR)/moved.log; then \
 	        echo "floorplan-check-bad: the moved pin was not reported, see $(FLOORPLAN_CHECK_DIR)/moved.log"; exit 1; fi
 	@echo "floorplan-check-bad: both faults were found"
+
+# layers of the GDS that belong to the chip
+# The block draws nothing on TopMetal2. A copy of the GDS with one TopMetal2 square added must fail.
+GDS_LAYERS_CHECK = $(PYTHON_EXE) scripts/check_gds_layers --top $(DESIGN_TOP)
+
+.PHONY: gds-layers-check gds-layers-check-bad
+
+gds-layers-check: $(FLOW_DIR)/6_final.gds scripts/check_gds_layers
+	$(GDS_LAYERS_CHECK) $(FLOW_DIR)/6_final.gds
+
+gds-layers-check-bad: $(FLOW_DIR)/6_final.gds scripts/check_gds_layers tests/cases/add_topmetal2.py
+	@mkdir -p $(FLOORPLAN_CHECK_DIR)
+	$(PYTHON_EXE) tests/cases/add_topmetal2.py $(FLOW_DIR)/6_final.gds $(FLOORPLAN_CHECK_DIR)/topmetal2.gds --top $(DESIGN_TOP)
+	@$(GDS_LAYERS_CHECK) $(FLOORPLAN_CHECK_DIR)/topmetal2.gds > $(FLOORPLAN_CHECK_DIR)/topmetal2.log; status=$$?; \
+	    cat $(FLOORPLAN_CHECK_DIR)/topmetal2.log; \
+	    if [ $$status -ne 1 ] || ! grep -q 'TopMetal2 134/22: 1 shapes' $(FLOORPLAN_CHECK_DIR)/topmetal2.log; then \
+	        echo "gds-layers-check-bad: the TopMetal2 square was not reported"; exit 1; fi
+	@echo "gds-layers-check-bad: the TopMetal2 square was found"

@@ -1,4 +1,4 @@
-include = "signoff/vltava_l2c.limits.toml"
+include = ["signoff/vltava_l2c.limits.toml", "signoff/feed_points.toml"]
 design = "design.json"
 patience = 3
 
@@ -63,3 +63,13 @@ reason = "answer fields are held from before the acknowledge rises until the req
 scheme = "qualified"
 from = ["u_ring_node.request_address", "u_ring_node.request_data", "u_ring_node.request_write"]
 reason = "request fields are held from before the request rises until the acknowledge has been seen, and the register block reads them only once its request synchronizer shows the flag"
+
+# views that the flow writes and the repository holds: the pin order for the neighbours, and the IR-drop feed
+# points where the chip's TopMetal2 straps cross the block's TopMetal1 stripes
+[[rebuilt]]
+committed = "doc/pin_order.txt"
+built = "build/flow/pin_order.txt"
+
+[[rebuilt]]
+committed = "signoff/feed_points.toml"
+built = "build/flow/feed_points.toml"

@@ -91,9 +91,11 @@ module l2c_request
   logic                write_in_flight;
   logic                write_waiting;
   logic [2:0]          write_wait_buffer;
+  logic [7:0]          write_free_seen;
   logic                stash_in_flight;
   logic                stash_waiting;
   logic [2:0]          stash_wait_buffer;
+  logic [7:0]          stash_free_seen;
   logic                unlock_in_flight;
 
   logic                lookup_second;
@@ -222,24 +224,36 @@ module l2c_request
 
   // work in flight and waits
   // A write or stash that must wait for a line buffer is retried once that buffer is free, held, or for a buffer
-  // filled without a way, once its line has arrived.
+  // filled without a way, once its line has arrived. A buffer can be freed and taken again by younger work
+  // between the request's issue and the edge at which its decision is registered; waiting then would wait on
+  // the younger work, which waits in turn. So each class notes every buffer seen free since its issue, and a
+  // decision to wait on such a buffer, or on one free or woken in the decision's own cycle, retries at once.
+  // A write that takes a buffer for its own fill waits on that buffer, which nothing else can take.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_in_flight   <= 1'b0;
       write_waiting     <= 1'b0;
       write_wait_buffer <= 3'd0;
+      write_free_seen   <= 8'd0;
       stash_in_flight   <= 1'b0;
       stash_waiting     <= 1'b0;
       stash_wait_buffer <= 3'd0;
+      stash_free_seen   <= 8'd0;
       unlock_in_flight  <= 1'b0;
     end else begin
       if (grant[CLASS_WRITE]) begin
         write_in_flight <= 1'b1;
+        write_free_seen <= ~busy;
       end else if (decision_valid && decision.kind == KIND_WRITE) begin
         write_in_flight <= 1'b0;
+      end else begin
+        write_free_seen <= write_free_seen | ~busy;
       end
-      if (decision_valid && decision.kind == KIND_WRITE && (decision.outcome == OUT_WAIT || decision.outcome == OUT_FILL || decision.outcome == OUT_FILL_NOALLOC)) begin
+      if (decision_valid && decision.kind == KIND_WRITE && (decision.outcome == OUT_FILL || decision.outcome == OUT_FILL_NOALLOC)) begin
         write_waiting     <= 1'b1;
+        write_wait_buffer <= decision.buffer;
+      end else if (decision_valid && decision.kind == KIND_WRITE && decision.outcome == OUT_WAIT) begin
+        write_waiting     <= !(write_free_seen[decision.buffer] || !busy[decision.buffer] || wake[decision.buffer]);
         write_wait_buffer <= decision.buffer;
       end else if (!busy[write_wait_buffer] || wake[write_wait_buffer]) begin
         write_waiting <= 1'b0;
@@ -247,11 +261,14 @@ module l2c_request
 
       if (grant[CLASS_STASH]) begin
         stash_in_flight <= 1'b1;
+        stash_free_seen <= ~busy;
       end else if (decision_valid && decision.kind == KIND_STASH) begin
         stash_in_flight <= 1'b0;
+      end else begin
+        stash_free_seen <= stash_free_seen | ~busy;
       end
       if (decision_valid && decision.kind == KIND_STASH && decision.outcome == OUT_WAIT) begin
-        stash_waiting     <= 1'b1;
+        stash_waiting     <= !(stash_free_seen[decision.buffer] || !busy[decision.buffer] || wake[decision.buffer]);
         stash_wait_buffer <= decision.buffer;
       end else if (!busy[stash_wait_buffer] || wake[stash_wait_buffer]) begin
         stash_waiting <= 1'b0;

@@ -130,8 +130,9 @@ width                                           4,050
 
 The height is set by the channel between the rows. With 52% starting utilization, macros included, and about 0.55 mm2 of
 standard cells after synthesis, the core needs (1.580 + 0.55) / 0.52 = 4.1 mm2, which gives 1,015 um at 4,050 um of width.
-The channel between the two rows' pin edges is then 1,015 - 2 x 191.34 = 632 um. The flow computes the outline from the
-synthesized area and records the figures of each run in the run records.
+The channel between the two rows' pin edges is then 1,015 - 2 x 191.34 = 632 um. The flow computed the outline from the
+synthesized area until the RTL was frozen: 624,005 um2 of synthesized cells then gave a core of 8,579 sites by 273 rows,
+4,117.92 x 1,031.94 um, and a die of 4,125.60 x 1,039.50 um, which the floorplan now keeps for every later netlist.
 
 Read path
 ~~~~~~~~~

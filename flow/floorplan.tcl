@@ -26,10 +26,19 @@ foreach inst [$block getInsts] {
 # heights: 0.55 mm2 of cells and 1.580 mm2 of macros give 1,012 x 4,048 um. The height is rounded up to
 # whole rows and the width to whole sites. The die adds one row above and below and eight sites at each
 # side, which keeps the core on the cells' track grid.
+#
+# The outline was frozen with the RTL: 624,005 um2 of synthesized cells gave 8,579 sites by 273 rows. Later
+# netlists keep it, so that the pins that the neighbours face stay where they are; the utilization that the
+# netlist at hand would have chosen is printed beside the one that it gets.
 set utilization 0.52
 set core_height [expr {sqrt(($cell_area + $macro_area) / $utilization / 4.0)}]
-set rows [expr {int(ceil($core_height / $row_height))}]
-set sites [expr {int(ceil(4.0 * $core_height / $site_width))}]
+set computed_rows [expr {int(ceil($core_height / $row_height))}]
+set computed_sites [expr {int(ceil(4.0 * $core_height / $site_width))}]
+set rows 273
+set sites 8579
+puts [format "outline: frozen at %d sites by %d rows; this netlist at 52%% would give %d by %d, and gets %.1f%%" \
+    $sites $rows $computed_sites $computed_rows \
+    [expr {100.0 * ($cell_area + $macro_area) / ($sites * $site_width * $rows * $row_height)}]]
 set margin_x [expr {8 * $site_width}]
 set margin_y $row_height
 set core [list $margin_x $margin_y [expr {$margin_x + $sites * $site_width}] [expr {$margin_y + $rows * $row_height}]]

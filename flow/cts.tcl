@@ -72,7 +72,19 @@ foreach inst [$block getInsts] {
 # One tree for clk from its pin at the north centre, whose upper levels run along the strip as its trunk,
 # and a small one for ring_clk at the east end. The skew bound keeps the tree builder from spending skew on
 # timing. The port budgets count from the mean arrival at the registers, so skew is what they pay for.
+# The clock gates stay where placement put them, beside the registers that they enable: left free, the tree
+# builder moved one about 1 mm from its enable logic, whose net then broke the slew limit.
+set clock_gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        lappend clock_gates $inst
+    }
+}
 clock_tree_synthesis {*}$tree_options -max_skew 0.2
+foreach inst $clock_gates {
+    $inst setPlacementStatus PLACED
+}
 
 # buffers of the clk tree outside the gated branches, with the late arrival at their outputs
 proc tree_buffers {block} {
@@ -196,6 +208,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 set tree_slack [list [sta::worst_slack -max] [sta::worst_slack -min]]
+repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
 detailed_placement

@@ -30,6 +30,24 @@ if {[info exists ::env(INPUT_DB)]} {
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 
+# wire parasitics at the sign-off corner
+# The sign-off timing takes the slow corner with maximum RC, the nominal extraction's capacitance times 1.12,
+# while the platform's estimates are nominal. The routed block lost about 0.5 ns of setup slack between the
+# flow's own figure and the sign-off's (+0.740 against +0.283, and +0.444 against -0.090 after the next RTL
+# change), all of it on long wires. Repair therefore estimates every wire with that capacitance.
+set rc_capacitance_scale 1.12
+foreach {layer resistance capacitance} {
+    Metal1 8.54576E-03 1e-10
+    Metal2 2.53519E-03 1.69121E-04
+    Metal3 1.54329E-03 1.82832E-04
+    Metal4 6.31424E-04 1.66454E-04
+    Metal5 6.84051E-04 8.57431E-05
+} {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $rc_capacitance_scale}]
+}
+set_wire_rc -signal -resistance 2.07259E-03 -capacitance [expr {1.73072E-04 * $rc_capacitance_scale}]
+set_wire_rc -clock -resistance 2.48603E-03 -capacitance [expr {1.44812E-04 * $rc_capacitance_scale}]
+
 # cells the layout may add
 # Scan flops and lockup latches come only from the scan steps, and the platform bars the rest.
 set_dont_use {sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp}

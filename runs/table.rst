@@ -1,0 +1,29 @@
+Runs
+====
+
+Each row is a run that decided something; its record has the same name. Slacks are the flow's own, at the slow
+corner (setup) and the fast corner (hold), 5% derates and 0.25 ns of setup uncertainty, with ideal clocks through
+placement and propagated clocks and nominal extraction after routing; the sign-off command's slacks are in the
+records. Areas are those of the standard cells without fill. The DRC count is the number of the kit's rules that
+the sign-off run found broken in the filled GDS.
+
+=========================== ================== ========= =========== ========= ========== ===== ============
+Run                         Stage reached      WNS (ns)  TNS (ns)    Hold (ns) Overflow   DRC   Area (um2)
+=========================== ================== ========= =========== ========= ========== ===== ============
+flow-01-synthesis           synthesis          +0.002    n/a         n/a       n/a        n/a   634,465
+flow-02-first-placement     placement          -0.714    -3.909      +0.119    0.0999     n/a   818,819
+flow-03-array-registers     placement          -1.171    -143.141    +0.065    0.0988     n/a   819,740
+flow-04-unbuffered-nets     placement          -5.108    -1,225.133  +0.042    0.0991     n/a   831,135
+flow-05-taps-and-repair     placement          +0.816    0           +0.073    0.0988     n/a   812,361
+flow-06-test-mode           placement          +0.283    0           +0.119    0.0998     n/a   812,617
+flow-07-ci-checks           global placement   n/a       n/a         n/a       n/a        n/a   n/a
+flow-08-spare-supplies      global placement   n/a       n/a         n/a       0.0996     n/a   n/a
+flow-09-current-rtl         placement          +0.823    0           +0.086    0.0996     n/a   818,358
+flow-10-first-full-pass     GDS, sign-off      +0.740    0           +0.086    0          1     881,905
+flow-11-wait-retry          GDS, sign-off      +0.444    0           +0.032    0          n/a   877,594
+flow-12-signoff-corner-rc   GDS                +0.749    0           +0.035    0          n/a   884,161
+=========================== ================== ========= =========== ========= ========== ===== ============
+
+The synthesis row gives the synthesis estimate of setup slack. flow-07 and flow-08 are runs of the checks
+through global placement; flow-08 failed them. flow-10's one DRC rule is the global TopMetal2 density, a layer the
+block leaves to the chip; flow-11's sign-off run stopped before its DRC.

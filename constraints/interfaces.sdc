@@ -1,5 +1,8 @@
 # neighbours
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The block's timing views leave the driver out, since the chip's own drivers time those inputs.
+if {![info exists ::timing_view]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 set_load 0.050 [get_ports stash_* -filter "direction == output"]
 

@@ -20,9 +20,14 @@ base-layer fill            ``build/flow/6_base_fill.gds``, Activ and GatPoly fil
 pin order                  ``doc/pin_order.txt``, written by the floorplan stage; the sign-off run holds it equal to
                            the one just built
 IR-drop feed points        ``signoff/feed_points.toml``, written by ``scripts/feed_points``
+abstract                   ``build/flow/vltava_l2c.lef``, made by ``make views``
+timing models              ``build/flow/vltava_l2c_slow.lib`` and ``vltava_l2c_fast.lib``, made by ``make views``
 ========================== =====================================================================================
 
-No abstract (LEF) or timing view (Liberty) of the block is made yet.
+Each timing model is written in a session with only its own corner loaded, from the functional constraints without
+the neighbours' driving cell, and with the routed parasitics. The model leaves out the path exceptions that name
+``-through`` or ``-to`` points, so it can be tighter than the block's own timing. The models have not been used at
+the chip level yet.
 
 Pins
 ----

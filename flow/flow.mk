@@ -34,7 +34,7 @@ POWER_INPUT = $(FLOW_DIR)/$(if $(SCAN_REPLACE),2_2_scan,2_1_floorplan).odb
 STITCH_INPUT = $(FLOW_DIR)/$(if $(SPARES),3_2_spares,3_1_global).odb
 PLACE_INPUT = $(if $(SCAN_STITCH),$(FLOW_DIR)/3_2_stitch.odb,$(STITCH_INPUT))
 
-.PHONY: synth floorplan place cts route finish flow-ci flow-picture flow-routed-picture flow-clean flow-force
+.PHONY: synth floorplan place cts route finish views flow-ci flow-picture flow-routed-picture flow-clean flow-force
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_3_power.odb
 place: $(FLOW_DIR)/3_3_place.odb
@@ -165,6 +165,17 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_1_merged.gds flow/gds_fill.py $(BASE_FILL
 	    --out $@ --base-out $(FLOW_DIR)/6_base_fill.gds > $(FLOW_DIR)/logs/6_final_fill.log 2>&1 \
 	    || { rm -f $@; tail -20 $(FLOW_DIR)/logs/6_final_fill.log; exit 1; }
 	@grep '^gds_fill:' $(FLOW_DIR)/logs/6_final_fill.log
+
+# hand-off views: abstract and a timing model for each corner, each corner in a session of its own
+VIEWS = $(FLOW_DIR)/vltava_l2c.lef $(FLOW_DIR)/vltava_l2c_slow.lib $(FLOW_DIR)/vltava_l2c_fast.lib
+
+views: $(VIEWS) $(FLOW_DIR)/6_final.gds
+
+$(FLOW_DIR)/vltava_l2c_slow.lib $(FLOW_DIR)/vltava_l2c.lef: $(FLOW_DIR)/6_final.odb flow/views.tcl $(CONSTRAINTS)
+	VIEW_CORNER=slow $(ROUTER_RUN) flow/views.tcl > $(FLOW_DIR)/logs/views_slow.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/views_slow.log; exit 1; }
+
+$(FLOW_DIR)/vltava_l2c_fast.lib: $(FLOW_DIR)/6_final.odb flow/views.tcl $(CONSTRAINTS)
+	VIEW_CORNER=fast $(ROUTER_RUN) flow/views.tcl > $(FLOW_DIR)/logs/views_fast.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/views_fast.log; exit 1; }
 
 # IR-drop feed points of the routed block, for the sign-off configuration; signoff/feed_points.toml is the
 # committed copy, which the sign-off run holds equal to this one.

@@ -4,6 +4,7 @@ Design review
 The plan was reviewed before design work against the requirements and the sign-off limits. Each row gives the failing
 case, its severity, the change made or the reason for none, and the test or run that covers it. Rows R1 to R11 come from
 the first review. Rows S1 to S6 come from a second reading of the plan, and were checked against the design as built.
+Row V1 comes from the random runs on the design as built.
 
 .. list-table::
    :header-rows: 1
@@ -113,3 +114,12 @@ the first review. Rows S1 to S6 come from a second reading of the plan, and were
      - medium
      - The eviction data is taken from the deciding lookup's read, which comes after every earlier write to the set.
      - pipeline model (``test_stash_then_read_gap2``); bench run ``+test=order``
+   * - V1
+     - A stash to a set with four locked ways waits in the block behind an older stash, and an unlock of another locked
+       line of the set, written after the stash was accepted, is performed first. The stash takes the freed way instead
+       of writing through, and with the lock hint it keeps its lock instead of failing. The specification gave no
+       outcome for this order, and the model decided the stash at its acceptance.
+     - note
+     - No design change. The specification leaves the order free between the unlock's acceptance and its tag update,
+       and the model accepts either outcome and learns it from the write-through.
+     - bench runs ``+test=lock`` and ``+test=random +seed=348 +lock_percent=35``

@@ -186,6 +186,8 @@ stash, then read of the line                         a read accepted 64 cycles a
 write-through stash, then read of the line           the read waits for the write-through to complete and returns the
                                                      stashed data from memory
 locking stash and unlock of one line                 the lock state follows acceptance order (below)
+stash and unlock of different lines in one set       order free between the unlock's acceptance and its tag update,
+                                                     and the stash's outcome follows either order (below)
 fills and evictions in one set                       a way with a fill, stash or eviction in flight is never chosen as
                                                      a victim; a request waits when no other way can be chosen
 ring access during core reset                        answered ``CORE_RESET`` at once
@@ -229,6 +231,15 @@ An unlock of line L is ordered against stashes to L by acceptance. The unlock wa
 it, up to the end of that stash's tag write. A stash to L accepted after the unlock is held until the unlock has cleared
 the lock bit. A stash accepted in the same cycle as the unlock's register write counts as the earlier one. An unlock of a
 line that is not present or not locked has no effect.
+
+An unlock waits for no stash to another line. For a stash and an unlock of different lines in one set, the order is free
+between the unlock's acceptance and its tag update. The stash's tag check may come before or after that update, whether
+the stash was accepted before or after the unlock, and each order gives a correct outcome. The two outcomes differ only
+for a stash that misses a set whose four ways are locked, the unlocked line among them. Checked before the update, the
+stash writes through, and with the lock hint its lock fails and is logged. Checked after it, the stash takes the freed
+way, and with the lock hint it keeps its lock and nothing is logged. A stash can wait in the block, behind an older stash
+or for a line buffer, long after its acceptance, so a stash accepted before the ``UNLOCK`` write can also be checked
+after the update.
 
 AXI4 master port
 ----------------

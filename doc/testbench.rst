@@ -44,6 +44,16 @@ the overflow log (the first eight since it was cleared, then the overrun bit) an
 stash to a fully locked set is expected on ``m_axi_`` as a write-through with its own data. Unlocks are applied once the
 ``UNLOCK`` register reads idle.
 
+The exception is a stash and an unlock of another line of its set, whose order the specification leaves free. At each
+``UNLOCK`` write, the model notes every stash to that set that it still expects to write through while the unlocked
+line is locked, and it also notes such a stash accepted while the unlock is in flight. Once the unlock is done and the
+block is idle, a noted stash whose write-through was seen came before the unlock, and one without a write-through passed
+it and took the freed way. A stash that passed is no longer expected on ``m_axi_``, and a locking one keeps its lock
+and loses its log entry and bitmap bit. Because the unlock frees one way, the run fails if two locking stashes passed,
+or if a plain stash passed although it was accepted before a locking stash that failed ahead of the unlock, or after
+the locking stash that passed. Every stash that passed is read back with its data, and for a locking one the read must
+hit.
+
 Checks made in every run
 ------------------------
 
@@ -96,7 +106,11 @@ run                                            what it checks                   
                                                of all zeros, and two unlocks behind locking stashes of their
                                                lines that wait for fills: ``UNLOCK`` reads busy while the
                                                older stash is pending, each unlock comes after its stash, and
-                                               every line ends unlocked
+                                               every line ends unlocked; a plain and then a locking stash of a
+                                               full set, each held in the block behind a stash of a line whose
+                                               fill is held, while an unlock of another line of the set
+                                               completes, with either order accepted and a further locking
+                                               stash then failing
 ``+test=buffers``                              exactly ``LINE_BUFFERS`` - 1 fills with every buffer busy and   R8
                                                clean victims; misses, write misses and stashes into sets of
                                                four dirty lines with slow memory whose readies wait for their
@@ -142,6 +156,11 @@ run                                            what it checks                   
 The random runs end by reading every line of their pool and comparing the overflow log and bitmap, ``ECC_COUNT``,
 ``ECC_ADDRESS``, ``MEM_ERROR`` and ``UNLOCK`` with the model. ``+trace`` prints every handshake of a run.
 
+A random run writes an unlock only once no stash is left in the port, and takes no stash until the unlock is done. A
+stash accepted earlier can still wait in the block. When such a stash misses the full set of the unlocked line, core
+traffic also stops until the block is idle, so that the model learns the order before the next stash. With
+``+lock_percent=35``, a locking stash passes the unlock in seed 348, and a plain one in seeds 598 and 846.
+
 The interface bounds the end of the tag sweep only by 300 cycles after ``rst_n`` rises. The reset run checks that bound
 on the first ready and, because ``test_mode`` takes the synchronizer's two flops out of the reset's path, that the
 first ready comes exactly two cycles earlier with it high. In the design as built a ready output is first seen high
@@ -154,21 +173,31 @@ Mutants
 -------
 
 The sign-off mutant check catches 28 of the 30 mutants drawn over all modules and 17 of the 20 drawn in control logic.
-The five that survive change nothing that the ports can show, for the reasons below, so no run aims at them.
+The five that survive change nothing that the ports can show, for the reasons below, so no run can catch them. The
+check's own proof leaves them undecided. Each of them was also simulated in the twelve runs and in 60 more random runs
+with every output of the block compared in every cycle against the unchanged design, and no output differed.
 
 =================================================== ===================================================================
 mutant                                              why the ports cannot show it
 =================================================== ===================================================================
-read enable of the check macro of way 1, or of the  The macro then also drives a write's data on its output, but an
-low data macro of way 2, left high during writes    array-output register loaded after a write cycle is never used,
-                                                    since a lookup never shares its cycle with an array write.
-the halves of a write hit loaded in every cycle,    The write at the head of the AW order, with its address and W
-not only when a write's lookup is granted           beats, does not change from its lookup to its data write, so every
-                                                    load takes the same halves.
-the merge load of beat 1 of line buffer 0 lost      It applies only to a merge decided with beat 1 first, and writes
-                                                    are always looked up from beat 0.
-bit 2 of the eviction pick forced when line buffer  The pick then differs only when no line buffer asks for a memory
-3 does not ask                                      write, and it is used only when one does.
+read enable of the check macro of way 1, or of the  The macro then also drives the written word on its output. A
+low data macro of way 2, left high during writes    lookup reads every macro in both cycles of its slot, and its data
+                                                    is taken from the array-output and transport registers only in
+                                                    the two cycles after those reads. The request stage never gives
+                                                    a lookup read and an array write the same cycle, so the written
+                                                    word reaches those registers only in cycles that no lookup uses.
+the halves of a write hit loaded in every cycle,    The write keeps the head of the AW order, with its address and W
+not only when a write's lookup is granted           beats unchanged, from its lookup to the edge that ends the first
+                                                    cycle of its data write. The second cycle uses the halves loaded
+                                                    at that edge, which are still its own, so every load takes the
+                                                    same halves.
+the merge load of beat 1 of line buffer 0 lost,     A merge is decided only for a write, and a write is always looked
+for a merge that starts at beat 1                   up from beat 0, so this load is never asked for. Beat 1 of a
+                                                    merge is loaded one cycle later, as the second beat.
+bit 2 of the memory-write pick set when line        Every line buffer above 3 has bit 2 set in its number, so the pick
+buffers 0 to 3 do not ask                           changes only from 0 to 4 when no line buffer asks for a memory
+                                                    write. The pick loads AW and W only when one asks, and an array
+                                                    write reads the line buffers through its own register.
 =================================================== ===================================================================
 
 Figures

@@ -46,6 +46,7 @@ package l2c_bench_pkg;
     int tag_cursor;
     bit traffic_run;
     bit stash_pause;
+    bit core_pause;
     int traffic_threads;
     int core_traffic_left;
 
@@ -76,6 +77,7 @@ package l2c_bench_pkg;
       tag_cursor = 0;
       traffic_run = 0;
       stash_pause = 0;
+      core_pause = 0;
       traffic_threads = 0;
       core_traffic_left = 0;
       lock_percent = 10;
@@ -134,6 +136,8 @@ package l2c_bench_pkg;
       access = new;
       access.pass = 0;
       access.frame = ring_frame(1'b0, write, 2'd0, 4'd1, register, data);
+      if (write && register == REG_UNLOCK)
+        model.unlock_written(data[26:0]);
       ring_pending.push_back(access);
       ring_frames.push_back(access);
       return access;
@@ -404,6 +408,7 @@ package l2c_bench_pkg;
                                stash_queue.size() + stash_unsettled.size(), store.fills_outstanding,
                                store.writes_outstanding));
       end
+      model.settle_unlock_orders();
     endtask
 
     task wait_cycles(int count);
@@ -525,6 +530,8 @@ package l2c_bench_pkg;
       while (traffic_run && (operations == 0 || core_traffic_left > 0)) begin
         int choice;
         bit [26:0] line;
+        while (core_pause)
+          @(posedge control.clk);
         choice = random.below(100);
         line = pool[random.below(pool.size())];
         if (choice < percent_stash) begin
@@ -1138,6 +1145,36 @@ package l2c_bench_pkg;
       check_overflow("locking stashes after unlocks behind waiting stashes");
     endtask
 
+    // An unlock of a locked line of a full set, written while a stash of another line of that set waits in the block
+    // behind an older stash of a line whose fill is held. The unlock waits for neither, so it can be performed before
+    // the waiting stash is decided. Either order is allowed, and the model learns from the write-through which one
+    // the block took.
+    task unlock_passes_waiting_stash(input int set, input bit [26:0] unlocked, input bit lock);
+      bit [26:0] filling;
+      l2c_read read;
+      l2c_stash stash;
+      filling = fresh_line(fresh_set());
+      store.held_lines[filling] = 1'b1;
+      read = make_read(address_of(filling), 4'd1);
+      issue_read(read);
+      while (store.fills(filling) == 0)
+        @(posedge control.clk);
+      void'(issue_stash(filling, 1'b0));
+      stash = issue_stash(fresh_line(set), lock);
+      while (stash.accepted < 0)
+        @(posedge control.clk);
+      unlock_line(unlocked);
+      model.unlock(unlocked);
+      store.held_lines.delete(filling);
+      wait_read(read);
+      wait_idle();
+      if (stash.write_through)
+        $display("%s stash of line %h was decided before the unlock of %h", stash_kind(lock), stash.line, unlocked);
+      check_unlock_passed();
+      expect_write_throughs("stash that met an unlock");
+      check_overflow("stash that met an unlock");
+    endtask
+
     task test_lock();
       int set;
       int other_set;
@@ -1281,6 +1318,19 @@ package l2c_bench_pkg;
       unlock_queue_behind_stash(make_line(19'h7ffff, 8'hff));
       unlock_queue_behind_stash(make_line(19'h00000, 8'h00));
       unlock_behind_waiting_stashes();
+
+      // stashes of a full set that an unlock of another of its lines may pass, one plain and one locking
+      set = fresh_set();
+      lock_set(set, 4, locked);
+      clear_overflow();
+      unlock_passes_waiting_stash(set, locked[0], 1'b0);
+      void'(issue_stash(fresh_line(set), 1'b1));
+      wait_idle();
+      unlock_passes_waiting_stash(set, locked[1], 1'b1);
+      void'(issue_stash(fresh_line(set), 1'b1));
+      wait_idle();
+      expect_write_throughs("locking stash after stashes that met unlocks");
+      check_overflow("locking stash after stashes that met unlocks");
     endtask
 
     // line buffers
@@ -2311,14 +2361,44 @@ package l2c_bench_pkg;
       line = candidates.size() > 0 && random.chance(80) ? candidates[random.below(candidates.size())] :
                                                            pool[random.below(pool.size())];
 
-      // no stash may meet the unlock, so the lock state stays exact
+      // No stash is accepted while the unlock is in flight. A stash accepted earlier can still wait in the block, and
+      // if it misses its full set, the unlock may pass it. Its outcome is then learnt once the block is idle.
       stash_pause = 1;
       while (stash_queue.size() > 0 || stash_unsettled.size() > 0)
         @(posedge control.clk);
       unlock_line(line);
       model.unlock(line);
       unlocks_done++;
+      if (model.unlock_order_open()) begin
+        core_pause = 1;
+        wait_idle();
+        check_unlock_passed();
+        core_pause = 0;
+      end
       stash_pause = 0;
+    endtask
+
+    function string stash_kind(bit lock);
+      if (lock)
+        return "locking";
+      return "plain";
+    endfunction
+
+    // every stash that an unlock passed is read back with its data, and one that kept its lock hits
+    task check_unlock_passed();
+      while (model.unlock_passed.size() > 0) begin
+        l2c_stash stash;
+        l2c_read read;
+        int fills_before;
+        stash = model.unlock_passed.pop_front();
+        $display("%s stash of line %h passed an unlock in set %0d", stash_kind(stash.lock), stash.line,
+                 set_of_line(stash.line));
+        fills_before = store.fills(stash.line);
+        read_line(stash.line, 4'd0, read);
+        if (stash.lock && store.fills(stash.line) != fills_before)
+          bench_fail($sformatf("locking stash of line %h passed an unlock and kept its lock, but the line missed",
+                               stash.line));
+      end
     endtask
 
     task ring_traffic(input bit [26:0] pool[$]);
@@ -2392,8 +2472,8 @@ package l2c_bench_pkg;
       wait_idle();
       $display("random run: %0d reads, %0d writes, %0d stashes, %0d fills, %0d memory writes", reads_completed,
                writes_completed, stashes_accepted, store.fills_total, store.writes_total);
-      $display("random run: %0d lock failures, %0d write-throughs, %0d unlocks", model.lock_failures,
-               model.write_through_seen, unlocks_done);
+      $display("random run: %0d lock failures, %0d write-throughs, %0d unlocks, %0d met by waiting stashes",
+               model.lock_failures, model.write_through_seen, unlocks_done, model.unlock_orders_met);
       check_overflow("end of the random run");
       expect_register(REG_ECC_COUNT, 32'd0, "ECC_COUNT after the random run");
       expect_register(REG_ECC_ADDRESS, 32'd0, "ECC_ADDRESS after the random run");

@@ -384,9 +384,17 @@ package l2c_ref_model_pkg;
     longint accepted = -1;
     longint last_beat = -1;
     bit write_through;
+    bit write_through_seen = 0;
     bit done = 0;
     bit abandoned = 0;
     l2c_op op;
+  endclass
+
+  // an unlock from its UNLOCK write, and the stashes of its set whose outcome depends on whether they come first
+  class l2c_unlock_order;
+    bit [26:0] line;
+    bit done = 0;
+    l2c_stash stashes[$];
   endclass
 
   // one frame that the ring master puts on ring_in, and for a request to this block, its answer
@@ -425,9 +433,15 @@ package l2c_ref_model_pkg;
     bit overflow_overrun;
     bit [255:0] overflow_map;
     int lock_failures;
+    l2c_stash failures[$];
+    l2c_stash mapped[$];
 
     l2c_stash write_through_expected[$];
     int write_through_seen;
+
+    l2c_unlock_order unlock_orders[$];
+    l2c_stash unlock_passed[$];
+    int unlock_orders_met;
 
     function new(l2c_memory_store memory);
       this.memory = memory;
@@ -439,10 +453,12 @@ package l2c_ref_model_pkg;
       lines.delete();
       for (int set = 0; set < 256; set++)
         locked_count[set] = 0;
-      overflow_entries = 0;
-      overflow_overrun = 0;
-      overflow_map = '0;
+      failures.delete();
+      mapped.delete();
+      refresh_overflow();
       write_through_expected.delete();
+      unlock_orders.delete();
+      unlock_passed.delete();
     endfunction
 
     function l2c_line_image image(bit [26:0] line);
@@ -613,24 +629,38 @@ package l2c_ref_model_pkg;
       return 0;
     endfunction
 
+    // the log holds the first eight failures since it was cleared, and the bitmap every set with a failure since
+    // it was cleared
+    function void refresh_overflow();
+      overflow_entries = failures.size() < 8 ? failures.size() : 8;
+      overflow_overrun = failures.size() > 8;
+      for (int entry = 0; entry < 8; entry++)
+        overflow_log[entry] = entry < failures.size() ? failures[entry].line : '0;
+      overflow_map = '0;
+      foreach (mapped[index])
+        overflow_map[set_of_line(mapped[index].line)] = 1'b1;
+    endfunction
+
     // the outcome of a stash in acceptance order: 1 when it is written through
     function bit stash_accepted(l2c_stash command);
       int set;
       set = set_of_line(command.line);
+      foreach (unlock_orders[index])
+        if (unlock_orders[index].done && set_of_line(unlock_orders[index].line) == set)
+          bench_fail($sformatf("stash of line %h accepted before the order of the unlock of %h in its set is known",
+                               command.line, unlock_orders[index].line));
       if (is_locked(command.line))
         return 0;
       if (locked_count[set] == 4) begin
         if (command.lock) begin
           lock_failures++;
-          overflow_map[set] = 1'b1;
-          if (overflow_entries < 8) begin
-            overflow_log[overflow_entries] = command.line;
-            overflow_entries++;
-          end
-          else
-            overflow_overrun = 1'b1;
+          failures.push_back(command);
+          mapped.push_back(command);
+          refresh_overflow();
         end
         write_through_expected.push_back(command);
+        foreach (unlock_orders[index])
+          join_unlock_order(unlock_orders[index], command);
         return 1;
       end
       if (command.lock) begin
@@ -638,6 +668,30 @@ package l2c_ref_model_pkg;
         locked_count[set]++;
       end
       return 0;
+    endfunction
+
+    // unlocks
+
+    function void join_unlock_order(l2c_unlock_order order, l2c_stash command);
+      if (order.done || set_of_line(order.line) != set_of_line(command.line) || order.line == command.line ||
+          !is_locked(order.line))
+        return;
+      foreach (unlock_orders[index])
+        foreach (unlock_orders[index].stashes[member])
+          if (unlock_orders[index].stashes[member] == command)
+            bench_fail($sformatf("stash of line %h may meet two unlocks of its set", command.line));
+      order.stashes.push_back(command);
+    endfunction
+
+    // An unlock of another line of the set can be performed before a stash that was accepted earlier but still waits
+    // in the block. Every stash still expected to write through in that set is then ordered only when it is settled.
+    function void unlock_written(bit [26:0] line);
+      l2c_unlock_order order;
+      order = new;
+      order.line = line;
+      foreach (write_through_expected[index])
+        join_unlock_order(order, write_through_expected[index]);
+      unlock_orders.push_back(order);
     endfunction
 
     function void unlock(bit [26:0] line);
@@ -648,17 +702,116 @@ package l2c_ref_model_pkg;
           for (int next = slot; next < locked_count[set] - 1; next++)
             locked_line[set][next] = locked_line[set][next + 1];
           locked_count[set]--;
-          return;
+          break;
+        end
+      foreach (unlock_orders[index])
+        if (unlock_orders[index].line == line && !unlock_orders[index].done) begin
+          unlock_orders[index].done = 1;
+          break;
+        end
+      for (int index = unlock_orders.size() - 1; index >= 0; index--)
+        if (unlock_orders[index].done && all_written_through(unlock_orders[index])) begin
+          if (unlock_orders[index].stashes.size() > 0)
+            unlock_orders_met++;
+          unlock_orders.delete(index);
         end
     endfunction
 
+    function bit all_written_through(l2c_unlock_order order);
+      foreach (order.stashes[index])
+        if (!order.stashes[index].write_through_seen)
+          return 0;
+      return 1;
+    endfunction
+
+    function bit unlock_order_open();
+      foreach (unlock_orders[index])
+        if (unlock_orders[index].stashes.size() > 0)
+          return 1;
+      return 0;
+    endfunction
+
+    // Called with the block idle, when every stash has been decided and every write-through has been seen. The
+    // stashes that the unlock passed were not written through. The unlock frees one way, so at most one locking
+    // stash can have passed it and kept its lock. Every locking stash decided before the unlock, or after that one,
+    // finds the set full and fails. A plain stash that passed the unlock came after every locking stash decided
+    // before the unlock and before the one that kept its lock.
+    function void settle_unlock_orders();
+      for (int index = unlock_orders.size() - 1; index >= 0; index--) begin
+        l2c_unlock_order order;
+        int kept;
+        int last_failed;
+        order = unlock_orders[index];
+        if (!order.done)
+          continue;
+        kept = -1;
+        foreach (order.stashes[member])
+          if (order.stashes[member].lock && !order.stashes[member].write_through_seen) begin
+            if (kept >= 0)
+              bench_fail($sformatf("locking stashes of lines %h and %h both kept their locks after the unlock of %h",
+                                   order.stashes[kept].line, order.stashes[member].line, order.line));
+            kept = member;
+          end
+        last_failed = -1;
+        foreach (order.stashes[member])
+          if (order.stashes[member].lock && (kept < 0 || member < kept))
+            last_failed = member;
+        foreach (order.stashes[member]) begin
+          l2c_stash stash;
+          stash = order.stashes[member];
+          if (stash.write_through_seen)
+            continue;
+          if (!stash.lock && (member < last_failed || (kept >= 0 && member > kept)))
+            bench_fail($sformatf("plain stash of line %h not written through, though the unlock of %h left it no way",
+                                 stash.line, order.line));
+          pass_unlock(stash);
+        end
+        unlock_orders_met++;
+        unlock_orders.delete(index);
+      end
+    endfunction
+
+    // a stash ordered after the unlock took the freed way, so it is not written through, and a locking one keeps its
+    // lock
+    function void pass_unlock(l2c_stash stash);
+      int set;
+      set = set_of_line(stash.line);
+      stash.write_through = 0;
+      foreach (write_through_expected[index])
+        if (write_through_expected[index] == stash) begin
+          write_through_expected.delete(index);
+          break;
+        end
+      if (stash.lock) begin
+        if (locked_count[set] == 4)
+          bench_fail($sformatf("locking stash of line %h kept its lock in a set whose four ways stayed locked",
+                               stash.line));
+        locked_line[set][locked_count[set]] = stash.line;
+        locked_count[set]++;
+        lock_failures--;
+        foreach (failures[index])
+          if (failures[index] == stash) begin
+            failures.delete(index);
+            break;
+          end
+        foreach (mapped[index])
+          if (mapped[index] == stash) begin
+            mapped.delete(index);
+            break;
+          end
+        refresh_overflow();
+      end
+      unlock_passed.push_back(stash);
+    endfunction
+
     function void clear_log();
-      overflow_entries = 0;
-      overflow_overrun = 0;
+      failures.delete();
+      refresh_overflow();
     endfunction
 
     function void clear_map();
-      overflow_map = '0;
+      mapped.delete();
+      refresh_overflow();
     endfunction
 
     function bit [31:0] overflow_register();
@@ -672,6 +825,7 @@ package l2c_ref_model_pkg;
         stash = write_through_expected[index];
         if (stash.line == line_of(write.address) && stash.data[0] == write.data[0] &&
             stash.data[1] == write.data[1]) begin
+          stash.write_through_seen = 1;
           write_through_expected.delete(index);
           write_through_seen++;
           return;

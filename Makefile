@@ -2,6 +2,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/checks.mk
 include tools/dft.mk
+include tools/bench.mk
 include tools/equivalence.mk
 include model/model.mk
 

@@ -22,6 +22,7 @@ flow-09-current-rtl         placement          +0.823    0           +0.086    0
 flow-10-first-full-pass     GDS, sign-off      +0.740    0           +0.086    0          1     881,905
 flow-11-wait-retry          GDS, sign-off      +0.444    0           +0.032    0          n/a   877,594
 flow-12-signoff-corner-rc   GDS                +0.749    0           +0.035    0          n/a   884,161
+flow-13-line-buffer-sizes   synthesis          n/a       n/a         n/a       n/a        n/a   623,725
 =========================== ================== ========= =========== ========= ========== ===== ============
 
 The synthesis row gives the synthesis estimate of setup slack. flow-07 and flow-08 are runs of the checks

@@ -119,7 +119,11 @@ run                                            what it checks                   
                                                reads with its fill held, a stash that finds no way in that
                                                set, and a read of the stash's line, all completing once the
                                                fill returns; reads, writes and stashes that meet an eviction
-                                               of their own line at every eviction latency from 2 to 41 cycles
+                                               of their own line at every eviction latency from 2 to 41
+                                               cycles; a stash taken among read misses with fast memory, so
+                                               that fills wait for the array in most free slots, and a read
+                                               of its line accepted 64 cycles after its last beat that
+                                               returns its data
 ``+test=reset``                                core reset alone at eight points of a ring read (normal answer  R10
                                                or ``CORE_RESET``), an access during the sweep (``CORE_RESET``,
                                                not performed), a read, a write and a stash held through reset
@@ -172,13 +176,14 @@ reach the tag pipeline six cycles apart rather than two. The same window is reac
 Mutants
 -------
 
-The sign-off mutant check catches 28 of the 30 mutants drawn over all modules and 17 of the 20 drawn in control logic.
-The five that survive change nothing that the ports can show, for the reasons below, so no run can catch them. The
-check's own proof leaves them undecided. Each of them was also simulated in the twelve runs and in 60 more random runs
-with every output of the block compared in every cycle against the unchanged design, and no output differed.
+The sign-off mutant check catches 27 of the 30 mutants drawn over all modules and 16 of the 20 drawn in control logic.
+The seven that survive change nothing that the interface constrains, for the reasons below, so no run can catch them.
+The check's own proof leaves them undecided. The five of the first four rows were also simulated in the twelve runs and
+in 60 more random runs with every output of the block compared in every cycle against the unchanged design, and no
+output differed. The last two change only the timing of work whose order the interface leaves free.
 
 =================================================== ===================================================================
-mutant                                              why the ports cannot show it
+mutant                                              why no run can catch it
 =================================================== ===================================================================
 read enable of the check macro of way 1, or of the  The macro then also drives the written word on its output. A
 low data macro of way 2, left high during writes    lookup reads every macro in both cycles of its slot, and its data
@@ -198,6 +203,25 @@ bit 2 of the memory-write pick set when line        Every line buffer above 3 ha
 buffers 0 to 3 do not ask                           changes only from 0 to 4 when no line buffer asks for a memory
                                                     write. The pick loads AW and W only when one asks, and an array
                                                     write reads the line buffers through its own register.
+the pointer among the other work left at the array  Turns then restart at the array write after each array write, so
+write after it, not moved on to the stash           array writes come first while they are ready, and the stash comes
+                                                    next. The interface states no order between classes of work, and
+                                                    new reads keep their own slots, so the hit latency and the
+                                                    streaming rate are unchanged. Each fill is held after its array
+                                                    write until its request is decided again, and a miss is only
+                                                    filled while two line buffers are free, so array writes run out
+                                                    after a few slots and the stash gets its turn well inside the 64
+                                                    cycles after which a read must see it. The buffers run checks that
+                                                    bound with a stash taken among a stream of read misses.
+the buffers seen free during a stash's lookup not   Line buffers are taken only at the edge that ends an issue cycle,
+noted, only those free at its issue or in the       by a decision or by stash admission. The only such edge inside the
+decision cycle                                      lookup is the one after its line compare, and a buffer that is free
+                                                    there can only be named in the compare by the decision of the
+                                                    lookup before, which gives it a fill or an eviction of the stash's
+                                                    own line. That work drains without the stash, so the stash waits
+                                                    for it instead of first retrying and then waiting. The random runs
+                                                    reach this case, and it shifts only the order of fills and reads
+                                                    of different IDs.
 =================================================== ===================================================================
 
 Figures

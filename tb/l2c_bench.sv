@@ -1437,6 +1437,52 @@ package l2c_bench_pkg;
       read_line(absent, 4'd5, read);
     endtask
 
+    // A stash taken while read misses to fresh lines arrive in every second slot and fast memory returns their fills,
+    // so that an array write is ready in most of the other slots. The stash still gets its turn: a read accepted 64
+    // cycles after its last beat returns the stashed line.
+    task stash_among_fills();
+      bit [26:0] target;
+      l2c_read stream[$];
+      l2c_read read;
+      l2c_stash stash;
+      longint due;
+      store.read_latency_min = 1;
+      store.read_latency_max = 3;
+      target = fresh_line(fresh_set());
+      @(negedge control.clk);
+      for (int index = 0; index < 8; index++) begin
+        stream.push_back(make_read(address_of(fresh_line(fresh_set())), 4'(index + 1)));
+        issue_read(stream[index]);
+      end
+      while (stream[4].accepted < 0)
+        @(posedge control.clk);
+      stash = issue_stash(target, 1'b0);
+      while (stash.last_beat < 0 || control.cycle < stash.last_beat + STASH_SETTLE_CYCLES - 6) begin
+        @(posedge control.clk);
+        if (ar_queue.size() == 0) begin
+          stream.push_back(make_read(address_of(fresh_line(fresh_set())), 4'(stream.size() % 15 + 1)));
+          issue_read(stream[stream.size() - 1]);
+        end
+      end
+      due = stash.last_beat + STASH_SETTLE_CYCLES;
+      while (control.cycle < due)
+        @(posedge control.clk);
+      read = make_read(address_of(target), 4'd0);
+      issue_read(read);
+      wait_read(read);
+      foreach (stream[index])
+        wait_read(stream[index]);
+      $display("stash among fills: %0d misses, read of the stash's line accepted %0d cycles after its last beat",
+               stream.size(), read.accepted - stash.last_beat);
+      if (read.accepted < due)
+        bench_fail("the read of the stash's line was accepted before the stash had settled");
+      if (read.data.size() != 2 || read.data[0] != stash.data[0] || read.data[1] != stash.data[1])
+        bench_fail($sformatf("a read accepted %0d cycles after a stash's last beat did not return the stashed line",
+                             read.accepted - stash.last_beat));
+      wait_idle();
+      store.forget_settings();
+    endtask
+
     task test_buffers();
       bit [26:0] dirty_sets[$];
       bit [26:0] lines[$];
@@ -1544,6 +1590,7 @@ package l2c_bench_pkg;
 
       miss_stash_read_meet();
       meet_eviction_sweep();
+      stash_among_fills();
     endtask
 
     // resets of each domain alone

@@ -23,8 +23,10 @@ flow-10-first-full-pass     GDS, sign-off      +0.740    0           +0.086    0
 flow-11-wait-retry          GDS, sign-off      +0.444    0           +0.032    0          n/a   877,594
 flow-12-signoff-corner-rc   GDS                +0.749    0           +0.035    0          n/a   884,161
 flow-13-line-buffer-sizes   synthesis          n/a       n/a         n/a       n/a        n/a   623,725
+signoff-01-frozen-rtl       sign-off           +0.291    0           +0.020    0          1     884,161
 =========================== ================== ========= =========== ========= ========== ===== ============
 
 The synthesis row gives the synthesis estimate of setup slack. flow-07 and flow-08 are runs of the checks
 through global placement; flow-08 failed them. flow-10's one DRC rule is the global TopMetal2 density, a layer the
-block leaves to the chip; flow-11's sign-off run stopped before its DRC.
+block leaves to the chip; flow-11's sign-off run stopped before its DRC. The signoff-01 row gives the sign-off
+command's own slacks, which are the worst over both modes and every corner.

@@ -82,3 +82,13 @@ delays.
 The project's own checks on this layout: ``make floorplan-check`` (51.87% at the floorplan), ``make spares-check``
 on the routed DEF (2.13%, farthest cell 98.9 um), ``make scan-sim SCAN_STAGE=6_final`` (eight chains, 1,284 shift
 cycles), ``make reset-sim`` and ``make gds-layers-check`` (no TopMetal2 shape) all passed.
+
+From a clean checkout
+---------------------
+
+``make signoff`` in a fresh clone of commit f43a99f rebuilt the level from synthesis to the filled GDS and views,
+ran the own checks with their broken inputs, and ran the whole sign-off, in 36 minutes. It gave the same figures as
+above, passed ``record`` (17 of 17 figures within their bounds of runs/signoff.csv) and ``lock``, and ended
+``SIGNOFF OPEN vltava_l2c (not signed off): 30 passed; open: drc; not applicable: frozen, levels, faults`` with
+``signoff: failed: none``. An earlier clean run, from a commit before runs/signoff.csv was committed, failed only
+``record``, for want of that file.

@@ -45,7 +45,8 @@ Done:
 - The flow from synthesis through scan, floorplan, power grid, placement, spare cells, clock trees, routing, final views,
   GDS merge and density fill, with the block's abstract and timing models (`make views`).
 - A whole sign-off run in both modes and at every corner, with its report lines in the run records and its one miss in
-  signoff/pending.
+  signoff/pending. `make signoff` from a clean checkout of commit f43a99f reproduced it with the same figures, and its
+  own checks passed.
 - CI with the function checks, coverage, mutants, a random sweep, the four-state reset check, the flow through global
   placement, equivalence, the early checks and the floorplan and scan check.
 

@@ -10,8 +10,8 @@ ir_drop_pct = 3.0              # static drop on each rail
 top_layer = "Metal5"           # signals on Metal1 to Metal5
 top_supply_layer = "TopMetal1" # TopMetal2 belongs to the chip
 
-[decks]
-density = true                 # the block is filled, like the chip around it
+# The kit's density rules are left to the chip: their global TopMetal2 minimum can only be met by
+# the chip, which owns TopMetal2 over the block. The block still carries its own fill.
 
 [timing]
 max_delay_ns = 8.333           # no crossing or asynchronous input bound longer than one core period
@@ -99,3 +99,9 @@ max = 2.0
 [[goal]]
 figure = "bench_max_hit_latency_cycles"
 max = 6
+
+# outline at 52% starting utilization: 1.580 mm2 of SRAMs and about 0.561 mm2 of synthesized cells
+# with four line buffers give a die of about 4.165 mm2; the bound leaves room for whole rows and sites
+[[goal]]
+figure = "die_area_um2"
+max = 4210000

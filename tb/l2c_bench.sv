@@ -17,6 +17,8 @@ package l2c_bench_pkg;
     l2c_memory_store store;
     l2c_ref_model model;
     int line_buffers;
+    int revision;
+    int revision_expected;
     bit [31:0] info_expected;
     int rready_percent;
     int bready_percent;
@@ -63,6 +65,9 @@ package l2c_bench_pkg;
       model = new(store);
       watchdog_cycles = 400000;
       line_buffers = 0;
+      revision = 0;
+      revision_expected = -1;
+      void'($value$plusargs("revision=%d", revision_expected));
       rready_percent = 100;
       bready_percent = 100;
       core_epoch = 0;
@@ -408,7 +413,11 @@ package l2c_bench_pkg;
                                stash_queue.size() + stash_unsettled.size(), store.fills_outstanding,
                                store.writes_outstanding));
       end
-      model.settle_unlock_orders();
+      if (revision == 0)
+        model.settle_unlock_orders();
+      else
+        learn_unlock_orders();
+      model.block_idle();
     endtask
 
     task wait_cycles(int count);
@@ -434,15 +443,64 @@ package l2c_bench_pkg;
       wait_cycles(305);
     endtask
 
+    // the revision field selects the rules that the model applies; +revision=N also demands that revision
     task read_info();
       bit [31:0] value;
       ring_read(REG_INFO, value);
       line_buffers = value[11:8];
-      if (value[7:0] != 8'h4c || value[15:12] != 4'd0 || value[31:16] != 16'd0 || line_buffers < 4 || line_buffers > 7)
-        bench_fail($sformatf("INFO reads %h, expected 0x4c, revision 0 and 4 to 7 line buffers", value));
+      revision = value[15:12];
+      if (value[7:0] != 8'h4c || revision > 1 || value[31:16] != 16'd0 || line_buffers < 4 || line_buffers > 7)
+        bench_fail($sformatf("INFO reads %h, expected 0x4c, revision 0 or 1 and 4 to 7 line buffers", value));
+      if (revision_expected >= 0 && revision != revision_expected)
+        bench_fail($sformatf("INFO reads %h, revision %0d, expected revision %0d", value, revision,
+                             revision_expected));
       info_expected = value;
       store.line_buffers = line_buffers;
-      $display("INFO %h, %0d line buffers", value, line_buffers);
+      model.revision = revision;
+      $display("INFO %h, %0d line buffers, rev %s", value, line_buffers, revision == 0 ? "A" : "B");
+    endtask
+
+    // rev B: a failed lock that waited in the block may have been decided after an unlock of another locked line of
+    // its set, and then kept its lock. With the block idle, the log tells which: the entry that the failure takes
+    // holds its line only if it failed.
+    task learn_unlock_orders();
+      l2c_unlock_order orders[$];
+      foreach (model.unlock_orders[index])
+        if (model.unlock_orders[index].done && model.unlock_orders[index].stashes.size() > 0)
+          orders.push_back(model.unlock_orders[index]);
+      foreach (orders[index]) begin
+        foreach (orders[index].stashes[member]) begin
+          l2c_stash stash;
+          int entry;
+          bit [31:0] value;
+          stash = orders[index].stashes[member];
+          if (model.is_locked(stash.line)) begin
+            model.pass_unlock(stash);
+            continue;
+          end
+          entry = model.failure_index(stash);
+          if (entry < 0 || entry > 7)
+            bench_fail($sformatf("failed lock of %h met the unlock of %h, and the log no longer holds it", stash.line,
+                                 orders[index].line));
+          ring_read(REG_OVERFLOW_LOG + 8'(entry), value);
+          if (value[26:0] != stash.line)
+            model.pass_unlock(stash);
+        end
+        model.close_unlock_order(orders[index]);
+      end
+      if (orders.size() > 0)
+        check_overflow("failed locks ordered against an unlock");
+    endtask
+
+    // OVERFLOW[8], stash fell back: 0 in rev A, and in rev B set only by a write-through stash, which the lock limit
+    // leaves none of; a write of 1 to it is answered and leaves the log and the bitmap as they are
+    task check_stash_bit(input string what);
+      bit [31:0] value;
+      ring_read(REG_OVERFLOW, value);
+      if (value[8] != 1'b0)
+        bench_fail($sformatf("%s: OVERFLOW reads %h, with the stash fell back bit set", what, value));
+      ring_write(REG_OVERFLOW, 32'h100);
+      check_overflow({what, ", after a write of 1 to the stash bit"});
     endtask
 
     // background traffic
@@ -657,7 +715,9 @@ package l2c_bench_pkg;
 
     // ordering cases of the review
 
-    // R1: two locking stashes two cycles apart to a set with three locked ways
+    // R1: two locking stashes two cycles apart to a set with three locked ways. In rev A the first locks the fourth
+    // way and the second fails and is written through. In rev B both fail: the first goes into the free way, unlocked,
+    // and the second must see that and evict it from there.
     task r1_stash_pair(input int spacing, input bit dirty_fourth);
       int set;
       bit [26:0] locked[$];
@@ -686,23 +746,36 @@ package l2c_bench_pkg;
       second = issue_stash(second_line, 1'b1, spacing - 2);
       wait_idle();
       $display("R1 stashes to set %0d accepted at %0d and %0d", set, first.accepted, second.accepted);
-      if (first.write_through || !second.write_through)
+      if (revision == 0 && (first.write_through || !second.write_through || model.overflow_entries != 1))
         bench_fail("R1: the model expected the first stash to lock and the second to fail");
+      if (revision != 0 && (first.write_through || second.write_through || model.overflow_entries != 2))
+        bench_fail("R1: the model expected both stashes to fail without a write-through");
       expect_write_throughs("R1 second locking stash");
-      if (store.writes(second_line) != 1)
-        bench_fail($sformatf("R1: failed locking stash of %h written to memory %0d times, expected once", second_line,
-                             store.writes(second_line)));
-      if (store.writes(first_line) != 0)
-        bench_fail($sformatf("R1: locking stash of %h that had a free way went to memory", first_line));
+      if (store.writes(second_line) != 1 - revision)
+        bench_fail($sformatf("R1: failed locking stash of %h written to memory %0d times, expected %0d", second_line,
+                             store.writes(second_line), 1 - revision));
+      if (store.writes(first_line) != revision)
+        bench_fail($sformatf("R1: line %h of the first locking stash written to memory %0d times, expected %0d",
+                             first_line, store.writes(first_line), revision));
       check_overflow("R1 after two locking stashes");
       if (dirty_fourth && store.writes(fourth) != writes_fourth + 1)
         bench_fail($sformatf("R1: dirty line %h in the only unlocked way was not evicted", fourth));
 
-      fills_before = store.fills(first_line);
-      read_line(first_line, 4'd2, read);
-      if (store.fills(first_line) != fills_before)
-        bench_fail($sformatf("R1: line %h locked by the first stash missed", first_line));
-      read_line(second_line, 4'd3, read);
+      // rev A: the first line is locked and hits; rev B: the second holds the free way and hits
+      if (revision == 0) begin
+        fills_before = store.fills(first_line);
+        read_line(first_line, 4'd2, read);
+        if (store.fills(first_line) != fills_before)
+          bench_fail($sformatf("R1: line %h locked by the first stash missed", first_line));
+        read_line(second_line, 4'd3, read);
+      end
+      else begin
+        fills_before = store.fills(second_line);
+        read_line(second_line, 4'd3, read);
+        if (store.fills(second_line) != fills_before)
+          bench_fail($sformatf("R1: line %h of the second failed lock missed in the free way", second_line));
+        read_line(first_line, 4'd2, read);
+      end
       foreach (locked[way]) begin
         fills_before = store.fills(locked[way]);
         read_line(locked[way], 4'd4, read);
@@ -780,7 +853,7 @@ package l2c_bench_pkg;
       foreach (locked[way])
         read_line(locked[way], 4'd5, read);
       if (with_stash) begin
-        // the stash's line is locked, so the set is full and a further locking stash fails
+        // rev A: the stash's line is locked, so the set is full; rev B: the stash failed; a further locking stash fails
         void'(issue_stash(fresh_line(set), 1'b1));
         wait_idle();
         check_overflow("R1 locking stash and write miss");
@@ -998,13 +1071,14 @@ package l2c_bench_pkg;
       bit waiting;
 
       set = fresh_set();
-      lock_set(set, 4, locked);
-      target = locked[3];
+      lock_set(set, model.lock_capacity(), locked);
+      target = locked[locked.size() - 1];
       full_set = fresh_set();
       lock_set(full_set, 4, filler);
       clear_overflow();
 
-      // write-throughs that wait long for their B hold every line buffer the port may take
+      // Memory writes that wait long for their B hold every line buffer the port may take: write-throughs in rev A,
+      // and in rev B evictions, since each stash takes the free way and evicts the dirty line of the one before.
       store.write_latency_min = 700;
       store.write_latency_max = 700;
       for (int index = 0; index < line_buffers - 1; index++)
@@ -1023,12 +1097,13 @@ package l2c_bench_pkg;
       wait_unlock_done("R9 unlock");
       model.unlock(target);
 
-      // the unlock came after the stash, so the line is unlocked: a new locking stash takes its way
+      // The unlock came after the stash, so the line is unlocked and a new locking stash is granted its lock. In rev A
+      // it takes the unlocked line's way, the only one left, while in rev B the set's invalid way comes first.
       writes_before = store.writes(target);
       void'(issue_stash(fresh_line(set), 1'b1));
       wait_idle();
       check_overflow("R9 locking stash after the unlock");
-      if (store.writes(target) != writes_before + 1)
+      if (revision == 0 && store.writes(target) != writes_before + 1)
         bench_fail($sformatf("R9: line %h still held its way after an unlock that followed its stash", target));
       void'(issue_stash(fresh_line(set), 1'b1));
       wait_idle();
@@ -1043,10 +1118,11 @@ package l2c_bench_pkg;
       end
     endtask
 
-    // Four unlocks of one set's locked lines, written while an older locking stash of the first line has its first
-    // beat taken and its second held back. Each unlock is performed in turn once that stash is done, so the set ends
-    // with no lock: four locking stashes then take its ways and a fifth fails. The specification gives no depth for
-    // the unlock queue and lets a full queue delay the answer, so the stash is let go after a while in any case.
+    // Four unlocks of one set's lines, written while an older locking stash of the first line has its first beat taken
+    // and its second held back. Each unlock is performed in turn once that stash is done, so the set ends with no
+    // lock: as many locking stashes as the set can lock then take its ways and one more fails. In rev B the fourth
+    // line's own lock failed, so its unlock finds it unlocked. The specification gives no depth for the unlock queue
+    // and lets a full queue delay the answer, so the stash is let go after a while in any case.
     task unlock_queue_behind_stash(input bit [26:0] first);
       bit [26:0] lines[$];
       l2c_stash stash;
@@ -1089,7 +1165,7 @@ package l2c_bench_pkg;
         model.unlock(lines[way]);
 
       clear_overflow();
-      for (int index = 0; index < 5; index++)
+      for (int index = 0; index <= model.lock_capacity(); index++)
         void'(issue_stash(fresh_line(set), 1'b1));
       wait_idle();
       if (model.overflow_entries != 1)
@@ -1108,7 +1184,7 @@ package l2c_bench_pkg;
       l2c_stash stashes[2];
       bit [31:0] value;
       set = fresh_set();
-      lock_set(set, 2, locked);
+      lock_set(set, model.lock_capacity() - 2, locked);
       for (int index = 0; index < 2; index++) begin
         lines[index] = fresh_line(set);
         store.held_lines[lines[index]] = 1'b1;
@@ -1147,8 +1223,8 @@ package l2c_bench_pkg;
 
     // An unlock of a locked line of a full set, written while a stash of another line of that set waits in the block
     // behind an older stash of a line whose fill is held. The unlock waits for neither, so it can be performed before
-    // the waiting stash is decided. Either order is allowed, and the model learns from the write-through which one
-    // the block took.
+    // the waiting stash is decided. Either order is allowed, and the model learns which one the block took from the
+    // write-through in rev A and from the overflow log in rev B, where a plain stash takes a way in either order.
     task unlock_passes_waiting_stash(input int set, input bit [26:0] unlocked, input bit lock);
       bit [26:0] filling;
       l2c_read read;
@@ -1168,16 +1244,137 @@ package l2c_bench_pkg;
       store.held_lines.delete(filling);
       wait_read(read);
       wait_idle();
-      if (stash.write_through)
-        $display("%s stash of line %h was decided before the unlock of %h", stash_kind(lock), stash.line, unlocked);
+      if (revision == 0 || lock) begin
+        bit passed;
+        passed = 0;
+        foreach (model.unlock_passed[index])
+          if (model.unlock_passed[index] == stash)
+            passed = 1;
+        $display("%s stash of line %h was decided %s the unlock of %h", stash_kind(lock), stash.line,
+                 passed ? "after" : "before", unlocked);
+      end
       check_unlock_passed();
       expect_write_throughs("stash that met an unlock");
       check_overflow("stash that met an unlock");
     endtask
 
+    // the line of a failed rev B lock is in its target way: it did not go to memory, a read hits, and its lock is
+    // clear, so the next miss to the set takes that way and evicts the line as dirty
+    task failed_lock_in_way(input bit [26:0] line, input string what, output bit [26:0] miss);
+      l2c_read read;
+      int fills_before;
+      if (store.writes(line) != 0)
+        bench_fail($sformatf("%s: line %h of a failed lock went to memory", what, line));
+      fills_before = store.fills(line);
+      read_line(line, 4'd2, read);
+      if (store.fills(line) != fills_before)
+        bench_fail($sformatf("%s: line %h of a failed lock missed", what, line));
+      miss = fresh_line(set_of_line(line));
+      read_line(miss, 4'd3, read);
+      wait_idle();
+      if (store.writes(line) != 1)
+        bench_fail($sformatf("%s: line %h of a failed lock was not evicted by the next miss to its set", what, line));
+    endtask
+
+    // Rev B's lock limit, on a set with three locked ways. A locking stash that misses, or that hits the free way,
+    // fails and is logged once, and its line goes to that way, unlocked. A locking stash that hits a locked way never
+    // fails. An unlock lets a lock be granted again.
+    task lock_limit();
+      int set;
+      bit [26:0] locked[$];
+      bit [26:0] line;
+      bit [26:0] dirty;
+      bit [26:0] miss;
+      bit [26:0] next_miss;
+      l2c_read read;
+      int fills_before;
+      int writes_before;
+      set = fresh_set();
+      lock_set(set, 3, locked);
+      clear_overflow();
+
+      // a miss, with a dirty line in the free way
+      dirty = fresh_line(set);
+      write_and_wait(line_write(dirty, 4'd1));
+      wait_idle();
+      line = fresh_line(set);
+      void'(issue_stash(line, 1'b1));
+      wait_idle();
+      if (model.overflow_entries != 1)
+        bench_fail("lock limit: the model expected a failed lock");
+      check_overflow("lock limit, locking stash that misses");
+      if (store.writes(dirty) != 1)
+        bench_fail($sformatf("lock limit: dirty line %h in the free way was not evicted by a failed lock", dirty));
+      failed_lock_in_way(line, "lock limit, miss", miss);
+
+      // a hit of the free way, which now holds a clean line
+      void'(issue_stash(miss, 1'b1));
+      wait_idle();
+      if (model.overflow_entries != 2)
+        bench_fail("lock limit: the model expected a failed lock on a hit");
+      check_overflow("lock limit, locking stash that hits the free way");
+      failed_lock_in_way(miss, "lock limit, hit of the free way", next_miss);
+
+      // a hit of a locked way, with and without the hint: no failure, the line stays and stays locked
+      foreach (locked[way]) begin
+        writes_before = store.writes(locked[way]);
+        void'(issue_stash(locked[way], way != 1));
+        wait_idle();
+        if (store.writes(locked[way]) != writes_before)
+          bench_fail($sformatf("lock limit: stash of locked line %h went to memory", locked[way]));
+      end
+      check_overflow("lock limit, stashes that hit locked ways");
+      for (int round = 0; round < 3; round++)
+        read_line(fresh_line(set), 4'(round), read);
+      foreach (locked[way]) begin
+        fills_before = store.fills(locked[way]);
+        read_line(locked[way], 4'd4, read);
+        if (store.fills(locked[way]) != fills_before)
+          bench_fail($sformatf("lock limit: locked line %h missed after misses to its set", locked[way]));
+      end
+      void'(issue_stash(fresh_line(set), 1'b1));
+      wait_idle();
+      if (model.overflow_entries != 3)
+        bench_fail("lock limit: the model expected a failed lock after the stashes to locked lines");
+      check_overflow("lock limit, the three locks kept");
+
+      // an unlock: the next lock is granted and kept through misses, and the one after fails again
+      unlock_line(locked[2]);
+      model.unlock(locked[2]);
+      line = fresh_line(set);
+      void'(issue_stash(line, 1'b1));
+      wait_idle();
+      check_overflow("lock limit, locking stash after an unlock");
+      if (model.overflow_entries != 3)
+        bench_fail("lock limit: the model expected the lock after the unlock to be granted");
+      for (int round = 0; round < 3; round++)
+        read_line(fresh_line(set), 4'(round), read);
+      fills_before = store.fills(line);
+      read_line(line, 4'd5, read);
+      if (store.fills(line) != fills_before)
+        bench_fail($sformatf("lock limit: line %h locked after an unlock missed", line));
+      void'(issue_stash(fresh_line(set), 1'b1));
+      wait_idle();
+      check_overflow("lock limit, set at the limit again");
+
+      // the unlocked line locked again in place of another
+      unlock_line(line);
+      model.unlock(line);
+      void'(issue_stash(locked[2], 1'b1));
+      wait_idle();
+      void'(issue_stash(fresh_line(set), 1'b1));
+      wait_idle();
+      if (model.overflow_entries != 5)
+        bench_fail("lock limit: the model expected the line to be locked again and the next lock to fail");
+      check_overflow("lock limit, line locked again");
+      check_stash_bit("lock limit");
+      expect_write_throughs("lock limit");
+    endtask
+
     task test_lock();
       int set;
       int other_set;
+      int capacity;
       bit [26:0] locked[$];
       bit [26:0] other_locked[$];
       bit [26:0] line;
@@ -1188,15 +1385,17 @@ package l2c_bench_pkg;
       int fills_before;
       int writes_before;
       watchdog_cycles = 200000;
+      capacity = model.lock_capacity();
 
-      // every way of a set locked: a further locking stash fails, is logged and written through
+      // A set locked up to the limit, four ways in rev A and three in rev B: a further locking stash fails and is
+      // logged. Rev A writes it through, and rev B puts its line into the free way, unlocked.
       set = fresh_set();
-      lock_set(set, 4, locked);
-      check_overflow("four locks in one set");
+      lock_set(set, capacity, locked);
+      check_overflow("locks up to the limit in one set");
       line = fresh_line(set);
       stash = issue_stash(line, 1'b1);
       wait_idle();
-      if (!stash.write_through)
+      if (model.overflow_entries != 1 || stash.write_through != (revision == 0))
         bench_fail("the model expected a lock failure");
       expect_write_throughs("lock failure");
       check_overflow("lock failure");
@@ -1206,9 +1405,12 @@ package l2c_bench_pkg;
         if (store.fills(locked[way]) != fills_before)
           bench_fail($sformatf("locked line %h missed", locked[way]));
       end
+      fills_before = store.fills(line);
       read_line(line, 4'd5, read);
+      if (revision != 0 && (store.writes(line) != 0 || store.fills(line) != fills_before))
+        bench_fail($sformatf("line %h of a failed lock was not kept in the free way", line));
 
-      // R4: a locking stash to a line that is locked in a fully locked set hits
+      // R4: a locking stash to a line that is locked in a set at the limit hits
       fills_before = store.fills(locked[0]);
       writes_before = store.writes(locked[0]);
       stash = issue_stash(locked[0], 1'b1);
@@ -1228,42 +1430,50 @@ package l2c_bench_pkg;
       check_overflow("locking stash after a plain stash to a locked line");
       read_line(locked[1], 4'd7, read);
 
-      // a plain stash to the full set is written through without a log entry
-      void'(issue_stash(fresh_line(set), 1'b0));
+      // a plain stash to a set at the limit: written through without a log entry in rev A, into the free way in rev B
+      line = fresh_line(set);
+      void'(issue_stash(line, 1'b0));
       wait_idle();
-      expect_write_throughs("plain stash to a fully locked set");
-      check_overflow("plain stash to a fully locked set");
+      expect_write_throughs("plain stash to a set at the lock limit");
+      check_overflow("plain stash to a set at the lock limit");
+      fills_before = store.fills(line);
+      read_line(line, 4'd8, read);
+      if (revision != 0 && (store.writes(line) != 0 || store.fills(line) != fills_before))
+        bench_fail($sformatf("plain stash of %h to a set at the lock limit did not take the free way", line));
 
-      // core misses to the fully locked set are served without allocating a way
+      // core misses to the set: served without allocating a way in rev A, where every way is locked, and allocated in
+      // the free way in rev B
       line = fresh_line(set);
       read_line(line, 4'd1, read);
       read_line(line, 4'd2, read);
-      if (store.fills(line) != 2)
-        bench_fail($sformatf("reads of line %h in a fully locked set fetched it %0d times, expected 2", line,
-                             store.fills(line)));
+      if (store.fills(line) != 2 - revision)
+        bench_fail($sformatf("reads of line %h in a set at the lock limit fetched it %0d times, expected %0d", line,
+                             store.fills(line), 2 - revision));
       line = fresh_line(set);
       write = word_write(address_of(line, 1), 4'd3, 16'h0ff0);
       write_and_wait(write);
       wait_idle();
-      if (store.writes(line) != 1)
-        bench_fail($sformatf("write miss of %h in a fully locked set reached memory %0d times, expected once", line,
-                             store.writes(line)));
+      if (store.writes(line) != 1 - revision)
+        bench_fail($sformatf("write miss of %h in a set at the lock limit reached memory %0d times, expected %0d",
+                             line, store.writes(line), 1 - revision));
       fills_before = store.fills(line);
       read_line(line, 4'd4, read);
-      if (store.fills(line) != fills_before + 1)
-        bench_fail($sformatf("written line %h of a fully locked set was allocated", line));
+      if (store.fills(line) != fills_before + 1 - revision)
+        bench_fail($sformatf("written line %h of a set at the lock limit fetched %0d times by a read, expected %0d",
+                             line, store.fills(line) - fills_before, 1 - revision));
       line = fresh_line(set);
       write_and_wait(line_write(line, 4'd5));
       wait_idle();
-      if (store.writes(line) != 1)
-        bench_fail($sformatf("full-line write of %h in a fully locked set was not written back once", line));
+      if (store.writes(line) != 1 - revision)
+        bench_fail($sformatf("full-line write of %h in a set at the lock limit written back %0d times, expected %0d",
+                             line, store.writes(line), 1 - revision));
       read_line(line, 4'd6, read);
 
       // eight log entries, then overrun; the bitmap keeps every set
       clear_overflow();
       check_overflow("cleared");
       other_set = fresh_set();
-      lock_set(other_set, 4, other_locked);
+      lock_set(other_set, capacity, other_locked);
       for (int failure = 0; failure < 11; failure++)
         void'(issue_stash(fresh_line(failure % 2 == 0 ? set : other_set), 1'b1));
       wait_idle();
@@ -1283,14 +1493,15 @@ package l2c_bench_pkg;
       ring_write(REG_OVERFLOW, 32'h100);
       check_overflow("stash bit cleared");
 
-      // an unlock frees a way for the next locking stash, which evicts the unlocked line
+      // An unlock frees a way for the next locking stash, which is granted its lock. In rev A it takes the unlocked
+      // line's way, the only one left, and evicts that line.
       unlock_line(locked[0]);
       model.unlock(locked[0]);
       writes_before = store.writes(locked[0]);
       void'(issue_stash(fresh_line(set), 1'b1));
       wait_idle();
       check_overflow("locking stash after an unlock");
-      if (store.writes(locked[0]) != writes_before + 1)
+      if (revision == 0 && store.writes(locked[0]) != writes_before + 1)
         bench_fail($sformatf("unlocked dirty line %h was not evicted for the next locking stash", locked[0]));
 
       // a locking stash accepted after the unlock's answer leaves the line locked
@@ -1319,9 +1530,9 @@ package l2c_bench_pkg;
       unlock_queue_behind_stash(make_line(19'h00000, 8'h00));
       unlock_behind_waiting_stashes();
 
-      // stashes of a full set that an unlock of another of its lines may pass, one plain and one locking
+      // stashes of a set at the limit that an unlock of another of its lines may pass, one plain and one locking
       set = fresh_set();
-      lock_set(set, 4, locked);
+      lock_set(set, capacity, locked);
       clear_overflow();
       unlock_passes_waiting_stash(set, locked[0], 1'b0);
       void'(issue_stash(fresh_line(set), 1'b1));
@@ -1331,6 +1542,9 @@ package l2c_bench_pkg;
       wait_idle();
       expect_write_throughs("locking stash after stashes that met unlocks");
       check_overflow("locking stash after stashes that met unlocks");
+
+      if (revision != 0)
+        lock_limit();
     endtask
 
     // line buffers
@@ -1558,7 +1772,8 @@ package l2c_bench_pkg;
       foreach (lines[index])
         read_line(lines[index], 4'(index), read);
 
-      // a way whose fill is outstanding is not chosen as a victim; a request waits for it
+      // A way whose fill is outstanding is not chosen as a victim, and a request waits for it. The locking stash logs
+      // nothing while it waits. Once the way is free it locks in rev A, and in rev B it fails, logged once.
       set = fresh_set();
       lock_set(set, 3, locked);
       clear_overflow();
@@ -1580,8 +1795,8 @@ package l2c_bench_pkg;
       wait_read(held);
       wait_read(waiting);
       wait_idle();
-      if (stash.write_through)
-        bench_fail("the model expected the waiting locking stash to lock");
+      if (stash.write_through || model.overflow_entries != revision)
+        bench_fail($sformatf("the model expected the waiting locking stash to %s", revision == 0 ? "lock" : "fail"));
       check_overflow("locking stash that waited for a fill");
       read_line(absent, 4'd3, read);
       read_line(stash.line, 4'd4, read);
@@ -2413,6 +2628,17 @@ package l2c_bench_pkg;
       stash_pause = 1;
       while (stash_queue.size() > 0 || stash_unsettled.size() > 0)
         @(posedge control.clk);
+
+      // Rev B learns the order from the log, so every failure since it was cleared must fit there. No stash is taken
+      // until the order is learnt, so the failures counted now are all that can meet the unlock.
+      if (revision != 0 && model.failures.size() > 8) begin
+        core_pause = 1;
+        wait_idle();
+        check_overflow("before an unlock");
+        ring_write(REG_OVERFLOW, 32'h1);
+        model.clear_log();
+        core_pause = 0;
+      end
       unlock_line(line);
       model.unlock(line);
       unlocks_done++;
@@ -2453,11 +2679,19 @@ package l2c_bench_pkg;
       while (traffic_run) begin
         int choice;
         wait_cycles(random.range(150, 450));
-        choice = random.below(5);
+        choice = random.below(6);
         if (traffic_run && choice == 0)
           expect_register(REG_INFO, info_expected, "INFO during traffic");
         else if (traffic_run && choice == 1)
           expect_register(REG_ECC_COUNT, 32'd0, "ECC_COUNT during traffic");
+        else if (traffic_run && choice == 2) begin
+          bit [31:0] value;
+          ring_read(REG_OVERFLOW, value);
+          if (value[8] != 1'b0)
+            bench_fail($sformatf("OVERFLOW reads %h during traffic, with the stash fell back bit set", value));
+          if (random.chance(50))
+            ring_write(REG_OVERFLOW, 32'h100);
+        end
         else if (traffic_run)
           random_unlock(pool);
       end
@@ -2547,6 +2781,7 @@ package l2c_bench_pkg;
       endcase
       wait_idle();
       expect_write_throughs("end of run");
+      check_stash_bit("end of run");
       $display("test %s passed at cycle %0d", test_name, control.cycle);
       $display("BENCH PASS");
       $finish;

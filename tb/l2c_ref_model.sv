@@ -425,6 +425,9 @@ package l2c_ref_model_pkg;
     l2c_memory_store memory;
     l2c_line_image lines[bit [26:0]];
 
+    // 0 for rev A, 1 for rev B, as INFO reads
+    int revision;
+
     bit [26:0] locked_line[256][4];
     int locked_count[256];
 
@@ -443,9 +446,18 @@ package l2c_ref_model_pkg;
     l2c_stash unlock_passed[$];
     int unlock_orders_met;
 
+    // rev B: failed locks accepted since the block was last idle, some of which may still wait in the block
+    l2c_stash failed_since_idle[$];
+
     function new(l2c_memory_store memory);
       this.memory = memory;
+      revision = 0;
       core_reset();
+    endfunction
+
+    // locks that one set can hold: all four ways in rev A, three in rev B
+    function int lock_capacity();
+      return revision == 0 ? 4 : 3;
     endfunction
 
     // a core reset discards every line, lock and logged failure; reads then return what memory holds
@@ -459,6 +471,7 @@ package l2c_ref_model_pkg;
       write_through_expected.delete();
       unlock_orders.delete();
       unlock_passed.delete();
+      failed_since_idle.delete();
     endfunction
 
     function l2c_line_image image(bit [26:0] line);
@@ -641,6 +654,13 @@ package l2c_ref_model_pkg;
         overflow_map[set_of_line(mapped[index].line)] = 1'b1;
     endfunction
 
+    function void log_failure(l2c_stash command);
+      lock_failures++;
+      failures.push_back(command);
+      mapped.push_back(command);
+      refresh_overflow();
+    endfunction
+
     // the outcome of a stash in acceptance order: 1 when it is written through
     function bit stash_accepted(l2c_stash command);
       int set;
@@ -651,13 +671,28 @@ package l2c_ref_model_pkg;
                                command.line, unlock_orders[index].line));
       if (is_locked(command.line))
         return 0;
-      if (locked_count[set] == 4) begin
-        if (command.lock) begin
-          lock_failures++;
-          failures.push_back(command);
-          mapped.push_back(command);
-          refresh_overflow();
+
+      // rev B: a locking stash fails once three ways other than its target are locked, and its line still goes to
+      // the target way, unlocked; a set always keeps an unlocked way, so no stash is written through
+      if (revision != 0) begin
+        if (locked_count[set] > 3)
+          bench_fail($sformatf("set %0d holds %0d locks under the lock limit", set, locked_count[set]));
+        if (command.lock && locked_count[set] == 3) begin
+          log_failure(command);
+          failed_since_idle.push_back(command);
+          foreach (unlock_orders[index])
+            join_unlock_order(unlock_orders[index], command);
         end
+        else if (command.lock) begin
+          locked_line[set][locked_count[set]] = command.line;
+          locked_count[set]++;
+        end
+        return 0;
+      end
+
+      if (locked_count[set] == 4) begin
+        if (command.lock)
+          log_failure(command);
         write_through_expected.push_back(command);
         foreach (unlock_orders[index])
           join_unlock_order(unlock_orders[index], command);
@@ -685,13 +720,24 @@ package l2c_ref_model_pkg;
 
     // An unlock of another line of the set can be performed before a stash that was accepted earlier but still waits
     // in the block. Every stash still expected to write through in that set is then ordered only when it is settled.
+    // In rev B only a failed lock depends on that order, and nothing at the ports shows when it was decided, so every
+    // failed lock since the block was last idle is ordered once the block is idle again.
     function void unlock_written(bit [26:0] line);
       l2c_unlock_order order;
       order = new;
       order.line = line;
-      foreach (write_through_expected[index])
-        join_unlock_order(order, write_through_expected[index]);
+      if (revision == 0)
+        foreach (write_through_expected[index])
+          join_unlock_order(order, write_through_expected[index]);
+      else
+        foreach (failed_since_idle[index])
+          join_unlock_order(order, failed_since_idle[index]);
       unlock_orders.push_back(order);
+    endfunction
+
+    // every stash accepted so far has been decided
+    function void block_idle();
+      failed_since_idle.delete();
     endfunction
 
     function void unlock(bit [26:0] line);
@@ -710,14 +756,17 @@ package l2c_ref_model_pkg;
           break;
         end
       for (int index = unlock_orders.size() - 1; index >= 0; index--)
-        if (unlock_orders[index].done && all_written_through(unlock_orders[index])) begin
+        if (unlock_orders[index].done && order_settled(unlock_orders[index])) begin
           if (unlock_orders[index].stashes.size() > 0)
             unlock_orders_met++;
           unlock_orders.delete(index);
         end
     endfunction
 
-    function bit all_written_through(l2c_unlock_order order);
+    // rev A learns the order from the write-throughs; rev B only from the log, once the block is idle
+    function bit order_settled(l2c_unlock_order order);
+      if (revision != 0)
+        return order.stashes.size() == 0;
       foreach (order.stashes[index])
         if (!order.stashes[index].write_through_seen)
           return 0;
@@ -737,6 +786,8 @@ package l2c_ref_model_pkg;
     // finds the set full and fails. A plain stash that passed the unlock came after every locking stash decided
     // before the unlock and before the one that kept its lock.
     function void settle_unlock_orders();
+      if (revision != 0)
+        return;
       for (int index = unlock_orders.size() - 1; index >= 0; index--) begin
         l2c_unlock_order order;
         int kept;
@@ -772,7 +823,7 @@ package l2c_ref_model_pkg;
     endfunction
 
     // a stash ordered after the unlock took the freed way, so it is not written through, and a locking one keeps its
-    // lock
+    // lock; in rev B a locking stash of a line that an earlier one of the same order locked hits that locked way
     function void pass_unlock(l2c_stash stash);
       int set;
       set = set_of_line(stash.line);
@@ -783,11 +834,13 @@ package l2c_ref_model_pkg;
           break;
         end
       if (stash.lock) begin
-        if (locked_count[set] == 4)
-          bench_fail($sformatf("locking stash of line %h kept its lock in a set whose four ways stayed locked",
-                               stash.line));
-        locked_line[set][locked_count[set]] = stash.line;
-        locked_count[set]++;
+        if (!is_locked(stash.line)) begin
+          if (locked_count[set] >= lock_capacity())
+            bench_fail($sformatf("locking stash of line %h kept its lock in a set whose %0d locks stayed", stash.line,
+                                 locked_count[set]));
+          locked_line[set][locked_count[set]] = stash.line;
+          locked_count[set]++;
+        end
         lock_failures--;
         foreach (failures[index])
           if (failures[index] == stash) begin
@@ -809,11 +862,30 @@ package l2c_ref_model_pkg;
       refresh_overflow();
     endfunction
 
+    function int failure_index(l2c_stash stash);
+      foreach (failures[index])
+        if (failures[index] == stash)
+          return index;
+      return -1;
+    endfunction
+
+    // rev B: the order of an unlock whose stashes have been learnt from the log
+    function void close_unlock_order(l2c_unlock_order order);
+      foreach (unlock_orders[index])
+        if (unlock_orders[index] == order) begin
+          unlock_orders_met++;
+          unlock_orders.delete(index);
+          return;
+        end
+    endfunction
+
     function void clear_map();
       mapped.delete();
       refresh_overflow();
     endfunction
 
+    // bit 8, stash fell back, reads 0 in rev A and is set only by a write-through stash in rev B, which a set that
+    // always keeps an unlocked way never makes
     function bit [31:0] overflow_register();
       return {27'd0, overflow_overrun, overflow_entries[3:0]};
     endfunction

@@ -6,7 +6,7 @@ reaches it over an AXI4 slave port, the network DMA pushes whole lines into it o
 and write-through stashes leave over an AXI4 master port. Control and status registers sit on a register ring clocked by
 ``ring_clk``. This document states what is seen at the ports and in the registers, fully enough to verify the block from.
 
-The top level is ``vltava_l2c`` with one parameter, ``LINE_BUFFERS`` (default 6, accepted range 4 to 7).
+The top level is ``vltava_l2c`` with one parameter, ``LINE_BUFFERS`` (default 4, accepted range 4 to 7). With the default, at most three fills are outstanding.
 
 Addresses
 ---------

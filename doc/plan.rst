@@ -7,9 +7,9 @@ network DMA pushes whole lines into it over a stash port and can lock them, so t
 evictions and write-through stashes go to the memory controller over an AXI4 master port. Control and status registers
 sit on a daisy-chained register ring.
 
-The block is built in IHP SG13G2 as one flat level, ``vltava_l2c``, with about 30,000 standard cells and 16 SRAM macros.
-It runs at 120 MHz at the slow corner (1.08 V, 125 C) with 5% OCV, and hold is also met at the fast corner. A metal-only
-respin, ``vltava_l2c_revb``, changes the lock limit and adds one status bit.
+The block is built in IHP SG13G2 as one flat level, ``vltava_l2c``, with 32,266 standard cells after synthesis (about
+30,000 planned) and 16 SRAM macros. It runs at 120 MHz at the slow corner (1.08 V, 125 C) with 5% OCV, and hold is also
+met at the fast corner. A metal-only respin, ``vltava_l2c_revb``, changes the lock limit and adds one status bit.
 
 The specification is split into these documents.
 
@@ -87,9 +87,10 @@ module                           function
 ``l2c_clock_gate``               clock gate on ``sg13g2_slgcp_1``, test enable on ``scan_en``
 ================================ ====================================================================================
 
-``LINE_BUFFERS`` sets the size (6 planned, 4 to 7 accepted). A miss holds one buffer for its fill and a second while a
-dirty victim is evicted. A fill or stash is admitted only while one more buffer stays free for an eviction, so at most
-``LINE_BUFFERS`` - 1 fills are outstanding.
+``LINE_BUFFERS`` sets the size (4 to 7 accepted). The block is built with 4, which synthesis counts as 32,266 standard
+cells, the count nearest the planned 30,000 (6 was planned, and gave 36,667). A miss holds one buffer for its fill and a
+second while a dirty victim is evicted. A fill or stash is admitted only while one more buffer stays free for an
+eviction, so at most ``LINE_BUFFERS`` - 1 fills are outstanding, which is three misses in flight in the built block.
 
 Memories
 --------
@@ -131,8 +132,9 @@ width                                           4,050
 The height is set by the channel between the rows. With 52% starting utilization, macros included, and about 0.55 mm2 of
 standard cells after synthesis, the core needs (1.580 + 0.55) / 0.52 = 4.1 mm2, which gives 1,015 um at 4,050 um of width.
 The channel between the two rows' pin edges is then 1,015 - 2 x 191.34 = 632 um. The flow computed the outline from the
-synthesized area until the RTL was frozen: 624,005 um2 of synthesized cells then gave a core of 8,579 sites by 273 rows,
-4,117.92 x 1,031.94 um, and a die of 4,125.60 x 1,039.50 um, which the floorplan now keeps for every later netlist.
+synthesized area until the RTL was frozen, and once more when the block went to four line buffers: 561,000 um2 of
+synthesized cells then gave a core of 8,455 sites by 269 rows, 4,058.40 x 1,016.82 um, and a die of 4,066.08 x 1,024.38 um
+(4.165 mm2), which the floorplan now keeps for every later netlist.
 
 Read path
 ~~~~~~~~~

@@ -27,15 +27,15 @@ foreach inst [$block getInsts] {
 # whole rows and the width to whole sites. The die adds one row above and below and eight sites at each
 # side, which keeps the core on the cells' track grid.
 #
-# The outline was frozen with the RTL: 624,005 um2 of synthesized cells gave 8,579 sites by 273 rows. Later
-# netlists keep it, so that the pins that the neighbours face stay where they are; the utilization that the
-# netlist at hand would have chosen is printed beside the one that it gets.
+# The outline was frozen again when the block went to four line buffers: 561,000 um2 of synthesized cells gave
+# 8,455 sites by 269 rows. Later netlists keep it, so that the pins that the neighbours face stay where they
+# are; the utilization that the netlist at hand would have chosen is printed beside the one that it gets.
 set utilization 0.52
 set core_height [expr {sqrt(($cell_area + $macro_area) / $utilization / 4.0)}]
 set computed_rows [expr {int(ceil($core_height / $row_height))}]
 set computed_sites [expr {int(ceil(4.0 * $core_height / $site_width))}]
-set rows 273
-set sites 8579
+set rows 269
+set sites 8455
 puts [format "outline: frozen at %d sites by %d rows; this netlist at 52%% would give %d by %d, and gets %.1f%%" \
     $sites $rows $computed_sites $computed_rows \
     [expr {100.0 * ($cell_area + $macro_area) / ($sites * $site_width * $rows * $row_height)}]]

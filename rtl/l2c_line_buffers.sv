@@ -1,7 +1,7 @@
 module l2c_line_buffers
   import l2c_pkg::*;
 #(
-  parameter int LINE_BUFFERS = 6
+  parameter int LINE_BUFFERS = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,

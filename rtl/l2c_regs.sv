@@ -1,5 +1,5 @@
 module l2c_regs #(
-  parameter int LINE_BUFFERS = 6
+  parameter int LINE_BUFFERS = 4
 ) (
   input  logic           clk,
   input  logic           rst_n,

@@ -1,7 +1,7 @@
 module vltava_l2c
   import l2c_pkg::*;
 #(
-  parameter int LINE_BUFFERS = 6
+  parameter int LINE_BUFFERS = 4
 ) (
   // clocks, resets, test
   input  logic         clk,

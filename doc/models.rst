@@ -14,7 +14,7 @@ are the directed tests listed below.
 Message model
 -------------
 
-``model/messages.m`` holds one set with two ways and three lines that map to it, three line buffers, two AXI IDs, and
+``model/messages.m`` holds one set with two ways and three lines that map to it, four line buffers as built, two AXI IDs, and
 the memory controller as a separate party with its own record of outstanding reads and writes. Its requests are core
 reads, core writes (one at a time, in AW order), stashes with and without the lock hint, unlocks from the ring, and the
 fills, evictions and write-throughs that they cause. A response from the memory controller that no line buffer expects
@@ -47,7 +47,8 @@ deadlock                                                a drained state with pen
 It leaves out the cycle timing of the pipeline (covered by the pipeline model), more than one set, the ECC paths,
 SLVERR bursts, R and B back-pressure, the overflow log contents, resets, error responses from memory, and the
 64-cycle rule for a stash followed by a read. At most two requests are in flight at once. The spare-buffer deadlock
-needs three, so the admission rule is shown necessary at three requests but is checked as sufficient only at two. A
+needs one request in flight for each buffer but one, so the admission rule is shown necessary with three buffers and
+three requests, and is checked as sufficient with four buffers and two requests. A
 cycle of states that never completes a request (livelock) is not checked.
 
 Pipeline model
@@ -55,7 +56,7 @@ Pipeline model
 
 ``model/pipeline.m`` fires one rule per clock cycle. It holds one set with two ways and three lines, the tag macro
 word of each way, the tag write queue, up to two lookups in flight with their tag words as read, their per-way
-overrides and per-way stale-data flags, three line buffers, and the data write schedule. Lookups (core read, core
+overrides and per-way stale-data flags, four line buffers, and the data write schedule. Lookups (core read, core
 write, stash with and without lock, unlock) issue in even cycles, read the tag macro at the end of their issue cycle,
 read data beat 0 in that cycle and beat 1 in the next, and decide in the select stage three cycles after issue. A
 decided tag update is written in the next odd cycle. Fills arrive and evictions complete at any time. Revisions A and B

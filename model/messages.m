@@ -1,7 +1,7 @@
 const
   LINES: 3;
   WAYS: 2;
-  BUFFERS: 3;
+  BUFFERS: 4;
   IDS: 2;
   READS: 2;
   STASHES: 3;

@@ -40,14 +40,15 @@ model: $(MODEL_NAMES:%=$(MODEL_BUILD)/%.verifier)
 	  echo "model $$name: pass, $$summary, $$seconds s wall"; \
 	done
 
-# Each rule switched off must give an error; the spare-buffer deadlock needs three requests in flight.
+# Each rule switched off must give an error. The spare-buffer deadlock needs one request in flight for each
+# buffer but one, so it is shown with three buffers and three requests; four buffers would need four.
 model-counterexamples: | model-tools
 	@for item in $(MESSAGES_RULES:%=messages:%) $(PIPELINE_RULES:%=pipeline:%); do \
 	  name=$${item%%:*}; \
 	  rule=$${item#*:}; \
 	  base=$(MODEL_BUILD)/counterexamples/$$name.$$rule; \
 	  sed "s/^  $$rule: true;/  $$rule: false;/" model/$$name.m > $$base.m; \
-	  if [ $$rule = RULE_SPARE_BUFFER ]; then sed -i 's/^  REQUESTS: 2;/  REQUESTS: 3;/' $$base.m; fi; \
+	  if [ $$rule = RULE_SPARE_BUFFER ]; then sed -i 's/^  REQUESTS: 2;/  REQUESTS: 3;/; s/^  BUFFERS: 4;/  BUFFERS: 3;/' $$base.m; fi; \
 	  grep -q "^  $$rule: false;" $$base.m || { echo "model $$name: $$rule not found"; exit 1; }; \
 	  $(MODEL_RUMUR) --quiet --output $$base.c $$base.m || exit 1; \
 	  $(MODEL_CC) $(MODEL_CFLAGS) -o $$base.verifier $$base.c -lpthread || exit 1; \

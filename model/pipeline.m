@@ -1,7 +1,7 @@
 const
   LINES: 3;
   WAYS: 2;
-  BUFFERS: 3;
+  BUFFERS: 4;
   QUEUE: 1;
   SELECT_AGE: 3;
 

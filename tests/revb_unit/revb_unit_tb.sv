@@ -7,6 +7,7 @@ module revb_unit_tb;
   import l2c_pkg::*;
 
   localparam bit [7:0] ADDRESS_INFO = 8'h00;
+  localparam bit [7:0] ADDRESS_UNLOCK = 8'h04;
   localparam bit [7:0] ADDRESS_OVERFLOW = 8'h05;
   localparam bit [7:0] ADDRESS_OVERFLOW_LOG = 8'h10;
   localparam bit [7:0] ADDRESS_OVERFLOW_MAP = 8'h20;
@@ -218,7 +219,11 @@ module revb_unit_tb;
     expect_register(ADDRESS_OVERFLOW_LOG + 8'd1, 32'd0, "log after a plain write-through stash");
     expect_register(ADDRESS_OVERFLOW, FELL_BACK | 32'd1, "write-through stash, read again");
     decide_stash(line_c, OUT_STASH_WAY, 1'b0);
-    decide_core(KIND_UNLOCK, OUT_UNLOCK, line_a);
+    write_register(ADDRESS_UNLOCK, {5'd0, line_a});
+    while (unlock_request_valid !== 1'b1)
+      @(negedge clk);
+    decide_core(KIND_UNLOCK, OUT_UNLOCK, unlock_request_line);
+    expect_register(ADDRESS_UNLOCK, 32'd0, "unlock decided");
     expect_register(ADDRESS_OVERFLOW, FELL_BACK | 32'd1, "later stash and unlock");
 
     // the log and bitmap clears leave it, and its own clear leaves them

@@ -1,31 +1,38 @@
 # rev B bench
-# The bench's runs on the patched RTL with the revision demanded from INFO, the unit bench of the stash fell back
-# bit on the patched lock manager and register block, and a broken input for each, in the simulator with the kit's
-# cell and SRAM models. Include after tools/bench.mk.
+# The bench's runs on the patched RTL, the random run over many seeds, the unit bench of the stash fell back bit on
+# the patched lock manager and register block, and a broken input for the bench and the unit bench, in the simulator
+# with the kit's cell and SRAM models. Include after tools/bench.mk and eco/eco.mk.
 REVB_RTL_LIST ?= build/revb/rtl/files.f
+REVB_DESIGN ?= design_revb.json
 REVB_BENCH_DIR ?= build/bench-revb
 REVB_JOBS ?= 4
-REVB_BENCH_RUNS ?= test=workload test=order test=lock test=buffers test=reset test=ring test=ecc test=ports \
-                   test=random,seed=1 test=random,seed=2,lock_percent=10 test=random,seed=3 \
-                   test=random,seed=10,lock_percent=10
+REVB_SWEEP_SEEDS ?= 1:100
 REVB_BENCH_RUN = $(SIMULATOR_RUN) --timescale 1ns/1ps $(BENCH_FILES) $(CELL_MODELS) $(SRAM_MODELS) --top vltava_l2c_tb
 REVB_UNIT_RUN = $(SIMULATOR_RUN) --timescale 1ns/1ps --top revb_unit_tb
 REVB_UNIT_PICK = grep -E '(^|/)l2c_(pkg|sync|lock_manager|regs)\.sv$$'
+REVB_RUN_NAME = tr -d + | tr \\040 ,
 
-.PHONY: bench-revb bench-revb-bad revb-unit revb-unit-reva
+.PHONY: bench-revb bench-revb-bad bench-revb-sweep revb-unit revb-unit-reva
 
-# every run of the list, four at a time; a run passes on BENCH PASS as its last line and no BENCH FAIL
-bench-revb: $(REVB_RTL_LIST) $(BENCH_FILES)
+# The runs of the rev B design file, four at a time. A run passes on BENCH PASS as its last line and no BENCH FAIL.
+bench-revb: $(REVB_RTL_LIST) $(REVB_DESIGN) $(BENCH_FILES)
 	@rm -rf $(REVB_BENCH_DIR)/runs
 	@mkdir -p $(REVB_BENCH_DIR)/runs
-	@for run in $(REVB_BENCH_RUNS); do echo $$run; done | xargs -P $(REVB_JOBS) -I RUN sh -c \
-	    '$(REVB_BENCH_RUN) -f $(REVB_RTL_LIST) +revision=1 $$(echo +RUN | sed "s/,/ +/g") +period_ns=8.333 \
-	    > $(REVB_BENCH_DIR)/runs/RUN.log 2>&1; true'
-	@failed=0; for run in $(REVB_BENCH_RUNS); do log=$(REVB_BENCH_DIR)/runs/$$run.log; \
-	    if [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then echo "pass $$run"; \
-	    else echo "FAIL $$run: $$(grep -m1 -E 'BENCH FAIL|rror' $$log || tail -1 $$log)"; failed=$$((failed + 1)); fi; \
-	    done; grep -h '^FIGURE' $(REVB_BENCH_DIR)/runs/test=workload.log; \
-	    echo "bench-revb: $$failed of $(words $(REVB_BENCH_RUNS)) runs failed"; [ $$failed -eq 0 ]
+	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(REVB_DESIGN) \
+	    > $(REVB_BENCH_DIR)/runs/list
+	@xargs -P $(REVB_JOBS) -I RUN sh -c '$(REVB_BENCH_RUN) -f $(REVB_RTL_LIST) RUN +period_ns=8.333 \
+	    > $(REVB_BENCH_DIR)/runs/$$(echo "RUN" | $(REVB_RUN_NAME)).log 2>&1; true' < $(REVB_BENCH_DIR)/runs/list
+	@failed=0; total=0; while read -r run; do name=$$(echo "$$run" | $(REVB_RUN_NAME)); \
+	    log=$(REVB_BENCH_DIR)/runs/$$name.log; total=$$((total + 1)); \
+	    if [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then echo "pass $$name"; \
+	    else echo "FAIL $$name: $$(grep -m1 -E 'BENCH FAIL|rror' $$log || tail -1 $$log)"; failed=$$((failed + 1)); fi; \
+	    done < $(REVB_BENCH_DIR)/runs/list; grep -h '^FIGURE' $(REVB_BENCH_DIR)/runs/test=workload*.log; \
+	    echo "bench-revb: $$failed of $$total runs failed"; [ $$failed -eq 0 ]
+
+# the random run over many seeds at three lock rates, beyond the runs of the design file
+bench-revb-sweep: scripts/sweep_runs $(REVB_RTL_LIST) $(BENCH_FILES)
+	python3 scripts/sweep_runs --seeds $(REVB_SWEEP_SEEDS) --jobs $(REVB_JOBS) --out $(REVB_BENCH_DIR)/sweep \
+	    -- $(REVB_BENCH_RUN) -f $(REVB_RTL_LIST) +revision=1 +test=random +period_ns=8.333
 
 # rev A's RTL with INFO reading revision 1; passes only if the lock run then fails on rev A's lock check
 bench-revb-bad: tests/cases/revision_on_reva.py $(RTL_SOURCES) $(BENCH_FILES)

@@ -1,0 +1,41 @@
+# Lock limit: a locking stash fails once three ways are locked, unless it hits a locked way. The count of
+# three out of four lock bits, the new lock_failed and ~new_lock come from spare cells beside the lock check.
+set ::eco_change lock_limit
+lassign $eco_net(pair_a) a b
+lassign $eco_net(pair_b) c d
+set decision [list $eco_net(hit_lock_n) $eco_net(lock_failed_d)]
+set words [list $eco_net(valid$a) $eco_net(valid$b) $eco_net(valid$c) $eco_net(valid$d)]
+
+# The path from the hit vector through ~(hit & word[hit_way].lock) to the decision register is the longest,
+# so its three gates take the clusters nearest to it first.
+eco_reserve nand2 fail_n $decision
+eco_reserve nor2 stash_failed $decision
+eco_reserve mux2 lock_failed_d $decision
+
+# three of four locked
+# With locked[a] & locked[b] it takes one of c and d, otherwise both of them and one of a and b.
+set c_free [eco_gate nand2 c_free [list A $eco_net(valid$c) B $eco_net(lock$c)]]
+set d_free [eco_gate nand2 d_free [list A $eco_net(valid$d) B $eco_net(lock$d)]]
+set c_or_d [eco_gate nand2 c_or_d [list A $c_free B $d_free] $words]
+set a_locked [eco_gate mux2 a_locked [list S $eco_net(valid$a) A1 $eco_net(lock$a)]]
+set b_locked [eco_gate mux2 b_locked [list S $eco_net(valid$b) A1 $eco_net(lock$b)]]
+set a_b_free [eco_gate nor2 a_b_free [list A $a_locked B $b_locked] $words]
+set c_d_a_or_b [eco_gate nor2 c_d_a_or_b [list A $eco_net(pair_b_n) B $a_b_free] $words]
+set three_locked [eco_gate mux2 three_locked [list S $eco_net(pair_a_n) A0 $c_or_d A1 $c_d_a_or_b]]
+
+# lock failed: fail_n is ~(three locked & no hit on a locked way)
+set fail_n [eco_gate nand2 fail_n [list A $three_locked B $eco_net(hit_lock_n)]]
+set new_lock_n [eco_gate nand2 new_lock_n [list A $eco_net(hint) B $fail_n] [list $eco_net(new_lock_n)]]
+if {[info exists eco_net(hint_n)]} {
+    set hint_n $eco_net(hint_n)
+} else {
+    set hint_n [eco_gate inv hint_n [list A $eco_net(hint)]]
+}
+set not_stash_lock [eco_gate mux2 not_stash_lock [list S $eco_net(select_stash_n) A0 $hint_n A1 $eco_net(select_stash_n)]]
+set stash_failed [eco_gate nor2 stash_failed [list A $fail_n B $not_stash_lock]]
+
+# A stash that fails in the select cycle takes outcome bit 3 of its decision, which is set unless it is
+# retried. Otherwise the register takes rev A's next state, which rev B keeps.
+set lock_failed_d [eco_gate mux2 lock_failed_d [list S $stash_failed A0 $eco_net(lock_failed_d) A1 $eco_net(outcome3_d)]]
+eco_connect [eco_inst $eco_net(lock_failed_register)] D $lock_failed_d
+eco_move_loads $eco_net(new_lock_n) $new_lock_n

@@ -1,0 +1,249 @@
+# Shared by the rev B change scripts. Each change takes spare cells by query, nearest first, and records
+# every net whose pins it changes in ::eco_touched, so that only those nets are routed again.
+
+set ::eco_block [ord::get_db_block]
+set ::eco_touched {}
+set ::eco_used {}
+
+# spare clusters: cells named spare_<n>_<role>, with the cluster's tie net spare_<n>_tie
+proc eco_clusters {} {
+    set clusters {}
+    foreach inst [$::eco_block getInsts] {
+        if {![regexp {^spare_(\d+)_(\w+)$} [$inst getName] -> number role]} {
+            continue
+        }
+        dict set clusters $number $role $inst
+    }
+    if {[dict size $clusters] == 0} {
+        error "eco: the layout holds no spare clusters"
+    }
+    set centres {}
+    dict for {number cells} $clusters {
+        set sum_x 0.0
+        set sum_y 0.0
+        dict for {role inst} $cells {
+            lassign [eco_inst_centre $inst] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        dict set centres $number [list [expr {$sum_x / [dict size $cells]}] [expr {$sum_y / [dict size $cells]}]]
+    }
+    set ::eco_clusters $clusters
+    set ::eco_centres $centres
+}
+
+proc eco_inst_centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+
+proc eco_net {name} {
+    set net [$::eco_block findNet $name]
+    if {$net eq "NULL"} {
+        error "eco: no net $name"
+    }
+    return $net
+}
+
+proc eco_inst {name} {
+    set inst [$::eco_block findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco: no instance $name"
+    }
+    return $inst
+}
+
+proc eco_touch {net} {
+    if {[$net getName] ni $::eco_touched} {
+        lappend ::eco_touched [$net getName]
+    }
+}
+
+# centre of the cells on a list of nets
+proc eco_nets_centre {names} {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach name $names {
+        foreach iterm [[eco_net $name] getITerms] {
+            lassign [eco_inst_centre [$iterm getInst]] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        error "eco: no cell on the nets $names"
+    }
+    list [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+}
+
+# A spare is unused while its inputs (D for a flop) are on its cluster's tie net.
+proc eco_unused {number role inst} {
+    set tie spare_${number}_tie
+    set pins [expr {[string match flop* $role] ? {D} : {A B A0 A1 S}}]
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni $pins} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getName] ne $tie} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# the nearest unused spare of a kind (nand2, nor2, inv, mux2, flop) to a point
+proc eco_take {kind point} {
+    lassign $point x y
+    set best ""
+    set best_distance 1e30
+    dict for {number cells} $::eco_clusters {
+        lassign [dict get $::eco_centres $number] cx cy
+        set distance [expr {hypot($cx - $x, $cy - $y)}]
+        if {$distance >= $best_distance} {
+            continue
+        }
+        dict for {role inst} $cells {
+            if {![string match ${kind}* $role] || [$inst getName] in $::eco_used || ![eco_unused $number $role $inst]} {
+                continue
+            }
+            set best [list $number $role $inst]
+            set best_distance $distance
+            break
+        }
+    }
+    if {$best eq ""} {
+        error "eco: no unused spare $kind left"
+    }
+    lassign $best number role inst
+    lappend ::eco_used [$inst getName]
+    puts [format "eco: %s takes %s, %.1f um from its logic" $::eco_change [$inst getName] \
+        [expr {$best_distance / [$::eco_block getDbUnitsPerMicron]}]]
+    return $inst
+}
+
+proc eco_connect {inst pin name} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "eco: [$inst getName] has no pin $pin"
+    }
+    # spare cells and their tie nets are dont_touch, which holds them against repair, not against an ECO
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        eco_touch $old
+        set old_held [$old isDoNotTouch]
+        $old setDoNotTouch 0
+        $iterm disconnect
+        $old setDoNotTouch $old_held
+    }
+    set net [eco_net $name]
+    set net_held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm connect $net
+    $net setDoNotTouch $net_held
+    $inst setDoNotTouch $held
+    eco_touch $net
+}
+
+# A spare gate with its inputs on the given nets; inputs left out stay on the tie. The output goes to a new
+# net named after the change, which the call returns. The gate stands nearest to the cells of the nets in
+# near, by default its inputs, unless eco_reserve already took it.
+proc eco_gate {kind label inputs {near {}}} {
+    if {[info exists ::eco_reserved($label)]} {
+        set inst $::eco_reserved($label)
+    } else {
+        if {[llength $near] == 0} {
+            set near [dict values $inputs]
+        }
+        set inst [eco_take $kind [eco_nets_centre $near]]
+    }
+    dict for {pin name} $inputs {
+        eco_connect $inst $pin $name
+    }
+    set output [expr {$kind eq "mux2" ? "X" : "Y"}]
+    set name eco_${::eco_change}_$label
+    set net [odb::dbNet_create $::eco_block $name]
+    if {$net eq "NULL"} {
+        error "eco: net $name exists"
+    }
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    [$inst findITerm $output] connect $net
+    $inst setDoNotTouch $held
+    eco_touch $net
+    return $name
+}
+
+# Takes the spare for a gate ahead of the others, so that the gates of a critical path get the nearest
+# clusters.
+proc eco_reserve {kind label near} {
+    set ::eco_reserved($label) [eco_take $kind [eco_nets_centre $near]]
+}
+
+# A spare flop reset from the same root as a given register. It keeps its clock, reset and scan connections,
+# and D is connected by the caller.
+proc eco_flop {label reset_like near} {
+    set reset [[[eco_inst $reset_like] findITerm RESET_B] getNet]
+    set point [eco_nets_centre $near]
+    while 1 {
+        set inst [eco_take flop $point]
+        set own [[$inst findITerm RESET_B] getNet]
+        if {[eco_reset_root $own] eq [eco_reset_root $reset]} {
+            break
+        }
+        puts "eco: [$inst getName] is reset from another root, the next is taken"
+    }
+    puts "eco: $label is [$inst getName], Q on [[[$inst findITerm Q] getNet] getName]"
+    return $inst
+}
+
+proc eco_q {inst} {
+    [[$inst findITerm Q] getNet] getName
+}
+
+# the cell that drives a net through buffers, and whether the net is inverted from it
+proc eco_reset_root {net} {
+    set inverted 0
+    for {set level 0} {$level < 64} {incr level} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return [list port [$net getName] $inverted]
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[regexp {^sg13g2_(buf|inv|dlygate)} $master -> kind]} {
+            if {$kind eq "inv"} {
+                set inverted [expr {!$inverted}]
+            }
+            set net [[[$driver getInst] findITerm A] getNet]
+            continue
+        }
+        return [list [[$driver getInst] getName] $inverted]
+    }
+    error "eco: no root found for [$net getName]"
+}
+
+# every load of a net, except the given cells, moved to another net
+proc eco_move_loads {from to {except {}}} {
+    set moved 0
+    foreach iterm [[eco_net $from] getITerms] {
+        if {[$iterm isOutputSignal] || [[$iterm getInst] getName] in $except} {
+            continue
+        }
+        eco_connect [$iterm getInst] [[$iterm getMTerm] getName] $to
+        incr moved
+    }
+    if {$moved == 0} {
+        error "eco: $from has no load to move"
+    }
+    eco_touch [eco_net $from]
+    puts "eco: $moved loads of $from moved to $to"
+}

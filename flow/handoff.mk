@@ -1,0 +1,84 @@
+# hand-off views of each revision
+# Include after flow/flow.mk, and after eco/eco.mk, whose REVB_DIR holds rev B's database. Each revision's views are written from its final database into a folder of its
+# own under HANDOFF_DIR: GDS, LEF abstract, timing models at the slow and fast corners (each corner in a
+# session of its own), netlist, parasitics at both sign-off corners, the constraints of both modes, the
+# pins of each edge and a manifest. HANDOFF_INPUT_name is the folder of a revision's database and
+# HANDOFF_STEM_name the name of its files without their extension.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_REVISIONS ?= vltava_l2c vltava_l2c_revb
+HANDOFF_INPUT_vltava_l2c ?= $(FLOW_DIR)
+HANDOFF_INPUT_vltava_l2c_revb ?= $(or $(REVB_DIR),build/revb)
+HANDOFF_THREADS ?= 4
+HANDOFF_MODES = func shift
+HANDOFF_CORNERS = slow fast
+
+.PHONY: handoff $(addprefix handoff-,$(HANDOFF_REVISIONS)) pin-edges
+
+handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
+
+$(HANDOFF_DIR)/%: THREADS = $(HANDOFF_THREADS)
+
+# one revision: name
+define handoff_revision
+HANDOFF_STEM_$(1) ?= 6_final
+handoff_input_$(1) = $$(HANDOFF_INPUT_$(1))/$$(HANDOFF_STEM_$(1))
+handoff_output_$(1) = $(HANDOFF_DIR)/$(1)
+handoff_work_$(1) = $(HANDOFF_DIR)/work/$(1)
+handoff_views_$(1) = $$(addprefix $$(handoff_output_$(1))/$(1), .gds .lef .v \
+    $$(foreach corner,$(HANDOFF_CORNERS),_$$(corner).lib _$$(corner).spef) $$(foreach mode,$(HANDOFF_MODES),_$$(mode).sdc)) \
+    $$(foreach edge,north south west east,$$(handoff_output_$(1))/pins/$$(edge).txt)
+
+handoff-$(1): $$(handoff_output_$(1))/manifest.txt
+
+$$(handoff_output_$(1))/$(1).gds: $$(handoff_input_$(1)).gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+# netlist and parasitics, as the final stage writes them, then the constraints of each mode
+$$(handoff_output_$(1))/$(1).v $$(handoff_output_$(1))/$(1)_slow.spef $$(handoff_output_$(1))/$(1)_fast.spef &: \
+$$(handoff_input_$(1)).odb flow/handoff_parasitics.tcl $(FLOW_COMMON)
+	@mkdir -p $$(handoff_output_$(1)) $$(handoff_work_$(1))
+	INPUT_DB=$$< HANDOFF_OUTPUT=$$(handoff_output_$(1))/$(1) HANDOFF_WORK=$$(handoff_work_$(1)) REPORTS_DIR=$$(handoff_work_$(1)) \
+	    $$(ROUTER_RUN) flow/handoff_parasitics.tcl > $$(handoff_work_$(1))/parasitics.log 2>&1 \
+	    || { tail -20 $$(handoff_work_$(1))/parasitics.log; exit 1; }
+
+$$(handoff_output_$(1))/$(1)_%.sdc: $$(handoff_input_$(1)).odb $$(handoff_output_$(1))/$(1)_slow.spef flow/handoff_constraints.tcl $(CONSTRAINTS)
+	HANDOFF_MODE=$$* HANDOFF_DB=$$< HANDOFF_OUTPUT=$$(handoff_output_$(1))/$(1) HANDOFF_WORK=$$(handoff_work_$(1)) \
+	    $$(ROUTER_RUN) flow/handoff_constraints.tcl > $$(handoff_work_$(1))/$$*.log 2>&1 || { tail -20 $$(handoff_work_$(1))/$$*.log; exit 1; }
+
+# abstract and timing models, each corner in a session of its own, on that corner's parasitics
+$$(handoff_output_$(1))/$(1)_slow.lib $$(handoff_output_$(1))/$(1).lef &: \
+$$(handoff_input_$(1)).odb $$(handoff_output_$(1))/$(1)_slow.spef flow/views.tcl $(CONSTRAINTS)
+	VIEW_CORNER=slow VIEW_DB=$$< VIEW_SPEF=$$(handoff_output_$(1))/$(1)_slow.spef \
+	    VIEW_LIBERTY=$$(handoff_output_$(1))/$(1)_slow.lib VIEW_LIBRARY=$(1)_slow VIEW_LEF=$$(handoff_output_$(1))/$(1).lef \
+	    $$(ROUTER_RUN) flow/views.tcl > $$(handoff_work_$(1))/views_slow.log 2>&1 || { tail -20 $$(handoff_work_$(1))/views_slow.log; exit 1; }
+
+$$(handoff_output_$(1))/$(1)_fast.lib: $$(handoff_input_$(1)).odb $$(handoff_output_$(1))/$(1)_fast.spef flow/views.tcl $(CONSTRAINTS)
+	VIEW_CORNER=fast VIEW_DB=$$< VIEW_SPEF=$$(handoff_output_$(1))/$(1)_fast.spef \
+	    VIEW_LIBERTY=$$@ VIEW_LIBRARY=$(1)_fast \
+	    $$(ROUTER_RUN) flow/views.tcl > $$(handoff_work_$(1))/views_fast.log 2>&1 || { tail -20 $$(handoff_work_$(1))/views_fast.log; exit 1; }
+
+# pins of each edge, from the routed DEF written beside the database
+$$(foreach edge,north south west east,$$(handoff_output_$(1))/pins/$$(edge).txt) &: $$(handoff_input_$(1)).odb scripts/pin_edges
+	python3 scripts/pin_edges $$(handoff_input_$(1)).def $$(handoff_output_$(1))/pins
+
+# manifest: the commit, the database the views came from, and each file with its checksum
+$$(handoff_output_$(1))/manifest.txt: $$(handoff_views_$(1)) flow-force
+	@{ echo "revision   $(1)"; \
+	   echo "commit     $$$$(git rev-parse HEAD)"; \
+	   echo "tree       $$$$(if git diff --quiet HEAD; then echo clean; else echo "with uncommitted changes"; fi)"; \
+	   echo "database   $$(handoff_input_$(1)).odb"; \
+	   echo "written    $$$$(date -u +%Y-%m-%dT%H:%M:%SZ)"; \
+	   echo; \
+	   echo "sha256                                                            file"; \
+	   sha256sum $$(handoff_input_$(1)).odb | sed 's,  .*,  database: $$(HANDOFF_STEM_$(1)).odb,'; \
+	   (cd $$(handoff_output_$(1)) && sha256sum $$(patsubst $$(handoff_output_$(1))/%,%,$$(handoff_views_$(1)))); \
+	 } > $$@.new && mv $$@.new $$@
+	@echo "handoff: $(1): $$(words $$(handoff_views_$(1))) files in $$(handoff_output_$(1))"
+endef
+
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revision))))
+
+# committed pin order of each edge, from rev A's routed DEF
+pin-edges: $(HANDOFF_INPUT_vltava_l2c)/$(HANDOFF_STEM_vltava_l2c).odb scripts/pin_edges
+	python3 scripts/pin_edges $(HANDOFF_INPUT_vltava_l2c)/$(HANDOFF_STEM_vltava_l2c).def doc/pins

@@ -1,9 +1,10 @@
 # hand-off views of each revision
-# Include after flow/flow.mk, and after eco/eco.mk, whose REVB_DIR holds rev B's database. Each revision's views are written from its final database into a folder of its
-# own under HANDOFF_DIR: GDS, LEF abstract, timing models at the slow and fast corners (each corner in a
-# session of its own), netlist, parasitics at both sign-off corners, the constraints of both modes, the
-# pins of each edge and a manifest. HANDOFF_INPUT_name is the folder of a revision's database and
-# HANDOFF_STEM_name the name of its files without their extension.
+# Include after flow/flow.mk, and after eco/eco.mk, whose REVB_DIR holds rev B's database. Each revision's
+# views are written from its final database into a folder of its own under HANDOFF_DIR: GDS, LEF abstract,
+# timing models at the slow and fast corners (each corner in a session of its own), netlist, parasitics at
+# both sign-off corners, the constraints of both modes, the pins of each edge and a manifest.
+# HANDOFF_INPUT_name is the folder of a revision's database and HANDOFF_STEM_name the name of its files
+# without their extension.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_REVISIONS ?= vltava_l2c vltava_l2c_revb
 HANDOFF_INPUT_vltava_l2c ?= $(FLOW_DIR)
@@ -12,7 +13,7 @@ HANDOFF_THREADS ?= 4
 HANDOFF_MODES = func shift
 HANDOFF_CORNERS = slow fast
 
-.PHONY: handoff $(addprefix handoff-,$(HANDOFF_REVISIONS)) pin-edges
+.PHONY: handoff $(addprefix handoff-,$(HANDOFF_REVISIONS)) pin-edges handoff-compare
 
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
@@ -82,3 +83,34 @@ $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revisio
 # committed pin order of each edge, from rev A's routed DEF
 pin-edges: $(HANDOFF_INPUT_vltava_l2c)/$(HANDOFF_STEM_vltava_l2c).odb scripts/pin_edges
 	python3 scripts/pin_edges $(HANDOFF_INPUT_vltava_l2c)/$(HANDOFF_STEM_vltava_l2c).def doc/pins
+
+# timing models against the block's own timing at a few ports of each interface, and the handed-off
+# constraints against the committed ones, rev A, both corners; figures only, for the run records
+HANDOFF_COMPARE_PORTS = s_axi_arvalid s_axi_awaddr[12] s_axi_wdata[100] s_axi_rready s_axi_arready s_axi_rvalid \
+    s_axi_rdata[0] s_axi_bid[1] m_axi_arready m_axi_rvalid m_axi_rdata[64] m_axi_arvalid m_axi_araddr[20] \
+    m_axi_wdata[127] stash_valid stash_lock stash_addr[17] stash_data[0] stash_ready ring_in_valid ring_in_data[0] \
+    ring_out_valid ring_out_data[47] scan_in[0] scan_in[7] scan_out[0] scan_out[7] rst_n ring_rst_n
+handoff_compare_views = $(HANDOFF_DIR)/vltava_l2c/vltava_l2c
+handoff_compare_run = VIEW_DB=$(handoff_input_vltava_l2c).odb VIEW_SPEF=$(handoff_compare_views)_$$corner.spef \
+    VIEW_LIBERTY=$(handoff_compare_views)_$$corner.lib VIEW_CORNER=$$corner COMPARE_DIR=$(HANDOFF_DIR)/compare \
+    COMPARE_PORTS='$(HANDOFF_COMPARE_PORTS)' $(ROUTER_RUN) flow/handoff_compare.tcl
+
+handoff-compare: THREADS = $(HANDOFF_THREADS)
+handoff-compare: $(filter-out %/manifest.txt,$(handoff_views_vltava_l2c)) flow/handoff_compare.tcl
+	@rm -rf $(HANDOFF_DIR)/compare
+	@mkdir -p $(HANDOFF_DIR)/compare
+	@for corner in $(HANDOFF_CORNERS); do \
+	    for side in block model; do \
+	        COMPARE_SIDE=$$side $(handoff_compare_run) > $(HANDOFF_DIR)/compare/$${side}_$$corner.log 2>&1 \
+	            || { tail -20 $(HANDOFF_DIR)/compare/$${side}_$$corner.log; exit 1; }; \
+	    done; \
+	    cat $(HANDOFF_DIR)/compare/compare_$$corner.txt; \
+	    for mode in $(HANDOFF_MODES); do \
+	        for sdc in constraints/$$mode.sdc $(handoff_compare_views)_$$mode.sdc; do \
+	            COMPARE_SIDE=constraints COMPARE_SDC=$$sdc $(handoff_compare_run) > $(HANDOFF_DIR)/compare/constraints.log 2>&1 \
+	                || { tail -20 $(HANDOFF_DIR)/compare/constraints.log; exit 1; }; \
+	        done; \
+	    done; \
+	    echo "$$corner corner: worst setup and hold slack in ns, committed and handed-off constraints"; \
+	    cat $(HANDOFF_DIR)/compare/constraints_$$corner.tsv; \
+	done

@@ -12,9 +12,7 @@ write_def $::env(OUTPUT_DEF)
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $results/6_final.v
 
 # timing on extracted parasitics
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/6_final.spef
-read_spef $results/6_final.spef
+read_signoff_parasitics $results/6_final.spef
 stage_reports $block 6_final
 set figures [clock_report $block 6_final]
 set summary [open $reports/6_final_summary.txt a]

@@ -486,3 +486,34 @@ proc class_count {block type} {
     }
     return $count
 }
+
+# Extracts the routed block with the kit's rules and reads it at each corner as sign-off does: the slow
+# corner with the capacitance 12% over nominal (maximum RC), the fast corner 12% under (minimum RC). The
+# nominal SPEF is written to $spef and each corner's copy beside it, with only its capacitance unit changed.
+proc read_signoff_parasitics {spef} {
+    if {![info exists ::extraction_corner_defined]} {
+        define_process_corner -ext_model_index 0 nominal
+        set ::extraction_corner_defined 1
+    }
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+    write_spef $spef
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set corner_spef [file rootname $spef]_$corner.spef
+        set source [open $spef]
+        set target [open $corner_spef w]
+        while {[gets $source line] >= 0} {
+            if {[regexp {^\*C_UNIT 1 PF} $line]} {
+                puts $target "*C_UNIT $scale PF"
+                break
+            }
+            puts $target $line
+        }
+        if {[eof $source]} {
+            error "read_signoff_parasitics: no capacitance unit of 1 PF in $spef"
+        }
+        fcopy $source $target
+        close $source
+        close $target
+        read_spef -corner $corner $corner_spef
+    }
+}

@@ -109,9 +109,7 @@ if {$routed_ok} {
 }
 
 # timing on extracted parasitics
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/5_2_route.spef
-read_spef $results/5_2_route.spef
+read_signoff_parasitics $results/5_2_route.spef
 stage_reports $block 5_2_route
 set figures [clock_report $block 5_2_route]
 set summary [open $reports/5_2_route_summary.txt a]

@@ -48,6 +48,32 @@ foreach {layer resistance capacitance} {
 set_wire_rc -signal -resistance 2.07259E-03 -capacitance [expr {1.73072E-04 * $rc_capacitance_scale}]
 set_wire_rc -clock -resistance 2.48603E-03 -capacitance [expr {1.44812E-04 * $rc_capacitance_scale}]
 
+# via resistance
+# The platform's RC script gives each via a tenth of the resistance that the technology LEF gives it, and
+# writes that into the database, where extraction reads it. Sign-off extracts with the LEF's figures, and a
+# clock net with a few via stacks then read 70 ps slower there than in the flow. Every cut layer takes the
+# LEF's resistance here, for estimates and extraction alike.
+set tech_lef [open $platform/lef/sg13g2_tech.lef]
+set layer ""
+set cut 0
+foreach line [split [read $tech_lef] "\n"] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line match name]} {
+        set layer $name
+        set cut 0
+    } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+        set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line match ohms]} {
+        set cut_resistance($layer) $ohms
+    }
+}
+close $tech_lef
+foreach layer {Via1 Via2 Via3 Via4 TopVia1 TopVia2} {
+    if {![info exists cut_resistance($layer)]} {
+        error "setup: the technology LEF gives no resistance for $layer"
+    }
+    set_layer_rc -via $layer -resistance [expr {$cut_resistance($layer) / 1000.0}]
+}
+
 # cells the layout may add
 # Scan flops and lockup latches come only from the scan steps, and the platform bars the rest.
 set_dont_use {sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp}

@@ -138,12 +138,21 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_route.stamp
 $(FLOW_DIR)/5_2_route.odb: export GROUTE_DB = $(FLOW_DIR)/5_1_groute.odb
 $(FLOW_DIR)/5_2_route.odb: export GROUTE_DEF = $(FLOW_DIR)/5_1_groute.def
 
+# hold repair on the extracted routed block, with the margin that it leaves at the fast corner
+export HOLD_MARGIN = 0.08
+
+$(FLOW_DIR)/5_3_hold.stamp: $(FLOW_DIR)/5_2_route.odb flow-force
+	$(call stamp,$(FLOW_DIR)/5_2_route.odb flow/hold_repair.tcl flow/clock_report.tcl $(FLOW_COMMON),THREADS MACROS FLOW_SDC HOLD_MARGIN)
+
+$(FLOW_DIR)/5_3_hold.odb: $(FLOW_DIR)/5_3_hold.stamp
+	$(call router_stage,flow/hold_repair.tcl,$(FLOW_DIR)/5_2_route.odb,5_3_hold)
+
 # final database, netlist and parasitics
-$(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/5_2_route.odb flow-force
-	$(call stamp,$(FLOW_DIR)/5_2_route.odb flow/finish.tcl flow/clock_report.tcl $(FLOW_COMMON),THREADS MACROS FLOW_SDC)
+$(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/5_3_hold.odb flow-force
+	$(call stamp,$(FLOW_DIR)/5_3_hold.odb flow/finish.tcl flow/clock_report.tcl $(FLOW_COMMON),THREADS MACROS FLOW_SDC)
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.stamp
-	$(call router_stage,flow/finish.tcl,$(FLOW_DIR)/5_2_route.odb,6_final)
+	$(call router_stage,flow/finish.tcl,$(FLOW_DIR)/5_3_hold.odb,6_final)
 
 # GDS of the routed block, merged with the cells' layouts
 GDS_FILES = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)

@@ -207,6 +207,23 @@ for key in ((1, 22), (5, 22), (8, 22), (10, 22), (30, 22), (50, 22), (67, 22), (
     if key not in regions or regions[key].is_empty():
         sys.exit(f"gds_fill: no fill made on {key[0]}/{key[1]}")
 
+# density of each filled layer over the die, drawn shapes, pins and fill merged, as the chip starts from
+LAYER_NAMES = {1: "Activ", 5: "GatPoly", 8: "Metal1", 10: "Metal2", 30: "Metal3", 50: "Metal4", 67: "Metal5", 126: "TopMetal1"}
+
+
+def layer_density(number):
+    shapes = db.Region()
+    for datatype in (0, 2, 22):
+        index = layout.find_layer(number, datatype)
+        if index is not None:
+            shapes.insert(db.Region(top.begin_shapes_rec(index)))
+    return number, (shapes & db.Region(die)).area() * dbu * dbu / die_area * 100.0
+
+
+with multiprocessing.get_context("fork").Pool(args.jobs) as pool:
+    for number, density in sorted(pool.imap_unordered(layer_density, LAYER_NAMES)):
+        print(f"gds_fill: density {LAYER_NAMES[number]} {density:.1f}% of the die after fill")
+
 save_options = db.SaveLayoutOptions()
 save_options.gds2_write_timestamps = False
 layout.write(args.out, save_options)

@@ -47,3 +47,21 @@ gds-layers-check-bad: $(FLOW_DIR)/6_final.gds scripts/check_gds_layers tests/cas
 	    if [ $$status -ne 1 ] || ! grep -q 'TopMetal2 134/22: 1 shapes' $(FLOORPLAN_CHECK_DIR)/topmetal2.log; then \
 	        echo "gds-layers-check-bad: the TopMetal2 square was not reported"; exit 1; fi
 	@echo "gds-layers-check-bad: the TopMetal2 square was found"
+
+# lock-check slack that rev B needs for its spare-cell logic, from the flow's final report
+# A copy of the report with 1.9 ns must fail.
+LOCK_SUMMARY = $(REPORTS_DIR)/6_final_summary.txt
+
+.PHONY: lock-margin-check lock-margin-check-bad
+
+lock-margin-check: $(FLOW_DIR)/6_final.odb scripts/check_lock_margin
+	python3 scripts/check_lock_margin $(LOCK_SUMMARY)
+
+lock-margin-check-bad: $(FLOW_DIR)/6_final.odb scripts/check_lock_margin tests/cases/cut_lock_margin.py
+	@mkdir -p $(FLOORPLAN_CHECK_DIR)
+	python3 tests/cases/cut_lock_margin.py $(LOCK_SUMMARY) $(FLOORPLAN_CHECK_DIR)/lock_summary.txt
+	@python3 scripts/check_lock_margin $(FLOORPLAN_CHECK_DIR)/lock_summary.txt > $(FLOORPLAN_CHECK_DIR)/lock_margin.log; status=$$?; \
+	    cat $(FLOORPLAN_CHECK_DIR)/lock_margin.log; \
+	    if [ $$status -ne 1 ] || ! grep -q 'LOCK MARGIN FAIL' $(FLOORPLAN_CHECK_DIR)/lock_margin.log; then \
+	        echo "lock-margin-check-bad: the short lock check was not reported"; exit 1; fi
+	@echo "lock-margin-check-bad: the short lock check was found"

@@ -7,6 +7,11 @@ synth = "build/flow/1_synth.v"
 def = "build/flow/6_final.def"
 gds = "build/flow/6_final.gds"
 
+# hold margin that rev B, which can add no buffer, keeps for its rerouted nets
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.05
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

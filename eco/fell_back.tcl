@@ -4,9 +4,14 @@
 set ::eco_change fell_back
 
 # clear, one cycle after the write, as clear_log and clear_map
-set decode [list $eco_net(overflow_write_n)]
-set data8_n [eco_gate inv data8_n [list A $eco_net(data8)] $decode]
-set clear_d [eco_gate nor2 clear_d [list A $eco_net(overflow_write_n) B $data8_n] $decode]
+if {[info exists eco_net(overflow_write)]} {
+    set decode [list $eco_net(overflow_write)]
+    set clear_d [eco_gate mux2 clear_d [list S $eco_net(overflow_write) A1 $eco_net(data8)] $decode]
+} else {
+    set decode [list $eco_net(overflow_write_n)]
+    set data8_n [eco_gate inv data8_n [list A $eco_net(data8)] $decode]
+    set clear_d [eco_gate nor2 clear_d [list A $eco_net(overflow_write_n) B $data8_n] $decode]
+}
 set clear_flop [eco_flop clear $eco_net(clear_register) $decode]
 eco_connect $clear_flop D $clear_d
 set clear [eco_q $clear_flop]

@@ -135,13 +135,17 @@ def nets_with(table, value, full):
 
 roles = {}
 notes = []
+missing = []
 
 
-def take(role, candidates, what):
+def take(role, candidates, what, needed=True):
     if not candidates:
-        fail(f"no net is {what}")
+        if needed:
+            missing.append(what)
+        return False
     roles[role] = candidates[0]
     notes.append(f"{role} = {candidates[0]}: {what}")
+    return True
 
 
 # lock check: the select stage's tag words, hit vector, lookup kind and lock hint, hazard and issue cycle
@@ -178,7 +182,16 @@ stash = kind1 & ~kind0 & full
 
 # ~new_lock of rev A feeds the decision's lock bit
 take("new_lock_n", nets_with(table, full & ~(hint_bit & ~no_unlocked_way), full)[0], "~new_lock of rev A")
-take("hit_lock_n", nets_with(table, hit_any & hit_lock, full)[1], "~(hit_any & word[hit_way].lock)")
+# ~(hit_any & word[hit_way].lock), or the parts that a spare gate joins
+positive, negative = nets_with(table, hit_any & hit_lock, full)
+if not take("hit_lock_n", negative, "~(hit_any & word[hit_way].lock)", False):
+    if not take("hit_lock", positive, "hit_any & word[hit_way].lock", False):
+        positive, negative = nets_with(table, hit_any, full)
+        if not take("hit_any", positive, "hit_any", False):
+            take("hit_any_n", negative, "hit_any or its complement")
+        positive, negative = nets_with(table, hit_lock, full)
+        if not take("word_lock", positive, "word[hit_way].lock", False):
+            take("word_lock_n", negative, "word[hit_way].lock or its complement")
 take("select_stash_n", nets_with(table, ~issue_bit & stash & ~hazard_bit & full, full)[1],
      "~(select cycle & stash & no hazard)")
 positive, negative = nets_with(table, hint_bit, full)
@@ -256,7 +269,8 @@ take("address_overflow", positive, "request address 0x05")
 positive, negative = nets_with(table, address_is(0x00), full)
 take("address_info", positive, "request address 0x00")
 positive, negative = nets_with(table, perform & bits[8] & address_is(0x05), full)
-take("overflow_write_n", negative, "~(register write to 0x05)")
+if not take("overflow_write", positive, "register write to 0x05", False):
+    take("overflow_write_n", negative, "register write to 0x05 or its complement")
 
 
 # The read-data bit that the answer register takes: with the register's Q and perform as the other
@@ -359,6 +373,9 @@ for role, at in (("read_data8", 0x05), ("read_data12", 0x00)):
 ties = [net for net in cone_sources(roles["read_data12"]) if net in drivers
         and instances[drivers[net][0]][0].startswith("sg13g2_tie")]
 notes.append(f"read_data12 has {len(ties)} tie cells in its cone{': ' + ', '.join(ties) if ties else ''}")
+
+if missing:
+    fail("no net is " + "; no net is ".join(missing))
 
 with open(args.out, "w") as channel:
     for role in sorted(roles):

@@ -3,14 +3,33 @@
 set ::eco_change lock_limit
 lassign $eco_net(pair_a) a b
 lassign $eco_net(pair_b) c d
-set decision [list $eco_net(hit_lock_n) $eco_net(lock_failed_d)]
+set decision [list $eco_net(lock_failed_d) $eco_net(new_lock_n)]
 set words [list $eco_net(valid$a) $eco_net(valid$b) $eco_net(valid$c) $eco_net(valid$d)]
 
 # The path from the hit vector through ~(hit & word[hit_way].lock) to the decision register is the longest,
-# so its three gates take the clusters nearest to it first.
+# so its gates take the clusters nearest to the decision logic first.
+if {![info exists eco_net(hit_lock_n)]} {
+    eco_reserve [expr {[info exists eco_net(hit_lock)] ? "inv" : "nand2"}] hit_lock_n $decision
+}
 eco_reserve nand2 fail_n $decision
 eco_reserve nor2 stash_failed $decision
 eco_reserve mux2 lock_failed_d $decision
+
+# ~(hit_any & word[hit_way].lock), where rev A's netlist has no net of its own for it
+if {[info exists eco_net(hit_lock_n)]} {
+    set hit_lock_n $eco_net(hit_lock_n)
+} elseif {[info exists eco_net(hit_lock)]} {
+    set hit_lock_n [eco_gate inv hit_lock_n [list A $eco_net(hit_lock)]]
+} else {
+    foreach part {hit_any word_lock} {
+        if {[info exists eco_net($part)]} {
+            set $part $eco_net($part)
+        } else {
+            set $part [eco_gate inv $part [list A $eco_net(${part}_n)] $decision]
+        }
+    }
+    set hit_lock_n [eco_gate nand2 hit_lock_n [list A $hit_any B $word_lock]]
+}
 
 # three of four locked
 # With locked[a] & locked[b] it takes one of c and d, otherwise both of them and one of a and b.
@@ -24,7 +43,7 @@ set c_d_a_or_b [eco_gate nor2 c_d_a_or_b [list A $eco_net(pair_b_n) B $a_b_free]
 set three_locked [eco_gate mux2 three_locked [list S $eco_net(pair_a_n) A0 $c_or_d A1 $c_d_a_or_b]]
 
 # lock failed: fail_n is ~(three locked & no hit on a locked way)
-set fail_n [eco_gate nand2 fail_n [list A $three_locked B $eco_net(hit_lock_n)]]
+set fail_n [eco_gate nand2 fail_n [list A $three_locked B $hit_lock_n]]
 set new_lock_n [eco_gate nand2 new_lock_n [list A $eco_net(hint) B $fail_n] [list $eco_net(new_lock_n)]]
 if {[info exists eco_net(hint_n)]} {
     set hint_n $eco_net(hint_n)

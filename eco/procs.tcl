@@ -184,18 +184,37 @@ proc eco_reserve {kind label near} {
     set ::eco_reserved($label) [eco_take $kind [eco_nets_centre $near]]
 }
 
-# A spare flop reset from the same root as a given register. It keeps its clock, reset and scan connections,
-# and D is connected by the caller.
+# The nearest spare flop, reset from the same root as a given register. Most spare flops took the reset
+# net of a neighbour without reset, which is tied high, so where the nearest spare flop has another root its
+# RESET_B moves to the reset net of the nearest register with the right one. It keeps its clock and scan
+# connections, and D is connected by the caller.
 proc eco_flop {label reset_like near} {
-    set reset [[[eco_inst $reset_like] findITerm RESET_B] getNet]
+    set root [eco_reset_root [[[eco_inst $reset_like] findITerm RESET_B] getNet]]
     set point [eco_nets_centre $near]
-    while 1 {
-        set inst [eco_take flop $point]
-        set own [[$inst findITerm RESET_B] getNet]
-        if {[eco_reset_root $own] eq [eco_reset_root $reset]} {
-            break
+    set inst [eco_take flop $point]
+    set own [[$inst findITerm RESET_B] getNet]
+    if {[eco_reset_root $own] ne $root} {
+        lassign [eco_inst_centre $inst] x y
+        set best ""
+        set best_distance 1e30
+        foreach other [$::eco_block getInsts] {
+            set pin [$other findITerm RESET_B]
+            if {$pin eq "NULL" || [$pin getNet] eq "NULL" || $other eq $inst} {
+                continue
+            }
+            lassign [eco_inst_centre $other] ox oy
+            set distance [expr {hypot($ox - $x, $oy - $y)}]
+            if {$distance < $best_distance && [eco_reset_root [$pin getNet]] eq $root} {
+                set best [$pin getNet]
+                set best_distance $distance
+            }
         }
-        puts "eco: [$inst getName] is reset from another root, the next is taken"
+        if {$best eq ""} {
+            error "eco: no register is reset from [lindex $root 0]"
+        }
+        puts [format "eco: %s is reset from %s, not %s; RESET_B moves to %s, %.1f um away" [$inst getName] \
+            [lindex [eco_reset_root $own] 0] [lindex $root 0] [$best getName] [expr {$best_distance / [$::eco_block getDbUnitsPerMicron]}]]
+        eco_connect $inst RESET_B [$best getName]
     }
     puts "eco: $label is [$inst getName], Q on [[[$inst findITerm Q] getNet] getName]"
     return $inst

@@ -46,7 +46,7 @@ define revb_job
 	    -e 's|@WALL@|$(REVB_EQUIVALENCE_WALL_S)|' -e 's|@NAME@|$(1)|' tools/revb_equivalence_job.yaml \
 	    > $(REVB_EQUIVALENCE_RUN_DIR)/$(1).yaml
 	@rm -f $(REVB_EQUIVALENCE_RUN_DIR)/$(1).json $(REVB_EQUIVALENCE_RUN_DIR)/$(1).log
-	(cd $$(realpath $(REVB_EQUIVALENCE_RUN_DIR)) && $(EQUIVALENCE) --config $(1).yaml > $(1).out 2>&1)
+	@(cd $$(realpath $(REVB_EQUIVALENCE_RUN_DIR)) && $(EQUIVALENCE) --config $(1).yaml > $(1).out 2>&1)
 endef
 
 # Only exit status 0 is a proof; 1 is a difference and 2 no answer.

@@ -15,7 +15,10 @@ REVB_REPORTS = $(REVB_DIR)/reports
 
 .PHONY: revb revb-rtl revb-synth revb-route revb-gds revb-steps revb-compare revb-compare-bad revb-signoff
 
-revb: revb-gds revb-compare revb-compare-bad revb-synth revb-steps $(REVB_REPORTS)/reva_summary.txt
+# everything of rev B but the sign-off run: layout, GDS, the layer comparison, synthesis of the patches and the
+# proofs, each with its failing case
+revb: revb-gds revb-compare revb-compare-bad revb-synth $(REVB_REPORTS)/reva_summary.txt \
+      revb-equivalence-steps revb-equivalence revb-equivalence-bad
 
 revb-rtl: $(REVB_FILE_LIST)
 revb-synth: $(REVB_DIR)/synth/1_synth.v
@@ -37,7 +40,7 @@ define patched_rtl
 	@rm -rf $(1).new
 endef
 
-$(REVB_FILE_LIST): $(RTL_FILE_LIST) $(RTL_SOURCES) $(REVB_PATCHES) eco/eco.mk
+$(REVB_FILE_LIST): $(RTL_FILE_LIST) $(RTL_SOURCES) $(REVB_PATCHES)
 	$(call patched_rtl,$(REVB_RTL_DIR),$(words $(REVB_PATCHES)))
 
 # synthesis of the patched RTL, the netlist that sign-off's equivalence compares the layout with
@@ -103,7 +106,7 @@ $(REVB_DIR)/steps/%.odb: $(REVA_DIR)/6_final.odb $(REVB_CHANGES) $(REVB_ECO_COMM
 
 $(REVB_STEP_DBS): THREADS = $(REVB_THREADS)
 
-$(REVB_DIR)/steps/rtl_%/files.f: $(RTL_FILE_LIST) $(RTL_SOURCES) $(REVB_PATCHES) eco/eco.mk
+$(REVB_DIR)/steps/rtl_%/files.f: $(RTL_FILE_LIST) $(RTL_SOURCES) $(REVB_PATCHES)
 	$(call patched_rtl,$(REVB_DIR)/steps/rtl_$*,$*)
 
 # every layer below Metal1, fill included, the same in both revisions
@@ -133,7 +136,7 @@ revb-compare-bad: $(REVA_DIR)/6_final.gds $(REVB_DIR)/cases/6_final_moved_fill.g
 
 # sign-off of rev B with rev A's limits and its own [frozen] table
 revb-signoff: revb-gds revb-synth
-	signoff run signoff/vltava_l2c_revb.toml
+	signoff run signoff/vltava_l2c_revb.toml -D reva=$(REVA_DIR) -D revb=$(REVB_DIR)
 
 # equivalence of the changes with the patches
 include tools/revb_equivalence.mk

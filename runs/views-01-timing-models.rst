@@ -85,7 +85,8 @@ The handed-off parasitics are the router's extraction with the kit's rules, as t
 and 0.88 times the nominal capacitance. On flow-14's layout, with the vias at the LEF's resistance, the block timed
 with them read +0.442 ns of setup at the slow corner and +0.023 ns of hold at the fast one. The same timer on the
 parasitics that a sign-off run extracted from the same DEF read +0.462 and +0.022 ns. Before the via change the
-router's extraction read +0.495 and +0.039 ns there, on the optimistic side.
+router's extraction read +0.495 and +0.039 ns there, on the optimistic side. That sign-off run read +0.459 and +0.022 ns
+with its own timer, and a static IR drop of 0.109% (1.305 mV) on the worse rail, which the integration notes quote.
 
 Rev B
 -----

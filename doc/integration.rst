@@ -1,65 +1,166 @@
 Integration notes
 =================
 
-``vltava_l2c`` is a hard block with its own power grid, clock trees and scan chains. It sits in a 4:1 strip between the
-core cluster in the north and the memory controller in the south. This note lists what chip integration receives and
-what the block expects from its neighbours.
+``vltava_l2c`` is a hard block with its own power grid, clock trees and scan chains. It sits in a 4:1 strip, 4,066.08 x
+1,024.38 um, between the core cluster in the north and the memory controller in the south, with the network DMA's
+stash port on the west edge and the register ring on the east edge. Two revisions are delivered. Rev A,
+``vltava_l2c``, ships to the first customers, and rev B, ``vltava_l2c_revb``, is its metal-only respin. Both have the
+same outline, pins, cells, placement and clock tree, so either one fits the same place in the chip. This note lists
+what chip integration receives and what the block expects from the chip and its neighbours.
 
-Deliverables
-------------
+Views
+-----
 
-========================== =====================================================================================
-view                       source
-========================== =====================================================================================
-GDS                        ``build/flow/6_final.gds``, made by ``make finish``, with density fill
-DEF                        ``build/flow/6_final.def``
-netlist                    ``build/flow/6_final.v``, without fill cells
-SDC                        ``constraints/func.sdc`` and ``constraints/shift.sdc``
-parasitics                 ``build/flow/6_final.spef``, nominal
-base-layer fill            ``build/flow/6_base_fill.gds``, Activ and GatPoly fill alone, kept by a metal-only revision
-pin order                  ``doc/pin_order.txt``, written by the floorplan stage; the sign-off run holds it equal to
-                           the one just built
-IR-drop feed points        ``signoff/feed_points.toml``, written by ``scripts/feed_points``
-abstract                   ``build/flow/vltava_l2c.lef``, made by ``make views``
-timing models              ``build/flow/vltava_l2c_slow.lib`` and ``vltava_l2c_fast.lib``, made by ``make views``
-========================== =====================================================================================
+``make handoff`` writes the views of both revisions, each from its final routed database, into a folder of its own:
+``build/handoff/vltava_l2c/`` from rev A's database in ``build/flow/`` and ``build/handoff/vltava_l2c_revb/`` from rev
+B's in ``build/revb/``. ``make handoff-vltava_l2c`` and ``make handoff-vltava_l2c_revb`` write one revision.
+``HANDOFF_INPUT_<revision>`` and ``HANDOFF_STEM_<revision>`` name another database folder and file name, and
+``HANDOFF_DIR`` another output folder. In the table, ``<r>`` stands for the revision's name.
 
-Each timing model is written in a session with only its own corner loaded, from the functional constraints without
-the neighbours' driving cell, and with the routed parasitics. The model leaves out the path exceptions that name
-``-through`` or ``-to`` points, so it can be tighter than the block's own timing. The models have not been used at
-the chip level yet.
+======================== ===================================================================================
+file                     content
+======================== ===================================================================================
+``<r>.gds``              layout, merged with the cells' and SRAMs' layouts, with density fill
+``<r>.lef``              abstract: pins, TopMetal1 supply pins, Metal1 to TopMetal1 blocked over the whole die
+``<r>_slow.lib``         timing model at 1.08 V, 125 C, maximum RC, functional mode
+``<r>_fast.lib``         timing model at 1.32 V, -40 C (SRAMs -55 C), minimum RC, functional mode
+``<r>.v``                netlist without fill cells, module ``vltava_l2c``
+``<r>_slow.spef``        parasitics at maximum RC, the nominal extraction's capacitance times 1.12
+``<r>_fast.spef``        parasitics at minimum RC, the nominal extraction's capacitance times 0.88
+``<r>_func.sdc``         constraints of the functional mode, as timed on the routed block
+``<r>_shift.sdc``        constraints of scan shift, as timed on the routed block
+``pins/<edge>.txt``      signal pins of the north, south, west and east edges, in order along each edge
+``manifest.txt``         commit, source database and the sha256 of every file above
+======================== ===================================================================================
+
+The LEF macro and the Liberty cell are ``vltava_l2c`` in both revisions, and the Liberty libraries are named
+``<r>_slow`` and ``<r>_fast``. Each timing model is written in a session with only its own corner loaded, because with
+both corners loaded the fast model would take the slow clock-to-output and hide hold misses at the chip level. The
+models are made from the functional SDC without the neighbours' driving cell, since the chip's own drivers time the
+inputs, and from the corner's parasitics. The netlist and parasitics are those that the flow's final stage writes, and
+sign-off reads the same corners. The parasitics come from the router's extraction with the kit's rules. On rev A's
+layout before hold repair they timed the block within 20 ps of setup and 1 ps of hold of the sign-off's own extraction
+(run views-01).
+
+The SDC files are written from ``constraints/func.sdc`` and ``constraints/shift.sdc`` on the routed block and read
+without the sign-off helper that those source. Their port delays are given against the clock pin of one register
+(``-reference_pin``), chosen as the one nearest the mean clock arrival at both corners, and the neighbours' driver is
+given by cell name, so that each file reads at either corner alone. Timed each corner alone, they give the committed
+constraints' worst slack within 3 ps (run views-01). The reasons for every exception are in the committed files.
+
+Exceptions in the timing models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 29 ports of every interface the models read within 6 ps of the block's own timing at both corners, never more than
+1 ps looser (run views-01). A timing model states only checks and arcs at its pins, so some of the block's exceptions
+stand in it differently or not at all.
+
+======================== ================================================================================
+exception                in the models
+======================== ================================================================================
+crossings                not needed: the bounds between ``clk`` and ``ring_clk`` (8.333 ns,
+                         ``-ignore_clock_latency``) and their false hold paths lie inside the block, and no
+                         port path crosses between the clocks
+reset bounds             stated as a recovery arc against the pin's clock, which counts the clock's latency
+                         at the synchronizer (2.54 ns at the slow corner on ``rst_n``), where the block's
+                         bound of 8.333 ns on ``rst_n`` and ``ring_rst_n`` leaves it out; see Resets
+reset hold               carried: the false hold paths from ``rst_n`` and ``ring_rst_n`` give no removal arc
+test mode                left out: ``test_mode`` and ``scan_en`` are held by case analysis in both modes, so
+                         the bound and false hold path from ``test_mode`` meet no arc
+======================== ================================================================================
+
+The chip must therefore declare ``clk`` and ``ring_clk`` asynchronous to each other at the block's pins, hold
+``test_mode`` and ``scan_en`` at 0 in functional operation, and bound its own reset nets as described under Resets.
+No model is made for the shift mode. The functional models hold the arcs of every scan port but ``scan_en``.
 
 Pins
 ----
 
-Every signal pin is placed by the floorplan stage and listed, with edge, layer and position, in ``doc/pin_order.txt``.
-The AXI4 slave pins sit at the centre of the north edge and the AXI4 master pins at the centre of the south edge, on
-Metal2 and Metal4 in turn. The stash pins are on the west edge and the ring, scan and test pins on the east edge, on
-Metal3. ``clk`` and ``rst_n`` enter at the north centre. The order within each edge follows the port list, so that the
-core cluster and the memory controller can place their own pins opposite.
+Every signal pin lies on the die edge that faces its neighbour, on the tracks, at an even pitch. Each edge's pins are
+listed in order along the edge, with direction, layer, centre and size, in ``doc/pins/north.txt``, ``south.txt``,
+``west.txt`` and ``east.txt``. ``make pin-edges`` writes these files with ``scripts/pin_edges`` from rev A's routed DEF,
+which places each pin by the edge its shape touches, and ``make handoff`` writes the same files into each revision's
+folder. Rev B's sign-off holds its pins and their order to rev A's (``[frozen]`` pins and pin order).
+``doc/pin_order.txt`` is the floorplan stage's own list of the same pins, which the sign-off run holds equal to the one
+just built.
 
-Every output is driven from a register through a buffer, and every input goes to a register, with no path from a pin to
-another pin. The budgets that the neighbours must meet are those of the specification, counted from the mean clock
-arrival at the block's registers: 3.3 ns on ``s_axi_``, 3.75 ns on ``m_axi_``, 4.5 ns on ``stash_``, and 20 ns on
+====== ====================== ===================================== ===== ================== =========================
+edge   neighbour              ports                                 pins  layers             span (um), pitch (um)
+====== ====================== ===================================== ===== ================== =========================
+north  core cluster           ``s_axi_``, ``clk``, ``rst_n``        396   Metal2 and Metal4  x 1,938.24 to 2,127.84, 0.48
+south  memory controller      ``m_axi_``                            394   Metal2 and Metal4  x 1,938.72 to 2,127.36, 0.48
+west   network DMA            ``stash_``                            158   Metal3             y 380.52 to 644.28, 1.68
+east   register ring, tester  ``ring_``, ``scan_``, ``test_mode``   118   Metal3             y 414.12 to 610.68, 1.68
+====== ====================== ===================================== ===== ================== =========================
+
+On the north and south edges the pins run from west to east in the order of the AXI channels (AW, W, B, then AR and R),
+with ``clk`` and ``rst_n`` between B and AR at the centre of the north edge, and Metal2 and Metal4 take the pins by
+turns. The west edge holds, from south to north, the stash data, the address, and the lock, ready and valid pins. The
+east edge holds, from south to north, the scan and test pins, the ring's outputs and inputs, ``ring_rst_n`` and
+``ring_clk``.
+
+Every output is driven from a register through a buffer, and every input goes to a register, with no path from one pin
+to another. The budgets that the neighbours must meet are those of the specification, counted from the mean clock
+arrival at the block's registers: 3.3 ns on ``s_axi_``, 3.75 ns on ``m_axi_``, 4.5 ns on ``stash_`` and 20 ns on
 ``ring_``, with a driver no weaker than ``sg13g2_buf_4`` and loads up to 20 fF (50 fF on ``stash_``).
 
-Clocks and resets
------------------
+Clocks
+------
 
-``clk`` and ``ring_clk`` each drive a tree inside the block, so the chip delivers them at the pins without balancing
-them to the block's sinks. The insertion delays of both trees are in the run records. ``rst_n`` and ``ring_rst_n`` are
-synchronized inside the block. The neighbours on ``s_axi_`` and ``m_axi_`` must be reset with ``rst_n``, because a core
-reset drops transfers in flight.
+``clk`` and ``ring_clk`` each drive a tree inside the block, so the chip delivers them at the pins without balancing them
+to the block's sinks. The insertion delays below are measured by ``flow/clock_report.tcl`` from each pin to the
+registers' clock pins, late at the slow corner and early at the fast one, with derates, on rev A's layout after hold
+repair (run flow-15). Rev B keeps the same tree.
+
+============ ================= ================ ================== ================ =================
+clock        sinks             slow, mean (ns)  slow, range (ns)   slow, skew (ns)  fast, mean; skew
+============ ================= ================ ================== ================ =================
+``clk``      6,589 registers   2.851            2.655 to 2.999     0.344            1.088; 0.107
+``clk``      8 clock gates     1.029            0.929 to 1.151     0.222            0.402; 0.089
+``ring_clk`` 133 registers     0.441            0.433 to 0.448     0.015            0.175; 0.008
+============ ================= ================ ================== ================ =================
+
+The 16 SRAMs are clocked from an earlier level of the tree, 0.393 to 0.698 ns (mean 0.532) ahead of the mean arrival at
+the registers at the slow corner and 0.154 to 0.252 ns at the fast one. Because the port budgets count from the mean
+arrival at the registers, a neighbour whose registers are clocked at the same time as the block's sees them as written.
+The chip's tree must therefore deliver ``clk`` to the block's pin about 2.85 ns (slow) and 1.09 ns (fast) ahead of the
+neighbours' register clocks, or take the difference out of the budgets.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through a two-flop synchronizer inside the block,
+so the chip may drive them from an asynchronous source. The block bounds each pin to its synchronizer by 8.333 ns
+without clock latency. On rev A after hold repair, ``rst_n`` reaches the core synchronizer in 1.674 ns slow and 0.680 ns
+fast (recovery 0.199 and 0.077 ns), and ``ring_rst_n`` its synchronizer at the east edge in 0.002 ns (run views-01). The
+timing models state each reset as a recovery arc against its clock pin, which counts the clock's latency at the
+synchronizer, so they give 2.54 ns (``rst_n``) and 0.34 ns (``ring_rst_n``) more slack at the slow corner than the
+block's bound. A chip that releases the reset on ``clk`` can use the arc as it stands. A chip that treats the reset as
+asynchronous bounds its own reset net and adds the delays above. Neither reset has a removal check.
+
+The neighbours on ``s_axi_`` and ``m_axi_`` must be reset with ``rst_n``, because a core reset drops the transfers in
+flight. A reset of ``ring_clk``'s domain alone returns the ring node to idle and leaves the core side running. In test
+mode both synchronizers pass their reset pins through, so the tester holds both resets high during shift.
 
 Power
 -----
 
 The block's supply pins are its TopMetal1 stripes, which run north to south over the whole block, VDD and VSS in turn at
-a pitch of 37.8 um. TopMetal2 belongs to the chip. The block is signed off for static IR drop with feed points where the
-chip's TopMetal2 straps cross its TopMetal1 stripes: straps running east to west every 180 um, VDD from 90 um and VSS
-from 180 um above the block's south edge. The chip must provide straps at least that dense, with their drop counted
-separately, since the drops of the two levels add. ``scripts/feed_points`` writes these points for the sign-off
-configuration.
+a pitch of 37.8 um, 54 of each. TopMetal2 belongs to the chip, and the block draws nothing on it. The block is signed off
+for static IR drop with feed points where the chip's TopMetal2 straps cross its TopMetal1 stripes: straps running east
+to west every 180 um, VDD at 90, 270, 450, 630, 810 and 990 um and VSS at 180, 360, 540, 720 and 900 um above the
+block's south edge, which gives 324 VDD and 270 VSS points. ``scripts/feed_points`` writes these points from the routed
+DEF into ``signoff/feed_points.toml``. The chip must provide straps at least that dense over the block.
+
+The drops of the chip and of the block add. The specification allows 3% of each rail, and the block's sign-off holds
+its own drop from the feed points within that. A sign-off run on rev A's layout before hold repair measured 0.109%
+(1.305 mV) on the worse rail (run views-01). The block therefore claims 0.5% of each rail, which leaves 2.5% for the
+chip's drop from its supplies to the feed points. The block's sign-off still holds it to the whole 3%, so a later change
+that takes the block's drop past 0.5% would pass there and must be checked against this share. Rev B is signed off
+with the same feed points.
+
+Fill and density
+----------------
 
 The block draws nothing on TopMetal2, so the kit's global TopMetal2 density minimum (TM2.c, 25%) is left to the chip's
 straps and fill over the block; ``make gds-layers-check`` fails on any TopMetal2 shape in the block's GDS. Every other
@@ -69,5 +170,31 @@ Scan
 ----
 
 Eight chains run from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 6 shift on ``clk`` and chain 7 on ``ring_clk``, at
-up to 25 MHz with ``test_mode`` and ``scan_en`` high. In test mode both reset synchronizers pass their reset pins
-through, so the tester holds both resets high during shift.
+up to 25 MHz with ``test_mode`` and ``scan_en`` high. :doc:`dft` describes how they are built.
+
+Rev B
+-----
+
+Rev B is a metal-only respin of rev A's routed database. Its changes are made of spare cells and wired on Metal1 and
+above, and it is signed off under its own configuration, ``vltava_l2c_revb``, with rev A's limits and a ``[frozen]``
+table that holds the placement, the base layers with their fill, the clock tree, the ports, the pins and their order
+and the outline to rev A's.
+
+=================================== ================================ ================================================
+item                                rev A                            rev B
+=================================== ================================ ================================================
+lock limit                          a locking stash fails when no    a set keeps one unlocked way: a locking stash
+                                    way of its set is unlocked       fails once the three ways other than its target
+                                                                     are locked, unless it hits a locked way, and its
+                                                                     line still goes to the target way, unlocked
+``OVERFLOW[8]``, stash fell back    reads 0                          sticky, set by any write-through stash, read and
+                                                                     cleared over the ring
+``INFO[15:12]``, revision           0                                1
+pins, cells, placement, clock tree  rev A's                          the same
+layers below Metal1, fill included  rev A's                          the same
+Metal1 and above, with their vias   rev A's                          changed where the spare cells are joined
+=================================== ================================ ================================================
+
+For the chip, the two revisions differ only inside the block. In a trial hand-off of rev B the LEF and the pin files
+came out byte for byte those of rev A (run views-01). A chip that takes rev B replaces the GDS, netlist, parasitics,
+constraints and timing models with those in ``build/handoff/vltava_l2c_revb/`` and keeps the rest.

@@ -80,7 +80,7 @@ Row V1 comes from the random runs on the design as built.
      - note
      - No change to the check. The run records hold the project's own counts against the planned 30,000: 36,667
        standard cells at six line buffers, 22% over the plan, and the counts at four, five and seven. The block is
-       built with four, 32,266 standard cells.
+       built with four, 32,250 standard cells.
      - run records ``flow-01-synthesis`` and ``flow-13-line-buffer-sizes``
    * - S1
      - A locking stash is decided before a later request's tag read, but its tag write waits behind that read. The later

@@ -1,11 +1,14 @@
 Runs
 ====
 
-Each row is a run that decided something; its record has the same name. Slacks are the flow's own, at the slow
-corner (setup) and the fast corner (hold), 5% derates and 0.25 ns of setup uncertainty, with ideal clocks through
-placement and propagated clocks and nominal extraction after routing; the sign-off command's slacks are in the
-records. Areas are those of the standard cells without fill. The DRC count is the number of the kit's rules that
-the sign-off run found broken in the filled GDS.
+Each row is a run that decided something; its record has the same name. WNS and TNS are setup slack at the slow
+corner (1.08 V, 125 C) and Hold is hold slack at the fast corner (1.32 V, -40 C), with 5% derates and 0.25 ns of setup
+uncertainty. Through placement the clocks are ideal and wires estimated. From flow-14 on, routed figures are taken on
+the kit's extraction read as sign-off reads it, the slow corner with maximum RC (1.12 times the nominal capacitance)
+and the fast corner with minimum RC (0.88 times); from flow-10 to flow-13 they were taken on nominal extraction. The
+sign-off rows give the sign-off command's own slacks, the worst over both modes and every corner. Areas are those of
+the standard cells without fill. The DRC count is the number of the kit's rules that the sign-off run found broken in
+the filled GDS.
 
 =========================== ================== ========= =========== ========= ========== ===== ============
 Run                         Stage reached      WNS (ns)  TNS (ns)    Hold (ns) Overflow   DRC   Area (um2)
@@ -24,6 +27,8 @@ flow-11-wait-retry          GDS, sign-off      +0.444    0           +0.032    0
 flow-12-signoff-corner-rc   GDS                +0.749    0           +0.035    0          n/a   884,161
 flow-13-line-buffer-sizes   synthesis          n/a       n/a         n/a       n/a        n/a   623,725
 signoff-01-frozen-rtl       sign-off           +0.291    0           +0.020    0          1     884,161
+flow-14-four-line-buffers   GDS                +0.495    0           +0.057    0          n/a   798,559
+flow-15-via-resistance      GDS                +0.176    0           +0.081    0          n/a   800,439
 =========================== ================== ========= =========== ========= ========== ===== ============
 
 The synthesis row gives the synthesis estimate of setup slack. flow-07 and flow-08 are runs of the checks

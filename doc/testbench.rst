@@ -4,7 +4,9 @@ Testbench
 The testbench ``vltava_l2c_tb`` checks ``vltava_l2c`` at its ports against the interface specification. It was written
 from that specification alone and holds a transaction-level reference model of the block. The design is instantiated
 once, as ``dut``, with its default ``LINE_BUFFERS``. The bench reads that number from ``INFO`` and uses it wherever a rule
-depends on it.
+depends on it. It also reads the revision field of ``INFO`` and applies the rules of that revision, so the same files
+check rev A's RTL and rev B's patched copy. With ``+revision=N`` a run fails unless ``INFO`` reads revision N, and every
+rev B run gives ``+revision=1``.
 
 Structure
 ---------
@@ -44,6 +46,12 @@ the overflow log (the first eight since it was cleared, then the overrun bit) an
 stash to a fully locked set is expected on ``m_axi_`` as a write-through with its own data. Unlocks are applied once the
 ``UNLOCK`` register reads idle.
 
+Rev B's lock limit changes only the limit. A locking stash to a line that is not locked fails once three lines of its
+set are locked, since those are then three ways other than its target. It is logged as in rev A, and its line still
+goes to the set, unlocked. A set never holds four locks, so no stash is expected on ``m_axi_`` as a write-through, and
+the data of every stash is expected in the cache. The stash fell back bit, ``OVERFLOW[8]``, is expected to read 0 in
+both revisions: rev A has no such bit, and rev B sets it only on a write-through stash.
+
 The exception is a stash and an unlock of another line of its set, whose order the specification leaves free. At each
 ``UNLOCK`` write, the model notes every stash to that set that it still expects to write through while the unlocked
 line is locked, and it also notes such a stash accepted while the unlock is in flight. Once the unlock is done and the
@@ -53,6 +61,15 @@ and loses its log entry and bitmap bit. Because the unlock frees one way, the ru
 or if a plain stash passed although it was accepted before a locking stash that failed ahead of the unlock, or after
 the locking stash that passed. Every stash that passed is read back with its data, and for a locking one the read must
 hit.
+
+In rev B no stash is written through, and only a locking stash depends on that order: decided before the unlock it
+fails, and decided after it keeps its lock. Nothing at the ports shows when a stash was decided, so at each ``UNLOCK``
+write the model notes every failed lock to that set since the block was last idle, and those accepted while the unlock
+is in flight. Once the unlock is done and the block is idle, the bench reads the log entry that each noted failure would
+take, in acceptance order. A failure whose entry holds another line passed the unlock and keeps its lock. The model then
+checks the whole lock-overflow register, and a second locking stash that passed fails the run, since the unlock frees
+one lock. The log holds eight entries, so a random run in rev B clears it, with the block idle, before an unlock
+whenever more than eight failures have been logged since it was last cleared.
 
 Checks made in every run
 ------------------------
@@ -72,12 +89,17 @@ Checks made in every run
   or memory request appears before the first accepted request. ``ring_out_valid`` is low in ring reset.
 * Ring. A frame that is not a request to node 1 leaves on ``ring_out`` one cycle later, unchanged. Every frame that the
   block sends is an answer to a pending request with its node, register and write fields, and for a write its data.
+* Lock-overflow register. At the end of every run, with the block idle, ``OVERFLOW[8]`` reads 0, and a write of 1 to
+  it is answered and leaves the count, overrun bit, log and bitmap as the model has them. The random runs also read
+  ``OVERFLOW[8]`` as 0 in the middle of traffic and clear it now and then.
 * A run that moves nothing on any port for 5,000 cycles while requests are open fails, and a watchdog ends every run.
 
 Runs
 ----
 
-Each run is one ``+test=`` entry. All twelve together take about 7 seconds of simulation on the design.
+Each run is one ``+test=`` entry. Rev A's runs are those of ``design.json`` on ``rtl/``, and rev B's, below, those of
+``design_revb.json`` on the patched copy. In the sign-off command's bench check, each revision's twelve runs take about
+2.4 s of simulation.
 
 ============================================== =============================================================== ========
 run                                            what it checks                                                  findings
@@ -162,8 +184,12 @@ The random runs end by reading every line of their pool and comparing the overfl
 
 A random run writes an unlock only once no stash is left in the port, and takes no stash until the unlock is done. A
 stash accepted earlier can still wait in the block. When such a stash misses the full set of the unlocked line, core
-traffic also stops until the block is idle, so that the model learns the order before the next stash. With
-``+lock_percent=35``, a locking stash passes the unlock in seed 348, and a plain one in seeds 598 and 846.
+traffic also stops until the block is idle, so that the model learns the order before the next stash. The lock run
+reaches the case directly, and in the design as built a plain and a locking stash each pass the unlock there in rev A,
+and the locking one in rev B, where a plain stash takes a way in either order. In random runs the case is rare. With
+``+lock_percent=35`` and the random streams of the bench as it now stands, a locking stash passes the unlock in rev B
+seeds 132, 568 and 571 (of seeds 1 to 600), and in rev A in none of seeds 1 to 1,400, where runs that failed on the
+listed miss below ended early.
 
 The interface bounds the end of the tag sweep only by 300 cycles after ``rst_n`` rises. The reset run checks that bound
 on the first ready and, because ``test_mode`` takes the synchronizer's two flops out of the reset's path, that the
@@ -173,10 +199,144 @@ first ready comes exactly two cycles earlier with it high. In the design as buil
 In the design as built, the stash port takes one stash every six cycles, so the two locking stashes of the R1 case
 reach the tag pipeline six cycles apart rather than two. The same window is reached through the slave port, where requests can be one cycle apart.
 
+Rev B runs
+~~~~~~~~~~
+
+Rev B's runs are rev A's, each with ``+revision=1``, except the last random run, which takes seed 132 with 35% locking
+stashes in place of seed 10 with 10%. At 10% no set of the pool reaches the lock limit in that seed, while in seed 132 a
+locking stash that waits in the block is decided after an unlock of another line of its set at the limit, and keeps its
+lock. Where the revisions differ, each run checks rev B's outcome.
+
+================================= ============================================================================ ========
+run                               rev B outcome                                                                findings
+================================= ============================================================================ ========
+``+test=order``                   two locking stashes close together to a set with three locked ways both      R1
+                                  fail and are logged; the first takes the free way, unlocked, and the second
+                                  evicts it from there, so neither line reaches memory but by that eviction;
+                                  a locking stash followed by a write miss, 0 to 4 cycles apart
+``+test=lock``                    rev A's sequences on sets with three locks: the failed lock's line goes to   R4, R9,
+                                  the free way and hits; a plain stash and core misses to the set take the     S4, S5
+                                  free way and are not written back; eleven failures with the log, overrun and
+                                  bitmap; unlock then stash, stash then unlock, R9 and the queued unlocks; a
+                                  locking stash waiting in the block while an unlock of another line of its
+                                  set completes (decided after it in the design as built, so it kept its
+                                  lock). Then the lock limit itself: a locking stash that misses a set with
+                                  three locked ways and a dirty line in the free way, and one that hits the
+                                  free way, each failing and logged once, its line in that way, read back as
+                                  a hit and evicted dirty by the next miss, so unlocked; locking and plain
+                                  stashes that hit the locked ways, never failing, and the three locks kept
+                                  through misses; an unlock, a lock granted and kept through misses, the set
+                                  at the limit again, and the unlocked line locked again
+``+test=buffers``                 a locking stash that waits while the only unlocked way has its fill held     S2
+                                  logs nothing while it waits and fails once, when it is decided
+``+test=ring``                    two failed locks are kept through the ring resets: the fourth of four
+                                  locking stashes to a set, and the one after it
+other runs                        as in rev A, under the model's rev B rules
+================================= ============================================================================ ========
+
+Under rev B's lock limit a set always keeps an unlocked way, so no sequence at the ports writes a stash through, and
+the set path of ``OVERFLOW[8]`` cannot be reached from them. Only lock bits corrupted beyond what the tag code detects
+could reach it, and ``ECC_INJECT`` inverts at most two bits of a tag code word, which the code detects, while a tag
+word with an uncorrectable error is taken as invalid and unlocked. The top-level bench therefore checks the bit at 0
+and its read and clear over the ring, and leaves its set path to the unit bench below.
+
+Unit bench of the stash fell back bit
+-------------------------------------
+
+``tests/revb_unit/revb_unit_tb.sv`` joins ``l2c_lock_manager`` and ``l2c_regs`` by port name, as the block joins them,
+and drives the lock manager's stash acceptance, decision and unlock inputs as the tag pipeline would. Register accesses
+follow the ring node's side of the handshake. Each step below is read back through ``OVERFLOW``, and the log and bitmap
+where given. Ports are joined by name so that rev A's lock manager, which has no input for the clear, builds too.
+
+================================================================ ================================================
+step                                                             ``OVERFLOW`` after it
+================================================================ ================================================
+core reset                                                       0
+stash decided into a way                                         0
+stash decided into a way with its lock failed (rev B's limit)    1 entry, its line in the log and its set's bit
+core read served without a way, core write merged without a way  unchanged
+plain stash written through                                      bit 8 set, log unchanged
+a further stash into a way, then an unlock queued and decided    unchanged
+write of 1 to bit 0, then to bit 1                               log, then bitmap cleared, bit 8 kept
+write of 1 to bit 8                                              0
+failed lock written through                                      bit 8 and 1 entry
+write of 1 to bit 8                                              1 entry
+two write-throughs, then one write of 1 to bits 8, 1 and 0       bit 8 and 1 entry, then 0
+write-through, then core reset                                   bit 8, then 0
+``INFO``                                                         revision field 1
+================================================================ ================================================
+
+Make targets
+------------
+
+``tools/revb_bench.mk`` holds the rev B targets, which run in the simulator with the kit's cell and SRAM models. It is
+included after ``tools/bench.mk`` and ``eco/eco.mk``, whose ``revb-rtl`` writes the patched copy and its file list.
+
+======================= ===============================================================================================
+target                  what it does
+======================= ===============================================================================================
+``bench-revb``          every run of ``design_revb.json`` on the patched RTL, four at a time, with the workload's
+                        figures; fails if a run does not end with ``BENCH PASS``
+``bench-revb-sweep``    the random run for seeds 1 to 100 at 5, 10 and 35% locking stashes on the patched RTL
+``bench-revb-bad``      rev A's RTL with ``INFO`` reading revision 1, from ``tests/cases/revision_on_reva.py``; passes
+                        only if ``+test=lock +revision=1`` then fails on rev A's lock check
+``revb-unit``           the unit bench on the patched lock manager and register block
+``revb-unit-reva``      the unit bench on rev A's modules; passes only if it fails where the bit should have set
+======================= ===============================================================================================
+
+Results
+-------
+
+Rev A's RTL is that of ``rtl/`` with four line buffers, and rev B's the patched copy made from it.
+
+=============================================== ==================== ==================================================
+run                                             RTL                  result
+=============================================== ==================== ==================================================
+sign-off lock, design and bench checks,         rev A                12 of 12 runs pass; figures 2 and 5
+``vltava_l2c``
+sign-off lock, design and bench checks,         rev B                12 of 12 runs pass; figures 2 and 5
+``vltava_l2c_revb``
+``make bench-revb``                             rev B                12 of 12 runs pass; figures 2.000 and 5
+``make revb-unit``                              rev B                passes
+``make revb-unit-reva``                         rev A's modules      fails as intended: ``write-through stash: register
+                                                                     05 reads 00000001, expected 00000101``
+``make bench-revb-bad``                         rev A, revision 1    the lock run fails as intended: ``lock failure,
+                                                                     OVERFLOW: register 05 reads 00000000, expected
+                                                                     00000001``
+``make bench-revb-sweep``, seeds 1 to 100 at 5, rev B                282 of 300 pass, 18 fail (listed miss below)
+10 and 35%
+the same sweep, seeds 1 to 200 at 5, 10, 20     rev B                762 of 800 pass, 38 fail (listed miss below)
+and 35%
+``make bench-sweep``, seeds 1 to 100 at 5, 10   rev A                280 of 300 pass, 20 fail (listed miss below)
+and 35%
+=============================================== ==================== ==================================================
+
+The mutant and coverage checks were not run for these results, on either revision.
+
+Listed miss: a stash held behind misses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With four line buffers the random sweep finds reads accepted more than 64 cycles after a stash's last beat, with no
+other stash in the port, that return the line as it was before the stash, against the ordering table of the
+specification. In rev A, seed 1 with 5% locking stashes, the stash of line 7657fc4 takes its beats at cycles 1175 and
+1176, and ``stash_ready`` then stays low for 220 cycles while read misses take the line buffers for their fills. A read
+of the line accepted at cycle 1292 misses and returns memory's data::
+
+    BENCH FAIL at 11638.4 ns: read ecaff884 ID 10 (accepted at 1292) beat 0 byte 4 of line 7657fc4 is 1d, allowed: 0a s:0a(1175..1240)
+
+The stash then takes its way, and later reads of the line return it. Every failing run of these sweeps passes with the
+model's 64 cycles raised to 600, so each failure is this case. The 18 runs that fail in rev B's sweep of seeds 1 to 100
+fail in rev A's too, seed 1 with the same line and cycles. The bench as it stood before rev B's rules fails the rev A
+sweep the same way, in 15 of its 300 runs, so the miss comes with the move to four line buffers and not with rev B. The
+twelve runs of each design file pass, and the sweeps stay as they are. The reason given below for the surviving mutant
+of the work pointer, that a stash gets its turn well inside 64 cycles, was written for six line buffers and does not
+hold for four.
+
 Mutants
 -------
 
-The sign-off mutant check catches 27 of the 30 mutants drawn over all modules and 16 of the 20 drawn in control logic.
+With six line buffers, before the block moved to four, the sign-off mutant check caught 27 of the 30 mutants drawn
+over all modules and 16 of the 20 drawn in control logic.
 The seven that survive change nothing that the interface constrains, for the reasons below, so no run can catch them.
 The check's own proof leaves them undecided. The five of the first four rows were also simulated in the twelve runs and
 in 60 more random runs with every output of the block compared in every cycle against the unchanged design, and no
@@ -230,4 +390,6 @@ Figures
 ``+test=workload`` prints two figures. ``hit_cycles_per_line`` counts cycles from the first R handshake of the stream to
 its last, plus one, divided by the 640 lines. ``hit_latency_cycles`` is the largest number of cycles from a hit's AR
 handshake to its first R handshake in the stream. Every read of the stream has an ID that no older read in flight
-holds, so each is under the latency guarantee. The specification's limits are 2.0 and 6.
+holds, so each is under the latency guarantee. The specification's limits are 2.0 and 6. With four line buffers, rev
+A's workload run in the sign-off bench check gives 2 and 5, and rev B's in ``make bench-revb`` gives 2.000 and 5, as
+printed.

@@ -1368,6 +1368,7 @@ package l2c_bench_pkg;
         bench_fail("lock limit: the model expected the line to be locked again and the next lock to fail");
       check_overflow("lock limit, line locked again");
       check_stash_bit("lock limit");
+      $display("lock limit in set %0d: %0d failed locks logged", set, model.overflow_entries);
       expect_write_throughs("lock limit");
     endtask
 

@@ -27,7 +27,7 @@ bench-revb: $(REVB_RTL_LIST) $(REVB_DESIGN) $(BENCH_FILES)
 	    if [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then echo "pass $$name"; \
 	    else echo "FAIL $$name: $$(grep -m1 -E 'BENCH FAIL|rror' $$log || tail -1 $$log)"; failed=$$((failed + 1)); fi; \
 	    done < $(REVB_BENCH_DIR)/runs/list; grep -h '^FIGURE' $(REVB_BENCH_DIR)/runs/test=workload*.log; \
-	    echo "bench-revb: $$failed of $$total runs failed"; [ $$failed -eq 0 ]
+	    echo "bench-revb: $$failed of $$total runs failed"; [ $$failed -eq 0 ] && [ $$total -gt 0 ]
 
 # the random run over many seeds at three lock rates, beyond the runs of the design file
 bench-revb-sweep: scripts/sweep_runs $(REVB_RTL_LIST) $(BENCH_FILES)

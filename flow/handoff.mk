@@ -17,7 +17,8 @@ HANDOFF_CORNERS = slow fast
 
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
-$(HANDOFF_DIR)/%: THREADS = $(HANDOFF_THREADS)
+# private, so that flow stages that make runs first for a database keep the thread count that their stamps record
+$(HANDOFF_DIR)/%: private THREADS = $(HANDOFF_THREADS)
 
 # one revision: name
 define handoff_revision
@@ -65,8 +66,9 @@ $$(foreach edge,north south west east,$$(handoff_output_$(1))/pins/$$(edge).txt)
 
 # manifest: the commit, the database the views came from, and each file with its checksum
 $$(handoff_output_$(1))/manifest.txt: $$(handoff_views_$(1)) flow-force
-	@{ echo "revision   $(1)"; \
-	   echo "commit     $$$$(git rev-parse HEAD)"; \
+	@commit=$$$$(git rev-parse HEAD) || { echo "handoff: no commit to name in the manifest"; exit 1; }; \
+	 { echo "revision   $(1)"; \
+	   echo "commit     $$$$commit"; \
 	   echo "tree       $$$$(if git diff --quiet HEAD; then echo clean; else echo "with uncommitted changes"; fi)"; \
 	   echo "database   $$(handoff_input_$(1)).odb"; \
 	   echo "written    $$$$(date -u +%Y-%m-%dT%H:%M:%SZ)"; \
@@ -95,7 +97,7 @@ handoff_compare_run = VIEW_DB=$(handoff_input_vltava_l2c).odb VIEW_SPEF=$(handof
     VIEW_LIBERTY=$(handoff_compare_views)_$$corner.lib VIEW_CORNER=$$corner COMPARE_DIR=$(HANDOFF_DIR)/compare \
     COMPARE_PORTS='$(HANDOFF_COMPARE_PORTS)' $(ROUTER_RUN) flow/handoff_compare.tcl
 
-handoff-compare: THREADS = $(HANDOFF_THREADS)
+handoff-compare: private THREADS = $(HANDOFF_THREADS)
 handoff-compare: $(filter-out %/manifest.txt,$(handoff_views_vltava_l2c)) flow/handoff_compare.tcl
 	@rm -rf $(HANDOFF_DIR)/compare
 	@mkdir -p $(HANDOFF_DIR)/compare

@@ -7,11 +7,12 @@ set decision [list $eco_net(lock_failed_d) $eco_net(new_lock_n)]
 set words [list $eco_net(valid$a) $eco_net(valid$b) $eco_net(valid$c) $eco_net(valid$d)]
 
 # The path from the hit vector through ~(hit & word[hit_way].lock) to the decision register is the longest,
-# so its gates take the clusters nearest to the decision logic first.
+# so its gates, and the NAND2 of ~new_lock after it, take the clusters nearest to the decision logic first.
 if {![info exists eco_net(hit_lock_n)]} {
     eco_reserve [expr {[info exists eco_net(hit_lock)] ? "inv" : "nand2"}] hit_lock_n $decision
 }
 eco_reserve nand2 fail_n $decision
+eco_reserve nand2 new_lock_n [list $eco_net(new_lock_n)]
 eco_reserve nor2 stash_failed $decision
 eco_reserve mux2 lock_failed_d $decision
 

@@ -195,6 +195,6 @@ layers below Metal1, fill included  rev A's                          the same
 Metal1 and above, with their vias   rev A's                          changed where the spare cells are joined
 =================================== ================================ ================================================
 
-For the chip, the two revisions differ only inside the block. In a trial hand-off of rev B the LEF and the pin files
-came out byte for byte those of rev A (run views-01). A chip that takes rev B replaces the GDS, netlist, parasitics,
+For the chip, the two revisions differ only inside the block. In the hand-off of rev B the LEF and the pin files came
+out byte for byte those of rev A (run views-01). A chip that takes rev B replaces the GDS, netlist, parasitics,
 constraints and timing models with those in ``build/handoff/vltava_l2c_revb/`` and keeps the rest.

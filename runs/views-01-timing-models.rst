@@ -91,14 +91,20 @@ with its own timer, and a static IR drop of 0.109% (1.305 mV) on the worse rail,
 Rev B
 -----
 
-``make handoff-vltava_l2c_revb`` ran on a copy of a rev B database from a trial of the change scripts on flow-14's
-layout. It wrote the same 13 files, and its four pin files and its LEF are byte for byte those of rev A. The real
-rev B has not been handed off yet.
+``make handoff-vltava_l2c_revb`` ran on rev B's database in its own folder (``6_final.odb`` with sha256
+``d22451ad...``), built by the change scripts on flow-15's layout, and wrote the same 13 files in 12 s. Its LEF and its
+four pin files are byte for byte those of rev A, and the pin files those committed in ``doc/pins``. Timed with its own
+hand-off parasitics and constraints, each corner alone, rev B reads +0.173 ns of setup (func, slow; +0.838 ns in shift)
+and +0.073 ns of hold (fast, both modes). An earlier try on a rev B database from flow-14's layout gave the same pins and
+LEF.
 
 Not checked
 -----------
 
 The models were read only by the router's own timer; no chip-level netlist has used them. No model is made for the
 shift mode. The functional models hold arcs for every scan port but ``scan_en``, and ``scan_en`` and ``test_mode`` are
-static in both modes, but the models were compared in the functional mode only. The database in the flow's own folder was still flow-14's when this run was made, so the hand-off of the
-flow's folder must be made again once flow-15's layout is there.
+static in both modes, but the models were compared in the functional mode only. Rev B's models were not compared with
+its block timing. Once the flow's folder held flow-15's layout (the same database, by its sha256), rev A was handed off
+from it again into ``build/handoff``. Every file but the GDS came out with the same checksum as above. The GDS, which
+the flow had written again after the first copy was taken, has the same size and another checksum, and the two were
+not compared shape by shape.

@@ -43,10 +43,11 @@ layout before hold repair they timed the block within 20 ps of setup and 1 ps of
 (run views-01).
 
 The SDC files are written from ``constraints/func.sdc`` and ``constraints/shift.sdc`` on the routed block and read
-without the sign-off command's sdc.tcl, which those source. Their port delays are given against the clock pin of one register
-(``-reference_pin``), chosen as the one nearest the mean clock arrival at both corners, and the neighbours' driver is
-given by cell name, so that each file reads at either corner alone. Timed each corner alone, they give the committed
-constraints' worst slack within 3 ps (run views-01). The reasons for every exception are in the committed files.
+without the sign-off command's sdc.tcl, which those source. Their port delays are given against the clock pin of one
+register (``-reference_pin``), chosen as the one nearest the mean clock arrival at both corners, and the neighbours'
+driver is given by cell name, so that each file reads at either corner alone. Timed each corner alone, they give the
+committed constraints' worst slack within 3 ps (run views-01). The reasons for every exception are in the committed
+files.
 
 Exceptions in the timing models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -19,10 +19,10 @@ foreach corner {slow fast} {
 }
 
 # constraints of the mode on this layout
-# The SDC is read once the parasitics are in, and its port budgets are written against the register that
-# it picks as nearest the mean clock arrival at both corners, so the file reads without the sign-off command's sdc.tcl.
-# write_sdc names the first library that holds the neighbours' driver, which a session of the fast corner
-# alone would not find, so the library is taken off again and the driver found by its cell name, as
+# The SDC is read once the parasitics are in, and its port budgets are written against the register that it
+# picks as nearest the mean clock arrival at both corners, so the file reads without the sign-off command's
+# sdc.tcl. write_sdc names the first library that holds the neighbours' driver, which a session of the fast
+# corner alone would not find, so the library is taken off again and the driver found by its cell name, as
 # constraints/interfaces.sdc has it.
 read_sdc constraints/$mode.sdc
 write_sdc $work/$mode.sdc

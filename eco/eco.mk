@@ -136,7 +136,7 @@ revb-compare-bad: $(REVA_DIR)/6_final.gds $(REVB_DIR)/cases/6_final_moved_fill.g
 
 # sign-off of rev B with rev A's limits and its own [frozen] table
 revb-signoff: revb-gds revb-synth
-	signoff run signoff/vltava_l2c_revb.toml -D reva=$(REVA_DIR) -D revb=$(REVB_DIR)
+	signoff run signoff/vltava_l2c_revb.toml -j $(REVB_THREADS) -D reva=$(REVA_DIR) -D revb=$(REVB_DIR)
 
 # equivalence of the changes with the patches
 include tools/revb_equivalence.mk

@@ -180,7 +180,9 @@ memory              an eviction, write-through or merged line on its way to memo
 
 A fill or stash is admitted only while two buffers are free, so that one stays free for an eviction. At most
 ``LINE_BUFFERS`` - 1 fills are outstanding. A stash is admitted from the assembly register at an A edge at which no
-decision allocates and no memory beat is written into a buffer. Fill data goes to the entry named by RID, the first beat
+decision allocates and no memory beat is written into a buffer. Once a stash has waited 8 cycles in the assembly
+register, core misses are retried rather than given a buffer until the stash is admitted, so that the buffers freed by
+fills and evictions reach the stash and it is performed within the 64 cycles of the ordering rules. Fill data goes to the entry named by RID, the first beat
 to the critical beat. Evictions and write-throughs leave as INCR bursts of two beats, one at a time, with AWID naming
 the buffer.
 

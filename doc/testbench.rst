@@ -313,24 +313,20 @@ and 35%
 
 The mutant and coverage checks were not run for these results, on either revision.
 
-Listed miss: a stash held behind misses
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+A stash held behind misses
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With four line buffers the random sweep finds reads accepted more than 64 cycles after a stash's last beat, with no
-other stash in the port, that return the line as it was before the stash, against the ordering table of the
-specification. In rev A, seed 1 with 5% locking stashes, the stash of line 7657fc4 takes its beats at cycles 1175 and
-1176, and ``stash_ready`` then stays low for 220 cycles while read misses take the line buffers for their fills. A read
-of the line accepted at cycle 1292 misses and returns memory's data::
+With four line buffers the random sweep found reads accepted more than 64 cycles after a stash's last beat, with no
+other stash in the port, that returned the line as it was before the stash, against the ordering table of the
+specification. In rev A, seed 1 with 5% locking stashes, the stash of line 7657fc4 took its beats at cycles 1175 and
+1176, and ``stash_ready`` then stayed low for 220 cycles while read misses took the line buffers for their fills. A
+read of the line accepted at cycle 1292 missed and returned memory's data::
 
     BENCH FAIL at 11638.4 ns: read ecaff884 ID 10 (accepted at 1292) beat 0 byte 4 of line 7657fc4 is 1d, allowed: 0a s:0a(1175..1240)
 
-The stash then takes its way, and later reads of the line return it. Every failing run of these sweeps passes with the
-model's 64 cycles raised to 600, so each failure is this case. The 18 runs that fail in rev B's sweep of seeds 1 to 100
-fail in rev A's too, seed 1 with the same line and cycles. The bench as it stood before rev B's rules fails the rev A
-sweep the same way, in 15 of its 300 runs, so the miss comes with the move to four line buffers and not with rev B. The
-twelve runs of each design file pass, and the sweeps stay as they are. The reason given below for the surviving mutant
-of the work pointer, that a stash gets its turn well inside 64 cycles, was written for six line buffers and does not
-hold for four.
+Twenty of the 300 runs of rev A's sweep (seeds 1 to 100 at 5, 10 and 35% locking) failed so, and eighteen of rev B's.
+The line buffers now stop giving buffers to core misses once a stash has waited 8 cycles (:doc:`pipeline`, Line
+buffers), and all 300 runs of rev A's sweep pass with that change.
 
 Mutants
 -------

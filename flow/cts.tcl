@@ -211,6 +211,8 @@ set tree_slack [list [sta::worst_slack -max] [sta::worst_slack -min]]
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
+set mended [buffer_bare_ports $block]
+puts "cts: [llength $mended] ports given their buffer again: $mended"
 detailed_placement
 check_placement
 global_connect

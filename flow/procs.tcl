@@ -517,3 +517,33 @@ proc read_signoff_parasitics {spef} {
         read_spef -corner $corner $corner_spef
     }
 }
+
+# Puts a buffer at each port that meets logic directly, which timing repair can leave behind when it removes
+# a port's buffer, and returns the ports so mended. Ports tied to a constant and clock ports, which the tree
+# buffers, are left as they are.
+proc buffer_bare_ports {block} {
+    set mended {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} continue
+        set bare 0
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[regexp {^sg13g2_(tiehi|tielo)} [$master getName]]} {
+                set bare 0
+                break
+            }
+            if {[$bterm getIoType] eq "INPUT" && [$iterm isInputSignal] && ![string match sg13g2_buf_* [$master getName]]} {
+                set bare 1
+            }
+            if {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal] && ![string match sg13g2_buf_* [$master getName]]} {
+                set bare 1
+            }
+        }
+        if {$bare} {
+            insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] -buffer_name port -net_name port
+            lappend mended [$bterm getName]
+        }
+    }
+    return $mended
+}

@@ -25,6 +25,7 @@ module l2c_line_buffers
   // free buffers
   output logic         free_one,
   output logic         free_two,
+  output logic         stash_starved,
   output logic [2:0]   free_first,
   output logic [2:0]   free_second,
   output logic [7:0]   busy,
@@ -87,6 +88,7 @@ module l2c_line_buffers
 );
 
   localparam int ENTRIES = LINE_BUFFERS;
+  localparam int STASH_PATIENCE = 8;
 
   // Buffer numbers are 3 bits wide; these reads never see one past the last entry, and name entry 0 if they did.
   function automatic logic [2:0] entry_index(input logic [2:0] value);
@@ -129,6 +131,7 @@ module l2c_line_buffers
   logic               capture_beat;
 
   logic [2:0]         admit_buffer;
+  logic [3:0]         stash_waited;
 
   logic [2:0]         stash_order [4];
   logic [2:0]         stash_count;
@@ -274,6 +277,22 @@ module l2c_line_buffers
   // at, and in a cycle with no memory beat on the shared write path.
   assign admit_buffer = free_first;
   assign stash_take = stash_line_valid & issue_cycle & ~decision_allocates & ~read_valid & free_two & (stash_count != 3'd4);
+
+  // stash starvation
+  // Core misses can take every buffer that frees for as long as they keep coming, and with four buffers a
+  // stash then waited over 200 cycles. Once a stash has waited STASH_PATIENCE cycles, misses get no buffer
+  // until it is admitted, which keeps a stash within the 64 cycles in which it must be performed.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stash_waited <= '0;
+    end else if (!stash_line_valid || stash_take) begin
+      stash_waited <= '0;
+    end else if (!stash_starved) begin
+      stash_waited <= stash_waited + 4'd1;
+    end
+  end
+
+  assign stash_starved = stash_waited == 4'(STASH_PATIENCE);
 
   // stash order
   assign stash_done = decision_valid && decision.kind == KIND_STASH && (decision.outcome == OUT_STASH_WAY || decision.outcome == OUT_STASH_THROUGH);

@@ -20,6 +20,7 @@ module l2c_tag_pipe
 
   // select-stage inputs
   input  logic        free_two,
+  input  logic        stash_starved,
   input  logic        free_one,
   input  logic [2:0]  free_first,
   input  logic [2:0]  free_second,
@@ -455,7 +456,7 @@ module l2c_tag_pipe
           next_decision.word = word[hit_way];
           next_decision.word.dirty = 1'b1;
           next_decision.tag_write = look_s.kind == KIND_WRITE && !word[hit_way].dirty;
-        end else if (!free_two) begin
+        end else if (!free_two || stash_starved) begin
           next_decision.outcome = OUT_RETRY;
         end else if (no_unlocked_way) begin
           next_decision.outcome = OUT_FILL_NOALLOC;

@@ -158,6 +158,7 @@ module vltava_l2c
   logic [3:0]    pending_ways;
   logic          free_one;
   logic          free_two;
+  logic          stash_starved;
   logic [2:0]    free_first;
   logic [2:0]    free_second;
   logic [1:0]    read_way;
@@ -416,6 +417,7 @@ module vltava_l2c
     .hazard_buffer          (hazard_buffer),
     .pending_ways           (pending_ways),
     .free_two               (free_two),
+    .stash_starved          (stash_starved),
     .free_one               (free_one),
     .free_first             (free_first),
     .free_second            (free_second),
@@ -568,6 +570,7 @@ module vltava_l2c
     .pending_ways          (pending_ways),
     .free_one              (free_one),
     .free_two              (free_two),
+    .stash_starved         (stash_starved),
     .free_first            (free_first),
     .free_second           (free_second),
     .busy                  (busy),

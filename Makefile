@@ -3,6 +3,9 @@ include flow/flow.mk
 include flow/checks.mk
 include tools/dft.mk
 include tools/bench.mk
+include eco/eco.mk
+include tools/revb_bench.mk
+include flow/handoff.mk
 include tools/equivalence.mk
 include model/model.mk
 

@@ -519,7 +519,7 @@ proc read_signoff_parasitics {spef} {
 }
 
 # Puts a buffer at each port that meets logic directly, which timing repair can leave behind when it removes
-# a port's buffer, and returns the ports so mended. Ports tied to a constant and clock ports, which the tree
+# a port's buffer, and returns the ports so mended. Hold repair's delay cells count as buffers. Ports tied to a constant and clock ports, which the tree
 # buffers, are left as they are.
 proc buffer_bare_ports {block} {
     set mended {}
@@ -533,10 +533,11 @@ proc buffer_bare_ports {block} {
                 set bare 0
                 break
             }
-            if {[$bterm getIoType] eq "INPUT" && [$iterm isInputSignal] && ![string match sg13g2_buf_* [$master getName]]} {
+            set buffer [regexp {^sg13g2_(buf|dlygate)} [$master getName]]
+            if {[$bterm getIoType] eq "INPUT" && [$iterm isInputSignal] && !$buffer} {
                 set bare 1
             }
-            if {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal] && ![string match sg13g2_buf_* [$master getName]]} {
+            if {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal] && !$buffer} {
                 set bare 1
             }
         }

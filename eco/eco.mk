@@ -67,7 +67,7 @@ $(REVB_DIR)/6_final.odb: $(REVA_DIR)/6_final.odb $(REVB_CHANGES) eco/route.tcl $
 	    $(ROUTER_RUN) eco/apply.tcl > $(REVB_LOGS)/6_final.log 2>&1 || { tail -20 $(REVB_LOGS)/6_final.log; exit 1; }
 	@grep '^eco:' $(REVB_LOGS)/6_final.log
 
-$(REVB_DIR)/6_final.odb: THREADS = $(REVB_THREADS)
+$(REVB_DIR)/6_final.odb: private THREADS = $(REVB_THREADS)
 
 # rev A's timing with the same extraction, for the comparison
 $(REVB_REPORTS)/reva_summary.txt: $(REVA_DIR)/6_final.odb eco/timing.tcl flow/setup.tcl flow/procs.tcl $(CONSTRAINTS)
@@ -75,7 +75,7 @@ $(REVB_REPORTS)/reva_summary.txt: $(REVA_DIR)/6_final.odb eco/timing.tcl flow/se
 	INPUT_DB=$(REVA_DIR)/6_final.odb STAGE=reva OUTPUT_SPEF=$(REVB_DIR)/reva.spef FLOW_DIR=$(REVB_DIR) REPORTS_DIR=$(REVB_REPORTS) \
 	    $(ROUTER_RUN) eco/timing.tcl > $(REVB_LOGS)/reva_timing.log 2>&1 || { tail -20 $(REVB_LOGS)/reva_timing.log; exit 1; }
 
-$(REVB_REPORTS)/reva_summary.txt: THREADS = $(REVB_THREADS)
+$(REVB_REPORTS)/reva_summary.txt: private THREADS = $(REVB_THREADS)
 
 # GDS: the merge as in rev A, and fill with rev A's base-layer fill kept as it is; only the metal fill is
 # made anew, around the changed wires
@@ -104,7 +104,7 @@ $(REVB_DIR)/steps/%.odb: $(REVA_DIR)/6_final.odb $(REVB_CHANGES) $(REVB_ECO_COMM
 	    ECO_TOUCHED=$(REVB_DIR)/steps/$*_touched_nets.txt OUTPUT_DB=$@ FLOW_DIR=$(REVB_DIR) REPORTS_DIR=$(REVB_REPORTS) \
 	    $(ROUTER_RUN) eco/apply.tcl > $(REVB_LOGS)/step_$*.log 2>&1 || { tail -20 $(REVB_LOGS)/step_$*.log; exit 1; }
 
-$(REVB_STEP_DBS): THREADS = $(REVB_THREADS)
+$(REVB_STEP_DBS): private THREADS = $(REVB_THREADS)
 
 $(REVB_DIR)/steps/rtl_%/files.f: $(RTL_FILE_LIST) $(RTL_SOURCES) $(REVB_PATCHES)
 	$(call patched_rtl,$(REVB_DIR)/steps/rtl_$*,$*)

@@ -4,6 +4,12 @@
 set ::eco_change fell_back
 
 # clear, one cycle after the write, as clear_log and clear_map
+if {![info exists eco_net(overflow_write)] && ![info exists eco_net(overflow_write_n)]} {
+    # synthesis left no net for the write to 0x05 alone: build it from the address decode and the write
+    set decode [list $eco_net(address_overflow_n) $eco_net(write_strobe_n)]
+    set eco_net(overflow_write) [eco_gate nor2 overflow_write \
+        [list A $eco_net(address_overflow_n) B $eco_net(write_strobe_n)] $decode]
+}
 if {[info exists eco_net(overflow_write)]} {
     set decode [list $eco_net(overflow_write)]
     set clear_d [eco_gate mux2 clear_d [list S $eco_net(overflow_write) A1 $eco_net(data8)] $decode]

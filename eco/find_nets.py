@@ -267,10 +267,15 @@ perform = bits[9] & bits[10] & ~bits[11] & ~bits[12] & full
 positive, negative = nets_with(table, address_is(0x05), full)
 take("address_overflow", positive, "request address 0x05")
 positive, negative = nets_with(table, address_is(0x00), full)
-take("address_info", positive, "request address 0x00")
+if not take("address_info", positive, "request address 0x00", False):
+    take("address_info_n", negative, "request address 0x00 or its complement")
 positive, negative = nets_with(table, perform & bits[8] & address_is(0x05), full)
 if not take("overflow_write", positive, "register write to 0x05", False):
-    take("overflow_write_n", negative, "register write to 0x05 or its complement")
+    if not take("overflow_write_n", negative, "register write to 0x05 or its complement", False):
+        # the decode may be merged into its loads: a spare NOR2 then joins ~(address 0x05) and ~(register write)
+        take("address_overflow_n", nets_with(table, address_is(0x05), full)[1], "~(request address 0x05)")
+        take("write_strobe_n", nets_with(table, perform & bits[8], full)[1],
+             "~(register write), or a register write to 0x05 or its complement")
 
 
 # The read-data bit that the answer register takes: with the register's Q and perform as the other

@@ -2726,6 +2726,7 @@ package l2c_bench_pkg;
         store.read_latency_max = 8;
         store.write_latency_min = 1;
         store.write_latency_max = 8;
+        store.ready_after_valid = 1;
       end
       else begin
         rready_percent = 85;

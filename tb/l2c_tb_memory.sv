@@ -55,6 +55,13 @@ module l2c_tb_memory (
   bit [15:0] ids_in_use;
   int reset_edges;
 
+  // AXI4 lets a slave wait for valid before ready, never a master for ready before valid
+  localparam int VALID_WAIT_LIMIT = 32;
+  longint aw_taken;
+  longint w_taken;
+  int w_wait;
+  int aw_wait;
+
   logic ar_held;
   logic [48:0] ar_held_payload;
   logic aw_held;
@@ -85,6 +92,10 @@ module l2c_tb_memory (
     w_beat = 0;
     ids_in_use = '0;
     reset_edges = 0;
+    aw_taken = 0;
+    w_taken = 0;
+    w_wait = 0;
+    aw_wait = 0;
     ar_held = 0;
     aw_held = 0;
     w_held = 0;
@@ -110,6 +121,10 @@ module l2c_tb_memory (
     return_beat = 0;
     w_beat = 0;
     ids_in_use = '0;
+    aw_taken = 0;
+    w_taken = 0;
+    w_wait = 0;
+    aw_wait = 0;
     ar_held = 0;
     aw_held = 0;
     w_held = 0;
@@ -184,6 +199,23 @@ module l2c_tb_memory (
       w_held_payload = {m_axi_wdata, m_axi_wstrb, m_axi_wlast};
       if ($isunknown({m_axi_arvalid, m_axi_awvalid, m_axi_wvalid, m_axi_rready, m_axi_bready}))
         bench_fail("m_axi valid or ready output unknown out of reset");
+
+      // A W beat is owed from the AW handshake of its burst, or after the first beat of a burst. A master that waits
+      // for WREADY hangs where the memory raises WREADY only after WVALID, so a long wait fails here.
+      if ((w_beat == 1 || 2 * aw_taken > w_taken) && m_axi_wvalid !== 1'b1)
+        w_wait++;
+      else
+        w_wait = 0;
+      if (w_taken > 2 * aw_taken && m_axi_awvalid !== 1'b1)
+        aw_wait++;
+      else
+        aw_wait = 0;
+      if (w_wait > VALID_WAIT_LIMIT)
+        bench_fail($sformatf("m_axi WVALID low for %0d cycles with a W beat owed", w_wait));
+      if (aw_wait > VALID_WAIT_LIMIT)
+        bench_fail($sformatf("m_axi AWVALID low for %0d cycles after W beats of its burst", aw_wait));
+      aw_taken += longint'(m_axi_awvalid && m_axi_awready);
+      w_taken += longint'(m_axi_wvalid && m_axi_wready);
 
       // fills
       if (m_axi_arvalid && m_axi_arready) begin

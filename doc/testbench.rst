@@ -84,6 +84,10 @@ Checks made in every run
   the payload never changes before the handshake. The memory controller answers in any order across IDs, with random
   latency and random ready. It can hold back the fills of chosen lines, and in some phases it raises a ready only in
   the cycle after it has seen the matching valid, as AXI4 allows.
+* Valid before ready on the master port. AXI4 forbids a master to wait for WREADY before it asserts WVALID, or for
+  AWREADY before AWVALID. A W beat is owed from the AW handshake of its burst and after the first beat of a burst, and
+  an AW is owed once W beats of its burst have been taken. The run fails when an owed valid stays low for more than 32
+  cycles. Against a memory whose readies wait for their valids, a master that waits for a ready never asserts the valid.
 * Resets. From the third edge of ``rst_n`` low, every ready and valid output of the core-side ports and ``m_axi_bready``
   and ``m_axi_rready`` are low, no ready rises in the first 250 cycles after release (the tag sweep), and no response
   or memory request appears before the first accepted request. ``ring_out_valid`` is low in ring reset.
@@ -174,10 +178,16 @@ run                                            what it checks                   
                                                effect), with and without back-pressure
 ``+test=random +seed=1``                       random reads, writes, stashes (35% locking) and unlocks on      all
                                                48 lines in six sets, with heavy back-pressure
-``+test=random +seed=2 +lock_percent=10``      the same with fast memory and 10% locking stashes               all
+``+test=random +seed=2 +lock_percent=10``      the same with fast memory whose readies wait for their valids,  all
+                                               and 10% locking stashes
 ``+test=random +seed=3``                       the same with moderate back-pressure and 35% locking stashes    all
 ``+test=random +seed=10 +lock_percent=10``     heavy back-pressure and 10% locking stashes                     all
 ============================================== =============================================================== ========
+
+The random run takes its memory settings from the seed modulo 3, so seed 2, and in a sweep every seed that leaves 2,
+runs against fast memory whose readies wait for their valids. In seed 2 at 10% the master drops WVALID between the two
+beats of a burst 174 times, while an array write holds the line buffers' shared port, and a master that waited for
+WREADY there would hang.
 
 The random runs end by reading every line of their pool and comparing the overflow log and bitmap, ``ECC_COUNT``,
 ``ECC_ADDRESS``, ``MEM_ERROR`` and ``UNLOCK`` with the model. ``+trace`` prints every handshake of a run.
@@ -313,6 +323,35 @@ and 35%
 
 The mutant and coverage checks were not run for these results, on either revision.
 
+The bench of commit 62760a7, which added the master port's valid-before-ready check, gave the following on rev A's RTL
+and on rev B's patched copy. The sign-off runs are ``fn``, ``mut-1`` (on the RTL with the bench before that commit)
+and ``mut-2``.
+
+=============================================== ==================== ==================================================
+run                                             RTL                  result
+=============================================== ==================== ==================================================
+sign-off lock, design, bench, coverage (``fn``) rev A                12 of 12 runs pass; figures 2 and 5; lines
+                                                                     99.688% (1278 of 1282), branches 99.238% (521 of
+                                                                     525)
+sign-off mutants before the commit (``mut-1``)  rev A                27 of 30 caught over all modules, 15 of 20 in
+                                                                     control logic
+sign-off mutants (``mut-2``)                    rev A                27 of 30 caught over all modules, 16 of 20 in
+                                                                     control logic
+``make bench-sweep``                            rev A                300 of 300 pass (seeds 1 to 100 at 5, 10 and 35%)
+``make bench-revb``                             rev B                12 of 12 runs pass; figures 2.000 and 5
+random run, seed 2 at 10%                       rev A copy, W held   fails as intended: ``m_axi WVALID low for 33
+                                                for WREADY           cycles with a W beat owed``
+random run, seed 2 at 10%                       rev A copy, AW held  fails as intended: ``m_axi AWVALID low for 33
+                                                for AWREADY          cycles after W beats of its burst``
+random run, seed 1 at 35%                       rev A copy, W held   passes, as its memory raises WREADY without
+                                                for WREADY           waiting for WVALID
+=============================================== ==================== ==================================================
+
+The copies are written by ``tests/cases/master_waits_for_ready.py``. No make target runs them yet, and they were run
+by hand in the simulator that the sign-off bench check uses. The copy with ``--channel w`` holds the second W beat of a
+burst for WREADY, which is mutant 107 of the sign-off draw, and the one with ``--channel aw`` raises AWVALID only in a
+cycle in which AWREADY is already high.
+
 A stash held behind misses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -331,37 +370,43 @@ buffers), and all 300 runs of rev A's sweep pass with that change.
 Mutants
 -------
 
-With six line buffers, before the block moved to four, the sign-off mutant check caught 27 of the 30 mutants drawn
-over all modules and 16 of the 20 drawn in control logic.
-The seven that survive change nothing that the interface constrains, for the reasons below, so no run can catch them.
-The check's own proof leaves them undecided. The five of the first four rows were also simulated in the twelve runs and
-in 60 more random runs with every output of the block compared in every cycle against the unchanged design, and no
-output differed. The last two change only the timing of work whose order the interface leaves free.
+With four line buffers, in mutant run mut-2 on commit 62760a7, the sign-off mutant check caught 27 of the 30 mutants
+drawn over all modules and 16 of the 20 drawn in control logic. The run before that commit, mut-1, caught 27 and 15:
+mutant 107, which holds the second W beat of a memory write for WREADY, survived it, and the valid-before-ready check
+with the memory of the seed-2 random run now catches it there. The seven that survive mut-2 change nothing that the
+interface constrains, for the reasons below, so no run can catch them. The check's own proof leaves them undecided.
+Each was also run, in the mutant check's build with the bench of that commit, through the random run for seeds 1 to 40
+at 5, 10 and 35% locking stashes, and all 120 runs of each passed, as did the same runs with no mutant.
 
-=================================================== ===================================================================
-mutant                                              why no run can catch it
-=================================================== ===================================================================
-read enable of the check macro of way 1, or of the  The macro then also drives the written word on its output. A
-low data macro of way 2, left high during writes    lookup reads every macro in both cycles of its slot, and its data
-                                                    is taken from the array-output and transport registers only in
+=========== ======================================= ===================================================================
+mutant      change                                  why no run can catch it
+=========== ======================================= ===================================================================
+12, 17      read enable of the check macro of way   The macro then also drives the written word on its output. A
+            1, or of the low data macro of way 2,   lookup reads every macro in both cycles of its slot, and its data
+            left high during writes                 is taken from the array-output and transport registers only in
                                                     the two cycles after those reads. The request stage never gives
                                                     a lookup read and an array write the same cycle, so the written
                                                     word reaches those registers only in cycles that no lookup uses.
-the halves of a write hit loaded in every cycle,    The write keeps the head of the AW order, with its address and W
-not only when a write's lookup is granted           beats unchanged, from its lookup to the edge that ends the first
-                                                    cycle of its data write. The second cycle uses the halves loaded
+92          the halves of a write hit loaded in     The write keeps the head of the AW order, with its address and W
+            every cycle, not only when a write's    beats unchanged, from its lookup to the edge that ends the first
+            lookup is granted                       cycle of its data write. The second cycle uses the halves loaded
                                                     at that edge, which are still its own, so every load takes the
                                                     same halves.
-the merge load of beat 1 of line buffer 0 lost,     A merge is decided only for a write, and a write is always looked
-for a merge that starts at beat 1                   up from beat 0, so this load is never asked for. Beat 1 of a
-                                                    merge is loaded one cycle later, as the second beat.
-bit 2 of the memory-write pick set when line        Every line buffer above 3 has bit 2 set in its number, so the pick
-buffers 0 to 3 do not ask                           changes only from 0 to 4 when no line buffer asks for a memory
-                                                    write. The pick loads AW and W only when one asks, and an array
-                                                    write reads the line buffers through its own register.
-the pointer among the other work left at the array  Turns then restart at the array write after each array write, so
-write after it, not moved on to the stash           array writes come first while they are ready, and the stash comes
-                                                    next. The interface states no order between classes of work, and
+97          the merge load of beat 1 of line        A merge is decided only for a write, and the request stage issues
+            buffer 0 lost, for a merge that starts  every write lookup from beat 0, so this load is never asked for.
+            at beat 1                               Beat 1 of a merge is loaded one cycle later, as the second beat.
+                                                    A count of merge decisions over the twelve runs found 172, all
+                                                    from beat 0. The merge load of beat 0 of line buffer 0, removed
+                                                    in a copy of the RTL, failed the lock run and random seeds 1 and
+                                                    3 on read data.
+101         bit 0 of the memory-write pick set when The pick changes only from 0 to 1, and only while no line buffer
+            no line buffer asks                     asks for a memory write. The pick loads AW and W only when one
+                                                    asks, the second beat is read through the master's own buffer
+                                                    register, and an array write reads the line buffers through its
+                                                    own register.
+30          the pointer among the other work left   Turns then restart at the array write after each array write, so
+            at the array write after it, not moved  array writes come first while they are ready, and the stash comes
+            on to the stash                         next. The interface states no order between classes of work, and
                                                     new reads keep their own slots, so the hit latency and the
                                                     streaming rate are unchanged. Each fill is held after its array
                                                     write until its request is decided again, and a miss is only
@@ -369,16 +414,16 @@ write after it, not moved on to the stash           array writes come first whil
                                                     after a few slots and the stash gets its turn well inside the 64
                                                     cycles after which a read must see it. The buffers run checks that
                                                     bound with a stash taken among a stream of read misses.
-the buffers seen free during a stash's lookup not   Line buffers are taken only at the edge that ends an issue cycle,
-noted, only those free at its issue or in the       by a decision or by stash admission. The only such edge inside the
-decision cycle                                      lookup is the one after its line compare, and a buffer that is free
+96          the buffers seen free during a stash's  Line buffers are taken only at the edge that ends an issue cycle,
+            lookup not noted, only those free at    by a decision or by stash admission. The only such edge inside the
+            its issue or in the decision cycle      lookup is the one after its line compare, and a buffer that is free
                                                     there can only be named in the compare by the decision of the
                                                     lookup before, which gives it a fill or an eviction of the stash's
                                                     own line. That work drains without the stash, so the stash waits
                                                     for it instead of first retrying and then waiting. The random runs
                                                     reach this case, and it shifts only the order of fills and reads
                                                     of different IDs.
-=================================================== ===================================================================
+=========== ======================================= ===================================================================
 
 Figures
 -------

@@ -347,8 +347,9 @@ random run, seed 1 at 35%                       rev A copy, W held   passes, as 
                                                 for WREADY           waiting for WVALID
 =============================================== ==================== ==================================================
 
-The copies are written by ``tests/cases/master_waits_for_ready.py``. No make target runs them yet, and they were run
-by hand in the simulator that the sign-off bench check uses. The copy with ``--channel w`` holds the second W beat of a
+The copies are written by ``tests/cases/master_waits_for_ready.py``, and ``make bench-master-bad`` runs both in the
+simulator that the sign-off bench check uses; it passes only if the bench rejects each with the message above. CI
+runs it. The copy with ``--channel w`` holds the second W beat of a
 burst for WREADY, which is mutant 107 of the sign-off draw, and the one with ``--channel aw`` raises AWVALID only in a
 cycle in which AWREADY is already high.
 

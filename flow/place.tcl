@@ -2,6 +2,26 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] procs.tcl]
 set block [ord::get_db_block]
 
+# The valid and lock bits of the four tag words start the block's longest paths, from the select stage's
+# tag compare to the read select, and rev B's lock limit reads all eight of them again from spare cells up to
+# about 100 um away. Their registers get the double-strength scan flop, so that the wires that rev B adds cost
+# rev A's worst path little.
+set strong [[ord::get_db] findMaster sg13g2_sdfrbpq_2]
+set swapped 0
+foreach way {0 1 2 3} {
+    foreach bit {0 2} {
+        set inst [$block findInst [format {u_tag_pipe/word\[%d\]\[%d\]$_DFFE_PP_} $way $bit]]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [format {u_tag_pipe/word[%d][%d]$_DFFE_PP_} $way $bit]]
+        }
+        if {$inst eq "NULL" || ![$inst swapMaster $strong]} {
+            error "place: no tag word register word($way,$bit) to give sg13g2_sdfrbpq_2"
+        }
+        incr swapped
+    }
+}
+puts "place: $swapped tag word registers get sg13g2_sdfrbpq_2"
+
 # taps of the reset and scan enable nets
 # Timing-driven placement buffers these nets, which reach flops all along the strip, as long chains of small
 # buffers. Their buffering is rebuilt: each net drives one tap for every 300 um tile that holds its loads,

@@ -46,8 +46,9 @@ for {set round 1} {$round <= $round_limit} {incr round} {
         }
         lappend short $name
     }
-    puts "hold_repair: round $round, [llength $short] endpoints under [format %.2f $hold_margin] ns"
-    if {![llength $short]} break
+    set limit_misses [electrical_misses]
+    puts "hold_repair: round $round, [llength $short] endpoints under [format %.2f $hold_margin] ns, $limit_misses pins over a slew, capacitance or fanout limit"
+    if {![llength $short] && !$limit_misses} break
 
     # Every placed cell is locked, so that legalisation moves only the new buffers.
     set locked {}
@@ -59,6 +60,32 @@ for {set round 1} {$round <= $round_limit} {incr round} {
     }
     global_route -start_incremental
     set touched {}
+
+    # Pins over their slew, capacitance or fanout limit on the extracted wires: the resizer mends them with
+    # these parasitics, and its new and resized cells alone may move. Every net on those cells is routed again.
+    if {$limit_misses} {
+        set masters {}
+        foreach inst [$block getInsts] {
+            dict set masters [$inst getName] [[$inst getMaster] getName]
+        }
+        repair_design
+        set changed 0
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+                continue
+            }
+            incr changed
+            $inst setPlacementStatus PLACED
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                    lappend touched [$net getName]
+                }
+            }
+        }
+        puts "hold_repair: round $round, $changed cells added or resized for the limits"
+    }
     foreach name $short {
         set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
         lappend touched [$net getName]
@@ -68,7 +95,7 @@ for {set round 1} {$round <= $round_limit} {incr round} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
-    foreach name $touched {
+    foreach name [lsort -unique $touched] {
         set net [$block findNet $name]
         if {$net ne "NULL" && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]

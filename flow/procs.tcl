@@ -257,6 +257,11 @@ proc array_register_distances {block} {
 }
 
 # Timing, area and array-register reports of a stage, at the slow corner.
+# pins over their slew, capacitance or fanout limit, with the parasitics loaded
+proc electrical_misses {} {
+    expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}
+}
+
 proc stage_reports {block stage} {
     set reports $::env(REPORTS_DIR)
     report_checks -path_delay max -scenes slow -group_path_count 20 -sort_by_slack -fields {slew capacitance fanout} -digits 3 > $reports/${stage}_setup.txt

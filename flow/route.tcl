@@ -27,15 +27,19 @@ estimate_parasitics -global_routing
 set groute_slack [list [sta::worst_slack -max] [sta::worst_slack -min]]
 puts [format "route: after global routing setup %.3f ns, hold %.3f ns" {*}$groute_slack]
 
-# repair on global routes, only where the routes cost the margin
+# repair on global routes: slew, capacitance and fanout on the routed wires, timing only where the routes
+# cost the margin, and a buffer again at any port whose buffer timing repair took away
+global_route -start_incremental
+repair_design
 if {[lindex $groute_slack 0] < 0 || [lindex $groute_slack 1] < 0} {
-    global_route -start_incremental
     repair_timing -setup
     repair_timing -hold -hold_margin 0.05
-    detailed_placement
-    global_route -end_incremental
-    estimate_parasitics -global_routing
 }
+set mended [buffer_bare_ports $block]
+puts "route: [llength $mended] ports given their buffer again: $mended"
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 
 # antennas
 repair_antennas sg13g2_antennanp -ratio_margin 10

@@ -13,11 +13,11 @@ REVB_ECO_COMMON = eco/apply.tcl eco/procs.tcl flow/setup.tcl flow/procs.tcl $(CO
 REVB_LOGS = $(REVB_DIR)/logs
 REVB_REPORTS = $(REVB_DIR)/reports
 
-.PHONY: revb revb-rtl revb-synth revb-route revb-gds revb-steps revb-compare revb-compare-bad revb-signoff
+.PHONY: revb revb-rtl revb-synth revb-route revb-timing revb-gds revb-steps revb-compare revb-compare-bad revb-signoff
 
 # everything of rev B but the sign-off run: layout, GDS, the layer comparison, synthesis of the patches and the
 # proofs, each with its failing case
-revb: revb-gds revb-compare revb-compare-bad revb-synth $(REVB_REPORTS)/reva_summary.txt \
+revb: revb-timing revb-gds revb-compare revb-compare-bad revb-synth $(REVB_REPORTS)/reva_summary.txt \
       revb-equivalence-steps revb-equivalence revb-equivalence-bad
 
 revb-rtl: $(REVB_FILE_LIST)
@@ -68,6 +68,11 @@ $(REVB_DIR)/6_final.odb: $(REVA_DIR)/6_final.odb $(REVB_CHANGES) eco/route.tcl $
 	@grep '^eco:' $(REVB_LOGS)/6_final.log
 
 $(REVB_DIR)/6_final.odb: private THREADS = $(REVB_THREADS)
+
+# the changed layout within rev A's limits: setup and hold slack at least 0 on the sign-off extraction, and
+# no pin over its slew, capacitance or fanout limit
+revb-timing: $(REVB_DIR)/6_final.odb scripts/check_eco_timing
+	python3 scripts/check_eco_timing $(REVB_REPORTS)/eco_summary.txt $(REVB_REPORTS)/eco_limits.txt
 
 # rev A's timing with the same extraction, for the comparison
 $(REVB_REPORTS)/reva_summary.txt: $(REVA_DIR)/6_final.odb eco/timing.tcl flow/setup.tcl flow/procs.tcl $(CONSTRAINTS)

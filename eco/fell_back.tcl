@@ -3,12 +3,19 @@
 # rebuilt here as well.
 set ::eco_change fell_back
 
+# The decode of address 0x05 lies on rev A's register read path, whose driver is weak: it takes one spare
+# inverter beside that driver, and the change reads the complement from there.
+if {[info exists eco_net(address_overflow)]} {
+    set overflow_n [eco_complement address_overflow_n $eco_net(address_overflow)]
+} else {
+    set overflow [eco_complement address_overflow $eco_net(address_overflow_n)]
+    set overflow_n [eco_gate inv address_overflow_n [list A $overflow]]
+}
+
 # clear, one cycle after the write, as clear_log and clear_map
 if {![info exists eco_net(overflow_write)] && ![info exists eco_net(overflow_write_n)]} {
     # synthesis left no net for the write to 0x05 alone: build it from the address decode and the write
-    set decode [list $eco_net(address_overflow_n) $eco_net(write_strobe_n)]
-    set eco_net(overflow_write) [eco_gate nor2 overflow_write \
-        [list A $eco_net(address_overflow_n) B $eco_net(write_strobe_n)] $decode]
+    set eco_net(overflow_write) [eco_gate nor2 overflow_write [list A $overflow_n B $eco_net(write_strobe_n)]]
 }
 if {[info exists eco_net(overflow_write)]} {
     set decode [list $eco_net(overflow_write)]
@@ -38,7 +45,14 @@ set next_n [eco_gate nor2 next_n [list A $set B $kept] $decided]
 set next [eco_gate inv next [list A $next_n] $decided]
 eco_connect $bit_flop D $next
 
+# The bit stands beside the decision logic and is read in the register block, which may lie a millimetre or
+# more away: two spare inverters, beside the flop and halfway, carry it there within the capacitance limit.
+set flop_point [eco_inst_centre $bit_flop]
+set read_point [eco_nets_centre [list $eco_net(answer8_d)]]
+set bit_n [eco_gate inv bit_n [list A $bit] [concat point $flop_point]]
+set bit_far [eco_gate inv bit_far [list A $bit_n] [eco_between $flop_point $read_point 0.5]]
+
 # read at OVERFLOW, whose bit 8 reads 0 in rev A
-set read_data [eco_gate mux2 read_data [list S $eco_net(address_overflow) A0 $eco_net(read_data8) A1 $bit] \
+set read_data [eco_gate mux2 read_data [list S $overflow_n A0 $bit_far A1 $eco_net(read_data8)] \
     [list $eco_net(answer8_d)]]
 eco_move_loads $eco_net(read_data8) $read_data [list [lindex $::eco_used end]]

@@ -4,7 +4,6 @@ set ::eco_change lock_limit
 lassign $eco_net(pair_a) a b
 lassign $eco_net(pair_b) c d
 set decision [list $eco_net(lock_failed_d) $eco_net(new_lock_n)]
-set words [list $eco_net(valid$a) $eco_net(valid$b) $eco_net(valid$c) $eco_net(valid$d)]
 
 # The path from the hit vector through ~(hit & word[hit_way].lock) to the decision register is the longest,
 # so its gates, and the NAND2 of ~new_lock after it, take the clusters nearest to the decision logic first.
@@ -15,6 +14,12 @@ eco_reserve nand2 fail_n $decision
 eco_reserve nand2 new_lock_n [list $eco_net(new_lock_n)]
 eco_reserve nor2 stash_failed $decision
 eco_reserve mux2 lock_failed_d $decision
+
+# The tag words' valid bits start rev A's longest paths: each takes one spare inverter beside its register,
+# and the count reads the complements from there.
+foreach way {0 1 2 3} {
+    set valid_n($way) [eco_complement valid${way}_n $eco_net(valid$way)]
+}
 
 # ~(hit_any & word[hit_way].lock), where rev A's netlist has no net of its own for it
 if {[info exists eco_net(hit_lock_n)]} {
@@ -33,13 +38,14 @@ if {[info exists eco_net(hit_lock_n)]} {
 }
 
 # three of four locked
-# With locked[a] & locked[b] it takes one of c and d, otherwise both of them and one of a and b.
-set c_free [eco_gate nand2 c_free [list A $eco_net(valid$c) B $eco_net(lock$c)]]
-set d_free [eco_gate nand2 d_free [list A $eco_net(valid$d) B $eco_net(lock$d)]]
-set c_or_d [eco_gate nand2 c_or_d [list A $c_free B $d_free] $words]
-set a_locked [eco_gate mux2 a_locked [list S $eco_net(valid$a) A1 $eco_net(lock$a)]]
-set b_locked [eco_gate mux2 b_locked [list S $eco_net(valid$b) A1 $eco_net(lock$b)]]
-set a_b_free [eco_gate nor2 a_b_free [list A $a_locked B $b_locked] $words]
+# locked[w] = valid & lock, a mux that passes the lock bit when valid and the tie low otherwise. With
+# locked[a] & locked[b] it takes one of c and d, otherwise both of them and one of a and b.
+foreach way [list $a $b $c $d] {
+    set locked($way) [eco_gate mux2 locked$way [list S $valid_n($way) A0 $eco_net(lock$way)]]
+}
+set words [list $locked($a) $locked($b) $locked($c) $locked($d)]
+set c_or_d [eco_gate mux2 c_or_d [list S $locked($c) A0 $locked($d) A1 $locked($c)]]
+set a_b_free [eco_gate nor2 a_b_free [list A $locked($a) B $locked($b)] $words]
 set c_d_a_or_b [eco_gate nor2 c_d_a_or_b [list A $eco_net(pair_b_n) B $a_b_free] $words]
 set three_locked [eco_gate mux2 three_locked [list S $eco_net(pair_a_n) A0 $c_or_d A1 $c_d_a_or_b]]
 

@@ -94,8 +94,8 @@ proc eco_unused {number role inst} {
     return 1
 }
 
-# the nearest unused spare of a kind (nand2, nor2, inv, mux2, flop) to a point
-proc eco_take {kind point} {
+# the nearest unused spare of a kind (nand2, nor2, inv, mux2, flop), or of any of a list of kinds, to a point
+proc eco_take {kinds point} {
     lassign $point x y
     set best ""
     set best_distance 1e30
@@ -106,7 +106,13 @@ proc eco_take {kind point} {
             continue
         }
         dict for {role inst} $cells {
-            if {![string match ${kind}* $role] || [$inst getName] in $::eco_used || ![eco_unused $number $role $inst]} {
+            set wanted 0
+            foreach kind $kinds {
+                if {[string match ${kind}* $role]} {
+                    set wanted 1
+                }
+            }
+            if {!$wanted || [$inst getName] in $::eco_used || ![eco_unused $number $role $inst]} {
                 continue
             }
             set best [list $number $role $inst]
@@ -115,7 +121,7 @@ proc eco_take {kind point} {
         }
     }
     if {$best eq ""} {
-        error "eco: no unused spare $kind left"
+        error "eco: no unused spare $kinds left"
     }
     lassign $best number role inst
     lappend ::eco_used [$inst getName]
@@ -159,12 +165,12 @@ proc eco_gate {kind label inputs {near {}}} {
         if {[llength $near] == 0} {
             set near [dict values $inputs]
         }
-        set inst [eco_take $kind [eco_nets_centre $near]]
+        set inst [eco_take $kind [eco_point $near]]
     }
     dict for {pin name} $inputs {
         eco_connect $inst $pin $name
     }
-    set output [expr {$kind eq "mux2" ? "X" : "Y"}]
+    set output [expr {[string match *_mux2_* [[$inst getMaster] getName]] ? "X" : "Y"}]
     set name eco_${::eco_change}_$label
     set net [odb::dbNet_create $::eco_block $name]
     if {$net eq "NULL"} {
@@ -176,6 +182,64 @@ proc eco_gate {kind label inputs {near {}}} {
     $inst setDoNotTouch $held
     eco_touch $net
     return $name
+}
+
+# A place given as net names (the centre of their cells) or as {point X Y} in database units
+proc eco_point {near} {
+    if {[lindex $near 0] eq "point"} {
+        return [lrange $near 1 2]
+    }
+    eco_nets_centre $near
+}
+
+# centre of the cell that drives a net
+proc eco_driver_centre {name} {
+    foreach iterm [[eco_net $name] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [eco_inst_centre [$iterm getInst]]
+        }
+    }
+    error "eco: no cell drives $name"
+}
+
+# the point a share of the way from one point to another, as {point X Y}
+proc eco_between {from to share} {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    list point [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]
+}
+
+# A net of rev A on a path with little slack, or with a weak driver, takes one new load only: a spare
+# inverter beside its driver, whose output carries the complement to the new logic however far it is. A
+# spare NOR2 with its second input on the tie low serves as an inverter as well, which doubles the spares
+# near a driver. A net already at the library's fanout limit also hands one of its loads, a scan input, to a
+# second inverter behind the first, so that its count stays. Returns the complement.
+proc eco_complement {label name {limit 8}} {
+    set loads {}
+    foreach iterm [[eco_net $name] getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    set point [concat point [eco_driver_centre $name]]
+    set complement [eco_gate {inv nor2} $label [list A $name] $point]
+    if {[llength $loads] >= $limit} {
+        set pick ""
+        foreach iterm $loads {
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                set pick $iterm
+                break
+            }
+        }
+        if {$pick eq ""} {
+            error "eco: $name has [llength $loads] loads and no scan input to move"
+        }
+        set copy [eco_gate {inv nor2} ${label}_copy [list A $complement] $point]
+        set inst [$pick getInst]
+        eco_connect $inst SCD $copy
+        puts "eco: [$inst getName]/SCD moves from $name to $copy"
+    }
+    return $complement
 }
 
 # Takes the spare for a gate ahead of the others, so that the gates of a critical path get the nearest

@@ -321,7 +321,8 @@ and 35%
 and 35%
 =============================================== ==================== ==================================================
 
-The mutant and coverage checks were not run for these results, on either revision.
+The mutant and coverage checks were not run for these results, on either revision. The three sweep rows are from the
+RTL before the change described under "A stash held behind misses" below; after it both sweeps pass 300 of 300.
 
 The bench of commit 62760a7, which added the master port's valid-before-ready check, gave the following on rev A's RTL
 and on rev B's patched copy. The sign-off runs are ``fn``, ``mut-1`` (on the RTL with the bench before that commit)
@@ -366,7 +367,8 @@ read of the line accepted at cycle 1292 missed and returned memory's data::
 
 Twenty of the 300 runs of rev A's sweep (seeds 1 to 100 at 5, 10 and 35% locking) failed so, and eighteen of rev B's.
 The line buffers now stop giving buffers to core misses once a stash has waited 8 cycles (:doc:`pipeline`, Line
-buffers), and all 300 runs of rev A's sweep pass with that change.
+buffers), and all 300 runs of rev A's sweep pass with that change, as do all 300 of rev B's (``make
+bench-revb-sweep``, seeds 1 to 100 at 5, 10 and 35%, on the patched copy of that RTL).
 
 Mutants
 -------

@@ -104,7 +104,8 @@ Row V1 comes from the random runs on the design as built.
      - high
      - "Lock failed" and "no unlocked way" are separate decisions. Rev B changes only the first, and the data still goes
        to the target way.
-     - message model (``test_revb_lock_fail``); a rev B bench run, not built yet
+     - message model (``test_revb_lock_fail``); rev B bench run ``+test=lock +revision=1`` (``make bench-revb``), whose
+       failing locks on a hit of the free way then read the stashed data from the target way
    * - S5
      - An unlock waiting behind stashes to its line also waits for a stash accepted after it, which then loses its lock.
      - medium

@@ -111,20 +111,20 @@ Clocks
 ``clk`` and ``ring_clk`` each drive a tree inside the block, so the chip delivers them at the pins without balancing them
 to the block's sinks. The insertion delays below are measured by ``flow/clock_report.tcl`` from each pin to the
 registers' clock pins, late at the slow corner and early at the fast one, with derates, on rev A's layout after hold
-repair (run flow-15). Rev B keeps the same tree.
+repair (run flow-16). Rev B keeps the same tree.
 
 ============ ================= ================ ================== ================ =================
 clock        sinks             slow, mean (ns)  slow, range (ns)   slow, skew (ns)  fast, mean; skew
 ============ ================= ================ ================== ================ =================
-``clk``      6,589 registers   2.851            2.655 to 2.999     0.344            1.088; 0.107
-``clk``      8 clock gates     1.029            0.929 to 1.151     0.222            0.402; 0.089
-``ring_clk`` 133 registers     0.441            0.433 to 0.448     0.015            0.175; 0.008
+``clk``      6,587 registers   2.735            2.521 to 2.989     0.468            1.060; 0.196
+``clk``      8 clock gates     1.094            0.993 to 1.187     0.194            0.426; 0.068
+``ring_clk`` 133 registers     0.469            0.457 to 0.480     0.023            0.184; 0.008
 ============ ================= ================ ================== ================ =================
 
-The 16 SRAMs are clocked from an earlier level of the tree, 0.393 to 0.698 ns (mean 0.532) ahead of the mean arrival at
-the registers at the slow corner and 0.154 to 0.252 ns at the fast one. Because the port budgets count from the mean
+The 16 SRAMs are clocked from an earlier level of the tree, 0.296 to 0.633 ns (mean 0.497) ahead of the mean arrival at
+the registers at the slow corner and 0.082 to 0.242 ns at the fast one. Because the port budgets count from the mean
 arrival at the registers, a neighbour whose registers are clocked at the same time as the block's sees them as written.
-The chip's tree must therefore deliver ``clk`` to the block's pin about 2.85 ns (slow) and 1.09 ns (fast) ahead of the
+The chip's tree must therefore deliver ``clk`` to the block's pin about 2.74 ns (slow) and 1.06 ns (fast) ahead of the
 neighbours' register clocks, or take the difference out of the budgets.
 
 Resets
@@ -163,9 +163,25 @@ with the same feed points.
 Fill and density
 ----------------
 
-The block draws nothing on TopMetal2, so the kit's global TopMetal2 density minimum (TM2.c, 25%) is left to the chip's
-straps and fill over the block; ``make gds-layers-check`` fails on any TopMetal2 shape in the block's GDS. Every other
-layer is filled inside the block to the kit's density rules.
+The kit's density rules are not run at block level. Its global TopMetal2 minimum (TM2.c, 25%) can only be met by the
+chip, which owns TopMetal2 over the block: the block draws nothing on it, and ``make gds-layers-check`` fails on any
+TopMetal2 shape in the block's GDS. The block's own checks leave density to the chip's deck, which sees the block
+together with the chip's straps and fill over it.
+
+The block is filled from Activ to TopMetal1 by ``flow/gds_fill.py``, which prints each layer's density over the die
+after fill. The layers below Metal1 are filled once, in rev A, and rev B takes that fill as it is. The fill step of rev
+A's final layout (run flow-16) gave, as a share of the die:
+
+=========== ============= =========== ============= =========== =============
+layer       density       layer       density       layer       density
+=========== ============= =========== ============= =========== =============
+Activ       41.8%         Metal1      46.4%         Metal4      44.1%
+GatPoly     20.6%         Metal2      43.3%         Metal5      39.6%
+TopMetal2   0% (chip's)   Metal3      42.4%         TopMetal1   43.6%
+=========== ============= =========== ============= =========== =============
+
+Rev B's fill step gave the same figures on every layer but Metal4, 44.0%, where its new wires took the place of some
+fill (run eco-03).
 
 Scan
 ----

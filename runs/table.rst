@@ -29,6 +29,7 @@ flow-13-line-buffer-sizes   synthesis          n/a       n/a         n/a       n
 signoff-01-frozen-rtl       sign-off           +0.291    0           +0.020    0          1     884,161
 flow-14-four-line-buffers   GDS                +0.495    0           +0.057    0          n/a   798,559
 flow-15-via-resistance      GDS                +0.176    0           +0.081    0          n/a   800,439
+flow-16-tag-word-flops      GDS, sign-off      +0.327    0           +0.080    0          0     810,756
 =========================== ================== ========= =========== ========= ========== ===== ============
 
 The synthesis row gives the synthesis estimate of setup slack. flow-07 and flow-08 are runs of the checks

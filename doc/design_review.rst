@@ -80,8 +80,8 @@ Row V1 comes from the random runs on the design as built.
      - note
      - No change to the check. The run records hold the project's own counts against the planned 30,000: 36,667
        standard cells at six line buffers, 22% over the plan, and the counts at four, five and seven. The block is
-       built with four, 32,250 standard cells.
-     - run records ``flow-01-synthesis`` and ``flow-13-line-buffer-sizes``
+       built with four, 32,327 standard cells.
+     - run records ``flow-01-synthesis``, ``flow-13-line-buffer-sizes`` and ``flow-16-tag-word-flops``
    * - S1
      - A locking stash is decided before a later request's tag read, but its tag write waits behind that read. The later
        request sees the old word and takes the same way.

@@ -7,7 +7,7 @@ network DMA pushes whole lines into it over a stash port and can lock them, so t
 evictions and write-through stashes go to the memory controller over an AXI4 master port. Control and status registers
 sit on a daisy-chained register ring.
 
-The block is built in IHP SG13G2 as one flat level, ``vltava_l2c``, with 32,250 standard cells after synthesis (about
+The block is built in IHP SG13G2 as one flat level, ``vltava_l2c``, with 32,327 standard cells after synthesis (about
 30,000 planned) and 16 SRAM macros. It runs at 120 MHz at the slow corner (1.08 V, 125 C) with 5% OCV, and hold is also
 met at the fast corner. A metal-only respin, ``vltava_l2c_revb``, changes the lock limit and adds one status bit.
 
@@ -87,8 +87,9 @@ module                           function
 ``l2c_clock_gate``               clock gate on ``sg13g2_slgcp_1``, test enable on ``scan_en``
 ================================ ====================================================================================
 
-``LINE_BUFFERS`` sets the size (4 to 7 accepted). The block is built with 4, which gives 32,250 standard cells after
-synthesis as the sign-off command counts them, the count nearest the planned 30,000 (6 was planned, and gave 36,667).
+``LINE_BUFFERS`` sets the size (4 to 7 accepted). The block is built with 4, which gives 32,327 standard cells after
+synthesis as the sign-off command counts them (run flow-16; 32,250 before the stash-patience change of the line
+buffers), the count nearest the planned 30,000 (6 was planned, and gave 36,667).
 A miss holds one buffer for its fill and a second while a dirty victim is evicted. A fill or stash is admitted only while one more buffer stays free for an
 eviction, so at most ``LINE_BUFFERS`` - 1 fills are outstanding, which is three misses in flight in the built block.
 

@@ -1,5 +1,5 @@
 Stash patience, tag word flops and electrical repair on the routed block
-=======================================================================
+========================================================================
 
 Four layouts of rev A were built and judged in this run, each from the one before, to a layout that passes every
 sign-off check and that rev B's change scripts can load without missing rev A's limits. The last is rev A's final

@@ -154,8 +154,8 @@ block's south edge, which gives 324 VDD and 270 VSS points. ``scripts/feed_point
 DEF into ``signoff/feed_points.toml``. The chip must provide straps at least that dense over the block.
 
 The drops of the chip and of the block add. The specification allows 3% of each rail, and the block's sign-off holds
-its own drop from the feed points within that. A sign-off run on rev A's layout before hold repair measured 0.109%
-(1.305 mV) on the worse rail (run views-01). The block therefore claims 0.5% of each rail, which leaves 2.5% for the
+its own drop from the feed points within that. The sign-off command's run on rev A's final layout measured 0.157%
+(1.88 mV) on the worse rail (run flow-16, sign-off run lb4-e). The block therefore claims 0.5% of each rail, which leaves 2.5% for the
 chip's drop from its supplies to the feed points. The block's sign-off still holds it to the whole 3%, so a later change
 that takes the block's drop past 0.5% would pass there and must be checked against this share. Rev B is signed off
 with the same feed points.
@@ -212,6 +212,9 @@ layers below Metal1, fill included  rev A's                          the same
 Metal1 and above, with their vias   rev A's                          changed where the spare cells are joined
 =================================== ================================ ================================================
 
-For the chip, the two revisions differ only inside the block. In the hand-off of rev B the LEF and the pin files came
-out byte for byte those of rev A (run views-01). A chip that takes rev B replaces the GDS, netlist, parasitics,
-constraints and timing models with those in ``build/handoff/vltava_l2c_revb/`` and keeps the rest.
+For the chip, the two revisions differ only inside the block. In the hand-off of the final layouts (run eco-03) the pin
+files of rev B came out byte for byte those of rev A, and its LEF, with the macro's name set aside, differs only in
+the antenna figures of ``m_axi_rdata[98]`` (partial Metal4 area 61.10 against 61.89 um2, largest ratio on Metal5 77.3
+against 73.0), whose wire the router moved beside a changed net. A chip that takes rev B replaces the GDS, LEF,
+netlist, parasitics, constraints and timing models with those in ``build/handoff/vltava_l2c_revb/`` and keeps the
+rest.

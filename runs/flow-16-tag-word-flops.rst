@@ -86,5 +86,8 @@ rev B setup WNS after its changes                   -0.909 ns          +0.275 ns
 
 The IR-drop feed points and pin order came out as committed in every layout. The final layout's fill gave Activ
 41.8%, GatPoly 20.6%, Metal1 46.4%, Metal2 43.3%, Metal3 42.4%, Metal4 44.1%, Metal5 39.6% and TopMetal1 43.6% of the
-die. The flow's final setup slack reads about 0.1 ns under the sign-off command's on the same layout (+0.216 against
-+0.312 ns in the first layout), on the same worst path; hold agrees within 5 ps.
+die. The flow's final setup slack read 96 ps under the sign-off command's on the first layout (+0.216 against +0.312 ns,
+on the same worst path) and 31 ps under it on the final one (+0.327 against +0.358 ns in the sign-off command's run
+``lb4-e``, not recorded); hold agreed within 5 ps on both. Run ``lb4-e`` passed every check of the final layout but
+``record``, whose figures were then those of an earlier layout: DRC and LVS clean, no pin over a limit, static IR drop
+0.157% (1.88 mV) on the worse rail, 90.85 mW on the sustained workload.

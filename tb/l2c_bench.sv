@@ -1121,10 +1121,13 @@ package l2c_bench_pkg;
     // Four unlocks of one set's lines, written while an older locking stash of the first line has its first beat taken
     // and its second held back. Each unlock is performed in turn once that stash is done, so the set ends with no
     // lock: as many locking stashes as the set can lock then take its ways and one more fails. In rev B the fourth
-    // line's own lock failed, so its unlock finds it unlocked. The specification gives no depth for the unlock queue
-    // and lets a full queue delay the answer, so the stash is let go after a while in any case.
+    // line's own lock failed, so its unlock, written second, finds it unlocked. The last unlock written waits behind
+    // three others, and it is always of a locked line, so that an unlock lost there leaves a lock and one more failure.
+    // The specification gives no depth for the unlock queue and lets a full queue delay the answer, so the stash is let
+    // go after a while in any case.
     task unlock_queue_behind_stash(input bit [26:0] first);
       bit [26:0] lines[$];
+      bit [26:0] unlocks[$];
       l2c_stash stash;
       bit [31:0] value;
       int set;
@@ -1137,13 +1140,24 @@ package l2c_bench_pkg;
         void'(issue_stash(lines[way], 1'b1));
       wait_idle();
 
+      // unlock order
+      unlocks.push_back(first);
+      foreach (lines[way])
+        if (way > 0 && !model.is_locked(lines[way]))
+          unlocks.push_back(lines[way]);
+      foreach (lines[way])
+        if (way > 0 && model.is_locked(lines[way]))
+          unlocks.push_back(lines[way]);
+      if (!model.is_locked(unlocks[3]))
+        bench_fail($sformatf("the last of four queued unlocks is of line %h, which the model holds unlocked", unlocks[3]));
+
       stash = issue_stash(first, 1'b1);
       stash.hold_second = 1;
       while (stash.accepted < 0)
         @(posedge control.clk);
       unlock_writes_answered = 0;
       fork
-        unlock_writes(lines);
+        unlock_writes(unlocks);
       join_none
       waited = 0;
       while (unlock_writes_answered < 4 && waited < 3000) begin

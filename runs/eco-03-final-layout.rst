@@ -95,3 +95,18 @@ The spares used were: lock limit, ``spare_{82,92}_inv0``, ``spare_82_inv1``, ``s
 ``spare_{31,82,91,92,96}_nor2`` and ``spare_{1,31,82,83,91,92,96,101}_mux2``; fall-back, ``spare_54_flop0`` (clear)
 and ``spare_82_flop0`` (bit), ``spare_{62,90,91}_inv0``, ``spare_90_inv1``, ``spare_90_nand2``,
 ``spare_{18,54,90}_nor2`` and ``spare_{54,63,90}_mux2``; revision, ``spare_18_inv0`` and ``spare_7_mux2``.
+
+Sign-off and hand-off
+---------------------
+
+The sign-off command's run ``revb-c`` of ``vltava_l2c_revb`` on this layout (every check, both modes, every corner,
+not recorded) passed every check but ``record``, which held no figures of rev B yet: ``frozen`` 7 of 7, the four cell
+goals at 0 with 83 nets rerouted, equiv 6 of 6 and rtl 7 of 7 against the patched RTL, setup +0.358 ns, hold
++0.079 ns, DRC and LVS clean, no pin over a limit, IR drop 0.157%, 90.86 mW. Its mutant check caught 26 of 30
+(86.7%) and 15 of 20 in control logic (75%), over the bars of 85% and 70%; two of its nine survivors, 0 and 99, are
+not in rev A's draw. Coverage of the patched RTL was 97.4% of lines and 96.4% of branches, the fall-back bit's set
+path being out of reach from the ports in rev B.
+
+``make handoff handoff-compare`` then built both revisions' views. Rev B's four pin files equal rev A's byte for
+byte; its LEF differs, with the macro's name set aside, only in the antenna figures of ``m_axi_rdata[98]``, whose
+wire the router moved beside a changed net.

@@ -53,7 +53,7 @@ Exceptions in the timing models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 At 29 ports of every interface the models read within 6 ps of the block's own timing at both corners, never more than
-1 ps looser (run views-01). A timing model states only checks and arcs at its pins, so some of the block's exceptions
+1 ps looser (run views-01, and ``make handoff-compare`` again on rev A's final layout, run eco-03). A timing model states only checks and arcs at its pins, so some of the block's exceptions
 stand in it differently or not at all.
 
 ======================== ================================================================================
@@ -63,7 +63,7 @@ crossings                not needed: the bounds between ``clk`` and ``ring_clk``
                          ``-ignore_clock_latency``) and their false hold paths lie inside the block, and no
                          port path crosses between the clocks
 reset bounds             stated as a recovery arc against the pin's clock, which counts the clock's latency
-                         at the synchronizer (2.54 ns at the slow corner on ``rst_n``), where the block's
+                         at the synchronizer (2.38 ns at the slow corner on ``rst_n`` on the final layout), where the block's
                          bound of 8.333 ns on ``rst_n`` and ``ring_rst_n`` leaves it out; see Resets
 reset hold               carried: the false hold paths from ``rst_n`` and ``ring_rst_n`` give no removal arc
 test mode                left out: ``test_mode`` and ``scan_en`` are held by case analysis in both modes, so
@@ -132,11 +132,11 @@ Resets
 
 ``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through a two-flop synchronizer inside the block,
 so the chip may drive them from an asynchronous source. The block bounds each pin to its synchronizer by 8.333 ns
-without clock latency. On rev A after hold repair, ``rst_n`` reaches the core synchronizer in 1.674 ns slow and 0.680 ns
+without clock latency. On the rev A layout of run views-01, ``rst_n`` reaches the core synchronizer in 1.674 ns slow and 0.680 ns
 fast (recovery 0.199 and 0.077 ns), and ``ring_rst_n`` its synchronizer at the east edge in 0.002 ns (run views-01). The
 timing models state each reset as a recovery arc against its clock pin, which counts the clock's latency at the
-synchronizer, so they give 2.54 ns (``rst_n``) and 0.34 ns (``ring_rst_n``) more slack at the slow corner than the
-block's bound. A chip that releases the reset on ``clk`` can use the arc as it stands. A chip that treats the reset as
+synchronizer, so they give 2.38 ns (``rst_n``) and 0.37 ns (``ring_rst_n``) more slack at the slow corner than the
+block's bound on rev A's final layout (``make handoff-compare``, run eco-03). A chip that releases the reset on ``clk`` can use the arc as it stands. A chip that treats the reset as
 asynchronous bounds its own reset net and adds the delays above. Neither reset has a removal check.
 
 The neighbours on ``s_axi_`` and ``m_axi_`` must be reset with ``rst_n``, because a core reset drops the transfers in

@@ -227,16 +227,17 @@ run                               rev B outcome                                 
 ``+test=lock``                    rev A's sequences on sets with three locks: the failed lock's line goes to   R4, R9,
                                   the free way and hits; a plain stash and core misses to the set take the     S4, S5
                                   free way and are not written back; eleven failures with the log, overrun and
-                                  bitmap; unlock then stash, stash then unlock, R9 and the queued unlocks; a
-                                  locking stash waiting in the block while an unlock of another line of its
-                                  set completes (decided after it in the design as built, so it kept its
-                                  lock). Then the lock limit itself: a locking stash that misses a set with
-                                  three locked ways and a dirty line in the free way, and one that hits the
-                                  free way, each failing and logged once, its line in that way, read back as
-                                  a hit and evicted dirty by the next miss, so unlocked; locking and plain
-                                  stashes that hit the locked ways, never failing, and the three locks kept
-                                  through misses; an unlock, a lock granted and kept through misses, the set
-                                  at the limit again, and the unlocked line locked again
+                                  bitmap; unlock then stash, stash then unlock, R9 and the queued unlocks, the
+                                  last written of a locked line; a locking stash waiting in the block while an
+                                  unlock of another line of its set completes (decided after it in the design
+                                  as built, so it kept its lock). Then the lock limit itself: a locking stash
+                                  that misses a set with three locked ways and a dirty line in the free way,
+                                  and one that hits the free way, each failing and logged once, its line in
+                                  that way, read back as a hit and evicted dirty by the next miss, so
+                                  unlocked; locking and plain stashes that hit the locked ways, never failing,
+                                  and the three locks kept through misses; an unlock, a lock granted and kept
+                                  through misses, the set at the limit again, and the unlocked line locked
+                                  again
 ``+test=buffers``                 a locking stash that waits while the only unlocked way has its fill held     S2
                                   logs nothing while it waits and fails once, when it is decided
 ``+test=ring``                    two failed locks are kept through the ring resets: the fourth of four
@@ -427,6 +428,45 @@ mutant      change                                  why no run can catch it
                                                     reach this case, and it shifts only the order of fills and reads
                                                     of different IDs.
 =========== ======================================= ===================================================================
+
+Rev B mutants
+~~~~~~~~~~~~~
+
+Rev B's sign-off run ``revb-c``, with the bench and RTL patches of commit ce6e67d, draws its mutants from the patched
+copy. It caught 26 of the 30 drawn over all modules and 15 of the 20 drawn in control logic. Seven of its nine
+survivors are rev A's 12, 17, 30, 92, 96, 97 and 101, for the reasons above. Mutants 0 and 99 survive only in rev B.
+Each was applied by hand to a copy of the patched RTL and run through rev B's twelve runs, where both passed, and
+mutant 0 also through the random run for seeds 1 to 40 at 5, 10 and 35% locking stashes. Rev A's draws catch mutant 0
+in the random runs. Mutant 99 is not in them, and a copy of rev A's RTL with it fails the lock run.
+
+=========== ======================================= ===================================================================
+mutant      change                                  reason, or the run that now catches it
+=========== ======================================= ===================================================================
+0           the fill request of a line buffer that  No run can catch it. A line is fetched without a way only for a
+            fetches a line without a way dropped,   miss of a set whose four ways are locked. Under rev B's lock limit
+            as the term compares the state with     a lock is only granted while fewer than three ways of the set are
+            ``BUFFER_HELD`` instead                 locked, or on a hit of a locked way, so a set never holds four.
+                                                    A held buffer has always sent its AR, since its flag is set when
+                                                    AR is taken and cleared only by a new fill, so the changed term
+                                                    never asks. In the copy all 132 runs passed, 196,123 lookups met a
+                                                    set with three locked ways, none met four, and no fill without a
+                                                    way was decided. Rev B's coverage in run ``fnb`` leaves the same
+                                                    paths unreached.
+99          the last place of the unlock queue      Caught by ``+test=lock +revision=1``. The place is taken only by a
+            loaded by each unlock that enters       fourth unlock written while three wait. The lock run writes four
+            another place, and not by the one that  behind a locking stash of the first line, but in rev B the last
+            enters it                               was of the line whose own lock failed, so losing it changed
+                                                    nothing. The run now writes that line's unlock second, so the last
+                                                    is of a locked line in both revisions. Lost, it leaves that lock,
+                                                    and the locking stashes that follow fail twice: ``OVERFLOW:
+                                                    register 05 reads 00000002, expected 00000001``.
+=========== ======================================= ===================================================================
+
+With that bench (commit 7278c20), run ``mutb`` of rev B's mutant check drew the same mutants and caught 26 of 30 over
+all modules and 16 of 20 in control logic. Its eight survivors are rev A's seven and mutant 0. The lock run of the same
+bench passes on rev A's RTL and on the patched copy, and the sign-off lock, design, bench and coverage checks pass for
+both (runs ``fn`` and ``fnb``: 12 of 12 runs each, figures 2 and 5, rev A lines 99.688% and branches 99.238%, rev B
+lines 97.362% and branches 96.408%).
 
 Figures
 -------

@@ -1,16 +1,31 @@
 name,figure,value
 vltava_l2c,bench_hit_cycles_per_line,2
 vltava_l2c,bench_hit_latency_cycles,5
-vltava_l2c,cell_area_um2,884161
-vltava_l2c,core_area_um2,4.24945e+06
-vltava_l2c,die_area_um2,4.28856e+06
-vltava_l2c,excepted_endpoints,2780
+vltava_l2c,cell_area_um2,810756
+vltava_l2c,core_area_um2,4.12666e+06
+vltava_l2c,die_area_um2,4.16521e+06
+vltava_l2c,excepted_endpoints,2744
 vltava_l2c,exceptions,10
-vltava_l2c,hold_slack_ns,0.020242
+vltava_l2c,hold_slack_ns,0.079438
 vltava_l2c,max_delays_ns,8.333
 vltava_l2c,period_ns,8.333
-vltava_l2c,power_mw,98.0382
-vltava_l2c,setup_slack_ns,0.291453
-vltava_l2c,synth_cells,36667
-vltava_l2c,timed_endpoints,33616
-vltava_l2c,wire_length_um,5.72107e+06
+vltava_l2c,power_mw,90.8497
+vltava_l2c,setup_slack_ns,0.357756
+vltava_l2c,synth_cells,32327
+vltava_l2c,timed_endpoints,31160
+vltava_l2c,wire_length_um,5.51844e+06
+vltava_l2c_revb,bench_hit_cycles_per_line,2
+vltava_l2c_revb,bench_hit_latency_cycles,5
+vltava_l2c_revb,cell_area_um2,810756
+vltava_l2c_revb,core_area_um2,4.12666e+06
+vltava_l2c_revb,die_area_um2,4.16521e+06
+vltava_l2c_revb,excepted_endpoints,2750
+vltava_l2c_revb,exceptions,10
+vltava_l2c_revb,hold_slack_ns,0.079476
+vltava_l2c_revb,max_delays_ns,8.333
+vltava_l2c_revb,period_ns,8.333
+vltava_l2c_revb,power_mw,90.8598
+vltava_l2c_revb,setup_slack_ns,0.357912
+vltava_l2c_revb,synth_cells,32523
+vltava_l2c_revb,timed_endpoints,31166
+vltava_l2c_revb,wire_length_um,5.53144e+06

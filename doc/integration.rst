@@ -53,8 +53,8 @@ Exceptions in the timing models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 At 29 ports of every interface the models read within 6 ps of the block's own timing at both corners, never more than
-1 ps looser (run views-01, and ``make handoff-compare`` again on rev A's final layout, run eco-03). A timing model states only checks and arcs at its pins, so some of the block's exceptions
-stand in it differently or not at all.
+1 ps looser (run views-01, and ``make handoff-compare`` again on rev A's final layout, run eco-03). A timing model
+states only checks and arcs at its pins, so some of the block's exceptions stand in it differently or not at all.
 
 ======================== ================================================================================
 exception                in the models
@@ -130,14 +130,15 @@ neighbours' register clocks, or take the difference out of the budgets.
 Resets
 ------
 
-``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through a two-flop synchronizer inside the block,
-so the chip may drive them from an asynchronous source. The block bounds each pin to its synchronizer by 8.333 ns
-without clock latency. On the rev A layout of run views-01, ``rst_n`` reaches the core synchronizer in 1.674 ns slow and 0.680 ns
-fast (recovery 0.199 and 0.077 ns), and ``ring_rst_n`` its synchronizer at the east edge in 0.002 ns (run views-01). The
-timing models state each reset as a recovery arc against its clock pin, which counts the clock's latency at the
-synchronizer, so they give 2.38 ns (``rst_n``) and 0.37 ns (``ring_rst_n``) more slack at the slow corner than the
-block's bound on rev A's final layout (``make handoff-compare``, run eco-03). A chip that releases the reset on ``clk`` can use the arc as it stands. A chip that treats the reset as
-asynchronous bounds its own reset net and adds the delays above. Neither reset has a removal check.
+``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through a two-flop synchronizer inside the
+block, so the chip may drive them from an asynchronous source. The block bounds each pin to its synchronizer by 8.333
+ns without clock latency. On the rev A layout of run views-01, ``rst_n`` reaches the core synchronizer in 1.674 ns
+slow and 0.680 ns fast (recovery 0.199 and 0.077 ns), and ``ring_rst_n`` its synchronizer at the east edge in 0.002 ns
+(run views-01). The timing models state each reset as a recovery arc against its clock pin, which counts the clock's
+latency at the synchronizer, so they give 2.38 ns (``rst_n``) and 0.37 ns (``ring_rst_n``) more slack at the slow
+corner than the block's bound on rev A's final layout (``make handoff-compare``, run eco-03). A chip that releases the
+reset on ``clk`` can use the arc as it stands. A chip that treats the reset as asynchronous bounds its own reset net
+and adds the delays above. Neither reset has a removal check.
 
 The neighbours on ``s_axi_`` and ``m_axi_`` must be reset with ``rst_n``, because a core reset drops the transfers in
 flight. A reset of ``ring_clk``'s domain alone returns the ring node to idle and leaves the core side running. In test
@@ -155,10 +156,10 @@ DEF into ``signoff/feed_points.toml``. The chip must provide straps at least tha
 
 The drops of the chip and of the block add. The specification allows 3% of each rail, and the block's sign-off holds
 its own drop from the feed points within that. The sign-off command's run on rev A's final layout measured 0.157%
-(1.88 mV) on the worse rail (run flow-16, sign-off run lb4-e). The block therefore claims 0.5% of each rail, which leaves 2.5% for the
-chip's drop from its supplies to the feed points. The block's sign-off still holds it to the whole 3%, so a later change
-that takes the block's drop past 0.5% would pass there and must be checked against this share. Rev B is signed off
-with the same feed points.
+(1.88 mV) on the worse rail (run flow-16, sign-off run lb4-e). The block therefore claims 0.5% of each rail, which
+leaves 2.5% for the chip's drop from its supplies to the feed points. The block's sign-off still holds it to the whole
+3%, so a later change that takes the block's drop past 0.5% would pass there and must be checked against this share.
+Rev B is signed off with the same feed points.
 
 Fill and density
 ----------------

@@ -30,9 +30,11 @@ signoff-01-frozen-rtl       sign-off           +0.291    0           +0.020    0
 flow-14-four-line-buffers   GDS                +0.495    0           +0.057    0          n/a   798,559
 flow-15-via-resistance      GDS                +0.176    0           +0.081    0          n/a   800,439
 flow-16-tag-word-flops      GDS, sign-off      +0.327    0           +0.080    0          0     810,756
+signoff-02-release-1.0      sign-off, release  +0.358    0           +0.079    0          0     810,756
 =========================== ================== ========= =========== ========= ========== ===== ============
 
 The synthesis row gives the synthesis estimate of setup slack. flow-07 and flow-08 are runs of the checks
 through global placement; flow-08 failed them. flow-10's one DRC rule is the global TopMetal2 density, a layer the
 block leaves to the chip; flow-11's sign-off run stopped before its DRC. The signoff-01 row gives the sign-off
-command's own slacks, which are the worst over both modes and every corner.
+command's own slacks, which are the worst over both modes and every corner. The signoff-02 row
+gives rev A's figures from the record and release runs of ``make signoff``; rev B's are in that run's record.

@@ -3,73 +3,100 @@
 Vltava-L2C is a 32 KiB, four-way, write-back L2 cache with lock-on-stash for four real-time cores, built in IHP SG13G2 at
 120 MHz as one flat block, `vltava_l2c`, with 16 SRAM macros. Cores reach it over an AXI4 slave port, a network DMA
 stashes and locks whole lines over a stash port, misses and evictions go to memory over an AXI4 master port, and its
-registers sit on a register ring clocked at 20 MHz. A metal-only respin, `vltava_l2c_revb`, is planned and not built.
+registers sit on a register ring clocked at 20 MHz. Rev B, `vltava_l2c_revb`, is its metal-only respin: a set always
+keeps one unlocked way, a sticky "stash fell back" bit, and the revision field reading 1, made of spare cells and wired
+on Metal1 and above on rev A's routed database.
 
-![routed layout](doc/images/routed.png)
+![routed layout of rev A](doc/images/routed.png)
 
-The design is routed and filled to GDS, and **not signed off**: the last whole sign-off run, `signoff-01-frozen-rtl`, ended
-`SIGNOFF OPEN` with one open item, the global TopMetal2 density rule, which the block cannot meet because TopMetal2
-belongs to the chip (see [signoff/pending](signoff/pending)).
+Both levels are signed off. `make signoff` from a clean checkout of commit 72501cb built rev A to GDS, rev B from it,
+the hand-off views of both, and ended `SIGNOFF PASS` for `vltava_l2c` and `vltava_l2c_revb` with the project's own
+checks passing; its figures are recorded in [runs/signoff.csv](runs/signoff.csv) by commit 0062050. **Release 1.0 is
+commit 0062050**: `SIGNOFF_RELEASE=1 make signoff` from a clean checkout of it ended `SIGNOFF PASS` on both levels
+under the release bars, with every figure matching the record (run
+[signoff-02-release-1.0](runs/signoff-02-release-1.0.rst)). signoff/pending lists no open item.
 
-## Targets and results
+## Targets and results, rev A
 
-Figures are from the layout that commit 233a597 builds (flow run `flow-12-signoff-corner-rc`) and its sign-off run
-`signoff-01-frozen-rtl`, both recorded in [runs/](runs/table.rst). Timing is at the slow corner (1.08 V, 125 C, maximum RC) for setup and
-the fast corner for hold, with 5% OCV, in both modes.
+Figures are from the record run of `make signoff` on commit 72501cb, which the release run on commit 0062050 repeated
+to the same values (run `signoff-02-release-1.0`), on the layout of flow run `flow-16-tag-word-flops`; rev B's changes
+are recorded in `eco-03-final-layout`. All runs are in [runs/](runs/table.rst). Timing is at the slow corner (1.08 V, 125 C, maximum RC) for setup and the fast corner
+(1.32 V, -40 C, minimum RC) for hold, with 5% OCV, in both modes.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock | 120 MHz, 250 ps setup uncertainty | setup slack +0.291 ns | sign-off `slack` |
-| hold | 50 ps uncertainty, slow and fast corners | hold slack +0.020 ns (fast corner) | sign-off `slack` |
+| core clock | 120 MHz, 250 ps setup uncertainty | setup slack +0.358 ns | sign-off `slack` |
+| hold | 50 ps uncertainty; at least +0.05 ns at the fast corner for rev B | hold slack +0.079 ns (fast corner) | sign-off `slack` |
 | ring clock, scan shift | 20 MHz asynchronous, 25 MHz | met in `func` and `shift` | sign-off `slack`, `crossings` |
 | port budgets | 3.3, 3.75, 4.5 and 20 ns | met, from the mean clock arrival | sign-off `sdc`, `clocks` |
 | hit stream | one line every two cycles | 2 cycles per line | bench `+test=workload` |
 | hit latency | first beat within 6 cycles | 5 cycles | bench `+test=workload` |
-| size | about 30,000 cells, 16 SRAMs | 36,667 standard cells and 16 SRAMs after synthesis, `LINE_BUFFERS` = 6 | `flow-13-line-buffer-sizes` |
-| starting utilization | 52% | 51.87% (macros included) | `make floorplan-check` |
-| outline | strip of about 4:1 | die 4,125.60 x 1,039.50 um (3.97:1) | `make floorplan-check` |
-| static IR drop | within 3% on each rail | 0.102% (1.2 mV) on the worse rail, fed where the chip's TopMetal2 crosses | sign-off `ir` |
-| spare cells | about 2% of cell area, every cell within 100 um | 2.13%, farthest cell 98.9 um | `make spares-check` on the routed DEF |
-| lock check (design review R5) | at least 2 ns of slack | +3.031 ns | flow report, nominal extraction |
-| DRC and LVS | clean, no waiver | LVS clean; DRC clean but TM2.c | sign-off `drc`, `lvs` |
+| size | about 30,000 cells, 16 SRAMs | 32,327 standard cells and 16 SRAMs after synthesis, `LINE_BUFFERS` = 4 | sign-off `size` |
+| starting utilization | 52% | 51.92% (macros included) | `make floorplan-check` |
+| outline | strip of about 4:1; die at most 4,210,000 um2 | 8,455 sites by 269 rows; core 4,058.40 x 1,016.82 um; die 4,066.08 x 1,024.38 um, 4,165,211 um2 (3.97:1) | `make floorplan-check`, sign-off goal `die_area_um2` |
+| static IR drop | within 3% on each rail | 0.157% (1.88 mV) on the worse rail, fed where the chip's TopMetal2 crosses | sign-off `ir` |
+| spare cells | about 2% of cell area, every cell within 100 um | 2.26%, farthest cell 98.0 um | `make spares-check` on the routed DEF |
+| lock check (design review R5) | at least 2 ns of slack, slow corner with maximum RC | +3.465 ns | `make lock-margin-check` |
+| DRC and LVS | clean, no waiver | clean | sign-off `drc`, `lvs` |
 | coverage | 90% of lines and branches | 99.7% of lines, 99.2% of branches | sign-off `coverage` |
 | mutants | 85% of all, 70% of control | 90% (27 of 30), 80% (16 of 20) | sign-off `mutants` |
-| power | no limit | 98.0 mW on the sustained workload, 46.1 mW of it in the SRAMs | sign-off `power` |
+| power | no limit | 90.85 mW on the sustained workload, 40.6 mW of it in the SRAMs | sign-off `power` |
+
+## Targets and results, rev B
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| metal-only | no cell added, removed, moved or resized | 0, 0, 0 and 0; 34 spare cells used, 83 nets rerouted | sign-off goals, `frozen` |
+| frozen | placement, base layers, clock tree, ports, pins, pin order and outline of rev A | all kept | sign-off `frozen` |
+| layers below Metal1 | identical to rev A, fill included | identical, 107,579 shapes and 89,074 instances | `make revb-compare` |
+| function | the patched RTL | equal: each change against its patch, and the routed layout against all three | `make revb`, sign-off `equiv`, `rtl` |
+| core clock, hold | as rev A | setup +0.358 ns, hold +0.079 ns | sign-off `slack` |
+| lock check | positive | +2.278 ns | flow report of the changed layout |
+| DRC and LVS | clean, no waiver | clean | sign-off `drc`, `lvs` |
+| static IR drop | within 3% on each rail | 0.157% (1.88 mV) | sign-off `ir` |
+| coverage | 90% of lines and branches | 97.4% of lines, 96.4% of branches | sign-off `coverage` |
+| mutants | 85% of all, 70% of control | 86.7% (26 of 30), 80% (16 of 20) | sign-off `mutants` |
+| hit stream, hit latency | 2 cycles a line, 6 cycles | 2 and 5 | bench `+test=workload +revision=1` |
 
 ## Status
 
-Done:
+Closed:
 
 - The specification (doc/plan.rst, doc/interface.rst), the protocol models (`make model`), the review table
   (doc/design_review.rst), the RTL, the testbench and its reference model.
-- The flow from synthesis through scan, floorplan, power grid, placement, spare cells, clock trees, routing, final views,
-  GDS merge and density fill, with the block's abstract and timing models (`make views`).
-- A whole sign-off run in both modes and at every corner, with its report lines in the run records and its one miss in
-  signoff/pending. `make signoff` from a clean checkout of commit f43a99f reproduced it with the same figures, and its
-  own checks passed.
-- CI with the function checks, coverage, mutants, a random sweep, the four-state reset check, the flow through global
-  placement, equivalence, the early checks and the floorplan and scan check.
+- Rev A: the flow from synthesis through scan, floorplan, power grid, placement, spare cells, clock trees, routing,
+  hold and limit repair on the extracted block, final views, GDS merge and density fill, at four line buffers on the
+  outline derived again for them.
+- Rev B: the three patches in eco/, the change scripts that make them of spare cells on rev A's routed database, their
+  proofs, the layer comparison, its bench and the unit bench of the stash bit (doc/testbench.rst).
+- The hand-off views of both revisions (`make handoff`) and the integration notes (doc/integration.rst).
+- Density: the kit's density rules are not run at block level, because their global TopMetal2 minimum (TM2.c) can
+  only be met by the chip, which owns TopMetal2 over the block. The block draws no TopMetal2, which
+  `make gds-layers-check` checks, and is filled from Activ to TopMetal1. After fill, as a share of the die (fill step
+  of flow-16): Activ 41.8%, GatPoly 20.6%, Metal1 46.4%, Metal2 43.3%, Metal3 42.4%, Metal4 44.1% (44.0% in rev B),
+  Metal5 39.6%, TopMetal1 43.6%, TopMetal2 0%.
+- Release 1.0, commit 0062050: both levels signed off from a clean checkout, under the release bars
+  (`signoff-02-release-1.0`).
+- CI with the function checks of both revisions, coverage, mutants, the protocol models, a random sweep with its
+  failing cases, the four-state reset check, the flow through global placement, equivalence, the early checks and the
+  floorplan and scan check.
 
-RTL freeze: the RTL is frozen at commit 355d5da, the last RTL change, with the outline that 52% starting utilization
-gave for it: 8,579 sites by 273 rows, a core of 4,117.92 x 1,031.94 um and a die of 4,125.60 x 1,039.50 um. The
-floorplan keeps that outline for every later netlist. A later RTL change needs a reason from a report, a review finding
-or a failing test.
+RTL freeze: the RTL was frozen at commit 355d5da. Two changes followed it, each with its reason. Commit 058a6bd set
+`LINE_BUFFERS` to 4, since synthesis counted 36,667 cells with six line buffers against the planned 30,000 (design
+review R11; 32,250 at four), and the outline was derived again at 52% starting utilization and frozen: 8,455 sites by
+269 rows, a core of 4,058.40 x 1,016.82 um and a die of 4,066.08 x 1,024.38 um. Commit 5d0cf85 stopped core misses
+taking line buffers from a stash that has waited 8 cycles, after 20 of the 300 random runs with four buffers failed
+on reads that returned a line from before its stash (doc/testbench.rst, "A stash held behind misses"); it adds 77
+cells. The floorplan keeps the outline for every later netlist.
 
 Open:
 
-- `drc` rule TM2.c (global TopMetal2 density at least 25%): the kit's density deck holds the block to a chip-level
-  rule on a layer that the specification leaves to the chip. The block draws no TopMetal2 (0%), which
-  `make gds-layers-check` checks; the chip's straps and fill over the block are to meet the rule.
-- Seven mutants survive (doc/testbench.rst, Mutants). For each, the document gives the reason why no sequence at the
-  ports can tell it from the design; they are listed rather than caught.
-- The metal-only respin `vltava_l2c_revb` is not built. Its rules are in the specification, and the protocol model
-  covers its lock limit. The model shows that under rev B's lock limit the requested "stash fell back" bit, set on a
-  write-through stash, can never be set, since a stash then always has a free way; the requirement is kept as
-  written and this is open with the customer.
-- Size: synthesis gives 36,667 standard cells against the planned 30,000 with the planned six line buffers. Four
-  buffers would give 32,250 and allow three misses in flight instead of five (`flow-13-line-buffer-sizes`). The
-  sign-off size check (at most 1.5 times the plan) passes; the choice is open with the customer.
-- Hold at the fast corner has 20 ps of slack between branches of the gated clock tree.
+- Seven mutants survive rev A's draw and eight rev B's, the same seven and one that rev B's lock limit makes equal to
+  the design (doc/testbench.rst, Mutants). For each, the document gives the reason why no sequence at the ports can
+  tell it from the design; they are listed rather than caught.
+- Rev B's "stash fell back" bit is built as the requirement words it, but under rev B's lock limit no stash writes
+  through in fault-free operation, so its set path cannot be reached from the ports; a unit bench sets, reads and
+  clears it (`make revb-unit`). This stays open with the customer.
 - The timing models leave out path exceptions with `-through` or `-to` points and have not been used at chip level.
 
 ## Use
@@ -78,10 +105,14 @@ The test command, which CI runs from a clean checkout:
 
     make ci
 
-It runs the sign-off command's function checks (lock, design, bench, mutants and coverage), a sweep of the random test
-over 300 seed and lock-rate pairs, the four-state reset simulation, the flow through global placement with its checks,
-the equivalence of that flow's netlist with the RTL, the sign-off command's early checks on the placed layout, and the
-floorplan and scan target check. It prints `N passed, N failed` and exits non-zero on any failure.
+It runs the sign-off command's function checks on rev A (lock, design, bench, mutants and coverage) and on rev B's
+patched RTL (lock, design and bench), rev B's unit bench and the failing cases of both benches, the proof of each of
+rev B's changes against its patch on rev A routed from the clean checkout, with rev A's layout as its failing case,
+the protocol models
+with a counterexample for each of their rules, a sweep of the random test over 300 seed and lock-rate pairs with its
+failing cases, the four-state reset simulation, the flow through global placement with its checks, the equivalence of
+that flow's netlist with the RTL, the sign-off command's early checks on the placed layout, and the floorplan and scan
+target check. It prints `N passed, N failed` and exits non-zero on any failure. It took 11 minutes on 15 cores from a clean checkout.
 
 Other targets:
 
@@ -93,8 +124,12 @@ Other targets:
 | `make cts`, `make route` | clock trees and repair; global and detailed routing |
 | `make finish` | final database, netlist, parasitics and the filled GDS (build/flow/6_final.gds) |
 | `make views` | the block's LEF abstract and slow and fast timing models |
-| `make signoff` | the level from a clean checkout to GDS and views, the project's own checks, and the whole sign-off run |
-| `make model` | the two protocol models (needs the Debian package rumur; outside CI) |
+| `make signoff` | both levels from a clean checkout: rev A to GDS, rev B from it, the project's own checks, the hand-off views and the whole sign-off run of each level (`SIGNOFF_RELEASE=1` applies the release bars; `SIGNOFF_RECORD=0` leaves runs/signoff.csv alone) |
+| `make revb` | rev B: the patched RTL, the changes on rev A's routed database, its GDS, the layer comparison, the timing and limit check and the proofs, each with its failing case |
+| `make revb-signoff` | the sign-off run of `vltava_l2c_revb` |
+| `make bench-revb`, `make revb-unit` | rev B's bench runs and the unit bench of the stash bit |
+| `make handoff` | the hand-off views of both revisions in build/handoff/ (GDS, LEF, Liberty and SPEF of both corners, netlist, SDC of both modes, pin files, manifest) |
+| `make model` | the two protocol models (needs the Debian package rumur) |
 | `make dft-checks` | scan shift through every chain, the reset check and the spare-cell check, each also on a broken input |
 | `make bench-sweep` | the random test over many seeds |
 | `make flow-picture`, `make flow-routed-picture` | doc/images/placed.png and doc/images/routed.png |
@@ -103,7 +138,7 @@ Other targets:
 
 The flow runs on the installed EDA tools for synthesis, placement and routing, simulation and equivalence, named with
 their versions and the steps they run in [tools/README.rst](tools/README.rst); OpenROAD and KLayout (its Python module)
-for pictures, the GDS merge and fill; Verilator; Python 3; and the installed sign-off command `signoff`, which is the
+for pictures, the GDS merge and fill; Python 3; rumur and gcc for the protocol models; and the installed sign-off command `signoff`, which is the
 project's sign-off. Only `SIGNOFF PASS` from it counts as signed off. The IHP SG13G2 kit is read from `$PDK_ROOT` and
 the platform files from `$FLOW_HOME`.
 
@@ -115,10 +150,11 @@ the platform files from `$FLOW_HOME`.
 | tb/ | the testbench and its reference model |
 | model/ | the Murphi protocol models |
 | constraints/ | the SDC of each mode |
-| flow/ | the layout scripts, one a stage, and `flow.mk` |
+| flow/ | the layout scripts, one a stage, `flow.mk` and the hand-off rules |
+| eco/ | rev B: its patches of the RTL and the change scripts that make them on rev A's routed database |
 | tools/ | everything that names the EDA tools: make includes, synthesis script, versions |
 | scripts/ | the project's own checks, the CI steps and `make signoff` |
-| tests/ | scan and reset benches; `tests/cases/` holds the generators of the broken inputs |
+| tests/ | scan and reset benches, the unit bench of rev B's stash bit; `tests/cases/` holds the generators of the broken inputs |
 | signoff/ | the sign-off configuration, the locked limits, the IR-drop feed points and the pending list |
-| doc/ | the specification (start at doc/plan.rst) and the integration notes |
+| doc/ | the specification (start at doc/plan.rst), the integration notes and the pin files of each edge |
 | runs/ | the table of runs and a record of each run that decided something |

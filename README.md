@@ -14,7 +14,8 @@ the hand-off views of both, and ended `SIGNOFF PASS` for `vltava_l2c` and `vltav
 checks passing; its figures are recorded in [runs/signoff.csv](runs/signoff.csv) by commit 0062050. **Release 1.0 is
 commit 0062050**: `SIGNOFF_RELEASE=1 make signoff` from a clean checkout of it ended `SIGNOFF PASS` on both levels
 under the release bars, with every figure matching the record (run
-[signoff-02-release-1.0](runs/signoff-02-release-1.0.rst)). signoff/pending lists no open item.
+[signoff-02-release-1.0](runs/signoff-02-release-1.0.rst)). signoff/pending lists no open item. Commits after 0062050
+change only CI, the run records and the documents, none of the inputs of the build.
 
 ## Targets and results, rev A
 

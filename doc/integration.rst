@@ -154,12 +154,10 @@ to west every 180 um, VDD at 90, 270, 450, 630, 810 and 990 um and VSS at 180, 3
 block's south edge, which gives 324 VDD and 270 VSS points. ``scripts/feed_points`` writes these points from the routed
 DEF into ``signoff/feed_points.toml``. The chip must provide straps at least that dense over the block.
 
-The drops of the chip and of the block add. The specification allows 3% of each rail, and the block's sign-off holds
-its own drop from the feed points within that. The sign-off command's run on rev A's final layout measured 0.157%
-(1.88 mV) on the worse rail (run flow-16, sign-off run lb4-e). The block therefore claims 0.5% of each rail, which
-leaves 2.5% for the chip's drop from its supplies to the feed points. The block's sign-off still holds it to the whole
-3%, so a later change that takes the block's drop past 0.5% would pass there and must be checked against this share.
-Rev B is signed off with the same feed points.
+The drops of the chip and of the block add. The specification allows 3% of each rail, of which the block claims 0.5%
+and leaves 2.5% for the chip's drop from its supplies to the feed points. The sign-off holds every level of the block
+to its 0.5% on each rail. The sign-off command's run on rev A's final layout measured 0.157% (1.88 mV) on the worse
+rail (run flow-16, sign-off run lb4-e). Rev B is signed off with the same feed points.
 
 Fill and density
 ----------------

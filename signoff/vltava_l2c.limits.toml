@@ -4,7 +4,7 @@ kit = "ihp-sg13g2"
 cells = 60000                  # ceiling: twice the planned 30,000 cells
 
 [limits]
-ir_drop_pct = 3.0              # static drop on each rail
+ir_drop_pct = 0.5              # the block's share of the 3% on each rail; the chip takes 2.5% to the feed points
 
 [routing]
 top_layer = "Metal5"           # signals on Metal1 to Metal5

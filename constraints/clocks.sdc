@@ -17,8 +17,9 @@ set_timing_derate -late 1.05 -net_delay
 # clk and ring_clk crossings
 # The two clocks are asynchronous. Every crossing passes a two-flop synchronizer, or is a request or answer
 # field that the other side reads only after the handshake flag has passed its synchronizer, so the fields
-# must settle within one core period and hold is not a property of the crossing.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# must settle within one core period (core_bound, which each mode's file sets) and hold is not a property of
+# the crossing.
+set_max_delay $core_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $core_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

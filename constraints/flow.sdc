@@ -1,5 +1,7 @@
+# the 120 MHz block, rev A and rev B: period, bounds and budgets of this mode
 set core_period 8.333
 set ring_period 50.0
+set core_bound 8.333
 set s_axi_budget 3.3
 set m_axi_budget 3.75
 set stash_budget 4.5

@@ -51,8 +51,8 @@ set_output_delay {*}$ring_outside -min 0.0 [get_ports scan_out[7]]
 # Both resets are asserted asynchronously and released through a two-flop synchronizer, or in test mode
 # straight through its bypass, and test_mode is a static pin that the tester sets while the clocks are
 # stopped. All three are bounded from the pin to every pin they reach instead of being timed against a
-# clock edge, and their hold is the synchronizers' own.
+# clock edge, to one core period (core_bound), and their hold is the synchronizers' own.
 set_input_delay {*}$core_outside 0.0 [get_ports {rst_n test_mode}]
 set_input_delay {*}$ring_outside 0.0 [get_ports ring_rst_n]
-set_max_delay 8.333 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n test_mode}]
+set_max_delay $core_bound -ignore_clock_latency -from [get_ports {rst_n ring_rst_n test_mode}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n test_mode}]

@@ -43,7 +43,7 @@ scan-sim-broken: $(SCAN_BROKEN_NETLIST) tests/scan/scan_shift_tb.sv
 	@grep -E 'SCAN SHIFT FAIL' $(DFT_DIR)/logs/scan_sim_broken.log || { echo "scan-sim-broken: no mismatch reported"; exit 1; }
 
 # four-state reset check on the RTL
-RESET_RUN = $(SIMULATOR_RUN) -f rtl/files.f --top reset_tb tests/reset/reset_tb.sv $(CELL_MODELS) $(SRAM_MODELS)
+RESET_RUN = $(SIMULATOR_RUN) -f $(RTL_FILE_LIST) --top reset_tb tests/reset/reset_tb.sv $(CELL_MODELS) $(SRAM_MODELS)
 
 reset-sim: tests/reset/reset_tb.sv
 	@mkdir -p $(DFT_DIR)/logs

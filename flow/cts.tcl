@@ -143,7 +143,7 @@ foreach pin $macro_pins {
 }
 set registers [clock_registers clk $macro_names]
 set register_mean [expr {[tcl::mathop::+ {*}[lmap pin $registers { get_property $pin arrival_max_rise }]] / [llength $registers]}]
-set advance 0.5
+set advance $::env(MACRO_ADVANCE)
 set target [expr {$register_mean - $advance}]
 set candidates {}
 foreach inst [tree_buffers $block] {
@@ -209,7 +209,7 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 set tree_slack [list [sta::worst_slack -max] [sta::worst_slack -min]]
 repair_design
-repair_timing -setup
+repair_setup
 repair_timing -hold -hold_margin 0.1
 set mended [buffer_bare_ports $block]
 puts "cts: [llength $mended] ports given their buffer again: $mended"

@@ -91,6 +91,10 @@ $(FLOW_DIR)/2_3_power.odb: $(FLOW_DIR)/2_3_power.stamp
 	$(call router_stage,flow/power.tcl,$(POWER_INPUT),2_3_power)
 
 # placement
+# SETUP_MARGIN: the slack in ns that setup repair aims for at placement, after the tree and on global routes
+SETUP_MARGIN ?= 0
+export SETUP_MARGIN
+
 $(FLOW_DIR)/3_1_global.stamp: $(FLOW_DIR)/2_3_power.odb flow-force
 	$(call stamp,$(FLOW_DIR)/2_3_power.odb flow/global_place.tcl $(FLOW_COMMON),THREADS MACROS FLOW_SDC PLACE_DENSITY)
 
@@ -112,14 +116,18 @@ $(FLOW_DIR)/3_2_stitch.odb: $(FLOW_DIR)/3_2_stitch.stamp
 $(FLOW_DIR)/3_2_stitch.odb: export SCAN_CHAINS = $(FLOW_DIR)/scan_chains.txt
 
 $(FLOW_DIR)/3_3_place.stamp: $(PLACE_INPUT) flow-force
-	$(call stamp,$(PLACE_INPUT) flow/place.tcl $(FLOW_COMMON),THREADS MACROS FLOW_SDC)
+	$(call stamp,$(PLACE_INPUT) flow/place.tcl $(FLOW_COMMON),THREADS MACROS FLOW_SDC SETUP_MARGIN)
 
 $(FLOW_DIR)/3_3_place.odb: $(FLOW_DIR)/3_3_place.stamp
 	$(call router_stage,flow/place.tcl,$(PLACE_INPUT),3_3_place)
 
 # clock trees, then timing repair on them
+# MACRO_ADVANCE: how far ahead of the registers' mean arrival the tree clocks the SRAMs, in ns
+MACRO_ADVANCE ?= 0.5
+export MACRO_ADVANCE
+
 $(FLOW_DIR)/4_cts.stamp: $(FLOW_DIR)/3_3_place.odb flow-force
-	$(call stamp,$(FLOW_DIR)/3_3_place.odb flow/cts.tcl flow/clock_report.tcl $(FLOW_COMMON),THREADS MACROS FLOW_SDC)
+	$(call stamp,$(FLOW_DIR)/3_3_place.odb flow/cts.tcl flow/clock_report.tcl $(FLOW_COMMON),THREADS MACROS FLOW_SDC MACRO_ADVANCE SETUP_MARGIN)
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.stamp
 	$(call router_stage,flow/cts.tcl,$(FLOW_DIR)/3_3_place.odb,4_cts)
@@ -130,7 +138,7 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.stamp
 export ROUTE_TIME_LIMIT = 5400
 
 $(FLOW_DIR)/5_2_route.stamp: $(FLOW_DIR)/4_cts.odb flow-force
-	$(call stamp,$(FLOW_DIR)/4_cts.odb flow/route.tcl flow/clock_report.tcl $(FLOW_COMMON),THREADS MACROS FLOW_SDC ROUTE_TIME_LIMIT)
+	$(call stamp,$(FLOW_DIR)/4_cts.odb flow/route.tcl flow/clock_report.tcl $(FLOW_COMMON),THREADS MACROS FLOW_SDC ROUTE_TIME_LIMIT SETUP_MARGIN)
 
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_route.stamp
 	$(call router_stage,flow/route.tcl,$(FLOW_DIR)/4_cts.odb,5_2_route)
@@ -199,6 +207,18 @@ flow-routed-picture: $(FLOW_DIR)/6_final.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE=$(abspath $(FLOW_DIR))/routed.png PICTURE_WIDTH=1600 \
 	    $(OPENROAD) -no_init -no_splash -exit flow/routed_picture.tcl > $(FLOW_DIR)/logs/routed_picture.log 2>&1
 	$(CONVERT) $(FLOW_DIR)/routed.png -colors 32 PNG8:$(ROUTED_PICTURE)
+
+# reset pins to their synchronizers on the final layout, at both corners, in one mode
+RESET_PATHS_SDC = constraints/func.sdc
+
+.PHONY: reset-paths
+reset-paths: $(FLOW_DIR)/6_final.odb flow/reset_paths.tcl
+	@mkdir -p $(REPORTS_DIR)
+	INPUT_DB=$(FLOW_DIR)/6_final.odb FLOW_SDC=$(RESET_PATHS_SDC) SPEF_SLOW=$(FLOW_DIR)/6_final_slow.spef \
+	    SPEF_FAST=$(FLOW_DIR)/6_final_fast.spef RESET_PATHS=$(REPORTS_DIR)/6_final_reset_paths.txt \
+	    $(ROUTER_RUN) flow/reset_paths.tcl > $(REPORTS_DIR)/6_final_reset_paths.log 2>&1 \
+	    || { tail -20 $(REPORTS_DIR)/6_final_reset_paths.log; exit 1; }
+	@cat $(REPORTS_DIR)/6_final_reset_paths.txt
 
 # checks through global placement, in every mode
 # Each fails on a constraint that matches nothing, an unconstrained endpoint or port, a macro off its plan,

@@ -2,6 +2,7 @@ set ::clock_tree_built 1
 set platform $::env(PLATFORM_DIR)
 set sram $::env(SRAM_DIR)
 set mode $::env(HANDOFF_MODE)
+set constraints $::env(HANDOFF_SDC)
 set output $::env(HANDOFF_OUTPUT)
 set work $::env(HANDOFF_WORK)
 
@@ -24,7 +25,7 @@ foreach corner {slow fast} {
 # sdc.tcl. write_sdc names the first library that holds the neighbours' driver, which a session of the fast
 # corner alone would not find, so the library is taken off again and the driver found by its cell name, as
 # constraints/interfaces.sdc has it.
-read_sdc constraints/$mode.sdc
+read_sdc $constraints
 write_sdc $work/$mode.sdc
 set source [open $work/$mode.sdc]
 set text [read $source]
@@ -33,6 +34,6 @@ if {![regsub -all -- {-library \S+ (-lib_cell )} $text {\1} text]} {
     error "handoff: write_sdc gave no set_driving_cell with a library in $work/$mode.sdc"
 }
 set target [open ${output}_$mode.sdc w]
-puts $target "# $mode mode of [file tail $output], written from constraints/$mode.sdc on the routed block"
+puts $target "# $mode mode of [file tail $output], written from $constraints on the routed block"
 puts -nonewline $target $text
 close $target

@@ -42,13 +42,13 @@ buffer_ports
 repair_design
 estimate_parasitics -placement
 set design_repaired [list [sta::worst_slack -max] [sta::total_negative_slack -max]]
-repair_timing -setup
+repair_setup
 detailed_placement
 
 # Legalization moves the buffers that repair put over the blocked channel into the regions, by up to a few
 # hundred um, so a second pass repairs what that cost and legalizes again.
 estimate_parasitics -placement
-repair_timing -setup
+repair_setup
 detailed_placement
 check_placement
 global_connect

@@ -262,6 +262,15 @@ proc electrical_misses {} {
     expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}
 }
 
+# setup repair to the margin that SETUP_MARGIN asks for, in ns; with none, to zero slack
+proc repair_setup {} {
+    if {[info exists ::env(SETUP_MARGIN)] && $::env(SETUP_MARGIN) > 0} {
+        repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+    } else {
+        repair_timing -setup
+    }
+}
+
 proc stage_reports {block stage} {
     set reports $::env(REPORTS_DIR)
     report_checks -path_delay max -scenes slow -group_path_count 20 -sort_by_slack -fields {slew capacitance fanout} -digits 3 > $reports/${stage}_setup.txt

@@ -31,8 +31,9 @@ puts [format "route: after global routing setup %.3f ns, hold %.3f ns" {*}$grout
 # cost the margin, and a buffer again at any port whose buffer timing repair took away
 global_route -start_incremental
 repair_design
-if {[lindex $groute_slack 0] < 0 || [lindex $groute_slack 1] < 0} {
-    repair_timing -setup
+set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 0.0}]
+if {[lindex $groute_slack 0] < $setup_margin || [lindex $groute_slack 1] < 0} {
+    repair_setup
     repair_timing -hold -hold_margin 0.05
 }
 set mended [buffer_bare_ports $block]

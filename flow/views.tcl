@@ -17,6 +17,7 @@ set database [view_setting VIEW_DB $results/6_final.odb]
 set parasitics [view_setting VIEW_SPEF $results/6_final_${corner}.spef]
 set model [view_setting VIEW_LIBERTY $results/vltava_l2c_${corner}.lib]
 set library [view_setting VIEW_LIBRARY vltava_l2c_${corner}]
+set constraints [view_setting VIEW_SDC constraints/func.sdc]
 set abstract [view_setting VIEW_LEF [expr {$corner eq "slow" ? "$results/vltava_l2c.lef" : ""}]]
 
 # one corner a session
@@ -30,7 +31,7 @@ foreach macro $::env(MACROS) {
 }
 read_db $database
 set ::timing_view 1
-read_sdc constraints/func.sdc
+read_sdc $constraints
 read_spef $parasitics
 
 write_timing_model -library_name $library $model

@@ -4,6 +4,7 @@ include flow/checks.mk
 include tools/dft.mk
 include tools/bench.mk
 include eco/eco.mk
+include grade/grade.mk
 include tools/revb_bench.mk
 include flow/handoff.mk
 include tools/equivalence.mk

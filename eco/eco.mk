@@ -25,13 +25,13 @@ revb-synth: $(REVB_DIR)/synth/1_synth.v
 revb-route: $(REVB_DIR)/6_final.odb
 revb-gds: $(REVB_DIR)/6_final.gds
 
-# patched RTL: the patches 1 to n of eco/ on a copy of rtl/ in a folder, with its own file list
+# patched RTL: a list of patches, in order, on a copy of rtl/ in a folder, with its own file list
 # Patches apply strictly (no fuzz), so that one that no longer fits rtl/ stops the build.
 define patched_rtl
 	@rm -rf $(1) $(1).new
 	@mkdir -p $(1).new/rtl
 	@cp $(RTL_SOURCES) $(1).new/rtl/
-	@for patch in $(wordlist 1,$(2),$(REVB_PATCHES)); do \
+	@for patch in $(2); do \
 	    echo "patch: $$patch"; \
 	    patch -s -p1 -F0 --no-backup-if-mismatch -d $(1).new < $$patch || { rm -rf $(1).new; exit 1; }; \
 	done
@@ -41,7 +41,7 @@ define patched_rtl
 endef
 
 $(REVB_FILE_LIST): $(RTL_FILE_LIST) $(RTL_SOURCES) $(REVB_PATCHES)
-	$(call patched_rtl,$(REVB_RTL_DIR),$(words $(REVB_PATCHES)))
+	$(call patched_rtl,$(REVB_RTL_DIR),$(REVB_PATCHES))
 
 # synthesis of the patched RTL, the netlist that sign-off's equivalence compares the layout with
 $(REVB_DIR)/synth/1_synth.v: $(REVB_FILE_LIST) $(SYNTHESIS_SCRIPT) tools/tools.mk $(CONSTRAINTS)
@@ -112,7 +112,7 @@ $(REVB_DIR)/steps/%.odb: $(REVA_DIR)/6_final.odb $(REVB_CHANGES) $(REVB_ECO_COMM
 $(REVB_STEP_DBS): private THREADS = $(REVB_THREADS)
 
 $(REVB_DIR)/steps/rtl_%/files.f: $(RTL_FILE_LIST) $(RTL_SOURCES) $(REVB_PATCHES)
-	$(call patched_rtl,$(REVB_DIR)/steps/rtl_$*,$*)
+	$(call patched_rtl,$(REVB_DIR)/steps/rtl_$*,$(wordlist 1,$*,$(REVB_PATCHES)))
 
 # every layer below Metal1, fill included, the same in both revisions
 REVB_LAYER_MAP = $(PLATFORM_DIR)/sg13g2.map

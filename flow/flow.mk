@@ -220,6 +220,18 @@ reset-paths: $(FLOW_DIR)/6_final.odb flow/reset_paths.tcl
 	    || { tail -20 $(REPORTS_DIR)/6_final_reset_paths.log; exit 1; }
 	@cat $(REPORTS_DIR)/6_final_reset_paths.txt
 
+# worst path of each class: at placement on ideal clocks with the flow's constraints, and on the final layout with
+# the tree, the extracted slow corner and the functional mode
+.PHONY: path-classes
+path-classes: $(FLOW_DIR)/3_3_place.odb $(FLOW_DIR)/6_final.odb flow/path_classes.tcl
+	INPUT_DB=$(FLOW_DIR)/3_3_place.odb PATH_CLASSES=$(REPORTS_DIR)/3_3_place_classes.txt \
+	    $(ROUTER_RUN) flow/path_classes.tcl > $(FLOW_DIR)/logs/classes_place.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/classes_place.log; exit 1; }
+	INPUT_DB=$(FLOW_DIR)/6_final.odb FLOW_SDC=$(firstword $(SIGNOFF_SDC)) CLOCKS_BUILT=1 SPEF=$(FLOW_DIR)/6_final_slow.spef \
+	    PATH_CLASSES=$(REPORTS_DIR)/6_final_classes.txt \
+	    $(ROUTER_RUN) flow/path_classes.tcl > $(FLOW_DIR)/logs/classes_final.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/classes_final.log; exit 1; }
+	@echo "placement, ideal clocks:"; cat $(REPORTS_DIR)/3_3_place_classes.txt
+	@echo "final layout:"; cat $(REPORTS_DIR)/6_final_classes.txt
+
 # checks through global placement, in every mode
 # Each fails on a constraint that matches nothing, an unconstrained endpoint or port, a macro off its plan,
 # or an unconnected supply.

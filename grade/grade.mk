@@ -22,7 +22,7 @@ G133_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(G133_DIR) REPORTS_DIR=$(G133
     FLOW_SDC=constraints/flow_133.sdc SIGNOFF_SDC='constraints/func_133.sdc constraints/shift_133.sdc' \
     MACRO_ADVANCE=$(G133_MACRO_ADVANCE) SETUP_MARGIN=$(G133_SETUP_MARGIN) DFT_DIR=$(G133_DIR)/dft FLOORPLAN_CHECK_DIR=$(G133_DIR)/floorplan-check
 
-.PHONY: g133-rtl g133-synth g133-place g133-route g133-finish g133-classes g133-ci g133-equivalence g133-early g133-checks \
+.PHONY: g133-rtl g133-synth g133-place g133-route g133-finish g133-classes g133-reset-paths g133-ci g133-equivalence g133-early g133-checks \
         g133-bench g133-bench-sweep g133-supply g133-supply-bad g133-clock g133-clock-bad g133-signoff
 
 g133-rtl: $(G133_FILE_LIST)
@@ -54,6 +54,10 @@ endif
 # worst path of each class at placement and on the final layout
 g133-classes: $(G133_FILE_LIST)
 	$(G133_MAKE) path-classes
+
+# reset pins to their synchronizers on the final layout
+g133-reset-paths: $(G133_FILE_LIST)
+	$(G133_MAKE) RESET_PATHS_SDC=constraints/func_133.sdc reset-paths
 
 # the grade's checks through global placement, in each of its modes
 g133-ci: $(G133_FILE_LIST)
@@ -93,8 +97,9 @@ g133-supply-bad: $(REVA_DIR)/6_final.def $(G133_DIR)/6_final.def scripts/compare
 	@mkdir -p $(G133_DIR)/cases
 	python3 tests/cases/move_supply_pin.py $(G133_DIR)/6_final.def $(G133_DIR)/cases/6_final_moved_supply.def
 	@python3 scripts/compare_supply $(REVA_DIR)/6_final.def $(G133_DIR)/cases/6_final_moved_supply.def \
-	    > $(G133_DIR)/cases/compare_supply.log; status=$$?; grep -m1 'FAIL supply' $(G133_DIR)/cases/compare_supply.log; \
-	    grep -m1 'FAIL feed' $(G133_DIR)/cases/compare_supply.log; tail -1 $(G133_DIR)/cases/compare_supply.log; \
+	    > $(G133_DIR)/cases/compare_supply.log; status=$$?; \
+	    { grep -m1 'FAIL supply' $(G133_DIR)/cases/compare_supply.log; grep -m1 'FAIL feed' $(G133_DIR)/cases/compare_supply.log; \
+	      tail -1 $(G133_DIR)/cases/compare_supply.log; } | sed 's/^/broken input, failing as it must: /'; \
 	    case $$status in \
 	    1) grep -q 'FAIL supply pin shape VDD' $(G133_DIR)/cases/compare_supply.log && \
 	       grep -q 'FAIL feed point VDD' $(G133_DIR)/cases/compare_supply.log || \
@@ -115,8 +120,10 @@ g133-clock-bad: $(REVA_DIR)/6_final.odb $(G133_DIR)/6_final.odb scripts/compare_
 	@mkdir -p $(G133_DIR)/cases
 	python3 tests/cases/shift_clock_mean.py $(G133_DIR)/reports/6_final_clocks.txt $(G133_DIR)/cases/6_final_clocks_late.txt
 	@python3 scripts/compare_insertion --tolerance $(G133_CLOCK_TOLERANCE_NS) $(REVA_DIR)/reports/6_final_clocks.txt \
-	    $(G133_DIR)/cases/6_final_clocks_late.txt; status=$$?; \
-	    if [ $$status -eq 1 ]; then echo "g133-clock-bad: the late tree was found"; \
+	    $(G133_DIR)/cases/6_final_clocks_late.txt > $(G133_DIR)/cases/compare_insertion.log; status=$$?; \
+	    sed 's/^/broken input: /' $(G133_DIR)/cases/compare_insertion.log; \
+	    if [ $$status -eq 1 ] && grep -q '^FAIL clk slow_late' $(G133_DIR)/cases/compare_insertion.log; then \
+	        echo "g133-clock-bad: the late tree was found"; \
 	    else echo "g133-clock-bad: FAIL, the comparison gave status $$status"; exit 1; fi
 
 # the grade's sign-off, beside rev A's layout for its [frozen] table

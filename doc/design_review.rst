@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work against the requirements and the sign-off limits. Each row gives the failing
 case, its severity, the change made or the reason for none, and the test or run that covers it. Rows R1 to R11 come from
 the first review. Rows S1 to S6 come from a second reading of the plan, and were checked against the design as built.
-Row V1 comes from the random runs on the design as built.
+Row V1 comes from the random runs on the design as built. Rows G1 to G5 come from the review of the 133 MHz grade.
 
 .. list-table::
    :header-rows: 1
@@ -126,3 +126,39 @@ Row V1 comes from the random runs on the design as built.
      - No design change. The specification leaves the order free between the unlock's acceptance and its tag update,
        and the model accepts either outcome and learns it from the write-through.
      - bench runs ``+test=lock`` and ``+test=random +seed=348 +lock_percent=35``
+   * - G1
+     - At 7.5 ns the data macros' read path leaves about 0.01 ns before the clock advance, and the paths into the same
+       macros were expected at about 0 before the advance, from the write data path of flow-09. The advance only moves
+       slack between the two, so both could not be closed by the clock.
+     - high
+     - The advance is set from the read path (0.5 ns), and the paths into the macros are repaired to a 0.15 ns margin.
+       On the grade's RTL the paths into the macros were at +0.355 ns at placement on ideal clocks, and their worst
+       paths start at the issue stage's order and burst registers, not at the write data, so the structural patch that
+       the review proposed would not reach them and none was made. Both budgets are given in :doc:`plan`.
+     - runs grade-01 to grade-03 (placed and final classes); the grade's sign-off
+   * - G2
+     - Rev A's worst path at sign-off, tag compare through the read select into the R register, would be at -0.475 ns
+       at 7.5 ns, and the plan kept every cycle of hit latency.
+     - high
+     - A timing-only patch may spend the sixth cycle on the read data path. On a layout made for 7.5 ns the select
+       class was at +0.825 ns placed and +0.368 ns on the final layout, so the cycle is not spent and the hit latency
+       stays at 5 cycles.
+     - runs grade-01 and grade-03; the grade's bench (``make g133-bench``: latency 5, 2.000 cycles a line) and its sign-off
+   * - G3
+     - Port budgets count from the mean clock arrival at the registers, so a later tree in the grade would take time
+       from the neighbours while the block's own sign-off still passes.
+     - medium
+     - The grade's insertion delay of ``clk``, mean at the registers, is held within 0.15 ns of rev A's at both corners.
+     - ``make g133-clock`` on the flow's clock report, with ``make g133-clock-bad``; README targets table
+   * - G4
+     - A die bound of 4,210,000 um2 would let the grade take a larger die or another shape.
+     - medium
+     - The grade's limit is 4,166,000 um2, and its configuration holds the outline, ports, pins and pin order to rev A's
+       final layout with ``[frozen]``. Supply pins and feed points, which ``[frozen]`` leaves out, are compared by
+       ``scripts/compare_supply``.
+     - the grade's sign-off (``frozen``, ``goals``); ``make g133-supply`` and ``make g133-supply-bad``
+   * - G5
+     - The integration notes gave the block 0.5% of each rail, but the limits held it to the whole 3%.
+     - medium
+     - Both levels' limits hold the block's static drop to 0.5% on each rail.
+     - the sign-off's ``ir`` check on every level

@@ -9,7 +9,8 @@ sit on a daisy-chained register ring.
 
 The block is built in IHP SG13G2 as one flat level, ``vltava_l2c``, with 32,327 standard cells after synthesis (about
 30,000 planned) and 16 SRAM macros. It runs at 120 MHz at the slow corner (1.08 V, 125 C) with 5% OCV, and hold is also
-met at the fast corner. A metal-only respin, ``vltava_l2c_revb``, changes the lock limit and adds one status bit.
+met at the fast corner. A metal-only respin, ``vltava_l2c_revb``, changes the lock limit and adds one status bit. A
+faster grade, ``vltava_l2c_133``, carries rev B's function at 133 MHz in the same outline and pins.
 
 The specification is split into these documents.
 
@@ -240,3 +241,54 @@ are locked, and its line still goes to the target way, unlocked. Rev B also adds
 lock-overflow register, set on any write-through stash, read and cleared over the ring. In rev A that bit reads 0 and
 its clear decode already exists. Base-layer fill is made once in rev A and kept, so that every layer below Metal1 is
 identical between the revisions.
+
+133 MHz grade
+-------------
+
+``vltava_l2c_133`` carries rev B's function at a ``clk`` period of 7.5 ns (133 MHz) and takes the 120 MHz block's
+place on the chip. Its RTL is rtl/ with the patches of eco/ on a copy of its own, and it is built anew by the same flow
+with its own constraints (``constraints/func_133.sdc``, ``shift_133.sdc`` and ``flow_133.sdc``). A timing-only change
+of the grade's own would be a further patch in grade/, after rev B's. None was needed, so the grade's RTL is rev B's.
+
+============================== ========================================== ============================================
+item                           120 MHz block                              133 MHz grade
+============================== ========================================== ============================================
+``clk`` in ``func``            8.333 ns                                   7.5 ns
+crossing and reset bounds      8.333 ns                                   7.5 ns
+``ring_clk``, ``shift``        50 ns; 40 ns                               the same
+port budgets                   3.3, 3.75, 4.5 and 20 ns                   the same nanoseconds
+hit latency, hit stream        5 of 6 cycles; 2 cycles a line             the same
+outline, pins, pin order       8,455 sites by 269 rows                    rev A's, held by ``[frozen]``
+supply pins, feed points       TopMetal1 stripes                          rev A's, compared by ``scripts/compare_supply``
+macro clock advance            0.5 ns                                     0.5 ns
+setup repair margin            none                                       0.15 ns
+clock insertion delay          2.735 ns slow, 1.060 ns fast               within 0.15 ns of rev A's at both corners
+============================== ========================================== ============================================
+
+The port budgets stand for the neighbours' own logic and wires, which do not shrink with the period, so the block
+takes the whole cut: 4.2 ns stay inside on ``s_axi_``, 3.75 ns on ``m_axi_`` and 3.0 ns on ``stash_``.
+
+Macro paths at 7.5 ns
+~~~~~~~~~~~~~~~~~~~~~
+
+The data macros' read path and the paths into the macros share the clock advance. The read path can only be helped
+by the advance, while the paths into the macros can be sized and buffered, so the advance is set from the read path and
+the paths into the macros are repaired to a margin. The budgets below are those of the worst path of each class on the
+grade's final layout at the slow corner with maximum RC (run grade-03).
+
+============================================ ========== ============================================ ==========
+read path, macro to array register           ns         paths into the macros                        ns
+============================================ ========== ============================================ ==========
+period                                       7.500      period                                       7.500
+macro clock, late                            -2.171     register clock, late                         -2.774
+register clock, early                        +2.279     macro clock, early                           +1.886
+reconvergence pessimism                      +0.094     reconvergence pessimism                      +0.068
+setup uncertainty                            -0.250     setup uncertainty                            -0.250
+scan flop setup                              -0.321     macro address setup (negative)               +0.671
+macro clock to output, late derate           -6.777     register, issue logic and wire               -6.898
+slack                                        +0.354     slack                                        +0.203
+============================================ ========== ============================================ ==========
+
+Before the advance, the read path leaves about 0.01 ns (6.60 ns clock to output, 0.33 ns of OCV, 0.25 ns of
+uncertainty and 0.31 ns of setup in 7.5 ns). The worst path into the macros runs from the request unit's write-set
+register through the issue stage's arbitration and address selection to tag 0's address.

@@ -31,6 +31,9 @@ flow-14-four-line-buffers   GDS                +0.495    0           +0.057    0
 flow-15-via-resistance      GDS                +0.176    0           +0.081    0          n/a   800,439
 flow-16-tag-word-flops      GDS, sign-off      +0.327    0           +0.080    0          0     810,756
 signoff-02-release-1.0      sign-off, release  +0.358    0           +0.079    0          0     810,756
+grade-01-path-classes       GDS                +0.150    0           +0.077    0          n/a   809,006
+grade-02-macro-advance      GDS, sign-off      +0.130    0           +0.080    0          n/a   n/a
+grade-03-repair-margin      GDS, sign-off      +0.203    0           +0.080    0          n/a   821,297
 =========================== ================== ========= =========== ========= ========== ===== ============
 
 The synthesis row gives the synthesis estimate of setup slack. flow-07 and flow-08 are runs of the checks
@@ -38,3 +41,7 @@ through global placement; flow-08 failed them. flow-10's one DRC rule is the glo
 block leaves to the chip; flow-11's sign-off run stopped before its DRC. The signoff-01 row gives the sign-off
 command's own slacks, which are the worst over both modes and every corner. The signoff-02 row
 gives rev A's figures from the record and release runs of ``make signoff``; rev B's are in that run's record.
+
+The grade rows are the 133 MHz grade at 7.5 ns. grade-02's row gives the layout with the 0.5 ns advance and no
+margin, the one of its three on which the sign-off command's timing groups ran (setup +0.206 ns, hold +0.080 ns); its
+area was not kept. grade-03's sign-off figures are those of the grade in ``runs/signoff.csv``.

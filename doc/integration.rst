@@ -2,18 +2,20 @@ Integration notes
 =================
 
 ``vltava_l2c`` is a hard block with its own power grid, clock trees and scan chains. It sits in a 4:1 strip, 4,066.08 x
-1,024.38 um, between the core cluster in the north and the memory controller in the south, with the network DMA's
-stash port on the west edge and the register ring on the east edge. Two revisions are delivered. Rev A,
-``vltava_l2c``, ships to the first customers, and rev B, ``vltava_l2c_revb``, is its metal-only respin. Both have the
-same outline, pins, cells, placement and clock tree, so either one fits the same place in the chip. This note lists
+1,024.38 um, between the core cluster in the north and the memory controller in the south, with the network DMA's stash
+port on the west edge and the register ring on the east edge. Three levels are delivered. Rev A, ``vltava_l2c``, ships
+to the first customers, and rev B, ``vltava_l2c_revb``, is its metal-only respin. Both have the same outline, pins,
+cells, placement and clock tree. The 133 MHz grade, ``vltava_l2c_133``, carries rev B's function at 7.5 ns in a layout
+of its own with rev A's outline, pins and supply pins. Any of the three fits the same place in the chip. This note lists
 what chip integration receives and what the block expects from the chip and its neighbours.
 
 Views
 -----
 
-``make handoff`` writes the views of both revisions, each from its final routed database, into a folder of its own:
-``build/handoff/vltava_l2c/`` from rev A's database in ``build/flow/`` and ``build/handoff/vltava_l2c_revb/`` from rev
-B's in ``build/revb/``. ``make handoff-vltava_l2c`` and ``make handoff-vltava_l2c_revb`` write one revision.
+``make handoff`` writes the views of every level, each from its final routed database, into a folder of its own:
+``build/handoff/vltava_l2c/`` from rev A's database in ``build/flow/``, ``build/handoff/vltava_l2c_revb/`` from rev
+B's in ``build/revb/`` and ``build/handoff/vltava_l2c_133/`` from the grade's in ``build/g133/``. ``make
+handoff-vltava_l2c`` and the like write one level.
 ``HANDOFF_INPUT_<revision>`` and ``HANDOFF_STEM_<revision>`` name another database folder and file name, and
 ``HANDOFF_DIR`` another output folder. In the table, ``<r>`` stands for the revision's name.
 
@@ -33,7 +35,7 @@ file                     content
 ``manifest.txt``         commit, source database and the sha256 of every file above
 ======================== ===================================================================================
 
-The LEF macro and the Liberty cell are ``vltava_l2c`` in both revisions, and the Liberty libraries are named
+The LEF macro and the Liberty cell are ``vltava_l2c`` in every level, and the Liberty libraries are named
 ``<r>_slow`` and ``<r>_fast``. Each timing model is written in a session with only its own corner loaded, because with
 both corners loaded the fast model would take the slow clock-to-output and hide hold misses at the chip level. The
 models are made from the functional SDC without the neighbours' driving cell, since the chip's own drivers time the
@@ -81,9 +83,9 @@ Every signal pin lies on the die edge that faces its neighbour, on the tracks, a
 listed in order along the edge, with direction, layer, centre and size, in ``doc/pins/north.txt``, ``south.txt``,
 ``west.txt`` and ``east.txt``. ``make pin-edges`` writes these files with ``scripts/pin_edges`` from rev A's routed DEF,
 which places each pin by the edge its shape touches, and ``make handoff`` writes the same files into each revision's
-folder. Rev B's sign-off holds its pins and their order to rev A's (``[frozen]`` pins and pin order).
-``doc/pin_order.txt`` is the floorplan stage's own list of the same pins, which the sign-off run holds equal to the one
-just built.
+folder. The sign-off of rev B and of the 133 MHz grade holds their pins and their order to rev A's (``[frozen]`` pins
+and pin order). ``doc/pin_order.txt`` is the floorplan stage's own list of the same pins, which the sign-off run holds
+equal to the one just built.
 
 ====== ====================== ===================================== ===== ================== =========================
 edge   neighbour              ports                                 pins  layers             span (um), pitch (um)
@@ -230,3 +232,35 @@ the antenna figures of ``m_axi_rdata[98]`` (partial Metal4 area 61.10 against 61
 against 73.0), whose wire the router moved beside a changed net. A chip that takes rev B replaces the GDS, LEF,
 netlist, parasitics, constraints and timing models with those in ``build/handoff/vltava_l2c_revb/`` and keeps the
 rest.
+
+133 MHz grade
+-------------
+
+The 133 MHz grade, ``vltava_l2c_133``, carries rev B's function at a ``clk`` period of 7.5 ns and takes the same place
+on the chip. It is a new layout from the same RTL and patches, not a respin: its cells, placement and clock tree are
+its own, while its outline, signal pins, pin order, supply pins and feed points are rev A's. ``make
+handoff-vltava_l2c_133`` writes its views into ``build/handoff/vltava_l2c_133/``, the same files as for the other
+levels, with its constraints written from ``constraints/func_133.sdc`` and ``constraints/shift_133.sdc``. In the
+hand-off of its final layout (run grade-03) its pin files came out byte for byte those of rev A, and its LEF, with the
+macro's name set aside, differs from rev A's only in the antenna figures of the pins.
+
+=================================== ================================ ================================================
+item                                120 MHz block                    133 MHz grade
+=================================== ================================ ================================================
+``clk`` in ``func``                 8.333 ns                         7.5 ns
+crossing and reset bounds           8.333 ns                         7.5 ns
+port budgets at the pins            3.3, 3.75, 4.5 and 20 ns         the same
+``clk`` insertion, mean, slow       2.735 ns (2.521 to 2.989)        2.702 ns (2.515 to 2.833)
+``clk`` insertion, mean, fast       1.060 ns                         1.027 ns
+SRAM clock advance, slow            0.296 to 0.633 ns                0.442 to 0.650 ns
+power, sustained workload           90.85 mW                         99.58 mW
+static IR drop, worse rail          0.157% (1.88 mV)                 0.120% (1.44 mV)
+function                            rev A or rev B                   rev B's
+=================================== ================================ ================================================
+
+The grade's tree puts the mean arrival at the registers 0.033 ns earlier than rev A's at both corners, within the
+0.15 ns that lets the chip's tree serve either grade, so the chip delivers ``clk`` to the pin as for the 120 MHz block
+and the neighbours keep their budgets. The power is that of the sign-off command's run on the workload at 7.5 ns, the
+typical corner (1.2 V, 25 C), and rises with the clock; the drop stays within the block's 0.5% share. The timing
+models are written as for rev A, each corner in a session of its own, and are not interchangeable with the 120 MHz
+block's: a chip that runs ``clk`` at 7.5 ns must time the block with the grade's models.

@@ -134,6 +134,12 @@ Other targets:
 | `make dft-checks` | scan shift through every chain, the reset check and the spare-cell check, each also on a broken input |
 | `make bench-sweep` | the random test over many seeds |
 | `make flow-picture`, `make flow-routed-picture` | doc/images/placed.png and doc/images/routed.png |
+| `make path-classes`, `make reset-paths` | the worst path of each path class at placement and on the final layout; the reset pins' delays to their synchronizers |
+| `make g133-finish` | the 133 MHz grade to its filled GDS in build/g133/ (`g133-synth`, `g133-place`, `g133-route` stop earlier) |
+| `make g133-checks`, `make g133-supply`, `make g133-clock` | the grade's floorplan, scan, reset, spare-cell and layer checks; its supply pins and feed points against rev A's; its clock insertion delay against rev A's; each also on a broken input (`-bad`) |
+| `make g133-bench`, `make g133-classes`, `make g133-reset-paths` | rev B's bench runs on the grade's RTL at 7.5 ns; the grade's path classes and reset paths |
+| `make g133-ci`, `make g133-equivalence`, `make g133-early` | the grade's flow through global placement with its checks, that netlist against its RTL, and the sign-off command's early checks |
+| `make g133-signoff` | the sign-off run of `vltava_l2c_133` |
 
 ## Needed tools
 
@@ -153,9 +159,10 @@ the platform files from `$FLOW_HOME`.
 | constraints/ | the SDC of each mode |
 | flow/ | the layout scripts, one a stage, `flow.mk` and the hand-off rules |
 | eco/ | rev B: its patches of the RTL and the change scripts that make them on rev A's routed database |
+| grade/ | the 133 MHz grade: its make include, and the place for timing-only patches of its own (none so far) |
 | tools/ | everything that names the EDA tools: make includes, synthesis script, versions |
 | scripts/ | the project's own checks, the CI steps and `make signoff` |
 | tests/ | scan and reset benches, the unit bench of rev B's stash bit; `tests/cases/` holds the generators of the broken inputs |
-| signoff/ | the sign-off configuration, the locked limits, the IR-drop feed points and the pending list |
+| signoff/ | the sign-off configuration of each level, the locked limits, the IR-drop feed points and the pending list |
 | doc/ | the specification (start at doc/plan.rst), the integration notes and the pin files of each edge |
 | runs/ | the table of runs and a record of each run that decided something |

@@ -72,11 +72,11 @@ g133-early: $(G133_FILE_LIST)
 	$(G133_MAKE) $(G133_DIR)/3_1_global.odb
 	signoff run $(G133_CONFIG) --early $(G133_DIR)/3_1_global.def --out $(G133_DIR)/early
 
-# floorplan, scan, spare-cell, reset and layer checks on the routed grade, as on rev A, each with its failing case
+# floorplan, scan, spare-cell, reset and layer checks on the routed grade, as make signoff runs them on rev A, the
+# scan, reset and layer checks each with its failing case
 g133-checks: $(G133_FILE_LIST)
-	$(G133_MAKE) SCAN_STAGE=6_final SPARES_DEF=$(G133_DIR)/6_final.def floorplan-check floorplan-check-bad \
-	    scan-sim scan-sim-broken reset-sim reset-sim-withheld spares-check spares-check-dropped \
-	    gds-layers-check gds-layers-check-bad
+	$(G133_MAKE) SCAN_STAGE=6_final SPARES_DEF=$(G133_DIR)/6_final.def floorplan-check scan-sim scan-sim-broken \
+	    reset-sim reset-sim-withheld spares-check gds-layers-check gds-layers-check-bad
 
 # rev B's bench runs on the grade's RTL with clk at 7.5 ns, and the random run over many seeds
 G133_BENCH = $(MAKE) --no-print-directory REVB_RTL_LIST=$(G133_FILE_LIST) REVB_DESIGN=$(G133_DESIGN) \

@@ -47,7 +47,8 @@ At placement the flow's constraints leave ``scan_en`` free, so the transport cla
 clock's insertion delay, mean at the registers, is 2.702 ns slow and 1.027 ns fast, 0.033 ns earlier than rev A's at
 both corners (``make g133-clock``). The data macros are clocked 0.44 to 0.65 ns ahead of the registers at the slow
 corner. Global routing had no overflow. The standard cells take 821,297 um2 without fill, 1.3% more than rev A's
-810,756 um2.
+810,756 um2. The 16 macros stand where rev A's do, with the same orientations, in the two final DEFs, and their clock
+advance target is rev A's.
 
 Figures before and after
 ------------------------

@@ -14,6 +14,21 @@ vltava_l2c,setup_slack_ns,0.357756
 vltava_l2c,synth_cells,32327
 vltava_l2c,timed_endpoints,31160
 vltava_l2c,wire_length_um,5.51844e+06
+vltava_l2c_133,bench_hit_cycles_per_line,2
+vltava_l2c_133,bench_hit_latency_cycles,5
+vltava_l2c_133,cell_area_um2,821920
+vltava_l2c_133,core_area_um2,4.12666e+06
+vltava_l2c_133,die_area_um2,4.16521e+06
+vltava_l2c_133,excepted_endpoints,2748
+vltava_l2c_133,exceptions,10
+vltava_l2c_133,hold_slack_ns,0.07454
+vltava_l2c_133,max_delays_ns,7.5
+vltava_l2c_133,period_ns,7.5
+vltava_l2c_133,power_mw,99.5759
+vltava_l2c_133,setup_slack_ns,0.300445
+vltava_l2c_133,synth_cells,32075
+vltava_l2c_133,timed_endpoints,31164
+vltava_l2c_133,wire_length_um,5.48481e+06
 vltava_l2c_revb,bench_hit_cycles_per_line,2
 vltava_l2c_revb,bench_hit_latency_cycles,5
 vltava_l2c_revb,cell_area_um2,810756

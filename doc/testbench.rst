@@ -468,6 +468,10 @@ bench passes on rev A's RTL and on the patched copy, and the sign-off lock, desi
 both (runs ``fn`` and ``fnb``: 12 of 12 runs each, figures 2 and 5, rev A lines 99.688% and branches 99.238%, rev B
 lines 97.362% and branches 96.408%).
 
+The 133 MHz grade's RTL is rev B's, and its runs use rev B's bench runs with ``clk`` at 7.5 ns. In the record run of
+release 1.1 its mutant check drew the same mutants as rev B's and the same eight survive (26 of 30, 16 of 20 in
+control logic), with lines 97.517% and branches 96.597% covered.
+
 Figures
 -------
 
@@ -476,4 +480,4 @@ its last, plus one, divided by the 640 lines. ``hit_latency_cycles`` is the larg
 handshake to its first R handshake in the stream. Every read of the stream has an ID that no older read in flight
 holds, so each is under the latency guarantee. The specification's limits are 2.0 and 6. With four line buffers, rev
 A's workload run in the sign-off bench check gives 2 and 5, and rev B's in ``make bench-revb`` gives 2.000 and 5, as
-printed.
+printed. The grade's in ``make g133-bench``, at 7.5 ns, gives 2.000 and 5.

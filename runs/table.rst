@@ -33,7 +33,8 @@ flow-16-tag-word-flops      GDS, sign-off      +0.327    0           +0.080    0
 signoff-02-release-1.0      sign-off, release  +0.358    0           +0.079    0          0     810,756
 grade-01-path-classes       GDS                +0.150    0           +0.077    0          n/a   809,006
 grade-02-macro-advance      GDS, sign-off      +0.130    0           +0.080    0          n/a   n/a
-grade-03-repair-margin      GDS, sign-off      +0.203    0           +0.080    0          n/a   821,297
+grade-03-repair-margin      GDS, sign-off      +0.203    0           +0.080    0          0     821,297
+signoff-03-release-1.1      sign-off, release  +0.358    0           +0.079    0          0     810,756
 =========================== ================== ========= =========== ========= ========== ===== ============
 
 The synthesis row gives the synthesis estimate of setup slack. flow-07 and flow-08 are runs of the checks
@@ -44,4 +45,6 @@ gives rev A's figures from the record and release runs of ``make signoff``; rev 
 
 The grade rows are the 133 MHz grade at 7.5 ns. grade-02's row gives the layout with the 0.5 ns advance and no
 margin, the one of its three on which the sign-off command's timing groups ran (setup +0.206 ns, hold +0.080 ns); its
-area was not kept. grade-03's sign-off figures are those of the grade in ``runs/signoff.csv``.
+area was not kept. grade-03's sign-off figures are those of the grade in ``runs/signoff.csv``: setup +0.300 ns, hold
++0.075 ns, DRC clean, on the flow's +0.203 and +0.080 ns. The signoff-03 row gives rev A's figures from the record
+and release runs of release 1.1; the grade's and rev B's are in that run's record.

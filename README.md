@@ -5,23 +5,26 @@ Vltava-L2C is a 32 KiB, four-way, write-back L2 cache with lock-on-stash for fou
 stashes and locks whole lines over a stash port, misses and evictions go to memory over an AXI4 master port, and its
 registers sit on a register ring clocked at 20 MHz. Rev B, `vltava_l2c_revb`, is its metal-only respin: a set always
 keeps one unlocked way, a sticky "stash fell back" bit, and the revision field reading 1, made of spare cells and wired
-on Metal1 and above on rev A's routed database.
+on Metal1 and above on rev A's routed database. The 133 MHz grade, `vltava_l2c_133`, carries rev B's function at a
+7.5 ns core clock, built anew from the same RTL and patches through the same flow, in rev A's outline with rev A's
+pins, pin order, supply pins and feed points, so that it takes the same place on the chip.
 
 ![routed layout of rev A](doc/images/routed.png)
 
-Both levels are signed off. `make signoff` from a clean checkout of commit 72501cb built rev A to GDS, rev B from it,
-the hand-off views of both, and ended `SIGNOFF PASS` for `vltava_l2c` and `vltava_l2c_revb` with the project's own
-checks passing; its figures are recorded in [runs/signoff.csv](runs/signoff.csv) by commit 0062050. **Release 1.0 is
-commit 0062050**: `SIGNOFF_RELEASE=1 make signoff` from a clean checkout of it ended `SIGNOFF PASS` on both levels
-under the release bars, with every figure matching the record (run
-[signoff-02-release-1.0](runs/signoff-02-release-1.0.rst)). signoff/pending lists no open item. Commits after 0062050
-change only CI, the run records and the documents, none of the inputs of the build.
+All three levels are signed off. `make signoff` from a clean checkout of commit 3be5a54 built rev A to GDS, the
+133 MHz grade through the same flow, rev B from rev A's routed database, the hand-off views of all three, and ended
+`SIGNOFF PASS` for `vltava_l2c`, `vltava_l2c_133` and `vltava_l2c_revb` with the project's own checks passing; its
+figures are recorded in [runs/signoff.csv](runs/signoff.csv) by commit 34241ce. **Release 1.1 is commit 34241ce**:
+`SIGNOFF_RELEASE=1 make signoff` from a clean checkout of it ended `SIGNOFF PASS` on all three levels under the release
+bars, with every figure matching the record (run [signoff-03-release-1.1](runs/signoff-03-release-1.1.rst)). Release
+1.0 was commit 0062050. signoff/pending lists no open item.
 
 ## Targets and results, rev A
 
-Figures are from the record run of `make signoff` on commit 72501cb, which the release run on commit 0062050 repeated
-to the same values (run `signoff-02-release-1.0`), on the layout of flow run `flow-16-tag-word-flops`; rev B's changes
-are recorded in `eco-03-final-layout`. All runs are in [runs/](runs/table.rst). Timing is at the slow corner (1.08 V, 125 C, maximum RC) for setup and the fast corner
+Figures are from the record run of `make signoff` on commit 3be5a54, which the release run on commit 34241ce repeated
+to the same values (run `signoff-03-release-1.1`), on the layout of flow run `flow-16-tag-word-flops`, which the
+flow rebuilt byte for byte; rev B's changes are recorded in `eco-03-final-layout`. Release 1.0's runs on the same
+layout gave the same figures. All runs are in [runs/](runs/table.rst). Timing is at the slow corner (1.08 V, 125 C, maximum RC) for setup and the fast corner
 (1.32 V, -40 C, minimum RC) for hold, with 5% OCV, in both modes.
 
 | Target | Specification | Measured | Source |
@@ -35,7 +38,7 @@ are recorded in `eco-03-final-layout`. All runs are in [runs/](runs/table.rst). 
 | size | about 30,000 cells, 16 SRAMs | 32,327 standard cells and 16 SRAMs after synthesis, `LINE_BUFFERS` = 4 | sign-off `size` |
 | starting utilization | 52% | 51.92% (macros included) | `make floorplan-check` |
 | outline | strip of about 4:1; die at most 4,210,000 um2 | 8,455 sites by 269 rows; core 4,058.40 x 1,016.82 um; die 4,066.08 x 1,024.38 um, 4,165,211 um2 (3.97:1) | `make floorplan-check`, sign-off goal `die_area_um2` |
-| static IR drop | within 3% on each rail | 0.157% (1.88 mV) on the worse rail, fed where the chip's TopMetal2 crosses | sign-off `ir` |
+| static IR drop | within 0.5% on each rail, the block's share of 3% | 0.157% (1.88 mV) on the worse rail, fed where the chip's TopMetal2 crosses | sign-off `ir` |
 | spare cells | about 2% of cell area, every cell within 100 um | 2.26%, farthest cell 98.0 um | `make spares-check` on the routed DEF |
 | lock check (design review R5) | at least 2 ns of slack, slow corner with maximum RC | +3.465 ns | `make lock-margin-check` |
 | DRC and LVS | clean, no waiver | clean | sign-off `drc`, `lvs` |
@@ -54,10 +57,33 @@ are recorded in `eco-03-final-layout`. All runs are in [runs/](runs/table.rst). 
 | core clock, hold | as rev A | setup +0.358 ns, hold +0.079 ns | sign-off `slack` |
 | lock check | positive | +2.278 ns | flow report of the changed layout |
 | DRC and LVS | clean, no waiver | clean | sign-off `drc`, `lvs` |
-| static IR drop | within 3% on each rail | 0.157% (1.88 mV) | sign-off `ir` |
+| static IR drop | within 0.5% on each rail | 0.157% (1.88 mV) | sign-off `ir` |
 | coverage | 90% of lines and branches | 97.4% of lines, 96.4% of branches | sign-off `coverage` |
 | mutants | 85% of all, 70% of control | 86.7% (26 of 30), 80% (16 of 20) | sign-off `mutants` |
 | hit stream, hit latency | 2 cycles a line, 6 cycles | 2 and 5 | bench `+test=workload +revision=1` |
+
+## Targets and results, 133 MHz grade
+
+Figures are from the same record run of `make signoff` on commit 3be5a54, repeated by the release run on commit 34241ce, on
+the grade's layout of run [grade-03-repair-margin](runs/grade-03-repair-margin.rst); the closure is recorded in runs
+grade-01 to grade-03. Timing is at the corners of rev A, with `clk` at 7.5 ns.
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| core clock | 133 MHz (7.5 ns), 250 ps setup uncertainty | setup slack +0.300 ns | sign-off `slack` |
+| hold | 50 ps uncertainty; at least +0.05 ns at the fast corner for the grade's own metal-only changes | hold slack +0.075 ns | sign-off `slack` |
+| clock insertion delay | `clk`, mean at the registers, within 0.15 ns of rev A's 2.735 ns slow and 1.060 ns fast | 2.702 ns slow and 1.027 ns fast, 0.033 ns earlier at both | `make g133-clock` on the flow's clock report |
+| static IR drop | within 0.5% on each rail | 0.120% (1.44 mV) on the worse rail | sign-off `ir` |
+| utilization | 52% at the start | 51.96% (macros included) | `make g133-checks` (floorplan check) |
+| outline and pins | rev A's; die at most 4,166,000 um2 | 4,165,211 um2; outline, ports, pins and pin order kept; 108 supply pin shapes and 594 feed points equal to rev A's | sign-off `frozen`, goal `die_area_um2`; `make g133-supply` |
+| spare cells | about 2% of cell area, every cell within 100 um | 2.25%, farthest cell 96.3 um | `make g133-checks` on the routed DEF |
+| power | no limit | 99.58 mW on the sustained workload at 7.5 ns | sign-off `power` |
+| hit latency | first beat within 6 cycles | 5 cycles | bench `+test=workload +revision=1` at 7.5 ns |
+| hit stream | one line every two cycles | 2 cycles per line | bench `+test=workload +revision=1` at 7.5 ns |
+| size | about 30,000 cells, 16 SRAMs | 32,075 standard cells and 16 SRAMs after synthesis | sign-off `size` |
+| DRC and LVS | clean, no waiver | clean | sign-off `drc`, `lvs` |
+| coverage | 90% of lines and branches | 97.5% of lines, 96.6% of branches | sign-off `coverage` |
+| mutants | 85% of all, 70% of control | 86.7% (26 of 30), 80% (16 of 20) | sign-off `mutants` |
 
 ## Status
 
@@ -70,7 +96,12 @@ Closed:
   outline derived again for them.
 - Rev B: the three patches in eco/, the change scripts that make them of spare cells on rev A's routed database, their
   proofs, the layer comparison, its bench and the unit bench of the stash bit (doc/testbench.rst).
-- The hand-off views of both revisions (`make handoff`) and the integration notes (doc/integration.rst).
+- The 133 MHz grade: rev B's RTL through the same flow at 7.5 ns with its own constraints, a macro advance set from
+  the read path and a setup repair margin for the paths into the macros (runs grade-01 to grade-03), its own checks,
+  bench runs, hand-off views and sign-off. Its paths did not call for a timing-only patch: the paths into the macros
+  were at +0.355 ns placed on ideal clocks, their worst paths start at the issue stage rather than at the write data,
+  and the read select met 7.5 ns without the sixth cycle of hit latency (doc/design_review.rst, G1 and G2).
+- The hand-off views of all three levels (`make handoff`) and the integration notes (doc/integration.rst).
 - Density: the kit's density rules are not run at block level, because their global TopMetal2 minimum (TM2.c) can
   only be met by the chip, which owns TopMetal2 over the block. The block draws no TopMetal2, which
   `make gds-layers-check` checks, and is filled from Activ to TopMetal1. After fill, as a share of the die (fill step
@@ -78,9 +109,14 @@ Closed:
   Metal5 39.6%, TopMetal1 43.6%, TopMetal2 0%.
 - Release 1.0, commit 0062050: both levels signed off from a clean checkout, under the release bars
   (`signoff-02-release-1.0`).
+- Release 1.1, commit 34241ce: all three levels signed off from a clean checkout, under the release bars
+  (`signoff-03-release-1.1`).
+- The reset-path delays of the integration notes, from the final layouts of every level (`make reset-paths`), and the
+  routed picture above, which draws the macros by kind and the routing thin over the placement.
 - CI with the function checks of both revisions, coverage, mutants, the protocol models, a random sweep with its
   failing cases, the four-state reset check, the flow through global placement, equivalence, the early checks and the
-  floorplan and scan check.
+  floorplan and scan check, and for the 133 MHz grade its flow through global placement with its checks, the
+  equivalence of that netlist with its RTL and its early checks.
 
 RTL freeze: the RTL was frozen at commit 355d5da. Two changes followed it, each with its reason. Commit 058a6bd set
 `LINE_BUFFERS` to 4, since synthesis counted 36,667 cells with six line buffers against the planned 30,000 (design
@@ -95,10 +131,17 @@ Open:
 - Seven mutants survive rev A's draw and eight rev B's, the same seven and one that rev B's lock limit makes equal to
   the design (doc/testbench.rst, Mutants). For each, the document gives the reason why no sequence at the ports can
   tell it from the design; they are listed rather than caught.
-- Rev B's "stash fell back" bit is built as the requirement words it, but under rev B's lock limit no stash writes
-  through in fault-free operation, so its set path cannot be reached from the ports; a unit bench sets, reads and
-  clears it (`make revb-unit`). This stays open with the customer.
+- Rev B's "stash fell back" bit, which the grade carries too, is built as the requirement words it, but under rev B's
+  lock limit no stash writes through in fault-free operation, so its set path cannot be reached from the ports; a unit
+  bench sets, reads and clears it (`make revb-unit`). This stays open with the customer.
 - The timing models leave out path exceptions with `-through` or `-to` points and have not been used at chip level.
+- The grade's RTL is rev B's, and the sign-off command drew the same mutants on it: the same eight survive (0, 12,
+  17, 30, 92, 96, 97 and 101), for the reasons given in doc/testbench.rst.
+- The grade's lock check has +1.094 ns on the flow's final report, less than the 2 ns that rev A keeps for rev B's
+  change. The grade already carries that change and no limit applies, but a later change to its lock check has less
+  room than rev A had.
+- The path classes are measured by the flow's own report (`make path-classes`), whose slack on the grade's final layout
+  reads 0.1 ns under the sign-off command's (+0.203 against +0.300 ns).
 
 ## Use
 
@@ -113,7 +156,10 @@ the protocol models
 with a counterexample for each of their rules, a sweep of the random test over 300 seed and lock-rate pairs with its
 failing cases, the four-state reset simulation, the flow through global placement with its checks, the equivalence of
 that flow's netlist with the RTL, the sign-off command's early checks on the placed layout, and the floorplan and scan
-target check. It prints `N passed, N failed` and exits non-zero on any failure. It took 11 minutes on 15 cores from a clean checkout.
+target check, and for the 133 MHz grade its flow through global placement with its checks in each of its modes,
+that netlist's equivalence with the grade's RTL and the sign-off command's early checks. It prints
+`N passed, N failed` and exits non-zero on any failure. It took 13 minutes on 15 cores from a clean checkout
+(15 of 15 steps passed on commit 5994e99).
 
 Other targets:
 
@@ -125,11 +171,11 @@ Other targets:
 | `make cts`, `make route` | clock trees and repair; global and detailed routing |
 | `make finish` | final database, netlist, parasitics and the filled GDS (build/flow/6_final.gds) |
 | `make views` | the block's LEF abstract and slow and fast timing models |
-| `make signoff` | both levels from a clean checkout: rev A to GDS, rev B from it, the project's own checks, the hand-off views and the whole sign-off run of each level (`SIGNOFF_RELEASE=1` applies the release bars; `SIGNOFF_RECORD=0` leaves runs/signoff.csv alone) |
+| `make signoff` | all three levels from a clean checkout: rev A to GDS, the 133 MHz grade, rev B from rev A, the project's own checks on each, the hand-off views and the whole sign-off run of each level (`SIGNOFF_RELEASE=1` applies the release bars; `SIGNOFF_RECORD=0` leaves runs/signoff.csv alone) |
 | `make revb` | rev B: the patched RTL, the changes on rev A's routed database, its GDS, the layer comparison, the timing and limit check and the proofs, each with its failing case |
 | `make revb-signoff` | the sign-off run of `vltava_l2c_revb` |
 | `make bench-revb`, `make revb-unit` | rev B's bench runs and the unit bench of the stash bit |
-| `make handoff` | the hand-off views of both revisions in build/handoff/ (GDS, LEF, Liberty and SPEF of both corners, netlist, SDC of both modes, pin files, manifest) |
+| `make handoff` | the hand-off views of all three levels in build/handoff/ (GDS, LEF, Liberty and SPEF of both corners, netlist, SDC of both modes, pin files, manifest) |
 | `make model` | the two protocol models (needs the Debian package rumur) |
 | `make dft-checks` | scan shift through every chain, the reset check and the spare-cell check, each also on a broken input |
 | `make bench-sweep` | the random test over many seeds |

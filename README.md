@@ -158,8 +158,8 @@ failing cases, the four-state reset simulation, the flow through global placemen
 that flow's netlist with the RTL, the sign-off command's early checks on the placed layout, and the floorplan and scan
 target check, and for the 133 MHz grade its flow through global placement with its checks in each of its modes,
 that netlist's equivalence with the grade's RTL and the sign-off command's early checks. It prints
-`N passed, N failed` and exits non-zero on any failure. It took 13 minutes on 15 cores from a clean checkout
-(15 of 15 steps passed on commit 5994e99).
+`N passed, N failed` and exits non-zero on any failure. It took 10 to 13 minutes on 15 cores from a clean checkout
+(15 of 15 steps passed on commits 5994e99 and 07ea660).
 
 Other targets:
 

@@ -27,6 +27,16 @@ set_register_policy keep
 set_keep_registers
 set_keep_hierarchy -all -across
 
+# inferred clock gates
+# With CLOCK_GATING set, every bank of at least CLOCK_GATE_BITS flops that shares a load enable gets a
+# sg13g2_slgcp_1, except the registers of CLOCK_GATE_EXCEPT and those behind a gate of the RTL. Synthesis
+# ties the gates' test enables low, and the scan step moves them to scan_en.
+set clock_gating [expr {[info exists ::env(CLOCK_GATING)] && $::env(CLOCK_GATING) eq "1"}]
+if {$clock_gating} {
+    set_clock_gating -cells sg13g2_slgcp_1 -min_bits $::env(CLOCK_GATE_BITS) -not_behind_gates \
+        -except $::env(CLOCK_GATE_EXCEPT)
+}
+
 # sources
 set list $::env(RTL_FILE_LIST)
 set sources {}
@@ -49,6 +59,7 @@ foreach folder $includes {
 }
 read_rtl {*}$options {*}$sources
 
+set ::synthesis_clock_gating $clock_gating
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # keep every clock gate of the RTL, also one that is always open

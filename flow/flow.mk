@@ -60,8 +60,15 @@ define router_stage
 endef
 
 # synthesis
+# CLOCK_GATING=1 infers clock gates on enabled banks of at least CLOCK_GATE_BITS flops, but for the
+# registers that CLOCK_GATE_EXCEPT names
+CLOCK_GATING ?= 0
+CLOCK_GATE_BITS ?= 8
+CLOCK_GATE_EXCEPT ?=
+export CLOCK_GATING CLOCK_GATE_BITS CLOCK_GATE_EXCEPT
+
 $(FLOW_DIR)/1_synth.stamp: $(RTL_FILE_LIST) flow-force
-	$(call stamp,$(RTL_FILE_LIST) $(RTL_SOURCES) $(SYNTHESIS_SCRIPT) tools/tools.mk $(CONSTRAINTS) $(LIBRARIES) $(LEFS),DESIGN_TOP THREADS MACROS FLOW_SDC)
+	$(call stamp,$(RTL_FILE_LIST) $(RTL_SOURCES) $(SYNTHESIS_SCRIPT) tools/tools.mk $(CONSTRAINTS) $(LIBRARIES) $(LEFS),DESIGN_TOP THREADS MACROS FLOW_SDC $(if $(filter 1,$(CLOCK_GATING)),CLOCK_GATING CLOCK_GATE_BITS CLOCK_GATE_EXCEPT))
 
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.stamp
 	@mkdir -p $(FLOW_DIR)/logs $(REPORTS_DIR)
@@ -126,8 +133,12 @@ $(FLOW_DIR)/3_3_place.odb: $(FLOW_DIR)/3_3_place.stamp
 MACRO_ADVANCE ?= 0.5
 export MACRO_ADVANCE
 
+# CTS_MAX_SKEW: the tree builder's skew bound in ns
+CTS_MAX_SKEW ?= 0.2
+export CTS_MAX_SKEW
+
 $(FLOW_DIR)/4_cts.stamp: $(FLOW_DIR)/3_3_place.odb flow-force
-	$(call stamp,$(FLOW_DIR)/3_3_place.odb flow/cts.tcl flow/clock_report.tcl $(FLOW_COMMON),THREADS MACROS FLOW_SDC MACRO_ADVANCE SETUP_MARGIN)
+	$(call stamp,$(FLOW_DIR)/3_3_place.odb flow/cts.tcl flow/clock_report.tcl $(FLOW_COMMON),THREADS MACROS FLOW_SDC MACRO_ADVANCE SETUP_MARGIN $(if $(filter-out 0.2,$(CTS_MAX_SKEW)),CTS_MAX_SKEW))
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.stamp
 	$(call router_stage,flow/cts.tcl,$(FLOW_DIR)/3_3_place.odb,4_cts)

@@ -59,6 +59,77 @@ foreach inst [$block getInsts] {
     incr kept
 }
 
+# inferred clock gates
+# Synthesis ties the test enable of each gate that it infers low, through buffers at times, so every such
+# gate is moved to scan_en here, which opens it in shift, and tie cells and buffers left without loads go.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc tied_low {net} {
+    set cells {}
+    while {$net ne "NULL"} {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            return {}
+        }
+        set master [[$driver getMaster] getName]
+        lappend cells $driver
+        if {$master eq "sg13g2_tielo"} {
+            return $cells
+        }
+        if {![string match sg13g2_buf_* $master]} {
+            return {}
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return {}
+}
+
+set moved_gates 0
+set idle {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set enable [$inst findITerm SCE]
+    set net [$enable getNet]
+    if {$net eq $scan_en} continue
+    set cells [tied_low $net]
+    if {![llength $cells]} {
+        error "clock gate [$inst getName] has its test enable neither on scan_en nor tied low"
+    }
+    $enable disconnect
+    $enable connect $scan_en
+    lappend idle {*}$cells
+    incr moved_gates
+}
+set removed 0
+foreach cell [lsort -unique $idle] {
+    set names([$cell getName]) 1
+}
+set changed 1
+while {$changed} {
+    set changed 0
+    foreach name [array names names] {
+        set cell [$block findInst $name]
+        set output [lindex [lmap iterm [$cell getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+        set net [$output getNet]
+        if {$net ne "NULL" && ([$net getITermCount] > 1 || [$net getBTermCount] > 0)} continue
+        odb::dbInst_destroy $cell
+        if {$net ne "NULL"} {
+            odb::dbNet_destroy $net
+        }
+        unset names($name)
+        incr removed
+        set changed 1
+    }
+}
+puts "scan_replace: $moved_gates clock gates moved to scan_en, $removed tie cells and buffers removed"
+
 # replacement
 # SCD takes the flop's own Q until the chains are stitched, so that no tie cell and no floating pin takes
 # part in placement.

@@ -31,6 +31,32 @@ proc clock_arrivals {pin} {
     return $arrivals
 }
 
+# Whether a clock gate drives the clock pin of a register, through buffers and inverters.
+proc behind_clock_gate {block pin} {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        set master [[$driver getMaster] getName]
+        if {$master eq "sg13g2_slgcp_1"} {
+            return 1
+        }
+        if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
 proc spread {values} {
     set low [tcl::mathfunc::min {*}$values]
     set high [tcl::mathfunc::max {*}$values]
@@ -75,6 +101,31 @@ proc clock_report {block stage} {
         dict set mean_early $clock [lindex [spread $early] 1]
     }
 
+    # gated and ungated registers of clk
+    # A register is gated when a clock gate stands between it and the clock pin, through buffers and
+    # inverters of the tree. The tree balances both groups, and scan hops between them are hold paths.
+    set groups {gated {} ungated {}}
+    foreach pin [clock_registers clk $macro_names] {
+        dict lappend groups [expr {[behind_clock_gate $block $pin] ? "gated" : "ungated"}] $pin
+    }
+    dict for {group pins} $groups {
+        if {![llength $pins]} continue
+        set late {}
+        set early {}
+        foreach pin $pins {
+            lassign [clock_arrivals $pin] pin_late pin_early
+            lappend late $pin_late
+            lappend early $pin_early
+        }
+        foreach {corner values} [list slow_late $late fast_early $early] {
+            lassign [spread $values] low mean high skew
+            puts $report [format "%-10s %-16s %6d %8.3f %8.3f %8.3f %8.3f" clk "$group $corner" [llength $values] $low $mean $high $skew]
+            dict set figures clk_${group}_${corner}_latency_ns [format %.3f $mean]
+            dict set figures clk_${group}_${corner}_skew_ns [format %.3f $skew]
+        }
+        dict set figures clk_${group}_registers [llength $pins]
+    }
+
     # clock gates
     set gate_pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name == sg13g2_slgcp_1"] -filter "direction == input && name == CLK"]
     if {[llength $gate_pins]} {
@@ -89,6 +140,17 @@ proc clock_report {block stage} {
             lassign [spread $values] low mean high skew
             puts $report [format "%-10s %-16s %6d %8.3f %8.3f %8.3f %8.3f" clk "gates $corner" [llength $values] $low $mean $high $skew]
         }
+
+        # gating check: the enable at each gate against the clock there, at the slow corner
+        set enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] -filter "name == GATE"]
+        set paths [find_timing_paths -path_delay max -to $enables -sort_by_slack -group_path_count 1]
+        if {![llength $paths]} {
+            error "clock report: no timed path ends at a clock gate's enable"
+        }
+        set worst [sta::time_sta_ui [[lindex $paths 0] slack]]
+        set path_pin [[lindex $paths 0] pin]
+        puts $report [format "gating check, slow corner: worst slack %.3f ns at %s" $worst [get_full_name $path_pin]]
+        dict set figures gating_slack_ns [format %.3f $worst]
     }
 
     # macros against the registers of clk

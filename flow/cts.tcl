@@ -72,6 +72,8 @@ foreach inst [$block getInsts] {
 # One tree for clk from its pin at the north centre, whose upper levels run along the strip as its trunk,
 # and a small one for ring_clk at the east end. The skew bound keeps the tree builder from spending skew on
 # timing. The port budgets count from the mean arrival at the registers, so skew is what they pay for.
+# With a few hundred inferred gates a bound of 0.2 ns was too tight for the gated branches, and the tree
+# builder then delayed every branch, by about 1.1 ns, to meet it: such a design takes CTS_MAX_SKEW 0.25.
 # The clock gates stay where placement put them, beside the registers that they enable: left free, the tree
 # builder moved one about 1 mm from its enable logic, whose net then broke the slew limit.
 set clock_gates {}
@@ -81,7 +83,7 @@ foreach inst [$block getInsts] {
         lappend clock_gates $inst
     }
 }
-clock_tree_synthesis {*}$tree_options -max_skew 0.2
+clock_tree_synthesis {*}$tree_options -max_skew $::env(CTS_MAX_SKEW)
 foreach inst $clock_gates {
     $inst setPlacementStatus PLACED
 }

@@ -5,6 +5,7 @@ include tools/dft.mk
 include tools/bench.mk
 include eco/eco.mk
 include grade/grade.mk
+include grade/lp.mk
 include tools/revb_bench.mk
 include flow/handoff.mk
 include tools/equivalence.mk

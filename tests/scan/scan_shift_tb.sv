@@ -9,6 +9,7 @@ module scan_shift_tb;
   logic ring_clk = 1'b0;
   logic [7:0] scan_in = '0;
   logic [7:0] scan_out;
+  logic scan_en = 1'b1;
 
   always #(HALF_PERIOD) clk = ~clk;
   always #(HALF_PERIOD) ring_clk = ~ring_clk;
@@ -16,7 +17,7 @@ module scan_shift_tb;
   // every functional input held idle; resets inactive, so the flops start unknown
   vltava_l2c dut (
     .clk(clk), .rst_n(1'b1), .ring_clk(ring_clk), .ring_rst_n(1'b1),
-    .test_mode(1'b1), .scan_en(1'b1), .scan_in(scan_in), .scan_out(scan_out),
+    .test_mode(1'b1), .scan_en(scan_en), .scan_in(scan_in), .scan_out(scan_out),
     .s_axi_awid('0), .s_axi_awaddr('0), .s_axi_awlen('0), .s_axi_awsize('0), .s_axi_awburst('0),
     .s_axi_awvalid(1'b0), .s_axi_awready(),
     .s_axi_wdata('0), .s_axi_wstrb('0), .s_axi_wlast(1'b0), .s_axi_wvalid(1'b0), .s_axi_wready(),
@@ -35,6 +36,86 @@ module scan_shift_tb;
     .stash_valid(1'b0), .stash_ready(), .stash_data('0), .stash_addr('0), .stash_lock(1'b0),
     .ring_in_valid(1'b0), .ring_in_data('0), .ring_out_valid(), .ring_out_data()
   );
+
+`ifdef GATE_HOLD
+  // every clock gate's GATE pin forced low, from the netlist's own list
+  `include `GATE_HOLD
+
+  int netlist_gates;
+  int held = 0;
+  int closed = 0;
+  int opened = 0;
+  int gate_errors = 0;
+
+  int shown = 0;
+
+  task automatic report_gates(string what, logic [GATES-1:0] failed);
+    for (int gate = 0; gate < GATES; gate++) begin
+      if (failed[gate]) begin
+        gate_errors++;
+        shown++;
+        if (shown <= 20) $error("clock gate %s: %s", GATE_NAMES[gate], what);
+      end
+    end
+  endtask
+
+  // closed with scan_en low, then opened by scan_en alone
+  task automatic check_gates();
+    logic [GATES-1:0] failed;
+    string count;
+    if (!$value$plusargs("netlist_gates=%s", count) || count.len() == 0 || count != $sformatf("%0d", count.atoi())) begin
+      $fatal(1, "no gate count of the netlist in +netlist_gates=N");
+    end
+    netlist_gates = count.atoi();
+    if (GATES != netlist_gates) begin
+      gate_errors++;
+      $error("the netlist has %0d clock gates, the hold list %0d", netlist_gates, GATES);
+    end
+    @(posedge clk);
+    #(HALF_PERIOD / 2);
+    for (int gate = 0; gate < GATES; gate++) begin
+      failed[gate] = gate_enable[gate] !== 1'b0;
+      held += !failed[gate];
+    end
+    report_gates("GATE pin not held at 0", failed);
+    for (int gate = 0; gate < GATES; gate++) begin
+      failed[gate] = gate_clock[gate] !== 1'b0;
+      closed += !failed[gate];
+    end
+    report_gates("clock passes with GATE and scan_en low", failed);
+    @(negedge clk);
+    scan_en = 1'b1;
+    @(posedge clk);
+    #(HALF_PERIOD / 2);
+    for (int gate = 0; gate < GATES; gate++) begin
+      failed[gate] = gate_clock[gate] !== 1'b1;
+      opened += !failed[gate];
+    end
+    report_gates("clock stopped with scan_en high and GATE low", failed);
+    if (held == 0 && netlist_gates > 0) begin
+      gate_errors++;
+      $error("none of the netlist's %0d clock gates is held low", netlist_gates);
+    end
+    $display("clock gates: %0d in the netlist, %0d held low, %0d closed by scan_en low, %0d opened by scan_en high",
+             netlist_gates, held, closed, opened);
+  endtask
+
+  initial scan_en = 1'b0;
+
+  // the hold and the open gates kept through the shift
+  bit shifting = 1'b0;
+
+  always @(posedge clk) begin
+    logic [GATES-1:0] failed;
+    if (shifting) begin
+      #(HALF_PERIOD / 2);
+      for (int gate = 0; gate < GATES; gate++) failed[gate] = gate_enable[gate] !== 1'b0;
+      report_gates("GATE pin released during the shift", failed);
+      for (int gate = 0; gate < GATES; gate++) failed[gate] = gate_clock[gate] !== 1'b1;
+      report_gates("clock stopped during the shift", failed);
+    end
+  end
+`endif
 
   // chain lengths from the stitching step's list
   int length [CHAINS];
@@ -90,6 +171,7 @@ module scan_shift_tb;
   int cycles;
   int errors = 0;
   int compared [CHAINS];
+  int mismatches [CHAINS];
   logic expected;
 
   initial begin
@@ -99,12 +181,21 @@ module scan_shift_tb;
       if (length[i] == 0) $fatal(1, "chain %0d is empty in %s", i, chain_file);
       cycles = (length[i] > cycles) ? length[i] : cycles;
       compared[i] = 0;
+      mismatches[i] = 0;
     end
     cycles += MARGIN;
     make_patterns(cycles);
     for (int chain = 0; chain < CHAINS; chain++) begin
+`ifdef GATE_HOLD
+      $display("chain %0d: %0d flops, %0d behind clock gates", chain, length[chain], GATED_FLOPS[chain]);
+`else
       $display("chain %0d: %0d flops", chain, length[chain]);
+`endif
     end
+`ifdef GATE_HOLD
+    check_gates();
+    shifting = 1'b1;
+`endif
 
     // drive on the falling edge, compare before the next rising edge
     for (int cycle = 0; cycle < cycles; cycle++) begin
@@ -114,6 +205,7 @@ module scan_shift_tb;
           expected = pattern[chain][cycle - length[chain]];
           if (scan_out[chain] !== expected) begin
             errors++;
+            mismatches[chain]++;
             if (errors <= 20) begin
               $error("chain %0d, cycle %0d: scan_out %b, expected %b", chain, cycle, scan_out[chain], expected);
             end
@@ -125,8 +217,21 @@ module scan_shift_tb;
     end
 
     for (int chain = 0; chain < CHAINS; chain++) begin
+`ifdef GATE_HOLD
+      $display("chain %0d: %0d bits compared, %0d mismatches", chain, compared[chain], mismatches[chain]);
+`else
       $display("chain %0d: %0d bits compared", chain, compared[chain]);
+`endif
     end
+`ifdef GATE_HOLD
+    shifting = 1'b0;
+    if (gate_errors == 0) begin
+      $display("GATE HOLD PASS: %0d of %0d clock gates held low for %0d cycles, opened by scan_en alone",
+               held, netlist_gates, cycles);
+    end else begin
+      $error("GATE HOLD FAIL: %0d failed gate checks", gate_errors);
+    end
+`endif
     if (errors == 0) begin
       $display("SCAN SHIFT PASS: %0d chains, %0d cycles", CHAINS, cycles);
     end else begin

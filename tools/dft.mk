@@ -21,7 +21,7 @@ SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 SCAN_NETLIST = $(DFT_DIR)/$(SCAN_STAGE).v
 SCAN_BROKEN_NETLIST = $(DFT_DIR)/$(SCAN_STAGE)_broken.v
 
-.PHONY: scan-sim scan-sim-broken reset-sim reset-sim-withheld spares-check spares-check-dropped dft-checks
+.PHONY: scan-sim scan-sim-broken scan-sim-gated scan-sim-gated-broken reset-sim reset-sim-withheld spares-check spares-check-dropped dft-checks
 
 $(SCAN_NETLIST): $(FLOW_DIR)/$(SCAN_STAGE).odb tests/scan/netlist.tcl
 	@mkdir -p $(DFT_DIR)/logs
@@ -41,6 +41,40 @@ scan-sim-broken: $(SCAN_BROKEN_NETLIST) tests/scan/scan_shift_tb.sv
 	    $(SRAM_MODELS) +chains=$(SCAN_CHAINS) > $(DFT_DIR)/logs/scan_sim_broken.log 2>&1; then \
 	    echo "scan-sim-broken: the shift passed on a broken chain"; exit 1; fi
 	@grep -E 'SCAN SHIFT FAIL' $(DFT_DIR)/logs/scan_sim_broken.log || { echo "scan-sim-broken: no mismatch reported"; exit 1; }
+
+# scan shift with every clock gate's GATE pin forced low, so that scan_en alone opens the gates
+# The hold list is written from the netlist, and the testbench is told how many gates the netlist has, so
+# that an empty or short list fails.
+GATE_HOLD = $(DFT_DIR)/$(SCAN_STAGE)_gate_hold.svh
+GATE_CELLS = sg13g2_s?lgcp_[0-9]+
+GATE_COUNT = $$(grep -cE '^\s*$(GATE_CELLS)\s' $(1))
+SCAN_GATED_RUN = $(SIMULATOR_RUN) --threads $(THREADS) --build-threads $(THREADS) --top scan_shift_tb \
+    -DGATE_HOLD='"$(GATE_HOLD)"' tests/scan/scan_shift_tb.sv
+SCAN_GATE_BROKEN_NETLIST = $(DFT_DIR)/$(SCAN_STAGE)_gate_broken.v
+GATE_BROKEN_CHAIN ?= 3
+
+$(GATE_HOLD): $(SCAN_NETLIST) $(SCAN_CHAINS) tests/scan/gate_hold.py
+	python3 tests/scan/gate_hold.py $(SCAN_NETLIST) $(SCAN_CHAINS) $@
+
+scan-sim-gated: $(SCAN_NETLIST) $(SCAN_CHAINS) $(GATE_HOLD) tests/scan/scan_shift_tb.sv
+	$(SCAN_GATED_RUN) $(SCAN_NETLIST) $(CELL_MODELS) $(SRAM_MODELS) +chains=$(SCAN_CHAINS) \
+	    +netlist_gates=$(call GATE_COUNT,$(SCAN_NETLIST)) > $(DFT_DIR)/logs/scan_sim_gated.log 2>&1 \
+	    || { tail -30 $(DFT_DIR)/logs/scan_sim_gated.log; exit 1; }
+	@grep -E '^chain [0-9]+: [0-9]+ flops|^clock gates:|GATE HOLD|SCAN SHIFT' $(DFT_DIR)/logs/scan_sim_gated.log
+
+# one clock gate's test enable tied low in chain GATE_BROKEN_CHAIN, an inferred gate where the chain has one;
+# passes only if the shift then fails in that chain
+$(SCAN_GATE_BROKEN_NETLIST): $(SCAN_NETLIST) $(SCAN_CHAINS) tests/cases/break_clock_gate.py tests/scan/gate_hold.py
+	python3 tests/cases/break_clock_gate.py $(SCAN_NETLIST) $(SCAN_CHAINS) $@ --chain $(GATE_BROKEN_CHAIN)
+
+scan-sim-gated-broken: $(SCAN_GATE_BROKEN_NETLIST) $(GATE_HOLD) tests/scan/scan_shift_tb.sv
+	@if $(SCAN_GATED_RUN) $(SCAN_GATE_BROKEN_NETLIST) $(CELL_MODELS) $(SRAM_MODELS) +chains=$(SCAN_CHAINS) \
+	    +netlist_gates=$(call GATE_COUNT,$(SCAN_GATE_BROKEN_NETLIST)) > $(DFT_DIR)/logs/scan_sim_gated_broken.log 2>&1; then \
+	    echo "scan-sim-gated-broken: the shift passed with a clock gate's test enable tied low"; exit 1; fi
+	@grep -m 1 'clock stopped with scan_en high' $(DFT_DIR)/logs/scan_sim_gated_broken.log || true
+	@grep -E '^chain $(GATE_BROKEN_CHAIN): [0-9]+ bits compared, [1-9][0-9]* mismatches' \
+	    $(DFT_DIR)/logs/scan_sim_gated_broken.log || { echo "scan-sim-gated-broken: no mismatch in chain $(GATE_BROKEN_CHAIN)"; exit 1; }
+	@grep -E 'SCAN SHIFT FAIL' $(DFT_DIR)/logs/scan_sim_gated_broken.log || { echo "scan-sim-gated-broken: no mismatch reported"; exit 1; }
 
 # four-state reset check on the RTL
 RESET_RUN = $(SIMULATOR_RUN) -f $(RTL_FILE_LIST) --top reset_tb tests/reset/reset_tb.sv $(CELL_MODELS) $(SRAM_MODELS)

@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the shift testbench's include that holds the GATE pin of every clock gate of a netlist low.
-
-The include forces each gate's GATE pin to 0 for the whole run, gives the testbench the gates' enable and
-clock pins as vectors, and gives it the number of flops of each chain whose clock comes from a gate. It is
-a build product, written anew from the netlist and the chain list for every run.
-"""
+"""Writes the shift testbench's include that forces the GATE pin of every clock gate of a netlist low."""
 
 import argparse
 import re

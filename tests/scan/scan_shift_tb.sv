@@ -46,7 +46,6 @@ module scan_shift_tb;
   int closed = 0;
   int opened = 0;
   int gate_errors = 0;
-
   int shown = 0;
 
   task automatic report_gates(string what, logic [GATES-1:0] failed);
@@ -100,6 +99,7 @@ module scan_shift_tb;
              netlist_gates, held, closed, opened);
   endtask
 
+  // scan_en starts low here, so that the gates are first seen closed
   initial scan_en = 1'b0;
 
   // the hold and the open gates kept through the shift

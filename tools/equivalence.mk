@@ -14,7 +14,7 @@ EQUIVALENCE_SOURCES = $(filter-out +%,$(shell sed -e 's,//.*,,' -e 's,#.*,,' $(R
 # The scan outputs are tied low in the RTL and carry the chains in the layout, so both sides leave them out.
 EQUIVALENCE_REMOVED_PORTS = scan_out
 
-.PHONY: equivalence equivalence-bad
+.PHONY: equivalence equivalence-bad equivalence-gate-bad
 
 # stages
 # Synthesis runs once more to write its inner stages, which guide the proof. They must belong to the netlist
@@ -49,13 +49,37 @@ $(EQUIVALENCE_INPUTS)/netlist.v: $(EQUIVALENCE_DB) tests/equivalence/netlist.tcl
 $(EQUIVALENCE_INPUTS)/netlist_changed.v: $(EQUIVALENCE_INPUTS)/netlist.v tests/cases/change_netlist_gate.py
 	python3 tests/cases/change_netlist_gate.py $< $@
 
+# one inferred clock gate with its enable tied high, for a netlist whose synthesis inferred gates
+$(EQUIVALENCE_INPUTS)/netlist_gate.v: $(EQUIVALENCE_INPUTS)/netlist.v tests/cases/tie_clock_gate_enable.py
+	python3 tests/cases/tie_clock_gate_enable.py $< $@
+
 # jobs
-$(EQUIVALENCE_RUN_DIR)/%.yaml: tools/equivalence_job.yaml tools/equivalence.mk
+# The head of hints.lec names each key that the job needs, as "# the job needs clock_gates: as_enables" after
+# clock gating. Every job gets these keys, and any other line in the head stops the job, since it may name a
+# move that the hints do not cover.
+EQUIVALENCE_HINTS = $(EQUIVALENCE_INPUTS)/stages/hints.lec
+equivalence_candidate = $(if $(filter proof,$(1)),netlist.v,netlist_$(1).v)
+
+$(EQUIVALENCE_RUN_DIR)/%.yaml: tools/equivalence_job.yaml tools/equivalence.mk $(EQUIVALENCE_HINTS)
 	@mkdir -p $(@D)
 	@libraries=$$(printf "'%s', " $(EQUIVALENCE_LIBERTY)); \
-	sed -e 's|@CANDIDATE@|$(if $(filter changed,$*),netlist_changed.v,netlist.v)|' -e 's|@TOP@|$(DESIGN_TOP)|' \
+	sed -e 's|@CANDIDATE@|$(call equivalence_candidate,$*)|' -e 's|@TOP@|$(DESIGN_TOP)|' \
 	    -e "s|@LIBERTY@|$${libraries%, }|" -e 's|@THREADS@|$(EQUIVALENCE_THREADS)|' \
-	    -e 's|@WALL@|$(EQUIVALENCE_WALL_S)|' -e 's|@NAME@|$*|' $< > $@
+	    -e 's|@WALL@|$(EQUIVALENCE_WALL_S)|' -e 's|@NAME@|$*|' $< > $@.new
+	@keys=$$(awk '!/^#/ { exit } /^# generated-by: / { next } \
+	    /^# the job needs [a-z_]+: [a-z0-9_]+$$/ { print $$5 $$6; next } \
+	    { print "equivalence: line " NR " of $(EQUIVALENCE_HINTS) not understood: " $$0 > "/dev/stderr"; failed = 1; exit } \
+	    END { exit failed }' $(EQUIVALENCE_HINTS)) || { rm -f $@.new; exit 1; }; \
+	heading='\n# keys that the hints of synthesis ask for\n'; \
+	for key in $$keys; do \
+	    name=$${key%%:*}; value=$${key#*:}; \
+	    if grep -q "^$$name:" $@.new; then \
+	        grep -qx "$$name: $$value" $@.new && continue; \
+	        echo "equivalence: the hints ask for $$name: $$value, and the job has another value"; rm -f $@.new; exit 1; \
+	    fi; \
+	    printf "$$heading%s: %s\n" $$name $$value >> $@.new; heading=; \
+	done
+	@mv -f $@.new $@
 
 # The checker refuses a path through a symbolic link and inputs in its own folder, so it runs in the real
 # folder with the inputs one level below. Only exit status 0 is a proof; 2 is no answer.
@@ -81,4 +105,15 @@ equivalence-bad: $(EQUIVALENCE_RUN_DIR)/changed.yaml $(EQUIVALENCE_INPUT_FILES) 
 	    1) echo "equivalence-bad: the changed netlist was found unequal, as it must be";; \
 	    0) echo "equivalence-bad: FAIL, the changed netlist was proved equal"; exit 1;; \
 	    *) echo "equivalence-bad: FAIL, exit status $$status, no answer on the changed netlist"; exit 1;; \
+	    esac
+
+# passes only if the checker finds the gate whose enable was tied high (exit status 1)
+equivalence-gate-bad: $(EQUIVALENCE_RUN_DIR)/gate.yaml $(EQUIVALENCE_INPUT_FILES) $(EQUIVALENCE_INPUTS)/netlist_gate.v
+	@rm -f $(EQUIVALENCE_RUN_DIR)/gate.json $(EQUIVALENCE_RUN_DIR)/gate.log
+	@$(call equivalence_job,gate); status=$$?; \
+	    tail -5 $(EQUIVALENCE_RUN_DIR)/gate.out; \
+	    case $$status in \
+	    1) echo "equivalence-gate-bad: the netlist with a gate held open was found unequal, as it must be";; \
+	    0) echo "equivalence-gate-bad: FAIL, the netlist with a gate held open was proved equal"; exit 1;; \
+	    *) echo "equivalence-gate-bad: FAIL, exit status $$status, no answer on the netlist with a gate held open"; exit 1;; \
 	    esac

@@ -7,3 +7,10 @@ proc synthesize {args} {
 }
 
 source [file join [file dirname [info script]] synthesis.tcl]
+
+# hints of the inferred clock gates
+# The hints.lec of the stages leaves out the job keys that inferred gates need (clock_gates), so a run with
+# clock gating writes its hints into the same folder. They come after the netlist and cannot change it.
+if {[info exists ::env(CLOCK_GATING)] && $::env(CLOCK_GATING) eq "1"} {
+    write_hints $::env(STAGES_DIR)
+}

@@ -26,9 +26,10 @@ proc output_net {inst} {
 }
 
 # source of a net through buffers and inverters, with its polarity
+# Global placement can string a few hundred repair buffers along scan_en, so the walk goes deep.
 proc source_port {net} {
     set inverted 0
-    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    for {set depth 0} {$depth < 1000 && $net ne "NULL"} {incr depth} {
         foreach bterm [$net getBTerms] {
             if {[$bterm getIoType] eq "INPUT"} {
                 return [list [$bterm getName] $inverted]

@@ -18,6 +18,17 @@ set_global_routing_layer_adjustment Metal5 0.0
 # which can add no buffer, some slack of its own. Repair by resizing and rebuffering read the new nets
 # without parasitics and put in a thousand buffers for a dozen endpoints, so each endpoint short of the
 # margin gets one buffer in front of its pin instead, and the block is routed and extracted again.
+# the buffer that drives an output port, or none
+proc port_driver_buffer {block port} {
+    set net [[$block findBTerm $port] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            return [[$iterm getInst] getName]
+        }
+    }
+    return ""
+}
+
 set hold_margin $::env(HOLD_MARGIN)
 set setup_floor 0.3
 set round_limit 3
@@ -35,9 +46,15 @@ for {set round 1} {$round <= $round_limit} {incr round} {
     foreach end [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_margin] {
         set pin [get_property $end endpoint]
         set name [get_full_name $pin]
+        # An output port gets its buffer ahead of the port's own buffer, which stays at the pin.
         if {[$pin is_top_level_port]} {
-            lappend skipped "$name (port)"
-            continue
+            set port_buffer [port_driver_buffer $block $name]
+            if {$port_buffer eq ""} {
+                lappend skipped "$name (port)"
+                continue
+            }
+            set name [get_full_name [get_pins $port_buffer/A]]
+            set pin [get_pins $name]
         }
         set setup [get_property $pin slack_max]
         if {$setup < $setup_floor} {

@@ -1,0 +1,123 @@
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] procs.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
+set block [ord::get_db_block]
+set_thread_count $::env(THREADS)
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.0
+
+# power recovery on extracted wires
+# Cells on paths with setup slack beyond the margin are made smaller, on the block extracted as sign-off
+# reads it, and only the resized cells move. The lock check's cone keeps its cells, since the lock check has
+# about 0.3 ns above the 2 ns that rev B's changes need and recovery would spend it.
+set setup_margin $::env(RECOVERY_SETUP_MARGIN)
+set hold_margin $::env(HOLD_MARGIN)
+read_signoff_parasitics $results/5_4_power_start.spef
+set start_slack [list [sta::worst_slack -max] [sta::worst_slack -min]]
+puts [format "power_recovery: routed block at setup %.3f ns, hold %.3f ns" {*}$start_slack]
+
+set decision [get_pins -of_objects [get_cells {u_tag_pipe/decision[*}] -filter "direction == input"]
+if {![llength $decision]} {
+    error "power_recovery: no decision register in u_tag_pipe"
+}
+set cone {}
+foreach cell [get_fanin -to $decision -flat -only_cells] {
+    if {[get_full_name $cell] ne ""} {
+        lappend cone $cell
+    }
+}
+set_dont_touch $cone
+puts "power_recovery: [llength $cone] cells of the lock check's cone kept"
+
+remove_fillers
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+repair_timing -recover_power 100 -setup_margin $setup_margin
+
+# Only resized and new cells move in legalisation, and their nets are routed again.
+set resized 0
+set touched {}
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+        continue
+    }
+    incr resized
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            lappend touched [$net getName]
+        }
+    }
+}
+puts "power_recovery: $resized cells resized or added, [dict size $masters] cells before, [llength [$block getInsts]] after"
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+
+set drc_report $reports/5_4_power_drc.rpt
+file delete $drc_report
+detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+set violations 0
+if {[file exists $drc_report]} {
+    set channel [open $drc_report]
+    set violations [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+}
+set antenna_violations [check_antennas -report_file $reports/5_4_power_antennas.rpt]
+puts "power_recovery: $violations router violations, $antenna_violations antenna violations"
+
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+
+read_signoff_parasitics $results/5_4_power.spef
+set end_slack [list [sta::worst_slack -max] [sta::worst_slack -min]]
+puts [format "power_recovery: ends at setup %.3f ns, hold %.3f ns" {*}$end_slack]
+stage_reports $block 5_4_power
+set figures [clock_report $block 5_4_power]
+set summary [open $reports/5_4_power_summary.txt a]
+puts $summary [format "setup_wns_ns_before_recovery %.3f" [lindex $start_slack 0]]
+puts $summary [format "hold_wns_ns_before_recovery %.3f" [lindex $start_slack 1]]
+puts $summary "cells_resized $resized"
+puts $summary "router_violations $violations"
+puts $summary "antenna_violations $antenna_violations"
+dict for {key value} [concat [fill_figures $block] $figures] {
+    puts $summary "$key $value"
+}
+close $summary
+
+set faults {}
+if {$violations || $antenna_violations} {
+    lappend faults "$violations router violations and $antenna_violations antenna violations"
+}
+if {[lindex $end_slack 0] < 0.0 || [lindex $end_slack 1] < $hold_margin - 0.005} {
+    lappend faults [format "setup %.3f ns and hold %.3f ns after recovery" {*}$end_slack]
+}
+if {[llength $faults]} {
+    write_db [file rootname $::env(OUTPUT_DB)]_failed.odb
+    error "power_recovery: [join $faults {, }]"
+}
+write_db $::env(OUTPUT_DB)
+write_def $::env(OUTPUT_DEF)

@@ -2,6 +2,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/checks.mk
 include tools/dft.mk
+include tools/power.mk
 include tools/bench.mk
 include eco/eco.mk
 include grade/grade.mk

@@ -92,18 +92,19 @@ proc full_rate {pin} {
     return [expr {[lindex [get_property $pin activity] 0] * $period * 1e-9 / 2.0 > 0.99}]
 }
 
-# whether a clock cell drives the clock pin of a register or an SRAM, other than a clock gate's
-proc drives_leaves {outputs} {
+# the registers and SRAMs whose clock pins a clock cell drives, clock gates aside
+proc leaf_loads {outputs} {
+    set loads {}
     foreach pin $outputs {
         foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
             set cell [get_cells -of_objects $load]
             if {[get_property $cell is_clock_gate]} continue
             if {[get_property $cell is_sequential] || [get_property $cell is_macro] || [get_property $cell is_memory]} {
-                return 1
+                lappend loads [get_full_name $cell]
             }
         }
     }
-    return 0
+    return $loads
 }
 
 proc clock_name {pin} {
@@ -123,6 +124,9 @@ set details {
 set scene [sta::cmd_scene]
 set cells {}
 set sums {}
+set leaf_drivers {}
+set leaf_pins {}
+set leaf_power {}
 set table [open $::env(POWER_INSTANCES) w]
 puts $table [join {instance cell group detail unit internal_w switching_w leakage_w total_w} \t]
 foreach inst [sta::network_leaf_instances] {
@@ -145,7 +149,8 @@ foreach inst [sta::network_leaf_instances] {
             if {[get_property $inst is_clock_gate]} {
                 set detail gate
             } elseif {[full_rate [lindex $outputs 0]]} {
-                set detail [expr {[drives_leaves $outputs] ? "leaves" : "trunk"}]
+                set loads [leaf_loads $outputs]
+                set detail [expr {[llength $loads] ? "leaves" : "trunk"}]
             } else {
                 set detail gated
             }
@@ -170,6 +175,10 @@ foreach inst [sta::network_leaf_instances] {
     set unit [expr {[regexp {^([^/]+)/} $name -> prefix] ? $prefix : "top"}]
     set power [sta::instance_power $inst $scene]
     puts $table [join [list $name $cell $group $detail $unit {*}$power] \t]
+    set class($name) [expr {$group eq "registers" ? $detail : $group}]
+    if {$detail eq "leaves"} {
+        lappend leaf_drivers [list [lindex $power 3] $loads]
+    }
 
     foreach key [list $group [list $group $detail] [list unit $unit $group] [list unit $unit all] all] {
         dict incr cells $key
@@ -241,6 +250,27 @@ foreach pair [lsort -real -decreasing -index 1 $units] {
     puts $report [format $row $unit [dict get $cells [list unit $unit all]] {*}$values \
         [format %.4f [milliwatts $sums [list unit $unit all] leakage]] [format %.3f [lindex $pair 1]] \
         [format %.1f%% [expr {100.0 * [lindex $pair 1] / $total}]]]
+}
+puts $report ""
+
+# The leaf drivers' power is shared out equally among the clock pins that each drives.
+foreach driver $leaf_drivers {
+    lassign $driver power loads
+    foreach load $loads {
+        dict incr leaf_pins $class($load)
+        dict set leaf_power $class($load) [expr {([dict exists $leaf_power $class($load)] ? [dict get $leaf_power $class($load)] : 0.0) \
+            + 1e3 * $power / [llength $loads]}]
+    }
+}
+set row "%-34s %10s %10s %12s"
+puts $report "leaf drivers by the clock pins they drive, each driver's power shared equally among its pins"
+puts $report [format $row load clock_pins leaf_mw uw_per_pin]
+foreach {key label} {enable "clk, ungated, with an enable" plain "clk, ungated, without an enable" gated "clk, below a gate"
+                     ring "ring_clk" macros macros} {
+    if {![dict exists $leaf_pins $key]} continue
+    set pins_of [dict get $leaf_pins $key]
+    set milliwatts_of [dict get $leaf_power $key]
+    puts $report [format $row $label $pins_of [format %.3f $milliwatts_of] [format %.3f [expr {1e3 * $milliwatts_of / $pins_of}]]]
 }
 puts $report ""
 

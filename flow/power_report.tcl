@@ -127,6 +127,7 @@ set sums {}
 set leaf_drivers {}
 set leaf_pins {}
 set leaf_power {}
+set gated_rate 0.0
 set table [open $::env(POWER_INSTANCES) w]
 puts $table [join {instance cell group detail unit internal_w switching_w leakage_w total_w} \t]
 foreach inst [sta::network_leaf_instances] {
@@ -160,6 +161,8 @@ foreach inst [sta::network_leaf_instances] {
             set clock [expr {$clock_pin eq "" ? "none" : [clock_name $clock_pin]}]
             if {$clock eq "clk" && ![full_rate $clock_pin]} {
                 set detail gated
+                set gated_rate [expr {$gated_rate + [lindex [get_property $clock_pin activity] 0] \
+                    * [get_property [get_clocks clk] period] * 1e-9 / 2.0}]
             } elseif {$clock eq "clk"} {
                 set detail [expr {[regexp {\$_[A-Z]*DFF[A-Z]*E_} $name] ? "enable" : "plain"}]
             } elseif {$clock eq "ring_clk"} {
@@ -273,6 +276,12 @@ foreach {key label} {enable "clk, ungated, with an enable" plain "clk, ungated, 
     puts $report [format $row $label $pins_of [format %.3f $milliwatts_of] [format %.3f [expr {1e3 * $milliwatts_of / $pins_of}]]]
 }
 puts $report ""
+
+if {[dict exists $cells {registers gated}]} {
+    puts $report [format "registers below a gate on clk: %d, clocked at %.3f of the full rate on average" \
+        [dict get $cells {registers gated}] [expr {$gated_rate / [dict get $cells {registers gated}]}]]
+    puts $report ""
+}
 
 puts $report "Each cell counts once, in the first class that takes it:"
 puts $report "  macros: the SRAMs;"

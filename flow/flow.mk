@@ -157,34 +157,36 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_route.stamp
 $(FLOW_DIR)/5_2_route.odb: export GROUTE_DB = $(FLOW_DIR)/5_1_groute.odb
 $(FLOW_DIR)/5_2_route.odb: export GROUTE_DEF = $(FLOW_DIR)/5_1_groute.def
 
+# power recovery on the extracted routed block, where POWER_RECOVERY is 1: smaller cells where setup keeps
+# RECOVERY_SETUP_MARGIN in ns, outside the lock check's cone and off the paths within RECOVERY_GUARD of that
+# margin, ahead of hold repair, which then mends what the smaller cells cost hold
+POWER_RECOVERY ?= 0
+RECOVERY_SETUP_MARGIN ?= 0.15
+RECOVERY_GUARD ?= 0.6
+export RECOVERY_SETUP_MARGIN RECOVERY_GUARD
+HOLD_INPUT = $(FLOW_DIR)/$(if $(filter 1,$(POWER_RECOVERY)),5_2_power,5_2_route).odb
+
+$(FLOW_DIR)/5_2_power.stamp: $(FLOW_DIR)/5_2_route.odb flow-force
+	$(call stamp,$(FLOW_DIR)/5_2_route.odb flow/power_recovery.tcl flow/clock_report.tcl $(FLOW_COMMON),THREADS MACROS FLOW_SDC RECOVERY_SETUP_MARGIN RECOVERY_GUARD)
+
+$(FLOW_DIR)/5_2_power.odb: $(FLOW_DIR)/5_2_power.stamp
+	$(call router_stage,flow/power_recovery.tcl,$(FLOW_DIR)/5_2_route.odb,5_2_power)
+
 # hold repair on the extracted routed block, with the margin that it leaves at the fast corner
 export HOLD_MARGIN = 0.08
 
-$(FLOW_DIR)/5_3_hold.stamp: $(FLOW_DIR)/5_2_route.odb flow-force
-	$(call stamp,$(FLOW_DIR)/5_2_route.odb flow/hold_repair.tcl flow/clock_report.tcl $(FLOW_COMMON),THREADS MACROS FLOW_SDC HOLD_MARGIN)
+$(FLOW_DIR)/5_3_hold.stamp: $(HOLD_INPUT) flow-force
+	$(call stamp,$(HOLD_INPUT) flow/hold_repair.tcl flow/clock_report.tcl $(FLOW_COMMON),THREADS MACROS FLOW_SDC HOLD_MARGIN)
 
 $(FLOW_DIR)/5_3_hold.odb: $(FLOW_DIR)/5_3_hold.stamp
-	$(call router_stage,flow/hold_repair.tcl,$(FLOW_DIR)/5_2_route.odb,5_3_hold)
-
-# power recovery on the extracted routed block, where POWER_RECOVERY is 1: smaller cells where setup keeps
-# RECOVERY_SETUP_MARGIN in ns, outside the lock check's cone
-POWER_RECOVERY ?= 0
-RECOVERY_SETUP_MARGIN ?= 0.1
-export RECOVERY_SETUP_MARGIN
-FINISH_INPUT = $(FLOW_DIR)/$(if $(filter 1,$(POWER_RECOVERY)),5_4_power,5_3_hold).odb
-
-$(FLOW_DIR)/5_4_power.stamp: $(FLOW_DIR)/5_3_hold.odb flow-force
-	$(call stamp,$(FLOW_DIR)/5_3_hold.odb flow/power_recovery.tcl flow/clock_report.tcl $(FLOW_COMMON),THREADS MACROS FLOW_SDC HOLD_MARGIN RECOVERY_SETUP_MARGIN)
-
-$(FLOW_DIR)/5_4_power.odb: $(FLOW_DIR)/5_4_power.stamp
-	$(call router_stage,flow/power_recovery.tcl,$(FLOW_DIR)/5_3_hold.odb,5_4_power)
+	$(call router_stage,flow/hold_repair.tcl,$(HOLD_INPUT),5_3_hold)
 
 # final database, netlist and parasitics
-$(FLOW_DIR)/6_final.stamp: $(FINISH_INPUT) flow-force
-	$(call stamp,$(FINISH_INPUT) flow/finish.tcl flow/clock_report.tcl $(FLOW_COMMON),THREADS MACROS FLOW_SDC)
+$(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/5_3_hold.odb flow-force
+	$(call stamp,$(FLOW_DIR)/5_3_hold.odb flow/finish.tcl flow/clock_report.tcl $(FLOW_COMMON),THREADS MACROS FLOW_SDC)
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.stamp
-	$(call router_stage,flow/finish.tcl,$(FINISH_INPUT),6_final)
+	$(call router_stage,flow/finish.tcl,$(FLOW_DIR)/5_3_hold.odb,6_final)
 
 # GDS of the routed block, merged with the cells' layouts
 GDS_FILES = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)

@@ -13,11 +13,10 @@ set_global_routing_layer_adjustment Metal5 0.0
 
 # power recovery on extracted wires
 # Cells on paths with setup slack beyond the margin are made smaller, on the block extracted as sign-off
-# reads it, and only the resized cells move. The lock check's cone keeps its cells, since the lock check has
+# reads it, and only the resized cells move. Hold repair follows and mends what this costs hold. The lock check's cone keeps its cells, since the lock check has
 # about 0.3 ns above the 2 ns that rev B's changes need and recovery would spend it.
 set setup_margin $::env(RECOVERY_SETUP_MARGIN)
-set hold_margin $::env(HOLD_MARGIN)
-read_signoff_parasitics $results/5_4_power_start.spef
+read_signoff_parasitics $results/5_2_power_start.spef
 set start_slack [list [sta::worst_slack -max] [sta::worst_slack -min]]
 puts [format "power_recovery: routed block at setup %.3f ns, hold %.3f ns" {*}$start_slack]
 
@@ -33,6 +32,22 @@ foreach cell [get_fanin -to $decision -flat -only_cells] {
 }
 set_dont_touch $cone
 puts "power_recovery: [llength $cone] cells of the lock check's cone kept"
+
+# Cells on the paths within RECOVERY_GUARD of the margin keep their size as well: recovery resized cells on
+# the SRAM write paths below the margin and then took back every change it had made.
+set guard [expr {$setup_margin + $::env(RECOVERY_GUARD)}]
+set near {}
+foreach path [find_timing_paths -path_delay max -slack_max $guard -group_path_count 100000 -endpoint_path_count 20] {
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {![$pin is_top_level_port]} {
+            dict set near [get_full_name [get_cells -of_objects $pin]] 1
+        }
+    }
+}
+set near_cells [get_cells [dict keys $near]]
+set_dont_touch $near_cells
+puts "power_recovery: [llength $near_cells] cells on paths under [format %.2f $guard] ns kept"
 
 remove_fillers
 set masters {}
@@ -76,7 +91,7 @@ foreach name [lsort -unique $touched] {
 }
 global_route -end_incremental
 
-set drc_report $reports/5_4_power_drc.rpt
+set drc_report $reports/5_2_power_drc.rpt
 file delete $drc_report
 detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
 set violations 0
@@ -85,19 +100,19 @@ if {[file exists $drc_report]} {
     set violations [regexp -all -line {^\s*violation type} [read $channel]]
     close $channel
 }
-set antenna_violations [check_antennas -report_file $reports/5_4_power_antennas.rpt]
+set antenna_violations [check_antennas -report_file $reports/5_2_power_antennas.rpt]
 puts "power_recovery: $violations router violations, $antenna_violations antenna violations"
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
 
-read_signoff_parasitics $results/5_4_power.spef
+read_signoff_parasitics $results/5_2_power.spef
 set end_slack [list [sta::worst_slack -max] [sta::worst_slack -min]]
 puts [format "power_recovery: ends at setup %.3f ns, hold %.3f ns" {*}$end_slack]
-stage_reports $block 5_4_power
-set figures [clock_report $block 5_4_power]
-set summary [open $reports/5_4_power_summary.txt a]
+stage_reports $block 5_2_power
+set figures [clock_report $block 5_2_power]
+set summary [open $reports/5_2_power_summary.txt a]
 puts $summary [format "setup_wns_ns_before_recovery %.3f" [lindex $start_slack 0]]
 puts $summary [format "hold_wns_ns_before_recovery %.3f" [lindex $start_slack 1]]
 puts $summary "cells_resized $resized"
@@ -112,8 +127,8 @@ set faults {}
 if {$violations || $antenna_violations} {
     lappend faults "$violations router violations and $antenna_violations antenna violations"
 }
-if {[lindex $end_slack 0] < 0.0 || [lindex $end_slack 1] < $hold_margin - 0.005} {
-    lappend faults [format "setup %.3f ns and hold %.3f ns after recovery" {*}$end_slack]
+if {[lindex $end_slack 0] < 0.0} {
+    lappend faults [format "setup %.3f ns after recovery" [lindex $end_slack 0]]
 }
 if {[llength $faults]} {
     write_db [file rootname $::env(OUTPUT_DB)]_failed.odb

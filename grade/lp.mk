@@ -19,8 +19,9 @@ LP_GATE_EXCEPT = u_tag_pipe/word* u_tag_pipe/hit* u_tag_pipe/select_* u_tag_pipe
 # ones, and from about 0.22 ns it builds the same tree, 0.08 ns ahead of rev A's (run lp-02)
 LP_MAX_SKEW = 0.25
 
-# power recovery on the routed block: cells are made smaller where setup keeps this slack in ns
-LP_RECOVERY_MARGIN = 0.1
+# power recovery on the routed block: cells are made smaller where setup keeps 0.15 ns, off the paths within
+# 0.6 ns of that; at 0.05 ns the routed block came out at -0.019 ns (run lp-03)
+LP_RECOVERY_MARGIN = 0.15
 
 LP_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(LP_DIR) REPORTS_DIR=$(LP_DIR)/reports \
     RTL_FILE_LIST=$(LP_FILE_LIST) RTL_SOURCES='$$(sort $$(wildcard $(LP_RTL_DIR)/*.sv))' \
@@ -137,7 +138,7 @@ lp-clock-bad: $(REVA_DIR)/6_final.odb $(LP_DIR)/6_final.odb scripts/compare_inse
 	    else echo "lp-clock-bad: FAIL, the comparison gave status $$status"; exit 1; fi
 
 # the lock check's slack after every stage that changes cells, at least 2 ns (R5)
-LP_CELL_STAGES = 3_3_place 4_cts 5_2_route 5_3_hold 5_4_power 6_final
+LP_CELL_STAGES = 3_3_place 4_cts 5_2_route 5_2_power 5_3_hold 6_final
 
 lp-lock: $(LP_DIR)/6_final.odb scripts/check_lock_margin
 	@status=0; for stage in $(LP_CELL_STAGES); do \

@@ -82,22 +82,23 @@ power-report: $(POWER_VCD) flow/power_report.tcl $(POWER_SDC)
 	    || { grep -E '^Error|power_report:' $(POWER_LOGS)/report_$(POWER_STAGE).log; exit 1; }
 	@cat $(POWER_REPORT)
 
-# The same dump read one level too high, where no pin matches, and under the shift mode's 40 ns clock. Each
-# passes only if the report stops with that fault.
+# The same dump read one level too high, where no pin matches, under the shift mode's 40 ns clock, and with the
+# SRAMs' views left out. Each passes only if the report stops with that fault.
 power-report-bad: $(POWER_VCD) flow/power_report.tcl
 	@mkdir -p $(POWER_DIR)/bad
-	@for case in scope shift; do \
-	    scope=$(POWER_SCOPE); sdc=$(POWER_SDC); \
+	@for case in scope shift models; do \
+	    scope=$(POWER_SCOPE); sdc=$(POWER_SDC); macros='$(MACROS)'; \
 	    case $$case in scope) scope=$(firstword $(subst /, ,$(POWER_SCOPE))); expected='FAIL only .* annotated';; \
-	                   shift) sdc=constraints/shift.sdc; expected='FAIL clk toggles in the dump at';; esac; \
+	                   shift) sdc=constraints/shift.sdc; expected='FAIL clk toggles in the dump at';; \
+	                   models) macros=''; expected='FAIL 16 cells with pins have no Liberty model';; esac; \
 	    log=$(POWER_DIR)/bad/report_$$case.log; \
-	    POWER_VCD=$(POWER_VCD) POWER_SCOPE=$$scope POWER_SDC=$$sdc POWER_REPORT=$(POWER_DIR)/bad/$$case.txt \
+	    MACROS=$$macros POWER_VCD=$(POWER_VCD) POWER_SCOPE=$$scope POWER_SDC=$$sdc POWER_REPORT=$(POWER_DIR)/bad/$$case.txt \
 	        POWER_INSTANCES=$(POWER_DIR)/bad/$$case.tsv $(POWER_REPORT_RUN) > $$log 2>&1; status=$$?; \
 	    grep -m1 -E "$$expected" $$log; \
 	    if [ $$status -eq 0 ] || ! grep -qE "$$expected" $$log; then \
 	        echo "power-report-bad: FAIL, the report with the $$case fault did not stop on it, see $$log"; exit 1; fi; \
 	done
-	@echo "power-report-bad: both faults stopped the report, as they must"
+	@echo "power-report-bad: all three faults stopped the report, as they must"
 
 # the sign-off run's power of each instance, grouped by the report's classes
 POWER_SIGNOFF_DIR ?= build/signoff/lp01-revb

@@ -37,7 +37,7 @@ foreach inst [sta::network_leaf_instances] {
     }
 }
 if {[llength $missing_models]} {
-    error "power_report: [llength $missing_models] cells with pins have no Liberty model, such as [lindex $missing_models 0]"
+    error "power_report: FAIL [llength $missing_models] cells with pins have no Liberty model, such as [lindex $missing_models 0]"
 }
 if {!$pins} {
     error "power_report: the design has no cell pins"

@@ -35,6 +35,7 @@ grade-01-path-classes       GDS                +0.150    0           +0.077    0
 grade-02-macro-advance      GDS, sign-off      +0.130    0           +0.080    0          n/a   n/a
 grade-03-repair-margin      GDS, sign-off      +0.203    0           +0.080    0          0     821,297
 signoff-03-release-1.1      sign-off, release  +0.358    0           +0.079    0          0     810,756
+lp-01-power-breakdown       power, sign-off    n/a       n/a         n/a       n/a        n/a   n/a
 =========================== ================== ========= =========== ========= ========== ===== ============
 
 The synthesis row gives the synthesis estimate of setup slack. flow-07 and flow-08 are runs of the checks

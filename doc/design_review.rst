@@ -5,6 +5,8 @@ The plan was reviewed before design work against the requirements and the sign-o
 case, its severity, the change made or the reason for none, and the test or run that covers it. Rows R1 to R11 come from
 the first review. Rows S1 to S6 come from a second reading of the plan, and were checked against the design as built.
 Row V1 comes from the random runs on the design as built. Rows G1 to G5 come from the review of the 133 MHz grade.
+Rows P1 to P4 come from the review of the low-power grade, section "Low-power grade at 120 MHz" of *Design review of
+the plan*.
 
 .. list-table::
    :header-rows: 1
@@ -162,3 +164,55 @@ Row V1 comes from the random runs on the design as built. Rows G1 to G5 come fro
      - medium
      - Both levels' limits hold the block's static drop to 0.5% on each rail.
      - the sign-off's ``ir`` check on every level
+   * - P1
+     - The goal of 80.0 mW needed 10.86 mW from rev B's 90.86 mW. Every lookup of the workload reads all 16 macros
+       (40.6 mW), the workload has no unlock, tag-write slots already leave the data and check macros off, and a
+       macro's output changes only on a read, so selecting macros or holding the read path saves nothing. Clock gating
+       alone gives about 6 to 9 mW.
+     - high
+     - The goal is 85.0 mW, derived from that estimate with the tree and hold buffers added. The RTL is not changed.
+       The power comes from clock gates inferred by synthesis, a tree built with the gates as nodes and power
+       recovery on the routed block. The one RTL lever of the right size, a stash lookup that reads only the tags
+       (about 8 mW), changes the slot structure and is left to a later job with its own review.
+     - run lp-01 (rev B's breakdown); the first layout's sign-off power, 78.314 mW (run lp-02); recovery on the routed
+       block (run lp-03); the grade's sign-off power in the sign-off run of release 1.2
+   * - P2
+     - Downsizing wherever setup keeps the repair margin sees the lock check, at about +2.15 ns for rev B's logic, as
+       spare and shrinks it below the 2 ns of R5. Gating ``hit`` and ``word`` one tree level above them, with
+       ``decision`` on another branch, moves their launch 0.33 to 0.52 ns later at the slow corner, which alone breaks
+       R5.
+     - high
+     - The lock check's registers (``word``, ``hit``, ``select_``, ``pending`` and ``decision`` in ``u_tag_pipe``) get
+       no inferred gate, so launch and capture are both ungated leaves. No constraint puts them on one branch of the
+       tree. Power recovery keeps the cells of the decision register's fan-in (1,123 cells) as they are. The lock margin
+       is checked after every stage that changes cells. It was 2.352 ns on the first layout (run lp-02), and 2.905 ns
+       before recovery and 2.888 ns after it on the layout of run lp-03.
+     - ``make lp-lock`` and ``make lp-lock-bad``; runs lp-02 and lp-03; the sign-off run of release 1.2
+   * - P3
+     - Rev B's draw catches 26 of 30 mutants against a bar of 26. A power patch in the RTL adds gate enables, and a
+       mutant that holds one at 1 only loads a bank in every cycle, as rev B does, so no run can catch it and the locked
+       bench cannot take a better test. One such survivor fails the check.
+     - high
+     - The RTL is rev B's, so the draw and its results are rev B's. The gates are inferred by synthesis on enabled banks
+       of 8 flops or more, and the equivalence check proves each as the enable of its flops. A netlist with one
+       inferred gate's enable tied high must be found unequal.
+     - ``make lp-equivalence`` (in CI) and ``make lp-equivalence-bad``; the sign-off mutants and equivalence checks
+       (``equiv``, ``rtl``) in the sign-off run of release 1.2
+   * - P4
+     - An enable rule of one logic level after a register assumes a gate one tree level above its bank, which the tree
+       builder does not make (rev A's RTL gates are clocked 1.64 ns before their registers), and it excludes banks that
+       the plan lists (the read data's load on ``m_axi_rvalid``, the R queue's push). Balancing a gated leaf after its
+       gate's 0.33 to 0.52 ns either moves the mean insertion delay out of its 0.15 ns bound or opens that skew over
+       about 3,000 flops and their scan hops, which had 20 to 50 ps of hold before repair in rev A.
+     - medium
+     - No depth rule. The enables are timed by the gating check on the tree as built. The clock report of every stage
+       from the tree on gives the worst gating slack and the mean insertion delay and skew of the gated and ungated
+       registers. The gates stay where placement put them, and the tree's skew bound is 0.25 ns, since at 0.2 ns the
+       tree builder delayed every branch and put the mean 1.1 ns later than rev A's at the tree stage. The first
+       layout had a worst gating slack of 0.856 ns and hold of +0.082 ns.
+     - the tree-stage clock reports in run lp-02; ``make lp-clock`` and ``make lp-clock-bad`` on the final layout; the
+       sign-off hold and gating slack in the sign-off run of release 1.2
+
+The same review made two lesser points. Gating the ring node saves under 0.1 mW (133 flops at 20 MHz) and its enables
+follow a port, so synthesis leaves ``u_ring_node`` ungated. A change judged at placement with rev B's activity misses
+the gated clock nets, so every netlist is judged with activity from a simulation of that netlist.

@@ -126,15 +126,16 @@ lp-clock: $(REVA_DIR)/6_final.odb $(LP_DIR)/6_final.odb scripts/compare_insertio
 	python3 scripts/compare_insertion --tolerance $(LP_CLOCK_TOLERANCE_NS) \
 	    $(REVA_DIR)/reports/6_final_clocks.txt $(LP_DIR)/reports/6_final_clocks.txt
 
-# the slow mean made 0.2 ns later in a copy of the grade's report; passes only if the comparison then fails
+# the slow mean made 0.2 ns earlier in a copy of the grade's report, since the grade's tree is the earlier one;
+# passes only if the comparison then fails
 lp-clock-bad: $(REVA_DIR)/6_final.odb $(LP_DIR)/6_final.odb scripts/compare_insertion tests/cases/shift_clock_mean.py
 	@mkdir -p $(LP_DIR)/cases
-	python3 tests/cases/shift_clock_mean.py $(LP_DIR)/reports/6_final_clocks.txt $(LP_DIR)/cases/6_final_clocks_late.txt
+	python3 tests/cases/shift_clock_mean.py $(LP_DIR)/reports/6_final_clocks.txt $(LP_DIR)/cases/6_final_clocks_early.txt -0.2
 	@python3 scripts/compare_insertion --tolerance $(LP_CLOCK_TOLERANCE_NS) $(REVA_DIR)/reports/6_final_clocks.txt \
-	    $(LP_DIR)/cases/6_final_clocks_late.txt > $(LP_DIR)/cases/compare_insertion.log; status=$$?; \
+	    $(LP_DIR)/cases/6_final_clocks_early.txt > $(LP_DIR)/cases/compare_insertion.log; status=$$?; \
 	    sed 's/^/broken input: /' $(LP_DIR)/cases/compare_insertion.log; \
 	    if [ $$status -eq 1 ] && grep -q '^FAIL clk slow_late' $(LP_DIR)/cases/compare_insertion.log; then \
-	        echo "lp-clock-bad: the late tree was found"; \
+	        echo "lp-clock-bad: the early tree was found"; \
 	    else echo "lp-clock-bad: FAIL, the comparison gave status $$status"; exit 1; fi
 
 # the lock check's slack after every stage that changes cells, at least 2 ns (R5)
@@ -150,3 +151,19 @@ lp-lock: $(LP_DIR)/6_final.odb scripts/check_lock_margin
 # the final stage's report with the lock check cut to 1.9 ns; passes only if the check then fails
 lp-lock-bad: $(LP_DIR)/6_final.odb
 	$(LP_MAKE) LOCK_SUMMARY=$(LP_DIR)/reports/6_final_summary.txt lock-margin-check-bad
+
+# the flow's own power report of the workload, by group and by unit: on the tree stage with placement estimates,
+# and on the final layout with its extracted parasitics; the broken inputs must fail it
+.PHONY: lp-power-cts lp-power lp-power-bad lp-power-units
+lp-power-cts: lp-cts
+	$(LP_MAKE) POWER_DESIGN=$(LP_DESIGN) POWER_STAGE=4_cts power-report
+
+lp-power: lp-finish
+	$(LP_MAKE) POWER_DESIGN=$(LP_DESIGN) POWER_STAGE=6_final power-report
+
+lp-power-bad: $(LP_FILE_LIST)
+	$(LP_MAKE) POWER_DESIGN=$(LP_DESIGN) POWER_STAGE=4_cts power-report-bad power-sim-bad
+
+# the sign-off run's power of each instance, grouped as the flow's report groups it
+lp-power-units:
+	$(LP_MAKE) POWER_STAGE=6_final POWER_SIGNOFF_DIR=build/signoff/vltava_l2c_lp power-units

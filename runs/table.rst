@@ -36,6 +36,8 @@ grade-02-macro-advance      GDS, sign-off      +0.130    0           +0.080    0
 grade-03-repair-margin      GDS, sign-off      +0.203    0           +0.080    0          0     821,297
 signoff-03-release-1.1      sign-off, release  +0.358    0           +0.079    0          0     810,756
 lp-01-power-breakdown       power, sign-off    n/a       n/a         n/a       n/a        n/a   n/a
+lp-02-clock-gating          final, power       +0.438    0           +0.082    0          n/a   802,553
+lp-03-power-recovery        final, power       +0.101    0           +0.076    0          n/a   791,777
 =========================== ================== ========= =========== ========= ========== ===== ============
 
 The synthesis row gives the synthesis estimate of setup slack. flow-07 and flow-08 are runs of the checks
@@ -49,3 +51,7 @@ margin, the one of its three on which the sign-off command's timing groups ran (
 area was not kept. grade-03's sign-off figures are those of the grade in ``runs/signoff.csv``: setup +0.300 ns, hold
 +0.075 ns, DRC clean, on the flow's +0.203 and +0.080 ns. The signoff-03 row gives rev A's figures from the record
 and release runs of release 1.1; the grade's and rev B's are in that run's record.
+
+The lp-02 and lp-03 rows are the low-power grade at 8.333 ns. lp-02 gives its first full layout, with the ring node
+gated and no power recovery, and lp-03 the layout of ``build/lp-c`` after recovery, which then ran after hold repair.
+Their sign-off runs were of the power group alone: 78.314 mW and 79.001 mW.

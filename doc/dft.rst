@@ -2,9 +2,10 @@ Scan chains and spare cells
 ===========================
 
 Every flop of ``vltava_l2c`` is a scan flop on one of eight chains, seven on ``clk`` and one on ``ring_clk``, which
-shift at 25 MHz with ``test_mode`` and ``scan_en`` high. Spare clusters of logic gates and scan flops are spread over
-every region that holds standard cells, so that the metal-only respin finds spare logic within 100 um of any cell. Three
-layout steps build them, and four checks of the project's own test them.
+shift at 25 MHz with ``test_mode`` and ``scan_en`` high. Every clock gate opens while ``scan_en`` is high, so that the
+flops behind it shift. Spare clusters of logic gates and scan flops are spread over every region that holds standard
+cells, so that the metal-only respin finds spare logic within 100 um of any cell. Three layout steps build them, and
+four checks of the project's own test them.
 
 ================================ ======================================== ==========================================
 step                             runs                                     writes
@@ -39,14 +40,28 @@ stitched, so that no tie cell and no floating pin takes part in placement. A sca
 driven by logic would be a data mux, and stops the step. Latches are counted and left out of the chains. The RTL has
 none.
 
+Clock gates
+-----------
+
+Every clock gate is a ``sg13g2_slgcp_1``, whose clock passes while ``GATE`` or its test enable ``SCE`` is high. Rev A
+has the eight gates of the RTL, one for each beat of each line buffer, whose wrapper (``l2c_clock_gate``) takes
+``scan_en`` to ``SCE``. The low-power grade adds the gates that synthesis infers on every bank of 8 or more flops with a
+shared load enable, but for the lock check's registers and the ring node: 352 beside the RTL's 8.
+
+Synthesis ties the test enable of each gate that it infers low, at times through buffers. The scan replacement step
+moves each such ``SCE`` to ``scan_en`` and removes the tie cells and buffers left without a load (352 gates and 49
+cells on the grade). A gate whose test enable is neither on ``scan_en`` nor tied low stops the step.
+
 Chains
 ------
 
 The stitching step finds each flop from its clock port through buffers, inverters and clock gates. A clock gate counts
 only if its test enable comes from ``scan_en``, since shift relies on every gate being open, and a flop on a falling
-edge, on both clocks or on no clock stops the step. The flops on ``clk`` are cut by their place into seven slabs of
-equal count from west to east, which gives chains 0 to 6. Chain 7 holds the flops on ``ring_clk``. No chain mixes
-clocks, so none needs a lockup latch.
+edge, on both clocks or on no clock stops the step. The test enable is traced back through up to 1,000 buffers and
+inverters, because global placement can string several hundred repair buffers along ``scan_en``. On the grade more
+than 64 of them once made the step take a gate for one that ``scan_en`` does not open. The flops on ``clk`` are cut by
+their place into seven slabs of equal count from west to east, which gives chains 0 to 6. Chain 7 holds the flops on
+``ring_clk``. No chain mixes clocks, so none needs a lockup latch.
 
 Within a slab the order starts from a nearest-neighbour path out of the slab's east side, where the scan pins are, and
 is shortened by 2-opt moves between near neighbours on the Manhattan distance. The path is closed through the east side,
@@ -181,6 +196,38 @@ one ``SCD`` in chain 3 tied low                 fail, 131 mismatches on chain 3
 
 The broken netlist is written by ``tests/cases/break_scan_chain.py``.
 
+Shift with the gates held
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the plain shift a gate's own enable may be high or unknown, and a gate that ``scan_en`` does not open can then
+pass unseen. With a hold list, the same bench forces the ``GATE`` pin of every clock gate of the netlist to 0, so that
+``scan_en`` alone can open it. ``scan_en`` starts low, and before the shift every gate must hold its clock low. It then
+rises, and every gate must pass the clock, in the first cycle and in every cycle of the shift, while each chain is
+compared as in the plain shift.
+
+``tests/scan/gate_hold.py`` writes the list from the netlist and the chain list: every gate, and the flops that each
+clocks through buffers, inverters and further gates, counted by chain. It stops on a gated clock that reaches any other
+pin, on a gate without a test enable and on a gated flop in no chain. The bench also takes the count of gates in the
+netlist (``+netlist_gates``) and fails on a list that is shorter or empty. ``tests/cases/break_clock_gate.py`` writes
+the failing case, in which the test enable of one gate with flops in chain 3 is tied low, an inferred gate where the
+chain has one.
+
+======================================= ============= =========================================================
+run                                     gates         result
+======================================= ============= =========================================================
+rev A, final layout                     8             pass, 1,024 flops behind gates, 1,197 cycles
+same, one line-buffer gate's ``SCE``    8             fail, its gate stopped with ``scan_en`` high, 256
+tied low                                              mismatches on each of chains 0 to 3
+grade, first layout                     366           pass, 3,669 flops behind gates, 1,196 cycles
+same, one inferred gate's ``SCE`` in    366           fail, ``u_tag_pipe/clockgate$_32`` stopped with
+chain 3 tied low                                      ``scan_en`` high, 256 mismatches on chain 3 alone
+======================================= ============= =========================================================
+
+The passing runs printed ``GATE HOLD PASS: 8 of 8 clock gates held low for 1197 cycles, opened by scan_en alone`` and
+``GATE HOLD PASS: 366 of 366 clock gates held low for 1196 cycles, opened by scan_en alone``. The grade's first layout
+carries its first synthesis, with the ring node gated, so its 366 gates include six in the ring node and 41 of the
+flops behind gates are on chain 7. The grade's final figures come from its layout in the sign-off run of release 1.2.
+
 Four-state reset
 ~~~~~~~~~~~~~~~~
 
@@ -215,11 +262,14 @@ target                      does
 =========================== =================================================================================
 ``scan-sim``                writes the netlist of ``SCAN_STAGE`` (``3_3_place``) and shifts every chain
 ``scan-sim-broken``         the same on a netlist with one broken chain; passes only if the shift fails
+``scan-sim-gated``          the shift with every clock gate's ``GATE`` pin held at 0
+``scan-sim-gated-broken``   the same with one gate's test enable tied low; passes only if chain 3 fails
 ``reset-sim``               the four-state reset check on the RTL
 ``reset-sim-withheld``      the same without the core reset; passes only if the check fails
 ``spares-check``            ``scripts/check_spares`` on ``SPARES_DEF`` (``3_3_place.def``)
 ``spares-check-dropped``    the same with one cluster removed; passes only if the check fails
 =========================== =================================================================================
 
-Not run so far: the shift mode's timing after the clock tree and routing, the scan checks on the routed layout, and any
-test pattern generation. Only shift is simulated. Capture is not.
+``make signoff`` runs the scan shift on the final layouts of rev A and both grades, and the shift with the gates held
+on the low-power grade's (``make lp-checks``). Rev B's layout is not shifted. No test patterns are generated. Only
+shift is simulated. Capture is not.

@@ -472,6 +472,12 @@ The 133 MHz grade's RTL is rev B's, and its runs use rev B's bench runs with ``c
 release 1.1 its mutant check drew the same mutants as rev B's and the same eight survive (26 of 30, 16 of 20 in
 control logic), with lines 97.517% and branches 96.597% covered.
 
+The low-power grade's RTL is rev B's too, the patches of eco/ on its own copy with no change for power, and its
+design description gives rev B's twelve bench runs with ``+revision=1`` at 8.333 ns. The mutants are drawn from the
+RTL, so the grade's draw, its survivors and their reasons above are rev B's, and so are its bench runs and their
+figures. Its clock gates are inferred by synthesis and exist only in its netlists. The sign-off run of release 1.2
+gives the grade's own figures.
+
 Figures
 -------
 
@@ -480,4 +486,6 @@ its last, plus one, divided by the 640 lines. ``hit_latency_cycles`` is the larg
 handshake to its first R handshake in the stream. Every read of the stream has an ID that no older read in flight
 holds, so each is under the latency guarantee. The specification's limits are 2.0 and 6. With four line buffers, rev
 A's workload run in the sign-off bench check gives 2 and 5, and rev B's in ``make bench-revb`` gives 2.000 and 5, as
-printed. The grade's in ``make g133-bench``, at 7.5 ns, gives 2.000 and 5.
+printed. The 133 MHz grade's in ``make g133-bench``, at 7.5 ns, gives 2.000 and 5. On the low-power grade's first layout
+the workload, run on its final netlist with the inferred gates in the sign-off power run, gave 2.000 and 5 (run
+lp-02).

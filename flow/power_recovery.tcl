@@ -13,8 +13,9 @@ set_global_routing_layer_adjustment Metal5 0.0
 
 # power recovery on extracted wires
 # Cells on paths with setup slack beyond the margin are made smaller, on the block extracted as sign-off
-# reads it, and only the resized cells move. Hold repair follows and mends what this costs hold. The lock check's cone keeps its cells, since the lock check has
-# about 0.3 ns above the 2 ns that rev B's changes need and recovery would spend it.
+# reads it, and only the resized cells move. Hold repair follows and mends what this costs hold. The lock
+# check's cone keeps its cells, because the grade keeps 2 ns there for metal-only changes of its own and
+# recovery would spend whatever slack lies above the margin.
 set setup_margin $::env(RECOVERY_SETUP_MARGIN)
 read_signoff_parasitics $results/5_2_power_start.spef
 set start_slack [list [sta::worst_slack -max] [sta::worst_slack -min]]

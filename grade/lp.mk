@@ -16,7 +16,7 @@ LP_GATE_EXCEPT = u_tag_pipe/word* u_tag_pipe/hit* u_tag_pipe/select_* u_tag_pipe
     u_ring_node/*
 
 # the tree's skew bound: at 0.2 ns the tree builder delayed every branch by about 1.1 ns to balance the gated
-# ones, and from about 0.22 ns it builds the same tree, 0.08 ns ahead of rev A's (run lp-02)
+# ones, and at 0.25, 0.3 and 0.35 ns it built the same tree, 0.08 ns ahead of rev A's (run lp-02)
 LP_MAX_SKEW = 0.25
 
 # power recovery on the routed block: cells are made smaller where setup keeps 0.15 ns, off the paths within

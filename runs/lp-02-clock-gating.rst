@@ -18,8 +18,12 @@ Synthesis with gates
 The first synthesis, with the flow's constraints unchanged, inferred 6 gates over 41 bits, all of them in the ring
 node. Trials that each removed one constraint found the cause in the ``set_max_delay`` from the reset pins (``rst_n``,
 ``ring_rst_n``, ``test_mode``) in ``constraints/interfaces.sdc``, which reaches every pin that the three reach.
-Synthesis infers no gate for a register whose clear pin lies on an exception. Without that line it inferred 383 gates
-over 2,843 bits. Without the hold false path on the same pins it still inferred 6.
+Without that line it inferred 383 gates over 2,843 bits, and without the hold false path on the same pins instead it
+still inferred 6. Synthesis keeps the multiplexer of an enable that lies on a path with an exception, and with the
+bound in place it counted all but 41 of the enabled bits as untimed or left them out. Which path from the three pins
+reaches the enables was not traced: a small trial with the same bound on a plain reset pin, with and without an enable
+from a reset register, kept its gates, so the bound's paths through the reset synchronizers' test-mode bypass are the
+likely carriers.
 
 The bound is now left out where synthesis infers gates (``synthesis_clock_gating``, set by the synthesis script). On
 ideal clocks, which synthesis times, the check from a pin at 0.0 ns to the next edge is the same one-period bound. The

@@ -232,6 +232,12 @@ The tag check of a stash looks for a hit first.
   entry.
 * A stash whose only unlocked ways have a fill, stash or eviction in flight waits and is retried. No failure is logged.
 
+Rev B and both grades keep one unlocked way in every set. A stash with the lock hint fails once three ways of its set
+are locked, unless it hits a way that is already locked. Its target is then the one unlocked way (a hit on it, or the
+victim), and the line is written there with the lock bit clear. The failure is logged as above, in the overflow log
+and the overflow bitmap. Since a set never has four locked ways in these levels, no stash writes through in fault-free
+operation. A stash that does write through sets the "stash fell back" bit of ``OVERFLOW``.
+
 Locks are cleared only by the unlock command (``UNLOCK``) or by a core reset. A locked line is never chosen as a victim.
 
 An unlock of line L is ordered against stashes to L by acceptance. The unlock waits for every stash to L accepted before

@@ -54,9 +54,10 @@ set_output_delay {*}$ring_outside -min 0.0 [get_ports scan_out[7]]
 # clock edge, to one core period (core_bound), and their hold is the synchronizers' own.
 set_input_delay {*}$core_outside 0.0 [get_ports {rst_n test_mode}]
 set_input_delay {*}$ring_outside 0.0 [get_ports ring_rst_n]
-# Synthesis infers no clock gate for a register whose clear pin lies on an exception, so where it infers
-# them (synthesis_clock_gating) the bound is left out. On ideal clocks, which synthesis times, the plain
-# check from a pin at 0.0 ns to the next edge is the same bound.
+# With this bound read, synthesis kept the enables of all but 41 bits as multiplexers, since it infers no
+# clock gate for an enable on a path under an exception, so where it infers gates (synthesis_clock_gating)
+# the bound is left out. On ideal clocks, which synthesis times, the plain check from a pin at 0.0 ns to the
+# next edge is the same bound.
 if {!([info exists ::synthesis_clock_gating] && $::synthesis_clock_gating)} {
     set_max_delay $core_bound -ignore_clock_latency -from [get_ports {rst_n ring_rst_n test_mode}]
 }

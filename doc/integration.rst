@@ -264,3 +264,36 @@ and the neighbours keep their budgets. The power is that of the sign-off command
 typical corner (1.2 V, 25 C), and rises with the clock; the drop stays within the block's 0.5% share. The timing
 models are written as for rev A, each corner in a session of its own, and are not interchangeable with the 120 MHz
 block's: a chip that runs ``clk`` at 7.5 ns must time the block with the grade's models.
+
+Low-power grade
+---------------
+
+The low-power grade, ``vltava_l2c_lp``, carries rev B's function at 120 MHz with less power, and takes the same place
+on the chip. Like the 133 MHz grade it is a new layout from rev B's RTL, with rev A's outline, signal pins, pin order,
+supply pins and feed points, and rev A's constraints. ``make handoff-vltava_l2c_lp`` writes its views into
+``build/handoff/vltava_l2c_lp/`` from its database in ``build/lp/``, the same files as for the other levels.
+
+=================================== ================================ ================================================
+item                                120 MHz block                    low-power grade
+=================================== ================================ ================================================
+``clk`` in ``func``                 8.333 ns                         the same
+port budgets at the pins            3.3, 3.75, 4.5 and 20 ns         the same
+clock gates                         8, in the line buffers           360: the same 8 and 352 inferred by synthesis
+``clk`` insertion, mean, slow       2.735 ns (2.521 to 2.989)        2.601 ns (2.202 to 2.872)
+``clk`` insertion, mean, fast       1.060 ns                         1.010 ns
+``clk`` skew at the registers       0.468 ns slow, 0.196 ns fast     0.670 ns slow, 0.233 ns fast
+SRAM clock advance, slow            0.296 to 0.633 ns                0.333 to 0.662 ns
+power, sustained workload           90.85 mW (rev A), 90.86 (rev B)  79.01 mW
+static IR drop, worse rail          0.157% (1.88 mV)                 0.140% (1.68 mV)
+function                            rev A or rev B                   rev B's
+=================================== ================================ ================================================
+
+The grade's figures are from its final layout and the sign-off run of release 1.2. Its mean insertion delay at the
+registers is 0.134 ns earlier than rev A's at the slow corner and 0.050 ns at the fast one, within the 0.15 ns that lets
+the chip's tree serve every level, so the chip delivers ``clk`` as for the 120 MHz block. The slow-corner figure lies
+0.016 ns inside that bound. The gated and ungated registers have the same mean within 0.034 ns (2.616 and 2.582 ns
+slow), and the spread over all registers is wider than rev A's, which the block's own hold repair covers. Nothing of
+the gates is seen at the pins: every gate opens in shift with ``scan_en``, and the scan chains, their order and
+``scan_in`` and ``scan_out`` are as in the other levels. The power is the sign-off command's on the workload at the
+typical corner (1.2 V, 25 C). The grade's timing models are written as for rev A, and a chip that uses the grade must
+time the block with them.

@@ -292,3 +292,63 @@ slack                                        +0.354     slack                   
 Before the advance, the read path leaves about 0.01 ns (6.60 ns clock to output, 0.33 ns of OCV, 0.25 ns of
 uncertainty and 0.31 ns of setup in 7.5 ns). The worst path into the macros runs from the request unit's write-set
 register through the issue stage's arbitration and address selection to tag 0's address.
+
+Low-power grade at 120 MHz
+--------------------------
+
+``vltava_l2c_lp`` carries rev B's function at the 120 MHz block's ``clk`` period of 8.333 ns and takes its place on
+the chip, with less power on the sustained workload. Its RTL is rev B's, rtl/ with the patches of eco/ on a copy of its
+own, and it is built anew by the same flow with rev A's constraints. Its power comes from synthesis and layout alone:
+clock gates inferred on the enabled register banks, a clock tree that takes the gates as nodes, and smaller cells on
+the routed block where setup allows. Because the RTL is rev B's, so are the bench runs, the mutant draw and their
+figures.
+
+============================== ========================================== ============================================
+item                           rev B                                      low-power grade
+============================== ========================================== ============================================
+RTL                            rtl/ and eco/ on a copy                    the same
+clock gates                    8 in the RTL (line buffers' data)          the same and 352 inferred by synthesis
+clocks, modes, budgets         rev A's, ``clk`` at 8.333 ns               the same
+outline, pins, pin order       rev A's                                    rev A's, held by ``[frozen]``
+supply pins, feed points       rev A's                                    rev A's, compared by ``scripts/compare_supply``
+macro places and advance       floorplan's, 0.5 ns                        the same
+tree skew bound                0.2 ns                                     0.25 ns
+power recovery                 none                                       on the routed block, 0.15 ns setup margin
+clock insertion delay          2.735 ns slow, 1.060 ns fast               within 0.15 ns of rev A's at both corners
+hold, lock check               +0.05 ns, 2 ns                             the same, the lock check after every stage
+power, sustained workload      90.86 mW                                   at most 85.0 mW
+============================== ========================================== ============================================
+
+Clock gates
+~~~~~~~~~~~
+
+Synthesis puts a ``sg13g2_slgcp_1`` ahead of every bank of at least 8 flops that share a load enable. It leaves out the
+registers behind the RTL's own gates, the ring node, whose 133 flops at 20 MHz would save under 0.1 mW, and the lock
+check's registers (``word``, ``hit``, ``select_``, ``pending`` and ``decision`` of ``u_tag_pipe``), so that the lock
+check is launched and captured on the ungated tree and keeps its slack for the grade's own metal-only changes. The
+grade has 352 inferred gates over 2,612 register bits, 627 enabled flops on ``clk`` in banks too small or with enables
+too late, and 2,322 flops without an enable, such as the array-output and transport registers. Synthesis ties each
+inferred gate's test enable low, and the scan step moves it to ``scan_en``, so that every gate is open in shift. The
+equivalence check proves each gate as the enable of its flops.
+
+The tree builder balances the gated leaves with the ungated ones. A gate and its leaves add about half a nanosecond at
+the slow corner, and at
+a skew bound of 0.2 ns the builder delayed every branch to balance them, which put the tree stage's mean insertion
+delay 1.1 ns later than rev A's. With 0.25 ns it builds a tree 0.08 ns ahead of rev A's at that stage (run lp-02). The
+gates stay where placement put them, beside their banks.
+
+Power
+~~~~~
+
+Rev B's 90.86 mW on the workload is 40.6 mW in the 16 macros, which every lookup reads, 29.6 mW in the registers,
+13.4 mW in the clock network and 7.2 mW in the logic, by the sign-off command's split (run lp-01). The enabled banks
+are idle in most cycles of the workload, and behind their gates they are clocked in 6.7% of the cycles on average. The
+gated grade's final layout gives 79.01 mW at the sign-off: 40.63 mW in the macros, 18.60 mW in the registers, 13.22
+mW in the clock network and 6.56 mW in the logic. Power recovery on the routed block resized about 1,570 cells for
+0.22 mW (run lp-03). The goal is judged on the sign-off command's figure, which comes from a simulation without cell
+delays and so leaves glitches out, and which counts both the matching state-dependent and the default clock-pin power
+of each flop. The flow's own report of the same layout, which counts only the matching one, gives 71.13 mW.
+
+The largest lever left is in the RTL: a stash lookup that reads only the tags, since no stash of the workload evicts a
+dirty line, would save about 8 mW. It reads a dirty victim's data in a later slot, which changes the slot structure,
+and is left to a later job with its own review and a run of the pipeline model.

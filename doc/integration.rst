@@ -3,10 +3,11 @@ Integration notes
 
 ``vltava_l2c`` is a hard block with its own power grid, clock trees and scan chains. It sits in a 4:1 strip, 4,066.08 x
 1,024.38 um, between the core cluster in the north and the memory controller in the south, with the network DMA's stash
-port on the west edge and the register ring on the east edge. Three levels are delivered. Rev A, ``vltava_l2c``, ships
+port on the west edge and the register ring on the east edge. Four levels are delivered. Rev A, ``vltava_l2c``, ships
 to the first customers, and rev B, ``vltava_l2c_revb``, is its metal-only respin. Both have the same outline, pins,
-cells, placement and clock tree. The 133 MHz grade, ``vltava_l2c_133``, carries rev B's function at 7.5 ns in a layout
-of its own with rev A's outline, pins and supply pins. Any of the three fits the same place in the chip. This note lists
+cells, placement and clock tree. The 133 MHz grade, ``vltava_l2c_133``, carries rev B's function at 7.5 ns, and the
+low-power grade, ``vltava_l2c_lp``, carries it at 120 MHz with inferred clock gates, each in a layout of its own with
+rev A's outline, pins and supply pins. Any of the four fits the same place in the chip. This note lists
 what chip integration receives and what the block expects from the chip and its neighbours.
 
 Views
@@ -14,7 +15,8 @@ Views
 
 ``make handoff`` writes the views of every level, each from its final routed database, into a folder of its own:
 ``build/handoff/vltava_l2c/`` from rev A's database in ``build/flow/``, ``build/handoff/vltava_l2c_revb/`` from rev
-B's in ``build/revb/`` and ``build/handoff/vltava_l2c_133/`` from the grade's in ``build/g133/``. ``make
+B's in ``build/revb/``, ``build/handoff/vltava_l2c_133/`` from the 133 MHz grade's in ``build/g133/`` and
+``build/handoff/vltava_l2c_lp/`` from the low-power grade's in ``build/lp/``. ``make
 handoff-vltava_l2c`` and the like write one level.
 ``HANDOFF_INPUT_<revision>`` and ``HANDOFF_STEM_<revision>`` name another database folder and file name, and
 ``HANDOFF_DIR`` another output folder. In the table, ``<r>`` stands for the revision's name.

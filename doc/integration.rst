@@ -137,7 +137,7 @@ Resets
 ``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through a two-flop synchronizer inside the
 block, so the chip may drive them from an asynchronous source. The block bounds each pin to its synchronizer by one
 core period without clock latency, 8.333 ns in the 120 MHz block and 7.5 ns in the 133 MHz grade. ``make reset-paths``
-(``make g133-reset-paths`` for the grade) reports the delay from each pin to the reset pins of its synchronizer on a
+(``make g133-reset-paths`` and ``make lp-reset-paths`` for the grades) reports the delay from each pin to the reset pins of its synchronizer on a
 final layout, with the sign-off's extraction and the functional mode. The table gives the worse of the two flops.
 
 =============== ================ ========== ============== ========== ==============
@@ -147,10 +147,13 @@ rev A, rev B    ``rst_n``        2.044      0.202          0.906      0.077
 rev A, rev B    ``ring_rst_n``   0.310      0.235          0.126      0.087
 133 MHz grade   ``rst_n``        0.994      0.221          0.437      0.083
 133 MHz grade   ``ring_rst_n``   0.125      0.207          0.053      0.078
+low-power grade ``rst_n``        1.871      0.207          0.778      0.079
+low-power grade ``ring_rst_n``   0.289      0.223          0.117      0.083
 =============== ================ ========== ============== ========== ==============
 
 The figures of rev A are from its final layout (run flow-16), rev B's from its final layout (run eco-03), whose reset
-nets are rev A's, and the grade's from its final layout (run grade-03). ``rst_n`` crosses the strip from the north
+nets are rev A's, the 133 MHz grade's from its final layout (run grade-03) and the low-power grade's from its final
+layout (run lp-03). ``rst_n`` crosses the strip from the north
 centre to the core synchronizer through a chain of buffers. The timing models state each reset as a recovery arc
 against its clock pin, which counts the clock's latency at the synchronizer, so they give 2.38 ns (``rst_n``) and 0.37
 ns (``ring_rst_n``) more slack at the slow corner than the block's bound on rev A's final layout (``make

@@ -151,6 +151,39 @@ proc clock_report {block stage} {
         set path_pin [[lindex $paths 0] pin]
         puts $report [format "gating check, slow corner: worst slack %.3f ns at %s" $worst [get_full_name $path_pin]]
         dict set figures gating_slack_ns [format %.3f $worst]
+
+        # scan hops between a gated and an ungated register, hold at the fast corner
+        set group_of {}
+        dict for {group pins} $groups {
+            foreach pin $pins {
+                dict set group_of [get_full_name [get_cells -of_objects $pin]] $group
+            }
+        }
+        set scan_inputs {}
+        foreach name [dict keys $group_of] {
+            set scan_input [get_pins -quiet $name/SCD]
+            if {[llength $scan_input]} {
+                lappend scan_inputs $scan_input
+            }
+        }
+        set hops 0
+        set worst_hop ""
+        foreach path [find_timing_paths -path_delay min -scenes fast -to $scan_inputs -group_path_count [llength $scan_inputs] -endpoint_path_count 1] {
+            set from [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
+            set to [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+            if {![dict exists $group_of $from] || [dict get $group_of $from] eq [dict get $group_of $to]} continue
+            incr hops
+            set slack [get_property $path slack]
+            if {$worst_hop eq "" || $slack < [lindex $worst_hop 0]} {
+                set worst_hop [list $slack $from $to]
+            }
+        }
+        if {$hops} {
+            puts $report [format "scan hops between gated and ungated registers: %d, worst hold slack %.3f ns, fast corner, %s to %s" \
+                $hops {*}$worst_hop]
+            dict set figures scan_hops_gated_ungated $hops
+            dict set figures scan_hop_hold_slack_ns [format %.3f [lindex $worst_hop 0]]
+        }
     }
 
     # macros against the registers of clk

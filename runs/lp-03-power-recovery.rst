@@ -70,8 +70,24 @@ Recovery ahead of hold repair
 After hold repair, recovery left hold at +0.076 ns, under the 0.08 ns that hold repair leaves, and nothing after it
 mends hold. The stage now runs on the routed block ahead of hold repair, as ``5_2_power`` (``POWER_RECOVERY=1`` and
 ``LP_RECOVERY_MARGIN`` 0.15 ns in ``grade/lp.mk``, ``RECOVERY_GUARD`` 0.6 ns in ``flow/flow.mk``), so that hold repair
-mends what the smaller cells cost hold. Its figures in that order come from the grade's layout in the sign-off run of
-release 1.2.
+mends what the smaller cells cost hold. The grade's layout in that order (``make lp-finish`` at commit a26b672, and the
+sign-off command's full run on it) gave:
+
+=============================== ======================== ============
+figure                          flow                     sign-off
+=============================== ======================== ============
+setup before recovery           +0.150 ns                -
+setup after recovery            +0.124 ns                -
+cells resized                   1,568                    -
+hold after hold repair          +0.080 ns, 202 buffers   +0.065 ns
+setup, final                    +0.124 ns                +0.187 ns
+lock check, final               2.901 ns                 -
+power                           71.13 mW                 79.01 mW
+=============================== ======================== ============
+
+The flow's own power report of the same netlist at the tree stage, with placement estimates and activity from that
+netlist's workload run (``make lp-power-cts``), gave 70.93 mW, 0.20 mW under the final layout's 71.13 mW. The sign-off
+run ended with every check passing but ``record``, for which runs/signoff.csv had no row yet.
 
 Hold buffers and the RTL
 ------------------------

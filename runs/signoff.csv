@@ -29,6 +29,21 @@ vltava_l2c_133,setup_slack_ns,0.300445
 vltava_l2c_133,synth_cells,32075
 vltava_l2c_133,timed_endpoints,31164
 vltava_l2c_133,wire_length_um,5.48481e+06
+vltava_l2c_lp,bench_hit_cycles_per_line,2
+vltava_l2c_lp,bench_hit_latency_cycles,5
+vltava_l2c_lp,cell_area_um2,791679
+vltava_l2c_lp,core_area_um2,4.12666e+06
+vltava_l2c_lp,die_area_um2,4.16521e+06
+vltava_l2c_lp,excepted_endpoints,2768
+vltava_l2c_lp,exceptions,10
+vltava_l2c_lp,hold_slack_ns,0.065375
+vltava_l2c_lp,max_delays_ns,8.333
+vltava_l2c_lp,period_ns,8.333
+vltava_l2c_lp,power_mw,79.0115
+vltava_l2c_lp,setup_slack_ns,0.18676
+vltava_l2c_lp,synth_cells,27478
+vltava_l2c_lp,timed_endpoints,31846
+vltava_l2c_lp,wire_length_um,5.61532e+06
 vltava_l2c_revb,bench_hit_cycles_per_line,2
 vltava_l2c_revb,bench_hit_latency_cycles,5
 vltava_l2c_revb,cell_area_um2,810756

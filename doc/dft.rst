@@ -221,12 +221,17 @@ tied low                                              mismatches on each of chai
 grade, first layout                     366           pass, 3,669 flops behind gates, 1,196 cycles
 same, one inferred gate's ``SCE`` in    366           fail, ``u_tag_pipe/clockgate$_32`` stopped with
 chain 3 tied low                                      ``scan_en`` high, 256 mismatches on chain 3 alone
+grade, final layout                     360           pass, 3,628 flops behind gates, 1,195 cycles
+same, one inferred gate's ``SCE`` in    360           fail, ``u_stash_port/clockgate$_6`` stopped with
+chain 3 tied low                                      ``scan_en`` high, 256 mismatches on chain 3 alone
 ======================================= ============= =========================================================
 
 The passing runs printed ``GATE HOLD PASS: 8 of 8 clock gates held low for 1197 cycles, opened by scan_en alone`` and
 ``GATE HOLD PASS: 366 of 366 clock gates held low for 1196 cycles, opened by scan_en alone``. The grade's first layout
 carries its first synthesis, with the ring node gated, so its 366 gates include six in the ring node and 41 of the
-flops behind gates are on chain 7. The grade's final figures come from its layout in the sign-off run of release 1.2.
+flops behind gates are on chain 7. The final layout's figures are those of the record run of release 1.2, with the
+ring node ungated: 606, 562, 432, 628, 595, 474 and 331 flops behind gates on chains 0 to 6 and none on chain 7
+(``GATE HOLD PASS: 360 of 360 clock gates held low for 1195 cycles, opened by scan_en alone``).
 
 Four-state reset
 ~~~~~~~~~~~~~~~~

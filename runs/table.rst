@@ -38,6 +38,7 @@ signoff-03-release-1.1      sign-off, release  +0.358    0           +0.079    0
 lp-01-power-breakdown       power, sign-off    n/a       n/a         n/a       n/a        n/a   n/a
 lp-02-clock-gating          final, power       +0.438    0           +0.082    0          n/a   802,553
 lp-03-power-recovery        final, power       +0.101    0           +0.076    0          n/a   791,777
+signoff-04-release-1.2      sign-off, release  +0.358    0           +0.079    0          0     810,756
 =========================== ================== ========= =========== ========= ========== ===== ============
 
 The synthesis row gives the synthesis estimate of setup slack. flow-07 and flow-08 are runs of the checks
@@ -54,4 +55,7 @@ and release runs of release 1.1; the grade's and rev B's are in that run's recor
 
 The lp-02 and lp-03 rows are the low-power grade at 8.333 ns. lp-02 gives its first full layout, with the ring node
 gated and no power recovery, and lp-03 the layout of ``build/lp-c`` after recovery, which then ran after hold repair.
-Their sign-off runs were of the power group alone: 78.314 mW and 79.001 mW.
+Their sign-off runs were of the power group alone: 78.314 mW and 79.001 mW. The signoff-04 row gives rev A's figures
+from the record and release runs of release 1.2; the low-power grade's final layout, with recovery ahead of hold
+repair, gave setup +0.187 ns, hold +0.065 ns, DRC clean and 79.01 mW there, on the flow's +0.124 and +0.080 ns, and
+the other levels' figures are in that run's record.

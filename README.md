@@ -7,24 +7,27 @@ registers sit on a register ring clocked at 20 MHz. Rev B, `vltava_l2c_revb`, is
 keeps one unlocked way, a sticky "stash fell back" bit, and the revision field reading 1, made of spare cells and wired
 on Metal1 and above on rev A's routed database. The 133 MHz grade, `vltava_l2c_133`, carries rev B's function at a
 7.5 ns core clock, built anew from the same RTL and patches through the same flow, in rev A's outline with rev A's
-pins, pin order, supply pins and feed points, so that it takes the same place on the chip.
+pins, pin order, supply pins and feed points, so that it takes the same place on the chip. The low-power grade,
+`vltava_l2c_lp`, carries rev B's function at 120 MHz in a layout of its own in the same place, with clock gates that
+synthesis infers on the enabled register banks, a clock tree built round them and power recovery on the routed block.
 
 ![routed layout of rev A](doc/images/routed.png)
 
-All three levels are signed off. `make signoff` from a clean checkout of commit 3be5a54 built rev A to GDS, the
-133 MHz grade through the same flow, rev B from rev A's routed database, the hand-off views of all three, and ended
-`SIGNOFF PASS` for `vltava_l2c`, `vltava_l2c_133` and `vltava_l2c_revb` with the project's own checks passing; its
-figures are recorded in [runs/signoff.csv](runs/signoff.csv) by commit 34241ce. **Release 1.1 is commit 34241ce**:
-`SIGNOFF_RELEASE=1 make signoff` from a clean checkout of it ended `SIGNOFF PASS` on all three levels under the release
-bars, with every figure matching the record (run [signoff-03-release-1.1](runs/signoff-03-release-1.1.rst)). Release
-1.0 was commit 0062050. signoff/pending lists no open item.
+All four levels are signed off. `make signoff` from a clean clone of commit 83f7814, placed beside the working tree so
+that the sign-off command's `lock` check compared the locked limits, built rev A to GDS, both grades through the same
+flow, rev B from rev A's routed database, the hand-off views of all four, and ended `SIGNOFF PASS` for `vltava_l2c`,
+`vltava_l2c_133`, `vltava_l2c_lp` and `vltava_l2c_revb` with the project's own checks passing; its figures are recorded
+in [runs/signoff.csv](runs/signoff.csv) by commit 1eb8e23. **Release 1.2 is commit 1eb8e23**: `SIGNOFF_RELEASE=1 make
+signoff` from a clean clone of it ended `SIGNOFF PASS` on all four levels under the release bars, with every figure
+matching the record (run [signoff-04-release-1.2](runs/signoff-04-release-1.2.rst)). Releases 1.1 and 1.0 were commits
+34241ce and 0062050. signoff/pending lists no open item.
 
 ## Targets and results, rev A
 
-Figures are from the record run of `make signoff` on commit 3be5a54, which the release run on commit 34241ce repeated
-to the same values (run `signoff-03-release-1.1`), on the layout of flow run `flow-16-tag-word-flops`, which the
-flow rebuilt byte for byte; rev B's changes are recorded in `eco-03-final-layout`. Release 1.0's runs on the same
-layout gave the same figures. All runs are in [runs/](runs/table.rst). Timing is at the slow corner (1.08 V, 125 C, maximum RC) for setup and the fast corner
+Figures are from the record run of `make signoff` on commit 83f7814, which the release run on commit 1eb8e23 repeated
+to the same values (run `signoff-04-release-1.2`), on the layout of flow run `flow-16-tag-word-flops`, which the
+flow rebuilt byte for byte; rev B's changes are recorded in `eco-03-final-layout`. The runs of releases 1.0 and 1.1 on
+the same layout gave the same figures. All runs are in [runs/](runs/table.rst). Timing is at the slow corner (1.08 V, 125 C, maximum RC) for setup and the fast corner
 (1.32 V, -40 C, minimum RC) for hold, with 5% OCV, in both modes.
 
 | Target | Specification | Measured | Source |
@@ -64,8 +67,8 @@ layout gave the same figures. All runs are in [runs/](runs/table.rst). Timing is
 
 ## Targets and results, 133 MHz grade
 
-Figures are from the same record run of `make signoff` on commit 3be5a54, repeated by the release run on commit 34241ce, on
-the grade's layout of run [grade-03-repair-margin](runs/grade-03-repair-margin.rst); the closure is recorded in runs
+Figures are from the same record run of `make signoff` on commit 83f7814, repeated by the release run on commit 1eb8e23,
+as in release 1.1, on the grade's layout of run [grade-03-repair-margin](runs/grade-03-repair-margin.rst); the closure is recorded in runs
 grade-01 to grade-03. Timing is at the corners of rev A, with `clk` at 7.5 ns.
 
 | Target | Specification | Measured | Source |
@@ -85,6 +88,34 @@ grade-01 to grade-03. Timing is at the corners of rev A, with `clk` at 7.5 ns.
 | coverage | 90% of lines and branches | 97.5% of lines, 96.6% of branches | sign-off `coverage` |
 | mutants | 85% of all, 70% of control | 86.7% (26 of 30), 80% (16 of 20) | sign-off `mutants` |
 
+## Targets and results, low-power grade
+
+Figures are from the record run of `make signoff` on commit 83f7814, repeated by the release run on commit 1eb8e23
+(run [signoff-04-release-1.2](runs/signoff-04-release-1.2.rst)), on the grade's layout of that commit; the closure is
+recorded in runs lp-01 to lp-03. Timing is at the corners of rev A, with `clk` at 8.333 ns.
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| core clock | 120 MHz, 250 ps setup uncertainty | setup slack +0.187 ns | sign-off `slack` |
+| hold | 50 ps uncertainty; at least +0.05 ns at the fast corner for the grade's own metal-only changes | hold slack +0.065 ns | sign-off `slack` |
+| gating | every gate's enable in time at the gate, on the tree as built | worst gating slack +0.664 ns, slow corner with maximum RC | flow's clock report; sign-off `slack` times the enables with setup |
+| clock insertion delay | `clk`, mean at the registers gated and ungated together, within 0.15 ns of rev A's 2.735 ns slow and 1.060 ns fast | 2.601 ns slow and 1.010 ns fast, 0.134 ns and 0.050 ns earlier; gated 2.616 and 1.015 ns, ungated 2.582 and 1.003 ns; skew 0.670 ns slow, 0.233 ns fast | `make lp-clock` on the flow's clock report |
+| scan hops across the gates | hold read on every scan hop between a gated and an ungated register | 684 hops, worst hold slack +0.101 ns at the tree stage and +0.082 ns on the final layout, fast corner | flow's clock report of each stage |
+| lock check (design review R5, P2) | at least 2 ns after every stage that changes cells | +3.257 ns placed, +3.159 ns after the tree, +2.905 ns routed, +2.901 ns after recovery, hold repair and on the final layout | `make lp-lock` |
+| static IR drop | within 0.5% on each rail | 0.140% (1.68 mV) on the worse rail | sign-off `ir` |
+| utilization | 52% at the start | 51.08% (macros included) | `make lp-checks` (floorplan check) |
+| outline and pins | rev A's; die at most 4,166,000 um2 | 4,165,211 um2; outline, ports, pins and pin order kept; 108 supply pin shapes and 594 feed points equal to rev A's | sign-off `frozen`, goal `die_area_um2`; `make lp-supply` |
+| spare cells | about 2% of cell area, every cell within 100 um | 2.16%, farthest cell 97.6 um | `make lp-checks` on the routed DEF |
+| power | at most 85.0 mW on the sustained workload | 79.01 mW: SRAMs 40.63, registers 18.60, clock network 13.22, logic 6.56, leakage 0.01 mW; the flow's own report of the same layout gives 71.13 mW | sign-off `power`, goal `power_mw`; `make lp-power` |
+| hit latency | first beat within 6 cycles | 5 cycles | bench `+test=workload +revision=1` |
+| hit stream | one line every two cycles | 2 cycles per line | bench `+test=workload +revision=1` |
+| size | at most 60,000 cells, 16 SRAMs | 27,478 standard cells and 16 SRAMs after synthesis, with 352 inferred clock gates | sign-off `size` |
+| function | rev B's RTL, gates proved as enables | equal: the CI flow's netlist and the final netlist against the RTL | `make lp-equivalence`, sign-off `equiv`, `rtl` |
+| scan | every chain shifts through the gated banks | 8 chains, all 360 gates held low and opened by `scan_en` alone | `make lp-checks` (`scan-sim-gated`) |
+| DRC and LVS | clean, no waiver | clean | sign-off `drc`, `lvs` |
+| coverage | 90% of lines and branches | 97.4% of lines, 96.4% of branches | sign-off `coverage` |
+| mutants | 85% of all, 70% of control | 86.7% (26 of 30), 80% (16 of 20) | sign-off `mutants` |
+
 ## Status
 
 Closed:
@@ -101,7 +132,14 @@ Closed:
   bench runs, hand-off views and sign-off. Its paths did not call for a timing-only patch: the paths into the macros
   were at +0.355 ns placed on ideal clocks, their worst paths start at the issue stage rather than at the write data,
   and the read select met 7.5 ns without the sixth cycle of hit latency (doc/design_review.rst, G1 and G2).
-- The hand-off views of all three levels (`make handoff`) and the integration notes (doc/integration.rst).
+- The low-power grade: rev B's RTL through the same flow at 8.333 ns with clock gates inferred by synthesis on the
+  enabled banks (the lock check's registers and the ring node left ungated), the gates' test enables on `scan_en`, a
+  tree skew bound of 0.25 ns, power recovery on the routed block ahead of hold repair, its own checks (the shift with
+  every gate's enable held low, the lock check after every stage, the clock insertion against rev A's, the supply pins,
+  the equivalence with the gates as enables, the flow's own power report), hand-off views and sign-off (runs lp-01 to
+  lp-03). 85.0 mW is met by synthesis and layout, so the RTL lever of a stash lookup that reads only the tags (about
+  8 mW) is left to a later job.
+- The hand-off views of all four levels (`make handoff`) and the integration notes (doc/integration.rst).
 - Density: the kit's density rules are not run at block level, because their global TopMetal2 minimum (TM2.c) can
   only be met by the chip, which owns TopMetal2 over the block. The block draws no TopMetal2, which
   `make gds-layers-check` checks, and is filled from Activ to TopMetal1. After fill, as a share of the die (fill step
@@ -111,12 +149,14 @@ Closed:
   (`signoff-02-release-1.0`).
 - Release 1.1, commit 34241ce: all three levels signed off from a clean checkout, under the release bars
   (`signoff-03-release-1.1`).
+- Release 1.2, commit 1eb8e23: all four levels signed off from a clean clone beside the working tree, with `lock`
+  compared, under the release bars (`signoff-04-release-1.2`).
 - The reset-path delays of the integration notes, from the final layouts of every level (`make reset-paths`), and the
   routed picture above, which draws the macros by kind and the routing thin over the placement.
 - CI with the function checks of both revisions, coverage, mutants, the protocol models, a random sweep with its
   failing cases, the four-state reset check, the flow through global placement, equivalence, the early checks and the
-  floorplan and scan check, and for the 133 MHz grade its flow through global placement with its checks, the
-  equivalence of that netlist with its RTL and its early checks.
+  floorplan and scan check, and for each grade its flow through global placement with its checks, the equivalence of
+  that netlist with its RTL and its early checks.
 
 RTL freeze: the RTL was frozen at commit 355d5da. Two changes followed it, each with its reason. Commit 058a6bd set
 `LINE_BUFFERS` to 4, since synthesis counted 36,667 cells with six line buffers against the planned 30,000 (design
@@ -131,17 +171,34 @@ Open:
 - Seven mutants survive rev A's draw and eight rev B's, the same seven and one that rev B's lock limit makes equal to
   the design (doc/testbench.rst, Mutants). For each, the document gives the reason why no sequence at the ports can
   tell it from the design; they are listed rather than caught.
-- Rev B's "stash fell back" bit, which the grade carries too, is built as the requirement words it, but under rev B's
+- Rev B's "stash fell back" bit, which both grades carry too, is built as the requirement words it, but under rev B's
   lock limit no stash writes through in fault-free operation, so its set path cannot be reached from the ports; a unit
   bench sets, reads and clears it (`make revb-unit`). This stays open with the customer.
 - The timing models leave out path exceptions with `-through` or `-to` points and have not been used at chip level.
-- The grade's RTL is rev B's, and the sign-off command drew the same mutants on it: the same eight survive (0, 12,
+- Both grades' RTL is rev B's, and the sign-off command drew the same mutants on it: the same eight survive (0, 12,
   17, 30, 92, 96, 97 and 101), for the reasons given in doc/testbench.rst.
-- The grade's lock check has +1.094 ns on the flow's final report, less than the 2 ns that rev A keeps for rev B's
-  change. The grade already carries that change and no limit applies, but a later change to its lock check has less
+- The 133 MHz grade's lock check has +1.094 ns on the flow's final report, less than the 2 ns that rev A keeps for rev
+  B's change. The grade already carries that change and no limit applies, but a later change to its lock check has less
   room than rev A had.
-- The path classes are measured by the flow's own report (`make path-classes`), whose slack on the grade's final layout
-  reads 0.1 ns under the sign-off command's (+0.203 against +0.300 ns).
+- The path classes are measured by the flow's own report (`make path-classes`), whose slack on the 133 MHz grade's final
+  layout reads 0.1 ns under the sign-off command's (+0.203 against +0.300 ns).
+- The low-power grade's mean insertion delay at the slow corner is 0.134 ns ahead of rev A's, 0.016 ns inside its
+  bound, and its skew at the registers is wider than rev A's (0.670 against 0.468 ns slow). No limit applies to the
+  skew; hold repair covers it, and the sign-off hold is +0.065 ns against the grade's +0.05 ns.
+- The sign-off command counts each flop's clock-pin power twice over, once by the state-dependent table that matches and
+  once by the default table, while the flow's own report counts only the first (run lp-01). The grade's 79.01 mW is
+  the sign-off figure, on which the 85.0 mW goal is judged; the flow's report of the same layout gives 71.13 mW.
+- Power recovery holds its 0.15 ns setup margin on its own estimate of the wires: on the final layout setup came out at
+  +0.124 ns after the block was routed again. It gained 0.22 mW (run lp-03).
+- The lock check's launch and capture registers are both ungated, but no constraint places them on one branch of the
+  tree; the lock check is measured after every stage instead.
+- The inferred clock gates exist only in the netlist, so the rule that clock gates stand behind wrappers holds for the
+  RTL's own gates (`l2c_clock_gate`), not for these. This follows the plan's choice of gates inferred by synthesis over
+  gates in the RTL (design review P3).
+- Under the release bars the sign-off command's DRC check runs without the kit's extra rules on a design of over
+  10,000 cells, and says so. The record run ran them and found every level clean.
+- The header comment of the grade's locked limits calls it "built anew with power patches"; the plan, the review (P3)
+  and this build keep the RTL rev B's. No limit depends on that comment.
 
 ## Use
 
@@ -156,10 +213,10 @@ the protocol models
 with a counterexample for each of their rules, a sweep of the random test over 300 seed and lock-rate pairs with its
 failing cases, the four-state reset simulation, the flow through global placement with its checks, the equivalence of
 that flow's netlist with the RTL, the sign-off command's early checks on the placed layout, and the floorplan and scan
-target check, and for the 133 MHz grade its flow through global placement with its checks in each of its modes,
-that netlist's equivalence with the grade's RTL and the sign-off command's early checks. It prints
-`N passed, N failed` and exits non-zero on any failure. It took 10 to 13 minutes on 15 cores from a clean checkout
-(15 of 15 steps passed on commits 5994e99 and 07ea660).
+target check, and for each grade its flow through global placement with its checks in each of its modes, that
+netlist's equivalence with the grade's RTL (with the low-power grade's clock gates proved as enables) and the sign-off
+command's early checks. It prints `N passed, N failed` and exits non-zero on any failure. It took 12 minutes on 15
+cores from a clean checkout with an empty HOME (18 of 18 steps passed on commit a26b672).
 
 Other targets:
 
@@ -171,11 +228,11 @@ Other targets:
 | `make cts`, `make route` | clock trees and repair; global and detailed routing |
 | `make finish` | final database, netlist, parasitics and the filled GDS (build/flow/6_final.gds) |
 | `make views` | the block's LEF abstract and slow and fast timing models |
-| `make signoff` | all three levels from a clean checkout: rev A to GDS, the 133 MHz grade, rev B from rev A, the project's own checks on each, the hand-off views and the whole sign-off run of each level (`SIGNOFF_RELEASE=1` applies the release bars; `SIGNOFF_RECORD=0` leaves runs/signoff.csv alone) |
+| `make signoff` | all four levels from a clean checkout: rev A to GDS, both grades, rev B from rev A, the project's own checks on each, the hand-off views and the whole sign-off run of each level (`SIGNOFF_RELEASE=1` applies the release bars; `SIGNOFF_RECORD=0` leaves runs/signoff.csv alone) |
 | `make revb` | rev B: the patched RTL, the changes on rev A's routed database, its GDS, the layer comparison, the timing and limit check and the proofs, each with its failing case |
 | `make revb-signoff` | the sign-off run of `vltava_l2c_revb` |
 | `make bench-revb`, `make revb-unit` | rev B's bench runs and the unit bench of the stash bit |
-| `make handoff` | the hand-off views of all three levels in build/handoff/ (GDS, LEF, Liberty and SPEF of both corners, netlist, SDC of both modes, pin files, manifest) |
+| `make handoff` | the hand-off views of all four levels in build/handoff/ (GDS, LEF, Liberty and SPEF of both corners, netlist, SDC of both modes, pin files, manifest) |
 | `make model` | the two protocol models (needs the Debian package rumur) |
 | `make dft-checks` | scan shift through every chain, the reset check and the spare-cell check, each also on a broken input |
 | `make bench-sweep` | the random test over many seeds |
@@ -186,6 +243,12 @@ Other targets:
 | `make g133-bench`, `make g133-classes`, `make g133-reset-paths` | rev B's bench runs on the grade's RTL at 7.5 ns; the grade's path classes and reset paths |
 | `make g133-ci`, `make g133-equivalence`, `make g133-early` | the grade's flow through global placement with its checks, that netlist against its RTL, and the sign-off command's early checks |
 | `make g133-signoff` | the sign-off run of `vltava_l2c_133` |
+| `make lp-finish` | the low-power grade to its filled GDS in build/lp/ (`lp-synth`, `lp-place`, `lp-cts`, `lp-route` stop earlier) |
+| `make lp-checks`, `make lp-supply`, `make lp-clock`, `make lp-lock` | the grade's floorplan, scan (also with every clock gate's enable held low), reset, spare-cell and layer checks; its supply pins and feed points against rev A's; its clock insertion delay against rev A's; the lock check after every stage that changes cells; each also on a broken input (`-bad`) |
+| `make lp-power`, `make lp-power-cts`, `make lp-power-units` | the flow's own power report of the grade on the workload, by group and by unit, on the final layout or the tree stage; the sign-off run's instance power grouped the same way |
+| `make lp-ci`, `make lp-equivalence`, `make lp-early` | the grade's flow through global placement with its checks, that netlist against its RTL with its clock gates, and the sign-off command's early checks |
+| `make lp-signoff` | the sign-off run of `vltava_l2c_lp` |
+| `make power-report` | the flow's own power report of any level's tree stage or final layout (`FLOW_DIR`, `POWER_STAGE`) |
 
 ## Needed tools
 
@@ -205,10 +268,10 @@ the platform files from `$FLOW_HOME`.
 | constraints/ | the SDC of each mode |
 | flow/ | the layout scripts, one a stage, `flow.mk` and the hand-off rules |
 | eco/ | rev B: its patches of the RTL and the change scripts that make them on rev A's routed database |
-| grade/ | the 133 MHz grade: its make include, and the place for timing-only patches of its own (none so far) |
+| grade/ | the two grades' make includes, and the place for timing-only patches of the 133 MHz grade (none so far) |
 | tools/ | everything that names the EDA tools: make includes, synthesis script, versions |
 | scripts/ | the project's own checks, the CI steps and `make signoff` |
-| tests/ | scan and reset benches, the unit bench of rev B's stash bit; `tests/cases/` holds the generators of the broken inputs |
+| tests/ | scan benches (also with every clock gate held low), the reset bench, the power workload's dump, the unit bench of rev B's stash bit; `tests/cases/` holds the generators of the broken inputs |
 | signoff/ | the sign-off configuration of each level, the locked limits, the IR-drop feed points and the pending list |
 | doc/ | the specification (start at doc/plan.rst), the integration notes and the pin files of each edge |
 | runs/ | the table of runs and a record of each run that decided something |

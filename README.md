@@ -215,8 +215,8 @@ failing cases, the four-state reset simulation, the flow through global placemen
 that flow's netlist with the RTL, the sign-off command's early checks on the placed layout, and the floorplan and scan
 target check, and for each grade its flow through global placement with its checks in each of its modes, that
 netlist's equivalence with the grade's RTL (with the low-power grade's clock gates proved as enables) and the sign-off
-command's early checks. It prints `N passed, N failed` and exits non-zero on any failure. It took 12 minutes on 15
-cores from a clean checkout with an empty HOME (18 of 18 steps passed on commit a26b672).
+command's early checks. It prints `N passed, N failed` and exits non-zero on any failure. It took 10 to 12 minutes on 15
+cores from a clean checkout with an empty HOME (18 of 18 steps passed on commits a26b672 and b79f564).
 
 Other targets:
 

@@ -1,4 +1,4 @@
-# Vltava-L2C low-power grade at 120 MHz: rev B's function built anew with power patches, a drop-in for the 120 MHz block
+# Vltava-L2C low-power grade at 120 MHz: rev B's function with clock gates inferred by synthesis, a drop-in for the 120 MHz block
 kind = "block"
 kit = "ihp-sg13g2"
 cells = 60000                  # ceiling: twice the planned 30,000 cells

@@ -197,8 +197,6 @@ Open:
   gates in the RTL (design review P3).
 - Under the release bars the sign-off command's DRC check runs without the kit's extra rules on a design of over
   10,000 cells, and says so. The record run ran them and found every level clean.
-- The header comment of the grade's locked limits calls it "built anew with power patches"; the plan, the review (P3)
-  and this build keep the RTL rev B's. No limit depends on that comment.
 
 ## Use
 

@@ -3,7 +3,8 @@
 # floorplan's DEF for the starting utilization, and the chain list of the stitching step.
 FLOORPLAN_DEF ?= $(FLOW_DIR)/3_3_place.def
 FLOORPLAN_CHECK_DIR ?= build/floorplan-check
-FLOORPLAN_CHECK = python3 scripts/check_floorplan --floorplan-def $(FLOW_DIR)/2_1_floorplan.def \
+FLOORPLAN_SETTINGS ?= reva
+FLOORPLAN_CHECK = python3 scripts/check_floorplan --settings $(FLOORPLAN_SETTINGS) --floorplan-def $(FLOW_DIR)/2_1_floorplan.def \
                   --chains $(FLOW_DIR)/scan_chains.txt --flow flow $(foreach lef,$(LEFS),--lef $(lef))
 
 .PHONY: floorplan-check floorplan-check-bad

@@ -30,11 +30,17 @@ foreach inst [$block getInsts] {
 # The outline was frozen again when the block went to four line buffers: 561,000 um2 of synthesized cells gave
 # 8,455 sites by 269 rows. Later netlists keep it, so that the pins that the neighbours face stay where they
 # are; the utilization that the netlist at hand would have chosen is printed beside the one that it gets.
+#
+# The compact derivative keeps the width and takes the chip's 211 rows (FLOORPLAN_ROWS), so its utilization and
+# aspect follow from the outline.
 set utilization 0.52
 set core_height [expr {sqrt(($cell_area + $macro_area) / $utilization / 4.0)}]
 set computed_rows [expr {int(ceil($core_height / $row_height))}]
 set computed_sites [expr {int(ceil(4.0 * $core_height / $site_width))}]
 set rows 269
+if {[info exists ::env(FLOORPLAN_ROWS)] && $::env(FLOORPLAN_ROWS) ne ""} {
+    set rows $::env(FLOORPLAN_ROWS)
+}
 set sites 8455
 puts [format "outline: frozen at %d sites by %d rows; this netlist at 52%% would give %d by %d, and gets %.1f%%" \
     $sites $rows $computed_sites $computed_rows \
@@ -115,14 +121,36 @@ set channel_ly [expr {$core_ly + $data_height}]
 set channel_uy [expr {$core_uy - $data_height}]
 set channel_middle [snap [expr {($channel_ly + $channel_uy) / 2.0}] 0.005]
 set tag_space [expr {$macro_space / 2.0}]
+#
+# FLOORPLAN_TAG_PAIRS=side puts each pair beside each other instead, the north way's tag on the west, both
+# centred on the channel's middle, for a channel too low to pass the wires round a stacked pair.
+set tag_pairs stacked
+if {[info exists ::env(FLOORPLAN_TAG_PAIRS)] && $::env(FLOORPLAN_TAG_PAIRS) ne ""} {
+    set tag_pairs $::env(FLOORPLAN_TAG_PAIRS)
+}
 set tag_x {}
+set tag_places {}
 foreach {north south quarter} {0 2 0.25 1 3 0.75} {
-    set x [snap [expr {$core_lx + $quarter * ($core_ux - $core_lx) - $tag_width / 2.0}] $site_width]
-    lappend tag_x $x
-    place_macro -macro_name [[dict get $found [list tag $north]] getName] -orientation MX -exact \
-        -location [list $x [expr {$channel_middle + $tag_space / 2.0}]]
-    place_macro -macro_name [[dict get $found [list tag $south]] getName] -orientation R0 -exact \
-        -location [list $x [expr {$channel_middle - $tag_space / 2.0 - $tag_height}]]
+    set centre [expr {$core_lx + $quarter * ($core_ux - $core_lx)}]
+    if {$tag_pairs eq "stacked"} {
+        set x [snap [expr {$centre - $tag_width / 2.0}] $site_width]
+        lappend tag_places [list $north north $x [expr {$channel_middle + $tag_space / 2.0}]]
+        lappend tag_places [list $south south $x [expr {$channel_middle - $tag_space / 2.0 - $tag_height}]]
+        lappend tag_x $x
+    } elseif {$tag_pairs eq "side"} {
+        set y [snap [expr {$channel_middle - $tag_height / 2.0}] 0.005]
+        set west [snap [expr {$centre - $tag_space / 2.0 - $tag_width}] $site_width]
+        set east [snap [expr {$centre + $tag_space / 2.0}] $site_width]
+        lappend tag_places [list $north north $west $y] [list $south south $east $y]
+        lappend tag_x $west
+    } else {
+        error "floorplan: tag pairs $tag_pairs are neither stacked nor side"
+    }
+}
+foreach place $tag_places {
+    lassign $place way row x y
+    place_macro -macro_name [[dict get $found [list tag $way]] getName] -orientation [expr {$row eq "north" ? "MX" : "R0"}] \
+        -exact -location [list $x $y]
 }
 
 foreach inst [dict values $found] {
@@ -142,7 +170,11 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 # centre of the rows on Metal2 and Metal4 by turns, and the stash, ring and test ports on Metal3 at the
 # middle of the channel. The order is written out for the neighbours.
 set pin_order [open $results/pin_order.txt w]
-puts $pin_order "# pin order of vltava_l2c, written by flow/floorplan.tcl; doc/pin_order.txt is its committed copy"
+set pin_copy doc/pin_order.txt
+if {[info exists ::env(PIN_ORDER_COPY)] && $::env(PIN_ORDER_COPY) ne ""} {
+    set pin_copy $::env(PIN_ORDER_COPY)
+}
+puts $pin_order "# pin order of vltava_l2c, written by flow/floorplan.tcl; $pin_copy is its committed copy"
 puts $pin_order [format "%-6s %-6s %-10s %-10s %s" edge layer x_um y_um port]
 
 set north_ports [port_bits $block {
@@ -196,18 +228,30 @@ foreach x [list $west_x $east_x] {
     lappend allowed [list $x [expr {$north_y - $pin_halo - $array_band}] [expr {$x + $row_length}] [expr {$north_y - $pin_halo}]]
     lappend allowed [list $x [expr {$channel_ly + $pin_halo}] [expr {$x + $row_length}] [expr {$channel_ly + $pin_halo + $array_band}]]
 }
-foreach x $tag_x {
-    set north_edge [expr {$channel_middle + $tag_space / 2.0 + $tag_height + $pin_halo}]
-    set south_edge [expr {$channel_middle - $tag_space / 2.0 - $tag_height - $pin_halo}]
-    lappend allowed [list $x $north_edge [expr {$x + $tag_width}] [expr {$north_edge + $tag_band}]]
-    lappend allowed [list $x [expr {$south_edge - $tag_band}] [expr {$x + $tag_width}] $south_edge]
+foreach place $tag_places {
+    lassign $place way row x y
+    if {$row eq "north"} {
+        set edge [expr {$y + $tag_height + $pin_halo}]
+        lappend allowed [list $x $edge [expr {$x + $tag_width}] [expr {$edge + $tag_band}]]
+    } else {
+        set edge [expr {$y - $pin_halo}]
+        lappend allowed [list $x [expr {$edge - $tag_band}] [expr {$x + $tag_width}] $edge]
+    }
 }
 
 # The stash path runs at the middle of the channel from the west edge to the western tag pair, and the
 # ring node has a patch of the same height at the east edge; both are as tall as their pins.
+#
+# In the compact derivative's lower channel the long stash path filled with logic of the centre, whose wires
+# then crowded round the western tag pair, so FLOORPLAN_STASH_DEPTH (um) makes it a patch at the west edge
+# instead, like the ring node's, and the central region takes the rest.
 set west_tag_x [lindex $tag_x 0]
 set stash_half [expr {([llength $west_ports] * $side_pitch) / 2.0 + $pin_halo}]
-lappend allowed [list $core_lx [expr {$channel_middle - $stash_half}] [expr {$west_tag_x - $macro_halo}] [expr {$channel_middle + $stash_half}]]
+set stash_ux [expr {$west_tag_x - $macro_halo}]
+if {[info exists ::env(FLOORPLAN_STASH_DEPTH)] && $::env(FLOORPLAN_STASH_DEPTH) ne ""} {
+    set stash_ux [expr {$core_lx + $::env(FLOORPLAN_STASH_DEPTH)}]
+}
+lappend allowed [list $core_lx [expr {$channel_middle - $stash_half}] $stash_ux [expr {$channel_middle + $stash_half}]]
 set ring_half [expr {([llength $east_ports] * $side_pitch) / 2.0 + $pin_halo}]
 set ring_width 120.0
 lappend allowed [list [expr {$core_ux - $ring_width}] [expr {$channel_middle - $ring_half}] $core_ux [expr {$channel_middle + $ring_half}]]

@@ -76,8 +76,16 @@ $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.stamp
 	$(SYNTHESIS_RUN) > $(FLOW_DIR)/logs/1_synth.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/1_synth.log; exit 1; }
 
 # floorplan: outline, macros, pins, regions
+# FLOORPLAN_ROWS sets the core's height in rows for the compact derivative, whose pin order file has its own
+# committed copy (PIN_ORDER_COPY); rev A's 269 rows need neither.
+FLOORPLAN_ROWS ?=
+PIN_ORDER_COPY ?=
+FLOORPLAN_STASH_DEPTH ?=
+FLOORPLAN_TAG_PAIRS ?=
+export FLOORPLAN_ROWS PIN_ORDER_COPY FLOORPLAN_STASH_DEPTH FLOORPLAN_TAG_PAIRS
+
 $(FLOW_DIR)/2_1_floorplan.stamp: $(FLOW_DIR)/1_synth.v flow-force
-	$(call stamp,$(FLOW_DIR)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON) $(LEFS),DESIGN_TOP THREADS MACROS FLOW_SDC PLACE_DENSITY)
+	$(call stamp,$(FLOW_DIR)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON) $(LEFS),DESIGN_TOP THREADS MACROS FLOW_SDC PLACE_DENSITY $(if $(FLOORPLAN_ROWS),FLOORPLAN_ROWS PIN_ORDER_COPY FLOORPLAN_STASH_DEPTH FLOORPLAN_TAG_PAIRS))
 
 $(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/2_1_floorplan.stamp
 	$(call router_stage,flow/floorplan.tcl,,2_1_floorplan)
@@ -108,8 +116,12 @@ $(FLOW_DIR)/3_1_global.stamp: $(FLOW_DIR)/2_3_power.odb flow-force
 $(FLOW_DIR)/3_1_global.odb: $(FLOW_DIR)/3_1_global.stamp
 	$(call router_stage,flow/global_place.tcl,$(FLOW_DIR)/2_3_power.odb,3_1_global)
 
+# SPARE_GRID_MARGIN: how far in um the grid of spare-cluster targets allows for their snap to legal spots
+SPARE_GRID_MARGIN ?=
+export SPARE_GRID_MARGIN
+
 $(FLOW_DIR)/3_2_spares.stamp: $(FLOW_DIR)/3_1_global.odb flow-force
-	$(call stamp,$(FLOW_DIR)/3_1_global.odb $(SPARES) tools/tools.mk,THREADS)
+	$(call stamp,$(FLOW_DIR)/3_1_global.odb $(SPARES) tools/tools.mk,THREADS $(if $(SPARE_GRID_MARGIN),SPARE_GRID_MARGIN))
 
 $(FLOW_DIR)/3_2_spares.odb: $(FLOW_DIR)/3_2_spares.stamp
 	$(call router_stage,$(SPARES),$(FLOW_DIR)/3_1_global.odb,3_2_spares)

@@ -215,6 +215,12 @@ proc find_spot {x y boxes} {
 # Each rectangle gets rows of targets whose pitch covers it whole, with the fewest targets: k rows of
 # pitch p = h/k and targets 2 sqrt(r^2 - (p/2)^2) apart. A staggered copy is offered as well. Only the
 # cover below decides which are used.
+#
+# A legal spot can lie up to half a row from its target, which left a corner of the compact derivative's
+# central region out of reach, so SPARE_GRID_MARGIN (um) shrinks the radius that sets the grid. Rev A's
+# layout was built without it.
+set grid_margin [expr {[info exists ::env(SPARE_GRID_MARGIN)] && $::env(SPARE_GRID_MARGIN) ne "" ? $::env(SPARE_GRID_MARGIN) : 0.0}]
+set grid_radius [expr {$cover_radius - $grid_margin * $dbu}]
 set candidates {}
 foreach rectangle $rectangles {
     lassign $rectangle x1 y1 x2 y2
@@ -223,10 +229,10 @@ foreach rectangle $rectangles {
     set best ""
     for {set k 1} {$k < 40} {incr k} {
         set pitch [expr {$height / $k}]
-        if {$pitch >= 2 * $cover_radius} {
+        if {$pitch >= 2 * $grid_radius} {
             continue
         }
-        set spacing [expr {2.0 * sqrt($cover_radius * $cover_radius - $pitch * $pitch / 4.0)}]
+        set spacing [expr {2.0 * sqrt($grid_radius * $grid_radius - $pitch * $pitch / 4.0)}]
         set n [expr {int(ceil($width / $spacing))}]
         if {$best eq "" || $k * $n < [lindex $best 0]} {
             set best [list [expr {$k * $n}] $k $n]

@@ -139,7 +139,7 @@ lp-clock-bad: $(REVA_DIR)/6_final.odb $(LP_DIR)/6_final.odb scripts/compare_inse
 	    else echo "lp-clock-bad: FAIL, the comparison gave status $$status"; exit 1; fi
 
 # the lock check's slack after every stage that changes cells, at least 2 ns (R5)
-LP_CELL_STAGES = 3_3_place 4_cts 5_2_route 5_2_power 5_3_hold 6_final
+LP_CELL_STAGES = 3_3_place 4_cts 5_1_groute 5_2_route 5_2_power 5_3_hold 6_final
 
 lp-lock: $(LP_DIR)/6_final.odb scripts/check_lock_margin
 	@status=0; for stage in $(LP_CELL_STAGES); do \

@@ -7,6 +7,7 @@ include tools/bench.mk
 include eco/eco.mk
 include grade/grade.mk
 include grade/lp.mk
+include grade/compact.mk
 include tools/revb_bench.mk
 include flow/handoff.mk
 include tools/equivalence.mk

@@ -6,12 +6,13 @@
 # HANDOFF_INPUT_name is the folder of a revision's database and HANDOFF_STEM_name the name of its files
 # without their extension.
 HANDOFF_DIR ?= build/handoff
-HANDOFF_REVISIONS ?= vltava_l2c vltava_l2c_revb vltava_l2c_133 vltava_l2c_lp
+HANDOFF_REVISIONS ?= vltava_l2c vltava_l2c_revb vltava_l2c_133 vltava_l2c_lp vltava_l2c_compact
 HANDOFF_INPUT_vltava_l2c ?= $(FLOW_DIR)
 HANDOFF_INPUT_vltava_l2c_revb ?= $(or $(REVB_DIR),build/revb)
 HANDOFF_INPUT_vltava_l2c_133 ?= $(or $(G133_DIR),build/g133)
 HANDOFF_SDC_SUFFIX_vltava_l2c_133 = _133
 HANDOFF_INPUT_vltava_l2c_lp ?= $(or $(LP_DIR),build/lp)
+HANDOFF_INPUT_vltava_l2c_compact ?= $(or $(COMPACT_DIR),build/compact)
 HANDOFF_THREADS ?= 4
 HANDOFF_MODES = func shift
 HANDOFF_CORNERS = slow fast

@@ -6,7 +6,7 @@ case, its severity, the change made or the reason for none, and the test or run 
 the first review. Rows S1 to S6 come from a second reading of the plan, and were checked against the design as built.
 Row V1 comes from the random runs on the design as built. Rows G1 to G5 come from the review of the 133 MHz grade.
 Rows P1 to P4 come from the review of the low-power grade, section "Low-power grade at 120 MHz" of *Design review of
-the plan*.
+the plan*, and rows C1 and C2 from the review of the compact derivative, section "Compact derivative at 120 MHz".
 
 .. list-table::
    :header-rows: 1
@@ -213,6 +213,42 @@ the plan*.
      - the tree-stage clock reports in run lp-02; ``make lp-clock`` and ``make lp-clock-bad`` on the final layout; the
        sign-off hold and gating slack in the sign-off run of release 1.2
 
-The same review made two lesser points. Gating the ring node saves under 0.1 mW (133 flops at 20 MHz) and its enables
-follow a port, so synthesis leaves ``u_ring_node`` ungated. A change judged at placement with rev B's activity misses
+   * - C1
+     - At 211 rows and rev A's width the starting utilization is 66.2% and the aspect 5.05, and no 211-row outline can
+       reach 52% or about 4:1. The floorplan check, which every level's build runs, holds 52 +- 1%, 4.0 +- 0.1 and
+       stacked tag pairs at the quarter points, so it would fail the derivative on four counts, and release 1.3 could
+       pass only by loosening it.
+     - high
+     - The chip's outline sets the derivative's utilization and aspect, which are its own targets (66 +- 1%, 5.05 +-
+       0.1), given in the derivative's settings of the floorplan check beside rev A's (``--settings compact``). Rev A,
+       rev B and both grades keep 52% and 4:1. The derivative's settings also hold its stash patch of 150 um, and the
+       tag pairs stay stacked at the quarter points in both. The derivative's final layout gave 66.21% and 5.050.
+     - ``make compact-checks`` (the floorplan check on the derivative's layout) and ``make compact-floorplan-bad``
+       (rev A's layout against the derivative's settings, which must fail on utilization and aspect); CI step
+       ``compact-floorplan``
+   * - C2
+     - The channel sum counted the wrong layers: the tags block Metal1 and Metal3 whole and Metal2 and Metal4 in part,
+       Metal5 is free over them but for the macro grid's stripes, and the grid draws no Metal5 in the channel. A cut at
+       a stacked pair offers about 1,270 tracks, side by side about 1,630, against about 540 wires.
+     - high
+     - The floorplan document derives the tracks per layer from the tag's LEF obstructions, the grid script and rev A's
+       via stacks: 1,115 free tracks on Metal3 and Metal5 at a stacked pair and 1,345 side by side, since the via
+       stacks take 144 and 272 of the single line's 1,259 and 1,617 (927 and 1,030 at global route). Rev A's final
+       layout has 1,085 nets crossing there, not 540, because its stash path holds logic of the centre. The first
+       layout overflowed at global route round the western pair. Side by side converged but missed setup by 0.8 ns on
+       the paths into the outer tag. With the stash path cut to a patch at the west edge, 757 nets cross, global
+       routing converged with the tags stacked, and the detailed route was clean.
+     - the floorplan document's channel tables (``make compact-channel``, ``make compact-channel-bad``) and the
+       congestion maps at global route of the first and final layouts in run compact-01
+
+The review of the low-power grade made two lesser points. Gating the ring node saves under 0.1 mW (133 flops at
+20 MHz) and its enables follow a port, so synthesis leaves ``u_ring_node`` ungated. A change judged at placement with rev B's activity misses
 the gated clock nets, so every netlist is judged with activity from a simulation of that netlist.
+
+The review of the compact derivative made three lesser points. Nothing held the width, since a narrower die passes the
+area goal, ``ports`` and ``pin_order``, so ``scripts/compare_pins`` also compares the die width and the west and east
+pins' order and layers with rev A's, and fails on a die one site narrower (``make compact-pins``, ``make
+compact-pins-bad``). The placement density was taken over the whole channel, while placement sees the cell regions:
+after repair the cells stand at 76% of the derivative's regions, against 68% in rev A (doc/plan.rst, "Cell regions and
+spare cells"). The IR estimate scaled by the number of feed points, while what changes is VDD's northern end, fed from
+y = 630 um up to about 801 um, so the IR map of the sign-off run is read there (README, compact derivative).

@@ -8,12 +8,15 @@ and write-through stashes leave over an AXI4 master port. Control and status reg
 
 The top level is ``vltava_l2c`` with one parameter, ``LINE_BUFFERS`` (default 4, accepted range 4 to 7). With the default, at most three fills are outstanding.
 
-The block comes in three grades with the same ports and pins. The 120 MHz block is delivered as rev A, ``vltava_l2c``,
+The block comes in three grades and a derivative with the same ports. The 120 MHz block is delivered as rev A, ``vltava_l2c``,
 and its metal-only respin rev B, ``vltava_l2c_revb``. The 133 MHz grade, ``vltava_l2c_133``, carries rev B's function (the
 lock limit, the "stash fell back" bit and revision 1 in ``INFO``) and differs from rev B only in its core clock period.
 The low-power grade, ``vltava_l2c_lp``, runs at 120 MHz and has rev B's ports, registers and register map, with the same
 lock limit, "stash fell back" bit and revision 1. Its clock gates are inferred in synthesis and change nothing seen at
-the ports. Every latency and rate below is given in ``clk`` cycles and holds for every grade.
+the ports. The compact derivative, ``vltava_l2c_compact``, runs at 120 MHz in a lower outline for another chip, and
+its ports, registers and register map are rev B's, with the same lock limit, "stash fell back" bit and revision 1. Its
+pins keep rev A's order and layers on every edge, and the north and south pins rev A's x positions. Every latency and
+rate below is given in ``clk`` cycles and holds for every grade and the derivative.
 
 Addresses
 ---------
@@ -232,7 +235,7 @@ The tag check of a stash looks for a hit first.
   entry.
 * A stash whose only unlocked ways have a fill, stash or eviction in flight waits and is retried. No failure is logged.
 
-Rev B and both grades keep one unlocked way in every set. A stash with the lock hint fails once three ways of its set
+Rev B, both grades and the compact derivative keep one unlocked way in every set. A stash with the lock hint fails once three ways of its set
 are locked, unless it hits a way that is already locked. Its target is then the one unlocked way (a hit on it, or the
 victim), and the line is written there with the lock bit clear. The failure is logged as above, in the overflow log
 and the overflow bitmap. Since a set never has four locked ways in these levels, no stash writes through in fault-free
@@ -316,13 +319,13 @@ Reset values are 0 unless the table gives another.
 ========= ================ ====== =====================================================================================
 address   name             access contents
 ========= ================ ====== =====================================================================================
-0x00      ``INFO``         R      [7:0] 0x4C, [11:8] ``LINE_BUFFERS``, [15:12] revision (0 for rev A, 1 for rev B, the 133 MHz grade and the low-power grade)
+0x00      ``INFO``         R      [7:0] 0x4C, [11:8] ``LINE_BUFFERS``, [15:12] revision (0 for rev A, 1 for rev B, both grades and the compact derivative)
 0x01      ``ECC_COUNT``    R/W    [15:0] corrected errors, [31:16] uncorrectable errors, data and tag, both saturating; a write clears
 0x02      ``ECC_ADDRESS``  R      [26:0] line address of the latest error, [28:27] kind (1 data corrected, 2 data
                                   uncorrectable, 3 tag, either), [31] valid; cleared by a write to ``ECC_COUNT``
 0x03      ``ECC_INJECT``   R/W    [0] arm data, [1] arm tag, [8:2] first bit, [15:9] second bit, [16] flip both
 0x04      ``UNLOCK``       R/W    write: [26:0] line address to unlock; read: [0] an unlock is waiting or in progress
-0x05      ``OVERFLOW``     R/W    [3:0] log entries, [4] log overrun, [8] stash fell back (rev B and the other grades; reads 0 in rev A);
+0x05      ``OVERFLOW``     R/W    [3:0] log entries, [4] log overrun, [8] stash fell back (rev B, the grades and the derivative; 0 in rev A);
                                   write 1 to [0] clears the log, to [1] the bitmap, to [8] the stash bit
 0x06      ``MEM_ERROR``    R/W    [0] fill error seen, [1] write error seen; write 1 to clear
 0x10-0x17 ``OVERFLOW_LOG`` R      entry n at 0x10 + n: [26:0] line address of the n-th failed lock since the log was cleared

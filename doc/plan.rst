@@ -352,3 +352,140 @@ of each flop. The flow's own report of the same layout, which counts only the ma
 The largest lever left is in the RTL: a stash lookup that reads only the tags, since no stash of the workload evicts a
 dirty line, would save about 8 mW. It reads a dirty victim's data in a later slot, which changes the slot structure,
 and is left to a later job with its own review and a run of the pipeline model.
+
+Compact derivative at 120 MHz
+-----------------------------
+
+``vltava_l2c_compact`` carries rev B's function at 8.333 ns in a chip whose floorplan gives the cache 211 rows instead
+of 269. The core cluster and the memory controller keep their places in x and move closer in y, so the derivative keeps
+rev A's width, its north and south pins at rev A's x positions and layers, and every pin on rev A's edge in rev A's
+order. Its RTL is rev B's, rtl/ with the patches of eco/ on a copy of its own, built anew by the same flow with rev A's
+constraints, corners and port budgets and without the low-power grade's inferred gates. The macros keep their rows,
+places in x and orientations, and the north row moves 219.24 um south, so the whole saving comes out of the channel.
+
+============================== ========================================== ============================================
+item                           rev A                                      compact derivative
+============================== ========================================== ============================================
+core                           8,455 sites by 269 rows,                   8,455 sites by 211 rows,
+                               4,058.40 x 1,016.82 um                     4,058.40 x 797.58 um
+die                            4,066.08 x 1,024.38 um, 4,165,211 um2      4,066.08 x 805.14 um, 3,273,764 um2 (21.4% less)
+starting utilization           51.92% (52 +- 1)                           66.21% (66 +- 1)
+aspect                         3.97 (4.0 +- 0.1)                          5.05 (5.05 +- 0.1)
+channel between the rows       634.14 um                                  414.90 um
+tag pair to its row            197.09 um                                  87.47 um
+stash path                     from the west edge to the western tags     a patch 150 um deep at the west edge
+central region                 572.6 um wide                              1,323.4 um wide
+open for cells                 1.18 mm2, 28.7% of the core                1.06 mm2, 32.6% of the core
+spare clusters                 103, 2.47% of the cell area                94, 2.30% at placement
+feed points                    324 VDD and 270 VSS                        216 VDD and 216 VSS
+============================== ========================================== ============================================
+
+The chip's outline sets the derivative's starting utilization and aspect, which are its own targets: at 211 rows and
+rev A's width no outline can hold 52% (that needs 4.121 mm2 of core, rev A's 269 rows) or about 4:1. Rev A, rev B and
+both grades stay held to 52% and 4:1. The floorplan check takes each level's targets (``--settings reva`` or
+``compact``), and rev A's layout checked against the derivative's is its failing case (``make compact-floorplan-bad``).
+
+Channel at the tag pairs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The channel runs from y = 195.12 to 610.02 um. Each tag pair stands at a quarter point, the north way's tag (MX) over
+the south way's (R0), 2.4 um apart and centred on the channel's middle, which leaves 87.47 um between a tag and its row
+(197.09 um in rev A). Wires between the western end of the block and the centre cross a north-south cut through the
+western pair at x = 1,018.56 um. East-west wires cross it, on Metal3 and Metal5, since the flow routes signals on Metal2
+to Metal5 and Metal2 and Metal4 run north to south. A track is blocked by the tag macro's obstructions, which cover
+Metal1 and Metal3 whole and Metal2 and Metal4 in part and hold no Metal5, by the macro grid's eight Metal5 stripes over
+each tag (3.0 um wide, VDD and VSS by turns 15 um apart; the grid draws no Metal5 elsewhere in the channel), and by the
+via stacks that the grid drops at every TopMetal1 strap over a Metal1 rail of its own net, each taking 1 Metal3 and 3
+Metal5 tracks. Each net's straps stand 75.6 um apart, so a track counts as free only when it is free over the 75.6 um
+about the cut. The global route column keeps the share that the flow's layer adjustments leave (half of Metal3, all of
+Metal5).
+
+.. table:: Tracks across the channel at a stacked pair, 211 rows
+
+   ================= ======= =========== ===== ========== ===== ============
+   layer             tracks  obstruction grid  via stacks free  global route
+   ================= ======= =========== ===== ========== ===== ============
+   Metal3            988     576         0     36         376   188
+   Metal5            988     0           141   108        739   739
+   Metal3 and Metal5 1,976   576         141   144        1,115 927
+   ================= ======= =========== ===== ========== ===== ============
+
+.. table:: Tracks across the channel at a side-by-side pair, 211 rows
+
+   ================= ======= =========== ===== ========== ===== ============
+   layer             tracks  obstruction grid  via stacks free  global route
+   ================= ======= =========== ===== ========== ===== ============
+   Metal3            988     290         0     68         630   315
+   Metal5            988     0           69    204        715   715
+   Metal3 and Metal5 1,976   290         69    272        1,345 1,030
+   ================= ======= =========== ===== ========== ===== ============
+
+Side by side a pair blocks half the channel's height over twice its length, and gains 230 tracks (21%). Over the macro
+rows the same cut crosses a further 683 free Metal5 tracks in either arrangement. Counted on a single line between two
+straps, as a first estimate did, the cut offers 1,259 tracks stacked and 1,617 side by side: the via stacks take 144
+and 272 of them.
+
+The wires that must cross were counted on rev A's final layout, grouped by the registers, macro pins and ports that
+each net's logic joins:
+
+================ =====
+kind             nets
+================ =====
+read data        309
+write data       564
+addresses        20
+enables          10
+tag words        49
+stash            68
+clock            24
+reset            18
+scan             18
+other            5
+all              1,085
+================ =====
+
+Of these, 437 cross on Metal3 and 650 on Metal5. The count follows placement as much as the signals that the units
+exchange: rev A's stash path, which runs from the west edge to the western pair, holds whatever logic of the centre
+the placer spreads into it. At 211 rows those 1,085 nets would need more than the 927 tracks that global route offers
+at a stacked pair, and the derivative's first layout overflowed there (run compact-01). With the stash path cut to a
+patch at the west edge, like the ring node's at the east edge, that logic goes to the central region, and on the
+derivative's final layout 757 nets cross the cut (280 on Metal3, 480 on Metal5), 82% of the 927 tracks. The tags stay
+stacked: side by side routed without overflow but moved the outer tag 210 um from the centre and missed setup on the
+paths into it by 0.8 ns at global route (run compact-01).
+
+The tables are written by ``scripts/channel_tracks`` (``make compact-channel``) from rev A's final layout, the kit's
+technology and macro LEFs and the flow's floorplan and routing scripts. It checks its model of the channel against the
+macros and special nets of rev A's and the derivative's final layouts, and refuses a tag macro without obstructions
+(``make compact-channel-bad``).
+
+Cell regions and spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The regions are rev A's kind: bands of 50 um at the rows' pin edges and of 40 um at each tag's pins, the ring node's
+patch of 120 um at the east edge, the row gaps and a central region sized for the cells after scan, tree and repair
+at the placement density. The stash path becomes a patch of 150 um at the west edge, as tall as its pins, for the stash
+port's input registers and slice (about 600 cells), and the central region takes the rest: 1,323.4 um wide against
+572.6 um in rev A. The regions give 1.06 mm2 for cells, and the 0.80 mm2 of cells after repair stand at 76% of it,
+against 68% in rev A.
+
+Spare clusters are placed by rev A's rule, so that every standard cell lies within 100 um of one and their area is
+about 2% of the cells'. The cluster count follows from the regions: 86 clusters reach every sample of them, and the
+share asks for 94, which the derivative takes. The clusters' target grid allows 2.5 um for a cluster's snap to a legal
+place, since without it a corner of the wider central region was left out of reach.
+
+Pins and feed points
+~~~~~~~~~~~~~~~~~~~~
+
+The north and south pins keep rev A's x positions, layers and order, on the new north edge at y = 805.14 um. The west
+and east pins keep rev A's order, layers and pitch, centred on the new channel's middle at y = 402.57 um (512.19 um in
+rev A). ``[frozen]`` holds the ports and the pin order of each edge to rev A's final layout, and
+``scripts/compare_pins`` compares the die width, the north and south pins' x positions and layers and the west and
+east pins' order and layers (``make compact-pins``), and fails on a pin moved by one track, two pins swapped, a changed
+layer, a narrower die and a cut DEF (``make compact-pins-bad``). The derivative's pin order file,
+doc/pin_order_compact.txt, is written by the floorplan.
+
+The chip's TopMetal2 straps run east to west every 180 um, VDD from y = 90 um and VSS from y = 180 um. They cross the
+shorter die at y = 90, 270, 450 and 630 um (VDD) and 180, 360, 540 and 720 um (VSS), 216 points of each on the 54
+TopMetal1 stripes of each net, written by ``scripts/feed_points`` into signoff/feed_points_compact.toml. Along a stripe
+they stay 180 um apart, but VDD's northern end is fed only from y = 630 um up to the top row at about 801 um, 171 um
+against 30 um in rev A, so the northern strip of the channel sees the largest drop. The IR map is read there.

@@ -38,6 +38,7 @@ signoff-03-release-1.1      sign-off, release  +0.358    0           +0.079    0
 lp-01-power-breakdown       power, sign-off    n/a       n/a         n/a       n/a        n/a   n/a
 lp-02-clock-gating          final, power       +0.438    0           +0.082    0          n/a   802,553
 lp-03-power-recovery        final, power       +0.101    0           +0.076    0          n/a   791,777
+compact-01-channel          GDS, sign-off      +0.236    0           +0.080    0          n/a   802,382
 signoff-04-release-1.2      sign-off, release  +0.358    0           +0.079    0          0     810,756
 =========================== ================== ========= =========== ========= ========== ===== ============
 

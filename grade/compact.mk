@@ -199,3 +199,21 @@ compact-channel-bad: $(REVA_DIR)/6_final.def scripts/channel_tracks tests/cases/
 	    if [ $$status -ne 0 ] && grep -q 'has no OBS' $(COMPACT_DIR)/cases/channel_tracks.log; then \
 	        echo "compact-channel-bad: the tag without obstructions was refused"; \
 	    else echo "compact-channel-bad: FAIL, the count gave status $$status"; exit 1; fi
+
+# the sign-off run's IR map of VDD, read north of the last VDD strap at y = 630 um, where the stripes' northern ends
+# are fed from one side only; a map with one row garbled must be refused
+.PHONY: compact-ir compact-ir-bad
+COMPACT_SIGNOFF_DIR ?= build/signoff/vltava_l2c_compact
+COMPACT_VDD_NORTH_UM = 630
+
+compact-ir: scripts/ir_map
+	python3 scripts/ir_map --north-of $(COMPACT_VDD_NORTH_UM) $(COMPACT_SIGNOFF_DIR)/ir/VDD.voltage.csv
+
+compact-ir-bad: scripts/ir_map tests/cases/garble_voltage_map.py
+	@mkdir -p $(COMPACT_DIR)/cases
+	python3 tests/cases/garble_voltage_map.py $(COMPACT_SIGNOFF_DIR)/ir/VDD.voltage.csv $(COMPACT_DIR)/cases/VDD.voltage.csv
+	@python3 scripts/ir_map --north-of $(COMPACT_VDD_NORTH_UM) $(COMPACT_DIR)/cases/VDD.voltage.csv \
+	    > $(COMPACT_DIR)/cases/ir_map.log 2>&1; status=$$?; sed 's/^/broken input: /' $(COMPACT_DIR)/cases/ir_map.log; \
+	    if [ $$status -ne 0 ] && grep -q 'cannot read' $(COMPACT_DIR)/cases/ir_map.log; then \
+	        echo "compact-ir-bad: the garbled map was refused"; \
+	    else echo "compact-ir-bad: FAIL, the reading gave status $$status"; exit 1; fi

@@ -3,12 +3,14 @@ Integration notes
 
 ``vltava_l2c`` is a hard block with its own power grid, clock trees and scan chains. It sits in a 4:1 strip, 4,066.08 x
 1,024.38 um, between the core cluster in the north and the memory controller in the south, with the network DMA's stash
-port on the west edge and the register ring on the east edge. Four levels are delivered. Rev A, ``vltava_l2c``, ships
+port on the west edge and the register ring on the east edge. Five levels are delivered. Rev A, ``vltava_l2c``, ships
 to the first customers, and rev B, ``vltava_l2c_revb``, is its metal-only respin. Both have the same outline, pins,
 cells, placement and clock tree. The 133 MHz grade, ``vltava_l2c_133``, carries rev B's function at 7.5 ns, and the
 low-power grade, ``vltava_l2c_lp``, carries it at 120 MHz with inferred clock gates, each in a layout of its own with
-rev A's outline, pins and supply pins. Any of the four fits the same place in the chip. This note lists
-what chip integration receives and what the block expects from the chip and its neighbours.
+rev A's outline, pins and supply pins. Any of the four fits the same place in the chip. The compact derivative,
+``vltava_l2c_compact``, carries rev B's function at 120 MHz for a second chip, in an outline 58 rows lower with rev A's
+width and pin order. This note lists what chip integration receives and what the block expects from the chip and its
+neighbours.
 
 Views
 -----
@@ -16,8 +18,8 @@ Views
 ``make handoff`` writes the views of every level, each from its final routed database, into a folder of its own:
 ``build/handoff/vltava_l2c/`` from rev A's database in ``build/flow/``, ``build/handoff/vltava_l2c_revb/`` from rev
 B's in ``build/revb/``, ``build/handoff/vltava_l2c_133/`` from the 133 MHz grade's in ``build/g133/`` and
-``build/handoff/vltava_l2c_lp/`` from the low-power grade's in ``build/lp/``. ``make
-handoff-vltava_l2c`` and the like write one level.
+``build/handoff/vltava_l2c_lp/`` from the low-power grade's in ``build/lp/`` and ``build/handoff/vltava_l2c_compact/``
+from the compact derivative's in ``build/compact/``. ``make handoff-vltava_l2c`` and the like write one level.
 ``HANDOFF_INPUT_<revision>`` and ``HANDOFF_STEM_<revision>`` name another database folder and file name, and
 ``HANDOFF_DIR`` another output folder. In the table, ``<r>`` stands for the revision's name.
 
@@ -136,9 +138,10 @@ Resets
 
 ``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through a two-flop synchronizer inside the
 block, so the chip may drive them from an asynchronous source. The block bounds each pin to its synchronizer by one
-core period without clock latency, 8.333 ns in the 120 MHz block and 7.5 ns in the 133 MHz grade. ``make reset-paths``
-(``make g133-reset-paths`` and ``make lp-reset-paths`` for the grades) reports the delay from each pin to the reset pins of its synchronizer on a
-final layout, with the sign-off's extraction and the functional mode. The table gives the worse of the two flops.
+core period without clock latency, 8.333 ns at 120 MHz and 7.5 ns in the 133 MHz grade. ``make reset-paths`` (``make
+g133-reset-paths``, ``make lp-reset-paths`` and ``make compact-reset-paths`` for the other levels) reports the delay
+from each pin to the reset pins of its synchronizer on a final layout, with the sign-off's extraction and the
+functional mode. The table gives the worse of the two flops.
 
 =============== ================ ========== ============== ========== ==============
 level           reset            slow (ns)  recovery (ns)  fast (ns)  recovery (ns)
@@ -149,12 +152,14 @@ rev A, rev B    ``ring_rst_n``   0.310      0.235          0.126      0.087
 133 MHz grade   ``ring_rst_n``   0.125      0.207          0.053      0.078
 low-power grade ``rst_n``        1.871      0.207          0.778      0.079
 low-power grade ``ring_rst_n``   0.289      0.223          0.117      0.083
+compact         ``rst_n``        2.586      0.196          1.129      0.076
+compact         ``ring_rst_n``   0.216      0.262          0.086      0.093
 =============== ================ ========== ============== ========== ==============
 
 The figures of rev A are from its final layout (run flow-16), rev B's from its final layout (run eco-03), whose reset
-nets are rev A's, the 133 MHz grade's from its final layout (run grade-03) and the low-power grade's from its final
-layout (run lp-03). ``rst_n`` crosses the strip from the north
-centre to the core synchronizer through a chain of buffers. The timing models state each reset as a recovery arc
+nets are rev A's, the 133 MHz grade's from its final layout (run grade-03), the low-power grade's from its final
+layout (run lp-03) and the compact derivative's from its final layout (run compact-01). ``rst_n`` crosses the strip
+from the north centre to the core synchronizer through a chain of buffers. The timing models state each reset as a recovery arc
 against its clock pin, which counts the clock's latency at the synchronizer, so they give 2.38 ns (``rst_n``) and 0.37
 ns (``ring_rst_n``) more slack at the slow corner than the block's bound on rev A's final layout (``make
 handoff-compare``, run eco-03). A chip that releases the reset on ``clk`` can use the arc as it stands. A chip that
@@ -302,3 +307,48 @@ the gates is seen at the pins: every gate opens in shift with ``scan_en``, and t
 ``scan_in`` and ``scan_out`` are as in the other levels. The power is the sign-off command's on the workload at the
 typical corner (1.2 V, 25 C). The grade's timing models are written as for rev A, and a chip that uses the grade must
 time the block with them.
+
+Compact derivative
+------------------
+
+The compact derivative, ``vltava_l2c_compact``, is made for a second chip, whose floorplan gives the cache 211 rows of
+height. Its core cluster and memory controller keep their places in x and move closer in y. The derivative carries rev
+B's function at 120 MHz with rev A's constraints, port budgets and corners, and is a new layout from rev B's RTL.
+``make handoff-vltava_l2c_compact`` writes its views into ``build/handoff/vltava_l2c_compact/`` from its database in
+``build/compact/``, the same files as for the other levels.
+
+=================================== ================================ ================================================
+item                                120 MHz block                    compact derivative
+=================================== ================================ ================================================
+die                                 4,066.08 x 1,024.38 um           4,066.08 x 805.14 um, 21.4% less
+core                                8,455 sites by 269 rows          8,455 sites by 211 rows, 4,058.40 x 797.58 um
+north edge                          y = 1,024.38 um                  y = 805.14 um
+north and south pins                x 1,938.24 to 2,127.84 um        the same x, layers and order
+west pins (158), Metal3, 1.68 um    y 380.52 to 644.28 um            the same order and layers, y 270.90 to 534.66 um
+east pins (118), Metal3, 1.68 um    y 414.12 to 610.68 um            the same order and layers, y 304.50 to 501.06 um
+supply pins                         54 VDD and 54 VSS TopMetal1      the same stripes, 805.14 um long
+                                    stripes, 37.8 um pitch
+feed points                         324 VDD and 270 VSS              216 VDD and 216 VSS
+``clk`` insertion, mean, slow       2.735 ns (2.521 to 2.989)        2.543 ns (2.400 to 2.772)
+``clk`` insertion, mean, fast       1.060 ns                         0.953 ns (0.901 to 1.059)
+SRAM clock advance, slow            0.296 to 0.633 ns                0.396 to 0.599 ns
+function                            rev A or rev B                   rev B's
+=================================== ================================ ================================================
+
+The pins are those of ``doc/pin_order_compact.txt``, which the floorplan writes, and of the hand-off's pin files. The
+north and south pins stand at rev A's x positions, so the neighbours' wiring to them keeps its x. The west and east pins
+are centred on the derivative's channel at y = 402.57 um, 109.62 um lower than rev A's. ``[frozen]`` holds the ports
+and the pin order of every edge to rev A's final layout, and ``make compact-pins`` compares the die width and the
+pins' positions and layers with rev A's.
+
+The chip's TopMetal2 straps, every 180 um from y = 90 um (VDD) and y = 180 um (VSS), cross the lower die at y = 90,
+270, 450 and 630 um (VDD) and 180, 360, 540 and 720 um (VSS), 216 points of each, listed in
+``signoff/feed_points_compact.toml``, which ``scripts/feed_points`` writes from the routed DEF. VDD's stripes are fed
+only from y = 630 um up to their northern end, so the largest drop stands in the north gap of the macro row, under the
+``s_axi_`` pins.
+
+The derivative's tree puts the mean arrival at the registers 0.19 ns earlier than rev A's at the slow corner and 0.11
+ns earlier at the fast one. The chip's tree delivers ``clk`` to the pin about 2.54 ns (slow) and 0.95 ns (fast) ahead
+of the neighbours' register clocks, or takes the difference out of the budgets. The figures are from the flow's clock
+report of the final layout (run compact-01). The derivative's timing models are written as for rev A, and a chip that
+uses it must time the block with them.

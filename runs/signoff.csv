@@ -29,6 +29,21 @@ vltava_l2c_133,setup_slack_ns,0.300445
 vltava_l2c_133,synth_cells,32075
 vltava_l2c_133,timed_endpoints,31164
 vltava_l2c_133,wire_length_um,5.48481e+06
+vltava_l2c_compact,bench_hit_cycles_per_line,2
+vltava_l2c_compact,bench_hit_latency_cycles,5
+vltava_l2c_compact,cell_area_um2,802382
+vltava_l2c_compact,core_area_um2,3.2369e+06
+vltava_l2c_compact,die_area_um2,3.27376e+06
+vltava_l2c_compact,excepted_endpoints,2752
+vltava_l2c_compact,exceptions,10
+vltava_l2c_compact,hold_slack_ns,0.079603
+vltava_l2c_compact,max_delays_ns,8.333
+vltava_l2c_compact,period_ns,8.333
+vltava_l2c_compact,power_mw,89.0649
+vltava_l2c_compact,setup_slack_ns,0.314003
+vltava_l2c_compact,synth_cells,32523
+vltava_l2c_compact,timed_endpoints,31144
+vltava_l2c_compact,wire_length_um,4.85028e+06
 vltava_l2c_lp,bench_hit_cycles_per_line,2
 vltava_l2c_lp,bench_hit_latency_cycles,5
 vltava_l2c_lp,cell_area_um2,791679

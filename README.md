@@ -10,17 +10,25 @@ on Metal1 and above on rev A's routed database. The 133 MHz grade, `vltava_l2c_1
 pins, pin order, supply pins and feed points, so that it takes the same place on the chip. The low-power grade,
 `vltava_l2c_lp`, carries rev B's function at 120 MHz in a layout of its own in the same place, with clock gates that
 synthesis infers on the enabled register banks, a clock tree built round them and power recovery on the routed block.
+The compact derivative, `vltava_l2c_compact`, carries rev B's function at 120 MHz for a second chip, in an outline of
+211 rows at rev A's width (21.4% less die), with rev A's north and south pins at the same x positions and every pin on
+rev A's edge in rev A's order.
 
 ![routed layout of rev A](doc/images/routed.png)
 
-All four levels are signed off. `make signoff` from a clean clone of commit 83f7814, placed beside the working tree so
-that the sign-off command's `lock` check compared the locked limits, built rev A to GDS, both grades through the same
-flow, rev B from rev A's routed database, the hand-off views of all four, and ended `SIGNOFF PASS` for `vltava_l2c`,
-`vltava_l2c_133`, `vltava_l2c_lp` and `vltava_l2c_revb` with the project's own checks passing; its figures are recorded
-in [runs/signoff.csv](runs/signoff.csv) by commit 1eb8e23. **Release 1.2 is commit 1eb8e23**: `SIGNOFF_RELEASE=1 make
-signoff` from a clean clone of it ended `SIGNOFF PASS` on all four levels under the release bars, with every figure
-matching the record (run [signoff-04-release-1.2](runs/signoff-04-release-1.2.rst)). Releases 1.1 and 1.0 were commits
-34241ce and 0062050. signoff/pending lists no open item.
+![routed layout of the compact derivative](doc/images/routed_compact.png)
+
+Four levels are signed off as release 1.2, and the compact derivative on its own sign-off run. `make signoff` from a
+clean clone of commit 27c4ebe, placed beside the working tree so that the sign-off command's `lock` check compared the
+locked limits, built all five levels with every one of the project's own checks passing and ended `SIGNOFF PASS` for
+`vltava_l2c`, `vltava_l2c_lp`, `vltava_l2c_compact` and `vltava_l2c_revb`; its figures are recorded in
+[runs/signoff.csv](runs/signoff.csv) by commit 319c281, and those of rev A, rev B and the low-power grade came out
+equal to release 1.2's. In that run, and again in a second one from commit 254dff8, the system stopped the 133 MHz
+grade's sign-off run for lack of memory, with four and then three sign-off runs going at once beside the builds, so
+no single record run has yet given `SIGNOFF PASS` on all five levels; the grade's row stays as recorded for release
+1.2, and `make signoff` now runs at most two sign-off runs at once. Release 1.3 is to be the release run of commit
+319c281 (`SIGNOFF_RELEASE=1 make signoff`), which has not ended yet. Release 1.2 is commit 1eb8e23, and releases 1.1
+and 1.0 were commits 34241ce and 0062050. signoff/pending lists no open item.
 
 ## Targets and results, rev A
 
@@ -116,6 +124,35 @@ recorded in runs lp-01 to lp-03. Timing is at the corners of rev A, with `clk` a
 | coverage | 90% of lines and branches | 97.4% of lines, 96.4% of branches | sign-off `coverage` |
 | mutants | 85% of all, 70% of control | 86.7% (26 of 30), 80% (16 of 20) | sign-off `mutants` |
 
+## Targets and results, compact derivative
+
+Figures are from the record run of `make signoff` on commit 27c4ebe, recorded by commit 319c281, on the derivative's
+layout of that commit; the closure is recorded in run
+[compact-01-channel](runs/compact-01-channel.rst). Timing is at the corners of rev A, with `clk` at 8.333 ns.
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| core clock | 120 MHz, 250 ps setup uncertainty | setup slack +0.314 ns | sign-off `slack` |
+| hold | 50 ps uncertainty; at least +0.05 ns at the fast corner for the derivative's own metal-only changes | hold slack +0.080 ns | sign-off `slack`, goal `hold_slack_ns` |
+| lock check (design review R5) | at least 2 ns after every stage that changes cells | +3.063 ns placed, +2.814 ns after the tree, +2.865 ns on global routes, +2.848 ns routed, after hold repair and on the final layout | `make compact-lock` |
+| die | at most 3,280,000 um2, rev A's width, at most 211 rows | 8,455 sites by 211 rows; core 4,058.40 x 797.58 um; die 4,066.08 x 805.14 um, 3,273,764 um2, 21.4% less than rev A's 4,165,211 um2 | sign-off goal `die_area_um2`; `make compact-pins` (width) |
+| starting utilization, aspect | the derivative's own, 66 +- 1% and 5.05 +- 0.1 (design review C1) | 66.21% (macros included), 5.050 | `make compact-checks` (floorplan check, `--settings compact`) |
+| pins | ports and pin order of rev A's final layout; north and south x and layers, width, west and east order and layers | ports and pin order kept; 396 north and 394 south pins at rev A's x and layers, 158 west and 118 east pins in rev A's order and layers, die width equal | sign-off `frozen`; `make compact-pins` |
+| feed points | where the chip's TopMetal2 straps cross the shorter die | 216 VDD (y = 90, 270, 450, 630 um) and 216 VSS (y = 180, 360, 540, 720 um), signoff/feed_points_compact.toml | `scripts/feed_points`; sign-off `rebuilt` |
+| static IR drop | within 0.5% on each rail; the IR map read at the northern end of VDD | 0.203% (2.44 mV) on VSS, the worse rail; VDD 2.35 mV at worst, at (2128.3, 7.7) um by the south pins, and 1.46 mV north of its last strap, at (2132.8, 763.2) um in the north row gap | sign-off `ir`; `make compact-ir` |
+| spare cells | about 2% of cell area, every cell within 100 um of a cluster | 94 clusters, 2.08%, farthest cell 98.6 um | `make compact-checks` on the routed DEF |
+| congestion at global route | no overflow before detailed routing | no overflow; 1,627 gcell edges use part of their reserve (3,715 tracks, 9 at worst) against rev A's 385 (545); 757 nets cross the channel at the western tag pair on 927 tracks | run compact-01, `make compact-congestion`, `make compact-channel` |
+| wire length | no limit | 4,850 mm against rev A's 5,518 mm (Metal2 0.89, Metal3 0.88, Metal4 0.81, Metal5 0.92 of rev A's) | `make compact-wires` |
+| clock insertion delay | no limit; given to the chip | `clk` 2.543 ns slow and 0.953 ns fast, mean at the registers, 0.19 and 0.11 ns earlier than rev A's | flow's clock report, doc/integration.rst |
+| power | no limit; reported against rev B's 90.86 mW | 89.06 mW on the sustained workload (SRAMs 40.63 mW) | sign-off `power` |
+| hit latency, hit stream | 6 cycles, 2.0 cycles a line | 5 cycles, 2 cycles per line | bench `+test=workload +revision=1` |
+| size | at most 60,000 cells, 16 SRAMs | 32,523 standard cells and 16 SRAMs after synthesis | sign-off `size` |
+| function | rev B's RTL | equal: the CI flow's netlist and the final netlist against the RTL | `make compact-equivalence`, sign-off `equiv`, `rtl` |
+| scan | every chain shifts | 8 chains on the routed netlist, with a broken chain that must fail | `make compact-checks` |
+| DRC and LVS | clean, no waiver | clean | sign-off `drc`, `lvs` |
+| coverage | 90% of lines and branches | 97.4% of lines, 96.4% of branches | sign-off `coverage` |
+| mutants | 85% of all, 70% of control | 86.7% (26 of 30), 80% (16 of 20) | sign-off `mutants` |
+
 ## Status
 
 Closed:
@@ -139,7 +176,13 @@ Closed:
   the equivalence with the gates as enables, the flow's own power report), hand-off views and sign-off (runs lp-01 to
   lp-03). 85.0 mW is met by synthesis and layout, so the RTL lever of a stash lookup that reads only the tags (about
   8 mW) is left to a later job.
-- The hand-off views of all four levels (`make handoff`) and the integration notes (doc/integration.rst).
+- The compact derivative: rev B's RTL through the same flow at 8.333 ns in the chip's outline of 211 rows at rev A's
+  width, with its own floorplan targets (66% and 5.05, design review C1), the channel's tracks derived against the wires
+  that cross it (C2), the stash path cut to a patch at the west edge after the first layout overflowed at global route
+  round the western tags (run compact-01), its own pin order and feed-point files, its own checks (floorplan with rev
+  A's layout as the failing case, pins against rev A's, scan, reset, spares, layers, lock check after every stage,
+  equivalence, the IR map north of the last VDD strap), hand-off views and sign-off.
+- The hand-off views of all five levels (`make handoff`) and the integration notes (doc/integration.rst).
 - Density: the kit's density rules are not run at block level, because their global TopMetal2 minimum (TM2.c) can
   only be met by the chip, which owns TopMetal2 over the block. The block draws no TopMetal2, which
   `make gds-layers-check` checks, and is filled from Activ to TopMetal1. After fill, as a share of the die (fill step
@@ -155,8 +198,9 @@ Closed:
   routed picture above, which draws the macros by kind and the routing thin over the placement.
 - CI with the function checks of both revisions, coverage, mutants, the protocol models, a random sweep with its
   failing cases, the four-state reset check, the flow through global placement, equivalence, the early checks and the
-  floorplan and scan check, and for each grade its flow through global placement with its checks, the equivalence of
-  that netlist with its RTL and its early checks.
+  floorplan and scan check, and for each grade and the compact derivative its flow through global placement with its
+  checks, the equivalence of that netlist with its RTL and its early checks, and the derivative's floorplan check with
+  its failing case.
 
 RTL freeze: the RTL was frozen at commit 355d5da. Two changes followed it, each with its reason. Commit 058a6bd set
 `LINE_BUFFERS` to 4, since synthesis counted 36,667 cells with six line buffers against the planned 30,000 (design
@@ -171,12 +215,24 @@ Open:
 - Seven mutants survive rev A's draw and eight rev B's, the same seven and one that rev B's lock limit makes equal to
   the design (doc/testbench.rst, Mutants). For each, the document gives the reason why no sequence at the ports can
   tell it from the design; they are listed rather than caught.
-- Rev B's "stash fell back" bit, which both grades carry too, is built as the requirement words it, but under rev B's
+- Rev B's "stash fell back" bit, which both grades and the compact derivative carry too, is built as the requirement words it, but under rev B's
   lock limit no stash writes through in fault-free operation, so its set path cannot be reached from the ports; a unit
   bench sets, reads and clears it (`make revb-unit`). This stays open with the customer.
 - The timing models leave out path exceptions with `-through` or `-to` points and have not been used at chip level.
-- Both grades' RTL is rev B's, and the sign-off command drew the same mutants on it: the same eight survive (0, 12,
-  17, 30, 92, 96, 97 and 101), for the reasons given in doc/testbench.rst.
+- Both grades' and the compact derivative's RTL is rev B's, and the sign-off command drew the same mutants on it: the
+  same eight survive (0, 12, 17, 30, 92, 96, 97 and 101), for the reasons given in doc/testbench.rst.
+- The compact derivative routes with no overflow at global route, but 1,627 gcell edges use part of their reserve,
+  most of them in the 87 um strips between the western tags and their rows, against 385 in rev A (run compact-01). The
+  detailed route was clean; a later metal-only change there has less room than in rev A.
+- The derivative's lock check is +2.848 ns on the final layout, above the 2 ns of R5 but 0.6 ns under rev A's, and its
+  worst flow path is the transport into the hit vector (+0.236 ns in the flow, +0.314 ns at sign-off).
+- The side-by-side tags were tried together with routability-driven placement and a lower Metal3 adjustment, so its
+  missed setup (-0.816 ns at global route) is not that arrangement's alone (run compact-01).
+- The channel's track count is a model of the tag's obstructions, the grid and the via stacks, checked against the
+  macros and special nets of rev A's and the derivative's layouts, not a router's count; the router's own count of the
+  first layout's crowded area (625 tracks for 749 nets) is in run compact-01.
+- The pin comparison leaves out the size of each pin shape and does not check that the west and east pins are centred on
+  the new channel; the floorplan writes them there, and doc/pin_order_compact.txt is held to the built file.
 - The 133 MHz grade's lock check has +1.094 ns on the flow's final report, less than the 2 ns that rev A keeps for rev
   B's change. The grade already carries that change and no limit applies, but a later change to its lock check has less
   room than rev A had.
@@ -211,9 +267,10 @@ the protocol models
 with a counterexample for each of their rules, a sweep of the random test over 300 seed and lock-rate pairs with its
 failing cases, the four-state reset simulation, the flow through global placement with its checks, the equivalence of
 that flow's netlist with the RTL, the sign-off command's early checks on the placed layout, and the floorplan and scan
-target check, and for each grade its flow through global placement with its checks in each of its modes, that
-netlist's equivalence with the grade's RTL (with the low-power grade's clock gates proved as enables) and the sign-off
-command's early checks. It prints `N passed, N failed` and exits non-zero on any failure. It took 10 to 12 minutes on 15
+target check, and for each grade and the compact derivative its flow through global placement with its checks in
+each of its modes, that netlist's equivalence with the level's RTL (with the low-power grade's clock gates proved as
+enables) and the sign-off command's early checks, and the derivative's floorplan check with rev A's layout as its
+failing case. It prints `N passed, N failed` and exits non-zero on any failure. It took 10 to 12 minutes on 15
 cores from a clean checkout with an empty HOME (18 of 18 steps passed on commits a26b672 and b79f564).
 
 Other targets:
@@ -226,11 +283,11 @@ Other targets:
 | `make cts`, `make route` | clock trees and repair; global and detailed routing |
 | `make finish` | final database, netlist, parasitics and the filled GDS (build/flow/6_final.gds) |
 | `make views` | the block's LEF abstract and slow and fast timing models |
-| `make signoff` | all four levels from a clean checkout: rev A to GDS, both grades, rev B from rev A, the project's own checks on each, the hand-off views and the whole sign-off run of each level (`SIGNOFF_RELEASE=1` applies the release bars; `SIGNOFF_RECORD=0` leaves runs/signoff.csv alone) |
+| `make signoff` | all five levels from a clean checkout: rev A to GDS, both grades, the compact derivative, rev B from rev A, the project's own checks on each, the hand-off views and the whole sign-off run of each level (`SIGNOFF_RELEASE=1` applies the release bars; `SIGNOFF_RECORD=0` leaves runs/signoff.csv alone) |
 | `make revb` | rev B: the patched RTL, the changes on rev A's routed database, its GDS, the layer comparison, the timing and limit check and the proofs, each with its failing case |
 | `make revb-signoff` | the sign-off run of `vltava_l2c_revb` |
 | `make bench-revb`, `make revb-unit` | rev B's bench runs and the unit bench of the stash bit |
-| `make handoff` | the hand-off views of all four levels in build/handoff/ (GDS, LEF, Liberty and SPEF of both corners, netlist, SDC of both modes, pin files, manifest) |
+| `make handoff` | the hand-off views of all five levels in build/handoff/ (GDS, LEF, Liberty and SPEF of both corners, netlist, SDC of both modes, pin files, manifest) |
 | `make model` | the two protocol models (needs the Debian package rumur) |
 | `make dft-checks` | scan shift through every chain, the reset check and the spare-cell check, each also on a broken input |
 | `make bench-sweep` | the random test over many seeds |
@@ -246,6 +303,11 @@ Other targets:
 | `make lp-power`, `make lp-power-cts`, `make lp-power-units` | the flow's own power report of the grade on the workload, by group and by unit, on the final layout or the tree stage; the sign-off run's instance power grouped the same way |
 | `make lp-ci`, `make lp-equivalence`, `make lp-early` | the grade's flow through global placement with its checks, that netlist against its RTL with its clock gates, and the sign-off command's early checks |
 | `make lp-signoff` | the sign-off run of `vltava_l2c_lp` |
+| `make compact-finish` | the compact derivative to its filled GDS in build/compact/ (`compact-synth`, `compact-floorplan`, `compact-place`, `compact-cts`, `compact-route` stop earlier) |
+| `make compact-checks`, `make compact-floorplan-bad`, `make compact-pins`, `make compact-lock` | the derivative's floorplan, scan, reset, spare-cell and layer checks; rev A's layout against its floorplan targets; its pins against rev A's; the lock check after every stage that changes cells; each also on a broken input (`-bad`) |
+| `make compact-congestion`, `make compact-wires`, `make compact-channel`, `make compact-ir` | the congestion map at global route (doc/images/congestion_compact.png); wire length by layer against rev A's; the tracks across the channel at the western tag pair against the wires that cross it; the sign-off run's IR map north of the last VDD strap |
+| `make compact-ci`, `make compact-equivalence`, `make compact-early`, `make compact-floorplan-check` | the derivative's flow through global placement with its checks, that netlist against its RTL, the sign-off command's early checks, and its floorplan check on the placed layout |
+| `make compact-signoff`, `make compact-routed-picture` | the sign-off run of `vltava_l2c_compact`; doc/images/routed_compact.png |
 | `make power-report` | the flow's own power report of any level's tree stage or final layout (`FLOW_DIR`, `POWER_STAGE`) |
 
 ## Needed tools
@@ -266,10 +328,10 @@ the platform files from `$FLOW_HOME`.
 | constraints/ | the SDC of each mode |
 | flow/ | the layout scripts, one a stage, `flow.mk` and the hand-off rules |
 | eco/ | rev B: its patches of the RTL and the change scripts that make them on rev A's routed database |
-| grade/ | the two grades' make includes, and the place for timing-only patches of the 133 MHz grade (none so far) |
+| grade/ | the two grades' and the compact derivative's make includes, and the place for timing-only patches of the 133 MHz grade (none so far) |
 | tools/ | everything that names the EDA tools: make includes, synthesis script, versions |
 | scripts/ | the project's own checks, the CI steps and `make signoff` |
 | tests/ | scan benches (also with every clock gate held low), the reset bench, the power workload's dump, the unit bench of rev B's stash bit; `tests/cases/` holds the generators of the broken inputs |
-| signoff/ | the sign-off configuration of each level, the locked limits, the IR-drop feed points and the pending list |
-| doc/ | the specification (start at doc/plan.rst), the integration notes and the pin files of each edge |
+| signoff/ | the sign-off configuration of each level, the locked limits, the IR-drop feed points (the compact derivative's of its own) and the pending list |
+| doc/ | the specification (start at doc/plan.rst), the integration notes, the pin files of each edge and the pin order files |
 | runs/ | the table of runs and a record of each run that decided something |

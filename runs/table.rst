@@ -38,8 +38,9 @@ signoff-03-release-1.1      sign-off, release  +0.358    0           +0.079    0
 lp-01-power-breakdown       power, sign-off    n/a       n/a         n/a       n/a        n/a   n/a
 lp-02-clock-gating          final, power       +0.438    0           +0.082    0          n/a   802,553
 lp-03-power-recovery        final, power       +0.101    0           +0.076    0          n/a   791,777
-compact-01-channel          GDS, sign-off      +0.236    0           +0.080    0          n/a   802,382
 signoff-04-release-1.2      sign-off, release  +0.358    0           +0.079    0          0     810,756
+compact-01-channel          GDS, sign-off      +0.236    0           +0.080    0          0     802,382
+signoff-05-release-1.3      sign-off           +0.358    0           +0.079    0          0     810,756
 =========================== ================== ========= =========== ========= ========== ===== ============
 
 The synthesis row gives the synthesis estimate of setup slack. flow-07 and flow-08 are runs of the checks
@@ -60,3 +61,8 @@ Their sign-off runs were of the power group alone: 78.314 mW and 79.001 mW. The 
 from the record and release runs of release 1.2; the low-power grade's final layout, with recovery ahead of hold
 repair, gave setup +0.187 ns, hold +0.065 ns, DRC clean and 79.01 mW there, on the flow's +0.124 and +0.080 ns, and
 the other levels' figures are in that run's record.
+
+The compact-01 row is the compact derivative at 8.333 ns in its outline of 211 rows: its final layout, with the stash
+path as a patch at the west edge, on the flow's figures; the sign-off command's record run gave setup +0.314 ns, hold
++0.080 ns and DRC clean on it. The signoff-05 row gives rev A's figures from the record runs of release 1.3, in which
+the 133 MHz grade's sign-off run was stopped for lack of memory; the other levels' figures are in that run's record.

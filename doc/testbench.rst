@@ -478,6 +478,11 @@ RTL, so the grade's draw, its survivors and their reasons above are rev B's, and
 figures. Its clock gates are inferred by synthesis and exist only in its netlists. The sign-off run of release 1.2
 gives the grade's own figures.
 
+The compact derivative's RTL is rev B's as well, on its own copy, with rev B's twelve bench runs at 8.333 ns. In the
+record run of commit 27c4ebe its mutant check drew rev B's mutants and the same eight survive (0, 12, 17, 30, 92, 96,
+97 and 101; 26 of 30, 16 of 20 in control logic), with lines 97.362% and branches 96.408% covered, and its workload run
+gave 2 and 5.
+
 Figures
 -------
 

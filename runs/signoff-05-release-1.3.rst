@@ -85,5 +85,60 @@ now runs at most two sign-off runs at once.
 Release run
 -----------
 
-``SIGNOFF_RELEASE=1 make signoff`` from a clean clone of commit 319c281 was started with at most two sign-off runs at
-once. Its outcome is not yet recorded here.
+``SIGNOFF_RELEASE=1 make signoff`` from a clean clone of commit 319c281, with at most two sign-off runs at once. It
+applies the release bars, under which an open item fails, and compares the figures with runs/signoff.csv, whose 133
+MHz grade rows are those of release 1.2. The whole run took 111 minutes, with CI running beside it for its first
+33 minutes. Every step passed:
+
+::
+
+    signoff: layout passed in 502 s
+    signoff: floorplan passed in 5 s
+    signoff: spares passed in 5 s
+    signoff: clocks passed in 0 s
+    signoff: scan passed in 4 s
+    signoff: reset passed in 0 s
+    signoff: layers passed in 10 s
+    signoff: lock-margin passed in 1 s
+    signoff: g133-layout passed in 633 s
+    signoff: g133-checks passed in 25 s
+    signoff: g133-supply passed in 6 s
+    signoff: g133-clocks passed in 3 s
+    signoff: g133-bench passed in 8 s
+    signoff: lp-layout passed in 769 s
+    signoff: lp-checks passed in 32 s
+    signoff: lp-supply passed in 3 s
+    signoff: lp-clocks passed in 2 s
+    signoff: lp-lock passed in 5 s
+    signoff: lp-equivalence passed in 194 s
+    signoff: lp-power passed in 366 s
+    signoff: compact-layout passed in 551 s
+    signoff: compact-checks passed in 37 s
+    signoff: compact-pins passed in 17 s
+    signoff: compact-lock passed in 5 s
+    signoff: compact-equivalence passed in 105 s
+    signoff: revb passed in 483 s
+    signoff: revb-bench passed in 5 s
+    signoff: handoff passed in 120 s
+    signoff: compact-ir passed in 2 s
+    signoff: failed: none
+
+The verdicts, with the record check's count on each level:
+
+::
+
+    SIGNOFF PASS vltava_l2c: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS vltava_l2c_133: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS vltava_l2c_compact: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS vltava_l2c_lp: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS vltava_l2c_revb: 31 passed; not applicable: rebuilt, levels, faults
+    vltava_l2c: PASS  record       17 of 17 items passed, 0 s
+    vltava_l2c_133: PASS  record       17 of 17 items passed, 0 s
+    vltava_l2c_lp: PASS  record       17 of 17 items passed, 0 s
+    vltava_l2c_compact: PASS  record       17 of 17 items passed, 0 s
+    vltava_l2c_revb: PASS  record       17 of 17 items passed, 0 s
+
+Release 1.3 is commit 319c281. As in release 1.2, the DRC check under the release bars notes that the kit's extra rules
+were not run on a design of over 10,000 cells; the record run ran them and every level was clean. The 133 MHz grade's
+run matched the figures of release 1.2 on every one of its 17 record items, so its layout and sign-off figures are
+unchanged.

@@ -18,17 +18,17 @@ rev A's edge in rev A's order.
 
 ![routed layout of the compact derivative](doc/images/routed_compact.png)
 
-Four levels are signed off as release 1.2, and the compact derivative on its own sign-off run. `make signoff` from a
-clean clone of commit 27c4ebe, placed beside the working tree so that the sign-off command's `lock` check compared the
-locked limits, built all five levels with every one of the project's own checks passing and ended `SIGNOFF PASS` for
-`vltava_l2c`, `vltava_l2c_lp`, `vltava_l2c_compact` and `vltava_l2c_revb`; its figures are recorded in
-[runs/signoff.csv](runs/signoff.csv) by commit 319c281, and those of rev A, rev B and the low-power grade came out
-equal to release 1.2's. In that run, and again in a second one from commit 254dff8, the system stopped the 133 MHz
-grade's sign-off run for lack of memory, with four and then three sign-off runs going at once beside the builds, so
-no single record run has yet given `SIGNOFF PASS` on all five levels; the grade's row stays as recorded for release
-1.2, and `make signoff` now runs at most two sign-off runs at once. Release 1.3 is to be the release run of commit
-319c281 (`SIGNOFF_RELEASE=1 make signoff`), which has not ended yet. Release 1.2 is commit 1eb8e23, and releases 1.1
-and 1.0 were commits 34241ce and 0062050. signoff/pending lists no open item.
+All five levels are signed off. **Release 1.3 is commit 319c281**: `SIGNOFF_RELEASE=1 make signoff` from a clean clone
+of it, placed beside the working tree so that the sign-off command's `lock` check compared the locked limits, built
+all five levels with every one of the project's own checks passing and ended `SIGNOFF PASS` on `vltava_l2c`,
+`vltava_l2c_133`, `vltava_l2c_lp`, `vltava_l2c_compact` and `vltava_l2c_revb` under the release bars, with every
+figure matching the record (17 of 17 on each level; run
+[signoff-05-release-1.3](runs/signoff-05-release-1.3.rst)). The record is [runs/signoff.csv](runs/signoff.csv) by
+commit 319c281, from `make signoff` on a clean clone of commit 27c4ebe, which ended `SIGNOFF PASS` for rev A, rev B,
+the low-power grade and the compact derivative, and in which the system stopped the 133 MHz grade's sign-off run for
+lack of memory; so no record run gave `SIGNOFF PASS` on all five levels at once, and the grade's row is the one
+recorded for release 1.2, which the release run matched. `make signoff` now runs at most two sign-off runs at once.
+Releases 1.2, 1.1 and 1.0 were commits 1eb8e23, 34241ce and 0062050. signoff/pending lists no open item.
 
 ## Targets and results, rev A
 
@@ -126,8 +126,9 @@ recorded in runs lp-01 to lp-03. Timing is at the corners of rev A, with `clk` a
 
 ## Targets and results, compact derivative
 
-Figures are from the record run of `make signoff` on commit 27c4ebe, recorded by commit 319c281, on the derivative's
-layout of that commit; the closure is recorded in run
+Figures are from the record run of `make signoff` on commit 27c4ebe, recorded by commit 319c281 and repeated by the
+release run of that commit (run [signoff-05-release-1.3](runs/signoff-05-release-1.3.rst)), on the derivative's
+layout; the closure is recorded in run
 [compact-01-channel](runs/compact-01-channel.rst). Timing is at the corners of rev A, with `clk` at 8.333 ns.
 
 | Target | Specification | Measured | Source |
@@ -194,6 +195,8 @@ Closed:
   (`signoff-03-release-1.1`).
 - Release 1.2, commit 1eb8e23: all four levels signed off from a clean clone beside the working tree, with `lock`
   compared, under the release bars (`signoff-04-release-1.2`).
+- Release 1.3, commit 319c281: all five levels signed off from a clean clone beside the working tree, with `lock`
+  compared, under the release bars (`signoff-05-release-1.3`).
 - The reset-path delays of the integration notes, from the final layouts of every level (`make reset-paths`), and the
   routed picture above, which draws the macros by kind and the routing thin over the placement.
 - CI with the function checks of both revisions, coverage, mutants, the protocol models, a random sweep with its
@@ -251,6 +254,10 @@ Open:
 - The inferred clock gates exist only in the netlist, so the rule that clock gates stand behind wrappers holds for the
   RTL's own gates (`l2c_clock_gate`), not for these. This follows the plan's choice of gates inferred by synthesis over
   gates in the RTL (design review P3).
+- The record runs of release 1.3 lost the 133 MHz grade's sign-off run to lack of memory twice, so its record row is
+  release 1.2's; the release run of commit 319c281 signed it off and matched that row (run signoff-05).
+- CI took 33 minutes on commit 82bd2ec, beside the release run, against the aim of about 20; alone it took 10 to 12
+  minutes before the compact derivative's four steps (about 4 minutes) were added.
 - Under the release bars the sign-off command's DRC check runs without the kit's extra rules on a design of over
   10,000 cells, and says so. The record run ran them and found every level clean.
 
@@ -271,7 +278,8 @@ target check, and for each grade and the compact derivative its flow through glo
 each of its modes, that netlist's equivalence with the level's RTL (with the low-power grade's clock gates proved as
 enables) and the sign-off command's early checks, and the derivative's floorplan check with rev A's layout as its
 failing case. It prints `N passed, N failed` and exits non-zero on any failure. It took 10 to 12 minutes on 15
-cores from a clean checkout with an empty HOME (18 of 18 steps passed on commits a26b672 and b79f564).
+cores from a clean checkout with an empty HOME (18 of 18 steps passed on commits a26b672 and b79f564); with the
+compact derivative's steps, 22 of 22 passed on commit 82bd2ec in 33 minutes, beside a release run.
 
 Other targets:
 

@@ -8,6 +8,7 @@ include eco/eco.mk
 include grade/grade.mk
 include grade/lp.mk
 include grade/compact.mk
+include grade/64k.mk
 include tools/revb_bench.mk
 include flow/handoff.mk
 include tools/equivalence.mk

@@ -8,29 +8,40 @@ and write-through stashes leave over an AXI4 master port. Control and status reg
 
 The top level is ``vltava_l2c`` with one parameter, ``LINE_BUFFERS`` (default 4, accepted range 4 to 7). With the default, at most three fills are outstanding.
 
-The block comes in three grades and a derivative with the same ports. The 120 MHz block is delivered as rev A, ``vltava_l2c``,
+The block comes in three grades and two derivatives with the same ports. The 120 MHz block is delivered as rev A, ``vltava_l2c``,
 and its metal-only respin rev B, ``vltava_l2c_revb``. The 133 MHz grade, ``vltava_l2c_133``, carries rev B's function (the
 lock limit, the "stash fell back" bit and revision 1 in ``INFO``) and differs from rev B only in its core clock period.
 The low-power grade, ``vltava_l2c_lp``, runs at 120 MHz and has rev B's ports, registers and register map, with the same
 lock limit, "stash fell back" bit and revision 1. Its clock gates are inferred in synthesis and change nothing seen at
 the ports. The compact derivative, ``vltava_l2c_compact``, runs at 120 MHz in a lower outline for another chip, and
 its ports, registers and register map are rev B's, with the same lock limit, "stash fell back" bit and revision 1. Its
-pins keep rev A's order and layers on every edge, and the north and south pins rev A's x positions. Every latency and
-rate below is given in ``clk`` cycles and holds for every grade and the derivative.
+pins keep rev A's order and layers on every edge, and the north and south pins rev A's x positions. Rev A, rev B, the
+grades and the compact derivative are the 32 KiB levels.
+
+The 64 KiB derivative, ``vltava_l2c_64k``, runs at 120 MHz and holds 64 KiB in four ways of 512 sets with 32-byte
+lines. Its ports and function are rev B's, with the same lock limit, "stash fell back" bit and revision 1, and it
+differs from rev B only where the number of sets enters: the address split, the length of the tag sweep after a core
+reset, the size field of ``INFO``, the length of the overflow bitmap and the bit range of tag error injection. Its pins
+keep rev A's order and layers on every edge, and the north and south pins rev A's x positions. Every latency and rate
+below is given in ``clk`` cycles and holds for every level, apart from the tag sweep, whose length follows the number
+of sets.
 
 Addresses
 ---------
 
 A byte address is split as follows.
 
-========== ======= ==========================================
-field      bits    use
-========== ======= ==========================================
-offset     [4:0]   byte within the 32-byte line
-beat       [4]     16-byte beat within the line
-set        [12:5]  one of 256 sets
-tag        [31:13] 19-bit tag
-========== ======= ==========================================
+========== ============= ================= ==========================================
+field      32 KiB levels 64 KiB derivative use
+========== ============= ================= ==========================================
+offset     [4:0]         [4:0]             byte within the 32-byte line
+beat       [4]           [4]               16-byte beat within the line
+set        [12:5]        [13:5]            one of 256 sets, or of 512
+tag        [31:13]       [31:14]           19-bit tag, or 18-bit
+========== ============= ================= ==========================================
+
+Lines whose addresses differ only in bit 13 share a set in the 32 KiB levels and fall in different sets in the 64 KiB
+derivative.
 
 A line address is bits [31:5] of a byte address. Two accesses are to the same line when their line addresses are equal,
 and to the same word when they also have the same beat and the same 64-bit half (bit 3).
@@ -58,9 +69,17 @@ Core reset
 
 While ``rst_n`` is low, and for the tag sweep that follows its release, the block is in core reset. The sweep marks every
 way of every set invalid and unlocked, one set per cycle. It starts when the reset leaves its synchronizer, two ``clk``
-edges after ``rst_n`` rises, or at once with ``test_mode`` at 1. A ready output is first seen high 259 cycles after the
-first edge that sees ``rst_n`` high, or 257 cycles in test mode. During
-core reset:
+edges after ``rst_n`` rises, or at once with ``test_mode`` at 1. A ready output is first seen high exactly sets + 3
+cycles after the first edge that sees ``rst_n`` high, or sets + 1 cycles in test mode.
+
+================== ====== =========== =======================
+level              sets   first ready first ready, test mode
+================== ====== =========== =======================
+32 KiB levels      256    259         257
+64 KiB derivative  512    515         513
+================== ====== =========== =======================
+
+During core reset, for the whole sweep at either size:
 
 * ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready`` and ``stash_ready`` are low, so no transfer is accepted,
 * ``s_axi_bvalid``, ``s_axi_rvalid``, ``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_arvalid`` are low,
@@ -235,7 +254,7 @@ The tag check of a stash looks for a hit first.
   entry.
 * A stash whose only unlocked ways have a fill, stash or eviction in flight waits and is retried. No failure is logged.
 
-Rev B, both grades and the compact derivative keep one unlocked way in every set. A stash with the lock hint fails once three ways of its set
+Rev B, both grades and both derivatives keep one unlocked way in every set. A stash with the lock hint fails once three ways of its set
 are locked, unless it hits a way that is already locked. Its target is then the one unlocked way (a hit on it, or the
 victim), and the line is written there with the lock bit clear. The failure is logged as above, in the overflow log
 and the overflow bitmap. Since a set never has four locked ways in these levels, no stash writes through in fault-free
@@ -319,20 +338,23 @@ Reset values are 0 unless the table gives another.
 ========= ================ ====== =====================================================================================
 address   name             access contents
 ========= ================ ====== =====================================================================================
-0x00      ``INFO``         R      [7:0] 0x4C, [11:8] ``LINE_BUFFERS``, [15:12] revision (0 for rev A, 1 for rev B, both grades and the compact derivative)
+0x00      ``INFO``         R      [7:0] 0x4C, [11:8] ``LINE_BUFFERS``, [15:12] revision (0 for rev A, 1 for rev B, both grades and both derivatives),
+                                  [19:16] size, log2(sets) - 8 (0 in the 32 KiB levels, 1 in the 64 KiB derivative)
 0x01      ``ECC_COUNT``    R/W    [15:0] corrected errors, [31:16] uncorrectable errors, data and tag, both saturating; a write clears
 0x02      ``ECC_ADDRESS``  R      [26:0] line address of the latest error, [28:27] kind (1 data corrected, 2 data
                                   uncorrectable, 3 tag, either), [31] valid; cleared by a write to ``ECC_COUNT``
 0x03      ``ECC_INJECT``   R/W    [0] arm data, [1] arm tag, [8:2] first bit, [15:9] second bit, [16] flip both
 0x04      ``UNLOCK``       R/W    write: [26:0] line address to unlock; read: [0] an unlock is waiting or in progress
-0x05      ``OVERFLOW``     R/W    [3:0] log entries, [4] log overrun, [8] stash fell back (rev B, the grades and the derivative; 0 in rev A);
+0x05      ``OVERFLOW``     R/W    [3:0] log entries, [4] log overrun, [8] stash fell back (rev B, the grades and the derivatives; 0 in rev A);
                                   write 1 to [0] clears the log, to [1] the bitmap, to [8] the stash bit
 0x06      ``MEM_ERROR``    R/W    [0] fill error seen, [1] write error seen; write 1 to clear
 0x10-0x17 ``OVERFLOW_LOG`` R      entry n at 0x10 + n: [26:0] line address of the n-th failed lock since the log was cleared
-0x20-0x27 ``OVERFLOW_MAP`` R      word n at 0x20 + n: bit b is set n * 32 + b, 1 when a lock failed in that set
+0x20-0x2F ``OVERFLOW_MAP`` R      word n at 0x20 + n: bit b is set n * 32 + b, 1 when a lock failed in that set;
+                                  eight words (0x20 to 0x27) in the 32 KiB levels, sixteen in the 64 KiB derivative
 ========= ================ ====== =====================================================================================
 
-Any other address answers ``NO_REGISTER``. A write to a read-only register is answered OK and has no effect.
+Any other address answers ``NO_REGISTER``, and so do 0x28 to 0x2F in the 32 KiB levels. A write to a read-only register
+is answered OK and has no effect.
 
 The overflow log holds the first eight failed locks since it was last cleared, in order. A failure after the eighth sets
 the overrun bit and is not logged, but still sets its bitmap bit.
@@ -340,5 +362,7 @@ the overrun bit and is not logged, but still sets its bitmap bit.
 ``ECC_INJECT`` corrupts the next write of the armed kind and then clears its arm bit. For data, the next write into the
 data array (a core write, a fill or a stash) stores its lowest-addressed 64-bit word with bit ``first`` of the code word
 (0 to 71, bits 64 to 71 being the check bits) inverted, and also bit ``second`` when ``flip both`` is set. For tags, the next tag write
-stores the 28-bit code word with those bits inverted (0 to 27, bits 22 to 27 being the check bits). A single inverted bit
-is then corrected on every read, and two give an uncorrectable error.
+stores its code word with those bits inverted. The tag code word has 28 bits in the 32 KiB levels (0 to 27, bits 22 to 27
+being the check bits) and 27 bits in the 64 KiB derivative (0 to 26, bits 21 to 26 being the check bits). A tag bit
+number above the code word inverts nothing. A single inverted bit is then corrected on every read, and two give an
+uncorrectable error.

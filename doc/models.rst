@@ -98,6 +98,19 @@ pipeline   172,579      2,110,424      2 to 4       no error     1 set, 2 ways, 
 The message model's time depends on the load of the machine. A pipeline model with three ways and four lines has
 2,870,272 states and takes 275 s, too close to the limit, so two ways are used.
 
+Number of sets
+--------------
+
+The models are sized at the smallest case in which requests collide, and no ordering rule depends on the number of
+sets, so they stand unchanged for the 64 KiB derivative. Neither model has a constant, type or variable for the number
+of sets or for a set index. Every line maps to the one modelled set, and the round-robin pointer, which all sets share,
+is a free choice of the first way searched in both models. In the RTL the number of sets enters the ordering only
+through the set compares of the tag write queue's override, the bypass of the decision in between, the pending ways
+of the line buffers and the slot after a write, and each of these compares is true for every pair of lines in the
+models. More sets make fewer pairs of lines collide and add nothing to what the sets share (line buffers, slots, the
+tag write queue and the unlock queue). The tag sweep after a core reset is outside both models, which start from the
+swept state with every way invalid, and so is the overflow bitmap, whose length follows the number of sets.
+
 Rules for the RTL
 -----------------
 

@@ -21,15 +21,26 @@ code         data   check   data columns, in data bit order                     
                             ``8'h8f``)
 (28,22) tag  22     6       the 20 codes of weight 3 in increasing order, then ``6'h1f``   11, 12, 12, 12, 12 and 11
                             and ``6'h3e``
+(27,21) tag  21     6       the 20 codes of weight 3 in increasing order, then ``6'h1f``   11, 11, 11, 11, 11 and 10
 ============ ====== ======= ============================================================== ==========================
+
+The (28,22) tag code protects the 19-bit tags of the 32 KiB levels. The 64 KiB derivative's 18-bit tags leave 21 data
+bits, which still need six check bits, and its code is the same one without its last column.
 
 Check bit ``i`` is the exclusive OR of the data bits whose column has bit ``i`` set. For the data code the first column
 is ``8'h07`` (data bit 0) and the 56th is ``8'he0`` (data bit 55). The column rule is written once in each module as a
 constant function.
 
-A code word holds the data in bits 0 to 63 (0 to 21 for tags) and the check bits above them, which is the bit order
-that ``ECC_INJECT`` uses. A tag word is ``{tag[18:0], valid, dirty, lock}``, and the tag macro word is
-``{4'b0, check, data}``.
+A code word holds the data in bits 0 to 63 and the check bits above them, which is the bit order that ``ECC_INJECT``
+uses. A tag code word holds the tag word in its low bits and the check bits above it, and the tag macro word is the
+code word with its unused high bits zero.
+
+================== ==================================== ========== =========== ==========================
+level              tag word                             data bits  check bits  tag macro word
+================== ==================================== ========== =========== ==========================
+32 KiB levels      ``{tag[18:0], valid, dirty, lock}``  0 to 21    22 to 27    ``{4'b0, check, data}``
+64 KiB derivative  ``{tag[17:0], valid, dirty, lock}``  0 to 20    21 to 26    ``{5'b0, check, data}``
+================== ==================================== ========== =========== ==========================
 
 The decoders do not recompute the check bits. The pipeline registers the data together with its syndrome, which is the
 encoder's check bits of the data read XOR the stored check bits, and the decoder corrects from those.
@@ -107,6 +118,8 @@ injection                                           set
 
 The ``ECC_COUNT`` counters saturate at ``16'hffff``, and up to two errors of each class can be counted in one cycle.
 Rev B reads bit 8 of ``OVERFLOW`` by widening ``OVERFLOW_READ_MASK``, and its clear is already decoded in rev A.
+The 64 KiB derivative reads its size field from a constant beside the revision, and selects its sixteen bitmap words
+with address bits [3:0].
 
 Clock-domain crossing
 ---------------------
@@ -154,5 +167,5 @@ A core reset lowers ``acknowledge``, ``unlock_valid`` and ``core_ready`` and cle
 ``core_ready`` low within three ``ring_clk`` cycles and answers ``CORE_RESET``, so a pending access never waits for the
 reset to end. If the acknowledge of the access had already been sampled, the node takes the normal answer from the
 answer fields, which the reset leaves as they were. The tag sweep keeps ``core_ready`` low for about 260 ``clk``
-cycles after the reset, longer than the ring node needs to lower ``request``, so the register block never performs an
-access that was cut by the core reset.
+cycles after the reset (about 515 in the 64 KiB derivative), longer than the ring node needs to lower ``request``, so
+the register block never performs an access that was cut by the core reset.

@@ -42,7 +42,8 @@ bench-revb-bad: tests/cases/revision_on_reva.py $(RTL_SOURCES) $(BENCH_FILES)
 	@if $(REVB_BENCH_RUN) -f $(REVB_BENCH_DIR)/bad/files.f +revision=1 +test=lock +period_ns=8.333 \
 	    > $(REVB_BENCH_DIR)/bad/lock.log 2>&1 && [ "$$(tail -1 $(REVB_BENCH_DIR)/bad/lock.log)" = "BENCH PASS" ]; then \
 	    echo "bench-revb-bad: the lock run passed on rev A's lock check"; exit 1; fi
-	@grep -m1 'BENCH FAIL' $(REVB_BENCH_DIR)/bad/lock.log || { echo "bench-revb-bad: no failure reported"; exit 1; }
+	@failure=$$(grep -m1 'BENCH FAIL' $(REVB_BENCH_DIR)/bad/lock.log) || { echo "bench-revb-bad: no failure reported"; exit 1; }; \
+	    echo "broken input, failing as it must: $$failure"
 	@echo "bench-revb-bad: the lock run rejected rev A's lock check"
 
 revb-unit: $(REVB_RTL_LIST) tests/revb_unit/revb_unit_tb.sv
@@ -57,6 +58,7 @@ revb-unit-reva: tests/revb_unit/revb_unit_tb.sv
 	@mkdir -p $(REVB_BENCH_DIR)/unit
 	@if $(REVB_UNIT_RUN) $$($(REVB_UNIT_PICK) rtl/files.f) tests/revb_unit/revb_unit_tb.sv \
 	    > $(REVB_BENCH_DIR)/unit/reva.log 2>&1; then echo "revb-unit-reva: the unit bench passed on rev A"; exit 1; fi
-	@grep -m1 'REVB UNIT FAIL.*write-through stash: register 05 reads 00000001, expected 00000101' \
-	    $(REVB_BENCH_DIR)/unit/reva.log || { echo "revb-unit-reva: no failure at the stash bit"; exit 1; }
+	@failure=$$(grep -m1 'REVB UNIT FAIL.*write-through stash: register 05 reads 00000001, expected 00000101' \
+	    $(REVB_BENCH_DIR)/unit/reva.log) || { echo "revb-unit-reva: no failure at the stash bit"; exit 1; }; \
+	    echo "broken input, failing as it must: $$failure"
 	@echo "revb-unit-reva: the unit bench found the bit clear after a write-through stash"

@@ -1,0 +1,811 @@
+Levels
+======
+
+Vltava-L2C is built at six levels, each a hard block made by the same make in a build folder of its own. Rev A is
+built from ``rtl/``. Rev B is made from rev A by change scripts on its routed database. The other four levels are built
+anew through the same flow from rev B's RTL, the patches of ``eco/`` applied to a copy of ``rtl/``, with a patch of
+their own where the level needs one.
+
+========================================== ================== ============================================ ========
+level                                      build folder       RTL                                          ``clk``
+========================================== ================== ============================================ ========
+rev A, ``vltava_l2c``                      ``build/flow/``    ``rtl/``                                     8.333 ns
+rev B, ``vltava_l2c_revb``                 ``build/revb/``    ``rtl/`` with the patches of ``eco/``        8.333 ns
+133 MHz grade, ``vltava_l2c_133``          ``build/g133/``    rev B's                                      7.5 ns
+low-power grade, ``vltava_l2c_lp``         ``build/lp/``      rev B's, with clock gates inferred           8.333 ns
+compact derivative, ``vltava_l2c_compact`` ``build/compact/`` rev B's                                      8.333 ns
+64 KiB derivative, ``vltava_l2c_64k``      ``build/64k/``     rev B's with ``grade/64k/sets.patch``             8.333 ns
+========================================== ================== ============================================ ========
+
+Timing is at the slow corner (1.08 V, 125 C, maximum RC) for setup and at the fast corner (1.32 V, -40 C, minimum RC)
+for hold, with 5% OCV, in the functional and scan-shift modes. Figures named as sign-off checks are the sign-off
+command's, whose record of every signed-off level is ``runs/signoff.csv``. The other figures come from the project's
+own checks and the flow's reports named in each table. Every run named here has a record in ``runs/``, and
+``runs/table.rst`` lists them.
+
+Rev A
+-----
+
+Figures are from the record run of ``make signoff`` on commit 83f7814, which the release run on commit 1eb8e23 repeated
+to the same values (run signoff-04-release-1.2), on the layout of run flow-16-tag-word-flops, which the flow rebuilt
+byte for byte. The runs of releases 1.0 and 1.1 on the same layout gave the same figures, and the release run of commit
+319c281 matched them (run signoff-05-release-1.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 38 18
+
+   * - target
+     - specification
+     - measured
+     - source
+   * - core clock
+     - 120 MHz, 250 ps setup uncertainty
+     - setup slack +0.358 ns
+     - sign-off ``slack``
+   * - hold
+     - 50 ps uncertainty, and at least +0.05 ns at the fast corner for rev B
+     - hold slack +0.079 ns (fast corner)
+     - sign-off ``slack``
+   * - ring clock, scan shift
+     - 20 MHz asynchronous, 25 MHz
+     - met in ``func`` and ``shift``
+     - sign-off ``slack``, ``crossings``
+   * - port budgets
+     - 3.3, 3.75, 4.5 and 20 ns
+     - met, from the mean clock arrival
+     - sign-off ``sdc``, ``clocks``
+   * - hit stream
+     - one line every two cycles
+     - 2 cycles per line
+     - bench ``+test=workload``
+   * - hit latency
+     - first beat within 6 cycles
+     - 5 cycles
+     - bench ``+test=workload``
+   * - size
+     - about 30,000 cells, 16 SRAMs
+     - 32,327 standard cells and 16 SRAMs after synthesis, ``LINE_BUFFERS`` = 4
+     - sign-off ``size``
+   * - starting utilization
+     - 52%
+     - 51.92% (macros included)
+     - ``make floorplan-check``
+   * - outline
+     - strip of about 4:1, die at most 4,210,000 um2
+     - 8,455 sites by 269 rows, core 4,058.40 x 1,016.82 um, die 4,066.08 x 1,024.38 um, 4,165,211 um2 (3.97:1)
+     - ``make floorplan-check``, sign-off goal ``die_area_um2``
+   * - static IR drop
+     - within 0.5% on each rail, the block's share of 3%
+     - 0.157% (1.88 mV) on the worse rail, fed where the chip's TopMetal2 crosses
+     - sign-off ``ir``
+   * - spare cells
+     - about 2% of cell area, every cell within 100 um
+     - 2.26%, farthest cell 98.0 um
+     - ``make spares-check`` on the routed DEF
+   * - lock check (design review R5)
+     - at least 2 ns of slack, slow corner with maximum RC
+     - +3.465 ns
+     - ``make lock-margin-check``
+   * - DRC and LVS
+     - clean, no waiver
+     - clean
+     - sign-off ``drc``, ``lvs``
+   * - coverage
+     - 90% of lines and branches
+     - 99.7% of lines, 99.2% of branches
+     - sign-off ``coverage``
+   * - mutants
+     - 85% of all, 70% of control
+     - 90% (27 of 30), 80% (16 of 20)
+     - sign-off ``mutants``
+   * - power
+     - no limit
+     - 90.85 mW on the sustained workload, 40.6 mW of it in the SRAMs
+     - sign-off ``power``
+
+Rev A is closed through the flow from synthesis through scan, floorplan, power grid, placement, spare cells, clock
+trees, routing, hold and limit repair on the extracted block, final views, GDS merge and density fill, at four line
+buffers on the outline derived again for them. The routed picture ``doc/images/routed.png`` draws the macros by kind
+and the routing thin over the placement. The reset-path delays in :doc:`integration` come from the final layouts of
+every level (``make reset-paths`` and the levels' own targets).
+
+The RTL was frozen at commit 355d5da, and two changes followed it, each with its reason. Commit 058a6bd set
+``LINE_BUFFERS`` to 4, since synthesis counted 36,667 cells with six line buffers against the planned 30,000 (design
+review R11, 32,250 at four), and the outline was derived again at 52% starting utilization and frozen. Commit 5d0cf85
+stopped core misses taking line buffers from a stash that has waited 8 cycles, after 20 of the 300 random runs with four
+buffers failed on reads that returned a line from before its stash (:doc:`testbench`, "A stash held behind misses"). It
+adds 77 cells. The floorplan keeps the outline for every later netlist.
+
+The kit's density rules are not run at block level, because their global TopMetal2 minimum (TM2.c) can only be met by
+the chip, which owns TopMetal2 over the block. The block draws no TopMetal2, which ``make gds-layers-check`` checks, and
+is filled from Activ to TopMetal1. After fill, as a share of the die (fill step of run flow-16):
+
+======== ======== ======== ======== ======== ==================== ======== ========== ==========
+Activ    GatPoly  Metal1   Metal2   Metal3   Metal4               Metal5   TopMetal1  TopMetal2
+======== ======== ======== ======== ======== ==================== ======== ========== ==========
+41.8%    20.6%    46.4%    43.3%    42.4%    44.1% (rev B 44.0%)  39.6%    43.6%      0%
+======== ======== ======== ======== ======== ==================== ======== ========== ==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - target
+     - what it builds or checks
+   * - ``make synth``
+     - the synthesized netlist in ``build/flow/``
+   * - ``make floorplan``
+     - outline, macros, pins, scan flops and power grid
+   * - ``make place``
+     - global placement, spare cells, scan chains, repair and detailed placement
+   * - ``make cts``, ``make route``
+     - clock trees and repair, global and detailed routing
+   * - ``make finish``
+     - final database, netlist, parasitics and the filled GDS (``build/flow/6_final.gds``)
+   * - ``make views``
+     - the block's LEF abstract and slow and fast timing models
+   * - ``make dft-checks``
+     - scan shift through every chain, the reset check and the spare-cell check, each also on a broken input
+   * - ``make bench-sweep``
+     - the random test over many seeds
+   * - ``make flow-picture``, ``make flow-routed-picture``
+     - ``doc/images/placed.png`` and ``doc/images/routed.png``
+   * - ``make path-classes``, ``make reset-paths``
+     - the worst path of each path class at placement and on the final layout, and the reset pins' delays to their
+       synchronizers
+   * - ``make power-report``
+     - the flow's own power report of any level's tree stage or final layout (``FLOW_DIR``, ``POWER_STAGE``)
+
+Rev B
+-----
+
+Figures are from the same record and release runs as rev A's (runs signoff-04-release-1.2 and signoff-05-release-1.3).
+The changes, the spare cells they use and the lock check of the changed layout are recorded in run eco-03-final-layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 38 18
+
+   * - target
+     - specification
+     - measured
+     - source
+   * - metal-only
+     - no cell added, removed, moved or resized
+     - 0, 0, 0 and 0, with 34 spare cells used and 83 nets rerouted
+     - sign-off goals, ``frozen``
+   * - frozen
+     - placement, base layers, clock tree, ports, pins, pin order and outline of rev A
+     - all kept
+     - sign-off ``frozen``
+   * - layers below Metal1
+     - identical to rev A, fill included
+     - identical, 107,579 shapes and 89,074 instances
+     - ``make revb-compare``
+   * - function
+     - the patched RTL
+     - equal: each change against its patch, and the routed layout against all three
+     - ``make revb``, sign-off ``equiv``, ``rtl``
+   * - core clock, hold
+     - as rev A
+     - setup +0.358 ns, hold +0.079 ns
+     - sign-off ``slack``
+   * - lock check
+     - positive
+     - +2.278 ns
+     - flow report of the changed layout
+   * - DRC and LVS
+     - clean, no waiver
+     - clean
+     - sign-off ``drc``, ``lvs``
+   * - static IR drop
+     - within 0.5% on each rail
+     - 0.157% (1.88 mV)
+     - sign-off ``ir``
+   * - coverage
+     - 90% of lines and branches
+     - 97.4% of lines, 96.4% of branches
+     - sign-off ``coverage``
+   * - mutants
+     - 85% of all, 70% of control
+     - 86.7% (26 of 30), 80% (16 of 20)
+     - sign-off ``mutants``
+   * - hit stream, hit latency
+     - 2 cycles a line, 6 cycles
+     - 2 and 5
+     - bench ``+test=workload +revision=1``
+   * - size
+     - as rev A
+     - 32,523 standard cells and 16 SRAMs after synthesis of the patched RTL, with rev A's cells in the layout
+     - sign-off ``size``
+   * - power
+     - no limit
+     - 90.86 mW on the sustained workload
+     - sign-off ``power``
+
+The three patches in ``eco/`` are made of spare cells by the change scripts on rev A's routed database and proved
+against the patched RTL, and the layer comparison, the bench and the unit bench of the stash bit (:doc:`testbench`)
+check the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - target
+     - what it builds or checks
+   * - ``make revb``
+     - the patched RTL, the changes on rev A's routed database, the GDS, the layer comparison, the timing and limit
+       check and the proofs, each with its failing case
+   * - ``make revb-signoff``
+     - the sign-off run of ``vltava_l2c_revb``
+   * - ``make bench-revb``, ``make revb-unit``
+     - the bench runs and the unit bench of the stash bit
+
+133 MHz grade
+-------------
+
+Figures are from the record run of ``make signoff`` on commit 83f7814, repeated by the release run on commit 1eb8e23, as
+in release 1.1, on the grade's layout of run grade-03-repair-margin. The closure is recorded in runs grade-01 to
+grade-03. The record runs of release 1.3 lost the grade's sign-off run to lack of memory twice, so its record is
+release 1.2's, which the release run of commit 319c281 signed off and matched on all 17 items (run
+signoff-05-release-1.3). Timing is at the corners of rev A, with ``clk`` at 7.5 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 38 18
+
+   * - target
+     - specification
+     - measured
+     - source
+   * - core clock
+     - 133 MHz (7.5 ns), 250 ps setup uncertainty
+     - setup slack +0.300 ns
+     - sign-off ``slack``
+   * - hold
+     - 50 ps uncertainty, and at least +0.05 ns at the fast corner for the grade's own metal-only changes
+     - hold slack +0.075 ns
+     - sign-off ``slack``
+   * - clock insertion delay
+     - ``clk``, mean at the registers, within 0.15 ns of rev A's 2.735 ns slow and 1.060 ns fast
+     - 2.702 ns slow and 1.027 ns fast, 0.033 ns earlier at both
+     - ``make g133-clock`` on the flow's clock report
+   * - static IR drop
+     - within 0.5% on each rail
+     - 0.120% (1.44 mV) on the worse rail
+     - sign-off ``ir``
+   * - utilization
+     - 52% at the start
+     - 51.96% (macros included)
+     - ``make g133-checks`` (floorplan check)
+   * - outline and pins
+     - rev A's, die at most 4,166,000 um2
+     - 4,165,211 um2, with outline, ports, pins and pin order kept, and 108 supply pin shapes and 594 feed points
+       equal to rev A's
+     - sign-off ``frozen``, goal ``die_area_um2``, ``make g133-supply``
+   * - spare cells
+     - about 2% of cell area, every cell within 100 um
+     - 2.25%, farthest cell 96.3 um
+     - ``make g133-checks`` on the routed DEF
+   * - lock check
+     - no limit, since the grade already carries rev B's change
+     - +1.094 ns on the final layout
+     - flow report, run grade-03
+   * - power
+     - no limit
+     - 99.58 mW on the sustained workload at 7.5 ns
+     - sign-off ``power``
+   * - hit latency
+     - first beat within 6 cycles
+     - 5 cycles
+     - bench ``+test=workload +revision=1`` at 7.5 ns
+   * - hit stream
+     - one line every two cycles
+     - 2 cycles per line
+     - bench ``+test=workload +revision=1`` at 7.5 ns
+   * - size
+     - about 30,000 cells, 16 SRAMs
+     - 32,075 standard cells and 16 SRAMs after synthesis
+     - sign-off ``size``
+   * - DRC and LVS
+     - clean, no waiver
+     - clean
+     - sign-off ``drc``, ``lvs``
+   * - coverage
+     - 90% of lines and branches
+     - 97.5% of lines, 96.6% of branches
+     - sign-off ``coverage``
+   * - mutants
+     - 85% of all, 70% of control
+     - 86.7% (26 of 30), 80% (16 of 20)
+     - sign-off ``mutants``
+
+The grade takes rev B's RTL through the same flow at 7.5 ns with its own constraints, a macro advance set from the read
+path and a setup repair margin for the paths into the macros (runs grade-01 to grade-03). Its paths did not call for a
+timing-only patch. The paths into the macros were at +0.355 ns placed on ideal clocks, their worst paths start at the
+issue stage rather than at the write data, and the read select met 7.5 ns without the sixth cycle of hit latency
+(:doc:`design_review`, G1 and G2). ``grade/`` is the place for such patches.
+
+Open items of the grade:
+
+- The lock check has +1.094 ns on the flow's final report, less than the 2 ns that rev A keeps for rev B's change. The
+  grade already carries that change and no limit applies, but a later change to its lock check has less room than rev
+  A had.
+- The path classes are measured by the flow's own report (``make path-classes``), whose slack on the grade's final
+  layout reads 0.1 ns under the sign-off command's (+0.203 against +0.300 ns).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - target
+     - what it builds or checks
+   * - ``make g133-finish``
+     - the grade to its filled GDS in ``build/g133/`` (``g133-synth``, ``g133-place`` and ``g133-route`` stop earlier)
+   * - ``make g133-checks``, ``make g133-supply``, ``make g133-clock``
+     - the grade's floorplan, scan, reset, spare-cell and layer checks, its supply pins and feed points against rev A's,
+       and its clock insertion delay against rev A's, each also on a broken input (``-bad``)
+   * - ``make g133-bench``, ``make g133-classes``, ``make g133-reset-paths``
+     - rev B's bench runs on the grade's RTL at 7.5 ns, and the grade's path classes and reset paths
+   * - ``make g133-ci``, ``make g133-equivalence``, ``make g133-early``
+     - the grade's flow through global placement with its checks, that netlist against its RTL, and the sign-off
+       command's early checks
+   * - ``make g133-signoff``
+     - the sign-off run of ``vltava_l2c_133``
+
+Low-power grade
+---------------
+
+Figures are from the record run of ``make signoff`` on commit 83f7814, repeated by the release run on commit 1eb8e23
+(run signoff-04-release-1.2) and matched by the release run of commit 319c281 (run signoff-05-release-1.3), on the
+grade's layout of that commit. The closure is recorded in runs lp-01 to lp-03. Timing is at the corners of rev A, with
+``clk`` at 8.333 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 38 18
+
+   * - target
+     - specification
+     - measured
+     - source
+   * - core clock
+     - 120 MHz, 250 ps setup uncertainty
+     - setup slack +0.187 ns
+     - sign-off ``slack``
+   * - hold
+     - 50 ps uncertainty, and at least +0.05 ns at the fast corner for the grade's own metal-only changes
+     - hold slack +0.065 ns
+     - sign-off ``slack``
+   * - gating
+     - every gate's enable in time at the gate, on the tree as built
+     - worst gating slack +0.664 ns, slow corner with maximum RC
+     - flow's clock report, and sign-off ``slack`` times the enables with setup
+   * - clock insertion delay
+     - ``clk``, mean at the registers gated and ungated together, within 0.15 ns of rev A's 2.735 ns slow and 1.060 ns
+       fast
+     - 2.601 ns slow and 1.010 ns fast, 0.134 ns and 0.050 ns earlier, gated 2.616 and 1.015 ns, ungated 2.582 and
+       1.003 ns, skew 0.670 ns slow and 0.233 ns fast
+     - ``make lp-clock`` on the flow's clock report
+   * - scan hops across the gates
+     - hold read on every scan hop between a gated and an ungated register
+     - 684 hops, worst hold slack +0.101 ns at the tree stage and +0.082 ns on the final layout, fast corner
+     - flow's clock report of each stage
+   * - lock check (design review R5, P2)
+     - at least 2 ns after every stage that changes cells
+     - +3.257 ns placed, +3.159 ns after the tree, +2.905 ns routed, +2.901 ns after recovery, hold repair and on the
+       final layout
+     - ``make lp-lock``
+   * - static IR drop
+     - within 0.5% on each rail
+     - 0.140% (1.68 mV) on the worse rail
+     - sign-off ``ir``
+   * - utilization
+     - 52% at the start
+     - 51.08% (macros included)
+     - ``make lp-checks`` (floorplan check)
+   * - outline and pins
+     - rev A's, die at most 4,166,000 um2
+     - 4,165,211 um2, with outline, ports, pins and pin order kept, and 108 supply pin shapes and 594 feed points
+       equal to rev A's
+     - sign-off ``frozen``, goal ``die_area_um2``, ``make lp-supply``
+   * - spare cells
+     - about 2% of cell area, every cell within 100 um
+     - 2.16%, farthest cell 97.6 um
+     - ``make lp-checks`` on the routed DEF
+   * - power
+     - at most 85.0 mW on the sustained workload
+     - 79.01 mW (SRAMs 40.63, registers 18.60, clock network 13.22, logic 6.56, leakage 0.01 mW), where the flow's own
+       report of the same layout gives 71.13 mW
+     - sign-off ``power``, goal ``power_mw``, ``make lp-power``
+   * - hit latency
+     - first beat within 6 cycles
+     - 5 cycles
+     - bench ``+test=workload +revision=1``
+   * - hit stream
+     - one line every two cycles
+     - 2 cycles per line
+     - bench ``+test=workload +revision=1``
+   * - size
+     - at most 60,000 cells, 16 SRAMs
+     - 27,478 standard cells and 16 SRAMs after synthesis, with 352 inferred clock gates
+     - sign-off ``size``
+   * - function
+     - rev B's RTL, gates proved as enables
+     - equal: the CI flow's netlist and the final netlist against the RTL
+     - ``make lp-equivalence``, sign-off ``equiv``, ``rtl``
+   * - scan
+     - every chain shifts through the gated banks
+     - 8 chains, all 360 gates held low and opened by ``scan_en`` alone
+     - ``make lp-checks`` (``scan-sim-gated``)
+   * - DRC and LVS
+     - clean, no waiver
+     - clean
+     - sign-off ``drc``, ``lvs``
+   * - coverage
+     - 90% of lines and branches
+     - 97.4% of lines, 96.4% of branches
+     - sign-off ``coverage``
+   * - mutants
+     - 85% of all, 70% of control
+     - 86.7% (26 of 30), 80% (16 of 20)
+     - sign-off ``mutants``
+
+The grade takes rev B's RTL through the same flow at 8.333 ns with clock gates inferred by synthesis on the enabled
+banks. The lock check's registers and the ring node are left ungated, the gates' test enables are on ``scan_en``, the
+tree's skew is bounded at 0.25 ns, and power recovery runs on the routed block ahead of hold repair (runs lp-01 to
+lp-03). Its own checks cover the shift with every gate's enable held low, the lock check after every stage, the clock
+insertion against rev A's, the supply pins, the equivalence with the gates as enables and the flow's own power report.
+The 85.0 mW goal is met by synthesis and layout, so the RTL change of a stash lookup that reads only the tags (about
+8 mW) is left to a later job.
+
+Open items of the grade:
+
+- The mean insertion delay at the slow corner is 0.134 ns ahead of rev A's, 0.016 ns inside its bound, and the skew at
+  the registers is wider than rev A's (0.670 against 0.468 ns slow). No limit applies to the skew. Hold repair covers
+  it, and the sign-off hold is +0.065 ns against the grade's +0.05 ns.
+- The sign-off command counts each flop's clock-pin power twice, once by the state-dependent table that matches and
+  once by the default table, while the flow's own report counts only the first (run lp-01). The 85.0 mW goal is judged
+  on the sign-off figure of 79.01 mW, and the flow's report of the same layout gives 71.13 mW.
+- Power recovery holds its 0.15 ns setup margin on its own estimate of the wires. On the final layout setup came out at
+  +0.124 ns after the block was routed again. Recovery gained 0.22 mW (run lp-03).
+- The lock check's launch and capture registers are both ungated, but no constraint places them on one branch of the
+  tree. The lock check is measured after every stage instead.
+- The inferred clock gates exist only in the netlist, so the rule that clock gates stand behind wrappers holds for the
+  RTL's own gates (``l2c_clock_gate``) and not for these. This follows the plan's choice of gates inferred by synthesis
+  over gates in the RTL (design review P3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - target
+     - what it builds or checks
+   * - ``make lp-finish``
+     - the grade to its filled GDS in ``build/lp/`` (``lp-synth``, ``lp-place``, ``lp-cts`` and ``lp-route`` stop
+       earlier)
+   * - ``make lp-checks``, ``make lp-supply``, ``make lp-clock``, ``make lp-lock``
+     - the grade's floorplan, scan (also with every clock gate's enable held low), reset, spare-cell and layer checks,
+       its supply pins and feed points against rev A's, its clock insertion delay against rev A's, and the lock check
+       after every stage that changes cells, each also on a broken input (``-bad``)
+   * - ``make lp-power``, ``make lp-power-cts``, ``make lp-power-units``
+     - the flow's own power report of the grade on the workload, by group and by unit, on the final layout or the tree
+       stage, and the sign-off run's instance power grouped the same way
+   * - ``make lp-ci``, ``make lp-equivalence``, ``make lp-early``
+     - the grade's flow through global placement with its checks, that netlist against its RTL with its clock gates, and
+       the sign-off command's early checks
+   * - ``make lp-signoff``
+     - the sign-off run of ``vltava_l2c_lp``
+
+Compact derivative
+------------------
+
+.. image:: images/routed_compact.png
+   :alt: routed layout of the compact derivative
+
+Figures are from the record run of ``make signoff`` on commit 27c4ebe, recorded by commit 319c281 and repeated by the
+release run of that commit (run signoff-05-release-1.3), on the derivative's layout. The closure is recorded in run
+compact-01-channel. Timing is at the corners of rev A, with ``clk`` at 8.333 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 38 18
+
+   * - target
+     - specification
+     - measured
+     - source
+   * - core clock
+     - 120 MHz, 250 ps setup uncertainty
+     - setup slack +0.314 ns
+     - sign-off ``slack``
+   * - hold
+     - 50 ps uncertainty, and at least +0.05 ns at the fast corner for the derivative's own metal-only changes
+     - hold slack +0.080 ns
+     - sign-off ``slack``, goal ``hold_slack_ns``
+   * - lock check (design review R5)
+     - at least 2 ns after every stage that changes cells
+     - +3.063 ns placed, +2.814 ns after the tree, +2.865 ns on global routes, +2.848 ns routed, after hold repair and
+       on the final layout
+     - ``make compact-lock``
+   * - die
+     - at most 3,280,000 um2, rev A's width, at most 211 rows
+     - 8,455 sites by 211 rows, core 4,058.40 x 797.58 um, die 4,066.08 x 805.14 um, 3,273,764 um2, 21.4% less than
+       rev A's 4,165,211 um2
+     - sign-off goal ``die_area_um2``, ``make compact-pins`` (width)
+   * - starting utilization, aspect
+     - the derivative's own, 66 +- 1% and 5.05 +- 0.1 (design review C1)
+     - 66.21% (macros included), 5.050
+     - ``make compact-checks`` (floorplan check, ``--settings compact``)
+   * - pins
+     - ports and pin order of rev A's final layout, with north and south x and layers, width, and west and east order
+       and layers
+     - ports and pin order kept, 396 north and 394 south pins at rev A's x and layers, 158 west and 118 east pins in
+       rev A's order and layers, die width equal
+     - sign-off ``frozen``, ``make compact-pins``
+   * - feed points
+     - where the chip's TopMetal2 straps cross the shorter die
+     - 216 VDD (y = 90, 270, 450, 630 um) and 216 VSS (y = 180, 360, 540, 720 um), in
+       ``signoff/feed_points_compact.toml``
+     - ``scripts/feed_points``, sign-off ``rebuilt``
+   * - static IR drop
+     - within 0.5% on each rail, with the IR map read at the northern end of VDD
+     - 0.203% (2.44 mV) on VSS, the worse rail; VDD 2.35 mV at worst, at (2128.3, 7.7) um by the south pins, and
+       1.46 mV north of its last strap, at (2132.8, 763.2) um in the north row gap
+     - sign-off ``ir``, ``make compact-ir``
+   * - spare cells
+     - about 2% of cell area, every cell within 100 um of a cluster
+     - 94 clusters, 2.08%, farthest cell 98.6 um
+     - ``make compact-checks`` on the routed DEF
+   * - congestion at global route
+     - no overflow before detailed routing
+     - no overflow, with 1,627 gcell edges using part of their reserve (3,715 tracks, 9 at worst) against rev A's 385
+       (545), and 757 nets crossing the channel at the western tag pair on 927 tracks
+     - run compact-01, ``make compact-congestion``, ``make compact-channel``
+   * - wire length
+     - no limit
+     - 4,850 mm against rev A's 5,518 mm (Metal2 0.89, Metal3 0.88, Metal4 0.81, Metal5 0.92 of rev A's)
+     - ``make compact-wires``
+   * - clock insertion delay
+     - no limit, given to the chip
+     - ``clk`` 2.543 ns slow and 0.953 ns fast, mean at the registers, 0.19 and 0.11 ns earlier than rev A's
+     - flow's clock report, :doc:`integration`
+   * - power
+     - no limit, reported against rev B's 90.86 mW
+     - 89.06 mW on the sustained workload (SRAMs 40.63 mW)
+     - sign-off ``power``
+   * - hit latency, hit stream
+     - 6 cycles, 2.0 cycles a line
+     - 5 cycles, 2 cycles per line
+     - bench ``+test=workload +revision=1``
+   * - size
+     - at most 60,000 cells, 16 SRAMs
+     - 32,523 standard cells and 16 SRAMs after synthesis
+     - sign-off ``size``
+   * - function
+     - rev B's RTL
+     - equal: the CI flow's netlist and the final netlist against the RTL
+     - ``make compact-equivalence``, sign-off ``equiv``, ``rtl``
+   * - scan
+     - every chain shifts
+     - 8 chains on the routed netlist, with a broken chain that must fail
+     - ``make compact-checks``
+   * - DRC and LVS
+     - clean, no waiver
+     - clean
+     - sign-off ``drc``, ``lvs``
+   * - coverage
+     - 90% of lines and branches
+     - 97.4% of lines, 96.4% of branches
+     - sign-off ``coverage``
+   * - mutants
+     - 85% of all, 70% of control
+     - 86.7% (26 of 30), 80% (16 of 20)
+     - sign-off ``mutants``
+
+The derivative takes rev B's RTL through the same flow at 8.333 ns in the chip's outline of 211 rows at rev A's width,
+with its own floorplan targets (66% and 5.05, design review C1) and the channel's tracks derived against the wires that
+cross it (C2). The stash path was cut to a patch at the west edge after the first layout overflowed at global route
+round the western tags (run compact-01). It has its own pin order and feed-point files and its own checks: the
+floorplan with rev A's layout as the failing case, the pins against rev A's, scan, reset, spares, layers, the lock
+check after every stage, equivalence and the IR map north of the last VDD strap.
+
+Open items of the derivative:
+
+- It routes with no overflow at global route, but 1,627 gcell edges use part of their reserve, most of them in the
+  87 um strips between the western tags and their rows, against 385 in rev A (run compact-01). The detailed route was
+  clean, but a later metal-only change there has less room than in rev A.
+- The lock check is +2.848 ns on the final layout, above the 2 ns of R5 but 0.6 ns under rev A's, and the worst flow
+  path is the transport into the hit vector (+0.236 ns in the flow, +0.314 ns at sign-off).
+- The side-by-side tags were tried together with routability-driven placement and a lower Metal3 adjustment, so that
+  arrangement's missed setup (-0.816 ns at global route) is not its alone (run compact-01).
+- The channel's track count is a model of the tag's obstructions, the grid and the via stacks, checked against the
+  macros and special nets of rev A's and the derivative's layouts, and not a router's count. The router's own count of
+  the first layout's crowded area (625 tracks for 749 nets) is in run compact-01.
+- The pin comparison leaves out the size of each pin shape and does not check that the west and east pins are centred
+  on the new channel. The floorplan writes them there, and ``doc/pin_order_compact.txt`` is held to the built file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - target
+     - what it builds or checks
+   * - ``make compact-finish``
+     - the derivative to its filled GDS in ``build/compact/`` (``compact-synth``, ``compact-floorplan``,
+       ``compact-place``, ``compact-cts`` and ``compact-route`` stop earlier)
+   * - ``make compact-checks``, ``make compact-floorplan-bad``, ``make compact-pins``, ``make compact-lock``
+     - the derivative's floorplan, scan, reset, spare-cell and layer checks, rev A's layout against its floorplan
+       targets, its pins against rev A's, and the lock check after every stage that changes cells, each also on a broken
+       input (``-bad``)
+   * - ``make compact-congestion``, ``make compact-wires``, ``make compact-channel``, ``make compact-ir``
+     - the congestion map at global route (``doc/images/congestion_compact.png``), wire length by layer against rev A's,
+       the tracks across the channel at the western tag pair against the wires that cross it, and the sign-off run's IR
+       map north of the last VDD strap
+   * - ``make compact-ci``, ``make compact-equivalence``, ``make compact-early``, ``make compact-floorplan-check``
+     - the derivative's flow through global placement with its checks, that netlist against its RTL, the sign-off
+       command's early checks, and its floorplan check on the placed layout
+   * - ``make compact-signoff``, ``make compact-routed-picture``
+     - the sign-off run of ``vltava_l2c_compact``, and ``doc/images/routed_compact.png``
+
+64 KiB derivative
+-----------------
+
+``vltava_l2c_64k`` holds 64 KiB in four ways of 512 sets with 32-byte lines, for a chip whose cores need twice the
+cache. It carries rev B's function (lock limit, "stash fell back" bit, revision 1) at 8.333 ns with rev A's
+constraints, corners, port budgets, ports, pin order and ``LINE_BUFFERS`` = 4, without the low-power grade's inferred
+gates. Its RTL is rev B's patched copy with ``grade/64k/sets.patch`` on top, which changes the sizes and what follows from
+them and nothing of the order or outcome of requests. The set index is address [13:5] with an 18-bit tag, the overflow
+bitmap has 512 flops at ``OVERFLOW_MAP`` 0x20 to 0x2F, ``INFO`` [19:16] reads 1, and the tag sweep after ``rst_n``
+gives the first ready after 515 cycles (513 in test mode). Tags are held in 512x32 macros, data in 1024x64 macros and
+check bits in 1024x16 macros, 2.749 mm2 of macros in all.
+
+The derivative keeps rev A's width, its north and south pins at rev A's x positions and layers, and every pin on rev
+A's edge in rev A's order, and its height grows with the macros. It is planned at 8,455 sites by 346 rows, a core of
+4,058.40 x 1,307.88 um and a die of 4,066.08 x 1,315.44 um (5,348,684 um2), with macro rows 336.46 um tall and a
+channel of 634.96 um between their pin edges. The stash path starts as the compact derivative's patch at the west edge.
+The read path is its hard part. A data macro's clock-to-output, the OCV, the setup uncertainty and the register's
+setup leave about -0.1 ns of the 8.333 ns before the macros' clock advance, so the advance of each macro kind is set
+from the slack of the paths into and out of the macros after placement.
+
+The derivative is being built now, and no figure has been measured yet. ``grade/64k.mk`` holds its targets, which
+carry the prefix ``64k-``. ``make 64k-rtl`` writes its patched RTL to ``build/64k/rtl/``, ``make 64k-finish`` builds it
+to its filled GDS in ``build/64k/`` (``64k-synth``, ``64k-floorplan``, ``64k-place``, ``64k-cts`` and ``64k-route``
+stop earlier), and ``make 64k-signoff`` runs its sign-off. The targets below are those of
+``signoff/vltava_l2c_64k.limits.toml`` and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 38 28 18
+
+   * - target
+     - specification
+     - measured
+     - source
+   * - core clock
+     - 120 MHz (8.333 ns), 250 ps setup uncertainty
+     - pending
+     - sign-off ``slack``
+   * - hold
+     - 50 ps uncertainty, and at least +0.05 ns at the fast corner for the derivative's own metal-only changes
+     - pending
+     - sign-off ``slack``, goal ``hold_slack_ns``
+   * - ring clock, scan shift
+     - 20 MHz asynchronous, 25 MHz
+     - pending
+     - sign-off ``slack``, ``crossings``
+   * - port budgets
+     - 3.3, 3.75, 4.5 and 20 ns, with 50 fF on the stash port
+     - pending
+     - sign-off ``sdc``, ``clocks``
+   * - lock check (design review R5)
+     - at least 2 ns after every stage that changes cells
+     - pending
+     - the project's lock check
+   * - die
+     - at most 5,355,000 um2, rev A's width, 346 rows
+     - pending
+     - sign-off goal ``die_area_um2``
+   * - starting utilization, aspect
+     - the derivative's own, the first synthesis's figure at this outline +- 1% (about 62.7% planned) and 3.09 +- 0.1
+     - pending
+     - floorplan check
+   * - pins
+     - ports and pin order of rev A's final layout, with north and south x and layers, width, and west and east order
+       and layers at the new channel's middle
+     - pending
+     - sign-off ``frozen``, the project's pin comparison
+   * - feed points
+     - where the chip's TopMetal2 straps cross the taller die, VDD at y = 90 to 1,170 um and VSS at 180 to 1,260 um,
+       378 points of each
+     - pending
+     - sign-off ``rebuilt``
+   * - static IR drop
+     - within 0.5% on each rail, with the IR map read at its worst place
+     - pending
+     - sign-off ``ir``
+   * - spare cells
+     - about 2% of cell area, every cell within 100 um of a cluster
+     - pending
+     - spare-cell check on the routed DEF
+   * - power
+     - no limit, reported against rev B's 90.86 mW
+     - pending
+     - sign-off ``power``
+   * - hit latency, hit stream
+     - 6 cycles, 2.0 cycles a line
+     - pending
+     - bench ``+test=workload +revision=1``
+   * - size
+     - at most 67,000 cells, 16 SRAMs (about 33,500 cells estimated)
+     - pending
+     - sign-off ``size``
+   * - function
+     - rev B's RTL with the derivative's patch
+     - pending
+     - sign-off ``equiv``, ``rtl``
+   * - DRC and LVS
+     - clean, no waiver
+     - pending
+     - sign-off ``drc``, ``lvs``
+   * - coverage
+     - 90% of lines and branches
+     - pending
+     - sign-off ``coverage``
+   * - mutants
+     - 85% of all, 70% of control
+     - pending
+     - sign-off ``mutants``
+
+Releases and whole-block runs
+-----------------------------
+
+Each release was signed off by ``SIGNOFF_RELEASE=1 make signoff`` from a clean checkout, under the release bars.
+
+==================== ========== ============================================================== ========================
+release              commit     levels signed off                                              run
+==================== ========== ============================================================== ========================
+1.0                  0062050    rev A and rev B                                                signoff-02-release-1.0
+1.1                  34241ce    rev A, rev B and the 133 MHz grade                             signoff-03-release-1.1
+1.2                  1eb8e23    the three levels above and the low-power grade, from a clean   signoff-04-release-1.2
+                                clone beside the working tree with ``lock`` compared
+1.3                  319c281    the four levels above and the compact derivative, from a       signoff-05-release-1.3
+                                clean clone beside the working tree with ``lock`` compared
+==================== ========== ============================================================== ========================
+
+The record in ``runs/signoff.csv`` at commit 319c281 comes from ``make signoff`` on a clean clone of commit 27c4ebe,
+which ended ``SIGNOFF PASS`` for rev A, rev B, the low-power grade and the compact derivative. The system stopped the
+133 MHz grade's sign-off run there for lack of memory, so no record run gave ``SIGNOFF PASS`` on all five levels at
+once, and the grade's record is the one of release 1.2, which the release run matched. ``make signoff`` now runs at most
+two sign-off runs at once. Release 1.4 is planned as one clean ``make signoff`` that gives ``SIGNOFF PASS`` on all six
+levels.
+
+``make signoff`` builds every level from a clean checkout: rev A to GDS, both grades, the compact derivative and rev B
+from rev A, with the project's own checks on each, the hand-off views, and the whole sign-off run of each level.
+``SIGNOFF_RELEASE=1`` applies the release bars, and ``SIGNOFF_RECORD=0`` leaves ``runs/signoff.csv`` alone.
+
+``make ci`` runs the sign-off command's function checks on rev A (lock, design, bench, mutants and coverage) and on rev
+B's patched RTL (lock, design and bench), rev B's unit bench and the failing cases of both benches, and the proof of
+each of rev B's changes against its patch on rev A routed from the clean checkout, with rev A's layout as its failing
+case. It runs the protocol models with a counterexample for each of their rules, a sweep of the random test over 300
+seed and lock-rate pairs with its failing cases, the four-state reset simulation, the flow through global placement
+with its checks, the equivalence of that flow's netlist with the RTL, the sign-off command's early checks on the placed
+layout, and the floorplan and scan target check. For each grade and the compact derivative it runs the flow through
+global placement with its checks in each of its modes, that netlist's equivalence with the level's RTL (with the
+low-power grade's clock gates proved as enables) and the sign-off command's early checks, and the derivative's
+floorplan check with rev A's layout as its failing case. It took 10 to 12 minutes on 15 cores from a clean checkout
+with an empty HOME (18 of 18 steps passed on commits a26b672 and b79f564). With the compact derivative's steps, 22 of
+22 passed on commit 82bd2ec in 33 minutes, beside a release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - target
+     - what it builds or checks
+   * - ``make handoff``
+     - the hand-off views of all five signed-off levels in ``build/handoff/`` (GDS, LEF, Liberty and SPEF of both
+       corners, netlist, SDC of both modes, pin files, manifest), described in :doc:`integration`
+   * - ``make model``
+     - the two protocol models (needs the Debian package rumur)

@@ -147,6 +147,19 @@ set registers [clock_registers clk $macro_names]
 set register_mean [expr {[tcl::mathop::+ {*}[lmap pin $registers { get_property $pin arrival_max_rise }]] / [llength $registers]}]
 set advance $::env(MACRO_ADVANCE)
 set target [expr {$register_mean - $advance}]
+
+# MACRO_ADVANCES may give a kind of macro (data, check or tag) an advance of its own, as {kind ns ...}
+set targets {}
+foreach pin $macro_pins {
+    set kind_advance $advance
+    if {[info exists ::env(MACRO_ADVANCES)] && $::env(MACRO_ADVANCES) ne ""} {
+        set kind [macro_kind [[$pin getInst] getMaster]]
+        if {[dict exists $::env(MACRO_ADVANCES) $kind]} {
+            set kind_advance [dict get $::env(MACRO_ADVANCES) $kind]
+        }
+    }
+    dict set targets $pin [expr {$register_mean - $kind_advance}]
+}
 set candidates {}
 foreach inst [tree_buffers $block] {
     lappend candidates $inst [get_property [get_pins [$inst getName]/X] arrival_max_rise]
@@ -164,7 +177,7 @@ foreach pin $macro_pins {
     set net [odb::dbNet_create $block ${name}_net]
     [$buffer findITerm X] connect $net
     $pin connect $net
-    set level [lindex [nearest_level $candidates $pin $target 0.0 $reach] 0]
+    set level [lindex [nearest_level $candidates $pin [dict get $targets $pin] 0.0 $reach] 0]
     [$buffer findITerm A] connect [[$level findITerm X] getNet]
     $buffer setLocation {*}[$level getLocation]
     $buffer setPlacementStatus PLACED
@@ -178,12 +191,12 @@ for {set round 0} {$round < 4} {incr round} {
     dict for {pin entry} $macro_buffers {
         lassign $entry buffer level correction
         set arrival [get_property [get_pins [[$pin getInst] getName]/A_CLK] arrival_max_rise]
-        set miss [expr {$arrival - $target}]
+        set miss [expr {$arrival - [dict get $targets $pin]}]
         set worst [expr {max($worst, abs($miss))}]
         if {abs($miss) <= 0.06} continue
         set predicted [expr {[dict get $candidates $level] + [macro_buffer_delay $level $pin]}]
         set correction [expr {$arrival - $predicted}]
-        lassign [nearest_level $candidates $pin $target $correction $reach] choice choice_miss
+        lassign [nearest_level $candidates $pin [dict get $targets $pin] $correction $reach] choice choice_miss
         if {$choice eq $level || $choice_miss > abs($miss) - 0.03} continue
         set input [$buffer findITerm A]
         $input disconnect

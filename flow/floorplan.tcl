@@ -65,21 +65,20 @@ make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 
 # macros by kind and way
 set found [find_macros $block]
-set kinds {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+set data_master [[dict get $found {data 0 0}] getMaster]
+set check_master [[dict get $found {check 0}] getMaster]
+set tag_master [[dict get $found {tag 0}] getMaster]
 
 # pin edges from the LEF
 # Every signal pin of the three SRAMs lies on the bottom edge of the cell, so R0 faces the pins south and MX
 # north. The plan rests on that, so it is checked.
-foreach master $kinds {
-    set edge [signal_pin_edge [[ord::get_db] findMaster $master]]
+foreach master [list $data_master $check_master $tag_master] {
+    set edge [signal_pin_edge $master]
     if {$edge ne "bottom"} {
-        error "floorplan: the signal pins of $master lie on its $edge edge, not on the bottom one"
+        error "floorplan: the signal pins of [$master getName] lie on its $edge edge, not on the bottom one"
     }
 }
 
-set data_master [[dict get $found {data 0 0}] getMaster]
-set check_master [[dict get $found {check 0}] getMaster]
-set tag_master [[dict get $found {tag 0}] getMaster]
 set data_width [expr {[$data_master getWidth] / double($dbu)}]
 set data_height [expr {[$data_master getHeight] / double($dbu)}]
 set check_width [expr {[$check_master getWidth] / double($dbu)}]

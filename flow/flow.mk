@@ -144,13 +144,16 @@ $(FLOW_DIR)/3_3_place.odb: $(FLOW_DIR)/3_3_place.stamp
 # MACRO_ADVANCE: how far ahead of the registers' mean arrival the tree clocks the SRAMs, in ns
 MACRO_ADVANCE ?= 0.5
 export MACRO_ADVANCE
+# MACRO_ADVANCES: advances of their own for kinds of macro, as data, check or tag followed by ns
+MACRO_ADVANCES ?=
+export MACRO_ADVANCES
 
 # CTS_MAX_SKEW: the tree builder's skew bound in ns
 CTS_MAX_SKEW ?= 0.2
 export CTS_MAX_SKEW
 
 $(FLOW_DIR)/4_cts.stamp: $(FLOW_DIR)/3_3_place.odb flow-force
-	$(call stamp,$(FLOW_DIR)/3_3_place.odb flow/cts.tcl flow/clock_report.tcl $(FLOW_COMMON),THREADS MACROS FLOW_SDC MACRO_ADVANCE SETUP_MARGIN $(if $(filter-out 0.2,$(CTS_MAX_SKEW)),CTS_MAX_SKEW))
+	$(call stamp,$(FLOW_DIR)/3_3_place.odb flow/cts.tcl flow/clock_report.tcl $(FLOW_COMMON),THREADS MACROS FLOW_SDC MACRO_ADVANCE SETUP_MARGIN $(if $(filter-out 0.2,$(CTS_MAX_SKEW)),CTS_MAX_SKEW) $(if $(MACRO_ADVANCES),MACRO_ADVANCES))
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.stamp
 	$(call router_stage,flow/cts.tcl,$(FLOW_DIR)/3_3_place.odb,4_cts)
@@ -269,6 +272,13 @@ path-classes: $(FLOW_DIR)/3_3_place.odb $(FLOW_DIR)/6_final.odb flow/path_classe
 	    $(ROUTER_RUN) flow/path_classes.tcl > $(FLOW_DIR)/logs/classes_final.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/classes_final.log; exit 1; }
 	@echo "placement, ideal clocks:"; cat $(REPORTS_DIR)/3_3_place_classes.txt
 	@echo "final layout:"; cat $(REPORTS_DIR)/6_final_classes.txt
+
+# the same at placement alone, to set the macros' clock advance before the tree is built
+.PHONY: path-classes-place
+path-classes-place: $(FLOW_DIR)/3_3_place.odb flow/path_classes.tcl
+	INPUT_DB=$(FLOW_DIR)/3_3_place.odb PATH_CLASSES=$(REPORTS_DIR)/3_3_place_classes.txt \
+	    $(ROUTER_RUN) flow/path_classes.tcl > $(FLOW_DIR)/logs/classes_place.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/classes_place.log; exit 1; }
+	@cat $(REPORTS_DIR)/3_3_place_classes.txt
 
 # checks through global placement, in every mode
 # Each fails on a constraint that matches nothing, an unconstrained endpoint or port, a macro off its plan,

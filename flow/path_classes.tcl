@@ -24,6 +24,22 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# the same two classes for each kind of macro, whose clock advance is set apart
+set kind_classes {}
+foreach kind {data check tag} {
+    set kind_cells {}
+    set kind_inputs {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] || [macro_kind [$inst getMaster]] ne $kind} continue
+        lappend kind_cells [$inst getName]
+        foreach pin [get_pins -quiet [$inst getName]/* -filter "direction == input"] {
+            if {[get_full_name $pin] ne "[$inst getName]/A_CLK"} {
+                lappend kind_inputs $pin
+            }
+        }
+    }
+    lappend kind_classes into_$kind [list -to $kind_inputs] ${kind}_read [list -from [get_cells $kind_cells]]
+}
 set array_registers [get_cells -quiet {u_data_way*/array_q_* u_tag_pipe/tag_array_q*}]
 set select_registers [get_cells -quiet {u_read_select/beat_q* u_axi_slave/r_data*}]
 set lock_from [get_cells -quiet {u_tag_pipe/word[* u_tag_pipe/hit[* u_tag_pipe/select_* u_tag_pipe/pending[*}]
@@ -39,6 +55,7 @@ foreach port [all_inputs] {
 set classes [list \
     into_macros      [list -to $macro_inputs] \
     macro_read       [list -from [get_cells $macro_cells]] \
+    {*}$kind_classes \
     transport        [list -from $array_registers] \
     select           [list -to $select_registers] \
     lock_check       [list -from $lock_from -to $lock_to] \

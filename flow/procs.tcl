@@ -6,9 +6,23 @@ proc microns {dbu_value} {
     expr {$dbu_value / double([[ord::get_db_tech] getDbUnitsPerMicron])}
 }
 
+# The kind of an SRAM master: data, check or tag.
+proc macro_kind {master} {
+    set kinds {x64_ data x16_ check x32_ tag}
+    foreach {pattern kind} $kinds {
+        if {[string match *${pattern}* [$master getName]]} {
+            return $kind
+        }
+    }
+    error "macro [$master getName] is of no kind in the plan"
+}
+
 # The macros by their place in the plan: {data WAY HALF}, {check WAY} and {tag WAY}.
 proc find_macros {block} {
-    set kinds {RM_IHPSG13_1P_512x64_c2_bm_bist data RM_IHPSG13_1P_512x16_c2_bm_bist check RM_IHPSG13_1P_256x32_c2_bm_bist tag}
+    set kinds {
+        RM_IHPSG13_1P_512x64_c2_bm_bist data RM_IHPSG13_1P_512x16_c2_bm_bist check RM_IHPSG13_1P_256x32_c2_bm_bist tag
+        RM_IHPSG13_1P_1024x64_c2_bm_bist data RM_IHPSG13_1P_1024x16_c2_bm_bist check RM_IHPSG13_1P_512x32_c2_bm_bist tag
+    }
     set found {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]

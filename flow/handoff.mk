@@ -4,15 +4,17 @@
 # timing models at the slow and fast corners (each corner in a session of its own), netlist, parasitics at
 # both sign-off corners, the constraints of both modes, the pins of each edge and a manifest.
 # HANDOFF_INPUT_name is the folder of a revision's database and HANDOFF_STEM_name the name of its files
-# without their extension.
+# without their extension, and HANDOFF_MACROS_name its SRAMs where they are not rev A's.
 HANDOFF_DIR ?= build/handoff
-HANDOFF_REVISIONS ?= vltava_l2c vltava_l2c_revb vltava_l2c_133 vltava_l2c_lp vltava_l2c_compact
+HANDOFF_REVISIONS ?= vltava_l2c vltava_l2c_revb vltava_l2c_133 vltava_l2c_lp vltava_l2c_compact vltava_l2c_64k
 HANDOFF_INPUT_vltava_l2c ?= $(FLOW_DIR)
 HANDOFF_INPUT_vltava_l2c_revb ?= $(or $(REVB_DIR),build/revb)
 HANDOFF_INPUT_vltava_l2c_133 ?= $(or $(G133_DIR),build/g133)
 HANDOFF_SDC_SUFFIX_vltava_l2c_133 = _133
 HANDOFF_INPUT_vltava_l2c_lp ?= $(or $(LP_DIR),build/lp)
 HANDOFF_INPUT_vltava_l2c_compact ?= $(or $(COMPACT_DIR),build/compact)
+HANDOFF_INPUT_vltava_l2c_64k ?= $(or $(K64_DIR),build/64k)
+HANDOFF_MACROS_vltava_l2c_64k = $(K64_MACROS)
 HANDOFF_THREADS ?= 4
 HANDOFF_MODES = func shift
 HANDOFF_CORNERS = slow fast
@@ -45,24 +47,24 @@ $$(handoff_output_$(1))/$(1).v $$(handoff_output_$(1))/$(1)_slow.spef $$(handoff
 $$(handoff_input_$(1)).odb flow/handoff_parasitics.tcl $(FLOW_COMMON)
 	@mkdir -p $$(handoff_output_$(1)) $$(handoff_work_$(1))
 	INPUT_DB=$$< HANDOFF_OUTPUT=$$(handoff_output_$(1))/$(1) HANDOFF_WORK=$$(handoff_work_$(1)) REPORTS_DIR=$$(handoff_work_$(1)) \
-	    $$(ROUTER_RUN) flow/handoff_parasitics.tcl > $$(handoff_work_$(1))/parasitics.log 2>&1 \
+	    $$(if $$(HANDOFF_MACROS_$(1)),MACROS='$$(HANDOFF_MACROS_$(1))') $$(ROUTER_RUN) flow/handoff_parasitics.tcl > $$(handoff_work_$(1))/parasitics.log 2>&1 \
 	    || { tail -20 $$(handoff_work_$(1))/parasitics.log; exit 1; }
 
 $$(handoff_output_$(1))/$(1)_%.sdc: $$(handoff_input_$(1)).odb $$(handoff_output_$(1))/$(1)_slow.spef flow/handoff_constraints.tcl $(CONSTRAINTS)
 	HANDOFF_MODE=$$* HANDOFF_SDC=constraints/$$*$$(HANDOFF_SDC_SUFFIX_$(1)).sdc HANDOFF_DB=$$< HANDOFF_OUTPUT=$$(handoff_output_$(1))/$(1) HANDOFF_WORK=$$(handoff_work_$(1)) \
-	    $$(ROUTER_RUN) flow/handoff_constraints.tcl > $$(handoff_work_$(1))/$$*.log 2>&1 || { tail -20 $$(handoff_work_$(1))/$$*.log; exit 1; }
+	    $$(if $$(HANDOFF_MACROS_$(1)),MACROS='$$(HANDOFF_MACROS_$(1))') $$(ROUTER_RUN) flow/handoff_constraints.tcl > $$(handoff_work_$(1))/$$*.log 2>&1 || { tail -20 $$(handoff_work_$(1))/$$*.log; exit 1; }
 
 # abstract and timing models, each corner in a session of its own, on that corner's parasitics
 $$(handoff_output_$(1))/$(1)_slow.lib $$(handoff_output_$(1))/$(1).lef &: \
 $$(handoff_input_$(1)).odb $$(handoff_output_$(1))/$(1)_slow.spef flow/views.tcl $(CONSTRAINTS)
 	VIEW_CORNER=slow VIEW_DB=$$< VIEW_SPEF=$$(handoff_output_$(1))/$(1)_slow.spef VIEW_SDC=constraints/func$$(HANDOFF_SDC_SUFFIX_$(1)).sdc \
 	    VIEW_LIBERTY=$$(handoff_output_$(1))/$(1)_slow.lib VIEW_LIBRARY=$(1)_slow VIEW_LEF=$$(handoff_output_$(1))/$(1).lef \
-	    $$(ROUTER_RUN) flow/views.tcl > $$(handoff_work_$(1))/views_slow.log 2>&1 || { tail -20 $$(handoff_work_$(1))/views_slow.log; exit 1; }
+	    $$(if $$(HANDOFF_MACROS_$(1)),MACROS='$$(HANDOFF_MACROS_$(1))') $$(ROUTER_RUN) flow/views.tcl > $$(handoff_work_$(1))/views_slow.log 2>&1 || { tail -20 $$(handoff_work_$(1))/views_slow.log; exit 1; }
 
 $$(handoff_output_$(1))/$(1)_fast.lib: $$(handoff_input_$(1)).odb $$(handoff_output_$(1))/$(1)_fast.spef flow/views.tcl $(CONSTRAINTS)
 	VIEW_CORNER=fast VIEW_DB=$$< VIEW_SPEF=$$(handoff_output_$(1))/$(1)_fast.spef VIEW_SDC=constraints/func$$(HANDOFF_SDC_SUFFIX_$(1)).sdc \
 	    VIEW_LIBERTY=$$@ VIEW_LIBRARY=$(1)_fast \
-	    $$(ROUTER_RUN) flow/views.tcl > $$(handoff_work_$(1))/views_fast.log 2>&1 || { tail -20 $$(handoff_work_$(1))/views_fast.log; exit 1; }
+	    $$(if $$(HANDOFF_MACROS_$(1)),MACROS='$$(HANDOFF_MACROS_$(1))') $$(ROUTER_RUN) flow/views.tcl > $$(handoff_work_$(1))/views_fast.log 2>&1 || { tail -20 $$(handoff_work_$(1))/views_fast.log; exit 1; }
 
 # pins of each edge, from the routed DEF written beside the database
 $$(foreach edge,north south west east,$$(handoff_output_$(1))/pins/$$(edge).txt) &: $$(handoff_input_$(1)).odb scripts/pin_edges

@@ -1,0 +1,89 @@
+include = ["signoff/vltava_l2c_64k.limits.toml", "signoff/feed_points_64k.toml"]
+name = "vltava_l2c_64k"
+design = "design_64k.json"
+patience = 3
+
+# rev A's layout, whose width, pin order and pin layers the derivative keeps, and the derivative's own folder
+[vars]
+reva = "build/flow"
+k64 = "build/64k"
+
+[files]
+synth = "$k64/1_synth.v"
+def = "$k64/6_final.def"
+gds = "$k64/6_final.gds"
+
+# The chip gives the derivative rev A's width and a taller outline for its larger macros: the same ports, and every
+# signal pin on rev A's edge in rev A's order. The pins' places along the west and east edges and the outline
+# differ, so they are compared by the project's own pin script.
+[frozen]
+start = "$reva/6_final.def"
+keep = ["ports", "pin_order"]
+reason = "the chip keeps the core cluster and the memory controller at their places in x, so the derivative keeps rev A's ports and the order of its pins on each edge"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arlen", "m_axi_awlen", "m_axi_arsize", "m_axi_awsize", "m_axi_arburst", "m_axi_awburst", "m_axi_wstrb",
+         "m_axi_arid[3]", "m_axi_awid[3]", "m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]",
+         "m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_awaddr[4]",
+         "s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY or SLVERR; every master transfer is a two-beat 16-byte burst of a whole line with all strobes, fills WRAP and the rest INCR from beat 0, and IDs name one of at most seven line buffers"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_bid[3]", "m_axi_rid[3]", "s_axi_wlast"]
+reason = "responses carry the ID that the block gave, whose top bit is 0; write beats are counted from AWLEN, so WLAST adds nothing"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.acknowledge", "u_ring_node.request", "u_tag_pipe.core_ready"]
+reason = "the request and acknowledge flags of the four-phase ring handshake, and the core's ready flag, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.first_stage", "u_ring_reset_sync.second_stage"]
+modes = ["func"]
+reason = "ring reset pin, asserted asynchronously and released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
+modes = ["func"]
+reason = "core reset pin, asserted asynchronously and released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.answer_status", "u_regs.answer_data"]
+to = ["u_ring_node.response_status", "u_ring_node.response_data"]
+reason = "answer fields are held from before the acknowledge rises until the request falls, and the ring node loads them only once its acknowledge synchronizer shows the flag"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.request_address", "u_ring_node.request_data", "u_ring_node.request_write"]
+reason = "request fields are held from before the request rises until the acknowledge has been seen, and the register block reads them only once its request synchronizer shows the flag; the stash fell-back clear of rev B reads them as the overflow log's clear does"
+
+# views that the flow writes and the repository holds: the pin order for the neighbours, and the IR-drop feed
+# points where the chip's TopMetal2 straps cross the derivative's TopMetal1 stripes
+[[rebuilt]]
+committed = "doc/pin_order_64k.txt"
+built = "$k64/pin_order.txt"
+
+[[rebuilt]]
+committed = "signoff/feed_points_64k.toml"
+built = "$k64/feed_points.toml"

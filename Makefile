@@ -10,6 +10,7 @@ include grade/lp.mk
 include grade/compact.mk
 include grade/64k.mk
 include tools/revb_bench.mk
+include tools/bench_64k.mk
 include flow/handoff.mk
 include tools/equivalence.mk
 include model/model.mk

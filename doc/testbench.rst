@@ -6,7 +6,8 @@ from that specification alone and holds a transaction-level reference model of t
 once, as ``dut``, with its default ``LINE_BUFFERS``. The bench reads that number from ``INFO`` and uses it wherever a rule
 depends on it. It also reads the revision field of ``INFO`` and applies the rules of that revision, so the same files
 check rev A's RTL and rev B's patched copy. With ``+revision=N`` a run fails unless ``INFO`` reads revision N, and every
-rev B run gives ``+revision=1``.
+rev B run gives ``+revision=1``. The number of sets is a run argument, ``+sets=256`` unless given and ``+sets=512``
+for the 64 KiB derivative, ``vltava_l2c_64k`` (below).
 
 Structure
 ---------
@@ -27,6 +28,43 @@ because a simulator that inlines module tasks into their caller would otherwise 
 The clock ``clk`` runs at ``+period_ns`` (8.333 ns unless given) and ``ring_clk`` at 50 ns with a phase that depends on
 the seed. Every input is driven just after a rising edge and every output is sampled at the edge, so a handshake is a
 cycle in which valid and ready are both high at the edge.
+
+Set count
+---------
+
+The 64 KiB derivative holds 512 sets, with the set index in address bits [13:5] and an 18-bit tag in bits [31:14]. The
+bench takes the count from ``+sets=`` rather than from ``INFO``, because the wait before its first ring access depends
+on the tag sweep, and a ring access during the sweep is answered ``CORE_RESET``. ``INFO`` [19:16] must then give the
+same size. Any count other than 256 and 512 fails the run at once.
+
+Every figure that depends on the count is derived from it. The sweep takes one cycle a set, so each wait and bound
+that it sets grows by 256 cycles at 512 sets, and a 256-set run keeps exactly the figures it had. Cycles after a reset
+count from the first ``clk`` edge that sees ``rst_n`` high.
+
+============================================== ==================================== ====================================
+item                                           256 sets                             512 sets
+============================================== ==================================== ====================================
+wait from power-on release to the ring         305 cycles                           561 cycles
+first ready, after power-on and every reset    exactly 259 cycles, 257 with         exactly 515 cycles, 513 with
+                                               ``test_mode`` high                   ``test_mode`` high
+no ready within                                250 cycles                           506 cycles
+reset run: first ready at most                 300 cycles                           556 cycles
+reset run: ready awaited for at most           400 cycles                           656 cycles
+reset run: held accesses taken within          300 cycles                           556 cycles
+reset run: ring write during the sweep before  150 cycles                           406 cycles
+traffic after a core reset in mid-traffic      800 cycles                           1,056 cycles
+watchdog                                       the test's figure                    256 cycles more for each sweep in
+                                                                                    the run
+``INFO`` [19:16]                               0                                    1
+sets drawn by the tests                        previous set + 37, modulo 256        previous set + 293, modulo 512
+workload preload, line n                       set n mod 256, tag 0x100 + n / 256   set n mod 512, tag 0x100 + n / 512
+``OVERFLOW_MAP`` words compared                0x20 to 0x27                         0x20 to 0x2F
+``NO_REGISTER`` just past the bitmap           0x28                                 0x30
+tag code-word bits that ``ECC_INJECT`` inverts 0 to 27                              0 to 26
+============================================== ==================================== ====================================
+
+The stride of 293 is 37 modulo 256, so a 512-set run draws the low eight bits of every set in the order of a 256-set
+run and adds address bit 13. Over 512 draws it reaches every set.
 
 Reference model
 ---------------
@@ -90,7 +128,9 @@ Checks made in every run
   cycles. Against a memory whose readies wait for their valids, a master that waits for a ready never asserts the valid.
 * Resets. From the third edge of ``rst_n`` low, every ready and valid output of the core-side ports and ``m_axi_bready``
   and ``m_axi_rready`` are low, no ready rises in the first 250 cycles after release (the tag sweep), and no response
-  or memory request appears before the first accepted request. ``ring_out_valid`` is low in ring reset.
+  or memory request appears before the first accepted request. After power-on and every core reset the first ready
+  rises exactly at the cycle that the set count and ``test_mode`` give (Set count), neither earlier nor later.
+  ``ring_out_valid`` is low in ring reset.
 * Ring. A frame that is not a request to node 1 leaves on ``ring_out`` one cycle later, unchanged. Every frame that the
   block sends is an answer to a pending request with its node, register and write fields, and for a write its data.
 * Lock-overflow register. At the end of every run, with the block idle, ``OVERFLOW[8]`` reads 0, and a write of 1 to
@@ -201,10 +241,11 @@ and the locking one in rev B, where a plain stash takes a way in either order. I
 seeds 132, 568 and 571 (of seeds 1 to 600), and in rev A in none of seeds 1 to 1,400, where runs that failed on the
 listed miss below ended early.
 
-The interface bounds the end of the tag sweep only by 300 cycles after ``rst_n`` rises. The reset run checks that bound
-on the first ready and, because ``test_mode`` takes the synchronizer's two flops out of the reset's path, that the
-first ready comes exactly two cycles earlier with it high. In the design as built a ready output is first seen high
-259 cycles after the first ``clk`` edge that sees ``rst_n`` high, and 257 cycles after it in test mode.
+The interface gives the end of the tag sweep exactly: a ready output is first seen high 259 cycles after the first
+``clk`` edge that sees ``rst_n`` high, and 257 cycles after it in test mode. Every run checks that cycle after power-on
+and after every core reset. The reset run also keeps its bound of 300 cycles on the first ready and checks that it comes
+exactly two cycles earlier with ``test_mode`` high, because ``test_mode`` takes the synchronizer's two flops out of the
+reset's path.
 
 In the design as built, the stash port takes one stash every six cycles, so the two locking stashes of the R1 case
 reach the tag pipeline six cycles apart rather than two. The same window is reached through the slave port, where requests can be one cycle apart.
@@ -251,6 +292,35 @@ could reach it, and ``ECC_INJECT`` inverts at most two bits of a tag code word, 
 word with an uncorrectable error is taken as invalid and unlocked. The top-level bench therefore checks the bit at 0
 and its read and clear over the ring, and leaves its set path to the unit bench below.
 
+64 KiB derivative runs
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's runs are rev B's twelve, each with ``+sets=512``, as ``design_64k.json`` lists them, on the
+derivative's patched copy. The set count adds no run, because the sign-off bench check takes twelve at most. The cases
+that only 512 sets have are added to the runs where they belong and run only at 512 sets, so the 256-set runs keep
+their tests. Every other run draws its sets over all 512, so its pools, and the core and ring resets of the reset and
+ring runs in mid-traffic with an access in the first cycle after each, reach both halves of the index.
+
+======================================= ============================================================================
+run                                     added at 512 sets
+======================================= ============================================================================
+``+test=reset +revision=1 +sets=512``   first, a dirty line and three locked lines take every way of an upper set
+                                        while lines of other sets in both halves are in traffic, and a core reset
+                                        comes in mid-traffic; a read of the dirty line held through the reset is
+                                        taken in the first cycle after it, and it and the reads of the locked lines
+                                        must miss and return memory's data, none of the four may reach memory, and
+                                        three locks in the set must then succeed
+``+test=lock +revision=1 +sets=512``    eight lines of one 256-set set, four with address bit 13 set, three of each
+                                        four locked and the fourth read or written: all eight stay cached, a miss to
+                                        each set evicts only its own unlocked line, and each set's lock limit is
+                                        logged in its own bitmap half; a failed lock in one set of each upper bitmap
+                                        word, read from ``OVERFLOW_MAP`` 0x28 to 0x2F, then both clears; rev B's lock
+                                        limit case in an upper set
+``+test=ecc +revision=1 +sets=512``     the tag code-word sweep over bits 0 to 26 (108 cases); bits 20 and 26, the
+                                        tag's top bit and the last check bit, inverted together in an upper set, so
+                                        that the way misses and is refilled
+======================================= ============================================================================
+
 Unit bench of the stash fell back bit
 -------------------------------------
 
@@ -293,6 +363,21 @@ target                  what it does
                         only if ``+test=lock +revision=1`` then fails on rev A's lock check
 ``revb-unit``           the unit bench on the patched lock manager and register block
 ``revb-unit-reva``      the unit bench on rev A's modules; passes only if it fails where the bit should have set
+======================= ===============================================================================================
+
+``tools/bench_64k.mk`` holds the derivative's targets, in the same simulator with the derivative's SRAM models. It is
+included after ``tools/bench.mk`` and ``grade/64k.mk``, whose ``64k-rtl`` writes the patched copy.
+
+======================= ===============================================================================================
+target                  what it does
+======================= ===============================================================================================
+``bench-64k``           every run of ``design_64k.json`` on the derivative's patched RTL, four at a time, with the
+                        workload's figures; fails if an entry lacks ``+sets=512`` or a run does not end with ``BENCH
+                        PASS``
+``bench-64k-bad``       two copies of that RTL from ``tests/cases/short_sweep.py``: one whose sweep stops after set 255,
+                        which every run must reject at the first ready, and one whose core reset leaves sets 256 to 511
+                        as they were, which the reset run must reject in its upper-set case; prints each rejection
+                        after ``broken input:``
 ======================= ===============================================================================================
 
 Results
@@ -370,6 +455,45 @@ Twenty of the 300 runs of rev A's sweep (seeds 1 to 100 at 5, 10 and 35% locking
 The line buffers now stop giving buffers to core misses once a stash has waited 8 cycles (:doc:`pipeline`, Line
 buffers), and all 300 runs of rev A's sweep pass with that change, as do all 300 of rev B's (``make
 bench-revb-sweep``, seeds 1 to 100 at 5, 10 and 35%, on the patched copy of that RTL).
+
+The set count
+~~~~~~~~~~~~~
+
+The bench with the set count was compared at 256 sets with the bench before it. Both ran every run of ``design.json``
+on rev A's RTL and of ``design_revb.json`` on rev B's patched copy, and the random run for seeds 4 to 40 at 5, 10 and
+35% locking stashes on both, 245 runs in all, with ``+trace`` in the simulator and models of ``tools/bench.mk``. Each
+pair of logs was identical byte for byte, with every handshake and its cycle and every ring frame. The same 245 runs
+with ``+sets=256`` given gave the same logs again. Built with Verilator, the two benches gave identical traced logs for
+the 24 runs of the two design files and twelve random runs on each revision, apart from the source line that
+``$finish`` reports. The runs pass, so the first ready came exactly 259 cycles after every core reset, and 257 in test
+mode.
+
+The 512-set runs below are on the copy that ``make 64k-rtl`` wrote from ``grade/64k/sets.patch`` of commit 1bba8a5.
+
+=============================================== ==================== ==================================================
+run                                             RTL                  result
+=============================================== ==================== ==================================================
+``make bench-64k``                              64 KiB derivative    12 of 12 runs pass; figures 2.000 and 5
+the twelve runs, built with Verilator           64 KiB derivative    12 of 12 runs pass; figures 2.000 and 5
+random run, seeds 1 to 40 at 5, 10 and 35%      64 KiB derivative    120 of 120 pass
+``make bench-64k-bad``                          sweep stopped after  12 of 12 runs fail as intended: ``first ready
+                                                set 255              259 cycles after core reset with test_mode 0,
+                                                                     expected 515``
+``make bench-64k-bad``                          reset leaves sets    the reset run fails as intended: ``line 60b0533,
+                                                256 to 511           valid and dirty in set 307 before the core reset,
+                                                                     hit after it``; the eleven other runs pass, as
+                                                                     they make no core reset after power-on
+lock, reset and workload runs                   set index without    all three fail: ``lock failure, OVERFLOW_MAP:
+                                                address bit 13       register 21 reads 00010000, expected 00000000``,
+                                                                     an eviction carrying the wrong data, and a hit
+                                                                     returning another line's data
+the same three runs                             ``OVERFLOW_MAP``     the lock run fails: ``lock failure, OVERFLOW_MAP:
+                                                0x28 to 0x2F reading register 29 reads 00000000, expected
+                                                the lower words      00010000``; the reset run and the workload pass
+=============================================== ==================== ==================================================
+
+Every 512-set run here has ``+revision=1 +sets=512``. The random runs and the last two copies were run by hand, with
+the command line of ``bench-64k``, and the last two copies are not kept as test inputs.
 
 Mutants
 -------
@@ -488,9 +612,10 @@ Figures
 
 ``+test=workload`` prints two figures. ``hit_cycles_per_line`` counts cycles from the first R handshake of the stream to
 its last, plus one, divided by the 640 lines. ``hit_latency_cycles`` is the largest number of cycles from a hit's AR
-handshake to its first R handshake in the stream. Every read of the stream has an ID that no older read in flight
-holds, so each is under the latency guarantee. The specification's limits are 2.0 and 6. With four line buffers, rev
-A's workload run in the sign-off bench check gives 2 and 5, and rev B's in ``make bench-revb`` gives 2.000 and 5, as
-printed. The 133 MHz grade's in ``make g133-bench``, at 7.5 ns, gives 2.000 and 5. On the low-power grade's first layout
-the workload, run on its final netlist with the inferred gates in the sign-off power run, gave 2.000 and 5 (run
+handshake to its first R handshake in the stream. Every read of the stream has an ID that no older read in flight holds,
+so each is under the latency guarantee. The specification's limits are 2.0 and 6. With four line buffers, rev A's
+workload run in the sign-off bench check gives 2 and 5, and rev B's in ``make bench-revb`` gives 2.000 and 5, as
+printed. The 133 MHz grade's in ``make g133-bench``, at 7.5 ns, gives 2.000 and 5. The 64 KiB derivative's in ``make
+bench-64k``, at 512 sets, gives 2.000 and 5, with the preload's 384 lines in 384 sets. On the low-power grade's first
+layout the workload, run on its final netlist with the inferred gates in the sign-off power run, gave 2.000 and 5 (run
 lp-02).

@@ -13,6 +13,7 @@ package l2c_bench_pkg;
     string test_name;
     int seed;
     longint watchdog_cycles;
+    int extra_sweep;
     l2c_random random;
     l2c_memory_store store;
     l2c_ref_model model;
@@ -60,6 +61,14 @@ package l2c_bench_pkg;
       void'($value$plusargs("seed=%d", seed));
       test_name = "workload";
       void'($value$plusargs("test=%s", test_name));
+      l2c_ref_model_pkg::set_count = 256;
+      void'($value$plusargs("sets=%d", l2c_ref_model_pkg::set_count));
+      if (set_count != 256 && set_count != 512)
+        bench_fail($sformatf("+sets=%0d, but the design has 256 or 512 sets", set_count));
+      l2c_ref_model_pkg::set_bits = $clog2(set_count);
+
+      // the tag sweep after a core reset takes one cycle a set, so every wait and bound set by it grows by this
+      extra_sweep = set_count - 256;
       random = new(seed);
       store = new;
       model = new(store);
@@ -226,7 +235,7 @@ package l2c_bench_pkg;
           bench_fail($sformatf("%s: overflow log entry %0d holds line %h, expected %h", what, entry, value[26:0],
                                model.overflow_log[entry]));
       end
-      for (int word = 0; word < 8; word++)
+      for (int word = 0; word < set_count / 32; word++)
         expect_register(REG_OVERFLOW_MAP + word, model.overflow_map[word * 32 +: 32], {what, ", OVERFLOW_MAP"});
     endtask
 
@@ -266,14 +275,16 @@ package l2c_bench_pkg;
     endfunction
 
 
+    // The stride is 37 modulo 256, so the low eight bits of the set follow the same sequence at either size, and at
+    // 512 sets only the top bit (address bit 13) is added.
     function int fresh_set();
-      set_cursor = (set_cursor + 37) % 256;
+      set_cursor = (set_cursor + 37 + set_count - 256) % set_count;
       return set_cursor;
     endfunction
 
     function bit [26:0] fresh_line(int set);
       tag_cursor++;
-      return make_line(19'(tag_cursor * 8191 + 19'h2a5a5), set[7:0]);
+      return make_line(19'(tag_cursor * 8191 + 19'h2a5a5), set);
     endfunction
 
     function l2c_read make_read(bit [31:0] address, bit [3:0] id, bit [7:0] length = 8'd1, bit [2:0] size = 3'd4,
@@ -440,8 +451,14 @@ package l2c_bench_pkg;
       @(posedge control.clk);
       #(period_ns * 0.4);
       control.rst_n = 1;
-      wait_cycles(305);
+      wait_cycles(305 + extra_sweep);
     endtask
+
+    // cycles from the first edge that sees rst_n high to the first ready: one a set, two in the reset synchronizer
+    // unless test_mode bypasses it, and one
+    function int first_ready_delay(bit bypass);
+      return set_count + (bypass ? 1 : 3);
+    endfunction
 
     // the revision field selects the rules that the model applies; +revision=N also demands that revision
     task read_info();
@@ -449,8 +466,10 @@ package l2c_bench_pkg;
       ring_read(REG_INFO, value);
       line_buffers = value[11:8];
       revision = value[15:12];
-      if (value[7:0] != 8'h4c || revision > 1 || value[31:16] != 16'd0 || line_buffers < 4 || line_buffers > 7)
-        bench_fail($sformatf("INFO reads %h, expected 0x4c, revision 0 or 1 and 4 to 7 line buffers", value));
+      if (value[7:0] != 8'h4c || revision > 1 || value[31:20] != 12'd0 || value[19:16] != 4'(set_bits - 8) ||
+          line_buffers < 4 || line_buffers > 7)
+        bench_fail($sformatf("INFO reads %h, expected 0x4c, revision 0 or 1, size %0d and 4 to 7 line buffers", value,
+                             set_bits - 8));
       if (revision_expected >= 0 && revision != revision_expected)
         bench_fail($sformatf("INFO reads %h, revision %0d, expected revision %0d", value, revision,
                              revision_expected));
@@ -656,14 +675,14 @@ package l2c_bench_pkg;
       int latency;
       int fills_before;
       real per_line;
-      watchdog_cycles = 60000;
+      watchdog_cycles = 60000 + extra_sweep;
       store.read_latency_min = 8;
       store.read_latency_max = 24;
 
       // preload: locked and unlocked stashes and read misses, at most two lines a set
       for (int index = 0; index < 384; index++) begin
         bit [26:0] line;
-        line = make_line(19'h100 + 19'(index / 256), 8'(index % 256));
+        line = make_line(19'h100 + 19'(index / set_count), index % set_count);
         lines.push_back(line);
         if (index % 3 == 0)
           void'(issue_stash(line, 1'b1));
@@ -1033,7 +1052,7 @@ package l2c_bench_pkg;
     endtask
 
     task test_order();
-      watchdog_cycles = 150000;
+      watchdog_cycles = 150000 + extra_sweep;
       r1_stash_pair(2, 1'b0);
       r1_stash_pair(2, 1'b1);
       r1_stash_pair(3, 1'b0);
@@ -1135,7 +1154,7 @@ package l2c_bench_pkg;
       set = set_of_line(first);
       lines.push_back(first);
       for (int way = 1; way < 4; way++)
-        lines.push_back(first ^ make_line(19'(1 << way), 8'd0));
+        lines.push_back(first ^ make_line(19'(1 << way), 0));
       foreach (lines[way])
         void'(issue_stash(lines[way], 1'b1));
       wait_idle();
@@ -1293,8 +1312,7 @@ package l2c_bench_pkg;
     // Rev B's lock limit, on a set with three locked ways. A locking stash that misses, or that hits the free way,
     // fails and is logged once, and its line goes to that way, unlocked. A locking stash that hits a locked way never
     // fails. An unlock lets a lock be granted again.
-    task lock_limit();
-      int set;
+    task lock_limit(input int set);
       bit [26:0] locked[$];
       bit [26:0] line;
       bit [26:0] dirty;
@@ -1303,7 +1321,6 @@ package l2c_bench_pkg;
       l2c_read read;
       int fills_before;
       int writes_before;
-      set = fresh_set();
       lock_set(set, 3, locked);
       clear_overflow();
 
@@ -1399,7 +1416,7 @@ package l2c_bench_pkg;
       l2c_write write;
       int fills_before;
       int writes_before;
-      watchdog_cycles = 200000;
+      watchdog_cycles = 200000 + extra_sweep;
       capacity = model.lock_capacity();
 
       // A set locked up to the limit, four ways in rev A and three in rev B: a further locking stash fails and is
@@ -1541,8 +1558,8 @@ package l2c_bench_pkg;
       check_overflow("unlock of an absent line");
 
       r9_unlock_behind_stash();
-      unlock_queue_behind_stash(make_line(19'h7ffff, 8'hff));
-      unlock_queue_behind_stash(make_line(19'h00000, 8'h00));
+      unlock_queue_behind_stash(make_line(19'h7ffff, set_count - 1));
+      unlock_queue_behind_stash(make_line(19'h00000, 0));
       unlock_behind_waiting_stashes();
 
       // stashes of a set at the limit that an unlock of another of its lines may pass, one plain and one locking
@@ -1559,7 +1576,15 @@ package l2c_bench_pkg;
       check_overflow("locking stash after stashes that met unlocks");
 
       if (revision != 0)
-        lock_limit();
+        lock_limit(fresh_set());
+
+      // at 512 sets, sets that 256 sets would join, and the lock limit and bitmap in the upper half
+      if (set_count > 256) begin
+        split_set_lines();
+        upper_bitmap();
+        if (revision != 0)
+          lock_limit(unlocked_upper_set(300));
+      end
     endtask
 
     // line buffers
@@ -1725,7 +1750,7 @@ package l2c_bench_pkg;
       int set;
       int evictions;
       bit [26:0] absent;
-      watchdog_cycles = 150000;
+      watchdog_cycles = 150000 + extra_sweep;
 
       // every buffer busy with clean victims: exactly LINE_BUFFERS - 1 fills outstanding
       store.read_latency_min = 300;
@@ -1901,7 +1926,7 @@ package l2c_bench_pkg;
                              access.data));
 
       // an access while the tag sweep runs is answered CORE_RESET at once and not performed
-      if (control.cycle - released < 150) begin
+      if (control.cycle - released < 150 + extra_sweep) begin
         access = ring_send(1'b1, REG_ECC_INJECT, inject_value(1'b0, 1'b0, 7, 9, 1'b0));
         ring_wait(access, 20);
         if (access.status != STATUS_CORE_RESET)
@@ -1913,8 +1938,8 @@ package l2c_bench_pkg;
       wait_read(first_read);
       wait_write(first_write);
       wait_stash(first_stash);
-      if (first_read.accepted - released > 300 || first_write.aw_at - released > 300 ||
-          first_stash.accepted - released > 300)
+      if (first_read.accepted - released > 300 + extra_sweep || first_write.aw_at - released > 300 + extra_sweep ||
+          first_stash.accepted - released > 300 + extra_sweep)
         bench_fail($sformatf("accesses held through core reset taken %0d, %0d and %0d cycles after it, not at once",
                              first_read.accepted - released, first_write.aw_at - released,
                                  first_stash.accepted - released));
@@ -1937,7 +1962,7 @@ package l2c_bench_pkg;
       core_reset_assert();
       wait_cycles(5 + random.below(20));
       core_reset_release(released);
-      wait_cycles(800);
+      wait_cycles(800 + extra_sweep);
       stop_traffic();
       wait_idle();
       foreach (pool[index])
@@ -1993,8 +2018,9 @@ package l2c_bench_pkg;
         core_reset_release(released);
         while (control.first_ready < 0) begin
           @(posedge control.clk);
-          if (control.cycle - released > 400)
-            bench_fail($sformatf("no ready within 400 cycles of a core reset with test_mode %0d", mode));
+          if (control.cycle - released > 400 + extra_sweep)
+            bench_fail($sformatf("no ready within %0d cycles of a core reset with test_mode %0d", 400 + extra_sweep,
+                                 mode));
         end
         delay[mode] = control.first_ready - released;
         @(posedge control.clk);
@@ -2002,8 +2028,11 @@ package l2c_bench_pkg;
         control.test_mode = 1'b0;
       end
       $display("first ready %0d cycles after core reset, %0d with test_mode high", delay[0], delay[1]);
-      if (delay[0] > 300)
-        bench_fail($sformatf("first ready %0d cycles after core reset, more than 300", delay[0]));
+      if (delay[0] > 300 + extra_sweep)
+        bench_fail($sformatf("first ready %0d cycles after core reset, more than %0d", delay[0], 300 + extra_sweep));
+      if (delay[0] != first_ready_delay(1'b0))
+        bench_fail($sformatf("first ready %0d cycles after core reset, expected %0d", delay[0],
+                             first_ready_delay(1'b0)));
       if (delay[1] != delay[0] - 2)
         bench_fail($sformatf("with test_mode high the first ready came %0d cycles after core reset, expected %0d",
                              delay[1], delay[0] - 2));
@@ -2014,11 +2043,16 @@ package l2c_bench_pkg;
       real offsets[$];
       l2c_ring_access access;
       longint released;
-      watchdog_cycles = 200000;
+      // sixteen sweeps in a 512-set run: power-on, fourteen resets here and one in the upper sets
+      watchdog_cycles = 200000 + 16 * extra_sweep;
       lock_percent = 10;
       make_pool(pool, 3, 6);
       store.read_latency_min = 6;
       store.read_latency_max = 40;
+
+      // at 512 sets, the upper half taken before a core reset in mid-traffic
+      if (set_count > 256)
+        upper_sets_reset();
 
       // core reset alone in the middle of a ring access
       offsets = '{2.0, 12.0, 25.0, 45.0, 70.0, 110.0, 170.0, 260.0};
@@ -2035,7 +2069,7 @@ package l2c_bench_pkg;
       if (access.status != STATUS_CORE_RESET)
         bench_fail($sformatf("ring write with rst_n low answered status %0d", access.status));
       core_reset_release(released);
-      wait_cycles(305);
+      wait_cycles(305 + extra_sweep);
       expect_register(REG_ECC_INJECT, 32'd0, "ECC_INJECT written during core reset");
 
       // core reset alone in mid-traffic
@@ -2093,7 +2127,7 @@ package l2c_bench_pkg;
       bit [31:0] previous;
       real offsets[$];
       int completed_before;
-      watchdog_cycles = 200000;
+      watchdog_cycles = 200000 + extra_sweep;
       make_pool(pool, 3, 6);
       ring_registers();
 
@@ -2199,6 +2233,11 @@ package l2c_bench_pkg;
       expect_register(REG_ECC_INJECT, inject_value(1'b0, 1'b0, 71, 0, 1'b0), "ECC_INJECT after the data sweep");
     endtask
 
+    // the tag code word: the tag, valid, dirty and lock, and six check bits, so 28 bits at 256 sets and 27 at 512
+    function int tag_code_bits();
+      return 28 - (set_bits - 8);
+    endfunction
+
     // every bit of the tag code word in every way, inverted one at a time by a stash that hits the way's line: the
     // line still hits, and no uncorrectable error is counted
     task tag_syndrome_sweep();
@@ -2214,7 +2253,7 @@ package l2c_bench_pkg;
       wait_idle();
       clear_ecc();
       foreach (lines[way])
-        for (int position = 0; position < 28; position++) begin
+        for (int position = 0; position < tag_code_bits(); position++) begin
           int fills_before;
           ring_write(REG_ECC_INJECT, inject_value(1'b0, 1'b1, position, 0, 1'b0));
           void'(issue_stash(lines[way], 1'b0));
@@ -2232,7 +2271,7 @@ package l2c_bench_pkg;
       if (value[15:0] == 16'd0 || value[31:16] != 16'd0)
         bench_fail($sformatf("ECC_COUNT %h after the tag code-word sweep", value));
       ring_read(REG_ECC_ADDRESS, value);
-      if (value[31] != 1'b1 || value[28:27] != 2'd3 || value[7:0] != 8'(set))
+      if (value[31] != 1'b1 || value[28:27] != 2'd3 || set_of_line(value[26:0]) != set)
         bench_fail($sformatf("ECC_ADDRESS %h after the tag code-word sweep in set %0d", value, set));
       clear_ecc();
     endtask
@@ -2247,7 +2286,7 @@ package l2c_bench_pkg;
       l2c_write write;
       int set;
       int fills_before;
-      watchdog_cycles = 150000;
+      watchdog_cycles = 150000 + extra_sweep;
       clear_ecc();
       expect_register(REG_MEM_ERROR, 32'd0, "MEM_ERROR after reset");
 
@@ -2338,7 +2377,7 @@ package l2c_bench_pkg;
       if (value[15:0] == 16'd0 || value[31:16] != 16'd0)
         bench_fail($sformatf("ECC_COUNT %h after a corrected tag error", value));
       ring_read(REG_ECC_ADDRESS, value);
-      if (value[31] != 1'b1 || value[28:27] != 2'd3 || value[7:0] != set_of_line(line))
+      if (value[31] != 1'b1 || value[28:27] != 2'd3 || set_of_line(value[26:0]) != set_of_line(line))
         bench_fail($sformatf("ECC_ADDRESS %h after a corrected tag error in set %0d", value, set_of_line(line)));
 
       // two tag bits: the way misses and is refilled from memory, so the line loses the write
@@ -2365,7 +2404,7 @@ package l2c_bench_pkg;
       if (value[31:16] == 16'd0)
         bench_fail($sformatf("ECC_COUNT %h after an uncorrectable tag error", value));
       ring_read(REG_ECC_ADDRESS, value);
-      if (value[31] != 1'b1 || value[28:27] != 2'd3 || value[7:0] != set_of_line(line))
+      if (value[31] != 1'b1 || value[28:27] != 2'd3 || set_of_line(value[26:0]) != set_of_line(line))
         bench_fail($sformatf("ECC_ADDRESS %h after an uncorrectable tag error in set %0d", value, set_of_line(line)));
       read_line(line, 4'd4, read);
       clear_ecc();
@@ -2406,6 +2445,8 @@ package l2c_bench_pkg;
 
       data_syndrome_sweep();
       tag_syndrome_sweep();
+      if (set_count > 256)
+        upper_tag_errors();
     endtask
 
     // bursts of the slave port, critical beat first, and the register ring
@@ -2525,9 +2566,10 @@ package l2c_bench_pkg;
       expect_register(REG_UNLOCK, 32'd0, "UNLOCK reset value");
       expect_register(REG_OVERFLOW, 32'd0, "OVERFLOW reset value");
       expect_register(REG_MEM_ERROR, 32'd0, "MEM_ERROR reset value");
-      for (int word = 0; word < 8; word++) begin
+      for (int word = 0; word < set_count / 32; word++) begin
         expect_register(REG_OVERFLOW_MAP + word, 32'd0, "OVERFLOW_MAP reset value");
-        ring_read(REG_OVERFLOW_LOG + word, value);
+        if (word < 8)
+          ring_read(REG_OVERFLOW_LOG + word, value);
       end
       ring_write(REG_ECC_INJECT, 32'h1fffc);
       expect_register(REG_ECC_INJECT, 32'h1fffc, "ECC_INJECT fields");
@@ -2540,8 +2582,8 @@ package l2c_bench_pkg;
       ring_write(REG_INFO, 32'h0);
       expect_register(REG_INFO, info_expected, "INFO after a write");
 
-      // addresses without a register
-      missing = '{8'h07, 8'h08, 8'h0f, 8'h18, 8'h28, 8'h30, 8'h80, 8'hff};
+      // addresses without a register, the fifth just past the bitmap
+      missing = '{8'h07, 8'h08, 8'h0f, 8'h18, REG_OVERFLOW_MAP + 8'(set_count / 32), 8'h30, 8'h80, 8'hff};
       foreach (missing[index]) begin
         ring_request(1'b0, missing[index], 32'd0, access);
         if (access.status != STATUS_NO_REGISTER)
@@ -2595,7 +2637,7 @@ package l2c_bench_pkg;
     endtask
 
     task test_ports();
-      watchdog_cycles = 150000;
+      watchdog_cycles = 150000 + extra_sweep;
       supported_bursts();
       unsupported_bursts();
       rready_percent = 50;
@@ -2722,7 +2764,7 @@ package l2c_bench_pkg;
       void'($value$plusargs("ops=%d", operations));
       lock_percent = 35;
       void'($value$plusargs("lock_percent=%d", lock_percent));
-      watchdog_cycles = 300000;
+      watchdog_cycles = 300000 + extra_sweep;
       variant = seed % 3;
       if (variant == 1) begin
         rready_percent = 55;
@@ -2777,6 +2819,267 @@ package l2c_bench_pkg;
       expect_register(REG_MEM_ERROR, 32'd0, "MEM_ERROR after the random run");
       expect_register(REG_UNLOCK, 32'd0, "UNLOCK after the random run");
       expect_write_throughs("random run");
+    endtask
+
+    // the upper half of the set index, at 512 sets
+
+    function int upper_set();
+      int set;
+      set = fresh_set();
+      while (set < 256)
+        set = fresh_set();
+      return set;
+    endfunction
+
+    // the first upper set from the given one on that holds no lock
+    function int unlocked_upper_set(int first);
+      for (int step = 0; step < 256; step++) begin
+        int set;
+        set = 256 + (first + step) % 256;
+        if (model.locked_count[set] == 0)
+          return set;
+      end
+      bench_fail("every upper set holds a lock");
+      return 0;
+    endfunction
+
+    // a read of a line that the block held before a core reset: it misses and returns what memory holds
+    task expect_discarded(input l2c_read read, input int fills_before, input string what);
+      bit [26:0] line;
+      line = line_of(read.address);
+      wait_read(read);
+      if (store.fills(line) != fills_before + 1)
+        bench_fail($sformatf("line %h, %s in set %0d before the core reset, hit after it", line, what,
+                             set_of_line(line)));
+      for (int beat = 0; beat < 2; beat++)
+        if (read.data[beat] != store.read_beat({line, beat[0] ^ read.address[4]}) || read.resp[beat] != RESP_OKAY)
+          bench_fail($sformatf("line %h, %s in set %0d before the core reset, returned %h in beat %0d, not memory's %h",
+                               line, what, set_of_line(line), read.data[beat], beat,
+                               store.read_beat({line, beat[0] ^ read.address[4]})));
+    endtask
+
+    // A dirty line and three locked lines take every way of an upper set, and lines of other sets of both halves are
+    // in traffic when a core reset comes. A read of the dirty line held through the reset is taken in the first cycle
+    // after it. The sweep must have cleared the upper sets too: every line of the set misses and returns memory's
+    // data, none of them reaches memory, and three locks in the set then succeed.
+    task upper_sets_reset();
+      bit [26:0] pool[$];
+      bit [26:0] taken[$];
+      int fills_before[$];
+      int writes_before[$];
+      int set;
+      longint released;
+      l2c_read first_read;
+      l2c_read read;
+      l2c_stash stash;
+      make_pool(pool, 4, 4);
+      set = upper_set();
+
+      // valid and dirty, then locked
+      taken.push_back(fresh_line(set));
+      read_line(taken[0], 4'd1, read);
+      write_and_wait(line_write(taken[0], 4'd2));
+      for (int way = 1; way < 4; way++) begin
+        taken.push_back(fresh_line(set));
+        void'(issue_stash(taken[way], 1'b1));
+      end
+      wait_idle();
+      for (int way = 1; way < 4; way++)
+        if (!model.is_locked(taken[way]))
+          bench_fail($sformatf("the model holds line %h of set %0d unlocked after its locking stash", taken[way], set));
+      foreach (taken[way]) begin
+        fills_before.push_back(store.fills(taken[way]));
+        writes_before.push_back(store.writes(taken[way]));
+      end
+
+      // core reset in mid-traffic, with a read of the dirty line presented during it
+      traffic_run = 1;
+      fork
+        core_traffic(pool, 20, 0);
+      join_none
+      wait_cycles(300 + random.below(600));
+      core_reset_assert();
+      core_pause = 1;
+      wait_cycles(3 + random.below(12));
+      first_read = make_read(address_of(taken[0], 1), 4'd9, 8'd1, 3'd4, BURST_WRAP);
+      first_read.check = 0;
+      issue_read(first_read);
+      core_reset_release(released);
+      core_pause = 0;
+      wait_read(first_read);
+      if (first_read.accepted - released > 300 + extra_sweep)
+        bench_fail($sformatf("read held through core reset taken %0d cycles after it, not at once",
+                             first_read.accepted - released));
+      $display("upper sets reset: set %0d, read of %h taken %0d cycles after release", set, taken[0],
+               first_read.accepted - released);
+      expect_discarded(first_read, fills_before[0], "valid and dirty");
+      wait_cycles(800 + extra_sweep);
+      stop_traffic();
+      wait_idle();
+
+      for (int way = 1; way < 4; way++) begin
+        read = make_read(address_of(taken[way], way % 2), 4'(way), 8'd1, 3'd4, BURST_WRAP);
+        read.check = 0;
+        issue_read(read);
+        expect_discarded(read, fills_before[way], "locked");
+      end
+      wait_idle();
+      foreach (taken[way])
+        if (store.writes(taken[way]) != writes_before[way])
+          bench_fail($sformatf("line %h of set %0d, held before the core reset, was written to memory after it",
+                               taken[way], set));
+      foreach (pool[index])
+        read_line(pool[index], 4'(index), read);
+
+      // the locks went with the reset
+      clear_overflow();
+      for (int way = 0; way < 3; way++) begin
+        stash = issue_stash(fresh_line(set), 1'b1);
+        taken.push_back(stash.line);
+      end
+      wait_idle();
+      if (model.overflow_entries != 0)
+        bench_fail($sformatf("the model expected three locks in set %0d after the core reset to succeed", set));
+      check_overflow($sformatf("three locks in set %0d after the core reset", set));
+      for (int way = 4; way < 7; way++) begin
+        int fills;
+        fills = store.fills(taken[way]);
+        read_line(taken[way], 4'(way), read);
+        if (store.fills(taken[way]) != fills)
+          bench_fail($sformatf("line %h, locked in set %0d after the core reset, missed", taken[way], set));
+      end
+    endtask
+
+    // Eight lines of one set at 256 sets, four with address bit 13 clear and four with it set, which at 512 sets are
+    // two sets. Three of each four lock and the fourth is read or written, and all eight stay cached. A miss to either
+    // set then evicts only that set's unlocked line, and the set's lock limit is reached and logged in each half.
+    task split_set_lines();
+      bit [26:0] lines[2][$];
+      int sets[2];
+      int failures_before;
+      l2c_read read;
+      sets[0] = upper_set() - 256;
+      sets[1] = sets[0] + 256;
+      clear_overflow();
+      failures_before = model.lock_failures;
+      for (int way = 0; way < 4; way++) begin
+        lines[0].push_back(fresh_line(sets[0]));
+        lines[1].push_back(lines[0][way] | 27'h100);
+      end
+
+      @(negedge control.clk);
+      for (int way = 0; way < 3; way++)
+        for (int half = 0; half < 2; half++)
+          void'(issue_stash(lines[half][way], 1'b1));
+      issue_read(make_read(address_of(lines[0][3]), 4'd1));
+      issue_write(line_write(lines[1][3], 4'd2));
+      wait_idle();
+      if (model.lock_failures != failures_before)
+        bench_fail("the model expected six locks in two sets to succeed");
+      check_overflow($sformatf("three locks in each of sets %0d and %0d", sets[0], sets[1]));
+      for (int half = 0; half < 2; half++)
+        for (int way = 0; way < 4; way++) begin
+          int fills;
+          fills = store.fills(lines[half][way]);
+          read_line(lines[half][way], 4'(way), read);
+          if (store.fills(lines[half][way]) != fills || store.writes(lines[half][way]) != 0)
+            bench_fail($sformatf("line %h of set %0d did not stay cached beside the lines of set %0d",
+                                 lines[half][way], sets[half], sets[1 - half]));
+        end
+
+      // a miss to each set takes its own unlocked way
+      for (int half = 0; half < 2; half++) begin
+        read_line(fresh_line(sets[half]), 4'd3, read);
+        wait_idle();
+        if (store.writes(lines[1][3]) != half)
+          bench_fail($sformatf("dirty line %h of set %0d written %0d times after a miss to set %0d, expected %0d",
+                               lines[1][3], sets[1], store.writes(lines[1][3]), sets[half], half));
+        for (int other = 0; other < 2; other++)
+          for (int way = 0; way < 4; way++) begin
+            int fills;
+            if (way == 3 && other <= half)
+              continue;
+            fills = store.fills(lines[other][way]);
+            read_line(lines[other][way], 4'(way + 4), read);
+            if (store.fills(lines[other][way]) != fills)
+              bench_fail($sformatf("line %h of set %0d missed after a miss to set %0d", lines[other][way],
+                                   sets[other], sets[half]));
+          end
+      end
+
+      // the lock limit in each set, logged in the lower and the upper bitmap words
+      for (int half = 0; half < 2; half++) begin
+        for (int lock = 3; lock < model.lock_capacity(); lock++)
+          void'(issue_stash(fresh_line(sets[half]), 1'b1));
+        void'(issue_stash(fresh_line(sets[half]), 1'b1));
+      end
+      wait_idle();
+      expect_write_throughs("lock limit in both sets");
+      if (model.lock_failures != failures_before + 2 || model.overflow_entries != 2)
+        bench_fail("the model expected one failed lock in each set");
+      check_overflow($sformatf("lock limit in sets %0d and %0d", sets[0], sets[1]));
+    endtask
+
+    // two inverted bits at the top of the shorter tag code word, the tag's top bit and the last check bit, in an upper
+    // set: the way misses and is refilled from memory, so the line loses the write
+    task upper_tag_errors();
+      bit [26:0] line;
+      bit [31:0] value;
+      l2c_read read;
+      int fills_before;
+      line = fresh_line(upper_set());
+      read_line(line, 4'd1, read);
+      wait_idle();
+      clear_ecc();
+      arm(inject_value(1'b0, 1'b1, tag_code_bits() - 7, tag_code_bits() - 1, 1'b1));
+      write_and_wait(word_write(address_of(line, 0), 4'd2, 16'hffff));
+      wait_idle();
+      expect_register(REG_ECC_INJECT, inject_value(1'b0, 1'b0, tag_code_bits() - 7, tag_code_bits() - 1, 1'b1),
+                      "ECC_INJECT after the tag write used it");
+      fills_before = store.fills(line);
+      read = make_read(address_of(line, 0), 4'd3);
+      read.check = 0;
+      issue_read(read);
+      wait_read(read);
+      wait_idle();
+      if (store.fills(line) != fills_before + 1)
+        bench_fail($sformatf("line %h with tag code bits %0d and %0d inverted did not miss", line,
+                             tag_code_bits() - 7, tag_code_bits() - 1));
+      if (read.data[0] != store.read_beat({line, 1'b0}) || read.data[1] != store.read_beat({line, 1'b1}) ||
+          read.resp[0] != RESP_OKAY || read.resp[1] != RESP_OKAY)
+        bench_fail($sformatf("line %h refilled after an uncorrectable tag returned other data than memory", line));
+      model.forget_line(line);
+      ring_read(REG_ECC_COUNT, value);
+      if (value[31:16] == 16'd0)
+        bench_fail($sformatf("ECC_COUNT %h after an uncorrectable tag error", value));
+      ring_read(REG_ECC_ADDRESS, value);
+      if (value[31] != 1'b1 || value[28:27] != 2'd3 || set_of_line(value[26:0]) != set_of_line(line))
+        bench_fail($sformatf("ECC_ADDRESS %h after an uncorrectable tag error in set %0d", value, set_of_line(line)));
+      read_line(line, 4'd4, read);
+      clear_ecc();
+    endtask
+
+    // a failed lock in one set of each upper word of OVERFLOW_MAP, each at another bit position
+    task upper_bitmap();
+      bit [26:0] locked[$];
+      clear_overflow();
+      for (int word = 8; word < 16; word++) begin
+        int set;
+        set = unlocked_upper_set(word * 32 + word * 13 % 32);
+        lock_set(set, model.lock_capacity(), locked);
+        void'(issue_stash(fresh_line(set), 1'b1));
+        wait_idle();
+      end
+      expect_write_throughs("failed locks in the upper sets");
+      if (model.overflow_entries != 8 || model.overflow_overrun)
+        bench_fail("the model expected eight failed locks in the log");
+      check_overflow("a failed lock in each upper bitmap word");
+      ring_write(REG_OVERFLOW, 32'h2);
+      model.clear_map();
+      check_overflow("upper bitmap cleared");
+      ring_write(REG_OVERFLOW, 32'h1);
+      model.clear_log();
+      check_overflow("log cleared after the upper bitmap");
     endtask
 
     task run();

@@ -30,6 +30,10 @@ package l2c_ref_model_pkg;
   localparam bit [7:0] REG_OVERFLOW_LOG = 8'h10;
   localparam bit [7:0] REG_OVERFLOW_MAP = 8'h20;
 
+  // sets of the design under test, from +sets=: 256 in the 32 KiB levels, 512 in the 64 KiB derivative
+  int set_count = 256;
+  int set_bits = 8;
+
   typedef enum int {OP_WRITE, OP_STASH} op_kind_t;
 
   // a failure ends the run at once, so the last line never reads as a pass
@@ -42,12 +46,13 @@ package l2c_ref_model_pkg;
     return address[31:5];
   endfunction
 
-  function automatic bit [7:0] set_of_line(bit [26:0] line);
-    return line[7:0];
+  function automatic int set_of_line(bit [26:0] line);
+    return int'(line[8:0]) % set_count;
   endfunction
 
-  function automatic bit [26:0] make_line(bit [18:0] tag, bit [7:0] set);
-    return {tag, set};
+  // at 512 sets the tag loses its top bit to the set index
+  function automatic bit [26:0] make_line(bit [18:0] tag, int set);
+    return (27'(tag) << set_bits) | 27'(set % set_count);
   endfunction
 
   // bursts the slave port serves; anything else gets SLVERR
@@ -428,13 +433,13 @@ package l2c_ref_model_pkg;
     // 0 for rev A, 1 for rev B, as INFO reads
     int revision;
 
-    bit [26:0] locked_line[256][4];
-    int locked_count[256];
+    bit [26:0] locked_line[512][4];
+    int locked_count[512];
 
     bit [26:0] overflow_log[8];
     int overflow_entries;
     bit overflow_overrun;
-    bit [255:0] overflow_map;
+    bit [511:0] overflow_map;
     int lock_failures;
     l2c_stash failures[$];
     l2c_stash mapped[$];
@@ -463,7 +468,7 @@ package l2c_ref_model_pkg;
     // a core reset discards every line, lock and logged failure; reads then return what memory holds
     function void core_reset();
       lines.delete();
-      for (int set = 0; set < 256; set++)
+      for (int set = 0; set < 512; set++)
         locked_count[set] = 0;
       failures.delete();
       mapped.delete();

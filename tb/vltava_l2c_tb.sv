@@ -490,6 +490,7 @@ module vltava_l2c_tb;
 
   int core_low_edges;
   int sweep_edges;
+  bit sweep_bypass;
   bit quiet_after_reset;
   logic r_held;
   logic [134:0] r_held_payload;
@@ -514,11 +515,22 @@ module vltava_l2c_tb;
     else begin
       core_low_edges = 0;
       sweep_edges++;
-      if (control.first_ready < 0 && (s_axi_awready || s_axi_wready || s_axi_arready || stash_ready))
+      if (sweep_edges == 1)
+        sweep_bypass = test_mode;
+
+      // the first ready comes exactly at the end of the tag sweep
+      if (control.first_ready < 0 && (s_axi_awready || s_axi_wready || s_axi_arready || stash_ready)) begin
         control.first_ready = control.cycle;
+        if (sweep_edges - 1 != bench.first_ready_delay(sweep_bypass))
+          bench_fail($sformatf("first ready %0d cycles after core reset with test_mode %0d, expected %0d",
+                               sweep_edges - 1, sweep_bypass, bench.first_ready_delay(sweep_bypass)));
+      end
+      else if (control.first_ready < 0 && sweep_edges - 1 > bench.first_ready_delay(sweep_bypass))
+        bench_fail($sformatf("no ready %0d cycles after core reset with test_mode %0d, expected one at %0d",
+                             sweep_edges - 1, sweep_bypass, bench.first_ready_delay(sweep_bypass)));
       if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, stash_ready, s_axi_bvalid, s_axi_rvalid}))
         bench_fail("a valid or ready output of the slave or stash port is unknown out of reset");
-      if (sweep_edges <= 250 && (s_axi_awready || s_axi_wready || s_axi_arready || stash_ready))
+      if (sweep_edges <= 250 + bench.extra_sweep && (s_axi_awready || s_axi_wready || s_axi_arready || stash_ready))
         bench_fail($sformatf("a ready output rose %0d cycles after core reset, inside the tag sweep", sweep_edges));
       if (quiet_after_reset) begin
         if (s_axi_bvalid || s_axi_rvalid)
@@ -638,6 +650,7 @@ module vltava_l2c_tb;
     stash_last_beat = -1;
     core_low_edges = 0;
     sweep_edges = 0;
+    sweep_bypass = 0;
     quiet_after_reset = 1;
     r_held = 0;
     b_held = 0;

@@ -80,8 +80,15 @@ endif
 	signoff run $(K64_CONFIG) --early $(K64_DIR)/3_1_global.def --out $(K64_DIR)/early
 
 # the derivative's sign-off, beside rev A's layout for its [frozen] table
-64k-signoff: 64k-finish $(K64_DIR)/6_final.gds
+64k-signoff: 64k-finish $(K64_DIR)/6_final.gds $(K64_DIR)/reva_start.def
 	signoff run $(K64_CONFIG) -j $(THREADS) -D reva=$(REVA_DIR) -D k64=$(K64_DIR)
+
+# rev A's final layout with the derivative's macros, the start of the [frozen] comparison
+$(K64_DIR)/reva_start.def: $(REVA_DIR)/6_final.def scripts/swap_macros
+	@mkdir -p $(K64_DIR)
+	python3 scripts/swap_macros $< $@ RM_IHPSG13_1P_256x32_c2_bm_bist=RM_IHPSG13_1P_512x32_c2_bm_bist \
+	    RM_IHPSG13_1P_512x64_c2_bm_bist=RM_IHPSG13_1P_1024x64_c2_bm_bist \
+	    RM_IHPSG13_1P_512x16_c2_bm_bist=RM_IHPSG13_1P_1024x16_c2_bm_bist
 
 # worst path of each class at placement and on the final layout, and the reset pins to their synchronizers
 .PHONY: 64k-classes 64k-classes-place 64k-reset-paths 64k-checks 64k-floorplan-bad 64k-pins 64k-pins-bad \
@@ -193,15 +200,15 @@ K64_CONGESTION_PICTURE = doc/images/congestion_64k.png
 
 # the derivative's macros differ from rev A's, so its channel is counted on its own layout
 64k-channel: $(REVA_DIR)/6_final.def $(K64_DIR)/6_final.def scripts/channel_tracks
-	python3 scripts/channel_tracks --rows $(K64_ROWS) $(K64_DIR)/6_final.def
-	python3 scripts/channel_tracks --rows 269 $(REVA_DIR)/6_final.def
+	python3 scripts/channel_tracks $(K64_DIR)/6_final.def --rows $(K64_ROWS)
+	python3 scripts/channel_tracks $(REVA_DIR)/6_final.def --rows 269
 
 # the same count on the derivative's floorplan with its grid, before placement, against the wires that cross rev A's
 # channel (y = 195.12 to 829.26 um) at the same x
 64k-channel-plan: $(K64_FILE_LIST) $(REVA_DIR)/6_final.def scripts/channel_tracks
 	$(K64_MAKE) $(K64_DIR)/2_3_power.odb
-	python3 scripts/channel_tracks --rows $(K64_ROWS) --wires $(REVA_DIR)/6_final.def --channel 195.12 829.26 \
-	    $(K64_DIR)/2_3_power.def
+	python3 scripts/channel_tracks $(K64_DIR)/2_3_power.def --rows $(K64_ROWS) --wires $(REVA_DIR)/6_final.def \
+	    --channel 195.12 829.26
 
 # the tag macro's LEF without its obstructions; passes only if the count then refuses to run
 64k-channel-bad: $(K64_DIR)/6_final.def scripts/channel_tracks tests/cases/strip_macro_obstructions.py

@@ -16,8 +16,10 @@ gds = "$k64/6_final.gds"
 # The chip gives the derivative rev A's width and a taller outline for its larger macros: the same ports, and every
 # signal pin on rev A's edge in rev A's order. The pins' places along the west and east edges and the outline
 # differ, so they are compared by the project's own pin script.
+# The comparison starts from rev A's final layout with its macros swapped for the derivative's of the same pins
+# (scripts/swap_macros), since a run of the derivative loads only its own macros and cannot read rev A's.
 [frozen]
-start = "$reva/6_final.def"
+start = "$k64/reva_start.def"
 keep = ["ports", "pin_order"]
 reason = "the chip keeps the core cluster and the memory controller at their places in x, so the derivative keeps rev A's ports and the order of its pins on each edge"
 

@@ -6,7 +6,8 @@ case, its severity, the change made or the reason for none, and the test or run 
 the first review. Rows S1 to S6 come from a second reading of the plan, and were checked against the design as built.
 Row V1 comes from the random runs on the design as built. Rows G1 to G5 come from the review of the 133 MHz grade.
 Rows P1 to P4 come from the review of the low-power grade, section "Low-power grade at 120 MHz" of *Design review of
-the plan*, and rows C1 and C2 from the review of the compact derivative, section "Compact derivative at 120 MHz".
+the plan*, rows C1 and C2 from the review of the compact derivative, section "Compact derivative at 120 MHz", and rows
+M1 and M2 from the review of the 64 KiB derivative, section "64 KiB derivative at 120 MHz".
 
 .. list-table::
    :header-rows: 1
@@ -240,6 +241,31 @@ the plan*, and rows C1 and C2 from the review of the compact derivative, section
        routing converged with the tags stacked, and the detailed route was clean.
      - the floorplan document's channel tables (``make compact-channel``, ``make compact-channel-bad``) and the
        congestion maps at global route of the first and final layouts in run compact-01
+   * - M1
+     - Every 512-set run fails before its first test. The bench waits 305 cycles after power-on and then reads
+       ``INFO`` over the ring, which a 512-set sweep answers with the core-reset status until cycle 515. It also requires
+       ``INFO`` [31:16] to be 0, which the size field breaks, and its reset tests bound the sweep by 300 and 400 cycles.
+       Raising those figures for every size would loosen the 32 KiB runs.
+     - medium
+     - The interface gives the sweep for each size: first ready at sets + 3 cycles after ``rst_n`` rises, sets + 1 in
+       test mode (259 and 257, 515 and 513). The bench takes its power-on wait, bounds, watchdog and expected ``INFO``
+       from the set-count argument (``+sets=``), so that every 256-set figure and sequence stays as it was. The 256-set
+       runs of rev A and rev B gave byte-identical logs before and after the change.
+     - the bench's runs at both sizes: the sign-off bench check of every level, ``make bench-64k`` (twelve runs at 512
+       sets) in CI and ``make signoff``
+   * - M2
+     - Nothing showed that the sweep or a core reset clears sets 256 to 511, since every generator kept address bit 13
+       at 0. A sweep that stops after set 255 passes every test. With line L in set 300 read and written and line M in
+       set 300 locked, a core reset in mid-traffic leaves a read of L hitting stale data and a lock in set 300 failing
+       one lock early.
+     - high
+     - The bench checks the first ready exactly for each size after power-on and every core reset, draws sets over the
+       whole index range at the run's size, and gains a directed core reset in mid-traffic with a dirty line and three
+       locked lines in an upper set, after which their reads must return memory's data without reaching memory and
+       three locks in the set must succeed.
+     - the reset run at 512 sets; ``make bench-64k-bad``, whose copy with a sweep that stops after set 255 fails all
+       twelve runs at the first ready and whose copy with a core reset that leaves sets 256 to 511 fails the reset run;
+       the mutants drawn on the derivative's RTL by the sign-off command
 
 The review of the low-power grade made two lesser points. Gating the ring node saves under 0.1 mW (133 flops at
 20 MHz) and its enables follow a port, so synthesis leaves ``u_ring_node`` ungated. A change judged at placement with rev B's activity misses
@@ -251,4 +277,15 @@ pins' order and layers with rev A's, and fails on a die one site narrower (``mak
 compact-pins-bad``). The placement density was taken over the whole channel, while placement sees the cell regions:
 after repair the cells stand at 76% of the derivative's regions, against 68% in rev A (doc/plan.rst, "Cell regions and
 spare cells"). The IR estimate scaled by the number of feed points, while what changes is VDD's northern end, fed from
-y = 630 um up to about 801 um, so the IR map of the sign-off run is read there (README, compact derivative).
+y = 630 um up to about 801 um, so the IR map of the sign-off run is read there (doc/levels.rst, compact derivative).
+
+The review of the 64 KiB derivative made five lesser points. The floorplan places the two tags of a pair 2.4 um apart,
+so a pair is 385.08 um tall with 124.94 um to each row, and the plan's figures were corrected (doc/plan.rst, "64 KiB
+derivative at 120 MHz"). Tags 2 and 3 face the south row, so their pins stand 72 um farther from the north centre,
+about 0.04 ns on the worst transport path, and the AXI port registers stand 145 um farther from the channel, so the
+derivative's wires are only close to rev A's; the final layout's transport class kept +0.494 ns (``make
+64k-classes``). Under rev B's lock limit only three lines of a set can lock, so the test of lines that share a set at
+256 sets locks three in each of their two sets. The data macros' clock-to-output reaches about 7.5 ns at the tree's
+clock slews, so the read path has about -0.1 ns before the advance; the advance of each macro kind was set from the
+read and into-macro classes at placement, and the data read kept +0.342 ns on the final layout. The testbench was in
+the locked files, which the change in place would have failed on every level, and it is no longer locked.

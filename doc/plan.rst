@@ -489,3 +489,123 @@ shorter die at y = 90, 270, 450 and 630 um (VDD) and 180, 360, 540 and 720 um (V
 TopMetal1 stripes of each net, written by ``scripts/feed_points`` into signoff/feed_points_compact.toml. Along a stripe
 they stay 180 um apart, but VDD's northern end is fed only from y = 630 um up to the top row at about 801 um, 171 um
 against 30 um in rev A, so the northern strip of the channel sees the largest drop. The IR map is read there.
+
+64 KiB derivative at 120 MHz
+----------------------------
+
+``vltava_l2c_64k`` holds 64 KiB in four ways of 512 sets for a chip whose cores need twice the cache. It carries rev
+B's function at 8.333 ns with rev A's constraints, corners, port budgets, ports, pin order and ``LINE_BUFFERS`` = 4,
+without the low-power grade's inferred gates. Its RTL is rev B's patched copy with grade/64k/sets.patch applied after
+eco/'s, which changes the sizes and what follows from them (interface, section "Addresses"). The core cluster and the
+memory controller keep rev A's x positions, so the derivative keeps rev A's width, its north and south pins at rev A's
+x positions and layers, and every pin on rev A's edge in rev A's order. The 16 macros are the larger ones.
+
+========== ================================= ============== ==================== ==============
+kind       macro                             size (um)      clock to output (ns) in the block
+========== ================================= ============== ==================== ==============
+tag        RM_IHPSG13_1P_512x32_c2_bm_bist   416.64 x 191.34 6.38 to 6.52        4
+data       RM_IHPSG13_1P_1024x64_c2_bm_bist  784.48 x 336.46 7.27 to 7.5         8
+check      RM_IHPSG13_1P_1024x16_c2_bm_bist  236.8 x 336.46  7.12 to 7.25        4
+========== ================================= ============== ==================== ==============
+
+The macros take 2.749 mm2 (1.580 mm2 in the 32 KiB levels). Each 1024-word macro is 0.855 ns slower than its
+512-word one, and its pins sit at the same offsets along the same long edge.
+
+Outline
+~~~~~~~
+
+The derivative's standard cells are rev A's with the larger overflow bitmap, so the channel that holds them and their
+wires stays rev A's, and each macro row grows by 145.12 um. A core of rev A's width with rev A's channel of 634.14 um
+between two rows of 336.46 um needs 1,307.06 um, 345.8 rows, taken as 346.
+
+============================== ========================================== ============================================
+item                           rev A                                      64 KiB derivative
+============================== ========================================== ============================================
+core                           8,455 sites by 269 rows,                   8,455 sites by 346 rows,
+                               4,058.40 x 1,016.82 um                     4,058.40 x 1,307.88 um
+die                            4,066.08 x 1,024.38 um, 4,165,211 um2      4,066.08 x 1,315.44 um, 5,348,684 um2 (28.4%
+                                                                          more)
+macro rows                     191.34 um                                  336.46 um, rev A's places in x and
+                                                                          orientations
+channel between the rows       634.14 um                                  634.96 um
+tag pair                       239.96 um tall, 197.09 um to each row      385.08 um tall, 124.94 um to each row
+starting utilization           51.92% (52 +- 1)                           62.80% (62.8 +- 1)
+aspect                         3.97 (4.0 +- 0.1)                          3.09 (3.09 +- 0.1)
+stash path                     from the west edge to the western tags     a patch 150 um deep at the west edge
+central region                 572.6 um wide                              748.3 um wide
+open for cells                 1.18 mm2                                   1.17 mm2
+spare clusters                 103, 2.47% of the cell area                97, 2.30% at placement
+feed points                    324 VDD and 270 VSS                        378 VDD and 378 VSS
+============================== ========================================== ============================================
+
+The first synthesis gave 33,708 standard cells (33,724 with the macros) and 583,995 um2, against the estimate of about
+33,500. With the macros that is 62.80% of the core, the derivative's own target. At 52% the core would have to be
+1,578 um tall at this width, a channel 43% taller than the cells need, and 52% at 4:1 would make the block 5,061 um wide
+and move every north and south pin, so neither helps the chip. Rev A's levels keep 52% and 4:1, and the floorplan check
+takes each level's targets (``--settings 64k``), with rev A's layout checked against the derivative's as its failing
+case (``make 64k-floorplan-bad``).
+
+Channel at the tag pairs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The channel runs from y = 340.24 to 975.20 um. The tags of a pair stand 2.4 um apart about the channel's middle, which
+leaves 124.94 um between a tag and its row, between rev A's 197.09 um and the compact derivative's 87.47 um, where run
+compact-01 found the strips round the western pair crowded. The count follows the compact derivative's (section
+"Channel at the tag pairs" above), on the derivative's own floorplan with its grid (``make 64k-channel-plan``). The
+macro grid over the taller row macros drops vias at their inner edges, 1.0 um into the channel, which the count models.
+
+.. table:: Tracks across the channel at a stacked pair, 346 rows
+
+   ================= ======= =========== ===== ========== ===== ============
+   layer             tracks  obstruction grid  via stacks free  global route
+   ================= ======= =========== ===== ========== ===== ============
+   Metal3            1,511   920         0     56         535   267
+   Metal5            1,511   0           230   168        1,113 1,113
+   Metal3 and Metal5 3,022   920         230   224        1,648 1,380
+   ================= ======= =========== ===== ========== ===== ============
+
+Rev A's channel offers 1,927 tracks at the same cut (1,507 at global route), and 1,085 of rev A's nets cross it. Side
+by side the pair would offer 2,011 (1,540). With the compact derivative's stash patch from the first run, 870 nets
+cross the cut on the derivative's final layout, 63% of the tracks that global route offers.
+
+Read path
+~~~~~~~~~
+
+A data macro's 7.41 ns clock-to-output, 5% OCV (0.37 ns), the setup uncertainty (0.25 ns) and the scan flop's setup
+(0.31 ns) leave about -0.1 ns in 8.333 ns before the clock advance, against 0.84 ns in rev A, so the read path lives on
+the advance. The paths into the macros see rev A's input tables and distances. The two classes together have about
+0.55 ns (1.45 ns in rev A), and each macro kind's advance is set from both classes' slack at placement, with the
+array-output registers within 50 um of their pins. With an advance A, the read path's final slack was its placed slack
+plus A less about 0.4 ns (the tree's spread about the target and the derates on the two clock branches, run grade-02),
+and the paths into the macros kept their placed slack less A plus about 0.4 ns of repair (rev A at 0.5 ns), so the
+two balance at A = (into - read + 0.8) / 2.
+
+====== ========================== =========== ==================== ======================== ======================
+kind   placed, ideal clocks (ns)  balance     advance set (ns)     actual, slow (ns)        final layout (ns)
+====== ========================== =========== ==================== ======================== ======================
+data   into +0.536, read +0.093   0.62        0.65                 0.542 to 0.791           into +0.474, read +0.342
+check  into +0.843, read +0.261   0.69        0.7                  0.746 to 0.793           into +0.634, read +0.715
+tag    into +0.976, read +1.017   0.38        0.5 (rev A's)        0.387 to 0.487           into +0.430, read +1.177
+====== ========================== =========== ==================== ======================== ======================
+
+The tags keep rev A's 0.5 ns, since their read has about 1 ns in hand. The final column is the flow's path classes on
+the final layout at the slow corner with maximum RC (``make 64k-classes``); the plan expected about +0.1 ns on the data
+read with rev A's advance, and the advance of 0.65 ns gave +0.342 ns while the paths into the data macros kept +0.474
+ns.
+
+Spare cells, pins and feed points
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The regions are the compact derivative's kind, with the stash patch at the west edge, and give 1.17 mm2 for cells.
+Spare clusters follow rev A's rule: 97 clusters, 5 at hot spots, 90 more for the reach and 97 for the share of about
+2%. The north and south pins keep rev A's x positions, layers and order on the north edge at y = 1,315.44 um, and the
+west and east pins rev A's order, layers and pitch about the new channel's middle at y = 657.72 um. ``[frozen]``
+holds the ports and the pin order of each edge to rev A's final layout, read with the derivative's macros in place of
+rev A's (scripts/swap_macros), and ``scripts/compare_pins`` compares the die width, the north and south pins' x
+positions and layers and the west and east pins' order and layers (``make 64k-pins``, with its failing cases in
+``make 64k-pins-bad``). The derivative's pin order file is doc/pin_order_64k.txt.
+
+The chip's TopMetal2 straps cross the taller die at y = 90 to 1,170 um for VDD and 180 to 1,260 um for VSS, seven of
+each, 378 points of each on the 54 TopMetal1 stripes of each net, written by ``scripts/feed_points`` into
+signoff/feed_points_64k.toml. VDD's northern end is fed from one side only from y = 1,170 um to the top row at about
+1,311 um (141 um), and VSS's southern end from y = 180 um down to the first row (176 um, as in rev A).

@@ -221,14 +221,17 @@ K64_CONGESTION_PICTURE = doc/images/congestion_64k.png
 	        echo "64k-channel-bad: the tag without obstructions was refused"; \
 	    else echo "64k-channel-bad: FAIL, the count gave status $$status"; exit 1; fi
 
-# the sign-off run's IR map of VDD, read north of the last VDD strap at y = 1,170 um, where the stripes' northern ends
-# are fed from one side only; a map with one row garbled must be refused
+# the sign-off run's IR maps: VDD read north of its last strap at y = 1,170 um, where the stripes' northern ends are fed
+# from one side only, and VSS south of its first strap at y = 180 um, where the southern ends are; a map with one row
+# garbled must be refused
 .PHONY: 64k-ir 64k-ir-bad
 K64_SIGNOFF_DIR ?= build/signoff/vltava_l2c_64k
 K64_VDD_NORTH_UM = 1170
+K64_VSS_SOUTH_UM = 180
 
 64k-ir: scripts/ir_map
 	python3 scripts/ir_map --north-of $(K64_VDD_NORTH_UM) $(K64_SIGNOFF_DIR)/ir/VDD.voltage.csv
+	python3 scripts/ir_map --ground --south-of $(K64_VSS_SOUTH_UM) $(K64_SIGNOFF_DIR)/ir/VSS.voltage.csv
 
 64k-ir-bad: scripts/ir_map tests/cases/garble_voltage_map.py
 	@mkdir -p $(K64_DIR)/cases

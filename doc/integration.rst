@@ -3,13 +3,14 @@ Integration notes
 
 ``vltava_l2c`` is a hard block with its own power grid, clock trees and scan chains. It sits in a 4:1 strip, 4,066.08 x
 1,024.38 um, between the core cluster in the north and the memory controller in the south, with the network DMA's stash
-port on the west edge and the register ring on the east edge. Five levels are delivered. Rev A, ``vltava_l2c``, ships
+port on the west edge and the register ring on the east edge. Six levels are delivered. Rev A, ``vltava_l2c``, ships
 to the first customers, and rev B, ``vltava_l2c_revb``, is its metal-only respin. Both have the same outline, pins,
 cells, placement and clock tree. The 133 MHz grade, ``vltava_l2c_133``, carries rev B's function at 7.5 ns, and the
 low-power grade, ``vltava_l2c_lp``, carries it at 120 MHz with inferred clock gates, each in a layout of its own with
 rev A's outline, pins and supply pins. Any of the four fits the same place in the chip. The compact derivative,
 ``vltava_l2c_compact``, carries rev B's function at 120 MHz for a second chip, in an outline 58 rows lower with rev A's
-width and pin order. This note lists what chip integration receives and what the block expects from the chip and its
+width and pin order. The 64 KiB derivative, ``vltava_l2c_64k``, carries rev B's function at 120 MHz in four ways of
+512 sets for a chip whose cores need twice the cache, in an outline 77 rows taller with rev A's width and pin order. This note lists what chip integration receives and what the block expects from the chip and its
 neighbours.
 
 Views
@@ -18,8 +19,9 @@ Views
 ``make handoff`` writes the views of every level, each from its final routed database, into a folder of its own:
 ``build/handoff/vltava_l2c/`` from rev A's database in ``build/flow/``, ``build/handoff/vltava_l2c_revb/`` from rev
 B's in ``build/revb/``, ``build/handoff/vltava_l2c_133/`` from the 133 MHz grade's in ``build/g133/`` and
-``build/handoff/vltava_l2c_lp/`` from the low-power grade's in ``build/lp/`` and ``build/handoff/vltava_l2c_compact/``
-from the compact derivative's in ``build/compact/``. ``make handoff-vltava_l2c`` and the like write one level.
+``build/handoff/vltava_l2c_lp/`` from the low-power grade's in ``build/lp/``, ``build/handoff/vltava_l2c_compact/``
+from the compact derivative's in ``build/compact/`` and ``build/handoff/vltava_l2c_64k/`` from the 64 KiB derivative's
+in ``build/64k/``. ``make handoff-vltava_l2c`` and the like write one level.
 ``HANDOFF_INPUT_<revision>`` and ``HANDOFF_STEM_<revision>`` name another database folder and file name, and
 ``HANDOFF_DIR`` another output folder. In the table, ``<r>`` stands for the revision's name.
 
@@ -139,7 +141,8 @@ Resets
 ``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through a two-flop synchronizer inside the
 block, so the chip may drive them from an asynchronous source. The block bounds each pin to its synchronizer by one
 core period without clock latency, 8.333 ns at 120 MHz and 7.5 ns in the 133 MHz grade. ``make reset-paths`` (``make
-g133-reset-paths``, ``make lp-reset-paths`` and ``make compact-reset-paths`` for the other levels) reports the delay
+g133-reset-paths``, ``make lp-reset-paths``, ``make compact-reset-paths`` and ``make 64k-reset-paths`` for the other
+levels) reports the delay
 from each pin to the reset pins of its synchronizer on a final layout, with the sign-off's extraction and the
 functional mode. The table gives the worse of the two flops.
 
@@ -154,11 +157,14 @@ low-power grade ``rst_n``        1.871      0.207          0.778      0.079
 low-power grade ``ring_rst_n``   0.289      0.223          0.117      0.083
 compact         ``rst_n``        2.586      0.196          1.129      0.076
 compact         ``ring_rst_n``   0.216      0.262          0.086      0.093
+64 KiB          ``rst_n``        2.291      0.196          0.988      0.076
+64 KiB          ``ring_rst_n``   0.166      0.214          0.068      0.080
 =============== ================ ========== ============== ========== ==============
 
 The figures of rev A are from its final layout (run flow-16), rev B's from its final layout (run eco-03), whose reset
 nets are rev A's, the 133 MHz grade's from its final layout (run grade-03), the low-power grade's from its final
-layout (run lp-03) and the compact derivative's from its final layout (run compact-01). ``rst_n`` crosses the strip
+layout (run lp-03), the compact derivative's from its final layout (run compact-01) and the 64 KiB derivative's from
+its final layout (run 64k-01). ``rst_n`` crosses the strip
 from the north centre to the core synchronizer through a chain of buffers. The timing models state each reset as a recovery arc
 against its clock pin, which counts the clock's latency at the synchronizer, so they give 2.38 ns (``rst_n``) and 0.37
 ns (``ring_rst_n``) more slack at the slow corner than the block's bound on rev A's final layout (``make
@@ -352,3 +358,53 @@ ns earlier at the fast one. The chip's tree delivers ``clk`` to the pin about 2.
 of the neighbours' register clocks, or takes the difference out of the budgets. The figures are from the flow's clock
 report of the final layout (run compact-01). The derivative's timing models are written as for rev A, and a chip that
 uses it must time the block with them.
+
+64 KiB derivative
+-----------------
+
+The 64 KiB derivative, ``vltava_l2c_64k``, is made for a chip whose cores need twice the cache. It holds four ways of
+512 sets, with the set index in address bits [13:5], and its ports, registers and function are rev B's apart from what
+the size changes (interface, "Addresses", "Core reset" and "Registers"): the tag sweep after a core reset lasts 515
+cycles (513 in test mode), ``INFO`` [19:16] reads 1 and ``OVERFLOW_MAP`` has sixteen words. The chip keeps the core
+cluster and the memory controller at rev A's x positions, so the derivative keeps rev A's width and pin order, and its
+height grows with the macros. ``make handoff-vltava_l2c_64k`` writes its views into ``build/handoff/vltava_l2c_64k/``
+from its database in ``build/64k/``, the same files as for the other levels.
+
+=================================== ================================ ================================================
+item                                120 MHz block                    64 KiB derivative
+=================================== ================================ ================================================
+die                                 4,066.08 x 1,024.38 um           4,066.08 x 1,315.44 um, 28.4% more
+core                                8,455 sites by 269 rows          8,455 sites by 346 rows, 4,058.40 x 1,307.88 um
+north edge                          y = 1,024.38 um                  y = 1,315.44 um
+north and south pins                x 1,938.24 to 2,127.84 um        the same x, layers and order
+west pins (158), Metal3, 1.68 um    y 380.52 to 644.28 um            the same order and layers, y 525.84 to 789.60 um
+east pins (118), Metal3, 1.68 um    y 414.12 to 610.68 um            the same order and layers, y 559.44 to 756.00 um
+supply pins                         54 VDD and 54 VSS TopMetal1      the same stripes, 1,315.44 um long
+                                    stripes, 37.8 um pitch
+feed points                         324 VDD and 270 VSS              378 VDD and 378 VSS
+``clk`` insertion, mean, slow       2.735 ns (2.521 to 2.989)        2.655 ns (2.440 to 2.810)
+``clk`` insertion, mean, fast       1.060 ns                         1.021 ns (0.956 to 1.079)
+SRAM clock advance, slow            0.296 to 0.633 ns                0.387 to 0.793 ns, set by kind
+first ready after ``rst_n`` rises   259 cycles (257 in test mode)    515 cycles (513 in test mode)
+power on the workload               90.86 mW (rev B)                 93.42 mW, of which 44.24 mW in the SRAMs
+function                            rev A or rev B                   rev B's, 512 sets
+=================================== ================================ ================================================
+
+The pins are those of ``doc/pin_order_64k.txt``, which the floorplan writes, and of the hand-off's pin files. The north
+and south pins stand at rev A's x positions, so the neighbours' wiring to them keeps its x. The west and east pins are
+centred on the derivative's channel at y = 657.72 um, 145.53 um higher than rev A's. ``[frozen]`` holds the ports and
+the pin order of every edge to rev A's final layout, and ``make 64k-pins`` compares the die width and the pins'
+positions and layers with rev A's.
+
+The chip's TopMetal2 straps, every 180 um from y = 90 um (VDD) and y = 180 um (VSS), cross the taller die at y = 90 to
+1,170 um (VDD) and 180 to 1,260 um (VSS), seven of each, 378 points of each, listed in ``signoff/feed_points_64k.toml``,
+which ``scripts/feed_points`` writes from the routed DEF. VSS's stripes are fed only from y = 180 um down to their
+southern end, and the largest drop stands there, in the south gap of the macro row under the ``m_axi_`` pins.
+
+The derivative's tree puts the mean arrival at the registers 0.08 ns earlier than rev A's at the slow corner and 0.04
+ns earlier at the fast one. The chip's tree delivers ``clk`` to the pin about 2.66 ns (slow) and 1.02 ns (fast) ahead of
+the neighbours' register clocks, or takes the difference out of the budgets. The figures are from the flow's clock
+report of the final layout (run 64k-01). The 1024-word macros take more energy for each access, so the derivative draws
+2.56 mW more than rev B on the same workload, with 44.24 mW in its SRAMs against 40.6 mW in rev A's, at the typical
+corner (1.2 V, 25 C) by the sign-off command's power check. The derivative's timing models are written as for rev A, and a chip that uses it must
+time the block with them.

@@ -607,6 +607,13 @@ record run of commit 27c4ebe its mutant check drew rev B's mutants and the same 
 97 and 101; 26 of 30, 16 of 20 in control logic), with lines 97.362% and branches 96.408% covered, and its workload run
 gave 2 and 5.
 
+The 64 KiB derivative's RTL is rev B's with its size patch, on its own copy, and its runs are rev B's twelve with
+``+sets=512``. The sign-off mutant check on commit a897009 drew its mutants from
+that copy, at the same places as rev B's, and the same eight survive (0, 12, 17, 30, 92, 96, 97 and 101; 26 of 30, 16
+of 20 in control logic), each the same change in a line that the size patch leaves as it was, so the reasons above
+hold for them. Lines 97.05% and branches 96.03% were covered, and the workload run gave 2 cycles per line and 5 cycles
+at 512 sets.
+
 Figures
 -------
 

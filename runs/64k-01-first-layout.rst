@@ -141,3 +141,10 @@ A first sign-off run of the logic, layout, deck and timing checks stopped at ``f
 final DEF with the derivative's macros loaded. The comparison now starts from rev A's DEF with each macro master
 swapped for the derivative's of the same kind (``scripts/swap_macros``), whose ports and pins are rev A's, and passed.
 Every other check of that run passed, DRC after 37 minutes at 6 cores.
+The sign-off timing figures of that run were setup +0.224 ns (functional mode, slow corner) and hold +0.074 ns (fast
+corner). A second run of the function, power and IR checks on the same layout passed: the bench's twelve runs at 512
+sets, coverage of 97.05% of lines and 96.03% of branches, mutants 26 of 30 and 16 of 20 in control logic, 93.42 mW on
+the workload (44.24 mW in the SRAMs) and an IR drop of 0.105% on VDD (1.27 mV at (2907.8, 393.6) um) and 0.130% on
+VSS (1.55 mV at (2081.7, 11.6) um, under the ``m_axi_`` pins of the south row gap). Its goal check could not judge the
+die area and hold goals, whose figures only the layout and timing checks measure, so neither part is a sign-off; the
+whole run is in the record of release 1.4.

@@ -41,6 +41,7 @@ lp-03-power-recovery        final, power       +0.101    0           +0.076    0
 signoff-04-release-1.2      sign-off, release  +0.358    0           +0.079    0          0     810,756
 compact-01-channel          GDS, sign-off      +0.236    0           +0.080    0          0     802,382
 signoff-05-release-1.3      sign-off           +0.358    0           +0.079    0          0     810,756
+64k-01-first-layout         GDS, sign-off      +0.225    0           +0.082    0          0     827,864
 =========================== ================== ========= =========== ========= ========== ===== ============
 
 The synthesis row gives the synthesis estimate of setup slack. flow-07 and flow-08 are runs of the checks
@@ -66,3 +67,7 @@ The compact-01 row is the compact derivative at 8.333 ns in its outline of 211 r
 path as a patch at the west edge, on the flow's figures; the sign-off command's record run gave setup +0.314 ns, hold
 +0.080 ns and DRC clean on it. The signoff-05 row gives rev A's figures from the record runs of release 1.3, in which
 the 133 MHz grade's sign-off run was stopped for lack of memory; the other levels' figures are in that run's record.
+
+The 64k-01 row is the 64 KiB derivative at 8.333 ns in its outline of 346 rows with its larger macros: its final
+layout, on the flow's figures. The sign-off command's checks on it, run in two parts from the working tree, gave setup
++0.224 ns, hold +0.074 ns and DRC clean.

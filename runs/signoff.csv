@@ -29,6 +29,21 @@ vltava_l2c_133,setup_slack_ns,0.300445
 vltava_l2c_133,synth_cells,32075
 vltava_l2c_133,timed_endpoints,31164
 vltava_l2c_133,wire_length_um,5.48481e+06
+vltava_l2c_64k,bench_hit_cycles_per_line,2
+vltava_l2c_64k,bench_hit_latency_cycles,5
+vltava_l2c_64k,cell_area_um2,827864
+vltava_l2c_64k,core_area_um2,5.3079e+06
+vltava_l2c_64k,die_area_um2,5.34868e+06
+vltava_l2c_64k,excepted_endpoints,3298
+vltava_l2c_64k,exceptions,10
+vltava_l2c_64k,hold_slack_ns,0.073849
+vltava_l2c_64k,max_delays_ns,8.333
+vltava_l2c_64k,period_ns,8.333
+vltava_l2c_64k,power_mw,93.4249
+vltava_l2c_64k,setup_slack_ns,0.224059
+vltava_l2c_64k,synth_cells,33708
+vltava_l2c_64k,timed_endpoints,32702
+vltava_l2c_64k,wire_length_um,5.30263e+06
 vltava_l2c_compact,bench_hit_cycles_per_line,2
 vltava_l2c_compact,bench_hit_latency_cycles,5
 vltava_l2c_compact,cell_area_um2,802382

@@ -42,6 +42,7 @@ signoff-04-release-1.2      sign-off, release  +0.358    0           +0.079    0
 compact-01-channel          GDS, sign-off      +0.236    0           +0.080    0          0     802,382
 signoff-05-release-1.3      sign-off           +0.358    0           +0.079    0          0     810,756
 64k-01-first-layout         GDS, sign-off      +0.225    0           +0.082    0          0     827,864
+signoff-06-release-1.4      sign-off, record   +0.224    0           +0.074    0          0     827,864
 =========================== ================== ========= =========== ========= ========== ===== ============
 
 The synthesis row gives the synthesis estimate of setup slack. flow-07 and flow-08 are runs of the checks
@@ -70,4 +71,6 @@ the 133 MHz grade's sign-off run was stopped for lack of memory; the other level
 
 The 64k-01 row is the 64 KiB derivative at 8.333 ns in its outline of 346 rows with its larger macros: its final
 layout, on the flow's figures. The sign-off command's checks on it, run in two parts from the working tree, gave setup
-+0.224 ns, hold +0.074 ns and DRC clean.
++0.224 ns, hold +0.074 ns and DRC clean. The signoff-06 row gives the
+64 KiB derivative's figures from the run of release 1.4, which signed off all six levels and recorded their figures;
+the other levels' figures are in that run's record and equal the earlier ones.

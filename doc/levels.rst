@@ -669,11 +669,14 @@ The read path is its hard part. A data macro's clock-to-output, the OCV, the set
 setup leave about -0.1 ns of the 8.333 ns before the macros' clock advance, so the advance of each macro kind is set
 from the slack of the paths into and out of the macros after placement.
 
-The derivative is being built now, and no figure has been measured yet. ``grade/64k.mk`` holds its targets, which
-carry the prefix ``64k-``. ``make 64k-rtl`` writes its patched RTL to ``build/64k/rtl/``, ``make 64k-finish`` builds it
-to its filled GDS in ``build/64k/`` (``64k-synth``, ``64k-floorplan``, ``64k-place``, ``64k-cts`` and ``64k-route``
-stop earlier), and ``make 64k-signoff`` runs its sign-off. The targets below are those of
-``signoff/vltava_l2c_64k.limits.toml`` and the plan.
+Figures are from the record run of ``make signoff`` on commit 2983862 (run signoff-06-release-1.4), on the layout of
+run 64k-01-first-layout, which the flow rebuilt in that run. ``grade/64k.mk`` holds the derivative's targets, which
+carry the prefix ``64k-``. ``make 64k-rtl`` writes its patched RTL to ``build/64k/rtl/``, ``make 64k-finish`` builds
+it to its filled GDS in ``build/64k/`` (``64k-synth``, ``64k-floorplan``, ``64k-place``, ``64k-cts`` and
+``64k-route`` stop earlier), and ``make 64k-signoff`` runs its sign-off. ``make 64k-checks``, ``64k-pins``,
+``64k-lock``, ``64k-equivalence``, ``64k-classes``, ``64k-reset-paths``, ``64k-congestion``, ``64k-wires``,
+``64k-channel`` and ``64k-ir`` run its own checks and reports, each with a ``-bad`` target for its failing case where
+it has one, and ``make bench-64k`` and ``bench-64k-bad`` its bench at 512 sets.
 
 .. list-table::
    :header-rows: 1
@@ -685,83 +688,105 @@ stop earlier), and ``make 64k-signoff`` runs its sign-off. The targets below are
      - source
    * - core clock
      - 120 MHz (8.333 ns), 250 ps setup uncertainty
-     - pending
+     - setup slack +0.224 ns
      - sign-off ``slack``
    * - hold
      - 50 ps uncertainty, and at least +0.05 ns at the fast corner for the derivative's own metal-only changes
-     - pending
+     - hold slack +0.074 ns
      - sign-off ``slack``, goal ``hold_slack_ns``
    * - ring clock, scan shift
      - 20 MHz asynchronous, 25 MHz
-     - pending
+     - met in ``func`` and ``shift``
      - sign-off ``slack``, ``crossings``
    * - port budgets
      - 3.3, 3.75, 4.5 and 20 ns, with 50 fF on the stash port
-     - pending
+     - met, from the mean clock arrival
      - sign-off ``sdc``, ``clocks``
+   * - read path
+     - each macro kind's clock advance set from the read and into-macro classes at placement
+     - data 0.65 ns, check 0.7 ns, tag 0.5 ns; data read +0.342 ns and into the data macros +0.474 ns on the final
+       layout (run 64k-01)
+     - ``make 64k-classes``
    * - lock check (design review R5)
      - at least 2 ns after every stage that changes cells
-     - pending
-     - the project's lock check
+     - +3.364 ns placed, +3.187 ns after the tree, +2.939 ns at global route, +2.944 ns routed and final
+     - ``make 64k-lock``
    * - die
      - at most 5,355,000 um2, rev A's width, 346 rows
-     - pending
+     - 8,455 sites by 346 rows, core 4,058.40 x 1,307.88 um, die 4,066.08 x 1,315.44 um, 5,348,684 um2
      - sign-off goal ``die_area_um2``
    * - starting utilization, aspect
-     - the derivative's own, the first synthesis's figure at this outline +- 1% (about 62.7% planned) and 3.09 +- 0.1
-     - pending
-     - floorplan check
+     - the derivative's own, the first synthesis's figure at this outline +- 1% and 3.09 +- 0.1
+     - 62.80% (62.8 +- 1), 3.091
+     - floorplan check, ``make 64k-floorplan-bad``
    * - pins
      - ports and pin order of rev A's final layout, with north and south x and layers, width, and west and east order
        and layers at the new channel's middle
-     - pending
-     - sign-off ``frozen``, the project's pin comparison
+     - kept: die width and 1,066 signal ports agree with rev A's
+     - sign-off ``frozen``, ``make 64k-pins``
    * - feed points
      - where the chip's TopMetal2 straps cross the taller die, VDD at y = 90 to 1,170 um and VSS at 180 to 1,260 um,
        378 points of each
-     - pending
+     - 378 VDD and 378 VSS points in signoff/feed_points_64k.toml
      - sign-off ``rebuilt``
    * - static IR drop
      - within 0.5% on each rail, with the IR map read at its worst place
-     - pending
-     - sign-off ``ir``
+     - 0.130% (1.55 mV) on VSS at (2081.7, 11.6) um, under the ``m_axi_`` pins; 0.105% (1.27 mV) on VDD
+     - sign-off ``ir``, ``make 64k-ir``
    * - spare cells
      - about 2% of cell area, every cell within 100 um of a cluster
-     - pending
-     - spare-cell check on the routed DEF
+     - 2.08%, farthest cell 97.1 um
+     - ``make 64k-checks`` on the routed DEF
    * - power
      - no limit, reported against rev B's 90.86 mW
-     - pending
+     - 93.42 mW, of which 44.24 mW in the SRAMs
      - sign-off ``power``
    * - hit latency, hit stream
      - 6 cycles, 2.0 cycles a line
-     - pending
-     - bench ``+test=workload +revision=1``
+     - 5 cycles, 2 cycles per line, at 512 sets
+     - bench ``+test=workload +revision=1 +sets=512``
    * - size
      - at most 67,000 cells, 16 SRAMs (about 33,500 cells estimated)
-     - pending
+     - 33,708 standard cells and 16 SRAMs after synthesis
      - sign-off ``size``
    * - function
      - rev B's RTL with the derivative's patch
-     - pending
-     - sign-off ``equiv``, ``rtl``
+     - equal: the final netlist against the synthesized one and against the RTL; the CI flow's netlist against the RTL
+     - sign-off ``equiv``, ``rtl``, ``make 64k-equivalence``
    * - DRC and LVS
      - clean, no waiver
-     - pending
+     - clean
      - sign-off ``drc``, ``lvs``
    * - coverage
      - 90% of lines and branches
-     - pending
+     - 97.05% of lines, 96.03% of branches
      - sign-off ``coverage``
    * - mutants
      - 85% of all, 70% of control
-     - pending
+     - 86.7% (26 of 30), 80% (16 of 20)
      - sign-off ``mutants``
+
+The read path, which the plan gave about -0.1 ns before the advance, was closed on the first layout by each kind's
+advance (doc/plan.rst, "64 KiB derivative at 120 MHz", and run 64k-01). Open on the derivative:
+
+* At global route 499 gcell edges run into their reserve by 760 tracks, at the corners of the western pair's south tag
+  and at the mouths of the south row gap (rev A 385 edges), with no overflow of the hard capacity and a clean detailed
+  route.
+* The ``[frozen]`` comparison starts from rev A's final DEF with its macro masters swapped for the derivative's, a view
+  that the project writes (``scripts/swap_macros``), since a run that loads the derivative's macros cannot read rev
+  A's. Ports and pins are rev A's in it, and ``make 64k-pins`` compares the derivative with rev A's own DEF.
+* The channel count is a model of the tracks, checked against the derivative's floorplan and final layout, not a
+  router's figure.
+* The bench's copy whose core reset leaves sets 256 to 511 relies on a flag that starts at 0 by an initial value, which
+  only simulation gives. No run changes ``test_mode`` during a sweep. Each random run draws its pool of six sets, so a
+  single run reaches a few sets of each half of the index.
+* The eight mutants that survive are rev B's eight at the same places, with rev B's reasons (doc/testbench.rst).
 
 Releases and whole-block runs
 -----------------------------
 
-Each release was signed off by ``SIGNOFF_RELEASE=1 make signoff`` from a clean checkout, under the release bars.
+Releases 1.0 to 1.3 were signed off by ``SIGNOFF_RELEASE=1 make signoff`` from a clean checkout, under the release
+bars, and release 1.4 by ``make signoff``, which records the figures and runs the kit's extra DRC rules on every level.
 
 ==================== ========== ============================================================== ========================
 release              commit     levels signed off                                              run
@@ -772,17 +797,19 @@ release              commit     levels signed off                               
                                 clone beside the working tree with ``lock`` compared
 1.3                  319c281    the four levels above and the compact derivative, from a       signoff-05-release-1.3
                                 clean clone beside the working tree with ``lock`` compared
+1.4                  2983862    the five levels above and the 64 KiB derivative, by one        signoff-06-release-1.4
+                                ``make signoff`` that recorded every level's figures, from a
+                                clean clone beside the working tree with ``lock`` compared
 ==================== ========== ============================================================== ========================
 
-The record in ``runs/signoff.csv`` at commit 319c281 comes from ``make signoff`` on a clean clone of commit 27c4ebe,
-which ended ``SIGNOFF PASS`` for rev A, rev B, the low-power grade and the compact derivative. The system stopped the
-133 MHz grade's sign-off run there for lack of memory, so no record run gave ``SIGNOFF PASS`` on all five levels at
-once, and the grade's record is the one of release 1.2, which the release run matched. ``make signoff`` now runs at most
-two sign-off runs at once. Release 1.4 is planned as one clean ``make signoff`` that gives ``SIGNOFF PASS`` on all six
-levels.
+The record in ``runs/signoff.csv`` comes from the run of release 1.4 on commit 2983862, which ended ``SIGNOFF PASS``
+on all six levels and recorded each level's figures, equal to the earlier record for the five levels released before.
+The record runs of release 1.3 lost the 133 MHz grade's sign-off run to lack of memory, and so did a first run of
+release 1.4 with two sign-off runs beside the builds, so ``make signoff`` now starts the sign-off runs once every level
+is built, at most two at a time.
 
-``make signoff`` builds every level from a clean checkout: rev A to GDS, both grades, the compact derivative and rev B
-from rev A, with the project's own checks on each, the hand-off views, and the whole sign-off run of each level.
+``make signoff`` builds every level from a clean checkout: rev A to GDS, both grades, both derivatives and rev B from
+rev A, with the project's own checks on each, the hand-off views, and then the whole sign-off run of each level.
 ``SIGNOFF_RELEASE=1`` applies the release bars, and ``SIGNOFF_RECORD=0`` leaves ``runs/signoff.csv`` alone.
 
 ``make ci`` runs the sign-off command's function checks on rev A (lock, design, bench, mutants and coverage) and on rev
@@ -791,12 +818,15 @@ each of rev B's changes against its patch on rev A routed from the clean checkou
 case. It runs the protocol models with a counterexample for each of their rules, a sweep of the random test over 300
 seed and lock-rate pairs with its failing cases, the four-state reset simulation, the flow through global placement
 with its checks, the equivalence of that flow's netlist with the RTL, the sign-off command's early checks on the placed
-layout, and the floorplan and scan target check. For each grade and the compact derivative it runs the flow through
-global placement with its checks in each of its modes, that netlist's equivalence with the level's RTL (with the
-low-power grade's clock gates proved as enables) and the sign-off command's early checks, and the derivative's
-floorplan check with rev A's layout as its failing case. It took 10 to 12 minutes on 15 cores from a clean checkout
-with an empty HOME (18 of 18 steps passed on commits a26b672 and b79f564). With the compact derivative's steps, 22 of
-22 passed on commit 82bd2ec in 33 minutes, beside a release run.
+layout, and the floorplan and scan target check. For each grade and both derivatives it runs the flow through global
+placement with its checks in each of its modes, that netlist's equivalence with the level's RTL (with the low-power
+grade's clock gates proved as enables) and the sign-off command's early checks, and each derivative's floorplan check
+with rev A's layout as its failing case. It runs the bench at 512 sets on the 64 KiB derivative's RTL with its two
+broken copies. The steps run in six lanes side by side, each in order, once the patched RTL of every level is made:
+rev A's flow and proofs at the flow's eight threads, the grades' and the derivatives' flows at four threads each, the
+sign-off command at three cores. From a clean clone of commit b8abae1 with an empty HOME, on 15 cores with nothing
+else running, 28 of 28 steps passed in 367 seconds (6.1 minutes). Before the lanes, 18 steps took 10 to 12 minutes
+alone, and 22 took 33 minutes on commit 82bd2ec beside a release run.
 
 .. list-table::
    :header-rows: 1

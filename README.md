@@ -12,7 +12,7 @@ own through the same flow. The 133 MHz grade, `vltava_l2c_133`, runs at 7.5 ns a
 runs at 120 MHz with clock gates inferred by synthesis, both in rev A's outline with rev A's pins, so that either takes
 rev A's place on the chip. The compact derivative, `vltava_l2c_compact`, serves a second chip in 211 rows at rev A's
 width (21.4% less die). The 64 KiB derivative, `vltava_l2c_64k`, holds 64 KiB in four ways of 512 sets at 120 MHz with
-rev A's width and pins, and is being built now.
+rev A's width and pins, in 346 rows for its larger macros.
 
 ![routed layout of rev A](doc/images/routed.png)
 
@@ -24,78 +24,76 @@ hold, with 5% OCV, in both modes. Each level's own targets and the source of eve
 
 | Target | rev A | rev B | 133 MHz grade | low-power grade | compact | 64 KiB |
 |---|---|---|---|---|---|---|
-| core clock 120 MHz (grade 133 MHz), setup slack | +0.358 ns | +0.358 ns | +0.300 ns | +0.187 ns | +0.314 ns | pending |
-| hold slack, fast corner, 50 ps uncertainty | +0.079 ns | +0.079 ns | +0.075 ns | +0.065 ns | +0.080 ns | pending |
-| die area | 4,165,211 um2, 269 rows (3.97:1) | rev A's outline, kept | 4,165,211 um2 | 4,165,211 um2 | 3,273,764 um2, 211 rows | pending |
-| starting utilization, 52% (derivatives their own) | 51.92% | rev A's placement | 51.96% | 51.08% | 66.21% (66 +- 1) | pending |
-| static IR drop, within 0.5% a rail | 0.157% (1.88 mV) | 0.157% (1.88 mV) | 0.120% (1.44 mV) | 0.140% (1.68 mV) | 0.203% (2.44 mV) | pending |
-| spare cells, about 2%, within 100 um | 2.26%, 98.0 um | 34 used by the changes | 2.25%, 96.3 um | 2.16%, 97.6 um | 2.08%, 98.6 um | pending |
-| lock check, at least 2 ns (design review R5) | +3.465 ns | +2.278 ns (positive) | +1.094 ns (no limit) | +2.901 ns | +2.848 ns | pending |
-| power on the sustained workload | 90.85 mW | 90.86 mW | 99.58 mW | 79.01 mW (at most 85.0) | 89.06 mW | pending |
-| hit stream, one line every two cycles | 2 cycles per line | 2 cycles per line | 2 cycles per line | 2 cycles per line | 2 cycles per line | pending |
-| hit latency, first beat within 6 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles | pending |
-| standard cells after synthesis, 16 SRAMs | 32,327 | 32,523 (layout keeps rev A's cells) | 32,075 | 27,478 | 32,523 | pending |
-| DRC and LVS, no waiver | clean | clean | clean | clean | clean | pending |
-| coverage, 90% of lines and branches | 99.7%, 99.2% | 97.4%, 96.4% | 97.5%, 96.6% | 97.4%, 96.4% | 97.4%, 96.4% | pending |
-| mutants, 85% of all, 70% of control | 90% (27 of 30), 80% (16 of 20) | 86.7% (26 of 30), 80% (16 of 20) | 86.7% (26 of 30), 80% (16 of 20) | 86.7% (26 of 30), 80% (16 of 20) | 86.7% (26 of 30), 80% (16 of 20) | pending |
-| sign-off verdict | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` | pending |
+| core clock 120 MHz (grade 133 MHz), setup slack | +0.358 ns | +0.358 ns | +0.300 ns | +0.187 ns | +0.314 ns | +0.224 ns |
+| hold slack, fast corner, 50 ps uncertainty | +0.079 ns | +0.079 ns | +0.075 ns | +0.065 ns | +0.080 ns | +0.074 ns |
+| die area | 4,165,211 um2, 269 rows (3.97:1) | rev A's outline, kept | 4,165,211 um2 | 4,165,211 um2 | 3,273,764 um2, 211 rows | 5,348,684 um2, 346 rows |
+| starting utilization, 52% (derivatives their own) | 51.92% | rev A's placement | 51.96% | 51.08% | 66.21% (66 +- 1) | 62.80% (62.8 +- 1) |
+| static IR drop, within 0.5% a rail | 0.157% (1.88 mV) | 0.157% (1.88 mV) | 0.120% (1.44 mV) | 0.140% (1.68 mV) | 0.203% (2.44 mV) | 0.130% (1.55 mV) |
+| spare cells, about 2%, within 100 um | 2.26%, 98.0 um | 34 used by the changes | 2.25%, 96.3 um | 2.16%, 97.6 um | 2.08%, 98.6 um | 2.08%, 97.1 um |
+| lock check, at least 2 ns (design review R5) | +3.465 ns | +2.278 ns (positive) | +1.094 ns (no limit) | +2.901 ns | +2.848 ns | +2.944 ns |
+| power on the sustained workload | 90.85 mW | 90.86 mW | 99.58 mW | 79.01 mW (at most 85.0) | 89.06 mW | 93.42 mW |
+| hit stream, one line every two cycles | 2 cycles per line | 2 cycles per line | 2 cycles per line | 2 cycles per line | 2 cycles per line | 2 cycles per line |
+| hit latency, first beat within 6 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles |
+| standard cells after synthesis, 16 SRAMs | 32,327 | 32,523 (layout keeps rev A's cells) | 32,075 | 27,478 | 32,523 | 33,708 |
+| DRC and LVS, no waiver | clean | clean | clean | clean | clean | clean |
+| coverage, 90% of lines and branches | 99.7%, 99.2% | 97.4%, 96.4% | 97.5%, 96.6% | 97.4%, 96.4% | 97.4%, 96.4% | 97.1%, 96.0% |
+| mutants, 85% of all, 70% of control | 90% (27 of 30), 80% (16 of 20) | 86.7% (26 of 30), 80% (16 of 20) | 86.7% (26 of 30), 80% (16 of 20) | 86.7% (26 of 30), 80% (16 of 20) | 86.7% (26 of 30), 80% (16 of 20) | 86.7% (26 of 30), 80% (16 of 20) |
+| sign-off verdict | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` |
 
-**Release 1.3 is commit 319c281.** `SIGNOFF_RELEASE=1 make signoff` from a clean clone of it, placed beside the
-working tree so that the sign-off command's `lock` check compared the locked limits, built all five levels with every
-one of the project's own checks passing and ended `SIGNOFF PASS` on each under the release bars, with every figure
-matching the record (17 of 17 on each level, run [signoff-05-release-1.3](runs/signoff-05-release-1.3.rst)). The
-record is [runs/signoff.csv](runs/signoff.csv) at commit 319c281. Its rows of rev A, rev B and both grades come from
-the record run of `make signoff` on commit 83f7814 (run [signoff-04-release-1.2](runs/signoff-04-release-1.2.rst)),
-and the compact derivative's from the record run on commit 27c4ebe. Rev A's layout is that of run
-[flow-16-tag-word-flops](runs/flow-16-tag-word-flops.rst), and rev B's changes are recorded in run
-[eco-03-final-layout](runs/eco-03-final-layout.rst). All runs are listed in [runs/table.rst](runs/table.rst).
-signoff/pending lists no open item. The 64 KiB derivative is not signed off.
+**Release 1.4 is commit 2983862.** `make signoff` from a clean clone of it, placed beside the working tree so that the
+sign-off command's `lock` check compared the locked limits, built all six levels with every one of the project's own
+checks passing, and ran the sign-off command on each once all were built, two at a time, in one run of 148
+minutes. It ended `SIGNOFF PASS` on all six levels and recorded their figures in [runs/signoff.csv](runs/signoff.csv)
+(run [signoff-06-release-1.4](runs/signoff-06-release-1.4.rst)). The table's figures come from that run, but for the
+spare cells and lock check, which are the project's own checks on the same layouts, and rev B's lock check from run
+[eco-03-final-layout](runs/eco-03-final-layout.rst). The 64 KiB derivative's layout is that of run
+[64k-01-first-layout](runs/64k-01-first-layout.rst), rev A's that of run
+[flow-16-tag-word-flops](runs/flow-16-tag-word-flops.rst), which the flow rebuilt in the run. Release 1.3 is commit
+319c281. All runs are listed in [runs/table.rst](runs/table.rst). signoff/pending lists no open item.
 
 ## Status
 
 Closed are the specification (doc/plan.rst, doc/interface.rst), the protocol models, the review table
-(doc/design_review.rst), the RTL, the testbench and its reference model, and CI. Rev A, rev B, both grades and the
-compact derivative are closed through layout, their own checks, hand-off views (doc/integration.rst) and sign-off,
-in releases 1.0 to 1.3. [doc/levels.rst](doc/levels.rst) gives the closure of each level.
+(doc/design_review.rst), the RTL, the testbench and its reference model, and CI. All six levels are closed through
+layout, their own checks, hand-off views (doc/integration.rst) and sign-off, rev A, rev B, both grades and the compact
+derivative in releases 1.0 to 1.3 and again in release 1.4, the 64 KiB derivative in release 1.4.
+[doc/levels.rst](doc/levels.rst) gives the closure of each level. CI passed 28 of 28 steps in 367 seconds from a clean
+clone of commit b8abae1 with an empty HOME, alone on the machine.
 
 Open:
 
-- The 64 KiB derivative is being built. Its targets and plan are in doc/levels.rst, and release 1.4 is planned as one
-  clean `make signoff` with `SIGNOFF PASS` on all six levels.
-- Seven mutants survive rev A's draw. Eight survive the draw on rev B's RTL, which both grades and the compact
-  derivative carry too (0, 12, 17, 30, 92, 96, 97 and 101). They are the seven and one that rev B's lock limit makes
+- Seven mutants survive rev A's draw. Eight survive the draw on rev B's RTL, which both grades and both derivatives
+  carry too (0, 12, 17, 30, 92, 96, 97 and 101; the 64 KiB derivative's draw on its own RTL at the same places). They are the seven and one that rev B's lock limit makes
   equal to the design. doc/testbench.rst (Mutants) gives for each why no sequence at the ports can tell it apart.
 - Under rev B's lock limit no stash writes through in fault-free operation, so the set path of the "stash fell back"
   bit cannot be reached from the ports. A unit bench sets, reads and clears it (`make revb-unit`). This stays open
   with the customer.
 - The timing models leave out path exceptions with `-through` or `-to` points and have not been used at chip level.
-- The record runs of release 1.3 lost the 133 MHz grade's sign-off run to lack of memory twice, so its record row is
-  release 1.2's. The release run of commit 319c281 signed it off and matched that row.
-- CI took 33 minutes on commit 82bd2ec, beside the release run, against the aim of about 20. Alone it took 10 to 12
-  minutes before the compact derivative's four steps (about 4 minutes) were added.
-- Under the release bars the sign-off command's DRC check runs without the kit's extra rules on a design of over
-  10,000 cells, and says so. The record run ran them and found every level clean.
 - The open items of the 133 MHz grade (lock check room, path classes read by the flow), of the low-power grade (clock
   insertion and skew, clock-pin power counted twice by the sign-off command, recovery's setup margin, the lock check's
-  registers on the tree, inferred gates outside wrappers) and of the compact derivative (routing reserve by the
-  western tags, lock check, the side-by-side tags trial, the channel's track model, the pin comparison) are listed
-  with their figures in [doc/levels.rst](doc/levels.rst).
+  registers on the tree, inferred gates outside wrappers), of the compact derivative (routing reserve by the
+  western tags, lock check, the side-by-side tags trial, the channel's track model, the pin comparison) and of the
+  64 KiB derivative (routing reserve by the western tags, the frozen comparison's start view, the channel's track
+  model, the limits of its bench's broken copy and random pools) are listed with their figures in
+  [doc/levels.rst](doc/levels.rst).
 
 ## Use
 
     make ci
 
 runs, from a clean checkout, the sign-off command's function checks on rev A and rev B, the benches' failing cases,
-the proofs of rev B's changes, the protocol models, a random sweep, the four-state reset check, and for rev A, both
-grades and the compact derivative the flow through global placement with its checks, its equivalence with the RTL and
-the sign-off command's early checks. It prints `N passed, N failed` and exits non-zero on any failure.
+the proofs of rev B's changes, the protocol models, a random sweep, the four-state reset check, the bench at 512 sets
+on the 64 KiB derivative's RTL, and for rev A, both grades and both derivatives the flow through global placement with
+its checks, its equivalence with the RTL and the sign-off command's early checks, in six lanes side by side. It prints
+`N passed, N failed` and exits non-zero on any failure.
 
     make signoff
 
-builds the five released levels from a clean checkout, runs the project's own checks and the sign-off command in full
-on each, and prints each step and verdict (`SIGNOFF_RELEASE=1` applies the release bars, `SIGNOFF_RECORD=0` leaves
-runs/signoff.csv alone). `make handoff` writes the hand-off views of the five signed-off levels to build/handoff/
-(doc/integration.rst). Each level also builds alone, and doc/levels.rst lists every level's checks and other targets:
+builds the six levels from a clean checkout, runs the project's own checks on each, and then the sign-off command in
+full on each, two at a time, and prints each step and verdict (`SIGNOFF_RELEASE=1` applies the release bars,
+`SIGNOFF_RECORD=0` leaves runs/signoff.csv alone). `make handoff` writes the hand-off views of the six levels to
+build/handoff/ (doc/integration.rst). Each level also builds alone, and doc/levels.rst lists every level's checks and
+other targets:
 
 | level | stages | sign-off run |
 |---|---|---|
@@ -104,7 +102,7 @@ runs/signoff.csv alone). `make handoff` writes the hand-off views of the five si
 | 133 MHz grade | `make g133-synth`, `g133-place`, `g133-route`, `g133-finish` | `make g133-signoff` |
 | low-power grade | `make lp-synth`, `lp-place`, `lp-cts`, `lp-route`, `lp-finish` | `make lp-signoff` |
 | compact derivative | `make compact-synth`, `compact-floorplan`, `compact-place`, `compact-cts`, `compact-route`, `compact-finish` | `make compact-signoff` |
-| 64 KiB derivative (being built) | `make 64k-synth`, `64k-floorplan`, `64k-place`, `64k-cts`, `64k-route`, `64k-finish` | `make 64k-signoff` |
+| 64 KiB derivative | `make 64k-synth`, `64k-floorplan`, `64k-place`, `64k-cts`, `64k-route`, `64k-finish` | `make 64k-signoff` |
 
 ## Needed tools
 

@@ -5,11 +5,13 @@ include tools/dft.mk
 include tools/power.mk
 include tools/bench.mk
 include eco/eco.mk
+include revc/revc.mk
 include grade/grade.mk
 include grade/lp.mk
 include grade/compact.mk
 include grade/64k.mk
 include tools/revb_bench.mk
+include tools/revc_bench.mk
 include tools/bench_64k.mk
 include flow/handoff.mk
 include tools/equivalence.mk

@@ -1,0 +1,420 @@
+import argparse
+import random
+import re
+import sys
+
+parser = argparse.ArgumentParser(description="Finds the nets of rev B's routed netlist that the rev C changes join, by "
+                                             "their logic function over named registers, and writes them as Tcl.")
+parser.add_argument("--netlist", required=True, help="rev B's final netlist")
+parser.add_argument("--liberty", required=True, help="the cell library, for the cells' functions")
+parser.add_argument("--out", required=True, help="Tcl file that sets eco_net(ROLE)")
+args = parser.parse_args()
+
+
+def fail(message):
+    sys.exit(f"find_nets: {message}")
+
+
+# cell functions
+library = open(args.liberty).read()
+functions = {}
+for cell in re.finditer(r'\n\s*cell\s*\(\s*"?(\w+)"?\s*\)\s*\{', library):
+    end = library.find("\n  cell", cell.end())
+    block = library[cell.end():end if end > 0 else len(library)]
+    for pin in re.finditer(r'pin\s*\(\s*"?(\w+)"?\s*\)\s*\{[^{}]*?function\s*:\s*"([^"]+)"', block):
+        functions.setdefault(cell.group(1), {})[pin.group(1)] = pin.group(2)
+if not functions:
+    fail(f"no cell functions in {args.liberty}")
+
+
+def python_expression(function):
+    return function.replace("!", " ~").replace("*", " & ").replace("+", " | ").replace("^", " ^ ")
+
+
+# netlist
+text = open(args.netlist).read()
+header = text.find(");")
+if header < 0:
+    fail(f"{args.netlist} holds no module")
+instances = {}
+for found in re.finditer(r"^\s*(\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", text[header + 2:], re.S | re.M):
+    master, name, pins = found.groups()
+    if master in ("module", "input", "output", "wire", "assign", "endmodule"):
+        continue
+    connections = {}
+    for pin in re.finditer(r"\.(\w+)\(\s*([^()]*?)\s*\)", pins):
+        connections[pin.group(1)] = pin.group(2).strip().lstrip("\\").strip()
+    instances[name.lstrip("\\")] = (master, connections)
+drivers = {}
+loads = {}
+for name, (master, connections) in instances.items():
+    outputs = functions.get(master, {})
+    for pin, net in connections.items():
+        if not net:
+            continue
+        if pin in outputs or (pin == "Q" and master.startswith("sg13g2_sdf")):
+            drivers[net] = (name, pin)
+        else:
+            loads.setdefault(net, []).append((name, pin))
+print(f"find_nets: {len(instances)} instances in {args.netlist}")
+
+
+def register(name):
+    pattern = re.compile(re.escape(name) + r"\$_\w+$")
+    found = [instance for instance in instances if pattern.match(instance)]
+    if len(found) != 1:
+        fail(f"{len(found)} registers match {name}")
+    return found[0]
+
+
+def q_net(name):
+    return instances[register(name)][1]["Q"]
+
+
+def d_net(name):
+    return instances[register(name)][1]["D"]
+
+
+def is_register(master):
+    return master.startswith("sg13g2_sdf") or master.startswith("RM_")
+
+
+# Truth tables over a few source nets, as integers with one bit for each assignment of the sources. Every net
+# whose whole fan-in cone lies within the sources (and tie cells) gets its table.
+def tables(sources):
+    count = len(sources)
+    full = (1 << (1 << count)) - 1
+    table = {}
+    for index, net in enumerate(variables_for(sources)):
+        table[sources[index]] = net
+    for name, (master, connections) in instances.items():
+        if master == "sg13g2_tielo":
+            table.setdefault(connections.get("L_LO"), 0)
+        elif master == "sg13g2_tiehi":
+            table.setdefault(connections.get("L_HI"), full)
+    pending = list(sources)
+    done = set()
+    while pending:
+        net = pending.pop()
+        for name, _ in loads.get(net, []):
+            if name in done:
+                continue
+            master, connections = instances[name]
+            outputs = functions.get(master)
+            if not outputs or any("IQ" in function for function in outputs.values()):
+                continue
+            inputs = {pin: other for pin, other in connections.items() if pin not in outputs}
+            if not all(other in table for other in inputs.values()):
+                continue
+            done.add(name)
+            values = {pin: table[other] for pin, other in inputs.items()}
+            for pin, function in outputs.items():
+                if pin in connections and connections[pin] not in table:
+                    table[connections[pin]] = eval(python_expression(function), {}, values) & full
+                    pending.append(connections[pin])
+    return table, full
+
+
+def variables_for(sources):
+    values, _ = variables(len(sources))
+    return values
+
+
+def variables(count):
+    full = (1 << (1 << count)) - 1
+    result = []
+    for index in range(count):
+        value = 0
+        block = 1 << index
+        # bit a of the table is set where bit index of the assignment a is set
+        pattern = ((1 << block) - 1) << block
+        period = block * 2
+        repeated = 0
+        for start in range(0, 1 << count, period):
+            repeated |= pattern << start
+        value = repeated & full
+        result.append(value)
+    return result, full
+
+
+def nets_with(table, value, full):
+    positive = sorted(net for net, found in table.items() if found == value)
+    negative = sorted(net for net, found in table.items() if found == full & ~value)
+    return positive, negative
+
+
+roles = {}
+notes = []
+missing = []
+
+
+def take(role, candidates, what, needed=True):
+    if not candidates:
+        if needed:
+            missing.append(what)
+        return False
+    roles[role] = candidates[0]
+    notes.append(f"{role} = {candidates[0]}: {what}")
+    return True
+
+
+# The cone of a net back to registers, macros, ties and ports, as source nets
+def cone_sources(net):
+    seen = set()
+    found = set()
+    pending = [net]
+    while pending:
+        current = pending.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        if current not in drivers:
+            found.add(current)
+            continue
+        master, connections = instances[drivers[current][0]]
+        if is_register(master) or master.startswith("sg13g2_tie"):
+            found.add(current)
+            continue
+        pending += [other for pin, other in connections.items() if pin not in functions.get(master, {})]
+    return sorted(found)
+
+
+# Random simulation of the cones of some nets, with some sources fixed; returns each net's value as an integer
+# with one bit for each of the rounds.
+def simulate(nets, fixed, rounds=512, seed=1):
+    sources = sorted({source for net in nets for source in cone_sources(net)})
+    generator = random.Random(seed)
+    mask = (1 << rounds) - 1
+    value = {}
+    for source in sources:
+        value[source] = fixed[source] if source in fixed else generator.getrandbits(rounds)
+    for name, (master, connections) in instances.items():
+        if master == "sg13g2_tielo":
+            value[connections.get("L_LO")] = 0
+        elif master == "sg13g2_tiehi":
+            value[connections.get("L_HI")] = mask
+
+    def evaluate(current):
+        if current in value:
+            return value[current]
+        master, connections = instances[drivers[current][0]]
+        outputs = functions[master]
+        inputs = {pin: evaluate(other) for pin, other in connections.items() if pin not in outputs}
+        pin = drivers[current][1]
+        value[current] = eval(python_expression(outputs[pin]), {}, inputs) & mask
+        return value[current]
+
+    sys.setrecursionlimit(100000)
+    return {net: evaluate(net) for net in nets}, value, mask
+
+
+# E1: the ring answer of an unlock write that a ring reset gave up
+# The acknowledge's next state takes the take (unlock_valid & unlock_ready) through one net; rev C gates it
+# with the new flop. The complement of the take and the take itself stand in rev B's netlist.
+unlock_valid = q_net("u_regs/unlock_valid")
+synced = q_net("u_regs/u_request_sync/second_stage")
+acknowledge = q_net("u_regs/acknowledge")
+roles["unlock_valid"] = unlock_valid
+roles["request_synced"] = synced
+roles["acknowledge"] = acknowledge
+roles["acknowledge_register"] = register("u_regs/acknowledge")
+roles["acknowledge_d"] = d_net("u_regs/acknowledge")
+table, full = tables([unlock_valid])
+take("unlock_valid_n", nets_with(table, full & ~variables(1)[0][0], full)[0], "~unlock_valid")
+
+
+def cone_nets(net, depth):
+    found = []
+    frontier = [net]
+    for _ in range(depth):
+        following = []
+        for current in frontier:
+            if current in found or current not in drivers:
+                continue
+            found.append(current)
+            master, connections = instances[drivers[current][0]]
+            if is_register(master):
+                continue
+            following += [other for pin, other in connections.items() if pin not in functions.get(master, {})]
+        frontier = following
+    return found
+
+
+# the unlock queue's ready: a net of unlock_valid's next-state cone that, with unlock_valid, makes a net of
+# the acknowledge's cone as their AND (the take) or its complement
+ready_candidates = [net for net in cone_nets(d_net("u_regs/unlock_valid"), 4) if net != unlock_valid]
+take_found = None
+for candidate in ready_candidates:
+    table, full = tables([unlock_valid, candidate])
+    bits, _ = variables(2)
+    positive, negative = nets_with(table, bits[0] & bits[1], full)
+    positive = [net for net in positive if net in cone_nets(roles["acknowledge_d"], 4)]
+    negative = [net for net in negative if net in cone_nets(roles["acknowledge_d"], 6)]
+    if positive and negative:
+        take_found = (candidate, positive[0], negative[0])
+        break
+if not take_found:
+    fail("no net of the acknowledge's cone is unlock_valid & unlock_ready with its complement")
+roles["unlock_ready"], roles["unlock_take"], roles["unlock_take_n"] = take_found
+notes.append(f"unlock_ready = {take_found[0]}, unlock_take = {take_found[1]}, unlock_take_n = {take_found[2]}")
+
+# E3: the line that the error address takes
+# Sign-off's worst cone runs through the select way, so rev C's terms come from the decision's way register:
+# for each way, whether the select stage's syndromes show an uncorrectable error in either half, and whether
+# they show any error. Where synthesis left no net for a way's term, the change builds it from the halves.
+issue_cycle = q_net("u_request/issue_cycle")
+table, full = tables([issue_cycle])
+take("issue_n", nets_with(table, full & ~variables(1)[0][0], full)[0], "~issue_cycle")
+roles["issue_cycle"] = issue_cycle
+roles["way0"] = q_net("u_tag_pipe/decision[50]")
+roles["way1"] = q_net("u_tag_pipe/decision[51]")
+
+# the columns of the data code, for the decoder's terms
+columns = [code for code in range(256) if bin(code).count("1") == 3]
+columns += [((0x1f << shift) | (0x1f >> (8 - shift))) & 0xff for shift in range(8)]
+column_set = set(columns)
+
+
+def half_terms(syndrome_bits, bits, full):
+    # uncorrectable: nonzero and neither a data column nor a single check bit
+    nonzero = 0
+    for bit in bits:
+        nonzero |= bit
+    correctable = 0
+    for code in column_set | {1 << row for row in range(8)}:
+        term = full
+        for row in range(8):
+            term &= bits[row] if (code >> row) & 1 else ~bits[row]
+        correctable |= term
+    return nonzero & ~correctable & full, nonzero & full
+
+
+for way in range(4):
+    syndrome = [q_net(f"u_read_select/transport_syndrome[{way}][{bit}]") for bit in range(16)]
+    table, full = tables(syndrome)
+    bits, _ = variables(16)
+    double = []
+    nonzero = []
+    for half in range(2):
+        d, n = half_terms(syndrome, bits[8 * half:8 * half + 8], full)
+        double.append(d)
+        nonzero.append(n)
+    for role, value, what in ((f"uncorrectable{way}", double[0] | double[1], "an uncorrectable error in either half"),
+                              (f"error{way}", nonzero[0] | nonzero[1], "any error in either half")):
+        positive, negative = nets_with(table, value, full)
+        if not take(role, positive, f"way {way}: {what}", False):
+            take(role + "_n", negative, f"way {way}: {what}, or its complement", role.startswith("uncorrectable"))
+    for half in range(2):
+        positive, negative = nets_with(table, nonzero[half] & ~double[half] & full, full)
+        if not take(f"single{way}_{half}", positive, f"way {way} half {half}: a correctable error", False):
+            take(f"single{way}_{half}_n", negative, f"way {way} half {half}: a correctable error or its complement")
+        positive, negative = nets_with(table, double[half], full)
+        if not take(f"uncorrectable{way}_{half}", positive, f"way {way} half {half}: an uncorrectable error", False):
+            take(f"uncorrectable{way}_{half}_n", negative, f"way {way} half {half}: an uncorrectable error, or its complement", False)
+        positive, negative = nets_with(table, nonzero[half], full)
+        if not take(f"error{way}_{half}", positive, f"way {way} half {half}: any error", False):
+            take(f"error{way}_{half}_n", negative, f"way {way} half {half}: any error, or its complement", False)
+
+# the acknowledge's own load of the take, which rev C gates; the lock manager's loads stay
+ack_cone = cone_nets(roles["acknowledge_d"], 3)
+pins = []
+for name, pin in loads.get(roles["unlock_take"], []):
+    master, connections = instances[name]
+    outputs = [net for port, net in connections.items() if port in functions.get(master, {})]
+    if any(net in ack_cone for net in outputs):
+        pins.append(f"{name} {pin}")
+if len(pins) != 1:
+    fail(f"{len(pins)} loads of the take lie in the acknowledge's cone")
+roles["acknowledge_take_pin"] = pins[0]
+notes.append(f"acknowledge_take_pin = {pins[0]}: the take's load in the acknowledge's next state")
+
+# the tag errors of the cycle: the next states of the two tag event registers
+roles["tag_corrected_d"] = d_net("u_tag_pipe/ecc_tag_corrected")
+roles["tag_uncorrectable_d"] = d_net("u_tag_pipe/ecc_tag_uncorrectable")
+
+# The error address's line select. Each bit's next state is count_beat ? (issue_cycle ? decision.line :
+# look_s.line) : transport.line, and the middle term is the decision register's own next state. The select is
+# the net of all these cones for which random states bear that out; its loads towards the data-error
+# registers stay on it, and the others, towards the line bits, move to rev C's select.
+line_d = [d_net(f"u_tag_pipe/ecc_line_address[{bit}]") for bit in range(27)]
+held_line = [d_net(f"u_tag_pipe/decision[{57 + bit}]") for bit in range(27)]
+transport_line = [q_net(f"u_tag_pipe/transport[{6 + bit}]") for bit in range(27)]
+data_d = [d_net("u_tag_pipe/ecc_data_corrected"), d_net("u_tag_pipe/ecc_data_uncorrectable")]
+common = set(cone_nets(line_d[0], 10))
+for net in line_d[1:] + data_d:
+    common &= set(cone_nets(net, 10))
+select_found = None
+for candidate in sorted(common):
+    master = instances[drivers[candidate][0]][0]
+    if re.match(r"sg13g2_(buf|inv)", master) or is_register(master):
+        continue
+    values, _, mask = simulate(line_d + held_line + transport_line + [candidate], {}, rounds=256, seed=3)
+    select = values[candidate]
+    if all(values[line_d[bit]] == ((select & values[transport_line[bit]]) | (~select & mask & values[held_line[bit]]))
+           for bit in range(27)):
+        select_found = candidate
+        break
+if not select_found:
+    fail("no net is the error address's line select (~count_beat)")
+roles["count_beat_n"] = select_found
+data_cone = set(cone_nets(data_d[0], 4)) | set(cone_nets(data_d[1], 4))
+line_loads = []
+for name, pin in loads.get(select_found, []):
+    master, connections = instances[name]
+    outputs = [net for port, net in connections.items() if port in functions.get(master, {})]
+    if not any(net in data_cone for net in outputs):
+        line_loads.append(name)
+roles["line_select_loads"] = " ".join(sorted(line_loads))
+notes.append(f"count_beat_n = {select_found}: the error address's line select, complemented, "
+             f"{len(line_loads)} of {len(loads.get(select_found, []))} loads towards the line bits")
+
+# revision: INFO[15:12] reads 2. Rev B's spare mux sets bit 12 at INFO from its own address decode; rev C
+# clears that bit again and sets bit 13 the same way.
+for role, net in (("address_info", "eco_revision_address_info"), ("revb_read_data12", "eco_revision_read_data")):
+    if net not in drivers:
+        fail(f"rev B's net {net} is missing")
+    roles[role] = net
+roles["revb_revision_mux"] = drivers["eco_revision_read_data"][0]
+if instances[roles["revb_revision_mux"]][0] != "sg13g2_mux2_1":
+    fail(f"rev B's revision bit is not driven by a spare mux2")
+
+
+# The read-data bit that the answer register takes: with the register's Q and perform as the other
+# sources, the D pin is perform ? X : Q for exactly one net X of its cone.
+address = [q_net(f"u_ring_node/request_address[{bit}]") for bit in range(8)]
+ready = q_net("u_tag_pipe/core_ready")
+
+
+def read_data_net(answer):
+    name = register(answer)
+    q = instances[name][1]["Q"]
+    d = instances[name][1]["D"]
+    for candidate in cone_nets(d, 6):
+        if candidate == d:
+            continue
+        sources = [q, candidate, synced, ready, acknowledge, unlock_valid]
+        table, full = tables(sources)
+        bits, _ = variables(len(sources))
+        perform = bits[2] & bits[3] & ~bits[4] & ~bits[5] & full
+        if table.get(d) == (perform & bits[1]) | (~perform & bits[0]) & full:
+            return candidate
+    fail(f"no net of the cone of {answer} D is the read data")
+
+
+roles["read_data13"] = read_data_net("u_regs/answer_data[13]")
+roles["answer13_d"] = d_net("u_regs/answer_data[13]")
+fixed = {address[bit]: 0 for bit in range(8)}
+values, _, _ = simulate([roles["read_data13"]], fixed, rounds=256, seed=5)
+if values[roles["read_data13"]] != 0:
+    fail(f"{roles['read_data13']} is not 0 at INFO in rev B")
+notes.append(f"read_data13 = {roles['read_data13']}: reads 0 at INFO in 256 random states")
+
+if missing:
+    fail("no net is " + "; no net is ".join(missing))
+
+with open(args.out, "w") as channel:
+    for role in sorted(roles):
+        channel.write(f"set eco_net({role}) {{{roles[role]}}}\n")
+for note in notes:
+    print(f"find_nets: {note}")
+print(f"find_nets: {len(roles)} roles written to {args.out}")

@@ -258,63 +258,6 @@ if not take_found:
 roles["unlock_ready"], roles["unlock_take"], roles["unlock_take_n"] = take_found
 notes.append(f"unlock_ready = {take_found[0]}, unlock_take = {take_found[1]}, unlock_take_n = {take_found[2]}")
 
-# E3: the line that the error address takes
-# Sign-off's worst cone runs through the select way, so rev C's terms come from the decision's way register:
-# for each way, whether the select stage's syndromes show an uncorrectable error in either half, and whether
-# they show any error. Where synthesis left no net for a way's term, the change builds it from the halves.
-issue_cycle = q_net("u_request/issue_cycle")
-table, full = tables([issue_cycle])
-take("issue_n", nets_with(table, full & ~variables(1)[0][0], full)[0], "~issue_cycle")
-roles["issue_cycle"] = issue_cycle
-roles["way0"] = q_net("u_tag_pipe/decision[50]")
-roles["way1"] = q_net("u_tag_pipe/decision[51]")
-
-# the columns of the data code, for the decoder's terms
-columns = [code for code in range(256) if bin(code).count("1") == 3]
-columns += [((0x1f << shift) | (0x1f >> (8 - shift))) & 0xff for shift in range(8)]
-column_set = set(columns)
-
-
-def half_terms(syndrome_bits, bits, full):
-    # uncorrectable: nonzero and neither a data column nor a single check bit
-    nonzero = 0
-    for bit in bits:
-        nonzero |= bit
-    correctable = 0
-    for code in column_set | {1 << row for row in range(8)}:
-        term = full
-        for row in range(8):
-            term &= bits[row] if (code >> row) & 1 else ~bits[row]
-        correctable |= term
-    return nonzero & ~correctable & full, nonzero & full
-
-
-for way in range(4):
-    syndrome = [q_net(f"u_read_select/transport_syndrome[{way}][{bit}]") for bit in range(16)]
-    table, full = tables(syndrome)
-    bits, _ = variables(16)
-    double = []
-    nonzero = []
-    for half in range(2):
-        d, n = half_terms(syndrome, bits[8 * half:8 * half + 8], full)
-        double.append(d)
-        nonzero.append(n)
-    for role, value, what in ((f"uncorrectable{way}", double[0] | double[1], "an uncorrectable error in either half"),
-                              (f"error{way}", nonzero[0] | nonzero[1], "any error in either half")):
-        positive, negative = nets_with(table, value, full)
-        if not take(role, positive, f"way {way}: {what}", False):
-            take(role + "_n", negative, f"way {way}: {what}, or its complement", role.startswith("uncorrectable"))
-    for half in range(2):
-        positive, negative = nets_with(table, nonzero[half] & ~double[half] & full, full)
-        if not take(f"single{way}_{half}", positive, f"way {way} half {half}: a correctable error", False):
-            take(f"single{way}_{half}_n", negative, f"way {way} half {half}: a correctable error or its complement")
-        positive, negative = nets_with(table, double[half], full)
-        if not take(f"uncorrectable{way}_{half}", positive, f"way {way} half {half}: an uncorrectable error", False):
-            take(f"uncorrectable{way}_{half}_n", negative, f"way {way} half {half}: an uncorrectable error, or its complement", False)
-        positive, negative = nets_with(table, nonzero[half], full)
-        if not take(f"error{way}_{half}", positive, f"way {way} half {half}: any error", False):
-            take(f"error{way}_{half}_n", negative, f"way {way} half {half}: any error, or its complement", False)
-
 # the acknowledge's own load of the take, which rev C gates; the lock manager's loads stay
 ack_cone = cone_nets(roles["acknowledge_d"], 3)
 pins = []
@@ -328,11 +271,19 @@ if len(pins) != 1:
 roles["acknowledge_take_pin"] = pins[0]
 notes.append(f"acknowledge_take_pin = {pins[0]}: the take's load in the acknowledge's next state")
 
-# the tag errors of the cycle: the next states of the two tag event registers
-roles["tag_corrected_d"] = d_net("u_tag_pipe/ecc_tag_corrected")
-roles["tag_uncorrectable_d"] = d_net("u_tag_pipe/ecc_tag_uncorrectable")
+# E3: tag errors a cycle later. Each tag event register gets a spare flop behind it, and the register block's
+# loads move to that flop, so that a tag error reaches it in the cycle after the data errors of its slot.
+for kind in ("corrected", "uncorrectable"):
+    name = register(f"u_tag_pipe/ecc_tag_{kind}")
+    roles[f"tag_{kind}_register"] = name
+    roles[f"tag_{kind}"] = instances[name][1]["Q"]
+    kept = [f"{inst} {pin}" for inst, pin in loads.get(roles[f"tag_{kind}"], []) if pin == "SCD"]
+    moved = [f"{inst} {pin}" for inst, pin in loads.get(roles[f"tag_{kind}"], []) if pin != "SCD"]
+    if not moved:
+        fail(f"ecc_tag_{kind} has no load but scan")
+    notes.append(f"tag_{kind} = {roles[f'tag_{kind}']}: {len(moved)} loads move, {len(kept)} scan input stays")
 
-# The error address's line select. Each bit's next state is count_beat ? (issue_cycle ? decision.line :
+# The error address's line select, which the poison joins. Each bit's next state is count_beat ? (issue_cycle ? decision.line :
 # look_s.line) : transport.line, and the middle term is the decision register's own next state. The select is
 # the net of all these cones for which random states bear that out; its loads towards the data-error
 # registers stay on it, and the others, towards the line bits, move to rev C's select.

@@ -4,7 +4,8 @@ Protocol models
 The ordering rules of ``l2c_request``, ``l2c_tag_pipe`` and ``l2c_lock_manager`` are checked in two Murphi models
 before their RTL is written. The message model treats each lookup as one step and checks what the ports and the cache
 hold. The pipeline model runs the tag pipeline cycle by cycle with its tables and checks that every decision sees the
-current tag words and current data. Both models are in ``model/`` and are checked by rumur. ``make model`` generates,
+current tag words and current data. A third model checks the handshake between ``l2c_ring_node`` and ``l2c_regs``
+under either reset. The models are in ``model/`` and are checked by rumur. ``make model`` generates,
 compiles and runs them into ``build/model/`` and fails on any error or on a run longer than five minutes.
 
 Every rule that the models check is a constant (``RULE_...``) in the model. ``make model-counterexamples`` runs each
@@ -82,6 +83,142 @@ It leaves out more than one set (so it does not use the allowance for other sets
 values, the stash port and the unlock queue, replays (a dropped lookup is gone and may be sent again), and the round-
 robin pointer, whose value is replaced by a free choice of the first way searched. Lookups are assumed to issue in
 even cycles only.
+
+Handshake model
+---------------
+
+``model/handshake.m`` holds the four-phase handshake between ``l2c_ring_node`` on ``ring_clk`` and ``l2c_regs`` on
+``clk`` as the RTL builds it. The ring side has the node's four states, ``request``, the request fields (no reset,
+loaded in ``IDLE``) and the two-flop synchronizers of ``acknowledge`` (reset to 1) and ``core_ready`` (reset to 0). The
+core side has the two-flop synchronizer of ``request``, ``perform``, ``acknowledge``, the answer fields (no reset,
+loaded at ``perform``), the unlock hold (``unlock_valid`` until the unlock queue's take) and rev C's flag. Each reset is
+asserted at any time, its pin rises at any later time, and its synchronizer keeps the logic in reset for two more edges
+of its clock. ``core_ready`` is low from ``rst_n`` falling until the sweep ends.
+
+One rule firing is one edge of one clock, one reset pin changing, or the end of the sweep. The edges of the two clocks
+interleave freely, with two limits taken from the ``func`` mode:
+
+================================= ======= ==========================================================================
+constant                          value   reason
+================================= ======= ==========================================================================
+``CORE_EDGES_PER_RING``           3       least ``clk`` edges between two ``ring_clk`` edges (6 in ``func``). The
+                                          register block reads the request fields at most three ``clk`` edges
+                                          after ``request`` rises, and the fields must hold until then. With 2, the
+                                          model performs a frame that overwrote the fields during a ring reset, in
+                                          either revision (11 steps).
+``SWEEP_RING_EDGES``              4       least ``ring_clk`` edges from ``rst_n`` falling to ``core_ready`` rising
+                                          (the sweep takes about 43)
+``IDS``                           3       identity tags of accesses, reused once no register holds them
+================================= ======= ==========================================================================
+
+The ring master sends ``UNLOCK`` writes and ``INFO`` reads, one at a time, each with its own tag, and may send a
+request while the node is held in reset (``FRAMES_IN_RESET``), where the interface says it is dropped. ``unlock_ready``
+is a free input at every ``clk`` edge, so the take can fall in any cycle. The ring master can also stop sending and
+resetting at any time.
+
+============================================================= =========================================================
+check                                                         meaning
+============================================================= =========================================================
+answer of another access given to the ring                    the answer fields that the node takes belong to its
+                                                              own access
+unlock answered OK before the queue took it                   an ``UNLOCK`` is answered only after the take
+access performed that the ring node never requested           the core side performs only the fields of a raised
+                                                              request
+access performed twice                                        each access is performed at most once
+unlock taken twice                                            each unlock write reaches the queue at most once
+a drained handshake settles (liveness)                        once the ring master has stopped, a state with both
+                                                              domains out of reset and nothing pending can always be
+                                                              reached
+cover: take in the ``clk`` cycle that sets the flag           the take meets the first cycle in which
+                                                              ``request_synced`` reads 0 with an unlock held
+cover: take with a new request waiting after a ring reset     the take of rev C's E1 case, with the flag set
+============================================================= =========================================================
+
+A ``CORE_RESET`` answer and an access cut by a reset may or may not have been performed, and are not checked further. A
+cover that is never reached fails the run. The model leaves out register contents and data, the unlock queue's own
+logic, status-3 answers (the one-request rule is assumed), passing frames, which only keep the node longer in
+``ANSWER``, ``test_mode``, and an answer lost on the ring after it has been taken.
+
+``RULE_DROPPED_FLAG`` selects rev C's flag (false gives rev A's and rev B's handshake), and ``RULE_TAKE_WINS`` makes the
+take win over the flag's set. The model is checked on one thread, so that its error traces are the shortest and repeat.
+
+======================================== ========= ============ ======== ==========================================
+run                                      states    rules fired  time     result
+======================================== ========= ============ ======== ==========================================
+``make model``, rev C's rule             26,887    110,055      < 1 s    error: access performed that the ring
+                                                                         node never requested (36 steps)
+rev C's rule, ``FRAMES_IN_RESET`` false  36,030    148,066      1 s      no error, liveness holds, covers reached
+                                                                         22 and 92 times
+``RULE_DROPPED_FLAG`` false (rev A, B)   26,009    106,630      < 1 s    error: unlock answered OK before the
+                                                                         queue took it (34 steps)
+``RULE_TAKE_WINS`` false                 26,125    107,327      < 1 s    error: access performed twice (35 steps)
+======================================== ========= ============ ======== ==========================================
+
+With ``CORE_EDGES_PER_RING`` at 6, rev C's rule gives the same error (60 steps), and with ``FRAMES_IN_RESET`` false it
+gives none (64,420 states).
+
+Rev A's trace
+~~~~~~~~~~~~~
+
+``RULE_DROPPED_FLAG`` false gives erratum E1 as the trace below. The ``ring_clk`` edges are counted from the rise of
+``ring_rst_n``, and the unlock queue is full (``unlock_ready`` low) except in step 4.
+
+==== =============================================================================================================
+step event
+==== =============================================================================================================
+1    An ``UNLOCK`` write of line M arrives at the node, and ``request`` rises at the next ``ring_clk`` edge. At the
+     third ``clk`` edge after that the register block performs M: ``unlock_valid`` rises, the answer fields take
+     M's answer (OK, data 1), and ``acknowledge`` stays low because the queue is full.
+2    ``ring_rst_n`` falls and rises. ``request`` falls, and two ``clk`` edges later ``request_synced`` is low.
+3    Edges 1 and 2 after release keep the node in reset. At edge 3 the node runs and samples ``acknowledge`` low
+     into the first synchronizer flop. No frame arrives.
+4    At the third ``clk`` edge after edge 3, the queue takes M: ``unlock_valid`` falls and ``acknowledge`` rises,
+     although ``request_synced`` is low.
+5    Edge 4: an ``UNLOCK`` write of line N arrives (``LAUNCH``). The first synchronizer flop samples
+     ``acknowledge`` high. At the next ``clk`` edge ``acknowledge`` falls, so it was high for one ``clk`` cycle.
+6    Edge 5: ``LAUNCH`` sees the low sample of edge 3 and raises ``request`` for N, while the high sample moves on.
+7    At the third ``clk`` edge after edge 5, N is performed: ``unlock_valid`` rises and the queue is full again.
+8    Edge 6: ``WAIT`` sees ``acknowledge`` high, lowers ``request`` and answers N with status OK while N is still
+     held in ``l2c_regs``. When the queue takes N later, its ``acknowledge`` can answer the next access in turn.
+==== =============================================================================================================
+
+The ring master sees an ``UNLOCK`` of N answered OK before it has reached the queue, and a core reset in between would
+leave N locked. The pulse of step 4 is one ``clk`` cycle wide, so in the ``func`` mode it is caught only when the take
+falls in the last ``clk`` cycle before a ``ring_clk`` edge. The plan's failing case, in which the take falls after the
+core side has seen the new request and that access gets M's answer and is not performed, is the shortest error when the
+take is allowed only while ``request_synced`` is high ("answer of another access given to the ring", 42 steps).
+
+Rev C's rule
+~~~~~~~~~~~~
+
+Rev C's flag, as its patch of ``l2c_regs`` gives it, removes both forms, and with ``FRAMES_IN_RESET`` false the model
+finds no error. It opens another one, because the access after the take is performed from ``request_synced`` and the
+request fields without a fresh look at ``request``, and a ring reset may already have taken that request away and let a
+dropped frame reload the fields.
+
+==== =============================================================================================================
+step event
+==== =============================================================================================================
+1    As rev A's steps 1 and 2 with M held, and the flag is set in the ``clk`` cycle after ``request_synced`` falls.
+2    Edge 4 after release: an ``UNLOCK`` of N arrives, and ``request`` rises at edge 5. The core side sees it but
+     does not perform it, because M is held.
+3    At the third ``clk`` edge after edge 5 the queue takes M. The flag clears and ``acknowledge`` stays low.
+4    Before the next ``clk`` edge, ``ring_rst_n`` falls and a ``ring_clk`` edge brings a request (an ``UNLOCK`` of
+     P). The node drops it, but the request fields, which load in ``IDLE``, take P's write, register and data.
+5    At the next ``clk`` edge ``request_synced`` still reads 1, ``acknowledge`` and ``unlock_valid`` are low, so
+     the register block performs P, whose frame the node dropped and never requested.
+==== =============================================================================================================
+
+The window is about one ``clk`` cycle after the take and does not close with a larger clock ratio. The model finds no
+error once no frame reaches the request fields while the node is in reset, which in the RTL would mean loading them
+only out of reset. Until the specification settles this case, ``make model`` fails on the handshake model with the trace
+above.
+
+The take meets every ``clk`` cycle around the fall of ``request_synced``, including the cycle that sets the flag (the
+review's case of a reset at the take, RC5): the first cover is reached 22 times in the run without frames in reset,
+which passes. With the set winning (``RULE_TAKE_WINS`` false) the take falls in the last cycle in which
+``request_synced`` reads 0 before N's request is seen, the flag stays set with no unlock held, and N is taken without
+``acknowledge`` and then performed again.
 
 Results
 -------

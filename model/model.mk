@@ -1,5 +1,5 @@
 MODEL_BUILD := build/model
-MODEL_NAMES := messages pipeline
+MODEL_NAMES := messages pipeline handshake
 MODEL_TIME_LIMIT := 300
 MODEL_RUMUR := rumur
 MODEL_CC := gcc
@@ -9,6 +9,10 @@ MESSAGES_RULES := RULE_SPARE_BUFFER RULE_VICTIM_NOT_PENDING RULE_LOCKED_SET_BUFF
   RULE_HIT_FIRST RULE_UNLOCK_WAITS_IN_PORT RULE_STASH_HELD RULE_SAME_ID_REPLAY RULE_LINE_HAZARD
 PIPELINE_RULES := RULE_OVERRIDE RULE_QUEUE_COPY RULE_VICTIM_NOT_PENDING RULE_RECHECK_AT_SELECT \
   RULE_SAME_SET_GAP RULE_FILL_SLOT_GAP
+HANDSHAKE_RULES := RULE_DROPPED_FLAG RULE_TAKE_WINS ASSUME_NO_FRAME_IN_RESET
+
+# The handshake model is checked on one thread, so that its error traces are the shortest and the same in every run.
+HANDSHAKE_RUMUR_FLAGS := --threads 1
 
 .PHONY: model model-counterexamples model-tools
 
@@ -20,7 +24,7 @@ model-tools:
 .PRECIOUS: $(MODEL_BUILD)/%.c
 
 $(MODEL_BUILD)/%.c: model/%.m | model-tools
-	$(MODEL_RUMUR) --quiet --output $@ $<
+	$(MODEL_RUMUR) --quiet $(if $(filter handshake,$*),$(HANDSHAKE_RUMUR_FLAGS)) --output $@ $<
 
 $(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
 	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
@@ -43,14 +47,15 @@ model: $(MODEL_NAMES:%=$(MODEL_BUILD)/%.verifier)
 # Each rule switched off must give an error. The spare-buffer deadlock needs one request in flight for each
 # buffer but one, so it is shown with three buffers and three requests; four buffers would need four.
 model-counterexamples: | model-tools
-	@for item in $(MESSAGES_RULES:%=messages:%) $(PIPELINE_RULES:%=pipeline:%); do \
+	@for item in $(MESSAGES_RULES:%=messages:%) $(PIPELINE_RULES:%=pipeline:%) $(HANDSHAKE_RULES:%=handshake:%); do \
 	  name=$${item%%:*}; \
 	  rule=$${item#*:}; \
 	  base=$(MODEL_BUILD)/counterexamples/$$name.$$rule; \
 	  sed "s/^  $$rule: true;/  $$rule: false;/" model/$$name.m > $$base.m; \
 	  if [ $$rule = RULE_SPARE_BUFFER ]; then sed -i 's/^  REQUESTS: 2;/  REQUESTS: 3;/; s/^  BUFFERS: 4;/  BUFFERS: 3;/' $$base.m; fi; \
 	  grep -q "^  $$rule: false;" $$base.m || { echo "model $$name: $$rule not found"; exit 1; }; \
-	  $(MODEL_RUMUR) --quiet --output $$base.c $$base.m || exit 1; \
+	  flags=; if [ $$name = handshake ]; then flags="$(HANDSHAKE_RUMUR_FLAGS)"; fi; \
+	  $(MODEL_RUMUR) --quiet $$flags --output $$base.c $$base.m || exit 1; \
 	  $(MODEL_CC) $(MODEL_CFLAGS) -o $$base.verifier $$base.c -lpthread || exit 1; \
 	  timeout $(MODEL_TIME_LIMIT) $$base.verifier > $$base.log 2>&1; \
 	  status=$$?; \

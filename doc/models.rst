@@ -214,7 +214,7 @@ The window is about one ``clk`` cycle after the take and does not close with a l
 error once no frame reaches the request fields while the node is in reset, which in the RTL would mean loading them
 only out of reset, a change to the ring node that no spare-cell change of rev C makes. ``make model`` therefore checks rev
 C's rule under ``ASSUME_NO_FRAME_IN_RESET``, and ``make model-counterexamples`` shows the trace above without it. The
-case stays open: it is listed with the errata's open items, and no bench run reaches it.
+case stays open: it is listed with the errata's open items, and the bench has no case for it.
 
 The take meets every ``clk`` cycle around the fall of ``request_synced``, including the cycle that sets the flag (the
 review's case of a reset at the take, RC5): the first cover is reached 22 times in the run without frames in reset,

@@ -8,15 +8,17 @@ and write-through stashes leave over an AXI4 master port. Control and status reg
 
 The top level is ``vltava_l2c`` with one parameter, ``LINE_BUFFERS`` (default 4, accepted range 4 to 7). With the default, at most three fills are outstanding.
 
-The block comes in three grades and two derivatives with the same ports. The 120 MHz block is delivered as rev A, ``vltava_l2c``,
-and its metal-only respin rev B, ``vltava_l2c_revb``. The 133 MHz grade, ``vltava_l2c_133``, carries rev B's function (the
-lock limit, the "stash fell back" bit and revision 1 in ``INFO``) and differs from rev B only in its core clock period.
-The low-power grade, ``vltava_l2c_lp``, runs at 120 MHz and has rev B's ports, registers and register map, with the same
+The block comes in three grades and two derivatives with the same ports. The 120 MHz block is delivered as rev A,
+``vltava_l2c``, its metal-only respin rev B, ``vltava_l2c_revb``, and its second metal-only respin rev C,
+``vltava_l2c_revc``. Rev C has rev B's function with errata E1 and E3 fixed (Errata, below) and reads revision 2 in
+``INFO``. Erratum E2 remains in rev C. The 133 MHz grade, ``vltava_l2c_133``, carries rev B's function (the lock limit,
+the "stash fell back" bit and revision 1 in ``INFO``) and differs from rev B only in its core clock period. The
+low-power grade, ``vltava_l2c_lp``, runs at 120 MHz and has rev B's ports, registers and register map, with the same
 lock limit, "stash fell back" bit and revision 1. Its clock gates are inferred in synthesis and change nothing seen at
-the ports. The compact derivative, ``vltava_l2c_compact``, runs at 120 MHz in a lower outline for another chip, and
-its ports, registers and register map are rev B's, with the same lock limit, "stash fell back" bit and revision 1. Its
-pins keep rev A's order and layers on every edge, and the north and south pins rev A's x positions. Rev A, rev B, the
-grades and the compact derivative are the 32 KiB levels.
+the ports. The compact derivative, ``vltava_l2c_compact``, runs at 120 MHz in a lower outline for another chip, and its
+ports, registers and register map are rev B's, with the same lock limit, "stash fell back" bit and revision 1. Its pins
+keep rev A's order and layers on every edge, and the north and south pins rev A's x positions. Rev A, rev B, the grades
+and the compact derivative are the 32 KiB levels.
 
 The 64 KiB derivative, ``vltava_l2c_64k``, runs at 120 MHz and holds 64 KiB in four ways of 512 sets with 32-byte
 lines. Its ports and function are rev B's, with the same lock limit, "stash fell back" bit and revision 1, and it
@@ -98,7 +100,10 @@ While ``ring_rst_n`` is low, ``ring_out_valid`` is low and every frame that arri
 the ring node to idle. A register access that the node had passed to the core side before the reset may or may not be
 performed, and its answer is dropped, so the ring master must repeat an access whose answer it did not receive. A ring
 reset never stops the core side, and it never makes the core side perform an access that was not requested or perform one
-access twice. The reset synchronizer holds the node in reset for two more ``ring_clk`` edges after ``ring_rst_n`` rises,
+access twice. The answer of an access that the node gave up in a ring reset is never given to a later access: the
+first access after a ring reset is performed, and answered as its own, also when an ``UNLOCK`` write was held across
+the reset by a full unlock queue. It is then performed once that write has entered the queue. Rev A and rev B break
+this rule (E1). The reset synchronizer holds the node in reset for two more ``ring_clk`` edges after ``ring_rst_n`` rises,
 so frames sampled at those two edges are dropped. A frame sampled at the third edge is handled normally.
 
 Ring access during core reset
@@ -190,6 +195,18 @@ from memory and written back to memory without allocating a way.
 
 A write narrower than a 64-bit word is a read-modify-write of that word, and a later write to the same word waits until
 the earlier one has been written, so two writes to one word with complementary strobes leave both sets of bytes.
+
+A write hit merges its bytes into each 64-bit half as read. Every level, rev C included, stores the merged half with
+fresh check bits even when its read had an uncorrectable error, and counts nothing for the write, so later reads of the
+half return its corrupted bits with OKAY (E2).
+
+The fix of E2 is specified for the stepping that makes it, which no level does yet. When the read of a half has an
+uncorrectable error and the strobes leave a byte of the half uncovered, the half is stored poisoned: the merged data,
+with check bits 0 and 1 of its code word inverted. Any two inverted check bits decode as uncorrectable, so every later
+read of the half answers SLVERR with the merged data, until a write that covers the whole half, a stash or a fill
+replaces it. A write that covers all eight bytes of such a half stores it clean. Each half follows the strobes of its
+own beat, so one two-beat write can poison one half and store another clean. B is OKAY in every case, and the
+poisoning is counted and logged (Error counts and error address).
 
 Ordering
 ~~~~~~~~
@@ -338,7 +355,7 @@ Reset values are 0 unless the table gives another.
 ========= ================ ====== =====================================================================================
 address   name             access contents
 ========= ================ ====== =====================================================================================
-0x00      ``INFO``         R      [7:0] 0x4C, [11:8] ``LINE_BUFFERS``, [15:12] revision (0 for rev A, 1 for rev B, both grades and both derivatives),
+0x00      ``INFO``         R      [7:0] 0x4C, [11:8] ``LINE_BUFFERS``, [15:12] revision (0 for rev A, 1 for rev B, both grades and both derivatives, 2 for rev C),
                                   [19:16] size, log2(sets) - 8 (0 in the 32 KiB levels, 1 in the 64 KiB derivative)
 0x01      ``ECC_COUNT``    R/W    [15:0] corrected errors, [31:16] uncorrectable errors, data and tag, both saturating; a write clears
 0x02      ``ECC_ADDRESS``  R      [26:0] line address of the latest error, [28:27] kind (1 data corrected, 2 data
@@ -359,6 +376,58 @@ is answered OK and has no effect.
 The overflow log holds the first eight failed locks since it was last cleared, in order. A failure after the eighth sets
 the overrun bit and is not logged, but still sets its bitmap bit.
 
+Error counts and error address
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Data errors are counted in the beats that a read returns and in those that an eviction carries, once a beat for each
+class of error found in it. Tag errors are counted in every way that a lookup reads. Write hits are never counted in any
+level, rev C included. With the fix of E2, a write hit that poisons a half counts one uncorrectable data error, however
+many halves of either beat it poisons. ``ECC_ADDRESS`` holds the kind and line of the latest error.
+
+==================================== ===================== =======================================================
+event                                kind                  line
+==================================== ===================== =======================================================
+error in a beat that a read returns  1 or 2                the read's line
+error in a beat that an eviction     1 or 2                the line of the request whose miss made the eviction
+carries
+tag error                            3                     the line of the lookup that read it
+write hit that poisons a half, with  2                     the write's line
+the fix of E2 only
+==================================== ===================== =======================================================
+
+Lookups follow one another in slots of two cycles, and each event is counted in one cycle, which the following table
+gives relative to the first beat of the same lookup (cycle 0).
+
+================================= =======================================================================
+event                             cycle in which it is counted
+================================= =======================================================================
+data error in the first beat      0
+data error in the second beat     1, which is cycle -1 of the lookup one slot later
+poisoning write hit, with the     1, the cycle of the second beat of a read, in which the write counts no
+fix of E2 only                    beat
+tag error, rev C                  0, one cycle after the data errors of the second beat of the lookup one
+                                  slot earlier
+tag error, rev A and rev B        -1, the cycle of the second beat of the lookup one slot earlier
+================================= =======================================================================
+
+A cycle counts at most one beat, so two uncorrectable data errors never share a cycle. With the fix of E2 this still
+holds, because the poisoning write is counted in a cycle that counts no beat. In rev C every error counted in one cycle
+belongs to one lookup and has its line, and of such errors an uncorrectable data error is logged first, then a tag
+error, then a corrected data error. So a two-beat read of line A followed in the next slot by a lookup of line B with a
+tag error, and clean beats of B, leaves kind 3 with B's line in ``ECC_ADDRESS``, whether A's second beat was clean,
+corrected or uncorrectable. The counts of such cases are the same in every revision. A tag error and a corrected error
+in the first beat of its own read leave kind 3 in rev C, and kind 1 in rev A and rev B, where the tag error is counted a
+cycle earlier. Rev A and rev B log a tag error that shares its cycle with a counted beat of the lookup one slot earlier
+with that beat's line, and with that beat's kind 2 when the beat is uncorrectable (E3).
+
+A write to ``ECC_COUNT`` clears both counters and ``ECC_ADDRESS``, and an error counted in the cycle of that write is
+counted after the clear and kept in ``ECC_ADDRESS``. This holds at the cycle in which the error is counted as above, so
+a tag error that rev A and rev B count in the cycle before the clearing write, and clear, is counted in the cycle of
+the write in rev C, and kept.
+
+Error injection
+~~~~~~~~~~~~~~~
+
 ``ECC_INJECT`` corrupts the next write of the armed kind and then clears its arm bit. For data, the next write into the
 data array (a core write, a fill or a stash) stores its lowest-addressed 64-bit word with bit ``first`` of the code word
 (0 to 71, bits 64 to 71 being the check bits) inverted, and also bit ``second`` when ``flip both`` is set. For tags, the next tag write
@@ -366,3 +435,39 @@ stores its code word with those bits inverted. The tag code word has 28 bits in 
 being the check bits) and 27 bits in the 64 KiB derivative (0 to 26, bits 21 to 26 being the check bits). A tag bit
 number above the code word inverts nothing. A single inverted bit is then corrected on every read, and two give an
 uncorrectable error.
+
+With the fix of E2, an injection armed for a write that poisons a half is applied after the poison. The stored code word
+is then the merged word's, with check bits 0 and 1 inverted and then the armed bits, and a read decodes it like any
+other. An injected check bit 0 or 1 of the poisoned half cancels that poison bit, which leaves one inverted check bit,
+so reads of the half return the merged data with OKAY and count a corrected error. The write still counts its poisoning.
+Any other armed bit leaves three or more inverted bits, which the code does not guarantee to detect, and the read
+follows the syndrome (for example check bit 2 gives the syndrome of data bit 0, which is then inverted with OKAY).
+
+Errata
+------
+
+Rev A and rev B, and the grades and derivatives built with rev B's function, have three errata. Rev C, which reads
+revision 2 in ``INFO``, fixes E1 and E3. E2 is open in rev A, rev B and rev C and in the grades and derivatives, with
+the same workaround in each. Every erratum is seen at the ports as follows.
+
+====== ======================================================== ======================================================
+id     behaviour                                                workaround
+====== ======================================================== ======================================================
+E1     An ``UNLOCK`` write that a full unlock queue holds       Before a ring reset, let every ``UNLOCK`` write be
+       across a ring reset gives its answer to the first        answered (``UNLOCK`` then reads 0 once the queue has
+       access after the reset, which is not performed. An       drained). After a ring reset, read ``INFO`` first and
+       ``INFO`` read there is answered OK with 0x00000001, and  repeat the read until it returns ``INFO``'s value:
+       an ``UNLOCK`` write of another locked line is answered   a read that took a held answer returns 0x00000001,
+       OK and leaves that line locked.                          which ``INFO`` never reads.
+E2     A write that merges into a half with an uncorrectable    Write whole 64-bit halves (all eight strobes of each
+       error stores the merged data with fresh check bits.      half that the write touches) to lines that may hold an
+       Later reads return the bad bits of the half with OKAY,   uncorrectable error, or scrub: once the uncorrectable
+       and nothing is counted. For example, with data bits 3    count rises, rewrite the line named in
+       and 40 of a half inverted, a one-byte write of byte 1    ``ECC_ADDRESS`` with whole halves or a stash before any
+       leaves both bits inverted and reads OKAY.                partial write reaches it.
+E3     A tag error counted in the same cycle as a counted beat  Take a tag error's logged line as that of the lookup
+       of the read one slot earlier is logged as kind 3 with    or of the read accepted two cycles before it. To
+       that read's line, which may be in another set.           locate it, read each candidate line again alone, with
+                                                                no other read outstanding, and see which one logs it.
+====== ======================================================== ======================================================
+

@@ -105,9 +105,12 @@ case                                                outcome
 =================================================== ===========================================================
 write to ``INFO``, ``ECC_ADDRESS``, the log or map  no effect, status OK
 read of an address outside the map                  status ``NO_REGISTER``, data 0
-ECC error in the cycle of a write to ``ECC_COUNT``  counted after the clear, and kept in ``ECC_ADDRESS``
+ECC error in the cycle of a write to ``ECC_COUNT``  counted after the clear, and kept in ``ECC_ADDRESS``; in
+                                                    rev C a tag error is judged in the cycle in which it
+                                                    reaches the register block, one later than in rev A and
+                                                    rev B
 two ECC errors in one cycle                         both are counted, and ``ECC_ADDRESS`` takes kind 2 before
-                                                    3, and 3 before 1
+                                                    3, and 3 before 1; in rev C both are of one lookup
 write to ``ECC_INJECT`` in the cycle of an          the write takes effect, so an arm bit written as 1 stays
 injection                                           set
 ``MEM_ERROR`` error in the cycle of its clear       the bit stays set
@@ -116,10 +119,74 @@ injection                                           set
                                                     ``clear_fell_back`` for bits 0, 1 and 8, one cycle later
 =================================================== ===========================================================
 
-The ``ECC_COUNT`` counters saturate at ``16'hffff``, and up to two errors of each class can be counted in one cycle.
+The ``ECC_COUNT`` counters saturate at ``16'hffff``, and up to two errors of each class can be counted in one cycle, a
+data error and a tag error.
 Rev B reads bit 8 of ``OVERFLOW`` by widening ``OVERFLOW_READ_MASK``, and its clear is already decoded in rev A.
 The 64 KiB derivative reads its size field from a constant beside the revision, and selects its sixteen bitmap words
 with address bits [3:0].
+
+Held unlock writes
+~~~~~~~~~~~~~~~~~~
+
+A write to ``UNLOCK`` keeps ``unlock_valid`` high until the queue takes it, and only then raises ``acknowledge``. In
+rev A and rev B a ring reset in that time returns the node to ``IDLE``, which raises the next request as soon as it
+sees ``acknowledge`` low. The take then raises ``acknowledge`` for the held write while the node waits on its new
+request, so the node takes the held write's answer (``answer_data`` 1, the queue being busy) and the new access is
+never performed (erratum E1).
+
+Rev C adds one flop in the ``clk`` domain, reset by ``rst_n``. It is set in a cycle in which ``unlock_valid`` is high,
+the synchronized request is low and the queue does not take the unlock, and it is cleared by the take, which wins
+over the set. While it is set, the take clears ``unlock_valid`` without raising ``acknowledge``, so the request that
+follows the ring reset is performed once, after the take, and answered as its own. Without a ring reset the flop is
+never set, because ``unlock_valid`` is raised only from a synchronized request, which stays high until the
+acknowledge that the take raises.
+
+Error counts and the error address
+----------------------------------
+
+The tag pipeline signals at most one data error event of each class and one tag event a cycle, with one line
+address, ``ecc_line_address``. Data errors are counted in the beats that a read returns or an eviction carries, and
+the line of a counted beat is that of its request. A lookup's first beat is counted in the first cycle of a slot, with
+the line of the select stage, and its second beat in the issue cycle, with the line of the decision register. Tag
+errors are found in the transport stage in every issue cycle.
+
+In rev A and rev B the tag event is registered from the transport stage, so it reaches the register block with the
+second beat of the lookup one slot earlier. The address takes the counted beat's line whenever a beat is counted, so
+the tag error is logged with the line of that earlier read (erratum E3). Rev C registers the tag event once more, so
+it is signalled a cycle later, together with the first beat of its own lookup, which is counted in the first cycle of
+the next slot. In that cycle the lookup that read the tag is in the select stage, and the transport stage still holds
+it, so the address takes its line whether or not its first beat is counted. Every event that rev C signals in one
+cycle therefore belongs to one lookup, and the register block's order of kinds (2, then 3, then 1) decides only the
+kind. Seen at the ports, the tag count and ``ECC_ADDRESS`` change one cycle later than in rev A and rev B, and a tag
+error now shares its cycle with the first beat of its own read, whose corrected error rev A and rev B logged after it.
+
+The rev C plan kept the tag event in its cycle and chose the address by the order of kinds, taking the decision's line
+only for an uncorrectable beat, or a corrected beat with no tag event beside it. That select needs the tag events,
+which settle 9.0 to 9.3 ns after the clock edge, while the line select must settle by about 8.5 ns, and it could not
+be built of spare cells within the clock period. The extra register of the tag events moves them out of the address
+select.
+
+A write to ``ECC_COUNT`` loads the counters with the events of its own cycle, so an event reaching the register block
+in that cycle is counted after the clear. Rev C's tag event reaches it one cycle later than rev A's, and the same rule
+holds at that later cycle. A tag error read in the transport stage two cycles before the clearing write is counted
+before the clear in rev A and rev B, and after it in rev C.
+
+A write hit reads its halves like a read and merges its bytes in the select stage. In every revision, rev C included,
+the merged half is encoded afresh even when its read was uncorrectable, and write hits are never counted (erratum E2).
+
+The fix of E2, the poison of the interface specification, is kept for the stepping that makes it. Its patch, net finder
+and change script are in ``revc/e2/`` and are not part of rev C, because three forms of it, made of spare cells on rev
+B's layout, missed rev A's setup limit by 1.8 to 5.4 ns (run eco-04). The patch, and the third form that
+``make revc-e2-timing`` rebuilds, work as follows. The write's data slot is the issue cycle in which the decision
+register holds it, and its beats are selected in the cycle before (beat 0) and in the slot (beat 1). The select way
+settles too late for more logic, so the fix registers at each select, for every way and half, whether the read was
+uncorrectable, together with both beats' strobe covers, and picks them with the decision's way when each beat is
+written: in the slot for beat 0 and in the next cycle for beat 1. A half read as uncorrectable and not covered is
+written with check bits 0 and 1 inverted, as an operand of those bits' own XOR, and never through the injection's
+word-wide mask, which is then applied on top. For the count, beat 1's poison is also found in the slot from the
+decoder's own terms through the decision's way, and the poisoning of either beat is signalled once, at the end of the
+slot, as an uncorrectable data event with the write's line from the decision register. No beat is counted in that slot,
+since the decision holds a write, so two uncorrectable data events never share a cycle.
 
 Clock-domain crossing
 ---------------------

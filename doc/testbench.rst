@@ -5,9 +5,11 @@ The testbench ``vltava_l2c_tb`` checks ``vltava_l2c`` at its ports against the i
 from that specification alone and holds a transaction-level reference model of the block. The design is instantiated
 once, as ``dut``, with its default ``LINE_BUFFERS``. The bench reads that number from ``INFO`` and uses it wherever a rule
 depends on it. It also reads the revision field of ``INFO`` and applies the rules of that revision, so the same files
-check rev A's RTL and rev B's patched copy. With ``+revision=N`` a run fails unless ``INFO`` reads revision N, and every
-rev B run gives ``+revision=1``. The number of sets is a run argument, ``+sets=256`` unless given and ``+sets=512``
-for the 64 KiB derivative, ``vltava_l2c_64k`` (below).
+check rev A's RTL, rev B's patched copy and rev C's. With ``+revision=N`` a run fails unless ``INFO`` reads revision N,
+every rev B run gives ``+revision=1`` and every rev C run ``+revision=2``. Rev C keeps rev B's lock limit, so every
+rule that rev B changed applies to revision 2 as to revision 1. The errata cases (Errata E1 to E3, below) check the
+behaviour of the revision that ``INFO`` reads, unless ``+rules=N`` asks for that of revision N. The number of sets is
+a run argument, ``+sets=256`` unless given and ``+sets=512`` for the 64 KiB derivative, ``vltava_l2c_64k`` (below).
 
 Structure
 ---------
@@ -321,6 +323,81 @@ run                                     added at 512 sets
                                         that the way misses and is refilled
 ======================================= ============================================================================
 
+Errata E1 to E3
+~~~~~~~~~~~~~~~
+
+The errata cases join the ring run (E1) and the ecc run (E2, E3) at their ends, so that no run is added. Below the first
+stepping that fixes an erratum, each case checks the erratum's behaviour as the errata section of the interface
+specification gives it, and from that stepping on the fix. Every failure message of these cases begins with the
+erratum's name. ``+erratum=N`` runs only that erratum's cases, and ``+erratum_case=K`` only the K-th of them. The first
+stepping that fixes each erratum (``E1_FIXED_REVISION`` and ``E3_FIXED_REVISION`` 2, ``E2_FIXED_REVISION`` 3), the check
+bits that E2's poison inverts, whether a poisoning write counts one event a beat or one a write (one a write), and
+whether a tag error is counted a cycle after the data errors of its slot (it is, from rev C on) are constants of
+``tb/l2c_ref_model.sv``, in one place, and the model turns them into the kind and line that ``ECC_ADDRESS`` must end
+with. The model's own (72,64) decoder, built from the code's columns as the specification gives them, gives the expected
+answer of every half that these cases read.
+
+Rev C does not fix E2, so its twelve runs check E2's rev B behaviour, and the poison's rules are those of the fix for
+the stepping that makes it. No run reaches them now, because no level reads revision 3 and the bench refuses ``+rules``
+above 2. They were run with ``E2_FIXED_REVISION`` at 2, on the copy with E2's poison (Results, below).
+
+================================================================= ====================================================
+case                                                              without the fix, then with it
+================================================================= ====================================================
+E1: a locking stash of L with its second beat held, four          A and B: ``INFO`` answered OK with 0x00000001, M
+``UNLOCK`` writes (L first) filling the queue, a fifth of locked  unlocked. C: ``INFO`` answered with its value, M
+line M held unanswered, a ring reset, and an ``INFO`` read        unlocked.
+sampled at the third ring edge after release (the bench checks
+the edge), not answered until the stash's second beat goes on
+E1: the same with an ``UNLOCK`` write of another locked line N    A and B: answered OK, N still locked. C: answered
+in place of the ``INFO`` read                                     OK, N unlocked.
+E1, RC5: the same held write with the ring reset 0 to 47 cycles   A and B: ``INFO`` answered with its value or
+after the stash's second beat, so that one offset lands in the    0x00000001. C: with its value. Every revision: the
+cycle of the take, then an ``INFO`` read and an ``UNLOCK`` write  unlock answered and performed.
+of a locked line
+E2: ``ECC_INJECT`` data bits 3 and 40, both; stash of L;          A, B and C: B OKAY, nothing counted, beat 0 OKAY
+``ECC_INJECT`` rewritten to bit 0, disarmed; one-byte write       with bits 3 and 40 inverted and byte 1 written.
+(``WSTRB`` 0x0002) hit; ``ECC_COUNT`` and ``ECC_ADDRESS`` after   Fix: B OKAY, one uncorrectable error logged with L
+the write; a read of the line, its RRESP, data and the counters   (kind 2), beat 0 SLVERR with the merged data,
+                                                                  counted.
+E2: the same with the whole half written (``WSTRB`` 0x00ff)       Every revision and the fix: clean, nothing counted.
+E2: the same one-byte write with check bit 0 injected on it       A, B and C: beat 0 OKAY, one corrected error,
+                                                                  nothing counted at the write. Fix: one
+                                                                  uncorrectable error at the write, then beat 0 OKAY
+                                                                  and one corrected error.
+E2: both beats' half 0 uncorrectable, and two-beat writes with    A, B and C: every half OKAY, nothing counted. Fix:
+strobes 0x0002 and 0x00ff, 0x00ff and 0x0080, 0x0010 and 0x0001   each half poisoned or clean by its own beat's
+                                                                  strobes, one event for the write, also when it
+                                                                  poisons both beats.
+E2, RC2: the one-byte write from 8 cycles before to 12 cycles     A, B and C: one uncorrectable error, the miss's
+after a read miss whose only victim is dirty with an              line. Fix: two errors, and the line of either.
+uncorrectable beat
+E3: line B with one tag bit inverted; two-beat reads of A, in     A and B: kind 3 with A's line, twice, then kind 2
+another set, and then B accepted two cycles apart (the bench      with A's line. C: kind 3 with B's line, three times.
+checks it); A's beat 1 clean, with a corrected error, or with an  The counts are the same in every revision.
+uncorrectable one
+E3: one stash of a line L with a tag bit and a data bit of beat   A and B: kind 1, then kind 2, with L's line. C: kind
+0 inverted, or a tag bit and two data bits; a read of L           3, then kind 2, with L's line. Two corrected errors,
+                                                                  or one of each class, in every revision.
+================================================================= ====================================================
+
+Clean lines read into the set first put the line of the six E2 write cases in ways 0, 1, 2, 1, 2 and 3, in that order,
+so that a poison picked from the wrong way's terms is seen. An eviction's error is logged with the line of the request
+whose miss made the eviction, in every revision, which the RC2 case checks. With the fix, a poisoning write is counted
+in its data slot, in which no beat is counted, so it never shares a cycle with the eviction's beat. The ports do not
+show which of the two is counted last, and the case accepts either line but only a count of two. In ``make bench-revc``
+on the copy with E2's poison, the write's line was logged last at 15 of the 21 offsets.
+
+The last two E3 cases follow from rev C's later tag event rather than from the erratum. Rev A and rev B count a tag
+error a cycle before the first beat of its own read, so a corrected error in that beat is logged after it as kind 1.
+Rev C counts both in one cycle, and the tag error's kind 3 goes first. The cases make the change seen, and on rev A's
+and rev B's RTL with ``+rules=2`` the first of them fails.
+
+The interface specification also states that a tag error counted in the cycle of a write to ``ECC_COUNT`` is counted
+after the clear, at rev C's later cycle. The ring write reaches the register block in a cycle that the ports do not
+fix, and a lost event would leave the counters and ``ECC_ADDRESS`` as consistent as one counted before the clear, so
+no case checks that rule.
+
 Unit bench of the stash fell back bit
 -------------------------------------
 
@@ -363,6 +440,20 @@ target                  what it does
                         only if ``+test=lock +revision=1`` then fails on rev A's lock check
 ``revb-unit``           the unit bench on the patched lock manager and register block
 ``revb-unit-reva``      the unit bench on rev A's modules; passes only if it fails where the bit should have set
+======================= ===============================================================================================
+
+``tools/revc_bench.mk`` holds rev C's targets, in the same simulator. Rev C's patched copy and its file list come from
+``make revc-rtl``.
+
+======================= ===============================================================================================
+target                  what it does
+======================= ===============================================================================================
+``bench-revc``          every run of ``design_revc.json`` on rev C's patched RTL, six at a time, with the workload's
+                        figures; fails if a run does not end with ``BENCH PASS``
+``bench-revc-bad``      rev C's rules (``+rules=2``) on rev A's RTL and on rev B's patched copy, one erratum a run
+                        (``+erratum=N``), in the ring run for E1 and the ecc run for E3; passes only if each of the four
+                        runs fails with its own erratum's message, and prints each after ``broken input:``. E2 has no
+                        run, because rev C's rules for it are rev B's behaviour
 ======================= ===============================================================================================
 
 ``tools/bench_64k.mk`` holds the derivative's targets, in the same simulator with the derivative's SRAM models. It is
@@ -433,6 +524,41 @@ random run, seed 2 at 10%                       rev A copy, AW held  fails as in
 random run, seed 1 at 35%                       rev A copy, W held   passes, as its memory raises WREADY without
                                                 for WREADY           waiting for WVALID
 =============================================== ==================== ==================================================
+
+With the errata cases of E1 to E3 (run record revc-01) the bench gave the following, while ``E2_FIXED_REVISION`` was 2
+and the specification still fixed E2 in rev C. Rev C's copy is that of ``make revc-rtl``, which applies rev C's patches
+for E1, E3 and the revision field. E2's poison is not part of rev C and is kept apart (``revc/e2/``). The rows "copy
+with E2's poison" are from a copy with ``revc/e2/03_poison.patch`` applied in the patches' order, which is not rev C.
+
+=============================================== ==================== ==================================================
+run                                             RTL                  result
+=============================================== ==================== ==================================================
+the twelve runs of ``design.json``              rev A                12 of 12 pass; figures 2.000 and 5
+sign-off bench check, ``vltava_l2c``            rev A                16 of 16 items; figures 2 and 5
+``make bench-revb``                             rev B                12 of 12 pass; figures 2.000 and 5
+sign-off bench check, ``vltava_l2c_revb``       rev B                16 of 16 items; figures 2 and 5
+``make bench-64k``                              64 KiB derivative    12 of 12 pass; figures 2.000 and 5
+``make bench-revc``                             rev C                11 of 12 pass; the ecc run fails: ``E2: one byte
+                                                                     written over an uncorrectable half, after the
+                                                                     write: register 01 reads 00000000, expected
+                                                                     00010000``
+``make bench-revc``                             copy with E2's       12 of 12 pass; figures 2.000 and 5
+                                                poison, not rev C
+sign-off design, bench, coverage and mutants,   rev C                design passes; bench fails on the ecc run as
+``vltava_l2c_revc``                                                  above; coverage and mutants cannot run, as that
+                                                                     run fails with no mutant on
+the same checks, with a copy of that            copy with E2's       all pass; lines 97.414% (1281 of 1315), branches
+configuration naming this RTL                   poison, not rev C    96.449% (516 of 535); mutants 26 of 30, 16 of 20
+                                                                     in control logic
+``make bench-revc-bad``, then six runs (E1 to   rev A and rev B,     6 of 6 runs fail on their own erratum, as
+E3 on each RTL)                                 rev C's rules        intended
+=============================================== ==================== ==================================================
+
+The rev C miss came from the bench expecting E2's fix at revision 2, which rev C does not make (run eco-04). E2 is now
+open in rev C, ``E2_FIXED_REVISION`` is 3, rev C's twelve runs check E2's rev B behaviour, and ``make bench-revc-bad``
+runs E1 and E3 only, four runs. No result of that bench on rev C is recorded here. Rev C's own figures, coverage and
+mutants come from its sign-off run (see :doc:`levels`). The figures of the copy with E2's poison stand for that copy and
+the bench as it was then. The present bench expects rev B's E2 behaviour at revision 2, which that copy does not have.
 
 The copies are written by ``tests/cases/master_waits_for_ready.py``, and ``make bench-master-bad`` runs both in the
 simulator that the sign-off bench check uses; it passes only if the bench rejects each with the message above. CI
@@ -613,6 +739,57 @@ that copy, at the same places as rev B's, and the same eight survive (0, 12, 17,
 of 20 in control logic), each the same change in a line that the size patch leaves as it was, so the reasons above
 hold for them. Lines 97.05% and branches 96.03% were covered, and the workload run gave 2 cycles per line and 5 cycles
 at 512 sets.
+
+Rev C mutants
+~~~~~~~~~~~~~
+
+Rev C's draw is made from its patched copy, and its figures come from its sign-off run (see :doc:`levels`). The figures
+below are those of the copy with E2's poison (``revc/e2/03_poison.patch`` applied, not rev C), with the bench expecting
+E2's fix at revision 2, as in the results above. On that copy the sign-off mutant check caught 26 of 30 over all modules
+and 16 of 20 in control logic, and its eight survivors are rev B's (0, 12, 17, 30, 92, 96, 97 and 101), each the same
+change in a line that the patches leave as it was, so the reasons above hold for them. No mutant of the draw falls in a
+line of the patches. The following sixteen mutants of those lines were therefore made by hand, each in a copy of that
+RTL, and run through the ring run (E1) or the ecc run (E2, E3) with ``+revision=2``. Every one fails its run. Twelve of
+them (2 to 5, 8 to 11 and 13 to 16) change lines that only the poison patch holds, so they are mutants of E2's fix and
+not of rev C.
+
+=== ====================================================================== ===========================================
+no. change                                                                 first failure
+=== ====================================================================== ===========================================
+1   ``l2c_tag_pipe``: the corrected tag event registered once, as in rev A E3, clean read then tag error: ``register
+                                                                           02 reads 9de50b48, expected 9e050a6d``
+2   ``l2c_read_select``: the poison count held at 0                        E2, one byte: ``register 01 reads 00000000,
+                                                                           expected 00010000``
+3   ``l2c_read_select``: beat 1's poison not stored                        E2, byte over beat 1: beat 1 ``resp 0``,
+                                                                           expected 2
+4   ``l2c_tag_pipe``: the write slot does not take the decision's line     E2, one byte: ``register 02 reads 90000000,
+                                                                           expected 94459858``
+5   ``l2c_read_select``: a write of the whole half counts as partial       the ecc run's first uncorrectable read:
+                                                                           ``beat 0 answered 2, expected OKAY``
+6   ``l2c_regs``: E1's flop never set                                      E1, ``INFO`` read: ``answered 00000001,
+                                                                           expected INFO 0000244c``
+7   ``l2c_regs``: E1's flop not cleared by the take                        ``no answer to ring write of register 04
+                                                                           within 200 ring cycles``
+8   ``l2c_line_buffers``: half 0 poisoned by half 1's flag                 E2, one byte: beat 0 ``resp 0``, expected 2
+9   ``l2c_line_buffers``: one check bit of half 0 inverted, not two        E2, one byte: beat 0 ``resp 0``, expected 2
+10  ``l2c_read_select``: beat 0's poison from way 0's terms                E2, check bit 0 injected (two lines before):
+                                                                           ``register 01 reads 00000000``
+11  ``l2c_read_select``: beat 1's count from way 0's terms                 E2, byte over beat 1 (two lines before): ``register 01
+                                                                           reads 00000000``
+12  ``l2c_tag_pipe``: the first cycle's count takes the decision's line    ``ECC_ADDRESS after a corrected data error:
+                                                                           register 02 reads 88000000``
+13  ``l2c_read_select``: beat 0's poison not counted                       E2, one byte: ``register 01 reads 00000000,
+                                                                           expected 00010000``
+14  ``l2c_read_select``: beat 1's poison not counted                       E2, byte over beat 1: ``register 01 reads
+                                                                           00000000``
+15  ``l2c_read_select``: beat 1's poison stored in the slot, over beat 0   E2, byte over beat 1: beat 0 ``resp 2``,
+                                                                           expected 0
+16  ``l2c_read_select``: beat 1's poison from way 0's terms                E2, byte over beat 1 (two lines before): beat 1 ``resp
+                                                                           0``, expected 2
+=== ====================================================================== ===========================================
+
+Mutants 10, 11 and 16 passed the ecc run while every E2 line was in way 0, and the clean lines read into the set
+before each E2 line were added for them.
 
 Figures
 -------

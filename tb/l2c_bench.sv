@@ -20,6 +20,10 @@ package l2c_bench_pkg;
     int line_buffers;
     int revision;
     int revision_expected;
+    int rules;
+    int limited;
+    int erratum_only;
+    int erratum_case;
     bit [31:0] info_expected;
     int rready_percent;
     int bready_percent;
@@ -77,6 +81,16 @@ package l2c_bench_pkg;
       revision = 0;
       revision_expected = -1;
       void'($value$plusargs("revision=%d", revision_expected));
+
+      // +rules=N expects the errata behaviour of revision N whatever INFO reads, and +erratum=N with
+      // +erratum_case=K runs only that erratum's cases, or only its K-th
+      rules = -1;
+      void'($value$plusargs("rules=%d", rules));
+      limited = 0;
+      erratum_only = 0;
+      void'($value$plusargs("erratum=%d", erratum_only));
+      erratum_case = 0;
+      void'($value$plusargs("erratum_case=%d", erratum_case));
       rready_percent = 100;
       bready_percent = 100;
       core_epoch = 0;
@@ -466,9 +480,9 @@ package l2c_bench_pkg;
       ring_read(REG_INFO, value);
       line_buffers = value[11:8];
       revision = value[15:12];
-      if (value[7:0] != 8'h4c || revision > 1 || value[31:20] != 12'd0 || value[19:16] != 4'(set_bits - 8) ||
+      if (value[7:0] != 8'h4c || revision > 2 || value[31:20] != 12'd0 || value[19:16] != 4'(set_bits - 8) ||
           line_buffers < 4 || line_buffers > 7)
-        bench_fail($sformatf("INFO reads %h, expected 0x4c, revision 0 or 1, size %0d and 4 to 7 line buffers", value,
+        bench_fail($sformatf("INFO reads %h, expected 0x4c, revision 0 to 2, size %0d and 4 to 7 line buffers", value,
                              set_bits - 8));
       if (revision_expected >= 0 && revision != revision_expected)
         bench_fail($sformatf("INFO reads %h, revision %0d, expected revision %0d", value, revision,
@@ -476,8 +490,21 @@ package l2c_bench_pkg;
       info_expected = value;
       store.line_buffers = line_buffers;
       model.revision = revision;
-      $display("INFO %h, %0d line buffers, rev %s", value, line_buffers, revision == 0 ? "A" : "B");
+
+      // rev C keeps rev B's lock limit
+      limited = revision != 0;
+      if (rules < 0)
+        rules = revision;
+      if (rules > 2)
+        bench_fail($sformatf("+rules=%0d, but the errata rules are those of revisions 0 to 2", rules));
+      model.rules = rules;
+      $display("INFO %h, %0d line buffers, rev %s, errata rules of rev %s", value, line_buffers,
+               revision_name(revision), revision_name(rules));
     endtask
+
+    function string revision_name(int number);
+      return number == 0 ? "A" : number == 1 ? "B" : "C";
+    endfunction
 
     // rev B: a failed lock that waited in the block may have been decided after an unlock of another locked line of
     // its set, and then kept its lock. With the block idle, the log tells which: the entry that the failure takes
@@ -770,12 +797,12 @@ package l2c_bench_pkg;
       if (revision != 0 && (first.write_through || second.write_through || model.overflow_entries != 2))
         bench_fail("R1: the model expected both stashes to fail without a write-through");
       expect_write_throughs("R1 second locking stash");
-      if (store.writes(second_line) != 1 - revision)
+      if (store.writes(second_line) != 1 - limited)
         bench_fail($sformatf("R1: failed locking stash of %h written to memory %0d times, expected %0d", second_line,
-                             store.writes(second_line), 1 - revision));
-      if (store.writes(first_line) != revision)
+                             store.writes(second_line), 1 - limited));
+      if (store.writes(first_line) != limited)
         bench_fail($sformatf("R1: line %h of the first locking stash written to memory %0d times, expected %0d",
-                             first_line, store.writes(first_line), revision));
+                             first_line, store.writes(first_line), limited));
       check_overflow("R1 after two locking stashes");
       if (dirty_fourth && store.writes(fourth) != writes_fourth + 1)
         bench_fail($sformatf("R1: dirty line %h in the only unlocked way was not evicted", fourth));
@@ -1478,27 +1505,27 @@ package l2c_bench_pkg;
       line = fresh_line(set);
       read_line(line, 4'd1, read);
       read_line(line, 4'd2, read);
-      if (store.fills(line) != 2 - revision)
+      if (store.fills(line) != 2 - limited)
         bench_fail($sformatf("reads of line %h in a set at the lock limit fetched it %0d times, expected %0d", line,
-                             store.fills(line), 2 - revision));
+                             store.fills(line), 2 - limited));
       line = fresh_line(set);
       write = word_write(address_of(line, 1), 4'd3, 16'h0ff0);
       write_and_wait(write);
       wait_idle();
-      if (store.writes(line) != 1 - revision)
+      if (store.writes(line) != 1 - limited)
         bench_fail($sformatf("write miss of %h in a set at the lock limit reached memory %0d times, expected %0d",
-                             line, store.writes(line), 1 - revision));
+                             line, store.writes(line), 1 - limited));
       fills_before = store.fills(line);
       read_line(line, 4'd4, read);
-      if (store.fills(line) != fills_before + 1 - revision)
+      if (store.fills(line) != fills_before + 1 - limited)
         bench_fail($sformatf("written line %h of a set at the lock limit fetched %0d times by a read, expected %0d",
-                             line, store.fills(line) - fills_before, 1 - revision));
+                             line, store.fills(line) - fills_before, 1 - limited));
       line = fresh_line(set);
       write_and_wait(line_write(line, 4'd5));
       wait_idle();
-      if (store.writes(line) != 1 - revision)
+      if (store.writes(line) != 1 - limited)
         bench_fail($sformatf("full-line write of %h in a set at the lock limit written back %0d times, expected %0d",
-                             line, store.writes(line), 1 - revision));
+                             line, store.writes(line), 1 - limited));
       read_line(line, 4'd6, read);
 
       // eight log entries, then overrun; the bitmap keeps every set
@@ -1835,7 +1862,7 @@ package l2c_bench_pkg;
       wait_read(held);
       wait_read(waiting);
       wait_idle();
-      if (stash.write_through || model.overflow_entries != revision)
+      if (stash.write_through || model.overflow_entries != limited)
         bench_fail($sformatf("the model expected the waiting locking stash to %s", revision == 0 ? "lock" : "fail"));
       check_overflow("locking stash that waited for a fill");
       read_line(absent, 4'd3, read);
@@ -2120,6 +2147,198 @@ package l2c_bench_pkg;
       expect_register(REG_INFO, info_expected, "INFO after the ring reset bypass");
     endtask
 
+    // errata of rev A and rev B, and rev C's fixes
+
+    function bit erratum_case_runs(int erratum, int index);
+      return (erratum_only == 0 || erratum_only == erratum) && (erratum_case == 0 || erratum_case == index);
+    endfunction
+
+    // one more locking stash than the model leaves room for in the set of a line: the last fails, and so does one
+    // more if the block kept a lock that the model has released
+    task expect_locks(input bit [26:0] line, input string what);
+      int set;
+      int room;
+      set = set_of_line(line);
+      room = model.lock_capacity() - model.locked_count[set];
+      clear_overflow();
+      for (int index = 0; index <= room; index++)
+        void'(issue_stash(fresh_line(set), 1'b1));
+      wait_idle();
+      expect_write_throughs(what);
+      check_overflow(what);
+    endtask
+
+    // A ring reset, and a frame sampled at the third ring edge after its release, the first that the node takes.
+    // Returns that frame's access once it has been sampled.
+    task ring_reset_then_send(input bit write, input bit [7:0] register, input bit [31:0] data,
+                              output l2c_ring_access probe);
+      longint release_edge;
+      ring_reset_assert();
+      repeat (2)
+        @(posedge control.ring_clk);
+      #5;
+      @(posedge control.ring_clk);
+      #10;
+      control.ring_rst_n = 1;
+      release_edge = control.ring_cycle;
+      repeat (2)
+        @(posedge control.ring_clk);
+      probe = ring_send(write, register, data);
+      while (probe.sent < 0)
+        @(posedge control.ring_clk);
+      if (probe.sent != release_edge + 2)
+        bench_fail($sformatf("frame after a ring reset sampled at ring edge %0d, not at %0d, the third after release",
+                             probe.sent, release_edge + 2));
+    endtask
+
+    // A locking stash of line L with its second beat held, four UNLOCK writes (L first) that fill the unlock queue
+    // behind it, and a fifth of line M, which the core side takes but cannot answer while the queue is full. Returns
+    // with the fifth write sent, not yet answered, and ring_busy set.
+    task held_unlock_write(input bit [26:0] first, input bit [26:0] held_line, output l2c_stash stash,
+                           output l2c_ring_access held, output bit [26:0] queued[$]);
+      stash = issue_stash(first, 1'b1);
+      stash.hold_second = 1;
+      while (stash.accepted < 0)
+        @(posedge control.clk);
+      queued.delete();
+      queued.push_back(first);
+      for (int index = 0; index < 3; index++)
+        queued.push_back(fresh_line(fresh_set()));
+      foreach (queued[index])
+        ring_write(REG_UNLOCK, {5'd0, queued[index]});
+      while (ring_busy)
+        @(posedge control.ring_clk);
+      ring_busy = 1;
+      held = ring_send(1'b1, REG_UNLOCK, {5'd0, held_line});
+      repeat (16)
+        @(posedge control.ring_clk);
+      if (held.done)
+        bench_fail($sformatf("a fifth UNLOCK write was answered while four waited behind a stash of %h", first));
+    endtask
+
+    // E1: after a ring reset, the first ring access takes the answer of an UNLOCK write that a full unlock queue still
+    // held, and is not performed (rev A, rev B). Rev C performs the new access once the queue has taken the held one,
+    // and answers it as its own. The access is an INFO read, or an UNLOCK write of another locked line N.
+    task e1_held_unlock(input bit unlock_instead);
+      bit [26:0] first;
+      bit [26:0] held_line;
+      bit [26:0] other;
+      bit [26:0] queued[$];
+      l2c_stash stash;
+      l2c_ring_access held;
+      l2c_ring_access probe;
+      string what;
+      what = unlock_instead ? "UNLOCK write of a locked line" : "INFO read";
+      first = fresh_line(fresh_set());
+      held_line = fresh_line(fresh_set());
+      other = fresh_line(fresh_set());
+      void'(issue_stash(held_line, 1'b1));
+      void'(issue_stash(other, 1'b1));
+      wait_idle();
+
+      held_unlock_write(first, held_line, stash, held, queued);
+      if (unlock_instead)
+        ring_reset_then_send(1'b1, REG_UNLOCK, {5'd0, other}, probe);
+      else
+        ring_reset_then_send(1'b0, REG_INFO, 32'd0, probe);
+
+      // the access reaches the core side while the queue is still full
+      repeat (8)
+        @(posedge control.ring_clk);
+      if (probe.done)
+        bench_fail($sformatf("E1: %s after a ring reset answered while the unlock queue was full", what));
+      stash.hold_second = 0;
+      ring_wait(probe);
+      ring_busy = 0;
+      $display("E1 %s at ring edge %0d after a ring reset with an UNLOCK write held: status %0d data %h at edge %0d",
+               what, probe.sent, probe.status, probe.data, probe.answered);
+      if (probe.status != STATUS_OK)
+        bench_fail($sformatf("E1: %s after a ring reset with an UNLOCK write held answered status %0d", what,
+                             probe.status));
+      if (!unlock_instead && model.erratum_fixed(1) && probe.data != info_expected)
+        bench_fail($sformatf("E1: INFO read after a ring reset with an UNLOCK write held answered %h, expected INFO %h",
+                             probe.data, info_expected));
+      if (!unlock_instead && !model.erratum_fixed(1) && probe.data != 32'h1)
+        bench_fail($sformatf({"E1: INFO read after a ring reset with an UNLOCK write held answered %h, expected the ",
+                              "held write's answer 00000001 of rev %s"}, probe.data, revision_name(rules)));
+      if (unlock_instead && probe.data != {5'd0, other})
+        bench_fail($sformatf("E1: UNLOCK write of %h after a ring reset answered with data %h", other, probe.data));
+
+      // M's unlock was taken by the core side before the reset, so it is performed
+      wait_idle();
+      wait_unlock_done("E1 unlocks");
+      foreach (queued[index])
+        model.unlock(queued[index]);
+      model.unlock(held_line);
+      if (unlock_instead && model.erratum_fixed(1))
+        model.unlock(other);
+      else if (unlock_instead)
+        model.drop_unlock_order(other);
+      expect_locks(held_line, "E1: the held UNLOCK write's line after the ring reset");
+      if (unlock_instead)
+        expect_locks(other, $sformatf("E1: line %h after its UNLOCK write after a ring reset, %s", other,
+                                      model.erratum_fixed(1) ? "unlocked" : "still locked"));
+    endtask
+
+    // RC5: the same held UNLOCK write with the ring reset near the cycle in which the queue takes it, which the ports
+    // do not show, so the reset comes 0 to 47 cycles after the stash's second beat. In rev C no timing may leave the
+    // register block holding a later access, so the INFO read after the reset is answered with INFO and the next
+    // UNLOCK write of a locked line is answered and performed. In rev A and rev B the INFO read may still meet E1.
+    task e1_reset_at_take();
+      int met;
+      met = 0;
+      for (int offset = 0; offset < 48; offset++) begin
+        bit [26:0] first;
+        bit [26:0] held_line;
+        bit [26:0] locked;
+        bit [26:0] queued[$];
+        l2c_stash stash;
+        l2c_ring_access held;
+        l2c_ring_access probe;
+        first = fresh_line(fresh_set());
+        locked = fresh_line(fresh_set());
+        void'(issue_stash(locked, 1'b1));
+        wait_idle();
+
+        held_line = fresh_line(fresh_set());
+        held_unlock_write(first, held_line, stash, held, queued);
+        stash.hold_second = 0;
+        while (stash.last_beat < 0)
+          @(posedge control.clk);
+        wait_cycles(offset);
+        #(period_ns * random.below(100) / 100.0);
+        ring_reset_then_send(1'b0, REG_INFO, 32'd0, probe);
+        ring_wait(probe);
+        ring_busy = 0;
+        if (probe.status != STATUS_OK ||
+            !(probe.data == info_expected || (!model.erratum_fixed(1) && probe.data == 32'h1)))
+          bench_fail($sformatf({"E1: INFO read after a ring reset %0d cycles after the held stash went on answered ",
+                                "status %0d data %h"}, offset, probe.status, probe.data));
+        if (probe.data != info_expected)
+          met++;
+
+        ring_write(REG_UNLOCK, {5'd0, locked});
+        wait_idle();
+        wait_unlock_done("E1 unlock after a ring reset at the take");
+        foreach (queued[index])
+          model.unlock(queued[index]);
+        model.unlock(held_line);
+        model.unlock(locked);
+        expect_locks(locked, $sformatf("E1: line %h after its UNLOCK write, ring reset %0d cycles after the stash",
+                                       locked, offset));
+      end
+      $display("E1 ring reset at the take: 48 offsets, %0d INFO reads answered with the held write's answer", met);
+    endtask
+
+    task errata_ring();
+      if (erratum_case_runs(1, 1))
+        e1_held_unlock(1'b0);
+      if (erratum_case_runs(1, 2))
+        e1_held_unlock(1'b1);
+      if (erratum_case_runs(1, 3))
+        e1_reset_at_take();
+    endtask
+
     // the register ring: register map, passing frames, and ring resets alone
     task test_ring();
       bit [26:0] pool[$];
@@ -2127,7 +2346,13 @@ package l2c_bench_pkg;
       bit [31:0] previous;
       real offsets[$];
       int completed_before;
-      watchdog_cycles = 200000 + extra_sweep;
+      watchdog_cycles = 400000 + extra_sweep;
+      if (erratum_only != 0) begin
+        if (erratum_only != 1)
+          bench_fail($sformatf("+erratum=%0d, but the ring run holds only E1's cases", erratum_only));
+        errata_ring();
+        return;
+      end
       make_pool(pool, 3, 6);
       ring_registers();
 
@@ -2171,6 +2396,7 @@ package l2c_bench_pkg;
                                  1'b1);
       ring_write(REG_ECC_INJECT, 32'd0);
       ring_reset_bypass();
+      errata_ring();
     endtask
 
     // error-correcting codes and memory errors
@@ -2276,6 +2502,373 @@ package l2c_bench_pkg;
       clear_ecc();
     endtask
 
+    // A line stashed with data bits 3 and 40 of beat 0, half 0 inverted, an uncorrectable error, and with the same
+    // bits of beat 1, half 0 inverted too when asked, by a write hit of that whole half. Clean lines read into its set
+    // first put it in a later way. The halves as stored are returned, indexed by beat and half.
+    task double_error_line(input bit both_beats, input int fillers, output bit [26:0] line,
+                           output l2c_stored_half stored[4]);
+      l2c_stash stash;
+      l2c_write write;
+      l2c_read read;
+      int set;
+      set = fresh_set();
+      for (int index = 0; index < fillers; index++)
+        read_line(fresh_line(set), 4'(index), read);
+      wait_idle();
+      line = fresh_line(set);
+      arm(inject_value(1'b1, 1'b0, 3, 40, 1'b1));
+      stash = issue_stash(line, 1'b0);
+      wait_idle();
+      for (int index = 0; index < 4; index++)
+        stored[index] = clean_half(stash.data[index / 2][64 * (index % 2) +: 64]);
+      stored[0].data ^= (64'h1 << 3) | (64'h1 << 40);
+      if (both_beats) begin
+        arm(inject_value(1'b1, 1'b0, 3, 40, 1'b1));
+        write = word_write(address_of(line, 1), 4'd2, 16'h00ff);
+        write_and_wait(write);
+        wait_idle();
+        stored[2] = clean_half(write.data[0][63:0]);
+        stored[2].data ^= (64'h1 << 3) | (64'h1 << 40);
+      end
+      expect_register(REG_ECC_INJECT, inject_value(1'b0, 1'b0, 3, 40, 1'b1), "double error written");
+    endtask
+
+    // a whole-line read of a line whose halves the caller tracks: each beat as decoded, SLVERR where a half is
+    // uncorrectable, and one count a beat for each class of error in it
+    task check_stored_line(input string what, input bit [26:0] line, input l2c_stored_half stored[4],
+                           inout int corrected, inout int uncorrectable, inout bit [1:0] kind, inout bit [26:0] logged);
+      l2c_read read;
+      read = make_read(address_of(line, 0), 4'd3);
+      read.check = 0;
+      issue_read(read);
+      wait_read(read);
+      for (int beat = 0; beat < 2; beat++) begin
+        bit [127:0] expected;
+        bit [1:0] resp;
+        bit any_single;
+        bit any_double;
+        any_single = 0;
+        any_double = 0;
+        for (int half = 0; half < 2; half++) begin
+          bit [63:0] data;
+          bit single;
+          bit double;
+          data_decode(stored[beat * 2 + half].data, stored[beat * 2 + half].check, data, single, double);
+          expected[64 * half +: 64] = data;
+          any_single |= single;
+          any_double |= double;
+        end
+        resp = any_double ? RESP_SLVERR : RESP_OKAY;
+        if (read.resp[beat] != resp || read.data[beat] != expected)
+          bench_fail($sformatf("%s: read of line %h beat %0d resp %0d data %h, expected resp %0d data %h", what, line,
+                               beat, read.resp[beat], read.data[beat], resp, expected));
+        if (any_double || any_single) begin
+          logged = line;
+          kind = any_double ? 2'd2 : 2'd1;
+        end
+        uncorrectable += any_double;
+        corrected += any_single;
+      end
+    endtask
+
+    task expect_ecc_log(input int corrected, input int uncorrectable, input bit [1:0] kind, input bit [26:0] logged,
+                        input string what);
+      expect_ecc_count(corrected, uncorrectable, what);
+      expect_register(REG_ECC_ADDRESS, kind == 2'd0 ? 32'd0 : {1'b1, 2'b00, kind, logged}, what);
+    endtask
+
+    // A write hit into halves tracked by the caller, after ECC_INJECT was rewritten (armed with one bit, or disarmed
+    // with bit 0 as its first bit). Each written half follows its own beat's strobes. Returns the poisoning events
+    // that the write counts.
+    task merge_write(input string what, input bit [26:0] line, inout l2c_stored_half stored[4], input bit [1:0] beats,
+                     input bit [15:0] strobes[2], input int inject, output int events);
+      l2c_write write;
+      bit lowest;
+      if (beats == 2'b11)
+        write = make_write(address_of(line, 0), 4'd1, 8'd1, 3'd4, BURST_INCR);
+      else
+        write = make_write(address_of(line, beats[1]), 4'd1, 8'd0, 3'd4, BURST_INCR);
+      for (int beat = 0; beat < 2; beat++)
+        if (beats[beat]) begin
+          write.data.push_back(random.beat());
+          write.strobe.push_back(strobes[beat]);
+        end
+      if (inject >= 0)
+        arm(inject_value(1'b1, 1'b0, inject, 0, 1'b0));
+      else
+        ring_write(REG_ECC_INJECT, inject_value(1'b0, 1'b0, 0, 0, 1'b0));
+      clear_ecc();
+      write_and_wait(write);
+      wait_idle();
+      if (write.resp != RESP_OKAY)
+        bench_fail($sformatf("%s: write answered %0d, expected OKAY", what, write.resp));
+
+      // an armed injection goes into the lowest-addressed half that the write stores
+      events = 0;
+      lowest = 1;
+      for (int beat = 0; beat < 2; beat++) begin
+        bit poisoned;
+        int index;
+        if (!beats[beat])
+          continue;
+        index = beats == 2'b11 ? beat : 0;
+        poisoned = 0;
+        for (int half = 0; half < 2; half++) begin
+          bit [7:0] strobe;
+          bit [71:0] mask;
+          strobe = write.strobe[index][8 * half +: 8];
+          if (strobe == 8'd0)
+            continue;
+          mask = lowest && inject >= 0 ? 72'h1 << inject : 72'h0;
+          lowest = 0;
+          poisoned |= model.merge_half(stored[beat * 2 + half], write.data[index][64 * half +: 64], strobe, mask);
+        end
+        events += poisoned;
+      end
+      if (!POISON_COUNT_EACH_BEAT && events > 1)
+        events = 1;
+    endtask
+
+    // E2: a write that merges into a half read with an uncorrectable error. Rev A and rev B store the merged half with
+    // fresh check bits, so later reads return the bad bits with OKAY, and count nothing. Rev C poisons the half unless
+    // the strobes cover all of it, counts the write once as an uncorrectable error, and logs the write's line.
+    task e2_partial_write(input string what, input bit both_beats, input bit [1:0] beats, input bit [15:0] strobes[2],
+                          input int inject, input int fillers);
+      bit [26:0] line;
+      l2c_stored_half stored[4];
+      int events;
+      int corrected;
+      int uncorrectable;
+      bit [1:0] kind;
+      bit [26:0] logged;
+      double_error_line(both_beats, fillers, line, stored);
+      merge_write({"E2: ", what}, line, stored, beats, strobes, inject, events);
+      corrected = 0;
+      uncorrectable = events;
+      kind = events > 0 ? 2'd2 : 2'd0;
+      logged = line;
+      expect_ecc_log(corrected, uncorrectable, kind, logged, $sformatf("E2: %s, after the write", what));
+      check_stored_line({"E2: ", what}, line, stored, corrected, uncorrectable, kind, logged);
+      expect_ecc_log(corrected, uncorrectable, kind, logged, $sformatf("E2: %s, after the read", what));
+      $display("E2 %s: %0d poisoning events, read counted %0d corrected and %0d uncorrectable", what, events, corrected,
+               uncorrectable - events);
+
+      // a clean stash over the line for the runs that follow
+      void'(issue_stash(line, 1'b0));
+      wait_idle();
+    endtask
+
+    // RC2: the same write beside a read miss whose only victim, a dirty line V, has an uncorrectable beat, so that its
+    // eviction counts one too, logged with the line of the miss. The ports do not show in which cycle either is
+    // counted, so the write comes at a range of offsets from the miss. A poisoning write counts in its data slot, in
+    // which no beat is counted, so the two always give two errors and the later one's line.
+    task e2_beside_eviction(input int offset, inout int write_last);
+      int set;
+      bit [26:0] victim;
+      bit [26:0] missed;
+      bit [26:0] line;
+      bit [26:0] locked[$];
+      l2c_stash stash;
+      l2c_stored_half stored[4];
+      l2c_read miss;
+      l2c_write write;
+      bit [31:0] count;
+      bit [31:0] address;
+      bit poisoned;
+      set = fresh_set();
+      victim = fresh_line(set);
+      arm(inject_value(1'b1, 1'b0, 3, 40, 1'b1));
+      stash = issue_stash(victim, 1'b0);
+      wait_idle();
+      for (int way = 0; way < 3; way++)
+        void'(issue_stash(fresh_line(set), 1'b1));
+      wait_idle();
+      model.allow_byte(victim, 0, stash.data[0][7:0] ^ 8'h08, control.cycle);
+      model.allow_byte(victim, 5, stash.data[0][47:40] ^ 8'h01, control.cycle);
+      double_error_line(1'b0, 0, line, stored);
+      ring_write(REG_ECC_INJECT, inject_value(1'b0, 1'b0, 0, 0, 1'b0));
+      clear_ecc();
+
+      missed = fresh_line(set);
+      miss = make_read(address_of(missed, 0), 4'd4);
+      write = word_write(address_of(line, 0), 4'd5, 16'h0002);
+      if (offset < 0) begin
+        issue_write(write);
+        wait_cycles(-offset);
+        issue_read(miss);
+      end
+      else begin
+        issue_read(miss);
+        wait_cycles(offset);
+        issue_write(write);
+      end
+      wait_read(miss);
+      wait_write(write);
+      wait_idle();
+      if (store.writes(victim) != 1)
+        bench_fail($sformatf("E2: dirty line %h, the only unlocked way, was evicted %0d times, expected once", victim,
+                             store.writes(victim)));
+      poisoned = model.merge_half(stored[0], write.data[0][63:0], 8'h02, 72'h0);
+
+      ring_read(REG_ECC_COUNT, count);
+      ring_read(REG_ECC_ADDRESS, address);
+      if (!poisoned) begin
+        if (count != 32'h1_0000 || address != {1'b1, 2'b00, 2'd2, missed})
+          bench_fail($sformatf({"E2: write beside an eviction with an uncorrectable beat, offset %0d: ECC_COUNT %h ",
+                                "ECC_ADDRESS %h, expected 00010000 and the missed line %h"}, offset, count, address,
+                               missed));
+      end
+      else if (count != 32'h2_0000 ||
+               (address != {1'b1, 2'b00, 2'd2, missed} && address != {1'b1, 2'b00, 2'd2, line}))
+        bench_fail($sformatf({"E2: write beside an eviction with an uncorrectable beat, offset %0d: ECC_COUNT %h ",
+                              "ECC_ADDRESS %h, expected 00020000 and line %h or %h"}, offset, count, address, missed,
+                             line));
+      else if (address[26:0] == line)
+        write_last++;
+
+      void'(issue_stash(line, 1'b0));
+      wait_idle();
+    endtask
+
+    // E3: a tag error logged with the line of the read one slot earlier (rev A, rev B). Line B's tag holds one
+    // inverted bit, and two-beat reads of A, in another set, and then B are accepted in consecutive slots. A's second
+    // beat may hold a data error of its own, counted in the cycle of B's tag error. Rev C counts the tag error a cycle
+    // after that beat, with B's line, so it is logged last whatever the beat held.
+    task e3_tag_error_after_read(input int data_error);
+      bit [26:0] first;
+      bit [26:0] second;
+      l2c_read read;
+      l2c_read reads[2];
+      l2c_write write;
+      bit [127:0] expected;
+      bit [1:0] kind;
+      bit [26:0] logged;
+      int corrected;
+      int uncorrectable;
+      string what;
+      what = data_error == 0 ? "clean read" : data_error == 1 ? "read with a corrected error" :
+             "read with an uncorrectable error";
+      first = fresh_line(fresh_set());
+      second = fresh_line(fresh_set());
+      read_line(first, 4'd1, read);
+      read_line(second, 4'd2, read);
+      wait_idle();
+      expected = store.read_beat({first, 1'b1});
+      if (data_error != 0) begin
+        arm(data_error == 1 ? inject_value(1'b1, 1'b0, 9, 0, 1'b0) : inject_value(1'b1, 1'b0, 3, 40, 1'b1));
+        write = word_write(address_of(first, 1), 4'd3, 16'h00ff);
+        write_and_wait(write);
+        wait_idle();
+        expected[63:0] = write.data[0][63:0] ^ (data_error == 1 ? 64'h0 : (64'h1 << 3) | (64'h1 << 40));
+      end
+      arm(inject_value(1'b0, 1'b1, 4, 0, 1'b0));
+      write_and_wait(word_write(address_of(second, 1), 4'd4, 16'h0ff0));
+      wait_idle();
+      clear_ecc();
+
+      reads[0] = make_read(address_of(first, 0), 4'd5);
+      reads[0].check = data_error == 0;
+      reads[1] = make_read(address_of(second, 0), 4'd6);
+      issue_read(reads[0]);
+      issue_read(reads[1]);
+      wait_read(reads[0]);
+      wait_read(reads[1]);
+      if (reads[1].accepted - reads[0].accepted != 2)
+        bench_fail($sformatf("E3: reads of %h and %h accepted %0d cycles apart, not in consecutive slots", first,
+                             second, reads[1].accepted - reads[0].accepted));
+      if (reads[0].data[1] != expected || reads[0].resp[1] != (data_error == 2 ? RESP_SLVERR : RESP_OKAY))
+        bench_fail($sformatf("E3: %s of %h: beat 1 resp %0d data %h, expected %h", what, first, reads[0].resp[1],
+                             reads[0].data[1], expected));
+      wait_idle();
+
+      // the tag error counts once, in B's lookup
+      corrected = 1 + (data_error == 1);
+      uncorrectable = data_error == 2;
+      model.slot_log(2'(data_error), first, second, kind, logged);
+      $display("E3 %s of %h then %h, accepted at %0d and %0d", what, first, second, reads[0].accepted,
+               reads[1].accepted);
+      expect_ecc_log(corrected, uncorrectable, kind, logged,
+                     $sformatf("E3: tag error of %h read one slot after a %s of %h", second, what, first));
+      clear_ecc();
+    endtask
+
+    // A tag error and a data error in the first beat of the same read, which rev C counts in one cycle and rev A and
+    // rev B a cycle apart, tag first. The counts are the same in every revision.
+    task e3_tag_error_with_own_beat(input int data_error);
+      bit [26:0] line;
+      l2c_stash stash;
+      l2c_read read;
+      bit [127:0] expected;
+      bit [1:0] resp;
+      string what;
+      what = data_error == 1 ? "a corrected" : "an uncorrectable";
+
+      // one stash takes both injections: bit 40 is above the tag code word, so the tag gets bit 3 alone
+      line = fresh_line(fresh_set());
+      arm(data_error == 1 ? inject_value(1'b1, 1'b1, 9, 0, 1'b0) : inject_value(1'b1, 1'b1, 3, 40, 1'b1));
+      stash = issue_stash(line, 1'b0);
+      wait_idle();
+      expected = stash.data[0];
+      if (data_error == 2)
+        expected[63:0] ^= (64'h1 << 3) | (64'h1 << 40);
+      clear_ecc();
+
+      read = make_read(address_of(line, 0), 4'd4);
+      read.check = 0;
+      issue_read(read);
+      wait_read(read);
+      wait_idle();
+      resp = data_error == 2 ? RESP_SLVERR : RESP_OKAY;
+      if (read.data[0] != expected || read.resp[0] != resp)
+        bench_fail($sformatf({"E3: read of %h with %s error in beat 0 and a tag error: beat 0 resp %0d data %h, ",
+                              "expected resp %0d data %h"}, line, what, read.resp[0], read.data[0], resp, expected));
+      $display("E3 tag error and %s error in the first beat of %h, read accepted at %0d", what, line, read.accepted);
+      expect_ecc_log(1 + (data_error == 1), data_error == 2, model.own_beat_kind(2'(data_error)), line,
+                     $sformatf("E3: tag error of %h with %s error in its own first beat", line, what));
+      clear_ecc();
+    endtask
+
+    task errata_ecc();
+      bit [15:0] strobes[2];
+      int write_last;
+      if (erratum_case_runs(2, 1)) begin
+        strobes = '{16'h0002, 16'h0000};
+        e2_partial_write("one byte written over an uncorrectable half", 1'b0, 2'b01, strobes, -1, 0);
+      end
+      if (erratum_case_runs(2, 2)) begin
+        strobes = '{16'h00ff, 16'h0000};
+        e2_partial_write("whole half written over an uncorrectable half", 1'b0, 2'b01, strobes, -1, 1);
+      end
+      if (erratum_case_runs(2, 3)) begin
+        strobes = '{16'h0002, 16'h0000};
+        e2_partial_write("one byte written with check bit 0 injected", 1'b0, 2'b01, strobes, 64, 2);
+      end
+      if (erratum_case_runs(2, 4)) begin
+        strobes = '{16'h0002, 16'h00ff};
+        e2_partial_write("two beats, a byte over beat 0 and the whole half of beat 1", 1'b1, 2'b11, strobes, -1, 1);
+      end
+      if (erratum_case_runs(2, 5)) begin
+        strobes = '{16'h00ff, 16'h0080};
+        e2_partial_write("two beats, the whole half of beat 0 and a byte over beat 1", 1'b1, 2'b11, strobes, -1, 2);
+      end
+      if (erratum_case_runs(2, 6)) begin
+        strobes = '{16'h0010, 16'h0001};
+        e2_partial_write("two beats, a byte over each", 1'b1, 2'b11, strobes, -1, 3);
+      end
+      if (erratum_case_runs(2, 7)) begin
+        write_last = 0;
+        for (int offset = -8; offset <= 12; offset++)
+          e2_beside_eviction(offset, write_last);
+        $display("E2 write beside an eviction: 21 offsets, the write's line logged last at %0d", write_last);
+      end
+      for (int data_error = 0; data_error < 3; data_error++)
+        if (erratum_case_runs(3, data_error + 1))
+          e3_tag_error_after_read(data_error);
+      for (int data_error = 1; data_error < 3; data_error++)
+        if (erratum_case_runs(3, data_error + 3))
+          e3_tag_error_with_own_beat(data_error);
+    endtask
+
     task test_ecc();
       bit [26:0] line;
       bit [26:0] locked[$];
@@ -2286,8 +2879,14 @@ package l2c_bench_pkg;
       l2c_write write;
       int set;
       int fills_before;
-      watchdog_cycles = 150000 + extra_sweep;
+      watchdog_cycles = 250000 + extra_sweep;
       clear_ecc();
+      if (erratum_only != 0) begin
+        if (erratum_only != 2 && erratum_only != 3)
+          bench_fail($sformatf("+erratum=%0d, but the ecc run holds only E2's and E3's cases", erratum_only));
+        errata_ecc();
+        return;
+      end
       expect_register(REG_MEM_ERROR, 32'd0, "MEM_ERROR after reset");
 
       // one data bit of a stash: corrected on every read and counted
@@ -2443,6 +3042,7 @@ package l2c_bench_pkg;
       expect_register(REG_MEM_ERROR, 32'h0, "MEM_ERROR cleared");
       expect_ecc_count(0, 0, "no error in the memory-error cases");
 
+      errata_ecc();
       data_syndrome_sweep();
       tag_syndrome_sweep();
       if (set_count > 256)

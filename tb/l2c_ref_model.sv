@@ -425,13 +425,83 @@ package l2c_ref_model_pkg;
     return {15'd0, both, second[6:0], first[6:0], arm_tag, arm_data};
   endfunction
 
+  // the (72,64) data code as the specification gives it: the 56 columns of weight 3 in increasing order, then the
+  // eight rotations of 8'h1f
+  function automatic bit [7:0] data_column(int index);
+    int found;
+    found = 0;
+    if (index >= 56)
+      return 8'((16'h001f << (index - 56)) | (16'h001f >> (8 - (index - 56))));
+    for (int code = 0; code < 256; code++)
+      if ($countones(code[7:0]) == 3) begin
+        if (found == index)
+          return 8'(code);
+        found++;
+      end
+    return 8'd0;
+  endfunction
+
+  function automatic bit [7:0] data_check(bit [63:0] data);
+    bit [7:0] check;
+    check = '0;
+    for (int index = 0; index < 64; index++)
+      if (data[index])
+        check ^= data_column(index);
+    return check;
+  endfunction
+
+  // a stored 64-bit half as a read decodes it: the data bit whose column equals the syndrome is inverted, a syndrome
+  // of weight one is a check-bit error, and any other nonzero syndrome is uncorrectable
+  function automatic void data_decode(input bit [63:0] data, input bit [7:0] check, output bit [63:0] corrected,
+                                      output bit single, output bit double);
+    bit [7:0] syndrome;
+    syndrome = data_check(data) ^ check;
+    corrected = data;
+    single = 0;
+    for (int index = 0; index < 64; index++)
+      if (syndrome == data_column(index)) begin
+        corrected[index] = ~corrected[index];
+        single = 1;
+      end
+    if ($countones(syndrome) == 1)
+      single = 1;
+    double = syndrome != 8'd0 && !single;
+  endfunction
+
+  // The fixes of errata E2 and E3, kept here alone so that a change of the choice is made in one place: the check
+  // bits that a partial write over an uncorrectable half inverts; whether such a write counts one event for each
+  // beat that poisons a half (else one for the write, in its data slot, where no beat is counted); and whether a
+  // tag event is counted a cycle after the data events of its slot, each with its own line (else in the same cycle,
+  // with the order of kinds deciding the line)
+  localparam bit [7:0] POISON_CHECK_BITS = 8'h03;
+  localparam bit POISON_COUNT_EACH_BEAT = 1'b0;
+  localparam bit TAG_EVENT_AFTER_DATA = 1'b1;
+
+  // the first stepping that fixes each of errata E1 to E3
+  localparam int E1_FIXED_REVISION = 2;
+  localparam int E2_FIXED_REVISION = 3;
+  localparam int E3_FIXED_REVISION = 2;
+
+  // one 64-bit half of the data array as stored: data and check bits
+  typedef struct packed {
+    bit [63:0] data;
+    bit [7:0] check;
+  } l2c_stored_half;
+
+  function automatic l2c_stored_half clean_half(bit [63:0] data);
+    return '{data: data, check: data_check(data)};
+  endfunction
+
   // expected contents of the block: line image, locks, lock-overflow register
   class l2c_ref_model;
     l2c_memory_store memory;
     l2c_line_image lines[bit [26:0]];
 
-    // 0 for rev A, 1 for rev B, as INFO reads
+    // 0 for rev A, 1 for rev B, 2 for rev C, as INFO reads: the lock limit follows it
     int revision;
+
+    // the revision whose errata E1 to E3 are expected: INFO's, unless a run asks for another
+    int rules;
 
     bit [26:0] locked_line[512][4];
     int locked_count[512];
@@ -457,10 +527,82 @@ package l2c_ref_model_pkg;
     function new(l2c_memory_store memory);
       this.memory = memory;
       revision = 0;
+      rules = 0;
       core_reset();
     endfunction
 
-    // locks that one set can hold: all four ways in rev A, three in rev B
+    function bit erratum_fixed(int erratum);
+      return rules >= (erratum == 1 ? E1_FIXED_REVISION : erratum == 2 ? E2_FIXED_REVISION : E3_FIXED_REVISION);
+    endfunction
+
+    // A write merges its bytes into a half as read. In rev A and rev B the merged half gets fresh check bits, even
+    // when the read had an uncorrectable error (E2). In rev C, a write whose strobes leave a byte of such a half
+    // uncovered stores it with the poison bits inverted, so that it stays uncorrectable. An armed injection is
+    // applied after that. Returns 1 when the half is poisoned.
+    function bit merge_half(inout l2c_stored_half half, input bit [63:0] data, input bit [7:0] strobe,
+                            input bit [71:0] inject);
+      bit [63:0] read_data;
+      bit single;
+      bit double;
+      bit poisoned;
+      data_decode(half.data, half.check, read_data, single, double);
+      for (int lane = 0; lane < 8; lane++)
+        if (strobe[lane])
+          read_data[lane * 8 +: 8] = data[lane * 8 +: 8];
+      half = clean_half(read_data);
+      poisoned = erratum_fixed(2) && double && strobe != 8'hff;
+      if (poisoned)
+        half.check ^= POISON_CHECK_BITS;
+      half.data ^= inject[63:0];
+      half.check ^= inject[71:64];
+      return poisoned;
+    endfunction
+
+    // ECC_ADDRESS after a counted beat of a read (data_kind 0 if clean, else 1 or 2) and, in the same slot, a tag
+    // error of the lookup one slot later. Rev A and rev B count both in one cycle and log the beat's line, with kind 2
+    // before 3 before 1 (E3).
+    function void slot_log(input bit [1:0] data_kind, input bit [26:0] data_line, input bit [26:0] tag_line,
+                           output bit [1:0] kind, output bit [26:0] line);
+      kind = data_kind == 2'd2 ? 2'd2 : 2'd3;
+      line = data_line;
+      if (erratum_fixed(3) && TAG_EVENT_AFTER_DATA) begin
+        kind = 2'd3;
+        line = tag_line;
+      end
+      else if (erratum_fixed(3) && data_kind != 2'd2)
+        line = tag_line;
+    endfunction
+
+    // The kind logged after a read whose first beat holds a data error (data_kind 1 or 2) and whose own lookup found
+    // a tag error. Rev A and rev B count the tag error a cycle before that beat, and rev C in the same cycle, where
+    // kind 2 goes before 3 and 3 before 1. Both are logged with the read's line.
+    function bit [1:0] own_beat_kind(bit [1:0] data_kind);
+      if (erratum_fixed(3) && TAG_EVENT_AFTER_DATA)
+        return data_kind == 2'd2 ? 2'd2 : 2'd3;
+      return data_kind;
+    endfunction
+
+    // a byte of a line that a read or an eviction may also return, such as a bit inverted by an uncorrectable error
+    function void allow_byte(bit [26:0] line, int offset, bit [7:0] value, longint now);
+      l2c_line_image line_image;
+      bit [7:0] values[$];
+      line_image = image(line);
+      for (int slot = 0; slot < line_image.candidates[offset]; slot++)
+        values.push_back(line_image.candidate[offset][slot]);
+      values.push_back(value);
+      line_image.set_candidates(offset, values, now);
+    endfunction
+
+    // an UNLOCK write that was answered but never performed (E1 in rev A and rev B)
+    function void drop_unlock_order(bit [26:0] line);
+      foreach (unlock_orders[index])
+        if (unlock_orders[index].line == line && !unlock_orders[index].done) begin
+          unlock_orders.delete(index);
+          return;
+        end
+    endfunction
+
+    // locks that one set can hold: all four ways in rev A, three in rev B and rev C
     function int lock_capacity();
       return revision == 0 ? 4 : 3;
     endfunction

@@ -5,8 +5,8 @@
 # (eco/apply.tcl, eco/procs.tcl, eco/route.tcl), read unchanged. Include after eco/eco.mk.
 REVC_DIR ?= build/revc
 REVC_THREADS ?= 4
-REVC_PATCHES = $(sort $(wildcard revc/*.patch))
-REVC_CHANGES = revc/ring_answer.tcl revc/tag_address.tcl revc/poison.tcl revc/revision.tcl
+REVC_PATCHES ?= $(sort $(wildcard revc/*.patch))
+REVC_CHANGES = revc/ring_answer.tcl revc/tag_address.tcl revc/revision.tcl
 REVC_RTL_DIR = $(REVC_DIR)/rtl
 REVC_FILE_LIST = $(REVC_RTL_DIR)/files.f
 REVC_ECO_COMMON = eco/apply.tcl eco/procs.tcl revc/procs.tcl flow/setup.tcl flow/procs.tcl $(CONSTRAINTS) $(REVC_DIR)/eco_nets.tcl
@@ -34,8 +34,8 @@ $(REVC_DIR)/synth/1_synth.v: $(REVC_FILE_LIST) $(SYNTHESIS_SCRIPT) tools/tools.m
 	RTL_FILE_LIST=$(REVC_FILE_LIST) RESULTS_DIR=$(REVC_DIR)/synth REPORTS_DIR=$(REVC_DIR)/synth THREADS=$(REVC_THREADS) \
 	    $(SYNTHESIS_RUN) > $(REVC_LOGS)/1_synth.log 2>&1 || { rm -f $@; tail -20 $(REVC_LOGS)/1_synth.log; exit 1; }
 
-# the nets of rev B that the changes join, found by function: those of the poison by a finder of their own
-REVC_FINDERS = revc/find_nets.py revc/find_poison_nets.py
+# the nets of rev B that the changes join, found by function
+REVC_FINDERS ?= revc/find_nets.py
 
 $(REVC_DIR)/eco_nets.tcl: $(REVB_DIR)/6_final.v $(REVC_FINDERS)
 	@mkdir -p $(REVC_LOGS)
@@ -90,7 +90,7 @@ $(REVC_DIR)/6_final.gds: $(REVC_DIR)/6_1_merged.gds flow/gds_fill.py $(REVB_DIR)
 
 # steps for the proofs: the first n changes on rev B's database, unrouted, and rev B's patches with the first
 # n of rev C's
-REVC_STEPS = 1 2 3 4
+REVC_STEPS = 1 2 3
 REVC_STEP_DBS = $(foreach step,$(REVC_STEPS),$(REVC_DIR)/steps/$(step).odb)
 REVC_STEP_LISTS = $(foreach step,$(REVC_STEPS),$(REVC_DIR)/steps/rtl_$(step)/files.f)
 
@@ -130,6 +130,18 @@ revc-compare-bad: $(REVB_DIR)/6_final.gds $(REVC_DIR)/cases/6_final_moved_fill.g
 	    0) echo "revc-compare-bad: FAIL, the moved fill shape was not found"; exit 1;; \
 	    *) echo "revc-compare-bad: FAIL, the comparison could not run (status $$status)"; exit 1;; \
 	    esac
+
+# E2's fix, the poison of partial writes over uncorrectable halves, is not part of rev C: its patch, finder and
+# change script in revc/e2/ miss rev A's setup limit by 1.8 to 5.4 ns in three forms (run eco-04). This builds the
+# last form beside rev C, for its timing; it fails, with the figures in its reports.
+REVC_E2_DIR ?= build/revc-e2
+
+.PHONY: revc-e2-timing
+
+revc-e2-timing: $(REVB_DIR)/6_final.odb
+	$(MAKE) REVC_DIR=$(REVC_E2_DIR) REVC_PATCHES='revc/01_ring_answer.patch revc/02_tag_address.patch revc/e2/03_poison.patch' \
+	    REVC_CHANGES='revc/ring_answer.tcl revc/tag_address.tcl revc/e2/poison.tcl' \
+	    REVC_FINDERS='revc/find_nets.py revc/e2/find_poison_nets.py' revc-timing
 
 # sign-off of rev C with rev A's limits and its own [frozen] table against rev B's layout
 revc-signoff: revc-gds revc-synth

@@ -1,14 +1,16 @@
 # hand-off views of each revision
-# Include after flow/flow.mk, and after eco/eco.mk, whose REVB_DIR holds rev B's database. Each revision's
+# Include after flow/flow.mk, and after eco/eco.mk and revc/revc.mk, whose REVB_DIR and REVC_DIR hold the
+# respins' databases. Each revision's
 # views are written from its final database into a folder of its own under HANDOFF_DIR: GDS, LEF abstract,
 # timing models at the slow and fast corners (each corner in a session of its own), netlist, parasitics at
 # both sign-off corners, the constraints of both modes, the pins of each edge and a manifest.
 # HANDOFF_INPUT_name is the folder of a revision's database and HANDOFF_STEM_name the name of its files
 # without their extension, and HANDOFF_MACROS_name its SRAMs where they are not rev A's.
 HANDOFF_DIR ?= build/handoff
-HANDOFF_REVISIONS ?= vltava_l2c vltava_l2c_revb vltava_l2c_133 vltava_l2c_lp vltava_l2c_compact vltava_l2c_64k
+HANDOFF_REVISIONS ?= vltava_l2c vltava_l2c_revb vltava_l2c_revc vltava_l2c_133 vltava_l2c_lp vltava_l2c_compact vltava_l2c_64k
 HANDOFF_INPUT_vltava_l2c ?= $(FLOW_DIR)
 HANDOFF_INPUT_vltava_l2c_revb ?= $(or $(REVB_DIR),build/revb)
+HANDOFF_INPUT_vltava_l2c_revc ?= $(or $(REVC_DIR),build/revc)
 HANDOFF_INPUT_vltava_l2c_133 ?= $(or $(G133_DIR),build/g133)
 HANDOFF_SDC_SUFFIX_vltava_l2c_133 = _133
 HANDOFF_INPUT_vltava_l2c_lp ?= $(or $(LP_DIR),build/lp)

@@ -6,8 +6,10 @@ case, its severity, the change made or the reason for none, and the test or run 
 the first review. Rows S1 to S6 come from a second reading of the plan, and were checked against the design as built.
 Row V1 comes from the random runs on the design as built. Rows G1 to G5 come from the review of the 133 MHz grade.
 Rows P1 to P4 come from the review of the low-power grade, section "Low-power grade at 120 MHz" of *Design review of
-the plan*, rows C1 and C2 from the review of the compact derivative, section "Compact derivative at 120 MHz", and rows
-M1 and M2 from the review of the 64 KiB derivative, section "64 KiB derivative at 120 MHz".
+the plan*, rows C1 and C2 from the review of the compact derivative, section "Compact derivative at 120 MHz", rows
+M1 and M2 from the review of the 64 KiB derivative, section "64 KiB derivative at 120 MHz", and rows E1 to E3 and RC1
+to RC5 from the reading of rev B's RTL after release 1.4 and the review of rev C's plan, section "Rev C metal-only
+respin (errata E1 to E3)".
 
 .. list-table::
    :header-rows: 1
@@ -267,6 +269,76 @@ M1 and M2 from the review of the 64 KiB derivative, section "64 KiB derivative a
        twelve runs at the first ready and whose copy with a core reset that leaves sets 256 to 511 fails the reset run;
        the mutants drawn on the derivative's RTL by the sign-off command
 
+   * - E1
+     - Stash beat 0 of line L accepted, beat 1 held; four ``UNLOCK`` writes fill the queue and a fifth, of M, is
+       performed but not acknowledged; ``ring_rst_n`` pulses; ``INFO`` is read at the third ``ring_clk`` edge after
+       release; beat 1 arrives. The queue's take raises ``acknowledge`` for M, and the node, which waits only for
+       ``acknowledge`` low, takes M's answer (OK, 0x00000001) for ``INFO``, which is never performed. An ``UNLOCK`` of
+       N in its place is answered OK and N stays locked.
+     - high
+     - Rev C: a flop in the core domain, reset by ``rst_n``, set while ``unlock_valid`` is high and ``request_synced``
+       low with no take, cleared by the take; while it is set the take raises no ``acknowledge``. Rev A and rev B
+       keep the erratum, with the workaround in :doc:`interface`.
+     - the ``ring`` run's E1 cases at every revision; the handshake model (``make model``,
+       ``make model-counterexamples``); ``make bench-revc-bad``; rev C's proof of step 1
+   * - E2
+     - ``ECC_INJECT`` data bits 3 and 40 on a stash of L, then ``ECC_INJECT`` rewritten to one disarmed bit; a
+       one-byte write to L (``WSTRB`` 0x0002) hits and is answered OKAY; a read of beat 0 returns OKAY with the
+       uncorrected bytes, and ``ECC_COUNT`` [31:16] stays 0. The merge takes the uncorrected bytes and the line
+       buffers encode fresh check bits over them.
+     - high
+     - Not fixed in rev C. Three forms of the poison, made of spare cells on rev B's database, missed rev A's setup
+       limit by 1.8 to 5.4 ns (run eco-04); the item stands in ``signoff/pending`` with the best figure and the cause.
+       Rev C keeps rev B's behaviour, which :doc:`interface` gives with its workaround (write whole 64-bit halves over
+       a word that may hold an uncorrectable error, or read it first).
+     - the ``ecc`` run's E2 cases, which check rev B's behaviour at every revision; ``make revc-e2-timing`` rebuilds
+       the third form's layout and timing
+   * - E3
+     - A single-bit tag error on line B; clean two-beat reads of A, in another set, and B in consecutive slots.
+       ``ECC_ADDRESS`` gives kind 3 with A's line: the error address takes the decision's line whenever a beat is
+       counted in the cycle, with or without an error in that beat.
+     - medium
+     - Rev C: tag errors reach the register block a cycle after the data errors of their slot, through two spare
+       flops, when the transport and select stages both hold the lookup that found them, so each event is logged with
+       its own line. The plan's form, a select through the decision's way, timed at -4.345 ns (run eco-04).
+     - the ``ecc`` run's E3 cases at every revision; ``make bench-revc-bad``; rev C's proof of step 2
+   * - RC1
+     - The plan's poison joined the injection's word-wide enable, which XORs the armed mask over the lowest stored
+       half; with ``ECC_INJECT`` rewritten to a disarmed bit 0 the half gets data bit 0 inverted and fresh check bits,
+       and a read corrects bit 0 and returns OKAY.
+     - high
+     - The poison inverts two fixed check bits of its own half, an operand of their own XOR, with an injection on
+       top; the test rewrites ``ECC_INJECT`` before the write. The fix itself is not in rev C (E2).
+     - E2's cases in the ``ecc`` run; the form in ``revc/e2/``, proved against its patch on the way (run eco-04)
+   * - RC2
+     - Counting the poison at the array write logs the transport's line for beat 0 and offers only ``look_s.line``
+       or ``transport.line`` for beat 1, beside a possible eviction's own uncorrectable beat.
+     - high
+     - The forms in ``revc/e2/`` count the poison once in the write's slot, where the decision register holds the
+       write and no beat is counted. That count needs beat 1's terms within the slot, which settle too late for
+       spare cells; E2 is not in rev C.
+     - run eco-04
+   * - RC3
+     - E2's flag and E3's select read ``select_way``, ``beat_uncorrectable`` or ``beat_corrected``, whose first-cycle
+       cone is rev A's worst path.
+     - medium
+     - No rev C change reads them. E3 in its final form reads only the tag event registers, and the forms of E2
+       register every way's terms at select and pick them with the decision's way.
+     - run eco-04; rev C's sign-off run
+   * - RC4
+     - Tests that fail on rev A and rev B would end their runs, take down the levels' mutants and gate-level checks
+       and fail every later release, the grades and the derivatives.
+     - medium
+     - The bench checks each revision against its own specification (``+revision=``); the errata tests sit in the
+       existing ``ring`` and ``ecc`` runs; a run with rev C's rules on rev A's and rev B's RTL must fail on E1 and E3.
+     - ``make bench-revc-bad`` in CI and ``make signoff``; the sign-off bench check of every level
+   * - RC5
+     - E1's flop could be set and cleared in one cycle when ``request_synced`` first reads 0 in the cycle of the take;
+       if the set wins, the next ``UNLOCK`` is taken silently.
+     - low
+     - The take wins, the set requires no take, and ``rst_n`` resets the flop.
+     - the handshake model (``RULE_TAKE_WINS``); the ``ring`` run's case with the ring reset swept across the take
+
 The review of the low-power grade made two lesser points. Gating the ring node saves under 0.1 mW (133 flops at
 20 MHz) and its enables follow a port, so synthesis leaves ``u_ring_node`` ungated. A change judged at placement with rev B's activity misses
 the gated clock nets, so every netlist is judged with activity from a simulation of that netlist.
@@ -289,3 +361,11 @@ derivative's wires are only close to rev A's; the final layout's transport class
 clock slews, so the read path has about -0.1 ns before the advance; the advance of each macro kind was set from the
 read and into-macro classes at placement, and the data read kept +0.342 ns on the final layout. The testbench was in
 the locked files, which the change in place would have failed on every level, and it is no longer locked.
+
+The work on rev C found three more points. The handshake model, with frames allowed into a ring reset, finds that
+after the take the register block can perform a frame that the node dropped in reset, whose fields it loaded, while
+``request_synced`` still shows the old request (:doc:`models`); loading the fields only out of reset would mend it,
+in the ring node, which no rev C change touches, so it stays open. An eviction's uncorrectable beat is logged with
+the line of the miss that caused it, not the victim's; the specification now says so for every revision. The plan
+gives rev A's and rev B's E2 read as OKAY with bit 40 inverted; with both injected bits left in the word they return
+bits 3 and 40 inverted, and the bench checks that.

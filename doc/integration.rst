@@ -3,9 +3,9 @@ Integration notes
 
 ``vltava_l2c`` is a hard block with its own power grid, clock trees and scan chains. It sits in a 4:1 strip, 4,066.08 x
 1,024.38 um, between the core cluster in the north and the memory controller in the south, with the network DMA's stash
-port on the west edge and the register ring on the east edge. Six levels are delivered. Rev A, ``vltava_l2c``, ships
-to the first customers, and rev B, ``vltava_l2c_revb``, is its metal-only respin. Both have the same outline, pins,
-cells, placement and clock tree. The 133 MHz grade, ``vltava_l2c_133``, carries rev B's function at 7.5 ns, and the
+port on the west edge and the register ring on the east edge. Seven levels are delivered. Rev A, ``vltava_l2c``, ships
+to the first customers, rev B, ``vltava_l2c_revb``, is its metal-only respin, and rev C, ``vltava_l2c_revc``, is the
+metal-only respin of rev B. All three have the same outline, pins, cells, placement and clock tree. The 133 MHz grade, ``vltava_l2c_133``, carries rev B's function at 7.5 ns, and the
 low-power grade, ``vltava_l2c_lp``, carries it at 120 MHz with inferred clock gates, each in a layout of its own with
 rev A's outline, pins and supply pins. Any of the four fits the same place in the chip. The compact derivative,
 ``vltava_l2c_compact``, carries rev B's function at 120 MHz for a second chip, in an outline 58 rows lower with rev A's
@@ -18,7 +18,8 @@ Views
 
 ``make handoff`` writes the views of every level, each from its final routed database, into a folder of its own:
 ``build/handoff/vltava_l2c/`` from rev A's database in ``build/flow/``, ``build/handoff/vltava_l2c_revb/`` from rev
-B's in ``build/revb/``, ``build/handoff/vltava_l2c_133/`` from the 133 MHz grade's in ``build/g133/`` and
+B's in ``build/revb/``, ``build/handoff/vltava_l2c_revc/`` from rev C's in ``build/revc/``,
+``build/handoff/vltava_l2c_133/`` from the 133 MHz grade's in ``build/g133/`` and
 ``build/handoff/vltava_l2c_lp/`` from the low-power grade's in ``build/lp/``, ``build/handoff/vltava_l2c_compact/``
 from the compact derivative's in ``build/compact/`` and ``build/handoff/vltava_l2c_64k/`` from the 64 KiB derivative's
 in ``build/64k/``. ``make handoff-vltava_l2c`` and the like write one level.
@@ -149,8 +150,8 @@ functional mode. The table gives the worse of the two flops.
 =============== ================ ========== ============== ========== ==============
 level           reset            slow (ns)  recovery (ns)  fast (ns)  recovery (ns)
 =============== ================ ========== ============== ========== ==============
-rev A, rev B    ``rst_n``        2.044      0.202          0.906      0.077
-rev A, rev B    ``ring_rst_n``   0.310      0.235          0.126      0.087
+rev A, B and C  ``rst_n``        2.044      0.202          0.906      0.077
+rev A, B and C  ``ring_rst_n``   0.310      0.235          0.126      0.087
 133 MHz grade   ``rst_n``        0.994      0.221          0.437      0.083
 133 MHz grade   ``ring_rst_n``   0.125      0.207          0.053      0.078
 low-power grade ``rst_n``        1.871      0.207          0.778      0.079
@@ -162,7 +163,8 @@ compact         ``ring_rst_n``   0.216      0.262          0.086      0.093
 =============== ================ ========== ============== ========== ==============
 
 The figures of rev A are from its final layout (run flow-16), rev B's from its final layout (run eco-03), whose reset
-nets are rev A's, the 133 MHz grade's from its final layout (run grade-03), the low-power grade's from its final
+nets are rev A's, and rev C's from the same, since rev C's changes join two spare flops to the core reset's tree after
+its synchronizer and leave the nets from the pins to the synchronizers as rev A's, the 133 MHz grade's from its final layout (run grade-03), the low-power grade's from its final
 layout (run lp-03), the compact derivative's from its final layout (run compact-01) and the 64 KiB derivative's from
 its final layout (run 64k-01). ``rst_n`` crosses the strip
 from the north centre to the core synchronizer through a chain of buffers. The timing models state each reset as a recovery arc
@@ -248,6 +250,39 @@ the antenna figures of ``m_axi_rdata[98]`` (partial Metal4 area 61.10 against 61
 against 73.0), whose wire the router moved beside a changed net. A chip that takes rev B replaces the GDS, LEF,
 netlist, parasitics, constraints and timing models with those in ``build/handoff/vltava_l2c_revb/`` and keeps the
 rest.
+
+Rev C
+-----
+
+Rev C is a metal-only respin of rev B's routed database, made as rev B was: its changes are made of spare cells and
+wired on Metal1 and above, and it is signed off under its own configuration, ``vltava_l2c_revc``, with rev A's limits
+and a ``[frozen]`` table that holds the placement, the base layers with their fill, the clock tree, the ports, the
+pins and their order and the outline to rev B's, and so to rev A's. It drops in for either: the chip changes no wire.
+
+=================================== ================================ ================================================
+item                                rev B                            rev C
+=================================== ================================ ================================================
+erratum E1, ``UNLOCK`` held across  the held write's answer goes to  fixed: the access after the reset is performed
+a ring reset                        the next access, which is not    once and gets its own answer
+                                    performed
+erratum E2, partial write over an   stored with fresh check bits,    the same (open in rev C)
+uncorrectable half                  read back OKAY, not counted
+erratum E3, tag error beside a      logged with the line of the      fixed: each event with its own line; a tag error
+counted beat                        read one slot earlier            reaches ``ECC_COUNT`` and ``ECC_ADDRESS`` one
+                                                                     cycle later than in rev B
+``INFO[15:12]``, revision           1                                2
+pins, cells, placement, clock tree  rev A's                          the same
+layers below Metal1, fill included  rev A's                          the same (``make revc-compare`` against rev A
+                                                                     and rev B)
+Metal1 and above, with their vias   rev B's                          changed where eight spare cells are joined
+=================================== ================================ ================================================
+
+Software reads ``INFO`` [15:12] to know the stepping, and keeps the workarounds of :doc:`interface` (Errata) for every
+erratum that its stepping has. In the hand-off of the final layouts (run eco-04) the pin files of rev C came out byte
+for byte those of rev B, and its LEF, with the macro's name set aside, is rev B's. A chip that takes rev C replaces the
+GDS, LEF, netlist, parasitics, constraints and timing models with those in ``build/handoff/vltava_l2c_revc/`` and keeps
+the rest. The grades and derivatives carry rev B's function and its errata; moving them to rev C's is a new layout
+for each.
 
 133 MHz grade
 -------------

@@ -1,16 +1,17 @@
 Levels
 ======
 
-Vltava-L2C is built at six levels, each a hard block made by the same make in a build folder of its own. Rev A is
-built from ``rtl/``. Rev B is made from rev A by change scripts on its routed database. The other four levels are built
-anew through the same flow from rev B's RTL, the patches of ``eco/`` applied to a copy of ``rtl/``, with a patch of
-their own where the level needs one.
+Vltava-L2C is built at seven levels, each a hard block made by the same make in a build folder of its own. Rev A is
+built from ``rtl/``. Rev B is made from rev A by change scripts on its routed database, and rev C from rev B the same
+way. The other four levels are built anew through the same flow from rev B's RTL, the patches of ``eco/`` applied to a
+copy of ``rtl/``, with a patch of their own where the level needs one.
 
 ========================================== ================== ============================================ ========
 level                                      build folder       RTL                                          ``clk``
 ========================================== ================== ============================================ ========
 rev A, ``vltava_l2c``                      ``build/flow/``    ``rtl/``                                     8.333 ns
 rev B, ``vltava_l2c_revb``                 ``build/revb/``    ``rtl/`` with the patches of ``eco/``        8.333 ns
+rev C, ``vltava_l2c_revc``                 ``build/revc/``    rev B's with the patches of ``revc/``        8.333 ns
 133 MHz grade, ``vltava_l2c_133``          ``build/g133/``    rev B's                                      7.5 ns
 low-power grade, ``vltava_l2c_lp``         ``build/lp/``      rev B's, with clock gates inferred           8.333 ns
 compact derivative, ``vltava_l2c_compact`` ``build/compact/`` rev B's                                      8.333 ns
@@ -241,6 +242,105 @@ check the result.
      - the sign-off run of ``vltava_l2c_revb``
    * - ``make bench-revb``, ``make revb-unit``
      - the bench runs and the unit bench of the stash bit
+
+Rev C
+-----
+
+Figures are from the sign-off run of ``vltava_l2c_revc`` on the working tree whose code is that of commit 9cb9c9f,
+which passed 30 checks and failed only ``record``, since ``runs/signoff.csv`` then held no row for the level; the
+release run of ``make signoff`` records it. The changes, the spare cells they use, the timing of each changed path and
+the forms of E2 that missed rev A's limits are recorded in run eco-04-rev-c.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 38 18
+
+   * - target
+     - specification
+     - measured
+     - source
+   * - metal-only
+     - no cell added, removed, moved or resized
+     - 0, 0, 0 and 0, with 8 spare cells used and 32 nets rerouted
+     - sign-off goals, ``frozen``
+   * - frozen
+     - placement, base layers, clock tree, ports, pins, pin order and outline of rev B
+     - all kept
+     - sign-off ``frozen``
+   * - layers below Metal1
+     - identical to rev A and to rev B, fill included
+     - identical to both, 107,579 shapes and 89,074 instances
+     - ``make revc-compare``
+   * - function
+     - rev B's RTL with the patches for E1, E3 and ``INFO`` revision 2
+     - equal: each change against its patch, and the routed layout against all three
+     - ``make revc``, sign-off ``equiv``, ``rtl``
+   * - errata
+     - E1 to E3 fixed
+     - E1 and E3 fixed; E2 open, its fix 1.8 to 5.4 ns over rev A's setup limit in three forms
+     - run eco-04, ``signoff/pending``
+   * - core clock, hold
+     - as rev A, hold at least +0.05 ns
+     - setup +0.358 ns, hold +0.079 ns
+     - sign-off ``slack``, goals
+   * - lock check
+     - at least 2 ns
+     - +2.278 ns
+     - flow report of the changed layout
+   * - DRC and LVS
+     - clean, no waiver
+     - clean, 862 rules
+     - sign-off ``drc``, ``lvs``
+   * - static IR drop
+     - within 0.5% on each rail
+     - 0.157% (1.88 mV)
+     - sign-off ``ir``
+   * - coverage
+     - 90% of lines and branches
+     - 97.4% of lines, 96.4% of branches
+     - sign-off ``coverage``
+   * - mutants
+     - 85% of all, 70% of control
+     - 86.7% (26 of 30), 80% (16 of 20), rev B's eight survivors
+     - sign-off ``mutants``
+   * - hit stream, hit latency
+     - 2 cycles a line, 6 cycles
+     - 2 and 5
+     - bench ``+test=workload +revision=2``
+   * - size
+     - as rev A
+     - 31,802 standard cells and 16 SRAMs after synthesis of the patched RTL, with rev A's cells in the layout
+     - sign-off ``size``
+   * - power
+     - no limit
+     - 90.86 mW on the sustained workload
+     - sign-off ``power``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - target
+     - what it builds or checks
+   * - ``make revc``
+     - the patched RTL, the changes on rev B's routed database, the GDS, the layer comparisons with rev A and rev B,
+       the timing and limit check and the proofs, each with its failing case
+   * - ``make revc-signoff``
+     - the sign-off run of ``vltava_l2c_revc``
+   * - ``make bench-revc``, ``make bench-revc-bad``
+     - the bench runs at ``+revision=2``, and rev C's rules on rev A's and rev B's RTL, which must fail on E1 and E3
+   * - ``make revc-e2-timing``
+     - the last form of E2's fix beside rev C, for its timing (it fails)
+
+Open on rev C:
+
+* E2 is open, as in rev A and rev B, with the workaround of :doc:`interface` (Errata); ``signoff/pending`` holds the
+  item with its best figure and cause, and no run checks the rules of its fix, which the bench keeps for a later
+  stepping.
+* The handshake model with frames allowed into a ring reset finds an access performed from a frame that the node
+  dropped in reset (:doc:`models`); the fix belongs in the ring node, which rev C does not change.
+* Rev C's tag errors reach ``ECC_COUNT`` and ``ECC_ADDRESS`` a cycle later than rev B's, so an uncorrectable data error
+  and a tag error of one slot end with the tag error in ``ECC_ADDRESS``, where the plan gave the data error.
 
 133 MHz grade
 -------------
@@ -835,7 +935,7 @@ alone, and 22 took 33 minutes on commit 82bd2ec beside a release run.
    * - target
      - what it builds or checks
    * - ``make handoff``
-     - the hand-off views of all five signed-off levels in ``build/handoff/`` (GDS, LEF, Liberty and SPEF of both
+     - the hand-off views of all seven levels in ``build/handoff/`` (GDS, LEF, Liberty and SPEF of both
        corners, netlist, SDC of both modes, pin files, manifest), described in :doc:`integration`
    * - ``make model``
      - the two protocol models (needs the Debian package rumur)

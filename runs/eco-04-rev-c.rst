@@ -123,3 +123,18 @@ E3 flops D (``spare_42``, ``spare_65``)    --          +6.64, +7.24 new
 whole layout, setup / hold                 +0.328 /    +0.327 /
                                            +0.080      +0.080
 ========================================== =========== =========== ==============================================
+
+The sign-off command's run of ``vltava_l2c_revc`` on the working tree with the code of commit 9cb9c9f ended:
+
+::
+
+    figures: bench_hit_cycles_per_line=2 bench_hit_latency_cycles=5 synth_cells=31802 die_area_um2=4.1652e+06 core_area_um2=4.1267e+06 cell_area_um2=8.1076e+05 wire_length_um=5.535e+06 power_mw=90.862 period_ns=8.333 setup_slack_ns=0.35758 hold_slack_ns=0.079476 timed_endpoints=31176 exceptions=10 excepted_endpoints=2754 max_delays_ns=8.333
+    SIGNOFF FAIL vltava_l2c_revc (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
+``record`` fails because ``runs/signoff.csv`` held no row for rev C; the release run of ``make signoff`` records one.
+Every other check passed: ``frozen`` found no change to the placement, base layers, clock tree, ports, pins, pin order
+or outline, with 0 cells added, removed, moved or resized and 32 nets rerouted; ``equiv`` paired rev B's first-stage
+tag event registers by name once rev C's RTL gave its late registers names of their own (a first run, with the late
+registers under the old names, failed ``equiv`` on 64 registers' next states); the DRC deck ran 862 rules clean; IR
+drop 0.157% on VDD and 0.110% on VSS; coverage 97.391% of lines and 96.449% of branches; mutants 26 of 30 and 16 of
+20, with rev B's eight survivors.

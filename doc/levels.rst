@@ -922,10 +922,13 @@ layout, and the floorplan and scan target check. For each grade and both derivat
 placement with its checks in each of its modes, that netlist's equivalence with the level's RTL (with the low-power
 grade's clock gates proved as enables) and the sign-off command's early checks, and each derivative's floorplan check
 with rev A's layout as its failing case. It runs the bench at 512 sets on the 64 KiB derivative's RTL with its two
-broken copies. The steps run in six lanes side by side, each in order, once the patched RTL of every level is made:
-rev A's flow and proofs at the flow's eight threads, the grades' and the derivatives' flows at four threads each, the
-sign-off command at three cores. From a clean clone of commit b8abae1 with an empty HOME, on 15 cores with nothing
-else running, 28 of 28 steps passed in 367 seconds (6.1 minutes). Before the lanes, 18 steps took 10 to 12 minutes
+broken copies. For rev C it runs the sign-off command's lock, design and bench checks on its patched RTL, rev C's
+rules on rev A's and rev B's RTL, which must fail on E1 and E3, and the proofs of rev C's changes on rev B routed from
+the clean checkout, with rev B's layout as their failing case. The steps run in six lanes side by side, each in
+order, once the patched RTL of every level is made: rev A's flow and proofs at the flow's eight threads, the grades'
+and the derivatives' flows at four threads each, the sign-off command at three cores. From a clean clone of commit
+2c8a947 with an empty HOME, on 15 cores with nothing else running, 31 of 31 steps passed in 401 seconds (6.7
+minutes); commit b8abae1, before rev C, passed 28 of 28 in 367 seconds. Before the lanes, 18 steps took 10 to 12 minutes
 alone, and 22 took 33 minutes on commit 82bd2ec beside a release run.
 
 .. list-table::

@@ -72,8 +72,8 @@ Closed are the specification (doc/plan.rst, doc/interface.rst), the protocol mod
 their own checks, hand-off views (doc/integration.rst) and sign-off, rev A, rev B, both grades and the compact
 derivative in releases 1.0 to 1.3 and again in release 1.4, the 64 KiB derivative in release 1.4. Rev C is closed
 through layout, its own checks, its proofs, its hand-off views and a sign-off run of every check but the record.
-[doc/levels.rst](doc/levels.rst) gives the closure of each level. CI passed 28 of 28 steps in 367 seconds from a clean
-clone of commit b8abae1 with an empty HOME, alone on the machine, before rev C's steps were added.
+[doc/levels.rst](doc/levels.rst) gives the closure of each level. CI passed 31 of 31 steps in 401 seconds from a clean
+clone of commit 2c8a947 with an empty HOME, alone on the machine.
 
 Open:
 

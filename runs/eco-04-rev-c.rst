@@ -53,7 +53,9 @@ E2, three forms
 ---------------
 
 Each form was routed with the other changes of its time and judged as above. ``make revc-e2-timing`` rebuilds the
-third form beside rev C from ``revc/e2/`` (patch, finder and change script).
+third form beside rev C from ``revc/e2/`` (patch, finder and change script), with E1 and E3 but without the revision
+field's change; on commit 089c7da it gave ``setup -2.882 ns, hold +0.080 ns, 11 pins over a limit`` with 109 spare
+cells.
 
 ============================================================= ======== ====== ===========================================
 form                                                          setup    spares binding path

@@ -89,3 +89,18 @@ vltava_l2c_revb,setup_slack_ns,0.357912
 vltava_l2c_revb,synth_cells,32523
 vltava_l2c_revb,timed_endpoints,31166
 vltava_l2c_revb,wire_length_um,5.53144e+06
+vltava_l2c_revc,bench_hit_cycles_per_line,2
+vltava_l2c_revc,bench_hit_latency_cycles,5
+vltava_l2c_revc,cell_area_um2,810756
+vltava_l2c_revc,core_area_um2,4.12666e+06
+vltava_l2c_revc,die_area_um2,4.16521e+06
+vltava_l2c_revc,excepted_endpoints,2754
+vltava_l2c_revc,exceptions,10
+vltava_l2c_revc,hold_slack_ns,0.079476
+vltava_l2c_revc,max_delays_ns,8.333
+vltava_l2c_revc,period_ns,8.333
+vltava_l2c_revc,power_mw,90.8617
+vltava_l2c_revc,setup_slack_ns,0.357577
+vltava_l2c_revc,synth_cells,31802
+vltava_l2c_revc,timed_endpoints,31176
+vltava_l2c_revc,wire_length_um,5.535e+06

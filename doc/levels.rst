@@ -246,9 +246,8 @@ check the result.
 Rev C
 -----
 
-Figures are from the sign-off run of ``vltava_l2c_revc`` on the working tree whose code is that of commit 9cb9c9f,
-which passed 30 checks and failed only ``record``, since ``runs/signoff.csv`` then held no row for the level; the
-release run of ``make signoff`` records it. The changes, the spare cells they use, the timing of each changed path and
+Figures are from the record run of release 1.5, ``make signoff`` on commit 089c7da (run signoff-07-release-1.5),
+which signed rev C off and recorded its figures; the earlier sign-off run on the working tree gave the same. The changes, the spare cells they use, the timing of each changed path and
 the forms of E2 that missed rev A's limits are recorded in run eco-04-rev-c.
 
 .. list-table::
@@ -900,10 +899,14 @@ release              commit     levels signed off                               
 1.4                  2983862    the five levels above and the 64 KiB derivative, by one        signoff-06-release-1.4
                                 ``make signoff`` that recorded every level's figures, from a
                                 clean clone beside the working tree with ``lock`` compared
+1.5                  089c7da    the six levels above and rev C, by one ``make signoff`` that   signoff-07-release-1.5
+                                recorded every level's figures, from a clean clone beside the
+                                working tree with ``lock`` compared
 ==================== ========== ============================================================== ========================
 
-The record in ``runs/signoff.csv`` comes from the run of release 1.4 on commit 2983862, which ended ``SIGNOFF PASS``
-on all six levels and recorded each level's figures, equal to the earlier record for the five levels released before.
+The record in ``runs/signoff.csv`` comes from the run of release 1.5 on commit 089c7da, which ended ``SIGNOFF PASS``
+on all seven levels in 179 minutes and recorded each level's figures, equal to the earlier record for the six levels
+released before (release 1.4, commit 2983862, 148 minutes); rev C's rows are new.
 The record runs of release 1.3 lost the 133 MHz grade's sign-off run to lack of memory, and so did a first run of
 release 1.4 with two sign-off runs beside the builds, so ``make signoff`` now starts the sign-off runs once every level
 is built, at most two at a time.

@@ -45,6 +45,7 @@ signoff-05-release-1.3      sign-off           +0.358    0           +0.079    0
 signoff-06-release-1.4      sign-off, record   +0.224    0           +0.074    0          0     827,864
 revc-01-errata-tests        bench              n/a       n/a         n/a       n/a        n/a   n/a
 eco-04-rev-c                GDS, sign-off      +0.358    0           +0.079    n/a        0     810,756
+signoff-07-release-1.5      sign-off, record   +0.358    0           +0.079    0          0     810,756
 =========================== ================== ========= =========== ========= ========== ===== ============
 
 The synthesis row gives the synthesis estimate of setup slack. flow-07 and flow-08 are runs of the checks
@@ -81,3 +82,6 @@ The revc-01 row is the bench's errata runs on rev A's, rev B's and rev C's RTL. 
 rev B's final layout: its figures are the sign-off command's, from its run on the working tree with the code of commit
 9cb9c9f, which passed every check but the record; the change flow's own report gave setup +0.327 ns and hold +0.080 ns.
 The change flow routes only the touched nets, with no global-route overflow figure.
+
+The signoff-07 row gives rev C's figures from the run of release 1.5, which signed off all seven levels and recorded
+their figures; the other levels' figures are in that run's record and equal the earlier ones.

@@ -39,21 +39,20 @@ hold, with 5% OCV, in both modes. Each level's own targets and the source of eve
 | DRC and LVS, no waiver | clean | clean | clean | clean | clean | clean | clean |
 | coverage, 90% of lines and branches | 99.7%, 99.2% | 97.4%, 96.4% | 97.4%, 96.4% | 97.5%, 96.6% | 97.4%, 96.4% | 97.4%, 96.4% | 97.1%, 96.0% |
 | mutants, 85% of all, 70% of control | 90% (27 of 30), 80% (16 of 20) | 86.7% (26 of 30), 80% (16 of 20) | 86.7% (26 of 30), 80% (16 of 20) | 86.7% (26 of 30), 80% (16 of 20) | 86.7% (26 of 30), 80% (16 of 20) | 86.7% (26 of 30), 80% (16 of 20) | 86.7% (26 of 30), 80% (16 of 20) |
-| sign-off verdict | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` but `record` (see below) | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` |
+| sign-off verdict | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` |
 
-**Release 1.4 is commit 2983862.** `make signoff` from a clean clone of it, placed beside the working tree so that the
-sign-off command's `lock` check compared the locked limits, built all six levels then released with every one of the
-project's own checks passing, and ran the sign-off command on each once all were built, two at a time, in one run of
-148 minutes. It ended `SIGNOFF PASS` on all six levels and recorded their figures in
-[runs/signoff.csv](runs/signoff.csv) (run [signoff-06-release-1.4](runs/signoff-06-release-1.4.rst)). The table's
-figures for those six levels come from that run, but for the spare cells and lock check, which are the project's own
-checks on the same layouts, and rev B's lock check from run [eco-03-final-layout](runs/eco-03-final-layout.rst). The
+**Release 1.5 is commit 089c7da.** `make signoff` from a clean clone of it, placed beside the working tree so that the
+sign-off command's `lock` check compared the locked limits, built all seven levels with every one of the project's own
+checks passing, and ran the sign-off command on each once all were built, two at a time, in one run of 179 minutes. It
+ended `SIGNOFF PASS` on all seven levels and recorded their figures in [runs/signoff.csv](runs/signoff.csv) (run
+[signoff-07-release-1.5](runs/signoff-07-release-1.5.rst)); the six levels released before came out equal to their
+record, and rev C's rows are new. The table's figures come from that run, but for the spare cells and lock check,
+which are the project's own checks on the same layouts, rev B's lock check from run
+[eco-03-final-layout](runs/eco-03-final-layout.rst) and rev C's from run [eco-04-rev-c](runs/eco-04-rev-c.rst). The
 64 KiB derivative's layout is that of run [64k-01-first-layout](runs/64k-01-first-layout.rst), rev A's that of run
-[flow-16-tag-word-flops](runs/flow-16-tag-word-flops.rst), which the flow rebuilt in the run. Rev C's column comes
-from its sign-off run on the working tree with the code of commit 9cb9c9f, which passed 30 checks and failed only
-`record`, since runs/signoff.csv holds no row for rev C yet, and from run [eco-04-rev-c](runs/eco-04-rev-c.rst). Release
-1.5, with rev C, is not yet made. All runs are listed in [runs/table.rst](runs/table.rst). signoff/pending lists one
-open item, erratum E2 in rev C.
+[flow-16-tag-word-flops](runs/flow-16-tag-word-flops.rst), which the flow rebuilt in the run. Release 1.4 is commit
+2983862. All runs are listed in [runs/table.rst](runs/table.rst). signoff/pending lists one open item of the
+project's own, erratum E2 in rev C, under which no check of the sign-off command fails.
 
 ### Errata
 
@@ -68,16 +67,15 @@ doc/interface.rst (Errata) gives each with its workaround for software.
 ## Status
 
 Closed are the specification (doc/plan.rst, doc/interface.rst), the protocol models, the review table
-(doc/design_review.rst), the RTL, the testbench and its reference model, and CI. Six levels are closed through layout,
-their own checks, hand-off views (doc/integration.rst) and sign-off, rev A, rev B, both grades and the compact
-derivative in releases 1.0 to 1.3 and again in release 1.4, the 64 KiB derivative in release 1.4. Rev C is closed
-through layout, its own checks, its proofs, its hand-off views and a sign-off run of every check but the record.
+(doc/design_review.rst), the RTL, the testbench and its reference model, and CI. All seven levels are closed through
+layout, their own checks, hand-off views (doc/integration.rst) and sign-off: rev A, rev B, both grades and the compact
+derivative in releases 1.0 to 1.4, the 64 KiB derivative in release 1.4, and rev C, with all the others again, in
+release 1.5.
 [doc/levels.rst](doc/levels.rst) gives the closure of each level. CI passed 31 of 31 steps in 401 seconds from a clean
 clone of commit 2c8a947 with an empty HOME, alone on the machine.
 
 Open:
 
-- Release 1.5: `make signoff` on all seven levels from a clean clone of the release commit, with rev C's row recorded.
 - Erratum E2 in every level, rev C included (above and signoff/pending); the rules of its fix stand in
   doc/interface.rst for a later stepping, and no run checks them.
 - The handshake model finds that with a frame allowed into a ring reset the register block can perform that frame's

@@ -89,33 +89,37 @@ Handshake model
 
 ``model/handshake.m`` holds the four-phase handshake between ``l2c_ring_node`` on ``ring_clk`` and ``l2c_regs`` on
 ``clk`` as the RTL builds it. The ring side has the node's four states, ``request``, the request fields (no reset,
-loaded in ``IDLE``) and the two-flop synchronizers of ``acknowledge`` (reset to 1) and ``core_ready`` (reset to 0). The
-core side has the two-flop synchronizer of ``request``, ``perform``, ``acknowledge``, the answer fields (no reset,
-loaded at ``perform``), the unlock hold (``unlock_valid`` until the unlock queue's take) and rev C's flag. Each reset is
-asserted at any time, its pin rises at any later time, and its synchronizer keeps the logic in reset for two more edges
-of its clock. ``core_ready`` is low from ``rst_n`` falling until the sweep ends.
+loaded in ``IDLE``, in revision 3 only out of reset) and the two-flop synchronizers of ``acknowledge`` (reset to 1)
+and ``core_ready`` (reset to 0). The core side has the two-flop synchronizer of ``request``, ``perform``,
+``acknowledge``, the answer fields (no reset, loaded at ``perform``), the unlock hold (``unlock_valid`` until the unlock
+queue's take) and rev C's flag. Each reset is asserted at any time, its pin rises at any later time, and its
+synchronizer keeps the logic in reset for two more edges of its clock, so a pulse can also fall and rise between two
+edges of either clock. ``core_ready`` is low from ``rst_n`` falling until the sweep ends.
 
 One rule firing is one edge of one clock, one reset pin changing, or the end of the sweep. The edges of the two clocks
-interleave freely, with two limits taken from the ``func`` mode:
+interleave freely, with two limits taken from the ``func`` mode. A limit is a least count, so every result at these
+values holds at any larger one.
 
 ================================= ======= ==========================================================================
 constant                          value   reason
 ================================= ======= ==========================================================================
 ``CORE_EDGES_PER_RING``           3       least ``clk`` edges between two ``ring_clk`` edges (6 in ``func``). The
                                           register block reads the request fields at most three ``clk`` edges
-                                          after ``request`` rises, and the fields must hold until then. With 2, the
-                                          model performs a frame that overwrote the fields during a ring reset, in
-                                          either revision (11 steps).
+                                          after ``request`` rises, and the fields must hold until then. With 2 and
+                                          the field load of rev A or rev C, the model performs a frame that
+                                          overwrote the fields during a ring reset (11 steps).
 ``SWEEP_RING_EDGES``              4       least ``ring_clk`` edges from ``rst_n`` falling to ``core_ready`` rising
                                           (the sweep takes about 43)
 ``IDS``                           3       identity tags of accesses, reused once no register holds them
+``ASSUME_FIRST_FRAME_EDGE``       0       first ``ring_clk`` edge after ``ring_rst_n`` rises at which a frame may
+                                          reach the node, with none while the pin is low. 0 allows a frame at any
+                                          time, as the interface does, and rev C's workaround is 3.
 ================================= ======= ==========================================================================
 
-The ring master sends ``UNLOCK`` writes and ``INFO`` reads, one at a time, each with its own tag, and may send a
-request while the node is held in reset, where the interface says it is dropped, unless ``ASSUME_NO_FRAME_IN_RESET``
-holds, as it does in ``make model``. ``unlock_ready``
-is a free input at every ``clk`` edge, so the take can fall in any cycle. The ring master can also stop sending and
-resetting at any time.
+The ring master sends ``UNLOCK`` writes and ``INFO`` reads, one at a time, each with its own tag. It may send a request
+while ``ring_rst_n`` is low or at either of the two ``ring_clk`` edges that release the node's reset, where the
+interface says the frame is dropped. ``unlock_ready`` is a free input at every ``clk`` edge, so the take can fall in any
+cycle. The ring master can also stop sending and resetting at any time.
 
 ============================================================= =========================================================
 check                                                         meaning
@@ -133,6 +137,13 @@ a drained handshake settles (liveness)                        once the ring mast
 cover: take in the ``clk`` cycle that sets the flag           the take meets the first cycle in which
                                                               ``request_synced`` reads 0 with an unlock held
 cover: take with a new request waiting after a ring reset     the take of rev C's E1 case, with the flag set
+cover: frame in a ring reset with a perform pending           a frame reaches the node with ``ring_rst_n`` low while
+                                                              ``request_synced`` reads 1, ``core_ready`` is high and
+                                                              ``acknowledge`` and ``unlock_valid`` are low, so the
+                                                              register block performs from the request fields at its
+                                                              next edge
+cover: frame at a release edge with a perform pending         the same at the first or second ``ring_clk`` edge after
+                                                              ``ring_rst_n`` rises
 ============================================================= =========================================================
 
 A ``CORE_RESET`` answer and an access cut by a reset may or may not have been performed, and are not checked further. A
@@ -141,22 +152,44 @@ logic, status-3 answers (the one-request rule is assumed), passing frames, which
 ``ANSWER``, ``test_mode``, and an answer lost on the ring after it has been taken.
 
 ``RULE_DROPPED_FLAG`` selects rev C's flag (false gives rev A's and rev B's handshake), and ``RULE_TAKE_WINS`` makes the
-take win over the flag's set. The model is checked on one thread, so that its error traces are the shortest and repeat.
+take win over the flag's set. ``RULE_FIELDS_OUT_OF_RESET`` loads the request fields only while the node's synchronized
+reset is released, as revision 3 does. False gives the load of rev A, rev B and rev C, which is made in ``IDLE`` in a
+ring reset as well. The model is checked on one thread, so that its error traces are the shortest and repeat.
 
-======================================== ========= ============ ======== ==========================================
-run                                      states    rules fired  time     result
-======================================== ========= ============ ======== ==========================================
-``make model``: rev C's rule, no frame   36,030    148,066      1 s      no error, liveness holds, covers reached
-in reset                                                                 22 and 92 times
-rev C's rule, frames in reset            26,887    110,055      < 1 s    error: access performed that the ring
-(``ASSUME_NO_FRAME_IN_RESET`` false)                                     node never requested (36 steps)
-``RULE_DROPPED_FLAG`` false (rev A, B)   26,009    106,630      < 1 s    error: unlock answered OK before the
-                                                                         queue took it (34 steps)
-``RULE_TAKE_WINS`` false                 26,125    107,327      < 1 s    error: access performed twice (35 steps)
-======================================== ========= ============ ======== ==========================================
+``make model`` checks revision 3's rule, with all three rules on and frames at any time. It also checks rev C's rule
+under rev C's workaround (``RULE_FIELDS_OUT_OF_RESET`` false, ``ASSUME_FIRST_FRAME_EDGE`` 3) as the run
+``handshake-revc``, whose model make writes from ``model/handshake.m``. The two frame covers cannot be reached under the
+workaround and are left out of that run. ``make model-counterexamples`` switches each rule off in turn, with frames at
+any time, and runs rev C's rule once more with frames kept off only while ``ring_rst_n`` is low
+(``ASSUME_FIRST_FRAME_EDGE`` 1). Each rule is switched off alone, so the runs without ``RULE_DROPPED_FLAG`` and
+``RULE_TAKE_WINS`` keep revision 3's field load. Their traces have no frame in a reset and are the same with either
+load.
 
-With ``CORE_EDGES_PER_RING`` at 6, rev C's rule with frames in reset gives the same error (60 steps), and without
-them none (64,420 states).
+The figures below come from one ``make model`` and one ``make model-counterexamples`` on the build machine, with the
+times that the verifier reports.
+
+=========================================== ========= ============ ======== =======================================
+run                                         states    rules fired  time     result
+=========================================== ========= ============ ======== =======================================
+revision 3's rule (``handshake``)           36,030    152,440      1 s      no error, liveness holds, covers
+                                                                            reached 22, 92, 8 and 8 times
+rev C's workaround (``handshake-revc``)     36,030    148,066      1 s      no error, liveness holds, covers
+                                                                            reached 22 and 92 times
+``RULE_FIELDS_OUT_OF_RESET`` false (rev C)  26,887    110,055      < 1 s    error: access performed that the ring
+                                                                            node never requested (36 steps)
+rev C's rule, frames from the first edge    28,017    113,161      < 1 s    the same error, with the frame at the
+                                                                            first edge after the pin rises
+                                                                            (37 steps)
+``RULE_DROPPED_FLAG`` false (rev A, B)      21,225    86,204       < 1 s    error: unlock answered OK before the
+                                                                            queue took it (34 steps)
+``RULE_TAKE_WINS`` false                    21,711    88,529       < 1 s    error: access performed twice
+                                                                            (35 steps)
+=========================================== ========= ============ ======== =======================================
+
+Further runs were made by hand on copies of the model with constants changed. With ``CORE_EDGES_PER_RING`` at 6,
+revision 3's rule gives no error (64,420 states, 3 s), and rev C's rule with frames at any time gives the same error as
+at 3 (60 steps). With ``CORE_EDGES_PER_RING`` at 2, revision 3's rule gives no error (27,204 states). Rev C's rule with
+``ASSUME_FIRST_FRAME_EDGE`` at 2 gives no error (36,042 states).
 
 Rev A's trace
 ~~~~~~~~~~~~~
@@ -192,10 +225,10 @@ take is allowed only while ``request_synced`` is high ("answer of another access
 Rev C's rule
 ~~~~~~~~~~~~
 
-Rev C's flag, as its patch of ``l2c_regs`` gives it, removes both forms, and with no frame in a ring reset the model
-finds no error. It opens another one, because the access after the take is performed from ``request_synced`` and the
-request fields without a fresh look at ``request``, and a ring reset may already have taken that request away and let a
-dropped frame reload the fields.
+Rev C's flag, as its patch of ``l2c_regs`` gives it, removes both forms, and under rev C's workaround the model finds
+no error. It opens another one, erratum E4, because the access after the take is performed from ``request_synced`` and
+the request fields without a fresh look at ``request``, and a ring reset may already have taken that request away and
+let a dropped frame reload the fields.
 
 ==== =============================================================================================================
 step event
@@ -210,28 +243,54 @@ step event
      the register block performs P, whose frame the node dropped and never requested.
 ==== =============================================================================================================
 
-The window is about one ``clk`` cycle after the take and does not close with a larger clock ratio. The model finds no
-error once no frame reaches the request fields while the node is in reset, which in the RTL would mean loading them
-only out of reset, a change to the ring node that no spare-cell change of rev C makes. ``make model`` therefore checks rev
-C's rule under ``ASSUME_NO_FRAME_IN_RESET``, and ``make model-counterexamples`` shows the trace above without it. The
-case stays open: it is listed with the errata's open items, and the bench has no case for it.
+The window is about one ``clk`` cycle after the take and does not close with a larger clock ratio. The frame need not
+come while the pin is low. With frames kept off only while ``ring_rst_n`` is low, the trace is the same up to step 3,
+and then ``ring_rst_n`` falls and rises before the next ``clk`` edge, P's frame comes at the first ``ring_clk`` edge
+after the rise, where the node is still in reset, and P is performed at the next ``clk`` edge (37 steps). Rev C's
+workaround therefore keeps frames off the node from the fall of ``ring_rst_n`` until the third ``ring_clk`` edge after
+it rises. A frame at the second edge gives no error in the model, because at least three ``clk`` edges separate it from
+the first, and by then ``request_synced`` reads 0. The workaround keeps that edge free as well, because the interface
+drops a frame there too.
 
 The take meets every ``clk`` cycle around the fall of ``request_synced``, including the cycle that sets the flag (the
-review's case of a reset at the take, RC5): the first cover is reached 22 times in the run without frames in reset,
-which passes. With the set winning (``RULE_TAKE_WINS`` false) the take falls in the last cycle in which
+review's case of a reset at the take, RC5): the first cover is reached 22 times in both runs of ``make model``, which
+pass. With the set winning (``RULE_TAKE_WINS`` false) the take falls in the last cycle in which
 ``request_synced`` reads 0 before N's request is seen, the flag stays set with no unlock held, and N is taken without
 ``acknowledge`` and then performed again.
+
+Revision 3's rule
+~~~~~~~~~~~~~~~~~
+
+Revision 3 loads the request fields only while the node's own synchronized reset is released. That reset holds the
+node's state in ``IDLE``, falls with ``ring_rst_n`` and is released two ``ring_clk`` edges after the pin rises. A frame
+in a ring reset or at either release edge is then dropped and leaves the fields as they were, so the register block
+can only perform the access that the node requested. With frames allowed at any time the model finds no error. The two
+frame covers show that such frames reach the node while the register block can still perform from the fields, 8 times
+each. Because a dropped frame changes nothing in this rule, the run explores the same 36,030 states as rev C's rule
+under its workaround.
+
+E4 needs a request that the register block defers behind a held ``UNLOCK`` and performs after the take. Rev A and rev
+B defer none, because the take raises ``acknowledge`` and a perform needs it low. To show this, the model was also run
+with rev A's rule (``RULE_DROPPED_FLAG`` and ``RULE_FIELDS_OUT_OF_RESET`` false) and frames at any time, with E1's two
+checks, "unlock answered OK before the queue took it" and "answer of another access given to the ring", taken out of a
+copy. The run explores 39,196 states (164,933 rules fired, under 1 s) and finds no assertion error, and liveness holds.
+It ends with three covers not reached: rev C's flag cover, which needs the flag, and both frame covers. In rev A and rev
+B no frame reaches the node in a ring reset or at a release edge while the register block can still perform, so E4 is
+an erratum of rev C alone at any ratio of three or more ``clk`` edges per ``ring_clk`` edge, the ``func`` mode
+included.
 
 Results
 -------
 
-Both models were run on the 15-core build machine with 15 verifier threads.
+Both models were run by ``make model`` on the 15-core build machine with 15 verifier threads, beside two layout
+runs. The figures are from the run of revision 3's handshake model, with the four line buffers that both models have
+had since they were sized to the built block.
 
 ========== ============ ============== ============ ============ ================================
 model      states       rules fired    time (s)     result       size
 ========== ============ ============== ============ ============ ================================
-messages   3,553,508    15,825,824     23 to 59     no error     1 set, 2 ways, 3 lines, 3 buffers
-pipeline   172,579      2,110,424      2 to 4       no error     1 set, 2 ways, 3 lines, 3 buffers
+messages   4,460,772    20,139,712     59           no error     1 set, 2 ways, 3 lines, 4 buffers
+pipeline   172,579      2,110,424      5            no error     1 set, 2 ways, 3 lines, 4 buffers
 ========== ============ ============== ============ ============ ================================
 
 The message model's time depends on the load of the machine. A pipeline model with three ways and four lines has

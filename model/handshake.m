@@ -5,14 +5,14 @@ const
   CORE_EDGES_PER_RING: 3;
   SWEEP_RING_EDGES: 4;
 
-  -- No frame reaches the node while it is held in reset. The interface allows one, which the node drops; without
-  -- this assumption a frame's request fields, loaded in reset, can be performed by the core's stale request
-  -- synchronizer (an open finding, shown by model-counterexamples).
-  ASSUME_NO_FRAME_IN_RESET: true;
+  -- Rev C's workaround: no frame reaches the node from the fall of ring_rst_n until this ring_clk edge after the
+  -- pin rises. The interface allows a frame at any time (0) and the node drops it until its third edge.
+  ASSUME_FIRST_FRAME_EDGE: 0;
 
   -- rules under check; set one to false to see the counterexample it prevents
   RULE_DROPPED_FLAG: true;
   RULE_TAKE_WINS: true;
+  RULE_FIELDS_OUT_OF_RESET: true;
 
 type
   Id: scalarset(IDS);
@@ -102,8 +102,9 @@ begin
   endif;
 end;
 
--- The request fields take no reset and load in IDLE, which a ring reset forces, so a frame
--- that arrives during the reset still overwrites them.
+-- The request fields take no reset and load in IDLE, which a ring reset forces. Without
+-- RULE_FIELDS_OUT_OF_RESET a frame that the node drops in the reset or at the two release
+-- edges still overwrites them.
 procedure load_fields(id: Id; kind: Kind);
 begin
   used[id] := true;
@@ -265,10 +266,18 @@ end;
 ruleset id: Id; kind: Kind do
   rule "ring_clk edge with a request"
     core_edges >= CORE_EDGES_PER_RING & !draining & !used[id] & state = IDLE
-    & (!ASSUME_NO_FRAME_IN_RESET | ring_reset = RUNNING)
+    & ring_reset + ASSUME_FIRST_FRAME_EDGE <= PIN_LOW
   ==>
   begin
-    load_fields(id, kind);
+    cover "frame in a ring reset with a perform pending"
+      ring_reset = PIN_LOW & core_reset = RUNNING & request_synced & core_ready & !acknowledge & !unlock_valid;
+    cover "frame at a release edge with a perform pending"
+      ring_reset != PIN_LOW & ring_reset != RUNNING & core_reset = RUNNING & request_synced & core_ready
+      & !acknowledge & !unlock_valid;
+
+    if !RULE_FIELDS_OUT_OF_RESET | ring_reset = RUNNING then
+      load_fields(id, kind);
+    endif;
     ring_edge(true);
     tidy();
   end;

@@ -9,7 +9,8 @@ Rows P1 to P4 come from the review of the low-power grade, section "Low-power gr
 the plan*, rows C1 and C2 from the review of the compact derivative, section "Compact derivative at 120 MHz", rows
 M1 and M2 from the review of the 64 KiB derivative, section "64 KiB derivative at 120 MHz", and rows E1 to E3 and RC1
 to RC5 from the reading of rev B's RTL after release 1.4 and the review of rev C's plan, section "Rev C metal-only
-respin (errata E1 to E3)".
+respin (errata E1 to E3)". Rows F1 to F4 and R3-1 to R3-5 come from the reading of release 1.5 and the review of the
+plan for revision 3, section "Revision 3 in the grades and derivatives (errata fixed in RTL)".
 
 .. list-table::
    :header-rows: 1
@@ -290,7 +291,7 @@ respin (errata E1 to E3)".
      - Not fixed in rev C. Three forms of the poison, made of spare cells on rev B's database, missed rev A's setup
        limit by 1.8 to 5.4 ns (run eco-04); the item stands in ``signoff/pending`` with the best figure and the cause.
        Rev C keeps rev B's behaviour, which :doc:`interface` gives with its workaround (write whole 64-bit halves over
-       a word that may hold an uncorrectable error, or read it first).
+       a word that may hold an uncorrectable error, or read it first). Revision 3 makes the poison in RTL (row F2).
      - the ``ecc`` run's E2 cases, which check rev B's behaviour at every revision; ``make revc-e2-timing`` rebuilds
        the third form's layout and timing
    * - E3
@@ -338,6 +339,81 @@ respin (errata E1 to E3)".
      - low
      - The take wins, the set requires no take, and ``rst_n`` resets the flop.
      - the handshake model (``RULE_TAKE_WINS``); the ``ring`` run's case with the ring reset swept across the take
+   * - F1
+     - The handshake model's trace of rev C's rule with frames allowed into a ring reset has no bench case, although
+       every counterexample of a model becomes a test. A frame that reaches the node in a second ring reset, about one
+       ``clk`` cycle after the take of a held ``UNLOCK`` write, reloads the request fields and is performed although
+       the node dropped it.
+     - medium
+     - The trace is erratum E4 of rev C, with its workaround in :doc:`interface`. Its directed case joins the ring
+       run, swept over the offsets of the second ring reset and of the frame around the take, since the ports do not
+       show the take. Revision 3 gates the field load with the node's synchronized reset.
+     - E4's directed case in the ``ring`` run; run rev3-01-errata-tests
+   * - F2
+     - No run checks the rules of E2's fix, so no run shows that rev A, rev B and rev C carry E2.
+     - medium
+     - Revision 3's expectations (``+rules=3``) on rev C's RTL must fail on E2 and on E4, beside the must-fail runs
+       on rev A's and rev B's RTL, and the twelve runs of each revision 3 level check those rules.
+     - ``make bench-rev3-bad`` (revision 3's rules on rev C's RTL, E2 and E4); the four levels' runs at
+       ``+revision=3``
+   * - F3
+     - E2's row in ``signoff/pending`` has a key with colons, the form of a row of the sign-off command, while an item
+       of the project's own takes a key without a colon.
+     - low
+     - The row takes a key without a colon.
+     - the key of E2's row in ``signoff/pending``
+   * - F4
+     - The crossing reason of the request fields says that they are held until the acknowledge has been seen, but in
+       a ring reset rev C's node reloads them from a frame while the core side may still perform a held request from
+       them (E4).
+     - low
+     - Each level's reason states what holds in a ring reset. In revision 3 the node's synchronized reset gates the
+       load, so the fields hold until ``request_synced`` has fallen.
+     - the crossing reasons of the request fields in each level's sign-off configuration
+   * - R3-1
+     - The plan had revision 3's expectations fail on E4 on rev A's and rev B's RTL too. There the take raises
+       ``acknowledge`` and an access is performed only while it is low, so no request waits behind a held ``UNLOCK``
+       write, E4's sequence stops at E1, and a must-fail check for E4 would fail in CI.
+     - medium
+     - E4's must-fail run is made on rev C's RTL only, and the errata table says that rev A and rev B show E1 in E4's
+       sequence.
+     - ``make bench-rev3-bad`` on rev C's RTL only; the errata table of :doc:`interface`
+   * - R3-2
+     - The node is held by its synchronized reset, which is released two ``ring_clk`` edges after the pin rises. With
+       a reset pulse of 3 ns just after the take and a frame for the node at the first edge after the pin rises,
+       ``request_synced`` still reads 1 in the next ``clk`` cycle and the dropped frame is performed, although no
+       frame was sent while the pin was low. A workaround or a gate bounded by the pin misses this case.
+     - medium
+     - Rev C's workaround sends no request to the node from the fall of ``ring_rst_n`` until the third ``ring_clk``
+       edge after it rises. Revision 3 gates the load with the synchronized reset, not with the pin. E4's sweep
+       includes pulses shorter than two ``clk`` cycles that are released before the frame's edge.
+     - E4's swept case with short pulses; the handshake model (``make model``) with frames at the release edges
+   * - R3-3
+     - The plan let E2's count move a cycle later for timing. That cycle carries the next lookup's first beat and its
+       tag event, so a poisoning write followed by a read whose first beat is uncorrectable gives two uncorrectable
+       events in one cycle, counted once and logged with one line.
+     - medium
+     - The count stays in the cycle that the specification gives, the one after the write's data slot, in which no
+       beat and no tag event is counted. Any other cycle is a change of the rule and is reviewed as one.
+     - the E2 case with a back-to-back read whose first beat is uncorrectable
+   * - R3-4
+     - The interface said that an injected check bit 0 or 1 on a poisoned half leaves one inverted check bit, and any
+       other armed bit three or more. With bits 64 and 65 both injected the poison cancels, the half is stored clean
+       and reads return the bad bytes with OKAY, uncounted. Check bit 0 with data bit 40 leaves two inverted bits, a
+       syndrome of weight 4, and reads give SLVERR. The bench's model decodes the stored word and disagreed with the
+       text.
+     - medium
+     - The specification gives the stored check bits of a poisoned half as the poison and the armed mask combined,
+       decoded like any other word, and lists the cases, the cancelling one among them.
+     - the E2 case with bits 64 and 65 injected
+   * - R3-5
+     - Rebasing the 64 KiB derivative's patch in place would stop it applying to rev B's copy, because its context
+       holds the revision field and the patches apply with no fuzz, so that level could no longer be built at revision
+       1.
+     - low
+     - ``grade/64k/sets.patch`` stays as it is for revision 1, and a rebased copy, ``rev3/64k/sets.patch``, goes into
+       revision 3's folder, which no existing wildcard takes.
+     - ``rev3/64k/sets.patch`` beside ``grade/64k/sets.patch``; ``K64_REVISION=1`` builds the level at revision 1
 
 The review of the low-power grade made two lesser points. Gating the ring node saves under 0.1 mW (133 flops at
 20 MHz) and its enables follow a port, so synthesis leaves ``u_ring_node`` ungated. A change judged at placement with rev B's activity misses
@@ -362,10 +438,22 @@ clock slews, so the read path has about -0.1 ns before the advance; the advance 
 read and into-macro classes at placement, and the data read kept +0.342 ns on the final layout. The testbench was in
 the locked files, which the change in place would have failed on every level, and it is no longer locked.
 
-The work on rev C found three more points. The handshake model, with frames allowed into a ring reset, finds that
-after the take the register block can perform a frame that the node dropped in reset, whose fields it loaded, while
-``request_synced`` still shows the old request (:doc:`models`); loading the fields only out of reset would mend it,
-in the ring node, which no rev C change touches, so it stays open. An eviction's uncorrectable beat is logged with
-the line of the miss that caused it, not the victim's; the specification now says so for every revision. The plan
-gives rev A's and rev B's E2 read as OKAY with bit 40 inverted; with both injected bits left in the word they return
-bits 3 and 40 inverted, and the bench checks that.
+The work on rev C found three more points. The handshake model, with frames allowed into a ring reset, finds that after
+the take the register block can perform a frame that the node dropped in reset, whose fields it loaded, while
+``request_synced`` still shows the old request (:doc:`models`); loading the fields only out of reset would mend it, in
+the ring node, which no rev C change touches, so it is erratum E4 of rev C, fixed in revision 3 (row F1). An eviction's
+uncorrectable beat is logged with the line of the miss that caused it, not the victim's; the specification now says so
+for every revision. The plan gives rev A's and rev B's E2 read as OKAY with bit 40 inverted; with both injected bits
+left in the word they return bits 3 and 40 inverted, and the bench checks that.
+
+The review of revision 3 read its plan against the RTL, the patches and the specification, and confirmed that E4 does
+not occur in rev A or rev B at the ``func`` or 133 MHz clock ratio, that gating the field load with the node's
+synchronized reset closes E4, that E2's patch applies after rev C's first two and that no existing wildcard takes
+revision 3's folder, and that E2's count cycle shares nothing with a counted beat or a tag event. It estimated that E2
+and E4 add under 1% of the cells of any level; the synthesized counts of the four levels are in :doc:`levels`.
+
+The work on revision 3's specification found two more points. A bit injected beside check bit 0 or 1 on a poisoned
+half leaves two inverted bits, whose syndrome has weight 2, 4 or 6 by that bit's column (4 for data bit 40), so every
+such read gives SLVERR, not only the case of R3-4. Two other injected bits can cancel the poison's syndrome (data bits
+2 and 3, whose columns differ only in check bits 0 and 1), and the half then reads OKAY with both bits inverted,
+uncounted. The specification therefore states the rule of each case rather than a list of bits.

@@ -5,13 +5,14 @@ Integration notes
 1,024.38 um, between the core cluster in the north and the memory controller in the south, with the network DMA's stash
 port on the west edge and the register ring on the east edge. Seven levels are delivered. Rev A, ``vltava_l2c``, ships
 to the first customers, rev B, ``vltava_l2c_revb``, is its metal-only respin, and rev C, ``vltava_l2c_revc``, is the
-metal-only respin of rev B. All three have the same outline, pins, cells, placement and clock tree. The 133 MHz grade, ``vltava_l2c_133``, carries rev B's function at 7.5 ns, and the
-low-power grade, ``vltava_l2c_lp``, carries it at 120 MHz with inferred clock gates, each in a layout of its own with
-rev A's outline, pins and supply pins. Any of the four fits the same place in the chip. The compact derivative,
-``vltava_l2c_compact``, carries rev B's function at 120 MHz for a second chip, in an outline 58 rows lower with rev A's
-width and pin order. The 64 KiB derivative, ``vltava_l2c_64k``, carries rev B's function at 120 MHz in four ways of
-512 sets for a chip whose cores need twice the cache, in an outline 77 rows taller with rev A's width and pin order. This note lists what chip integration receives and what the block expects from the chip and its
-neighbours.
+metal-only respin of rev B. All three have the same outline, pins, cells, placement and clock tree. The other four
+levels carry revision 3, rev C's function with errata E2 and E4 also fixed, each in a layout of its own. The 133 MHz
+grade, ``vltava_l2c_133``, runs at 7.5 ns, and the low-power grade, ``vltava_l2c_lp``, at 120 MHz with inferred clock
+gates, both with rev A's outline, pins and supply pins. Rev A, rev B, rev C and these two grades fit the same place in
+the chip. The compact derivative, ``vltava_l2c_compact``, runs at 120 MHz for a second chip, in an outline 58 rows
+lower with rev A's width and pin order. The 64 KiB derivative, ``vltava_l2c_64k``, runs at 120 MHz with four ways of
+512 sets for a chip whose cores need twice the cache, in an outline 77 rows taller with rev A's width and pin order.
+This note lists what chip integration receives and what the block expects from the chip and its neighbours.
 
 Views
 -----
@@ -147,35 +148,38 @@ levels) reports the delay
 from each pin to the reset pins of its synchronizer on a final layout, with the sign-off's extraction and the
 functional mode. The table gives the worse of the two flops.
 
-=============== ================ ========== ============== ========== ==============
-level           reset            slow (ns)  recovery (ns)  fast (ns)  recovery (ns)
-=============== ================ ========== ============== ========== ==============
-rev A, B and C  ``rst_n``        2.044      0.202          0.906      0.077
-rev A, B and C  ``ring_rst_n``   0.310      0.235          0.126      0.087
-133 MHz grade   ``rst_n``        0.994      0.221          0.437      0.083
-133 MHz grade   ``ring_rst_n``   0.125      0.207          0.053      0.078
-low-power grade ``rst_n``        1.871      0.207          0.778      0.079
-low-power grade ``ring_rst_n``   0.289      0.223          0.117      0.083
-compact         ``rst_n``        2.586      0.196          1.129      0.076
-compact         ``ring_rst_n``   0.216      0.262          0.086      0.093
-64 KiB          ``rst_n``        2.291      0.196          0.988      0.076
-64 KiB          ``ring_rst_n``   0.166      0.214          0.068      0.080
-=============== ================ ========== ============== ========== ==============
+============================= ================ ========== ============== ========== ==============
+level                         reset            slow (ns)  recovery (ns)  fast (ns)  recovery (ns)
+============================= ================ ========== ============== ========== ==============
+rev A, B and C                ``rst_n``        2.044      0.202          0.906      0.077
+rev A, B and C                ``ring_rst_n``   0.310      0.235          0.126      0.087
+133 MHz grade, revision 1     ``rst_n``        0.994      0.221          0.437      0.083
+133 MHz grade, revision 1     ``ring_rst_n``   0.125      0.207          0.053      0.078
+low-power grade, revision 1   ``rst_n``        1.871      0.207          0.778      0.079
+low-power grade, revision 1   ``ring_rst_n``   0.289      0.223          0.117      0.083
+compact, revision 1           ``rst_n``        2.586      0.196          1.129      0.076
+compact, revision 1           ``ring_rst_n``   0.216      0.262          0.086      0.093
+64 KiB, revision 1            ``rst_n``        2.291      0.196          0.988      0.076
+64 KiB, revision 1            ``ring_rst_n``   0.166      0.214          0.068      0.080
+============================= ================ ========== ============== ========== ==============
 
 The figures of rev A are from its final layout (run flow-16), rev B's from its final layout (run eco-03), whose reset
 nets are rev A's, and rev C's from the same, since rev C's changes join two spare flops to the core reset's tree after
-its synchronizer and leave the nets from the pins to the synchronizers as rev A's, the 133 MHz grade's from its final layout (run grade-03), the low-power grade's from its final
-layout (run lp-03), the compact derivative's from its final layout (run compact-01) and the 64 KiB derivative's from
-its final layout (run 64k-01). ``rst_n`` crosses the strip
-from the north centre to the core synchronizer through a chain of buffers. The timing models state each reset as a recovery arc
-against its clock pin, which counts the clock's latency at the synchronizer, so they give 2.38 ns (``rst_n``) and 0.37
-ns (``ring_rst_n``) more slack at the slow corner than the block's bound on rev A's final layout (``make
-handoff-compare``, run eco-03). A chip that releases the reset on ``clk`` can use the arc as it stands. A chip that
-treats the reset as asynchronous bounds its own reset net and adds the delays above. Neither reset has a removal check.
+its synchronizer and leave the nets from the pins to the synchronizers as rev A's, the 133 MHz grade's from its final
+layout (run grade-03), the low-power grade's from its final layout (run lp-03), the compact derivative's from its final
+layout (run compact-01) and the 64 KiB derivative's from its final layout (run 64k-01). The last four are the layouts
+of the levels' releases at revision 1, and their revision 3 layouts have not been measured yet. ``rst_n`` crosses the
+strip from the north centre to the core synchronizer through a chain of buffers. The timing models state each reset as
+a recovery arc against its clock pin, which counts the clock's latency at the synchronizer, so they give 2.38 ns
+(``rst_n``) and 0.37 ns (``ring_rst_n``) more slack at the slow corner than the block's bound on rev A's final layout
+(``make handoff-compare``, run eco-03). A chip that releases the reset on ``clk`` can use the arc as it stands. A chip
+that treats the reset as asynchronous bounds its own reset net and adds the delays above. Neither reset has a removal
+check.
 
 The neighbours on ``s_axi_`` and ``m_axi_`` must be reset with ``rst_n``, because a core reset drops the transfers in
-flight. A reset of ``ring_clk``'s domain alone returns the ring node to idle and leaves the core side running. In test
-mode both synchronizers pass their reset pins through, so the tester holds both resets high during shift.
+flight. A reset of ``ring_clk``'s domain alone returns the ring node to idle and leaves the core side running. In
+revision 3 a request that reaches the block during a ring reset is never performed, which rev C does not ensure (E4).
+In test mode both synchronizers pass their reset pins through, so the tester holds both resets high during shift.
 
 Power
 -----
@@ -270,6 +274,9 @@ uncorrectable half                  read back OKAY, not counted
 erratum E3, tag error beside a      logged with the line of the      fixed: each event with its own line; a tag error
 counted beat                        read one slot earlier            reaches ``ECC_COUNT`` and ``ECC_ADDRESS`` one
                                                                      cycle later than in rev B
+erratum E4, request to node 1 in a  not reached: the sequence shows  performed although the node drops it (new in
+ring reset just after a held        E1                               rev C)
+``UNLOCK`` is taken
 ``INFO[15:12]``, revision           1                                2
 pins, cells, placement, clock tree  rev A's                          the same
 layers below Metal1, fill included  rev A's                          the same (``make revc-compare`` against rev A
@@ -281,19 +288,55 @@ Software reads ``INFO`` [15:12] to know the stepping, and keeps the workarounds 
 erratum that its stepping has. In the hand-off of the final layouts (run eco-04) the pin files of rev C came out byte
 for byte those of rev B, and its LEF, with the macro's name set aside, is rev B's. A chip that takes rev C replaces the
 GDS, LEF, netlist, parasitics, constraints and timing models with those in ``build/handoff/vltava_l2c_revc/`` and keeps
-the rest. The grades and derivatives carry rev B's function and its errata; moving them to rev C's is a new layout
-for each.
+the rest.
+
+Revision 3
+----------
+
+The 133 MHz grade, the low-power grade, the compact derivative and the 64 KiB derivative carry revision 3, which fixes
+errata E2 and E4 in the RTL and keeps rev C's fixes of E1 and E3 unchanged. Each level is synthesized and laid out
+again through its own flow, with the name, outline, signal pins, pin order, supply pins, feed points, clock plan,
+constraints and port budgets of its release. The two grades therefore drop in for rev A, rev B and rev C, and every
+level drops in for its own release, so the chip changes no wire, and the timing models keep the same pins and
+interfaces, with the figures of the new layout. ``make handoff`` writes their views as before. The figures in the
+sections of these levels below are those of their releases up to release 1.5, at revision 1, since their revision 3
+layouts have not been measured yet.
+
+=================================== ======================= ======================= ==================================
+item                                releases up to 1.5      rev C                   revision 3
+=================================== ======================= ======================= ==================================
+``INFO[15:12]``, revision           1                       2                       3
+erratum E1, ``UNLOCK`` held across  the held write's answer fixed                   fixed, as in rev C
+a ring reset                        goes to the next access
+erratum E2, partial write over an   fresh check bits, read  the same                poisoned: B OKAY, later reads
+uncorrectable half                  back OKAY, not counted                          SLVERR, one uncorrectable error
+                                                                                    counted with the write's line
+erratum E3, tag error beside a      logged with the line of fixed, one cycle later  fixed, as in rev C
+counted beat                        the read a slot earlier
+erratum E4, request to node 1 in a  not reached (E1)        performed although      dropped and never performed
+ring reset just after a held                                dropped
+``UNLOCK`` is taken
+=================================== ======================= ======================= ==================================
+
+Software reads ``INFO`` [15:12] and needs no workaround of :doc:`interface` (Errata) on revision 3. Against rev C it
+sees two differences. A partial write over a 64-bit half with an uncorrectable error is still answered OKAY, but later
+reads of that half answer SLVERR with the data as stored until a whole-half write, a stash or a fill replaces it, and
+the write counts one uncorrectable error in ``ECC_COUNT`` [31:16] with its line in ``ECC_ADDRESS`` (kind 2). E4's
+workaround, no request to node 1 from the fall of ``ring_rst_n`` until the third ``ring_clk`` edge after it rises, is
+no longer needed, and does no harm. Against the releases at revision 1 it also sees rev C's changes: the access after a
+ring reset with an ``UNLOCK`` held is performed and gets its own answer, and a tag error reaches ``ECC_COUNT`` and
+``ECC_ADDRESS`` one cycle later than before, with its own line.
 
 133 MHz grade
 -------------
 
-The 133 MHz grade, ``vltava_l2c_133``, carries rev B's function at a ``clk`` period of 7.5 ns and takes the same place
-on the chip. It is a new layout from the same RTL and patches, not a respin: its cells, placement and clock tree are
-its own, while its outline, signal pins, pin order, supply pins and feed points are rev A's. ``make
-handoff-vltava_l2c_133`` writes its views into ``build/handoff/vltava_l2c_133/``, the same files as for the other
-levels, with its constraints written from ``constraints/func_133.sdc`` and ``constraints/shift_133.sdc``. In the
-hand-off of its final layout (run grade-03) its pin files came out byte for byte those of rev A, and its LEF, with the
-macro's name set aside, differs from rev A's only in the antenna figures of the pins.
+The 133 MHz grade, ``vltava_l2c_133``, carries revision 3 at a ``clk`` period of 7.5 ns and takes the same place on the
+chip. It is a new layout from revision 3's RTL, not a respin: its cells, placement and clock tree are its own, while
+its outline, signal pins, pin order, supply pins and feed points are rev A's. ``make handoff-vltava_l2c_133`` writes
+its views into ``build/handoff/vltava_l2c_133/``, the same files as for the other levels, with its constraints written
+from ``constraints/func_133.sdc`` and ``constraints/shift_133.sdc``. In the hand-off of its final layout (run grade-03)
+its pin files came out byte for byte those of rev A, and its LEF, with the macro's name set aside, differs from rev A's
+only in the antenna figures of the pins.
 
 =================================== ================================ ================================================
 item                                120 MHz block                    133 MHz grade
@@ -306,7 +349,7 @@ port budgets at the pins            3.3, 3.75, 4.5 and 20 ns         the same
 SRAM clock advance, slow            0.296 to 0.633 ns                0.442 to 0.650 ns
 power, sustained workload           90.85 mW                         99.58 mW
 static IR drop, worse rail          0.157% (1.88 mV)                 0.120% (1.44 mV)
-function                            rev A or rev B                   rev B's
+function                            rev A, rev B or rev C            revision 3
 =================================== ================================ ================================================
 
 The grade's tree puts the mean arrival at the registers 0.033 ns earlier than rev A's at both corners, within the
@@ -319,8 +362,8 @@ block's: a chip that runs ``clk`` at 7.5 ns must time the block with the grade's
 Low-power grade
 ---------------
 
-The low-power grade, ``vltava_l2c_lp``, carries rev B's function at 120 MHz with less power, and takes the same place
-on the chip. Like the 133 MHz grade it is a new layout from rev B's RTL, with rev A's outline, signal pins, pin order,
+The low-power grade, ``vltava_l2c_lp``, carries revision 3 at 120 MHz with less power, and takes the same place on the
+chip. Like the 133 MHz grade it is a new layout from revision 3's RTL, with rev A's outline, signal pins, pin order,
 supply pins and feed points, and rev A's constraints. ``make handoff-vltava_l2c_lp`` writes its views into
 ``build/handoff/vltava_l2c_lp/`` from its database in ``build/lp/``, the same files as for the other levels.
 
@@ -336,7 +379,7 @@ clock gates                         8, in the line buffers           360: the sa
 SRAM clock advance, slow            0.296 to 0.633 ns                0.333 to 0.662 ns
 power, sustained workload           90.85 mW (rev A), 90.86 (rev B)  79.01 mW
 static IR drop, worse rail          0.157% (1.88 mV)                 0.140% (1.68 mV)
-function                            rev A or rev B                   rev B's
+function                            rev A, rev B or rev C            revision 3
 =================================== ================================ ================================================
 
 The grade's figures are from its final layout and the sign-off run of release 1.2. Its mean insertion delay at the
@@ -353,8 +396,8 @@ Compact derivative
 ------------------
 
 The compact derivative, ``vltava_l2c_compact``, is made for a second chip, whose floorplan gives the cache 211 rows of
-height. Its core cluster and memory controller keep their places in x and move closer in y. The derivative carries rev
-B's function at 120 MHz with rev A's constraints, port budgets and corners, and is a new layout from rev B's RTL.
+height. Its core cluster and memory controller keep their places in x and move closer in y. The derivative carries
+revision 3 at 120 MHz with rev A's constraints, port budgets and corners, and is a new layout from revision 3's RTL.
 ``make handoff-vltava_l2c_compact`` writes its views into ``build/handoff/vltava_l2c_compact/`` from its database in
 ``build/compact/``, the same files as for the other levels.
 
@@ -373,7 +416,7 @@ feed points                         324 VDD and 270 VSS              216 VDD and
 ``clk`` insertion, mean, slow       2.735 ns (2.521 to 2.989)        2.543 ns (2.400 to 2.772)
 ``clk`` insertion, mean, fast       1.060 ns                         0.953 ns (0.901 to 1.059)
 SRAM clock advance, slow            0.296 to 0.633 ns                0.396 to 0.599 ns
-function                            rev A or rev B                   rev B's
+function                            rev A, rev B or rev C            revision 3
 =================================== ================================ ================================================
 
 The pins are those of ``doc/pin_order_compact.txt``, which the floorplan writes, and of the hand-off's pin files. The
@@ -398,12 +441,12 @@ uses it must time the block with them.
 -----------------
 
 The 64 KiB derivative, ``vltava_l2c_64k``, is made for a chip whose cores need twice the cache. It holds four ways of
-512 sets, with the set index in address bits [13:5], and its ports, registers and function are rev B's apart from what
-the size changes (interface, "Addresses", "Core reset" and "Registers"): the tag sweep after a core reset lasts 515
-cycles (513 in test mode), ``INFO`` [19:16] reads 1 and ``OVERFLOW_MAP`` has sixteen words. The chip keeps the core
-cluster and the memory controller at rev A's x positions, so the derivative keeps rev A's width and pin order, and its
-height grows with the macros. ``make handoff-vltava_l2c_64k`` writes its views into ``build/handoff/vltava_l2c_64k/``
-from its database in ``build/64k/``, the same files as for the other levels.
+512 sets, with the set index in address bits [13:5], and its ports, registers and function are those of revision 3
+apart from what the size changes (interface, "Addresses", "Core reset" and "Registers"): the tag sweep after a core
+reset lasts 515 cycles (513 in test mode), ``INFO`` [19:16] reads 1 and ``OVERFLOW_MAP`` has sixteen words. The chip
+keeps the core cluster and the memory controller at rev A's x positions, so the derivative keeps rev A's width and pin
+order, and its height grows with the macros. ``make handoff-vltava_l2c_64k`` writes its views into
+``build/handoff/vltava_l2c_64k/`` from its database in ``build/64k/``, the same files as for the other levels.
 
 =================================== ================================ ================================================
 item                                120 MHz block                    64 KiB derivative
@@ -422,7 +465,7 @@ feed points                         324 VDD and 270 VSS              378 VDD and
 SRAM clock advance, slow            0.296 to 0.633 ns                0.387 to 0.793 ns, set by kind
 first ready after ``rst_n`` rises   259 cycles (257 in test mode)    515 cycles (513 in test mode)
 power on the workload               90.86 mW (rev B)                 93.42 mW, of which 44.24 mW in the SRAMs
-function                            rev A or rev B                   rev B's, 512 sets
+function                            rev A, rev B or rev C            revision 3, 512 sets
 =================================== ================================ ================================================
 
 The pins are those of ``doc/pin_order_64k.txt``, which the floorplan writes, and of the hand-off's pin files. The north

@@ -10,23 +10,23 @@ The top level is ``vltava_l2c`` with one parameter, ``LINE_BUFFERS`` (default 4,
 
 The block comes in three grades and two derivatives with the same ports. The 120 MHz block is delivered as rev A,
 ``vltava_l2c``, its metal-only respin rev B, ``vltava_l2c_revb``, and its second metal-only respin rev C,
-``vltava_l2c_revc``. Rev C has rev B's function with errata E1 and E3 fixed (Errata, below) and reads revision 2 in
-``INFO``. Erratum E2 remains in rev C. The 133 MHz grade, ``vltava_l2c_133``, carries rev B's function (the lock limit,
-the "stash fell back" bit and revision 1 in ``INFO``) and differs from rev B only in its core clock period. The
-low-power grade, ``vltava_l2c_lp``, runs at 120 MHz and has rev B's ports, registers and register map, with the same
-lock limit, "stash fell back" bit and revision 1. Its clock gates are inferred in synthesis and change nothing seen at
-the ports. The compact derivative, ``vltava_l2c_compact``, runs at 120 MHz in a lower outline for another chip, and its
-ports, registers and register map are rev B's, with the same lock limit, "stash fell back" bit and revision 1. Its pins
-keep rev A's order and layers on every edge, and the north and south pins rev A's x positions. Rev A, rev B, the grades
-and the compact derivative are the 32 KiB levels.
+``vltava_l2c_revc``, which read revisions 0, 1 and 2 in ``INFO``. Rev B adds the lock limit and the "stash fell back"
+bit, and rev C has rev B's function with errata E1 and E3 fixed (Errata, below). The 133 MHz grade, ``vltava_l2c_133``,
+the low-power grade, ``vltava_l2c_lp``, the compact derivative, ``vltava_l2c_compact``, and the 64 KiB derivative,
+``vltava_l2c_64k``, carry revision 3: rev C's function with errata E2 and E4 fixed as well, with revision 3 in
+``INFO``. Their releases up to release 1.5 carried rev B's function and read revision 1, and what this document states
+for rev B holds for them.
 
-The 64 KiB derivative, ``vltava_l2c_64k``, runs at 120 MHz and holds 64 KiB in four ways of 512 sets with 32-byte
-lines. Its ports and function are rev B's, with the same lock limit, "stash fell back" bit and revision 1, and it
-differs from rev B only where the number of sets enters: the address split, the length of the tag sweep after a core
-reset, the size field of ``INFO``, the length of the overflow bitmap and the bit range of tag error injection. Its pins
-keep rev A's order and layers on every edge, and the north and south pins rev A's x positions. Every latency and rate
-below is given in ``clk`` cycles and holds for every level, apart from the tag sweep, whose length follows the number
-of sets.
+The 133 MHz grade runs ``clk`` at 133 MHz, and the other three revision 3 levels at 120 MHz. The low-power grade's clock
+gates are inferred in synthesis and change nothing seen at the ports. The compact derivative is built in a lower outline
+for another chip. Its pins keep rev A's order and layers on every edge, and the north and south pins rev A's x
+positions. Rev A, rev B, rev C, the grades and the compact derivative are the 32 KiB levels.
+
+The 64 KiB derivative holds 64 KiB in four ways of 512 sets with 32-byte lines. It differs from the other revision 3
+levels only where the number of sets enters: the address split, the length of the tag sweep after a core reset, the size
+field of ``INFO``, the length of the overflow bitmap and the bit range of tag error injection. Its pins keep rev A's
+order and layers on every edge, and the north and south pins rev A's x positions. Every latency and rate below is given
+in ``clk`` cycles and holds for every level, apart from the tag sweep, whose length follows the number of sets.
 
 Addresses
 ---------
@@ -104,7 +104,9 @@ access twice. The answer of an access that the node gave up in a ring reset is n
 first access after a ring reset is performed, and answered as its own, also when an ``UNLOCK`` write was held across
 the reset by a full unlock queue. It is then performed once that write has entered the queue. Rev A and rev B break
 this rule (E1). The reset synchronizer holds the node in reset for two more ``ring_clk`` edges after ``ring_rst_n`` rises,
-so frames sampled at those two edges are dropped. A frame sampled at the third edge is handled normally.
+so frames sampled at those two edges are dropped. A frame sampled at the third edge is handled normally. A dropped frame
+is never performed. Rev C can perform a request frame dropped in a ring reset when it comes just after a held ``UNLOCK``
+write has entered the queue (E4).
 
 Ring access during core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -196,17 +198,16 @@ from memory and written back to memory without allocating a way.
 A write narrower than a 64-bit word is a read-modify-write of that word, and a later write to the same word waits until
 the earlier one has been written, so two writes to one word with complementary strobes leave both sets of bytes.
 
-A write hit merges its bytes into each 64-bit half as read. Every level, rev C included, stores the merged half with
-fresh check bits even when its read had an uncorrectable error, and counts nothing for the write, so later reads of the
-half return its corrupted bits with OKAY (E2).
+A write hit merges its bytes into each 64-bit half as read. When it writes a half whose read has an uncorrectable error
+and its strobes leave a byte of that half uncovered, the half is stored poisoned: the merged data, with check bits 0 and
+1 of its code word inverted. Any two inverted check bits decode as uncorrectable, so every later read of the half
+answers SLVERR with the merged data, until a write that covers the whole half, a stash or a fill replaces it. A write
+that covers all eight bytes of such a half stores it clean. Each half follows the strobes of its own beat, so one
+two-beat write can poison one half and store another clean. B is OKAY in every case, and the poisoning is counted and
+logged (Error counts and error address).
 
-The fix of E2 is specified for the stepping that makes it, which no level does yet. When the read of a half has an
-uncorrectable error and the strobes leave a byte of the half uncovered, the half is stored poisoned: the merged data,
-with check bits 0 and 1 of its code word inverted. Any two inverted check bits decode as uncorrectable, so every later
-read of the half answers SLVERR with the merged data, until a write that covers the whole half, a stash or a fill
-replaces it. A write that covers all eight bytes of such a half stores it clean. Each half follows the strobes of its
-own beat, so one two-beat write can poison one half and store another clean. B is OKAY in every case, and the
-poisoning is counted and logged (Error counts and error address).
+Rev A, rev B and rev C store the merged half with fresh check bits even when its read had an uncorrectable error, and
+count nothing for the write, so later reads of the half return its corrupted bits with OKAY (E2).
 
 Ordering
 ~~~~~~~~
@@ -271,7 +272,7 @@ The tag check of a stash looks for a hit first.
   entry.
 * A stash whose only unlocked ways have a fill, stash or eviction in flight waits and is retried. No failure is logged.
 
-Rev B, both grades and both derivatives keep one unlocked way in every set. A stash with the lock hint fails once three ways of its set
+Every level but rev A keeps one unlocked way in every set. A stash with the lock hint fails once three ways of its set
 are locked, unless it hits a way that is already locked. Its target is then the one unlocked way (a hit on it, or the
 victim), and the line is written there with the lock bit clear. The failure is logged as above, in the overflow log
 and the overflow bitmap. Since a set never has four locked ways in these levels, no stash writes through in fault-free
@@ -355,14 +356,14 @@ Reset values are 0 unless the table gives another.
 ========= ================ ====== =====================================================================================
 address   name             access contents
 ========= ================ ====== =====================================================================================
-0x00      ``INFO``         R      [7:0] 0x4C, [11:8] ``LINE_BUFFERS``, [15:12] revision (0 for rev A, 1 for rev B, both grades and both derivatives, 2 for rev C),
+0x00      ``INFO``         R      [7:0] 0x4C, [11:8] ``LINE_BUFFERS``, [15:12] revision (0 for rev A, 1 for rev B, 2 for rev C, 3 for both grades and both derivatives),
                                   [19:16] size, log2(sets) - 8 (0 in the 32 KiB levels, 1 in the 64 KiB derivative)
 0x01      ``ECC_COUNT``    R/W    [15:0] corrected errors, [31:16] uncorrectable errors, data and tag, both saturating; a write clears
 0x02      ``ECC_ADDRESS``  R      [26:0] line address of the latest error, [28:27] kind (1 data corrected, 2 data
                                   uncorrectable, 3 tag, either), [31] valid; cleared by a write to ``ECC_COUNT``
 0x03      ``ECC_INJECT``   R/W    [0] arm data, [1] arm tag, [8:2] first bit, [15:9] second bit, [16] flip both
 0x04      ``UNLOCK``       R/W    write: [26:0] line address to unlock; read: [0] an unlock is waiting or in progress
-0x05      ``OVERFLOW``     R/W    [3:0] log entries, [4] log overrun, [8] stash fell back (rev B, the grades and the derivatives; 0 in rev A);
+0x05      ``OVERFLOW``     R/W    [3:0] log entries, [4] log overrun, [8] stash fell back (every level but rev A; 0 in rev A);
                                   write 1 to [0] clears the log, to [1] the bitmap, to [8] the stash bit
 0x06      ``MEM_ERROR``    R/W    [0] fill error seen, [1] write error seen; write 1 to clear
 0x10-0x17 ``OVERFLOW_LOG`` R      entry n at 0x10 + n: [26:0] line address of the n-th failed lock since the log was cleared
@@ -380,9 +381,9 @@ Error counts and error address
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Data errors are counted in the beats that a read returns and in those that an eviction carries, once a beat for each
-class of error found in it. Tag errors are counted in every way that a lookup reads. Write hits are never counted in any
-level, rev C included. With the fix of E2, a write hit that poisons a half counts one uncorrectable data error, however
-many halves of either beat it poisons. ``ECC_ADDRESS`` holds the kind and line of the latest error.
+class of error found in it. Tag errors are counted in every way that a lookup reads. A write hit is counted only when
+it poisons a half, as one uncorrectable data error, however many halves of either beat it poisons. Rev A, rev B and
+rev C never count a write hit (E2). ``ECC_ADDRESS`` holds the kind and line of the latest error.
 
 ==================================== ===================== =======================================================
 event                                kind                  line
@@ -391,8 +392,7 @@ error in a beat that a read returns  1 or 2                the read's line
 error in a beat that an eviction     1 or 2                the line of the request whose miss made the eviction
 carries
 tag error                            3                     the line of the lookup that read it
-write hit that poisons a half, with  2                     the write's line
-the fix of E2 only
+write hit that poisons a half        2                     the write's line
 ==================================== ===================== =======================================================
 
 Lookups follow one another in slots of two cycles, and each event is counted in one cycle, which the following table
@@ -403,27 +403,28 @@ event                             cycle in which it is counted
 ================================= =======================================================================
 data error in the first beat      0
 data error in the second beat     1, which is cycle -1 of the lookup one slot later
-poisoning write hit, with the     1, the cycle of the second beat of a read, in which the write counts no
-fix of E2 only                    beat
-tag error, rev C                  0, one cycle after the data errors of the second beat of the lookup one
+poisoning write hit               1, the cycle in which a read counts its second beat; no beat and no
+                                  tag error is counted in it
+tag error, rev C and revision 3   0, one cycle after the data errors of the second beat of the lookup one
                                   slot earlier
 tag error, rev A and rev B        -1, the cycle of the second beat of the lookup one slot earlier
 ================================= =======================================================================
 
-A cycle counts at most one beat, so two uncorrectable data errors never share a cycle. With the fix of E2 this still
-holds, because the poisoning write is counted in a cycle that counts no beat. In rev C every error counted in one cycle
-belongs to one lookup and has its line, and of such errors an uncorrectable data error is logged first, then a tag
-error, then a corrected data error. So a two-beat read of line A followed in the next slot by a lookup of line B with a
-tag error, and clean beats of B, leaves kind 3 with B's line in ``ECC_ADDRESS``, whether A's second beat was clean,
-corrected or uncorrectable. The counts of such cases are the same in every revision. A tag error and a corrected error
-in the first beat of its own read leave kind 3 in rev C, and kind 1 in rev A and rev B, where the tag error is counted a
-cycle earlier. Rev A and rev B log a tag error that shares its cycle with a counted beat of the lookup one slot earlier
-with that beat's line, and with that beat's kind 2 when the beat is uncorrectable (E3).
+A cycle counts at most one beat, so two uncorrectable data errors never share a cycle. A poisoning write is counted
+alone in its cycle, so the write and an uncorrectable first beat of the lookup after it count two uncorrectable errors,
+and ``ECC_ADDRESS`` ends with that lookup's line. From rev C on every error counted in one cycle belongs to one lookup
+and has its line, and of such errors an uncorrectable data error is logged first, then a tag error, then a corrected
+data error. So a two-beat read of line A followed in the next slot by a lookup of line B with a tag error, and clean
+beats of B, leaves kind 3 with B's line in ``ECC_ADDRESS``, whether A's second beat was clean, corrected or
+uncorrectable. The counts of such cases are the same in every revision. A tag error and a corrected error in the first
+beat of its own read leave kind 3 from rev C on, and kind 1 in rev A and rev B, where the tag error is counted a cycle
+earlier. Rev A and rev B log a tag error that shares its cycle with a counted beat of the lookup one slot earlier with
+that beat's line, and with that beat's kind 2 when the beat is uncorrectable (E3).
 
 A write to ``ECC_COUNT`` clears both counters and ``ECC_ADDRESS``, and an error counted in the cycle of that write is
 counted after the clear and kept in ``ECC_ADDRESS``. This holds at the cycle in which the error is counted as above, so
 a tag error that rev A and rev B count in the cycle before the clearing write, and clear, is counted in the cycle of
-the write in rev C, and kept.
+the write from rev C on, and kept.
 
 Error injection
 ~~~~~~~~~~~~~~~
@@ -436,19 +437,45 @@ being the check bits) and 27 bits in the 64 KiB derivative (0 to 26, bits 21 to 
 number above the code word inverts nothing. A single inverted bit is then corrected on every read, and two give an
 uncorrectable error.
 
-With the fix of E2, an injection armed for a write that poisons a half is applied after the poison. The stored code word
-is then the merged word's, with check bits 0 and 1 inverted and then the armed bits, and a read decodes it like any
-other. An injected check bit 0 or 1 of the poisoned half cancels that poison bit, which leaves one inverted check bit,
-so reads of the half return the merged data with OKAY and count a corrected error. The write still counts its poisoning.
-Any other armed bit leaves three or more inverted bits, which the code does not guarantee to detect, and the read
-follows the syndrome (for example check bit 2 gives the syndrome of data bit 0, which is then inverted with OKAY).
+An injection armed for a write that poisons a half is applied on top of the poison when it falls on that half (the
+write's lowest-addressed stored word), and an injection that falls on another half leaves the poison as it is. The
+stored check bits of a poisoned half are its merged data's check bits with the poison (check bits 0 and 1) and the armed
+check bits inverted, its data bits the merged data with the armed data bits inverted, and a read decodes that word like
+any other. The write counts its poisoning in every case. Reads of the half give the following.
+
+===================================== ========================================= ====================================
+bits armed on the poisoned half       inverted in the stored word               reads of the half
+===================================== ========================================= ====================================
+none                                  check bits 0 and 1                        SLVERR, counted as uncorrectable
+check bit 0 or 1 alone (64 or 65)     the other of the two                      OKAY, counted as corrected
+check bits 0 and 1 (64 and 65)        none, the poison cancels                  OKAY, not counted
+check bit 0 or 1 and a third bit      the other of the two, and that bit        SLVERR, counted as uncorrectable
+any other one or two bits             three or four bits                        as the syndrome decodes
+===================================== ========================================= ====================================
+
+In every row the data returned is the merged data with the armed data bits inverted, and with a bit corrected where the
+syndrome names one. With both check bits injected the half is stored clean, so reads return its bad bytes with OKAY and
+nothing is counted after the write. Check bit 0 with data bit 40 leaves check bit 1 and data bit 40 inverted, whose
+syndrome has weight 4. Three or four inverted bits are not always detected by this code: check bit 2 alone gives the
+syndrome of data bit 0, which is then inverted and returned with OKAY as a corrected error, and data bits 2 and 3
+together give a zero syndrome, so the half reads OKAY with both bits inverted and nothing is counted.
 
 Errata
 ------
 
-Rev A and rev B, and the grades and derivatives built with rev B's function, have three errata. Rev C, which reads
-revision 2 in ``INFO``, fixes E1 and E3. E2 is open in rev A, rev B and rev C and in the grades and derivatives, with
-the same workaround in each. Every erratum is seen at the ports as follows.
+Rev A and rev B have errata E1, E2 and E3, rev C has E2 and E4, and revision 3 has none. The releases of the grades
+and derivatives up to release 1.5, which read revision 1, have rev B's errata.
+
+====== ============================== ====================================
+id     levels that carry it           fixed in
+====== ============================== ====================================
+E1     rev A, rev B                   rev C (revision 2) and revision 3
+E2     rev A, rev B, rev C            revision 3
+E3     rev A, rev B                   rev C (revision 2) and revision 3
+E4     rev C                          revision 3
+====== ============================== ====================================
+
+Each erratum is seen at the ports as follows, with the same workaround in every level that carries it.
 
 ====== ======================================================== ======================================================
 id     behaviour                                                workaround
@@ -469,5 +496,20 @@ E3     A tag error counted in the same cycle as a counted beat  Take a tag error
        of the read one slot earlier is logged as kind 3 with    or of the read accepted two cycles before it. To
        that read's line, which may be in another set.           locate it, read each candidate line again alone, with
                                                                 no other read outstanding, and see which one logs it.
+E4     A request frame for node 1 that arrives in a ring reset  Send no request to node 1 from the fall of
+       or at the first or second ``ring_clk`` edge after        ``ring_rst_n`` until the third ``ring_clk`` edge after
+       ``ring_rst_n`` rises is dropped by the node and yet      it rises.
+       performed, with no answer, when it comes within about
+       one ``clk`` cycle after the unlock queue takes a held
+       ``UNLOCK`` write behind which a later access waited
+       (the access after E1's ring reset in rev C). An
+       ``UNLOCK`` write sent there unlocks its line.
 ====== ======================================================== ======================================================
+
+E4 was found by the handshake model with frames allowed into a ring reset (:doc:`models`, "Rev C's rule"). Rev A and
+rev B never hold an access behind an ``UNLOCK`` write in this way, because the take raises ``acknowledge`` and an access
+is performed only while it is low, so E4's sequence shows E1 in them instead. On rev C's RTL the ring run's E4 case,
+swept over 32 frame offsets around the take in five forms of the second ring reset, performed the dropped frame in 4
+of 160 trials, at frames 15 to 17 ``clk`` cycles after the stash's second beat, in a reset across the frame's edge and
+at the first edge after a 3 ns pulse (run rev3-01).
 

@@ -3,13 +3,15 @@ Testbench
 
 The testbench ``vltava_l2c_tb`` checks ``vltava_l2c`` at its ports against the interface specification. It was written
 from that specification alone and holds a transaction-level reference model of the block. The design is instantiated
-once, as ``dut``, with its default ``LINE_BUFFERS``. The bench reads that number from ``INFO`` and uses it wherever a rule
-depends on it. It also reads the revision field of ``INFO`` and applies the rules of that revision, so the same files
-check rev A's RTL, rev B's patched copy and rev C's. With ``+revision=N`` a run fails unless ``INFO`` reads revision N,
-every rev B run gives ``+revision=1`` and every rev C run ``+revision=2``. Rev C keeps rev B's lock limit, so every
-rule that rev B changed applies to revision 2 as to revision 1. The errata cases (Errata E1 to E3, below) check the
-behaviour of the revision that ``INFO`` reads, unless ``+rules=N`` asks for that of revision N. The number of sets is
-a run argument, ``+sets=256`` unless given and ``+sets=512`` for the 64 KiB derivative, ``vltava_l2c_64k`` (below).
+once, as ``dut``, with its default ``LINE_BUFFERS``. The bench reads that number from ``INFO`` and uses it wherever a
+rule depends on it. It also reads the revision field of ``INFO`` and applies the rules of that revision, so the same
+files check rev A's RTL, rev B's patched copy, rev C's and revision 3's. With ``+revision=N`` a run fails unless
+``INFO`` reads revision N. Every rev B run gives ``+revision=1``, every rev C run ``+revision=2``, and every run of the
+grades and derivatives built at revision 3 ``+revision=3``. Rev C and revision 3 keep rev B's lock limit, so every rule
+that rev B changed applies to revisions 2 and 3 as to revision 1. The errata cases (Errata E1 to E4, below) check the
+behaviour of the revision that ``INFO`` reads, unless ``+rules=N`` (0 to 3) asks for that of revision N. The number of
+sets is a run argument, ``+sets=256`` unless given and ``+sets=512`` for the 64 KiB derivative, ``vltava_l2c_64k``
+(below).
 
 Structure
 ---------
@@ -297,49 +299,60 @@ and its read and clear over the ring, and leaves its set path to the unit bench 
 64 KiB derivative runs
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The derivative's runs are rev B's twelve, each with ``+sets=512``, as ``design_64k.json`` lists them, on the
-derivative's patched copy. The set count adds no run, because the sign-off bench check takes twelve at most. The cases
-that only 512 sets have are added to the runs where they belong and run only at 512 sets, so the 256-set runs keep
-their tests. Every other run draws its sets over all 512, so its pools, and the core and ring resets of the reset and
-ring runs in mid-traffic with an access in the first cycle after each, reach both halves of the index.
+The derivative's runs are rev B's twelve, each with ``+revision=3 +sets=512``, as ``design_64k.json`` lists them, on the
+derivative's patched copy, which make builds at revision 3 (Revision 3 runs, below). The set count adds no run, because
+the sign-off bench check takes twelve at most. The cases that only 512 sets have are added to the runs where they belong
+and run only at 512 sets, so the 256-set runs keep their tests. Every other run draws its sets over all 512, so its
+pools, and the core and ring resets of the reset and ring runs in mid-traffic with an access in the first cycle after
+each, reach both halves of the index.
 
 ======================================= ============================================================================
 run                                     added at 512 sets
 ======================================= ============================================================================
-``+test=reset +revision=1 +sets=512``   first, a dirty line and three locked lines take every way of an upper set
+``+test=reset +revision=3 +sets=512``   first, a dirty line and three locked lines take every way of an upper set
                                         while lines of other sets in both halves are in traffic, and a core reset
                                         comes in mid-traffic; a read of the dirty line held through the reset is
                                         taken in the first cycle after it, and it and the reads of the locked lines
                                         must miss and return memory's data, none of the four may reach memory, and
                                         three locks in the set must then succeed
-``+test=lock +revision=1 +sets=512``    eight lines of one 256-set set, four with address bit 13 set, three of each
+``+test=lock +revision=3 +sets=512``    eight lines of one 256-set set, four with address bit 13 set, three of each
                                         four locked and the fourth read or written: all eight stay cached, a miss to
                                         each set evicts only its own unlocked line, and each set's lock limit is
                                         logged in its own bitmap half; a failed lock in one set of each upper bitmap
                                         word, read from ``OVERFLOW_MAP`` 0x28 to 0x2F, then both clears; rev B's lock
                                         limit case in an upper set
-``+test=ecc +revision=1 +sets=512``     the tag code-word sweep over bits 0 to 26 (108 cases); bits 20 and 26, the
+``+test=ecc +revision=3 +sets=512``     the tag code-word sweep over bits 0 to 26 (108 cases); bits 20 and 26, the
                                         tag's top bit and the last check bit, inverted together in an upper set, so
                                         that the way misses and is refilled
 ======================================= ============================================================================
 
-Errata E1 to E3
+Revision 3 runs
 ~~~~~~~~~~~~~~~
 
-The errata cases join the ring run (E1) and the ecc run (E2, E3) at their ends, so that no run is added. Below the first
-stepping that fixes an erratum, each case checks the erratum's behaviour as the errata section of the interface
+The 133 MHz grade, the low-power grade, the compact derivative and the 64 KiB derivative are built at revision 3, rev
+C's function with E2 and E4 fixed, and ``INFO`` reads revision 3 in each. Their design files list rev B's twelve runs
+with ``+revision=3``, and the 64 KiB derivative's with ``+sets=512`` as well. The three 32 KiB levels share one RTL
+and one list of runs. Revision 3 keeps rev B's lock limit and rev C's rules for E1 and E3, so every run checks what
+it checks at revision 2, and the errata cases check the fixes of E2 and E4 (below).
+
+Errata E1 to E4
+~~~~~~~~~~~~~~~
+
+The errata cases join the ring run (E1, E4) and the ecc run (E2, E3) at their ends, so that no run is added. Below the
+first stepping that fixes an erratum, each case checks the erratum's behaviour as the errata section of the interface
 specification gives it, and from that stepping on the fix. Every failure message of these cases begins with the
 erratum's name. ``+erratum=N`` runs only that erratum's cases, and ``+erratum_case=K`` only the K-th of them. The first
-stepping that fixes each erratum (``E1_FIXED_REVISION`` and ``E3_FIXED_REVISION`` 2, ``E2_FIXED_REVISION`` 3), the check
-bits that E2's poison inverts, whether a poisoning write counts one event a beat or one a write (one a write), and
-whether a tag error is counted a cycle after the data errors of its slot (it is, from rev C on) are constants of
-``tb/l2c_ref_model.sv``, in one place, and the model turns them into the kind and line that ``ECC_ADDRESS`` must end
-with. The model's own (72,64) decoder, built from the code's columns as the specification gives them, gives the expected
-answer of every half that these cases read.
+stepping that fixes each erratum (``E1_FIXED_REVISION`` and ``E3_FIXED_REVISION`` 2, ``E2_FIXED_REVISION`` and
+``E4_FIXED_REVISION`` 3), the check bits that E2's poison inverts, whether a poisoning write counts one event a beat or
+one a write (one a write), and whether a tag error is counted a cycle after the data errors of its slot (it is, from rev
+C on) are constants of ``tb/l2c_ref_model.sv``, in one place, and the model turns them into the kind and line that
+``ECC_ADDRESS`` must end with. The model's own (72,64) decoder, built from the code's columns as the specification gives
+them, gives the expected answer of every half that these cases read.
 
-Rev C does not fix E2, so its twelve runs check E2's rev B behaviour, and the poison's rules are those of the fix for
-the stepping that makes it. No run reaches them now, because no level reads revision 3 and the bench refuses ``+rules``
-above 2. They were run with ``E2_FIXED_REVISION`` at 2, on the copy with E2's poison (Results, below).
+Rev C does not fix E2, so its twelve runs check E2's rev B behaviour, and the runs at revision 3 check the poison's
+rules. E4 exists in rev C alone. It comes with E1's fix, which makes the core side defer a request behind a held
+``UNLOCK`` write, so below revision 2 the E4 case checks E1's behaviour, and at revision 2 it accepts that the dropped
+frame is performed.
 
 ================================================================= ====================================================
 case                                                              without the fix, then with it
@@ -355,6 +368,14 @@ E1, RC5: the same held write with the ring reset 0 to 47 cycles   A and B: ``INF
 after the stash's second beat, so that one offset lands in the    0x00000001. C: with its value. Every revision: the
 cycle of the take, then an ``INFO`` read and an ``UNLOCK`` write  unlock answered and performed.
 of a locked line
+E4: the same held write, a ring reset, an ``ECC_INJECT`` write    A and B: neither write performed, and an answer to
+at the third edge after release, deferred by the core side;       the deferred write, if one comes before the second
+the stash's second beat let go so that a ring edge falls 0 to 31  reset, is OK with that write not performed (E1). C:
+``clk`` cycles after it, and a second ring reset around that      either write may be performed. Fix: the dropped
+edge, in five forms, with another ``ECC_INJECT`` write sampled    write is never performed; the deferred write may
+there and dropped; then ``ECC_INJECT`` read once the node is out  be, and is if it was answered. Every revision: the
+of reset                                                          read answered as its own, but below revision 2 it
+                                                                  may take 0x00000001 once (E1).
 E2: ``ECC_INJECT`` data bits 3 and 40, both; stash of L;          A, B and C: B OKAY, nothing counted, beat 0 OKAY
 ``ECC_INJECT`` rewritten to bit 0, disarmed; one-byte write       with bits 3 and 40 inverted and byte 1 written.
 (``WSTRB`` 0x0002) hit; ``ECC_COUNT`` and ``ECC_ADDRESS`` after   Fix: B OKAY, one uncorrectable error logged with L
@@ -372,6 +393,17 @@ strobes 0x0002 and 0x00ff, 0x00ff and 0x0080, 0x0010 and 0x0001   each half pois
 E2, RC2: the one-byte write from 8 cycles before to 12 cycles     A, B and C: one uncorrectable error, the miss's
 after a read miss whose only victim is dirty with an              line. Fix: two errors, and the line of either.
 uncorrectable beat
+E2, R3-3: a one-byte write of a line W over its uncorrectable     A, B and C: one uncorrectable error, the read's
+half, and a read of line R whose first beat is uncorrectable,     line. Fix: exactly two, and the line of W or R.
+held behind a miss of its own ID whose fill is let go 0 to 20
+cycles before the write is issued
+E2, R3-4: the one-byte write with check bits 0 and 1 injected     A, B and C: beat 0 SLVERR (syndrome 03), counted.
+together (``ECC_INJECT`` bits 64 and 65, ``flip both``)           Fix: the poison cancels, the half is stored clean,
+                                                                  beat 0 OKAY with the merged data, one uncorrectable
+                                                                  error at the write and none at the read.
+E2, R3-4: the one-byte write with check bit 0 and data bit 40     A, B and C: beat 0 SLVERR (syndrome 8d), counted.
+injected together                                                 Fix: beat 0 SLVERR with the weight-4 syndrome 8e,
+                                                                  counted at the write and at the read.
 E3: line B with one tag bit inverted; two-beat reads of A, in     A and B: kind 3 with A's line, twice, then kind 2
 another set, and then B accepted two cycles apart (the bench      with A's line. C: kind 3 with B's line, three times.
 checks it); A's beat 1 clean, with a corrected error, or with an  The counts are the same in every revision.
@@ -382,11 +414,35 @@ E3: one stash of a line L with a tag bit and a data bit of beat   A and B: kind 
 ================================================================= ====================================================
 
 Clean lines read into the set first put the line of the six E2 write cases in ways 0, 1, 2, 1, 2 and 3, in that order,
-so that a poison picked from the wrong way's terms is seen. An eviction's error is logged with the line of the request
-whose miss made the eviction, in every revision, which the RC2 case checks. With the fix, a poisoning write is counted
-in its data slot, in which no beat is counted, so it never shares a cycle with the eviction's beat. The ports do not
-show which of the two is counted last, and the case accepts either line but only a count of two. In ``make bench-revc``
-on the copy with E2's poison, the write's line was logged last at 15 of the 21 offsets.
+and that of the two R3-4 cases in ways 3 and 0, so that a poison picked from the wrong way's terms is seen. An
+eviction's error is logged with the line of the request whose miss made the eviction, in every revision, which the RC2
+case checks. With the fix, a poisoning write is counted in its data slot, in which no beat is counted, so it never
+shares a cycle with the eviction's beat. The ports do not show which of the two is counted last, and the case accepts
+either line but only a count of two. In ``make bench-revc`` on the copy with E2's poison, the write's line was logged
+last at 15 of the 21 offsets.
+
+A poisoning write and a read whose lookup takes the slot after the write's are counted one cycle apart, and a count
+moved one cycle later would meet the read's first beat, so that two errors are counted as one (R3-3). In the design as
+built a new read never takes the slot after a write lookup, because ``s_axi_arready`` stays low for the five cycles
+after the write's last W beat, and a read accepted with the write or after it was looked up before the write or after
+its data write at every offset tried. The R3-3 case therefore holds its read behind a miss of the same ID, and the read
+is looked up again when the miss's fill returns, which the memory holds until 0 to 20 cycles before the write is issued.
+At some of those offsets the read takes the slot after the write's, as a copy of the RTL with the count moved shows
+(Results, below). The ports do not show which lookup came first, and either line is accepted, with a count of exactly
+two. The R3-4 cases check the stored check bits as the poison and the injected mask combined, which the model computes,
+and each E2 case prints the syndrome that the model expects of half 0 of beat 0.
+
+E4's case repeats E1's held write with an ``ECC_INJECT`` write as the access after the first ring reset, which the
+core side defers behind the held write from rev C on, and a second ring reset near the take, which the ports do not
+show. The bench measures both clocks and lets the stash's second beat go at the ``clk`` edge that puts a chosen
+``ring_clk`` edge 0 to 31 cycles after it, and a frame for the node, another ``ECC_INJECT`` write, is sampled at that
+edge. The five forms of the second reset are a pulse from a random point in the ``clk`` cycle before the edge to half
+a cycle after it, a reset from that point held over the next edge, a 3 ns pulse and a pulse of 1.5 ``clk`` cycles, both
+released 2 ns before the edge, and a 3 ns pulse released 2 ns before the edge before it, so that the frame lands at the
+second edge after release. Each of the 160 trials then reads ``ECC_INJECT``, whose value tells which write was
+performed, since the two writes and the value before them differ. A trial whose frame does not come at its planned
+offset, as when the two clocks' edges meet within a picosecond, is repeated, and the run fails if an offset of a form
+stays unreached. Rev A and rev B never defer the write, so the case checks there that it is never performed.
 
 The last two E3 cases follow from rev C's later tag event rather than from the erratum. Rev A and rev B count a tag
 error a cycle before the first beat of its own read, so a corrected error in that beat is logged after it as kind 1.
@@ -454,6 +510,23 @@ target                  what it does
                         (``+erratum=N``), in the ring run for E1 and the ecc run for E3; passes only if each of the four
                         runs fails with its own erratum's message, and prints each after ``broken input:``. E2 has no
                         run, because rev C's rules for it are rev B's behaviour
+======================= ===============================================================================================
+
+``tools/rev3_bench.mk`` holds revision 3's targets, in the same simulator, with ``clk`` at 8.333 ns. It is included
+after ``tools/revc_bench.mk``, ``tools/bench_64k.mk`` and ``rev3/rev3.mk``. The RTL copies come from ``make rev3-rtl``
+and ``make 64k-rtl``, and rev C's from ``make revc-rtl``.
+
+======================= ===============================================================================================
+target                  what it does
+======================= ===============================================================================================
+``bench-rev3``          every run of ``design_133.json`` on revision 3's 256-set RTL, which the low-power grade and the
+                        compact derivative share, six at a time, with the workload's figures; fails if an entry lacks
+                        ``+revision=3`` or a run does not end with ``BENCH PASS``
+``bench-rev3-64k``      every run of ``design_64k.json`` on the 64 KiB derivative's RTL, six at a time; fails if an
+                        entry lacks ``+revision=3`` or ``+sets=512``, or a run does not end with ``BENCH PASS``
+``bench-rev3-bad``      revision 3's rules (``+rules=3``) on rev C's RTL, the ecc run for E2 and the ring run for E4
+                        (``+erratum=N``); passes only if each run fails with its own erratum's message, and prints each
+                        after ``broken input:``. Rev A and rev B have no E4 run, since the sequence shows E1 there
 ======================= ===============================================================================================
 
 ``tools/bench_64k.mk`` holds the derivative's targets, in the same simulator with the derivative's SRAM models. It is
@@ -565,6 +638,34 @@ simulator that the sign-off bench check uses; it passes only if the bench reject
 runs it. The copy with ``--channel w`` holds the second W beat of a
 burst for WREADY, which is mutant 107 of the sign-off draw, and the one with ``--channel aw`` raises AWVALID only in a
 cycle in which AWREADY is already high.
+
+With the cases of E4 and of E2's fix (run record rev3-01), the bench gave the following. Rev A's twelve runs were made
+with ``bench-revb``'s command on ``rtl/`` and ``design.json``, and the copies of rev B and rev C were those that
+``make revb-rtl`` and ``make revc-rtl`` had written, equal byte for byte to the patches applied afresh.
+
+=============================================== ==================== ==================================================
+run                                             RTL                  result
+=============================================== ==================== ==================================================
+the twelve runs of ``design.json``              rev A                12 of 12 pass; figures 2.000 and 5
+``make bench-revb``                             rev B                12 of 12 pass; figures 2.000 and 5
+``make bench-revc``                             rev C                12 of 12 pass; figures 2.000 and 5; the E4 case
+                                                                     performs the dropped write at 4 of 160 trials
+``make bench-revc-bad``                         rev A and rev B,     4 of 4 runs fail on their own erratum, as
+                                                rev C's rules        intended
+``make bench-rev3``                             revision 3, 256 sets 12 of 12 pass; figures 2.000 and 5
+``make bench-rev3-64k``                         revision 3, 512 sets 12 of 12 pass; figures 2.000 and 5
+``make bench-rev3-bad``                         rev C, revision 3's  2 of 2 runs fail on their own erratum, as
+                                                rules                intended
+the twelve runs of ``design_133.json`` at       revision 3, 256 sets 12 of 12 pass
+7.5 ns
+=============================================== ==================== ==================================================
+
+The ring run grew from 74,614 to 165,603 ``clk`` cycles with E4's 160 trials, and the ecc run from 101,018 to 121,326
+with the three E2 cases, at 256 sets. Three copies of revision 3's RTL, not kept, each fail the case written for them:
+the poison counted one cycle later fails the R3-3 case at 10 cycles (``ECC_COUNT 00010000, expected 00020000``), the
+injection replacing the poison's check bits instead of going on top fails the R3-4 case with bits 64 and 65 (beat 0
+``resp 2``, expected 0), and the field load gated with the ``ring_rst_n`` pin instead of the node's synchronized reset
+fails the E4 case at the 3 ns pulse (R3-2).
 
 A stash held behind misses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

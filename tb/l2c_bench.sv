@@ -480,9 +480,9 @@ package l2c_bench_pkg;
       ring_read(REG_INFO, value);
       line_buffers = value[11:8];
       revision = value[15:12];
-      if (value[7:0] != 8'h4c || revision > 2 || value[31:20] != 12'd0 || value[19:16] != 4'(set_bits - 8) ||
+      if (value[7:0] != 8'h4c || revision > 3 || value[31:20] != 12'd0 || value[19:16] != 4'(set_bits - 8) ||
           line_buffers < 4 || line_buffers > 7)
-        bench_fail($sformatf("INFO reads %h, expected 0x4c, revision 0 to 2, size %0d and 4 to 7 line buffers", value,
+        bench_fail($sformatf("INFO reads %h, expected 0x4c, revision 0 to 3, size %0d and 4 to 7 line buffers", value,
                              set_bits - 8));
       if (revision_expected >= 0 && revision != revision_expected)
         bench_fail($sformatf("INFO reads %h, revision %0d, expected revision %0d", value, revision,
@@ -491,19 +491,19 @@ package l2c_bench_pkg;
       store.line_buffers = line_buffers;
       model.revision = revision;
 
-      // rev C keeps rev B's lock limit
+      // rev C and revision 3 keep rev B's lock limit
       limited = revision != 0;
       if (rules < 0)
         rules = revision;
-      if (rules > 2)
-        bench_fail($sformatf("+rules=%0d, but the errata rules are those of revisions 0 to 2", rules));
+      if (rules > 3)
+        bench_fail($sformatf("+rules=%0d, but the errata rules are those of revisions 0 to 3", rules));
       model.rules = rules;
       $display("INFO %h, %0d line buffers, rev %s, errata rules of rev %s", value, line_buffers,
                revision_name(revision), revision_name(rules));
     endtask
 
     function string revision_name(int number);
-      return number == 0 ? "A" : number == 1 ? "B" : "C";
+      return number == 0 ? "A" : number == 1 ? "B" : number == 2 ? "C" : "3";
     endfunction
 
     // rev B: a failed lock that waited in the block may have been decided after an unlock of another locked line of
@@ -2147,7 +2147,7 @@ package l2c_bench_pkg;
       expect_register(REG_INFO, info_expected, "INFO after the ring reset bypass");
     endtask
 
-    // errata of rev A and rev B, and rev C's fixes
+    // errata of the released steppings, and their fixes
 
     function bit erratum_case_runs(int erratum, int index);
       return (erratum_only == 0 || erratum_only == erratum) && (erratum_case == 0 || erratum_case == index);
@@ -2330,6 +2330,244 @@ package l2c_bench_pkg;
       $display("E1 ring reset at the take: 48 offsets, %0d INFO reads answered with the held write's answer", met);
     endtask
 
+    // E4's sweep writes ECC_INJECT with both arm bits clear, each access with its own value
+    function bit [31:0] e4_value(int trial, bit dropped);
+      int code;
+      code = 2 * trial + dropped + 1;
+      return inject_value(1'b0, 1'b0, code % 128, code / 128, 1'b0);
+    endfunction
+
+    function string e4_form_name(int form);
+      case (form)
+        0: return "in a reset across its edge";
+        1: return "in a reset over two edges";
+        2: return "first edge after a 3 ns pulse";
+        3: return "first edge after a 1.5 clk pulse";
+        default: return "second edge after a 3 ns pulse";
+      endcase
+    endfunction
+
+    // One trial of E4: E1's held UNLOCK write and a ring reset, then an ECC_INJECT write that the core side defers
+    // behind it. The stash's second beat is let go so that a ring_clk edge falls `offset` clk cycles after it, and a
+    // second ring reset in one of five forms drops a frame for the node (another ECC_INJECT write) sampled at that
+    // edge. The take is near that edge for some offset, and ECC_INJECT then tells which write was performed. Returns
+    // the offset measured and what was performed.
+    task e4_trial(input int trial, input int offset, input int form, input real clk_period, input real ring_period,
+                  inout bit [31:0] injected, output int measured, output bit dropped_run, output bit deferred_run,
+                  output bit e1_seen);
+      bit [26:0] first;
+      bit [26:0] held_line;
+      bit [26:0] queued[$];
+      l2c_stash stash;
+      l2c_ring_access held;
+      l2c_ring_access deferred;
+      l2c_ring_access dropped;
+      bit [31:0] deferred_value;
+      bit [31:0] dropped_value;
+      bit [31:0] value;
+      real start;
+      real edge_time;
+      real cut;
+      int ahead;
+      int beat_edge;
+      longint frame_cycle;
+      string where;
+      first = fresh_line(fresh_set());
+      held_line = fresh_line(fresh_set());
+      deferred_value = e4_value(trial, 1'b0);
+      dropped_value = e4_value(trial, 1'b1);
+      where = $sformatf("frame %0d clk cycles after the stash's second beat, %s", offset, e4_form_name(form));
+      held_unlock_write(first, held_line, stash, held, queued);
+      ring_reset_then_send(1'b1, REG_ECC_INJECT, deferred_value, deferred);
+      repeat (8)
+        @(posedge control.ring_clk);
+      if (deferred.done)
+        bench_fail("E4: ECC_INJECT write after a ring reset answered while the unlock queue was full");
+
+      // the frame's ring edge, and the clk edge that takes the second beat `offset` cycles before it
+      @(posedge control.ring_clk);
+      start = $realtime;
+      @(posedge control.clk);
+      ahead = int'($ceil((offset + 4) * clk_period / ring_period));
+      if (ahead < 3)
+        ahead = 3;
+      edge_time = start + ahead * ring_period;
+      beat_edge = int'($floor((edge_time - $realtime) / clk_period)) - offset;
+      cut = clk_period * (0.1 + 0.8 * random.below(100) / 100.0);
+      fork
+        begin
+          repeat (beat_edge - 2)
+            @(posedge control.clk);
+          #(clk_period / 2);
+          stash.hold_second = 0;
+        end
+        begin
+          repeat (ahead - 2)
+            @(posedge control.ring_clk);
+          if (form == 4) begin
+            #(ring_period - 5.0);
+            ring_reset_assert();
+            #3.0;
+            control.ring_rst_n = 1;
+            #0.5;
+            dropped = ring_send(1'b1, REG_ECC_INJECT, dropped_value);
+            @(posedge control.ring_clk);
+          end
+          else begin
+            #1.0;
+            dropped = ring_send(1'b1, REG_ECC_INJECT, dropped_value);
+            @(posedge control.ring_clk);
+            case (form)
+              0, 1: #(ring_period - cut);
+              2: #(ring_period - 5.0);
+              default: #(ring_period - 2.0 - 1.5 * clk_period);
+            endcase
+            ring_reset_assert();
+            case (form)
+              2: #3.0;
+              3: #(1.5 * clk_period);
+              default: ;
+            endcase
+            if (form >= 2)
+              control.ring_rst_n = 1;
+          end
+          @(posedge control.ring_clk);
+          frame_cycle = control.cycle;
+          if ($realtime - edge_time > 1.0 || edge_time - $realtime > 1.0 ||
+              dropped.sent_time - (edge_time - ring_period) > 1.0 || edge_time - ring_period - dropped.sent_time > 1.0)
+            bench_fail($sformatf("E4: frame at %t, not at the ring edge at %t", dropped.sent_time + ring_period,
+                                 edge_time));
+          if (form == 0) begin
+            #(clk_period / 2);
+            control.ring_rst_n = 1;
+          end
+          if (form == 1) begin
+            @(posedge control.ring_clk);
+            #10.0;
+            control.ring_rst_n = 1;
+          end
+        end
+      join
+      if (stash.last_beat < 0)
+        bench_fail($sformatf("E4: the stash's second beat not taken before the %s", where));
+      measured = int'(frame_cycle - 1 - stash.last_beat);
+      where = $sformatf("frame %0d clk cycles after the stash's second beat, %s", measured, e4_form_name(form));
+      foreach (ring_pending[index])
+        if (ring_pending[index] == dropped) begin
+          ring_pending.delete(index);
+          break;
+        end
+
+      // the first access that the node takes after the second reset, then what was performed
+      repeat (3)
+        @(posedge control.ring_clk);
+      ring_busy = 0;
+      e1_seen = 0;
+      ring_read(REG_ECC_INJECT, value);
+      if (value == 32'h1) begin
+        if (model.erratum_fixed(1))
+          bench_fail($sformatf("E4: ECC_INJECT read after a second ring reset, %s, answered 00000001", where));
+        e1_seen = 1;
+        ring_read(REG_ECC_INJECT, value);
+      end
+      dropped_run = value == dropped_value;
+      deferred_run = value == deferred_value;
+      if (!dropped_run && !deferred_run && value != injected)
+        bench_fail($sformatf({"E4: ECC_INJECT reads %h after a second ring reset, %s, expected %h, or %h from the ",
+                              "write deferred across it"}, value, where, injected, deferred_value));
+      if (dropped_run && !model.dropped_frame_may_run())
+        bench_fail($sformatf("E4: write dropped in a ring reset was performed, %s: ECC_INJECT reads %h", where, value));
+      if (deferred_run && !model.erratum_fixed(1))
+        bench_fail($sformatf("E4: ECC_INJECT write held behind the UNLOCK write was performed, %s, where E1 drops it",
+                             where));
+      if (!deferred.dropped) begin
+        if (deferred.status != STATUS_OK)
+          bench_fail($sformatf("E4: ECC_INJECT write held behind the UNLOCK write answered status %0d",
+                               deferred.status));
+        if (!deferred_run && model.erratum_fixed(1))
+          bench_fail($sformatf("E4: ECC_INJECT write held behind the UNLOCK write answered OK and not performed, %s",
+                               where));
+        e1_seen |= !deferred_run;
+      end
+      injected = value;
+
+      wait_idle();
+      wait_unlock_done("E4 unlocks");
+      foreach (queued[index])
+        model.unlock(queued[index]);
+      model.unlock(held_line);
+    endtask
+
+    // E4: the take of a held UNLOCK write met by a frame dropped in a second ring reset, swept over the frame's ring
+    // edge from 0 to 31 clk cycles after the stash's second beat in each form of that reset. Rev C may perform the
+    // dropped frame. Revision 3 never does, and rev A and rev B never perform the deferred write either, since the
+    // take answers it with the held one's answer (E1). The two clocks drift through each other's edges over the run,
+    // so a trial whose beat or frame missed its edge by a picosecond is repeated, twice at most.
+    task e4_frame_in_reset();
+      int measured;
+      int dropped_count[5];
+      int deferred_count[5];
+      int e1_count[5];
+      bit dropped_run;
+      bit deferred_run;
+      bit e1_seen;
+      bit [31:0] injected;
+      bit reached[5][32];
+      real start;
+      real clk_period;
+      real ring_period;
+      int trial;
+      int repeats;
+      @(posedge control.clk);
+      start = $realtime;
+      @(posedge control.clk);
+      clk_period = $realtime - start;
+      @(posedge control.ring_clk);
+      start = $realtime;
+      @(posedge control.ring_clk);
+      ring_period = $realtime - start;
+      ring_read(REG_ECC_INJECT, injected);
+      trial = 0;
+      repeats = 0;
+      for (int form = 0; form < 5; form++) begin
+        dropped_count[form] = 0;
+        deferred_count[form] = 0;
+        e1_count[form] = 0;
+        for (int offset = 0; offset < 32; offset++)
+          for (int attempt = 0; attempt < 3 && !reached[form][offset]; attempt++) begin
+            e4_trial(trial, offset, form, clk_period, ring_period, injected, measured, dropped_run, deferred_run,
+                     e1_seen);
+            trial++;
+            if (measured >= 0 && measured < 32)
+              reached[form][measured] = 1;
+            if (measured != offset) begin
+              repeats++;
+              $display("E4 frame planned %0d clk cycles after the stash's second beat, %s, came %0d after it", offset,
+                       e4_form_name(form), measured);
+            end
+            dropped_count[form] += dropped_run;
+            deferred_count[form] += deferred_run;
+            e1_count[form] += e1_seen;
+            if (dropped_run)
+              $display("E4 frame %0d clk cycles after the stash's second beat, %s: the dropped write was performed",
+                       measured, e4_form_name(form));
+          end
+      end
+      for (int form = 0; form < 5; form++) begin
+        string missing;
+        missing = "";
+        for (int offset = 0; offset < 32; offset++)
+          if (!reached[form][offset])
+            missing = {missing, $sformatf(" %0d", offset)};
+        if (missing != "")
+          bench_fail($sformatf("E4: frame never placed at offsets%s, %s", missing, e4_form_name(form)));
+        $display("E4 %s: 32 offsets, dropped write performed %0d, deferred write performed %0d, E1 seen %0d",
+                 e4_form_name(form), dropped_count[form], deferred_count[form], e1_count[form]);
+      end
+      $display("E4: %0d trials, %0d of them repeated", trial, repeats);
+      ring_write(REG_ECC_INJECT, 32'd0);
+    endtask
+
     task errata_ring();
       if (erratum_case_runs(1, 1))
         e1_held_unlock(1'b0);
@@ -2337,6 +2575,8 @@ package l2c_bench_pkg;
         e1_held_unlock(1'b1);
       if (erratum_case_runs(1, 3))
         e1_reset_at_take();
+      if (erratum_case_runs(4, 1))
+        e4_frame_in_reset();
     endtask
 
     // the register ring: register map, passing frames, and ring resets alone
@@ -2348,8 +2588,8 @@ package l2c_bench_pkg;
       int completed_before;
       watchdog_cycles = 400000 + extra_sweep;
       if (erratum_only != 0) begin
-        if (erratum_only != 1)
-          bench_fail($sformatf("+erratum=%0d, but the ring run holds only E1's cases", erratum_only));
+        if (erratum_only != 1 && erratum_only != 4)
+          bench_fail($sformatf("+erratum=%0d, but the ring run holds only E1's and E4's cases", erratum_only));
         errata_ring();
         return;
       end
@@ -2542,6 +2782,12 @@ package l2c_bench_pkg;
       read.check = 0;
       issue_read(read);
       wait_read(read);
+      check_stored_beats(what, line, stored, read, corrected, uncorrectable, kind, logged);
+    endtask
+
+    task check_stored_beats(input string what, input bit [26:0] line, input l2c_stored_half stored[4],
+                            input l2c_read read, inout int corrected, inout int uncorrectable, inout bit [1:0] kind,
+                            inout bit [26:0] logged);
       for (int beat = 0; beat < 2; beat++) begin
         bit [127:0] expected;
         bit [1:0] resp;
@@ -2577,11 +2823,11 @@ package l2c_bench_pkg;
       expect_register(REG_ECC_ADDRESS, kind == 2'd0 ? 32'd0 : {1'b1, 2'b00, kind, logged}, what);
     endtask
 
-    // A write hit into halves tracked by the caller, after ECC_INJECT was rewritten (armed with one bit, or disarmed
-    // with bit 0 as its first bit). Each written half follows its own beat's strobes. Returns the poisoning events
-    // that the write counts.
+    // A write hit into halves tracked by the caller, after ECC_INJECT was rewritten (armed with one bit or two, or
+    // disarmed with bit 0 as its first bit). Each written half follows its own beat's strobes. Returns the poisoning
+    // events that the write counts.
     task merge_write(input string what, input bit [26:0] line, inout l2c_stored_half stored[4], input bit [1:0] beats,
-                     input bit [15:0] strobes[2], input int inject, output int events);
+                     input bit [15:0] strobes[2], input int inject, output int events, input int inject_second = -1);
       l2c_write write;
       bit lowest;
       if (beats == 2'b11)
@@ -2594,7 +2840,7 @@ package l2c_bench_pkg;
           write.strobe.push_back(strobes[beat]);
         end
       if (inject >= 0)
-        arm(inject_value(1'b1, 1'b0, inject, 0, 1'b0));
+        arm(inject_value(1'b1, 1'b0, inject, inject_second < 0 ? 0 : inject_second, inject_second >= 0));
       else
         ring_write(REG_ECC_INJECT, inject_value(1'b0, 1'b0, 0, 0, 1'b0));
       clear_ecc();
@@ -2620,6 +2866,8 @@ package l2c_bench_pkg;
           if (strobe == 8'd0)
             continue;
           mask = lowest && inject >= 0 ? 72'h1 << inject : 72'h0;
+          if (lowest && inject_second >= 0)
+            mask |= 72'h1 << inject_second;
           lowest = 0;
           poisoned |= model.merge_half(stored[beat * 2 + half], write.data[index][64 * half +: 64], strobe, mask);
         end
@@ -2629,11 +2877,11 @@ package l2c_bench_pkg;
         events = 1;
     endtask
 
-    // E2: a write that merges into a half read with an uncorrectable error. Rev A and rev B store the merged half with
-    // fresh check bits, so later reads return the bad bits with OKAY, and count nothing. Rev C poisons the half unless
-    // the strobes cover all of it, counts the write once as an uncorrectable error, and logs the write's line.
+    // E2: a write that merges into a half read with an uncorrectable error. Up to rev C the merged half is stored with
+    // fresh check bits, so later reads return the bad bits with OKAY, and nothing is counted. The fix poisons the half
+    // unless the strobes cover all of it, counts the write once as an uncorrectable error, and logs the write's line.
     task e2_partial_write(input string what, input bit both_beats, input bit [1:0] beats, input bit [15:0] strobes[2],
-                          input int inject, input int fillers);
+                          input int inject, input int fillers, input int inject_second = -1);
       bit [26:0] line;
       l2c_stored_half stored[4];
       int events;
@@ -2642,7 +2890,7 @@ package l2c_bench_pkg;
       bit [1:0] kind;
       bit [26:0] logged;
       double_error_line(both_beats, fillers, line, stored);
-      merge_write({"E2: ", what}, line, stored, beats, strobes, inject, events);
+      merge_write({"E2: ", what}, line, stored, beats, strobes, inject, events, inject_second);
       corrected = 0;
       uncorrectable = events;
       kind = events > 0 ? 2'd2 : 2'd0;
@@ -2650,8 +2898,9 @@ package l2c_bench_pkg;
       expect_ecc_log(corrected, uncorrectable, kind, logged, $sformatf("E2: %s, after the write", what));
       check_stored_line({"E2: ", what}, line, stored, corrected, uncorrectable, kind, logged);
       expect_ecc_log(corrected, uncorrectable, kind, logged, $sformatf("E2: %s, after the read", what));
-      $display("E2 %s: %0d poisoning events, read counted %0d corrected and %0d uncorrectable", what, events, corrected,
-               uncorrectable - events);
+      $display("E2 %s: %0d poisoning events, syndrome %02h in half 0 of beat 0, read counted %0d corrected and %0d %s",
+               what, events, data_check(stored[0].data) ^ stored[0].check, corrected, uncorrectable - events,
+               "uncorrectable");
 
       // a clean stash over the line for the runs that follow
       void'(issue_stash(line, 1'b0));
@@ -2726,6 +2975,80 @@ package l2c_bench_pkg;
       else if (address[26:0] == line)
         write_last++;
 
+      void'(issue_stash(line, 1'b0));
+      wait_idle();
+    endtask
+
+    // R3-3: a one-byte write over an uncorrectable half, and a read of another line whose first beat is uncorrectable.
+    // In the design as built no new read takes the slot after a write lookup, so the read waits behind a miss of its
+    // own ID and is looked up again once the miss's fill comes back. The memory holds that fill until 0 to 20 cycles
+    // before the write is issued, which puts the read's lookup in the slot after the write's at some of them. With the
+    // fix the write is counted in a cycle that counts no beat, so the two count exactly two uncorrectable errors at
+    // every offset, and ECC_ADDRESS holds the line of whichever came later. The ports do not show that order, so either
+    // line is accepted. Up to rev C only the read counts.
+    task e2_write_then_read(input int lead, input bit [26:0] target, input l2c_stored_half target_stored[4],
+                            inout int read_last);
+      bit [26:0] line;
+      bit [26:0] missed;
+      l2c_stored_half stored[4];
+      l2c_read miss;
+      l2c_read read;
+      l2c_write write;
+      bit [31:0] count;
+      bit [31:0] address;
+      bit [1:0] kind;
+      bit [26:0] logged;
+      bit poisoned;
+      int corrected;
+      int uncorrectable;
+      string what;
+      double_error_line(1'b0, 2, line, stored);
+      ring_write(REG_ECC_INJECT, inject_value(1'b0, 1'b0, 0, 0, 1'b0));
+      clear_ecc();
+
+      // the read of the target waits behind a miss of its own ID
+      missed = fresh_line(fresh_set());
+      store.held_lines[missed] = 1'b1;
+      miss = make_read(address_of(missed, 0), 4'd6);
+      read = make_read(address_of(target, 0), 4'd6);
+      read.check = 0;
+      issue_read(miss);
+      issue_read(read);
+      while (store.fills(missed) == 0 || read.accepted < 0)
+        @(posedge control.clk);
+      wait_cycles(store.read_latency_max);
+
+      write = word_write(address_of(line, 0), 4'd5, 16'h0002);
+      store.held_lines.delete(missed);
+      wait_cycles(lead);
+      issue_write(write);
+      wait_write(write);
+      wait_read(miss);
+      wait_read(read);
+      wait_idle();
+      what = $sformatf({"E2: write over an uncorrectable half %0d cycles after a fill let go, read of %h with an ",
+                        "uncorrectable first beat answered %0d cycles after the write's AW"}, lead, target,
+                       read.first_beat - write.aw_at);
+      if (write.resp != RESP_OKAY)
+        bench_fail($sformatf("%s: write answered %0d, expected OKAY", what, write.resp));
+      corrected = 0;
+      uncorrectable = 0;
+      check_stored_beats(what, target, target_stored, read, corrected, uncorrectable, kind, logged);
+      poisoned = model.merge_half(stored[0], write.data[0][63:0], 8'h02, 72'h0);
+      uncorrectable += poisoned;
+
+      ring_read(REG_ECC_COUNT, count);
+      ring_read(REG_ECC_ADDRESS, address);
+      if (count != {16'(uncorrectable), 16'(corrected)})
+        bench_fail($sformatf("%s: ECC_COUNT %h, expected %h", what, count, {16'(uncorrectable), 16'(corrected)}));
+      if (address != {1'b1, 2'b00, 2'd2, target} && (!poisoned || address != {1'b1, 2'b00, 2'd2, line}))
+        bench_fail($sformatf("%s: ECC_ADDRESS %h, expected kind 2 with line %h%s", what, address, target,
+                             poisoned ? $sformatf(" or %h", line) : ""));
+      if (address[26:0] == target)
+        read_last++;
+      $display("%s: ECC_COUNT %h, ECC_ADDRESS %h", what, count, address);
+
+      // a clean stash over the written line for the runs that follow
       void'(issue_stash(line, 1'b0));
       wait_idle();
     endtask
@@ -2860,6 +3183,27 @@ package l2c_bench_pkg;
         for (int offset = -8; offset <= 12; offset++)
           e2_beside_eviction(offset, write_last);
         $display("E2 write beside an eviction: 21 offsets, the write's line logged last at %0d", write_last);
+      end
+      if (erratum_case_runs(2, 8)) begin
+        bit [26:0] target;
+        l2c_stored_half target_stored[4];
+        int read_last;
+        double_error_line(1'b0, 1, target, target_stored);
+        read_last = 0;
+        for (int lead = 0; lead <= 20; lead++)
+          e2_write_then_read(lead, target, target_stored, read_last);
+        $display("E2 write then a read with an uncorrectable first beat: 21 offsets, the read's line last at %0d",
+                 read_last);
+        void'(issue_stash(target, 1'b0));
+        wait_idle();
+      end
+      if (erratum_case_runs(2, 9)) begin
+        strobes = '{16'h0002, 16'h0000};
+        e2_partial_write("one byte written with check bits 0 and 1 injected", 1'b0, 2'b01, strobes, 64, 3, 65);
+      end
+      if (erratum_case_runs(2, 10)) begin
+        strobes = '{16'h0002, 16'h0000};
+        e2_partial_write("one byte written with check bit 0 and data bit 40 injected", 1'b0, 2'b01, strobes, 64, 0, 40);
       end
       for (int data_error = 0; data_error < 3; data_error++)
         if (erratum_case_runs(3, data_error + 1))

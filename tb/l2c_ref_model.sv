@@ -477,10 +477,11 @@ package l2c_ref_model_pkg;
   localparam bit POISON_COUNT_EACH_BEAT = 1'b0;
   localparam bit TAG_EVENT_AFTER_DATA = 1'b1;
 
-  // the first stepping that fixes each of errata E1 to E3
+  // the first stepping that fixes each of errata E1 to E4
   localparam int E1_FIXED_REVISION = 2;
   localparam int E2_FIXED_REVISION = 3;
   localparam int E3_FIXED_REVISION = 2;
+  localparam int E4_FIXED_REVISION = 3;
 
   // one 64-bit half of the data array as stored: data and check bits
   typedef struct packed {
@@ -497,10 +498,10 @@ package l2c_ref_model_pkg;
     l2c_memory_store memory;
     l2c_line_image lines[bit [26:0]];
 
-    // 0 for rev A, 1 for rev B, 2 for rev C, as INFO reads: the lock limit follows it
+    // 0 for rev A, 1 for rev B, 2 for rev C, 3 for revision 3, as INFO reads: the lock limit follows it
     int revision;
 
-    // the revision whose errata E1 to E3 are expected: INFO's, unless a run asks for another
+    // the revision whose errata are expected: INFO's, unless a run asks for another
     int rules;
 
     bit [26:0] locked_line[512][4];
@@ -532,13 +533,25 @@ package l2c_ref_model_pkg;
     endfunction
 
     function bit erratum_fixed(int erratum);
-      return rules >= (erratum == 1 ? E1_FIXED_REVISION : erratum == 2 ? E2_FIXED_REVISION : E3_FIXED_REVISION);
+      case (erratum)
+        1: return rules >= E1_FIXED_REVISION;
+        2: return rules >= E2_FIXED_REVISION;
+        3: return rules >= E3_FIXED_REVISION;
+        default: return rules >= E4_FIXED_REVISION;
+      endcase
     endfunction
 
-    // A write merges its bytes into a half as read. In rev A and rev B the merged half gets fresh check bits, even
-    // when the read had an uncorrectable error (E2). In rev C, a write whose strobes leave a byte of such a half
-    // uncovered stores it with the poison bits inverted, so that it stays uncorrectable. An armed injection is
-    // applied after that. Returns 1 when the half is poisoned.
+    // E4 came with the fix of E1, which defers a request behind a held UNLOCK write. Below that stepping the take
+    // answers the request instead (E1), so a frame dropped in a ring reset is never performed there either.
+    function bit dropped_frame_may_run();
+      return erratum_fixed(1) && !erratum_fixed(4);
+    endfunction
+
+    // A write merges its bytes into a half as read. Up to rev C the merged half gets fresh check bits, even when the
+    // read had an uncorrectable error (E2). With the fix, a write whose strobes leave a byte of such a half uncovered
+    // stores it with the poison bits inverted, so that it stays uncorrectable. An armed injection is applied on top,
+    // so the stored check bits are the poison and the injected mask combined, and an injection of both poison bits
+    // cancels the poison. Returns 1 when the half is poisoned, which the write counts either way.
     function bit merge_half(inout l2c_stored_half half, input bit [63:0] data, input bit [7:0] strobe,
                             input bit [71:0] inject);
       bit [63:0] read_data;

@@ -6,6 +6,7 @@ include tools/power.mk
 include tools/bench.mk
 include eco/eco.mk
 include revc/revc.mk
+include rev3/rev3.mk
 include grade/grade.mk
 include grade/lp.mk
 include grade/compact.mk
@@ -13,6 +14,7 @@ include grade/64k.mk
 include tools/revb_bench.mk
 include tools/revc_bench.mk
 include tools/bench_64k.mk
+include tools/rev3_bench.mk
 include flow/handoff.mk
 include tools/equivalence.mk
 include model/model.mk

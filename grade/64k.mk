@@ -1,9 +1,11 @@
 # the 64 KiB derivative at 120 MHz, vltava_l2c_64k
-# Rev B's function in four ways of 512 sets: the patches of eco/ and then grade/64k/sets.patch on a copy of rtl/, through
-# the same flow as rev A with rev A's constraints, at rev A's width with macro rows of the larger macros, in a folder
-# of its own. Include after flow/flow.mk, flow/checks.mk and eco/eco.mk.
+# Revision 3 in four ways of 512 sets: revision 3's patches and then rev3/64k/sets.patch on a copy of rtl/ (rev B's
+# and grade/64k/sets.patch at revision 1), through the same flow as rev A with rev A's constraints, at rev A's width
+# with macro rows of the larger macros, in a folder of its own. Include after flow/flow.mk, flow/checks.mk and
+# rev3/rev3.mk.
 K64_DIR ?= build/64k
-K64_PATCHES = $(REVB_PATCHES) grade/64k/sets.patch
+K64_REVISION ?= 3
+K64_PATCHES = $(call rev3_pick,$(K64_REVISION),$(REVB_PATCHES) grade/64k/sets.patch,$(REV3_PATCHES) rev3/64k/sets.patch)
 K64_RTL_DIR = $(K64_DIR)/rtl
 K64_FILE_LIST = $(K64_RTL_DIR)/files.f
 K64_DESIGN = design_64k.json

@@ -1,9 +1,10 @@
 # the compact derivative at 120 MHz, vltava_l2c_compact
-# Rev B's function built anew: the patches of eco/ on a copy of rtl/, through the same flow as rev A with rev A's
+# Revision 3 built anew: revision 3's patches on a copy of rtl/, through the same flow as rev A with rev A's
 # constraints, in the chip's outline of 211 rows at rev A's width, in a folder of its own. Include after
-# flow/flow.mk, flow/checks.mk and eco/eco.mk.
+# flow/flow.mk, flow/checks.mk and rev3/rev3.mk.
 COMPACT_DIR ?= build/compact
-COMPACT_PATCHES = $(REVB_PATCHES)
+COMPACT_REVISION ?= 3
+COMPACT_PATCHES = $(call rev3_pick,$(COMPACT_REVISION),$(REVB_PATCHES),$(REV3_PATCHES))
 COMPACT_RTL_DIR = $(COMPACT_DIR)/rtl
 COMPACT_FILE_LIST = $(COMPACT_RTL_DIR)/files.f
 COMPACT_DESIGN = design_compact.json

@@ -1,10 +1,11 @@
 # the 133 MHz grade, vltava_l2c_133
-# Rev B's function built anew: the patches of eco/ and then the grade's own timing-only patches of grade/, in
-# name order, on a copy of rtl/, through the same flow as rev A with the grade's constraints and settings, in a
-# folder of its own. Rev A's and rev B's RTL, scripts and databases are left as they are. Include after
-# flow/flow.mk and eco/eco.mk.
+# Revision 3 built anew: revision 3's patches and then any timing-only patches of grade/, in name order, on a
+# copy of rtl/, through the same flow as rev A with the grade's constraints and settings, in a folder of its own.
+# Rev A's, rev B's and rev C's RTL, scripts and databases are left as they are. Include after flow/flow.mk and
+# rev3/rev3.mk.
 G133_DIR ?= build/g133
-G133_PATCHES = $(REVB_PATCHES) $(sort $(wildcard grade/*.patch))
+G133_REVISION ?= 3
+G133_PATCHES = $(call rev3_pick,$(G133_REVISION),$(REVB_PATCHES),$(REV3_PATCHES)) $(sort $(wildcard grade/*.patch))
 G133_RTL_DIR = $(G133_DIR)/rtl
 G133_FILE_LIST = $(G133_RTL_DIR)/files.f
 G133_DESIGN = design_133.json

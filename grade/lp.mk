@@ -1,9 +1,10 @@
 # the low-power grade at 120 MHz, vltava_l2c_lp
-# Rev B's function built anew: the patches of eco/ on a copy of rtl/, through the same flow as rev A with rev A's
+# Revision 3 built anew: revision 3's patches on a copy of rtl/, through the same flow as rev A with rev A's
 # constraints, inferred clock gates and the grade's power settings, in a folder of its own. Include after
-# flow/flow.mk and eco/eco.mk.
+# flow/flow.mk and rev3/rev3.mk.
 LP_DIR ?= build/lp
-LP_PATCHES = $(REVB_PATCHES)
+LP_REVISION ?= 3
+LP_PATCHES = $(call rev3_pick,$(LP_REVISION),$(REVB_PATCHES),$(REV3_PATCHES))
 LP_RTL_DIR = $(LP_DIR)/rtl
 LP_FILE_LIST = $(LP_RTL_DIR)/files.f
 LP_DESIGN = design_lp.json

@@ -80,7 +80,7 @@ reason = "answer fields are held from before the acknowledge rises until the req
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.request_address", "u_ring_node.request_data", "u_ring_node.request_write"]
-reason = "request fields are held from before the request rises until the acknowledge has been seen, and the register block reads them only once its request synchronizer shows the flag; the stash fell-back clear of rev B reads them as the overflow log's clear does"
+reason = "request fields are held from before the request rises until the acknowledge has been seen, and the register block reads them only once its request synchronizer shows the flag; the stash fell-back clear of rev B reads them as the overflow log's clear does; in a ring reset they are not loaded, since the node's own synchronized reset, released two ring_clk edges after ring_rst_n rises, gates the load, so an access performed after a ring reset reads the fields of the request it was raised for"
 
 # views that the flow writes and the repository holds: the pin order for the neighbours, and the IR-drop feed
 # points where the chip's TopMetal2 straps cross the block's TopMetal1 stripes, both the same as rev A's

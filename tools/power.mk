@@ -63,7 +63,7 @@ power-sim-bad: $(POWER_NETLIST) tests/power/power_dump.sv $(POWER_DESIGN)
 	@mkdir -p $(POWER_DIR)/bad
 	@rm -f $(POWER_BAD_VCD)
 	@workload=$$($(POWER_WORKLOAD)) || exit 1; \
-	    if echo "$$workload" | grep -q -- '+revision=1'; then bad=$$(echo "$$workload" | sed 's/+revision=1/+revision=0/'); \
+	    if echo "$$workload" | grep -qE -- '\+revision=[1-9]'; then bad=$$(echo "$$workload" | sed -E 's/\+revision=[1-9]/+revision=0/'); \
 	    else bad=$$(echo "$$workload" | sed 's/+revision=0//') +revision=1; fi; echo "power-sim-bad: $$bad"; \
 	    if $(call power_simulation,$$bad,$(POWER_BAD_VCD),$(POWER_BAD_LOG)); then \
 	        echo "power-sim-bad: FAIL, the run with the other revision passed"; exit 1; fi; \

@@ -8,6 +8,7 @@ REVB_BENCH_DIR ?= build/bench-revb
 REVB_JOBS ?= 4
 REVB_PERIOD_NS ?= 8.333
 REVB_SWEEP_SEEDS ?= 1:100
+REVB_SWEEP_REVISION ?= 1
 REVB_BENCH_RUN = $(SIMULATOR_RUN) --timescale 1ns/1ps $(BENCH_FILES) $(CELL_MODELS) $(SRAM_MODELS) --top vltava_l2c_tb
 REVB_UNIT_RUN = $(SIMULATOR_RUN) --timescale 1ns/1ps --top revb_unit_tb
 REVB_UNIT_PICK = grep -E '(^|/)l2c_(pkg|sync|lock_manager|regs)\.sv$$'
@@ -33,7 +34,7 @@ bench-revb: $(REVB_RTL_LIST) $(REVB_DESIGN) $(BENCH_FILES)
 # the random run over many seeds at three lock rates, beyond the runs of the design file
 bench-revb-sweep: scripts/sweep_runs $(REVB_RTL_LIST) $(BENCH_FILES)
 	python3 scripts/sweep_runs --seeds $(REVB_SWEEP_SEEDS) --jobs $(REVB_JOBS) --out $(REVB_BENCH_DIR)/sweep \
-	    -- $(REVB_BENCH_RUN) -f $(REVB_RTL_LIST) +revision=1 +test=random +period_ns=$(REVB_PERIOD_NS)
+	    -- $(REVB_BENCH_RUN) -f $(REVB_RTL_LIST) +revision=$(REVB_SWEEP_REVISION) +test=random +period_ns=$(REVB_PERIOD_NS)
 
 # rev A's RTL with INFO reading revision 1; passes only if the lock run then fails on rev A's lock check
 bench-revb-bad: tests/cases/revision_on_reva.py $(RTL_SOURCES) $(BENCH_FILES)

@@ -58,6 +58,11 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -recover_power 100 -setup_margin $setup_margin
 
+# The kept cells are released once recovery is done, since hold repair puts its buffers ahead of their pins and
+# cannot do so on a cell under dont_touch (the decision register's scan inputs are among them).
+unset_dont_touch $cone
+unset_dont_touch $near_cells
+
 # Only resized and new cells move in legalisation, and their nets are routed again.
 set resized 0
 set touched {}

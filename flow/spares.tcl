@@ -492,11 +492,15 @@ while {[llength $targets] < $wanted} {
 }
 
 # reset nets of the flops on clk, by place
+# The reset synchronizers' own flops take the pins' unsynchronized resets, which a spare flop must not share.
 set clk [[$block findBTerm clk] getNet]
 set scan_en [[$block findBTerm scan_en] getNet]
 set reset_sources {}
 foreach iterm [$clk getITerms] {
     set inst [$iterm getInst]
+    if {[string match {u_*_reset_sync/*} [$inst getName]]} {
+        continue
+    }
     set reset [$inst findITerm RESET_B]
     if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
         continue

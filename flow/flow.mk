@@ -162,9 +162,10 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.stamp
 # One session routes globally, writes 5_1_groute and goes on to detailed routing only with no overflow and
 # timing nearly met.
 export ROUTE_TIME_LIMIT = 5400
+export ROUTE_REPAIR_PASSES
 
 $(FLOW_DIR)/5_2_route.stamp: $(FLOW_DIR)/4_cts.odb flow-force
-	$(call stamp,$(FLOW_DIR)/4_cts.odb flow/route.tcl flow/clock_report.tcl $(FLOW_COMMON),THREADS MACROS FLOW_SDC ROUTE_TIME_LIMIT SETUP_MARGIN)
+	$(call stamp,$(FLOW_DIR)/4_cts.odb flow/route.tcl flow/clock_report.tcl $(FLOW_COMMON),THREADS MACROS FLOW_SDC ROUTE_TIME_LIMIT SETUP_MARGIN $(if $(ROUTE_REPAIR_PASSES),ROUTE_REPAIR_PASSES))
 
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_route.stamp
 	$(call router_stage,flow/route.tcl,$(FLOW_DIR)/4_cts.odb,5_2_route)

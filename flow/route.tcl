@@ -42,6 +42,18 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 
+# In a crowded channel the incremental route detours some of the nets that repair changed, and repair
+# judged them on their earlier routes. ROUTE_REPAIR_PASSES above 1 repairs setup again on the new routes.
+set passes [expr {[info exists ::env(ROUTE_REPAIR_PASSES)] ? $::env(ROUTE_REPAIR_PASSES) : 1}]
+for {set pass 2} {$pass <= $passes && [sta::worst_slack -max] < $setup_margin} {incr pass} {
+    puts [format "route: repair pass %d from setup %.3f ns" $pass [sta::worst_slack -max]]
+    global_route -start_incremental
+    repair_setup
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
+
 # antennas
 repair_antennas sg13g2_antennanp -ratio_margin 10
 puts "route: [class_count $block CORE_ANTENNACELL] antenna diodes after global routing"

@@ -18,12 +18,16 @@ COMPACT_SPARE_GRID_MARGIN = 2.5
 COMPACT_STASH_DEPTH = 150
 COMPACT_TAG_PAIRS = stacked
 
+# setup repaired a second time at global route, on the routes that the first repair's changes took in the
+# crowded channel (run rev3-02)
+COMPACT_ROUTE_REPAIR_PASSES = 2
+
 COMPACT_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(COMPACT_DIR) REPORTS_DIR=$(COMPACT_DIR)/reports \
     RTL_FILE_LIST=$(COMPACT_FILE_LIST) RTL_SOURCES='$$(sort $$(wildcard $(COMPACT_RTL_DIR)/*.sv))' \
     FLOORPLAN_ROWS=$(COMPACT_ROWS) PIN_ORDER_COPY=doc/pin_order_compact.txt FLOORPLAN_SETTINGS=compact \
     SPARE_GRID_MARGIN=$(COMPACT_SPARE_GRID_MARGIN) \
     FLOORPLAN_STASH_DEPTH=$(COMPACT_STASH_DEPTH) \
-    FLOORPLAN_TAG_PAIRS=$(COMPACT_TAG_PAIRS) \
+    FLOORPLAN_TAG_PAIRS=$(COMPACT_TAG_PAIRS) ROUTE_REPAIR_PASSES=$(COMPACT_ROUTE_REPAIR_PASSES) \
     DFT_DIR=$(COMPACT_DIR)/dft FLOORPLAN_CHECK_DIR=$(COMPACT_DIR)/floorplan-check
 
 .PHONY: compact-rtl compact-synth compact-floorplan compact-place compact-cts compact-route compact-finish compact-ci \

@@ -81,7 +81,7 @@ g133-checks: $(G133_FILE_LIST)
 
 # rev B's bench runs on the grade's RTL with clk at 7.5 ns, and the random run over many seeds
 G133_BENCH = $(MAKE) --no-print-directory REVB_RTL_LIST=$(G133_FILE_LIST) REVB_DESIGN=$(G133_DESIGN) \
-    REVB_BENCH_DIR=build/bench-133 REVB_PERIOD_NS=7.5
+    REVB_BENCH_DIR=build/bench-133 REVB_PERIOD_NS=7.5 REVB_SWEEP_REVISION=3
 
 g133-bench: $(G133_FILE_LIST)
 	$(G133_BENCH) bench-revb

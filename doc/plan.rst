@@ -10,7 +10,8 @@ sit on a daisy-chained register ring.
 The block is built in IHP SG13G2 as one flat level, ``vltava_l2c``, with 32,327 standard cells after synthesis (about
 30,000 planned) and 16 SRAM macros. It runs at 120 MHz at the slow corner (1.08 V, 125 C) with 5% OCV, and hold is also
 met at the fast corner. A metal-only respin, ``vltava_l2c_revb``, changes the lock limit and adds one status bit. A
-faster grade, ``vltava_l2c_133``, carries rev B's function at 133 MHz in the same outline and pins.
+faster grade, ``vltava_l2c_133``, carries revision 3, rev C's function with errata E2 and E4 fixed, at 133 MHz in the
+same outline and pins.
 
 The specification is split into these documents.
 
@@ -245,10 +246,11 @@ identical between the revisions.
 133 MHz grade
 -------------
 
-``vltava_l2c_133`` carries rev B's function at a ``clk`` period of 7.5 ns (133 MHz) and takes the 120 MHz block's
-place on the chip. Its RTL is rtl/ with the patches of eco/ on a copy of its own, and it is built anew by the same flow
-with its own constraints (``constraints/func_133.sdc``, ``shift_133.sdc`` and ``flow_133.sdc``). A timing-only change
-of the grade's own would be a further patch in grade/, after rev B's. None was needed, so the grade's RTL is rev B's.
+``vltava_l2c_133`` carries revision 3 (rev B's function up to release 1.5) at a ``clk`` period of 7.5 ns (133 MHz)
+and takes the 120 MHz block's place on the chip. Its RTL is rtl/ with revision 3's patches on a copy of its own, and it
+is built anew by the same flow with its own constraints (``constraints/func_133.sdc``, ``shift_133.sdc`` and
+``flow_133.sdc``). A timing-only change of the grade's own would be a further patch in grade/, after revision 3's. None
+was needed.
 
 ============================== ========================================== ============================================
 item                           120 MHz block                              133 MHz grade
@@ -296,9 +298,9 @@ register through the issue stage's arbitration and address selection to tag 0's 
 Low-power grade at 120 MHz
 --------------------------
 
-``vltava_l2c_lp`` carries rev B's function at the 120 MHz block's ``clk`` period of 8.333 ns and takes its place on
-the chip, with less power on the sustained workload. Its RTL is rev B's, rtl/ with the patches of eco/ on a copy of its
-own, and it is built anew by the same flow with rev A's constraints. Its power comes from synthesis and layout alone:
+``vltava_l2c_lp`` carries revision 3 (rev B's function up to release 1.5) at the 120 MHz block's ``clk`` period of
+8.333 ns and takes its place on the chip, with less power on the sustained workload. Its RTL is rtl/ with revision 3's
+patches on a copy of its own, and it is built anew by the same flow with rev A's constraints. Its power comes from synthesis and layout alone:
 clock gates inferred on the enabled register banks, a clock tree that takes the gates as nodes, and smaller cells on
 the routed block where setup allows. Because the RTL is rev B's, so are the bench runs, the mutant draw and their
 figures.
@@ -356,11 +358,11 @@ and is left to a later job with its own review and a run of the pipeline model.
 Compact derivative at 120 MHz
 -----------------------------
 
-``vltava_l2c_compact`` carries rev B's function at 8.333 ns in a chip whose floorplan gives the cache 211 rows instead
+``vltava_l2c_compact`` carries revision 3 at 8.333 ns in a chip whose floorplan gives the cache 211 rows instead
 of 269. The core cluster and the memory controller keep their places in x and move closer in y, so the derivative keeps
 rev A's width, its north and south pins at rev A's x positions and layers, and every pin on rev A's edge in rev A's
-order. Its RTL is rev B's, rtl/ with the patches of eco/ on a copy of its own, built anew by the same flow with rev A's
-constraints, corners and port budgets and without the low-power grade's inferred gates. The macros keep their rows,
+order. Its RTL is revision 3's, rtl/ with revision 3's patches on a copy of its own, built anew by the same flow with
+rev A's constraints, corners and port budgets and without the low-power grade's inferred gates. The macros keep their rows,
 places in x and orientations, and the north row moves 219.24 um south, so the whole saving comes out of the channel.
 
 ============================== ========================================== ============================================
@@ -493,10 +495,10 @@ against 30 um in rev A, so the northern strip of the channel sees the largest dr
 64 KiB derivative at 120 MHz
 ----------------------------
 
-``vltava_l2c_64k`` holds 64 KiB in four ways of 512 sets for a chip whose cores need twice the cache. It carries rev
-B's function at 8.333 ns with rev A's constraints, corners, port budgets, ports, pin order and ``LINE_BUFFERS`` = 4,
-without the low-power grade's inferred gates. Its RTL is rev B's patched copy with grade/64k/sets.patch applied after
-eco/'s, which changes the sizes and what follows from them (interface, section "Addresses"). The core cluster and the
+``vltava_l2c_64k`` holds 64 KiB in four ways of 512 sets for a chip whose cores need twice the cache. It carries
+revision 3 at 8.333 ns with rev A's constraints, corners, port budgets, ports, pin order and ``LINE_BUFFERS`` = 4,
+without the low-power grade's inferred gates. Its RTL is revision 3's patched copy with rev3/64k/sets.patch applied
+after them (rev B's with grade/64k/sets.patch up to release 1.5), which changes the sizes and what follows from them (interface, section "Addresses"). The core cluster and the
 memory controller keep rev A's x positions, so the derivative keeps rev A's width, its north and south pins at rev A's
 x positions and layers, and every pin on rev A's edge in rev A's order. The 16 macros are the larger ones.
 

@@ -88,6 +88,52 @@ foreach inst $clock_gates {
     $inst setPlacementStatus PLACED
 }
 
+# insertion delay
+# A grade that takes rev A's place on the chip keeps rev A's insertion delay, to which the chip's clock is
+# balanced, but the tree's depth follows the placement. Where CLOCK_INSERTION_TARGET gives rev A's mean arrival
+# at the registers after its tree (slow corner, placement parasitics), buffers go in at the root, ahead of the
+# whole tree, until the mean comes within 0.05 ns below it. The tree's skew is left as it is.
+if {[info exists ::env(CLOCK_INSERTION_TARGET)] && $::env(CLOCK_INSERTION_TARGET) ne ""} {
+    set insertion_target $::env(CLOCK_INSERTION_TARGET)
+    set root_net [[$block findBTerm clk] getNet]
+    set delay_cells {}
+    for {set count 0} {1} {incr count} {
+        estimate_parasitics -placement
+        set registers [clock_registers clk {}]
+        set mean [expr {[tcl::mathop::+ {*}[lmap pin $registers { get_property $pin arrival_max_rise }]] / [llength $registers]}]
+        puts [format "cts: registers of clk at %.3f ns on average with %d buffers at the root, aimed at %.3f ns" \
+            $mean $count $insertion_target]
+        if {$mean >= $insertion_target - 0.05} break
+        if {$count == 6} {
+            error [format "cts: six buffers at the root leave the mean at %.3f ns, under %.3f ns" $mean $insertion_target]
+        }
+        set loads {}
+        foreach iterm [$root_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            }
+        }
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -buffer_name clock_delay -net_name clock_delay
+        set inserted {}
+        foreach iterm [$root_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend inserted [$iterm getInst]
+            }
+        }
+        if {[llength $inserted] != 1} {
+            error "cts: the clk pin drives [llength $inserted] cells after a buffer went in at the root"
+        }
+        set inst [lindex $inserted 0]
+        [[$inst findITerm X] getNet] setSigType CLOCK
+        lappend delay_cells $inst
+        detailed_placement
+    }
+    foreach inst $delay_cells {
+        set_dont_touch [get_cells [$inst getName]]
+        set_dont_touch [get_nets [[[$inst findITerm X] getNet] getName]]
+    }
+}
+
 # buffers of the clk tree outside the gated branches, with the late arrival at their outputs
 proc tree_buffers {block} {
     set found {}

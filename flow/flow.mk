@@ -151,9 +151,11 @@ export MACRO_ADVANCES
 # CTS_MAX_SKEW: the tree builder's skew bound in ns
 CTS_MAX_SKEW ?= 0.2
 export CTS_MAX_SKEW
+# CLOCK_INSERTION_TARGET: rev A's mean clock arrival at the registers after its tree, in ns, for a level in its place
+export CLOCK_INSERTION_TARGET
 
 $(FLOW_DIR)/4_cts.stamp: $(FLOW_DIR)/3_3_place.odb flow-force
-	$(call stamp,$(FLOW_DIR)/3_3_place.odb flow/cts.tcl flow/clock_report.tcl $(FLOW_COMMON),THREADS MACROS FLOW_SDC MACRO_ADVANCE SETUP_MARGIN $(if $(filter-out 0.2,$(CTS_MAX_SKEW)),CTS_MAX_SKEW) $(if $(MACRO_ADVANCES),MACRO_ADVANCES))
+	$(call stamp,$(FLOW_DIR)/3_3_place.odb flow/cts.tcl flow/clock_report.tcl $(FLOW_COMMON),THREADS MACROS FLOW_SDC MACRO_ADVANCE SETUP_MARGIN $(if $(filter-out 0.2,$(CTS_MAX_SKEW)),CTS_MAX_SKEW) $(if $(MACRO_ADVANCES),MACRO_ADVANCES) $(if $(CLOCK_INSERTION_TARGET),CLOCK_INSERTION_TARGET))
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.stamp
 	$(call router_stage,flow/cts.tcl,$(FLOW_DIR)/3_3_place.odb,4_cts)

@@ -11,6 +11,10 @@ G133_FILE_LIST = $(G133_RTL_DIR)/files.f
 G133_DESIGN = design_133.json
 G133_CONFIG = signoff/vltava_l2c_133.toml
 
+# rev A's mean clock arrival at the registers after its tree, at the slow corner on placement parasitics, which
+# the grades aim for at their roots so that their final insertion delay stays near rev A's 2.735 ns (run rev3-02)
+REVA_TREE_INSERTION = 3.107
+
 # how far ahead of the registers the SRAMs are clocked, set from their read path at 7.5 ns, and the setup slack
 # that repair aims for
 G133_MACRO_ADVANCE ?= 0.5
@@ -21,7 +25,8 @@ G133_SETUP_MARGIN ?= 0.15
 G133_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(G133_DIR) REPORTS_DIR=$(G133_DIR)/reports \
     RTL_FILE_LIST=$(G133_FILE_LIST) RTL_SOURCES='$$(sort $$(wildcard $(G133_RTL_DIR)/*.sv))' \
     FLOW_SDC=constraints/flow_133.sdc SIGNOFF_SDC='constraints/func_133.sdc constraints/shift_133.sdc' \
-    MACRO_ADVANCE=$(G133_MACRO_ADVANCE) SETUP_MARGIN=$(G133_SETUP_MARGIN) DFT_DIR=$(G133_DIR)/dft FLOORPLAN_CHECK_DIR=$(G133_DIR)/floorplan-check
+    MACRO_ADVANCE=$(G133_MACRO_ADVANCE) SETUP_MARGIN=$(G133_SETUP_MARGIN) CLOCK_INSERTION_TARGET=$(REVA_TREE_INSERTION) \
+    DFT_DIR=$(G133_DIR)/dft FLOORPLAN_CHECK_DIR=$(G133_DIR)/floorplan-check
 
 .PHONY: g133-rtl g133-synth g133-place g133-route g133-finish g133-classes g133-reset-paths g133-ci g133-equivalence g133-early g133-checks \
         g133-bench g133-bench-sweep g133-supply g133-supply-bad g133-clock g133-clock-bad g133-signoff

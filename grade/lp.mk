@@ -20,14 +20,15 @@ LP_GATE_EXCEPT = u_tag_pipe/word* u_tag_pipe/hit* u_tag_pipe/select_* u_tag_pipe
 # ones, and at 0.25, 0.3 and 0.35 ns it built the same tree, 0.08 ns ahead of rev A's (run lp-02)
 LP_MAX_SKEW = 0.25
 
-# power recovery on the routed block: cells are made smaller where setup keeps 0.15 ns, off the paths within
-# 0.6 ns of that; at 0.05 ns the routed block came out at -0.019 ns (run lp-03)
-LP_RECOVERY_MARGIN = 0.15
+# power recovery on the routed block: cells are made smaller where setup keeps 0.3 ns, off the paths within
+# 0.6 ns of that. At 0.05 ns the routed block came out at -0.019 ns (run lp-03), and at 0.15 ns revision 3's came
+# out at -0.009 ns, 0.16 ns under recovery's estimate on a long net into a check macro (run rev3-02).
+LP_RECOVERY_MARGIN = 0.3
 
 LP_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(LP_DIR) REPORTS_DIR=$(LP_DIR)/reports \
     RTL_FILE_LIST=$(LP_FILE_LIST) RTL_SOURCES='$$(sort $$(wildcard $(LP_RTL_DIR)/*.sv))' \
     CLOCK_GATING=1 CLOCK_GATE_BITS=8 CLOCK_GATE_EXCEPT='$(LP_GATE_EXCEPT)' CTS_MAX_SKEW=$(LP_MAX_SKEW) \
-    POWER_RECOVERY=1 RECOVERY_SETUP_MARGIN=$(LP_RECOVERY_MARGIN) \
+    POWER_RECOVERY=1 RECOVERY_SETUP_MARGIN=$(LP_RECOVERY_MARGIN) CLOCK_INSERTION_TARGET=$(REVA_TREE_INSERTION) \
     DFT_DIR=$(LP_DIR)/dft FLOORPLAN_CHECK_DIR=$(LP_DIR)/floorplan-check
 
 .PHONY: lp-rtl lp-synth lp-place lp-cts lp-route lp-finish lp-ci lp-early lp-signoff

@@ -153,22 +153,20 @@ level                         reset            slow (ns)  recovery (ns)  fast (n
 ============================= ================ ========== ============== ========== ==============
 rev A, B and C                ``rst_n``        2.044      0.202          0.906      0.077
 rev A, B and C                ``ring_rst_n``   0.310      0.235          0.126      0.087
-133 MHz grade, revision 1     ``rst_n``        0.994      0.221          0.437      0.083
-133 MHz grade, revision 1     ``ring_rst_n``   0.125      0.207          0.053      0.078
-low-power grade, revision 1   ``rst_n``        1.871      0.207          0.778      0.079
-low-power grade, revision 1   ``ring_rst_n``   0.289      0.223          0.117      0.083
-compact, revision 1           ``rst_n``        2.586      0.196          1.129      0.076
-compact, revision 1           ``ring_rst_n``   0.216      0.262          0.086      0.093
-64 KiB, revision 1            ``rst_n``        2.291      0.196          0.988      0.076
-64 KiB, revision 1            ``ring_rst_n``   0.166      0.214          0.068      0.080
+133 MHz grade, revision 3     ``rst_n``        1.080      0.223          0.448      0.083
+133 MHz grade, revision 3     ``ring_rst_n``   0.125      0.206          0.053      0.078
+low-power grade, revision 3   ``rst_n``        1.561      0.217          0.663      0.082
+low-power grade, revision 3   ``ring_rst_n``   0.162      0.216          0.068      0.081
+compact, revision 3           ``rst_n``        2.059      0.220          0.904      0.083
+compact, revision 3           ``ring_rst_n``   0.165      0.216          0.068      0.081
+64 KiB, revision 3            ``rst_n``        2.108      0.217          0.826      0.081
+64 KiB, revision 3            ``ring_rst_n``   0.187      0.240          0.077      0.088
 ============================= ================ ========== ============== ========== ==============
 
 The figures of rev A are from its final layout (run flow-16), rev B's from its final layout (run eco-03), whose reset
 nets are rev A's, and rev C's from the same, since rev C's changes join two spare flops to the core reset's tree after
-its synchronizer and leave the nets from the pins to the synchronizers as rev A's, the 133 MHz grade's from its final
-layout (run grade-03), the low-power grade's from its final layout (run lp-03), the compact derivative's from its final
-layout (run compact-01) and the 64 KiB derivative's from its final layout (run 64k-01). The last four are the layouts
-of the levels' releases at revision 1, and their revision 3 layouts have not been measured yet. ``rst_n`` crosses the
+its synchronizer and leave the nets from the pins to the synchronizers as rev A's, and the other four levels' from
+their revision 3 layouts (run rev3-02). ``rst_n`` crosses the
 strip from the north centre to the core synchronizer through a chain of buffers. The timing models state each reset as
 a recovery arc against its clock pin, which counts the clock's latency at the synchronizer, so they give 2.38 ns
 (``rst_n``) and 0.37 ns (``ring_rst_n``) more slack at the slow corner than the block's bound on rev A's final layout
@@ -299,8 +297,7 @@ again through its own flow, with the name, outline, signal pins, pin order, supp
 constraints and port budgets of its release. The two grades therefore drop in for rev A, rev B and rev C, and every
 level drops in for its own release, so the chip changes no wire, and the timing models keep the same pins and
 interfaces, with the figures of the new layout. ``make handoff`` writes their views as before. The figures in the
-sections of these levels below are those of their releases up to release 1.5, at revision 1, since their revision 3
-layouts have not been measured yet.
+sections of these levels below are those of their revision 3 layouts (run rev3-02).
 
 =================================== ======================= ======================= ==================================
 item                                releases up to 1.5      rev C                   revision 3
@@ -334,9 +331,9 @@ The 133 MHz grade, ``vltava_l2c_133``, carries revision 3 at a ``clk`` period of
 chip. It is a new layout from revision 3's RTL, not a respin: its cells, placement and clock tree are its own, while
 its outline, signal pins, pin order, supply pins and feed points are rev A's. ``make handoff-vltava_l2c_133`` writes
 its views into ``build/handoff/vltava_l2c_133/``, the same files as for the other levels, with its constraints written
-from ``constraints/func_133.sdc`` and ``constraints/shift_133.sdc``. In the hand-off of its final layout (run grade-03)
-its pin files came out byte for byte those of rev A, and its LEF, with the macro's name set aside, differs from rev A's
-only in the antenna figures of the pins.
+from ``constraints/func_133.sdc`` and ``constraints/shift_133.sdc``. In the hand-off of its final layout at revision 1
+(run grade-03) its pin files came out byte for byte those of rev A, and its LEF, with the macro's name set aside,
+differed from rev A's only in the antenna figures of the pins.
 
 =================================== ================================ ================================================
 item                                120 MHz block                    133 MHz grade
@@ -344,16 +341,17 @@ item                                120 MHz block                    133 MHz gra
 ``clk`` in ``func``                 8.333 ns                         7.5 ns
 crossing and reset bounds           8.333 ns                         7.5 ns
 port budgets at the pins            3.3, 3.75, 4.5 and 20 ns         the same
-``clk`` insertion, mean, slow       2.735 ns (2.521 to 2.989)        2.702 ns (2.515 to 2.833)
-``clk`` insertion, mean, fast       1.060 ns                         1.027 ns
-SRAM clock advance, slow            0.296 to 0.633 ns                0.442 to 0.650 ns
-power, sustained workload           90.85 mW                         99.58 mW
-static IR drop, worse rail          0.157% (1.88 mV)                 0.120% (1.44 mV)
+``clk`` insertion, mean, slow       2.735 ns (2.521 to 2.989)        2.831 ns (2.585 to 2.970)
+``clk`` insertion, mean, fast       1.060 ns                         1.096 ns
+SRAM clock advance, slow            0.296 to 0.633 ns                0.373 to 0.680 ns
+power, sustained workload           90.85 mW                         99.21 mW
+static IR drop, worse rail          0.157% (1.88 mV)                 0.219% (2.63 mV)
 function                            rev A, rev B or rev C            revision 3
 =================================== ================================ ================================================
 
-The grade's tree puts the mean arrival at the registers 0.033 ns earlier than rev A's at both corners, within the
-0.15 ns that lets the chip's tree serve either grade, so the chip delivers ``clk`` to the pin as for the 120 MHz block
+The grade's tree puts the mean arrival at the registers 0.096 ns later than rev A's at the slow corner and 0.036 ns
+at the fast, within the 0.15 ns that lets the chip's tree serve either grade, with three buffers at the tree's root
+that the flow adds to hold it there (run rev3-02), so the chip delivers ``clk`` to the pin as for the 120 MHz block
 and the neighbours keep their budgets. The power is that of the sign-off command's run on the workload at 7.5 ns, the
 typical corner (1.2 V, 25 C), and rises with the clock; the drop stays within the block's 0.5% share. The timing
 models are written as for rev A, each corner in a session of its own, and are not interchangeable with the 120 MHz
@@ -373,20 +371,19 @@ item                                120 MHz block                    low-power g
 ``clk`` in ``func``                 8.333 ns                         the same
 port budgets at the pins            3.3, 3.75, 4.5 and 20 ns         the same
 clock gates                         8, in the line buffers           360: the same 8 and 352 inferred by synthesis
-``clk`` insertion, mean, slow       2.735 ns (2.521 to 2.989)        2.601 ns (2.202 to 2.872)
-``clk`` insertion, mean, fast       1.060 ns                         1.010 ns
-``clk`` skew at the registers       0.468 ns slow, 0.196 ns fast     0.670 ns slow, 0.233 ns fast
-SRAM clock advance, slow            0.296 to 0.633 ns                0.333 to 0.662 ns
-power, sustained workload           90.85 mW (rev A), 90.86 (rev B)  79.01 mW
-static IR drop, worse rail          0.157% (1.88 mV)                 0.140% (1.68 mV)
+``clk`` insertion, mean, slow       2.735 ns (2.521 to 2.989)        2.769 ns (2.537 to 3.098)
+``clk`` insertion, mean, fast       1.060 ns                         1.076 ns
+``clk`` skew at the registers       0.468 ns slow, 0.196 ns fast     0.562 ns slow, 0.162 ns fast
+SRAM clock advance, slow            0.296 to 0.633 ns                0.341 to 0.633 ns
+power, sustained workload           90.85 mW (rev A), 90.86 (rev B)  78.65 mW
+static IR drop, worse rail          0.157% (1.88 mV)                 0.097% (1.16 mV)
 function                            rev A, rev B or rev C            revision 3
 =================================== ================================ ================================================
 
-The grade's figures are from its final layout and the sign-off run of release 1.2. Its mean insertion delay at the
-registers is 0.134 ns earlier than rev A's at the slow corner and 0.050 ns at the fast one, within the 0.15 ns that lets
-the chip's tree serve every level, so the chip delivers ``clk`` as for the 120 MHz block. The slow-corner figure lies
-0.016 ns inside that bound. The gated and ungated registers have the same mean within 0.034 ns (2.616 and 2.582 ns
-slow), and the spread over all registers is wider than rev A's, which the block's own hold repair covers. Nothing of
+The grade's figures are from revision 3's final layout and its sign-off run on the working tree (run rev3-02). Its mean
+insertion delay at the registers is 0.034 ns later than rev A's at the slow corner and 0.016 ns at the fast one, within
+the 0.15 ns that lets the chip's tree serve every level, so the chip delivers ``clk`` as for the 120 MHz block. The
+gated and ungated registers have the same mean within 0.029 ns (2.782 and 2.753 ns slow), and the spread over all registers is wider than rev A's, which the block's own hold repair covers. Nothing of
 the gates is seen at the pins: every gate opens in shift with ``scan_en``, and the scan chains, their order and
 ``scan_in`` and ``scan_out`` are as in the other levels. The power is the sign-off command's on the workload at the
 typical corner (1.2 V, 25 C). The grade's timing models are written as for rev A, and a chip that uses the grade must
@@ -413,9 +410,9 @@ east pins (118), Metal3, 1.68 um    y 414.12 to 610.68 um            the same or
 supply pins                         54 VDD and 54 VSS TopMetal1      the same stripes, 805.14 um long
                                     stripes, 37.8 um pitch
 feed points                         324 VDD and 270 VSS              216 VDD and 216 VSS
-``clk`` insertion, mean, slow       2.735 ns (2.521 to 2.989)        2.543 ns (2.400 to 2.772)
-``clk`` insertion, mean, fast       1.060 ns                         0.953 ns (0.901 to 1.059)
-SRAM clock advance, slow            0.296 to 0.633 ns                0.396 to 0.599 ns
+``clk`` insertion, mean, slow       2.735 ns (2.521 to 2.989)        2.466 ns (2.306 to 2.744)
+``clk`` insertion, mean, fast       1.060 ns                         0.929 ns (0.859 to 1.062)
+SRAM clock advance, slow            0.296 to 0.633 ns                0.341 to 0.660 ns
 function                            rev A, rev B or rev C            revision 3
 =================================== ================================ ================================================
 
@@ -431,10 +428,10 @@ The chip's TopMetal2 straps, every 180 um from y = 90 um (VDD) and y = 180 um (V
 only from y = 630 um up to their northern end, so the largest drop stands in the north gap of the macro row, under the
 ``s_axi_`` pins.
 
-The derivative's tree puts the mean arrival at the registers 0.19 ns earlier than rev A's at the slow corner and 0.11
-ns earlier at the fast one. The chip's tree delivers ``clk`` to the pin about 2.54 ns (slow) and 0.95 ns (fast) ahead
-of the neighbours' register clocks, or takes the difference out of the budgets. The figures are from the flow's clock
-report of the final layout (run compact-01). The derivative's timing models are written as for rev A, and a chip that
+The derivative's tree puts the mean arrival at the registers 0.27 ns earlier than rev A's at the slow corner and 0.13
+ns earlier at the fast one, and 0.08 and 0.02 ns earlier than at revision 1. The chip's tree delivers ``clk`` to the
+pin about 2.47 ns (slow) and 0.93 ns (fast) ahead of the neighbours' register clocks, or takes the difference out of
+the budgets. The figures are from the flow's clock report of revision 3's final layout (run rev3-02). The derivative's timing models are written as for rev A, and a chip that
 uses it must time the block with them.
 
 64 KiB derivative
@@ -460,11 +457,11 @@ east pins (118), Metal3, 1.68 um    y 414.12 to 610.68 um            the same or
 supply pins                         54 VDD and 54 VSS TopMetal1      the same stripes, 1,315.44 um long
                                     stripes, 37.8 um pitch
 feed points                         324 VDD and 270 VSS              378 VDD and 378 VSS
-``clk`` insertion, mean, slow       2.735 ns (2.521 to 2.989)        2.655 ns (2.440 to 2.810)
-``clk`` insertion, mean, fast       1.060 ns                         1.021 ns (0.956 to 1.079)
-SRAM clock advance, slow            0.296 to 0.633 ns                0.387 to 0.793 ns, set by kind
+``clk`` insertion, mean, slow       2.735 ns (2.521 to 2.989)        2.053 ns (1.838 to 2.206)
+``clk`` insertion, mean, fast       1.060 ns                         0.796 ns (0.750 to 0.853)
+SRAM clock advance, slow            0.296 to 0.633 ns                0.502 to 0.782 ns, set by kind
 first ready after ``rst_n`` rises   259 cycles (257 in test mode)    515 cycles (513 in test mode)
-power on the workload               90.86 mW (rev B)                 93.42 mW, of which 44.24 mW in the SRAMs
+power on the workload               90.86 mW (rev B)                 93.21 mW, of which 44.24 mW in the SRAMs
 function                            rev A, rev B or rev C            revision 3, 512 sets
 =================================== ================================ ================================================
 
@@ -479,10 +476,11 @@ The chip's TopMetal2 straps, every 180 um from y = 90 um (VDD) and y = 180 um (V
 which ``scripts/feed_points`` writes from the routed DEF. VSS's stripes are fed only from y = 180 um down to their
 southern end, and the largest drop stands there, in the south gap of the macro row under the ``m_axi_`` pins.
 
-The derivative's tree puts the mean arrival at the registers 0.08 ns earlier than rev A's at the slow corner and 0.04
-ns earlier at the fast one. The chip's tree delivers ``clk`` to the pin about 2.66 ns (slow) and 1.02 ns (fast) ahead of
-the neighbours' register clocks, or takes the difference out of the budgets. The figures are from the flow's clock
-report of the final layout (run 64k-01). The 1024-word macros take more energy for each access, so the derivative draws
-2.56 mW more than rev B on the same workload, with 44.24 mW in its SRAMs against 40.6 mW in rev A's, at the typical
+The derivative's tree puts the mean arrival at the registers 0.68 ns earlier than rev A's at the slow corner and 0.26
+ns earlier at the fast one, and 0.60 and 0.23 ns earlier than at revision 1, whose tree was deeper. The chip's tree
+delivers ``clk`` to the pin about 2.05 ns (slow) and 0.80 ns (fast) ahead of the neighbours' register clocks, or takes
+the difference out of the budgets, so a chip that moves from the derivative's release 1.5 to revision 3 balances
+``clk`` again. The figures are from the flow's clock report of revision 3's final layout (run rev3-02). The 1024-word
+macros take more energy for each access, so the derivative draws 2.35 mW more than rev B on the same workload, with 44.24 mW in its SRAMs against 40.6 mW in rev A's, at the typical
 corner (1.2 V, 25 C) by the sign-off command's power check. The derivative's timing models are written as for rev A, and a chip that uses it must
 time the block with them.

@@ -3,20 +3,21 @@ Levels
 
 Vltava-L2C is built at seven levels, each a hard block made by the same make in a build folder of its own. Rev A is
 built from ``rtl/``. Rev B is made from rev A by change scripts on its routed database, and rev C from rev B the same
-way. The other four levels are built anew through the same flow from rev B's RTL, the patches of ``eco/`` applied to a
-copy of ``rtl/``, with a patch of their own where the level needs one.
+way. The other four levels are built anew through the same flow from revision 3's RTL: rev B's patches, rev C's
+first two and the patches of ``rev3/`` applied to a copy of ``rtl/``, with a patch of their own where the level needs
+one. Up to release 1.5 they carried rev B's RTL, which each still builds with its ``REVISION`` variable set to 1.
 
-========================================== ================== ============================================ ========
-level                                      build folder       RTL                                          ``clk``
-========================================== ================== ============================================ ========
-rev A, ``vltava_l2c``                      ``build/flow/``    ``rtl/``                                     8.333 ns
-rev B, ``vltava_l2c_revb``                 ``build/revb/``    ``rtl/`` with the patches of ``eco/``        8.333 ns
-rev C, ``vltava_l2c_revc``                 ``build/revc/``    rev B's with the patches of ``revc/``        8.333 ns
-133 MHz grade, ``vltava_l2c_133``          ``build/g133/``    rev B's                                      7.5 ns
-low-power grade, ``vltava_l2c_lp``         ``build/lp/``      rev B's, with clock gates inferred           8.333 ns
-compact derivative, ``vltava_l2c_compact`` ``build/compact/`` rev B's                                      8.333 ns
-64 KiB derivative, ``vltava_l2c_64k``      ``build/64k/``     rev B's with ``grade/64k/sets.patch``             8.333 ns
-========================================== ================== ============================================ ========
+========================================== ================== ============================================== ========
+level                                      build folder       RTL                                            ``clk``
+========================================== ================== ============================================== ========
+rev A, ``vltava_l2c``                      ``build/flow/``    ``rtl/``                                       8.333 ns
+rev B, ``vltava_l2c_revb``                 ``build/revb/``    ``rtl/`` with the patches of ``eco/``          8.333 ns
+rev C, ``vltava_l2c_revc``                 ``build/revc/``    rev B's with the patches of ``revc/``          8.333 ns
+133 MHz grade, ``vltava_l2c_133``          ``build/g133/``    revision 3's                                   7.5 ns
+low-power grade, ``vltava_l2c_lp``         ``build/lp/``      revision 3's, with clock gates inferred        8.333 ns
+compact derivative, ``vltava_l2c_compact`` ``build/compact/`` revision 3's                                   8.333 ns
+64 KiB derivative, ``vltava_l2c_64k``      ``build/64k/``     revision 3's with ``rev3/64k/sets.patch``      8.333 ns
+========================================== ================== ============================================== ========
 
 Timing is at the slow corner (1.08 V, 125 C, maximum RC) for setup and at the fast corner (1.32 V, -40 C, minimum RC)
 for hold, with 5% OCV, in the functional and scan-shift modes. Figures named as sign-off checks are the sign-off
@@ -344,11 +345,10 @@ Open on rev C:
 133 MHz grade
 -------------
 
-Figures are from the record run of ``make signoff`` on commit 83f7814, repeated by the release run on commit 1eb8e23, as
-in release 1.1, on the grade's layout of run grade-03-repair-margin. The closure is recorded in runs grade-01 to
-grade-03. The record runs of release 1.3 lost the grade's sign-off run to lack of memory twice, so its record is
-release 1.2's, which the release run of commit 319c281 signed off and matched on all 17 items (run
-signoff-05-release-1.3). Timing is at the corners of rev A, with ``clk`` at 7.5 ns.
+Figures are those of revision 3's layout, from the sign-off run and the grade's own checks on the working tree at
+commit 7039d39 (run rev3-02), where the sign-off run passed every check but ``record``, whose figures were those of
+release 1.5 at revision 1. The closure at revision 1 is recorded in runs grade-01 to grade-03. Timing is at the corners
+of rev A, with ``clk`` at 7.5 ns.
 
 .. list-table::
    :header-rows: 1
@@ -360,23 +360,23 @@ signoff-05-release-1.3). Timing is at the corners of rev A, with ``clk`` at 7.5 
      - source
    * - core clock
      - 133 MHz (7.5 ns), 250 ps setup uncertainty
-     - setup slack +0.300 ns
+     - setup slack +0.285 ns (+0.300 ns at revision 1)
      - sign-off ``slack``
    * - hold
      - 50 ps uncertainty, and at least +0.05 ns at the fast corner for the grade's own metal-only changes
-     - hold slack +0.075 ns
+     - hold slack +0.086 ns
      - sign-off ``slack``
    * - clock insertion delay
      - ``clk``, mean at the registers, within 0.15 ns of rev A's 2.735 ns slow and 1.060 ns fast
-     - 2.702 ns slow and 1.027 ns fast, 0.033 ns earlier at both
+     - 2.831 ns slow and 1.096 ns fast, 0.096 and 0.036 ns later, with three buffers at the root (run rev3-02)
      - ``make g133-clock`` on the flow's clock report
    * - static IR drop
      - within 0.5% on each rail
-     - 0.120% (1.44 mV) on the worse rail
+     - 0.219% (2.63 mV) on the worse rail
      - sign-off ``ir``
    * - utilization
      - 52% at the start
-     - 51.96% (macros included)
+     - 51.99% (macros included)
      - ``make g133-checks`` (floorplan check)
    * - outline and pins
      - rev A's, die at most 4,166,000 um2
@@ -385,27 +385,27 @@ signoff-05-release-1.3). Timing is at the corners of rev A, with ``clk`` at 7.5 
      - sign-off ``frozen``, goal ``die_area_um2``, ``make g133-supply``
    * - spare cells
      - about 2% of cell area, every cell within 100 um
-     - 2.25%, farthest cell 96.3 um
+     - 2.23%, farthest cell 97.6 um
      - ``make g133-checks`` on the routed DEF
    * - lock check
      - no limit, since the grade already carries rev B's change
-     - +1.094 ns on the final layout
-     - flow report, run grade-03
+     - +2.660 ns on the final layout (+1.094 ns at revision 1)
+     - ``make g133-classes``, run rev3-02
    * - power
      - no limit
-     - 99.58 mW on the sustained workload at 7.5 ns
+     - 99.21 mW on the sustained workload at 7.5 ns
      - sign-off ``power``
    * - hit latency
      - first beat within 6 cycles
      - 5 cycles
-     - bench ``+test=workload +revision=1`` at 7.5 ns
+     - bench ``+test=workload +revision=3`` at 7.5 ns
    * - hit stream
      - one line every two cycles
      - 2 cycles per line
-     - bench ``+test=workload +revision=1`` at 7.5 ns
+     - bench ``+test=workload +revision=3`` at 7.5 ns
    * - size
      - about 30,000 cells, 16 SRAMs
-     - 32,075 standard cells and 16 SRAMs after synthesis
+     - 32,755 standard cells and 16 SRAMs after synthesis (32,075 at revision 1)
      - sign-off ``size``
    * - DRC and LVS
      - clean, no waiver
@@ -413,14 +413,14 @@ signoff-05-release-1.3). Timing is at the corners of rev A, with ``clk`` at 7.5 
      - sign-off ``drc``, ``lvs``
    * - coverage
      - 90% of lines and branches
-     - 97.5% of lines, 96.6% of branches
+     - 97.6% of lines, 96.6% of branches
      - sign-off ``coverage``
    * - mutants
      - 85% of all, 70% of control
      - 86.7% (26 of 30), 80% (16 of 20)
      - sign-off ``mutants``
 
-The grade takes rev B's RTL through the same flow at 7.5 ns with its own constraints, a macro advance set from the read
+The grade takes revision 3's RTL through the same flow at 7.5 ns with its own constraints, a macro advance set from the read
 path and a setup repair margin for the paths into the macros (runs grade-01 to grade-03). Its paths did not call for a
 timing-only patch. The paths into the macros were at +0.355 ns placed on ideal clocks, their worst paths start at the
 issue stage rather than at the write data, and the read select met 7.5 ns without the sixth cycle of hit latency
@@ -428,11 +428,14 @@ issue stage rather than at the write data, and the read select met 7.5 ns withou
 
 Open items of the grade:
 
-- The lock check has +1.094 ns on the flow's final report, less than the 2 ns that rev A keeps for rev B's change. The
-  grade already carries that change and no limit applies, but a later change to its lock check has less room than rev
-  A had.
-- The path classes are measured by the flow's own report (``make path-classes``), whose slack on the grade's final
-  layout reads 0.1 ns under the sign-off command's (+0.203 against +0.300 ns).
+- The path classes are measured by the flow's own report (``make path-classes``), whose worst path on the grade's final
+  layout reads +0.257 ns against the sign-off command's +0.285 ns.
+- The insertion delay is held to rev A's by buffers at the root of the tree, aimed on placement parasitics. The final
+  layout came out 0.096 ns late at the slow corner, inside the 0.15 ns bound but on the other side of rev A's mean
+  than at revision 1 (run rev3-02).
+- The synthesized netlist has 680 cells more than at revision 1 (2.1%), and the compact derivative's, from the same RTL
+  at 8.333 ns, 450 fewer, so synthesis's own spread hides the cells of E2 and E4, which the review of the plan
+  estimated at under 1%. They were not counted apart.
 
 .. list-table::
    :header-rows: 1
@@ -446,7 +449,7 @@ Open items of the grade:
      - the grade's floorplan, scan, reset, spare-cell and layer checks, its supply pins and feed points against rev A's,
        and its clock insertion delay against rev A's, each also on a broken input (``-bad``)
    * - ``make g133-bench``, ``make g133-classes``, ``make g133-reset-paths``
-     - rev B's bench runs on the grade's RTL at 7.5 ns, and the grade's path classes and reset paths
+     - the bench's runs of ``design_133.json`` on the grade's RTL at 7.5 ns, and the grade's path classes and reset paths
    * - ``make g133-ci``, ``make g133-equivalence``, ``make g133-early``
      - the grade's flow through global placement with its checks, that netlist against its RTL, and the sign-off
        command's early checks
@@ -456,9 +459,10 @@ Open items of the grade:
 Low-power grade
 ---------------
 
-Figures are from the record run of ``make signoff`` on commit 83f7814, repeated by the release run on commit 1eb8e23
-(run signoff-04-release-1.2) and matched by the release run of commit 319c281 (run signoff-05-release-1.3), on the
-grade's layout of that commit. The closure is recorded in runs lp-01 to lp-03. Timing is at the corners of rev A, with
+Figures are those of revision 3's layout, from the sign-off run and the grade's own checks on the working tree (run
+rev3-02), where the sign-off run passed every check but ``record``, whose figures were those of release 1.5 at revision
+1, and ``rtl``, which passed when run again on the RTL of commit 7039d39, whose netlist is the same byte for byte. The
+closure is recorded in runs lp-01 to lp-03 and rev3-02. Timing is at the corners of rev A, with
 ``clk`` at 8.333 ns.
 
 .. list-table::
@@ -471,38 +475,38 @@ grade's layout of that commit. The closure is recorded in runs lp-01 to lp-03. T
      - source
    * - core clock
      - 120 MHz, 250 ps setup uncertainty
-     - setup slack +0.187 ns
+     - setup slack +0.667 ns (+0.187 ns at revision 1)
      - sign-off ``slack``
    * - hold
      - 50 ps uncertainty, and at least +0.05 ns at the fast corner for the grade's own metal-only changes
-     - hold slack +0.065 ns
+     - hold slack +0.076 ns
      - sign-off ``slack``
    * - gating
      - every gate's enable in time at the gate, on the tree as built
-     - worst gating slack +0.664 ns, slow corner with maximum RC
+     - worst gating slack +1.088 ns, slow corner with maximum RC
      - flow's clock report, and sign-off ``slack`` times the enables with setup
    * - clock insertion delay
      - ``clk``, mean at the registers gated and ungated together, within 0.15 ns of rev A's 2.735 ns slow and 1.060 ns
        fast
-     - 2.601 ns slow and 1.010 ns fast, 0.134 ns and 0.050 ns earlier, gated 2.616 and 1.015 ns, ungated 2.582 and
-       1.003 ns, skew 0.670 ns slow and 0.233 ns fast
+     - 2.769 ns slow and 1.076 ns fast, 0.034 ns and 0.016 ns later, gated 2.782 and 1.080 ns, ungated 2.753 and
+       1.070 ns, skew 0.562 ns slow and 0.162 ns fast, with two buffers at the root (run rev3-02)
      - ``make lp-clock`` on the flow's clock report
    * - scan hops across the gates
      - hold read on every scan hop between a gated and an ungated register
-     - 684 hops, worst hold slack +0.101 ns at the tree stage and +0.082 ns on the final layout, fast corner
+     - 724 hops, worst hold slack +0.080 ns on the final layout, fast corner
      - flow's clock report of each stage
    * - lock check (design review R5, P2)
      - at least 2 ns after every stage that changes cells
-     - +3.257 ns placed, +3.159 ns after the tree, +2.905 ns routed, +2.901 ns after recovery, hold repair and on the
-       final layout
+     - +3.208 ns placed, +2.989 ns after the tree, +2.600 ns on global routes, +2.575 ns routed and after recovery,
+       +2.567 ns after hold repair and on the final layout
      - ``make lp-lock``
    * - static IR drop
      - within 0.5% on each rail
-     - 0.140% (1.68 mV) on the worse rail
+     - 0.097% (1.16 mV) on the worse rail
      - sign-off ``ir``
    * - utilization
      - 52% at the start
-     - 51.08% (macros included)
+     - 51.10% (macros included)
      - ``make lp-checks`` (floorplan check)
    * - outline and pins
      - rev A's, die at most 4,166,000 um2
@@ -511,27 +515,27 @@ grade's layout of that commit. The closure is recorded in runs lp-01 to lp-03. T
      - sign-off ``frozen``, goal ``die_area_um2``, ``make lp-supply``
    * - spare cells
      - about 2% of cell area, every cell within 100 um
-     - 2.16%, farthest cell 97.6 um
+     - 2.18%, farthest cell 98.0 um
      - ``make lp-checks`` on the routed DEF
    * - power
      - at most 85.0 mW on the sustained workload
-     - 79.01 mW (SRAMs 40.63, registers 18.60, clock network 13.22, logic 6.56, leakage 0.01 mW), where the flow's own
-       report of the same layout gives 71.13 mW
+     - 78.65 mW (SRAMs 40.63, registers 18.71, clock network 12.90, logic 6.41, leakage 0.01 mW), where the flow's own
+       report of the same layout gives 70.72 mW
      - sign-off ``power``, goal ``power_mw``, ``make lp-power``
    * - hit latency
      - first beat within 6 cycles
      - 5 cycles
-     - bench ``+test=workload +revision=1``
+     - bench ``+test=workload +revision=3``
    * - hit stream
      - one line every two cycles
      - 2 cycles per line
-     - bench ``+test=workload +revision=1``
+     - bench ``+test=workload +revision=3``
    * - size
      - at most 60,000 cells, 16 SRAMs
-     - 27,478 standard cells and 16 SRAMs after synthesis, with 352 inferred clock gates
+     - 27,407 standard cells and 16 SRAMs after synthesis (27,478 at revision 1), with 352 inferred clock gates
      - sign-off ``size``
    * - function
-     - rev B's RTL, gates proved as enables
+     - revision 3's RTL, gates proved as enables
      - equal: the CI flow's netlist and the final netlist against the RTL
      - ``make lp-equivalence``, sign-off ``equiv``, ``rtl``
    * - scan
@@ -551,24 +555,26 @@ grade's layout of that commit. The closure is recorded in runs lp-01 to lp-03. T
      - 86.7% (26 of 30), 80% (16 of 20)
      - sign-off ``mutants``
 
-The grade takes rev B's RTL through the same flow at 8.333 ns with clock gates inferred by synthesis on the enabled
+The grade takes revision 3's RTL through the same flow at 8.333 ns with clock gates inferred by synthesis on the enabled
 banks. The lock check's registers and the ring node are left ungated, the gates' test enables are on ``scan_en``, the
-tree's skew is bounded at 0.25 ns, and power recovery runs on the routed block ahead of hold repair (runs lp-01 to
-lp-03). Its own checks cover the shift with every gate's enable held low, the lock check after every stage, the clock
+tree's skew is bounded at 0.25 ns, buffers at the tree's root hold its insertion delay to rev A's, and power recovery
+runs on the routed block ahead of hold repair (runs lp-01 to lp-03 and rev3-02). Its own checks cover the shift with every gate's enable held low, the lock check after every stage, the clock
 insertion against rev A's, the supply pins, the equivalence with the gates as enables and the flow's own power report.
 The 85.0 mW goal is met by synthesis and layout, so the RTL change of a stash lookup that reads only the tags (about
 8 mW) is left to a later job.
 
 Open items of the grade:
 
-- The mean insertion delay at the slow corner is 0.134 ns ahead of rev A's, 0.016 ns inside its bound, and the skew at
-  the registers is wider than rev A's (0.670 against 0.468 ns slow). No limit applies to the skew. Hold repair covers
-  it, and the sign-off hold is +0.065 ns against the grade's +0.05 ns.
+- The mean insertion delay is held to rev A's by two buffers at the tree's root, aimed on placement parasitics, and
+  came out 0.034 ns late at the slow corner. The skew at the registers is wider than rev A's (0.562 against 0.468 ns
+  slow). No limit applies to the skew. Hold repair covers it, and the sign-off hold is +0.076 ns against the grade's
+  +0.05 ns.
 - The sign-off command counts each flop's clock-pin power twice, once by the state-dependent table that matches and
   once by the default table, while the flow's own report counts only the first (run lp-01). The 85.0 mW goal is judged
   on the sign-off figure of 79.01 mW, and the flow's report of the same layout gives 71.13 mW.
-- Power recovery holds its 0.15 ns setup margin on its own estimate of the wires. On the final layout setup came out at
-  +0.124 ns after the block was routed again. Recovery gained 0.22 mW (run lp-03).
+- Power recovery keeps 0.3 ns of setup on its own estimate of the wires, since at 0.15 ns revision 3's block came out
+  at -0.009 ns once routed again. At 0.3 ns it found no cell to make smaller, so it gains nothing on this layout; at
+  revision 1 it gained 0.22 mW (runs lp-03 and rev3-02). The grade meets 85.0 mW by 6.35 mW without it.
 - The lock check's launch and capture registers are both ungated, but no constraint places them on one branch of the
   tree. The lock check is measured after every stage instead.
 - The inferred clock gates exist only in the netlist, so the rule that clock gates stand behind wrappers holds for the
@@ -603,9 +609,11 @@ Compact derivative
 .. image:: images/routed_compact.png
    :alt: routed layout of the compact derivative
 
-Figures are from the record run of ``make signoff`` on commit 27c4ebe, recorded by commit 319c281 and repeated by the
-release run of that commit (run signoff-05-release-1.3), on the derivative's layout. The closure is recorded in run
-compact-01-channel. Timing is at the corners of rev A, with ``clk`` at 8.333 ns.
+Figures are those of revision 3's layout, from the sign-off run and the derivative's own checks on the working tree
+(run rev3-02), where the sign-off run passed every check but ``record``, whose figures were those of release 1.5 at
+revision 1, and ``rtl``, which passed when run again on the RTL of commit 7039d39, whose netlist is the same byte for
+byte. The closure is recorded in runs compact-01-channel and rev3-02. Timing is at the corners of rev A, with ``clk``
+at 8.333 ns.
 
 .. list-table::
    :header-rows: 1
@@ -617,15 +625,15 @@ compact-01-channel. Timing is at the corners of rev A, with ``clk`` at 8.333 ns.
      - source
    * - core clock
      - 120 MHz, 250 ps setup uncertainty
-     - setup slack +0.314 ns
+     - setup slack +0.164 ns (+0.314 ns at revision 1)
      - sign-off ``slack``
    * - hold
      - 50 ps uncertainty, and at least +0.05 ns at the fast corner for the derivative's own metal-only changes
-     - hold slack +0.080 ns
+     - hold slack +0.077 ns
      - sign-off ``slack``, goal ``hold_slack_ns``
    * - lock check (design review R5)
      - at least 2 ns after every stage that changes cells
-     - +3.063 ns placed, +2.814 ns after the tree, +2.865 ns on global routes, +2.848 ns routed, after hold repair and
+     - +3.078 ns placed, +3.037 ns after the tree, +3.170 ns on global routes, +2.891 ns routed, after hold repair and
        on the final layout
      - ``make compact-lock``
    * - die
@@ -635,7 +643,7 @@ compact-01-channel. Timing is at the corners of rev A, with ``clk`` at 8.333 ns.
      - sign-off goal ``die_area_um2``, ``make compact-pins`` (width)
    * - starting utilization, aspect
      - the derivative's own, 66 +- 1% and 5.05 +- 0.1 (design review C1)
-     - 66.21% (macros included), 5.050
+     - 66.31% (macros included), 5.050
      - ``make compact-checks`` (floorplan check, ``--settings compact``)
    * - pins
      - ports and pin order of rev A's final layout, with north and south x and layers, width, and west and east order
@@ -650,40 +658,41 @@ compact-01-channel. Timing is at the corners of rev A, with ``clk`` at 8.333 ns.
      - ``scripts/feed_points``, sign-off ``rebuilt``
    * - static IR drop
      - within 0.5% on each rail, with the IR map read at the northern end of VDD
-     - 0.203% (2.44 mV) on VSS, the worse rail; VDD 2.35 mV at worst, at (2128.3, 7.7) um by the south pins, and
-       1.46 mV north of its last strap, at (2132.8, 763.2) um in the north row gap
+     - 0.211% (2.53 mV) on the worse rail
      - sign-off ``ir``, ``make compact-ir``
    * - spare cells
      - about 2% of cell area, every cell within 100 um of a cluster
-     - 94 clusters, 2.08%, farthest cell 98.6 um
+     - 2.08%, farthest cell 98.5 um
      - ``make compact-checks`` on the routed DEF
    * - congestion at global route
      - no overflow before detailed routing
-     - no overflow, with 1,627 gcell edges using part of their reserve (3,715 tracks, 9 at worst) against rev A's 385
-       (545), and 757 nets crossing the channel at the western tag pair on 927 tracks
-     - run compact-01, ``make compact-congestion``, ``make compact-channel``
+     - no overflow, with 1,517 gcell edges using part of their reserve (3,949 tracks, 17 at worst) against rev A's 385
+       (545), and 763 nets crossing the channel at the western tag pair on 927 tracks, after a second setup repair on
+       the global routes
+     - run rev3-02, ``make compact-congestion``, ``make compact-channel``
    * - wire length
      - no limit
-     - 4,850 mm against rev A's 5,518 mm (Metal2 0.89, Metal3 0.88, Metal4 0.81, Metal5 0.92 of rev A's)
+     - 4,865 mm against rev A's 5,518 mm (Metal2 0.89, Metal3 0.86, Metal4 0.83, Metal5 0.93 of rev A's)
      - ``make compact-wires``
    * - clock insertion delay
      - no limit, given to the chip
-     - ``clk`` 2.543 ns slow and 0.953 ns fast, mean at the registers, 0.19 and 0.11 ns earlier than rev A's
+     - ``clk`` 2.466 ns slow and 0.929 ns fast, mean at the registers, 0.27 and 0.13 ns earlier than rev A's (2.543
+       and 0.953 ns at revision 1)
      - flow's clock report, :doc:`integration`
    * - power
      - no limit, reported against rev B's 90.86 mW
-     - 89.06 mW on the sustained workload (SRAMs 40.63 mW)
+     - 89.21 mW on the sustained workload
      - sign-off ``power``
    * - hit latency, hit stream
      - 6 cycles, 2.0 cycles a line
      - 5 cycles, 2 cycles per line
-     - bench ``+test=workload +revision=1``
+     - bench ``+test=workload +revision=3``
    * - size
      - at most 60,000 cells, 16 SRAMs
-     - 32,523 standard cells and 16 SRAMs after synthesis
+     - 32,073 standard cells and 16 SRAMs after synthesis (32,523 at revision 1)
      - sign-off ``size``
    * - function
-     - rev B's RTL
+     - revision 3's RTL
      - equal: the CI flow's netlist and the final netlist against the RTL
      - ``make compact-equivalence``, sign-off ``equiv``, ``rtl``
    * - scan
@@ -703,20 +712,25 @@ compact-01-channel. Timing is at the corners of rev A, with ``clk`` at 8.333 ns.
      - 86.7% (26 of 30), 80% (16 of 20)
      - sign-off ``mutants``
 
-The derivative takes rev B's RTL through the same flow at 8.333 ns in the chip's outline of 211 rows at rev A's width,
+The derivative takes revision 3's RTL through the same flow at 8.333 ns in the chip's outline of 211 rows at rev A's width,
 with its own floorplan targets (66% and 5.05, design review C1) and the channel's tracks derived against the wires that
 cross it (C2). The stash path was cut to a patch at the west edge after the first layout overflowed at global route
-round the western tags (run compact-01). It has its own pin order and feed-point files and its own checks: the
+round the western tags (run compact-01), and at revision 3 setup is repaired a second time on the global routes (run
+rev3-02). It has its own pin order and feed-point files and its own checks: the
 floorplan with rev A's layout as the failing case, the pins against rev A's, scan, reset, spares, layers, the lock
 check after every stage, equivalence and the IR map north of the last VDD strap.
 
 Open items of the derivative:
 
-- It routes with no overflow at global route, but 1,627 gcell edges use part of their reserve, most of them in the
-  87 um strips between the western tags and their rows, against 385 in rev A (run compact-01). The detailed route was
-  clean, but a later metal-only change there has less room than in rev A.
-- The lock check is +2.848 ns on the final layout, above the 2 ns of R5 but 0.6 ns under rev A's, and the worst flow
-  path is the transport into the hit vector (+0.236 ns in the flow, +0.314 ns at sign-off).
+- It routes with no overflow at global route, but 1,517 gcell edges use part of their reserve, most of them in the
+  strips between the western tags and their rows, against 385 in rev A (runs compact-01 and rev3-02). The detailed
+  route was clean, but a later metal-only change there has less room than in rev A. Revision 3's first global route
+  needed a second setup repair, since the incremental route after the first detoured a read net there.
+- The lock check is +2.891 ns on the final layout, above the 2 ns of R5 but 0.6 ns under rev A's. The worst path at
+  sign-off is the ring's request address into the answer data (+0.164 ns against its 8.333 ns bound), a crossing
+  path bounded by ``set_max_delay``.
+- The mean insertion delay of ``clk`` is 0.27 ns earlier than rev A's and 0.08 ns earlier than the derivative's at
+  revision 1, which the chip's tree takes from the timing models; the derivative has no limit on it.
 - The side-by-side tags were tried together with routability-driven placement and a lower Metal3 adjustment, so that
   arrangement's missed setup (-0.816 ns at global route) is not its alone (run compact-01).
 - The channel's track count is a model of the tag's obstructions, the grid and the via stacks, checked against the
@@ -752,9 +766,10 @@ Open items of the derivative:
 -----------------
 
 ``vltava_l2c_64k`` holds 64 KiB in four ways of 512 sets with 32-byte lines, for a chip whose cores need twice the
-cache. It carries rev B's function (lock limit, "stash fell back" bit, revision 1) at 8.333 ns with rev A's
-constraints, corners, port budgets, ports, pin order and ``LINE_BUFFERS`` = 4, without the low-power grade's inferred
-gates. Its RTL is rev B's patched copy with ``grade/64k/sets.patch`` on top, which changes the sizes and what follows from
+cache. It carries revision 3 at 8.333 ns with rev A's constraints, corners, port budgets, ports, pin order and
+``LINE_BUFFERS`` = 4, without the low-power grade's inferred gates (rev B's function, revision 1, up to release 1.5).
+Its RTL is revision 3's patched copy with ``rev3/64k/sets.patch`` on top (rev B's with ``grade/64k/sets.patch`` at
+revision 1), which changes the sizes and what follows from
 them and nothing of the order or outcome of requests. The set index is address [13:5] with an 18-bit tag, the overflow
 bitmap has 512 flops at ``OVERFLOW_MAP`` 0x20 to 0x2F, ``INFO`` [19:16] reads 1, and the tag sweep after ``rst_n``
 gives the first ready after 515 cycles (513 in test mode). Tags are held in 512x32 macros, data in 1024x64 macros and
@@ -768,8 +783,9 @@ The read path is its hard part. A data macro's clock-to-output, the OCV, the set
 setup leave about -0.1 ns of the 8.333 ns before the macros' clock advance, so the advance of each macro kind is set
 from the slack of the paths into and out of the macros after placement.
 
-Figures are from the record run of ``make signoff`` on commit 2983862 (run signoff-06-release-1.4), on the layout of
-run 64k-01-first-layout, which the flow rebuilt in that run. ``grade/64k.mk`` holds the derivative's targets, which
+Figures are those of revision 3's layout, from the sign-off run and the derivative's own checks on the working tree at
+commit 7039d39 (run rev3-02), where the sign-off run passed every check but ``record``, whose figures were those of
+release 1.5 at revision 1. The first layout is that of run 64k-01-first-layout. ``grade/64k.mk`` holds the derivative's targets, which
 carry the prefix ``64k-``. ``make 64k-rtl`` writes its patched RTL to ``build/64k/rtl/``, ``make 64k-finish`` builds
 it to its filled GDS in ``build/64k/`` (``64k-synth``, ``64k-floorplan``, ``64k-place``, ``64k-cts`` and
 ``64k-route`` stop earlier), and ``make 64k-signoff`` runs its sign-off. ``make 64k-checks``, ``64k-pins``,
@@ -787,11 +803,11 @@ it has one, and ``make bench-64k`` and ``bench-64k-bad`` its bench at 512 sets.
      - source
    * - core clock
      - 120 MHz (8.333 ns), 250 ps setup uncertainty
-     - setup slack +0.224 ns
+     - setup slack +0.081 ns (+0.224 ns at revision 1)
      - sign-off ``slack``
    * - hold
      - 50 ps uncertainty, and at least +0.05 ns at the fast corner for the derivative's own metal-only changes
-     - hold slack +0.074 ns
+     - hold slack +0.079 ns
      - sign-off ``slack``, goal ``hold_slack_ns``
    * - ring clock, scan shift
      - 20 MHz asynchronous, 25 MHz
@@ -803,12 +819,12 @@ it has one, and ``make bench-64k`` and ``bench-64k-bad`` its bench at 512 sets.
      - sign-off ``sdc``, ``clocks``
    * - read path
      - each macro kind's clock advance set from the read and into-macro classes at placement
-     - data 0.65 ns, check 0.7 ns, tag 0.5 ns; data read +0.342 ns and into the data macros +0.474 ns on the final
-       layout (run 64k-01)
+     - data 0.65 ns, check 0.7 ns, tag 0.5 ns; data read +0.249 ns and into the data macros -0.000 ns in the flow's own
+       report of the final layout, +0.081 ns at sign-off (run rev3-02; +0.342 and +0.474 ns at revision 1)
      - ``make 64k-classes``
    * - lock check (design review R5)
      - at least 2 ns after every stage that changes cells
-     - +3.364 ns placed, +3.187 ns after the tree, +2.939 ns at global route, +2.944 ns routed and final
+     - +2.937 ns placed, +2.835 ns after the tree, +2.804 ns at global route, +2.589 ns routed and final
      - ``make 64k-lock``
    * - die
      - at most 5,355,000 um2, rev A's width, 346 rows
@@ -816,7 +832,7 @@ it has one, and ``make bench-64k`` and ``bench-64k-bad`` its bench at 512 sets.
      - sign-off goal ``die_area_um2``
    * - starting utilization, aspect
      - the derivative's own, the first synthesis's figure at this outline +- 1% and 3.09 +- 0.1
-     - 62.80% (62.8 +- 1), 3.091
+     - 62.79% (62.8 +- 1), 3.091
      - floorplan check, ``make 64k-floorplan-bad``
    * - pins
      - ports and pin order of rev A's final layout, with north and south x and layers, width, and west and east order
@@ -830,26 +846,26 @@ it has one, and ``make bench-64k`` and ``bench-64k-bad`` its bench at 512 sets.
      - sign-off ``rebuilt``
    * - static IR drop
      - within 0.5% on each rail, with the IR map read at its worst place
-     - 0.130% (1.55 mV) on VSS at (2081.7, 11.6) um, under the ``m_axi_`` pins; 0.105% (1.27 mV) on VDD
+     - 0.108% (1.29 mV) on the worse rail
      - sign-off ``ir``, ``make 64k-ir``
    * - spare cells
      - about 2% of cell area, every cell within 100 um of a cluster
-     - 2.08%, farthest cell 97.1 um
+     - 2.08%, farthest cell 96.9 um
      - ``make 64k-checks`` on the routed DEF
    * - power
      - no limit, reported against rev B's 90.86 mW
-     - 93.42 mW, of which 44.24 mW in the SRAMs
+     - 93.21 mW, of which 44.24 mW in the SRAMs
      - sign-off ``power``
    * - hit latency, hit stream
      - 6 cycles, 2.0 cycles a line
      - 5 cycles, 2 cycles per line, at 512 sets
-     - bench ``+test=workload +revision=1 +sets=512``
+     - bench ``+test=workload +revision=3 +sets=512``
    * - size
      - at most 67,000 cells, 16 SRAMs (about 33,500 cells estimated)
-     - 33,708 standard cells and 16 SRAMs after synthesis
+     - 33,040 standard cells and 16 SRAMs after synthesis (33,708 at revision 1)
      - sign-off ``size``
    * - function
-     - rev B's RTL with the derivative's patch
+     - revision 3's RTL with the derivative's patch
      - equal: the final netlist against the synthesized one and against the RTL; the CI flow's netlist against the RTL
      - sign-off ``equiv``, ``rtl``, ``make 64k-equivalence``
    * - DRC and LVS
@@ -858,7 +874,7 @@ it has one, and ``make bench-64k`` and ``bench-64k-bad`` its bench at 512 sets.
      - sign-off ``drc``, ``lvs``
    * - coverage
      - 90% of lines and branches
-     - 97.05% of lines, 96.03% of branches
+     - 97.1% of lines, 96.1% of branches
      - sign-off ``coverage``
    * - mutants
      - 85% of all, 70% of control
@@ -868,9 +884,15 @@ it has one, and ``make bench-64k`` and ``bench-64k-bad`` its bench at 512 sets.
 The read path, which the plan gave about -0.1 ns before the advance, was closed on the first layout by each kind's
 advance (doc/plan.rst, "64 KiB derivative at 120 MHz", and run 64k-01). Open on the derivative:
 
-* At global route 499 gcell edges run into their reserve by 760 tracks, at the corners of the western pair's south tag
-  and at the mouths of the south row gap (rev A 385 edges), with no overflow of the hard capacity and a clean detailed
-  route.
+* At global route 924 gcell edges run into their reserve by 1,929 tracks, 13 at worst (499 and 760 at revision 1, rev A
+  385 edges), with no overflow of the hard capacity and a clean detailed route.
+* The worst path at sign-off, +0.081 ns, runs into a data macro's enable, whose last stages are an ``sg13g2_inv_1`` and
+  a ``sg13g2_buf_1`` that repair left driving 57 and 38 fF. It meets the limit with less room than at revision 1
+  (+0.224 ns), after the spare-cell fix re-placed the layout (run rev3-02).
+* The mean insertion delay of ``clk`` is 2.053 ns slow and 0.796 ns fast, 0.60 and 0.23 ns earlier than the
+  derivative's at revision 1, since its tree came out shallower. The derivative has no limit on it, and the chip's
+  tree takes it from the timing models, but a chip that moves from release 1.5 to revision 3 must balance ``clk``
+  again.
 * The ``[frozen]`` comparison starts from rev A's final DEF with its macro masters swapped for the derivative's, a view
   that the project writes (``scripts/swap_macros``), since a run that loads the derivative's macros cannot read rev
   A's. Ports and pins are rev A's in it, and ``make 64k-pins`` compares the derivative with rev A's own DEF.

@@ -892,6 +892,17 @@ no. change                                                                 first
 Mutants 10, 11 and 16 passed the ecc run while every E2 line was in way 0, and the clean lines read into the set
 before each E2 line were added for them.
 
+Revision 3 mutants
+~~~~~~~~~~~~~~~~~~
+
+The sign-off runs of the 133 MHz grade and the compact derivative on revision 3's RTL (run rev3-02) each caught 26 of
+the 30 mutants drawn over all modules and 16 of the 20 in control logic. The eight survivors are rev B's (0, 12, 17,
+30, 92, 96, 97 and 101), the same change in the same lines, which revision 3's patches leave as they were, so the
+reasons above hold for them. The hand-made mutants of E2's lines above are mutants of revision 3's poison patch, which
+is the copy they were made in. Without E4's gate the RTL is rev C's, which the ring run's E4 case fails at
+``+rules=3`` (``make bench-rev3-bad``), and a copy gated by the pin instead of the synchronized reset fails it too
+(run rev3-01).
+
 Figures
 -------
 

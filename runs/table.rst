@@ -46,6 +46,8 @@ signoff-06-release-1.4      sign-off, record   +0.224    0           +0.074    0
 revc-01-errata-tests        bench              n/a       n/a         n/a       n/a        n/a   n/a
 eco-04-rev-c                GDS, sign-off      +0.358    0           +0.079    n/a        0     810,756
 signoff-07-release-1.5      sign-off, record   +0.358    0           +0.079    0          0     810,756
+rev3-01-errata-tests        bench              n/a       n/a         n/a       n/a        n/a   n/a
+rev3-02-layouts             GDS, sign-off      +0.081    0           +0.076    0          0     792,387
 =========================== ================== ========= =========== ========= ========== ===== ============
 
 The synthesis row gives the synthesis estimate of setup slack. flow-07 and flow-08 are runs of the checks
@@ -85,3 +87,8 @@ The change flow routes only the touched nets, with no global-route overflow figu
 
 The signoff-07 row gives rev C's figures from the run of release 1.5, which signed off all seven levels and recorded
 their figures; the other levels' figures are in that run's record and equal the earlier ones.
+
+The rev3-01 row is the bench's runs of errata E2 and E4 on rev A's, rev B's, rev C's and revision 3's RTL. The
+rev3-02 row is the four levels at revision 3: the worst setup (the 64 KiB derivative) and hold (the low-power grade)
+of the sign-off command's runs on the working tree, which passed every check but the record on each, and the smallest
+cell area (the low-power grade). Each level's figures are in that run's record.

@@ -933,8 +933,9 @@ The record runs of release 1.3 lost the 133 MHz grade's sign-off run to lack of 
 release 1.4 with two sign-off runs beside the builds, so ``make signoff`` now starts the sign-off runs once every level
 is built, at most two at a time.
 
-``make signoff`` builds every level from a clean checkout: rev A to GDS, both grades, both derivatives and rev B from
-rev A, with the project's own checks on each, the hand-off views, and then the whole sign-off run of each level.
+``make signoff`` builds every level from a clean checkout: rev A to GDS, both grades and both derivatives at revision
+3, rev B from rev A and rev C from rev B, with the project's own checks on each and revision 3's errata runs on rev C's
+RTL, the hand-off views, and then the whole sign-off run of each level.
 ``SIGNOFF_RELEASE=1`` applies the release bars, and ``SIGNOFF_RECORD=0`` leaves ``runs/signoff.csv`` alone.
 
 ``make ci`` runs the sign-off command's function checks on rev A (lock, design, bench, mutants and coverage) and on rev
@@ -949,11 +950,14 @@ grade's clock gates proved as enables) and the sign-off command's early checks, 
 with rev A's layout as its failing case. It runs the bench at 512 sets on the 64 KiB derivative's RTL with its two
 broken copies. For rev C it runs the sign-off command's lock, design and bench checks on its patched RTL, rev C's
 rules on rev A's and rev B's RTL, which must fail on E1 and E3, and the proofs of rev C's changes on rev B routed from
-the clean checkout, with rev B's layout as their failing case. The steps run in six lanes side by side, each in
+the clean checkout, with rev B's layout as their failing case. For revision 3 it runs the twelve runs of
+``design_133.json`` on the 256-set RTL (the 512-set RTL runs in the 64 KiB derivative's bench), and revision 3's rules
+on rev C's RTL, which must fail on E2 and E4. The steps run in six lanes side by side, each in
 order, once the patched RTL of every level is made: rev A's flow and proofs at the flow's eight threads, the grades'
 and the derivatives' flows at four threads each, the sign-off command at three cores. From a clean clone of commit
-2c8a947 with an empty HOME, on 15 cores with nothing else running, 31 of 31 steps passed in 401 seconds (6.7
-minutes); commit b8abae1, before rev C, passed 28 of 28 in 367 seconds. Before the lanes, 18 steps took 10 to 12 minutes
+7039d39 with an empty HOME, on 15 cores with nothing else running, 33 of 33 steps passed in 438 seconds (7.3
+minutes); commit 2c8a947, before revision 3, passed 31 of 31 in 401 seconds, and commit b8abae1, before rev C, 28 of 28
+in 367 seconds. Before the lanes, 18 steps took 10 to 12 minutes
 alone, and 22 took 33 minutes on commit 82bd2ec beside a release run.
 
 .. list-table::

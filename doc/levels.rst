@@ -335,10 +335,11 @@ the forms of E2 that missed rev A's limits are recorded in run eco-04-rev-c.
 Open on rev C:
 
 * E2 is open, as in rev A and rev B, with the workaround of :doc:`interface` (Errata); ``signoff/pending`` holds the
-  item with its best figure and cause, and no run checks the rules of its fix, which the bench keeps for a later
-  stepping.
-* The handshake model with frames allowed into a ring reset finds an access performed from a frame that the node
-  dropped in reset (:doc:`models`); the fix belongs in the ring node, which rev C does not change.
+  item with its best figure and cause. Revision 3's rules on rev C's RTL fail on it (``make bench-rev3-bad``), and the
+  four levels laid out anew fix it at revision 3.
+* E4: an access performed from a frame that the node dropped in a ring reset, found by the handshake model and
+  reproduced by the ring run's swept case (run rev3-01), with the workaround of :doc:`interface` (Errata). The fix is in
+  the ring node, which rev C does not change, and revision 3 carries it.
 * Rev C's tag errors reach ``ECC_COUNT`` and ``ECC_ADDRESS`` a cycle later than rev B's, so an uncorrectable data error
   and a tag error of one slot end with the tag error in ``ECC_ADDRESS``, where the plan gave the data error.
 

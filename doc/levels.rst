@@ -925,11 +925,16 @@ release              commit     levels signed off                               
 1.5                  089c7da    the six levels above and rev C, by one ``make signoff`` that   signoff-07-release-1.5
                                 recorded every level's figures, from a clean clone beside the
                                 working tree with ``lock`` compared
+1.6                  43e58af    the seven levels, the grades and derivatives at revision 3,    signoff-08-release-1.6
+                                by one ``make signoff`` that recorded every level's figures,
+                                three sign-off runs at a time, from a clean clone beside the
+                                working tree with ``lock`` compared
 ==================== ========== ============================================================== ========================
 
-The record in ``runs/signoff.csv`` comes from the run of release 1.5 on commit 089c7da, which ended ``SIGNOFF PASS``
-on all seven levels in 179 minutes and recorded each level's figures, equal to the earlier record for the six levels
-released before (release 1.4, commit 2983862, 148 minutes); rev C's rows are new.
+The record in ``runs/signoff.csv`` comes from the run of release 1.6 on commit 43e58af, which ended ``SIGNOFF PASS``
+on all seven levels in 139 minutes with three sign-off runs at a time and recorded each level's figures: rev A's, rev
+B's and rev C's equal to release 1.5's (commit 089c7da, 179 minutes), and the four revision 3 levels' new, equal to
+those of their runs on the working tree (run rev3-02). The figures of the four levels' sections above are the same.
 The record runs of release 1.3 lost the 133 MHz grade's sign-off run to lack of memory, and so did a first run of
 release 1.4 with two sign-off runs beside the builds, so ``make signoff`` now starts the sign-off runs once every level
 is built, at most two at a time.

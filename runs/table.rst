@@ -48,6 +48,7 @@ eco-04-rev-c                GDS, sign-off      +0.358    0           +0.079    n
 signoff-07-release-1.5      sign-off, record   +0.358    0           +0.079    0          0     810,756
 rev3-01-errata-tests        bench              n/a       n/a         n/a       n/a        n/a   n/a
 rev3-02-layouts             GDS, sign-off      +0.081    0           +0.076    0          0     792,387
+signoff-08-release-1.6      sign-off, record   +0.081    0           +0.076    0          0     792,387
 =========================== ================== ========= =========== ========= ========== ===== ============
 
 The synthesis row gives the synthesis estimate of setup slack. flow-07 and flow-08 are runs of the checks
@@ -92,3 +93,7 @@ The rev3-01 row is the bench's runs of errata E2 and E4 on rev A's, rev B's, rev
 rev3-02 row is the four levels at revision 3: the worst setup (the 64 KiB derivative) and hold (the low-power grade)
 of the sign-off command's runs on the working tree, which passed every check but the record on each, and the smallest
 cell area (the low-power grade). Each level's figures are in that run's record.
+
+The signoff-08 row gives the revision 3 levels' worst figures from the run of release 1.6, which signed off all seven
+levels and recorded their figures, equal to those of run rev3-02; rev A's, rev B's and rev C's are in that run's
+record and equal the earlier ones.

@@ -42,23 +42,20 @@ hold, with 5% OCV, in both modes. Each level's own targets and the source of eve
 | DRC and LVS, no waiver | clean | clean | clean | clean | clean | clean | clean |
 | coverage, 90% of lines and branches | 99.7%, 99.2% | 97.4%, 96.4% | 97.4%, 96.4% | 97.6%, 96.6% | 97.4%, 96.4% | 97.4%, 96.4% | 97.1%, 96.1% |
 | mutants, 85% of all, 70% of control | 90% (27 of 30), 80% (16 of 20) | 86.7% (26 of 30), 80% (16 of 20) | 86.7% (26 of 30), 80% (16 of 20) | 86.7% (26 of 30), 80% (16 of 20) | 86.7% (26 of 30), 80% (16 of 20) | 86.7% (26 of 30), 80% (16 of 20) | 86.7% (26 of 30), 80% (16 of 20) |
-| sign-off verdict | `SIGNOFF PASS` (release 1.5) | `SIGNOFF PASS` (release 1.5) | `SIGNOFF PASS` (release 1.5) | all checks but `record` | all checks but `record` | all checks but `record` | all checks but `record` |
+| sign-off verdict | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` |
 
-The four revision 3 columns come from the sign-off runs of those levels on the working tree at commit 7039d39 and
-their own checks (run [rev3-02](runs/rev3-02-layouts.rst)): every check of the sign-off command passed on each but
-`record`, whose figures are still release 1.5's at revision 1; the `rtl` check of the low-power grade and the compact
-derivative passed when run again on that commit's RTL, whose netlists are the same byte for byte as the runs'. Release
-1.6, which is to sign them off and record their figures, has not been run yet.
-
-**Release 1.5 is commit 089c7da.** `make signoff` from a clean clone of it, placed beside the working tree so that the
+**Release 1.6 is commit 43e58af.** `make signoff` from a clean clone of it, placed beside the working tree so that the
 sign-off command's `lock` check compared the locked limits, built all seven levels with every one of the project's own
-checks passing, and ran the sign-off command on each, two at a time, in one run of 179 minutes. It ended
-`SIGNOFF PASS` on all seven levels and recorded their figures in [runs/signoff.csv](runs/signoff.csv) (run
-[signoff-07-release-1.5](runs/signoff-07-release-1.5.rst)), with the grades and derivatives at revision 1. The rev A,
-rev B and rev C columns come from that run, but for the spare cells and lock check, which are the project's own checks
-on the same layouts, rev B's lock check from run [eco-03-final-layout](runs/eco-03-final-layout.rst) and rev C's from
-run [eco-04-rev-c](runs/eco-04-rev-c.rst). All runs are listed in [runs/table.rst](runs/table.rst). signoff/pending
-lists one open item of the project's own, erratum E2 in rev C, under which no check of the sign-off command fails.
+checks passing, and ran the sign-off command on each, three at a time, in one run of 139 minutes. It ended
+`SIGNOFF PASS` on all seven levels and recorded their figures in [runs/signoff.csv](runs/signoff.csv) (commit 6bb243c,
+run [signoff-08-release-1.6](runs/signoff-08-release-1.6.rst)). Rev A's, rev B's and rev C's figures came out equal to
+release 1.5's; the four revision 3 levels' figures are new and equal those of their runs on the working tree (run
+[rev3-02](runs/rev3-02-layouts.rst)). The table's figures come from that run, but for the utilization, spare cells,
+lock check and clock insertion, which are the project's own checks and the flow's reports on the same layouts (run
+rev3-02), rev B's lock check from run [eco-03-final-layout](runs/eco-03-final-layout.rst) and rev C's from run
+[eco-04-rev-c](runs/eco-04-rev-c.rst). All runs are listed in [runs/table.rst](runs/table.rst). signoff/pending lists
+one open item of the project's own, erratum E2 in rev C, under which no check of the sign-off command fails. Release
+1.5 is commit 089c7da.
 
 ### Errata
 
@@ -79,9 +76,8 @@ Closed are the specification (doc/plan.rst, doc/interface.rst), the protocol mod
 (doc/design_review.rst), the RTL, the testbench and its reference model, and CI. All seven levels are closed through
 layout, their own checks, hand-off views (doc/integration.rst) and sign-off: rev A, rev B, both grades and the compact
 derivative in releases 1.0 to 1.4, the 64 KiB derivative in release 1.4, and rev C, with all the others again, in
-release 1.5. Revision 3, with errata E2 and E4 fixed in RTL, is closed in the four levels laid out anew through their
-flows, their own checks and every check of the sign-off command but the record, on the working tree (run rev3-02);
-its release, 1.6, is open. [doc/levels.rst](doc/levels.rst) gives the closure of each level. CI passed 33 of 33 steps
+release 1.5. Revision 3, with errata E2 and E4 fixed in RTL, is closed in the four levels laid out anew and signed off
+with all seven levels in release 1.6. [doc/levels.rst](doc/levels.rst) gives the closure of each level. CI passed 33 of 33 steps
 in 438 seconds from a clean clone of commit 7039d39 with an empty HOME, alone on the machine.
 
 Open:

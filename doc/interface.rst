@@ -179,7 +179,8 @@ than edge 6), when no older read of the same ID is outstanding and ``s_axi_rread
 ``s_axi_arready`` low rather than delay a hit that it has accepted. The block streams hits of two-beat reads at one line
 every two cycles, one beat a cycle, for as long as the master keeps AR valid and R ready.
 
-A read that misses, or that meets a line that is being filled, evicted or written through, completes later. A read of a
+A read that misses, or that meets a line that is being filled, evicted or written through, completes later, with no
+bound in cycles, since it waits for memory and for a line buffer and a way of its set. A read of a
 set whose four ways are all locked and that misses is served from memory through a line buffer without allocating a way.
 
 An uncorrectable data error in a beat of a hit gives SLVERR on that beat, with the data as read. A correctable error is
@@ -265,7 +266,8 @@ The tag check of a stash looks for a hit first.
 * A stash that hits writes its way, marks it dirty, and sets the lock bit if the hint is set. It never fails.
 * A stash that misses takes a victim: an invalid way if there is one, otherwise the unlocked way found first after a
   round-robin pointer that is shared by all sets. It writes the line into that way, marked dirty, and locked if the hint
-  is set. A dirty victim is evicted to memory first.
+  is set. A dirty victim is evicted to memory first. After a core reset the pointer names way 0, so the first
+  round-robin victim is way 1.
 * A stash that misses a set whose four ways are all locked writes its line through to memory (an INCR burst of two
   beats) and leaves the cache unchanged. If its lock hint is set, the lock has failed: the line address is entered in the
   overflow log, and the set's bit is set in the overflow bitmap. A stash without the hint is written through without a log
@@ -307,12 +309,15 @@ eviction            AW and W, INCR burst of two 16-byte beats from beat 0, all s
 write-through stash AW and W, as an eviction
 =================== =====================================================================================
 
+An eviction carries each beat corrected where it holds a single error, and as read where its error is uncorrectable.
+
 At most ``LINE_BUFFERS`` - 1 fills are outstanding at any time. A fill or stash is admitted only while one more line buffer
 stays free for an eviction. Misses with clean victims to different sets, each of them the oldest read of its ID, reach
 exactly ``LINE_BUFFERS`` - 1 outstanding fills while the memory holds back its responses.
 ``m_axi_rid`` and ``m_axi_bid`` route responses to their line buffer, and responses may return in any order across IDs. An
 eviction or write-through of a line completes at its B response, and every later fill of that line is issued after it.
-An error response on the master port is recorded in ``MEM_ERROR``; the data of a failed fill is installed as delivered.
+An error response on the master port is recorded in ``MEM_ERROR``; the data of a failed fill is installed as delivered,
+and the reads that it serves answer OKAY.
 
 Register ring
 -------------
@@ -351,7 +356,8 @@ The answer normally follows within 10 ``ring_clk`` cycles. The unlock queue hold
 Registers
 ~~~~~~~~~
 
-Reset values are 0 unless the table gives another.
+Reset values are 0 unless the table gives another. Bits that the table does not name read 0, and so do
+``OVERFLOW_LOG`` entries at or above the log count.
 
 ========= ================ ====== =====================================================================================
 address   name             access contents
@@ -364,7 +370,7 @@ address   name             access contents
 0x03      ``ECC_INJECT``   R/W    [0] arm data, [1] arm tag, [8:2] first bit, [15:9] second bit, [16] flip both
 0x04      ``UNLOCK``       R/W    write: [26:0] line address to unlock; read: [0] an unlock is waiting or in progress
 0x05      ``OVERFLOW``     R/W    [3:0] log entries, [4] log overrun, [8] stash fell back (every level but rev A; 0 in rev A);
-                                  write 1 to [0] clears the log, to [1] the bitmap, to [8] the stash bit
+                                  write 1 to [0] clears the log (its count, entries and overrun bit), to [1] the bitmap, to [8] the stash bit
 0x06      ``MEM_ERROR``    R/W    [0] fill error seen, [1] write error seen; write 1 to clear
 0x10-0x17 ``OVERFLOW_LOG`` R      entry n at 0x10 + n: [26:0] line address of the n-th failed lock since the log was cleared
 0x20-0x2F ``OVERFLOW_MAP`` R      word n at 0x20 + n: bit b is set n * 32 + b, 1 when a lock failed in that set;
@@ -381,7 +387,8 @@ Error counts and error address
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Data errors are counted in the beats that a read returns and in those that an eviction carries, once a beat for each
-class of error found in it. Tag errors are counted in every way that a lookup reads. A write hit is counted only when
+class of error found in it. A lookup counts one corrected and one uncorrectable tag error at most, however many of
+the ways that it reads hold one. A write hit is counted only when
 it poisons a half, as one uncorrectable data error, however many halves of either beat it poisons. Rev A, rev B and
 rev C never count a write hit (E2). ``ECC_ADDRESS`` holds the kind and line of the latest error.
 
@@ -431,7 +438,8 @@ Error injection
 
 ``ECC_INJECT`` corrupts the next write of the armed kind and then clears its arm bit. For data, the next write into the
 data array (a core write, a fill or a stash) stores its lowest-addressed 64-bit word with bit ``first`` of the code word
-(0 to 71, bits 64 to 71 being the check bits) inverted, and also bit ``second`` when ``flip both`` is set. For tags, the next tag write
+(0 to 71, bits 64 to 71 being the check bits) inverted, and also bit ``second`` when ``flip both`` is set. A bit named as both ``first`` and ``second`` is inverted once,
+and a data bit number above 71 inverts nothing. For tags, the next tag write
 stores its code word with those bits inverted. The tag code word has 28 bits in the 32 KiB levels (0 to 27, bits 22 to 27
 being the check bits) and 27 bits in the 64 KiB derivative (0 to 26, bits 21 to 26 being the check bits). A tag bit
 number above the code word inverts nothing. A single inverted bit is then corrected on every read, and two give an

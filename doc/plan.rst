@@ -205,8 +205,9 @@ Power grid
 ----------
 
 Metal5 and TopMetal1 carry the block grid, and TopMetal2 belongs to the chip. TopMetal1 stripes run north to south over
-the whole block and are its supply pins. Metal5 stripes run east to west, cross every macro's Metal4 supply pins and join
-the standard-cell rails. Static IR drop is judged with feed points where the chip's TopMetal2 will cross the TopMetal1
+the whole block and are its supply pins. Metal5 stripes are drawn only over the macros, where they run east to west,
+cross each macro's Metal4 supply pins and join the TopMetal1 stripes above. The standard-cell rails on Metal1 reach the
+TopMetal1 stripes through via stacks. Static IR drop is judged with feed points where the chip's TopMetal2 will cross the TopMetal1
 stripes, not over whole stripes. The specification allows 3% of each rail, and the block must stay within its share
 of 0.5%, which leaves 2.5% to the chip's drop to the feed points.
 

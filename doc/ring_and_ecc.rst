@@ -227,8 +227,10 @@ signal                                   from         to           scheme
 ======================================== ============ ============ =============================================
 
 The request fields are loaded at least one ``ring_clk`` cycle before ``request`` rises and are not loaded again until
-the access has ended, nor while the node's reset holds it (revision 3). The answer fields are loaded one ``clk`` cycle
-before ``acknowledge`` rises and are not loaded again until the next request has been seen.
+the access has ended, nor while the node's reset holds it (revision 3). The answer fields are loaded at the ``clk`` edge at
+which ``acknowledge`` rises (for an ``UNLOCK`` write, at the edge at which the write is performed, before the queue's take
+raises ``acknowledge``) and are not loaded again until the next request has been seen. The ring node takes them only
+once its two-flop synchronizer shows ``acknowledge``, so they are stable when taken.
 
 Resets
 ------

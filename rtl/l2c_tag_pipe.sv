@@ -555,7 +555,7 @@ module l2c_tag_pipe
   assign read_in_flight = (look_a_valid && look_a.kind == KIND_READ) || (transport_valid && transport.kind == KIND_READ) || (look_s_valid && look_s.kind == KIND_READ) || (decision_valid && decision.kind == KIND_READ);
 
   // ecc events
-  // Data errors count in beats that are returned or evicted, tag errors in every way that a lookup reads.
+  // Data errors count in beats that are returned or evicted, tag errors once a class for each lookup.
   assign first_cycle_count = look_s_valid && (next_decision.outcome == OUT_READ_HIT || next_decision.evict);
   assign second_cycle_count = decision_valid && ((decision.outcome == OUT_READ_HIT && decision.two_beats) || decision.evict);
   assign count_beat = issue_cycle ? second_cycle_count : first_cycle_count;

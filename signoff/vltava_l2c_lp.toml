@@ -75,7 +75,7 @@ reason = "core reset pin, asserted asynchronously and released through its two-f
 scheme = "qualified"
 from = ["u_regs.answer_status", "u_regs.answer_data"]
 to = ["u_ring_node.response_status", "u_ring_node.response_data"]
-reason = "answer fields are held from before the acknowledge rises until the request falls, and the ring node loads them only once its acknowledge synchronizer shows the flag"
+reason = "answer fields are loaded at the clk edge at which the acknowledge rises (for an unlock write, at the edge that performs it, before the take raises the acknowledge) and held until the next request is seen, and the ring node loads them only once its two-flop acknowledge synchronizer shows the flag"
 
 [[crossing]]
 scheme = "qualified"

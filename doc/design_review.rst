@@ -10,7 +10,8 @@ the plan*, rows C1 and C2 from the review of the compact derivative, section "Co
 M1 and M2 from the review of the 64 KiB derivative, section "64 KiB derivative at 120 MHz", and rows E1 to E3 and RC1
 to RC5 from the reading of rev B's RTL after release 1.4 and the review of rev C's plan, section "Rev C metal-only
 respin (errata E1 to E3)". Rows F1 to F4 and R3-1 to R3-5 come from the reading of release 1.5 and the review of the
-plan for revision 3, section "Revision 3 in the grades and derivatives (errata fixed in RTL)".
+plan for revision 3, section "Revision 3 in the grades and derivatives (errata fixed in RTL)". Row H1 comes from a
+case found after release 1.6, in which a stash waited for a way behind core misses to its set on every level.
 
 .. list-table::
    :header-rows: 1
@@ -414,6 +415,18 @@ plan for revision 3, section "Revision 3 in the grades and derivatives (errata f
      - ``grade/64k/sets.patch`` stays as it is for revision 1, and a rebased copy, ``rev3/64k/sets.patch``, goes into
        revision 3's folder, which no existing wildcard takes.
      - ``rev3/64k/sets.patch`` beside ``grade/64k/sets.patch``; ``K64_REVISION=1`` builds the level at revision 1
+   * - H1
+     - Three ways of a set locked, read misses to other lines of the set in every slot that they can take, and a
+       locking stash of a new line: the stash is retried while the free way has a fill in flight, and each time the
+       way frees a core miss takes it for its own fill. The stash was performed 159 cycles after its last beat, so
+       ``OVERFLOW`` read at 64 cycles showed no failure (rev A: a read of the line at 64 cycles missed). The
+       8-cycle patience held misses back only before admission, and the 64 cycles stated no condition on the memory.
+     - high
+     - Core misses are also retried from the first retry or wait of the oldest admitted stash until it is performed,
+       in ``l2c_line_buffers`` on every level. The ordering rule states a bound from the memory's fill and write
+       response latencies, derived in the pipeline notes (Line buffers).
+     - ``stash_among_set_misses`` in the bench's buffers test, failing on the earlier RTL (run stash-01); the seven
+       levels laid out again and signed off (run stash-02)
 
 The review of the low-power grade made two lesser points. Gating the ring node saves under 0.1 mW (133 flops at
 20 MHz) and its enables follow a port, so synthesis leaves ``u_ring_node`` ungated. A change judged at placement with rev B's activity misses

@@ -229,8 +229,13 @@ partial writes to one 64-bit word                    performed in order, no byte
 write, then a miss that evicts the written line      the eviction carries the written bytes
 stash and core write of one line, both in flight     order free; the line ends as either order leaves it
 stash and core read of one line, both in flight      the read returns the line before or after the stash, per beat
-stash, then read of the line                         a read accepted 64 cycles after the stash's last beat, with no
-                                                     other stash pending, returns the stashed data
+stash, then read of the line                         a read accepted 2 max(F + 240, W + 40) + 100 cycles after the
+                                                     stash's last beat, with no other stash pending, returns the
+                                                     stashed data, and a failed lock of the stash is in ``OVERFLOW``
+                                                     by then; F is the memory's longest time from a fill's ARVALID to
+                                                     its last R handshake, W its longest from a write's last W beat
+                                                     to its B handshake, and the bound holds while the cores keep
+                                                     RREADY and BREADY high and send only supported reads
 write-through stash, then read of the line           the read waits for the write-through to complete and returns the
                                                      stashed data from memory
 locking stash and unlock of one line                 the lock state follows acceptance order (below)

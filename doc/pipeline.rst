@@ -72,7 +72,8 @@ read       an older read of its ID is in the read table,     dropped, replayed w
 read       its line is in a line buffer                      waits for that buffer, or is served from it if the
                                                              buffer holds a line fetched without a way
 read       hit                                               R beats from the hit way
-read       miss, fewer than two free buffers                 dropped and replayed
+read       miss, fewer than two free buffers, or a stash     dropped and replayed
+           held back (Line buffers)
 read       miss, all four ways locked                        fill without a way; the read waits for the data
 read       miss, every unlocked way has a buffer in flight   dropped and replayed, no failure logged
 read       miss                                              the victim takes the new tag, valid and clean; fill,
@@ -180,11 +181,36 @@ memory              an eviction, write-through or merged line on its way to memo
 
 A fill or stash is admitted only while two buffers are free, so that one stays free for an eviction. At most
 ``LINE_BUFFERS`` - 1 fills are outstanding. A stash is admitted from the assembly register at an A edge at which no
-decision allocates and no memory beat is written into a buffer. Once a stash has waited 8 cycles in the assembly
-register, core misses are retried rather than given a buffer until the stash is admitted, so that the buffers freed by
-fills and evictions reach the stash and it is performed within the 64 cycles of the ordering rules. Fill data goes to the entry named by RID, the first beat
+decision allocates and no memory beat is written into a buffer. A stash is held back once it has waited 8 cycles in the assembly
+register, until it is admitted, and once the oldest admitted stash has been retried or made to wait, until it is
+performed. While a stash is held back, core misses are retried rather than given a buffer or a way, so that the buffers
+and ways that fills and evictions free reach the stash. A stash with no other stash pending is therefore performed
+within the bound of the ordering rules (:doc:`interface`, Ordering), which the table below derives for up to seven
+buffers (L) with the memory's latencies F and W defined there. Fill data goes to the entry named by RID, the first beat
 to the critical beat. Evictions and write-throughs leave as INCR bursts of two beats, one at a time, with AWID naming
 the buffer.
+
+================= =============== ================================================================================
+term              cycles          made of
+================= =============== ================================================================================
+patience          8               core misses still take buffers
+turn              22              one round of the other work: five grants, each after at most one new read's slot,
+                                  and one data slot of a write hit
+replay            178             a read's turn among at most eight reads of the table (eight turns), and the
+                                  registered replay candidate
+fill drain        F + 213         its AR behind L - 1 others, F, a turn and the slot of its array write, the held
+                                  state until its read has been replayed (178) and decided (4)
+write drain       W + 32          capture, its beats behind at most 2L others on the shared port, W
+admission         16              an A edge with no memory beat and no allocating decision once the buffers drain
+lookups           2 x 26          a turn and the four cycles to the decision, before and after the ways drain
+================= =============== ================================================================================
+
+With D the larger drain, the stash is performed within 2D + 76 cycles of its last beat, since the buffers drain once
+before it is admitted and the ways, whose fills and evictions began before it was held back, drain once more. The
+ordering rules state 2 max(F + 240, W + 40) + 100 cycles, which leaves 78 cycles for a held stash's wait on an older
+unlock of its line, the write-hit set rule and a full R queue. The bound is far above what is seen: with fills of 4 to
+24 cycles and read misses to the stash's set in every slot that they can take, stashes were performed at most about 60
+cycles after their last beat (run stash-01).
 
 The buffers have two read ports. The serve port feeds the select stage for a line fetched without a way. The other port
 is shared: an array write owns it in the issue cycle of every slot that it may be granted and in its second cycle, and

@@ -683,6 +683,16 @@ The line buffers now stop giving buffers to core misses once a stash has waited 
 buffers), and all 300 runs of rev A's sweep pass with that change, as do all 300 of rev B's (``make
 bench-revb-sweep``, seeds 1 to 100 at 5, 10 and 35%, on the patched copy of that RTL).
 
+An admitted stash could still wait for a way. The buffers run's case ``stash_among_set_misses`` locks three ways of a
+fresh set, sends read misses to 60 other lines of the set whenever the read table can take them, and stashes a locking
+line of the set among them, in 32 rounds: the even rounds with fills of 4 to 24 cycles, the odd ones with one fixed
+latency from 4 to 24 cycles, at which the slots that free the way repeat. At the bound of the ordering rules after the
+stash's last beat, which the model computes from the memory's settings, rev A reads the line and requires the stashed
+data as a hit, and the later levels read ``OVERFLOW`` and the log and require the failed lock. On the RTL before the
+mend it failed 2 of the 32 rounds on rev A and 1 on rev B, with the stash still waiting more than 600 cycles after
+its last beat. The model settles every stash at that bound, also in the random runs whose memory and masters hold
+their ready signals low, where the specification states no bound.
+
 The set count
 ~~~~~~~~~~~~~
 

@@ -132,6 +132,8 @@ module l2c_line_buffers
 
   logic [2:0]         admit_buffer;
   logic [3:0]         stash_waited;
+  logic               stash_patience_spent;
+  logic               stash_turned_back;
 
   logic [2:0]         stash_order [4];
   logic [2:0]         stash_count;
@@ -279,20 +281,33 @@ module l2c_line_buffers
   assign stash_take = stash_line_valid & issue_cycle & ~decision_allocates & ~read_valid & free_two & (stash_count != 3'd4);
 
   // stash starvation
-  // Core misses can take every buffer that frees for as long as they keep coming, and with four buffers a
-  // stash then waited over 200 cycles. Once a stash has waited STASH_PATIENCE cycles, misses get no buffer
-  // until it is admitted, which keeps a stash within the 64 cycles in which it must be performed.
+  // Core misses can take every buffer and every way that frees for as long as they keep coming, and a stash
+  // then waited hundreds of cycles, in the assembly register for a buffer or admitted for a way of its set.
+  // Misses get no buffer while a stash has waited STASH_PATIENCE cycles to be admitted, and from the first time
+  // that the oldest admitted stash is retried or made to wait until it is performed.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stash_waited <= '0;
     end else if (!stash_line_valid || stash_take) begin
       stash_waited <= '0;
-    end else if (!stash_starved) begin
+    end else if (!stash_patience_spent) begin
       stash_waited <= stash_waited + 4'd1;
     end
   end
 
-  assign stash_starved = stash_waited == 4'(STASH_PATIENCE);
+  assign stash_patience_spent = stash_waited == 4'(STASH_PATIENCE);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stash_turned_back <= 1'b0;
+    end else if (stash_done) begin
+      stash_turned_back <= 1'b0;
+    end else if (decision_valid && decision.kind == KIND_STASH && (decision.outcome == OUT_RETRY || decision.outcome == OUT_WAIT)) begin
+      stash_turned_back <= 1'b1;
+    end
+  end
+
+  assign stash_starved = stash_patience_spent | stash_turned_back;
 
   // stash order
   assign stash_done = decision_valid && decision.kind == KIND_STASH && (decision.outcome == OUT_STASH_WAY || decision.outcome == OUT_STASH_THROUGH);

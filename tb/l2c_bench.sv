@@ -1719,16 +1719,18 @@ package l2c_bench_pkg;
     endtask
 
     // A stash taken while read misses to fresh lines arrive in every second slot and fast memory returns their fills,
-    // so that an array write is ready in most of the other slots. The stash still gets its turn: a read accepted 64
-    // cycles after its last beat returns the stashed line.
+    // so that an array write is ready in most of the other slots. The stash still gets its turn: a read accepted at
+    // the settle bound after its last beat returns the stashed line.
     task stash_among_fills();
       bit [26:0] target;
       l2c_read stream[$];
       l2c_read read;
       l2c_stash stash;
       longint due;
+      int settle;
       store.read_latency_min = 1;
       store.read_latency_max = 3;
+      settle = store.stash_settle_cycles();
       target = fresh_line(fresh_set());
       @(negedge control.clk);
       for (int index = 0; index < 8; index++) begin
@@ -1738,14 +1740,14 @@ package l2c_bench_pkg;
       while (stream[4].accepted < 0)
         @(posedge control.clk);
       stash = issue_stash(target, 1'b0);
-      while (stash.last_beat < 0 || control.cycle < stash.last_beat + STASH_SETTLE_CYCLES - 6) begin
+      while (stash.last_beat < 0 || control.cycle < stash.last_beat + settle - 6) begin
         @(posedge control.clk);
         if (ar_queue.size() == 0) begin
           stream.push_back(make_read(address_of(fresh_line(fresh_set())), 4'(stream.size() % 15 + 1)));
           issue_read(stream[stream.size() - 1]);
         end
       end
-      due = stash.last_beat + STASH_SETTLE_CYCLES;
+      due = stash.last_beat + settle;
       while (control.cycle < due)
         @(posedge control.clk);
       read = make_read(address_of(target), 4'd0);
@@ -1764,6 +1766,171 @@ package l2c_bench_pkg;
       store.forget_settings();
     endtask
 
+    // a fresh set that holds no lock
+    function int unlocked_set();
+      int set;
+      set = fresh_set();
+      for (int step = 0; step < set_count && model.locked_count[set] != 0; step++)
+        set = fresh_set();
+      if (model.locked_count[set] != 0)
+        bench_fail("every set holds a lock");
+      return set;
+    endfunction
+
+    // Three ways of a set are locked, and two-beat read misses to 60 other lines of the set keep coming, so that each
+    // takes the free way in turn. A locking stash to the set, taken among them, must be performed by the settle bound
+    // after its last beat. In rev A it takes the fourth lock, and a read of its line accepted at the bound hits with
+    // the stashed data. From rev B on its lock fails, and OVERFLOW read at the bound already logs it.
+    task stash_among_set_misses();
+      string first_failure;
+      string failed_rounds;
+      int failures;
+      bit read_check;
+      int rounds;
+      first_failure = "";
+      failed_rounds = "";
+      failures = 0;
+      read_check = model.lock_capacity() == 4;
+      rounds = 32;
+      watchdog_cycles += rounds * 10000;
+      for (int round = 0; round < rounds; round++) begin
+        int set;
+        int after;
+        int depth;
+        int settle;
+        int next;
+        int open;
+        bit [26:0] locked[$];
+        bit [26:0] lines[$];
+        l2c_read stream[$];
+        l2c_read read;
+        l2c_stash stash;
+        longint due;
+        longint checked;
+        longint answered;
+        real edge_time;
+        real ring_period;
+        real bound_time;
+        bit [31:0] value;
+        string outcome;
+
+        // Even rounds take fills of 4 to 24 cycles. Odd rounds take one fixed latency, with which the slots
+        // that free the way repeat exactly, so that a stash that loses the way once would lose it to every miss.
+        store.read_latency_min = round % 2 == 0 ? 4 : 4 + 4 * (round / 2 % 6);
+        store.read_latency_max = round % 2 == 0 ? 24 : store.read_latency_min;
+        set = unlocked_set();
+        lock_set(set, 3, locked);
+        clear_overflow();
+        for (int index = 0; index < 60; index++)
+          lines.push_back(fresh_line(set));
+        after = 3 + round * 7 % 17;
+        settle = store.stash_settle_cycles();
+
+        // The read at the bound needs a free entry of the eight-entry read table, so in rev A seven misses at most
+        // are open, and each is issued as soon as one completes. Otherwise every miss is queued at once, which keeps
+        // ARVALID high.
+        depth = read_check ? 7 : lines.size();
+        next = 0;
+        stash = null;
+        due = -1;
+        @(negedge control.clk);
+        forever begin
+          open = 0;
+          foreach (stream[index])
+            if (!stream[index].done)
+              open++;
+          while (next < lines.size() && open < depth && (due < 0 || control.cycle < due - 3)) begin
+            stream.push_back(make_read(address_of(lines[next]), 4'(next % 15 + 1)));
+            issue_read(stream[next]);
+            next++;
+            open++;
+          end
+          if (stash == null && stream.size() > after && stream[after].accepted >= 0)
+            stash = issue_stash(fresh_line(set), 1'b1);
+          if (stash != null && stash.last_beat >= 0)
+            due = stash.last_beat + settle;
+          if (due >= 0 && control.cycle >= due - (read_check ? 1 : 30))
+            break;
+          @(posedge control.clk);
+        end
+
+        // check at the bound
+        outcome = "";
+        if (read_check) begin
+          int fills_before;
+          fills_before = store.fills(stash.line);
+          read = make_read(address_of(stash.line), 4'd0);
+          read.check = 0;
+          issue_read(read);
+          wait_read(read);
+          if (read.data.size() != 2 || read.data[0] != stash.data[0] || read.data[1] != stash.data[1])
+            outcome = "returned other data than the stash";
+          else if (read.first_beat - read.accepted > 6 || store.fills(stash.line) != fills_before)
+            outcome = $sformatf("missed, first beat %0d cycles after acceptance", read.first_beat - read.accepted);
+          checked = read.accepted;
+          $display("stash among set misses, round %0d: set %0d, stash after miss %0d, bound %0d, read of its line %s",
+                   round, set, after + 1, settle,
+                   $sformatf("accepted %0d cycles after the last beat, %s", checked - stash.last_beat,
+                             outcome == "" ? "hit" : outcome));
+          if (read.accepted < due)
+            bench_fail("the read of the stash's line was accepted before the settle bound");
+        end
+        else begin
+          if (model.overflow_entries != 1 || model.overflow_log[0] != stash.line)
+            bench_fail($sformatf("the model expected the locking stash of %h to set %0d to fail", stash.line, set));
+
+          // The frame goes out at the first ring edge from which the block samples it, one ring cycle later, at or
+          // after the bound, so that OVERFLOW cannot be read before the bound.
+          @(posedge control.ring_clk);
+          edge_time = $realtime;
+          @(posedge control.ring_clk);
+          ring_period = $realtime - edge_time;
+          bound_time = $realtime + (due - control.cycle) * period_ns;
+          while ($realtime + 2.0 * ring_period < bound_time)
+            @(posedge control.ring_clk);
+          checked = due + longint'(($realtime + 2.0 * ring_period - bound_time) / period_ns);
+          #1;
+          ring_read(REG_OVERFLOW, value);
+          answered = control.cycle;
+          if (value != model.overflow_register())
+            outcome = $sformatf("OVERFLOW reads %h, expected %h", value, model.overflow_register());
+          else begin
+            ring_read(REG_OVERFLOW_LOG, value);
+            if (value[26:0] != stash.line)
+              outcome = $sformatf("log entry 0 holds %h, expected %h", value[26:0], stash.line);
+          end
+          $display("stash among set misses, round %0d: set %0d, stash after miss %0d, bound %0d, OVERFLOW read %s",
+                   round, set, after + 1, settle,
+                   $sformatf("sampled %0d and answered %0d cycles after the last beat, %s", checked - stash.last_beat,
+                             answered - stash.last_beat, outcome == "" ? "failure logged" : outcome));
+        end
+        if (outcome != "") begin
+          if (failures == 0)
+            first_failure = $sformatf("round %0d, set %0d, %0d cycles after the stash's last beat (bound %0d): %s",
+                                      round, set, checked - stash.last_beat, settle, outcome);
+          failed_rounds = {failed_rounds, $sformatf(" %0d", round)};
+          failures++;
+        end
+
+        // the rest of the misses
+        while (next < lines.size()) begin
+          stream.push_back(make_read(address_of(lines[next]), 4'(next % 15 + 1)));
+          issue_read(stream[next]);
+          next++;
+        end
+        foreach (stream[index])
+          wait_read(stream[index]);
+        wait_idle();
+      end
+      if (failures > 0)
+        bench_fail($sformatf("stash among set misses: %s in %0d of %0d rounds%s, first in %s",
+                             "stash not performed by the settle bound", failures, rounds, failed_rounds,
+                             first_failure));
+      check_overflow("stash among set misses");
+      expect_write_throughs("stash among set misses");
+      store.forget_settings();
+    endtask
+
     task test_buffers();
       bit [26:0] dirty_sets[$];
       bit [26:0] lines[$];
@@ -1777,7 +1944,7 @@ package l2c_bench_pkg;
       int set;
       int evictions;
       bit [26:0] absent;
-      watchdog_cycles = 150000 + extra_sweep;
+      watchdog_cycles = 400000 + extra_sweep;
 
       // every buffer busy with clean victims: exactly LINE_BUFFERS - 1 fills outstanding
       store.read_latency_min = 300;
@@ -1873,6 +2040,7 @@ package l2c_bench_pkg;
       miss_stash_read_meet();
       meet_eviction_sweep();
       stash_among_fills();
+      stash_among_set_misses();
     endtask
 
     // resets of each domain alone

@@ -5,7 +5,9 @@ package l2c_ref_model_pkg;
   localparam longint NEVER = 64'h7fff_ffff_ffff_ffff;
   localparam int CANDIDATES = 8;
   localparam int RETIRED = 8;
-  localparam int STASH_SETTLE_CYCLES = 64;
+  localparam int STASH_SETTLE_FILL = 240;
+  localparam int STASH_SETTLE_WRITE = 40;
+  localparam int STASH_SETTLE_BASE = 100;
 
   localparam bit [1:0] RESP_OKAY = 2'd0;
   localparam bit [1:0] RESP_SLVERR = 2'd2;
@@ -232,6 +234,20 @@ package l2c_ref_model_pkg;
 
     function int writes(bit [26:0] line);
       return writes_of_line.exists(line) ? writes_of_line[line] : 0;
+    endfunction
+
+    // Cycles after a stash's last beat by which it is performed, from the longest fill and write response. A fill
+    // is due the latency after its AR handshake, and its beats are taken in the two cycles after that, and a write
+    // response is due the latency after the last W beat and taken in the cycle after.
+    function int stash_settle_cycles();
+      int fill;
+      int write_response;
+      int drain;
+      fill = read_latency_max + 2;
+      write_response = write_latency_max + 1;
+      drain = fill + STASH_SETTLE_FILL > write_response + STASH_SETTLE_WRITE ? fill + STASH_SETTLE_FILL :
+                                                                              write_response + STASH_SETTLE_WRITE;
+      return 2 * drain + STASH_SETTLE_BASE;
     endfunction
 
     function void forget_settings();

@@ -476,7 +476,7 @@ module vltava_l2c_tb;
 
       // stashes settle once the port has been idle long enough after the last beat
       if (bench.stash_unsettled.size() > 0 && stash_beat == 0 &&
-          control.cycle >= stash_last_beat + STASH_SETTLE_CYCLES) begin
+          control.cycle >= stash_last_beat + bench.store.stash_settle_cycles()) begin
         foreach (bench.stash_unsettled[index]) begin
           bench.model.complete(bench.stash_unsettled[index].op, control.cycle);
           bench.stash_unsettled[index].done = 1;

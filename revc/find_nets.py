@@ -258,10 +258,30 @@ if not take_found:
 roles["unlock_ready"], roles["unlock_take"], roles["unlock_take_n"] = take_found
 notes.append(f"unlock_ready = {take_found[0]}, unlock_take = {take_found[1]}, unlock_take_n = {take_found[2]}")
 
-# the acknowledge's own load of the take, which rev C gates; the lock manager's loads stay
+# the acknowledge's own load of the take, which rev C gates; the lock manager's loads stay. Repair can have put
+# buffers between the take and its loads, and such a buffer can feed the lock manager as well, so the loads are
+# followed through buffers to the gates.
+def loads_through_buffers(net):
+    found = []
+    pending = [net]
+    seen = set()
+    while pending:
+        current = pending.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        for name, pin in loads.get(current, []):
+            master, connections = instances[name]
+            if master.startswith("sg13g2_buf_"):
+                pending += [other for port, other in connections.items() if port in functions.get(master, {})]
+            else:
+                found.append((name, pin))
+    return found
+
+
 ack_cone = cone_nets(roles["acknowledge_d"], 3)
 pins = []
-for name, pin in loads.get(roles["unlock_take"], []):
+for name, pin in loads_through_buffers(roles["unlock_take"]):
     master, connections = instances[name]
     outputs = [net for port, net in connections.items() if port in functions.get(master, {})]
     if any(net in ack_cone for net in outputs):

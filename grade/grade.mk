@@ -12,8 +12,8 @@ G133_DESIGN = design_133.json
 G133_CONFIG = signoff/vltava_l2c_133.toml
 
 # rev A's mean clock arrival at the registers after its tree, at the slow corner on placement parasitics, which
-# the grades aim for at their roots so that their final insertion delay stays near rev A's 2.735 ns (run rev3-02)
-REVA_TREE_INSERTION = 3.107
+# the grades aim for at their roots so that their final insertion delay stays near rev A's 2.537 ns (run stash-02)
+REVA_TREE_INSERTION = 2.810
 
 # how far ahead of the registers the SRAMs are clocked, set from their read path at 7.5 ns, and the setup slack
 # that repair aims for

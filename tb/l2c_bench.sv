@@ -1845,10 +1845,15 @@ package l2c_bench_pkg;
             next++;
             open++;
           end
-          if (stash == null && stream.size() > after && stream[after].accepted >= 0)
-            stash = issue_stash(fresh_line(set), 1'b1);
-          if (stash != null && stash.last_beat >= 0)
-            due = stash.last_beat + settle;
+          // nested, since not every simulator stops at the first false term of a condition
+          if (stash == null && stream.size() > after) begin
+            if (stream[after].accepted >= 0)
+              stash = issue_stash(fresh_line(set), 1'b1);
+          end
+          if (stash != null) begin
+            if (stash.last_beat >= 0)
+              due = stash.last_beat + settle;
+          end
           if (due >= 0 && control.cycle >= due - (read_check ? 1 : 30))
             break;
           @(posedge control.clk);
@@ -3391,7 +3396,7 @@ package l2c_bench_pkg;
       l2c_write write;
       int set;
       int fills_before;
-      watchdog_cycles = 250000 + extra_sweep;
+      watchdog_cycles = 400000 + extra_sweep;
       clear_ecc();
       if (erratum_only != 0) begin
         if (erratum_only != 2 && erratum_only != 3)

@@ -18,7 +18,7 @@ bench-sweep: scripts/sweep_runs $(RTL_SOURCES) $(BENCH_FILES)
 # the request unit without its retry of a wait on a buffer freed since issue; passes only if the sweep then fails
 bench-sweep-bad: scripts/sweep_runs tests/cases/drop_wait_retry.py $(RTL_SOURCES) $(BENCH_FILES)
 	python3 tests/cases/drop_wait_retry.py rtl/files.f $(BENCH_SWEEP_DIR)/bad
-	@python3 scripts/sweep_runs --seeds 36:36 --lock-percents 35 --out $(BENCH_SWEEP_DIR)/bad/runs \
+	@python3 scripts/sweep_runs --seeds 15:15 --lock-percents 35 --out $(BENCH_SWEEP_DIR)/bad/runs \
 	    -- $(BENCH_RUN) -f $(BENCH_SWEEP_DIR)/bad/files.f > $(BENCH_SWEEP_DIR)/bad/sweep.log; status=$$?; \
 	    cat $(BENCH_SWEEP_DIR)/bad/sweep.log; \
 	    if [ $$status -ne 1 ] || ! grep -q 'no transfer on any port' $(BENCH_SWEEP_DIR)/bad/sweep.log; then \

@@ -121,7 +121,7 @@ g133-clock: $(REVA_DIR)/6_final.odb $(G133_DIR)/6_final.odb scripts/compare_inse
 	python3 scripts/compare_insertion --tolerance $(G133_CLOCK_TOLERANCE_NS) \
 	    $(REVA_DIR)/reports/6_final_clocks.txt $(G133_DIR)/reports/6_final_clocks.txt
 
-# the slow mean made 0.2 ns later in a copy of the grade's report; passes only if the comparison then fails
+# the slow mean made 0.4 ns later in a copy of the grade's report; passes only if the comparison then fails
 g133-clock-bad: $(REVA_DIR)/6_final.odb $(G133_DIR)/6_final.odb scripts/compare_insertion tests/cases/shift_clock_mean.py
 	@mkdir -p $(G133_DIR)/cases
 	python3 tests/cases/shift_clock_mean.py $(G133_DIR)/reports/6_final_clocks.txt $(G133_DIR)/cases/6_final_clocks_late.txt

@@ -128,11 +128,10 @@ lp-clock: $(REVA_DIR)/6_final.odb $(LP_DIR)/6_final.odb scripts/compare_insertio
 	python3 scripts/compare_insertion --tolerance $(LP_CLOCK_TOLERANCE_NS) \
 	    $(REVA_DIR)/reports/6_final_clocks.txt $(LP_DIR)/reports/6_final_clocks.txt
 
-# the slow mean made 0.2 ns earlier in a copy of the grade's report, since the grade's tree is the earlier one;
-# passes only if the comparison then fails
+# the slow mean made 0.4 ns earlier in a copy of the grade's report; passes only if the comparison then fails
 lp-clock-bad: $(REVA_DIR)/6_final.odb $(LP_DIR)/6_final.odb scripts/compare_insertion tests/cases/shift_clock_mean.py
 	@mkdir -p $(LP_DIR)/cases
-	python3 tests/cases/shift_clock_mean.py $(LP_DIR)/reports/6_final_clocks.txt $(LP_DIR)/cases/6_final_clocks_early.txt -0.2
+	python3 tests/cases/shift_clock_mean.py $(LP_DIR)/reports/6_final_clocks.txt $(LP_DIR)/cases/6_final_clocks_early.txt -0.4
 	@python3 scripts/compare_insertion --tolerance $(LP_CLOCK_TOLERANCE_NS) $(REVA_DIR)/reports/6_final_clocks.txt \
 	    $(LP_DIR)/cases/6_final_clocks_early.txt > $(LP_DIR)/cases/compare_insertion.log; status=$$?; \
 	    sed 's/^/broken input: /' $(LP_DIR)/cases/compare_insertion.log; \

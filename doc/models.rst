@@ -47,7 +47,7 @@ deadlock                                                a drained state with pen
 
 It leaves out the cycle timing of the pipeline (covered by the pipeline model), more than one set, the ECC paths,
 SLVERR bursts, R and B back-pressure, the overflow log contents, resets, error responses from memory, and the
-64-cycle rule for a stash followed by a read. At most two requests are in flight at once. The spare-buffer deadlock
+bound of the ordering rule for a stash followed by a read. At most two requests are in flight at once. The spare-buffer deadlock
 needs one request in flight for each buffer but one, so the admission rule is shown necessary with three buffers and
 three requests, and is checked as sufficient with four buffers and two requests. A
 cycle of states that never completes a request (livelock) is not checked.

@@ -75,8 +75,9 @@ Reference model
 
 The model keeps, for every byte of a line that a write or a stash has touched, the set of values that a read may return.
 Bytes that nothing has touched read as the memory controller holds them, and that memory starts with a value computed
-from each byte's address. A core write is performed at its B handshake. A stash counts as performed 64 cycles after its
-last beat, once no other stash is in the port, as the ordering table of the specification states. A read may return any
+from each byte's address. A core write is performed at its B handshake. A stash counts as performed at the bound of the
+ordering table of the specification after its last beat, once no other stash is in the port, with F and W taken from
+the memory's latency settings. A read may return any
 value allowed when it was accepted or that of any write or stash to the byte in flight while it was outstanding. A write
 and a stash that were in flight together may end in either order, so both results stay allowed until a later read
 settles which one the block took. A core reset empties the image, so reads afterwards return what memory holds. A line
@@ -192,8 +193,10 @@ run                                            what it checks                   
                                                of their own line at every eviction latency from 2 to 41
                                                cycles; a stash taken among read misses with fast memory, so
                                                that fills wait for the array in most free slots, and a read
-                                               of its line accepted 64 cycles after its last beat that
-                                               returns its data
+                                               of its line accepted at the ordering bound after its last
+                                               beat that returns its data; a locking stash among read misses
+                                               to its set with three ways locked, checked at the bound
+                                               (the line a hit in rev A, the failure logged from rev B on)
 ``+test=reset``                                core reset alone at eight points of a ring read (normal answer  R10
                                                or ``CORE_RESET``), an access during the sweep (``CORE_RESET``,
                                                not performed), a read, a write and a stash held through reset

@@ -120,21 +120,21 @@ Clocks
 
 ``clk`` and ``ring_clk`` each drive a tree inside the block, so the chip delivers them at the pins without balancing them
 to the block's sinks. The insertion delays below are measured by ``flow/clock_report.tcl`` from each pin to the
-registers' clock pins, late at the slow corner and early at the fast one, with derates, on rev A's layout after hold
-repair (run flow-16). Rev B keeps the same tree.
+registers' clock pins, late at the slow corner and early at the fast one, with derates, on rev A's final layout (run
+stash-02). Rev B and rev C keep the same tree.
 
 ============ ================= ================ ================== ================ =================
 clock        sinks             slow, mean (ns)  slow, range (ns)   slow, skew (ns)  fast, mean; skew
 ============ ================= ================ ================== ================ =================
-``clk``      6,587 registers   2.735            2.521 to 2.989     0.468            1.060; 0.196
-``clk``      8 clock gates     1.094            0.993 to 1.187     0.194            0.426; 0.068
-``ring_clk`` 133 registers     0.469            0.457 to 0.480     0.023            0.184; 0.008
+``clk``      6,592 registers   2.537            2.430 to 2.688     0.257            0.970; 0.111
+``clk``      8 clock gates     0.891            0.829 to 0.988     0.159            0.342; 0.055
+``ring_clk`` 133 registers     0.492            0.460 to 0.500     0.040            0.193; 0.016
 ============ ================= ================ ================== ================ =================
 
-The 16 SRAMs are clocked from an earlier level of the tree, 0.296 to 0.633 ns (mean 0.497) ahead of the mean arrival at
-the registers at the slow corner and 0.082 to 0.242 ns at the fast one. Because the port budgets count from the mean
+The 16 SRAMs are clocked from an earlier level of the tree, 0.403 to 0.622 ns (mean 0.502) ahead of the mean arrival at
+the registers at the slow corner and 0.154 to 0.242 ns at the fast one. Because the port budgets count from the mean
 arrival at the registers, a neighbour whose registers are clocked at the same time as the block's sees them as written.
-The chip's tree must therefore deliver ``clk`` to the block's pin about 2.74 ns (slow) and 1.06 ns (fast) ahead of the
+The chip's tree must therefore deliver ``clk`` to the block's pin about 2.54 ns (slow) and 0.97 ns (fast) ahead of the
 neighbours' register clocks, or take the difference out of the budgets.
 
 Resets
@@ -151,26 +151,25 @@ functional mode. The table gives the worse of the two flops.
 ============================= ================ ========== ============== ========== ==============
 level                         reset            slow (ns)  recovery (ns)  fast (ns)  recovery (ns)
 ============================= ================ ========== ============== ========== ==============
-rev A, B and C                ``rst_n``        2.044      0.202          0.906      0.077
-rev A, B and C                ``ring_rst_n``   0.310      0.235          0.126      0.087
-133 MHz grade, revision 3     ``rst_n``        1.080      0.223          0.448      0.083
-133 MHz grade, revision 3     ``ring_rst_n``   0.125      0.206          0.053      0.078
-low-power grade, revision 3   ``rst_n``        1.561      0.217          0.663      0.082
-low-power grade, revision 3   ``ring_rst_n``   0.162      0.216          0.068      0.081
-compact, revision 3           ``rst_n``        2.059      0.220          0.904      0.083
-compact, revision 3           ``ring_rst_n``   0.165      0.216          0.068      0.081
-64 KiB, revision 3            ``rst_n``        2.108      0.217          0.826      0.081
-64 KiB, revision 3            ``ring_rst_n``   0.187      0.240          0.077      0.088
+rev A, B and C                ``rst_n``        1.945      0.199          0.848      0.076
+rev A, B and C                ``ring_rst_n``   0.124      0.201          0.053      0.077
+133 MHz grade, revision 3     ``rst_n``        1.492      0.212          0.617      0.080
+133 MHz grade, revision 3     ``ring_rst_n``   0.121      0.201          0.051      0.077
+low-power grade, revision 3   ``rst_n``        1.459      0.201          0.603      0.077
+low-power grade, revision 3   ``ring_rst_n``   0.306      0.218          0.122      0.082
+compact, revision 3           ``rst_n``        2.624      0.196          1.169      0.076
+compact, revision 3           ``ring_rst_n``   0.124      0.207          0.052      0.079
+64 KiB, revision 3            ``rst_n``        2.070      0.210          0.834      0.080
+64 KiB, revision 3            ``ring_rst_n``   0.153      0.230          0.066      0.086
 ============================= ================ ========== ============== ========== ==============
 
-The figures of rev A are from its final layout (run flow-16), rev B's from its final layout (run eco-03), whose reset
-nets are rev A's, and rev C's from the same, since rev C's changes join two spare flops to the core reset's tree after
-its synchronizer and leave the nets from the pins to the synchronizers as rev A's, and the other four levels' from
-their revision 3 layouts (run rev3-02). ``rst_n`` crosses the
+The figures are from the final layouts of the release run on commit c4cf04f (run signoff-09-release-1.7). Rev B's
+and rev C's came out equal to rev A's, since their changes join spare flops to the core reset's tree after its
+synchronizer and leave the nets from the pins to the synchronizers as they are. ``rst_n`` crosses the
 strip from the north centre to the core synchronizer through a chain of buffers. The timing models state each reset as
-a recovery arc against its clock pin, which counts the clock's latency at the synchronizer, so they give 2.38 ns
-(``rst_n``) and 0.37 ns (``ring_rst_n``) more slack at the slow corner than the block's bound on rev A's final layout
-(``make handoff-compare``, run eco-03). A chip that releases the reset on ``clk`` can use the arc as it stands. A chip
+a recovery arc against its clock pin, which counts the clock's latency at the synchronizer, so on rev A's layout of release 1.2 they gave 2.38 ns
+(``rst_n``) and 0.37 ns (``ring_rst_n``) more slack at the slow corner than the block's bound (``make
+handoff-compare``, run eco-03); this comparison was not run again on the new layouts. A chip that releases the reset on ``clk`` can use the arc as it stands. A chip
 that treats the reset as asynchronous bounds its own reset net and adds the delays above. Neither reset has a removal
 check.
 
@@ -191,8 +190,8 @@ DEF into ``signoff/feed_points.toml``. The chip must provide straps at least tha
 
 The drops of the chip and of the block add. The specification allows 3% of each rail, of which the block claims 0.5%
 and leaves 2.5% for the chip's drop from its supplies to the feed points. The sign-off holds every level of the block
-to its 0.5% on each rail. The sign-off command's run on rev A's final layout measured 0.157% (1.88 mV) on the worse
-rail (run flow-16, sign-off run lb4-e). Rev B is signed off with the same feed points.
+to its 0.5% on each rail. The sign-off command's run on rev A's final layout measured 0.125% (1.50 mV) on the worse
+rail (run signoff-09-release-1.7). Rev B and rev C are signed off with the same feed points.
 
 Fill and density
 ----------------
@@ -204,18 +203,17 @@ together with the chip's straps and fill over it.
 
 The block is filled from Activ to TopMetal1 by ``flow/gds_fill.py``, which prints each layer's density over the die
 after fill. The layers below Metal1 are filled once, in rev A, and rev B takes that fill as it is. The fill step of rev
-A's final layout (run flow-16) gave, as a share of the die:
+A's final layout (run stash-02) gave, as a share of the die:
 
 =========== ============= =========== ============= =========== =============
 layer       density       layer       density       layer       density
 =========== ============= =========== ============= =========== =============
-Activ       41.8%         Metal1      46.4%         Metal4      44.1%
-GatPoly     20.6%         Metal2      43.3%         Metal5      39.6%
-TopMetal2   0% (chip's)   Metal3      42.4%         TopMetal1   43.6%
+Activ       41.7%         Metal1      46.4%         Metal4      44.7%
+GatPoly     20.6%         Metal2      44.0%         Metal5      40.1%
+TopMetal2   0% (chip's)   Metal3      42.7%         TopMetal1   43.6%
 =========== ============= =========== ============= =========== =============
 
-Rev B's fill step gave the same figures on every layer but Metal4, 44.0%, where its new wires took the place of some
-fill (run eco-03).
+The fill steps of rev B and rev C gave the same figures on every layer.
 
 Scan
 ----
@@ -279,7 +277,7 @@ ring reset just after a held        E1                               rev C)
 pins, cells, placement, clock tree  rev A's                          the same
 layers below Metal1, fill included  rev A's                          the same (``make revc-compare`` against rev A
                                                                      and rev B)
-Metal1 and above, with their vias   rev B's                          changed where eight spare cells are joined
+Metal1 and above, with their vias   rev B's                          changed where nine spare cells are joined
 =================================== ================================ ================================================
 
 Software reads ``INFO`` [15:12] to know the stepping, and keeps the workarounds of :doc:`interface` (Errata) for every
@@ -297,7 +295,7 @@ again through its own flow, with the name, outline, signal pins, pin order, supp
 constraints and port budgets of its release. The two grades therefore drop in for rev A, rev B and rev C, and every
 level drops in for its own release, so the chip changes no wire, and the timing models keep the same pins and
 interfaces, with the figures of the new layout. ``make handoff`` writes their views as before. The figures in the
-sections of these levels below are those of their revision 3 layouts (run rev3-02).
+sections of these levels below are those of their revision 3 layouts (run stash-02).
 
 =================================== ======================= ======================= ==================================
 item                                releases up to 1.5      rev C                   revision 3
@@ -341,17 +339,17 @@ item                                120 MHz block                    133 MHz gra
 ``clk`` in ``func``                 8.333 ns                         7.5 ns
 crossing and reset bounds           8.333 ns                         7.5 ns
 port budgets at the pins            3.3, 3.75, 4.5 and 20 ns         the same
-``clk`` insertion, mean, slow       2.735 ns (2.521 to 2.989)        2.831 ns (2.585 to 2.970)
-``clk`` insertion, mean, fast       1.060 ns                         1.096 ns
-SRAM clock advance, slow            0.296 to 0.633 ns                0.373 to 0.680 ns
-power, sustained workload           90.85 mW                         99.21 mW
-static IR drop, worse rail          0.157% (1.88 mV)                 0.219% (2.63 mV)
+``clk`` insertion, mean, slow       2.537 ns (2.430 to 2.688)        2.444 ns (2.209 to 2.723)
+``clk`` insertion, mean, fast       0.970 ns                         0.963 ns
+SRAM clock advance, slow            0.403 to 0.622 ns                0.337 to 0.598 ns
+power, sustained workload           89.60 mW                         98.19 mW
+static IR drop, worse rail          0.125% (1.50 mV)                 0.157% (1.88 mV)
 function                            rev A, rev B or rev C            revision 3
 =================================== ================================ ================================================
 
-The grade's tree puts the mean arrival at the registers 0.096 ns later than rev A's at the slow corner and 0.036 ns
-at the fast, within the 0.15 ns that lets the chip's tree serve either grade, with three buffers at the tree's root
-that the flow adds to hold it there (run rev3-02), so the chip delivers ``clk`` to the pin as for the 120 MHz block
+The grade's tree puts the mean arrival at the registers 0.093 ns earlier than rev A's at the slow corner and 0.007 ns
+at the fast, within the 0.15 ns that lets the chip's tree serve either grade, with four buffers at the tree's root
+that the flow adds to hold it there (run stash-02), so the chip delivers ``clk`` to the pin as for the 120 MHz block
 and the neighbours keep their budgets. The power is that of the sign-off command's run on the workload at 7.5 ns, the
 typical corner (1.2 V, 25 C), and rises with the clock; the drop stays within the block's 0.5% share. The timing
 models are written as for rev A, each corner in a session of its own, and are not interchangeable with the 120 MHz
@@ -371,19 +369,22 @@ item                                120 MHz block                    low-power g
 ``clk`` in ``func``                 8.333 ns                         the same
 port budgets at the pins            3.3, 3.75, 4.5 and 20 ns         the same
 clock gates                         8, in the line buffers           360: the same 8 and 352 inferred by synthesis
-``clk`` insertion, mean, slow       2.735 ns (2.521 to 2.989)        2.769 ns (2.537 to 3.098)
-``clk`` insertion, mean, fast       1.060 ns                         1.076 ns
-``clk`` skew at the registers       0.468 ns slow, 0.196 ns fast     0.562 ns slow, 0.162 ns fast
-SRAM clock advance, slow            0.296 to 0.633 ns                0.341 to 0.633 ns
-power, sustained workload           90.85 mW (rev A), 90.86 (rev B)  78.65 mW
-static IR drop, worse rail          0.157% (1.88 mV)                 0.097% (1.16 mV)
+``clk`` insertion, mean, slow       2.537 ns (2.430 to 2.688)        3.228 ns (3.065 to 3.417)
+``clk`` insertion, mean, fast       0.970 ns                         1.238 ns
+``clk`` skew at the registers       0.257 ns slow, 0.111 ns fast     0.352 ns slow, 0.144 ns fast
+SRAM clock advance, slow            0.403 to 0.622 ns                0.387 to 0.601 ns
+power, sustained workload           89.60 mW (rev A)                 78.90 mW
+static IR drop, worse rail          0.125% (1.50 mV)                 0.208% (2.49 mV)
 function                            rev A, rev B or rev C            revision 3
 =================================== ================================ ================================================
 
-The grade's figures are from revision 3's final layout and its sign-off run on the working tree (run rev3-02). Its mean
-insertion delay at the registers is 0.034 ns later than rev A's at the slow corner and 0.016 ns at the fast one, within
-the 0.15 ns that lets the chip's tree serve every level, so the chip delivers ``clk`` as for the 120 MHz block. The
-gated and ungated registers have the same mean within 0.029 ns (2.782 and 2.753 ns slow), and the spread over all registers is wider than rev A's, which the block's own hold repair covers. Nothing of
+The grade's figures are from revision 3's final layout (run stash-02), and its sign-off figures from the release run
+on commit c4cf04f (run signoff-09-release-1.7). Its mean insertion delay at the registers is 0.691 ns later than rev
+A's at the slow corner and 0.268 ns at the fast one, outside the 0.15 ns that lets the chip's tree serve every level,
+and the miss stands in ``signoff/pending`` under ``lp-clock-insertion``. A chip that uses the grade must deliver
+``clk`` to its pin about 3.23 ns (slow) and 1.24 ns (fast) ahead of the neighbours' register clocks, or take the
+difference out of the budgets. The gated and ungated registers have the same mean (3.228 ns slow), and the spread
+over all registers is wider than rev A's, which the block's own hold repair covers. Nothing of
 the gates is seen at the pins: every gate opens in shift with ``scan_en``, and the scan chains, their order and
 ``scan_in`` and ``scan_out`` are as in the other levels. The power is the sign-off command's on the workload at the
 typical corner (1.2 V, 25 C). The grade's timing models are written as for rev A, and a chip that uses the grade must
@@ -410,9 +411,9 @@ east pins (118), Metal3, 1.68 um    y 414.12 to 610.68 um            the same or
 supply pins                         54 VDD and 54 VSS TopMetal1      the same stripes, 805.14 um long
                                     stripes, 37.8 um pitch
 feed points                         324 VDD and 270 VSS              216 VDD and 216 VSS
-``clk`` insertion, mean, slow       2.735 ns (2.521 to 2.989)        2.466 ns (2.306 to 2.744)
-``clk`` insertion, mean, fast       1.060 ns                         0.929 ns (0.859 to 1.062)
-SRAM clock advance, slow            0.296 to 0.633 ns                0.341 to 0.660 ns
+``clk`` insertion, mean, slow       2.537 ns (2.430 to 2.688)        2.357 ns (2.190 to 2.717)
+``clk`` insertion, mean, fast       0.970 ns                         0.882 ns (0.815 to 1.032)
+SRAM clock advance, slow            0.403 to 0.622 ns                0.307 to 0.639 ns
 function                            rev A, rev B or rev C            revision 3
 =================================== ================================ ================================================
 
@@ -428,10 +429,10 @@ The chip's TopMetal2 straps, every 180 um from y = 90 um (VDD) and y = 180 um (V
 only from y = 630 um up to their northern end, so the largest drop stands in the north gap of the macro row, under the
 ``s_axi_`` pins.
 
-The derivative's tree puts the mean arrival at the registers 0.27 ns earlier than rev A's at the slow corner and 0.13
-ns earlier at the fast one, and 0.08 and 0.02 ns earlier than at revision 1. The chip's tree delivers ``clk`` to the
-pin about 2.47 ns (slow) and 0.93 ns (fast) ahead of the neighbours' register clocks, or takes the difference out of
-the budgets. The figures are from the flow's clock report of revision 3's final layout (run rev3-02). The derivative's timing models are written as for rev A, and a chip that
+The derivative's tree puts the mean arrival at the registers 0.18 ns earlier than rev A's at the slow corner and 0.09
+ns earlier at the fast one. The chip's tree delivers ``clk`` to the pin about 2.36 ns (slow) and 0.88 ns (fast) ahead
+of the neighbours' register clocks, or takes the difference out of the budgets. The figures are from the flow's clock
+report of revision 3's final layout (run stash-02). The derivative's timing models are written as for rev A, and a chip that
 uses it must time the block with them.
 
 64 KiB derivative
@@ -457,11 +458,11 @@ east pins (118), Metal3, 1.68 um    y 414.12 to 610.68 um            the same or
 supply pins                         54 VDD and 54 VSS TopMetal1      the same stripes, 1,315.44 um long
                                     stripes, 37.8 um pitch
 feed points                         324 VDD and 270 VSS              378 VDD and 378 VSS
-``clk`` insertion, mean, slow       2.735 ns (2.521 to 2.989)        2.053 ns (1.838 to 2.206)
-``clk`` insertion, mean, fast       1.060 ns                         0.796 ns (0.750 to 0.853)
-SRAM clock advance, slow            0.296 to 0.633 ns                0.502 to 0.782 ns, set by kind
+``clk`` insertion, mean, slow       2.537 ns (2.430 to 2.688)        2.537 ns (2.346 to 2.709)
+``clk`` insertion, mean, fast       0.970 ns                         0.960 ns (0.906 to 1.039)
+SRAM clock advance, slow            0.403 to 0.622 ns                0.345 to 0.749 ns, set by kind
 first ready after ``rst_n`` rises   259 cycles (257 in test mode)    515 cycles (513 in test mode)
-power on the workload               90.86 mW (rev B)                 93.21 mW, of which 44.24 mW in the SRAMs
+power on the workload               89.60 mW (rev A)                 93.45 mW, of which 44.24 mW in the SRAMs
 function                            rev A, rev B or rev C            revision 3, 512 sets
 =================================== ================================ ================================================
 
@@ -476,11 +477,10 @@ The chip's TopMetal2 straps, every 180 um from y = 90 um (VDD) and y = 180 um (V
 which ``scripts/feed_points`` writes from the routed DEF. VSS's stripes are fed only from y = 180 um down to their
 southern end, and the largest drop stands there, in the south gap of the macro row under the ``m_axi_`` pins.
 
-The derivative's tree puts the mean arrival at the registers 0.68 ns earlier than rev A's at the slow corner and 0.26
-ns earlier at the fast one, and 0.60 and 0.23 ns earlier than at revision 1, whose tree was deeper. The chip's tree
-delivers ``clk`` to the pin about 2.05 ns (slow) and 0.80 ns (fast) ahead of the neighbours' register clocks, or takes
-the difference out of the budgets, so a chip that moves from the derivative's release 1.5 to revision 3 balances
-``clk`` again. The figures are from the flow's clock report of revision 3's final layout (run rev3-02). The 1024-word
-macros take more energy for each access, so the derivative draws 2.35 mW more than rev B on the same workload, with 44.24 mW in its SRAMs against 40.6 mW in rev A's, at the typical
+The derivative's mean arrival at the registers equals rev A's at the slow corner and is 0.01 ns earlier at the fast
+one. The chip's tree delivers ``clk`` to the pin about 2.54 ns (slow) and 0.96 ns (fast) ahead of the neighbours'
+register clocks, or takes the difference out of the budgets. The figures are from the flow's clock report of revision
+3's final layout (run stash-02). The 1024-word
+macros take more energy for each access, so the derivative draws 3.85 mW more than rev A on the same workload, with 44.24 mW in its SRAMs against 40.6 mW in rev A's, at the typical
 corner (1.2 V, 25 C) by the sign-off command's power check. The derivative's timing models are written as for rev A, and a chip that uses it must
 time the block with them.

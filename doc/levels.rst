@@ -28,10 +28,8 @@ own checks and the flow's reports named in each table. Every run named here has 
 Rev A
 -----
 
-Figures are from the record run of ``make signoff`` on commit 83f7814, which the release run on commit 1eb8e23 repeated
-to the same values (run signoff-04-release-1.2), on the layout of run flow-16-tag-word-flops, which the flow rebuilt
-byte for byte. The runs of releases 1.0 and 1.1 on the same layout gave the same figures, and the release run of commit
-319c281 matched them (run signoff-05-release-1.3).
+Figures are those of the layout of run stash-02, and the sign-off figures are from the release run of ``make
+signoff`` on commit c4cf04f (run signoff-09-release-1.7).
 
 .. list-table::
    :header-rows: 1
@@ -43,11 +41,11 @@ byte for byte. The runs of releases 1.0 and 1.1 on the same layout gave the same
      - source
    * - core clock
      - 120 MHz, 250 ps setup uncertainty
-     - setup slack +0.358 ns
+     - setup slack +0.515 ns
      - sign-off ``slack``
    * - hold
      - 50 ps uncertainty, and at least +0.05 ns at the fast corner for rev B
-     - hold slack +0.079 ns (fast corner)
+     - hold slack +0.080 ns (fast corner)
      - sign-off ``slack``
    * - ring clock, scan shift
      - 20 MHz asynchronous, 25 MHz
@@ -67,11 +65,11 @@ byte for byte. The runs of releases 1.0 and 1.1 on the same layout gave the same
      - bench ``+test=workload``
    * - size
      - about 30,000 cells, 16 SRAMs
-     - 32,327 standard cells and 16 SRAMs after synthesis, ``LINE_BUFFERS`` = 4
+     - 32,512 standard cells and 16 SRAMs after synthesis, ``LINE_BUFFERS`` = 4
      - sign-off ``size``
    * - starting utilization
      - 52%
-     - 51.92% (macros included)
+     - 51.96% (macros included)
      - ``make floorplan-check``
    * - outline
      - strip of about 4:1, die at most 4,210,000 um2
@@ -79,15 +77,15 @@ byte for byte. The runs of releases 1.0 and 1.1 on the same layout gave the same
      - ``make floorplan-check``, sign-off goal ``die_area_um2``
    * - static IR drop
      - within 0.5% on each rail, the block's share of 3%
-     - 0.157% (1.88 mV) on the worse rail, fed where the chip's TopMetal2 crosses
+     - 0.125% (1.50 mV) on the worse rail, fed where the chip's TopMetal2 crosses
      - sign-off ``ir``
    * - spare cells
      - about 2% of cell area, every cell within 100 um
-     - 2.26%, farthest cell 98.0 um
+     - 2.28%, farthest cell 96.4 um
      - ``make spares-check`` on the routed DEF
    * - lock check (design review R5)
      - at least 2 ns of slack, slow corner with maximum RC
-     - +3.465 ns
+     - +3.213 ns
      - ``make lock-margin-check``
    * - DRC and LVS
      - clean, no waiver
@@ -103,7 +101,7 @@ byte for byte. The runs of releases 1.0 and 1.1 on the same layout gave the same
      - sign-off ``mutants``
    * - power
      - no limit
-     - 90.85 mW on the sustained workload, 40.6 mW of it in the SRAMs
+     - 89.60 mW on the sustained workload, 40.6 mW of it in the SRAMs
      - sign-off ``power``
 
 Rev A is closed through the flow from synthesis through scan, floorplan, power grid, placement, spare cells, clock
@@ -121,13 +119,14 @@ adds 77 cells. The floorplan keeps the outline for every later netlist.
 
 The kit's density rules are not run at block level, because their global TopMetal2 minimum (TM2.c) can only be met by
 the chip, which owns TopMetal2 over the block. The block draws no TopMetal2, which ``make gds-layers-check`` checks, and
-is filled from Activ to TopMetal1. After fill, as a share of the die (fill step of run flow-16):
+is filled from Activ to TopMetal1. After fill, as a share of the die (fill step of run stash-02, the same in rev B and
+rev C):
 
-======== ======== ======== ======== ======== ==================== ======== ========== ==========
-Activ    GatPoly  Metal1   Metal2   Metal3   Metal4               Metal5   TopMetal1  TopMetal2
-======== ======== ======== ======== ======== ==================== ======== ========== ==========
-41.8%    20.6%    46.4%    43.3%    42.4%    44.1% (rev B 44.0%)  39.6%    43.6%      0%
-======== ======== ======== ======== ======== ==================== ======== ========== ==========
+======== ======== ======== ======== ======== ======== ======== ========== ==========
+Activ    GatPoly  Metal1   Metal2   Metal3   Metal4   Metal5   TopMetal1  TopMetal2
+======== ======== ======== ======== ======== ======== ======== ========== ==========
+41.7%    20.6%    46.4%    44.0%    42.7%    44.7%    40.1%    43.6%      0%
+======== ======== ======== ======== ======== ======== ======== ========== ==========
 
 .. list-table::
    :header-rows: 1
@@ -162,8 +161,8 @@ Activ    GatPoly  Metal1   Metal2   Metal3   Metal4               Metal5   TopMe
 Rev B
 -----
 
-Figures are from the same record and release runs as rev A's (runs signoff-04-release-1.2 and signoff-05-release-1.3).
-The changes, the spare cells they use and the lock check of the changed layout are recorded in run eco-03-final-layout.
+Figures are those of the change scripts on rev A's layout of run stash-02, and the sign-off figures are from the
+release run on commit c4cf04f (run signoff-09-release-1.7).
 
 .. list-table::
    :header-rows: 1
@@ -175,7 +174,7 @@ The changes, the spare cells they use and the lock check of the changed layout a
      - source
    * - metal-only
      - no cell added, removed, moved or resized
-     - 0, 0, 0 and 0, with 34 spare cells used and 83 nets rerouted
+     - 0, 0, 0 and 0, with 33 spare cells used and 74 nets rerouted
      - sign-off goals, ``frozen``
    * - frozen
      - placement, base layers, clock tree, ports, pins, pin order and outline of rev A
@@ -183,7 +182,7 @@ The changes, the spare cells they use and the lock check of the changed layout a
      - sign-off ``frozen``
    * - layers below Metal1
      - identical to rev A, fill included
-     - identical, 107,579 shapes and 89,074 instances
+     - identical, 107,451 shapes and 89,792 instances
      - ``make revb-compare``
    * - function
      - the patched RTL
@@ -195,7 +194,7 @@ The changes, the spare cells they use and the lock check of the changed layout a
      - sign-off ``slack``
    * - lock check
      - positive
-     - +2.278 ns
+     - +2.641 ns
      - flow report of the changed layout
    * - DRC and LVS
      - clean, no waiver
@@ -247,9 +246,9 @@ check the result.
 Rev C
 -----
 
-Figures are from the record run of release 1.5, ``make signoff`` on commit 089c7da (run signoff-07-release-1.5),
-which signed rev C off and recorded its figures; the earlier sign-off run on the working tree gave the same. The changes, the spare cells they use, the timing of each changed path and
-the forms of E2 that missed rev A's limits are recorded in run eco-04-rev-c.
+Figures are those of the change scripts on rev B's layout of run stash-02, and the sign-off figures are from the
+release run on commit c4cf04f (run signoff-09-release-1.7). The forms of E2's fix that missed rev A's limits are
+recorded in run eco-04-rev-c.
 
 .. list-table::
    :header-rows: 1
@@ -261,7 +260,7 @@ the forms of E2 that missed rev A's limits are recorded in run eco-04-rev-c.
      - source
    * - metal-only
      - no cell added, removed, moved or resized
-     - 0, 0, 0 and 0, with 8 spare cells used and 32 nets rerouted
+     - 0, 0, 0 and 0, with 9 spare cells used and 29 nets rerouted
      - sign-off goals, ``frozen``
    * - frozen
      - placement, base layers, clock tree, ports, pins, pin order and outline of rev B
@@ -269,7 +268,7 @@ the forms of E2 that missed rev A's limits are recorded in run eco-04-rev-c.
      - sign-off ``frozen``
    * - layers below Metal1
      - identical to rev A and to rev B, fill included
-     - identical to both, 107,579 shapes and 89,074 instances
+     - identical to both, 107,451 shapes and 89,792 instances
      - ``make revc-compare``
    * - function
      - rev B's RTL with the patches for E1, E3 and ``INFO`` revision 2
@@ -285,7 +284,7 @@ the forms of E2 that missed rev A's limits are recorded in run eco-04-rev-c.
      - sign-off ``slack``, goals
    * - lock check
      - at least 2 ns
-     - +2.278 ns
+     - +2.641 ns
      - flow report of the changed layout
    * - DRC and LVS
      - clean, no waiver
@@ -346,10 +345,8 @@ Open on rev C:
 133 MHz grade
 -------------
 
-Figures are those of revision 3's layout, from the sign-off run and the grade's own checks on the working tree at
-commit 7039d39 (run rev3-02), where the sign-off run passed every check but ``record``, whose figures were those of
-release 1.5 at revision 1. The closure at revision 1 is recorded in runs grade-01 to grade-03. Timing is at the corners
-of rev A, with ``clk`` at 7.5 ns.
+Figures are those of revision 3's layout of run stash-02, and the sign-off figures are from the release run on commit
+c4cf04f (run signoff-09-release-1.7). Timing is at the corners of rev A, with ``clk`` at 7.5 ns.
 
 .. list-table::
    :header-rows: 1
@@ -361,23 +358,23 @@ of rev A, with ``clk`` at 7.5 ns.
      - source
    * - core clock
      - 133 MHz (7.5 ns), 250 ps setup uncertainty
-     - setup slack +0.285 ns (+0.300 ns at revision 1)
+     - setup slack +0.118 ns
      - sign-off ``slack``
    * - hold
      - 50 ps uncertainty, and at least +0.05 ns at the fast corner for the grade's own metal-only changes
-     - hold slack +0.086 ns
+     - hold slack +0.083 ns
      - sign-off ``slack``
    * - clock insertion delay
-     - ``clk``, mean at the registers, within 0.15 ns of rev A's 2.735 ns slow and 1.060 ns fast
-     - 2.831 ns slow and 1.096 ns fast, 0.096 and 0.036 ns later, with three buffers at the root (run rev3-02)
+     - ``clk``, mean at the registers, within 0.15 ns of rev A's 2.537 ns slow and 0.970 ns fast
+     - 2.444 ns slow and 0.963 ns fast, 0.093 and 0.007 ns earlier, with four buffers at the root
      - ``make g133-clock`` on the flow's clock report
    * - static IR drop
      - within 0.5% on each rail
-     - 0.219% (2.63 mV) on the worse rail
+     - 0.157% (1.88 mV) on the worse rail
      - sign-off ``ir``
    * - utilization
      - 52% at the start
-     - 51.99% (macros included)
+     - 52.01% (macros included)
      - ``make g133-checks`` (floorplan check)
    * - outline and pins
      - rev A's, die at most 4,166,000 um2
@@ -386,15 +383,15 @@ of rev A, with ``clk`` at 7.5 ns.
      - sign-off ``frozen``, goal ``die_area_um2``, ``make g133-supply``
    * - spare cells
      - about 2% of cell area, every cell within 100 um
-     - 2.23%, farthest cell 97.6 um
+     - 2.24%, farthest cell 96.2 um
      - ``make g133-checks`` on the routed DEF
    * - lock check
      - no limit, since the grade already carries rev B's change
-     - +2.660 ns on the final layout (+1.094 ns at revision 1)
-     - ``make g133-classes``, run rev3-02
+     - +2.494 ns on the final layout
+     - flow report of the final layout
    * - power
      - no limit
-     - 99.21 mW on the sustained workload at 7.5 ns
+     - 98.19 mW on the sustained workload at 7.5 ns
      - sign-off ``power``
    * - hit latency
      - first beat within 6 cycles
@@ -406,7 +403,7 @@ of rev A, with ``clk`` at 7.5 ns.
      - bench ``+test=workload +revision=3`` at 7.5 ns
    * - size
      - about 30,000 cells, 16 SRAMs
-     - 32,755 standard cells and 16 SRAMs after synthesis (32,075 at revision 1)
+     - 32,794 standard cells and 16 SRAMs after synthesis
      - sign-off ``size``
    * - DRC and LVS
      - clean, no waiver
@@ -414,7 +411,7 @@ of rev A, with ``clk`` at 7.5 ns.
      - sign-off ``drc``, ``lvs``
    * - coverage
      - 90% of lines and branches
-     - 97.6% of lines, 96.6% of branches
+     - 97.4% of lines, 96.5% of branches
      - sign-off ``coverage``
    * - mutants
      - 85% of all, 70% of control
@@ -429,14 +426,13 @@ issue stage rather than at the write data, and the read select met 7.5 ns withou
 
 Open items of the grade:
 
-- The path classes are measured by the flow's own report (``make path-classes``), whose worst path on the grade's final
-  layout reads +0.257 ns against the sign-off command's +0.285 ns.
-- The insertion delay is held to rev A's by buffers at the root of the tree, aimed on placement parasitics. The final
-  layout came out 0.096 ns late at the slow corner, inside the 0.15 ns bound but on the other side of rev A's mean
-  than at revision 1 (run rev3-02).
-- The synthesized netlist has 680 cells more than at revision 1 (2.1%), and the compact derivative's, from the same RTL
-  at 8.333 ns, 450 fewer, so synthesis's own spread hides the cells of E2 and E4, which the review of the plan
-  estimated at under 1%. They were not counted apart.
+- The worst path at sign-off, +0.118 ns, runs from a tag array register through the tag check into the uncorrectable
+  tag event register. The path classes (``make path-classes``) were not run on this layout.
+- The insertion delay is held to rev A's by buffers at the root of the tree, aimed at rev A's mean after its own tree
+  stage on placement parasitics (2.810 ns). The final layout came out 0.093 ns early at the slow corner, inside the
+  0.15 ns bound.
+- The synthesized netlist has 719 cells more than at revision 1 (2.2%), within synthesis's own spread, which hides the
+  cells of E2, E4 and the held stash. They were not counted apart.
 
 .. list-table::
    :header-rows: 1
@@ -460,11 +456,8 @@ Open items of the grade:
 Low-power grade
 ---------------
 
-Figures are those of revision 3's layout, from the sign-off run and the grade's own checks on the working tree (run
-rev3-02), where the sign-off run passed every check but ``record``, whose figures were those of release 1.5 at revision
-1, and ``rtl``, which passed when run again on the RTL of commit 7039d39, whose netlist is the same byte for byte. The
-closure is recorded in runs lp-01 to lp-03 and rev3-02. Timing is at the corners of rev A, with
-``clk`` at 8.333 ns.
+Figures are those of revision 3's layout of run stash-02, and the sign-off figures are from the release run on commit
+c4cf04f (run signoff-09-release-1.7). Timing is at the corners of rev A, with ``clk`` at 8.333 ns.
 
 .. list-table::
    :header-rows: 1
@@ -476,38 +469,39 @@ closure is recorded in runs lp-01 to lp-03 and rev3-02. Timing is at the corners
      - source
    * - core clock
      - 120 MHz, 250 ps setup uncertainty
-     - setup slack +0.667 ns (+0.187 ns at revision 1)
+     - setup slack +0.390 ns
      - sign-off ``slack``
    * - hold
      - 50 ps uncertainty, and at least +0.05 ns at the fast corner for the grade's own metal-only changes
-     - hold slack +0.076 ns
+     - hold slack +0.064 ns
      - sign-off ``slack``
    * - gating
      - every gate's enable in time at the gate, on the tree as built
-     - worst gating slack +1.088 ns, slow corner with maximum RC
+     - worst gating slack +0.772 ns, slow corner with maximum RC
      - flow's clock report, and sign-off ``slack`` times the enables with setup
    * - clock insertion delay
-     - ``clk``, mean at the registers gated and ungated together, within 0.15 ns of rev A's 2.735 ns slow and 1.060 ns
+     - ``clk``, mean at the registers gated and ungated together, within 0.15 ns of rev A's 2.537 ns slow and 0.970 ns
        fast
-     - 2.769 ns slow and 1.076 ns fast, 0.034 ns and 0.016 ns later, gated 2.782 and 1.080 ns, ungated 2.753 and
-       1.070 ns, skew 0.562 ns slow and 0.162 ns fast, with two buffers at the root (run rev3-02)
+     - fails: 3.228 ns slow and 1.238 ns fast, 0.691 ns and 0.268 ns later, gated 3.228 and 1.239 ns, ungated 3.228
+       and 1.238 ns, skew 0.352 ns slow and 0.144 ns fast, with no buffer at the root; in ``signoff/pending`` as
+       ``lp-clock-insertion``
      - ``make lp-clock`` on the flow's clock report
    * - scan hops across the gates
      - hold read on every scan hop between a gated and an ungated register
-     - 724 hops, worst hold slack +0.080 ns on the final layout, fast corner
+     - 635 hops, worst hold slack +0.081 ns on the final layout, fast corner
      - flow's clock report of each stage
    * - lock check (design review R5, P2)
      - at least 2 ns after every stage that changes cells
-     - +3.208 ns placed, +2.989 ns after the tree, +2.600 ns on global routes, +2.575 ns routed and after recovery,
-       +2.567 ns after hold repair and on the final layout
+     - +3.556 ns placed, +3.151 ns after the tree, +3.117 ns on global routes, +3.083 ns routed, +3.122 ns after
+       recovery, +3.123 ns after hold repair and on the final layout
      - ``make lp-lock``
    * - static IR drop
      - within 0.5% on each rail
-     - 0.097% (1.16 mV) on the worse rail
+     - 0.208% (2.49 mV) on the worse rail
      - sign-off ``ir``
    * - utilization
      - 52% at the start
-     - 51.10% (macros included)
+     - 51.12% (macros included)
      - ``make lp-checks`` (floorplan check)
    * - outline and pins
      - rev A's, die at most 4,166,000 um2
@@ -516,12 +510,12 @@ closure is recorded in runs lp-01 to lp-03 and rev3-02. Timing is at the corners
      - sign-off ``frozen``, goal ``die_area_um2``, ``make lp-supply``
    * - spare cells
      - about 2% of cell area, every cell within 100 um
-     - 2.18%, farthest cell 98.0 um
+     - 2.23%, farthest cell 96.5 um
      - ``make lp-checks`` on the routed DEF
    * - power
      - at most 85.0 mW on the sustained workload
-     - 78.65 mW (SRAMs 40.63, registers 18.71, clock network 12.90, logic 6.41, leakage 0.01 mW), where the flow's own
-       report of the same layout gives 70.72 mW
+     - 78.90 mW (SRAMs 40.62, registers 18.67, clock network 12.91, logic 6.69, leakage 0.01 mW), where the flow's own
+       report of the same layout gives 70.96 mW
      - sign-off ``power``, goal ``power_mw``, ``make lp-power``
    * - hit latency
      - first beat within 6 cycles
@@ -533,7 +527,7 @@ closure is recorded in runs lp-01 to lp-03 and rev3-02. Timing is at the corners
      - bench ``+test=workload +revision=3``
    * - size
      - at most 60,000 cells, 16 SRAMs
-     - 27,407 standard cells and 16 SRAMs after synthesis (27,478 at revision 1), with 352 inferred clock gates
+     - 27,497 standard cells and 16 SRAMs after synthesis, with 352 inferred clock gates
      - sign-off ``size``
    * - function
      - revision 3's RTL, gates proved as enables
@@ -549,7 +543,7 @@ closure is recorded in runs lp-01 to lp-03 and rev3-02. Timing is at the corners
      - sign-off ``drc``, ``lvs``
    * - coverage
      - 90% of lines and branches
-     - 97.4% of lines, 96.4% of branches
+     - 97.4% of lines, 96.5% of branches
      - sign-off ``coverage``
    * - mutants
      - 85% of all, 70% of control
@@ -558,24 +552,27 @@ closure is recorded in runs lp-01 to lp-03 and rev3-02. Timing is at the corners
 
 The grade takes revision 3's RTL through the same flow at 8.333 ns with clock gates inferred by synthesis on the enabled
 banks. The lock check's registers and the ring node are left ungated, the gates' test enables are on ``scan_en``, the
-tree's skew is bounded at 0.25 ns, buffers at the tree's root hold its insertion delay to rev A's, and power recovery
-runs on the routed block ahead of hold repair (runs lp-01 to lp-03 and rev3-02). Its own checks cover the shift with every gate's enable held low, the lock check after every stage, the clock
+tree's skew is bounded at 0.25 ns, buffers at the tree's root aim its insertion delay at rev A's, and power recovery
+runs on the routed block ahead of hold repair (runs lp-01 to lp-03). Its own checks cover the shift with every gate's enable held low, the lock check after every stage, the clock
 insertion against rev A's, the supply pins, the equivalence with the gates as enables and the flow's own power report.
 The 85.0 mW goal is met by synthesis and layout, so the RTL change of a stash lookup that reads only the tags (about
 8 mW) is left to a later job.
 
 Open items of the grade:
 
-- The mean insertion delay is held to rev A's by two buffers at the tree's root, aimed on placement parasitics, and
-  came out 0.034 ns late at the slow corner. The skew at the registers is wider than rev A's (0.562 against 0.468 ns
-  slow). No limit applies to the skew. Hold repair covers it, and the sign-off hold is +0.076 ns against the grade's
-  +0.05 ns.
+- The mean insertion delay at the registers misses its bound. It is 3.228 ns at the slow corner, 0.691 ns later than
+  rev A's 2.537 ns against 0.15 ns, and 0.268 ns later at the fast corner, and stands in ``signoff/pending`` under
+  ``lp-clock-insertion`` with its cause. The tree alone comes out later than the 2.810 ns that the root buffers aim
+  at, and buffers at the root can only add delay, so none went in. The skew at the registers is wider than rev A's
+  (0.352 against 0.257 ns slow). No limit applies to the skew. Hold repair covers it, and the sign-off hold is
+  +0.064 ns against the grade's +0.05 ns.
 - The sign-off command counts each flop's clock-pin power twice, once by the state-dependent table that matches and
   once by the default table, while the flow's own report counts only the first (run lp-01). The 85.0 mW goal is judged
-  on the sign-off figure of 79.01 mW, and the flow's report of the same layout gives 71.13 mW.
+  on the sign-off figure of 78.90 mW, and the flow's report of the same layout gives 70.96 mW.
 - Power recovery keeps 0.3 ns of setup on its own estimate of the wires, since at 0.15 ns revision 3's block came out
-  at -0.009 ns once routed again. At 0.3 ns it found no cell to make smaller, so it gains nothing on this layout; at
-  revision 1 it gained 0.22 mW (runs lp-03 and rev3-02). The grade meets 85.0 mW by 6.35 mW without it.
+  at -0.009 ns once routed again (run rev3-02). At 0.3 ns it resizes 1,222 cells of this layout, 1,186 of them to
+  smaller cells, and takes the routed block from +0.359 to +0.316 ns on that estimate. The grade meets 85.0 mW by
+  6.10 mW.
 - The lock check's launch and capture registers are both ungated, but no constraint places them on one branch of the
   tree. The lock check is measured after every stage instead.
 - The inferred clock gates exist only in the netlist, so the rule that clock gates stand behind wrappers holds for the
@@ -610,11 +607,8 @@ Compact derivative
 .. image:: images/routed_compact.png
    :alt: routed layout of the compact derivative
 
-Figures are those of revision 3's layout, from the sign-off run and the derivative's own checks on the working tree
-(run rev3-02), where the sign-off run passed every check but ``record``, whose figures were those of release 1.5 at
-revision 1, and ``rtl``, which passed when run again on the RTL of commit 7039d39, whose netlist is the same byte for
-byte. The closure is recorded in runs compact-01-channel and rev3-02. Timing is at the corners of rev A, with ``clk``
-at 8.333 ns.
+Figures are those of revision 3's layout of run stash-02, and the sign-off figures are from the release run on commit
+c4cf04f (run signoff-09-release-1.7). Timing is at the corners of rev A, with ``clk`` at 8.333 ns.
 
 .. list-table::
    :header-rows: 1
@@ -626,15 +620,15 @@ at 8.333 ns.
      - source
    * - core clock
      - 120 MHz, 250 ps setup uncertainty
-     - setup slack +0.164 ns (+0.314 ns at revision 1)
+     - setup slack +0.312 ns
      - sign-off ``slack``
    * - hold
      - 50 ps uncertainty, and at least +0.05 ns at the fast corner for the derivative's own metal-only changes
-     - hold slack +0.077 ns
+     - hold slack +0.087 ns
      - sign-off ``slack``, goal ``hold_slack_ns``
    * - lock check (design review R5)
      - at least 2 ns after every stage that changes cells
-     - +3.078 ns placed, +3.037 ns after the tree, +3.170 ns on global routes, +2.891 ns routed, after hold repair and
+     - +3.436 ns placed, +3.196 ns after the tree, +2.846 ns on global routes, +2.962 ns routed, after hold repair and
        on the final layout
      - ``make compact-lock``
    * - die
@@ -644,7 +638,7 @@ at 8.333 ns.
      - sign-off goal ``die_area_um2``, ``make compact-pins`` (width)
    * - starting utilization, aspect
      - the derivative's own, 66 +- 1% and 5.05 +- 0.1 (design review C1)
-     - 66.31% (macros included), 5.050
+     - 66.24% (macros included), 5.050
      - ``make compact-checks`` (floorplan check, ``--settings compact``)
    * - pins
      - ports and pin order of rev A's final layout, with north and south x and layers, width, and west and east order
@@ -659,30 +653,30 @@ at 8.333 ns.
      - ``scripts/feed_points``, sign-off ``rebuilt``
    * - static IR drop
      - within 0.5% on each rail, with the IR map read at the northern end of VDD
-     - 0.211% (2.53 mV) on the worse rail
+     - 0.150% (1.79 mV) on the worse rail
      - sign-off ``ir``, ``make compact-ir``
    * - spare cells
      - about 2% of cell area, every cell within 100 um of a cluster
-     - 2.08%, farthest cell 98.5 um
+     - 2.06%, farthest cell 99.0 um
      - ``make compact-checks`` on the routed DEF
    * - congestion at global route
      - no overflow before detailed routing
-     - no overflow, with 1,517 gcell edges using part of their reserve (3,949 tracks, 17 at worst) against rev A's 385
-       (545), and 763 nets crossing the channel at the western tag pair on 927 tracks, after a second setup repair on
-       the global routes
-     - run rev3-02, ``make compact-congestion``, ``make compact-channel``
+     - missed: 8 gcell edges with more wires than free tracks at global route and 16 after the incremental route of
+       setup repair, with 1,980 gcell edges using part of their reserve (6,095 tracks, 17 at worst) against rev
+       A's 185 (216), and 763 nets crossing the channel at the western tag pair on 927 tracks; detailed routing
+       ended clean
+     - router's log and congestion report, ``make compact-congestion``, ``make compact-channel``
    * - wire length
      - no limit
      - 4,865 mm against rev A's 5,518 mm (Metal2 0.89, Metal3 0.86, Metal4 0.83, Metal5 0.93 of rev A's)
      - ``make compact-wires``
    * - clock insertion delay
      - no limit, given to the chip
-     - ``clk`` 2.466 ns slow and 0.929 ns fast, mean at the registers, 0.27 and 0.13 ns earlier than rev A's (2.543
-       and 0.953 ns at revision 1)
+     - ``clk`` 2.357 ns slow and 0.882 ns fast, mean at the registers, 0.18 and 0.09 ns earlier than rev A's
      - flow's clock report, :doc:`integration`
    * - power
      - no limit, reported against rev B's 90.86 mW
-     - 89.21 mW on the sustained workload
+     - 89.22 mW on the sustained workload
      - sign-off ``power``
    * - hit latency, hit stream
      - 6 cycles, 2.0 cycles a line
@@ -690,7 +684,7 @@ at 8.333 ns.
      - bench ``+test=workload +revision=3``
    * - size
      - at most 60,000 cells, 16 SRAMs
-     - 32,073 standard cells and 16 SRAMs after synthesis (32,523 at revision 1)
+     - 32,501 standard cells and 16 SRAMs after synthesis
      - sign-off ``size``
    * - function
      - revision 3's RTL
@@ -706,7 +700,7 @@ at 8.333 ns.
      - sign-off ``drc``, ``lvs``
    * - coverage
      - 90% of lines and branches
-     - 97.4% of lines, 96.4% of branches
+     - 97.4% of lines, 96.5% of branches
      - sign-off ``coverage``
    * - mutants
      - 85% of all, 70% of control
@@ -716,22 +710,21 @@ at 8.333 ns.
 The derivative takes revision 3's RTL through the same flow at 8.333 ns in the chip's outline of 211 rows at rev A's width,
 with its own floorplan targets (66% and 5.05, design review C1) and the channel's tracks derived against the wires that
 cross it (C2). The stash path was cut to a patch at the west edge after the first layout overflowed at global route
-round the western tags (run compact-01), and at revision 3 setup is repaired a second time on the global routes (run
-rev3-02). It has its own pin order and feed-point files and its own checks: the
+round the western tags (run compact-01), and setup is repaired a second time on the global routes (run rev3-02). It has its own pin order and feed-point files and its own checks: the
 floorplan with rev A's layout as the failing case, the pins against rev A's, scan, reset, spares, layers, the lock
 check after every stage, equivalence and the IR map north of the last VDD strap.
 
 Open items of the derivative:
 
-- It routes with no overflow at global route, but 1,517 gcell edges use part of their reserve, most of them in the
-  strips between the western tags and their rows, against 385 in rev A (runs compact-01 and rev3-02). The detailed
-  route was clean, but a later metal-only change there has less room than in rev A. Revision 3's first global route
-  needed a second setup repair, since the incremental route after the first detoured a read net there.
-- The lock check is +2.891 ns on the final layout, above the 2 ns of R5 but 0.6 ns under rev A's. The worst path at
-  sign-off is the ring's request address into the answer data (+0.164 ns against its 8.333 ns bound), a crossing
-  path bounded by ``set_max_delay``.
-- The mean insertion delay of ``clk`` is 0.27 ns earlier than rev A's and 0.08 ns earlier than the derivative's at
-  revision 1, which the chip's tree takes from the timing models; the derivative has no limit on it.
+- Global routing leaves 8 gcell edges with more wires than free tracks, near (806.4, 216.0) um by the western tags,
+  and the incremental route after setup repair leaves 16, near (1180.8, 273.6) um, against none in rev A.
+  1,980 gcell edges use part of their reserve, against 185 in rev A. The detailed route was clean, but a later
+  metal-only change there has less room than in rev A. The second setup repair is needed because the incremental
+  route after the first detoured a read net there (run rev3-02).
+- The lock check is +2.962 ns on the final layout, above the 2 ns of R5 but 0.25 ns under rev A's. The worst path at
+  sign-off runs from a tag array register into the hit vector (+0.312 ns).
+- The mean insertion delay of ``clk`` is 0.18 ns earlier than rev A's, which the chip's tree takes from the timing
+  models; the derivative has no limit on it.
 - The side-by-side tags were tried together with routability-driven placement and a lower Metal3 adjustment, so that
   arrangement's missed setup (-0.816 ns at global route) is not its alone (run compact-01).
 - The channel's track count is a model of the tag's obstructions, the grid and the via stacks, checked against the
@@ -784,10 +777,9 @@ The read path is its hard part. A data macro's clock-to-output, the OCV, the set
 setup leave about -0.1 ns of the 8.333 ns before the macros' clock advance, so the advance of each macro kind is set
 from the slack of the paths into and out of the macros after placement.
 
-Figures are those of revision 3's layout, from the sign-off run and the derivative's own checks on the working tree at
-commit 7039d39 (run rev3-02), where the sign-off run passed every check but ``record``, whose figures were those of
-release 1.5 at revision 1. The first layout is that of run 64k-01-first-layout. ``grade/64k.mk`` holds the derivative's targets, which
-carry the prefix ``64k-``. ``make 64k-rtl`` writes its patched RTL to ``build/64k/rtl/``, ``make 64k-finish`` builds
+Figures are those of revision 3's layout of run stash-02, and the sign-off figures are from the release run on commit
+c4cf04f (run signoff-09-release-1.7). ``grade/64k.mk`` holds the derivative's targets, which carry the prefix
+``64k-``. ``make 64k-rtl`` writes its patched RTL to ``build/64k/rtl/``, ``make 64k-finish`` builds
 it to its filled GDS in ``build/64k/`` (``64k-synth``, ``64k-floorplan``, ``64k-place``, ``64k-cts`` and
 ``64k-route`` stop earlier), and ``make 64k-signoff`` runs its sign-off. ``make 64k-checks``, ``64k-pins``,
 ``64k-lock``, ``64k-equivalence``, ``64k-classes``, ``64k-reset-paths``, ``64k-congestion``, ``64k-wires``,
@@ -804,11 +796,11 @@ it has one, and ``make bench-64k`` and ``bench-64k-bad`` its bench at 512 sets.
      - source
    * - core clock
      - 120 MHz (8.333 ns), 250 ps setup uncertainty
-     - setup slack +0.081 ns (+0.224 ns at revision 1)
+     - setup slack +0.385 ns
      - sign-off ``slack``
    * - hold
      - 50 ps uncertainty, and at least +0.05 ns at the fast corner for the derivative's own metal-only changes
-     - hold slack +0.079 ns
+     - hold slack +0.085 ns
      - sign-off ``slack``, goal ``hold_slack_ns``
    * - ring clock, scan shift
      - 20 MHz asynchronous, 25 MHz
@@ -820,12 +812,12 @@ it has one, and ``make bench-64k`` and ``bench-64k-bad`` its bench at 512 sets.
      - sign-off ``sdc``, ``clocks``
    * - read path
      - each macro kind's clock advance set from the read and into-macro classes at placement
-     - data 0.65 ns, check 0.7 ns, tag 0.5 ns; data read +0.249 ns and into the data macros -0.000 ns in the flow's own
-       report of the final layout, +0.081 ns at sign-off (run rev3-02; +0.342 and +0.474 ns at revision 1)
+     - data 0.65 ns, check 0.7 ns, tag 0.5 ns; the data read is the worst path at sign-off, +0.385 ns (the path
+       classes were not run on this layout)
      - ``make 64k-classes``
    * - lock check (design review R5)
      - at least 2 ns after every stage that changes cells
-     - +2.937 ns placed, +2.835 ns after the tree, +2.804 ns at global route, +2.589 ns routed and final
+     - +3.302 ns placed, +3.202 ns after the tree, +2.982 ns at global route, +2.987 ns routed and final
      - ``make 64k-lock``
    * - die
      - at most 5,355,000 um2, rev A's width, 346 rows
@@ -833,7 +825,7 @@ it has one, and ``make bench-64k`` and ``bench-64k-bad`` its bench at 512 sets.
      - sign-off goal ``die_area_um2``
    * - starting utilization, aspect
      - the derivative's own, the first synthesis's figure at this outline +- 1% and 3.09 +- 0.1
-     - 62.79% (62.8 +- 1), 3.091
+     - 62.82% (62.8 +- 1), 3.091
      - floorplan check, ``make 64k-floorplan-bad``
    * - pins
      - ports and pin order of rev A's final layout, with north and south x and layers, width, and west and east order
@@ -847,15 +839,15 @@ it has one, and ``make bench-64k`` and ``bench-64k-bad`` its bench at 512 sets.
      - sign-off ``rebuilt``
    * - static IR drop
      - within 0.5% on each rail, with the IR map read at its worst place
-     - 0.108% (1.29 mV) on the worse rail
+     - 0.103% (1.24 mV) on the worse rail
      - sign-off ``ir``, ``make 64k-ir``
    * - spare cells
      - about 2% of cell area, every cell within 100 um of a cluster
-     - 2.08%, farthest cell 96.9 um
+     - 2.11%, farthest cell 97.1 um
      - ``make 64k-checks`` on the routed DEF
    * - power
      - no limit, reported against rev B's 90.86 mW
-     - 93.21 mW, of which 44.24 mW in the SRAMs
+     - 93.45 mW, of which 44.24 mW in the SRAMs
      - sign-off ``power``
    * - hit latency, hit stream
      - 6 cycles, 2.0 cycles a line
@@ -863,7 +855,7 @@ it has one, and ``make bench-64k`` and ``bench-64k-bad`` its bench at 512 sets.
      - bench ``+test=workload +revision=3 +sets=512``
    * - size
      - at most 67,000 cells, 16 SRAMs (about 33,500 cells estimated)
-     - 33,040 standard cells and 16 SRAMs after synthesis (33,708 at revision 1)
+     - 33,724 standard cells and 16 SRAMs after synthesis
      - sign-off ``size``
    * - function
      - revision 3's RTL with the derivative's patch
@@ -875,7 +867,7 @@ it has one, and ``make bench-64k`` and ``bench-64k-bad`` its bench at 512 sets.
      - sign-off ``drc``, ``lvs``
    * - coverage
      - 90% of lines and branches
-     - 97.1% of lines, 96.1% of branches
+     - 97.4% of lines, 96.5% of branches
      - sign-off ``coverage``
    * - mutants
      - 85% of all, 70% of control
@@ -885,15 +877,12 @@ it has one, and ``make bench-64k`` and ``bench-64k-bad`` its bench at 512 sets.
 The read path, which the plan gave about -0.1 ns before the advance, was closed on the first layout by each kind's
 advance (doc/plan.rst, "64 KiB derivative at 120 MHz", and run 64k-01). Open on the derivative:
 
-* At global route 924 gcell edges run into their reserve by 1,929 tracks, 13 at worst (499 and 760 at revision 1, rev A
-  385 edges), with no overflow of the hard capacity and a clean detailed route.
-* The worst path at sign-off, +0.081 ns, runs into a data macro's enable, whose last stages are an ``sg13g2_inv_1`` and
-  a ``sg13g2_buf_1`` that repair left driving 57 and 38 fF. It meets the limit with less room than at revision 1
-  (+0.224 ns), after the spare-cell fix re-placed the layout (run rev3-02).
-* The mean insertion delay of ``clk`` is 2.053 ns slow and 0.796 ns fast, 0.60 and 0.23 ns earlier than the
-  derivative's at revision 1, since its tree came out shallower. The derivative has no limit on it, and the chip's
-  tree takes it from the timing models, but a chip that moves from release 1.5 to revision 3 must balance ``clk``
-  again.
+* At global route 834 gcell edges run into their reserve by 1,247 tracks, 10 at worst (rev A 185 edges), with no
+  overflow of the hard capacity and a clean detailed route.
+* The worst path at sign-off, +0.385 ns, is a data macro's read into its array register.
+* The mean insertion delay of ``clk`` is 2.537 ns slow and 0.960 ns fast, equal to rev A's at the slow corner and
+  0.010 ns earlier at the fast one. The derivative has no limit on it, and the chip's tree takes it from the timing
+  models.
 * The ``[frozen]`` comparison starts from rev A's final DEF with its macro masters swapped for the derivative's, a view
   that the project writes (``scripts/swap_macros``), since a run that loads the derivative's macros cannot read rev
   A's. Ports and pins are rev A's in it, and ``make 64k-pins`` compares the derivative with rev A's own DEF.

@@ -49,6 +49,8 @@ signoff-07-release-1.5      sign-off, record   +0.358    0           +0.079    0
 rev3-01-errata-tests        bench              n/a       n/a         n/a       n/a        n/a   n/a
 rev3-02-layouts             GDS, sign-off      +0.081    0           +0.076    0          0     792,387
 signoff-08-release-1.6      sign-off, record   +0.081    0           +0.076    0          0     792,387
+stash-01-held-stash         bench              n/a       n/a         n/a       n/a        n/a   n/a
+stash-02-layouts            GDS                +0.111    0           +0.080    16 edges   n/a   791,719
 =========================== ================== ========= =========== ========= ========== ===== ============
 
 The synthesis row gives the synthesis estimate of setup slack. flow-07 and flow-08 are runs of the checks
@@ -97,3 +99,9 @@ cell area (the low-power grade). Each level's figures are in that run's record.
 The signoff-08 row gives the revision 3 levels' worst figures from the run of release 1.6, which signed off all seven
 levels and recorded their figures, equal to those of run rev3-02; rev A's, rev B's and rev C's are in that run's
 record and equal the earlier ones.
+
+The stash-01 row is the bench's new case of a stash among read misses to its set, on the RTL before and after the held
+stash. The stash-02 row is the seven levels laid out or made again with it, in the flow's own figures: the worst setup
+(the 133 MHz grade at 7.5 ns) and hold (rev A, rev B and rev C, and the low-power grade), the compact derivative's 16
+gcell edges over their free tracks after the incremental global route, which detailed routing cleared, and the
+smallest cell area (the low-power grade). The sign-off figures of those layouts are in the release run's record.

@@ -14,7 +14,10 @@ reads 3. The 133 MHz grade, `vltava_l2c_133`, runs at 7.5 ns and the low-power g
 with clock gates inferred by synthesis, both in rev A's outline with rev A's pins, so that either takes rev A's place
 on the chip. The compact derivative, `vltava_l2c_compact`, serves a second chip in 211 rows at rev A's width (21.4%
 less die). The 64 KiB derivative, `vltava_l2c_64k`, holds 64 KiB in four ways of 512 sets at 120 MHz with rev A's width
-and pins, in 346 rows for its larger macros.
+and pins, in 346 rows for its larger macros. Every level holds core misses back from a stash that has been retried or
+made to wait, so that the stash is performed within the bound of the ordering rules; the change is in rev A's RTL, so
+rev A was laid out again, rev B and rev C were made again on it by their change scripts, and the four other levels were
+laid out again (runs [stash-01](runs/stash-01-held-stash.rst) and [stash-02](runs/stash-02-layouts.rst)).
 
 ![routed layout of rev A](doc/images/routed.png)
 
@@ -27,35 +30,37 @@ hold, with 5% OCV, in both modes. Each level's own targets and the source of eve
 | Target | rev A | rev B | rev C | 133 MHz grade | low-power grade | compact | 64 KiB |
 |---|---|---|---|---|---|---|---|
 | function, `INFO` revision | rev A, 0 | rev B, 1 | rev C, 2 | revision 3 | revision 3 | revision 3 | revision 3 |
-| core clock 120 MHz (grade 133 MHz), setup slack | +0.358 ns | +0.358 ns | +0.358 ns | +0.285 ns | +0.667 ns | +0.164 ns | +0.081 ns |
-| hold slack, fast corner, 50 ps uncertainty | +0.079 ns | +0.079 ns | +0.079 ns | +0.086 ns | +0.076 ns | +0.077 ns | +0.079 ns |
+| core clock 120 MHz (grade 133 MHz), setup slack | +0.515 ns | see below | see below | +0.118 ns | +0.390 ns | +0.312 ns | +0.385 ns |
+| hold slack, fast corner, 50 ps uncertainty | +0.080 ns | see below | see below | +0.083 ns | +0.064 ns | +0.087 ns | +0.085 ns |
 | die area | 4,165,211 um2, 269 rows (3.97:1) | rev A's outline, kept | rev A's outline, kept | 4,165,211 um2 | 4,165,211 um2 | 3,273,764 um2, 211 rows | 5,348,684 um2, 346 rows |
-| starting utilization, 52% (derivatives their own) | 51.92% | rev A's placement | rev A's placement | 51.99% | 51.10% | 66.31% (66 +- 1) | 62.79% (62.8 +- 1) |
-| static IR drop, within 0.5% a rail | 0.157% (1.88 mV) | 0.157% (1.88 mV) | 0.157% (1.88 mV) | 0.219% (2.63 mV) | 0.097% (1.16 mV) | 0.211% (2.53 mV) | 0.108% (1.29 mV) |
-| spare cells, about 2%, within 100 um | 2.26%, 98.0 um | 34 used by the changes | 8 more used by the changes | 2.23%, 97.6 um | 2.18%, 98.0 um | 2.08%, 98.5 um | 2.08%, 96.9 um |
-| lock check, at least 2 ns (design review R5) | +3.465 ns | +2.278 ns (positive) | +2.278 ns | +2.660 ns (no limit) | +2.567 ns | +2.891 ns | +2.589 ns |
-| clock insertion, within 0.15 ns of rev A's for the grades | 2.735 ns | rev A's tree | rev A's tree | 2.831 ns | 2.769 ns | 2.466 ns (no limit) | 2.053 ns (no limit) |
-| power on the sustained workload | 90.85 mW | 90.86 mW | 90.86 mW | 99.21 mW | 78.65 mW (at most 85.0) | 89.21 mW | 93.21 mW |
+| starting utilization, 52% (derivatives their own) | 51.96% | rev A's placement | rev A's placement | 52.01% | 51.12% | 66.24% (66 +- 1) | 62.82% (62.8 +- 1) |
+| static IR drop, within 0.5% a rail | 0.125% (1.50 mV) | see below | see below | 0.157% (1.88 mV) | 0.208% (2.49 mV) | 0.150% (1.79 mV) | 0.103% (1.24 mV) |
+| spare cells, about 2%, within 100 um | 2.28%, 96.4 um | 33 used by the changes | 9 more used by the changes | 2.24%, 96.2 um | 2.23%, 96.5 um | 2.06%, 99.0 um | 2.11%, 97.1 um |
+| lock check, at least 2 ns (design review R5) | +3.213 ns | +2.641 ns (positive) | +2.641 ns | +2.494 ns (no limit) | +3.123 ns | +2.962 ns | +2.987 ns |
+| clock insertion, within 0.15 ns of rev A's for the grades | 2.537 ns | rev A's tree | rev A's tree | 2.444 ns | 3.228 ns, **missed** (+0.691 ns) | 2.357 ns (no limit) | 2.537 ns (no limit) |
+| power on the sustained workload | 89.60 mW | see below | see below | 98.19 mW | 78.90 mW (at most 85.0) | 89.22 mW | 93.45 mW |
 | hit stream, one line every two cycles | 2 cycles per line | 2 cycles per line | 2 cycles per line | 2 cycles per line | 2 cycles per line | 2 cycles per line | 2 cycles per line |
 | hit latency, first beat within 6 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles |
-| standard cells after synthesis, 16 SRAMs | 32,327 | 32,523 (layout keeps rev A's cells) | 31,802 (layout keeps rev A's cells) | 32,755 | 27,407 | 32,073 | 33,040 |
-| DRC and LVS, no waiver | clean | clean | clean | clean | clean | clean | clean |
-| coverage, 90% of lines and branches | 99.7%, 99.2% | 97.4%, 96.4% | 97.4%, 96.4% | 97.6%, 96.6% | 97.4%, 96.4% | 97.4%, 96.4% | 97.1%, 96.1% |
-| mutants, 85% of all, 70% of control | 90% (27 of 30), 80% (16 of 20) | 86.7% (26 of 30), 80% (16 of 20) | 86.7% (26 of 30), 80% (16 of 20) | 86.7% (26 of 30), 80% (16 of 20) | 86.7% (26 of 30), 80% (16 of 20) | 86.7% (26 of 30), 80% (16 of 20) | 86.7% (26 of 30), 80% (16 of 20) |
-| sign-off verdict | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` |
+| standard cells after synthesis, 16 SRAMs | 32,512 | layout keeps rev A's cells | layout keeps rev A's cells | 32,794 | 27,497 | 32,501 | 33,724 |
+| DRC and LVS, no waiver | clean | see below | see below | clean | clean | clean | clean |
+| coverage, 90% of lines and branches | 99.7%, 99.2% | see below | see below | 97.4%, 96.5% | 97.4%, 96.5% | 97.4%, 96.5% | 97.4%, 96.5% |
+| mutants, 85% of all, 70% of control | 90% (27 of 30), 80% (16 of 20) | see below | see below | 86.7% (26 of 30), 80% (16 of 20) | 86.7% (26 of 30), 80% (16 of 20) | 86.7% (26 of 30), 80% (16 of 20) | 86.7% (26 of 30), 80% (16 of 20) |
+| sign-off verdict | `SIGNOFF PASS` | still running | still running | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` |
 
-**Release 1.6 is commit 43e58af.** `make signoff` from a clean clone of it, placed beside the working tree so that the
-sign-off command's `lock` check compared the locked limits, built all seven levels with every one of the project's own
-checks passing, and ran the sign-off command on each, three at a time, in one run of 139 minutes. It ended
-`SIGNOFF PASS` on all seven levels and recorded their figures in [runs/signoff.csv](runs/signoff.csv) (commit 6bb243c,
-run [signoff-08-release-1.6](runs/signoff-08-release-1.6.rst)). Rev A's, rev B's and rev C's figures came out equal to
-release 1.5's; the four revision 3 levels' figures are new and equal those of their runs on the working tree (run
-[rev3-02](runs/rev3-02-layouts.rst)). The table's figures come from that run, but for the utilization, spare cells,
-lock check and clock insertion, which are the project's own checks and the flow's reports on the same layouts (run
-rev3-02), rev B's lock check from run [eco-03-final-layout](runs/eco-03-final-layout.rst) and rev C's from run
-[eco-04-rev-c](runs/eco-04-rev-c.rst). All runs are listed in [runs/table.rst](runs/table.rst). signoff/pending lists
-one open item of the project's own, erratum E2 in rev C, under which no check of the sign-off command fails. Release
-1.5 is commit 089c7da.
+**Release run of commit c4cf04f (release 1.7, not yet complete).** `make signoff` from a clean clone of commit c4cf04f,
+beside the working tree so that `lock` compared the locked limits, rebuilt all seven levels with the held stash and ran
+the sign-off command on each, three at a time. It ended `SIGNOFF PASS` on rev A, both grades and both derivatives;
+their figures above are from it, but for the utilization, spare cells, lock check and clock insertion, which are the
+project's own checks and the flow's reports of the same layouts (run [stash-02](runs/stash-02-layouts.rst)). The
+sign-off runs of rev B and rev C were still running when this README was written, so their timing, power, coverage and
+mutant figures are not given here, and neither level is signed off at this commit; their change scripts passed their
+own timing checks (setup +0.455 ns, hold +0.080 ns on the sign-off extraction), proofs and layer comparisons in that
+run. Two of the project's own steps failed in it: the low-power grade's insertion check (pending, key
+`lp-clock-insertion`) and the 133 MHz grade's broken input of that check, which moved the mean too little and is
+fixed in commit 5c2a01d, where it fails as it must on that run's reports. runs/signoff.csv still holds release 1.6's
+figures. Release 1.6 is commit 43e58af (run [signoff-08-release-1.6](runs/signoff-08-release-1.6.rst)), signed off on
+all seven levels before the held stash. signoff/pending lists erratum E2 in rev C and the low-power grade's insertion
+delay.
 
 ### Errata
 
@@ -77,11 +82,26 @@ Closed are the specification (doc/plan.rst, doc/interface.rst), the protocol mod
 layout, their own checks, hand-off views (doc/integration.rst) and sign-off: rev A, rev B, both grades and the compact
 derivative in releases 1.0 to 1.4, the 64 KiB derivative in release 1.4, and rev C, with all the others again, in
 release 1.5. Revision 3, with errata E2 and E4 fixed in RTL, is closed in the four levels laid out anew and signed off
-with all seven levels in release 1.6. [doc/levels.rst](doc/levels.rst) gives the closure of each level. CI passed 33 of 33 steps
-in 438 seconds from a clean clone of commit 7039d39 with an empty HOME, alone on the machine.
+with all seven levels in release 1.6. A stash that has been retried or made to wait now holds core misses back until it
+is performed, on every level, with the ordering rule's bound derived from the memory's latencies (run stash-01); all
+seven levels were laid out or made again with it (run stash-02), and rev A, both grades and both derivatives are
+signed off in the release run of commit c4cf04f, whose sign-off runs of rev B and rev C had not ended when this was
+written. [doc/levels.rst](doc/levels.rst) gives the closure of each level. CI passed 32 of 33 steps from a clean clone
+of commit c4cf04f with an empty HOME beside the release run (792 seconds); the failing step, the random sweep's broken
+copy, which no longer hung at its seed, is fixed in commit 676c0ee and was not run through CI again.
 
 Open:
 
+- Rev B's and rev C's sign-off runs of the release run on commit c4cf04f had not ended when this README was written,
+  and runs/signoff.csv keeps release 1.6's figures until the run is recorded.
+- The low-power grade's clock insertion delay is 3.228 ns slow and 1.238 ns fast against rev A's 2.537 and 0.970 ns,
+  outside its 0.15 ns bound (signoff/pending, key `lp-clock-insertion`); its tree reaches the line buffers' clock
+  gates 0.48 ns later than rev A's, and three skew bounds did not bring it back.
+- The stash bound, 2 max(F + 240, W + 40) + 100 cycles, is derived from the slot rules and is far above what was seen
+  (about 60 cycles); the bench's case catches the earlier RTL in only 1 or 2 of its 32 rounds at that bound.
+- The compact derivative's global routes left 8 and then 16 gcell edges with more wires than free tracks, which
+  detailed routing cleared; the route stage's summary writes an overflow of 0 without counting them.
+- The timing models' recovery arcs of the resets and the path classes were not measured again on the new layouts.
 - Erratum E2 in rev A, rev B and rev C, and E4 in rev C, with their workarounds; signoff/pending keeps E2's row for
   rev C with its best figure (key `rev-c-erratum-E2`). Revision 3 fixes both in the four levels laid out anew.
 - Rev C and revision 3 log a tag error a cycle after the data errors of its slot, so ECC_ADDRESS ends with the tag
@@ -98,11 +118,9 @@ Open:
   with the customer.
 - The timing models leave out path exceptions with `-through` or `-to` points and have not been used at chip level.
 - The open items of each level are listed with their figures in [doc/levels.rst](doc/levels.rst): the grades'
-  insertion delay held by buffers at the root and aimed on placement parasitics, the low-power grade's recovery that
-  finds nothing to recover at its 0.3 ns margin and its clock-pin power counted twice by the sign-off command, the
-  compact derivative's routing reserve by the western tags and its second setup repair, the 64 KiB derivative's thin
-  setup slack into a data macro's enable and its insertion delay, which moved from its release, and the earlier items
-  of each.
+  insertion delay held by buffers at the root and aimed on placement parasitics, the low-power grade's clock-pin power
+  counted twice by the sign-off command, the compact derivative's routing reserve by the western tags, and the earlier
+  items of each.
 
 ## Use
 

@@ -280,7 +280,7 @@ recorded in run eco-04-rev-c.
      - run eco-04, ``signoff/pending``
    * - core clock, hold
      - as rev A, hold at least +0.05 ns
-     - setup +0.358 ns, hold +0.079 ns
+     - setup +0.499 ns, hold +0.080 ns
      - sign-off ``slack``, goals
    * - lock check
      - at least 2 ns
@@ -292,11 +292,11 @@ recorded in run eco-04-rev-c.
      - sign-off ``drc``, ``lvs``
    * - static IR drop
      - within 0.5% on each rail
-     - 0.157% (1.88 mV)
+     - 0.125% (1.50 mV)
      - sign-off ``ir``
    * - coverage
      - 90% of lines and branches
-     - 97.4% of lines, 96.4% of branches
+     - 97.4% of lines, 96.5% of branches
      - sign-off ``coverage``
    * - mutants
      - 85% of all, 70% of control
@@ -308,11 +308,11 @@ recorded in run eco-04-rev-c.
      - bench ``+test=workload +revision=2``
    * - size
      - as rev A
-     - 31,802 standard cells and 16 SRAMs after synthesis of the patched RTL, with rev A's cells in the layout
+     - 31,930 standard cells and 16 SRAMs after synthesis of the patched RTL, with rev A's cells in the layout
      - sign-off ``size``
    * - power
      - no limit
-     - 90.86 mW on the sustained workload
+     - 89.61 mW on the sustained workload
      - sign-off ``power``
 
 .. list-table::

@@ -14,7 +14,7 @@ low-power grade         ``SIGNOFF PASS``  +0.390    +0.064    0.208%     78.90 m
 compact derivative      ``SIGNOFF PASS``  +0.312    +0.087    0.150%     89.22 mW  32,501        97.4, 96.5   26, 16
 64 KiB derivative       ``SIGNOFF PASS``  +0.385    +0.085    0.103%     93.45 mW  33,724        97.4, 96.5   26, 16
 rev B                   still running
-rev C                   still running
+rev C                   ``SIGNOFF PASS``  +0.499    +0.080    0.125%     89.61 mW  31,930        97.4, 96.5   26, 16
 ======================= ================= ========= ========= ========== ========= ============= ============ ========
 
 Setup and hold are in ns, the worst over both modes and every corner; mutants are those caught of 30 and of the 20
@@ -27,6 +27,7 @@ control mutants. The survivors are the same as release 1.6's on each draw.
     SIGNOFF PASS vltava_l2c_lp: 31 passed; not applicable: levels, faults, record
     SIGNOFF PASS vltava_l2c_compact: 31 passed; not applicable: levels, faults, record
     SIGNOFF PASS vltava_l2c_64k: 31 passed; not applicable: levels, faults, record
+    SIGNOFF PASS vltava_l2c_revc: 30 passed; not applicable: rebuilt, levels, faults, record
 
 Two of the project's own steps failed. ``lp-clocks`` failed on the low-power grade's insertion delay, 0.691 ns late
 at the slow corner and 0.268 ns at the fast (pending, run stash-02). ``g133-clocks`` failed on its broken input: the
@@ -34,5 +35,5 @@ copy of the grade's report with the mean 0.2 ns later stayed inside the 0.15 ns 
 early. Commit 5c2a01d moves the copy 0.4 ns, and on this run's reports the comparison then fails as it must. Every
 other own step passed, and rev A's final DEF is byte for byte that of run stash-02.
 
-Not done when this record was written: the sign-off runs of rev B and rev C, which started last, and the commit of
+Not done when this record was written: the sign-off run of rev B, which started last, and the commit of
 ``runs/signoff.csv`` from this run.

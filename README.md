@@ -30,32 +30,31 @@ hold, with 5% OCV, in both modes. Each level's own targets and the source of eve
 | Target | rev A | rev B | rev C | 133 MHz grade | low-power grade | compact | 64 KiB |
 |---|---|---|---|---|---|---|---|
 | function, `INFO` revision | rev A, 0 | rev B, 1 | rev C, 2 | revision 3 | revision 3 | revision 3 | revision 3 |
-| core clock 120 MHz (grade 133 MHz), setup slack | +0.515 ns | see below | see below | +0.118 ns | +0.390 ns | +0.312 ns | +0.385 ns |
-| hold slack, fast corner, 50 ps uncertainty | +0.080 ns | see below | see below | +0.083 ns | +0.064 ns | +0.087 ns | +0.085 ns |
+| core clock 120 MHz (grade 133 MHz), setup slack | +0.515 ns | see below | +0.499 ns | +0.118 ns | +0.390 ns | +0.312 ns | +0.385 ns |
+| hold slack, fast corner, 50 ps uncertainty | +0.080 ns | see below | +0.080 ns | +0.083 ns | +0.064 ns | +0.087 ns | +0.085 ns |
 | die area | 4,165,211 um2, 269 rows (3.97:1) | rev A's outline, kept | rev A's outline, kept | 4,165,211 um2 | 4,165,211 um2 | 3,273,764 um2, 211 rows | 5,348,684 um2, 346 rows |
 | starting utilization, 52% (derivatives their own) | 51.96% | rev A's placement | rev A's placement | 52.01% | 51.12% | 66.24% (66 +- 1) | 62.82% (62.8 +- 1) |
-| static IR drop, within 0.5% a rail | 0.125% (1.50 mV) | see below | see below | 0.157% (1.88 mV) | 0.208% (2.49 mV) | 0.150% (1.79 mV) | 0.103% (1.24 mV) |
+| static IR drop, within 0.5% a rail | 0.125% (1.50 mV) | see below | 0.125% (1.50 mV) | 0.157% (1.88 mV) | 0.208% (2.49 mV) | 0.150% (1.79 mV) | 0.103% (1.24 mV) |
 | spare cells, about 2%, within 100 um | 2.28%, 96.4 um | 33 used by the changes | 9 more used by the changes | 2.24%, 96.2 um | 2.23%, 96.5 um | 2.06%, 99.0 um | 2.11%, 97.1 um |
 | lock check, at least 2 ns (design review R5) | +3.213 ns | +2.641 ns (positive) | +2.641 ns | +2.494 ns (no limit) | +3.123 ns | +2.962 ns | +2.987 ns |
 | clock insertion, within 0.15 ns of rev A's for the grades | 2.537 ns | rev A's tree | rev A's tree | 2.444 ns | 3.228 ns, **missed** (+0.691 ns) | 2.357 ns (no limit) | 2.537 ns (no limit) |
-| power on the sustained workload | 89.60 mW | see below | see below | 98.19 mW | 78.90 mW (at most 85.0) | 89.22 mW | 93.45 mW |
+| power on the sustained workload | 89.60 mW | see below | 89.61 mW | 98.19 mW | 78.90 mW (at most 85.0) | 89.22 mW | 93.45 mW |
 | hit stream, one line every two cycles | 2 cycles per line | 2 cycles per line | 2 cycles per line | 2 cycles per line | 2 cycles per line | 2 cycles per line | 2 cycles per line |
 | hit latency, first beat within 6 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles |
-| standard cells after synthesis, 16 SRAMs | 32,512 | layout keeps rev A's cells | layout keeps rev A's cells | 32,794 | 27,497 | 32,501 | 33,724 |
-| DRC and LVS, no waiver | clean | see below | see below | clean | clean | clean | clean |
-| coverage, 90% of lines and branches | 99.7%, 99.2% | see below | see below | 97.4%, 96.5% | 97.4%, 96.5% | 97.4%, 96.5% | 97.4%, 96.5% |
-| mutants, 85% of all, 70% of control | 90% (27 of 30), 80% (16 of 20) | see below | see below | 86.7% (26 of 30), 80% (16 of 20) | 86.7% (26 of 30), 80% (16 of 20) | 86.7% (26 of 30), 80% (16 of 20) | 86.7% (26 of 30), 80% (16 of 20) |
-| sign-off verdict | `SIGNOFF PASS` | still running | still running | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` |
+| standard cells after synthesis, 16 SRAMs | 32,512 | layout keeps rev A's cells | 31,930 (layout keeps rev A's cells) | 32,794 | 27,497 | 32,501 | 33,724 |
+| DRC and LVS, no waiver | clean | see below | clean | clean | clean | clean | clean |
+| coverage, 90% of lines and branches | 99.7%, 99.2% | see below | 97.4%, 96.5% | 97.4%, 96.5% | 97.4%, 96.5% | 97.4%, 96.5% | 97.4%, 96.5% |
+| mutants, 85% of all, 70% of control | 90% (27 of 30), 80% (16 of 20) | see below | 86.7% (26 of 30), 80% (16 of 20) | 86.7% (26 of 30), 80% (16 of 20) | 86.7% (26 of 30), 80% (16 of 20) | 86.7% (26 of 30), 80% (16 of 20) | 86.7% (26 of 30), 80% (16 of 20) |
+| sign-off verdict | `SIGNOFF PASS` | still running | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` |
 
 **Release run of commit c4cf04f (release 1.7, not yet complete).** `make signoff` from a clean clone of commit c4cf04f,
 beside the working tree so that `lock` compared the locked limits, rebuilt all seven levels with the held stash and ran
-the sign-off command on each, three at a time. It ended `SIGNOFF PASS` on rev A, both grades and both derivatives;
+the sign-off command on each, three at a time. It ended `SIGNOFF PASS` on rev A, rev C, both grades and both derivatives;
 their figures above are from it, but for the utilization, spare cells, lock check and clock insertion, which are the
 project's own checks and the flow's reports of the same layouts (run [stash-02](runs/stash-02-layouts.rst)). The
-sign-off runs of rev B and rev C were still running when this README was written, so their timing, power, coverage and
-mutant figures are not given here, and neither level is signed off at this commit; their change scripts passed their
-own timing checks (setup +0.455 ns, hold +0.080 ns on the sign-off extraction), proofs and layer comparisons in that
-run. Two of the project's own steps failed in it: the low-power grade's insertion check (pending, key
+sign-off run of rev B was still running when this README was written, so its timing, power, coverage and mutant
+figures are not given here, and it is not signed off at this commit; its change scripts passed their own timing check
+(setup +0.455 ns, hold +0.080 ns on the sign-off extraction), proofs and layer comparison in that run. Two of the project's own steps failed in it: the low-power grade's insertion check (pending, key
 `lp-clock-insertion`) and the 133 MHz grade's broken input of that check, which moved the mean too little and is
 fixed in commit 5c2a01d, where it fails as it must on that run's reports. runs/signoff.csv still holds release 1.6's
 figures. Release 1.6 is commit 43e58af (run [signoff-08-release-1.6](runs/signoff-08-release-1.6.rst)), signed off on
@@ -85,15 +84,15 @@ release 1.5. Revision 3, with errata E2 and E4 fixed in RTL, is closed in the fo
 with all seven levels in release 1.6. A stash that has been retried or made to wait now holds core misses back until it
 is performed, on every level, with the ordering rule's bound derived from the memory's latencies (run stash-01); all
 seven levels were laid out or made again with it (run stash-02), and rev A, both grades and both derivatives are
-signed off in the release run of commit c4cf04f, whose sign-off runs of rev B and rev C had not ended when this was
+signed off with rev C in the release run of commit c4cf04f, whose sign-off run of rev B had not ended when this was
 written. [doc/levels.rst](doc/levels.rst) gives the closure of each level. CI passed 32 of 33 steps from a clean clone
 of commit c4cf04f with an empty HOME beside the release run (792 seconds); the failing step, the random sweep's broken
 copy, which no longer hung at its seed, is fixed in commit 676c0ee and was not run through CI again.
 
 Open:
 
-- Rev B's and rev C's sign-off runs of the release run on commit c4cf04f had not ended when this README was written,
-  and runs/signoff.csv keeps release 1.6's figures until the run is recorded.
+- Rev B's sign-off run of the release run on commit c4cf04f had not ended when this README was written, and
+  runs/signoff.csv keeps release 1.6's figures until the run is recorded.
 - The low-power grade's clock insertion delay is 3.228 ns slow and 1.238 ns fast against rev A's 2.537 and 0.970 ns,
   outside its 0.15 ns bound (signoff/pending, key `lp-clock-insertion`); its tree reaches the line buffers' clock
   gates 0.48 ns later than rev A's, and three skew bounds did not bring it back.

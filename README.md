@@ -85,9 +85,8 @@ with all seven levels in release 1.6. A stash that has been retried or made to w
 is performed, on every level, with the ordering rule's bound derived from the memory's latencies (run stash-01); all
 seven levels were laid out or made again with it (run stash-02), and rev A, both grades and both derivatives are
 signed off with rev C in the release run of commit c4cf04f, whose sign-off run of rev B had not ended when this was
-written. [doc/levels.rst](doc/levels.rst) gives the closure of each level. CI passed 32 of 33 steps from a clean clone
-of commit c4cf04f with an empty HOME beside the release run (792 seconds); the failing step, the random sweep's broken
-copy, which no longer hung at its seed, is fixed in commit 676c0ee and was not run through CI again.
+written. [doc/levels.rst](doc/levels.rst) gives the closure of each level. CI passed 33 of 33 steps in 1,282 seconds from a
+clean clone of commit 0f33742 with an empty HOME, beside rev B's sign-off run.
 
 Open:
 

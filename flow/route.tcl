@@ -18,8 +18,9 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.0
 
 # global route
-# A route that needs more tracks than a gcell edge has stops the stage here. Edges that use part of their
-# reserve are listed in the congestion report, and counted.
+# The router does not stop on a gcell edge with more wires than free tracks: it warns in its log, which is where
+# such edges are read (the compact derivative's 8 and 16 in run stash-02). Edges that use part of their reserve
+# are listed in the congestion report, and counted.
 set congestion_report $reports/5_1_groute_congestion.rpt
 file delete $congestion_report
 global_route -congestion_report_file $congestion_report
@@ -85,7 +86,6 @@ if {[file exists $congestion_report]} {
     close $channel
 }
 set summary [open $reports/5_1_groute_summary.txt a]
-puts $summary "global_route_overflow 0"
 puts $summary "global_route_edges_over_reserve $edges_over_reserve"
 puts $summary "global_route_tracks_over_reserve $tracks_over_reserve"
 puts $summary "antenna_diodes [class_count $block CORE_ANTENNACELL]"

@@ -444,11 +444,11 @@ The review of the 64 KiB derivative made five lesser points. The floorplan place
 so a pair is 385.08 um tall with 124.94 um to each row, and the plan's figures were corrected (doc/plan.rst, "64 KiB
 derivative at 120 MHz"). Tags 2 and 3 face the south row, so their pins stand 72 um farther from the north centre,
 about 0.04 ns on the worst transport path, and the AXI port registers stand 145 um farther from the channel, so the
-derivative's wires are only close to rev A's; the final layout's transport class kept +0.494 ns (``make
-64k-classes``). Under rev B's lock limit only three lines of a set can lock, so the test of lines that share a set at
+derivative's wires are only close to rev A's; the final layout's transport class keeps +0.431 ns (``make
+64k-classes``, run signoff-09-release-1.7). Under rev B's lock limit only three lines of a set can lock, so the test of lines that share a set at
 256 sets locks three in each of their two sets. The data macros' clock-to-output reaches about 7.5 ns at the tree's
 clock slews, so the read path has about -0.1 ns before the advance; the advance of each macro kind was set from the
-read and into-macro classes at placement, and the data read kept +0.342 ns on the final layout. The testbench was in
+read and into-macro classes at placement, and the data read keeps +0.391 ns on the final layout. The testbench was in
 the locked files, which the change in place would have failed on every level, and it is no longer locked.
 
 The work on rev C found three more points. The handshake model, with frames allowed into a ring reset, finds that after

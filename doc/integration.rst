@@ -62,8 +62,9 @@ files.
 Exceptions in the timing models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At 29 ports of every interface the models read within 6 ps of the block's own timing at both corners, never more than
-1 ps looser (run views-01, and ``make handoff-compare`` again on rev A's final layout, run eco-03). A timing model
+At the 27 signal ports compared, from every interface, the models read within 5 ps of the block's own timing at both
+corners and never looser, on rev A's final layout of the release run on commit c4cf04f (``make handoff-compare``, run
+signoff-09-release-1.7; within 6 ps and at most 1 ps looser in runs views-01 and eco-03). A timing model
 states only checks and arcs at its pins, so some of the block's exceptions stand in it differently or not at all.
 
 ======================== ================================================================================
@@ -73,7 +74,7 @@ crossings                not needed: the bounds between ``clk`` and ``ring_clk``
                          ``-ignore_clock_latency``) and their false hold paths lie inside the block, and no
                          port path crosses between the clocks
 reset bounds             stated as a recovery arc against the pin's clock, which counts the clock's latency
-                         at the synchronizer (2.38 ns at the slow corner on ``rst_n`` on the final layout), where the block's
+                         at the synchronizer (2.19 ns at the slow corner on ``rst_n`` on the final layout), where the block's
                          bound of 8.333 ns on ``rst_n`` and ``ring_rst_n`` leaves it out; see Resets
 reset hold               carried: the false hold paths from ``rst_n`` and ``ring_rst_n`` give no removal arc
 test mode                left out: ``test_mode`` and ``scan_en`` are held by case analysis in both modes, so
@@ -167,9 +168,10 @@ The figures are from the final layouts of the release run on commit c4cf04f (run
 and rev C's came out equal to rev A's, since their changes join spare flops to the core reset's tree after its
 synchronizer and leave the nets from the pins to the synchronizers as they are. ``rst_n`` crosses the
 strip from the north centre to the core synchronizer through a chain of buffers. The timing models state each reset as
-a recovery arc against its clock pin, which counts the clock's latency at the synchronizer, so on rev A's layout of release 1.2 they gave 2.38 ns
-(``rst_n``) and 0.37 ns (``ring_rst_n``) more slack at the slow corner than the block's bound (``make
-handoff-compare``, run eco-03); this comparison was not run again on the new layouts. A chip that releases the reset on ``clk`` can use the arc as it stands. A chip
+a recovery arc against its clock pin, which counts the clock's latency at the synchronizer, so on rev A's final
+layout of the release run on commit c4cf04f they give 2.19 ns (``rst_n``) and 0.37 ns (``ring_rst_n``) more slack at
+the slow corner, and 0.94 and 0.17 ns at the fast corner, than the block's bound (``make handoff-compare``, run
+signoff-09-release-1.7). A chip that releases the reset on ``clk`` can use the arc as it stands. A chip
 that treats the reset as asynchronous bounds its own reset net and adds the delays above. Neither reset has a removal
 check.
 

@@ -427,7 +427,9 @@ issue stage rather than at the write data, and the read select met 7.5 ns withou
 Open items of the grade:
 
 - The worst path at sign-off, +0.118 ns, runs from a tag array register through the tag check into the uncorrectable
-  tag event register. The path classes (``make path-classes``) were not run on this layout.
+  tag event register. The flow's path classes on the same layout read it at +0.111 ns, with the paths into the check
+  macros at +0.222 ns and the data read at +0.260 ns the next classes (``make g133-classes``, run
+  signoff-09-release-1.7).
 - The insertion delay is held to rev A's by buffers at the root of the tree, aimed at rev A's mean after its own tree
   stage on placement parasitics (2.810 ns). The final layout came out 0.093 ns early at the slow corner, inside the
   0.15 ns bound.
@@ -812,8 +814,8 @@ it has one, and ``make bench-64k`` and ``bench-64k-bad`` its bench at 512 sets.
      - sign-off ``sdc``, ``clocks``
    * - read path
      - each macro kind's clock advance set from the read and into-macro classes at placement
-     - data 0.65 ns, check 0.7 ns, tag 0.5 ns; the data read is the worst path at sign-off, +0.385 ns (the path
-       classes were not run on this layout)
+     - data 0.65 ns, check 0.7 ns, tag 0.5 ns; the data read is the worst path at sign-off, +0.385 ns, and the
+       flow's classes on the final layout give +0.391 ns on the data read and +0.390 ns into the data macros
      - ``make 64k-classes``
    * - lock check (design review R5)
      - at least 2 ns after every stage that changes cells

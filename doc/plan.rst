@@ -586,15 +586,15 @@ two balance at A = (into - read + 0.8) / 2.
 ====== ========================== =========== ==================== ======================== ======================
 kind   placed, ideal clocks (ns)  balance     advance set (ns)     actual, slow (ns)        final layout (ns)
 ====== ========================== =========== ==================== ======================== ======================
-data   into +0.536, read +0.093   0.62        0.65                 0.542 to 0.791           into +0.474, read +0.342
-check  into +0.843, read +0.261   0.69        0.7                  0.746 to 0.793           into +0.634, read +0.715
-tag    into +0.976, read +1.017   0.38        0.5 (rev A's)        0.387 to 0.487           into +0.430, read +1.177
+data   into +0.536, read +0.093   0.62        0.65                 0.542 to 0.791           into +0.390, read +0.391
+check  into +0.843, read +0.261   0.69        0.7                  0.746 to 0.793           into +0.437, read +0.780
+tag    into +0.976, read +1.017   0.38        0.5 (rev A's)        0.387 to 0.487           into +0.447, read +1.335
 ====== ========================== =========== ==================== ======================== ======================
 
 The tags keep rev A's 0.5 ns, since their read has about 1 ns in hand. The final column is the flow's path classes on
-the final layout at the slow corner with maximum RC (``make 64k-classes``); the plan expected about +0.1 ns on the data
-read with rev A's advance, and the advance of 0.65 ns gave +0.342 ns while the paths into the data macros kept +0.474
-ns.
+the final layout of the release run on commit c4cf04f at the slow corner with maximum RC (``make 64k-classes``, run
+signoff-09-release-1.7); the plan expected about +0.1 ns on the data read with rev A's advance, and the advance of
+0.65 ns gave +0.391 ns while the paths into the data macros kept +0.390 ns.
 
 Spare cells, pins and feed points
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

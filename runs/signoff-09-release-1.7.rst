@@ -35,5 +35,29 @@ copy of the grade's report with the mean 0.2 ns later stayed inside the 0.15 ns 
 early. Commit 5c2a01d moves the copy 0.4 ns, and on this run's reports the comparison then fails as it must. Every
 other own step passed, and rev A's final DEF is byte for byte that of run stash-02.
 
+Measured afterwards on this run's layouts
+-----------------------------------------
+
+In the same clone, with every stage up to date:
+
+* ``make path-classes``, ``make g133-classes`` and ``make 64k-classes``: the flow's worst path of each class on the
+  final layouts, slow corner with maximum RC. Rev A: transport +0.471 ns (the worst), into the data macros +0.565 ns,
+  tag read +2.570 ns, lock check +3.213 ns. The 133 MHz grade: transport +0.111 ns (sign-off +0.118 ns on the same
+  path into the uncorrectable tag event register), into the check macros +0.222 ns, data read +0.260 ns. The 64 KiB
+  derivative: into the data macros +0.390 ns, data read +0.391 ns (sign-off +0.385 ns on the same path), into the
+  check macros +0.437 ns, check read +0.780 ns, into the tags +0.447 ns, tag read +1.335 ns, transport +0.431 ns.
+* ``make handoff-compare`` on rev A's hand-off views: at the 27 signal ports compared the timing models read within
+  5 ps of the routed block at both corners and never looser; the resets' recovery arcs give 2.188 ns (``rst_n``) and
+  0.371 ns (``ring_rst_n``) more setup slack than the block's bound at the slow corner, and 0.941 and 0.170 ns at the
+  fast; the handed-off constraints give the committed ones' worst slack within 1 ps in both modes at both corners.
+
+::
+
+    slow corner: worst slack in ns at each port, the routed block against its timing model
+    port               dir     setup_b  setup_m     diff   hold_b   hold_m     diff
+    scan_out[0]        out      -0.436   -0.441   -0.005    4.464    4.461   -0.003
+    rst_n              inp       6.232    8.420   +2.188     none     none        -
+    ring_rst_n         inp       8.033    8.404   +0.371     none     none        -
+
 Not done when this record was written: the sign-off run of rev B, which started last, and the commit of
 ``runs/signoff.csv`` from this run.

@@ -99,7 +99,6 @@ Open:
   (about 60 cycles); the bench's case catches the earlier RTL in only 1 or 2 of its 32 rounds at that bound.
 - The compact derivative's global routes left 8 and then 16 gcell edges with more wires than free tracks, which
   detailed routing cleared; the route stage's summary writes an overflow of 0 without counting them.
-- The timing models' recovery arcs of the resets and the path classes were not measured again on the new layouts.
 - Erratum E2 in rev A, rev B and rev C, and E4 in rev C, with their workarounds; signoff/pending keeps E2's row for
   rev C with its best figure (key `rev-c-erratum-E2`). Revision 3 fixes both in the four levels laid out anew.
 - Rev C and revision 3 log a tag error a cycle after the data errors of its slot, so ECC_ADDRESS ends with the tag

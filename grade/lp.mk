@@ -11,10 +11,14 @@ LP_DESIGN = design_lp.json
 LP_CONFIG = signoff/vltava_l2c_lp.toml
 
 # clock gates on every enabled bank of 8 flops or more, but for the lock check's registers, from the tag words
-# and hit vector of the select stage to the decision register, which stay on the ungated tree, and the ring node,
-# whose 133 flops at 20 MHz would save under 0.1 mW and whose enables follow a port
+# and hit vector of the select stage to the decision register, which stay on the ungated tree, the ring node,
+# whose 133 flops at 20 MHz would save under 0.1 mW and whose enables follow a port, and the stash port. The stash
+# port's registers sit at the west end of the strip, the farthest sinks from the clock pin at the north centre, so
+# a gate there puts its own delay on the tree's longest branch, and the tree builder delays every other branch to
+# balance it: with them gated the tree came out 0.724 ns later than rev A's after the tree stage, 18 to 24 levels
+# deep, and without them 0.018 ns later, 13 to 15 levels deep (run lp-04)
 LP_GATE_EXCEPT = u_tag_pipe/word* u_tag_pipe/hit* u_tag_pipe/select_* u_tag_pipe/pending* u_tag_pipe/decision* \
-    u_ring_node/*
+    u_ring_node/* u_stash_port/*
 
 # the tree's skew bound: at 0.2 ns the tree builder delayed every branch by about 1.1 ns to balance the gated
 # ones, and at 0.25, 0.3 and 0.35 ns it built the same tree, 0.08 ns ahead of rev A's (run lp-02)

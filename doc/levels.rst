@@ -190,7 +190,7 @@ release run on commit c4cf04f (run signoff-09-release-1.7).
      - ``make revb``, sign-off ``equiv``, ``rtl``
    * - core clock, hold
      - as rev A
-     - setup +0.358 ns, hold +0.079 ns
+     - setup +0.499 ns, hold +0.080 ns
      - sign-off ``slack``
    * - lock check
      - positive
@@ -202,7 +202,7 @@ release run on commit c4cf04f (run signoff-09-release-1.7).
      - sign-off ``drc``, ``lvs``
    * - static IR drop
      - within 0.5% on each rail
-     - 0.157% (1.88 mV)
+     - 0.125% (1.50 mV)
      - sign-off ``ir``
    * - coverage
      - 90% of lines and branches
@@ -218,11 +218,11 @@ release run on commit c4cf04f (run signoff-09-release-1.7).
      - bench ``+test=workload +revision=1``
    * - size
      - as rev A
-     - 32,523 standard cells and 16 SRAMs after synthesis of the patched RTL, with rev A's cells in the layout
+     - 32,015 standard cells and 16 SRAMs after synthesis of the patched RTL, with rev A's cells in the layout
      - sign-off ``size``
    * - power
      - no limit
-     - 90.86 mW on the sustained workload
+     - 89.60 mW on the sustained workload
      - sign-off ``power``
 
 The three patches in ``eco/`` are made of spare cells by the change scripts on rev A's routed database and proved
@@ -677,7 +677,7 @@ c4cf04f (run signoff-09-release-1.7). Timing is at the corners of rev A, with ``
      - ``clk`` 2.357 ns slow and 0.882 ns fast, mean at the registers, 0.18 and 0.09 ns earlier than rev A's
      - flow's clock report, :doc:`integration`
    * - power
-     - no limit, reported against rev B's 90.86 mW
+     - no limit, reported against rev B's 89.60 mW
      - 89.22 mW on the sustained workload
      - sign-off ``power``
    * - hit latency, hit stream
@@ -848,7 +848,7 @@ it has one, and ``make bench-64k`` and ``bench-64k-bad`` its bench at 512 sets.
      - 2.11%, farthest cell 97.1 um
      - ``make 64k-checks`` on the routed DEF
    * - power
-     - no limit, reported against rev B's 90.86 mW
+     - no limit, reported against rev B's 89.60 mW
      - 93.45 mW, of which 44.24 mW in the SRAMs
      - sign-off ``power``
    * - hit latency, hit stream
@@ -920,12 +920,16 @@ release              commit     levels signed off                               
                                 by one ``make signoff`` that recorded every level's figures,
                                 three sign-off runs at a time, from a clean clone beside the
                                 working tree with ``lock`` compared
+1.7                  c4cf04f    the seven levels with the held stash, by one ``make signoff``  signoff-09-release-1.7
+                                as for 1.6, with rev B's sign-off run, stopped with the
+                                machine's session, run again in the same clone
 ==================== ========== ============================================================== ========================
 
-The record in ``runs/signoff.csv`` comes from the run of release 1.6 on commit 43e58af, which ended ``SIGNOFF PASS``
-on all seven levels in 139 minutes with three sign-off runs at a time and recorded each level's figures: rev A's, rev
-B's and rev C's equal to release 1.5's (commit 089c7da, 179 minutes), and the four revision 3 levels' new, equal to
-those of their runs on the working tree (run rev3-02). The figures of the four levels' sections above are the same.
+The record in ``runs/signoff.csv`` comes from the run of release 1.7 on commit c4cf04f, which ended ``SIGNOFF PASS``
+on all seven levels with three sign-off runs at a time and recorded each level's figures, those of the levels'
+sections above. It built the seven levels in 82 minutes; rev B's sign-off run, which started last and had not ended
+when the machine's session stopped, took 90 minutes when run again beside other layouts. Release 1.6 (commit 43e58af) took 139
+minutes for all seven, before the held stash.
 The record runs of release 1.3 lost the 133 MHz grade's sign-off run to lack of memory, and so did a first run of
 release 1.4 with two sign-off runs beside the builds, so ``make signoff`` now starts the sign-off runs once every level
 is built, at most two at a time.

@@ -13,7 +13,7 @@ rev A                   ``SIGNOFF PASS``  +0.515    +0.080    0.125%     89.60 m
 low-power grade         ``SIGNOFF PASS``  +0.390    +0.064    0.208%     78.90 mW  27,497        97.4, 96.5   26, 16
 compact derivative      ``SIGNOFF PASS``  +0.312    +0.087    0.150%     89.22 mW  32,501        97.4, 96.5   26, 16
 64 KiB derivative       ``SIGNOFF PASS``  +0.385    +0.085    0.103%     93.45 mW  33,724        97.4, 96.5   26, 16
-rev B                   still running
+rev B                   ``SIGNOFF PASS``  +0.499    +0.080    0.125%     89.60 mW  32,015        97.4, 96.4   26, 16
 rev C                   ``SIGNOFF PASS``  +0.499    +0.080    0.125%     89.61 mW  31,930        97.4, 96.5   26, 16
 ======================= ================= ========= ========= ========== ========= ============= ============ ========
 
@@ -27,6 +27,7 @@ control mutants. The survivors are the same as release 1.6's on each draw.
     SIGNOFF PASS vltava_l2c_lp: 31 passed; not applicable: levels, faults, record
     SIGNOFF PASS vltava_l2c_compact: 31 passed; not applicable: levels, faults, record
     SIGNOFF PASS vltava_l2c_64k: 31 passed; not applicable: levels, faults, record
+    SIGNOFF PASS vltava_l2c_revb: 30 passed; not applicable: rebuilt, levels, faults, record
     SIGNOFF PASS vltava_l2c_revc: 30 passed; not applicable: rebuilt, levels, faults, record
 
 Two of the project's own steps failed. ``lp-clocks`` failed on the low-power grade's insertion delay, 0.691 ns late
@@ -59,5 +60,12 @@ In the same clone, with every stage up to date:
     rst_n              inp       6.232    8.420   +2.188     none     none        -
     ring_rst_n         inp       8.033    8.404   +0.371     none     none        -
 
-Not done when this record was written: the sign-off run of rev B, which started last, and the commit of
-``runs/signoff.csv`` from this run.
+Rev B's sign-off run
+--------------------
+
+Rev B's sign-off run started last and had not ended when the machine's session stopped, which ended it. In the same
+clone, with every stage of the build up to date, the same command was run again, ``signoff run
+signoff/vltava_l2c_revb.toml --out build/signoff/vltava_l2c_revb -j 3 --record``, beside the layouts of the next
+release run. It ended ``SIGNOFF PASS`` after 90 minutes, and recorded rev B's figures, so ``runs/signoff.csv`` of
+that clone holds all seven levels and is the committed record. Its worst setup path runs from a tag array
+register to the hit register of way 3 (+0.499 ns).

@@ -503,13 +503,13 @@ after them (rev B's with grade/64k/sets.patch up to release 1.5), which changes 
 memory controller keep rev A's x positions, so the derivative keeps rev A's width, its north and south pins at rev A's
 x positions and layers, and every pin on rev A's edge in rev A's order. The 16 macros are the larger ones.
 
-========== ================================= ============== ==================== ==============
-kind       macro                             size (um)      clock to output (ns) in the block
-========== ================================= ============== ==================== ==============
-tag        RM_IHPSG13_1P_512x32_c2_bm_bist   416.64 x 191.34 6.38 to 6.52        4
-data       RM_IHPSG13_1P_1024x64_c2_bm_bist  784.48 x 336.46 7.27 to 7.5         8
-check      RM_IHPSG13_1P_1024x16_c2_bm_bist  236.8 x 336.46  7.12 to 7.25        4
-========== ================================= ============== ==================== ==============
+========== ================================= =============== ==================== ==============
+kind       macro                             size (um)       clock to output (ns) in the block
+========== ================================= =============== ==================== ==============
+tag        RM_IHPSG13_1P_512x32_c2_bm_bist   416.64 x 191.34  6.38 to 6.52        4
+data       RM_IHPSG13_1P_1024x64_c2_bm_bist  784.48 x 336.46  7.27 to 7.5         8
+check      RM_IHPSG13_1P_1024x16_c2_bm_bist  236.8 x 336.46   7.12 to 7.25        4
+========== ================================= =============== ==================== ==============
 
 The macros take 2.749 mm2 (1.580 mm2 in the 32 KiB levels). Each 1024-word macro is 0.855 ns slower than its
 512-word one, and its pins sit at the same offsets along the same long edge.

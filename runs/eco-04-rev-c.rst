@@ -112,19 +112,19 @@ Spare cells: E1 one flop (``spare_18_flop0``, reset from ``rst_n``'s root as the
 Timing of the changed paths, slow corner, flow constraints, rev B's final layout against rev C's (quick report on
 each layout's own extraction):
 
-========================================== =========== =========== ==============================================
-endpoint                                   rev B       rev C       change
-========================================== =========== =========== ==============================================
-``u_regs/acknowledge`` D                   +5.07 ns    +5.06 ns    take gated by the flop
-E1 flop D (``spare_18_flop0``)             --          +3.46       new
+========================================== =========== ============ ==============================================
+endpoint                                   rev B       rev C        change
+========================================== =========== ============ ==============================================
+``u_regs/acknowledge`` D                   +5.07 ns    +5.06 ns     take gated by the flop
+E1 flop D (``spare_18_flop0``)             --          +3.46        new
 E3 flops D (``spare_42``, ``spare_65``)    --          +6.64, +7.24 new
-``u_tag_pipe/ecc_tag_uncorrectable`` D     +0.78       +0.77       unchanged; its loads moved
-``u_regs/answer_data[13]`` D               +1.33       +0.48       revision mux at ``INFO``
-``u_regs/answer_data[12]`` D               +1.17       +1.15       rev B's mux on the tie
-``u_regs/error_address`` D                 +2.14       +2.14       tag events a cycle later
+``u_tag_pipe/ecc_tag_uncorrectable`` D     +0.78       +0.77        unchanged; its loads moved
+``u_regs/answer_data[13]`` D               +1.33       +0.48        revision mux at ``INFO``
+``u_regs/answer_data[12]`` D               +1.17       +1.15        rev B's mux on the tie
+``u_regs/error_address`` D                 +2.14       +2.14        tag events a cycle later
 whole layout, setup / hold                 +0.328 /    +0.327 /
                                            +0.080      +0.080
-========================================== =========== =========== ==============================================
+========================================== =========== ============ ==============================================
 
 The sign-off command's run of ``vltava_l2c_revc`` on the working tree with the code of commit 9cb9c9f ended:
 

@@ -46,10 +46,10 @@ Clock gates
 Every clock gate is a ``sg13g2_slgcp_1``, whose clock passes while ``GATE`` or its test enable ``SCE`` is high. Rev A
 has the eight gates of the RTL, one for each beat of each line buffer, whose wrapper (``l2c_clock_gate``) takes
 ``scan_en`` to ``SCE``. The low-power grade adds the gates that synthesis infers on every bank of 8 or more flops with a
-shared load enable, but for the lock check's registers and the ring node: 352 beside the RTL's 8.
+shared load enable, but for the lock check's registers, the ring node and the stash port: 316 beside the RTL's 8.
 
 Synthesis ties the test enable of each gate that it infers low, at times through buffers. The scan replacement step
-moves each such ``SCE`` to ``scan_en`` and removes the tie cells and buffers left without a load (352 gates and 49
+moves each such ``SCE`` to ``scan_en`` and removes the tie cells and buffers left without a load (316 gates and 45
 cells on the grade). A gate whose test enable is neither on ``scan_en`` nor tied low stops the step.
 
 Chains

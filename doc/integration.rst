@@ -370,23 +370,21 @@ item                                120 MHz block                    low-power g
 =================================== ================================ ================================================
 ``clk`` in ``func``                 8.333 ns                         the same
 port budgets at the pins            3.3, 3.75, 4.5 and 20 ns         the same
-clock gates                         8, in the line buffers           360: the same 8 and 352 inferred by synthesis
-``clk`` insertion, mean, slow       2.537 ns (2.430 to 2.688)        3.228 ns (3.065 to 3.417)
-``clk`` insertion, mean, fast       0.970 ns                         1.238 ns
-``clk`` skew at the registers       0.257 ns slow, 0.111 ns fast     0.352 ns slow, 0.144 ns fast
-SRAM clock advance, slow            0.403 to 0.622 ns                0.387 to 0.601 ns
-power, sustained workload           89.60 mW (rev A)                 78.90 mW
-static IR drop, worse rail          0.125% (1.50 mV)                 0.208% (2.49 mV)
+clock gates                         8, in the line buffers           324: the same 8 and 316 inferred by synthesis
+``clk`` insertion, mean, slow       2.537 ns (2.430 to 2.688)        2.501 ns (2.308 to 2.743)
+``clk`` insertion, mean, fast       0.970 ns                         0.948 ns
+``clk`` skew at the registers       0.257 ns slow, 0.111 ns fast     0.435 ns slow, 0.158 ns fast
+SRAM clock advance, slow            0.403 to 0.622 ns                0.323 to 0.748 ns
+power, sustained workload           89.60 mW (rev A)                 80.51 mW
+static IR drop, worse rail          0.125% (1.50 mV)                 0.124% (1.48 mV)
 function                            rev A, rev B or rev C            revision 3
 =================================== ================================ ================================================
 
-The grade's figures are from revision 3's final layout (run stash-02), and its sign-off figures from the release run
-on commit c4cf04f (run signoff-09-release-1.7). Its mean insertion delay at the registers is 0.691 ns later than rev
-A's at the slow corner and 0.268 ns at the fast one, outside the 0.15 ns that lets the chip's tree serve every level,
-and the miss stands in ``signoff/pending`` under ``lp-clock-insertion``. A chip that uses the grade must deliver
-``clk`` to its pin about 3.23 ns (slow) and 1.24 ns (fast) ahead of the neighbours' register clocks, or take the
-difference out of the budgets. The gated and ungated registers have the same mean (3.228 ns slow), and the spread
-over all registers is wider than rev A's, which the block's own hold repair covers. Nothing of
+The grade's figures are from revision 3's final layout with the stash port left ungated, flow and sign-off alike,
+in the release run of commit fe0275e (run signoff-10-release-1.8). Its mean insertion delay at the registers is
+0.036 ns earlier than rev A's at the slow corner and 0.022 ns at the fast one, inside the 0.15 ns that lets the chip's
+tree serve every level. The gated and ungated registers' means lie 0.017 ns apart (2.509 and 2.492 ns slow), and the
+spread over all registers is wider than rev A's, which the block's own hold repair covers. Nothing of
 the gates is seen at the pins: every gate opens in shift with ``scan_en``, and the scan chains, their order and
 ``scan_in`` and ``scan_out`` are as in the other levels. The power is the sign-off command's on the workload at the
 typical corner (1.2 V, 25 C). The grade's timing models are written as for rev A, and a chip that uses the grade must

@@ -458,8 +458,9 @@ Open items of the grade:
 Low-power grade
 ---------------
 
-Figures are those of revision 3's layout of run stash-02, and the sign-off figures are from the release run on commit
-c4cf04f (run signoff-09-release-1.7). Timing is at the corners of rev A, with ``clk`` at 8.333 ns.
+Figures are those of revision 3's layout with the stash port left ungated (run lp-04) in the release run of commit
+fe0275e (run signoff-10-release-1.8), flow and sign-off alike. Timing is at the corners of rev A, with ``clk`` at
+8.333 ns.
 
 .. list-table::
    :header-rows: 1
@@ -471,39 +472,38 @@ c4cf04f (run signoff-09-release-1.7). Timing is at the corners of rev A, with ``
      - source
    * - core clock
      - 120 MHz, 250 ps setup uncertainty
-     - setup slack +0.390 ns
+     - setup slack +0.374 ns
      - sign-off ``slack``
    * - hold
      - 50 ps uncertainty, and at least +0.05 ns at the fast corner for the grade's own metal-only changes
-     - hold slack +0.064 ns
+     - hold slack +0.083 ns
      - sign-off ``slack``
    * - gating
      - every gate's enable in time at the gate, on the tree as built
-     - worst gating slack +0.772 ns, slow corner with maximum RC
+     - worst gating slack +0.889 ns, slow corner with maximum RC
      - flow's clock report, and sign-off ``slack`` times the enables with setup
    * - clock insertion delay
      - ``clk``, mean at the registers gated and ungated together, within 0.15 ns of rev A's 2.537 ns slow and 0.970 ns
        fast
-     - fails: 3.228 ns slow and 1.238 ns fast, 0.691 ns and 0.268 ns later, gated 3.228 and 1.239 ns, ungated 3.228
-       and 1.238 ns, skew 0.352 ns slow and 0.144 ns fast, with no buffer at the root; in ``signoff/pending`` as
-       ``lp-clock-insertion``
+     - 2.501 ns slow and 0.948 ns fast, 0.036 and 0.022 ns earlier, gated 2.509 and 0.954 ns, ungated 2.492 and
+       0.942 ns, skew 0.435 ns slow and 0.158 ns fast, with no buffer at the root
      - ``make lp-clock`` on the flow's clock report
    * - scan hops across the gates
      - hold read on every scan hop between a gated and an ungated register
-     - 635 hops, worst hold slack +0.081 ns on the final layout, fast corner
+     - 557 hops, worst hold slack +0.085 ns on the final layout, fast corner
      - flow's clock report of each stage
    * - lock check (design review R5, P2)
      - at least 2 ns after every stage that changes cells
-     - +3.556 ns placed, +3.151 ns after the tree, +3.117 ns on global routes, +3.083 ns routed, +3.122 ns after
-       recovery, +3.123 ns after hold repair and on the final layout
+     - +3.562 ns placed, +3.513 ns after the tree, +3.366 ns on global routes, +3.416 ns routed, +3.430 ns after
+       recovery, after hold repair and on the final layout
      - ``make lp-lock``
    * - static IR drop
      - within 0.5% on each rail
-     - 0.208% (2.49 mV) on the worse rail
+     - 0.124% (1.48 mV) on the worse rail
      - sign-off ``ir``
    * - utilization
      - 52% at the start
-     - 51.12% (macros included)
+     - 51.26% (macros included)
      - ``make lp-checks`` (floorplan check)
    * - outline and pins
      - rev A's, die at most 4,166,000 um2
@@ -512,12 +512,12 @@ c4cf04f (run signoff-09-release-1.7). Timing is at the corners of rev A, with ``
      - sign-off ``frozen``, goal ``die_area_um2``, ``make lp-supply``
    * - spare cells
      - about 2% of cell area, every cell within 100 um
-     - 2.23%, farthest cell 96.5 um
+     - 2.29%, farthest cell 96.5 um
      - ``make lp-checks`` on the routed DEF
    * - power
      - at most 85.0 mW on the sustained workload
-     - 78.90 mW (SRAMs 40.62, registers 18.67, clock network 12.91, logic 6.69, leakage 0.01 mW), where the flow's own
-       report of the same layout gives 70.96 mW
+     - 80.51 mW (SRAMs 40.62, registers 19.77, clock network 12.46, logic 7.66, leakage 0.01 mW), where the
+       flow's own report of the same layout gives 72.12 mW
      - sign-off ``power``, goal ``power_mw``, ``make lp-power``
    * - hit latency
      - first beat within 6 cycles
@@ -529,7 +529,7 @@ c4cf04f (run signoff-09-release-1.7). Timing is at the corners of rev A, with ``
      - bench ``+test=workload +revision=3``
    * - size
      - at most 60,000 cells, 16 SRAMs
-     - 27,497 standard cells and 16 SRAMs after synthesis, with 352 inferred clock gates
+     - 28,222 standard cells and 16 SRAMs after synthesis, with 316 inferred clock gates
      - sign-off ``size``
    * - function
      - revision 3's RTL, gates proved as enables
@@ -537,7 +537,7 @@ c4cf04f (run signoff-09-release-1.7). Timing is at the corners of rev A, with ``
      - ``make lp-equivalence``, sign-off ``equiv``, ``rtl``
    * - scan
      - every chain shifts through the gated banks
-     - 8 chains, all 360 gates held low and opened by ``scan_en`` alone
+     - 8 chains, all 324 gates held low and opened by ``scan_en`` alone
      - ``make lp-checks`` (``scan-sim-gated``)
    * - DRC and LVS
      - clean, no waiver
@@ -553,28 +553,26 @@ c4cf04f (run signoff-09-release-1.7). Timing is at the corners of rev A, with ``
      - sign-off ``mutants``
 
 The grade takes revision 3's RTL through the same flow at 8.333 ns with clock gates inferred by synthesis on the enabled
-banks. The lock check's registers and the ring node are left ungated, the gates' test enables are on ``scan_en``, the
-tree's skew is bounded at 0.25 ns, buffers at the tree's root aim its insertion delay at rev A's, and power recovery
-runs on the routed block ahead of hold repair (runs lp-01 to lp-03). Its own checks cover the shift with every gate's enable held low, the lock check after every stage, the clock
-insertion against rev A's, the supply pins, the equivalence with the gates as enables and the flow's own power report.
-The 85.0 mW goal is met by synthesis and layout, so the RTL change of a stash lookup that reads only the tags (about
-8 mW) is left to a later job.
+banks. The lock check's registers, the ring node and the stash port are left ungated, the gates' test enables are on
+``scan_en``, the tree's skew is bounded at 0.25 ns, buffers at the tree's root aim its insertion delay at rev A's, and
+power recovery runs on the routed block ahead of hold repair (runs lp-01 to lp-04). The stash port's registers sit at
+the west end of the strip, the farthest sinks from the clock pin, where a gate's delay lengthened the tree's longest
+branch and the tree builder delayed every other branch to balance it (run lp-04). Its own checks cover the shift with
+every gate's enable held low, the lock check after every stage, the clock insertion against rev A's, the supply pins,
+the equivalence with the gates as enables and the flow's own power report. The 85.0 mW goal is met by synthesis and
+layout, so the RTL change of a stash lookup that reads only the tags (about 8 mW) is left to a later job.
 
 Open items of the grade:
 
-- The mean insertion delay at the registers misses its bound. It is 3.228 ns at the slow corner, 0.691 ns later than
-  rev A's 2.537 ns against 0.15 ns, and 0.268 ns later at the fast corner, and stands in ``signoff/pending`` under
-  ``lp-clock-insertion`` with its cause. The tree alone comes out later than the 2.810 ns that the root buffers aim
-  at, and buffers at the root can only add delay, so none went in. The skew at the registers is wider than rev A's
-  (0.352 against 0.257 ns slow). No limit applies to the skew. Hold repair covers it, and the sign-off hold is
-  +0.064 ns against the grade's +0.05 ns.
+- The skew at the registers is wider than rev A's (0.435 against 0.257 ns slow). No limit applies to the skew. Hold
+  repair covers it, and the sign-off hold is +0.083 ns against the grade's +0.05 ns.
 - The sign-off command counts each flop's clock-pin power twice, once by the state-dependent table that matches and
   once by the default table, while the flow's own report counts only the first (run lp-01). The 85.0 mW goal is judged
-  on the sign-off figure of 78.90 mW, and the flow's report of the same layout gives 70.96 mW.
+  on the sign-off figure of 80.51 mW, and the flow's report of the same layout gives 72.12 mW.
 - Power recovery keeps 0.3 ns of setup on its own estimate of the wires, since at 0.15 ns revision 3's block came out
-  at -0.009 ns once routed again (run rev3-02). At 0.3 ns it resizes 1,222 cells of this layout, 1,186 of them to
-  smaller cells, and takes the routed block from +0.359 to +0.316 ns on that estimate. The grade meets 85.0 mW by
-  6.10 mW.
+  at -0.009 ns once routed again (run rev3-02). At 0.3 ns it resizes 1,554 cells of this layout, 1,451 of them to
+  smaller cells, and takes the routed block from +0.614 to +0.313 ns on that estimate. The grade meets 85.0 mW by
+  4.49 mW.
 - The lock check's launch and capture registers are both ungated, but no constraint places them on one branch of the
   tree. The lock check is measured after every stage instead.
 - The inferred clock gates exist only in the netlist, so the rule that clock gates stand behind wrappers holds for the
@@ -923,11 +921,15 @@ release              commit     levels signed off                               
 1.7                  c4cf04f    the seven levels with the held stash, by one ``make signoff``  signoff-09-release-1.7
                                 as for 1.6, with rev B's sign-off run, stopped with the
                                 machine's session, run again in the same clone
+1.8                  fe0275e    the seven levels with the low-power grade's stash port         signoff-10-release-1.8
+                                ungated, by one ``make signoff`` as for 1.6, with every own
+                                step passed
 ==================== ========== ============================================================== ========================
 
-The record in ``runs/signoff.csv`` comes from the run of release 1.7 on commit c4cf04f, which ended ``SIGNOFF PASS``
-on all seven levels with three sign-off runs at a time and recorded each level's figures, those of the levels'
-sections above. It built the seven levels in 82 minutes; rev B's sign-off run, which started last and had not ended
+The record in ``runs/signoff.csv`` comes from the run of release 1.8 on commit fe0275e, which ended ``SIGNOFF PASS``
+on all seven levels with three sign-off runs at a time, passed every one of the project's own steps and recorded each
+level's figures, those of the levels' sections above. Its six levels other than the low-power grade have final DEFs
+byte for byte those of release 1.7 and the same sign-off figures. Release 1.7 ran on commit c4cf04f. It built the seven levels in 82 minutes; rev B's sign-off run, which started last and had not ended
 when the machine's session stopped, took 90 minutes when run again beside other layouts. Release 1.6 (commit 43e58af) took 139
 minutes for all seven, before the held stash.
 The record runs of release 1.3 lost the 133 MHz grade's sign-off run to lack of memory, and so did a first run of

@@ -265,7 +265,7 @@ outline, pins, pin order       8,455 sites by 269 rows                    rev A'
 supply pins, feed points       TopMetal1 stripes                          rev A's, compared by ``scripts/compare_supply``
 macro clock advance            0.5 ns                                     0.5 ns
 setup repair margin            none                                       0.15 ns
-clock insertion delay          2.735 ns slow, 1.060 ns fast               within 0.15 ns of rev A's at both corners
+clock insertion delay          2.537 ns slow, 0.970 ns fast               within 0.15 ns of rev A's at both corners
 ============================== ========================================== ============================================
 
 The port budgets stand for the neighbours' own logic and wires, which do not shrink with the period, so the block
@@ -310,27 +310,29 @@ figures.
 item                           rev B                                      low-power grade
 ============================== ========================================== ============================================
 RTL                            rtl/ and eco/ on a copy                    the same
-clock gates                    8 in the RTL (line buffers' data)          the same and 352 inferred by synthesis
+clock gates                    8 in the RTL (line buffers' data)          the same and 316 inferred by synthesis
 clocks, modes, budgets         rev A's, ``clk`` at 8.333 ns               the same
 outline, pins, pin order       rev A's                                    rev A's, held by ``[frozen]``
 supply pins, feed points       rev A's                                    rev A's, compared by ``scripts/compare_supply``
 macro places and advance       floorplan's, 0.5 ns                        the same
 tree skew bound                0.2 ns                                     0.25 ns
-power recovery                 none                                       on the routed block, 0.15 ns setup margin
-clock insertion delay          2.735 ns slow, 1.060 ns fast               within 0.15 ns of rev A's at both corners
+power recovery                 none                                       on the routed block, 0.3 ns setup margin
+clock insertion delay          2.537 ns slow, 0.970 ns fast               within 0.15 ns of rev A's at both corners
 hold, lock check               +0.05 ns, 2 ns                             the same, the lock check after every stage
-power, sustained workload      90.86 mW                                   at most 85.0 mW
+power, sustained workload      89.60 mW                                   at most 85.0 mW
 ============================== ========================================== ============================================
 
 Clock gates
 ~~~~~~~~~~~
 
 Synthesis puts a ``sg13g2_slgcp_1`` ahead of every bank of at least 8 flops that share a load enable. It leaves out the
-registers behind the RTL's own gates, the ring node, whose 133 flops at 20 MHz would save under 0.1 mW, and the lock
-check's registers (``word``, ``hit``, ``select_``, ``pending`` and ``decision`` of ``u_tag_pipe``), so that the lock
+registers behind the RTL's own gates, the ring node, whose 133 flops at 20 MHz would save under 0.1 mW, the stash
+port, whose registers at the west end of the strip would put a gate's delay on the tree's longest branch (run lp-04),
+and the lock check's registers (``word``, ``hit``, ``select_``, ``pending`` and ``decision`` of ``u_tag_pipe``), so that the lock
 check is launched and captured on the ungated tree and keeps its slack for the grade's own metal-only changes. The
-grade has 352 inferred gates over 2,612 register bits, 627 enabled flops on ``clk`` in banks too small or with enables
-too late, and 2,322 flops without an enable, such as the array-output and transport registers. Synthesis ties each
+grade has 316 inferred gates over 2,328 register bits; synthesis found 456 bits in banks too small and 42 with an
+enable too late or untimed, and the flow's power report counts 916 enabled flops and 2,350 flops without an enable,
+such as the array-output and transport registers, on the ungated tree of ``clk``. Synthesis ties each
 inferred gate's test enable low, and the scan step moves it to ``scan_en``, so that every gate is open in shift. The
 equivalence check proves each gate as the enable of its flops.
 

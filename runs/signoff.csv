@@ -61,19 +61,19 @@ vltava_l2c_compact,timed_endpoints,31208
 vltava_l2c_compact,wire_length_um,4.93317e+06
 vltava_l2c_lp,bench_hit_cycles_per_line,2
 vltava_l2c_lp,bench_hit_latency_cycles,5
-vltava_l2c_lp,cell_area_um2,791719
+vltava_l2c_lp,cell_area_um2,793443
 vltava_l2c_lp,core_area_um2,4.12666e+06
 vltava_l2c_lp,die_area_um2,4.16521e+06
-vltava_l2c_lp,excepted_endpoints,2850
+vltava_l2c_lp,excepted_endpoints,2846
 vltava_l2c_lp,exceptions,10
-vltava_l2c_lp,hold_slack_ns,0.064335
+vltava_l2c_lp,hold_slack_ns,0.083368
 vltava_l2c_lp,max_delays_ns,8.333
 vltava_l2c_lp,period_ns,8.333
-vltava_l2c_lp,power_mw,78.8953
-vltava_l2c_lp,setup_slack_ns,0.389611
-vltava_l2c_lp,synth_cells,27497
-vltava_l2c_lp,timed_endpoints,31934
-vltava_l2c_lp,wire_length_um,5.34451e+06
+vltava_l2c_lp,power_mw,80.5131
+vltava_l2c_lp,setup_slack_ns,0.374258
+vltava_l2c_lp,synth_cells,28222
+vltava_l2c_lp,timed_endpoints,31878
+vltava_l2c_lp,wire_length_um,5.45784e+06
 vltava_l2c_revb,bench_hit_cycles_per_line,2
 vltava_l2c_revb,bench_hit_latency_cycles,5
 vltava_l2c_revb,cell_area_um2,802959

@@ -53,6 +53,7 @@ stash-01-held-stash         bench              n/a       n/a         n/a       n
 stash-02-layouts            GDS                +0.111    0           +0.080    16 edges   n/a   791,719
 signoff-09-release-1.7      sign-off, record   +0.118    0           +0.064    16 edges   0     791,719
 lp-04-stash-port-gates      tree               +0.366    0           +0.100    n/a        n/a   792,798
+signoff-10-release-1.8      sign-off, record   +0.118    0           +0.080    n/a        0     793,443
 =========================== ================== ========= =========== ========= ========== ===== ============
 
 The synthesis row gives the synthesis estimate of setup slack. flow-07 and flow-08 are runs of the checks
@@ -111,4 +112,6 @@ smallest cell area (the low-power grade). The sign-off figures of those layouts 
 The signoff-09 row gives the worst figures of release 1.7's run, which signed off all seven levels and recorded their
 figures: setup of the 133 MHz grade at 7.5 ns, hold of the low-power grade, the compact derivative's edges of run
 stash-02 and the low-power grade's cell area. The lp-04 row is the low-power grade's tree stage with the stash port
-left ungated, on placement parasitics.
+left ungated, on placement parasitics. The signoff-10 row gives the worst figures of release 1.8's run, which
+signed off all seven levels and recorded them: setup of the 133 MHz grade, hold of rev A, rev B and rev C, and the
+low-power grade's cell area.

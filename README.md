@@ -30,36 +30,33 @@ hold, with 5% OCV, in both modes. Each level's own targets and the source of eve
 | Target | rev A | rev B | rev C | 133 MHz grade | low-power grade | compact | 64 KiB |
 |---|---|---|---|---|---|---|---|
 | function, `INFO` revision | rev A, 0 | rev B, 1 | rev C, 2 | revision 3 | revision 3 | revision 3 | revision 3 |
-| core clock 120 MHz (grade 133 MHz), setup slack | +0.515 ns | +0.499 ns | +0.499 ns | +0.118 ns | +0.390 ns | +0.312 ns | +0.385 ns |
-| hold slack, fast corner, 50 ps uncertainty | +0.080 ns | +0.080 ns | +0.080 ns | +0.083 ns | +0.064 ns | +0.087 ns | +0.085 ns |
+| core clock 120 MHz (grade 133 MHz), setup slack | +0.515 ns | +0.499 ns | +0.499 ns | +0.118 ns | +0.374 ns | +0.312 ns | +0.385 ns |
+| hold slack, fast corner, 50 ps uncertainty | +0.080 ns | +0.080 ns | +0.080 ns | +0.083 ns | +0.083 ns | +0.087 ns | +0.085 ns |
 | die area | 4,165,211 um2, 269 rows (3.97:1) | rev A's outline, kept | rev A's outline, kept | 4,165,211 um2 | 4,165,211 um2 | 3,273,764 um2, 211 rows | 5,348,684 um2, 346 rows |
-| starting utilization, 52% (derivatives their own) | 51.96% | rev A's placement | rev A's placement | 52.01% | 51.12% | 66.24% (66 +- 1) | 62.82% (62.8 +- 1) |
-| static IR drop, within 0.5% a rail | 0.125% (1.50 mV) | 0.125% (1.50 mV) | 0.125% (1.50 mV) | 0.157% (1.88 mV) | 0.208% (2.49 mV) | 0.150% (1.79 mV) | 0.103% (1.24 mV) |
-| spare cells, about 2%, within 100 um | 2.28%, 96.4 um | 33 used by the changes | 9 more used by the changes | 2.24%, 96.2 um | 2.23%, 96.5 um | 2.06%, 99.0 um | 2.11%, 97.1 um |
-| lock check, at least 2 ns (design review R5) | +3.213 ns | +2.641 ns (positive) | +2.641 ns | +2.494 ns (no limit) | +3.123 ns | +2.962 ns | +2.987 ns |
-| clock insertion, within 0.15 ns of rev A's for the grades | 2.537 ns | rev A's tree | rev A's tree | 2.444 ns | 3.228 ns, **missed** (+0.691 ns) | 2.357 ns (no limit) | 2.537 ns (no limit) |
-| power on the sustained workload | 89.60 mW | 89.60 mW | 89.61 mW | 98.19 mW | 78.90 mW (at most 85.0) | 89.22 mW | 93.45 mW |
+| starting utilization, 52% (derivatives their own) | 51.96% | rev A's placement | rev A's placement | 52.01% | 51.26% | 66.24% (66 +- 1) | 62.82% (62.8 +- 1) |
+| static IR drop, within 0.5% a rail | 0.125% (1.50 mV) | 0.125% (1.50 mV) | 0.125% (1.50 mV) | 0.157% (1.88 mV) | 0.124% (1.48 mV) | 0.150% (1.79 mV) | 0.103% (1.24 mV) |
+| spare cells, about 2%, within 100 um | 2.28%, 96.4 um | 33 used by the changes | 9 more used by the changes | 2.24%, 96.2 um | 2.29%, 96.5 um | 2.06%, 99.0 um | 2.11%, 97.1 um |
+| lock check, at least 2 ns (design review R5) | +3.213 ns | +2.641 ns (positive) | +2.641 ns | +2.494 ns (no limit) | +3.430 ns | +2.962 ns | +2.987 ns |
+| clock insertion, within 0.15 ns of rev A's for the grades | 2.537 ns | rev A's tree | rev A's tree | 2.444 ns | 2.501 ns | 2.357 ns (no limit) | 2.537 ns (no limit) |
+| power on the sustained workload | 89.60 mW | 89.60 mW | 89.61 mW | 98.19 mW | 80.51 mW (at most 85.0) | 89.22 mW | 93.45 mW |
 | hit stream, one line every two cycles | 2 cycles per line | 2 cycles per line | 2 cycles per line | 2 cycles per line | 2 cycles per line | 2 cycles per line | 2 cycles per line |
 | hit latency, first beat within 6 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles |
-| standard cells after synthesis, 16 SRAMs | 32,512 | 32,015 (layout keeps rev A's cells) | 31,930 (layout keeps rev A's cells) | 32,794 | 27,497 | 32,501 | 33,724 |
+| standard cells after synthesis, 16 SRAMs | 32,512 | 32,015 (layout keeps rev A's cells) | 31,930 (layout keeps rev A's cells) | 32,794 | 28,222 | 32,501 | 33,724 |
 | DRC and LVS, no waiver | clean | clean | clean | clean | clean | clean | clean |
 | coverage, 90% of lines and branches | 99.7%, 99.2% | 97.4%, 96.4% | 97.4%, 96.5% | 97.4%, 96.5% | 97.4%, 96.5% | 97.4%, 96.5% | 97.4%, 96.5% |
 | mutants, 85% of all, 70% of control | 90% (27 of 30), 80% (16 of 20) | 86.7% (26 of 30), 80% (16 of 20) | 86.7% (26 of 30), 80% (16 of 20) | 86.7% (26 of 30), 80% (16 of 20) | 86.7% (26 of 30), 80% (16 of 20) | 86.7% (26 of 30), 80% (16 of 20) | 86.7% (26 of 30), 80% (16 of 20) |
 | sign-off verdict | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` |
 
-**Release 1.7 is commit c4cf04f** (run [signoff-09-release-1.7](runs/signoff-09-release-1.7.rst)). `make signoff`
+**Release 1.8 is commit fe0275e** (run [signoff-10-release-1.8](runs/signoff-10-release-1.8.rst)). `make signoff`
 from a clean clone of that commit, beside the working tree so that `lock` compared the locked limits, rebuilt all seven
-levels with the held stash and ran the sign-off command on each, three at a time. Rev B's sign-off run, which had not
-ended when the machine's session stopped, was run again in the same clone by the same command. All seven levels ended
-`SIGNOFF PASS`, and runs/signoff.csv holds their figures. The figures above are from that run, but for the
-utilization, spare cells, lock check and clock insertion, which are the project's own checks and the flow's reports of
-the same layouts (run [stash-02](runs/stash-02-layouts.rst)). Two of the project's own steps failed in it: the
-low-power grade's insertion check and the 133 MHz grade's broken input of that check, which moved the mean too little
-and is fixed in commit 5c2a01d, where it fails as it must on that run's reports. Commit fe0275e keeps the low-power
-grade's stash port off its inferred clock gates, which brings the grade's tree back within its bound (run
-[lp-04](runs/lp-04-stash-port-gates.rst)); the release run of that commit was under way when this README was written,
-so the low-power grade's column still gives release 1.7's figures. signoff/pending lists erratum E2 in rev C and the
-low-power grade's insertion delay of release 1.7.
+levels and ran the sign-off command on each, three at a time, and every one of the project's own steps passed. All seven
+levels ended `SIGNOFF PASS`, and runs/signoff.csv holds their figures. The figures above are from that run, the
+project's own checks and the flow's reports of the same layouts included. The commit leaves the low-power grade's
+stash port off its inferred clock gates, which brings the grade's tree within its bound (run
+[lp-04](runs/lp-04-stash-port-gates.rst)), and no longer writes an uncounted global-route overflow into the route
+summary. The other six levels' final DEFs are byte for byte those of release 1.7 (commit c4cf04f, run
+[signoff-09-release-1.7](runs/signoff-09-release-1.7.rst)) and their sign-off figures are equal to that release's.
+signoff/pending lists erratum E2 in rev C.
 
 ### Errata
 
@@ -84,16 +81,12 @@ release 1.5. Revision 3, with errata E2 and E4 fixed in RTL, is closed in the fo
 with all seven levels in release 1.6. A stash that has been retried or made to wait now holds core misses back until it
 is performed, on every level, with the ordering rule's bound derived from the memory's latencies (run stash-01); all
 seven levels were laid out or made again with it (run stash-02), and rev A, both grades and both derivatives are
-signed off with rev B and rev C in release 1.7 (commit c4cf04f). [doc/levels.rst](doc/levels.rst) gives the closure of each level. CI passed 33 of 33 steps in 908 seconds from a
+signed off with rev B and rev C in release 1.7 (commit c4cf04f) and again in release 1.8 (commit fe0275e), with the
+low-power grade's tree back within its bound. [doc/levels.rst](doc/levels.rst) gives the closure of each level. CI passed 33 of 33 steps in 908 seconds from a
 clean clone of commit fe0275e with an empty HOME, beside the layouts of that commit's release run.
 
 Open:
 
-- In release 1.7 the low-power grade's clock insertion delay is 3.228 ns slow and 1.238 ns fast against rev A's
-  2.537 and 0.970 ns, outside its 0.15 ns bound (signoff/pending, key `lp-clock-insertion`). Its inferred gates at
-  the west end of the strip, the stash port's, put their delay on the tree's longest branch (run lp-04). With them
-  left off at commit fe0275e, the grade's final layout in that commit's release run gives 2.501 ns slow and 0.948 ns
-  fast, and its insertion check passes; the grade's sign-off at that commit had not ended when this was written.
 - The stash bound, 2 max(F + 240, W + 40) + 100 cycles, is derived from the slot rules and is far above what was seen
   (about 60 cycles); the bench's case catches the earlier RTL in only 1 or 2 of its 32 rounds at that bound.
 - The compact derivative's global routes left 8 and then 16 gcell edges with more wires than free tracks, which

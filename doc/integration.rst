@@ -156,15 +156,16 @@ rev A, B and C                ``rst_n``        1.945      0.199          0.848  
 rev A, B and C                ``ring_rst_n``   0.124      0.201          0.053      0.077
 133 MHz grade, revision 3     ``rst_n``        1.492      0.212          0.617      0.080
 133 MHz grade, revision 3     ``ring_rst_n``   0.121      0.201          0.051      0.077
-low-power grade, revision 3   ``rst_n``        1.459      0.201          0.603      0.077
-low-power grade, revision 3   ``ring_rst_n``   0.306      0.218          0.122      0.082
+low-power grade, revision 3   ``rst_n``        1.639      0.205          0.685      0.078
+low-power grade, revision 3   ``ring_rst_n``   0.182      0.232          0.074      0.086
 compact, revision 3           ``rst_n``        2.624      0.196          1.169      0.076
 compact, revision 3           ``ring_rst_n``   0.124      0.207          0.052      0.079
 64 KiB, revision 3            ``rst_n``        2.070      0.210          0.834      0.080
 64 KiB, revision 3            ``ring_rst_n``   0.153      0.230          0.066      0.086
 ============================= ================ ========== ============== ========== ==============
 
-The figures are from the final layouts of the release run on commit c4cf04f (run signoff-09-release-1.7). Rev B's
+The figures are from the final layouts of the release run on commit c4cf04f (run signoff-09-release-1.7), the
+low-power grade's from that of commit fe0275e (run signoff-10-release-1.8, ``make lp-reset-paths``). Rev B's
 and rev C's came out equal to rev A's, since their changes join spare flops to the core reset's tree after its
 synchronizer and leave the nets from the pins to the synchronizers as they are. ``rst_n`` crosses the
 strip from the north centre to the core synchronizer through a chain of buffers. The timing models state each reset as

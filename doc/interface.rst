@@ -235,7 +235,8 @@ stash, then read of the line                         a read accepted 2 max(F + 2
                                                      by then; F is the memory's longest time from a fill's ARVALID to
                                                      its last R handshake, W its longest from a write's last W beat
                                                      to its B handshake, and the bound holds while the cores keep
-                                                     RREADY and BREADY high and send only supported reads
+                                                     RREADY and BREADY high and send only supported reads, and the
+                                                     memory keeps AWREADY and WREADY high
 write-through stash, then read of the line           the read waits for the write-through to complete and returns the
                                                      stashed data from memory
 locking stash and unlock of one line                 the lock state follows acceptance order (below)

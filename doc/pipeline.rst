@@ -186,9 +186,9 @@ register, until it is admitted, and once the oldest admitted stash has been retr
 performed. While a stash is held back, core misses are retried rather than given a buffer or a way, so that the buffers
 and ways that fills and evictions free reach the stash. A stash with no other stash pending is therefore performed
 within the bound of the ordering rules (:doc:`interface`, Ordering), which the table below derives for up to seven
-buffers (L) with the memory's latencies F and W defined there. Fill data goes to the entry named by RID, the first beat
-to the critical beat. Evictions and write-throughs leave as INCR bursts of two beats, one at a time, with AWID naming
-the buffer.
+buffers (L), with the memory's latencies F and W and the conditions on the ports stated there. Fill data goes to the
+entry named by RID, the first beat to the critical beat. Evictions and write-throughs leave as INCR bursts of two beats,
+one at a time, with AWID naming the buffer.
 
 ================= =============== ================================================================================
 term              cycles          made of

@@ -52,7 +52,15 @@ set read_point [eco_nets_centre [list $eco_net(answer8_d)]]
 set bit_n [eco_gate inv bit_n [list A $bit] [concat point $flop_point]]
 set bit_far [eco_gate inv bit_far [list A $bit_n] [eco_between $flop_point $read_point 0.5]]
 
-# read at OVERFLOW, whose bit 8 reads 0 in rev A
-set read_data [eco_gate mux2 read_data [list S $overflow_n A0 $bit_far A1 $eco_net(read_data8)] \
-    [list $eco_net(answer8_d)]]
-eco_move_loads $eco_net(read_data8) $read_data [list [lindex $::eco_used end]]
+# read at OVERFLOW, whose bit 8 reads 0 in rev A; where rev A holds only the complement of the read data bit,
+# a third inverter beside the register read gives the bit's complement for the mux
+if {[info exists eco_net(read_data8)]} {
+    set read_data [eco_gate mux2 read_data [list S $overflow_n A0 $bit_far A1 $eco_net(read_data8)] \
+        [list $eco_net(answer8_d)]]
+    eco_move_loads $eco_net(read_data8) $read_data [list [lindex $::eco_used end]]
+} else {
+    set bit_far_n [eco_gate inv bit_far_n [list A $bit_far] [list $eco_net(answer8_d)]]
+    set read_data_n [eco_gate mux2 read_data_n [list S $overflow_n A0 $bit_far_n A1 $eco_net(read_data8_n)] \
+        [list $eco_net(answer8_d)]]
+    eco_move_loads $eco_net(read_data8_n) $read_data_n [list [lindex $::eco_used end]]
+}

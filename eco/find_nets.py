@@ -180,8 +180,10 @@ all_locked = locked[0] & locked[1] & locked[2] & locked[3]
 no_unlocked_way = ~hit_any & all_locked & full
 stash = kind1 & ~kind0 & full
 
-# ~new_lock of rev A feeds the decision's lock bit
-take("new_lock_n", nets_with(table, full & ~(hint_bit & ~no_unlocked_way), full)[0], "~new_lock of rev A")
+# ~new_lock of rev A feeds the decision's lock bit, or new_lock itself where synthesis holds that polarity
+positive, negative = nets_with(table, full & ~(hint_bit & ~no_unlocked_way), full)
+if not take("new_lock_n", positive, "~new_lock of rev A", False):
+    take("new_lock", negative, "~new_lock of rev A or new_lock")
 # ~(hit_any & word[hit_way].lock), or the parts that a spare gate joins
 positive, negative = nets_with(table, hit_any & hit_lock, full)
 if not take("hit_lock_n", negative, "~(hit_any & word[hit_way].lock)", False):
@@ -279,7 +281,8 @@ if not take("overflow_write", positive, "register write to 0x05", False):
 
 
 # The read-data bit that the answer register takes: with the register's Q and perform as the other
-# sources, the D pin is perform ? X : Q for exactly one net X of its cone.
+# sources, the D pin is perform ? X : Q for exactly one net X of its cone. Where synthesis holds only the
+# complement of the bit, it is perform ? ~X : Q, and X is returned with inverted set.
 def read_data_net(answer):
     name = register(answer)
     q = instances[name][1]["Q"]
@@ -305,12 +308,25 @@ def read_data_net(answer):
         bits, _ = variables(len(sources))
         perform = bits[2] & bits[3] & ~bits[4] & ~bits[5] & full
         if table.get(d) == (perform & bits[1]) | (~perform & bits[0]) & full:
-            return candidate
-    fail(f"no net of the cone of {answer} D is the read data")
+            return candidate, False
+    for candidate in cone:
+        if candidate == d:
+            continue
+        sources = [q, candidate, synced, ready, acknowledge, unlock_valid]
+        table, full = tables(sources)
+        bits, _ = variables(len(sources))
+        perform = bits[2] & bits[3] & ~bits[4] & ~bits[5] & full
+        if table.get(d) == (perform & ~bits[1]) | (~perform & bits[0]) & full:
+            return candidate, True
+    fail(f"no net of the cone of {answer} D is the read data or its complement")
 
 
-take("read_data8", [read_data_net("u_regs/answer_data[8]")], "read data bit 8")
-take("read_data12", [read_data_net("u_regs/answer_data[12]")], "read data bit 12")
+for bit in (8, 12):
+    net, inverted = read_data_net(f"u_regs/answer_data[{bit}]")
+    if inverted:
+        take(f"read_data{bit}_n", [net], f"read data bit {bit}, complemented")
+    else:
+        take(f"read_data{bit}", [net], f"read data bit {bit}")
 roles["clear_register"] = register("u_regs/clear_log")
 roles["overflow_register"] = register("u_lock_manager/log_overrun")
 roles["answer8_d"] = d_net("u_regs/answer_data[8]")
@@ -368,14 +384,17 @@ def simulate(net, fixed, rounds=256):
 
 
 for role, at in (("read_data8", 0x05), ("read_data12", 0x00)):
+    if role not in roles:
+        role += "_n"
     fixed = {address[bit]: (1 << 256) - 1 if (at >> bit) & 1 else 0 for bit in range(8)}
     result, mask = simulate(roles[role], fixed)
-    if result != 0:
-        fail(f"{roles[role]} is not 0 at address {at:#04x} in rev A")
-    notes.append(f"{role} reads 0 at address {at:#04x} in 256 random states")
+    expected = mask if role.endswith("_n") else 0
+    if result != expected:
+        fail(f"{roles[role]} is not {1 if expected else 0} at address {at:#04x} in rev A")
+    notes.append(f"{role} reads {1 if expected else 0} at address {at:#04x} in 256 random states")
 
 # A constant input on the path of read data bit 12 could be tied again for the revision field.
-ties = [net for net in cone_sources(roles["read_data12"]) if net in drivers
+ties = [net for net in cone_sources(roles.get("read_data12", roles.get("read_data12_n"))) if net in drivers
         and instances[drivers[net][0]][0].startswith("sg13g2_tie")]
 notes.append(f"read_data12 has {len(ties)} tie cells in its cone{': ' + ', '.join(ties) if ties else ''}")
 

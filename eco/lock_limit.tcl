@@ -3,7 +3,13 @@
 set ::eco_change lock_limit
 lassign $eco_net(pair_a) a b
 lassign $eco_net(pair_b) c d
-set decision [list $eco_net(lock_failed_d) $eco_net(new_lock_n)]
+# Rev A's netlist holds ~new_lock or new_lock; the change takes the loads of whichever it holds.
+if {[info exists eco_net(new_lock_n)]} {
+    set new_lock_old $eco_net(new_lock_n)
+} else {
+    set new_lock_old $eco_net(new_lock)
+}
+set decision [list $eco_net(lock_failed_d) $new_lock_old]
 
 # The path from the hit vector through ~(hit & word[hit_way].lock) to the decision register is the longest,
 # so its gates, and the NAND2 of ~new_lock after it, take the clusters nearest to the decision logic first.
@@ -11,7 +17,10 @@ if {![info exists eco_net(hit_lock_n)]} {
     eco_reserve [expr {[info exists eco_net(hit_lock)] ? "inv" : "nand2"}] hit_lock_n $decision
 }
 eco_reserve nand2 fail_n $decision
-eco_reserve nand2 new_lock_n [list $eco_net(new_lock_n)]
+eco_reserve nand2 new_lock_n [list $new_lock_old]
+if {![info exists eco_net(new_lock_n)]} {
+    eco_reserve inv new_lock [list $new_lock_old]
+}
 eco_reserve nor2 stash_failed $decision
 eco_reserve mux2 lock_failed_d $decision
 
@@ -51,7 +60,7 @@ set three_locked [eco_gate mux2 three_locked [list S $eco_net(pair_a_n) A0 $c_or
 
 # lock failed: fail_n is ~(three locked & no hit on a locked way)
 set fail_n [eco_gate nand2 fail_n [list A $three_locked B $hit_lock_n]]
-set new_lock_n [eco_gate nand2 new_lock_n [list A $eco_net(hint) B $fail_n] [list $eco_net(new_lock_n)]]
+set new_lock_n [eco_gate nand2 new_lock_n [list A $eco_net(hint) B $fail_n] [list $new_lock_old]]
 if {[info exists eco_net(hint_n)]} {
     set hint_n $eco_net(hint_n)
 } else {
@@ -64,4 +73,9 @@ set stash_failed [eco_gate nor2 stash_failed [list A $fail_n B $not_stash_lock]]
 # retried. Otherwise the register takes rev A's next state, which rev B keeps.
 set lock_failed_d [eco_gate mux2 lock_failed_d [list S $stash_failed A0 $eco_net(lock_failed_d) A1 $eco_net(outcome3_d)]]
 eco_connect [eco_inst $eco_net(lock_failed_register)] D $lock_failed_d
-eco_move_loads $eco_net(new_lock_n) $new_lock_n
+if {[info exists eco_net(new_lock_n)]} {
+    eco_move_loads $eco_net(new_lock_n) $new_lock_n
+} else {
+    set new_lock [eco_gate inv new_lock [list A $new_lock_n] [list $new_lock_old]]
+    eco_move_loads $eco_net(new_lock) $new_lock
+}

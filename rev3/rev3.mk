@@ -1,12 +1,11 @@
 # revision 3, the RTL of the grades and derivatives
-# Rev C's function with errata E2 and E4 fixed in RTL: rev B's patches, rev C's first two (E1 and E3) and the
-# patches in rev3/, in that order, on a copy of rtl/. The levels laid out anew take this list. A level's
-# REVISION variable set to 1 gives back its released RTL, rev B's function, in a folder of its own, since the copy
-# is remade only when a patch is newer than it (make 64k-rtl K64_REVISION=1 K64_DIR=build/64k-rev1). Include after
-# eco/eco.mk and revc/revc.mk, and before the levels' makefiles.
+# Rev C's function with its own revision field: rev B's patches and then rev3/03_revision.patch, in that order, on
+# a copy of rtl/, which carries the mends of errata E1 to E4 for every level. The levels laid out anew take this
+# list. A level's REVISION variable set to 1 gives rev B's function, rev B's patches alone, in a folder of its own,
+# since the copy is remade only when a patch is newer than it (make 64k-rtl K64_REVISION=1 K64_DIR=build/64k-rev1).
+# Include after eco/eco.mk and revc/revc.mk, and before the levels' makefiles.
 REV3_DIR ?= build/rev3
-REV3_OWN_PATCHES = $(sort $(wildcard rev3/*.patch))
-REV3_PATCHES = $(REVB_PATCHES) revc/01_ring_answer.patch revc/02_tag_address.patch $(REV3_OWN_PATCHES)
+REV3_PATCHES = $(REVB_PATCHES) rev3/03_revision.patch
 REV3_RTL_DIR = $(REV3_DIR)/rtl
 REV3_FILE_LIST = $(REV3_RTL_DIR)/files.f
 

@@ -8,6 +8,9 @@ parser = argparse.ArgumentParser(description="Finds the nets of rev B's routed n
 parser.add_argument("--netlist", required=True, help="rev B's final netlist")
 parser.add_argument("--liberty", required=True, help="the cell library, for the cells' functions")
 parser.add_argument("--out", required=True, help="Tcl file that sets eco_net(ROLE)")
+parser.add_argument("--changes", nargs="+", choices=["e1", "e3", "revision"], default=["e1", "e3", "revision"],
+                    help="the changes whose nets are found: the mends of errata E1 and E3 in spare cells, which "
+                         "rtl/ carries from commit d3363ab on, and the revision field")
 args = parser.parse_args()
 
 
@@ -208,21 +211,6 @@ def simulate(nets, fixed, rounds=512, seed=1):
     return {net: evaluate(net) for net in nets}, value, mask
 
 
-# E1: the ring answer of an unlock write that a ring reset gave up
-# The acknowledge's next state takes the take (unlock_valid & unlock_ready) through one net; rev C gates it
-# with the new flop. The complement of the take and the take itself stand in rev B's netlist.
-unlock_valid = q_net("u_regs/unlock_valid")
-synced = q_net("u_regs/u_request_sync/second_stage")
-acknowledge = q_net("u_regs/acknowledge")
-roles["unlock_valid"] = unlock_valid
-roles["request_synced"] = synced
-roles["acknowledge"] = acknowledge
-roles["acknowledge_register"] = register("u_regs/acknowledge")
-roles["acknowledge_d"] = d_net("u_regs/acknowledge")
-table, full = tables([unlock_valid])
-take("unlock_valid_n", nets_with(table, full & ~variables(1)[0][0], full)[0], "~unlock_valid")
-
-
 def cone_nets(net, depth):
     found = []
     frontier = [net]
@@ -240,104 +228,127 @@ def cone_nets(net, depth):
     return found
 
 
-# the unlock queue's ready: a net of unlock_valid's next-state cone that, with unlock_valid, makes a net of
-# the acknowledge's cone as their AND (the take) or its complement
-ready_candidates = [net for net in cone_nets(d_net("u_regs/unlock_valid"), 4) if net != unlock_valid]
-take_found = None
-for candidate in ready_candidates:
-    table, full = tables([unlock_valid, candidate])
-    bits, _ = variables(2)
-    positive, negative = nets_with(table, bits[0] & bits[1], full)
-    positive = [net for net in positive if net in cone_nets(roles["acknowledge_d"], 4)]
-    negative = [net for net in negative if net in cone_nets(roles["acknowledge_d"], 6)]
-    if positive and negative:
-        take_found = (candidate, positive[0], negative[0])
-        break
-if not take_found:
-    fail("no net of the acknowledge's cone is unlock_valid & unlock_ready with its complement")
-roles["unlock_ready"], roles["unlock_take"], roles["unlock_take_n"] = take_found
-notes.append(f"unlock_ready = {take_found[0]}, unlock_take = {take_found[1]}, unlock_take_n = {take_found[2]}")
+# the register block's handshake, which the revision's read data and E1's change read
+unlock_valid = q_net("u_regs/unlock_valid")
+synced = q_net("u_regs/u_request_sync/second_stage")
+acknowledge = q_net("u_regs/acknowledge")
+roles["unlock_valid"] = unlock_valid
+roles["request_synced"] = synced
+roles["acknowledge"] = acknowledge
+roles["acknowledge_register"] = register("u_regs/acknowledge")
+roles["acknowledge_d"] = d_net("u_regs/acknowledge")
+# E1: the ring answer of an unlock write that a ring reset gave up
+# The acknowledge's next state takes the take (unlock_valid & unlock_ready) through one net; rev C gates it
+# with the new flop. The complement of the take and the take itself stand in rev B's netlist.
+if "e1" in args.changes:
+    table, full = tables([unlock_valid])
+    take("unlock_valid_n", nets_with(table, full & ~variables(1)[0][0], full)[0], "~unlock_valid")
 
-# the acknowledge's own load of the take, which rev C gates; the lock manager's loads stay. Repair can have put
-# buffers between the take and its loads, and such a buffer can feed the lock manager as well, so the loads are
-# followed through buffers to the gates.
-def loads_through_buffers(net):
-    found = []
-    pending = [net]
-    seen = set()
-    while pending:
-        current = pending.pop()
-        if current in seen:
+
+    # the unlock queue's ready: a net of unlock_valid's next-state cone that, with unlock_valid, makes a net of
+    # the acknowledge's cone as their AND (the take) or its complement
+    ready_candidates = [net for net in cone_nets(d_net("u_regs/unlock_valid"), 4) if net != unlock_valid]
+    take_found = None
+    for candidate in ready_candidates:
+        table, full = tables([unlock_valid, candidate])
+        bits, _ = variables(2)
+        positive, negative = nets_with(table, bits[0] & bits[1], full)
+        positive = [net for net in positive if net in cone_nets(roles["acknowledge_d"], 4)]
+        negative = [net for net in negative if net in cone_nets(roles["acknowledge_d"], 6)]
+        if positive and negative:
+            take_found = (candidate, positive[0], negative[0])
+            break
+    if not take_found:
+        fail("no net of the acknowledge's cone is unlock_valid & unlock_ready with its complement")
+    roles["unlock_ready"], roles["unlock_take"], roles["unlock_take_n"] = take_found
+    notes.append(f"unlock_ready = {take_found[0]}, unlock_take = {take_found[1]}, unlock_take_n = {take_found[2]}")
+
+    # the acknowledge's own load of the take, which rev C gates; the lock manager's loads stay. Repair can have put
+    # buffers between the take and its loads, and such a buffer can feed the lock manager as well, so the loads are
+    # followed through buffers to the gates.
+    def loads_through_buffers(net):
+        found = []
+        pending = [net]
+        seen = set()
+        while pending:
+            current = pending.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for name, pin in loads.get(current, []):
+                master, connections = instances[name]
+                if master.startswith("sg13g2_buf_"):
+                    pending += [other for port, other in connections.items() if port in functions.get(master, {})]
+                else:
+                    found.append((name, pin))
+        return found
+
+
+    ack_cone = cone_nets(roles["acknowledge_d"], 3)
+    pins = []
+    for name, pin in loads_through_buffers(roles["unlock_take"]):
+        master, connections = instances[name]
+        outputs = [net for port, net in connections.items() if port in functions.get(master, {})]
+        if any(net in ack_cone for net in outputs):
+            pins.append(f"{name} {pin}")
+    if len(pins) != 1:
+        fail(f"{len(pins)} loads of the take lie in the acknowledge's cone")
+    roles["acknowledge_take_pin"] = pins[0]
+    notes.append(f"acknowledge_take_pin = {pins[0]}: the take's load in the acknowledge's next state")
+
+
+if "e3" in args.changes:
+    # E3: tag errors a cycle later. Each tag event register gets a spare flop behind it, and the register block's
+    # loads move to that flop, so that a tag error reaches it in the cycle after the data errors of its slot.
+    for kind in ("corrected", "uncorrectable"):
+        name = register(f"u_tag_pipe/ecc_tag_{kind}")
+        roles[f"tag_{kind}_register"] = name
+        roles[f"tag_{kind}"] = instances[name][1]["Q"]
+        kept = [f"{inst} {pin}" for inst, pin in loads.get(roles[f"tag_{kind}"], []) if pin == "SCD"]
+        moved = [f"{inst} {pin}" for inst, pin in loads.get(roles[f"tag_{kind}"], []) if pin != "SCD"]
+        if not moved:
+            fail(f"ecc_tag_{kind} has no load but scan")
+        notes.append(f"tag_{kind} = {roles[f'tag_{kind}']}: {len(moved)} loads move, {len(kept)} scan input stays")
+
+    # The error address's line select, which the poison joins. Each bit's next state is count_beat ? (issue_cycle ? decision.line :
+    # look_s.line) : transport.line, and the middle term is the decision register's own next state. The select is
+    # the net of all these cones for which random states bear that out; its loads towards the data-error
+    # registers stay on it, and the others, towards the line bits, move to rev C's select.
+    line_d = [d_net(f"u_tag_pipe/ecc_line_address[{bit}]") for bit in range(27)]
+    held_line = [d_net(f"u_tag_pipe/decision[{57 + bit}]") for bit in range(27)]
+    transport_line = [q_net(f"u_tag_pipe/transport[{6 + bit}]") for bit in range(27)]
+    data_d = [d_net("u_tag_pipe/ecc_data_corrected"), d_net("u_tag_pipe/ecc_data_uncorrectable")]
+    common = set(cone_nets(line_d[0], 10))
+    for net in line_d[1:] + data_d:
+        common &= set(cone_nets(net, 10))
+    select_found = None
+    for candidate in sorted(common):
+        master = instances[drivers[candidate][0]][0]
+        if re.match(r"sg13g2_(buf|inv)", master) or is_register(master):
             continue
-        seen.add(current)
-        for name, pin in loads.get(current, []):
-            master, connections = instances[name]
-            if master.startswith("sg13g2_buf_"):
-                pending += [other for port, other in connections.items() if port in functions.get(master, {})]
-            else:
-                found.append((name, pin))
-    return found
+        values, _, mask = simulate(line_d + held_line + transport_line + [candidate], {}, rounds=256, seed=3)
+        select = values[candidate]
+        if all(values[line_d[bit]] == ((select & values[transport_line[bit]]) | (~select & mask & values[held_line[bit]]))
+               for bit in range(27)):
+            select_found = candidate
+            break
+    if not select_found:
+        fail("no net is the error address's line select (~count_beat)")
+    roles["count_beat_n"] = select_found
+    data_cone = set(cone_nets(data_d[0], 4)) | set(cone_nets(data_d[1], 4))
+    line_loads = []
+    for name, pin in loads.get(select_found, []):
+        master, connections = instances[name]
+        outputs = [net for port, net in connections.items() if port in functions.get(master, {})]
+        if not any(net in data_cone for net in outputs):
+            line_loads.append(name)
+    roles["line_select_loads"] = " ".join(sorted(line_loads))
+    notes.append(f"count_beat_n = {select_found}: the error address's line select, complemented, "
+                 f"{len(line_loads)} of {len(loads.get(select_found, []))} loads towards the line bits")
 
 
-ack_cone = cone_nets(roles["acknowledge_d"], 3)
-pins = []
-for name, pin in loads_through_buffers(roles["unlock_take"]):
-    master, connections = instances[name]
-    outputs = [net for port, net in connections.items() if port in functions.get(master, {})]
-    if any(net in ack_cone for net in outputs):
-        pins.append(f"{name} {pin}")
-if len(pins) != 1:
-    fail(f"{len(pins)} loads of the take lie in the acknowledge's cone")
-roles["acknowledge_take_pin"] = pins[0]
-notes.append(f"acknowledge_take_pin = {pins[0]}: the take's load in the acknowledge's next state")
-
-# E3: tag errors a cycle later. Each tag event register gets a spare flop behind it, and the register block's
-# loads move to that flop, so that a tag error reaches it in the cycle after the data errors of its slot.
-for kind in ("corrected", "uncorrectable"):
-    name = register(f"u_tag_pipe/ecc_tag_{kind}")
-    roles[f"tag_{kind}_register"] = name
-    roles[f"tag_{kind}"] = instances[name][1]["Q"]
-    kept = [f"{inst} {pin}" for inst, pin in loads.get(roles[f"tag_{kind}"], []) if pin == "SCD"]
-    moved = [f"{inst} {pin}" for inst, pin in loads.get(roles[f"tag_{kind}"], []) if pin != "SCD"]
-    if not moved:
-        fail(f"ecc_tag_{kind} has no load but scan")
-    notes.append(f"tag_{kind} = {roles[f'tag_{kind}']}: {len(moved)} loads move, {len(kept)} scan input stays")
-
-# The error address's line select, which the poison joins. Each bit's next state is count_beat ? (issue_cycle ? decision.line :
-# look_s.line) : transport.line, and the middle term is the decision register's own next state. The select is
-# the net of all these cones for which random states bear that out; its loads towards the data-error
-# registers stay on it, and the others, towards the line bits, move to rev C's select.
-line_d = [d_net(f"u_tag_pipe/ecc_line_address[{bit}]") for bit in range(27)]
-held_line = [d_net(f"u_tag_pipe/decision[{57 + bit}]") for bit in range(27)]
-transport_line = [q_net(f"u_tag_pipe/transport[{6 + bit}]") for bit in range(27)]
-data_d = [d_net("u_tag_pipe/ecc_data_corrected"), d_net("u_tag_pipe/ecc_data_uncorrectable")]
-common = set(cone_nets(line_d[0], 10))
-for net in line_d[1:] + data_d:
-    common &= set(cone_nets(net, 10))
-select_found = None
-for candidate in sorted(common):
-    master = instances[drivers[candidate][0]][0]
-    if re.match(r"sg13g2_(buf|inv)", master) or is_register(master):
-        continue
-    values, _, mask = simulate(line_d + held_line + transport_line + [candidate], {}, rounds=256, seed=3)
-    select = values[candidate]
-    if all(values[line_d[bit]] == ((select & values[transport_line[bit]]) | (~select & mask & values[held_line[bit]]))
-           for bit in range(27)):
-        select_found = candidate
-        break
-if not select_found:
-    fail("no net is the error address's line select (~count_beat)")
-roles["count_beat_n"] = select_found
-data_cone = set(cone_nets(data_d[0], 4)) | set(cone_nets(data_d[1], 4))
-line_loads = []
-for name, pin in loads.get(select_found, []):
-    master, connections = instances[name]
-    outputs = [net for port, net in connections.items() if port in functions.get(master, {})]
-    if not any(net in data_cone for net in outputs):
-        line_loads.append(name)
-roles["line_select_loads"] = " ".join(sorted(line_loads))
-notes.append(f"count_beat_n = {select_found}: the error address's line select, complemented, "
-             f"{len(line_loads)} of {len(loads.get(select_found, []))} loads towards the line bits")
+if "revision" not in args.changes:
+    fail("the revision field's nets are always found")
 
 # revision: INFO[15:12] reads 2. Rev B's spare mux sets bit 12 at INFO from its own address decode; rev C
 # clears that bit again and sets bit 13 the same way.
@@ -348,10 +359,13 @@ for role, net in (("address_info", "eco_revision_address_info"), ("revb_read_dat
 roles["revb_revision_mux"] = drivers["eco_revision_read_data"][0]
 if instances[roles["revb_revision_mux"]][0] != "sg13g2_mux2_1":
     fail(f"rev B's revision bit is not driven by a spare mux2")
+if instances[roles["revb_revision_mux"]][1].get("A1") != "eco_revision_address_info":
+    fail("rev B's revision mux does not pass the INFO decode, so a tie low on it would not clear bit 12")
 
 
 # The read-data bit that the answer register takes: with the register's Q and perform as the other
-# sources, the D pin is perform ? X : Q for exactly one net X of its cone.
+# sources, the D pin is perform ? X : Q for exactly one net X of its cone, or perform ? ~X : Q where
+# synthesis holds only the complement.
 address = [q_net(f"u_ring_node/request_address[{bit}]") for bit in range(8)]
 ready = q_net("u_tag_pipe/core_ready")
 
@@ -368,17 +382,22 @@ def read_data_net(answer):
         bits, _ = variables(len(sources))
         perform = bits[2] & bits[3] & ~bits[4] & ~bits[5] & full
         if table.get(d) == (perform & bits[1]) | (~perform & bits[0]) & full:
-            return candidate
-    fail(f"no net of the cone of {answer} D is the read data")
+            return candidate, False
+        if table.get(d) == (perform & ~bits[1]) | (~perform & bits[0]) & full:
+            return candidate, True
+    fail(f"no net of the cone of {answer} D is the read data or its complement")
 
 
-roles["read_data13"] = read_data_net("u_regs/answer_data[13]")
+net, inverted = read_data_net("u_regs/answer_data[13]")
+role = "read_data13_n" if inverted else "read_data13"
+roles[role] = net
 roles["answer13_d"] = d_net("u_regs/answer_data[13]")
 fixed = {address[bit]: 0 for bit in range(8)}
-values, _, _ = simulate([roles["read_data13"]], fixed, rounds=256, seed=5)
-if values[roles["read_data13"]] != 0:
-    fail(f"{roles['read_data13']} is not 0 at INFO in rev B")
-notes.append(f"read_data13 = {roles['read_data13']}: reads 0 at INFO in 256 random states")
+values, _, mask = simulate([net], fixed, rounds=256, seed=5)
+expected = mask if inverted else 0
+if values[net] != expected:
+    fail(f"{net} is not {1 if inverted else 0} at INFO in rev B")
+notes.append(f"{role} = {net}: reads {1 if inverted else 0} at INFO in 256 random states")
 
 if missing:
     fail("no net is " + "; no net is ".join(missing))

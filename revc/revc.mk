@@ -1,12 +1,15 @@
 # rev C, the second metal-only respin, on rev B's routed database
-# The patches in revc/ apply in name order after rev B's to a copy of rtl/, and the change scripts run in the
-# same order on rev B's routed database in REVB_DIR. Rev A's and rev B's RTL, patches, scripts and databases
-# stay as they are. The change flow, its procedures and the routing of the touched nets are rev B's own
+# Rev C is rev B with the revision field reading 2: revc/03_revision.patch applies after rev B's to a copy of rtl/,
+# and its change script runs on rev B's routed database in REVB_DIR. Rev A's and rev B's RTL, patches, scripts and
+# databases stay as they are. The change flow, its procedures and the routing of the touched nets are rev B's own
 # (eco/apply.tcl, eco/procs.tcl, eco/route.tcl), read unchanged. Include after eco/eco.mk.
+# The mends of errata E1 and E3 in spare cells (revc/01_ring_answer.patch, revc/ring_answer.tcl,
+# revc/02_tag_address.patch, revc/tag_address.tcl, the E1 and E3 parts of revc/find_nets.py) and of E2
+# (revc/e2/) are in rtl/ now, so that no level needs them; they run at commit d3363ab, before rtl/ took the mends.
 REVC_DIR ?= build/revc
 REVC_THREADS ?= 4
-REVC_PATCHES ?= $(sort $(wildcard revc/*.patch))
-REVC_CHANGES = revc/ring_answer.tcl revc/tag_address.tcl revc/revision.tcl
+REVC_PATCHES ?= revc/03_revision.patch
+REVC_CHANGES = revc/revision.tcl
 REVC_RTL_DIR = $(REVC_DIR)/rtl
 REVC_FILE_LIST = $(REVC_RTL_DIR)/files.f
 REVC_ECO_COMMON = eco/apply.tcl eco/procs.tcl revc/procs.tcl flow/setup.tcl flow/procs.tcl $(CONSTRAINTS) $(REVC_DIR)/eco_nets.tcl
@@ -34,15 +37,16 @@ $(REVC_DIR)/synth/1_synth.v: $(REVC_FILE_LIST) $(SYNTHESIS_SCRIPT) tools/tools.m
 	RTL_FILE_LIST=$(REVC_FILE_LIST) RESULTS_DIR=$(REVC_DIR)/synth REPORTS_DIR=$(REVC_DIR)/synth THREADS=$(REVC_THREADS) \
 	    $(SYNTHESIS_RUN) > $(REVC_LOGS)/1_synth.log 2>&1 || { rm -f $@; tail -20 $(REVC_LOGS)/1_synth.log; exit 1; }
 
-# the nets of rev B that the changes join, found by function
+# the nets of rev B that the change joins, found by function
 REVC_FINDERS ?= revc/find_nets.py
+REVC_FIND_CHANGES ?= revision
 
 $(REVC_DIR)/eco_nets.tcl: $(REVB_DIR)/6_final.v $(REVC_FINDERS)
 	@mkdir -p $(REVC_LOGS)
 	@rm -f $@ $@.part*
 	@for finder in $(REVC_FINDERS); do \
 	    python3 $$finder --netlist $(REVB_DIR)/6_final.v --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	        --out $@.part.$$(basename $$finder .py) > $(REVC_LOGS)/$$(basename $$finder .py).log 2>&1 \
+	        --changes $(REVC_FIND_CHANGES) --out $@.part.$$(basename $$finder .py) > $(REVC_LOGS)/$$(basename $$finder .py).log 2>&1 \
 	        || { tail -20 $(REVC_LOGS)/$$(basename $$finder .py).log; exit 1; }; \
 	    grep -h '^find' $(REVC_LOGS)/$$(basename $$finder .py).log; \
 	done
@@ -89,8 +93,8 @@ $(REVC_DIR)/6_final.gds: $(REVC_DIR)/6_1_merged.gds flow/gds_fill.py $(REVB_DIR)
 	@grep '^gds_fill:' $(REVC_LOGS)/6_final_fill.log
 
 # steps for the proofs: the first n changes on rev B's database, unrouted, and rev B's patches with the first
-# n of rev C's
-REVC_STEPS = 1 2 3
+# n of rev C's; rev C has one
+REVC_STEPS = 1
 REVC_STEP_DBS = $(foreach step,$(REVC_STEPS),$(REVC_DIR)/steps/$(step).odb)
 REVC_STEP_LISTS = $(foreach step,$(REVC_STEPS),$(REVC_DIR)/steps/rtl_$(step)/files.f)
 
@@ -130,18 +134,6 @@ revc-compare-bad: $(REVB_DIR)/6_final.gds $(REVC_DIR)/cases/6_final_moved_fill.g
 	    0) echo "revc-compare-bad: FAIL, the moved fill shape was not found"; exit 1;; \
 	    *) echo "revc-compare-bad: FAIL, the comparison could not run (status $$status)"; exit 1;; \
 	    esac
-
-# E2's fix, the poison of partial writes over uncorrectable halves, is not part of rev C: its patch, finder and
-# change script in revc/e2/ miss rev A's setup limit by 1.8 to 5.4 ns in three forms (run eco-04). This builds the
-# last form beside rev C, for its timing; it fails, with the figures in its reports.
-REVC_E2_DIR ?= build/revc-e2
-
-.PHONY: revc-e2-timing
-
-revc-e2-timing: $(REVB_DIR)/6_final.odb
-	$(MAKE) REVC_DIR=$(REVC_E2_DIR) REVC_PATCHES='revc/01_ring_answer.patch revc/02_tag_address.patch revc/e2/03_poison.patch' \
-	    REVC_CHANGES='revc/ring_answer.tcl revc/tag_address.tcl revc/e2/poison.tcl' \
-	    REVC_FINDERS='revc/find_nets.py revc/e2/find_poison_nets.py' revc-timing
 
 # sign-off of rev C with rev A's limits and its own [frozen] table against rev B's layout
 revc-signoff: revc-gds revc-synth

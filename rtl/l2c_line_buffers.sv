@@ -55,6 +55,7 @@ module l2c_line_buffers
   input  logic [1:0]   array_write_halves,
   output logic [127:0] array_write_data,
   output logic [15:0]  array_write_check,
+  input  logic [1:0]   write_poison,
   input  logic         inject_data_arm,
   input  logic [6:0]   inject_first,
   input  logic [6:0]   inject_second,
@@ -433,13 +434,17 @@ module l2c_line_buffers
   always_comb begin
     array_write_data = array_source;
     array_write_check = {array_check_half[1], array_check_half[0]};
+    // poison: check bits 0 and 1 of the half inverted, which any read decodes as uncorrectable; an injection
+    // in the same write goes on top
+    array_write_check[1:0] = array_write_check[1:0] ^ {2{write_poison[0]}};
+    array_write_check[9:8] = array_write_check[9:8] ^ {2{write_poison[1]}};
     if (inject_now && !inject_half) begin
       array_write_data[63:0] = array_source[63:0] ^ inject_mask[63:0];
-      array_write_check[7:0] = array_check_half[0] ^ inject_mask[71:64];
+      array_write_check[7:0] = array_write_check[7:0] ^ inject_mask[71:64];
     end
     if (inject_now && inject_half) begin
       array_write_data[127:64] = array_source[127:64] ^ inject_mask[63:0];
-      array_write_check[15:8] = array_check_half[1] ^ inject_mask[71:64];
+      array_write_check[15:8] = array_write_check[15:8] ^ inject_mask[71:64];
     end
   end
 

@@ -14,13 +14,17 @@ module l2c_read_select (
   input  logic         select_line_beat,
   input  logic [127:0] write_data [2],
   input  logic [15:0]  write_strobe [2],
+  input  logic         write_slot,
+  input  logic [1:0]   write_way,
 
   // results
   output logic [127:0] read_data,
   output logic         read_error,
   output logic         beat_corrected,
   output logic         beat_uncorrectable,
-  output logic [127:0] beat_q
+  output logic [127:0] beat_q,
+  output logic [1:0]   write_poison,
+  output logic         poison_counted
 );
 
   logic [7:0]   transport_check [8];
@@ -32,6 +36,13 @@ module l2c_read_select (
   logic [127:0] read_beat;
   logic [127:0] selected;
   logic [127:0] merged;
+  logic [1:0]   half_clean_q [4];
+  logic [1:0]   partial [2];
+  logic [1:0]   partial_q [2];
+  logic [1:0]   poison_first;
+  logic [1:0]   poison_second;
+  logic [1:0]   poison_second_now;
+  logic         second_slot;
 
   // transport: syndromes
   // Each half's check bits are recomputed at the array side of transport and compared with the stored ones, so
@@ -93,5 +104,35 @@ module l2c_read_select (
   always_ff @(posedge clk) begin
     beat_q <= merged;
   end
+
+  // poison of partial writes over uncorrectable halves
+  // Every way's clean halves and both beats' strobe covers are registered at each select, and picked with the
+  // decision's way, which holds the write from its slot to the next cycle: in the slot for beat 0, selected the
+  // cycle before, and in the next cycle for beat 1, selected in the slot. The select way comes too late for more
+  // logic. Beat 1's poison is also found in the slot from its live terms, so that the write counts one
+  // uncorrectable error at the end of the slot, with the line that the slot takes from the decision register.
+  always_ff @(posedge clk) begin
+    for (int way = 0; way < 4; way++) begin
+      half_clean_q[way] <= ~double_error[way];
+    end
+    for (int beat = 0; beat < 2; beat++) begin
+      partial_q[beat] <= partial[beat];
+    end
+    second_slot <= write_slot;
+    poison_counted <= |poison_first | |poison_second_now;
+  end
+
+  always_comb begin
+    for (int beat = 0; beat < 2; beat++) begin
+      for (int half = 0; half < 2; half++) begin
+        partial[beat][half] = (|write_strobe[beat][8*half +: 8]) & ~(&write_strobe[beat][8*half +: 8]);
+      end
+    end
+  end
+
+  assign poison_first = {2{write_slot}} & partial_q[0] & ~half_clean_q[write_way];
+  assign poison_second = {2{second_slot}} & partial_q[1] & ~half_clean_q[write_way];
+  assign poison_second_now = {2{write_slot}} & partial_q[1] & double_error[write_way];
+  assign write_poison = poison_first | poison_second;
 
 endmodule

@@ -62,6 +62,8 @@ module l2c_regs #(
   localparam logic [1:0] KIND_TAG = 2'd3;
 
   logic        request_synced;
+  logic        unlock_take;
+  logic        unlock_dropped;
   logic        perform;
   logic        register_write;
   logic [1:0]  read_status;
@@ -145,13 +147,27 @@ module l2c_regs #(
   end
 
   // handshake
-  // An unlock write is acknowledged only once the unlock queue has taken it.
+  // An unlock write is acknowledged only once the unlock queue has taken it. A held write whose request fell
+  // before the take was given up by a ring reset: its take raises no acknowledge, which would answer the next
+  // access in its place.
+  assign unlock_take = unlock_valid & unlock_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unlock_dropped <= 1'b0;
+    end else if (unlock_take) begin
+      unlock_dropped <= 1'b0;
+    end else if (unlock_valid && !request_synced) begin
+      unlock_dropped <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acknowledge <= 1'b0;
     end else if (perform && !(request_write && request_address == ADDRESS_UNLOCK)) begin
       acknowledge <= 1'b1;
-    end else if (unlock_valid && unlock_ready) begin
+    end else if (unlock_take && !unlock_dropped) begin
       acknowledge <= 1'b1;
     end else if (!request_synced) begin
       acknowledge <= 1'b0;

@@ -62,9 +62,11 @@ module l2c_ring_node (
 
   // request fields
   // These cross to the core domain and take no reset, so that a ring reset never changes a request that the core
-  // side may be taking. They are loaded only in IDLE, when the core side has no access of this node in hand.
+  // side may be taking. They are loaded only in IDLE, when the core side has no access of this node in hand, and
+  // never while the node's own reset holds it there: the core side can still perform a request deferred behind a
+  // held unlock for two cycles after the request falls, from these fields.
   always_ff @(posedge ring_clk) begin
-    if (for_node && state == IDLE) begin
+    if (for_node && state == IDLE && ring_rst_n) begin
       request_write   <= ring_in_data[46];
       request_address <= ring_in_data[39:32];
       request_data    <= ring_in_data[31:0];

@@ -39,6 +39,8 @@ module l2c_tag_pipe
   output logic [2:0]  read_entry,
   input  logic        beat_corrected,
   input  logic        beat_uncorrectable,
+  output logic        write_slot,
+  input  logic        poison_counted,
 
   // decision
   output logic        decision_valid,
@@ -48,8 +50,8 @@ module l2c_tag_pipe
   // ecc
   output logic        ecc_data_corrected,
   output logic        ecc_data_uncorrectable,
-  output logic        ecc_tag_corrected,
-  output logic        ecc_tag_uncorrectable,
+  output logic        ecc_tag_corrected_late,
+  output logic        ecc_tag_uncorrectable_late,
   output logic [26:0] ecc_line_address,
   input  logic        inject_tag_arm,
   input  logic [6:0]  inject_first,
@@ -136,6 +138,10 @@ module l2c_tag_pipe
   logic              first_cycle_count;
   logic              second_cycle_count;
   logic              count_beat;
+  logic              count_line;
+  logic              data_uncorrectable_beat;
+  logic              ecc_tag_corrected;
+  logic              ecc_tag_uncorrectable;
 
   // reset sweep
   // After reset every set is written invalid and unlocked, one set a cycle; core_ready rises when the last is done.
@@ -560,23 +566,45 @@ module l2c_tag_pipe
   assign second_cycle_count = decision_valid && ((decision.outcome == OUT_READ_HIT && decision.two_beats) || decision.evict);
   assign count_beat = issue_cycle ? second_cycle_count : first_cycle_count;
 
+  // a write hit's data write, in the slot after its decision
+  assign write_slot = issue_cycle & decision_valid & (decision.outcome == OUT_WRITE_HIT);
+
+  // The error address takes the decision's line in a write hit's slot, in which no beat is counted, for the
+  // poison that the write may count there.
+  assign count_line = count_beat | write_slot;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ecc_data_corrected     <= 1'b0;
-      ecc_data_uncorrectable <= 1'b0;
+      data_uncorrectable_beat <= 1'b0;
       ecc_tag_corrected      <= 1'b0;
       ecc_tag_uncorrectable  <= 1'b0;
     end else begin
       ecc_data_corrected     <= count_beat & beat_corrected;
-      ecc_data_uncorrectable <= count_beat & beat_uncorrectable;
+      data_uncorrectable_beat <= count_beat & beat_uncorrectable;
       ecc_tag_corrected      <= issue_cycle & transport_valid & (|tag_error_single);
       ecc_tag_uncorrectable  <= issue_cycle & transport_valid & (|tag_error_double);
     end
   end
 
+  assign ecc_data_uncorrectable = data_uncorrectable_beat | poison_counted;
+
+  // Tag errors reach the register block a cycle after the data errors of their slot, each with its own line: in
+  // that cycle both the transport and the select stage hold the lookup that found the tag error, so the error
+  // address takes its line whether or not one of its beats is counted.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ecc_tag_corrected_late     <= 1'b0;
+      ecc_tag_uncorrectable_late <= 1'b0;
+    end else begin
+      ecc_tag_corrected_late     <= ecc_tag_corrected;
+      ecc_tag_uncorrectable_late <= ecc_tag_uncorrectable;
+    end
+  end
+
   // error address; no reset, it is read only with an event
   always_ff @(posedge clk) begin
-    if (count_beat) begin
+    if (count_line) begin
       ecc_line_address <= issue_cycle ? decision.line : look_s.line;
     end else begin
       ecc_line_address <= transport.line;

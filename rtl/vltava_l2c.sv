@@ -172,6 +172,9 @@ module vltava_l2c
   logic [2:0]    read_entry;
   logic          beat_corrected;
   logic          beat_uncorrectable;
+  logic          write_slot;
+  logic [1:0]    write_poison;
+  logic          poison_counted;
   logic          decision_valid;
   decision_t     decision;
 
@@ -434,13 +437,15 @@ module vltava_l2c
     .read_entry             (read_entry),
     .beat_corrected         (beat_corrected),
     .beat_uncorrectable     (beat_uncorrectable),
+    .write_slot             (write_slot),
+    .poison_counted         (poison_counted),
     .decision_valid         (decision_valid),
     .decision               (decision),
     .read_in_flight         (read_in_flight),
     .ecc_data_corrected     (ecc_data_corrected),
     .ecc_data_uncorrectable (ecc_data_uncorrectable),
-    .ecc_tag_corrected      (ecc_tag_corrected),
-    .ecc_tag_uncorrectable  (ecc_tag_uncorrectable),
+    .ecc_tag_corrected_late     (ecc_tag_corrected),
+    .ecc_tag_uncorrectable_late (ecc_tag_uncorrectable),
     .ecc_line_address       (ecc_line_address),
     .inject_tag_arm         (inject_tag_arm),
     .inject_first           (inject_first),
@@ -549,7 +554,11 @@ module vltava_l2c
     .read_error         (select_error),
     .beat_corrected     (beat_corrected),
     .beat_uncorrectable (beat_uncorrectable),
-    .beat_q             (beat_q)
+    .write_slot         (write_slot),
+    .write_way          (decision.way),
+    .beat_q             (beat_q),
+    .write_poison       (write_poison),
+    .poison_counted     (poison_counted)
   );
 
   // line buffers and memory port
@@ -594,6 +603,7 @@ module vltava_l2c
     .array_write_halves    (array_write_halves),
     .array_write_data      (array_write_data),
     .array_write_check     (array_write_check),
+    .write_poison          (write_poison),
     .inject_data_arm       (inject_data_arm),
     .inject_first          (inject_first),
     .inject_second         (inject_second),

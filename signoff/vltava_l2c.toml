@@ -67,7 +67,7 @@ reason = "answer fields are loaded at the clk edge at which the acknowledge rise
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.request_address", "u_ring_node.request_data", "u_ring_node.request_write"]
-reason = "request fields are held from before the request rises until the acknowledge has been seen, and the register block reads them only once its request synchronizer shows the flag; in a ring reset the node can reload them from a frame, which this revision never performs, since an access that waits behind a held unlock write is answered by the unlock's take (erratum E1) and a perform needs the acknowledge low"
+reason = "request fields are held from before the request rises until the acknowledge has been seen, and the register block reads them only once its request synchronizer shows the flag; in a ring reset they are not loaded, since the node's own synchronized reset, released two ring_clk edges after ring_rst_n rises, gates the load, so an access performed after a ring reset reads the fields of the request it was raised for"
 
 # views that the flow writes and the repository holds: the pin order for the neighbours, and the IR-drop feed
 # points where the chip's TopMetal2 straps cross the block's TopMetal1 stripes

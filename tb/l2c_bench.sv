@@ -20,7 +20,6 @@ package l2c_bench_pkg;
     int line_buffers;
     int revision;
     int revision_expected;
-    int rules;
     int limited;
     int erratum_only;
     int erratum_case;
@@ -82,10 +81,7 @@ package l2c_bench_pkg;
       revision_expected = -1;
       void'($value$plusargs("revision=%d", revision_expected));
 
-      // +rules=N expects the errata behaviour of revision N whatever INFO reads, and +erratum=N with
-      // +erratum_case=K runs only that erratum's cases, or only its K-th
-      rules = -1;
-      void'($value$plusargs("rules=%d", rules));
+      // +erratum=N with +erratum_case=K runs only that erratum's cases, or only its K-th
       limited = 0;
       erratum_only = 0;
       void'($value$plusargs("erratum=%d", erratum_only));
@@ -474,7 +470,7 @@ package l2c_bench_pkg;
       return set_count + (bypass ? 1 : 3);
     endfunction
 
-    // the revision field selects the rules that the model applies; +revision=N also demands that revision
+    // the revision field selects the lock limit that the model applies; +revision=N also demands that revision
     task read_info();
       bit [31:0] value;
       ring_read(REG_INFO, value);
@@ -493,13 +489,7 @@ package l2c_bench_pkg;
 
       // rev C and revision 3 keep rev B's lock limit
       limited = revision != 0;
-      if (rules < 0)
-        rules = revision;
-      if (rules > 3)
-        bench_fail($sformatf("+rules=%0d, but the errata rules are those of revisions 0 to 3", rules));
-      model.rules = rules;
-      $display("INFO %h, %0d line buffers, rev %s, errata rules of rev %s", value, line_buffers,
-               revision_name(revision), revision_name(rules));
+      $display("INFO %h, %0d line buffers, rev %s", value, line_buffers, revision_name(revision));
     endtask
 
     function string revision_name(int number);
@@ -2320,7 +2310,7 @@ package l2c_bench_pkg;
       expect_register(REG_INFO, info_expected, "INFO after the ring reset bypass");
     endtask
 
-    // errata of the released steppings, and their fixes
+    // errata cases
 
     function bit erratum_case_runs(int erratum, int index);
       return (erratum_only == 0 || erratum_only == erratum) && (erratum_case == 0 || erratum_case == index);
@@ -2364,15 +2354,11 @@ package l2c_bench_pkg;
                              probe.sent, release_edge + 2));
     endtask
 
-    // A locking stash of line L with its second beat held, four UNLOCK writes (L first) that fill the unlock queue
-    // behind it, and a fifth of line M, which the core side takes but cannot answer while the queue is full. Returns
-    // with the fifth write sent, not yet answered, and ring_busy set.
-    task held_unlock_write(input bit [26:0] first, input bit [26:0] held_line, output l2c_stash stash,
-                           output l2c_ring_access held, output bit [26:0] queued[$]);
-      stash = issue_stash(first, 1'b1);
-      stash.hold_second = 1;
-      while (stash.accepted < 0)
-        @(posedge control.clk);
+    // UNLOCK writes of line L and of three lines of other sets, which fill the unlock queue behind a stash of L that
+    // the caller keeps waiting, and a fifth of line M, which the core side takes but cannot answer while the queue
+    // is full. Returns with the fifth write sent, not yet answered, and ring_busy set.
+    task fill_unlock_queue(input bit [26:0] first, input bit [26:0] held_line, output l2c_ring_access held,
+                           output bit [26:0] queued[$]);
       queued.delete();
       queued.push_back(first);
       for (int index = 0; index < 3; index++)
@@ -2389,27 +2375,60 @@ package l2c_bench_pkg;
         bench_fail($sformatf("a fifth UNLOCK write was answered while four waited behind a stash of %h", first));
     endtask
 
-    // E1: after a ring reset, the first ring access takes the answer of an UNLOCK write that a full unlock queue still
-    // held, and is not performed (rev A, rev B). Rev C performs the new access once the queue has taken the held one,
-    // and answers it as its own. The access is an INFO read, or an UNLOCK write of another locked line N.
-    task e1_held_unlock(input bit unlock_instead);
+    // the held UNLOCK write behind a locking stash of L whose second beat is held
+    task held_unlock_write(input bit [26:0] first, input bit [26:0] held_line, output l2c_stash stash,
+                           output l2c_ring_access held, output bit [26:0] queued[$]);
+      stash = issue_stash(first, 1'b1);
+      stash.hold_second = 1;
+      while (stash.accepted < 0)
+        @(posedge control.clk);
+      fill_unlock_queue(first, held_line, held, queued);
+    endtask
+
+    // E1: an UNLOCK write of M held across a ring reset by a full unlock queue, and the first access after the reset,
+    // an INFO read or an UNLOCK write of another locked line N. The access waits until the queue has taken the held
+    // write, and is then performed and answered as its own. The queue waits behind a locking stash of L, either with
+    // its second beat held, or in a set locked to the limit (L, M and N among its locked lines) with the memory
+    // holding a fill in every line buffer that a fill may take, so that the stash of the locked line L waits for one.
+    task e1_held_unlock(input bit unlock_instead, input bit locked_set);
       bit [26:0] first;
       bit [26:0] held_line;
       bit [26:0] other;
       bit [26:0] queued[$];
+      bit [26:0] locked[$];
+      bit [26:0] filling[$];
       l2c_stash stash;
       l2c_ring_access held;
       l2c_ring_access probe;
       string what;
       what = unlock_instead ? "UNLOCK write of a locked line" : "INFO read";
-      first = fresh_line(fresh_set());
-      held_line = fresh_line(fresh_set());
-      other = fresh_line(fresh_set());
-      void'(issue_stash(held_line, 1'b1));
-      void'(issue_stash(other, 1'b1));
-      wait_idle();
-
-      held_unlock_write(first, held_line, stash, held, queued);
+      if (locked_set) begin
+        lock_set(fresh_set(), model.lock_capacity(), locked);
+        first = locked[0];
+        held_line = locked[1];
+        other = locked[2];
+        for (int index = 0; index < line_buffers - 1; index++) begin
+          filling.push_back(fresh_line(fresh_set()));
+          store.held_lines[filling[index]] = 1'b1;
+          issue_read(make_read(address_of(filling[index]), 4'(index + 1)));
+        end
+        foreach (filling[index])
+          while (store.fills(filling[index]) == 0)
+            @(posedge control.clk);
+        stash = issue_stash(first, 1'b1);
+        while (stash.last_beat < 0)
+          @(posedge control.clk);
+        fill_unlock_queue(first, held_line, held, queued);
+      end
+      else begin
+        first = fresh_line(fresh_set());
+        held_line = fresh_line(fresh_set());
+        other = fresh_line(fresh_set());
+        void'(issue_stash(held_line, 1'b1));
+        void'(issue_stash(other, 1'b1));
+        wait_idle();
+        held_unlock_write(first, held_line, stash, held, queued);
+      end
       if (unlock_instead)
         ring_reset_then_send(1'b1, REG_UNLOCK, {5'd0, other}, probe);
       else
@@ -2421,19 +2440,18 @@ package l2c_bench_pkg;
       if (probe.done)
         bench_fail($sformatf("E1: %s after a ring reset answered while the unlock queue was full", what));
       stash.hold_second = 0;
+      foreach (filling[index])
+        store.held_lines.delete(filling[index]);
       ring_wait(probe);
       ring_busy = 0;
-      $display("E1 %s at ring edge %0d after a ring reset with an UNLOCK write held: status %0d data %h at edge %0d",
-               what, probe.sent, probe.status, probe.data, probe.answered);
+      $display("E1 %s at ring edge %0d after a ring reset with an UNLOCK write held%s: status %0d data %h at edge %0d",
+               what, probe.sent, locked_set ? " in a locked set" : "", probe.status, probe.data, probe.answered);
       if (probe.status != STATUS_OK)
         bench_fail($sformatf("E1: %s after a ring reset with an UNLOCK write held answered status %0d", what,
                              probe.status));
-      if (!unlock_instead && model.erratum_fixed(1) && probe.data != info_expected)
+      if (!unlock_instead && probe.data != info_expected)
         bench_fail($sformatf("E1: INFO read after a ring reset with an UNLOCK write held answered %h, expected INFO %h",
                              probe.data, info_expected));
-      if (!unlock_instead && !model.erratum_fixed(1) && probe.data != 32'h1)
-        bench_fail($sformatf({"E1: INFO read after a ring reset with an UNLOCK write held answered %h, expected the ",
-                              "held write's answer 00000001 of rev %s"}, probe.data, revision_name(rules)));
       if (unlock_instead && probe.data != {5'd0, other})
         bench_fail($sformatf("E1: UNLOCK write of %h after a ring reset answered with data %h", other, probe.data));
 
@@ -2443,23 +2461,22 @@ package l2c_bench_pkg;
       foreach (queued[index])
         model.unlock(queued[index]);
       model.unlock(held_line);
-      if (unlock_instead && model.erratum_fixed(1))
-        model.unlock(other);
-      else if (unlock_instead)
-        model.drop_unlock_order(other);
-      expect_locks(held_line, "E1: the held UNLOCK write's line after the ring reset");
       if (unlock_instead)
-        expect_locks(other, $sformatf("E1: line %h after its UNLOCK write after a ring reset, %s", other,
-                                      model.erratum_fixed(1) ? "unlocked" : "still locked"));
+        model.unlock(other);
+      if (locked_set)
+        expect_locks(held_line, $sformatf("E1: set %0d after a ring reset, lines %h%s unlocked", set_of_line(held_line),
+                                          held_line, unlock_instead ? $sformatf(" and %h", other) : ""));
+      else
+        expect_locks(held_line, "E1: the held UNLOCK write's line after the ring reset");
+      if (unlock_instead && !locked_set)
+        expect_locks(other, $sformatf("E1: line %h after its UNLOCK write after a ring reset, unlocked", other));
     endtask
 
     // RC5: the same held UNLOCK write with the ring reset near the cycle in which the queue takes it, which the ports
-    // do not show, so the reset comes 0 to 47 cycles after the stash's second beat. In rev C no timing may leave the
-    // register block holding a later access, so the INFO read after the reset is answered with INFO and the next
-    // UNLOCK write of a locked line is answered and performed. In rev A and rev B the INFO read may still meet E1.
+    // do not show, so the reset comes 0 to 47 cycles after the stash's second beat. No timing may leave the register
+    // block holding a later access, so the INFO read after the reset is answered with INFO and the next UNLOCK write
+    // of a locked line is answered and performed.
     task e1_reset_at_take();
-      int met;
-      met = 0;
       for (int offset = 0; offset < 48; offset++) begin
         bit [26:0] first;
         bit [26:0] held_line;
@@ -2483,12 +2500,10 @@ package l2c_bench_pkg;
         ring_reset_then_send(1'b0, REG_INFO, 32'd0, probe);
         ring_wait(probe);
         ring_busy = 0;
-        if (probe.status != STATUS_OK ||
-            !(probe.data == info_expected || (!model.erratum_fixed(1) && probe.data == 32'h1)))
+        if (probe.status != STATUS_OK || probe.data != info_expected)
           bench_fail($sformatf({"E1: INFO read after a ring reset %0d cycles after the held stash went on answered ",
-                                "status %0d data %h"}, offset, probe.status, probe.data));
-        if (probe.data != info_expected)
-          met++;
+                                "status %0d data %h, expected INFO %h"}, offset, probe.status, probe.data,
+                               info_expected));
 
         ring_write(REG_UNLOCK, {5'd0, locked});
         wait_idle();
@@ -2500,7 +2515,7 @@ package l2c_bench_pkg;
         expect_locks(locked, $sformatf("E1: line %h after its UNLOCK write, ring reset %0d cycles after the stash",
                                        locked, offset));
       end
-      $display("E1 ring reset at the take: 48 offsets, %0d INFO reads answered with the held write's answer", met);
+      $display("E1 ring reset at the take: 48 offsets");
     endtask
 
     // E4's sweep writes ECC_INJECT with both arm bits clear, each access with its own value
@@ -2524,10 +2539,9 @@ package l2c_bench_pkg;
     // behind it. The stash's second beat is let go so that a ring_clk edge falls `offset` clk cycles after it, and a
     // second ring reset in one of five forms drops a frame for the node (another ECC_INJECT write) sampled at that
     // edge. The take is near that edge for some offset, and ECC_INJECT then tells which write was performed. Returns
-    // the offset measured and what was performed.
+    // the offset measured and whether the deferred write was performed.
     task e4_trial(input int trial, input int offset, input int form, input real clk_period, input real ring_period,
-                  inout bit [31:0] injected, output int measured, output bit dropped_run, output bit deferred_run,
-                  output bit e1_seen);
+                  inout bit [31:0] injected, output int measured, output bit deferred_run);
       bit [26:0] first;
       bit [26:0] held_line;
       bit [26:0] queued[$];
@@ -2538,6 +2552,7 @@ package l2c_bench_pkg;
       bit [31:0] deferred_value;
       bit [31:0] dropped_value;
       bit [31:0] value;
+      bit dropped_run;
       real start;
       real edge_time;
       real cut;
@@ -2635,32 +2650,23 @@ package l2c_bench_pkg;
       repeat (3)
         @(posedge control.ring_clk);
       ring_busy = 0;
-      e1_seen = 0;
       ring_read(REG_ECC_INJECT, value);
-      if (value == 32'h1) begin
-        if (model.erratum_fixed(1))
-          bench_fail($sformatf("E4: ECC_INJECT read after a second ring reset, %s, answered 00000001", where));
-        e1_seen = 1;
-        ring_read(REG_ECC_INJECT, value);
-      end
+      if (value == 32'h1)
+        bench_fail($sformatf("E4: ECC_INJECT read after a second ring reset, %s, answered 00000001", where));
       dropped_run = value == dropped_value;
       deferred_run = value == deferred_value;
-      if (!dropped_run && !deferred_run && value != injected)
+      if (dropped_run)
+        bench_fail($sformatf("E4: write dropped in a ring reset was performed, %s: ECC_INJECT reads %h", where, value));
+      if (!deferred_run && value != injected)
         bench_fail($sformatf({"E4: ECC_INJECT reads %h after a second ring reset, %s, expected %h, or %h from the ",
                               "write deferred across it"}, value, where, injected, deferred_value));
-      if (dropped_run && !model.dropped_frame_may_run())
-        bench_fail($sformatf("E4: write dropped in a ring reset was performed, %s: ECC_INJECT reads %h", where, value));
-      if (deferred_run && !model.erratum_fixed(1))
-        bench_fail($sformatf("E4: ECC_INJECT write held behind the UNLOCK write was performed, %s, where E1 drops it",
-                             where));
       if (!deferred.dropped) begin
         if (deferred.status != STATUS_OK)
           bench_fail($sformatf("E4: ECC_INJECT write held behind the UNLOCK write answered status %0d",
                                deferred.status));
-        if (!deferred_run && model.erratum_fixed(1))
+        if (!deferred_run)
           bench_fail($sformatf("E4: ECC_INJECT write held behind the UNLOCK write answered OK and not performed, %s",
                                where));
-        e1_seen |= !deferred_run;
       end
       injected = value;
 
@@ -2672,18 +2678,14 @@ package l2c_bench_pkg;
     endtask
 
     // E4: the take of a held UNLOCK write met by a frame dropped in a second ring reset, swept over the frame's ring
-    // edge from 0 to 31 clk cycles after the stash's second beat in each form of that reset. Rev C may perform the
-    // dropped frame. Revision 3 never does, and rev A and rev B never perform the deferred write either, since the
-    // take answers it with the held one's answer (E1). The two clocks drift through each other's edges over the run,
-    // so a trial whose beat or frame missed its edge by a picosecond is repeated, twice at most.
+    // edge from 0 to 31 clk cycles after the stash's second beat in each form of that reset. The dropped frame is
+    // never performed, and the write deferred behind the held one is performed unless the second reset dropped its
+    // answer. The two clocks drift through each other's edges over the run, so a trial whose beat or frame missed
+    // its edge by a picosecond is repeated, twice at most.
     task e4_frame_in_reset();
       int measured;
-      int dropped_count[5];
       int deferred_count[5];
-      int e1_count[5];
-      bit dropped_run;
       bit deferred_run;
-      bit e1_seen;
       bit [31:0] injected;
       bit reached[5][32];
       real start;
@@ -2703,13 +2705,10 @@ package l2c_bench_pkg;
       trial = 0;
       repeats = 0;
       for (int form = 0; form < 5; form++) begin
-        dropped_count[form] = 0;
         deferred_count[form] = 0;
-        e1_count[form] = 0;
         for (int offset = 0; offset < 32; offset++)
           for (int attempt = 0; attempt < 3 && !reached[form][offset]; attempt++) begin
-            e4_trial(trial, offset, form, clk_period, ring_period, injected, measured, dropped_run, deferred_run,
-                     e1_seen);
+            e4_trial(trial, offset, form, clk_period, ring_period, injected, measured, deferred_run);
             trial++;
             if (measured >= 0 && measured < 32)
               reached[form][measured] = 1;
@@ -2718,12 +2717,7 @@ package l2c_bench_pkg;
               $display("E4 frame planned %0d clk cycles after the stash's second beat, %s, came %0d after it", offset,
                        e4_form_name(form), measured);
             end
-            dropped_count[form] += dropped_run;
             deferred_count[form] += deferred_run;
-            e1_count[form] += e1_seen;
-            if (dropped_run)
-              $display("E4 frame %0d clk cycles after the stash's second beat, %s: the dropped write was performed",
-                       measured, e4_form_name(form));
           end
       end
       for (int form = 0; form < 5; form++) begin
@@ -2734,8 +2728,7 @@ package l2c_bench_pkg;
             missing = {missing, $sformatf(" %0d", offset)};
         if (missing != "")
           bench_fail($sformatf("E4: frame never placed at offsets%s, %s", missing, e4_form_name(form)));
-        $display("E4 %s: 32 offsets, dropped write performed %0d, deferred write performed %0d, E1 seen %0d",
-                 e4_form_name(form), dropped_count[form], deferred_count[form], e1_count[form]);
+        $display("E4 %s: 32 offsets, deferred write performed %0d", e4_form_name(form), deferred_count[form]);
       end
       $display("E4: %0d trials, %0d of them repeated", trial, repeats);
       ring_write(REG_ECC_INJECT, 32'd0);
@@ -2743,11 +2736,15 @@ package l2c_bench_pkg;
 
     task errata_ring();
       if (erratum_case_runs(1, 1))
-        e1_held_unlock(1'b0);
+        e1_held_unlock(1'b0, 1'b0);
       if (erratum_case_runs(1, 2))
-        e1_held_unlock(1'b1);
+        e1_held_unlock(1'b1, 1'b0);
       if (erratum_case_runs(1, 3))
         e1_reset_at_take();
+      if (erratum_case_runs(1, 4))
+        e1_held_unlock(1'b0, 1'b1);
+      if (erratum_case_runs(1, 5))
+        e1_held_unlock(1'b1, 1'b1);
       if (erratum_case_runs(4, 1))
         e4_frame_in_reset();
     endtask
@@ -2946,6 +2943,29 @@ package l2c_bench_pkg;
       expect_register(REG_ECC_INJECT, inject_value(1'b0, 1'b0, 3, 40, 1'b1), "double error written");
     endtask
 
+    // A line filled by a two-beat read miss, then a write hit of the whole of beat 0's half 0 with data bits 3 and 40
+    // injected, an uncorrectable error. The halves as stored are returned, indexed by beat and half.
+    task double_error_after_fill(output bit [26:0] line, output l2c_stored_half stored[4]);
+      l2c_read read;
+      l2c_write write;
+      int fills_before;
+      line = fresh_line(fresh_set());
+      fills_before = store.fills(line);
+      read_line(line, 4'd1, read);
+      wait_idle();
+      if (store.fills(line) != fills_before + 1)
+        bench_fail($sformatf("E2: read of line %h did not fill it", line));
+      for (int index = 0; index < 4; index++)
+        stored[index] = clean_half(read.data[index / 2][64 * (index % 2) +: 64]);
+      arm(inject_value(1'b1, 1'b0, 3, 40, 1'b1));
+      write = word_write(address_of(line, 0), 4'd2, 16'h00ff);
+      write_and_wait(write);
+      wait_idle();
+      stored[0] = clean_half(write.data[0][63:0]);
+      stored[0].data ^= (64'h1 << 3) | (64'h1 << 40);
+      expect_register(REG_ECC_INJECT, inject_value(1'b0, 1'b0, 3, 40, 1'b1), "double error written");
+    endtask
+
     // a whole-line read of a line whose halves the caller tracks: each beat as decoded, SLVERR where a half is
     // uncorrectable, and one count a beat for each class of error in it
     task check_stored_line(input string what, input bit [26:0] line, input l2c_stored_half stored[4],
@@ -2998,7 +3018,7 @@ package l2c_bench_pkg;
 
     // A write hit into halves tracked by the caller, after ECC_INJECT was rewritten (armed with one bit or two, or
     // disarmed with bit 0 as its first bit). Each written half follows its own beat's strobes. Returns the poisoning
-    // events that the write counts.
+    // events that the write counts, one however many halves it poisons.
     task merge_write(input string what, input bit [26:0] line, inout l2c_stored_half stored[4], input bit [1:0] beats,
                      input bit [15:0] strobes[2], input int inject, output int events, input int inject_second = -1);
       l2c_write write;
@@ -3046,15 +3066,15 @@ package l2c_bench_pkg;
         end
         events += poisoned;
       end
-      if (!POISON_COUNT_EACH_BEAT && events > 1)
+      if (events > 1)
         events = 1;
     endtask
 
-    // E2: a write that merges into a half read with an uncorrectable error. Up to rev C the merged half is stored with
-    // fresh check bits, so later reads return the bad bits with OKAY, and nothing is counted. The fix poisons the half
-    // unless the strobes cover all of it, counts the write once as an uncorrectable error, and logs the write's line.
+    // E2: a write that merges into a half read with an uncorrectable error. The half is stored poisoned unless the
+    // strobes cover all of it, the write counts once as an uncorrectable error and logs its line, and every later
+    // read of the half answers SLVERR with the merged data.
     task e2_partial_write(input string what, input bit both_beats, input bit [1:0] beats, input bit [15:0] strobes[2],
-                          input int inject, input int fillers, input int inject_second = -1);
+                          input int inject, input int fillers, input int inject_second = -1, input bit filled = 0);
       bit [26:0] line;
       l2c_stored_half stored[4];
       int events;
@@ -3062,18 +3082,24 @@ package l2c_bench_pkg;
       int uncorrectable;
       bit [1:0] kind;
       bit [26:0] logged;
-      double_error_line(both_beats, fillers, line, stored);
+      if (filled)
+        double_error_after_fill(line, stored);
+      else
+        double_error_line(both_beats, fillers, line, stored);
       merge_write({"E2: ", what}, line, stored, beats, strobes, inject, events, inject_second);
       corrected = 0;
       uncorrectable = events;
       kind = events > 0 ? 2'd2 : 2'd0;
       logged = line;
       expect_ecc_log(corrected, uncorrectable, kind, logged, $sformatf("E2: %s, after the write", what));
-      check_stored_line({"E2: ", what}, line, stored, corrected, uncorrectable, kind, logged);
-      expect_ecc_log(corrected, uncorrectable, kind, logged, $sformatf("E2: %s, after the read", what));
-      $display("E2 %s: %0d poisoning events, syndrome %02h in half 0 of beat 0, read counted %0d corrected and %0d %s",
-               what, events, data_check(stored[0].data) ^ stored[0].check, corrected, uncorrectable - events,
-               "uncorrectable");
+      for (int pass = 1; pass <= 2; pass++) begin
+        check_stored_line($sformatf("E2: %s, read %0d", what, pass), line, stored, corrected, uncorrectable, kind,
+                          logged);
+        expect_ecc_log(corrected, uncorrectable, kind, logged, $sformatf("E2: %s, after read %0d", what, pass));
+      end
+      $display({"E2 %s: %0d poisoning events, syndrome %02h in half 0 of beat 0, two reads counted %0d corrected ",
+                "and %0d uncorrectable"}, what, events, data_check(stored[0].data) ^ stored[0].check, corrected,
+               uncorrectable - events);
 
       // a clean stash over the line for the runs that follow
       void'(issue_stash(line, 1'b0));
@@ -3096,7 +3122,6 @@ package l2c_bench_pkg;
       l2c_write write;
       bit [31:0] count;
       bit [31:0] address;
-      bit poisoned;
       set = fresh_set();
       victim = fresh_line(set);
       arm(inject_value(1'b1, 1'b0, 3, 40, 1'b1));
@@ -3130,22 +3155,14 @@ package l2c_bench_pkg;
       if (store.writes(victim) != 1)
         bench_fail($sformatf("E2: dirty line %h, the only unlocked way, was evicted %0d times, expected once", victim,
                              store.writes(victim)));
-      poisoned = model.merge_half(stored[0], write.data[0][63:0], 8'h02, 72'h0);
-
       ring_read(REG_ECC_COUNT, count);
       ring_read(REG_ECC_ADDRESS, address);
-      if (!poisoned) begin
-        if (count != 32'h1_0000 || address != {1'b1, 2'b00, 2'd2, missed})
-          bench_fail($sformatf({"E2: write beside an eviction with an uncorrectable beat, offset %0d: ECC_COUNT %h ",
-                                "ECC_ADDRESS %h, expected 00010000 and the missed line %h"}, offset, count, address,
-                               missed));
-      end
-      else if (count != 32'h2_0000 ||
-               (address != {1'b1, 2'b00, 2'd2, missed} && address != {1'b1, 2'b00, 2'd2, line}))
+      if (count != 32'h2_0000 ||
+          (address != {1'b1, 2'b00, 2'd2, missed} && address != {1'b1, 2'b00, 2'd2, line}))
         bench_fail($sformatf({"E2: write beside an eviction with an uncorrectable beat, offset %0d: ECC_COUNT %h ",
                               "ECC_ADDRESS %h, expected 00020000 and line %h or %h"}, offset, count, address, missed,
                              line));
-      else if (address[26:0] == line)
+      if (address[26:0] == line)
         write_last++;
 
       void'(issue_stash(line, 1'b0));
@@ -3155,10 +3172,10 @@ package l2c_bench_pkg;
     // R3-3: a one-byte write over an uncorrectable half, and a read of another line whose first beat is uncorrectable.
     // In the design as built no new read takes the slot after a write lookup, so the read waits behind a miss of its
     // own ID and is looked up again once the miss's fill comes back. The memory holds that fill until 0 to 20 cycles
-    // before the write is issued, which puts the read's lookup in the slot after the write's at some of them. With the
-    // fix the write is counted in a cycle that counts no beat, so the two count exactly two uncorrectable errors at
-    // every offset, and ECC_ADDRESS holds the line of whichever came later. The ports do not show that order, so either
-    // line is accepted. Up to rev C only the read counts.
+    // before the write is issued, which puts the read's lookup in the slot after the write's at some of them. The
+    // write is counted in a cycle that counts no beat, so the two count exactly two uncorrectable errors at every
+    // offset, and ECC_ADDRESS holds the line of whichever came later. The ports do not show that order, so either
+    // line is accepted.
     task e2_write_then_read(input int lead, input bit [26:0] target, input l2c_stored_half target_stored[4],
                             inout int read_last);
       bit [26:0] line;
@@ -3171,7 +3188,6 @@ package l2c_bench_pkg;
       bit [31:0] address;
       bit [1:0] kind;
       bit [26:0] logged;
-      bit poisoned;
       int corrected;
       int uncorrectable;
       string what;
@@ -3207,16 +3223,16 @@ package l2c_bench_pkg;
       corrected = 0;
       uncorrectable = 0;
       check_stored_beats(what, target, target_stored, read, corrected, uncorrectable, kind, logged);
-      poisoned = model.merge_half(stored[0], write.data[0][63:0], 8'h02, 72'h0);
-      uncorrectable += poisoned;
+
+      // the write's poisoning
+      uncorrectable++;
 
       ring_read(REG_ECC_COUNT, count);
       ring_read(REG_ECC_ADDRESS, address);
       if (count != {16'(uncorrectable), 16'(corrected)})
         bench_fail($sformatf("%s: ECC_COUNT %h, expected %h", what, count, {16'(uncorrectable), 16'(corrected)}));
-      if (address != {1'b1, 2'b00, 2'd2, target} && (!poisoned || address != {1'b1, 2'b00, 2'd2, line}))
-        bench_fail($sformatf("%s: ECC_ADDRESS %h, expected kind 2 with line %h%s", what, address, target,
-                             poisoned ? $sformatf(" or %h", line) : ""));
+      if (address != {1'b1, 2'b00, 2'd2, target} && address != {1'b1, 2'b00, 2'd2, line})
+        bench_fail($sformatf("%s: ECC_ADDRESS %h, expected kind 2 with line %h or %h", what, address, target, line));
       if (address[26:0] == target)
         read_last++;
       $display("%s: ECC_COUNT %h, ECC_ADDRESS %h", what, count, address);
@@ -3226,10 +3242,10 @@ package l2c_bench_pkg;
       wait_idle();
     endtask
 
-    // E3: a tag error logged with the line of the read one slot earlier (rev A, rev B). Line B's tag holds one
-    // inverted bit, and two-beat reads of A, in another set, and then B are accepted in consecutive slots. A's second
-    // beat may hold a data error of its own, counted in the cycle of B's tag error. Rev C counts the tag error a cycle
-    // after that beat, with B's line, so it is logged last whatever the beat held.
+    // E3: a tag error is logged with the line of the lookup that read it. Line B's tag holds one inverted bit, and
+    // two-beat reads of A, in another set, and then B are accepted in consecutive slots. A's second beat may hold a
+    // data error of its own. The tag error is counted a cycle after that beat, so ECC_ADDRESS ends with kind 3 and
+    // B's line whatever the beat held.
     task e3_tag_error_after_read(input int data_error);
       bit [26:0] first;
       bit [26:0] second;
@@ -3237,8 +3253,6 @@ package l2c_bench_pkg;
       l2c_read reads[2];
       l2c_write write;
       bit [127:0] expected;
-      bit [1:0] kind;
-      bit [26:0] logged;
       int corrected;
       int uncorrectable;
       string what;
@@ -3280,16 +3294,15 @@ package l2c_bench_pkg;
       // the tag error counts once, in B's lookup
       corrected = 1 + (data_error == 1);
       uncorrectable = data_error == 2;
-      model.slot_log(2'(data_error), first, second, kind, logged);
       $display("E3 %s of %h then %h, accepted at %0d and %0d", what, first, second, reads[0].accepted,
                reads[1].accepted);
-      expect_ecc_log(corrected, uncorrectable, kind, logged,
+      expect_ecc_log(corrected, uncorrectable, 2'd3, second,
                      $sformatf("E3: tag error of %h read one slot after a %s of %h", second, what, first));
       clear_ecc();
     endtask
 
-    // A tag error and a data error in the first beat of the same read, which rev C counts in one cycle and rev A and
-    // rev B a cycle apart, tag first. The counts are the same in every revision.
+    // A tag error and a data error in the first beat of the same read, counted in one cycle, where an uncorrectable
+    // data error is logged before a tag error and a tag error before a corrected one.
     task e3_tag_error_with_own_beat(input int data_error);
       bit [26:0] line;
       l2c_stash stash;
@@ -3319,7 +3332,7 @@ package l2c_bench_pkg;
         bench_fail($sformatf({"E3: read of %h with %s error in beat 0 and a tag error: beat 0 resp %0d data %h, ",
                               "expected resp %0d data %h"}, line, what, read.resp[0], read.data[0], resp, expected));
       $display("E3 tag error and %s error in the first beat of %h, read accepted at %0d", what, line, read.accepted);
-      expect_ecc_log(1 + (data_error == 1), data_error == 2, model.own_beat_kind(2'(data_error)), line,
+      expect_ecc_log(1 + (data_error == 1), data_error == 2, data_error == 2 ? 2'd2 : 2'd3, line,
                      $sformatf("E3: tag error of %h with %s error in its own first beat", line, what));
       clear_ecc();
     endtask
@@ -3377,6 +3390,11 @@ package l2c_bench_pkg;
       if (erratum_case_runs(2, 10)) begin
         strobes = '{16'h0002, 16'h0000};
         e2_partial_write("one byte written with check bit 0 and data bit 40 injected", 1'b0, 2'b01, strobes, 64, 0, 40);
+      end
+      if (erratum_case_runs(2, 11)) begin
+        strobes = '{16'h0002, 16'h0000};
+        e2_partial_write("one byte written over a filled line's half that a whole-half write left uncorrectable", 1'b0,
+                         2'b01, strobes, -1, 0, -1, 1'b1);
       end
       for (int data_error = 0; data_error < 3; data_error++)
         if (erratum_case_runs(3, data_error + 1))

@@ -484,20 +484,8 @@ package l2c_ref_model_pkg;
     double = syndrome != 8'd0 && !single;
   endfunction
 
-  // The fixes of errata E2 and E3, kept here alone so that a change of the choice is made in one place: the check
-  // bits that a partial write over an uncorrectable half inverts; whether such a write counts one event for each
-  // beat that poisons a half (else one for the write, in its data slot, where no beat is counted); and whether a
-  // tag event is counted a cycle after the data events of its slot, each with its own line (else in the same cycle,
-  // with the order of kinds deciding the line)
+  // check bits that a partial write over an uncorrectable half inverts
   localparam bit [7:0] POISON_CHECK_BITS = 8'h03;
-  localparam bit POISON_COUNT_EACH_BEAT = 1'b0;
-  localparam bit TAG_EVENT_AFTER_DATA = 1'b1;
-
-  // the first stepping that fixes each of errata E1 to E4
-  localparam int E1_FIXED_REVISION = 2;
-  localparam int E2_FIXED_REVISION = 3;
-  localparam int E3_FIXED_REVISION = 2;
-  localparam int E4_FIXED_REVISION = 3;
 
   // one 64-bit half of the data array as stored: data and check bits
   typedef struct packed {
@@ -516,9 +504,6 @@ package l2c_ref_model_pkg;
 
     // 0 for rev A, 1 for rev B, 2 for rev C, 3 for revision 3, as INFO reads: the lock limit follows it
     int revision;
-
-    // the revision whose errata are expected: INFO's, unless a run asks for another
-    int rules;
 
     bit [26:0] locked_line[512][4];
     int locked_count[512];
@@ -544,30 +529,14 @@ package l2c_ref_model_pkg;
     function new(l2c_memory_store memory);
       this.memory = memory;
       revision = 0;
-      rules = 0;
       core_reset();
     endfunction
 
-    function bit erratum_fixed(int erratum);
-      case (erratum)
-        1: return rules >= E1_FIXED_REVISION;
-        2: return rules >= E2_FIXED_REVISION;
-        3: return rules >= E3_FIXED_REVISION;
-        default: return rules >= E4_FIXED_REVISION;
-      endcase
-    endfunction
-
-    // E4 came with the fix of E1, which defers a request behind a held UNLOCK write. Below that stepping the take
-    // answers the request instead (E1), so a frame dropped in a ring reset is never performed there either.
-    function bit dropped_frame_may_run();
-      return erratum_fixed(1) && !erratum_fixed(4);
-    endfunction
-
-    // A write merges its bytes into a half as read. Up to rev C the merged half gets fresh check bits, even when the
-    // read had an uncorrectable error (E2). With the fix, a write whose strobes leave a byte of such a half uncovered
-    // stores it with the poison bits inverted, so that it stays uncorrectable. An armed injection is applied on top,
-    // so the stored check bits are the poison and the injected mask combined, and an injection of both poison bits
-    // cancels the poison. Returns 1 when the half is poisoned, which the write counts either way.
+    // A write merges its bytes into a half as read. A write whose strobes leave a byte of a half with an
+    // uncorrectable error uncovered stores the half with the poison bits inverted, so that it stays uncorrectable.
+    // An armed injection is applied on top, so the stored check bits are the poison and the injected mask combined,
+    // and an injection of both poison bits cancels the poison. Returns 1 when the half is poisoned, which the write
+    // counts either way.
     function bit merge_half(inout l2c_stored_half half, input bit [63:0] data, input bit [7:0] strobe,
                             input bit [71:0] inject);
       bit [63:0] read_data;
@@ -579,36 +548,12 @@ package l2c_ref_model_pkg;
         if (strobe[lane])
           read_data[lane * 8 +: 8] = data[lane * 8 +: 8];
       half = clean_half(read_data);
-      poisoned = erratum_fixed(2) && double && strobe != 8'hff;
+      poisoned = double && strobe != 8'hff;
       if (poisoned)
         half.check ^= POISON_CHECK_BITS;
       half.data ^= inject[63:0];
       half.check ^= inject[71:64];
       return poisoned;
-    endfunction
-
-    // ECC_ADDRESS after a counted beat of a read (data_kind 0 if clean, else 1 or 2) and, in the same slot, a tag
-    // error of the lookup one slot later. Rev A and rev B count both in one cycle and log the beat's line, with kind 2
-    // before 3 before 1 (E3).
-    function void slot_log(input bit [1:0] data_kind, input bit [26:0] data_line, input bit [26:0] tag_line,
-                           output bit [1:0] kind, output bit [26:0] line);
-      kind = data_kind == 2'd2 ? 2'd2 : 2'd3;
-      line = data_line;
-      if (erratum_fixed(3) && TAG_EVENT_AFTER_DATA) begin
-        kind = 2'd3;
-        line = tag_line;
-      end
-      else if (erratum_fixed(3) && data_kind != 2'd2)
-        line = tag_line;
-    endfunction
-
-    // The kind logged after a read whose first beat holds a data error (data_kind 1 or 2) and whose own lookup found
-    // a tag error. Rev A and rev B count the tag error a cycle before that beat, and rev C in the same cycle, where
-    // kind 2 goes before 3 and 3 before 1. Both are logged with the read's line.
-    function bit [1:0] own_beat_kind(bit [1:0] data_kind);
-      if (erratum_fixed(3) && TAG_EVENT_AFTER_DATA)
-        return data_kind == 2'd2 ? 2'd2 : 2'd3;
-      return data_kind;
     endfunction
 
     // a byte of a line that a read or an eviction may also return, such as a bit inverted by an uncorrectable error
@@ -620,15 +565,6 @@ package l2c_ref_model_pkg;
         values.push_back(line_image.candidate[offset][slot]);
       values.push_back(value);
       line_image.set_candidates(offset, values, now);
-    endfunction
-
-    // an UNLOCK write that was answered but never performed (E1 in rev A and rev B)
-    function void drop_unlock_order(bit [26:0] line);
-      foreach (unlock_orders[index])
-        if (unlock_orders[index].line == line && !unlock_orders[index].done) begin
-          unlock_orders.delete(index);
-          return;
-        end
     endfunction
 
     // locks that one set can hold: all four ways in rev A, three in rev B and rev C

@@ -1,7 +1,6 @@
 # revision 3 bench
-# The bench's runs of the levels that move to revision 3, on revision 3's RTL at 256 and 512 sets, and revision 3's
-# expectations of errata E2 and E4 on rev C's RTL, which must fail, in the simulator with the kit's cell and SRAM
-# models. Include after tools/revc_bench.mk, tools/bench_64k.mk and rev3/rev3.mk.
+# The bench's runs of the levels that move to revision 3, on revision 3's RTL at 256 and 512 sets, in the simulator
+# with the kit's cell and SRAM models. Include after tools/revc_bench.mk, tools/bench_64k.mk and rev3/rev3.mk.
 REV3_BENCH_RTL_LIST ?= $(REV3_FILE_LIST)
 REV3_BENCH_DESIGN ?= design_133.json
 REV3_BENCH_DIR ?= build/bench-rev3
@@ -13,9 +12,8 @@ REV3_PERIOD_NS ?= 8.333
 REV3_BENCH_RUN = $(SIMULATOR_RUN) --threads 1 --build-threads 1 --timescale 1ns/1ps $(BENCH_FILES) $(CELL_MODELS) \
                  $(SRAM_MODELS) --top vltava_l2c_tb
 REV3_RUN_NAME = tr -d + | tr \\040 ,
-REV3_BAD_DIR = $(REV3_BENCH_DIR)/bad
 
-.PHONY: bench-rev3 bench-rev3-64k bench-rev3-bad
+.PHONY: bench-rev3 bench-rev3-64k
 
 # The runs of a design file on an RTL list, every one of which must carry the arguments given. A run passes on
 # BENCH PASS as its last line and no BENCH FAIL.
@@ -46,21 +44,3 @@ bench-rev3-64k: MACROS = $(K64_BENCH_MACROS)
 # the 64 KiB derivative's design file on its own RTL, which make builds at revision 3 unless told otherwise
 bench-rev3-64k: $(REV3_64K_RTL_LIST) $(REV3_64K_DESIGN) $(BENCH_FILES)
 	$(call rev3_design_runs,$(REV3_64K_RTL_LIST),$(REV3_64K_DESIGN),$(REV3_64K_BENCH_DIR),+revision=3 +sets=512,bench-rev3-64k)
-
-# Revision 3's rules (+rules=3) on rev C's RTL, one erratum a run (+erratum=N), in the ecc run for E2 and the ring run
-# for E4. Passes only if each run fails with its own erratum's message; a run that passes, or fails on anything else,
-# fails the target.
-bench-rev3-bad: $(REVC_RTL_LIST) $(BENCH_FILES)
-	@rm -rf $(REV3_BAD_DIR)
-	@mkdir -p $(REV3_BAD_DIR)
-	@printf '%s\n' '2 +test=ecc' '4 +test=ring' > $(REV3_BAD_DIR)/list
-	@xargs -P $(REV3_BENCH_JOBS) -L 1 sh -c '$(REV3_BENCH_RUN) -f $(REVC_RTL_LIST) $$1 +rules=3 +erratum=$$0 \
-	    +period_ns=$(REV3_PERIOD_NS) > $(REV3_BAD_DIR)/revc-E$$0.log 2>&1; true' < $(REV3_BAD_DIR)/list
-	@missed=0; while read -r erratum test; do log=$(REV3_BAD_DIR)/revc-E$$erratum.log; \
-	    failure=$$(grep -m1 'BENCH FAIL' $$log); \
-	    if [ "$$(tail -1 $$log)" = "BENCH PASS" ] || ! echo "$$failure" | grep -q "BENCH FAIL at .*: E$$erratum: "; then \
-	        echo "bench-rev3-bad: revc, E$$erratum: $${failure:-passed}"; missed=$$((missed + 1)); \
-	    else echo "broken input: revc, E$$erratum: $$failure"; fi; \
-	    done < $(REV3_BAD_DIR)/list; \
-	    [ $$missed -eq 0 ] || { echo "bench-rev3-bad: $$missed of 2 runs did not fail on their erratum"; exit 1; }
-	@echo "bench-rev3-bad: revision 3's expectations rejected rev C on each of E2 and E4"

@@ -278,62 +278,62 @@ case found after release 1.6, in which a stash waited for a way behind core miss
        ``acknowledge`` low, takes M's answer (OK, 0x00000001) for ``INFO``, which is never performed. An ``UNLOCK`` of
        N in its place is answered OK and N stays locked.
      - high
-     - Rev C: a flop in the core domain, reset by ``rst_n``, set while ``unlock_valid`` is high and ``request_synced``
-       low with no take, cleared by the take; while it is set the take raises no ``acknowledge``. Rev A and rev B
-       keep the erratum, with the workaround in :doc:`interface`.
+     - A flop in the core domain, reset by ``rst_n``, set while ``unlock_valid`` is high and ``request_synced`` low
+       with no take, cleared by the take; while it is set the take raises no ``acknowledge``. Every level has it in
+       the RTL. Rev A and rev B up to release 1.8 carry the erratum, with the workaround in :doc:`interface`.
      - the ``ring`` run's E1 cases at every revision; the handshake model (``make model``,
-       ``make model-counterexamples``); ``make bench-revc-bad``; rev C's proof of step 1
+       ``make model-counterexamples``); ``make bench-errata-bad``
    * - E2
      - ``ECC_INJECT`` data bits 3 and 40 on a stash of L, then ``ECC_INJECT`` rewritten to one disarmed bit; a
        one-byte write to L (``WSTRB`` 0x0002) hits and is answered OKAY; a read of beat 0 returns OKAY with the
        uncorrected bytes, and ``ECC_COUNT`` [31:16] stays 0. The merge takes the uncorrected bytes and the line
        buffers encode fresh check bits over them.
      - high
-     - Not fixed in rev C. Three forms of the poison, made of spare cells on rev B's database, missed rev A's setup
-       limit by 1.8 to 5.4 ns (run eco-04); the item stands in ``signoff/pending`` with the best figure and the cause.
-       Rev C keeps rev B's behaviour, which :doc:`interface` gives with its workaround (write whole 64-bit halves over
-       a word that may hold an uncorrectable error, or read it first). Revision 3 makes the poison in RTL (row F2).
-     - the ``ecc`` run's E2 cases, which check rev B's behaviour at every revision; ``make revc-e2-timing`` rebuilds
-       the third form's layout and timing
+     - A half whose read was uncorrectable and that a write covers only in part is stored poisoned, with check bits 0
+       and 1 inverted, and the write counts one uncorrectable error with its line (rows RC1 to RC3, F2, R3-3). Every
+       level has it in the RTL. Rev A, rev B and rev C up to release 1.8 carry the erratum, with the workaround in
+       :doc:`interface`.
+     - the ``ecc`` run's E2 cases at every revision; ``make bench-errata-bad``
    * - E3
      - A single-bit tag error on line B; clean two-beat reads of A, in another set, and B in consecutive slots.
        ``ECC_ADDRESS`` gives kind 3 with A's line: the error address takes the decision's line whenever a beat is
        counted in the cycle, with or without an error in that beat.
      - medium
-     - Rev C: tag errors reach the register block a cycle after the data errors of their slot, through two spare
-       flops, when the transport and select stages both hold the lookup that found them, so each event is logged with
-       its own line. The plan's form, a select through the decision's way, timed at -4.345 ns (run eco-04).
-     - the ``ecc`` run's E3 cases at every revision; ``make bench-revc-bad``; rev C's proof of step 2
+     - Tag errors reach the register block a cycle after the data errors of their slot, when the transport and
+       select stages both hold the lookup that found them, so each event is logged with its own line. Every level
+       has it in the RTL. Rev A and rev B up to release 1.8 carry the erratum, with the workaround in
+       :doc:`interface`.
+     - the ``ecc`` run's E3 cases at every revision; ``make bench-errata-bad``
    * - RC1
      - The plan's poison joined the injection's word-wide enable, which XORs the armed mask over the lowest stored
        half; with ``ECC_INJECT`` rewritten to a disarmed bit 0 the half gets data bit 0 inverted and fresh check bits,
        and a read corrects bit 0 and returns OKAY.
      - high
      - The poison inverts two fixed check bits of its own half, an operand of their own XOR, with an injection on
-       top; the test rewrites ``ECC_INJECT`` before the write. The fix itself is not in rev C (E2).
-     - E2's cases in the ``ecc`` run; the form in ``revc/e2/``, proved against its patch on the way (run eco-04)
+       top; the test rewrites ``ECC_INJECT`` before the write.
+     - E2's cases in the ``ecc`` run; ``make bench-errata-bad``
    * - RC2
      - Counting the poison at the array write logs the transport's line for beat 0 and offers only ``look_s.line``
        or ``transport.line`` for beat 1, beside a possible eviction's own uncorrectable beat.
      - high
-     - The forms in ``revc/e2/`` count the poison once in the write's slot, where the decision register holds the
-       write and no beat is counted. That count needs beat 1's terms within the slot, which settle too late for
-       spare cells; E2 is not in rev C.
-     - run eco-04
+     - The poison is counted once in the write's slot, where the decision register holds the write and no beat is
+       counted, with beat 1's poison found in the slot from the decoder's terms through the decision's way.
+     - the ``ecc`` run's E2 case with the write swept around a read miss whose dirty victim has an uncorrectable beat
    * - RC3
      - E2's flag and E3's select read ``select_way``, ``beat_uncorrectable`` or ``beat_corrected``, whose first-cycle
        cone is rev A's worst path.
      - medium
-     - No rev C change reads them. E3 in its final form reads only the tag event registers, and the forms of E2
-       register every way's terms at select and pick them with the decision's way.
-     - run eco-04; rev C's sign-off run
+     - Neither reads them. E3's form reads only the tag event registers, and E2's registers every way's terms at
+       select and picks them with the decision's way.
+     - the sign-off timing of every level
    * - RC4
      - Tests that fail on rev A and rev B would end their runs, take down the levels' mutants and gate-level checks
        and fail every later release, the grades and the derivatives.
      - medium
-     - The bench checks each revision against its own specification (``+revision=``); the errata tests sit in the
-       existing ``ring`` and ``ecc`` runs; a run with rev C's rules on rev A's and rev B's RTL must fail on E1 and E3.
-     - ``make bench-revc-bad`` in CI and ``make signoff``; the sign-off bench check of every level
+     - The errata cases sit in the existing ``ring`` and ``ecc`` runs and check the same rules at every revision
+       (``+revision=``). The runs that must fail take each erratum's cases on a copy of each level's RTL with that
+       erratum's mend taken out, apart from the levels' runs.
+     - ``make bench-errata-bad`` in CI and ``make signoff``; the sign-off bench check of every level
    * - RC5
      - E1's flop could be set and cleared in one cycle when ``request_synced`` first reads 0 in the cycle of the take;
        if the set wins, the next ``UNLOCK`` is taken silently.
@@ -341,53 +341,53 @@ case found after release 1.6, in which a stash waited for a way behind core miss
      - The take wins, the set requires no take, and ``rst_n`` resets the flop.
      - the handshake model (``RULE_TAKE_WINS``); the ``ring`` run's case with the ring reset swept across the take
    * - F1
-     - The handshake model's trace of rev C's rule with frames allowed into a ring reset has no bench case, although
-       every counterexample of a model becomes a test. A frame that reaches the node in a second ring reset, about one
-       ``clk`` cycle after the take of a held ``UNLOCK`` write, reloads the request fields and is performed although
-       the node dropped it.
+     - The handshake model's trace of rev C's handshake (the flag without the reset gate) with frames allowed into a
+       ring reset has no bench case, although every counterexample of a model becomes a test. A frame that reaches the
+       node in a second ring reset, about one ``clk`` cycle after the take of a held ``UNLOCK`` write, reloads the
+       request fields and is performed although the node dropped it.
      - medium
-     - The trace is erratum E4 of rev C, with its workaround in :doc:`interface`. Its directed case joins the ring
-       run, swept over the offsets of the second ring reset and of the frame around the take, since the ports do not
-       show the take. Revision 3 gates the field load with the node's synchronized reset.
-     - E4's directed case in the ``ring`` run; run rev3-01-errata-tests
+     - The node's synchronized reset gates the field load, in the RTL of every level. Rev C up to release 1.8
+       carries the erratum (E4), with its workaround in :doc:`interface`. E4's directed case joins the ``ring`` run,
+       swept over the offsets of the second ring reset and of the frame around the take, since the ports do not show
+       the take.
+     - E4's directed case in the ``ring`` run; ``make bench-errata-bad``; run rev3-01-errata-tests
    * - F2
      - No run checks the rules of E2's fix, so no run shows that rev A, rev B and rev C carry E2.
      - medium
-     - Revision 3's expectations (``+rules=3``) on rev C's RTL must fail on E2 and on E4, beside the must-fail runs
-       on rev A's and rev B's RTL, and the twelve runs of each revision 3 level check those rules.
-     - ``make bench-rev3-bad`` (revision 3's rules on rev C's RTL, E2 and E4); the four levels' runs at
-       ``+revision=3``
+     - The ``ecc`` run checks the poison's rules at every revision, and E2's cases on each level's RTL with the
+       poison taken out must fail on E2.
+     - the ``ecc`` run of every level; ``make bench-errata-bad``
    * - F3
      - E2's row in ``signoff/pending`` has a key with colons, the form of a row of the sign-off command, while an item
        of the project's own takes a key without a colon.
      - low
      - The row takes a key without a colon.
-     - the key of E2's row in ``signoff/pending``
+     - the keys of the project's own items in ``signoff/pending``
    * - F4
      - The crossing reason of the request fields says that they are held until the acknowledge has been seen, but in
        a ring reset rev C's node reloads them from a frame while the core side may still perform a held request from
        them (E4).
      - low
-     - Each level's reason states what holds in a ring reset. In revision 3 the node's synchronized reset gates the
-       load, so the fields hold until ``request_synced`` has fallen.
+     - Each level's reason states that the node's synchronized reset gates the load in a ring reset, so the fields
+       hold until ``request_synced`` has fallen.
      - the crossing reasons of the request fields in each level's sign-off configuration
    * - R3-1
      - The plan had revision 3's expectations fail on E4 on rev A's and rev B's RTL too. There the take raises
        ``acknowledge`` and an access is performed only while it is low, so no request waits behind a held ``UNLOCK``
        write, E4's sequence stops at E1, and a must-fail check for E4 would fail in CI.
      - medium
-     - E4's must-fail run is made on rev C's RTL only, and the errata table says that rev A and rev B show E1 in E4's
-       sequence.
-     - ``make bench-rev3-bad`` on rev C's RTL only; the errata table of :doc:`interface`
+     - E4's must-fail runs take out E4's mend alone, so every level keeps E1's mend and the sequence reaches E4. The
+       errata table says that rev A and rev B up to release 1.8 show E1 in E4's sequence.
+     - ``make bench-errata-bad``; the errata table of :doc:`interface`
    * - R3-2
      - The node is held by its synchronized reset, which is released two ``ring_clk`` edges after the pin rises. With
        a reset pulse of 3 ns just after the take and a frame for the node at the first edge after the pin rises,
        ``request_synced`` still reads 1 in the next ``clk`` cycle and the dropped frame is performed, although no
        frame was sent while the pin was low. A workaround or a gate bounded by the pin misses this case.
      - medium
-     - Rev C's workaround sends no request to the node from the fall of ``ring_rst_n`` until the third ``ring_clk``
-       edge after it rises. Revision 3 gates the load with the synchronized reset, not with the pin. E4's sweep
-       includes pulses shorter than two ``clk`` cycles that are released before the frame's edge.
+     - The load is gated with the synchronized reset, not with the pin. E4's workaround sends no request to the node
+       from the fall of ``ring_rst_n`` until the third ``ring_clk`` edge after it rises. E4's sweep includes pulses
+       shorter than two ``clk`` cycles that are released before the frame's edge.
      - E4's swept case with short pulses; the handshake model (``make model``) with frames at the release edges
    * - R3-3
      - The plan let E2's count move a cycle later for timing. That cycle carries the next lookup's first beat and its
@@ -453,17 +453,17 @@ the locked files, which the change in place would have failed on every level, an
 
 The work on rev C found three more points. The handshake model, with frames allowed into a ring reset, finds that after
 the take the register block can perform a frame that the node dropped in reset, whose fields it loaded, while
-``request_synced`` still shows the old request (:doc:`models`); loading the fields only out of reset would mend it, in
-the ring node, which no rev C change touches, so it is erratum E4 of rev C, fixed in revision 3 (row F1). An eviction's
+``request_synced`` still shows the old request (:doc:`models`). Loading the fields only out of reset mends it, in the
+ring node, which no rev C change touched, so rev C carried it up to release 1.8 as erratum E4 (row F1). An eviction's
 uncorrectable beat is logged with the line of the miss that caused it, not the victim's; the specification now says so
 for every revision. The plan gives rev A's and rev B's E2 read as OKAY with bit 40 inverted; with both injected bits
 left in the word they return bits 3 and 40 inverted, and the bench checks that.
 
 The review of revision 3 read its plan against the RTL, the patches and the specification, and confirmed that E4 does
 not occur in rev A or rev B at the ``func`` or 133 MHz clock ratio, that gating the field load with the node's
-synchronized reset closes E4, that E2's patch applies after rev C's first two and that no existing wildcard takes
-revision 3's folder, and that E2's count cycle shares nothing with a counted beat or a tag event. It estimated that E2
-and E4 add under 1% of the cells of any level; the synthesized counts of the four levels are in :doc:`levels`.
+synchronized reset closes E4, and that E2's count cycle shares nothing with a counted beat or a tag event. It estimated
+that the mends of E2 and E4 add under 1% of the cells of any level; the synthesized counts of the four revision 3
+levels are in :doc:`levels`.
 
 The work on revision 3's specification found two more points. A bit injected beside check bit 0 or 1 on a poisoned
 half leaves two inverted bits, whose syndrome has weight 2, 4 or 6 by that bit's column (4 for data bit 40), so every

@@ -6,13 +6,15 @@ Integration notes
 port on the west edge and the register ring on the east edge. Seven levels are delivered. Rev A, ``vltava_l2c``, ships
 to the first customers, rev B, ``vltava_l2c_revb``, is its metal-only respin, and rev C, ``vltava_l2c_revc``, is the
 metal-only respin of rev B. All three have the same outline, pins, cells, placement and clock tree. The other four
-levels carry revision 3, rev C's function with errata E2 and E4 also fixed, each in a layout of its own. The 133 MHz
+levels carry revision 3, rev B's function with a revision number of its own, each in a layout of its own. The 133 MHz
 grade, ``vltava_l2c_133``, runs at 7.5 ns, and the low-power grade, ``vltava_l2c_lp``, at 120 MHz with inferred clock
 gates, both with rev A's outline, pins and supply pins. Rev A, rev B, rev C and these two grades fit the same place in
 the chip. The compact derivative, ``vltava_l2c_compact``, runs at 120 MHz for a second chip, in an outline 58 rows
 lower with rev A's width and pin order. The 64 KiB derivative, ``vltava_l2c_64k``, runs at 120 MHz with four ways of
 512 sets for a chip whose cores need twice the cache, in an outline 77 rows taller with rev A's width and pin order.
-This note lists what chip integration receives and what the block expects from the chip and its neighbours.
+This note lists what chip integration receives and what the block expects from the chip and its neighbours. No level
+of release 1.9 carries an erratum. The errata of earlier hand-offs, and the workarounds that their software keeps, are
+given in :doc:`interface` (Errata).
 
 Views
 -----
@@ -177,8 +179,8 @@ that treats the reset as asynchronous bounds its own reset net and adds the dela
 check.
 
 The neighbours on ``s_axi_`` and ``m_axi_`` must be reset with ``rst_n``, because a core reset drops the transfers in
-flight. A reset of ``ring_clk``'s domain alone returns the ring node to idle and leaves the core side running. In
-revision 3 a request that reaches the block during a ring reset is never performed, which rev C does not ensure (E4).
+flight. A reset of ``ring_clk``'s domain alone returns the ring node to idle and leaves the core side running. A
+request that reaches the block during a ring reset is never performed.
 In test mode both synchronizers pass their reset pins through, so the tester holds both resets high during shift.
 
 Power
@@ -265,65 +267,28 @@ pins and their order and the outline to rev B's, and so to rev A's. It drops in 
 =================================== ================================ ================================================
 item                                rev B                            rev C
 =================================== ================================ ================================================
-erratum E1, ``UNLOCK`` held across  the held write's answer goes to  fixed: the access after the reset is performed
-a ring reset                        the next access, which is not    once and gets its own answer
-                                    performed
-erratum E2, partial write over an   stored with fresh check bits,    the same (open in rev C)
-uncorrectable half                  read back OKAY, not counted
-erratum E3, tag error beside a      logged with the line of the      fixed: each event with its own line; a tag error
-counted beat                        read one slot earlier            reaches ``ECC_COUNT`` and ``ECC_ADDRESS`` one
-                                                                     cycle later than in rev B
-erratum E4, request to node 1 in a  not reached: the sequence shows  performed although the node drops it (new in
-ring reset just after a held        E1                               rev C)
-``UNLOCK`` is taken
+function                            rev B's                          the same
 ``INFO[15:12]``, revision           1                                2
 pins, cells, placement, clock tree  rev A's                          the same
 layers below Metal1, fill included  rev A's                          the same (``make revc-compare`` against rev A
                                                                      and rev B)
-Metal1 and above, with their vias   rev B's                          changed where nine spare cells are joined
+Metal1 and above, with their vias   rev B's                          changed where spare cells are joined
 =================================== ================================ ================================================
 
-Software reads ``INFO`` [15:12] to know the stepping, and keeps the workarounds of :doc:`interface` (Errata) for every
-erratum that its stepping has. In the hand-off of the final layouts (run eco-04) the pin files of rev C came out byte
-for byte those of rev B, and its LEF, with the macro's name set aside, is rev B's. A chip that takes rev C replaces the
-GDS, LEF, netlist, parasitics, constraints and timing models with those in ``build/handoff/vltava_l2c_revc/`` and keeps
-the rest.
+In the hand-off of the final layouts (run eco-04) the pin files of rev C came out byte for byte those of rev B, and its
+LEF, with the macro's name set aside, is rev B's. A chip that takes rev C replaces the GDS, LEF, netlist, parasitics,
+constraints and timing models with those in ``build/handoff/vltava_l2c_revc/`` and keeps the rest.
 
 Revision 3
 ----------
 
-The 133 MHz grade, the low-power grade, the compact derivative and the 64 KiB derivative carry revision 3, which fixes
-errata E2 and E4 in the RTL and keeps rev C's fixes of E1 and E3 unchanged. Each level is synthesized and laid out
-again through its own flow, with the name, outline, signal pins, pin order, supply pins, feed points, clock plan,
-constraints and port budgets of its release. The two grades therefore drop in for rev A, rev B and rev C, and every
-level drops in for its own release, so the chip changes no wire, and the timing models keep the same pins and
-interfaces, with the figures of the new layout. ``make handoff`` writes their views as before. The figures in the
-sections of these levels below are those of their revision 3 layouts (run stash-02).
-
-=================================== ======================= ======================= ==================================
-item                                releases up to 1.5      rev C                   revision 3
-=================================== ======================= ======================= ==================================
-``INFO[15:12]``, revision           1                       2                       3
-erratum E1, ``UNLOCK`` held across  the held write's answer fixed                   fixed, as in rev C
-a ring reset                        goes to the next access
-erratum E2, partial write over an   fresh check bits, read  the same                poisoned: B OKAY, later reads
-uncorrectable half                  back OKAY, not counted                          SLVERR, one uncorrectable error
-                                                                                    counted with the write's line
-erratum E3, tag error beside a      logged with the line of fixed, one cycle later  fixed, as in rev C
-counted beat                        the read a slot earlier
-erratum E4, request to node 1 in a  not reached (E1)        performed although      dropped and never performed
-ring reset just after a held                                dropped
-``UNLOCK`` is taken
-=================================== ======================= ======================= ==================================
-
-Software reads ``INFO`` [15:12] and needs no workaround of :doc:`interface` (Errata) on revision 3. Against rev C it
-sees two differences. A partial write over a 64-bit half with an uncorrectable error is still answered OKAY, but later
-reads of that half answer SLVERR with the data as stored until a whole-half write, a stash or a fill replaces it, and
-the write counts one uncorrectable error in ``ECC_COUNT`` [31:16] with its line in ``ECC_ADDRESS`` (kind 2). E4's
-workaround, no request to node 1 from the fall of ``ring_rst_n`` until the third ``ring_clk`` edge after it rises, is
-no longer needed, and does no harm. Against the releases at revision 1 it also sees rev C's changes: the access after a
-ring reset with an ``UNLOCK`` held is performed and gets its own answer, and a tag error reaches ``ECC_COUNT`` and
-``ECC_ADDRESS`` one cycle later than before, with its own line.
+The 133 MHz grade, the low-power grade, the compact derivative and the 64 KiB derivative carry revision 3, rev B's
+function with revision 3 in ``INFO`` [15:12]. Up to release 1.5 they carried rev B's function at revision 1. Each level
+is synthesized and laid out again through its own flow, with the name, outline, signal pins, pin order, supply pins,
+feed points, clock plan, constraints and port budgets of its release. The two grades therefore drop in for rev A, rev B
+and rev C, and every level drops in for its own release, so the chip changes no wire, and the timing models keep the
+same pins and interfaces, with the figures of the new layout. ``make handoff`` writes their views as before. The
+figures in the sections of these levels below are those of their revision 3 layouts (run stash-02).
 
 133 MHz grade
 -------------

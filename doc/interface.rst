@@ -10,12 +10,10 @@ The top level is ``vltava_l2c`` with one parameter, ``LINE_BUFFERS`` (default 4,
 
 The block comes in three grades and two derivatives with the same ports. The 120 MHz block is delivered as rev A,
 ``vltava_l2c``, its metal-only respin rev B, ``vltava_l2c_revb``, and its second metal-only respin rev C,
-``vltava_l2c_revc``, which read revisions 0, 1 and 2 in ``INFO``. Rev B adds the lock limit and the "stash fell back"
-bit, and rev C has rev B's function with errata E1 and E3 fixed (Errata, below). The 133 MHz grade, ``vltava_l2c_133``,
-the low-power grade, ``vltava_l2c_lp``, the compact derivative, ``vltava_l2c_compact``, and the 64 KiB derivative,
-``vltava_l2c_64k``, carry revision 3: rev C's function with errata E2 and E4 fixed as well, with revision 3 in
-``INFO``. Their releases up to release 1.5 carried rev B's function and read revision 1, and what this document states
-for rev B holds for them.
+``vltava_l2c_revc``. The 133 MHz grade, ``vltava_l2c_133``, the low-power grade, ``vltava_l2c_lp``, the compact
+derivative, ``vltava_l2c_compact``, and the 64 KiB derivative, ``vltava_l2c_64k``, carry revision 3. Rev B adds the
+lock limit and the "stash fell back" bit to rev A, and rev C and revision 3 have rev B's function. They differ from rev
+B only in the revision that ``INFO`` reads, so what this document states for rev B holds for them as well.
 
 The 133 MHz grade runs ``clk`` at 133 MHz, and the other three revision 3 levels at 120 MHz. The low-power grade's clock
 gates are inferred in synthesis and change nothing seen at the ports. The compact derivative is built in a lower outline
@@ -102,11 +100,9 @@ performed, and its answer is dropped, so the ring master must repeat an access w
 reset never stops the core side, and it never makes the core side perform an access that was not requested or perform one
 access twice. The answer of an access that the node gave up in a ring reset is never given to a later access: the
 first access after a ring reset is performed, and answered as its own, also when an ``UNLOCK`` write was held across
-the reset by a full unlock queue. It is then performed once that write has entered the queue. Rev A and rev B break
-this rule (E1). The reset synchronizer holds the node in reset for two more ``ring_clk`` edges after ``ring_rst_n`` rises,
-so frames sampled at those two edges are dropped. A frame sampled at the third edge is handled normally. A dropped frame
-is never performed. Rev C can perform a request frame dropped in a ring reset when it comes just after a held ``UNLOCK``
-write has entered the queue (E4).
+the reset by a full unlock queue. It is then performed once that write has entered the queue. The reset synchronizer
+holds the node in reset for two more ``ring_clk`` edges after ``ring_rst_n`` rises, so frames sampled at those two edges
+are dropped. A frame sampled at the third edge is handled normally. A dropped frame is never performed.
 
 Ring access during core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -206,9 +202,6 @@ answers SLVERR with the merged data, until a write that covers the whole half, a
 that covers all eight bytes of such a half stores it clean. Each half follows the strobes of its own beat, so one
 two-beat write can poison one half and store another clean. B is OKAY in every case, and the poisoning is counted and
 logged (Error counts and error address).
-
-Rev A, rev B and rev C store the merged half with fresh check bits even when its read had an uncorrectable error, and
-count nothing for the write, so later reads of the half return its corrupted bits with OKAY (E2).
 
 Ordering
 ~~~~~~~~
@@ -394,9 +387,8 @@ Error counts and error address
 
 Data errors are counted in the beats that a read returns and in those that an eviction carries, once a beat for each
 class of error found in it. A lookup counts one corrected and one uncorrectable tag error at most, however many of
-the ways that it reads hold one. A write hit is counted only when
-it poisons a half, as one uncorrectable data error, however many halves of either beat it poisons. Rev A, rev B and
-rev C never count a write hit (E2). ``ECC_ADDRESS`` holds the kind and line of the latest error.
+the ways that it reads hold one. A write hit is counted only when it poisons a half, as one uncorrectable data error,
+however many halves of either beat it poisons. ``ECC_ADDRESS`` holds the kind and line of the latest error.
 
 ==================================== ===================== =======================================================
 event                                kind                  line
@@ -418,26 +410,21 @@ data error in the first beat      0
 data error in the second beat     1, which is cycle -1 of the lookup one slot later
 poisoning write hit               1, the cycle in which a read counts its second beat; no beat and no
                                   tag error is counted in it
-tag error, rev C and revision 3   0, one cycle after the data errors of the second beat of the lookup one
+tag error                         0, one cycle after the data errors of the second beat of the lookup one
                                   slot earlier
-tag error, rev A and rev B        -1, the cycle of the second beat of the lookup one slot earlier
 ================================= =======================================================================
 
 A cycle counts at most one beat, so two uncorrectable data errors never share a cycle. A poisoning write is counted
 alone in its cycle, so the write and an uncorrectable first beat of the lookup after it count two uncorrectable errors,
-and ``ECC_ADDRESS`` ends with that lookup's line. From rev C on every error counted in one cycle belongs to one lookup
-and has its line, and of such errors an uncorrectable data error is logged first, then a tag error, then a corrected
-data error. So a two-beat read of line A followed in the next slot by a lookup of line B with a tag error, and clean
-beats of B, leaves kind 3 with B's line in ``ECC_ADDRESS``, whether A's second beat was clean, corrected or
-uncorrectable. The counts of such cases are the same in every revision. A tag error and a corrected error in the first
-beat of its own read leave kind 3 from rev C on, and kind 1 in rev A and rev B, where the tag error is counted a cycle
-earlier. Rev A and rev B log a tag error that shares its cycle with a counted beat of the lookup one slot earlier with
-that beat's line, and with that beat's kind 2 when the beat is uncorrectable (E3).
+and ``ECC_ADDRESS`` ends with that lookup's line. Every error counted in one cycle belongs to one lookup and has its
+line, and of such errors an uncorrectable data error is logged first, then a tag error, then a corrected data error. So
+a two-beat read of line A followed in the next slot by a lookup of line B with a tag error, and clean beats of B, leaves
+kind 3 with B's line in ``ECC_ADDRESS``, whether A's second beat was clean, corrected or uncorrectable. A tag error and
+a corrected error in the first beat of its own read leave kind 3.
 
 A write to ``ECC_COUNT`` clears both counters and ``ECC_ADDRESS``, and an error counted in the cycle of that write is
-counted after the clear and kept in ``ECC_ADDRESS``. This holds at the cycle in which the error is counted as above, so
-a tag error that rev A and rev B count in the cycle before the clearing write, and clear, is counted in the cycle of
-the write from rev C on, and kept.
+counted after the clear and kept in ``ECC_ADDRESS``. This holds at the cycle in which each error is counted, as the
+table above gives it.
 
 Error injection
 ~~~~~~~~~~~~~~~
@@ -477,53 +464,43 @@ together give a zero syndrome, so the half reads OKAY with both bits inverted an
 Errata
 ------
 
-Rev A and rev B have errata E1, E2 and E3, rev C has E2 and E4, and revision 3 has none. The releases of the grades
-and derivatives up to release 1.5, which read revision 1, have rev B's errata.
+From release 1.9 on, no level carries an erratum. The hand-offs of earlier releases carried the four below. Their
+levels read the same revision in ``INFO`` as those of release 1.9, apart from the grades and derivatives up to release
+1.5, which read revision 1, so ``INFO`` does not tell an earlier hand-off of rev A, rev B or rev C from a later one.
+Software that may meet an earlier hand-off keeps the workaround of each erratum that its level carried. Every
+workaround is harmless on a level without the erratum.
 
-====== ============================== ====================================
-id     levels that carry it           fixed in
-====== ============================== ====================================
-E1     rev A, rev B                   rev C (revision 2) and revision 3
-E2     rev A, rev B, rev C            revision 3
-E3     rev A, rev B                   rev C (revision 2) and revision 3
-E4     rev C                          revision 3
-====== ============================== ====================================
-
-Each erratum is seen at the ports as follows, with the same workaround in every level that carries it.
-
-====== ======================================================== ======================================================
-id     behaviour                                                workaround
-====== ======================================================== ======================================================
-E1     An ``UNLOCK`` write that a full unlock queue holds       Before a ring reset, let every ``UNLOCK`` write be
-       across a ring reset gives its answer to the first        answered (``UNLOCK`` then reads 0 once the queue has
-       access after the reset, which is not performed. An       drained). After a ring reset, read ``INFO`` first and
-       ``INFO`` read there is answered OK with 0x00000001, and  repeat the read until it returns ``INFO``'s value:
-       an ``UNLOCK`` write of another locked line is answered   a read that took a held answer returns 0x00000001,
-       OK and leaves that line locked.                          which ``INFO`` never reads.
-E2     A write that merges into a half with an uncorrectable    Write whole 64-bit halves (all eight strobes of each
-       error stores the merged data with fresh check bits.      half that the write touches) to lines that may hold an
-       Later reads return the bad bits of the half with OKAY,   uncorrectable error, or scrub: once the uncorrectable
-       and nothing is counted. For example, with data bits 3    count rises, rewrite the line named in
-       and 40 of a half inverted, a one-byte write of byte 1    ``ECC_ADDRESS`` with whole halves or a stash before any
-       leaves both bits inverted and reads OKAY.                partial write reaches it.
-E3     A tag error counted in the same cycle as a counted beat  Take a tag error's logged line as that of the lookup
-       of the read one slot earlier is logged as kind 3 with    or of the read accepted two cycles before it. To
-       that read's line, which may be in another set.           locate it, read each candidate line again alone, with
-                                                                no other read outstanding, and see which one logs it.
-E4     A request frame for node 1 that arrives in a ring reset  Send no request to node 1 from the fall of
-       or at the first or second ``ring_clk`` edge after        ``ring_rst_n`` until the third ``ring_clk`` edge after
-       ``ring_rst_n`` rises is dropped by the node and yet      it rises.
-       performed, with no answer, when it comes within about
-       one ``clk`` cycle after the unlock queue takes a held
-       ``UNLOCK`` write behind which a later access waited
-       (the access after E1's ring reset in rev C). An
-       ``UNLOCK`` write sent there unlocks its line.
-====== ======================================================== ======================================================
-
-E4 was found by the handshake model with frames allowed into a ring reset (:doc:`models`, "Rev C's rule"). Rev A and
-rev B never hold an access behind an ``UNLOCK`` write in this way, because the take raises ``acknowledge`` and an access
-is performed only while it is low, so E4's sequence shows E1 in them instead. On rev C's RTL the ring run's E4 case,
-swept over 32 frame offsets around the take in five forms of the second ring reset, performed the dropped frame in 4
-of 160 trials, at frames 15 to 17 ``clk`` cycles after the stash's second beat, in a reset across the frame's edge and
-at the first edge after a 3 ns pulse (run rev3-01).
-
+==== ============================================ ======================== ============================================
+id   seen at the ports                            carried by               workaround
+==== ============================================ ======================== ============================================
+E1   An ``UNLOCK`` write that a full unlock queue rev A and rev B up to    Before a ring reset, let every ``UNLOCK``
+     holds across a ring reset gives its answer   release 1.8, the grades  write be answered (``UNLOCK`` then reads 0
+     to the first access after the reset, which   and derivatives up to    once the queue has drained). After a ring
+     is not performed. An ``INFO`` read there is  release 1.5              reset, read ``INFO`` first and repeat the
+     answered OK with 0x00000001, and an                                   read until it returns ``INFO``'s value. A
+     ``UNLOCK`` write of another locked line is                            read that took a held answer returns
+     answered OK and leaves that line locked.                              0x00000001, which ``INFO`` never reads.
+E2   A write that merges into a 64-bit half with  rev A, rev B and rev C   Write whole 64-bit halves (all eight strobes
+     an uncorrectable error stores the merged     up to release 1.8, the   of each half that the write touches) to
+     data with fresh check bits. Later reads      grades and derivatives   lines that may hold an uncorrectable error,
+     return the bad bits of the half with OKAY,   up to release 1.5        or scrub. Once the uncorrectable count
+     and nothing is counted. For example, with                             rises, rewrite the line named in
+     data bits 3 and 40 of a half inverted, a                              ``ECC_ADDRESS`` with whole halves or a stash
+     one-byte write of byte 1 leaves both bits                             before any partial write reaches it.
+     inverted and reads OKAY.
+E3   A tag error is counted in the cycle of the   rev A and rev B up to    Take a tag error's logged line as that of
+     second beat of the lookup one slot earlier.  release 1.8, the grades  the lookup or of the read accepted two
+     When that beat is counted, the tag error is  and derivatives up to    cycles before it. To locate it, read each
+     logged with the beat's line, which may be in release 1.5              candidate line again alone, with no other
+     another set, and with kind 2 when the beat                            read outstanding, and see which one logs it.
+     is uncorrectable.
+E4   A request frame for node 1 that arrives in a rev C up to release 1.8. Send no request to node 1 from the fall of
+     ring reset or at the first or second         Rev A and rev B hold no  ``ring_rst_n`` until the third ``ring_clk``
+     ``ring_clk`` edge after ``ring_rst_n`` rises access behind an         edge after it rises.
+     is dropped by the node and yet performed,    ``UNLOCK`` write, so
+     with no answer, when it comes within about   they show E1 in this
+     one ``clk`` cycle after the unlock queue     sequence.
+     takes a held ``UNLOCK`` write behind which a
+     later access waited. An ``UNLOCK`` write
+     sent there unlocks its line.
+==== ============================================ ======================== ============================================

@@ -89,11 +89,11 @@ Handshake model
 
 ``model/handshake.m`` holds the four-phase handshake between ``l2c_ring_node`` on ``ring_clk`` and ``l2c_regs`` on
 ``clk`` as the RTL builds it. The ring side has the node's four states, ``request``, the request fields (no reset,
-loaded in ``IDLE``, in revision 3 only out of reset) and the two-flop synchronizers of ``acknowledge`` (reset to 1)
-and ``core_ready`` (reset to 0). The core side has the two-flop synchronizer of ``request``, ``perform``,
+loaded in ``IDLE`` while the node's synchronized reset is released) and the two-flop synchronizers of ``acknowledge``
+(reset to 1) and ``core_ready`` (reset to 0). The core side has the two-flop synchronizer of ``request``, ``perform``,
 ``acknowledge``, the answer fields (no reset, loaded at ``perform``), the unlock hold (``unlock_valid`` until the unlock
-queue's take) and rev C's flag. Each reset is asserted at any time, its pin rises at any later time, and its
-synchronizer keeps the logic in reset for two more edges of its clock, so a pulse can also fall and rise between two
+queue's take) and the flag ``unlock_dropped``. Each reset is asserted at any time, its pin rises at any later time, and
+its synchronizer keeps the logic in reset for two more edges of its clock, so a pulse can also fall and rise between two
 edges of either clock. ``core_ready`` is low from ``rst_n`` falling until the sweep ends.
 
 One rule firing is one edge of one clock, one reset pin changing, or the end of the sweep. The edges of the two clocks
@@ -106,14 +106,14 @@ constant                          value   reason
 ``CORE_EDGES_PER_RING``           3       least ``clk`` edges between two ``ring_clk`` edges (6 in ``func``). The
                                           register block reads the request fields at most three ``clk`` edges
                                           after ``request`` rises, and the fields must hold until then. With 2 and
-                                          the field load of rev A or rev C, the model performs a frame that
+                                          a field load without the reset gate, the model performs a frame that
                                           overwrote the fields during a ring reset (11 steps).
 ``SWEEP_RING_EDGES``              4       least ``ring_clk`` edges from ``rst_n`` falling to ``core_ready`` rising
                                           (the sweep takes about 43)
 ``IDS``                           3       identity tags of accesses, reused once no register holds them
 ``ASSUME_FIRST_FRAME_EDGE``       0       first ``ring_clk`` edge after ``ring_rst_n`` rises at which a frame may
                                           reach the node, with none while the pin is low. 0 allows a frame at any
-                                          time, as the interface does, and rev C's workaround is 3.
+                                          time, as the interface does, and the workaround of erratum E4 is 3.
 ================================= ======= ==========================================================================
 
 The ring master sends ``UNLOCK`` writes and ``INFO`` reads, one at a time, each with its own tag. It may send a request
@@ -136,7 +136,7 @@ a drained handshake settles (liveness)                        once the ring mast
                                                               reached
 cover: take in the ``clk`` cycle that sets the flag           the take meets the first cycle in which
                                                               ``request_synced`` reads 0 with an unlock held
-cover: take with a new request waiting after a ring reset     the take of rev C's E1 case, with the flag set
+cover: take with a new request waiting after a ring reset     the take of the ``ring`` run's E1 case, with the flag set
 cover: frame in a ring reset with a perform pending           a frame reaches the node with ``ring_rst_n`` low while
                                                               ``request_synced`` reads 1, ``core_ready`` is high and
                                                               ``acknowledge`` and ``unlock_valid`` are low, so the
@@ -151,48 +151,52 @@ cover that is never reached fails the run. The model leaves out register content
 logic, status-3 answers (the one-request rule is assumed), passing frames, which only keep the node longer in
 ``ANSWER``, ``test_mode``, and an answer lost on the ring after it has been taken.
 
-``RULE_DROPPED_FLAG`` selects rev C's flag (false gives rev A's and rev B's handshake), and ``RULE_TAKE_WINS`` makes the
-take win over the flag's set. ``RULE_FIELDS_OUT_OF_RESET`` loads the request fields only while the node's synchronized
-reset is released, as revision 3 does. False gives the load of rev A, rev B and rev C, which is made in ``IDLE`` in a
-ring reset as well. The model is checked on one thread, so that its error traces are the shortest and repeat.
+``RULE_DROPPED_FLAG`` selects the flag, ``RULE_TAKE_WINS`` makes the take win over the flag's set, and
+``RULE_FIELDS_OUT_OF_RESET`` loads the request fields only while the node's synchronized reset is released. Every level
+has all three. Up to release 1.8 rev A and rev B had neither the flag nor the reset gate, and rev C had the flag
+without the gate, so that its fields were loaded in ``IDLE`` in a ring reset as well. The model is checked on one
+thread, so that its error traces are the shortest and repeat.
 
-``make model`` checks revision 3's rule, with all three rules on and frames at any time. It also checks rev C's rule
-under rev C's workaround (``RULE_FIELDS_OUT_OF_RESET`` false, ``ASSUME_FIRST_FRAME_EDGE`` 3) as the run
-``handshake-revc``, whose model make writes from ``model/handshake.m``. The two frame covers cannot be reached under the
-workaround and are left out of that run. ``make model-counterexamples`` switches each rule off in turn, with frames at
-any time, and runs rev C's rule once more with frames kept off only while ``ring_rst_n`` is low
-(``ASSUME_FIRST_FRAME_EDGE`` 1). Each rule is switched off alone, so the runs without ``RULE_DROPPED_FLAG`` and
-``RULE_TAKE_WINS`` keep revision 3's field load. Their traces have no frame in a reset and are the same with either
-load.
+``make model`` checks the model with all three rules on and frames at any time. It also checks the handshake without
+the reset gate under the workaround of erratum E4 (``RULE_FIELDS_OUT_OF_RESET`` false, ``ASSUME_FIRST_FRAME_EDGE`` 3)
+as the run ``handshake-revc``, whose model make writes from ``model/handshake.m``. That run shows that the workaround
+holds for rev C's hand-offs up to release 1.8. The two frame covers cannot be reached under the workaround and are left
+out of it. ``make model-counterexamples`` takes out each rule in turn, with frames at any time, and must find an
+error in each run. Without ``RULE_DROPPED_FLAG`` the model finds erratum E1, without ``RULE_FIELDS_OUT_OF_RESET``
+erratum E4, and without ``RULE_TAKE_WINS`` an access performed twice. It also runs the handshake without the reset gate
+with frames kept off only while ``ring_rst_n`` is low (``ASSUME_FIRST_FRAME_EDGE`` 1), which must fail as well, so E4's
+workaround must keep the two release edges free too. Each rule is taken out alone, so the runs without
+``RULE_DROPPED_FLAG`` and ``RULE_TAKE_WINS`` keep the reset gate. Their traces have no frame in a reset and are the same
+with either load.
 
 The figures below come from one ``make model`` and one ``make model-counterexamples`` on the build machine, with the
 times that the verifier reports.
 
-=========================================== ========= ============ ======== =======================================
-run                                         states    rules fired  time     result
-=========================================== ========= ============ ======== =======================================
-revision 3's rule (``handshake``)           36,030    152,440      1 s      no error, liveness holds, covers
-                                                                            reached 22, 92, 8 and 8 times
-rev C's workaround (``handshake-revc``)     36,030    148,066      1 s      no error, liveness holds, covers
-                                                                            reached 22 and 92 times
-``RULE_FIELDS_OUT_OF_RESET`` false (rev C)  26,887    110,055      < 1 s    error: access performed that the ring
-                                                                            node never requested (36 steps)
-rev C's rule, frames from the first edge    28,017    113,161      < 1 s    the same error, with the frame at the
-                                                                            first edge after the pin rises
-                                                                            (37 steps)
-``RULE_DROPPED_FLAG`` false (rev A, B)      21,225    86,204       < 1 s    error: unlock answered OK before the
-                                                                            queue took it (34 steps)
-``RULE_TAKE_WINS`` false                    21,711    88,529       < 1 s    error: access performed twice
-                                                                            (35 steps)
-=========================================== ========= ============ ======== =======================================
+=================================================== ======== =========== ====== ======================================
+run                                                 states   rules fired time   result
+=================================================== ======== =========== ====== ======================================
+all three rules (``handshake``)                     36,030   152,440     1 s    no error, liveness holds, covers
+                                                                                reached 22, 92, 8 and 8 times
+E4's workaround, no reset gate (``handshake-revc``) 36,030   148,066     1 s    no error, liveness holds, covers
+                                                                                reached 22 and 92 times
+``RULE_FIELDS_OUT_OF_RESET`` false (E4)             26,887   110,055     < 1 s  error: access performed that the ring
+                                                                                node never requested (36 steps)
+no reset gate, frames from the first edge           28,017   113,161     < 1 s  the same error, with the frame at the
+                                                                                first edge after the pin rises (37
+                                                                                steps)
+``RULE_DROPPED_FLAG`` false (E1)                    21,225   86,204      < 1 s  error: unlock answered OK before the
+                                                                                queue took it (34 steps)
+``RULE_TAKE_WINS`` false                            21,711   88,529      < 1 s  error: access performed twice (35
+                                                                                steps)
+=================================================== ======== =========== ====== ======================================
 
-Further runs were made by hand on copies of the model with constants changed. With ``CORE_EDGES_PER_RING`` at 6,
-revision 3's rule gives no error (64,420 states, 3 s), and rev C's rule with frames at any time gives the same error as
-at 3 (60 steps). With ``CORE_EDGES_PER_RING`` at 2, revision 3's rule gives no error (27,204 states). Rev C's rule with
-``ASSUME_FIRST_FRAME_EDGE`` at 2 gives no error (36,042 states).
+Further runs were made by hand on copies of the model with constants changed. With ``CORE_EDGES_PER_RING`` at 6, all
+three rules give no error (64,420 states, 3 s), and the handshake without the reset gate with frames at any time gives
+the same error as at 3 (60 steps). With ``CORE_EDGES_PER_RING`` at 2, all three rules give no error (27,204 states).
+The handshake without the reset gate with ``ASSUME_FIRST_FRAME_EDGE`` at 2 gives no error (36,042 states).
 
-Rev A's trace
-~~~~~~~~~~~~~
+Trace without the flag
+~~~~~~~~~~~~~~~~~~~~~~
 
 ``RULE_DROPPED_FLAG`` false gives erratum E1 as the trace below. The ``ring_clk`` edges are counted from the rise of
 ``ring_rst_n``, and the unlock queue is full (``unlock_ready`` low) except in step 4.
@@ -222,18 +226,18 @@ falls in the last ``clk`` cycle before a ``ring_clk`` edge. The plan's failing c
 core side has seen the new request and that access gets M's answer and is not performed, is the shortest error when the
 take is allowed only while ``request_synced`` is high ("answer of another access given to the ring", 42 steps).
 
-Rev C's rule
-~~~~~~~~~~~~
+Trace without the reset gate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Rev C's flag, as its patch of ``l2c_regs`` gives it, removes both forms, and under rev C's workaround the model finds
-no error. It opens another one, erratum E4, because the access after the take is performed from ``request_synced`` and
-the request fields without a fresh look at ``request``, and a ring reset may already have taken that request away and
-let a dropped frame reload the fields.
+The flag removes both forms. The access after the take is then performed from ``request_synced`` and the request
+fields without a fresh look at ``request``, and a ring reset may already have taken that request away. Without the
+reset gate of the field load a dropped frame can reload the fields, which gives erratum E4 as the trace below.
 
 ==== =============================================================================================================
 step event
 ==== =============================================================================================================
-1    As rev A's steps 1 and 2 with M held, and the flag is set in the ``clk`` cycle after ``request_synced`` falls.
+1    As steps 1 and 2 of the trace without the flag, with M held, and the flag is set in the ``clk`` cycle after
+     ``request_synced`` falls.
 2    Edge 4 after release: an ``UNLOCK`` of N arrives, and ``request`` rises at edge 5. The core side sees it but
      does not perform it, because M is held.
 3    At the third ``clk`` edge after edge 5 the queue takes M. The flag clears and ``acknowledge`` stays low.
@@ -246,7 +250,7 @@ step event
 The window is about one ``clk`` cycle after the take and does not close with a larger clock ratio. The frame need not
 come while the pin is low. With frames kept off only while ``ring_rst_n`` is low, the trace is the same up to step 3,
 and then ``ring_rst_n`` falls and rises before the next ``clk`` edge, P's frame comes at the first ``ring_clk`` edge
-after the rise, where the node is still in reset, and P is performed at the next ``clk`` edge (37 steps). Rev C's
+after the rise, where the node is still in reset, and P is performed at the next ``clk`` edge (37 steps). E4's
 workaround therefore keeps frames off the node from the fall of ``ring_rst_n`` until the third ``ring_clk`` edge after
 it rises. A frame at the second edge gives no error in the model, because at least three ``clk`` edges separate it from
 the first, and by then ``request_synced`` reads 0. The workaround keeps that edge free as well, because the interface
@@ -258,33 +262,23 @@ pass. With the set winning (``RULE_TAKE_WINS`` false) the take falls in the last
 ``request_synced`` reads 0 before N's request is seen, the flag stays set with no unlock held, and N is taken without
 ``acknowledge`` and then performed again.
 
-Revision 3's rule
-~~~~~~~~~~~~~~~~~
+The reset gate
+~~~~~~~~~~~~~~
 
-Revision 3 loads the request fields only while the node's own synchronized reset is released. That reset holds the
-node's state in ``IDLE``, falls with ``ring_rst_n`` and is released two ``ring_clk`` edges after the pin rises. A frame
-in a ring reset or at either release edge is then dropped and leaves the fields as they were, so the register block
-can only perform the access that the node requested. With frames allowed at any time the model finds no error. The two
+The node loads the request fields only while its own synchronized reset is released. That reset holds the node's
+state in ``IDLE``, falls with ``ring_rst_n`` and is released two ``ring_clk`` edges after the pin rises. A frame in a
+ring reset or at either release edge is then dropped and leaves the fields as they were, so the register block can
+only perform the access that the node requested. With frames allowed at any time the model finds no error. The two
 frame covers show that such frames reach the node while the register block can still perform from the fields, 8 times
-each. Because a dropped frame changes nothing in this rule, the run explores the same 36,030 states as rev C's rule
-under its workaround.
-
-E4 needs a request that the register block defers behind a held ``UNLOCK`` and performs after the take. Rev A and rev
-B defer none, because the take raises ``acknowledge`` and a perform needs it low. To show this, the model was also run
-with rev A's rule (``RULE_DROPPED_FLAG`` and ``RULE_FIELDS_OUT_OF_RESET`` false) and frames at any time, with E1's two
-checks, "unlock answered OK before the queue took it" and "answer of another access given to the ring", taken out of a
-copy. The run explores 39,196 states (164,933 rules fired, under 1 s) and finds no assertion error, and liveness holds.
-It ends with three covers not reached: rev C's flag cover, which needs the flag, and both frame covers. In rev A and rev
-B no frame reaches the node in a ring reset or at a release edge while the register block can still perform, so E4 is
-an erratum of rev C alone at any ratio of three or more ``clk`` edges per ``ring_clk`` edge, the ``func`` mode
-included.
+each. Because a dropped frame changes nothing with the gate, the run explores the same 36,030 states as the run
+without the gate under E4's workaround.
 
 Results
 -------
 
 Both models were run by ``make model`` on the 15-core build machine with 15 verifier threads, beside two layout
-runs. The figures are from the run of revision 3's handshake model, with the four line buffers that both models have
-had since they were sized to the built block.
+runs. The figures are from the same run as the handshake figures above, with the four line buffers that both models
+have had since they were sized to the built block.
 
 ========== ============ ============== ============ ============ ================================
 model      states       rules fired    time (s)     result       size

@@ -9,9 +9,10 @@ sit on a daisy-chained register ring.
 
 The block is built in IHP SG13G2 as one flat level, ``vltava_l2c``, with 32,327 standard cells after synthesis (about
 30,000 planned) and 16 SRAM macros. It runs at 120 MHz at the slow corner (1.08 V, 125 C) with 5% OCV, and hold is also
-met at the fast corner. A metal-only respin, ``vltava_l2c_revb``, changes the lock limit and adds one status bit. A
-faster grade, ``vltava_l2c_133``, carries revision 3, rev C's function with errata E2 and E4 fixed, at 133 MHz in the
-same outline and pins.
+met at the fast corner. A metal-only respin, ``vltava_l2c_revb``, changes the lock limit and adds one status bit, and a
+second, ``vltava_l2c_revc``, has rev B's function with a revision number of its own. A faster grade,
+``vltava_l2c_133``, carries revision 3, also rev B's function with a revision number of its own, at 133 MHz in the same
+outline and pins.
 
 The specification is split into these documents.
 
@@ -242,7 +243,8 @@ unlocked way in every set. A locking stash fails once three ways other than its 
 are locked, and its line still goes to the target way, unlocked. Rev B also adds a sticky "stash fell back" bit to the
 lock-overflow register, set on any write-through stash, read and cleared over the ring. In rev A that bit reads 0 and
 its clear decode already exists. Base-layer fill is made once in rev A and kept, so that every layer below Metal1 is
-identical between the revisions.
+identical between the revisions. Rev C is made the same way on rev B's routed database and changes only the revision
+that ``INFO`` reads.
 
 133 MHz grade
 -------------

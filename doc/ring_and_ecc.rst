@@ -107,12 +107,11 @@ case                                                outcome
 =================================================== ===========================================================
 write to ``INFO``, ``ECC_ADDRESS``, the log or map  no effect, status OK
 read of an address outside the map                  status ``NO_REGISTER``, data 0
-ECC error in the cycle of a write to ``ECC_COUNT``  counted after the clear, and kept in ``ECC_ADDRESS``; from
-                                                    rev C on a tag error is judged in the cycle in which it
-                                                    reaches the register block, one later than in rev A and
-                                                    rev B
+ECC error in the cycle of a write to ``ECC_COUNT``  counted after the clear, and kept in ``ECC_ADDRESS``; a tag
+                                                    error is judged in the cycle in which it reaches the
+                                                    register block
 two ECC errors in one cycle                         both are counted, and ``ECC_ADDRESS`` takes kind 2 before
-                                                    3, and 3 before 1; from rev C on both are of one lookup
+                                                    3, and 3 before 1; both are of one lookup
 write to ``ECC_INJECT`` in the cycle of an          the write takes effect, so an arm bit written as 1 stays
 injection                                           set
 ``MEM_ERROR`` error in the cycle of its clear       the bit stays set
@@ -130,30 +129,26 @@ with address bits [3:0].
 Held unlock writes
 ~~~~~~~~~~~~~~~~~~
 
-A write to ``UNLOCK`` keeps ``unlock_valid`` high until the queue takes it, and only then raises ``acknowledge``. In
-rev A and rev B a ring reset in that time returns the node to ``IDLE``, which raises the next request as soon as it
-sees ``acknowledge`` low. The take then raises ``acknowledge`` for the held write while the node waits on its new
-request, so the node takes the held write's answer (``answer_data`` 1, the queue being busy) and the new access is
-never performed (erratum E1).
+A write to ``UNLOCK`` keeps ``unlock_valid`` high until the queue takes it, and only then raises ``acknowledge``. A
+ring reset in that time returns the node to ``IDLE``, which raises the next request as soon as it sees ``acknowledge``
+low. Were the take to raise ``acknowledge`` then, the node would take the held write's answer (``answer_data`` 1, the
+queue being busy) for its new request, which would never be performed.
 
-Rev C adds one flop in the ``clk`` domain, reset by ``rst_n``. It is set in a cycle in which ``unlock_valid`` is high,
-the synchronized request is low and the queue does not take the unlock, and it is cleared by the take, which wins
-over the set. While it is set, the take clears ``unlock_valid`` without raising ``acknowledge``, so the request that
-follows the ring reset is performed once, after the take, and answered as its own. Without a ring reset the flop is
-never set, because ``unlock_valid`` is raised only from a synchronized request, which stays high until the
-acknowledge that the take raises.
+One flop in the ``clk`` domain, ``unlock_dropped``, reset by ``rst_n``, prevents this. It is set in a cycle in which
+``unlock_valid`` is high, the synchronized request is low and the queue does not take the unlock, and it is cleared by
+the take, which wins over the set. While it is set, the take clears ``unlock_valid`` without raising ``acknowledge``,
+so the request that follows the ring reset is performed once, after the take, and answered as its own. Without a ring
+reset the flop is never set, because ``unlock_valid`` is raised only from a synchronized request, which stays high
+until the acknowledge that the take raises.
 
-Rev C performs that request in the cycle after the take, from ``request_synced`` and the request fields, without a
-fresh look at ``request``. A second ring reset that starts about one ``clk`` cycle before then lowers ``request``, but
-``request_synced`` still reads 1 for two more ``clk`` edges. The node, held in ``IDLE`` by the reset, loads the fields
-in rev C from any request to node 1 that it samples meanwhile, so the register block performs a frame that the node
-dropped (erratum E4). Revision 3 (``rev3/02_frame_load.patch``) gates the load with the node's synchronized reset,
-which holds from the fall of ``ring_rst_n`` to the second ``ring_clk`` edge after its rise. Gating with the pin would
-not close it, because after a pulse of a few nanoseconds a frame at the first edge after the pin rises can still meet
-``request_synced`` at 1. The first load after a ring reset is then at the third ``ring_clk`` edge after the pin rises,
-at least two ``ring_clk`` cycles after ``request`` fell, when ``request_synced`` has long been low. Rev A and rev B
-hold no request behind the held write, because the take raises ``acknowledge`` and the register block performs an
-access only while it is low, so E4's sequence gives E1 there.
+The register block performs that request in the cycle after the take, from ``request_synced`` and the request fields,
+without a fresh look at ``request``. A second ring reset that starts about one ``clk`` cycle before then lowers
+``request``, but ``request_synced`` still reads 1 for two more ``clk`` edges. The node therefore loads the fields only
+while its synchronized reset is released, so a request that it samples in the reset, from the fall of ``ring_rst_n``
+to the second ``ring_clk`` edge after its rise, is dropped and leaves the fields as they were. Gating the load with the
+pin would not do, because after a pulse of a few nanoseconds a frame at the first edge after the pin rises can still
+meet ``request_synced`` at 1. The first load after a ring reset is at the third ``ring_clk`` edge after the pin rises,
+at least two ``ring_clk`` cycles after ``request`` fell, when ``request_synced`` has long been low.
 
 Error counts and the error address
 ----------------------------------
@@ -164,50 +159,36 @@ the line of a counted beat is that of its request. A lookup's first beat is coun
 the line of the select stage, and its second beat in the issue cycle, with the line of the decision register. Tag
 errors are found in the transport stage in every issue cycle.
 
-In rev A and rev B the tag event is registered from the transport stage, so it reaches the register block with the
-second beat of the lookup one slot earlier. The address takes the counted beat's line whenever a beat is counted, so
-the tag error is logged with the line of that earlier read (erratum E3). Rev C and revision 3 register the tag event
-once more, so it is signalled a cycle later, together with the first beat of its own lookup, which is counted in the
-first cycle of the next slot. In that cycle the lookup that read the tag is in the select stage, and the transport
-stage still holds it, so the address takes its line whether or not its first beat is counted. Every event that rev C
-signals in one cycle therefore belongs to one lookup, and the register block's order of kinds (2, then 3, then 1)
-decides only the kind. Seen at the ports, the tag count and ``ECC_ADDRESS`` change one cycle later than in rev A and
-rev B, and a tag error now shares its cycle with the first beat of its own read, whose corrected error rev A and rev B
-logged after it.
-
-The rev C plan kept the tag event in its cycle and chose the address by the order of kinds, taking the decision's line
-only for an uncorrectable beat, or a corrected beat with no tag event beside it. That select needs the tag events,
-which settle 9.0 to 9.3 ns after the clock edge, while the line select must settle by about 8.5 ns, and it could not
-be built of spare cells within the clock period. The extra register of the tag events moves them out of the address
-select.
+The tag event is registered twice from the transport stage, so it is signalled a cycle after the data events of its
+slot, together with the first beat of its own lookup, which is counted in the first cycle of the next slot. In that
+cycle the lookup that read the tag is in the select stage, and the transport stage still holds it, so the address
+takes its line whether or not its first beat is counted. Every event signalled in one cycle therefore belongs to one
+lookup, and the register block's order of kinds (2, then 3, then 1) decides only the kind. With a single register the
+tag event would meet the second beat of the lookup one slot earlier, and the address, which takes a counted beat's
+line, would log the tag error with that earlier read's line.
 
 A write to ``ECC_COUNT`` loads the counters with the events of its own cycle, so an event reaching the register block
-in that cycle is counted after the clear. Rev C's tag event reaches it one cycle later than rev A's, and the same rule
-holds at that later cycle. A tag error read in the transport stage two cycles before the clearing write is counted
-before the clear in rev A and rev B, and after it from rev C on.
+in that cycle is counted after the clear. A tag error read in the transport stage two cycles before the clearing write
+reaches the register block in the write's cycle, so it is counted after the clear.
 
 A write hit reads its halves like a read and merges its bytes in the select stage. A half whose read was
 uncorrectable and whose bytes the write does not all cover is stored poisoned, as the interface specification gives it.
-In rev A, rev B and rev C the merged half is encoded afresh even when its read was uncorrectable, and write hits are
-never counted (erratum E2).
 
-Revision 3 makes the poison with ``rev3/01_poison.patch``, which is the patch of ``revc/e2/`` unchanged. Made of spare
-cells on rev B's layout, three forms of it missed rev A's setup limit by 1.8 to 5.4 ns (run eco-04), so it is not part
-of rev C. The levels of revision 3 are laid out anew and synthesize it beside the logic that it reads. It keeps rev C's
-timing rule: nothing reads ``select_way``, ``beat_uncorrectable`` or ``beat_corrected`` in the first select cycle. The
-write's data slot is the issue cycle in which the decision register holds it, and its beats are selected in the cycle
-before (beat 0) and in the slot (beat 1). The select way settles too late for more logic, so the patch registers at each
-select, for every way and half, whether the read was uncorrectable, together with both beats' strobe covers, and picks
-them with the decision's way when each beat is written: in the slot for beat 0 and in the next cycle for beat 1. A half
-read as uncorrectable and written only in part is written with check bits 0 and 1 inverted, as an operand of those bits'
-own XOR, and never through the injection's word-wide mask. The mask is then applied on top, to the check bits as
-poisoned, so the stored check bits are the poison and the mask combined. For the count, beat 1's poison is also found in
-the slot from the decoder's own terms through the decision's way, and the poisoning of either beat is signalled once, at
-the end of the slot, as an uncorrectable data event with the write's line from the decision register. No beat is counted
-in that slot, since the decision holds a write, and the next lookup's tag event, registered once more since rev C,
-reaches the register block a cycle after the poison, with that lookup's first beat, so the poisoning is counted alone.
-Counting it a cycle later, for timing, would put it beside those events, and two uncorrectable events would then share
-one count and one line.
+The poison is built in ``l2c_read_select`` and ``l2c_line_buffers``. Nothing reads ``select_way``,
+``beat_uncorrectable`` or ``beat_corrected`` in the first select cycle, so that cycle's paths stay those of correction
+and way select. The write's data slot is the issue cycle in which the decision register holds it, and its beats are
+selected in the cycle before (beat 0) and in the slot (beat 1). The select way settles too late for more logic, so
+``l2c_read_select`` registers at each select, for every way and half, whether the read was uncorrectable, together with
+both beats' strobe covers, and picks them with the decision's way when each beat is written: in the slot for beat 0 and
+in the next cycle for beat 1. A half read as uncorrectable and written only in part is written with check bits 0 and 1
+inverted, as an operand of those bits' own XOR, and never through the injection's word-wide mask. The mask is then
+applied on top, to the check bits as poisoned, so the stored check bits are the poison and the mask combined. For the
+count, beat 1's poison is also found in the slot from the decoder's own terms through the decision's way, and the
+poisoning of either beat is signalled once, at the end of the slot, as an uncorrectable data event with the write's line
+from the decision register. No beat is counted in that slot, since the decision holds a write, and the next lookup's tag
+event reaches the register block a cycle after the poison, with that lookup's first beat, so the poisoning is counted
+alone. Counting it a cycle later, for timing, would put it beside those events, and two uncorrectable events would then
+share one count and one line.
 
 Clock-domain crossing
 ---------------------
@@ -227,8 +208,8 @@ signal                                   from         to           scheme
 ======================================== ============ ============ =============================================
 
 The request fields are loaded at least one ``ring_clk`` cycle before ``request`` rises and are not loaded again until
-the access has ended, nor while the node's reset holds it (revision 3). The answer fields are loaded at the ``clk`` edge at
-which ``acknowledge`` rises (for an ``UNLOCK`` write, at the edge at which the write is performed, before the queue's take
+the access has ended, nor while the node's reset holds it. The answer fields are loaded at the ``clk`` edge at which
+``acknowledge`` rises (for an ``UNLOCK`` write, at the edge at which the write is performed, before the queue's take
 raises ``acknowledge``) and are not loaded again until the next request has been seen. The ring node takes them only
 once its two-flop synchronizer shows ``acknowledge``, so they are stable when taken.
 
@@ -251,10 +232,9 @@ dropped, because the node is still in reset. A frame at the third edge is handle
 The request fields must not change while the core side may still take the request. The register block takes them at
 most four ``clk`` edges (34 ns) after ``request`` rose, or, for a request held behind an ``UNLOCK`` write, in the cycle
 after the take, which it does only while ``request_synced`` is still high, within two ``clk`` edges after ``request``
-falls. In revision 3 the node loads no fields while its reset holds it, from the fall of ``ring_rst_n`` to the second
-``ring_clk`` edge after its rise, so neither a frame in the reset nor the next request can overwrite them in time.
-This margin rests on the ratio of the two clocks in the ``func`` mode. Rev C loads the fields during a ring reset, and
-E4 is the case in which that overwrites them.
+falls. The node loads no fields while its reset holds it, from the fall of ``ring_rst_n`` to the second ``ring_clk``
+edge after its rise, so neither a frame in the reset nor the next request can overwrite them in time. This margin
+rests on the ratio of the two clocks in the ``func`` mode.
 
 A core reset lowers ``acknowledge``, ``unlock_valid`` and ``core_ready`` and clears every register. The ring node sees
 ``core_ready`` low within three ``ring_clk`` cycles and answers ``CORE_RESET``, so a pending access never waits for the

@@ -4,27 +4,27 @@ Testbench
 The testbench ``vltava_l2c_tb`` checks ``vltava_l2c`` at its ports against the interface specification. It was written
 from that specification alone and holds a transaction-level reference model of the block. The design is instantiated
 once, as ``dut``, with its default ``LINE_BUFFERS``. The bench reads that number from ``INFO`` and uses it wherever a
-rule depends on it. It also reads the revision field of ``INFO`` and applies the rules of that revision, so the same
-files check rev A's RTL, rev B's patched copy, rev C's and revision 3's. With ``+revision=N`` a run fails unless
-``INFO`` reads revision N. Every rev B run gives ``+revision=1``, every rev C run ``+revision=2``, and every run of the
-grades and derivatives built at revision 3 ``+revision=3``. Rev C and revision 3 keep rev B's lock limit, so every rule
-that rev B changed applies to revisions 2 and 3 as to revision 1. The errata cases (Errata E1 to E4, below) check the
-behaviour of the revision that ``INFO`` reads, unless ``+rules=N`` (0 to 3) asks for that of revision N. The number of
-sets is a run argument, ``+sets=256`` unless given and ``+sets=512`` for the 64 KiB derivative, ``vltava_l2c_64k``
-(below).
+rule depends on it. It also reads the revision field of ``INFO``, which selects the lock limit, so the same files check
+rev A's RTL, rev B's patched copy, rev C's and revision 3's. With ``+revision=N`` a run fails unless ``INFO`` reads
+revision N. Every rev B run gives ``+revision=1``, every rev C run ``+revision=2``, and every run of the grades and
+derivatives built at revision 3 ``+revision=3``. Rev C and revision 3 keep rev B's lock limit, so every rule that rev B
+changed applies to revisions 2 and 3 as to revision 1. Every other rule, those of the errata cases (Errata E1 to E4,
+below) included, is the same at every revision. The number of sets is a run argument, ``+sets=256`` unless given and
+``+sets=512`` for the 64 KiB derivative, ``vltava_l2c_64k`` (below).
 
 Structure
 ---------
 
-=========================== ================================================================================================
+=========================== ============================================================================================
 file                        contents
-=========================== ================================================================================================
-``tb/l2c_tb_control_if.sv`` clocks, resets, ``test_mode`` and cycle counts shared between the top module and the bench class
+=========================== ============================================================================================
+``tb/l2c_tb_control_if.sv`` clocks, resets, ``test_mode`` and cycle counts shared between the top module and the bench
+                            class
 ``tb/l2c_ref_model.sv``     the reference model, the memory image, the transactions and the address and burst rules
 ``tb/l2c_bench.sv``         the bench class: drivers' queues, ring master, register helpers and every test
 ``tb/l2c_tb_memory.sv``     the memory controller on ``m_axi_``, with the master port's rules
 ``tb/vltava_l2c_tb.sv``     the top module: clocks, the design, the channel processes and the protocol checks
-=========================== ================================================================================================
+=========================== ============================================================================================
 
 ``tb/files.f`` lists them in compile order. The tests are methods of a class rather than tasks of the top module,
 because a simulator that inlines module tasks into their caller would otherwise compile one very large process.
@@ -83,11 +83,11 @@ and a stash that were in flight together may end in either order, so both result
 settles which one the block took. A core reset empties the image, so reads afterwards return what memory holds. A line
 whose tag became uncorrectable is dropped in the same way.
 
-The lock state is exact. Stashes are applied in acceptance order: a locking stash to a locked line keeps it, one to a set
-with fewer than four locked lines locks its line, and one to a set with four locked lines fails. A failed lock enters
-the overflow log (the first eight since it was cleared, then the overrun bit) and sets the set's bitmap bit, and every
-stash to a fully locked set is expected on ``m_axi_`` as a write-through with its own data. Unlocks are applied once the
-``UNLOCK`` register reads idle.
+The lock state is exact. Stashes are applied in acceptance order: a locking stash to a locked line keeps it, one to a
+set with fewer than four locked lines locks its line, and one to a set with four locked lines fails. A failed lock
+enters the overflow log (the first eight since it was cleared, then the overrun bit) and sets the set's bitmap bit, and
+every stash to a fully locked set is expected on ``m_axi_`` as a write-through with its own data. Unlocks are applied
+once the ``UNLOCK`` register reads idle.
 
 Rev B's lock limit changes only the limit. A locking stash to a line that is not locked fails once three lines of its
 set are locked, since those are then three ways other than its target. It is logged as in rev A, and its line still
@@ -254,8 +254,9 @@ and after every core reset. The reset run also keeps its bound of 300 cycles on 
 exactly two cycles earlier with ``test_mode`` high, because ``test_mode`` takes the synchronizer's two flops out of the
 reset's path.
 
-In the design as built, the stash port takes one stash every six cycles, so the two locking stashes of the R1 case
-reach the tag pipeline six cycles apart rather than two. The same window is reached through the slave port, where requests can be one cycle apart.
+In the design as built, the stash port takes one stash every six cycles, so the two locking stashes of the R1 case reach
+the tag pipeline six cycles apart rather than two. The same window is reached through the slave port, where requests can
+be one cycle apart.
 
 Rev B runs
 ~~~~~~~~~~
@@ -332,130 +333,160 @@ run                                     added at 512 sets
 Revision 3 runs
 ~~~~~~~~~~~~~~~
 
-The 133 MHz grade, the low-power grade, the compact derivative and the 64 KiB derivative are built at revision 3, rev
-C's function with E2 and E4 fixed, and ``INFO`` reads revision 3 in each. Their design files list rev B's twelve runs
-with ``+revision=3``, and the 64 KiB derivative's with ``+sets=512`` as well. The three 32 KiB levels share one RTL
-and one list of runs. Revision 3 keeps rev B's lock limit and rev C's rules for E1 and E3, so every run checks what
-it checks at revision 2, and the errata cases check the fixes of E2 and E4 (below).
+The 133 MHz grade, the low-power grade, the compact derivative and the 64 KiB derivative are built at revision 3, which
+has rev B's function, and ``INFO`` reads revision 3 in each. Their design files list rev B's twelve runs with
+``+revision=3``, and the 64 KiB derivative's with ``+sets=512`` as well. The three 32 KiB levels share one RTL and one
+list of runs. Revision 3 keeps rev B's lock limit, so every run checks what it checks at revisions 1 and 2.
 
 Errata E1 to E4
 ~~~~~~~~~~~~~~~
 
-The errata cases join the ring run (E1, E4) and the ecc run (E2, E3) at their ends, so that no run is added. Below the
-first stepping that fixes an erratum, each case checks the erratum's behaviour as the errata section of the interface
-specification gives it, and from that stepping on the fix. Every failure message of these cases begins with the
-erratum's name. ``+erratum=N`` runs only that erratum's cases, and ``+erratum_case=K`` only the K-th of them. The first
-stepping that fixes each erratum (``E1_FIXED_REVISION`` and ``E3_FIXED_REVISION`` 2, ``E2_FIXED_REVISION`` and
-``E4_FIXED_REVISION`` 3), the check bits that E2's poison inverts, whether a poisoning write counts one event a beat or
-one a write (one a write), and whether a tag error is counted a cycle after the data errors of its slot (it is, from rev
-C on) are constants of ``tb/l2c_ref_model.sv``, in one place, and the model turns them into the kind and line that
-``ECC_ADDRESS`` must end with. The model's own (72,64) decoder, built from the code's columns as the specification gives
-them, gives the expected answer of every half that these cases read.
+The errata section of the interface specification describes four faults that earlier hand-offs carried. Every level
+now carries their mends, so the errata cases check the specification's rules for those sequences at every revision,
+and the revision matters to them only through the lock limit. The cases join the ring run (E1, E4) and the ecc run
+(E2, E3) at their ends, so that no run is added. Every failure message of these cases begins with the erratum's name.
+``+erratum=N`` runs only that erratum's cases, and ``+erratum_case=K`` only the K-th of them, in the order of the
+table below. The check bits that a poisoning write inverts are a constant of ``tb/l2c_ref_model.sv``, and the model's
+own (72,64) decoder, built from the code's columns as the specification gives them, gives the expected answer of every
+half that these cases read.
 
-Rev C does not fix E2, so its twelve runs check E2's rev B behaviour, and the runs at revision 3 check the poison's
-rules. E4 exists in rev C alone. It comes with E1's fix, which makes the core side defer a request behind a held
-``UNLOCK`` write, so below revision 2 the E4 case checks E1's behaviour, and at revision 2 it accepts that the dropped
-frame is performed.
+Each E1 case keeps an ``UNLOCK`` write of a line M, locked except in case 3, waiting across a ring reset. A locking
+stash of a line L is kept waiting, four ``UNLOCK`` writes (L first, then three lines of other sets) fill the unlock
+queue behind it, and a fifth, of M, is taken by the core side and must stay unanswered for 16 ring cycles. After a ring
+reset the first access is sampled at the third ring edge after release, which the bench checks. Except in case 3, it
+must stay unanswered for 8 ring cycles while the queue is full, and be answered and performed once the stash goes on.
+Each case then sends one more locking stash than the model leaves room for to the set of M, or in case 3 to that of the
+line that its ``UNLOCK`` write unlocked, and to that of N where N was unlocked, so that a lock kept or lost against the
+model shows in the overflow log.
 
-================================================================= ====================================================
-case                                                              without the fix, then with it
-================================================================= ====================================================
-E1: a locking stash of L with its second beat held, four          A and B: ``INFO`` answered OK with 0x00000001, M
-``UNLOCK`` writes (L first) filling the queue, a fifth of locked  unlocked. C: ``INFO`` answered with its value, M
-line M held unanswered, a ring reset, and an ``INFO`` read        unlocked.
-sampled at the third ring edge after release (the bench checks
-the edge), not answered until the stash's second beat goes on
-E1: the same with an ``UNLOCK`` write of another locked line N    A and B: answered OK, N still locked. C: answered
-in place of the ``INFO`` read                                     OK, N unlocked.
-E1, RC5: the same held write with the ring reset 0 to 47 cycles   A and B: ``INFO`` answered with its value or
-after the stash's second beat, so that one offset lands in the    0x00000001. C: with its value. Every revision: the
-cycle of the take, then an ``INFO`` read and an ``UNLOCK`` write  unlock answered and performed.
-of a locked line
-E4: the same held write, a ring reset, an ``ECC_INJECT`` write    A and B: neither write performed, and an answer to
-at the third edge after release, deferred by the core side;       the deferred write, if one comes before the second
-the stash's second beat let go so that a ring edge falls 0 to 31  reset, is OK with that write not performed (E1). C:
-``clk`` cycles after it, and a second ring reset around that      either write may be performed. Fix: the dropped
-edge, in five forms, with another ``ECC_INJECT`` write sampled    write is never performed; the deferred write may
-there and dropped; then ``ECC_INJECT`` read once the node is out  be, and is if it was answered. Every revision: the
-of reset                                                          read answered as its own, but below revision 2 it
-                                                                  may take 0x00000001 once (E1).
-E2: ``ECC_INJECT`` data bits 3 and 40, both; stash of L;          A, B and C: B OKAY, nothing counted, beat 0 OKAY
-``ECC_INJECT`` rewritten to bit 0, disarmed; one-byte write       with bits 3 and 40 inverted and byte 1 written.
-(``WSTRB`` 0x0002) hit; ``ECC_COUNT`` and ``ECC_ADDRESS`` after   Fix: B OKAY, one uncorrectable error logged with L
-the write; a read of the line, its RRESP, data and the counters   (kind 2), beat 0 SLVERR with the merged data,
-                                                                  counted.
-E2: the same with the whole half written (``WSTRB`` 0x00ff)       Every revision and the fix: clean, nothing counted.
-E2: the same one-byte write with check bit 0 injected on it       A, B and C: beat 0 OKAY, one corrected error,
-                                                                  nothing counted at the write. Fix: one
-                                                                  uncorrectable error at the write, then beat 0 OKAY
-                                                                  and one corrected error.
-E2: both beats' half 0 uncorrectable, and two-beat writes with    A, B and C: every half OKAY, nothing counted. Fix:
-strobes 0x0002 and 0x00ff, 0x00ff and 0x0080, 0x0010 and 0x0001   each half poisoned or clean by its own beat's
-                                                                  strobes, one event for the write, also when it
-                                                                  poisons both beats.
-E2, RC2: the one-byte write from 8 cycles before to 12 cycles     A, B and C: one uncorrectable error, the miss's
-after a read miss whose only victim is dirty with an              line. Fix: two errors, and the line of either.
-uncorrectable beat
-E2, R3-3: a one-byte write of a line W over its uncorrectable     A, B and C: one uncorrectable error, the read's
-half, and a read of line R whose first beat is uncorrectable,     line. Fix: exactly two, and the line of W or R.
-held behind a miss of its own ID whose fill is let go 0 to 20
-cycles before the write is issued
-E2, R3-4: the one-byte write with check bits 0 and 1 injected     A, B and C: beat 0 SLVERR (syndrome 03), counted.
-together (``ECC_INJECT`` bits 64 and 65, ``flip both``)           Fix: the poison cancels, the half is stored clean,
-                                                                  beat 0 OKAY with the merged data, one uncorrectable
-                                                                  error at the write and none at the read.
-E2, R3-4: the one-byte write with check bit 0 and data bit 40     A, B and C: beat 0 SLVERR (syndrome 8d), counted.
-injected together                                                 Fix: beat 0 SLVERR with the weight-4 syndrome 8e,
-                                                                  counted at the write and at the read.
-E3: line B with one tag bit inverted; two-beat reads of A, in     A and B: kind 3 with A's line, twice, then kind 2
-another set, and then B accepted two cycles apart (the bench      with A's line. C: kind 3 with B's line, three times.
-checks it); A's beat 1 clean, with a corrected error, or with an  The counts are the same in every revision.
-uncorrectable one
-E3: one stash of a line L with a tag bit and a data bit of beat   A and B: kind 1, then kind 2, with L's line. C: kind
-0 inverted, or a tag bit and two data bits; a read of L           3, then kind 2, with L's line. Two corrected errors,
-                                                                  or one of each class, in every revision.
-================================================================= ====================================================
+E2 cases 1 to 6, 9 and 10 stash a line with data bits 3 and 40 of half 0 of beat 0 inverted through ``ECC_INJECT``,
+an uncorrectable error. Each then rewrites ``ECC_INJECT`` (disarmed with bit 0 as its first bit, or armed as the table
+gives), clears ``ECC_COUNT`` and makes a write hit, which must be answered OKAY. The bench checks ``ECC_COUNT`` and
+``ECC_ADDRESS`` after the write, then reads the line twice and checks every beat's response and data against the
+model's decoder, and the counters after each read. A half that the write leaves poisoned must answer SLVERR with the
+merged data at both reads and be counted at each. Case 11 does the same on a line filled from memory. In the table,
+kind is that of ``ECC_ADDRESS`` at the end of the case.
 
-Clean lines read into the set first put the line of the six E2 write cases in ways 0, 1, 2, 1, 2 and 3, in that order,
-and that of the two R3-4 cases in ways 3 and 0, so that a poison picked from the wrong way's terms is seen. An
-eviction's error is logged with the line of the request whose miss made the eviction, in every revision, which the RC2
-case checks. With the fix, a poisoning write is counted in its data slot, in which no beat is counted, so it never
-shares a cycle with the eviction's beat. The ports do not show which of the two is counted last, and the case accepts
-either line but only a count of two. In ``make bench-revc`` on the copy with E2's poison, the write's line was logged
-last at 15 of the 21 offsets.
+====== ============================================================== ==================================================
+case   sequence                                                       expected at every revision
+====== ============================================================== ==================================================
+E1, 1  L, M and N in three sets, M and N locked, L's locking stash    answered OK with ``INFO``'s value, and M unlocked
+       held by its second beat, and an ``INFO`` read as the access
+E1, 2  as case 1, with an ``UNLOCK`` write of N as the access         answered OK with N's line as its data, and M and N
+                                                                      unlocked
+E1, 3  RC5: as case 1, with L's second beat let go and the ring reset at every offset, the read answered OK with
+       0 to 47 cycles after it, so that one offset lands in the cycle ``INFO``'s value, and the unlock answered and
+       in which the queue takes M's write, then an ``INFO`` read and  performed
+       an ``UNLOCK`` write of a locked line
+E1, 4  a set locked to the limit (four ways at revision 0, three at   answered OK with ``INFO``'s value once the fills
+       revisions 1 to 3) with L, M and N among its locked lines, the  are let go, and M unlocked
+       memory holding the fills of ``LINE_BUFFERS`` - 1 read misses
+       of other sets, so that the locking stash of the locked line L
+       waits for a line buffer, and an ``INFO`` read as the access
+E1, 5  as case 4, with an ``UNLOCK`` write of N as the access         answered OK with N's line as its data, and M and N
+                                                                      unlocked
+E4, 1  the held write of E1, of a line that is not locked, a ring     The dropped write is never performed. The deferred
+       reset, and an ``ECC_INJECT`` write as the access, which the    write is answered OK and performed, unless the
+       core side defers behind the held write. L's second beat is let second reset dropped its answer. The read is
+       go so that a ring edge falls 0 to 31 ``clk`` cycles after it,  answered as its own, never with 0x00000001, and
+       and a second ring reset comes around that edge in five forms,  every offset of every form is reached.
+       with another ``ECC_INJECT`` write sampled there and dropped.
+       ``ECC_INJECT`` is read once the node is out of reset.
+E2, 1  a one-byte write (``WSTRB`` 0x0002)                            one uncorrectable error at the write, logged as
+                                                                      kind 2 with the line, and beat 0 SLVERR with the
+                                                                      merged data
+E2, 2  the whole half written (``WSTRB`` 0x00ff)                      the half stored clean, and nothing counted
+E2, 3  the one-byte write with check bit 0 injected on it             one uncorrectable error at the write, then beat 0
+                                                                      OKAY with the merged data and one corrected error
+                                                                      at each read
+E2, 4  both beats' half 0 uncorrectable, and a two-beat write with    each half poisoned or clean by its own beat's
+       strobes 0x0002 and 0x00ff                                      strobes, and one event for the write, also when it
+                                                                      poisons both beats
+E2, 5  as case 4, with strobes 0x00ff and 0x0080                      as case 4
+E2, 6  as case 4, with strobes 0x0010 and 0x0001                      as case 4
+E2, 7  RC2: the one-byte write from 8 cycles before to 12 cycles      the victim evicted once, and exactly two
+       after a read miss whose only victim is dirty with an           uncorrectable errors, kind 2 with the line of the
+       uncorrectable beat                                             write or of the miss, at every offset
+E2, 8  R3-3: a one-byte write of line W over its uncorrectable half,  exactly two uncorrectable errors, kind 2 with the
+       and a read of line R whose first beat is uncorrectable, held   line of W or R, at every offset
+       behind a miss of its own ID whose fill is let go 0 to 20
+       cycles before the write is issued
+E2, 9  R3-4: the one-byte write with check bits 0 and 1 injected      the poison cancels and the half is stored clean,
+       together (``ECC_INJECT`` bits 64 and 65)                       so beat 0 reads OKAY with the merged data, with
+                                                                      one uncorrectable error at the write and none at
+                                                                      the reads
+E2, 10 R3-4: the one-byte write with check bit 0 and data bit 40      beat 0 SLVERR with the weight-4 syndrome 8e,
+       injected together                                              counted at the write and at each read
+E2, 11 a line filled by a two-beat read miss, a write of the whole of as case 1
+       half 0 of beat 0 (``WSTRB`` 0x00ff) with data bits 3 and 40
+       injected, ``ECC_COUNT`` cleared, and the one-byte write hit
+E3, 1  line B with one tag bit inverted, and two-beat reads of A, in  kind 3 with B's line, one corrected error
+       another set, and then B accepted two cycles apart (the bench
+       checks it), with A's beat 1 clean
+E3, 2  as case 1, with a corrected error in A's beat 1                kind 3 with B's line, two corrected errors
+E3, 3  as case 1, with an uncorrectable error in A's beat 1           A's beat 1 SLVERR, kind 3 with B's line, one error
+                                                                      of each class
+E3, 4  one stash of a line L with a tag bit and a data bit of beat 0  kind 3 with L's line, two corrected errors
+       inverted, and a read of L
+E3, 5  as case 4, with a tag bit and two data bits inverted           beat 0 SLVERR, kind 2 with L's line, one error of
+                                                                      each class
+====== ============================================================== ==================================================
+
+Clean lines read into the set first put the line of E2 cases 1 to 6 in ways 0, 1, 2, 1, 2 and 3, in that order, and
+that of cases 9 and 10 in ways 3 and 0, so that a poison picked from the wrong way's terms is seen.
+
+An eviction's error is logged with the line of the request whose miss made the eviction, which E2 case 7 checks. A
+poisoning write is counted in its data slot, in which no beat is counted, so it never shares a cycle with the
+eviction's beat. The ports do not show which of the two is counted last, and the case accepts either line but only a
+count of two.
 
 A poisoning write and a read whose lookup takes the slot after the write's are counted one cycle apart, and a count
-moved one cycle later would meet the read's first beat, so that two errors are counted as one (R3-3). In the design as
-built a new read never takes the slot after a write lookup, because ``s_axi_arready`` stays low for the five cycles
-after the write's last W beat, and a read accepted with the write or after it was looked up before the write or after
-its data write at every offset tried. The R3-3 case therefore holds its read behind a miss of the same ID, and the read
-is looked up again when the miss's fill returns, which the memory holds until 0 to 20 cycles before the write is issued.
-At some of those offsets the read takes the slot after the write's, as a copy of the RTL with the count moved shows
-(Results, below). The ports do not show which lookup came first, and either line is accepted, with a count of exactly
-two. The R3-4 cases check the stored check bits as the poison and the injected mask combined, which the model computes,
-and each E2 case prints the syndrome that the model expects of half 0 of beat 0.
+moved one cycle later would meet the read's first beat, so that two errors are counted as one (E2 case 8). In the
+design as built a new read never takes the slot after a write lookup, because ``s_axi_arready`` stays low for the five
+cycles after the write's last W beat, and a read accepted with the write or after it was looked up before the write or
+after its data write at every offset tried. The case therefore holds its read behind a miss of the same ID, and the
+read is looked up again when the miss's fill returns, which the memory holds until 0 to 20 cycles before the write is
+issued. At some of those offsets the read takes the slot after the write's, as a copy of the RTL with the count moved
+showed (Revision 3 mutants, below). The ports do not show which lookup came first, and either line is accepted, with a
+count of exactly two. Cases 9 and 10 check the stored check bits as the poison and the injected mask combined, which
+the model computes, and each E2 write case prints the syndrome that the model expects of half 0 of beat 0.
 
 E4's case repeats E1's held write with an ``ECC_INJECT`` write as the access after the first ring reset, which the
-core side defers behind the held write from rev C on, and a second ring reset near the take, which the ports do not
-show. The bench measures both clocks and lets the stash's second beat go at the ``clk`` edge that puts a chosen
-``ring_clk`` edge 0 to 31 cycles after it, and a frame for the node, another ``ECC_INJECT`` write, is sampled at that
-edge. The five forms of the second reset are a pulse from a random point in the ``clk`` cycle before the edge to half
-a cycle after it, a reset from that point held over the next edge, a 3 ns pulse and a pulse of 1.5 ``clk`` cycles, both
-released 2 ns before the edge, and a 3 ns pulse released 2 ns before the edge before it, so that the frame lands at the
-second edge after release. Each of the 160 trials then reads ``ECC_INJECT``, whose value tells which write was
-performed, since the two writes and the value before them differ. A trial whose frame does not come at its planned
-offset, as when the two clocks' edges meet within a picosecond, is repeated, and the run fails if an offset of a form
-stays unreached. Rev A and rev B never defer the write, so the case checks there that it is never performed.
+core side defers behind the held write, and a second ring reset near the take, which the ports do not show. The bench
+measures both clocks and lets the stash's second beat go at the ``clk`` edge that puts a chosen ``ring_clk`` edge 0 to
+31 cycles after it, and a frame for the node, another ``ECC_INJECT`` write, is sampled at that edge. The five forms of
+the second reset are a pulse from a random point in the ``clk`` cycle before the edge to half a cycle after it, a reset
+from that point held over the next edge, a 3 ns pulse and a pulse of 1.5 ``clk`` cycles, both released 2 ns before the
+edge, and a 3 ns pulse released 2 ns before the edge before it, so that the frame lands at the second edge after
+release. Each of the 160 trials then reads ``ECC_INJECT``, whose value tells which write was performed, since the two
+writes and the value before them differ. A deferred write whose answer the second reset dropped may or may not have
+been performed, and the case accepts either. A trial whose frame does not come at its planned offset, as when the two
+clocks' edges meet within a picosecond, is repeated, and the run fails if an offset of a form stays unreached.
 
-The last two E3 cases follow from rev C's later tag event rather than from the erratum. Rev A and rev B count a tag
-error a cycle before the first beat of its own read, so a corrected error in that beat is logged after it as kind 1.
-Rev C counts both in one cycle, and the tag error's kind 3 goes first. The cases make the change seen, and on rev A's
-and rev B's RTL with ``+rules=2`` the first of them fails.
+``make bench-errata-bad`` (Make targets) shows that the cases catch each erratum at every level. ``tests/cases/errata/``
+holds one patch for each erratum that takes its mend out of ``rtl/``. The patches of E1, E2 and E4 give back exactly
+the code before the mend. E3 was never present in RTL that carried E2's mend, so its patch removes only the late tag
+flops and the renamed ports, and leaves E2's mend in place.
 
-The interface specification also states that a tag error counted in the cycle of a write to ``ECC_COUNT`` is counted
-after the clear, at rev C's later cycle. The ring write reaches the register block in a cycle that the ports do not
-fix, and a lost event would leave the counters and ``ECC_ADDRESS`` as consistent as one counted before the clear, so
-no case checks that rule.
+The errata cases have these known weaknesses:
+
+* E1 case 3 never caught E1 on the RTL before the mend, in runs with seeds 1 to 5. It checks the timing near the take,
+  which row RC5 of the design review asks for, rather than E1.
+* E2 case 2 and E3 case 5 cannot catch their erratum, because the block behaves the same before and after the mend
+  there. A write of a whole half stores it clean, and an uncorrectable first beat with a tag error of its own read is
+  logged as kind 2 either way.
+* E4's sweep catches the fault in a few of its trials only. On the RTL without E4's mend, a copy of the bench that
+  counts the trials that perform the dropped write, rather than stopping at the first, found 5 to 7 of the 160 for
+  each of seeds 1 to 8. All were at frames 15 to 17 ``clk`` cycles after the stash's second beat, in four of the five
+  reset forms, and the frame at the second edge after a 3 ns pulse never caught it. No run of the case on that RTL has
+  missed it altogether.
+* A run ends at its first failure, so ``make bench-errata-bad`` shows for each erratum only the first of its cases that
+  fails. The new cases were also run alone (``+erratum_case=``) on the copies that target makes, at all four levels:
+  E1 cases 4 and 5 and E2 case 11 failed on their own erratum in each of the twelve runs. The other cases were not run
+  alone on those copies.
+* The interface specification states that an error counted in the cycle of a write to ``ECC_COUNT`` is counted after
+  the clear. The ring write reaches the register block in a cycle that the ports do not fix, and a lost event would
+  leave the counters and ``ECC_ADDRESS`` as consistent as one counted before the clear, so no case checks that rule.
 
 Unit bench of the stash fell back bit
 -------------------------------------
@@ -501,23 +532,26 @@ target                  what it does
 ``revb-unit-reva``      the unit bench on rev A's modules; passes only if it fails where the bit should have set
 ======================= ===============================================================================================
 
-``tools/revc_bench.mk`` holds rev C's targets, in the same simulator. Rev C's patched copy and its file list come from
-``make revc-rtl``.
+``tools/revc_bench.mk`` holds rev C's bench and the errata target, in the same simulator. It is included after
+``tools/revb_bench.mk`` and ``rev3/rev3.mk``. Rev C's patched copy and its file list come from ``make revc-rtl``, and
+the errata target writes its own copies.
 
 ======================= ===============================================================================================
 target                  what it does
 ======================= ===============================================================================================
 ``bench-revc``          every run of ``design_revc.json`` on rev C's patched RTL, six at a time, with the workload's
                         figures; fails if a run does not end with ``BENCH PASS``
-``bench-revc-bad``      rev C's rules (``+rules=2``) on rev A's RTL and on rev B's patched copy, one erratum a run
-                        (``+erratum=N``), in the ring run for E1 and the ecc run for E3; passes only if each of the four
-                        runs fails with its own erratum's message, and prints each after ``broken input:``. E2 has no
-                        run, because rev C's rules for it are rev B's behaviour
+``bench-errata-bad``    sixteen copies of ``rtl/``, each with the mend of one erratum taken out by its patch in
+                        ``tests/cases/errata/`` and then one level's patches, for E1 to E4 at rev A, rev B, rev C and
+                        revision 3; runs each copy with its level's revision demanded (``+revision=N``), in the ring
+                        run for E1 and E4 and the ecc run for E2 and E3, one erratum a run (``+erratum=N``); passes
+                        only if each of the sixteen runs fails with its own erratum's message, and prints each after
+                        ``broken input:``
 ======================= ===============================================================================================
 
 ``tools/rev3_bench.mk`` holds revision 3's targets, in the same simulator, with ``clk`` at 8.333 ns. It is included
 after ``tools/revc_bench.mk``, ``tools/bench_64k.mk`` and ``rev3/rev3.mk``. The RTL copies come from ``make rev3-rtl``
-and ``make 64k-rtl``, and rev C's from ``make revc-rtl``.
+and ``make 64k-rtl``.
 
 ======================= ===============================================================================================
 target                  what it does
@@ -527,9 +561,6 @@ target                  what it does
                         ``+revision=3`` or a run does not end with ``BENCH PASS``
 ``bench-rev3-64k``      every run of ``design_64k.json`` on the 64 KiB derivative's RTL, six at a time; fails if an
                         entry lacks ``+revision=3`` or ``+sets=512``, or a run does not end with ``BENCH PASS``
-``bench-rev3-bad``      revision 3's rules (``+rules=3``) on rev C's RTL, the ecc run for E2 and the ring run for E4
-                        (``+erratum=N``); passes only if each run fails with its own erratum's message, and prints each
-                        after ``broken input:``. Rev A and rev B have no E4 run, since the sequence shows E1 there
 ======================= ===============================================================================================
 
 ``tools/bench_64k.mk`` holds the derivative's targets, in the same simulator with the derivative's SRAM models. It is
@@ -550,7 +581,43 @@ target                  what it does
 Results
 -------
 
-Rev A's RTL is that of ``rtl/`` with four line buffers, and rev B's the patched copy made from it.
+The following were measured on the working tree with the mends of E1 to E4 in ``rtl/``, in the simulator of the make
+targets. Rev A's RTL is that of ``rtl/`` with four line buffers, and the other levels' are the patched copies made from
+it. At each of revisions 0 to 3 the ring run was made whole and with ``+erratum=1`` and ``+erratum=4``, and the ecc
+run whole and with ``+erratum=2`` and ``+erratum=3``.
+
+=============================================== ==================== ==================================================
+run                                             RTL                  result
+=============================================== ==================== ==================================================
+``make bench-errata-bad``                       each level's, one    16 of 16 runs fail on their own erratum, as
+                                                mend taken out       intended, in 2.3 s of wall-clock time with six
+                                                                     jobs
+the same target with no mend taken out          each level's         16 of 16 runs do not fail, and the target fails,
+                                                                     as intended
+ring and ecc runs, whole and one erratum a run  rev A, rev B, rev C  24 of 24 pass
+                                                and revision 3
+the twelve runs of rev A's design file          rev A, ``rtl/``      12 of 12 pass
+the twelve runs of rev B's design file          rev B                12 of 12 pass
+the twelve runs of rev C's design file          rev C                12 of 12 pass
+the twelve runs of revision 3's design file     revision 3, 256 sets 12 of 12 pass
+the twelve runs of revision 3's design file     revision 3, 512 sets 12 of 12 pass
+=============================================== ==================== ==================================================
+
+Each run of ``make bench-errata-bad`` prints its first failure after ``broken input:``. The E1 run at rev A failed
+with the first line below, and those of the other levels with ``INFO`` 0000144c, 0000244c and 0000344c. The other two
+lines are the failures of an E2 run and an E3 run, from the erratum's name on. An E4 run failed with ``E4: write
+dropped in a ring reset was performed``, for the frame 15 ``clk`` cycles after the stash's second beat in a reset
+across its edge.
+
+.. code-block:: text
+
+    E1: INFO read after a ring reset with an UNLOCK write held answered 00000001, expected INFO 0000044c
+    E2: one byte written over an uncorrectable half, after the write: register 01 reads 00000000, expected 00010000
+    E3: tag error of 2e5a355 read one slot after a clean read of 2c5a430: register 02 reads 9ac5a430, expected 9ae5a355
+
+The tables below record earlier runs, on the RTL before the mends moved into ``rtl/`` and with the bench of their
+time. The results of the errata cases from that time are in run records revc-01 and rev3-01. Rev A's RTL was that of
+``rtl/`` with four line buffers, and rev B's the patched copy made from it.
 
 =============================================== ==================== ==================================================
 run                                             RTL                  result
@@ -601,74 +668,11 @@ random run, seed 1 at 35%                       rev A copy, W held   passes, as 
                                                 for WREADY           waiting for WVALID
 =============================================== ==================== ==================================================
 
-With the errata cases of E1 to E3 (run record revc-01) the bench gave the following, while ``E2_FIXED_REVISION`` was 2
-and the specification still fixed E2 in rev C. Rev C's copy is that of ``make revc-rtl``, which applies rev C's patches
-for E1, E3 and the revision field. E2's poison is not part of rev C and is kept apart (``revc/e2/``). The rows "copy
-with E2's poison" are from a copy with ``revc/e2/03_poison.patch`` applied in the patches' order, which is not rev C.
-
-=============================================== ==================== ==================================================
-run                                             RTL                  result
-=============================================== ==================== ==================================================
-the twelve runs of ``design.json``              rev A                12 of 12 pass; figures 2.000 and 5
-sign-off bench check, ``vltava_l2c``            rev A                16 of 16 items; figures 2 and 5
-``make bench-revb``                             rev B                12 of 12 pass; figures 2.000 and 5
-sign-off bench check, ``vltava_l2c_revb``       rev B                16 of 16 items; figures 2 and 5
-``make bench-64k``                              64 KiB derivative    12 of 12 pass; figures 2.000 and 5
-``make bench-revc``                             rev C                11 of 12 pass; the ecc run fails: ``E2: one byte
-                                                                     written over an uncorrectable half, after the
-                                                                     write: register 01 reads 00000000, expected
-                                                                     00010000``
-``make bench-revc``                             copy with E2's       12 of 12 pass; figures 2.000 and 5
-                                                poison, not rev C
-sign-off design, bench, coverage and mutants,   rev C                design passes; bench fails on the ecc run as
-``vltava_l2c_revc``                                                  above; coverage and mutants cannot run, as that
-                                                                     run fails with no mutant on
-the same checks, with a copy of that            copy with E2's       all pass; lines 97.414% (1281 of 1315), branches
-configuration naming this RTL                   poison, not rev C    96.449% (516 of 535); mutants 26 of 30, 16 of 20
-                                                                     in control logic
-``make bench-revc-bad``, then six runs (E1 to   rev A and rev B,     6 of 6 runs fail on their own erratum, as
-E3 on each RTL)                                 rev C's rules        intended
-=============================================== ==================== ==================================================
-
-The rev C miss came from the bench expecting E2's fix at revision 2, which rev C does not make (run eco-04). E2 is now
-open in rev C, ``E2_FIXED_REVISION`` is 3, rev C's twelve runs check E2's rev B behaviour, and ``make bench-revc-bad``
-runs E1 and E3 only, four runs. No result of that bench on rev C is recorded here. Rev C's own figures, coverage and
-mutants come from its sign-off run (see :doc:`levels`). The figures of the copy with E2's poison stand for that copy and
-the bench as it was then. The present bench expects rev B's E2 behaviour at revision 2, which that copy does not have.
-
 The copies are written by ``tests/cases/master_waits_for_ready.py``, and ``make bench-master-bad`` runs both in the
 simulator that the sign-off bench check uses; it passes only if the bench rejects each with the message above. CI
 runs it. The copy with ``--channel w`` holds the second W beat of a
 burst for WREADY, which is mutant 107 of the sign-off draw, and the one with ``--channel aw`` raises AWVALID only in a
 cycle in which AWREADY is already high.
-
-With the cases of E4 and of E2's fix (run record rev3-01), the bench gave the following. Rev A's twelve runs were made
-with ``bench-revb``'s command on ``rtl/`` and ``design.json``, and the copies of rev B and rev C were those that
-``make revb-rtl`` and ``make revc-rtl`` had written, equal byte for byte to the patches applied afresh.
-
-=============================================== ==================== ==================================================
-run                                             RTL                  result
-=============================================== ==================== ==================================================
-the twelve runs of ``design.json``              rev A                12 of 12 pass; figures 2.000 and 5
-``make bench-revb``                             rev B                12 of 12 pass; figures 2.000 and 5
-``make bench-revc``                             rev C                12 of 12 pass; figures 2.000 and 5; the E4 case
-                                                                     performs the dropped write at 4 of 160 trials
-``make bench-revc-bad``                         rev A and rev B,     4 of 4 runs fail on their own erratum, as
-                                                rev C's rules        intended
-``make bench-rev3``                             revision 3, 256 sets 12 of 12 pass; figures 2.000 and 5
-``make bench-rev3-64k``                         revision 3, 512 sets 12 of 12 pass; figures 2.000 and 5
-``make bench-rev3-bad``                         rev C, revision 3's  2 of 2 runs fail on their own erratum, as
-                                                rules                intended
-the twelve runs of ``design_133.json`` at       revision 3, 256 sets 12 of 12 pass
-7.5 ns
-=============================================== ==================== ==================================================
-
-The ring run grew from 74,614 to 165,603 ``clk`` cycles with E4's 160 trials, and the ecc run from 101,018 to 121,326
-with the three E2 cases, at 256 sets. Three copies of revision 3's RTL, not kept, each fail the case written for them:
-the poison counted one cycle later fails the R3-3 case at 10 cycles (``ECC_COUNT 00010000, expected 00020000``), the
-injection replacing the poison's check bits instead of going on top fails the R3-4 case with bits 64 and 65 (beat 0
-``resp 2``, expected 0), and the field load gated with the ``ring_rst_n`` pin instead of the node's synchronized reset
-fails the E4 case at the 3 ns pulse (R3-2).
 
 A stash held behind misses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -854,18 +858,17 @@ of 20 in control logic), each the same change in a line that the size patch leav
 hold for them. Lines 97.05% and branches 96.03% were covered, and the workload run gave 2 cycles per line and 5 cycles
 at 512 sets.
 
-Rev C mutants
-~~~~~~~~~~~~~
+Mutants of the errata mends
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Rev C's draw is made from its patched copy, and its figures come from its sign-off run (see :doc:`levels`). The figures
-below are those of the copy with E2's poison (``revc/e2/03_poison.patch`` applied, not rev C), with the bench expecting
-E2's fix at revision 2, as in the results above. On that copy the sign-off mutant check caught 26 of 30 over all modules
-and 16 of 20 in control logic, and its eight survivors are rev B's (0, 12, 17, 30, 92, 96, 97 and 101), each the same
-change in a line that the patches leave as it was, so the reasons above hold for them. No mutant of the draw falls in a
-line of the patches. The following sixteen mutants of those lines were therefore made by hand, each in a copy of that
-RTL, and run through the ring run (E1) or the ecc run (E2, E3) with ``+revision=2``. Every one fails its run. Twelve of
-them (2 to 5, 8 to 11 and 13 to 16) change lines that only the poison patch holds, so they are mutants of E2's fix and
-not of rev C.
+Rev C's draw is made from its patched copy, and its figures come from its sign-off run (see :doc:`levels`). The mends
+of E1 to E4 were patches of rev C and revision 3 before they moved into ``rtl/``. In run revc-01 the sign-off mutant
+check drew its mutants from a copy of rev C's RTL of that time with E2's poison added, and caught 26 of 30 over all
+modules and 16 of 20 in control logic. Its eight survivors are rev B's (0, 12, 17, 30, 92, 96, 97 and 101), each the
+same change in a line that the patches leave as it was, so the reasons above hold for them. No mutant of that draw
+fell in a line of the mends of E1, E2 and E3, so the following sixteen were made by hand, each in a copy of that RTL,
+and run through the ring run (E1) or the ecc run (E2, E3) of that run's bench with ``+revision=2``. Every one failed
+its run. The same lines are now in ``rtl/``, and so in every level.
 
 === ====================================================================== ===========================================
 no. change                                                                 first failure
@@ -888,8 +891,8 @@ no. change                                                                 first
 9   ``l2c_line_buffers``: one check bit of half 0 inverted, not two        E2, one byte: beat 0 ``resp 0``, expected 2
 10  ``l2c_read_select``: beat 0's poison from way 0's terms                E2, check bit 0 injected (two lines before):
                                                                            ``register 01 reads 00000000``
-11  ``l2c_read_select``: beat 1's count from way 0's terms                 E2, byte over beat 1 (two lines before): ``register 01
-                                                                           reads 00000000``
+11  ``l2c_read_select``: beat 1's count from way 0's terms                 E2, byte over beat 1 (two lines before):
+                                                                           ``register 01 reads 00000000``
 12  ``l2c_tag_pipe``: the first cycle's count takes the decision's line    ``ECC_ADDRESS after a corrected data error:
                                                                            register 02 reads 88000000``
 13  ``l2c_read_select``: beat 0's poison not counted                       E2, one byte: ``register 01 reads 00000000,
@@ -898,8 +901,8 @@ no. change                                                                 first
                                                                            00000000``
 15  ``l2c_read_select``: beat 1's poison stored in the slot, over beat 0   E2, byte over beat 1: beat 0 ``resp 2``,
                                                                            expected 0
-16  ``l2c_read_select``: beat 1's poison from way 0's terms                E2, byte over beat 1 (two lines before): beat 1 ``resp
-                                                                           0``, expected 2
+16  ``l2c_read_select``: beat 1's poison from way 0's terms                E2, byte over beat 1 (two lines before):
+                                                                           beat 1 ``resp 0``, expected 2
 === ====================================================================== ===========================================
 
 Mutants 10, 11 and 16 passed the ecc run while every E2 line was in way 0, and the clean lines read into the set
@@ -911,10 +914,13 @@ Revision 3 mutants
 The sign-off runs of the 133 MHz grade and the compact derivative on revision 3's RTL (run rev3-02) each caught 26 of
 the 30 mutants drawn over all modules and 16 of the 20 in control logic. The eight survivors are rev B's (0, 12, 17,
 30, 92, 96, 97 and 101), the same change in the same lines, which revision 3's patches leave as they were, so the
-reasons above hold for them. The hand-made mutants of E2's lines above are mutants of revision 3's poison patch, which
-is the copy they were made in. Without E4's gate the RTL is rev C's, which the ring run's E4 case fails at
-``+rules=3`` (``make bench-rev3-bad``), and a copy gated by the pin instead of the synchronized reset fails it too
-(run rev3-01).
+reasons above hold for them. Revision 3's RTL came out byte for byte the same when the mends moved into ``rtl/``.
+
+In run rev3-01 three more copies of revision 3's RTL, not kept, each failed the case written for it. The poison
+counted one cycle later failed E2 case 8 (R3-3) at 10 cycles (``ECC_COUNT 00010000, expected 00020000``), the injection
+replacing the poison's check bits instead of going on top failed E2 case 9 (R3-4) with beat 0 ``resp 2``, expected 0,
+and the field load gated by the ``ring_rst_n`` pin instead of the node's synchronized reset failed the E4 case at the
+first edge after a 3 ns pulse (R3-2). Without E4's mend the RTL fails the E4 case in ``make bench-errata-bad``.
 
 Figures
 -------

@@ -87,7 +87,7 @@ case found after release 1.6, in which a stash waited for a way behind core miss
      - note
      - No change to the check. The run records hold the project's own counts against the planned 30,000: 36,667
        standard cells at six line buffers, 22% over the plan, and the counts at four, five and seven. The block is
-       built with four, 32,327 standard cells.
+       built with four, 31,889 standard cells in release 1.9.
      - run records ``flow-01-synthesis``, ``flow-13-line-buffer-sizes`` and ``flow-16-tag-word-flops``
    * - S1
      - A locking stash is decided before a later request's tag read, but its tag write waits behind that read. The later

@@ -57,16 +57,16 @@ layout before hold repair they timed the block within 20 ps of setup and 1 ps of
 The SDC files are written from ``constraints/func.sdc`` and ``constraints/shift.sdc`` on the routed block and read
 without the sign-off command's sdc.tcl, which those source. Their port delays are given against the clock pin of one
 register (``-reference_pin``), chosen as the one nearest the mean clock arrival at both corners, and the neighbours'
-driver is given by cell name, so that each file reads at either corner alone. Timed each corner alone, they give the
-committed constraints' worst slack within 3 ps (run views-01). The reasons for every exception are in the committed
-files.
+driver is given by cell name, so that each file reads at either corner alone. Timed each corner alone on rev A's
+final layout, they give the committed constraints' worst setup and hold slack to the picosecond in both modes (``make
+handoff-compare``, run signoff-11-release-1.9). The reasons for every exception are in the committed files.
 
 Exceptions in the timing models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At the 27 signal ports compared, from every interface, the models read within 5 ps of the block's own timing at both
-corners and never looser, on rev A's final layout of the release run on commit c4cf04f (``make handoff-compare``, run
-signoff-09-release-1.7; within 6 ps and at most 1 ps looser in runs views-01 and eco-03). A timing model
+At the 27 signal ports compared, from every interface, the models read within 6 ps of the block's own timing at both
+corners and never looser, on rev A's final layout of the release run on commit dc73669 (``make handoff-compare``, run
+signoff-11-release-1.9). The widest gap is the setup slack of ``scan_out[0]`` at the slow corner. A timing model
 states only checks and arcs at its pins, so some of the block's exceptions stand in it differently or not at all.
 
 ======================== ================================================================================
@@ -76,8 +76,9 @@ crossings                not needed: the bounds between ``clk`` and ``ring_clk``
                          ``-ignore_clock_latency``) and their false hold paths lie inside the block, and no
                          port path crosses between the clocks
 reset bounds             stated as a recovery arc against the pin's clock, which counts the clock's latency
-                         at the synchronizer (2.19 ns at the slow corner on ``rst_n`` on the final layout), where the block's
-                         bound of 8.333 ns on ``rst_n`` and ``ring_rst_n`` leaves it out; see Resets
+                         at the synchronizer (2.18 ns at the slow corner on ``rst_n`` on the final layout),
+                         where the block's bound of 8.333 ns on ``rst_n`` and ``ring_rst_n`` leaves it out;
+                         see Resets
 reset hold               carried: the false hold paths from ``rst_n`` and ``ring_rst_n`` give no removal arc
 test mode                left out: ``test_mode`` and ``scan_en`` are held by case analysis in both modes, so
                          the bound and false hold path from ``test_mode`` meet no arc
@@ -98,14 +99,14 @@ folder. The sign-off of rev B and of the 133 MHz grade holds their pins and thei
 and pin order). ``doc/pin_order.txt`` is the floorplan stage's own list of the same pins, which the sign-off run holds
 equal to the one just built.
 
-====== ====================== ===================================== ===== ================== =========================
-edge   neighbour              ports                                 pins  layers             span (um), pitch (um)
-====== ====================== ===================================== ===== ================== =========================
-north  core cluster           ``s_axi_``, ``clk``, ``rst_n``        396   Metal2 and Metal4  x 1,938.24 to 2,127.84, 0.48
-south  memory controller      ``m_axi_``                            394   Metal2 and Metal4  x 1,938.72 to 2,127.36, 0.48
-west   network DMA            ``stash_``                            158   Metal3             y 380.52 to 644.28, 1.68
-east   register ring, tester  ``ring_``, ``scan_``, ``test_mode``   118   Metal3             y 414.12 to 610.68, 1.68
-====== ====================== ===================================== ===== ================== =========================
+====== ====================== =================================== ===== ================== =========================
+edge   neighbour              ports                               pins  layers             span (um), pitch (um)
+====== ====================== =================================== ===== ================== =========================
+north  core cluster           ``s_axi_``, ``clk``, ``rst_n``      396   Metal2 and Metal4  x 1,938.24 to 2,127.84, 0.48
+south  memory controller      ``m_axi_``                          394   Metal2 and Metal4  x 1,938.72 to 2,127.36, 0.48
+west   network DMA            ``stash_``                          158   Metal3             y 380.52 to 644.28, 1.68
+east   register ring, tester  ``ring_``, ``scan_``, ``test_mode`` 118   Metal3             y 414.12 to 610.68, 1.68
+====== ====================== =================================== ===== ================== =========================
 
 On the north and south edges the pins run from west to east in the order of the AXI channels (AW, W, B, then AR and R),
 with ``clk`` and ``rst_n`` between B and AR at the centre of the north edge, and Metal2 and Metal4 take the pins by
@@ -121,23 +122,23 @@ arrival at the block's registers: 3.3 ns on ``s_axi_``, 3.75 ns on ``m_axi_``, 4
 Clocks
 ------
 
-``clk`` and ``ring_clk`` each drive a tree inside the block, so the chip delivers them at the pins without balancing them
-to the block's sinks. The insertion delays below are measured by ``flow/clock_report.tcl`` from each pin to the
+``clk`` and ``ring_clk`` each drive a tree inside the block, so the chip delivers them at the pins without balancing
+them to the block's sinks. The insertion delays below are measured by ``flow/clock_report.tcl`` from each pin to the
 registers' clock pins, late at the slow corner and early at the fast one, with derates, on rev A's final layout (run
-stash-02). Rev B and rev C keep the same tree.
+errata-01-mends-in-rtl). Rev B and rev C keep the same tree.
 
 ============ ================= ================ ================== ================ =================
 clock        sinks             slow, mean (ns)  slow, range (ns)   slow, skew (ns)  fast, mean; skew
 ============ ================= ================ ================== ================ =================
-``clk``      6,592 registers   2.537            2.430 to 2.688     0.257            0.970; 0.111
-``clk``      8 clock gates     0.891            0.829 to 0.988     0.159            0.342; 0.055
-``ring_clk`` 133 registers     0.492            0.460 to 0.500     0.040            0.193; 0.016
+``clk``      6,601 registers   2.592            2.381 to 2.849     0.468            0.988; 0.180
+``clk``      8 clock gates     1.067            1.014 to 1.137     0.123            0.414; 0.051
+``ring_clk`` 133 registers     0.466            0.462 to 0.473     0.011            0.181; 0.005
 ============ ================= ================ ================== ================ =================
 
-The 16 SRAMs are clocked from an earlier level of the tree, 0.403 to 0.622 ns (mean 0.502) ahead of the mean arrival at
-the registers at the slow corner and 0.154 to 0.242 ns at the fast one. Because the port budgets count from the mean
+The 16 SRAMs are clocked from an earlier level of the tree, 0.315 to 0.650 ns (mean 0.473) ahead of the mean arrival at
+the registers at the slow corner and 0.126 to 0.239 ns at the fast one. Because the port budgets count from the mean
 arrival at the registers, a neighbour whose registers are clocked at the same time as the block's sees them as written.
-The chip's tree must therefore deliver ``clk`` to the block's pin about 2.54 ns (slow) and 0.97 ns (fast) ahead of the
+The chip's tree must therefore deliver ``clk`` to the block's pin about 2.59 ns (slow) and 0.99 ns (fast) ahead of the
 neighbours' register clocks, or take the difference out of the budgets.
 
 Resets
@@ -154,8 +155,8 @@ functional mode. The table gives the worse of the two flops.
 ============================= ================ ========== ============== ========== ==============
 level                         reset            slow (ns)  recovery (ns)  fast (ns)  recovery (ns)
 ============================= ================ ========== ============== ========== ==============
-rev A, B and C                ``rst_n``        1.945      0.199          0.848      0.076
-rev A, B and C                ``ring_rst_n``   0.124      0.201          0.053      0.077
+rev A, B and C                ``rst_n``        1.415      0.196          0.592      0.076
+rev A, B and C                ``ring_rst_n``   0.121      0.201          0.051      0.077
 133 MHz grade, revision 3     ``rst_n``        1.492      0.212          0.617      0.080
 133 MHz grade, revision 3     ``ring_rst_n``   0.121      0.201          0.051      0.077
 low-power grade, revision 3   ``rst_n``        1.639      0.205          0.685      0.078
@@ -166,17 +167,19 @@ compact, revision 3           ``ring_rst_n``   0.124      0.207          0.052  
 64 KiB, revision 3            ``ring_rst_n``   0.153      0.230          0.066      0.086
 ============================= ================ ========== ============== ========== ==============
 
-The figures are from the final layouts of the release run on commit c4cf04f (run signoff-09-release-1.7), the
-low-power grade's from that of commit fe0275e (run signoff-10-release-1.8, ``make lp-reset-paths``). Rev B's
-and rev C's came out equal to rev A's, since their changes join spare flops to the core reset's tree after its
-synchronizer and leave the nets from the pins to the synchronizers as they are. ``rst_n`` crosses the
-strip from the north centre to the core synchronizer through a chain of buffers. The timing models state each reset as
-a recovery arc against its clock pin, which counts the clock's latency at the synchronizer, so on rev A's final
-layout of the release run on commit c4cf04f they give 2.19 ns (``rst_n``) and 0.37 ns (``ring_rst_n``) more slack at
-the slow corner, and 0.94 and 0.17 ns at the fast corner, than the block's bound (``make handoff-compare``, run
-signoff-09-release-1.7). A chip that releases the reset on ``clk`` can use the arc as it stands. A chip
-that treats the reset as asynchronous bounds its own reset net and adds the delays above. Neither reset has a removal
-check.
+The figures of rev A, rev B and rev C are from their final layouts of run errata-01-mends-in-rtl (``make reset-paths``,
+with ``FLOW_DIR`` set to ``build/revb`` and ``build/revc`` for rev B and rev C). The other levels' are from the final
+layouts of the release run on commit c4cf04f (run signoff-09-release-1.7), the low-power grade's from that of commit
+fe0275e (run signoff-10-release-1.8, ``make lp-reset-paths``). Rev B's came out equal to rev A's, since its changes join
+spare flops to the core reset's tree after its synchronizer and leave the nets from the pins to the synchronizers as
+they are. Rev C's came out equal to rev B's, since its one change joins a spare multiplexer to the register read data
+and touches no reset net. ``rst_n`` crosses the strip from the north centre to the core synchronizer through a chain of
+buffers. The timing models state each reset as a recovery arc against its clock pin, which counts the clock's latency at
+the synchronizer, so on rev A's final layout of the release run on commit dc73669 they give 2.18 ns (``rst_n``) and
+0.35 ns (``ring_rst_n``) more slack at the slow corner, and 0.92 and 0.16 ns at the fast corner, than the block's bound
+(``make handoff-compare``, run signoff-11-release-1.9). A chip that releases the reset on ``clk`` can use the arc as it
+stands. A chip that treats the reset as asynchronous bounds its own reset net and adds the delays above. Neither reset
+has a removal check.
 
 The neighbours on ``s_axi_`` and ``m_axi_`` must be reset with ``rst_n``, because a core reset drops the transfers in
 flight. A reset of ``ring_clk``'s domain alone returns the ring node to idle and leaves the core side running. A
@@ -187,16 +190,16 @@ Power
 -----
 
 The block's supply pins are its TopMetal1 stripes, which run north to south over the whole block, VDD and VSS in turn at
-a pitch of 37.8 um, 54 of each. TopMetal2 belongs to the chip, and the block draws nothing on it. The block is signed off
-for static IR drop with feed points where the chip's TopMetal2 straps cross its TopMetal1 stripes: straps running east
-to west every 180 um, VDD at 90, 270, 450, 630, 810 and 990 um and VSS at 180, 360, 540, 720 and 900 um above the
+a pitch of 37.8 um, 54 of each. TopMetal2 belongs to the chip, and the block draws nothing on it. The block is signed
+off for static IR drop with feed points where the chip's TopMetal2 straps cross its TopMetal1 stripes: straps running
+east to west every 180 um, VDD at 90, 270, 450, 630, 810 and 990 um and VSS at 180, 360, 540, 720 and 900 um above the
 block's south edge, which gives 324 VDD and 270 VSS points. ``scripts/feed_points`` writes these points from the routed
 DEF into ``signoff/feed_points.toml``. The chip must provide straps at least that dense over the block.
 
 The drops of the chip and of the block add. The specification allows 3% of each rail, of which the block claims 0.5%
 and leaves 2.5% for the chip's drop from its supplies to the feed points. The sign-off holds every level of the block
-to its 0.5% on each rail. The sign-off command's run on rev A's final layout measured 0.125% (1.50 mV) on the worse
-rail (run signoff-09-release-1.7). Rev B and rev C are signed off with the same feed points.
+to its 0.5% on each rail. The sign-off command's run on rev A's final layout measured 0.176% (2.11 mV) on the worse
+rail, VDD (run signoff-11-release-1.9). Rev B and rev C are signed off with the same feed points.
 
 Fill and density
 ----------------
@@ -208,14 +211,14 @@ together with the chip's straps and fill over it.
 
 The block is filled from Activ to TopMetal1 by ``flow/gds_fill.py``, which prints each layer's density over the die
 after fill. The layers below Metal1 are filled once, in rev A, and rev B takes that fill as it is. The fill step of rev
-A's final layout (run stash-02) gave, as a share of the die:
+A's final layout (run errata-01-mends-in-rtl) gave, as a share of the die:
 
 =========== ============= =========== ============= =========== =============
 layer       density       layer       density       layer       density
 =========== ============= =========== ============= =========== =============
-Activ       41.7%         Metal1      46.4%         Metal4      44.7%
-GatPoly     20.6%         Metal2      44.0%         Metal5      40.1%
-TopMetal2   0% (chip's)   Metal3      42.7%         TopMetal1   43.6%
+Activ       41.8%         Metal1      46.4%         Metal4      44.5%
+GatPoly     20.6%         Metal2      43.5%         Metal5      39.8%
+TopMetal2   0% (chip's)   Metal3      41.8%         TopMetal1   43.6%
 =========== ============= =========== ============= =========== =============
 
 The fill steps of rev B and rev C gave the same figures on every layer.
@@ -249,20 +252,19 @@ layers below Metal1, fill included  rev A's                          the same
 Metal1 and above, with their vias   rev A's                          changed where the spare cells are joined
 =================================== ================================ ================================================
 
-For the chip, the two revisions differ only inside the block. In the hand-off of the final layouts (run eco-03) the pin
-files of rev B came out byte for byte those of rev A, and its LEF, with the macro's name set aside, differs only in
-the antenna figures of ``m_axi_rdata[98]`` (partial Metal4 area 61.10 against 61.89 um2, largest ratio on Metal5 77.3
-against 73.0), whose wire the router moved beside a changed net. A chip that takes rev B replaces the GDS, LEF,
-netlist, parasitics, constraints and timing models with those in ``build/handoff/vltava_l2c_revb/`` and keeps the
-rest.
+For the chip, the two revisions differ only inside the block. In the hand-off of the final layouts (run
+signoff-11-release-1.9) the pin files and the LEF of rev B came out byte for byte those of rev A, antenna figures
+included. A chip that takes rev B replaces the GDS, LEF, netlist, parasitics, constraints and timing models with those
+in ``build/handoff/vltava_l2c_revb/`` and keeps the rest.
 
 Rev C
 -----
 
-Rev C is a metal-only respin of rev B's routed database, made as rev B was: its changes are made of spare cells and
-wired on Metal1 and above, and it is signed off under its own configuration, ``vltava_l2c_revc``, with rev A's limits
-and a ``[frozen]`` table that holds the placement, the base layers with their fill, the clock tree, the ports, the
-pins and their order and the outline to rev B's, and so to rev A's. It drops in for either: the chip changes no wire.
+Rev C is a metal-only respin of rev B's routed database, made as rev B was: its one change, the revision field, is
+made of a spare cell and wired on Metal1 and above, and it is signed off under its own configuration,
+``vltava_l2c_revc``, with rev A's limits and a ``[frozen]`` table that holds the placement, the base layers with their
+fill, the clock tree, the ports, the pins and their order and the outline to rev B's, and so to rev A's. It drops in for
+either: the chip changes no wire.
 
 =================================== ================================ ================================================
 item                                rev B                            rev C
@@ -272,11 +274,11 @@ function                            rev B's                          the same
 pins, cells, placement, clock tree  rev A's                          the same
 layers below Metal1, fill included  rev A's                          the same (``make revc-compare`` against rev A
                                                                      and rev B)
-Metal1 and above, with their vias   rev B's                          changed where spare cells are joined
+Metal1 and above, with their vias   rev B's                          changed where the spare cell is joined
 =================================== ================================ ================================================
 
-In the hand-off of the final layouts (run eco-04) the pin files of rev C came out byte for byte those of rev B, and its
-LEF, with the macro's name set aside, is rev B's. A chip that takes rev C replaces the GDS, LEF, netlist, parasitics,
+In the hand-off of the final layouts (run signoff-11-release-1.9) the pin files and the LEF of rev C came out byte for
+byte those of rev B, and so of rev A. A chip that takes rev C replaces the GDS, LEF, netlist, parasitics,
 constraints and timing models with those in ``build/handoff/vltava_l2c_revc/`` and keeps the rest.
 
 Revision 3
@@ -288,7 +290,9 @@ is synthesized and laid out again through its own flow, with the name, outline, 
 feed points, clock plan, constraints and port budgets of its release. The two grades therefore drop in for rev A, rev B
 and rev C, and every level drops in for its own release, so the chip changes no wire, and the timing models keep the
 same pins and interfaces, with the figures of the new layout. ``make handoff`` writes their views as before. The
-figures in the sections of these levels below are those of their revision 3 layouts (run stash-02).
+figures in the sections of these levels below are those of their revision 3 layouts (run stash-02). Rev A's figures
+beside them are those of its layout of run errata-01-mends-in-rtl, with power and IR drop from the sign-off run of
+release 1.9 (run signoff-11-release-1.9).
 
 133 MHz grade
 -------------
@@ -307,21 +311,22 @@ item                                120 MHz block                    133 MHz gra
 ``clk`` in ``func``                 8.333 ns                         7.5 ns
 crossing and reset bounds           8.333 ns                         7.5 ns
 port budgets at the pins            3.3, 3.75, 4.5 and 20 ns         the same
-``clk`` insertion, mean, slow       2.537 ns (2.430 to 2.688)        2.444 ns (2.209 to 2.723)
-``clk`` insertion, mean, fast       0.970 ns                         0.963 ns
-SRAM clock advance, slow            0.403 to 0.622 ns                0.337 to 0.598 ns
-power, sustained workload           89.60 mW                         98.19 mW
-static IR drop, worse rail          0.125% (1.50 mV)                 0.157% (1.88 mV)
+``clk`` insertion, mean, slow       2.592 ns (2.381 to 2.849)        2.444 ns (2.209 to 2.723)
+``clk`` insertion, mean, fast       0.988 ns                         0.963 ns
+SRAM clock advance, slow            0.315 to 0.650 ns                0.337 to 0.598 ns
+power, sustained workload           91.87 mW                         98.19 mW
+static IR drop, worse rail          0.176% (2.11 mV)                 0.157% (1.88 mV)
 function                            rev A, rev B or rev C            revision 3
 =================================== ================================ ================================================
 
-The grade's tree puts the mean arrival at the registers 0.093 ns earlier than rev A's at the slow corner and 0.007 ns
-at the fast, within the 0.15 ns that lets the chip's tree serve either grade, with four buffers at the tree's root
-that the flow adds to hold it there (run stash-02), so the chip delivers ``clk`` to the pin as for the 120 MHz block
-and the neighbours keep their budgets. The power is that of the sign-off command's run on the workload at 7.5 ns, the
-typical corner (1.2 V, 25 C), and rises with the clock; the drop stays within the block's 0.5% share. The timing
-models are written as for rev A, each corner in a session of its own, and are not interchangeable with the 120 MHz
-block's: a chip that runs ``clk`` at 7.5 ns must time the block with the grade's models.
+The grade's tree puts the mean arrival at the registers 0.148 ns earlier than rev A's at the slow corner and 0.025 ns at
+the fast, within the 0.15 ns that lets the chip's tree serve either grade, so the chip delivers ``clk`` to the pin as
+for the 120 MHz block and the neighbours keep their budgets. Four buffers that the flow adds at the tree's root aim it
+at rev A's tree of run stash-02. Rev A's tree of run errata-01-mends-in-rtl arrives 0.055 ns later at the registers, so
+the slow corner stays within the 0.15 ns by only 2 ps. The power is that of the sign-off command's run on the workload
+at 7.5 ns, the typical corner (1.2 V, 25 C), and rises with the clock; the drop stays within the block's 0.5% share. The
+timing models are written as for rev A, each corner in a session of its own, and are not interchangeable with the
+120 MHz block's: a chip that runs ``clk`` at 7.5 ns must time the block with the grade's models.
 
 Low-power grade
 ---------------
@@ -337,24 +342,24 @@ item                                120 MHz block                    low-power g
 ``clk`` in ``func``                 8.333 ns                         the same
 port budgets at the pins            3.3, 3.75, 4.5 and 20 ns         the same
 clock gates                         8, in the line buffers           324: the same 8 and 316 inferred by synthesis
-``clk`` insertion, mean, slow       2.537 ns (2.430 to 2.688)        2.501 ns (2.308 to 2.743)
-``clk`` insertion, mean, fast       0.970 ns                         0.948 ns
-``clk`` skew at the registers       0.257 ns slow, 0.111 ns fast     0.435 ns slow, 0.158 ns fast
-SRAM clock advance, slow            0.403 to 0.622 ns                0.323 to 0.748 ns
-power, sustained workload           89.60 mW (rev A)                 80.51 mW
-static IR drop, worse rail          0.125% (1.50 mV)                 0.124% (1.48 mV)
+``clk`` insertion, mean, slow       2.592 ns (2.381 to 2.849)        2.501 ns (2.308 to 2.743)
+``clk`` insertion, mean, fast       0.988 ns                         0.948 ns
+``clk`` skew at the registers       0.468 ns slow, 0.180 ns fast     0.435 ns slow, 0.158 ns fast
+SRAM clock advance, slow            0.315 to 0.650 ns                0.323 to 0.748 ns
+power, sustained workload           91.87 mW (rev A)                 80.51 mW
+static IR drop, worse rail          0.176% (2.11 mV)                 0.124% (1.48 mV)
 function                            rev A, rev B or rev C            revision 3
 =================================== ================================ ================================================
 
-The grade's figures are from revision 3's final layout with the stash port left ungated, flow and sign-off alike,
-in the release run of commit fe0275e (run signoff-10-release-1.8). Its mean insertion delay at the registers is
-0.036 ns earlier than rev A's at the slow corner and 0.022 ns at the fast one, inside the 0.15 ns that lets the chip's
-tree serve every level. The gated and ungated registers' means lie 0.017 ns apart (2.509 and 2.492 ns slow), and the
-spread over all registers is wider than rev A's, which the block's own hold repair covers. Nothing of
-the gates is seen at the pins: every gate opens in shift with ``scan_en``, and the scan chains, their order and
-``scan_in`` and ``scan_out`` are as in the other levels. The power is the sign-off command's on the workload at the
-typical corner (1.2 V, 25 C). The grade's timing models are written as for rev A, and a chip that uses the grade must
-time the block with them.
+The grade's figures are from revision 3's final layout with the stash port left ungated, flow and sign-off alike, in the
+release run of commit fe0275e (run signoff-10-release-1.8). Its mean insertion delay at the registers is 0.091 ns
+earlier than rev A's of run errata-01-mends-in-rtl at the slow corner and 0.040 ns at the fast one, inside the 0.15 ns
+that lets the chip's tree serve every level. The gated and ungated registers' means lie 0.017 ns apart (2.509 and
+2.492 ns slow), and the spread over all registers is a little narrower than rev A's at both corners. Nothing of the
+gates is seen at the pins: every gate opens in shift with ``scan_en``, and the scan chains, their order and ``scan_in``
+and ``scan_out`` are as in the other levels. The power is the sign-off command's on the workload at the typical corner
+(1.2 V, 25 C). The grade's timing models are written as for rev A, and a chip that uses the grade must time the block
+with them.
 
 Compact derivative
 ------------------
@@ -377,9 +382,9 @@ east pins (118), Metal3, 1.68 um    y 414.12 to 610.68 um            the same or
 supply pins                         54 VDD and 54 VSS TopMetal1      the same stripes, 805.14 um long
                                     stripes, 37.8 um pitch
 feed points                         324 VDD and 270 VSS              216 VDD and 216 VSS
-``clk`` insertion, mean, slow       2.537 ns (2.430 to 2.688)        2.357 ns (2.190 to 2.717)
-``clk`` insertion, mean, fast       0.970 ns                         0.882 ns (0.815 to 1.032)
-SRAM clock advance, slow            0.403 to 0.622 ns                0.307 to 0.639 ns
+``clk`` insertion, mean, slow       2.592 ns (2.381 to 2.849)        2.357 ns (2.190 to 2.717)
+``clk`` insertion, mean, fast       0.988 ns                         0.882 ns (0.815 to 1.032)
+SRAM clock advance, slow            0.315 to 0.650 ns                0.307 to 0.639 ns
 function                            rev A, rev B or rev C            revision 3
 =================================== ================================ ================================================
 
@@ -395,11 +400,11 @@ The chip's TopMetal2 straps, every 180 um from y = 90 um (VDD) and y = 180 um (V
 only from y = 630 um up to their northern end, so the largest drop stands in the north gap of the macro row, under the
 ``s_axi_`` pins.
 
-The derivative's tree puts the mean arrival at the registers 0.18 ns earlier than rev A's at the slow corner and 0.09
-ns earlier at the fast one. The chip's tree delivers ``clk`` to the pin about 2.36 ns (slow) and 0.88 ns (fast) ahead
-of the neighbours' register clocks, or takes the difference out of the budgets. The figures are from the flow's clock
-report of revision 3's final layout (run stash-02). The derivative's timing models are written as for rev A, and a chip that
-uses it must time the block with them.
+The derivative's tree puts the mean arrival at the registers 0.235 ns earlier than rev A's of run errata-01-mends-in-rtl
+at the slow corner and 0.106 ns earlier at the fast one. The chip's tree delivers ``clk`` to the pin about 2.36 ns
+(slow) and 0.88 ns (fast) ahead of the neighbours' register clocks, or takes the difference out of the budgets. The
+figures are from the flow's clock report of revision 3's final layout (run stash-02). The derivative's timing models are
+written as for rev A, and a chip that uses it must time the block with them.
 
 64 KiB derivative
 -----------------
@@ -424,11 +429,11 @@ east pins (118), Metal3, 1.68 um    y 414.12 to 610.68 um            the same or
 supply pins                         54 VDD and 54 VSS TopMetal1      the same stripes, 1,315.44 um long
                                     stripes, 37.8 um pitch
 feed points                         324 VDD and 270 VSS              378 VDD and 378 VSS
-``clk`` insertion, mean, slow       2.537 ns (2.430 to 2.688)        2.537 ns (2.346 to 2.709)
-``clk`` insertion, mean, fast       0.970 ns                         0.960 ns (0.906 to 1.039)
-SRAM clock advance, slow            0.403 to 0.622 ns                0.345 to 0.749 ns, set by kind
+``clk`` insertion, mean, slow       2.592 ns (2.381 to 2.849)        2.537 ns (2.346 to 2.709)
+``clk`` insertion, mean, fast       0.988 ns                         0.960 ns (0.906 to 1.039)
+SRAM clock advance, slow            0.315 to 0.650 ns                0.345 to 0.749 ns, set by kind
 first ready after ``rst_n`` rises   259 cycles (257 in test mode)    515 cycles (513 in test mode)
-power on the workload               89.60 mW (rev A)                 93.45 mW, of which 44.24 mW in the SRAMs
+power on the workload               91.87 mW (rev A)                 93.45 mW, of which 44.24 mW in the SRAMs
 function                            rev A, rev B or rev C            revision 3, 512 sets
 =================================== ================================ ================================================
 
@@ -443,10 +448,10 @@ The chip's TopMetal2 straps, every 180 um from y = 90 um (VDD) and y = 180 um (V
 which ``scripts/feed_points`` writes from the routed DEF. VSS's stripes are fed only from y = 180 um down to their
 southern end, and the largest drop stands there, in the south gap of the macro row under the ``m_axi_`` pins.
 
-The derivative's mean arrival at the registers equals rev A's at the slow corner and is 0.01 ns earlier at the fast
-one. The chip's tree delivers ``clk`` to the pin about 2.54 ns (slow) and 0.96 ns (fast) ahead of the neighbours'
-register clocks, or takes the difference out of the budgets. The figures are from the flow's clock report of revision
-3's final layout (run stash-02). The 1024-word
-macros take more energy for each access, so the derivative draws 3.85 mW more than rev A on the same workload, with 44.24 mW in its SRAMs against 40.6 mW in rev A's, at the typical
-corner (1.2 V, 25 C) by the sign-off command's power check. The derivative's timing models are written as for rev A, and a chip that uses it must
-time the block with them.
+The derivative's mean arrival at the registers is 0.055 ns earlier than rev A's of run errata-01-mends-in-rtl at the
+slow corner and 0.028 ns earlier at the fast one. The chip's tree delivers ``clk`` to the pin about 2.54 ns (slow) and
+0.96 ns (fast) ahead of the neighbours' register clocks, or takes the difference out of the budgets. The figures are
+from the flow's clock report of revision 3's final layout (run stash-02). The 1024-word macros take more energy for each
+access, so the derivative draws 1.58 mW more than rev A on the same workload, with 44.24 mW in its SRAMs against 40.6 mW
+in rev A's, at the typical corner (1.2 V, 25 C) by the sign-off command's power check (run signoff-11-release-1.9). The
+derivative's timing models are written as for rev A, and a chip that uses it must time the block with them.

@@ -3,16 +3,17 @@ Levels
 
 Vltava-L2C is built at seven levels, each a hard block made by the same make in a build folder of its own. Rev A is
 built from ``rtl/``. Rev B is made from rev A by change scripts on its routed database, and rev C from rev B the same
-way. The other four levels are built anew through the same flow from revision 3's RTL: rev B's patches, rev C's
-first two and the patches of ``rev3/`` applied to a copy of ``rtl/``, with a patch of their own where the level needs
-one. Up to release 1.5 they carried rev B's RTL, which each still builds with its ``REVISION`` variable set to 1.
+way. The other four levels are built anew through the same flow from revision 3's RTL: rev B's patches and
+``rev3/03_revision.patch`` applied to a copy of ``rtl/``, with a patch of their own where the level needs one. Up to
+release 1.5 they carried rev B's function at revision 1, which each still builds with its ``REVISION`` variable set to
+1, from the ``rtl/`` of the checkout. ``rtl/`` carries the mends of errata E1 to E4, so every level does.
 
 ========================================== ================== ============================================== ========
 level                                      build folder       RTL                                            ``clk``
 ========================================== ================== ============================================== ========
 rev A, ``vltava_l2c``                      ``build/flow/``    ``rtl/``                                       8.333 ns
 rev B, ``vltava_l2c_revb``                 ``build/revb/``    ``rtl/`` with the patches of ``eco/``          8.333 ns
-rev C, ``vltava_l2c_revc``                 ``build/revc/``    rev B's with the patches of ``revc/``          8.333 ns
+rev C, ``vltava_l2c_revc``                 ``build/revc/``    rev B's with ``revc/03_revision.patch``        8.333 ns
 133 MHz grade, ``vltava_l2c_133``          ``build/g133/``    revision 3's                                   7.5 ns
 low-power grade, ``vltava_l2c_lp``         ``build/lp/``      revision 3's, with clock gates inferred        8.333 ns
 compact derivative, ``vltava_l2c_compact`` ``build/compact/`` revision 3's                                   8.333 ns
@@ -28,8 +29,8 @@ own checks and the flow's reports named in each table. Every run named here has 
 Rev A
 -----
 
-Figures are those of the layout of run stash-02, and the sign-off figures are from the release run of ``make
-signoff`` on commit c4cf04f (run signoff-09-release-1.7).
+Figures are those of the layout of run errata-01, and the sign-off figures are from the release run of ``make
+signoff`` on commit dc73669 (run signoff-11-release-1.9).
 
 .. list-table::
    :header-rows: 1
@@ -41,11 +42,11 @@ signoff`` on commit c4cf04f (run signoff-09-release-1.7).
      - source
    * - core clock
      - 120 MHz, 250 ps setup uncertainty
-     - setup slack +0.515 ns
+     - setup slack +0.491 ns
      - sign-off ``slack``
    * - hold
      - 50 ps uncertainty, and at least +0.05 ns at the fast corner for rev B
-     - hold slack +0.080 ns (fast corner)
+     - hold slack +0.081 ns (fast corner)
      - sign-off ``slack``
    * - ring clock, scan shift
      - 20 MHz asynchronous, 25 MHz
@@ -65,7 +66,7 @@ signoff`` on commit c4cf04f (run signoff-09-release-1.7).
      - bench ``+test=workload``
    * - size
      - about 30,000 cells, 16 SRAMs
-     - 32,512 standard cells and 16 SRAMs after synthesis, ``LINE_BUFFERS`` = 4
+     - 31,889 standard cells and 16 SRAMs after synthesis, ``LINE_BUFFERS`` = 4
      - sign-off ``size``
    * - starting utilization
      - 52%
@@ -77,15 +78,15 @@ signoff`` on commit c4cf04f (run signoff-09-release-1.7).
      - ``make floorplan-check``, sign-off goal ``die_area_um2``
    * - static IR drop
      - within 0.5% on each rail, the block's share of 3%
-     - 0.125% (1.50 mV) on the worse rail, fed where the chip's TopMetal2 crosses
+     - 0.176% (2.11 mV) on the worse rail, fed where the chip's TopMetal2 crosses
      - sign-off ``ir``
    * - spare cells
      - about 2% of cell area, every cell within 100 um
-     - 2.28%, farthest cell 96.4 um
+     - 2.22%, farthest cell 97.0 um
      - ``make spares-check`` on the routed DEF
    * - lock check (design review R5)
      - at least 2 ns of slack, slow corner with maximum RC
-     - +3.213 ns
+     - +2.555 ns
      - ``make lock-margin-check``
    * - DRC and LVS
      - clean, no waiver
@@ -93,7 +94,7 @@ signoff`` on commit c4cf04f (run signoff-09-release-1.7).
      - sign-off ``drc``, ``lvs``
    * - coverage
      - 90% of lines and branches
-     - 99.7% of lines, 99.2% of branches
+     - 99.7% of lines, 99.3% of branches
      - sign-off ``coverage``
    * - mutants
      - 85% of all, 70% of control
@@ -101,7 +102,7 @@ signoff`` on commit c4cf04f (run signoff-09-release-1.7).
      - sign-off ``mutants``
    * - power
      - no limit
-     - 89.60 mW on the sustained workload, 40.6 mW of it in the SRAMs
+     - 91.87 mW on the sustained workload, 40.6 mW of it in the SRAMs
      - sign-off ``power``
 
 Rev A is closed through the flow from synthesis through scan, floorplan, power grid, placement, spare cells, clock
@@ -115,17 +116,19 @@ The RTL was frozen at commit 355d5da, and two changes followed it, each with its
 review R11, 32,250 at four), and the outline was derived again at 52% starting utilization and frozen. Commit 5d0cf85
 stopped core misses taking line buffers from a stash that has waited 8 cycles, after 20 of the 300 random runs with four
 buffers failed on reads that returned a line from before its stash (:doc:`testbench`, "A stash held behind misses"). It
-adds 77 cells. The floorplan keeps the outline for every later netlist.
+adds 77 cells. The floorplan keeps the outline for every later netlist. Later, the held stash of run stash-01 and, at
+commit 4c96f97, the mends of errata E1 to E4 that revision 3 carried went into ``rtl/``, and rev A was laid out again
+after each (runs stash-02 and errata-01).
 
 The kit's density rules are not run at block level, because their global TopMetal2 minimum (TM2.c) can only be met by
 the chip, which owns TopMetal2 over the block. The block draws no TopMetal2, which ``make gds-layers-check`` checks, and
-is filled from Activ to TopMetal1. After fill, as a share of the die (fill step of run stash-02, the same in rev B and
+is filled from Activ to TopMetal1. After fill, as a share of the die (fill step of run errata-01, the same in rev B and
 rev C):
 
 ======== ======== ======== ======== ======== ======== ======== ========== ==========
 Activ    GatPoly  Metal1   Metal2   Metal3   Metal4   Metal5   TopMetal1  TopMetal2
 ======== ======== ======== ======== ======== ======== ======== ========== ==========
-41.7%    20.6%    46.4%    44.0%    42.7%    44.7%    40.1%    43.6%      0%
+41.8%    20.6%    46.4%    43.5%    41.8%    44.5%    39.8%    43.6%      0%
 ======== ======== ======== ======== ======== ======== ======== ========== ==========
 
 .. list-table::
@@ -161,8 +164,8 @@ Activ    GatPoly  Metal1   Metal2   Metal3   Metal4   Metal5   TopMetal1  TopMet
 Rev B
 -----
 
-Figures are those of the change scripts on rev A's layout of run stash-02, and the sign-off figures are from the
-release run on commit c4cf04f (run signoff-09-release-1.7).
+Figures are those of the change scripts on rev A's layout of run errata-01, and the sign-off figures are from the
+release run on commit dc73669 (run signoff-11-release-1.9).
 
 .. list-table::
    :header-rows: 1
@@ -174,7 +177,7 @@ release run on commit c4cf04f (run signoff-09-release-1.7).
      - source
    * - metal-only
      - no cell added, removed, moved or resized
-     - 0, 0, 0 and 0, with 33 spare cells used and 74 nets rerouted
+     - 0, 0, 0 and 0, with 36 spare cells used and 77 nets rerouted
      - sign-off goals, ``frozen``
    * - frozen
      - placement, base layers, clock tree, ports, pins, pin order and outline of rev A
@@ -182,7 +185,7 @@ release run on commit c4cf04f (run signoff-09-release-1.7).
      - sign-off ``frozen``
    * - layers below Metal1
      - identical to rev A, fill included
-     - identical, 107,451 shapes and 89,792 instances
+     - identical, 107,451 shapes and 89,175 instances
      - ``make revb-compare``
    * - function
      - the patched RTL
@@ -190,11 +193,11 @@ release run on commit c4cf04f (run signoff-09-release-1.7).
      - ``make revb``, sign-off ``equiv``, ``rtl``
    * - core clock, hold
      - as rev A
-     - setup +0.499 ns, hold +0.080 ns
+     - setup +0.491 ns, hold +0.081 ns
      - sign-off ``slack``
    * - lock check
      - positive
-     - +2.641 ns
+     - +2.525 ns
      - flow report of the changed layout
    * - DRC and LVS
      - clean, no waiver
@@ -202,11 +205,11 @@ release run on commit c4cf04f (run signoff-09-release-1.7).
      - sign-off ``drc``, ``lvs``
    * - static IR drop
      - within 0.5% on each rail
-     - 0.125% (1.50 mV)
+     - 0.176% (2.11 mV)
      - sign-off ``ir``
    * - coverage
      - 90% of lines and branches
-     - 97.4% of lines, 96.4% of branches
+     - 97.4% of lines, 96.5% of branches
      - sign-off ``coverage``
    * - mutants
      - 85% of all, 70% of control
@@ -218,11 +221,11 @@ release run on commit c4cf04f (run signoff-09-release-1.7).
      - bench ``+test=workload +revision=1``
    * - size
      - as rev A
-     - 32,015 standard cells and 16 SRAMs after synthesis of the patched RTL, with rev A's cells in the layout
+     - 32,383 standard cells and 16 SRAMs after synthesis of the patched RTL, with rev A's cells in the layout
      - sign-off ``size``
    * - power
      - no limit
-     - 89.60 mW on the sustained workload
+     - 91.88 mW on the sustained workload
      - sign-off ``power``
 
 The three patches in ``eco/`` are made of spare cells by the change scripts on rev A's routed database and proved
@@ -246,9 +249,8 @@ check the result.
 Rev C
 -----
 
-Figures are those of the change scripts on rev B's layout of run stash-02, and the sign-off figures are from the
-release run on commit c4cf04f (run signoff-09-release-1.7). The forms of E2's fix that missed rev A's limits are
-recorded in run eco-04-rev-c.
+Figures are those of the change script on rev B's layout of run errata-01, and the sign-off figures are from the
+release run on commit dc73669 (run signoff-11-release-1.9).
 
 .. list-table::
    :header-rows: 1
@@ -260,7 +262,7 @@ recorded in run eco-04-rev-c.
      - source
    * - metal-only
      - no cell added, removed, moved or resized
-     - 0, 0, 0 and 0, with 9 spare cells used and 29 nets rerouted
+     - 0, 0, 0 and 0, with 1 spare cell used and 5 nets rerouted
      - sign-off goals, ``frozen``
    * - frozen
      - placement, base layers, clock tree, ports, pins, pin order and outline of rev B
@@ -268,23 +270,19 @@ recorded in run eco-04-rev-c.
      - sign-off ``frozen``
    * - layers below Metal1
      - identical to rev A and to rev B, fill included
-     - identical to both, 107,451 shapes and 89,792 instances
+     - identical to both, 107,451 shapes and 89,175 instances
      - ``make revc-compare``
    * - function
-     - rev B's RTL with the patches for E1, E3 and ``INFO`` revision 2
-     - equal: each change against its patch, and the routed layout against all three
+     - rev B's RTL with ``INFO`` revision 2
+     - equal: the change against its patch, and the routed layout against it
      - ``make revc``, sign-off ``equiv``, ``rtl``
-   * - errata
-     - E1 to E3 fixed
-     - E1 and E3 fixed; E2 open, its fix 1.8 to 5.4 ns over rev A's setup limit in three forms
-     - run eco-04, ``signoff/pending``
    * - core clock, hold
      - as rev A, hold at least +0.05 ns
-     - setup +0.499 ns, hold +0.080 ns
+     - setup +0.491 ns, hold +0.081 ns
      - sign-off ``slack``, goals
    * - lock check
      - at least 2 ns
-     - +2.641 ns
+     - +2.525 ns
      - flow report of the changed layout
    * - DRC and LVS
      - clean, no waiver
@@ -292,7 +290,7 @@ recorded in run eco-04-rev-c.
      - sign-off ``drc``, ``lvs``
    * - static IR drop
      - within 0.5% on each rail
-     - 0.125% (1.50 mV)
+     - 0.176% (2.11 mV)
      - sign-off ``ir``
    * - coverage
      - 90% of lines and branches
@@ -308,11 +306,11 @@ recorded in run eco-04-rev-c.
      - bench ``+test=workload +revision=2``
    * - size
      - as rev A
-     - 31,930 standard cells and 16 SRAMs after synthesis of the patched RTL, with rev A's cells in the layout
+     - 32,344 standard cells and 16 SRAMs after synthesis of the patched RTL, with rev A's cells in the layout
      - sign-off ``size``
    * - power
      - no limit
-     - 89.61 mW on the sustained workload
+     - 91.88 mW on the sustained workload
      - sign-off ``power``
 
 .. list-table::
@@ -326,21 +324,20 @@ recorded in run eco-04-rev-c.
        the timing and limit check and the proofs, each with its failing case
    * - ``make revc-signoff``
      - the sign-off run of ``vltava_l2c_revc``
-   * - ``make bench-revc``, ``make bench-revc-bad``
-     - the bench runs at ``+revision=2``, and rev C's rules on rev A's and rev B's RTL, which must fail on E1 and E3
-   * - ``make revc-e2-timing``
-     - the last form of E2's fix beside rev C, for its timing (it fails)
+   * - ``make bench-revc``
+     - the bench runs at ``+revision=2``
+   * - ``make bench-errata-bad``
+     - each erratum's cases on the RTL of rev A, rev B, rev C and revision 3 with that erratum's mend taken out, which
+       must fail on it
 
-Open on rev C:
+The spare-cell changes that made rev C's fixes of E1 and E3 on rev B's database (``revc/01_ring_answer.patch``,
+``revc/ring_answer.tcl``, ``revc/02_tag_address.patch``, ``revc/tag_address.tcl``) and the three forms of E2's fix in
+``revc/e2/`` (run eco-04) are not needed now that ``rtl/`` carries the mends. They stay in the tree outside the build
+and run at commit d3363ab (``make revc`` and ``make revc-e2-timing`` there).
 
-* E2 is open, as in rev A and rev B, with the workaround of :doc:`interface` (Errata); ``signoff/pending`` holds the
-  item with its best figure and cause. Revision 3's rules on rev C's RTL fail on it (``make bench-rev3-bad``), and the
-  four levels laid out anew fix it at revision 3.
-* E4: an access performed from a frame that the node dropped in a ring reset, found by the handshake model and
-  reproduced by the ring run's swept case (run rev3-01), with the workaround of :doc:`interface` (Errata). The fix is in
-  the ring node, which rev C does not change, and revision 3 carries it.
-* Rev C's tag errors reach ``ECC_COUNT`` and ``ECC_ADDRESS`` a cycle later than rev B's, so an uncorrectable data error
-  and a tag error of one slot end with the tag error in ``ECC_ADDRESS``, where the plan gave the data error.
+Open on rev A, rev B and rev C, as on every level: tag errors reach ``ECC_COUNT`` and ``ECC_ADDRESS`` a cycle after the
+data errors of their slot, so an uncorrectable data error and a tag error of one slot end with the tag error in
+``ECC_ADDRESS``, where the plan gave the data error.
 
 133 MHz grade
 -------------
@@ -365,8 +362,8 @@ c4cf04f (run signoff-09-release-1.7). Timing is at the corners of rev A, with ``
      - hold slack +0.083 ns
      - sign-off ``slack``
    * - clock insertion delay
-     - ``clk``, mean at the registers, within 0.15 ns of rev A's 2.537 ns slow and 0.970 ns fast
-     - 2.444 ns slow and 0.963 ns fast, 0.093 and 0.007 ns earlier, with four buffers at the root
+     - ``clk``, mean at the registers, within 0.15 ns of rev A's 2.592 ns slow and 0.988 ns fast
+     - 2.444 ns slow and 0.963 ns fast, 0.148 and 0.025 ns earlier, with four buffers at the root
      - ``make g133-clock`` on the flow's clock report
    * - static IR drop
      - within 0.5% on each rail
@@ -431,8 +428,9 @@ Open items of the grade:
   macros at +0.222 ns and the data read at +0.260 ns the next classes (``make g133-classes``, run
   signoff-09-release-1.7).
 - The insertion delay is held to rev A's by buffers at the root of the tree, aimed at rev A's mean after its own tree
-  stage on placement parasitics (2.810 ns). The final layout came out 0.093 ns early at the slow corner, inside the
-  0.15 ns bound.
+  stage on placement parasitics in run stash-02 (2.810 ns). The final layout came out 0.093 ns earlier than that rev
+  A's final tree and is 0.148 ns earlier than rev A's layout of run errata-01 (2.592 ns), 2 ps inside the 0.15 ns
+  bound. The grade was not laid out again, since its RTL did not change.
 - The synthesized netlist has 719 cells more than at revision 1 (2.2%), within synthesis's own spread, which hides the
   cells of E2, E4 and the held stash. They were not counted apart.
 
@@ -483,9 +481,9 @@ fe0275e (run signoff-10-release-1.8), flow and sign-off alike. Timing is at the 
      - worst gating slack +0.889 ns, slow corner with maximum RC
      - flow's clock report, and sign-off ``slack`` times the enables with setup
    * - clock insertion delay
-     - ``clk``, mean at the registers gated and ungated together, within 0.15 ns of rev A's 2.537 ns slow and 0.970 ns
+     - ``clk``, mean at the registers gated and ungated together, within 0.15 ns of rev A's 2.592 ns slow and 0.988 ns
        fast
-     - 2.501 ns slow and 0.948 ns fast, 0.036 and 0.022 ns earlier, gated 2.509 and 0.954 ns, ungated 2.492 and
+     - 2.501 ns slow and 0.948 ns fast, 0.091 and 0.040 ns earlier, gated 2.509 and 0.954 ns, ungated 2.492 and
        0.942 ns, skew 0.435 ns slow and 0.158 ns fast, with no buffer at the root
      - ``make lp-clock`` on the flow's clock report
    * - scan hops across the gates
@@ -672,10 +670,10 @@ c4cf04f (run signoff-09-release-1.7). Timing is at the corners of rev A, with ``
      - ``make compact-wires``
    * - clock insertion delay
      - no limit, given to the chip
-     - ``clk`` 2.357 ns slow and 0.882 ns fast, mean at the registers, 0.18 and 0.09 ns earlier than rev A's
+     - ``clk`` 2.357 ns slow and 0.882 ns fast, mean at the registers, 0.235 and 0.106 ns earlier than rev A's
      - flow's clock report, :doc:`integration`
    * - power
-     - no limit, reported against rev B's 89.60 mW
+     - no limit, reported against rev B's 91.88 mW
      - 89.22 mW on the sustained workload
      - sign-off ``power``
    * - hit latency, hit stream
@@ -723,7 +721,7 @@ Open items of the derivative:
   route after the first detoured a read net there (run rev3-02).
 - The lock check is +2.962 ns on the final layout, above the 2 ns of R5 but 0.25 ns under rev A's. The worst path at
   sign-off runs from a tag array register into the hit vector (+0.312 ns).
-- The mean insertion delay of ``clk`` is 0.18 ns earlier than rev A's, which the chip's tree takes from the timing
+- The mean insertion delay of ``clk`` is 0.235 ns earlier than rev A's, which the chip's tree takes from the timing
   models; the derivative has no limit on it.
 - The side-by-side tags were tried together with routability-driven placement and a lower Metal3 adjustment, so that
   arrangement's missed setup (-0.816 ns at global route) is not its alone (run compact-01).
@@ -846,7 +844,7 @@ it has one, and ``make bench-64k`` and ``bench-64k-bad`` its bench at 512 sets.
      - 2.11%, farthest cell 97.1 um
      - ``make 64k-checks`` on the routed DEF
    * - power
-     - no limit, reported against rev B's 89.60 mW
+     - no limit, reported against rev B's 91.88 mW
      - 93.45 mW, of which 44.24 mW in the SRAMs
      - sign-off ``power``
    * - hit latency, hit stream
@@ -880,8 +878,8 @@ advance (doc/plan.rst, "64 KiB derivative at 120 MHz", and run 64k-01). Open on 
 * At global route 834 gcell edges run into their reserve by 1,247 tracks, 10 at worst (rev A 185 edges), with no
   overflow of the hard capacity and a clean detailed route.
 * The worst path at sign-off, +0.385 ns, is a data macro's read into its array register.
-* The mean insertion delay of ``clk`` is 2.537 ns slow and 0.960 ns fast, equal to rev A's at the slow corner and
-  0.010 ns earlier at the fast one. The derivative has no limit on it, and the chip's tree takes it from the timing
+* The mean insertion delay of ``clk`` is 2.537 ns slow and 0.960 ns fast, 0.055 and 0.028 ns earlier than rev A's
+  (run errata-01). The derivative has no limit on it, and the chip's tree takes it from the timing
   models.
 * The ``[frozen]`` comparison starts from rev A's final DEF with its macro masters swapped for the derivative's, a view
   that the project writes (``scripts/swap_macros``), since a run that loads the derivative's macros cannot read rev
@@ -926,19 +924,21 @@ release              commit     levels signed off                               
                                 step passed
 ==================== ========== ============================================================== ========================
 
-The record in ``runs/signoff.csv`` comes from the run of release 1.8 on commit fe0275e, which ended ``SIGNOFF PASS``
-on all seven levels with three sign-off runs at a time, passed every one of the project's own steps and recorded each
-level's figures, those of the levels' sections above. Its six levels other than the low-power grade have final DEFs
-byte for byte those of release 1.7 and the same sign-off figures. Release 1.7 ran on commit c4cf04f. It built the seven levels in 82 minutes; rev B's sign-off run, which started last and had not ended
-when the machine's session stopped, took 90 minutes when run again beside other layouts. Release 1.6 (commit 43e58af) took 139
-minutes for all seven, before the held stash.
+The record in ``runs/signoff.csv`` comes from the run of release 1.9 on commit dc73669 (run signoff-11-release-1.9),
+which ended ``SIGNOFF PASS`` on all seven levels with three sign-off runs at a time, passed every one of the project's
+own steps and recorded each level's figures, those of the levels' sections above. It built the seven levels and their
+views in 44 minutes on the present machine. Its four levels at revision 3 have the sign-off figures of release 1.8
+(commit fe0275e), whose six levels other than the low-power grade had final DEFs byte for byte those of release 1.7.
+Release 1.7 ran on commit c4cf04f. It built the seven levels in 82 minutes; rev B's sign-off run, which started last and
+had not ended when the machine's session stopped, took 90 minutes when run again beside other layouts. Release 1.6
+(commit 43e58af) took 139 minutes for all seven, before the held stash.
 The record runs of release 1.3 lost the 133 MHz grade's sign-off run to lack of memory, and so did a first run of
 release 1.4 with two sign-off runs beside the builds, so ``make signoff`` now starts the sign-off runs once every level
 is built, at most two at a time.
 
 ``make signoff`` builds every level from a clean checkout: rev A to GDS, both grades and both derivatives at revision
-3, rev B from rev A and rev C from rev B, with the project's own checks on each and revision 3's errata runs on rev C's
-RTL, the hand-off views, and then the whole sign-off run of each level.
+3, rev B from rev A and rev C from rev B, with the project's own checks on each and the errata runs on every level's
+RTL with a mend taken out, the hand-off views, and then the whole sign-off run of each level.
 ``SIGNOFF_RELEASE=1`` applies the release bars, and ``SIGNOFF_RECORD=0`` leaves ``runs/signoff.csv`` alone.
 
 ``make ci`` runs the sign-off command's function checks on rev A (lock, design, bench, mutants and coverage) and on rev
@@ -951,11 +951,11 @@ layout, and the floorplan and scan target check. For each grade and both derivat
 placement with its checks in each of its modes, that netlist's equivalence with the level's RTL (with the low-power
 grade's clock gates proved as enables) and the sign-off command's early checks, and each derivative's floorplan check
 with rev A's layout as its failing case. It runs the bench at 512 sets on the 64 KiB derivative's RTL with its two
-broken copies. For rev C it runs the sign-off command's lock, design and bench checks on its patched RTL, rev C's
-rules on rev A's and rev B's RTL, which must fail on E1 and E3, and the proofs of rev C's changes on rev B routed from
-the clean checkout, with rev B's layout as their failing case. For revision 3 it runs the twelve runs of
-``design_133.json`` on the 256-set RTL (the 512-set RTL runs in the 64 KiB derivative's bench), and revision 3's rules
-on rev C's RTL, which must fail on E2 and E4. The steps run in six lanes side by side, each in
+broken copies. For rev C it runs the sign-off command's lock, design and bench checks on its patched RTL and the proof
+of rev C's change on rev B routed from the clean checkout, with rev B's layout as its failing case. For revision 3 it
+runs the twelve runs of ``design_133.json`` on the 256-set RTL (the 512-set RTL runs in the 64 KiB derivative's
+bench). For every level it runs each erratum's cases on the level's RTL with that erratum's mend taken out, which must
+fail on it (``make bench-errata-bad``). The steps run in six lanes side by side, each in
 order, once the patched RTL of every level is made: rev A's flow and proofs at the flow's eight threads, the grades'
 and the derivatives' flows at four threads each, the sign-off command at three cores. From a clean clone of commit
 7039d39 with an empty HOME, on 15 cores with nothing else running, 33 of 33 steps passed in 438 seconds (7.3

@@ -7,7 +7,7 @@ network DMA pushes whole lines into it over a stash port and can lock them, so t
 evictions and write-through stashes go to the memory controller over an AXI4 master port. Control and status registers
 sit on a daisy-chained register ring.
 
-The block is built in IHP SG13G2 as one flat level, ``vltava_l2c``, with 32,327 standard cells after synthesis (about
+The block is built in IHP SG13G2 as one flat level, ``vltava_l2c``, with 31,889 standard cells after synthesis (about
 30,000 planned) and 16 SRAM macros. It runs at 120 MHz at the slow corner (1.08 V, 125 C) with 5% OCV, and hold is also
 met at the fast corner. A metal-only respin, ``vltava_l2c_revb``, changes the lock limit and adds one status bit, and a
 second, ``vltava_l2c_revc``, has rev B's function with a revision number of its own. A faster grade,
@@ -90,9 +90,9 @@ module                           function
 ``l2c_clock_gate``               clock gate on ``sg13g2_slgcp_1``, test enable on ``scan_en``
 ================================ ====================================================================================
 
-``LINE_BUFFERS`` sets the size (4 to 7 accepted). The block is built with 4, which gives 32,327 standard cells after
-synthesis as the sign-off command counts them (run flow-16; 32,250 before the stash-patience change of the line
-buffers), the count nearest the planned 30,000 (6 was planned, and gave 36,667).
+``LINE_BUFFERS`` sets the size (4 to 7 accepted). The block is built with 4, which gives 31,889 standard cells after
+synthesis as the sign-off command counts them (release 1.9; 32,327 in run flow-16 and 32,250 before the stash-patience
+change of the line buffers), the count nearest the planned 30,000 (6 was planned, and gave 36,667).
 A miss holds one buffer for its fill and a second while a dirty victim is evicted. A fill or stash is admitted only while one more buffer stays free for an
 eviction, so at most ``LINE_BUFFERS`` - 1 fills are outstanding, which is three misses in flight in the built block.
 
@@ -267,7 +267,7 @@ outline, pins, pin order       8,455 sites by 269 rows                    rev A'
 supply pins, feed points       TopMetal1 stripes                          rev A's, compared by ``scripts/compare_supply``
 macro clock advance            0.5 ns                                     0.5 ns
 setup repair margin            none                                       0.15 ns
-clock insertion delay          2.537 ns slow, 0.970 ns fast               within 0.15 ns of rev A's at both corners
+clock insertion delay          2.592 ns slow, 0.988 ns fast               within 0.15 ns of rev A's at both corners
 ============================== ========================================== ============================================
 
 The port budgets stand for the neighbours' own logic and wires, which do not shrink with the period, so the block
@@ -319,9 +319,9 @@ supply pins, feed points       rev A's                                    rev A'
 macro places and advance       floorplan's, 0.5 ns                        the same
 tree skew bound                0.2 ns                                     0.25 ns
 power recovery                 none                                       on the routed block, 0.3 ns setup margin
-clock insertion delay          2.537 ns slow, 0.970 ns fast               within 0.15 ns of rev A's at both corners
+clock insertion delay          2.592 ns slow, 0.988 ns fast               within 0.15 ns of rev A's at both corners
 hold, lock check               +0.05 ns, 2 ns                             the same, the lock check after every stage
-power, sustained workload      89.60 mW                                   at most 85.0 mW
+power, sustained workload      91.88 mW                                   at most 85.0 mW
 ============================== ========================================== ============================================
 
 Clock gates

@@ -11,8 +11,9 @@ G133_FILE_LIST = $(G133_RTL_DIR)/files.f
 G133_DESIGN = design_133.json
 G133_CONFIG = signoff/vltava_l2c_133.toml
 
-# rev A's mean clock arrival at the registers after its tree, at the slow corner on placement parasitics, which
-# the grades aim for at their roots so that their final insertion delay stays near rev A's 2.537 ns (run stash-02)
+# The grades' roots aim at rev A's mean clock arrival at the registers after its tree, at the slow corner on
+# placement parasitics, of the layout that they were made against (run stash-02). Rev A's layout with the errata
+# mended gives 2.767 ns there and 2.592 ns final, and the grades' final trees stay within 0.15 ns of it (run errata-01).
 REVA_TREE_INSERTION = 2.810
 
 # how far ahead of the registers the SRAMs are clocked, set from their read path at 7.5 ns, and the setup slack

@@ -1,19 +1,19 @@
 name,figure,value
 vltava_l2c,bench_hit_cycles_per_line,2
 vltava_l2c,bench_hit_latency_cycles,5
-vltava_l2c,cell_area_um2,802959
+vltava_l2c,cell_area_um2,818441
 vltava_l2c,core_area_um2,4.12666e+06
 vltava_l2c,die_area_um2,4.16521e+06
-vltava_l2c,excepted_endpoints,2750
+vltava_l2c,excepted_endpoints,2846
 vltava_l2c,exceptions,10
-vltava_l2c,hold_slack_ns,0.080131
+vltava_l2c,hold_slack_ns,0.081131
 vltava_l2c,max_delays_ns,8.333
 vltava_l2c,period_ns,8.333
-vltava_l2c,power_mw,89.5956
-vltava_l2c,setup_slack_ns,0.515278
-vltava_l2c,synth_cells,32512
-vltava_l2c,timed_endpoints,31186
-vltava_l2c,wire_length_um,5.3132e+06
+vltava_l2c,power_mw,91.8691
+vltava_l2c,setup_slack_ns,0.490942
+vltava_l2c,synth_cells,31889
+vltava_l2c,timed_endpoints,31240
+vltava_l2c,wire_length_um,5.42052e+06
 vltava_l2c_133,bench_hit_cycles_per_line,2
 vltava_l2c_133,bench_hit_latency_cycles,5
 vltava_l2c_133,cell_area_um2,809110
@@ -76,31 +76,31 @@ vltava_l2c_lp,timed_endpoints,31878
 vltava_l2c_lp,wire_length_um,5.45784e+06
 vltava_l2c_revb,bench_hit_cycles_per_line,2
 vltava_l2c_revb,bench_hit_latency_cycles,5
-vltava_l2c_revb,cell_area_um2,802959
+vltava_l2c_revb,cell_area_um2,818441
 vltava_l2c_revb,core_area_um2,4.12666e+06
 vltava_l2c_revb,die_area_um2,4.16521e+06
-vltava_l2c_revb,excepted_endpoints,2756
+vltava_l2c_revb,excepted_endpoints,2852
 vltava_l2c_revb,exceptions,10
-vltava_l2c_revb,hold_slack_ns,0.080131
+vltava_l2c_revb,hold_slack_ns,0.081127
 vltava_l2c_revb,max_delays_ns,8.333
 vltava_l2c_revb,period_ns,8.333
-vltava_l2c_revb,power_mw,89.6047
-vltava_l2c_revb,setup_slack_ns,0.499084
-vltava_l2c_revb,synth_cells,32015
-vltava_l2c_revb,timed_endpoints,31192
-vltava_l2c_revb,wire_length_um,5.32332e+06
+vltava_l2c_revb,power_mw,91.8768
+vltava_l2c_revb,setup_slack_ns,0.490547
+vltava_l2c_revb,synth_cells,32383
+vltava_l2c_revb,timed_endpoints,31246
+vltava_l2c_revb,wire_length_um,5.43067e+06
 vltava_l2c_revc,bench_hit_cycles_per_line,2
 vltava_l2c_revc,bench_hit_latency_cycles,5
-vltava_l2c_revc,cell_area_um2,802959
+vltava_l2c_revc,cell_area_um2,818441
 vltava_l2c_revc,core_area_um2,4.12666e+06
 vltava_l2c_revc,die_area_um2,4.16521e+06
-vltava_l2c_revc,excepted_endpoints,2760
+vltava_l2c_revc,excepted_endpoints,2852
 vltava_l2c_revc,exceptions,10
-vltava_l2c_revc,hold_slack_ns,0.080131
+vltava_l2c_revc,hold_slack_ns,0.081168
 vltava_l2c_revc,max_delays_ns,8.333
 vltava_l2c_revc,period_ns,8.333
-vltava_l2c_revc,power_mw,89.6088
-vltava_l2c_revc,setup_slack_ns,0.499127
-vltava_l2c_revc,synth_cells,31930
-vltava_l2c_revc,timed_endpoints,31202
-vltava_l2c_revc,wire_length_um,5.32677e+06
+vltava_l2c_revc,power_mw,91.8777
+vltava_l2c_revc,setup_slack_ns,0.490547
+vltava_l2c_revc,synth_cells,32344
+vltava_l2c_revc,timed_endpoints,31246
+vltava_l2c_revc,wire_length_um,5.43087e+06

@@ -54,6 +54,8 @@ stash-02-layouts            GDS                +0.111    0           +0.080    1
 signoff-09-release-1.7      sign-off, record   +0.118    0           +0.064    16 edges   0     791,719
 lp-04-stash-port-gates      tree               +0.366    0           +0.100    n/a        n/a   792,798
 signoff-10-release-1.8      sign-off, record   +0.118    0           +0.080    n/a        0     793,443
+errata-01-mends-in-rtl      GDS                +0.455    0           +0.082    n/a        n/a   818,441
+signoff-11-release-1.9      sign-off, record   +0.118    0           +0.081    n/a        0     793,443
 =========================== ================== ========= =========== ========= ========== ===== ============
 
 The synthesis row gives the synthesis estimate of setup slack. flow-07 and flow-08 are runs of the checks
@@ -115,3 +117,8 @@ stash-02 and the low-power grade's cell area. The lp-04 row is the low-power gra
 left ungated, on placement parasitics. The signoff-10 row gives the worst figures of release 1.8's run, which
 signed off all seven levels and recorded them: setup of the 133 MHz grade, hold of rev A, rev B and rev C, and the
 low-power grade's cell area.
+
+The errata-01 row is rev A laid out again with the mends of errata E1 to E4 in its RTL, in the flow's own figures;
+rev B and rev C made on it read the same setup and hold. The signoff-11 row gives the worst figures of release 1.9's
+run, which signed off all seven levels and recorded them: setup of the 133 MHz grade, hold of rev A, rev B and rev C,
+and the low-power grade's cell area.

@@ -8,16 +8,18 @@ port, and its registers sit on a register ring clocked at 20 MHz.
 Rev A, `vltava_l2c`, ships to the first customers. Rev B, `vltava_l2c_revb`, is its metal-only respin: a set always
 keeps one unlocked way, a sticky "stash fell back" bit is added, and the revision field reads 1, all made of spare cells
 and wired on Metal1 and above on rev A's routed database. Rev C, `vltava_l2c_revc`, is the same kind of respin on rev
-B's routed database, for errata E1 and E3; the revision field reads 2. Four more levels carry revision 3, rev C's
-function with errata E2 and E4 also fixed, in RTL, in layouts of their own through the same flow; the revision field
-reads 3. The 133 MHz grade, `vltava_l2c_133`, runs at 7.5 ns and the low-power grade, `vltava_l2c_lp`, runs at 120 MHz
+B's routed database, with rev B's function and the revision field reading 2. Four more levels carry revision 3, rev B's
+function in layouts of their own through the same flow, with the revision field reading 3. The 133 MHz grade, `vltava_l2c_133`, runs at 7.5 ns and the low-power grade, `vltava_l2c_lp`, runs at 120 MHz
 with clock gates inferred by synthesis, both in rev A's outline with rev A's pins, so that either takes rev A's place
 on the chip. The compact derivative, `vltava_l2c_compact`, serves a second chip in 211 rows at rev A's width (21.4%
 less die). The 64 KiB derivative, `vltava_l2c_64k`, holds 64 KiB in four ways of 512 sets at 120 MHz with rev A's width
 and pins, in 346 rows for its larger macros. Every level holds core misses back from a stash that has been retried or
-made to wait, so that the stash is performed within the bound of the ordering rules; the change is in rev A's RTL, so
-rev A was laid out again, rev B and rev C were made again on it by their change scripts, and the four other levels were
-laid out again (runs [stash-01](runs/stash-01-held-stash.rst) and [stash-02](runs/stash-02-layouts.rst)).
+made to wait, so that the stash is performed within the bound of the ordering rules (runs
+[stash-01](runs/stash-01-held-stash.rst) and [stash-02](runs/stash-02-layouts.rst)). Errata E1 to E4, which the
+hand-offs up to release 1.8 carried, are mended in rev A's RTL, so every level carries the mends: rev A was laid out
+again, and rev B and rev C were made again on it by their change scripts (run
+[errata-01](runs/errata-01-mends-in-rtl.rst)). The four levels at revision 3 already had the mends; their RTL is byte
+for byte the same, and their layouts give the figures of release 1.8.
 
 ![routed layout of rev A](doc/images/routed.png)
 
@@ -30,46 +32,48 @@ hold, with 5% OCV, in both modes. Each level's own targets and the source of eve
 | Target | rev A | rev B | rev C | 133 MHz grade | low-power grade | compact | 64 KiB |
 |---|---|---|---|---|---|---|---|
 | function, `INFO` revision | rev A, 0 | rev B, 1 | rev C, 2 | revision 3 | revision 3 | revision 3 | revision 3 |
-| core clock 120 MHz (grade 133 MHz), setup slack | +0.515 ns | +0.499 ns | +0.499 ns | +0.118 ns | +0.374 ns | +0.312 ns | +0.385 ns |
-| hold slack, fast corner, 50 ps uncertainty | +0.080 ns | +0.080 ns | +0.080 ns | +0.083 ns | +0.083 ns | +0.087 ns | +0.085 ns |
+| core clock 120 MHz (grade 133 MHz), setup slack | +0.491 ns | +0.491 ns | +0.491 ns | +0.118 ns | +0.374 ns | +0.312 ns | +0.385 ns |
+| hold slack, fast corner, 50 ps uncertainty | +0.081 ns | +0.081 ns | +0.081 ns | +0.083 ns | +0.083 ns | +0.087 ns | +0.085 ns |
 | die area | 4,165,211 um2, 269 rows (3.97:1) | rev A's outline, kept | rev A's outline, kept | 4,165,211 um2 | 4,165,211 um2 | 3,273,764 um2, 211 rows | 5,348,684 um2, 346 rows |
 | starting utilization, 52% (derivatives their own) | 51.96% | rev A's placement | rev A's placement | 52.01% | 51.26% | 66.24% (66 +- 1) | 62.82% (62.8 +- 1) |
-| static IR drop, within 0.5% a rail | 0.125% (1.50 mV) | 0.125% (1.50 mV) | 0.125% (1.50 mV) | 0.157% (1.88 mV) | 0.124% (1.48 mV) | 0.150% (1.79 mV) | 0.103% (1.24 mV) |
-| spare cells, about 2%, within 100 um | 2.28%, 96.4 um | 33 used by the changes | 9 more used by the changes | 2.24%, 96.2 um | 2.29%, 96.5 um | 2.06%, 99.0 um | 2.11%, 97.1 um |
-| lock check, at least 2 ns (design review R5) | +3.213 ns | +2.641 ns (positive) | +2.641 ns | +2.494 ns (no limit) | +3.430 ns | +2.962 ns | +2.987 ns |
-| clock insertion, within 0.15 ns of rev A's for the grades | 2.537 ns | rev A's tree | rev A's tree | 2.444 ns | 2.501 ns | 2.357 ns (no limit) | 2.537 ns (no limit) |
-| power on the sustained workload | 89.60 mW | 89.60 mW | 89.61 mW | 98.19 mW | 80.51 mW (at most 85.0) | 89.22 mW | 93.45 mW |
+| static IR drop, within 0.5% a rail | 0.176% (2.11 mV) | 0.176% (2.11 mV) | 0.176% (2.11 mV) | 0.157% (1.88 mV) | 0.124% (1.48 mV) | 0.150% (1.79 mV) | 0.103% (1.24 mV) |
+| spare cells, about 2%, within 100 um | 2.22%, 97.0 um | 36 used by the changes | 1 more used by the change | 2.24%, 96.2 um | 2.29%, 96.5 um | 2.06%, 99.0 um | 2.11%, 97.1 um |
+| lock check, at least 2 ns (design review R5) | +2.555 ns | +2.525 ns (positive) | +2.525 ns | +2.494 ns (no limit) | +3.430 ns | +2.962 ns | +2.987 ns |
+| clock insertion, within 0.15 ns of rev A's for the grades | 2.592 ns | rev A's tree | rev A's tree | 2.444 ns | 2.501 ns | 2.357 ns (no limit) | 2.537 ns (no limit) |
+| power on the sustained workload | 91.87 mW | 91.88 mW | 91.88 mW | 98.19 mW | 80.51 mW (at most 85.0) | 89.22 mW | 93.45 mW |
 | hit stream, one line every two cycles | 2 cycles per line | 2 cycles per line | 2 cycles per line | 2 cycles per line | 2 cycles per line | 2 cycles per line | 2 cycles per line |
 | hit latency, first beat within 6 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles |
-| standard cells after synthesis, 16 SRAMs | 32,512 | 32,015 (layout keeps rev A's cells) | 31,930 (layout keeps rev A's cells) | 32,794 | 28,222 | 32,501 | 33,724 |
+| standard cells after synthesis, 16 SRAMs | 31,889 | 32,383 (layout keeps rev A's cells) | 32,344 (layout keeps rev A's cells) | 32,794 | 28,222 | 32,501 | 33,724 |
 | DRC and LVS, no waiver | clean | clean | clean | clean | clean | clean | clean |
-| coverage, 90% of lines and branches | 99.7%, 99.2% | 97.4%, 96.4% | 97.4%, 96.5% | 97.4%, 96.5% | 97.4%, 96.5% | 97.4%, 96.5% | 97.4%, 96.5% |
+| coverage, 90% of lines and branches | 99.7%, 99.3% | 97.4%, 96.5% | 97.4%, 96.5% | 97.4%, 96.5% | 97.4%, 96.5% | 97.4%, 96.5% | 97.4%, 96.5% |
 | mutants, 85% of all, 70% of control | 90% (27 of 30), 80% (16 of 20) | 86.7% (26 of 30), 80% (16 of 20) | 86.7% (26 of 30), 80% (16 of 20) | 86.7% (26 of 30), 80% (16 of 20) | 86.7% (26 of 30), 80% (16 of 20) | 86.7% (26 of 30), 80% (16 of 20) | 86.7% (26 of 30), 80% (16 of 20) |
 | sign-off verdict | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` |
 
-**Release 1.8 is commit fe0275e** (run [signoff-10-release-1.8](runs/signoff-10-release-1.8.rst)). `make signoff`
+**Release 1.9 is commit dc73669** (run [signoff-11-release-1.9](runs/signoff-11-release-1.9.rst)). `make signoff`
 from a clean clone of that commit, beside the working tree so that `lock` compared the locked limits, rebuilt all seven
-levels and ran the sign-off command on each, three at a time, and every one of the project's own steps passed. All seven
-levels ended `SIGNOFF PASS`, and runs/signoff.csv holds their figures. The figures above are from that run, the
-project's own checks and the flow's reports of the same layouts included. The commit leaves the low-power grade's
-stash port off its inferred clock gates, which brings the grade's tree within its bound (run
-[lp-04](runs/lp-04-stash-port-gates.rst)), and no longer writes an uncounted global-route overflow into the route
-summary. The other six levels' final DEFs are byte for byte those of release 1.7 (commit c4cf04f, run
-[signoff-09-release-1.7](runs/signoff-09-release-1.7.rst)) and their sign-off figures are equal to that release's.
-signoff/pending lists erratum E2 in rev C.
+levels and ran the sign-off command on each, three at a time, and every one of the project's own steps passed. All
+seven levels ended `SIGNOFF PASS`, and runs/signoff.csv holds their figures. The figures above are from that run, the
+project's own checks and the flow's reports of the same layouts included. Rev A, rev B and rev C carry the mends of
+errata E1 to E4 in new layouts; the four levels at revision 3 have the sign-off figures of release 1.8 (commit fe0275e,
+run [signoff-10-release-1.8](runs/signoff-10-release-1.8.rst)). signoff/pending lists no item.
 
 ### Errata
 
-| erratum | what the ports show | levels that carry it | fixed in |
-|---|---|---|---|
-| E1 (high) | an `UNLOCK` write held by a full queue across a ring reset gives its answer to the next access, which is not performed | rev A, rev B (and the grades and derivatives up to release 1.5) | rev C (`INFO` revision 2), revision 3 |
-| E2 (high) | a partial write over a 64-bit half with an uncorrectable error stores fresh check bits, so reads return the bad bytes with OKAY, uncounted | rev A, rev B, rev C (and the grades and derivatives up to release 1.5) | revision 3: three forms of the fix missed rev A's setup limit on spare cells (run eco-04), so rev C keeps it |
-| E3 (medium) | a tag error is logged in `ECC_ADDRESS` with the line of the read one slot earlier | rev A, rev B (and the grades and derivatives up to release 1.5) | rev C, revision 3 |
-| E4 (medium) | a request frame dropped in a second ring reset, just after a held `UNLOCK` is taken, is performed (rev A and rev B show E1 in that sequence) | rev C | revision 3 |
+No level of release 1.9 carries an erratum. The hand-offs up to release 1.8 carried four, now mended in `rtl/`:
 
-doc/interface.rst (Errata) gives each with its workaround for software. Each erratum of a released level is shown by a
-run that must fail: rev C's rules on rev A's and rev B's RTL for E1 and E3 (`make bench-revc-bad`), revision 3's rules
-on rev C's RTL for E2 and E4 (`make bench-rev3-bad`, run rev3-01).
+| erratum | what the ports showed | hand-offs that carried it |
+|---|---|---|
+| E1 (high) | an `UNLOCK` write held by a full queue across a ring reset gave its answer to the next access, which was not performed | rev A and rev B up to release 1.8, the grades and derivatives up to release 1.5 |
+| E2 (high) | a partial write over a 64-bit half with an uncorrectable error stored fresh check bits, so reads returned the bad bytes with OKAY, uncounted | rev A, rev B and rev C up to release 1.8, the grades and derivatives up to release 1.5 |
+| E3 (medium) | a tag error was logged in `ECC_ADDRESS` with the line of the read one slot earlier | rev A and rev B up to release 1.8, the grades and derivatives up to release 1.5 |
+| E4 (medium) | a request frame dropped in a second ring reset, just after a held `UNLOCK` was taken, was performed | rev C up to release 1.8 |
+
+`INFO` reads the same revisions as before, so software that may meet an earlier hand-off keeps the workarounds in
+doc/interface.rst (Errata). The bench checks each rule at every revision, and `make bench-errata-bad` runs each
+erratum's cases on every level's RTL with that erratum's mend taken out (tests/cases/errata/), which must fail on it.
+The spare-cell forms of rev C's fixes of E1 and E3 (`revc/01_ring_answer.patch`, `revc/ring_answer.tcl`,
+`revc/02_tag_address.patch`, `revc/tag_address.tcl`) and the three forms of E2 in `revc/e2/` stay in the tree outside
+the build; they run at commit d3363ab (`make revc`, `make revc-e2-timing`).
 
 ## Status
 
@@ -82,8 +86,10 @@ with all seven levels in release 1.6. A stash that has been retried or made to w
 is performed, on every level, with the ordering rule's bound derived from the memory's latencies (run stash-01); all
 seven levels were laid out or made again with it (run stash-02), and rev A, both grades and both derivatives are
 signed off with rev B and rev C in release 1.7 (commit c4cf04f) and again in release 1.8 (commit fe0275e), with the
-low-power grade's tree back within its bound. [doc/levels.rst](doc/levels.rst) gives the closure of each level. CI passed 33 of 33 steps in 908 seconds from a
-clean clone of commit fe0275e with an empty HOME, beside the layouts of that commit's release run.
+low-power grade's tree back within its bound. Errata E1 to E4 are mended in rev A's RTL, so every level carries the
+mends; rev A was laid out again and rev B and rev C made again on it (run errata-01), and all seven levels are signed
+off in release 1.9 (commit dc73669). [doc/levels.rst](doc/levels.rst) gives the closure of each level. CI passed 32 of 32 steps in 485 seconds from a
+clean clone of commit dc73669 with an empty HOME.
 
 Open:
 
@@ -92,13 +98,14 @@ Open:
 - The compact derivative's global routes left 8 and then 16 gcell edges with more wires than free tracks, which
   detailed routing cleared. The router warns of such edges in its log without stopping; the route stage's summary
   wrote an overflow of 0 without counting them up to commit dfe5cb9, and now gives no overflow figure.
-- Erratum E2 in rev A, rev B and rev C, and E4 in rev C, with their workarounds; signoff/pending keeps E2's row for
-  rev C with its best figure (key `rev-c-erratum-E2`). Revision 3 fixes both in the four levels laid out anew.
-- Rev C and revision 3 log a tag error a cycle after the data errors of its slot, so ECC_ADDRESS ends with the tag
-  error where the plan gave an uncorrectable data error of the same slot.
+- Every level logs a tag error a cycle after the data errors of its slot, so ECC_ADDRESS ends with the tag error
+  where the plan gave an uncorrectable data error of the same slot.
 - The E2 case of a poisoning write beside a read with an uncorrectable first beat checks both counts exactly, but
   accepts either line last, since the ports do not show which of the two lookups came first (run rev3-01). E4's case
-  cannot see the take, so at revision 3 it accepts a deferred write that is never performed unless it was answered.
+  cannot see the take, so it accepts a deferred write that is never performed unless it was answered. Its sweep
+  caught E4 on the RTL without that mend in only 5 to 7 of 160 trials a seed, though in every run made. E1's case
+  with the ring reset swept across the take never catches E1, and two cases (a whole-half write, an uncorrectable beat
+  with a tag error) behave the same with and without their mend; doc/testbench.rst lists them.
 - Seven mutants survive rev A's draw. Eight survive the draws on rev B's and revision 3's RTL (0, 12, 17, 30, 92, 96,
   97 and 101; the 64 KiB derivative's draw on its own RTL at the same places). They are the seven and one that rev B's
   lock limit makes equal to the design. doc/testbench.rst (Mutants) gives for each why no sequence at the ports can
@@ -107,6 +114,9 @@ Open:
   bit cannot be reached from the ports. A unit bench sets, reads and clears it (`make revb-unit`). This stays open
   with the customer.
 - The timing models leave out path exceptions with `-through` or `-to` points and have not been used at chip level.
+- The 133 MHz grade's mean clock insertion is 0.148 ns earlier than that of rev A's new layout at the slow corner,
+  2 ps inside the 0.15 ns bound. Its root buffers aim at rev A's earlier tree (run stash-02), and the grade was not
+  laid out again, since its RTL did not change (run errata-01).
 - The open items of each level are listed with their figures in [doc/levels.rst](doc/levels.rst): the grades'
   insertion delay held by buffers at the root and aimed on placement parasitics, the low-power grade's clock-pin power
   counted twice by the sign-off command, the compact derivative's routing reserve by the western tags, and the earlier
@@ -117,7 +127,7 @@ Open:
     make ci
 
 runs, from a clean checkout, the sign-off command's function checks on rev A, rev B and rev C, the benches' failing
-cases, rev C's errata runs on rev A's and rev B's RTL and revision 3's on rev C's, the bench at revision 3 at 256 and
+cases, the errata runs on every level's RTL with one mend taken out, the bench at revision 3 at 256 and
 512 sets, the proofs of rev B's and rev C's changes, the protocol models, a random sweep, the four-state reset check,
 and for rev A, both grades and both derivatives the flow through global placement with its checks, its equivalence
 with the RTL and the sign-off command's early checks, in six lanes side by side. It prints
